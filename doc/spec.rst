@@ -1,0 +1,216 @@
+Desmodium-NTB specification
+===========================
+
+Desmodium-NTB is the non-transparent bridge failover engine of the dual-host PCIe Gen5 switch. The switch carries four engines, one for each pair of x8 host ports. Each engine joins host A (west), host B (east), the crossbar's fabric port (south) and the management event ring (north). It translates TLPs between each host and the fabric, logs the active host's posted writes until a flush read proves that they have landed, and on failover swaps table images, retargets doorbells and replays the logged writes ahead of the standby host's new traffic.
+
+The block is one flat ASAP7 level, ``ntb_engine``, closed at 714 ps. The ports, the TLP format, the registers and every rule seen from outside are in the interface document (Desmodium-NTB interface). This document covers how the block is built and the sizes and margins behind it.
+
+Clocks and modes
+----------------
+
+============= ====================== ========= ======================================================
+clock         source                 period    drives
+============= ====================== ========= ======================================================
+``clk_core``  port, north edge       714 ps    translation, tables, tracker, replay log, merge, fabric
+                                               port, configuration, failover sequencer
+``clk_host``  divide by 2            1,428 ps  both host ports and the host halves of the gearboxes
+``clk_mgmt``  divide by 4            2,856 ps  event ring node and heartbeat timers
+``scan_clk``  port, north edge       10 ns     every scanned flop in shift mode
+============= ====================== ========= ======================================================
+
+The divider flops are clocked straight from the ``clk_core`` port, ahead of the root of its tree, so the three roots start within a flop delay of each other. ``clk_align`` is registered once in ``clk_core``, and the registered pulse restarts both dividers. The divider flops and the ``clk_align`` register have no reset and stay off the scan chains, so the divided clocks keep running through every functional reset. The generated clocks ``clk_host`` and ``clk_mgmt`` are defined on a buffer cell after each divider flop.
+
+Each tree root is a clock mux (``ntb_clock_mux``) that selects ``scan_clk`` when ``test_mode`` is high. There is no added delay on the ``clk_core`` branch, because its 380 ps insertion cap leaves no room for one. The divided trees have fewer sinks and absorb the divider stage within their 450 ps cap.
+
+All paths between the three functional clocks are synchronous and timed at their real edges. The tightest relation is 714 ps, from a ``clk_core`` edge to the next ``clk_host`` or ``clk_mgmt`` edge and back. We use a multicycle path only where a registered enable holds the launching data for the whole window, and each such path has a testbench assertion.
+
+There are two modes:
+
+- ``func``: ``test_mode`` = 0, ``scan_en`` = 0, the three functional clocks.
+- ``shift``: ``test_mode`` = 1, ``scan_en`` = 1, only ``scan_clk``. ``test_mode`` changes only with the clocks stopped.
+
+Crossing flops (the gearbox registers and the merge registers on either side of a clock boundary) form their own sink groups in clock-tree synthesis, on ungated leaves. Crossing skew is judged per launching and capturing pair, at both corners.
+
+Resets
+------
+
+Each reset input goes through ``ntb_reset_sync`` (three flops, no reset of their own) in every clock that uses it. Assertion is synchronized as well as release, so a reset reaches the logic behind it as an ordinary synchronous signal that static timing covers. This removes the hazard of an asynchronous assertion that reaches some flops of a transfer before a clock edge and others after it. In shift mode ``test_mode`` holds every synchronized reset released. All other flops, apart from the dividers and the ``clk_align`` register, have a synchronous reset or none, so every one of them can take a scan flop (ASAP7 has no scan flop with an asynchronous reset).
+
+============== =============================================================================
+reset          synchronized into
+============== =============================================================================
+``rst_core_n`` ``clk_core`` (core units), ``clk_host`` (link-up and gearbox host halves)
+``ha_rst_n``   ``clk_host`` (side A host logic), ``clk_core`` (side A core halves, tracker
+               marking, ingress handling)
+``hb_rst_n``   as ``ha_rst_n`` for side B
+``rst_mgmt_n`` ``clk_mgmt``
+============== =============================================================================
+
+The minimum reset length is 64 core cycles (16 management cycles) for every reset. A synchronizer takes three cycles of its clock to pass an edge, which is 12 core cycles in ``clk_mgmt``, the slowest clock. The link-up output then falls in the next host cycle, and the partner needs its own cycles to see it and discard open TLPs. 64 core cycles leaves a margin of more than four times the synchronizer depth in every clock. The effect of each reset alone is given in the interface document.
+
+After ``rst_core_n`` is released the engine sweeps every table and tracker entry invalid (256 cycles, one entry of each macro per cycle through the wrappers' secondary ports), then raises ``fab_link_up``. For 4,096 core cycles after that it discards every fabric completion and sends no read. The time is the longest completion latency that the switch allows between engines (2.9 us), so a completion for a read sent before the reset cannot meet a reused tag. Posted traffic flows during this time.
+
+Units and pipeline
+------------------
+
+=========================== =========== =================================================================
+unit                        clock       function
+=========================== =========== =================================================================
+``ntb_clock_gen``           core        dividers, align restart, three root muxes
+``ntb_host_rx`` (A, B)      host        receive with two 256-bit segments, credit return, link-up
+``ntb_gearbox_h2c`` (A, B)  host, core  512 bits at 700 MHz to 256 bits at 1.4 GHz; drops empty segments
+``ntb_egress_xlate`` (A, B) core        header parse, window match, LUT and requester ID read, rewrite,
+                                        payload delay line, read side queue, UR for failed reads
+``ntb_np_tracker``          core        512 fabric tags in two 256x64 macros banked by tag parity
+``ntb_replay_log``          core        ``LOG_BANKS`` banks of header and data macros, pointers, flush
+                                        tracking per destination, engine flush reads
+``ntb_merge``               core        one-cycle grant over the sources, tag allocation, fabric credits,
+                                        fabric transmit register
+``ntb_ingress_rx``          core        fabric receive, posted, non-posted, completion and flush queues
+                                        in flops with arrival stamps, credit return, message split,
+                                        zero-length reads answered by the engine
+``ntb_ingress_xlate`` (A,B) core        aperture match, ingress LUT, doorbell retarget, ingress tag table
+``ntb_cpl_router``          core        fabric completions: tracker read, restore, route, log retire
+``ntb_gearbox_c2h`` (A, B)  core, host  256 to 512 bits, packing a TLP into either segment
+``ntb_host_tx`` (A, B)      host        transmit register, host credit totals toward the core
+``ntb_cfg``                 core        configuration messages, registers, table writes, read responses
+``ntb_failover_seq``        core        freeze, hold, drain, swap, capture, replay, resume, restore
+``ntb_mgmt``                mgmt        event ring node, heartbeat timers
+=========================== =========== =================================================================
+
+SRAMs, clock gates, clock muxes and reset synchronizers sit behind the wrappers ``ntb_sram_*``, ``ntb_clock_gate``, ``ntb_clock_mux`` and ``ntb_reset_sync``.
+
+Egress latency
+~~~~~~~~~~~~~~
+
+The architecture fixes two latencies. A header reaches its first fabric beat at most 9 core cycles after the host port capture edge, without contention, and the merge grant completes in one core cycle. The budget, in core cycles:
+
+================================== ======
+step                               cycles
+================================== ======
+host capture and gearbox output    2
+header tap                         1
+window compare                     1
+encode and table address           1
+table read                         1
+rewrite                            1
+merge grant                        1
+fabric transmit register           1
+total                              9
+================================== ======
+
+The header tap reads whichever segment of the captured 512-bit beat carries the start, so a header in segment 1 is not delayed behind segment 0 beyond the one core cycle that the gearbox needs to put out two beats. Payload beats follow the header through a delay line of the same depth as the header path. The testbench measures the worst case, including a segment-1 header behind a tail in segment 0.
+
+Throughput
+~~~~~~~~~~
+
+Each direction carries one 256-bit beat per core cycle, 358 Gb/s. A Gen5 x8 port carries 256 Gb/s of raw data before encoding, so the engine has about 40% of headroom for headers and gaps. The engine reaches full rate only if the credit loops cover their round trips: the host loop is about six host cycles (12 beats), which the 12 data credits cover, and the fabric loop about 14 core cycles, which the 16 data credits cover.
+
+Memories
+--------
+
+============================ ===== =========================================================================
+macro                        count use
+============================ ===== =========================================================================
+``fakeram_256x64``           16    LUT: per side, per direction, per image, two macros of 256 entries
+``fakeram7_256x32``          4     requester ID table, per side and image
+``fakeram_256x64``           2     NP tracker, banked by tag parity, shared by both sides
+``fakeram_256x128``          12    replay log at 4 banks: one header and two data macros per bank
+``fakeram7_64x28``           2     doorbell tables, one per side
+============================ ===== =========================================================================
+
+Each macro is single-ported, so every wrapper has one arbiter with two ports. The primary port (lookups, tracker writes and completion reads, log traffic) is always served. The secondary port takes configuration writes and the reset sweep in a free cycle. After 16 cycles of waiting it asks its owner for one bubble, which the owner gives by leaving the primary port idle for a cycle. A lookup that meets a write to the same entry sees the old value. Each wrapper asserts that the macro never gets two requests in a cycle.
+
+Image selects are one flop per side and direction. A swap flips them at a TLP boundary: each TLP samples the select with its header. Configuration writes into an image that has just been swapped out wait until every pipeline has passed its last read of that image. The 64x28 macro ships no simulation model, so the project keeps its own.
+
+The tracker keeps, per fabric tag, the side, the host ``rid`` and ``tag``, the destination, the log sequence at issue, whether the read is a flush candidate, and a drop mark. Tags are allocated at the merge grant in the bank that the completion router is not reading in that cycle, so a read and a completion never meet on one macro.
+
+Replay log
+----------
+
+The log records the active host's egress posted writes after translation, at the merge, from the cycle in which each beat is sent on the fabric. Banks form one ring, ``LOG_BANKS`` of them (2 to 6, 4 as built). A write takes its sequence number and advances the write pointer only on an end beat that is not nullified, so a cancelled write is never replayed. While the log lacks room for one header and eight beats, the active host's posted writes wait at the merge.
+
+Retirement is per destination, because a read to one host proves nothing about writes to another. The log keeps, for each of the 16 destinations, the sequence of its newest write and the write pointer at the issue of its newest completed flush. A write is covered when a flush to its own destination was issued after it and has completed. The retire pointer moves to the smallest covered point among destinations with uncovered writes, or to the write pointer when none has any.
+
+The engine issues its own zero-length flush reads, in the flush credit class and on the four reserved tags, to each destination with uncovered writes. It does so each time another quarter of the log has filled since the last round, and whenever the oldest uncovered write to a destination has waited ``FLUSH_INTERVAL`` core cycles (1,024 at reset, 731 ns), so that a quiet host's last writes are retired and a later failover cannot replay old data over newer data. Engine flush reads always retire, and the failover walk leaves them alone.
+
+An engine answers a zero-length read that arrives from the fabric itself, once every earlier posted TLP for that host has passed its host port. Flush reads have their own credit class from the merge through the crossbar to the answering engine, so ordinary reads that fill the non-posted queues can never block them, and two engines whose hosts write to each other cannot deadlock on full logs.
+
+Failover
+--------
+
+Failover is started by a FAILOVER event or message, by the active host's reset, or by its heartbeat timer. The sequencer then:
+
+1. freezes the failed side: no credits, its open TLPs discarded or nullified, and its ingress traffic treated as during its reset until it is restored, so traffic for a hung host can never block the surviving one;
+2. holds the standby's new egress traffic at the merge;
+3. drains every translated TLP of the failed side;
+4. swaps the standby's image selects and points the failed side's doorbell windows at the standby;
+5. walks the tracker and reports each outstanding read of the failed side on the event ring, marking it to drop its completion;
+6. replays the log from the retire pointer to the write pointer in order, with ``REPLAY_RID``;
+7. makes the standby active and releases its traffic behind the last replayed write.
+
+Replayed writes can repeat writes that landed but were not yet retired. The flush interval bounds their age.
+
+Sizes and margins
+-----------------
+
+Area and outline
+~~~~~~~~~~~~~~~~
+
+The 36 macros take 31,074 um2 by their LEF sizes (16 x 702.2 + 2 x 702.2 + 4 x 351.1 + 12 x 1,404.5 + 2 x 87.8). The outline is set from the first synthesis at 62% utilization with the macros counted, and an aspect ratio of 1.5 (tall), which gives the two host ports the long edges. The cell area, outline and utilization from synthesis are recorded in the run table.
+
+Pins per edge
+~~~~~~~~~~~~~
+
+============ ================================================= =====
+edge         ports                                             pins
+============ ================================================= =====
+west         host A                                            1,062
+east         host B                                            1,062
+south        fabric port                                       533
+north        event ring, clocks, resets, test and scan         203
+============ ================================================= =====
+
+The host pins use the lower half of their edge on M4 and M6, whose pitches (48 nm and 64 nm) give several thousand tracks over 168 um. The fabric pins use M5 and M7 along the south edge, in bit order of the fabric bus. The north pins reach the logic over the macros on M5 to M7.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps, with 5% derates early and late.
+
+============ ========= ========== =========== ================================================
+interface    clock     in / out   inside      note
+============ ========= ========== =========== ================================================
+host ports   clk_host  500 / 570  928 / 858   port controller adjacent; capture registers at the pins
+fabric port  clk_core  390 / 360  324 / 354   crossbar far away; registers right at the pins
+event ring   clk_mgmt  1290 / 1290 1566 / 1566
+clk_align    clk_core  320        394         registered once, no logic in front
+============ ========= ========== =========== ================================================
+
+Clock trees
+~~~~~~~~~~~
+
+============ =============== ========================================================
+quantity     target          budget
+============ =============== ========================================================
+insertion    clk_core 380 ps root mux, buffered tree; no added delay on this branch
+insertion    divided 450 ps  divider flop (about 50 ps) and the smaller tree
+skew         60 ps per clock
+crossing     60 ps per pair  20 ps between the clocks' mean arrivals and 40 ps of spread
+============ =============== ========================================================
+
+SRAM clock pins stay on the register tree with no planned offset, and each macro input is padded against the macro's 50 ps hold (55 ps with the 10% derate on a typical-only view) by delay cells in the macro's channel.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+For the IR analysis each 256-row macro is taken at 1.5 mW and each 64-row macro at 0.4 mW, 51.8 mW for the 36 macros. The static drop is held to 2% per rail at the block level. At the switch top the drops of the levels add, so the top keeps its own share on top of this block's 2%.
+
+Floorplan
+---------
+
+- Macros stand in columns with their pin edge (left, M4) facing a shared channel of at least 8 um for pin access and hold padding. The twelve log macros stand three high in four centre columns from the north edge down towards the merge. The 22 macros that are 42 um tall (16 LUT, 4 requester ID, 2 tracker) stand four high in three columns on each side against the north corners: side A's tables in the north-west, side B's mirrored in the north-east, the tracker macros in the innermost columns next to the log. The doorbell macros sit at the foot of their side's columns. Macros are flush with the die edge, so no short rows are left beside them.
+- Logic: host A against the west edge below its tables, host B against the east, the merge, fabric port and ingress queues along the south edge in bit order of the fabric bus, configuration and sequencer in the centre below the log.
+- The clock root cluster (dividers and muxes) sits in the logic below the log. ``clk_core`` enters at the north edge centre.
+- Signals route on M1 to M7. Every third M7 track is removed from the block's track grid for the top's buses. Power uses M1 rails, M5 and M6 straps, and M8 and M9 straps that carry the block's supply pins.
+- Scan: 32 chains of at most 1,000 flops, each within one functional clock domain, stitched by placement. No chain ends on a synchronizer's first stage, and the dividers and the ``clk_align`` register stay off the chains.
