@@ -25,7 +25,7 @@ port            dir   width  function
 ``scan_out``    out   32     scan chain outputs, 0 while ``test_mode`` is 0
 =============== ===== ====== ==========================================================
 
-``clk_host`` (divide by 2) and ``clk_mgmt`` (divide by 4) are made inside the block. Their rising edges coincide with a rising edge of ``clk_core``. A one-cycle pulse on ``clk_align`` restarts both dividers so that the next ``clk_core`` rising edge after the registered pulse is a rising edge of both divided clocks. The switch pulses ``clk_align`` at least once after power-up while every reset is asserted, and repeats it at the same phase whenever it realigns the port controllers. ``test_mode`` changes only while the clocks are stopped.
+``clk_host`` (divide by 2) and ``clk_mgmt`` (divide by 4) are made inside the block. Their rising edges coincide with a rising edge of ``clk_core``. A one-cycle pulse on ``clk_align`` restarts both dividers so that the next ``clk_core`` rising edge after the registered pulse is a rising edge of both divided clocks. The switch pulses ``clk_align`` at least once after power-up while every reset is asserted, and repeats it at the same phase whenever it realigns the port controllers. A pulse at the same phase changes nothing. A pulse that moves the phase can leave a divided clock high through the restart edge, which stretches one high time (a ``clk_mgmt`` period can last three core cycles once) and never shortens one, so the switch moves the phase only while the resets are asserted. ``test_mode`` changes only while the clocks are stopped.
 
 Host ports (A west, B east)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
