@@ -104,7 +104,7 @@ The header tap reads whichever segment of the captured 512-bit beat carries the 
 Throughput
 ~~~~~~~~~~
 
-Each direction carries one 256-bit beat per core cycle, 358 Gb/s. A Gen5 x8 port carries 256 Gb/s of raw data before encoding, so the engine has about 40% of headroom for headers and gaps. The engine reaches full rate only if the credit loops cover their round trips: the host loop is about six host cycles (12 beats), which the 12 data credits cover, and the fabric loop about 14 core cycles, which the 16 data credits cover.
+Each direction carries one 256-bit beat per core cycle, 358 Gb/s. A Gen5 x8 port carries 256 Gb/s of raw data before encoding, so the engine has about 40% of headroom for headers and gaps. The engine reaches full rate only if the credit loops cover their round trips: the host loop is about three host cycles (6 beats), which the 8 data credits cover, and the fabric loop about 10 core cycles, which the 12 data credits cover. Every credit is backed by a buffer entry in flops, so these numbers set most of the block's flop count, and they are held to what the loops need.
 
 Memories
 --------
