@@ -60,4 +60,152 @@ package ntb_pkg;
   localparam logic [7:0] EVT_FAILOVER_DONE = 8'h82;
   localparam logic [7:0] EVT_HEARTBEAT_LOST = 8'h83;
 
+  // CORE UNITS: ntb_merge, ntb_replay_log, ntb_np_tracker, ntb_ingress_*, ntb_cfg, ntb_failover_seq
+  localparam int SOURCES = 8;              // merge sources
+  localparam int SRC_A = 0;
+  localparam int SRC_A_NP = 1;
+  localparam int SRC_B = 2;
+  localparam int SRC_B_NP = 3;
+  localparam int SRC_REPLAY = 4;
+  localparam int SRC_ENGINE_CPL = 5;
+  localparam int SRC_READ_DATA = 6;
+  localparam int SRC_FLUSH = 7;
+
+  localparam logic [1:0] CLASS_P = 2'd0;
+  localparam logic [1:0] CLASS_NP = 2'd1;
+  localparam logic [1:0] CLASS_CPL = 2'd2;
+  localparam logic [1:0] CLASS_FL = 2'd3;
+
+  localparam logic [2:0] STEP_IDLE = 3'd0;
+  localparam logic [2:0] STEP_FREEZE = 3'd1;
+  localparam logic [2:0] STEP_HOLD = 3'd2;
+  localparam logic [2:0] STEP_DRAIN = 3'd3;
+  localparam logic [2:0] STEP_SWAP = 3'd4;
+  localparam logic [2:0] STEP_CAPTURE = 3'd5;
+  localparam logic [2:0] STEP_REPLAY = 3'd6;
+  localparam logic [2:0] STEP_RESUME = 3'd7;
+
+  localparam logic [1:0] TABLE_LUT = 2'd0;
+  localparam logic [1:0] TABLE_RID = 2'd1;
+  localparam logic [1:0] TABLE_DOORBELL = 2'd2;
+
+  localparam logic [15:0] REG_CONTROL = 16'h000;
+  localparam logic [15:0] REG_ENG_RID = 16'h001;
+  localparam logic [15:0] REG_HOST_RID = 16'h002;
+  localparam logic [15:0] REG_DB_BASE_A = 16'h003;
+  localparam logic [15:0] REG_DB_BASE_B = 16'h004;
+  localparam logic [15:0] REG_FLUSH_INTERVAL = 16'h005;
+  localparam logic [15:0] REG_HEARTBEAT_LIMIT = 16'h006;
+  localparam logic [15:0] REG_IMAGE_SELECT = 16'h007;
+  localparam logic [15:0] REG_LOG_STATUS = 16'h008;
+  localparam logic [15:0] REG_DROP_COUNT = 16'h009;
+  localparam logic [15:0] REG_EGRESS_WINDOW = 16'h100;   // 0x100 to 0x10f
+  localparam logic [15:0] REG_INGRESS_WINDOW = 16'h120;  // 0x120 to 0x12f
+
+  localparam int SEQ_BITS = 16;            // replay log sequence numbers
+  localparam int STAMP_BITS = 8;           // ingress posted counters
+
+  // Ingress ordering state carried by every non-posted request and completion
+  typedef struct packed {
+    logic [STAMP_BITS-1:0] ahead;          // posted TLPs that arrived ahead of it
+    logic resolved;                        // every one of them has a side
+    logic [STAMP_BITS-1:0] mark_a;         // posted TLPs for side A ahead of it
+    logic [STAMP_BITS-1:0] mark_b;
+    logic ready_a;                         // all of them sent to host A
+    logic ready_b;
+  } order_t;
+
+  // Ingress posted progress seen by every holder of an order_t
+  typedef struct packed {
+    logic [STAMP_BITS-1:0] resolved;       // posted TLPs past the side decision
+    logic [STAMP_BITS-1:0] assigned_a;     // of those, sent towards side A
+    logic [STAMP_BITS-1:0] assigned_b;
+    logic [STAMP_BITS-1:0] sent_a;         // posted TLPs finished at host A
+    logic [STAMP_BITS-1:0] sent_b;
+  } progress_t;
+
+  function automatic logic [3:0] data_beats(input logic [6:0] len);
+    logic [7:0] sum;
+    sum = {1'b0, len} + 8'd7;
+    return sum[6:3];
+  endfunction
+
+  function automatic logic stamp_reached(input logic [STAMP_BITS-1:0] now, input logic [STAMP_BITS-1:0] mark);
+    logic [STAMP_BITS-1:0] diff;
+    diff = now - mark;
+    return !diff[STAMP_BITS-1];
+  endfunction
+
+  function automatic order_t order_new(input logic [STAMP_BITS-1:0] ahead);
+    order_t order;
+    order.ahead = ahead;
+    order.resolved = 1'b0;
+    order.mark_a = '0;
+    order.mark_b = '0;
+    order.ready_a = 1'b0;
+    order.ready_b = 1'b0;
+    return order;
+  endfunction
+
+  // The side marks are taken in one cycle and compared in the next, to keep each step short.
+  function automatic order_t order_update(input order_t order, input progress_t progress);
+    order_t next;
+    next = order;
+    if (!order.resolved && progress.resolved == order.ahead) begin
+      next.resolved = 1'b1;
+      next.mark_a = progress.assigned_a;
+      next.mark_b = progress.assigned_b;
+    end
+    if (order.resolved && stamp_reached(progress.sent_a, order.mark_a)) begin
+      next.ready_a = 1'b1;
+    end
+    if (order.resolved && stamp_reached(progress.sent_b, order.mark_b)) begin
+      next.ready_b = 1'b1;
+    end
+    return next;
+  endfunction
+
+  function automatic order_t order_free();
+    order_t order;
+    order = '0;
+    order.resolved = 1'b1;
+    order.ready_a = 1'b1;
+    order.ready_b = 1'b1;
+    return order;
+  endfunction
+
+  // Window sizes below 18 act as 18, because the base register holds bits 63:18 only.
+  function automatic logic [5:0] window_clamp(input logic [5:0] size);
+    return (size < 6'd18) ? 6'd18 : size;
+  endfunction
+
+  // Address bits 63:18 that take part in the match of a window of this size.
+  function automatic logic [63:18] window_match_mask(input logic [5:0] size);
+    logic [63:18] mask;
+    for (int i = 18; i < 64; i++) begin
+      mask[i] = 6'(i) >= window_clamp(size);
+    end
+    return mask;
+  endfunction
+
+  function automatic logic window_hit(input logic [63:0] address, input logic enable, input logic [63:18] mask,
+                                      input logic [63:18] base);
+    return enable && (((address[63:18] ^ base) & mask) == '0);
+  endfunction
+
+  function automatic logic [5:0] window_segment(input logic [63:0] address, input logic [5:0] size);
+    logic [63:0] shifted;
+    shifted = address >> (size - 6'd6);
+    return shifted[5:0];
+  endfunction
+
+  // Address bits kept from the request: those below the segment size.
+  function automatic logic [63:12] window_keep(input logic [5:0] size);
+    logic [63:12] keep;
+    for (int i = 12; i < 64; i++) begin
+      keep[i] = 7'(i) < ({1'b0, size} - 7'd6);
+    end
+    return keep;
+  endfunction
+
 endpackage

@@ -1,0 +1,670 @@
+// Egress translation of one host side: window match, table lookup, header rewrite and read queue.
+module ntb_egress_xlate
+  import ntb_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic rst_table_n,
+
+  // host to core beats
+  input  logic egr_valid,
+  input  logic egr_sop,
+  input  logic egr_eop,
+  input  logic egr_nullify,
+  input  logic [BEAT_BITS-1:0] egr_data,
+  output logic egr_ready,
+
+  // configuration
+  input  logic [WINDOWS-1:0] window_enable,
+  input  logic [WINDOWS-1:0][5:0] window_size,
+  input  logic [WINDOWS-1:0][63:18] window_base,
+  input  logic [WINDOWS-1:0][63:18] window_mask,
+  input  logic image,
+  input  logic [15:0] eng_rid,
+
+  // table writes: LUT macro index is image * 2 + index bit 8, RID macro index is the image
+  input  logic [3:0] lut_write_req,
+  input  logic [1:0] rid_write_req,
+  input  logic [7:0] write_addr,
+  input  logic [63:0] write_data,
+  output logic [3:0] lut_write_ack,
+  output logic [1:0] rid_write_ack,
+
+  // ingress tag table of this side
+  output logic tag_lookup,
+  output logic [5:0] tag_index,
+  input  logic tag_open,
+  input  logic [15:0] tag_rid,
+  input  logic [9:0] tag_tag,
+  output logic tag_release,
+  output logic [5:0] tag_release_index,
+
+  // posted writes and completions to the merge
+  output logic stream_valid,
+  output logic stream_sop,
+  output logic stream_eop,
+  output logic stream_nullify,
+  output logic [BEAT_BITS-1:0] stream_data,
+  output logic stream_posted,
+  output logic [3:0] stream_beats,
+  output logic [3:0] stream_dest,
+  input  logic stream_pop,
+  input  logic stream_granted,
+
+  // reads to the merge
+  output logic np_valid,
+  output logic [HDR_BITS-1:0] np_header,
+  output logic np_flush,
+  output logic np_ordered,
+  output logic [15:0] np_host_rid,
+  output logic [9:0] np_host_tag,
+  output logic [3:0] np_dest,
+  input  logic np_pop,
+
+  // unsupported request completions back to the host
+  output logic ur_valid,
+  output logic [HDR_BITS-1:0] ur_header,
+  input  logic ur_pop,
+
+  output logic drop,
+  output logic busy
+);
+
+  localparam int STREAM_DEPTH = 8;
+  localparam int READ_DEPTH = 7;
+
+  // ACCEPT
+  logic [3:0] stage_valid;
+  logic [3:0] stage_read;
+  logic s4_valid;
+  logic s4_read;
+  logic [2:0] inflight;
+  logic [2:0] inflight_reads;
+  logic [3:0] stream_count;
+  logic [2:0] read_count;
+  logic [3:0] starved;
+  logic [1:0] rid_starved;
+  logic [2:0] bubble_wait;
+  logic bubble;
+  logic accept;
+
+  always_comb begin
+    inflight = '0;
+    inflight_reads = '0;
+    for (int s = 0; s < 4; s++) begin
+      inflight = inflight + 3'(stage_valid[s]);
+      inflight_reads = inflight_reads + 3'(stage_read[s]);
+    end
+    inflight = inflight + 3'(s4_valid);
+    inflight_reads = inflight_reads + 3'(s4_read);
+  end
+
+  // A table write that has waited 16 cycles gets a free lookup slot: no header enters for one cycle.
+  assign bubble = ((starved != '0) || (rid_starved != '0)) && bubble_wait == '0;
+
+  assign egr_ready = (4'(stream_count) + 4'(inflight) < 4'(STREAM_DEPTH))
+                     && (3'(read_count) + inflight_reads < 3'(READ_DEPTH))
+                     && !bubble;
+  assign accept = egr_valid && egr_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bubble_wait <= '0;
+    end else if (bubble) begin
+      bubble_wait <= 3'd4;
+    end else if (bubble_wait != '0) begin
+      bubble_wait <= bubble_wait - 3'd1;
+    end
+  end
+
+  // S1: WINDOW COMPARE
+  logic s1_sop;
+  logic s1_eop;
+  logic s1_nullify;
+  logic [BEAT_BITS-1:0] s1_data;
+  logic [WINDOWS-1:0] s1_hit;
+  logic [WINDOWS-1:0] compare_hit;
+
+  always_comb begin
+    for (int w = 0; w < WINDOWS; w++) begin
+      compare_hit[w] = window_hit(egr_data[H_ADDR_LSB +: 64], window_enable[w], window_mask[w], window_base[w]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid[0] <= 1'b0;
+      stage_read[0] <= 1'b0;
+    end else begin
+      stage_valid[0] <= accept;
+      stage_read[0] <= accept && egr_sop && egr_data[2:0] == TYPE_MRD;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_sop <= egr_sop;
+    s1_eop <= egr_eop;
+    s1_nullify <= egr_nullify;
+    s1_data <= egr_data;
+    s1_hit <= compare_hit;
+  end
+
+  // S2: LOWEST MATCHING WINDOW
+  logic s2_sop;
+  logic s2_eop;
+  logic s2_nullify;
+  logic [BEAT_BITS-1:0] s2_data;
+  logic s2_hit;
+  logic [2:0] s2_window;
+  logic [5:0] s2_size;
+  logic [2:0] first_window;
+
+  always_comb begin
+    first_window = '0;
+    for (int w = WINDOWS - 1; w >= 0; w--) begin
+      if (s1_hit[w]) begin
+        first_window = 3'(w);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid[1] <= 1'b0;
+      stage_read[1] <= 1'b0;
+    end else begin
+      stage_valid[1] <= stage_valid[0];
+      stage_read[1] <= stage_read[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_sop <= s1_sop;
+    s2_eop <= s1_eop;
+    s2_nullify <= s1_nullify;
+    s2_data <= s1_data;
+    s2_hit <= s1_hit != '0;
+    s2_window <= first_window;
+    s2_size <= window_clamp(window_size[first_window]);
+  end
+
+  // S3: TABLE ADDRESS
+  logic s3_sop;
+  logic s3_eop;
+  logic s3_nullify;
+  logic [BEAT_BITS-1:0] s3_data;
+  logic s3_hit;
+  logic [63:12] s3_keep;
+  logic s3_lut_req;
+  logic [1:0] s3_lut_macro;
+  logic [7:0] s3_lut_addr;
+  logic s3_rid_req;
+  logic s3_rid_image;
+  logic [7:0] s3_rid_addr;
+  logic s2_request;
+  logic [2:0] s2_type;
+
+  assign s2_type = s2_data[H_TYPE_LSB +: 3];
+  assign s2_request = stage_valid[1] && s2_sop && (s2_type == TYPE_MWR || s2_type == TYPE_MRD);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid[2] <= 1'b0;
+      stage_read[2] <= 1'b0;
+      s3_lut_req <= 1'b0;
+      s3_rid_req <= 1'b0;
+    end else begin
+      stage_valid[2] <= stage_valid[1];
+      stage_read[2] <= stage_read[1];
+      s3_lut_req <= s2_request && s2_hit;
+      s3_rid_req <= s2_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_sop <= s2_sop;
+    s3_eop <= s2_eop;
+    s3_nullify <= s2_nullify;
+    s3_data <= s2_data;
+    s3_hit <= s2_hit;
+    s3_keep <= window_keep(s2_size);
+    s3_lut_macro <= {image, s2_window[2]};
+    s3_lut_addr <= {s2_window[1:0], window_segment(s2_data[H_ADDR_LSB +: 64], s2_size)};
+    s3_rid_image <= image;
+    s3_rid_addr <= s2_data[H_RID_LSB +: 8];
+  end
+
+  assign tag_lookup = stage_valid[2] && s3_sop && (s3_data[H_TYPE_LSB +: 3] == TYPE_CPL || s3_data[H_TYPE_LSB +: 3] == TYPE_CPLD);
+  assign tag_index = s3_data[H_TAG_LSB +: 6];
+
+  // S4: TABLE DATA
+  logic s4_sop;
+  logic s4_eop;
+  logic s4_nullify;
+  logic [BEAT_BITS-1:0] s4_data;
+  logic s4_hit;
+  logic [63:12] s4_keep;
+  logic [63:0] s4_lut;
+  logic [31:0] s4_rid;
+  logic s4_tag_open;
+  logic [15:0] s4_tag_rid;
+  logic [9:0] s4_tag_tag;
+  logic [63:0] lut_read [4];
+  logic [31:0] rid_read [2];
+  logic [1:0] lut_macro_last;
+  logic rid_image_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid[3] <= 1'b0;
+      stage_read[3] <= 1'b0;
+    end else begin
+      stage_valid[3] <= stage_valid[2];
+      stage_read[3] <= stage_read[2];
+    end
+  end
+
+  // The macros sample the S3 address at the edge that loads this wait stage, and their data is registered
+  // into S4 one cycle later.
+  logic [BEAT_BITS-1:0] wait_data;
+  logic wait_sop;
+  logic wait_eop;
+  logic wait_nullify;
+  logic wait_hit;
+  logic [63:12] wait_keep;
+  logic wait_tag_open;
+  logic [15:0] wait_tag_rid;
+  logic [9:0] wait_tag_tag;
+
+  always_ff @(posedge clk) begin
+    lut_macro_last <= s3_lut_macro;
+    rid_image_last <= s3_rid_image;
+    wait_sop <= s3_sop;
+    wait_eop <= s3_eop;
+    wait_nullify <= s3_nullify;
+    wait_data <= s3_data;
+    wait_hit <= s3_hit;
+    wait_keep <= s3_keep;
+    wait_tag_open <= tag_open && s3_data[H_TAG_LSB + 6 +: 4] == 4'd0;
+    wait_tag_rid <= tag_rid;
+    wait_tag_tag <= tag_tag;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s4_valid <= 1'b0;
+      s4_read <= 1'b0;
+    end else begin
+      s4_valid <= stage_valid[3];
+      s4_read <= stage_read[3];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_sop <= wait_sop;
+    s4_eop <= wait_eop;
+    s4_nullify <= wait_nullify;
+    s4_data <= wait_data;
+    s4_hit <= wait_hit;
+    s4_keep <= wait_keep;
+    s4_lut <= lut_read[lut_macro_last];
+    s4_rid <= rid_read[rid_image_last];
+    s4_tag_open <= wait_tag_open;
+    s4_tag_rid <= wait_tag_rid;
+    s4_tag_tag <= wait_tag_tag;
+  end
+
+  // REWRITE AND ROUTE
+  logic [2:0] s4_type;
+  logic [6:0] s4_len;
+  logic translated;
+  logic [63:0] translated_address;
+  logic [HDR_BITS-1:0] rewritten;
+  logic [HDR_BITS-1:0] restored;
+  logic [HDR_BITS-1:0] unsupported;
+  logic final_completion;
+  assign s4_type = s4_data[H_TYPE_LSB +: 3];
+  assign s4_len = s4_data[H_LEN_LSB +: 7];
+  assign translated = s4_hit && s4_lut[0] && s4_rid[16];
+  assign translated_address = {(s4_data[127:76] & s4_keep) | (s4_lut[63:12] & ~s4_keep), s4_data[75:64]};
+
+  always_comb begin
+    rewritten = s4_data[127:0];
+    rewritten[H_RID_LSB +: 16] = s4_rid[15:0];
+    rewritten[H_ADDR_LSB +: 64] = translated_address;
+
+    restored = s4_data[127:0];
+    restored[H_RID_LSB +: 16] = s4_tag_rid;
+    restored[H_TAG_LSB +: 10] = s4_tag_tag;
+    restored[H_CID_LSB +: 16] = eng_rid;
+
+    unsupported = '0;
+    unsupported[H_TYPE_LSB +: 3] = TYPE_CPL;
+    unsupported[H_RID_LSB +: 16] = s4_data[H_RID_LSB +: 16];
+    unsupported[H_TAG_LSB +: 10] = s4_data[H_TAG_LSB +: 10];
+    unsupported[H_STATUS_LSB +: 3] = STATUS_UR;
+    unsupported[H_CID_LSB +: 16] = eng_rid;
+  end
+
+  // A completion is final when it has no data or returns the last bytes.
+  assign final_completion = s4_type == TYPE_CPL || (s4_data[H_BYTE_COUNT_LSB +: 12] <= {3'b0, s4_len, 2'b00});
+
+  // TLP STATE ACROSS PAYLOAD BEATS
+  // A TLP whose payload does not match its length is ended nullified and counted, and the rest of it is
+  // discarded. A discarded TLP is counted at its end unless the host nullified it.
+  logic open_tlp;
+  logic forwarding;
+  logic drop_pending;
+  logic [3:0] expected_beats;
+  logic [3:0] seen_beats;
+  logic completion_open;
+  logic [5:0] completion_tag;
+  logic completion_final;
+
+  logic push_stream;
+  logic push_read;
+  logic push_failed;
+  logic [267:0] stream_entry;
+  logic out_sop;
+  logic out_eop;
+  logic out_nullify;
+  logic [BEAT_BITS-1:0] out_data;
+  logic out_posted;
+  logic [3:0] out_beats;
+  logic [3:0] out_dest;
+  logic drop_now;
+  logic release_now;
+  logic header_ok;
+  logic last_expected;
+  logic next_forwarding;
+  logic next_drop_pending;
+
+  assign last_expected = seen_beats + 4'd1 == expected_beats;
+
+  always_comb begin
+    push_stream = 1'b0;
+    push_read = 1'b0;
+    push_failed = 1'b0;
+    out_sop = 1'b0;
+    out_eop = s4_eop;
+    out_nullify = s4_nullify;
+    out_data = s4_data;
+    out_posted = s4_type == TYPE_MWR;
+    out_beats = data_beats(s4_len);
+    out_dest = s4_lut[4:1];
+    drop_now = 1'b0;
+    release_now = 1'b0;
+    header_ok = 1'b0;
+    next_forwarding = forwarding;
+    next_drop_pending = drop_pending;
+
+    if (s4_valid && s4_sop) begin
+      out_sop = 1'b1;
+      next_forwarding = 1'b0;
+      next_drop_pending = 1'b0;
+      case (s4_type)
+        TYPE_MWR: begin
+          header_ok = translated && s4_len != 7'd0 && s4_len <= 7'd64;
+          out_data = {128'b0, rewritten};
+        end
+        TYPE_CPL, TYPE_CPLD: begin
+          header_ok = s4_tag_open && s4_len <= 7'd64;
+          out_data = {128'b0, restored};
+        end
+        default: begin
+          header_ok = 1'b0;
+        end
+      endcase
+
+      if (s4_type == TYPE_MRD && s4_eop) begin
+        // a nullified read is dropped silently
+        push_read = !s4_nullify && translated;
+        push_failed = !s4_nullify && !translated;
+      end else if (header_ok) begin
+        push_stream = 1'b1;
+        if (out_beats == 4'd0) begin
+          if (!s4_eop) begin
+            out_eop = 1'b1;
+            out_nullify = 1'b1;
+            drop_now = 1'b1;
+          end
+          release_now = !out_posted && s4_eop && !s4_nullify && final_completion;
+        end else if (s4_eop) begin
+          out_nullify = 1'b1;
+          drop_now = !s4_nullify;
+        end else begin
+          next_forwarding = 1'b1;
+        end
+      end else if (s4_eop) begin
+        drop_now = !s4_nullify;
+      end else begin
+        next_drop_pending = 1'b1;
+      end
+    end else if (s4_valid && open_tlp) begin
+      if (forwarding) begin
+        push_stream = 1'b1;
+        if (s4_eop && !last_expected) begin
+          out_nullify = 1'b1;
+          drop_now = !s4_nullify;
+        end else if (!s4_eop && last_expected) begin
+          out_eop = 1'b1;
+          out_nullify = 1'b1;
+          drop_now = 1'b1;
+        end
+        if (out_eop) begin
+          next_forwarding = 1'b0;
+        end
+        release_now = completion_open && completion_final && s4_eop && last_expected && !s4_nullify;
+      end else if (s4_eop) begin
+        drop_now = drop_pending && !s4_nullify;
+        next_drop_pending = 1'b0;
+      end
+    end
+  end
+
+  assign stream_entry = {out_sop, out_eop, out_nullify, out_posted, out_beats, out_dest, out_data};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_tlp <= 1'b0;
+      forwarding <= 1'b0;
+      drop_pending <= 1'b0;
+      expected_beats <= '0;
+      seen_beats <= '0;
+      completion_open <= 1'b0;
+      completion_final <= 1'b0;
+      completion_tag <= '0;
+    end else if (s4_valid) begin
+      forwarding <= next_forwarding;
+      drop_pending <= next_drop_pending;
+      if (s4_sop) begin
+        open_tlp <= !s4_eop;
+        expected_beats <= out_beats;
+        seen_beats <= '0;
+        completion_open <= !out_posted && header_ok;
+        completion_final <= final_completion;
+        completion_tag <= s4_data[H_TAG_LSB +: 6];
+      end else if (open_tlp) begin
+        open_tlp <= !s4_eop;
+        if (seen_beats != 4'hf) begin
+          seen_beats <= seen_beats + 4'd1;
+        end
+      end
+    end
+  end
+
+  assign drop = drop_now;
+  assign tag_release = release_now;
+  assign tag_release_index = s4_sop ? s4_data[H_TAG_LSB +: 6] : completion_tag;
+
+  // STREAM QUEUE
+  logic [267:0] stream_head;
+  logic [3:0] stream_fill;
+
+  ntb_fifo #(.WIDTH(268), .DEPTH(STREAM_DEPTH)) u_stream (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(push_stream),
+    .push_data(stream_entry),
+    .pop(stream_pop),
+    .head_valid(stream_valid),
+    .head_data(stream_head),
+    .count(stream_fill)
+  );
+
+  assign stream_count = stream_fill;
+  assign stream_sop = stream_head[267];
+  assign stream_eop = stream_head[266];
+  assign stream_nullify = stream_head[265];
+  assign stream_posted = stream_head[264];
+  assign stream_beats = stream_head[263:260];
+  assign stream_dest = stream_head[259:256];
+  assign stream_data = stream_head[255:0];
+
+  // READ QUEUE
+  // Shift register: entry 0 is the head. Each entry counts the stream TLPs still ahead of it.
+  typedef struct packed {
+    logic failed;
+    logic flush;
+    logic [3:0] dest;
+    logic [15:0] host_rid;
+    logic [9:0] host_tag;
+    logic [3:0] ahead;
+    logic [HDR_BITS-1:0] header;
+  } read_entry_t;
+
+  read_entry_t read_queue [READ_DEPTH];
+  logic [READ_DEPTH-1:0] read_valid;
+  logic [3:0] stream_ahead;
+  logic read_pop;
+  logic failed_move;
+  read_entry_t new_read;
+  logic [2:0] write_slot;
+  logic ur_room;
+  logic [1:0] ur_count;
+
+  always_comb begin
+    new_read.failed = push_failed;
+    new_read.flush = s4_len == 7'd0;
+    new_read.dest = s4_lut[4:1];
+    new_read.host_rid = s4_data[H_RID_LSB +: 16];
+    new_read.host_tag = s4_data[H_TAG_LSB +: 10];
+    new_read.ahead = stream_ahead - 4'(stream_granted);
+    new_read.header = push_failed ? unsupported : rewritten;
+  end
+
+  assign failed_move = read_valid[0] && read_queue[0].failed && ur_room;
+  assign read_pop = np_pop || failed_move;
+
+  always_comb begin
+    read_count = '0;
+    for (int e = 0; e < READ_DEPTH; e++) begin
+      read_count = read_count + 3'(read_valid[e]);
+    end
+    write_slot = read_count - 3'(read_pop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+    end else begin
+      for (int e = 0; e < READ_DEPTH; e++) begin
+        if (read_pop) begin
+          read_valid[e] <= (e < READ_DEPTH - 1) ? read_valid[e + 1] : 1'b0;
+        end
+        if ((push_read || push_failed) && write_slot == 3'(e)) begin
+          read_valid[e] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < READ_DEPTH; e++) begin
+      if (read_pop && e < READ_DEPTH - 1) begin
+        read_queue[e] <= read_queue[e + 1];
+        if (stream_granted && read_queue[e + 1].ahead != 4'd0) begin
+          read_queue[e].ahead <= read_queue[e + 1].ahead - 4'd1;
+        end
+      end else if (stream_granted && read_queue[e].ahead != 4'd0) begin
+        read_queue[e].ahead <= read_queue[e].ahead - 4'd1;
+      end
+      if ((push_read || push_failed) && write_slot == 3'(e)) begin
+        read_queue[e] <= new_read;
+      end
+    end
+  end
+
+  // stream TLPs queued and not yet granted
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_ahead <= '0;
+    end else begin
+      stream_ahead <= stream_ahead + 4'(push_stream && out_sop) - 4'(stream_granted);
+    end
+  end
+
+  assign np_valid = read_valid[0] && !read_queue[0].failed;
+  assign np_header = read_queue[0].header;
+  assign np_flush = read_queue[0].flush;
+  assign np_ordered = read_queue[0].ahead == 4'd0;
+  assign np_host_rid = read_queue[0].host_rid;
+  assign np_host_tag = read_queue[0].host_tag;
+  assign np_dest = read_queue[0].dest;
+
+  // UNSUPPORTED REQUEST QUEUE
+
+  assign ur_room = ur_count < 2'd2;
+
+  ntb_fifo #(.WIDTH(HDR_BITS), .DEPTH(2)) u_unsupported (
+    .clk(clk),
+    .rst_n(rst_n),
+    .push(failed_move),
+    .push_data(read_queue[0].header),
+    .pop(ur_pop),
+    .head_valid(ur_valid),
+    .head_data(ur_header),
+    .count(ur_count)
+  );
+
+  assign busy = (stage_valid != '0) || s4_valid || open_tlp || stream_valid || (read_valid != '0)
+                || ur_valid;
+
+  // TABLE MACROS
+  generate
+    for (genvar m = 0; m < 4; m++) begin : g_lut
+      ntb_sram_256x64 u_lut (
+        .clk(clk),
+        .rst_n(rst_table_n),
+        .pri_req(s3_lut_req && s3_lut_macro == 2'(m)),
+        .pri_we(1'b0),
+        .pri_addr(s3_lut_addr),
+        .pri_wdata(64'd0),
+        .sec_req(lut_write_req[m]),
+        .sec_addr(write_addr),
+        .sec_wdata(write_data),
+        .sec_ack(lut_write_ack[m]),
+        .sec_starved(starved[m]),
+        .rd_data(lut_read[m])
+      );
+    end
+
+    for (genvar m = 0; m < 2; m++) begin : g_rid
+      ntb_sram_256x32 u_rid (
+        .clk(clk),
+        .rst_n(rst_table_n),
+        .pri_req(s3_rid_req && s3_rid_image == 1'(m)),
+        .pri_we(1'b0),
+        .pri_addr(s3_rid_addr),
+        .pri_wdata(32'd0),
+        .sec_req(rid_write_req[m]),
+        .sec_addr(write_addr),
+        .sec_wdata(write_data[31:0]),
+        .sec_ack(rid_write_ack[m]),
+        .sec_starved(rid_starved[m]),
+        .rd_data(rid_read[m])
+      );
+    end
+  endgenerate
+
+endmodule

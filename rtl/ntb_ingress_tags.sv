@@ -1,0 +1,138 @@
+// Ingress tag table of one side: 64 fabric reads open at the host, kept in flops.
+module ntb_ingress_tags (
+  input  logic clk,
+  input  logic rst_n,
+
+  // allocation by the host output unit
+  output logic free_valid,
+  output logic [5:0] free_index,
+  input  logic alloc_valid,
+  input  logic [5:0] alloc_index,
+  input  logic [15:0] alloc_rid,
+  input  logic [9:0] alloc_tag,
+
+  // completions from the host
+  input  logic lookup_valid,
+  input  logic [5:0] lookup_index,
+  output logic lookup_open,
+  output logic [15:0] lookup_rid,
+  output logic [9:0] lookup_tag,
+  input  logic release_valid,
+  input  logic [5:0] release_index,
+
+  // reads still open when the side goes down are answered with UR
+  input  logic down,
+  output logic ur_valid,
+  output logic [15:0] ur_rid,
+  output logic [9:0] ur_tag,
+  input  logic ur_ready
+);
+
+  logic [63:0] open;
+  logic [63:0] owed;
+  logic [15:0] rid [64];
+  logic [9:0] tag [64];
+
+  logic candidate_valid;
+  logic [5:0] candidate;
+  logic owed_valid;
+  logic [5:0] owed_index;
+  logic alloc_last;
+  logic send_last;
+  logic send;
+  logic walk_read;
+  logic [5:0] read_index;
+  logic [5:0] ur_index;
+
+  // The walk reads through the lookup port in cycles without a host completion.
+  assign walk_read = owed_valid && !send_last && !ur_valid && !lookup_valid;
+  assign read_index = walk_read ? owed_index : lookup_index;
+  assign send = ur_valid && ur_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open <= '0;
+      owed <= '0;
+      alloc_last <= 1'b0;
+      send_last <= 1'b0;
+      ur_valid <= 1'b0;
+    end else begin
+      alloc_last <= alloc_valid;
+      send_last <= send;
+      if (walk_read) begin
+        ur_valid <= 1'b1;
+      end else if (send) begin
+        ur_valid <= 1'b0;
+      end
+      if (down) begin
+        owed <= owed | open;
+      end
+      if (release_valid && !owed[release_index]) begin
+        open[release_index] <= 1'b0;
+      end
+      if (send) begin
+        open[ur_index] <= 1'b0;
+        owed[ur_index] <= 1'b0;
+      end
+      if (alloc_valid) begin
+        open[alloc_index] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_read) begin
+      ur_index <= owed_index;
+      ur_rid <= rid[read_index];
+      ur_tag <= tag[read_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      rid[alloc_index] <= alloc_rid;
+      tag[alloc_index] <= alloc_tag;
+    end
+  end
+
+  // LOWEST FREE AND LOWEST OWED ENTRY
+  // Both are one cycle old, so each is withheld in the cycle after it was used.
+  logic free_found;
+  logic [5:0] free_first;
+  logic owed_found;
+  logic [5:0] owed_first;
+
+  ntb_first_one #(.WIDTH(64)) u_free (
+    .bits(~open),
+    .found(free_found),
+    .index(free_first)
+  );
+
+  ntb_first_one #(.WIDTH(64)) u_owed (
+    .bits(owed),
+    .found(owed_found),
+    .index(owed_first)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_valid <= 1'b0;
+      candidate <= '0;
+      owed_valid <= 1'b0;
+      owed_index <= '0;
+    end else begin
+      candidate_valid <= free_found;
+      candidate <= free_first;
+      owed_valid <= owed_found;
+      owed_index <= owed_first;
+    end
+  end
+
+  assign free_valid = candidate_valid && !alloc_last;
+  assign free_index = candidate;
+
+  assign lookup_open = open[lookup_index] && !owed[lookup_index];
+  assign lookup_rid = rid[read_index];
+  assign lookup_tag = tag[read_index];
+
+endmodule

@@ -1,0 +1,941 @@
+// Replay log of the active host's posted writes, with flush tracking per destination and replay.
+module ntb_replay_log
+  import ntb_pkg::*;
+#(
+  parameter int LOG_BANKS = 4
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+
+  // beat in the fabric transmit register
+  input  logic tx_valid,
+  input  logic tx_sop,
+  input  logic tx_eop,
+  input  logic tx_nullify,
+  input  logic [BEAT_BITS-1:0] tx_data,
+  input  logic tx_logged,
+  input  logic [3:0] tx_dest,
+  input  logic [2:0] tx_source,
+  input  logic grant_write,
+  input  logic [3:0] grant_write_beats,
+  output logic log_room,
+  output logic [SEQ_BITS-1:0] snapshot_seq,
+  output logic [SEQ_BITS-1:0] snapshot_data,
+  output logic busy,
+
+  // flush results
+  input  logic cover_valid,
+  input  logic [3:0] cover_dest,
+  input  logic [SEQ_BITS-1:0] cover_seq,
+  input  logic [SEQ_BITS-1:0] cover_data,
+  input  logic flush_done_valid,
+  input  logic [1:0] flush_done_index,
+  input  logic flush_done_ok,
+
+  // engine flush reads
+  output logic flush_valid,
+  output logic [HDR_BITS-1:0] flush_header,
+  input  logic flush_pop,
+  input  logic [15:0] eng_rid,
+  input  logic [15:0] flush_interval,
+
+  // replay after a failover
+  input  logic replay_start,
+  input  logic [15:0] replay_rid,
+  output logic replay_valid,
+  output logic replay_sop,
+  output logic replay_eop,
+  output logic [BEAT_BITS-1:0] replay_data,
+  output logic [3:0] replay_beats,
+  input  logic replay_pop,
+  output logic replay_active,
+  output logic [23:0] replay_count,
+  input  logic log_clear,
+
+  output logic [10:0] status_write,
+  output logic [10:0] status_retire
+);
+
+  localparam int CAPACITY = 256 * LOG_BANKS;
+  localparam int LIN_BITS = $clog2(CAPACITY);
+  localparam int BANK_BITS = (LOG_BANKS > 1) ? $clog2(LOG_BANKS) : 1;
+  localparam int QUARTER = CAPACITY / 4;
+
+  typedef logic [LIN_BITS-1:0] lin_t;
+  typedef logic [SEQ_BITS-1:0] seq_t;
+
+  function automatic lin_t lin_next(input lin_t value);
+    if (value == lin_t'(CAPACITY - 1)) begin
+      return '0;
+    end
+    return value + 1'b1;
+  endfunction
+
+  function automatic lin_t lin_back(input lin_t value, input seq_t distance);
+    logic [LIN_BITS:0] difference;
+    difference = {1'b0, value} - (LIN_BITS + 1)'(distance);
+    if (difference[LIN_BITS]) begin
+      difference = difference + (LIN_BITS + 1)'(CAPACITY);
+    end
+    return difference[LIN_BITS-1:0];
+  endfunction
+
+  function automatic logic [BANK_BITS-1:0] bank_of(input lin_t value);
+    return BANK_BITS'(value >> 8);
+  endfunction
+
+  // TRANSMIT COPY
+  logic l0_sop;
+  logic l0_eop;
+  logic l0_nullify;
+  logic l0_logged;
+  logic l0_flush;
+  logic [BEAT_BITS-1:0] l0_data;
+  logic [3:0] l0_dest;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      l0_logged <= 1'b0;
+      l0_flush <= 1'b0;
+    end else begin
+      l0_logged <= tx_valid && tx_logged;
+      l0_flush <= tx_valid && tx_sop && tx_source == 3'(SRC_FLUSH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    l0_sop <= tx_sop;
+    l0_eop <= tx_eop;
+    l0_nullify <= tx_nullify;
+    l0_data <= tx_data;
+    l0_dest <= tx_dest;
+  end
+
+  // POINTERS
+  seq_t write_seq;
+  seq_t write_data_seq;
+  lin_t write_lin;
+  lin_t write_data_lin;
+  seq_t retire_seq;
+  seq_t retire_data_seq;
+  seq_t used_headers;
+  seq_t used_beats;
+
+  logic inflight;
+  logic [3:0] inflight_beats;
+  logic [3:0] inflight_written;
+  logic [3:0] inflight_dest;
+  lin_t beat_lin;
+
+  logic header_write;
+  logic data_write;
+  logic commit;
+
+  assign header_write = l0_logged && l0_sop;
+  assign data_write = l0_logged && !l0_sop && !l0_nullify && (inflight_written < inflight_beats);
+  assign commit = l0_logged && l0_eop && !l0_nullify;
+
+  logic [3:0] commit_beats;
+  logic [3:0] commit_dest;
+
+  assign commit_beats = l0_sop ? 4'd0 : (inflight_written + 4'(data_write));
+  assign commit_dest = l0_sop ? l0_dest : inflight_dest;
+
+  // RETIRE SCAN
+  logic [3:0] scan_index;
+  logic [3:0] fetch_index;
+  logic fetch_ready;
+  seq_t best_seq;
+  seq_t best_data;
+  logic retire;
+  seq_t retire_headers;
+  seq_t retire_beats;
+
+  logic round_valid;
+
+  assign retire = fetch_ready && fetch_index == 4'd0 && round_valid;
+  assign retire_headers = best_seq - retire_seq;
+  assign retire_beats = best_data - retire_data_seq;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_seq <= '0;
+      write_data_seq <= '0;
+      write_lin <= '0;
+      write_data_lin <= '0;
+      retire_seq <= '0;
+      retire_data_seq <= '0;
+      used_headers <= '0;
+      used_beats <= '0;
+      inflight <= 1'b0;
+      inflight_beats <= '0;
+      inflight_written <= '0;
+      inflight_dest <= '0;
+      beat_lin <= '0;
+    end else begin
+      if (header_write) begin
+        inflight <= !l0_eop;
+        inflight_beats <= data_beats(l0_data[H_LEN_LSB +: 7]);
+        inflight_written <= '0;
+        inflight_dest <= l0_dest;
+        beat_lin <= write_data_lin;
+      end else if (l0_logged && l0_eop) begin
+        inflight <= 1'b0;
+      end
+      if (data_write) begin
+        inflight_written <= inflight_written + 4'd1;
+        beat_lin <= lin_next(beat_lin);
+      end
+      if (commit) begin
+        write_seq <= write_seq + 1'b1;
+        write_data_seq <= write_data_seq + seq_t'(commit_beats);
+        write_lin <= lin_next(write_lin);
+        write_data_lin <= data_write ? lin_next(beat_lin) : (l0_sop ? write_data_lin : beat_lin);
+      end
+
+      if (log_clear) begin
+        retire_seq <= write_seq + seq_t'(commit);
+        retire_data_seq <= write_data_seq + (commit ? seq_t'(commit_beats) : '0);
+        used_headers <= '0;
+        used_beats <= '0;
+      end else begin
+        if (retire) begin
+          retire_seq <= best_seq;
+          retire_data_seq <= best_data;
+        end
+        used_headers <= used_headers + seq_t'(commit) - (retire ? retire_headers : '0);
+        used_beats <= used_beats + (commit ? seq_t'(commit_beats) : '0) - (retire ? retire_beats : '0);
+      end
+    end
+  end
+
+  assign snapshot_seq = write_seq;
+  assign snapshot_data = write_data_seq;
+  assign status_write = write_seq[10:0];
+  assign status_retire = retire_seq[10:0];
+  assign busy = inflight || l0_logged || (tx_valid && tx_logged);
+
+  // ROOM
+  // Counts the writes granted, in the transmit register and in the copy stage that are not yet reserved, so
+  // the flag is exact for the next grant of a write.
+  logic [2:0] pending_headers;
+  logic [5:0] pending_beats;
+  logic tx_write_header;
+  logic l0_write_header;
+
+  assign tx_write_header = tx_valid && tx_sop && tx_logged;
+  assign l0_write_header = l0_logged && l0_sop && !l0_eop;
+
+  always_comb begin
+    pending_headers = 3'(inflight) + 3'(l0_write_header) + 3'(tx_write_header) + 3'(grant_write);
+    pending_beats = '0;
+    if (inflight) begin
+      pending_beats = pending_beats + 6'(inflight_beats);
+    end
+    if (l0_write_header) begin
+      pending_beats = pending_beats + 6'(data_beats(l0_data[H_LEN_LSB +: 7]));
+    end
+    if (tx_write_header) begin
+      pending_beats = pending_beats + 6'(data_beats(tx_data[H_LEN_LSB +: 7]));
+    end
+    if (grant_write) begin
+      pending_beats = pending_beats + 6'(grant_write_beats);
+    end
+  end
+
+  // The free space is registered a cycle late, so a write that committed in that cycle is still counted.
+  seq_t header_limit;
+  seq_t beat_limit;
+  logic last_commit;
+  logic [3:0] last_commit_beats;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      log_room <= 1'b0;
+      header_limit <= '0;
+      beat_limit <= '0;
+      last_commit <= 1'b0;
+      last_commit_beats <= '0;
+    end else begin
+      header_limit <= seq_t'(CAPACITY - 1) - used_headers;
+      beat_limit <= seq_t'(CAPACITY - 8) - used_beats;
+      last_commit <= commit;
+      last_commit_beats <= commit ? commit_beats : 4'd0;
+      log_room <= (seq_t'(pending_headers) + seq_t'(last_commit) <= header_limit)
+                  && (seq_t'(pending_beats) + seq_t'(last_commit_beats) <= beat_limit);
+    end
+  end
+
+  // DESTINATIONS
+  seq_t newest_seq [DESTINATIONS];
+  lin_t newest_lin [DESTINATIONS];
+  seq_t covered_seq [DESTINATIONS];
+  seq_t covered_data [DESTINATIONS];
+  seq_t since [DESTINATIONS];
+  logic [DESTINATIONS-1:0] uncovered;
+  logic [DESTINATIONS-1:0] pending;
+  logic [DESTINATIONS-1:0] outstanding;
+  seq_t now;
+
+  // flush slots, tags 508 to 511
+  logic [3:0] slot_busy;
+  logic [3:0] slot_stale;
+  logic [3:0] slot_dest [4];
+  seq_t slot_seq [4];
+  seq_t slot_data [4];
+
+  always_comb begin
+    outstanding = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (slot_busy[k]) begin
+        outstanding[slot_dest[k]] = 1'b1;
+      end
+    end
+  end
+
+  // COVERAGE PIPELINE
+  // A result waits in its own slot (a newer one replaces it, which only covers less), is fetched with the
+  // state of its destination in one cycle and applied in the next. Distances in the log stay below 2^15, so
+  // sequence numbers are compared by the sign of their difference.
+  function automatic logic after(input seq_t left, input seq_t right);
+    seq_t difference;
+    difference = left - right;
+    return !difference[SEQ_BITS-1] && difference != '0;
+  endfunction
+
+  logic host_wait;
+  logic [3:0] host_dest;
+  seq_t host_seq;
+  seq_t host_data;
+  logic flush_wait;
+  logic [3:0] flush_dest;
+  seq_t flush_seq;
+  seq_t flush_data;
+  logic take_flush;
+  logic take_host;
+  logic fetch;
+  logic [3:0] fetch_dest;
+  seq_t fetch_seq;
+  seq_t fetch_data;
+
+  logic apply_valid;
+  logic [3:0] apply_dest;
+  seq_t apply_seq;
+  seq_t apply_data;
+  seq_t apply_covered;
+  seq_t apply_newest;
+  logic apply_uncovered;
+  logic apply_takes;
+  logic apply_clears;
+  logic apply_in_range;
+
+  assign take_flush = flush_wait;
+  assign take_host = host_wait && !flush_wait;
+  assign fetch = take_flush || take_host;
+  assign fetch_dest = take_flush ? flush_dest : host_dest;
+  assign fetch_seq = take_flush ? flush_seq : host_seq;
+  assign fetch_data = take_flush ? flush_data : host_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || log_clear) begin
+      host_wait <= 1'b0;
+      flush_wait <= 1'b0;
+    end else begin
+      if (cover_valid) begin
+        host_wait <= 1'b1;
+      end else if (take_host) begin
+        host_wait <= 1'b0;
+      end
+      if (flush_done_valid && flush_done_ok && slot_busy[flush_done_index] && !slot_stale[flush_done_index]) begin
+        flush_wait <= 1'b1;
+      end else if (take_flush) begin
+        flush_wait <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cover_valid) begin
+      host_dest <= cover_dest;
+      host_seq <= cover_seq;
+      host_data <= cover_data;
+    end
+    if (flush_done_valid) begin
+      flush_dest <= slot_dest[flush_done_index];
+      flush_seq <= slot_seq[flush_done_index];
+      flush_data <= slot_data[flush_done_index];
+    end
+  end
+
+  // fetch, with the apply stage and a write committing now forwarded when they name the same destination
+  always_ff @(posedge clk) begin
+    if (!rst_n || log_clear) begin
+      apply_valid <= 1'b0;
+    end else begin
+      apply_valid <= fetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    apply_dest <= fetch_dest;
+    apply_seq <= fetch_seq;
+    apply_data <= fetch_data;
+    apply_newest <= (commit && commit_dest == fetch_dest) ? write_seq : newest_seq[fetch_dest];
+    if (apply_takes && apply_dest == fetch_dest) begin
+      apply_covered <= apply_seq;
+      apply_uncovered <= !apply_clears;
+    end else begin
+      apply_covered <= covered_seq[fetch_dest];
+      apply_uncovered <= uncovered[fetch_dest];
+    end
+  end
+
+  assign apply_in_range = !after(apply_seq, write_seq) && !after(retire_seq, apply_seq);
+  assign apply_takes = apply_valid && apply_uncovered && apply_in_range
+                       && after(apply_seq, apply_covered);
+  assign apply_clears = after(apply_seq, apply_newest);
+
+  logic quarter_round;
+  seq_t headers_since_round;
+  seq_t beats_since_round;
+  logic expired;
+  logic [3:0] issue_dest;
+  logic issue_done;
+
+  assign quarter_round = (headers_since_round >= seq_t'(QUARTER)) || (beats_since_round >= seq_t'(QUARTER));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      uncovered <= '0;
+      pending <= '0;
+      now <= '0;
+      headers_since_round <= '0;
+      beats_since_round <= '0;
+    end else begin
+      now <= now + 1'b1;
+      if (apply_takes) begin
+        covered_seq[apply_dest] <= apply_seq;
+        covered_data[apply_dest] <= apply_data;
+        if (apply_clears) begin
+          uncovered[apply_dest] <= 1'b0;
+        end
+      end
+
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        // a committed write leaves its destination uncovered
+        if (commit && commit_dest == 4'(d)) begin
+          newest_seq[d] <= write_seq;
+          newest_lin[d] <= write_lin;
+          uncovered[d] <= 1'b1;
+          if (!uncovered[d]) begin
+            covered_seq[d] <= write_seq;
+            covered_data[d] <= write_data_seq;
+            since[d] <= now;
+          end
+        end
+
+        if (quarter_round && uncovered[d]) begin
+          pending[d] <= 1'b1;
+        end
+      end
+
+      if (expired) begin
+        pending[fetch_index] <= 1'b1;
+      end
+      if (issue_done) begin
+        pending[issue_dest] <= 1'b0;
+        since[issue_dest] <= now;
+      end
+
+      if (quarter_round) begin
+        headers_since_round <= seq_t'(commit);
+        beats_since_round <= commit ? seq_t'(commit_beats) : '0;
+      end else if (commit) begin
+        headers_since_round <= headers_since_round + 1'b1;
+        beats_since_round <= beats_since_round + seq_t'(commit_beats);
+      end
+
+      if (log_clear) begin
+        uncovered <= '0;
+        pending <= '0;
+        headers_since_round <= '0;
+        beats_since_round <= '0;
+      end
+    end
+  end
+
+  // One destination per cycle: retire minimum and the wait timer. The state of a destination is fetched in
+  // one cycle, together with the write pointer, and judged in the next.
+  logic fetch_uncovered;
+  logic fetch_pending;
+  seq_t fetch_covered;
+  seq_t fetch_covered_data;
+  seq_t fetch_waited;
+  seq_t fetch_write;
+  seq_t fetch_write_data;
+  seq_t scan_offset;
+  seq_t best_offset;
+
+  always_ff @(posedge clk) begin
+    fetch_index <= scan_index;
+    fetch_uncovered <= uncovered[scan_index];
+    fetch_pending <= pending[scan_index];
+    fetch_covered <= covered_seq[scan_index];
+    fetch_covered_data <= covered_data[scan_index];
+    fetch_waited <= now - since[scan_index];
+    fetch_write <= write_seq;
+    fetch_write_data <= write_data_seq;
+  end
+
+  assign scan_offset = fetch_covered - retire_seq;
+  assign best_offset = best_seq - retire_seq;
+  assign expired = fetch_ready && fetch_uncovered && !fetch_pending && uncovered[fetch_index]
+                   && (fetch_waited >= flush_interval);
+
+  // The round that ends at fetch index 15 retires at the next fetch index 0, where the next round starts.
+  always_ff @(posedge clk) begin
+    if (!rst_n || log_clear) begin
+      scan_index <= '0;
+      fetch_ready <= 1'b0;
+      round_valid <= 1'b0;
+      best_seq <= '0;
+      best_data <= '0;
+    end else begin
+      scan_index <= scan_index + 4'd1;
+      fetch_ready <= 1'b1;
+      if (fetch_ready && fetch_index == 4'd15) begin
+        round_valid <= 1'b1;
+      end
+      if (fetch_ready && fetch_index == 4'd0) begin
+        if (fetch_uncovered && fetch_covered - retire_seq < fetch_write - retire_seq) begin
+          best_seq <= fetch_covered;
+          best_data <= fetch_covered_data;
+        end else begin
+          best_seq <= fetch_write;
+          best_data <= fetch_write_data;
+        end
+      end else if (fetch_ready && fetch_uncovered && scan_offset < best_offset) begin
+        best_seq <= fetch_covered;
+        best_data <= fetch_covered_data;
+      end
+    end
+  end
+
+  // ENGINE FLUSH ISSUE
+  typedef enum logic [1:0] {
+    ISSUE_IDLE,
+    ISSUE_READ,
+    ISSUE_WAIT,
+    ISSUE_SEND
+  } issue_state_t;
+
+  issue_state_t issue_state;
+  logic [DESTINATIONS-1:0] issue_candidates;
+  logic [3:0] candidate_dest;
+  logic [1:0] free_slot;
+  logic slot_available;
+  logic issue_read;
+  logic [63:0] issue_address;
+  logic issue_read_pending;
+  logic [BANK_BITS-1:0] issue_bank;
+  logic [127:0] header_read_data [LOG_BANKS];
+  logic replay_running;
+
+  assign issue_candidates = pending & uncovered & ~outstanding;
+  assign slot_available = slot_busy != 4'b1111;
+
+  always_comb begin
+    candidate_dest = '0;
+    for (int d = DESTINATIONS - 1; d >= 0; d--) begin
+      if (issue_candidates[d]) begin
+        candidate_dest = 4'(d);
+      end
+    end
+    free_slot = '0;
+    for (int k = 3; k >= 0; k--) begin
+      if (!slot_busy[k]) begin
+        free_slot = 2'(k);
+      end
+    end
+  end
+
+  assign issue_bank = bank_of(newest_lin[issue_dest]);
+  assign issue_read = issue_state == ISSUE_READ && !(header_write && bank_of(write_lin) == issue_bank);
+  assign issue_done = issue_state == ISSUE_SEND && flush_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || log_clear) begin
+      issue_state <= ISSUE_IDLE;
+      issue_dest <= '0;
+      issue_read_pending <= 1'b0;
+    end else begin
+      issue_read_pending <= issue_read;
+      case (issue_state)
+        ISSUE_IDLE: begin
+          if (issue_candidates != '0 && slot_available && !replay_running) begin
+            issue_state <= ISSUE_READ;
+            issue_dest <= candidate_dest;
+          end
+        end
+        ISSUE_READ: begin
+          if (issue_read) begin
+            issue_state <= ISSUE_WAIT;
+          end
+        end
+        ISSUE_WAIT: begin
+          issue_state <= ISSUE_SEND;
+        end
+        default: begin
+          if (flush_pop) begin
+            issue_state <= ISSUE_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  logic [1:0] issue_slot;
+
+  always_ff @(posedge clk) begin
+    if (issue_read_pending) begin
+      issue_address <= header_read_data[issue_bank][127:64];
+    end
+    if (issue_state == ISSUE_WAIT) begin
+      issue_slot <= free_slot;
+    end
+  end
+
+  always_comb begin
+    flush_header = '0;
+    flush_header[H_TYPE_LSB +: 3] = TYPE_MRD;
+    flush_header[H_RID_LSB +: 16] = eng_rid;
+    flush_header[H_TAG_LSB +: 10] = 10'd508 + 10'(issue_slot);
+    flush_header[H_ADDR_LSB +: 64] = issue_address;
+  end
+
+  assign flush_valid = issue_state == ISSUE_SEND;
+
+  // Slots take their snapshot when the read is in the copy stage, behind every logged write sent before it.
+  logic [1:0] l0_flush_slot;
+
+  assign l0_flush_slot = l0_data[H_TAG_LSB +: 2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy <= '0;
+      slot_stale <= '0;
+    end else begin
+      if (flush_done_valid) begin
+        slot_busy[flush_done_index] <= 1'b0;
+      end
+      if (issue_done) begin
+        slot_busy[issue_slot] <= 1'b1;
+        slot_stale[issue_slot] <= 1'b0;
+      end
+      if (log_clear) begin
+        slot_stale <= 4'b1111;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue_done) begin
+      slot_dest[issue_slot] <= issue_dest;
+    end
+    if (l0_flush) begin
+      slot_seq[l0_flush_slot] <= write_seq;
+      slot_data[l0_flush_slot] <= write_data_seq;
+    end
+  end
+
+  // REPLAY READERS
+  seq_t replay_headers_left;
+  seq_t replay_beats_left;
+  lin_t replay_header_lin;
+  lin_t replay_data_lin;
+  logic header_read;
+  logic data_read;
+  logic header_read_pending;
+  logic data_read_pending;
+  logic [BANK_BITS-1:0] header_read_bank;
+  logic [BANK_BITS-1:0] data_read_bank;
+  logic [127:0] data_low_read [LOG_BANKS];
+  logic [127:0] data_high_read [LOG_BANKS];
+
+  logic header_queue_valid;
+  logic [127:0] header_queue_head;
+  logic [1:0] header_queue_count;
+  logic header_queue_pop;
+  logic data_queue_valid;
+  logic [255:0] data_queue_head;
+  logic [1:0] data_queue_count;
+  logic data_queue_pop;
+
+  assign header_read = replay_headers_left != '0 && (3'(header_queue_count) + 3'(header_read_pending) < 3'd3);
+  assign data_read = replay_beats_left != '0 && (3'(data_queue_count) + 3'(data_read_pending) < 3'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || log_clear) begin
+      replay_headers_left <= '0;
+      replay_beats_left <= '0;
+      replay_running <= 1'b0;
+      header_read_pending <= 1'b0;
+      data_read_pending <= 1'b0;
+    end else begin
+      header_read_pending <= header_read;
+      data_read_pending <= data_read;
+      if (replay_start) begin
+        replay_headers_left <= write_seq - retire_seq;
+        replay_beats_left <= write_data_seq - retire_data_seq;
+        replay_running <= 1'b1;
+      end else begin
+        if (header_read) begin
+          replay_headers_left <= replay_headers_left - 1'b1;
+        end
+        if (data_read) begin
+          replay_beats_left <= replay_beats_left - 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_start) begin
+      replay_header_lin <= lin_back(write_lin, write_seq - retire_seq);
+      replay_data_lin <= lin_back(write_data_lin, write_data_seq - retire_data_seq);
+      replay_count <= 24'(write_seq - retire_seq);
+    end else begin
+      if (header_read) begin
+        replay_header_lin <= lin_next(replay_header_lin);
+      end
+      if (data_read) begin
+        replay_data_lin <= lin_next(replay_data_lin);
+      end
+    end
+    if (header_read) begin
+      header_read_bank <= bank_of(replay_header_lin);
+    end
+    if (data_read) begin
+      data_read_bank <= bank_of(replay_data_lin);
+    end
+  end
+
+  ntb_fifo #(.WIDTH(128), .DEPTH(3)) u_header_queue (
+    .clk(clk),
+    .rst_n(rst_n && !log_clear),
+    .push(header_read_pending),
+    .push_data(header_read_data[header_read_bank]),
+    .pop(header_queue_pop),
+    .head_valid(header_queue_valid),
+    .head_data(header_queue_head),
+    .count(header_queue_count)
+  );
+
+  ntb_fifo #(.WIDTH(256), .DEPTH(3)) u_data_queue (
+    .clk(clk),
+    .rst_n(rst_n && !log_clear),
+    .push(data_read_pending),
+    .push_data({data_high_read[data_read_bank], data_low_read[data_read_bank]}),
+    .pop(data_queue_pop),
+    .head_valid(data_queue_valid),
+    .head_data(data_queue_head),
+    .count(data_queue_count)
+  );
+
+  // REPLAY ASSEMBLY
+  logic assemble_open;
+  logic [3:0] assemble_left;
+  logic out_push;
+  logic out_sop;
+  logic out_eop;
+  logic [255:0] out_data;
+  logic [3:0] out_beats;
+  logic [1:0] out_count;
+  logic out_room;
+  logic [3:0] header_beats;
+  logic [127:0] replay_header;
+
+  assign out_room = out_count < 2'd2 || replay_pop;
+  assign header_beats = data_beats(header_queue_head[H_LEN_LSB +: 7]);
+
+  always_comb begin
+    replay_header = header_queue_head;
+    replay_header[H_RID_LSB +: 16] = replay_rid;
+  end
+
+  always_comb begin
+    out_push = 1'b0;
+    out_sop = 1'b0;
+    out_eop = 1'b0;
+    out_data = data_queue_head;
+    out_beats = header_beats;
+    header_queue_pop = 1'b0;
+    data_queue_pop = 1'b0;
+    if (!assemble_open) begin
+      if (header_queue_valid && out_room) begin
+        out_push = 1'b1;
+        out_sop = 1'b1;
+        out_eop = header_beats == 4'd0;
+        out_data = {128'b0, replay_header};
+        header_queue_pop = 1'b1;
+      end
+    end else if (data_queue_valid && out_room) begin
+      out_push = 1'b1;
+      out_eop = assemble_left == 4'd1;
+      data_queue_pop = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || log_clear) begin
+      assemble_open <= 1'b0;
+      assemble_left <= '0;
+    end else if (out_push) begin
+      if (out_sop) begin
+        assemble_open <= !out_eop;
+        assemble_left <= header_beats;
+      end else begin
+        assemble_open <= !out_eop;
+        assemble_left <= assemble_left - 4'd1;
+      end
+    end
+  end
+
+  logic [261:0] out_head;
+
+  ntb_fifo #(.WIDTH(262), .DEPTH(2)) u_out_queue (
+    .clk(clk),
+    .rst_n(rst_n && !log_clear),
+    .push(out_push),
+    .push_data({out_sop, out_eop, out_beats, out_data}),
+    .pop(replay_pop),
+    .head_valid(replay_valid),
+    .head_data(out_head),
+    .count(out_count)
+  );
+
+  assign replay_sop = out_head[261];
+  assign replay_eop = out_head[260];
+  assign replay_beats = out_head[259:256];
+  assign replay_data = out_head[255:0];
+  assign replay_active = replay_running && (replay_headers_left != '0 || replay_beats_left != '0
+                         || header_read_pending || data_read_pending || header_queue_valid || data_queue_valid
+                         || assemble_open || replay_valid);
+
+  // LOG MACROS
+  generate
+    for (genvar b = 0; b < LOG_BANKS; b++) begin : g_bank
+      logic header_request;
+      logic header_we;
+      logic [7:0] header_address;
+      logic data_request;
+      logic data_we;
+      logic [7:0] data_address;
+      logic access;
+      logic access_last;
+      logic enable;
+      logic bank_clk;
+
+      always_comb begin
+        header_request = 1'b0;
+        header_we = 1'b0;
+        header_address = write_lin[7:0];
+        if (header_write && bank_of(write_lin) == BANK_BITS'(b)) begin
+          header_request = 1'b1;
+          header_we = 1'b1;
+        end else if (header_read && bank_of(replay_header_lin) == BANK_BITS'(b)) begin
+          header_request = 1'b1;
+          header_address = replay_header_lin[7:0];
+        end else if (issue_read && issue_bank == BANK_BITS'(b)) begin
+          header_request = 1'b1;
+          header_address = newest_lin[issue_dest][7:0];
+        end
+
+        data_request = 1'b0;
+        data_we = 1'b0;
+        data_address = beat_lin[7:0];
+        if (data_write && bank_of(beat_lin) == BANK_BITS'(b)) begin
+          data_request = 1'b1;
+          data_we = 1'b1;
+        end else if (data_read && bank_of(replay_data_lin) == BANK_BITS'(b)) begin
+          data_request = 1'b1;
+          data_address = replay_data_lin[7:0];
+        end
+      end
+
+      // The bank clock also runs in the cycle after an access, so the wrapper sees the read data cycle.
+      assign access = header_request || data_request;
+      assign enable = access || access_last || !rst_n;
+
+      always_ff @(posedge clk) begin
+        access_last <= access;
+      end
+
+      ntb_clock_gate u_gate (
+        .clk(clk),
+        .enable(enable),
+        .test_enable(scan_en),
+        .gclk(bank_clk)
+      );
+
+      ntb_sram_256x128 u_header (
+        .clk(bank_clk),
+        .rst_n(rst_n),
+        .pri_req(header_request),
+        .pri_we(header_we),
+        .pri_addr(header_address),
+        .pri_wdata(l0_data[127:0]),
+        .sec_req(1'b0),
+        .sec_addr(8'd0),
+        .sec_wdata(128'd0),
+        .sec_ack(),
+        .sec_starved(),
+        .rd_data(header_read_data[b])
+      );
+
+      ntb_sram_256x128 u_data_low (
+        .clk(bank_clk),
+        .rst_n(rst_n),
+        .pri_req(data_request),
+        .pri_we(data_we),
+        .pri_addr(data_address),
+        .pri_wdata(l0_data[127:0]),
+        .sec_req(1'b0),
+        .sec_addr(8'd0),
+        .sec_wdata(128'd0),
+        .sec_ack(),
+        .sec_starved(),
+        .rd_data(data_low_read[b])
+      );
+
+      ntb_sram_256x128 u_data_high (
+        .clk(bank_clk),
+        .rst_n(rst_n),
+        .pri_req(data_request),
+        .pri_we(data_we),
+        .pri_addr(data_address),
+        .pri_wdata(l0_data[255:128]),
+        .sec_req(1'b0),
+        .sec_addr(8'd0),
+        .sec_wdata(128'd0),
+        .sec_ack(),
+        .sec_starved(),
+        .rd_data(data_high_read[b])
+      );
+    end
+  endgenerate
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(header_write && header_read))
+        else $error("ntb_replay_log: replay read while a write is logged");
+      assert (!(l0_logged && !l0_sop && !inflight))
+        else $error("ntb_replay_log: logged payload beat without a header");
+      assert (used_headers <= seq_t'(CAPACITY) && used_beats <= seq_t'(CAPACITY))
+        else $error("ntb_replay_log: log overrun");
+    end
+  end
+
+endmodule
