@@ -208,7 +208,7 @@ Each side also has eight ingress windows, which match fabric addresses in the sa
 
 A window with its doorbell bit set is a doorbell window. An MWr into it goes to doorbell ``n = (offset >> 2) & 63``, where ``offset`` is the address less the window base. The target side ``t`` is the window side's doorbell target (itself, until a failover moves it). Entry ``n`` of side ``t``'s doorbell table holds a DW address in bits 26:0 and a valid bit in bit 27, and the write goes to host ``t`` at ``DB_BASE[t] + 4 * entry[26:0]``. An MRd into a doorbell window is answered with UR.
 
-An MRd with ``len`` 0 that arrives on the fabric is answered by the engine itself with a Cpl (status SC, ``byte_count`` 0, ``cid`` ``ENG_RID``), after every posted TLP for the matching side that arrived before it has been sent to that host. One that matches no window is answered with UR.
+An MRd with ``len`` 0 that arrives on the fabric is answered by the engine itself with a Cpl (status SC, ``byte_count`` 0, ``cid`` ``ENG_RID``), after every posted TLP for the matching side that arrived before it has been sent to that host or discarded. This holds also while that side is in reset or out of service, so a peer engine can always retire its writes. One that matches no window is answered with UR.
 
 Ordering
 --------
@@ -222,7 +222,7 @@ Replay log
 
 The engine logs every posted write that the active host sends, after translation, from the beat it is sent on the fabric. A write enters the log, takes the next sequence number and advances the write pointer only on its last beat, and only if that beat is not nullified. The log holds 256 headers and 256 payload beats per bank (``LOG_BANKS`` banks, 4 as built). The active host's writes wait while the log has no room for a header and eight beats.
 
-A logged write is retired when a later read proves that it has landed. For each destination host ``d`` the log keeps the sequence number of its newest write to ``d`` and the write pointer value at the issue of the newest completed flush to ``d``. A flush to ``d`` is an MRd of the active host that is translated to destination ``d`` and completes successfully, or an engine flush read to ``d``. The retire pointer moves forward to the smallest such covered value among the destinations whose newest write is not yet covered, or to the write pointer when every destination is covered.
+A logged write is retired when a later read proves that it has landed. For each destination host ``d`` the log keeps the sequence number of its newest write to ``d`` and the write pointer value at the issue of the newest completed flush to ``d``. A flush to ``d`` is an MRd of the active host that is translated to destination ``d`` and completes successfully, or an engine flush read to ``d``. The retire pointer moves forward to the smallest such covered value among the destinations whose newest write is not yet covered, or to the write pointer when every destination is covered. Sequence values are compared only within the window from the retire pointer to the write pointer. The issue value of a host read that may cover a destination is kept in a register per destination and dropped when the retire pointer passes it, so a read outstanding for a whole turn of the log covers nothing (a host read that finds that register busy counts as an ordinary read). When a write is logged to a destination that is fully covered, that destination's covered value is set to the write's sequence number, so an old covered value never makes a later write look covered.
 
 The engine issues its own flush read, an MRd with ``len`` 0 to the address of the newest write to ``d`` with ``rid`` ``ENG_RID`` and a tag from 508 to 511, to each destination ``d`` whose newest write is not covered, when either another quarter of the log has filled since the last such round, or the oldest uncovered write to ``d`` has waited ``FLUSH_INTERVAL`` core cycles. At most four are outstanding. A completion of an engine flush read with a status other than SC covers nothing.
 
