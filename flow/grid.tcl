@@ -1,0 +1,66 @@
+source [file dirname [info script]]/common.tcl
+
+read_stage $::env(STAGE_INPUT)
+
+# TAPS
+# Rows keep a small halo from the macros, which also keeps cells off their pin edges.
+tapcell -distance $::env(TAP_DISTANCE) \
+    -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
+    -halo_width_x $::env(MACRO_ROW_HALO) -halo_width_y $::env(MACRO_ROW_HALO)
+
+# SUPPLY NETS
+add_global_connection -net $::env(POWER_NET) -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net $::env(GROUND_NET) -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power $::env(POWER_NET) -ground $::env(GROUND_NET)
+
+# CORE GRID
+# M1 rails under the rows, M5 and M6 straps over the cells and macros, and M8 and M9
+# straps that carry the block's supply pins. Narrow M7 straps under the M9 straps lift
+# the M6 grid to M8, because a stacked M6 to M8 via left the lower grid cut off.
+define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYERS)
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.6 -pitch 43.2 -offset 10.8
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.8 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.8 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
+
+# Default via arrays at V6 and V8 break the kit's cut spacing, so their cut pitch is set.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# MACRO GRID
+# The SRAM supply pins lie on M4 under the M5 straps.
+define_pdn_grid -name sram -macro -cells {fakeram.*} -voltage_domains CORE \
+    -halo [list $::env(MACRO_ROW_HALO) $::env(MACRO_ROW_HALO)]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+pdngen
+
+# pdngen also makes pins where lower straps meet the die edge. The block's supply
+# pins stay on M8 and M9 alone, where the top connects to them.
+set block [ord::get_db_block]
+foreach supply [list $::env(POWER_NET) $::env(GROUND_NET)] {
+    set bterm [$block findBTerm $supply]
+    set kept {}
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getName] in $::env(SUPPLY_PIN_LAYERS)} {
+                lappend kept [list $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $bterm]
+    foreach shape $kept {
+        odb::dbBox_create $pin {*}$shape
+    }
+    $pin setPlacementStatus FIRM
+}
+
+save_stage floorplan
