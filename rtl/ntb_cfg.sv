@@ -50,12 +50,10 @@ module ntb_cfg
   output logic [1:0][WINDOWS-1:0] egress_enable,
   output logic [1:0][WINDOWS-1:0][5:0] egress_size,
   output logic [1:0][WINDOWS-1:0][63:18] egress_base,
-  output logic [1:0][WINDOWS-1:0][63:18] egress_mask,
   output logic [1:0][WINDOWS-1:0] ingress_enable,
   output logic [1:0][WINDOWS-1:0] ingress_doorbell,
   output logic [1:0][WINDOWS-1:0][5:0] ingress_size,
   output logic [1:0][WINDOWS-1:0][63:18] ingress_base,
-  output logic [1:0][WINDOWS-1:0][63:18] ingress_mask,
 
   output logic core_up,
   output logic quiet,
@@ -249,15 +247,6 @@ module ntb_cfg
       doorbell_base <= '0;
       flush_interval <= 16'd1024;
       heartbeat_limit <= 24'd65536;
-      egress_enable <= '0;
-      egress_size <= '0;
-      egress_base <= '0;
-      egress_mask <= '0;
-      ingress_enable <= '0;
-      ingress_doorbell <= '0;
-      ingress_size <= '0;
-      ingress_base <= '0;
-      ingress_mask <= '0;
     end else if (register_write) begin
       case (address)
         REG_CONTROL: heartbeat_enable <= value[3];
@@ -267,22 +256,57 @@ module ntb_cfg
         REG_DB_BASE_B: doorbell_base[1] <= {value[63:2], 2'b00};
         REG_FLUSH_INTERVAL: flush_interval <= value[15:0];
         REG_HEARTBEAT_LIMIT: heartbeat_limit <= value[23:0];
-        default: begin
-          if (address[15:4] == REG_EGRESS_WINDOW[15:4]) begin
-            egress_size[address[3]][address[2:0]] <= value[5:0];
-            egress_enable[address[3]][address[2:0]] <= value[6];
-            egress_base[address[3]][address[2:0]] <= value[63:18];
-            egress_mask[address[3]][address[2:0]] <= window_match_mask(value[5:0]);
-          end
-          if (address[15:4] == REG_INGRESS_WINDOW[15:4]) begin
-            ingress_size[address[3]][address[2:0]] <= value[5:0];
-            ingress_enable[address[3]][address[2:0]] <= value[6];
-            ingress_doorbell[address[3]][address[2:0]] <= value[7];
-            ingress_base[address[3]][address[2:0]] <= value[63:18];
-            ingress_mask[address[3]][address[2:0]] <= window_match_mask(value[5:0]);
-          end
-        end
+        default: ;
       endcase
+    end
+  end
+
+  // WINDOWS
+  // Each window register has its own clock gate, opened by a write to it or by reset.
+  for (genvar x = 0; x < 2; x++) begin : g_side
+    for (genvar w = 0; w < WINDOWS; w++) begin : g_window
+      logic egress_clk;
+      logic ingress_clk;
+      logic egress_write;
+      logic ingress_write;
+      logic [52:0] egress_word;                // base, enable, size
+      logic [53:0] ingress_word;               // base, doorbell, enable, size
+
+      assign egress_write = register_write && address == REG_EGRESS_WINDOW + 16'(8 * x + w);
+      assign ingress_write = register_write && address == REG_INGRESS_WINDOW + 16'(8 * x + w);
+
+      ntb_clock_gate u_egress_gate (
+        .clk(clk),
+        .enable(egress_write || !rst_n),
+        .test_enable(scan_en),
+        .gclk(egress_clk)
+      );
+
+      ntb_clock_gate u_ingress_gate (
+        .clk(clk),
+        .enable(ingress_write || !rst_n),
+        .test_enable(scan_en),
+        .gclk(ingress_clk)
+      );
+
+      always_ff @(posedge egress_clk) begin
+        if (!rst_n) begin
+          egress_word <= '0;
+        end else begin
+          egress_word <= {value[63:18], value[6:0]};
+        end
+      end
+
+      always_ff @(posedge ingress_clk) begin
+        if (!rst_n) begin
+          ingress_word <= '0;
+        end else begin
+          ingress_word <= {value[63:18], value[7:0]};
+        end
+      end
+
+      assign {egress_base[x][w], egress_enable[x][w], egress_size[x][w]} = egress_word;
+      assign {ingress_base[x][w], ingress_doorbell[x][w], ingress_enable[x][w], ingress_size[x][w]} = ingress_word;
     end
   end
 

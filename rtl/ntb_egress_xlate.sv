@@ -5,6 +5,7 @@ module ntb_egress_xlate
   input  logic clk,
   input  logic rst_n,
   input  logic rst_table_n,
+  input  logic test_enable,
 
   // host to core beats
   input  logic egr_valid,
@@ -18,7 +19,6 @@ module ntb_egress_xlate
   input  logic [WINDOWS-1:0] window_enable,
   input  logic [WINDOWS-1:0][5:0] window_size,
   input  logic [WINDOWS-1:0][63:18] window_base,
-  input  logic [WINDOWS-1:0][63:18] window_mask,
   input  logic image,
   input  logic [15:0] eng_rid,
 
@@ -70,12 +70,12 @@ module ntb_egress_xlate
   output logic busy
 );
 
-  localparam int STREAM_DEPTH = 8;
-  localparam int READ_DEPTH = 7;
+  localparam int STREAM_DEPTH = 6;
+  localparam int READ_DEPTH = 4;
 
   // ACCEPT
-  logic [3:0] stage_valid;
-  logic [3:0] stage_read;
+  logic [2:0] stage_valid;
+  logic [2:0] stage_read;
   logic s4_valid;
   logic s4_read;
   logic [2:0] inflight;
@@ -91,7 +91,7 @@ module ntb_egress_xlate
   always_comb begin
     inflight = '0;
     inflight_reads = '0;
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < 3; s++) begin
       inflight = inflight + 3'(stage_valid[s]);
       inflight_reads = inflight_reads + 3'(stage_read[s]);
     end
@@ -102,8 +102,12 @@ module ntb_egress_xlate
   // A table write that has waited 16 cycles gets a free lookup slot: no header enters for one cycle.
   assign bubble = ((starved != '0) || (rid_starved != '0)) && bubble_wait == '0;
 
+  // A full read queue stops only a read header, so posted TLPs keep passing reads that wait.
+  logic read_header;
+
+  assign read_header = egr_sop && egr_data[H_TYPE_LSB +: 3] == TYPE_MRD;
   assign egr_ready = (4'(stream_count) + 4'(inflight) < 4'(STREAM_DEPTH))
-                     && (3'(read_count) + inflight_reads < 3'(READ_DEPTH))
+                     && (!read_header || 3'(read_count) + inflight_reads < 3'(READ_DEPTH))
                      && !bubble;
   assign accept = egr_valid && egr_ready;
 
@@ -127,7 +131,8 @@ module ntb_egress_xlate
 
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
-      compare_hit[w] = window_hit(egr_data[H_ADDR_LSB +: 64], window_enable[w], window_mask[w], window_base[w]);
+      compare_hit[w] = window_hit(egr_data[H_ADDR_LSB +: 64], window_enable[w], window_match_mask(window_size[w]),
+                                  window_base[w]);
     end
   end
 
@@ -188,36 +193,39 @@ module ntb_egress_xlate
     s2_size <= window_clamp(window_size[first_window]);
   end
 
-  // S3: TABLE ADDRESS
+  // S3: TABLE READ
+  // The macros take their request from the S2 registers, and their data is registered into S4.
   logic s3_sop;
   logic s3_eop;
   logic s3_nullify;
   logic [BEAT_BITS-1:0] s3_data;
   logic s3_hit;
-  logic [63:12] s3_keep;
-  logic s3_lut_req;
-  logic [1:0] s3_lut_macro;
-  logic [7:0] s3_lut_addr;
-  logic s3_rid_req;
-  logic s3_rid_image;
-  logic [7:0] s3_rid_addr;
+  logic [40:12] s3_keep;
+  logic lut_req;
+  logic [1:0] lut_macro;
+  logic [7:0] lut_addr;
+  logic rid_req;
+  logic [1:0] lut_macro_last;
+  logic rid_image_last;
   logic s2_request;
   logic [2:0] s2_type;
+  logic [63:12] keep_next;
 
   assign s2_type = s2_data[H_TYPE_LSB +: 3];
   assign s2_request = stage_valid[1] && s2_sop && (s2_type == TYPE_MWR || s2_type == TYPE_MRD);
+  assign lut_req = s2_request && s2_hit;
+  assign lut_macro = {image, s2_window[2]};
+  assign lut_addr = {s2_window[1:0], window_segment(s2_data[H_ADDR_LSB +: 64], s2_size)};
+  assign rid_req = s2_request;
+  assign keep_next = window_keep(s2_size);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid[2] <= 1'b0;
       stage_read[2] <= 1'b0;
-      s3_lut_req <= 1'b0;
-      s3_rid_req <= 1'b0;
     end else begin
       stage_valid[2] <= stage_valid[1];
       stage_read[2] <= stage_read[1];
-      s3_lut_req <= s2_request && s2_hit;
-      s3_rid_req <= s2_request;
     end
   end
 
@@ -227,14 +235,13 @@ module ntb_egress_xlate
     s3_nullify <= s2_nullify;
     s3_data <= s2_data;
     s3_hit <= s2_hit;
-    s3_keep <= window_keep(s2_size);
-    s3_lut_macro <= {image, s2_window[2]};
-    s3_lut_addr <= {s2_window[1:0], window_segment(s2_data[H_ADDR_LSB +: 64], s2_size)};
-    s3_rid_image <= image;
-    s3_rid_addr <= s2_data[H_RID_LSB +: 8];
+    s3_keep <= keep_next[40:12];
+    lut_macro_last <= lut_macro;
+    rid_image_last <= image;
   end
 
-  assign tag_lookup = stage_valid[2] && s3_sop && (s3_data[H_TYPE_LSB +: 3] == TYPE_CPL || s3_data[H_TYPE_LSB +: 3] == TYPE_CPLD);
+  assign tag_lookup = stage_valid[2] && s3_sop
+                      && (s3_data[H_TYPE_LSB +: 3] == TYPE_CPL || s3_data[H_TYPE_LSB +: 3] == TYPE_CPLD);
   assign tag_index = s3_data[H_TAG_LSB +: 6];
 
   // S4: TABLE DATA
@@ -243,7 +250,7 @@ module ntb_egress_xlate
   logic s4_nullify;
   logic [BEAT_BITS-1:0] s4_data;
   logic s4_hit;
-  logic [63:12] s4_keep;
+  logic [40:12] s4_keep;
   logic [63:0] s4_lut;
   logic [31:0] s4_rid;
   logic s4_tag_open;
@@ -251,67 +258,29 @@ module ntb_egress_xlate
   logic [9:0] s4_tag_tag;
   logic [63:0] lut_read [4];
   logic [31:0] rid_read [2];
-  logic [1:0] lut_macro_last;
-  logic rid_image_last;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid[3] <= 1'b0;
-      stage_read[3] <= 1'b0;
-    end else begin
-      stage_valid[3] <= stage_valid[2];
-      stage_read[3] <= stage_read[2];
-    end
-  end
-
-  // The macros sample the S3 address at the edge that loads this wait stage, and their data is registered
-  // into S4 one cycle later.
-  logic [BEAT_BITS-1:0] wait_data;
-  logic wait_sop;
-  logic wait_eop;
-  logic wait_nullify;
-  logic wait_hit;
-  logic [63:12] wait_keep;
-  logic wait_tag_open;
-  logic [15:0] wait_tag_rid;
-  logic [9:0] wait_tag_tag;
-
-  always_ff @(posedge clk) begin
-    lut_macro_last <= s3_lut_macro;
-    rid_image_last <= s3_rid_image;
-    wait_sop <= s3_sop;
-    wait_eop <= s3_eop;
-    wait_nullify <= s3_nullify;
-    wait_data <= s3_data;
-    wait_hit <= s3_hit;
-    wait_keep <= s3_keep;
-    wait_tag_open <= tag_open && s3_data[H_TAG_LSB + 6 +: 4] == 4'd0;
-    wait_tag_rid <= tag_rid;
-    wait_tag_tag <= tag_tag;
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s4_valid <= 1'b0;
       s4_read <= 1'b0;
     end else begin
-      s4_valid <= stage_valid[3];
-      s4_read <= stage_read[3];
+      s4_valid <= stage_valid[2];
+      s4_read <= stage_read[2];
     end
   end
 
   always_ff @(posedge clk) begin
-    s4_sop <= wait_sop;
-    s4_eop <= wait_eop;
-    s4_nullify <= wait_nullify;
-    s4_data <= wait_data;
-    s4_hit <= wait_hit;
-    s4_keep <= wait_keep;
+    s4_sop <= s3_sop;
+    s4_eop <= s3_eop;
+    s4_nullify <= s3_nullify;
+    s4_data <= s3_data;
+    s4_hit <= s3_hit;
+    s4_keep <= s3_keep;
     s4_lut <= lut_read[lut_macro_last];
     s4_rid <= rid_read[rid_image_last];
-    s4_tag_open <= wait_tag_open;
-    s4_tag_rid <= wait_tag_rid;
-    s4_tag_tag <= wait_tag_tag;
+    s4_tag_open <= tag_open && s3_data[H_TAG_LSB + 6 +: 4] == 4'd0;
+    s4_tag_rid <= tag_rid;
+    s4_tag_tag <= tag_tag;
   end
 
   // REWRITE AND ROUTE
@@ -321,12 +290,12 @@ module ntb_egress_xlate
   logic [63:0] translated_address;
   logic [HDR_BITS-1:0] rewritten;
   logic [HDR_BITS-1:0] restored;
-  logic [HDR_BITS-1:0] unsupported;
   logic final_completion;
   assign s4_type = s4_data[H_TYPE_LSB +: 3];
   assign s4_len = s4_data[H_LEN_LSB +: 7];
   assign translated = s4_hit && s4_lut[0] && s4_rid[16];
-  assign translated_address = {(s4_data[127:76] & s4_keep) | (s4_lut[63:12] & ~s4_keep), s4_data[75:64]};
+  assign translated_address = {s4_lut[63:41], (s4_data[104:76] & s4_keep) | (s4_lut[40:12] & ~s4_keep),
+                               s4_data[75:64]};
 
   always_comb begin
     rewritten = s4_data[127:0];
@@ -337,13 +306,6 @@ module ntb_egress_xlate
     restored[H_RID_LSB +: 16] = s4_tag_rid;
     restored[H_TAG_LSB +: 10] = s4_tag_tag;
     restored[H_CID_LSB +: 16] = eng_rid;
-
-    unsupported = '0;
-    unsupported[H_TYPE_LSB +: 3] = TYPE_CPL;
-    unsupported[H_RID_LSB +: 16] = s4_data[H_RID_LSB +: 16];
-    unsupported[H_TAG_LSB +: 10] = s4_data[H_TAG_LSB +: 10];
-    unsupported[H_STATUS_LSB +: 3] = STATUS_UR;
-    unsupported[H_CID_LSB +: 16] = eng_rid;
   end
 
   // A completion is final when it has no data or returns the last bytes.
@@ -498,101 +460,76 @@ module ntb_egress_xlate
   assign tag_release_index = s4_sop ? s4_data[H_TAG_LSB +: 6] : completion_tag;
 
   // STREAM QUEUE
-  logic [267:0] stream_head;
-  logic [3:0] stream_fill;
+  // The fields that the merge grant looks at come from a head register, the beat from the store.
+  logic [11:0] stream_control;
+  logic [2:0] stream_fill;
 
-  ntb_fifo #(.WIDTH(268), .DEPTH(STREAM_DEPTH)) u_stream (
+  ntb_fifo #(.WIDTH(12), .DEPTH(STREAM_DEPTH), .REGISTERED_HEAD(1'b1)) u_stream_control (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .push(push_stream),
-    .push_data(stream_entry),
+    .push_data(stream_entry[267:256]),
     .pop(stream_pop),
     .head_valid(stream_valid),
-    .head_data(stream_head),
+    .head_data(stream_control),
     .count(stream_fill)
   );
 
-  assign stream_count = stream_fill;
-  assign stream_sop = stream_head[267];
-  assign stream_eop = stream_head[266];
-  assign stream_nullify = stream_head[265];
-  assign stream_posted = stream_head[264];
-  assign stream_beats = stream_head[263:260];
-  assign stream_dest = stream_head[259:256];
-  assign stream_data = stream_head[255:0];
+  ntb_fifo #(.WIDTH(BEAT_BITS), .DEPTH(STREAM_DEPTH)) u_stream (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
+    .push(push_stream),
+    .push_data(stream_entry[255:0]),
+    .pop(stream_pop),
+    .head_valid(),
+    .head_data(stream_data),
+    .count()
+  );
+
+  assign stream_count = 4'(stream_fill);
+  assign {stream_sop, stream_eop, stream_nullify, stream_posted, stream_beats, stream_dest} = stream_control;
 
   // READ QUEUE
-  // Shift register: entry 0 is the head. Each entry counts the stream TLPs still ahead of it.
+  // Each read keeps the count of stream TLPs pushed before it, and leaves once as many have been granted.
+  typedef struct packed {
+    logic [15:0] host_rid;
+    logic [9:0] host_tag;
+    logic [15:0] rid;
+    logic [6:0] len;
+    logic [7:0] be;
+    logic [63:2] address;
+  } read_entry_t;
+
   typedef struct packed {
     logic failed;
     logic flush;
     logic [3:0] dest;
-    logic [15:0] host_rid;
-    logic [9:0] host_tag;
-    logic [3:0] ahead;
-    logic [HDR_BITS-1:0] header;
-  } read_entry_t;
+  } read_control_t;
 
-  read_entry_t read_queue [READ_DEPTH];
-  logic [READ_DEPTH-1:0] read_valid;
-  logic [3:0] stream_ahead;
+  read_entry_t new_read;
+  read_entry_t read_head;
+  read_control_t new_control;
+  read_control_t read_control;
+  logic read_valid;
   logic read_pop;
   logic failed_move;
-  read_entry_t new_read;
-  logic [2:0] write_slot;
+  logic [3:0] stream_ahead;
   logic ur_room;
   logic [1:0] ur_count;
+  logic [25:0] ur_entry;
 
   always_comb begin
-    new_read.failed = push_failed;
-    new_read.flush = s4_len == 7'd0;
-    new_read.dest = s4_lut[4:1];
+    new_control.failed = push_failed;
+    new_control.flush = s4_len == 7'd0;
+    new_control.dest = s4_lut[4:1];
     new_read.host_rid = s4_data[H_RID_LSB +: 16];
     new_read.host_tag = s4_data[H_TAG_LSB +: 10];
-    new_read.ahead = stream_ahead - 4'(stream_granted);
-    new_read.header = push_failed ? unsupported : rewritten;
-  end
-
-  assign failed_move = read_valid[0] && read_queue[0].failed && ur_room;
-  assign read_pop = np_pop || failed_move;
-
-  always_comb begin
-    read_count = '0;
-    for (int e = 0; e < READ_DEPTH; e++) begin
-      read_count = read_count + 3'(read_valid[e]);
-    end
-    write_slot = read_count - 3'(read_pop);
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid <= '0;
-    end else begin
-      for (int e = 0; e < READ_DEPTH; e++) begin
-        if (read_pop) begin
-          read_valid[e] <= (e < READ_DEPTH - 1) ? read_valid[e + 1] : 1'b0;
-        end
-        if ((push_read || push_failed) && write_slot == 3'(e)) begin
-          read_valid[e] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < READ_DEPTH; e++) begin
-      if (read_pop && e < READ_DEPTH - 1) begin
-        read_queue[e] <= read_queue[e + 1];
-        if (stream_granted && read_queue[e + 1].ahead != 4'd0) begin
-          read_queue[e].ahead <= read_queue[e + 1].ahead - 4'd1;
-        end
-      end else if (stream_granted && read_queue[e].ahead != 4'd0) begin
-        read_queue[e].ahead <= read_queue[e].ahead - 4'd1;
-      end
-      if ((push_read || push_failed) && write_slot == 3'(e)) begin
-        read_queue[e] <= new_read;
-      end
-    end
+    new_read.rid = s4_rid[15:0];
+    new_read.len = s4_len;
+    new_read.be = s4_data[H_FIRST_BE_LSB +: 8];
+    new_read.address = translated_address[63:2];
   end
 
   // stream TLPs queued and not yet granted
@@ -604,31 +541,97 @@ module ntb_egress_xlate
     end
   end
 
-  assign np_valid = read_valid[0] && !read_queue[0].failed;
-  assign np_header = read_queue[0].header;
-  assign np_flush = read_queue[0].flush;
-  assign np_ordered = read_queue[0].ahead == 4'd0;
-  assign np_host_rid = read_queue[0].host_rid;
-  assign np_host_tag = read_queue[0].host_tag;
-  assign np_dest = read_queue[0].dest;
+  assign failed_move = read_valid && read_control.failed && ur_room;
+  assign read_pop = np_pop || failed_move;
 
-  // UNSUPPORTED REQUEST QUEUE
-
-  assign ur_room = ur_count < 2'd2;
-
-  ntb_fifo #(.WIDTH(HDR_BITS), .DEPTH(2)) u_unsupported (
+  // the fields of the merge grant again come from a head register
+  ntb_fifo #(.WIDTH($bits(read_control_t)), .DEPTH(READ_DEPTH), .REGISTERED_HEAD(1'b1)) u_read_control (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
+    .push(push_read || push_failed),
+    .push_data(new_control),
+    .pop(read_pop),
+    .head_valid(read_valid),
+    .head_data(read_control),
+    .count(read_count)
+  );
+
+  ntb_fifo #(.WIDTH($bits(read_entry_t)), .DEPTH(READ_DEPTH)) u_read (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
+    .push(push_read || push_failed),
+    .push_data(new_read),
+    .pop(read_pop),
+    .head_valid(),
+    .head_data(read_head),
+    .count()
+  );
+
+  // Each read counts the stream TLPs still ahead of it; the head may leave when its count is zero. The
+  // counts shift with the queue, entry 0 being the head.
+  logic [READ_DEPTH-1:0][3:0] ahead;
+  logic [2:0] ahead_slot;
+
+  assign ahead_slot = read_count - 3'(read_pop);
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < READ_DEPTH; e++) begin
+      logic [3:0] next;
+      next = (read_pop && e < READ_DEPTH - 1) ? ahead[e + 1] : ahead[e];
+      if (stream_granted && next != 4'd0) begin
+        next = next - 4'd1;
+      end
+      if ((push_read || push_failed) && ahead_slot == 3'(e)) begin
+        next = stream_ahead - 4'(stream_granted);
+      end
+      ahead[e] <= next;
+    end
+  end
+
+  always_comb begin
+    np_header = '0;
+    np_header[H_TYPE_LSB +: 3] = TYPE_MRD;
+    np_header[H_LEN_LSB +: 7] = read_head.len;
+    np_header[H_RID_LSB +: 16] = read_head.rid;
+    np_header[H_TAG_LSB +: 10] = read_head.host_tag;
+    np_header[H_FIRST_BE_LSB +: 8] = read_head.be;
+    np_header[H_ADDR_LSB +: 64] = {read_head.address, 2'b00};
+  end
+
+  assign np_valid = read_valid && !read_control.failed;
+  assign np_flush = read_control.flush;
+  assign np_ordered = ahead[0] == 4'd0;
+  assign np_host_rid = read_head.host_rid;
+  assign np_host_tag = read_head.host_tag;
+  assign np_dest = read_control.dest;
+
+  // UNSUPPORTED REQUEST QUEUE
+  assign ur_room = ur_count < 2'd2;
+
+  ntb_fifo #(.WIDTH(26), .DEPTH(2)) u_unsupported (
+    .clk(clk),
+    .rst_n(rst_n),
+    .test_enable(test_enable),
     .push(failed_move),
-    .push_data(read_queue[0].header),
+    .push_data({read_head.host_tag, read_head.host_rid}),
     .pop(ur_pop),
     .head_valid(ur_valid),
-    .head_data(ur_header),
+    .head_data(ur_entry),
     .count(ur_count)
   );
 
-  assign busy = (stage_valid != '0) || s4_valid || open_tlp || stream_valid || (read_valid != '0)
-                || ur_valid;
+  always_comb begin
+    ur_header = '0;
+    ur_header[H_TYPE_LSB +: 3] = TYPE_CPL;
+    ur_header[H_RID_LSB +: 16] = ur_entry[15:0];
+    ur_header[H_TAG_LSB +: 10] = ur_entry[25:16];
+    ur_header[H_STATUS_LSB +: 3] = STATUS_UR;
+    ur_header[H_CID_LSB +: 16] = eng_rid;
+  end
+
+  assign busy = (stage_valid != '0) || s4_valid || open_tlp || stream_valid || read_valid || ur_valid;
 
   // TABLE MACROS
   generate
@@ -636,9 +639,9 @@ module ntb_egress_xlate
       ntb_sram_256x64 u_lut (
         .clk(clk),
         .rst_n(rst_table_n),
-        .pri_req(s3_lut_req && s3_lut_macro == 2'(m)),
+        .pri_req(lut_req && lut_macro == 2'(m)),
         .pri_we(1'b0),
-        .pri_addr(s3_lut_addr),
+        .pri_addr(lut_addr),
         .pri_wdata(64'd0),
         .sec_req(lut_write_req[m]),
         .sec_addr(write_addr),
@@ -653,9 +656,9 @@ module ntb_egress_xlate
       ntb_sram_256x32 u_rid (
         .clk(clk),
         .rst_n(rst_table_n),
-        .pri_req(s3_rid_req && s3_rid_image == 1'(m)),
+        .pri_req(rid_req && image == 1'(m)),
         .pri_we(1'b0),
-        .pri_addr(s3_rid_addr),
+        .pri_addr(s2_data[H_RID_LSB +: 8]),
         .pri_wdata(32'd0),
         .sec_req(rid_write_req[m]),
         .sec_addr(write_addr),

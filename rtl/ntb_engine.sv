@@ -150,7 +150,6 @@ module ntb_engine
   logic swapped;
   logic [1:0] link_up_core;
   logic [1:0] side_down;
-  progress_t progress;
 
   assign fab_link_up = core_up;
   assign side_down = ~link_up_core | ~in_service;
@@ -167,12 +166,10 @@ module ntb_engine
   logic [1:0][WINDOWS-1:0] egress_enable;
   logic [1:0][WINDOWS-1:0][5:0] egress_size;
   logic [1:0][WINDOWS-1:0][63:18] egress_base;
-  logic [1:0][WINDOWS-1:0][63:18] egress_mask;
   logic [1:0][WINDOWS-1:0] ingress_enable;
   logic [1:0][WINDOWS-1:0] ingress_doorbell;
   logic [1:0][WINDOWS-1:0][5:0] ingress_size;
   logic [1:0][WINDOWS-1:0][63:18] ingress_base;
-  logic [1:0][WINDOWS-1:0][63:18] ingress_mask;
 
   // table writes
   logic [7:0] table_addr;
@@ -344,6 +341,7 @@ module ntb_engine
       .clk(clk),
       .rst_n(rst_side_n[x]),
       .rst_table_n(rst_core_cn),
+      .test_enable(scan_en),
       .egr_valid(egr_valid[x]),
       .egr_sop(egr_sop[x]),
       .egr_eop(egr_eop[x]),
@@ -353,7 +351,6 @@ module ntb_engine
       .window_enable(egress_enable[x]),
       .window_size(egress_size[x]),
       .window_base(egress_base[x]),
-      .window_mask(egress_mask[x]),
       .image(image_select[2 * x]),
       .eng_rid(eng_rid),
       .lut_write_req(egress_lut_req[x]),
@@ -400,6 +397,8 @@ module ntb_engine
   logic tx_logged;
   logic [3:0] tx_dest;
   logic tx_read;
+  logic tx_side;
+  logic [1:0] tag_hold;
   logic [15:0] tx_host_rid;
   logic [9:0] tx_host_tag;
   logic tx_flush_candidate;
@@ -408,12 +407,13 @@ module ntb_engine
   logic replay_busy;
   logic grant_write;
   logic [3:0] grant_write_beats;
+  logic replay_header_valid;
+  logic [HDR_BITS-1:0] replay_header;
+  logic [3:0] replay_beats;
+  logic replay_header_pop;
   logic replay_valid;
-  logic replay_sop;
   logic replay_eop;
   logic [255:0] replay_data;
-  logic [3:0] replay_beats;
-  logic replay_pop;
   logic engine_cpl_valid;
   logic [HDR_BITS-1:0] engine_cpl_header;
   logic engine_cpl_pop;
@@ -456,12 +456,13 @@ module ntb_engine
     .np_host_tag(np_host_tag),
     .np_dest(np_dest),
     .np_pop(np_pop),
+    .replay_header_valid(replay_header_valid),
+    .replay_header(replay_header),
+    .replay_beats(replay_beats),
+    .replay_header_pop(replay_header_pop),
     .replay_valid(replay_valid),
-    .replay_sop(replay_sop),
     .replay_eop(replay_eop),
     .replay_data(replay_data),
-    .replay_beats(replay_beats),
-    .replay_pop(replay_pop),
     .cpl_valid(engine_cpl_valid),
     .cpl_header(engine_cpl_header),
     .cpl_pop(engine_cpl_pop),
@@ -478,6 +479,7 @@ module ntb_engine
     .log_room(log_room),
     .tag_free_valid(tag_free_valid),
     .tag_free(tag_free),
+    .tag_hold(tag_hold),
     .tag_avoid_valid(tag_avoid_valid),
     .tag_avoid_bank(tag_avoid_bank),
     .alloc_valid(alloc_valid),
@@ -498,6 +500,7 @@ module ntb_engine
     .tx_logged(tx_logged),
     .tx_dest(tx_dest),
     .tx_read(tx_read),
+    .tx_side(tx_side),
     .tx_host_rid(tx_host_rid),
     .tx_host_tag(tx_host_tag),
     .tx_flush_candidate(tx_flush_candidate),
@@ -558,12 +561,13 @@ module ntb_engine
     .flush_interval(flush_interval),
     .replay_start(replay_start),
     .replay_rid(replay_rid),
+    .replay_header_valid(replay_header_valid),
+    .replay_header(replay_header),
+    .replay_beats(replay_beats),
+    .replay_header_pop(replay_header_pop),
     .replay_valid(replay_valid),
-    .replay_sop(replay_sop),
     .replay_eop(replay_eop),
     .replay_data(replay_data),
-    .replay_beats(replay_beats),
-    .replay_pop(replay_pop),
     .replay_active(replay_active),
     .replay_count(replay_count),
     .log_clear(log_clear),
@@ -597,11 +601,13 @@ module ntb_engine
     .sweep_ack(tracker_ack),
     .free_valid(tag_free_valid),
     .free_tag(tag_free),
+    .hold(tag_hold),
     .alloc_valid(alloc_valid),
     .alloc_tag(alloc_tag),
     .alloc_side(alloc_side),
     .tx_read(tx_read),
     .tx_tag(tx_tag),
+    .tx_side(tx_side),
     .tx_host_rid(tx_host_rid),
     .tx_host_tag(tx_host_tag),
     .tx_dest(tx_dest),
@@ -628,42 +634,58 @@ module ntb_engine
   );
 
   // FABRIC RECEIVE
-  logic req_valid;
-  logic req_sop;
-  logic req_eop;
-  logic req_nullify;
-  logic [255:0] req_data;
-  logic [1:0] req_class;
-  order_t req_order;
-  logic room_p;
-  logic room_np;
-  logic room_fl;
-  logic [3:0] engine_reserved;
   logic vdm_valid;
   logic vdm_sop;
   logic vdm_eop;
   logic vdm_nullify;
   logic [255:0] vdm_data;
   logic vdm_ready;
-  logic cpl_header_valid;
-  logic [HDR_BITS-1:0] cpl_header;
-  logic cpl_header_single;
-  order_t cpl_header_order;
-  logic cpl_header_pop;
+  logic xlate_valid;
+  logic [1:0] xlate_class;
+  logic [1:0] xlate_index;
+  logic xlate_message;
+  logic [63:0] xlate_address;
+  logic result_valid;
+  logic [1:0] result_class;
+  logic [1:0] result_index;
+  logic [IN_RESULT_BITS-1:0] result;
+  logic cpl_lookup_want;
+  logic cpl_lookup_index;
+  logic [9:0] cpl_lookup_tag;
+  logic cpl_lookup_issue;
+  logic cpl_result_valid;
+  logic cpl_result_index;
+  cpl_result_t cpl_result;
+  logic p_valid;
+  p_head_t p_head;
+  logic p_pop;
+  logic p_data_valid;
+  logic [255:0] p_data;
+  logic p_data_eop;
+  logic p_data_nullify;
+  logic p_data_pop;
+  logic np_in_valid;
+  np_head_t np_head;
+  logic np_in_pop;
+  logic fl_valid;
+  fl_head_t fl_head;
+  logic fl_pop;
+  logic cpl_valid;
+  cpl_head_t cpl_head;
+  logic cpl_pop;
   logic cpl_data_valid;
   logic [255:0] cpl_data;
   logic cpl_data_eop;
   logic cpl_data_nullify;
   logic cpl_data_pop;
-  logic [1:0] rx_drop;
+  logic rx_drop;
 
   ntb_ingress_rx u_ingress_rx (
     .clk(clk),
     .rst_n(rst_core_cn),
+    .test_enable(scan_en),
     .link_up(core_up),
     .quiet(quiet),
-    .eng_id(eng_id),
-    .progress(progress),
     .fab_rx_valid(fab_rx_valid),
     .fab_rx_sop(fab_rx_sop),
     .fab_rx_eop(fab_rx_eop),
@@ -675,27 +697,39 @@ module ntb_engine
     .fab_rx_cred_cpl_hdr(fab_rx_cred_cpl_hdr),
     .fab_rx_cred_cpl_data(fab_rx_cred_cpl_data),
     .fab_rx_cred_fl_hdr(fab_rx_cred_fl_hdr),
-    .req_valid(req_valid),
-    .req_sop(req_sop),
-    .req_eop(req_eop),
-    .req_nullify(req_nullify),
-    .req_data(req_data),
-    .req_class(req_class),
-    .req_order(req_order),
-    .room_p(room_p),
-    .room_np(room_np),
-    .room_fl(room_fl),
-    .vdm_valid(vdm_valid),
-    .vdm_sop(vdm_sop),
-    .vdm_eop(vdm_eop),
-    .vdm_nullify(vdm_nullify),
-    .vdm_data(vdm_data),
-    .vdm_ready(vdm_ready),
-    .cpl_header_valid(cpl_header_valid),
-    .cpl_header(cpl_header),
-    .cpl_header_single(cpl_header_single),
-    .cpl_order(cpl_header_order),
-    .cpl_header_pop(cpl_header_pop),
+    .xlate_valid(xlate_valid),
+    .xlate_class(xlate_class),
+    .xlate_index(xlate_index),
+    .xlate_message(xlate_message),
+    .xlate_address(xlate_address),
+    .result_valid(result_valid),
+    .result_class(result_class),
+    .result_index(result_index),
+    .result(result),
+    .lookup_want(cpl_lookup_want),
+    .lookup_index(cpl_lookup_index),
+    .lookup_tag(cpl_lookup_tag),
+    .lookup_issue(cpl_lookup_issue),
+    .cpl_result_valid(cpl_result_valid),
+    .cpl_result_index(cpl_result_index),
+    .cpl_result(cpl_result),
+    .p_valid(p_valid),
+    .p_head(p_head),
+    .p_pop(p_pop),
+    .p_data_valid(p_data_valid),
+    .p_data(p_data),
+    .p_data_eop(p_data_eop),
+    .p_data_nullify(p_data_nullify),
+    .p_data_pop(p_data_pop),
+    .np_valid(np_in_valid),
+    .np_head(np_head),
+    .np_pop(np_in_pop),
+    .fl_valid(fl_valid),
+    .fl_head(fl_head),
+    .fl_pop(fl_pop),
+    .cpl_valid(cpl_valid),
+    .cpl_head(cpl_head),
+    .cpl_pop(cpl_pop),
     .cpl_data_valid(cpl_data_valid),
     .cpl_data(cpl_data),
     .cpl_data_eop(cpl_data_eop),
@@ -708,147 +742,57 @@ module ntb_engine
   );
 
   // INGRESS TRANSLATION
-  logic [STAMP_BITS-1:0] resolved;
-  logic [1:0][STAMP_BITS-1:0] assigned;
-  logic [1:0][STAMP_BITS-1:0] sent;
-  logic [1:0][3:0] p_count;
-  logic [1:0][2:0] np_count;
-  logic [1:0][2:0] fl_count;
-  logic [1:0][3:0] cpl_count;
-  logic [3:0] engine_free;
-  logic [1:0] ing_p_push;
-  logic ing_p_sop;
-  logic ing_p_eop;
-  logic ing_p_nullify;
-  logic [255:0] ing_p_data;
-  logic [1:0] ing_np_push;
-  logic [HDR_BITS-1:0] ing_np_header;
-  logic [15:0] ing_np_rid;
-  logic [9:0] ing_np_tag;
-  order_t ing_np_order;
-  logic [1:0] ing_fl_push;
-  logic [15:0] ing_fl_rid;
-  logic [9:0] ing_fl_tag;
-  order_t ing_fl_order;
-  logic ingress_ur_push;
-  logic [15:0] ingress_ur_rid;
-  logic [9:0] ingress_ur_tag;
-  logic ingress_drop;
-
-  assign progress.resolved = resolved;
-  assign progress.assigned_a = assigned[0];
-  assign progress.assigned_b = assigned[1];
-  assign progress.sent_a = sent[0];
-  assign progress.sent_b = sent[1];
-
   ntb_ingress_xlate u_ingress_xlate (
     .clk(clk),
     .rst_n(rst_core_cn),
     .rst_table_n(rst_core_cn),
-    .req_valid(req_valid),
-    .req_sop(req_sop),
-    .req_eop(req_eop),
-    .req_nullify(req_nullify),
-    .req_data(req_data),
-    .req_class(req_class),
-    .req_order(req_order),
-    .room_p(room_p),
-    .room_np(room_np),
-    .room_fl(room_fl),
-    .engine_reserved(engine_reserved),
-    .progress(progress),
-    .resolved(resolved),
-    .assigned(assigned),
+    .xlate_valid(xlate_valid),
+    .xlate_class(xlate_class),
+    .xlate_index(xlate_index),
+    .xlate_message(xlate_message),
+    .xlate_address(xlate_address),
+    .result_valid(result_valid),
+    .result_class(result_class),
+    .result_index(result_index),
+    .result(result),
     .window_enable(ingress_enable),
     .window_doorbell(ingress_doorbell),
     .window_size(ingress_size),
     .window_base(ingress_base),
-    .window_mask(ingress_mask),
     .image({image_select[3], image_select[1]}),
     .doorbell_target(doorbell_target),
-    .host_rid(host_rid),
     .doorbell_base(doorbell_base),
-    .side_down(side_down),
-    .p_count(p_count),
-    .np_count(np_count),
-    .fl_count(fl_count),
-    .engine_free(engine_free),
-    .p_push(ing_p_push),
-    .p_sop(ing_p_sop),
-    .p_eop(ing_p_eop),
-    .p_nullify(ing_p_nullify),
-    .p_data(ing_p_data),
-    .np_push(ing_np_push),
-    .np_header(ing_np_header),
-    .np_fabric_rid(ing_np_rid),
-    .np_fabric_tag(ing_np_tag),
-    .np_order(ing_np_order),
-    .fl_push(ing_fl_push),
-    .fl_rid(ing_fl_rid),
-    .fl_tag(ing_fl_tag),
-    .fl_order(ing_fl_order),
-    .ur_push(ingress_ur_push),
-    .ur_rid(ingress_ur_rid),
-    .ur_tag(ingress_ur_tag),
     .lut_write_req(ingress_lut_req),
     .doorbell_write_req(doorbell_req),
     .write_addr(table_addr),
     .write_data(table_data),
     .lut_write_ack(ingress_lut_ack),
-    .doorbell_write_ack(doorbell_ack),
-    .drop(ingress_drop)
+    .doorbell_write_ack(doorbell_ack)
   );
 
-  // COMPLETION ROUTER
-  logic [1:0] router_push;
-  logic router_sop;
-  logic router_eop;
-  logic router_nullify;
-  logic [255:0] router_data;
-  order_t router_order;
-  logic router_drop;
-
+  // COMPLETION LOOKUP
   ntb_cpl_router u_cpl_router (
     .clk(clk),
-    .rst_n(rst_core_cn),
-    .progress(progress),
-    .side_down(side_down),
-    .header_valid(cpl_header_valid),
-    .header(cpl_header),
-    .header_single(cpl_header_single),
-    .header_order(cpl_header_order),
-    .header_pop(cpl_header_pop),
-    .data_valid(cpl_data_valid),
-    .data(cpl_data),
-    .data_eop(cpl_data_eop),
-    .data_nullify(cpl_data_nullify),
-    .data_pop(cpl_data_pop),
+    .rst_n(rst_core_cn && core_up),
+    .lookup_want(cpl_lookup_want),
+    .lookup_index(cpl_lookup_index),
+    .lookup_tag(cpl_lookup_tag),
+    .lookup_issue(cpl_lookup_issue),
     .write_busy(write_busy),
-    .lookup_valid(lookup_valid),
-    .lookup_tag(lookup_tag),
-    .lookup_data(lookup_data),
-    .lookup_live(lookup_live),
-    .lookup_side(lookup_side),
-    .lookup_drop(lookup_drop),
-    .release_valid(release_valid),
-    .release_tag(release_tag),
+    .tracker_valid(lookup_valid),
+    .tracker_tag(lookup_tag),
+    .tracker_data(lookup_data),
+    .tracker_live(lookup_live),
+    .tracker_side(lookup_side),
+    .tracker_drop(lookup_drop),
     .avoid_valid(tag_avoid_valid),
     .avoid_bank(tag_avoid_bank),
-    .cover_valid(cover_valid),
-    .cover_dest(cover_dest),
-    .cover_seq(cover_seq),
-    .cover_data(cover_data),
-    .cpl_count(cpl_count),
-    .cpl_push(router_push),
-    .cpl_sop(router_sop),
-    .cpl_eop(router_eop),
-    .cpl_nullify(router_nullify),
-    .cpl_data(router_data),
-    .cpl_order(router_order),
-    .drop(router_drop)
+    .result_valid(cpl_result_valid),
+    .result_index(cpl_result_index),
+    .result(cpl_result)
   );
 
-  // HOST OUTPUT AND INGRESS TAGS
+  // HOST RELEASE AND INGRESS TAGS
   logic [1:0] tag_free_valid_side;
   logic [1:0][5:0] tag_free_index;
   logic [1:0] tag_alloc;
@@ -860,71 +804,83 @@ module ntb_engine
   logic [3:0][9:0] engine_request_tag;
   logic [3:0][2:0] engine_request_status;
   logic [3:0] engine_request_ready;
-  logic [1:0][3:0] out_drop;
+  logic [6:0] out_drop;
+
+  ntb_ingress_out u_ingress_out (
+    .clk(clk),
+    .rst_n(rst_core_cn),
+    .test_enable(scan_en),
+    .eng_id(eng_id),
+    .host_rid(host_rid),
+    .link_up(link_up_core),
+    .frozen(~in_service),
+    .host_cred_p_hdr(host_cred_p_hdr),
+    .host_cred_p_data(host_cred_p_data),
+    .host_cred_np_hdr(host_cred_np_hdr),
+    .host_cred_cpl_hdr(host_cred_cpl_hdr),
+    .host_cred_cpl_data(host_cred_cpl_data),
+    .p_valid(p_valid),
+    .p_head(p_head),
+    .p_pop(p_pop),
+    .p_data_valid(p_data_valid),
+    .p_data(p_data),
+    .p_data_eop(p_data_eop),
+    .p_data_nullify(p_data_nullify),
+    .p_data_pop(p_data_pop),
+    .np_valid(np_in_valid),
+    .np_head(np_head),
+    .np_pop(np_in_pop),
+    .fl_valid(fl_valid),
+    .fl_head(fl_head),
+    .fl_pop(fl_pop),
+    .cpl_valid(cpl_valid),
+    .cpl_head(cpl_head),
+    .cpl_pop(cpl_pop),
+    .cpl_data_valid(cpl_data_valid),
+    .cpl_data(cpl_data),
+    .cpl_data_eop(cpl_data_eop),
+    .cpl_data_nullify(cpl_data_nullify),
+    .cpl_data_pop(cpl_data_pop),
+    .vdm_valid(vdm_valid),
+    .vdm_sop(vdm_sop),
+    .vdm_eop(vdm_eop),
+    .vdm_nullify(vdm_nullify),
+    .vdm_data(vdm_data),
+    .vdm_ready(vdm_ready),
+    .release_valid(release_valid),
+    .release_tag(release_tag),
+    .cover_valid(cover_valid),
+    .cover_dest(cover_dest),
+    .cover_seq(cover_seq),
+    .cover_data(cover_data),
+    .ur_valid(egress_ur_valid),
+    .ur_header(egress_ur_header),
+    .ur_pop(egress_ur_pop),
+    .tag_free_valid(tag_free_valid_side),
+    .tag_free_index(tag_free_index),
+    .tag_alloc(tag_alloc),
+    .tag_alloc_index(tag_alloc_index),
+    .tag_alloc_rid(tag_alloc_rid),
+    .tag_alloc_tag(tag_alloc_tag),
+    .engine_valid(engine_request_valid[1:0]),
+    .engine_rid(engine_request_rid[1:0]),
+    .engine_tag(engine_request_tag[1:0]),
+    .engine_status(engine_request_status[1:0]),
+    .engine_ready(engine_request_ready[1:0]),
+    .ing_valid(ing_valid),
+    .ing_sop(ing_sop),
+    .ing_eop(ing_eop),
+    .ing_nullify(ing_nullify),
+    .ing_data(ing_data),
+    .ing_ready(ing_ready),
+    .drop(out_drop)
+  );
 
   for (genvar x = 0; x < 2; x++) begin : g_side
-    ntb_ingress_out #(.SIDE(1'(x))) u_out (
-      .clk(clk),
-      .rst_n(rst_core_cn),
-      .link_up(link_up_core[x]),
-      .frozen(!in_service[x]),
-      .progress(progress),
-      .sent(sent[x]),
-      .host_cred_p_hdr(host_cred_p_hdr[x]),
-      .host_cred_p_data(host_cred_p_data[x]),
-      .host_cred_np_hdr(host_cred_np_hdr[x]),
-      .host_cred_cpl_hdr(host_cred_cpl_hdr[x]),
-      .host_cred_cpl_data(host_cred_cpl_data[x]),
-      .p_push(ing_p_push[x]),
-      .p_sop(ing_p_sop),
-      .p_eop(ing_p_eop),
-      .p_nullify(ing_p_nullify),
-      .p_data(ing_p_data),
-      .p_count(p_count[x]),
-      .np_push(ing_np_push[x]),
-      .np_header(ing_np_header),
-      .np_fabric_rid(ing_np_rid),
-      .np_fabric_tag(ing_np_tag),
-      .np_order(ing_np_order),
-      .np_count(np_count[x]),
-      .fl_push(ing_fl_push[x]),
-      .fl_rid(ing_fl_rid),
-      .fl_tag(ing_fl_tag),
-      .fl_order(ing_fl_order),
-      .fl_count(fl_count[x]),
-      .cpl_push(router_push[x]),
-      .cpl_sop(router_sop),
-      .cpl_eop(router_eop),
-      .cpl_nullify(router_nullify),
-      .cpl_data(router_data),
-      .cpl_order(router_order),
-      .cpl_count(cpl_count[x]),
-      .ur_valid(egress_ur_valid[x]),
-      .ur_header(egress_ur_header[x]),
-      .ur_pop(egress_ur_pop[x]),
-      .tag_free_valid(tag_free_valid_side[x]),
-      .tag_free_index(tag_free_index[x]),
-      .tag_alloc(tag_alloc[x]),
-      .tag_alloc_index(tag_alloc_index[x]),
-      .tag_alloc_rid(tag_alloc_rid[x]),
-      .tag_alloc_tag(tag_alloc_tag[x]),
-      .engine_valid(engine_request_valid[x]),
-      .engine_rid(engine_request_rid[x]),
-      .engine_tag(engine_request_tag[x]),
-      .engine_status(engine_request_status[x]),
-      .engine_ready(engine_request_ready[x]),
-      .ing_valid(ing_valid[x]),
-      .ing_sop(ing_sop[x]),
-      .ing_eop(ing_eop[x]),
-      .ing_nullify(ing_nullify[x]),
-      .ing_data(ing_data[x]),
-      .ing_ready(ing_ready[x]),
-      .drop(out_drop[x])
-    );
-
     ntb_ingress_tags u_tags (
       .clk(clk),
       .rst_n(rst_core_cn),
+      .test_enable(scan_en),
       .free_valid(tag_free_valid_side[x]),
       .free_index(tag_free_index[x]),
       .alloc_valid(tag_alloc[x]),
@@ -952,12 +908,8 @@ module ntb_engine
   ntb_engine_cpl u_engine_cpl (
     .clk(clk),
     .rst_n(rst_core_cn),
+    .test_enable(scan_en),
     .eng_rid(eng_rid),
-    .urgent_push(ingress_ur_push),
-    .urgent_rid(ingress_ur_rid),
-    .urgent_tag(ingress_ur_tag),
-    .reserved(engine_reserved),
-    .free(engine_free),
     .request_valid(engine_request_valid),
     .request_rid(engine_request_rid),
     .request_tag(engine_request_tag),
@@ -973,11 +925,11 @@ module ntb_engine
   logic cfg_restore;
   logic cfg_swap;
   logic [3:0] cfg_select;
-  logic [13:0] drop_events;
+  logic [9:0] drop_events;
 
-  assign drop_events = {egress_drop, rx_drop, ingress_drop, out_drop[1], out_drop[0], router_drop};
+  assign drop_events = {egress_drop, rx_drop, out_drop};
 
-  ntb_cfg #(.DROP_EVENTS(14)) u_cfg (
+  ntb_cfg #(.DROP_EVENTS(10)) u_cfg (
     .clk(clk),
     .rst_n(rst_core_cn),
     .scan_en(scan_en),
@@ -1015,12 +967,10 @@ module ntb_engine
     .egress_enable(egress_enable),
     .egress_size(egress_size),
     .egress_base(egress_base),
-    .egress_mask(egress_mask),
     .ingress_enable(ingress_enable),
     .ingress_doorbell(ingress_doorbell),
     .ingress_size(ingress_size),
     .ingress_base(ingress_base),
-    .ingress_mask(ingress_mask),
     .core_up(core_up),
     .quiet(quiet),
     .table_addr(table_addr),
@@ -1092,6 +1042,7 @@ module ntb_engine
   logic message_toggle;
   logic [63:0] message_data;
   logic message_seen;
+  logic link_ready;
 
   ntb_mgmt_link u_mgmt_link (
     .clk(clk),
@@ -1103,6 +1054,7 @@ module ntb_engine
     .message_toggle(message_toggle),
     .message_data(message_data),
     .message_seen(message_seen),
+    .link_ready(link_ready),
     .ring_failover(ring_failover),
     .ring_restore(ring_restore),
     .ring_host(ring_host),
@@ -1115,6 +1067,7 @@ module ntb_engine
     .clk(clk_mgmt),
     .rst_n(rst_mgmt_mn),
     .rst_link_n(rst_mgmt_mn && rst_core_mn),
+    .test_enable(scan_en),
     .evt_in_valid(evt_in_valid),
     .evt_in_ready(evt_in_ready),
     .evt_in_data(evt_in_data),
@@ -1131,7 +1084,8 @@ module ntb_engine
     .command_seen(command_seen),
     .message_toggle(message_toggle),
     .message_data(message_data),
-    .message_seen(message_seen)
+    .message_seen(message_seen),
+    .link_ready(link_ready)
   );
 
 endmodule

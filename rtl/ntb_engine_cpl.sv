@@ -4,16 +4,10 @@ module ntb_engine_cpl
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic [15:0] eng_rid,
 
-  // unsupported requests from ingress translation, room reserved before dispatch
-  input  logic urgent_push,
-  input  logic [15:0] urgent_rid,
-  input  logic [9:0] urgent_tag,
-  input  logic [3:0] reserved,
-  output logic [3:0] free,
-
-  // other requesters
+  // requesters
   input  logic [3:0] request_valid,
   input  logic [3:0][15:0] request_rid,
   input  logic [3:0][9:0] request_tag,
@@ -26,21 +20,16 @@ module ntb_engine_cpl
   input  logic cpl_pop
 );
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 2;
 
-  logic [3:0] count;
+  logic [1:0] count;
   logic [1:0] pointer;
   logic [1:0] pick;
   logic pick_valid;
-  logic accept_other;
-  logic push;
-  logic [28:0] push_data;
+  logic accept;
   logic [28:0] head;
 
-  assign free = 4'(DEPTH) - count;
-
-  // Other requesters leave room for whatever translation has in flight plus one dispatch this cycle.
-  assign accept_other = !urgent_push && (count + reserved + 4'd2 <= 4'(DEPTH));
+  assign accept = count < 2'(DEPTH);
 
   always_comb begin
     pick = pointer;
@@ -51,7 +40,7 @@ module ntb_engine_cpl
       end
     end
     request_ready = '0;
-    if (accept_other && pick_valid) begin
+    if (accept && pick_valid) begin
       request_ready[pick] = 1'b1;
     end
   end
@@ -59,20 +48,17 @@ module ntb_engine_cpl
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
-    end else if (accept_other && pick_valid) begin
+    end else if (accept && pick_valid) begin
       pointer <= pick + 2'd1;
     end
   end
 
-  assign push = urgent_push || (accept_other && pick_valid);
-  assign push_data = urgent_push ? {STATUS_UR, urgent_tag, urgent_rid}
-                                 : {request_status[pick], request_tag[pick], request_rid[pick]};
-
   ntb_fifo #(.WIDTH(29), .DEPTH(DEPTH)) u_queue (
     .clk(clk),
     .rst_n(rst_n),
-    .push(push),
-    .push_data(push_data),
+    .test_enable(test_enable),
+    .push(accept && pick_valid),
+    .push_data({request_status[pick], request_tag[pick], request_rid[pick]}),
     .pop(cpl_pop),
     .head_valid(cpl_valid),
     .head_data(head),

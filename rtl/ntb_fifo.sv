@@ -1,11 +1,15 @@
-// Small first-word-fall-through queue whose head comes straight from a register.
+// First-word-fall-through queue. Wide queues keep their words behind clock gates and read the head through a
+// multiplexer; narrow ones whose head feeds a grant can keep the head in a register of its own.
 module ntb_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 4,
-  localparam int COUNT_BITS = $clog2(DEPTH + 1)
+  parameter bit REGISTERED_HEAD = 1'b0,
+  localparam int COUNT_BITS = $clog2(DEPTH + 1),
+  localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic push,
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
@@ -14,52 +18,30 @@ module ntb_fifo #(
   output logic [COUNT_BITS-1:0] count
 );
 
-  localparam int STORE = DEPTH - 1;
-  localparam int POINTER_BITS = (STORE > 1) ? $clog2(STORE) : 1;
-
-  logic take;
-  logic [COUNT_BITS-1:0] store_count;
-
-  assign take = !head_valid || pop;
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer, input int size);
+    if (pointer == POINTER_BITS'(size - 1)) begin
+      return '0;
+    end
+    return pointer + 1'b1;
+  endfunction
 
   generate
-    if (STORE == 0) begin : g_head_only
+    if (REGISTERED_HEAD) begin : g_head
 
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          head_valid <= 1'b0;
-        end else if (take) begin
-          head_valid <= push;
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (take && push) begin
-          head_data <= push_data;
-        end
-      end
-
-      assign store_count = '0;
-
-    end else begin : g_store
+      // The head register is the first entry, and the others wait in a small plain memory behind it.
+      localparam int STORE = DEPTH - 1;
 
       logic [WIDTH-1:0] memory [STORE];
       logic [POINTER_BITS-1:0] read_pointer;
       logic [POINTER_BITS-1:0] write_pointer;
       logic [COUNT_BITS-1:0] stored;
+      logic take;
       logic refill;
       logic push_store;
 
+      assign take = !head_valid || pop;
       assign refill = take && (stored != '0);
       assign push_store = push && !(take && (stored == '0));
-      assign store_count = stored;
-
-      function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
-        if (pointer == POINTER_BITS'(STORE - 1)) begin
-          return '0;
-        end
-        return pointer + 1'b1;
-      endfunction
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -72,10 +54,10 @@ module ntb_fifo #(
             head_valid <= refill || push;
           end
           if (refill) begin
-            read_pointer <= advance(read_pointer);
+            read_pointer <= advance(read_pointer, STORE);
           end
           if (push_store) begin
-            write_pointer <= advance(write_pointer);
+            write_pointer <= advance(write_pointer, STORE);
           end
           stored <= stored + COUNT_BITS'(push_store) - COUNT_BITS'(refill);
         end
@@ -92,10 +74,43 @@ module ntb_fifo #(
         end
       end
 
+      assign count = COUNT_BITS'(head_valid) + stored;
+
+    end else begin : g_store
+
+      logic [POINTER_BITS-1:0] read_pointer;
+      logic [POINTER_BITS-1:0] write_pointer;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          read_pointer <= '0;
+          write_pointer <= '0;
+          count <= '0;
+          head_valid <= 1'b0;
+        end else begin
+          if (pop) begin
+            read_pointer <= advance(read_pointer, DEPTH);
+          end
+          if (push) begin
+            write_pointer <= advance(write_pointer, DEPTH);
+          end
+          count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
+          head_valid <= (count + COUNT_BITS'(push) - COUNT_BITS'(pop)) != '0;
+        end
+      end
+
+      ntb_store #(.WIDTH(WIDTH), .DEPTH(DEPTH)) u_store (
+        .clk(clk),
+        .test_enable(test_enable),
+        .write(push),
+        .write_index(write_pointer),
+        .write_data(push_data),
+        .read_index(read_pointer),
+        .read_data(head_data)
+      );
+
     end
   endgenerate
-
-  assign count = COUNT_BITS'(head_valid) + store_count;
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -1,261 +1,181 @@
-// Core to host output of one side: ordering, host credits, tag allocation and shutdown while the side is down.
+// Release of fabric TLPs from the receive queues to the hosts, the configuration unit and the engine.
 module ntb_ingress_out
   import ntb_pkg::*;
-#(
-  parameter bit SIDE = 1'b0
-) (
+(
   input  logic clk,
   input  logic rst_n,
-  input  logic link_up,
-  input  logic frozen,
-  input  progress_t progress,
-  output logic [STAMP_BITS-1:0] sent,
+  input  logic test_enable,
+  input  logic [7:0] eng_id,
+  input  logic [1:0][15:0] host_rid,
+  input  logic [1:0] link_up,
+  input  logic [1:0] frozen,
 
-  // credits the host has returned, running totals
-  input  logic [7:0] host_cred_p_hdr,
-  input  logic [7:0] host_cred_p_data,
-  input  logic [7:0] host_cred_np_hdr,
-  input  logic [7:0] host_cred_cpl_hdr,
-  input  logic [7:0] host_cred_cpl_data,
+  // credits each host has returned, running totals
+  input  logic [1:0][7:0] host_cred_p_hdr,
+  input  logic [1:0][7:0] host_cred_p_data,
+  input  logic [1:0][7:0] host_cred_np_hdr,
+  input  logic [1:0][7:0] host_cred_cpl_hdr,
+  input  logic [1:0][7:0] host_cred_cpl_data,
 
-  // translated posted writes
-  input  logic p_push,
-  input  logic p_sop,
-  input  logic p_eop,
-  input  logic p_nullify,
+  // receive queue heads
+  input  logic p_valid,
+  input  p_head_t p_head,
+  output logic p_pop,
+  input  logic p_data_valid,
   input  logic [BEAT_BITS-1:0] p_data,
-  output logic [3:0] p_count,
-
-  // translated reads
-  input  logic np_push,
-  input  logic [HDR_BITS-1:0] np_header,
-  input  logic [15:0] np_fabric_rid,
-  input  logic [9:0] np_fabric_tag,
-  input  order_t np_order,
-  output logic [2:0] np_count,
-
-  // zero-length reads waiting for the posted TLPs ahead of them
-  input  logic fl_push,
-  input  logic [15:0] fl_rid,
-  input  logic [9:0] fl_tag,
-  input  order_t fl_order,
-  output logic [2:0] fl_count,
-
-  // completions from the router
-  input  logic cpl_push,
-  input  logic cpl_sop,
-  input  logic cpl_eop,
-  input  logic cpl_nullify,
+  input  logic p_data_eop,
+  input  logic p_data_nullify,
+  output logic p_data_pop,
+  input  logic np_valid,
+  input  np_head_t np_head,
+  output logic np_pop,
+  input  logic fl_valid,
+  input  fl_head_t fl_head,
+  output logic fl_pop,
+  input  logic cpl_valid,
+  input  cpl_head_t cpl_head,
+  output logic cpl_pop,
+  input  logic cpl_data_valid,
   input  logic [BEAT_BITS-1:0] cpl_data,
-  input  order_t cpl_order,
-  output logic [3:0] cpl_count,
+  input  logic cpl_data_eop,
+  input  logic cpl_data_nullify,
+  output logic cpl_data_pop,
+
+  // configuration messages
+  output logic vdm_valid,
+  output logic vdm_sop,
+  output logic vdm_eop,
+  output logic vdm_nullify,
+  output logic [BEAT_BITS-1:0] vdm_data,
+  input  logic vdm_ready,
+
+  // end of a completion from the fabric
+  output logic release_valid,
+  output logic [8:0] release_tag,
+  output logic cover_valid,
+  output logic [3:0] cover_dest,
+  output logic [SEQ_BITS-1:0] cover_seq,
+  output logic [SEQ_BITS-1:0] cover_data,
 
   // unsupported request completions from egress translation
-  input  logic ur_valid,
-  input  logic [HDR_BITS-1:0] ur_header,
-  output logic ur_pop,
+  input  logic [1:0] ur_valid,
+  input  logic [1:0][HDR_BITS-1:0] ur_header,
+  output logic [1:0] ur_pop,
 
-  // ingress tag table
-  input  logic tag_free_valid,
-  input  logic [5:0] tag_free_index,
-  output logic tag_alloc,
-  output logic [5:0] tag_alloc_index,
-  output logic [15:0] tag_alloc_rid,
-  output logic [9:0] tag_alloc_tag,
+  // ingress tag tables
+  input  logic [1:0] tag_free_valid,
+  input  logic [1:0][5:0] tag_free_index,
+  output logic [1:0] tag_alloc,
+  output logic [1:0][5:0] tag_alloc_index,
+  output logic [1:0][15:0] tag_alloc_rid,
+  output logic [1:0][9:0] tag_alloc_tag,
 
-  // completions answered by the engine
-  output logic engine_valid,
-  output logic [15:0] engine_rid,
-  output logic [9:0] engine_tag,
-  output logic [2:0] engine_status,
-  input  logic engine_ready,
+  // completions answered by the engine: reads for a side that is down and zero-length reads
+  output logic [1:0] engine_valid,
+  output logic [1:0][15:0] engine_rid,
+  output logic [1:0][9:0] engine_tag,
+  output logic [1:0][2:0] engine_status,
+  input  logic [1:0] engine_ready,
 
-  // host side
-  output logic ing_valid,
-  output logic ing_sop,
-  output logic ing_eop,
-  output logic ing_nullify,
-  output logic [BEAT_BITS-1:0] ing_data,
-  input  logic ing_ready,
+  // host sides
+  output logic [1:0] ing_valid,
+  output logic [1:0] ing_sop,
+  output logic [1:0] ing_eop,
+  output logic [1:0] ing_nullify,
+  output logic [1:0][BEAT_BITS-1:0] ing_data,
+  input  logic [1:0] ing_ready,
 
-  output logic [3:0] drop
+  output logic [6:0] drop
 );
 
-  localparam int P_DEPTH = 9;
-  localparam int NP_DEPTH = 4;
-  localparam int FL_DEPTH = 4;
-  localparam int CPL_DEPTH = 8;
+  logic [1:0] down;
 
-  logic down;
+  assign down = ~link_up | frozen;
 
-  assign down = !link_up || frozen;
+  // HEADERS AS SENT TO A HOST
+  logic [HDR_BITS-1:0] p_header;
+  logic [HDR_BITS-1:0] np_header;
+  logic [HDR_BITS-1:0] cpl_header;
+  logic p_side;
+  logic np_side;
+  logic cpl_side;
+  logic cpl_final;
+  logic cpl_deliver;
+  logic [3:0] p_beats;
+  logic [3:0] cpl_beats;
 
-  // BUFFERS
-  logic p_valid;
-  logic [BEAT_BITS+2:0] p_head;
-  logic p_pop;
-  logic np_valid;
-  logic [HDR_BITS+25:0] np_head;
-  order_t np_head_order;
-  logic np_pop;
-  logic np_take;
-  logic np_drain;
-  logic fl_valid;
-  logic [25:0] fl_head;
-  order_t fl_head_order;
-  logic fl_pop;
-  logic cpl_valid;
-  logic [BEAT_BITS+2:0] cpl_head;
-  order_t cpl_head_order;
-  logic cpl_pop;
+  assign p_side = p_head.result[0];
+  assign np_side = np_head.result[0];
+  assign cpl_side = cpl_head.result.side;
+  assign cpl_deliver = cpl_head.result.live && !cpl_head.result.drop;
+  assign cpl_final = cpl_head.final_completion;
+  assign p_beats = p_head.beats;
+  assign cpl_beats = cpl_head.beats;
 
-  ntb_fifo #(.WIDTH(BEAT_BITS + 3), .DEPTH(P_DEPTH)) u_posted (
-    .clk(clk),
-    .rst_n(rst_n),
-    .push(p_push),
-    .push_data({p_sop, p_eop, p_nullify, p_data}),
-    .pop(p_pop),
-    .head_valid(p_valid),
-    .head_data(p_head),
-    .count(p_count)
-  );
+  always_comb begin
+    p_header = '0;
+    p_header[H_TYPE_LSB +: 3] = p_head.message ? TYPE_VDM : TYPE_MWR;
+    p_header[H_LEN_LSB +: 7] = p_head.len;
+    p_header[H_RID_LSB +: 16] = p_head.message ? p_head.rid : host_rid[p_side];
+    p_header[H_TAG_LSB +: 10] = p_head.tag;
+    p_header[H_FIRST_BE_LSB +: 8] = p_head.be;
+    p_header[H_ADDR_LSB +: 64] = p_head.message ? {32'b0, p_head.low} : {p_head.result[63:2], 2'b00};
 
-  ntb_order_queue #(.WIDTH(HDR_BITS + 26), .DEPTH(NP_DEPTH)) u_read (
-    .clk(clk),
-    .rst_n(rst_n),
-    .progress(progress),
-    .push(np_push),
-    .push_data({np_fabric_rid, np_fabric_tag, np_header}),
-    .push_order(np_order),
-    .pop(np_pop),
-    .head_valid(np_valid),
-    .head_data(np_head),
-    .head_order(np_head_order),
-    .count(np_count)
-  );
+    np_header = '0;
+    np_header[H_TYPE_LSB +: 3] = TYPE_MRD;
+    np_header[H_LEN_LSB +: 7] = np_head.len;
+    np_header[H_RID_LSB +: 16] = host_rid[np_side];
+    np_header[H_TAG_LSB +: 10] = {4'b0, tag_free_index[np_side]};
+    np_header[H_FIRST_BE_LSB +: 8] = np_head.be;
+    np_header[H_ADDR_LSB +: 64] = {np_head.result[63:2], 2'b00};
 
-  ntb_order_queue #(.WIDTH(26), .DEPTH(FL_DEPTH)) u_flush (
-    .clk(clk),
-    .rst_n(rst_n),
-    .progress(progress),
-    .push(fl_push),
-    .push_data({fl_rid, fl_tag}),
-    .push_order(fl_order),
-    .pop(fl_pop),
-    .head_valid(fl_valid),
-    .head_data(fl_head),
-    .head_order(fl_head_order),
-    .count(fl_count)
-  );
+    cpl_header = '0;
+    cpl_header[H_TYPE_LSB +: 3] = cpl_head.with_data ? TYPE_CPLD : TYPE_CPL;
+    cpl_header[H_LEN_LSB +: 7] = cpl_head.len;
+    cpl_header[H_RID_LSB +: 16] = cpl_head.result.rid;
+    cpl_header[H_TAG_LSB +: 10] = cpl_head.result.tag;
+    cpl_header[H_FIRST_BE_LSB +: 8] = cpl_head.be;
+    cpl_header[H_STATUS_LSB +: 3] = cpl_head.status;
+    cpl_header[H_BYTE_COUNT_LSB +: 35] = cpl_head.high;
+  end
 
-  // Completion beats wait in a plain queue, and the ordering state of each TLP waits beside them.
+  // QUEUE OWNERS
+  // A multi-beat TLP owns its data queue from its header to its last beat. A side that goes down while it
+  // owns one hands it to the drain, which reads the rest out at one beat per cycle.
+  typedef enum logic [2:0] {
+    OWN_NONE,
+    OWN_A,
+    OWN_B,
+    OWN_CONFIG,
+    OWN_DRAIN
+  } owner_t;
 
-  ntb_fifo #(.WIDTH(BEAT_BITS + 3), .DEPTH(CPL_DEPTH)) u_completion (
-    .clk(clk),
-    .rst_n(rst_n),
-    .push(cpl_push),
-    .push_data({cpl_sop, cpl_eop, cpl_nullify, cpl_data}),
-    .pop(cpl_pop),
-    .head_valid(cpl_valid),
-    .head_data(cpl_head),
-    .count(cpl_count)
-  );
+  owner_t p_owner;
+  owner_t cpl_owner;
+  logic p_drain_counts;
+  logic cpl_drain_counts;
+  logic [1:0] p_owned;
+  logic [1:0] cpl_owned;
 
-  ntb_order_queue #(.WIDTH(1), .DEPTH(CPL_DEPTH)) u_completion_order (
-    .clk(clk),
-    .rst_n(rst_n),
-    .progress(progress),
-    .push(cpl_push && cpl_sop),
-    .push_data(1'b0),
-    .push_order(cpl_order),
-    .pop(cpl_pop && cpl_head[258]),
-    .head_valid(),
-    .head_data(),
-    .head_order(cpl_head_order),
-    .count()
-  );
-
-  logic p_head_sop;
-  logic p_head_eop;
-  logic cpl_head_sop;
-  logic cpl_head_eop;
-  logic np_ready;
-  logic fl_ready;
-  logic cpl_ready;
-
-  assign p_head_sop = p_head[258];
-  assign p_head_eop = p_head[257];
-  assign cpl_head_sop = cpl_head[258];
-  assign cpl_head_eop = cpl_head[257];
-  assign np_ready = SIDE ? np_head_order.ready_b : np_head_order.ready_a;
-  assign fl_ready = SIDE ? fl_head_order.ready_b : fl_head_order.ready_a;
-  assign cpl_ready = SIDE ? cpl_head_order.ready_b : cpl_head_order.ready_a;
+  assign p_owned = {p_owner == OWN_B, p_owner == OWN_A};
+  assign cpl_owned = {cpl_owner == OWN_B, cpl_owner == OWN_A};
 
   // HOST CREDITS
   // The flags are registered from the previous cycle's counts. A pick in the previous cycle can only have
   // been a header-only TLP, so its header is allowed for by asking for two header credits of its class.
-  logic [7:0] total_p_hdr;
-  logic [7:0] total_p_data;
-  logic [7:0] total_np_hdr;
-  logic [7:0] total_cpl_hdr;
-  logic [7:0] total_cpl_data;
-  logic [7:0] used_p_hdr;
-  logic [7:0] used_p_data;
-  logic [7:0] used_np_hdr;
-  logic [7:0] used_cpl_hdr;
-  logic [7:0] used_cpl_data;
-  logic [7:0] free_p_hdr;
-  logic [7:0] free_p_data;
-  logic [7:0] free_np_hdr;
-  logic [7:0] free_cpl_hdr;
-  logic [7:0] free_cpl_data;
-  logic [1:0] p_hdr_ge;
-  logic [1:0] np_hdr_ge;
-  logic [1:0] cpl_hdr_ge;
-  logic [8:0] p_data_ge;
-  logic [8:0] cpl_data_ge;
+  logic [1:0][7:0] used_p_hdr;
+  logic [1:0][7:0] used_p_data;
+  logic [1:0][7:0] used_np_hdr;
+  logic [1:0][7:0] used_cpl_hdr;
+  logic [1:0][7:0] used_cpl_data;
+  logic [1:0][1:0] p_hdr_ge;
+  logic [1:0][1:0] np_hdr_ge;
+  logic [1:0][1:0] cpl_hdr_ge;
+  logic [1:0][8:0] p_data_ge;
+  logic [1:0][8:0] cpl_data_ge;
+  logic [1:0][1:0] picked_last;             // class of the last cycle's pick: 1 P, 2 NP, 3 Cpl
 
-  assign free_p_hdr = total_p_hdr - used_p_hdr;
-  assign free_p_data = total_p_data - used_p_data;
-  assign free_np_hdr = total_np_hdr - used_np_hdr;
-  assign free_cpl_hdr = total_cpl_hdr - used_cpl_hdr;
-  assign free_cpl_data = total_cpl_data - used_cpl_data;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !link_up) begin
-      total_p_hdr <= '0;
-      total_p_data <= '0;
-      total_np_hdr <= '0;
-      total_cpl_hdr <= '0;
-      total_cpl_data <= '0;
-      p_hdr_ge <= '0;
-      np_hdr_ge <= '0;
-      cpl_hdr_ge <= '0;
-      p_data_ge <= 9'b1;
-      cpl_data_ge <= 9'b1;
-    end else begin
-      total_p_hdr <= host_cred_p_hdr;
-      total_p_data <= host_cred_p_data;
-      total_np_hdr <= host_cred_np_hdr;
-      total_cpl_hdr <= host_cred_cpl_hdr;
-      total_cpl_data <= host_cred_cpl_data;
-      p_hdr_ge <= {free_p_hdr >= 8'd2, free_p_hdr != 8'd0};
-      np_hdr_ge <= {free_np_hdr >= 8'd2, free_np_hdr != 8'd0};
-      cpl_hdr_ge <= {free_cpl_hdr >= 8'd2, free_cpl_hdr != 8'd0};
-      for (int n = 0; n < 9; n++) begin
-        p_data_ge[n] <= free_p_data >= 8'(n);
-        cpl_data_ge[n] <= free_cpl_data >= 8'(n);
-      end
-    end
-  end
-
-  logic [3:0] p_beats;
-  logic [3:0] cpl_beats;
-
-  assign p_beats = data_beats(p_head[H_LEN_LSB +: 7]);
-  assign cpl_beats = data_beats(cpl_head[H_LEN_LSB +: 7]);
-
-  // OUTPUT ARBITER
+  // SIDE PICKS
   typedef enum logic [1:0] {
     OUT_P,
     OUT_NP,
@@ -263,240 +183,451 @@ module ntb_ingress_out
     OUT_UR
   } out_source_t;
 
-  logic out_free;
-  logic open_out;
-  out_source_t current;
-  logic [1:0] pointer;
-  logic [3:0] eligible;
-  logic [1:0] pick;
-  logic pick_valid;
-  logic [1:0] picked_last;                  // class of the last cycle's pick: 1 P, 2 NP, 3 Cpl
-
-  assign out_free = !ing_valid || ing_ready;
+  logic [1:0] out_free;
+  logic [1:0] open_out;
+  logic [1:0] closing;
+  logic [1:0][1:0] pointer;
+  logic [1:0][3:0] eligible;
+  logic [1:0][1:0] pick;
+  logic [1:0] pick_valid;
 
   always_comb begin
-    eligible = '0;
-    if (!down && !open_out && out_free) begin
-      eligible[OUT_P] = p_valid && p_head_sop && p_hdr_ge[picked_last == 2'd1] && p_data_ge[p_beats];
-      eligible[OUT_NP] = np_valid && np_ready && np_hdr_ge[picked_last == 2'd2] && tag_free_valid;
-      eligible[OUT_CPL] = cpl_valid && cpl_head_sop && cpl_ready && cpl_hdr_ge[picked_last == 2'd3]
-                          && cpl_data_ge[cpl_beats];
-      eligible[OUT_UR] = ur_valid && cpl_hdr_ge[picked_last == 2'd3];
-    end
-    pick_valid = eligible != '0;
-    pick = pointer;
-    for (int k = 3; k >= 0; k--) begin
-      if (eligible[2'(pointer + 2'(k))]) begin
-        pick = 2'(pointer + 2'(k));
+    for (int x = 0; x < 2; x++) begin
+      out_free[x] = !ing_valid[x] || ing_ready[x];
+      closing[x] = down[x] && open_out[x] && link_up[x] && out_free[x];
+      eligible[x] = '0;
+      if (!down[x] && !open_out[x] && out_free[x]) begin
+        eligible[x][OUT_P] = p_valid && !p_head.message && p_head.result[1] && p_side == 1'(x)
+                             && p_owner == OWN_NONE && p_hdr_ge[x][picked_last[x] == 2'd1]
+                             && p_data_ge[x][p_beats];
+        eligible[x][OUT_NP] = np_valid && np_head.result[1] && np_side == 1'(x) && np_head.ordered
+                              && tag_free_valid[x] && np_hdr_ge[x][picked_last[x] == 2'd2];
+        eligible[x][OUT_CPL] = cpl_valid && cpl_deliver && cpl_side == 1'(x) && cpl_head.ordered
+                               && cpl_owner == OWN_NONE && cpl_hdr_ge[x][picked_last[x] == 2'd3]
+                               && cpl_data_ge[x][cpl_beats];
+        eligible[x][OUT_UR] = ur_valid[x] && cpl_hdr_ge[x][picked_last[x] == 2'd3];
+      end
+      pick_valid[x] = eligible[x] != '0;
+      pick[x] = pointer[x];
+      for (int k = 3; k >= 0; k--) begin
+        if (eligible[x][2'(pointer[x] + 2'(k))]) begin
+          pick[x] = 2'(pointer[x] + 2'(k));
+        end
       end
     end
   end
 
-  // SHUTDOWN
-  // A side that goes down ends an open TLP with a nullified beat if its link is still up, then empties its
-  // buffers: posted TLPs and completions are dropped, reads are answered with UR.
-  logic closing;
-  logic flush_p;
-  logic flush_cpl;
+  // HEADS THAT NO HOST TAKES
+  // A posted TLP that failed translation, or whose side is down, is read out and discarded, and so is a
+  // completion that is not delivered. Messages go to the configuration unit, those for other engines are
+  // discarded. A message is judged only while the configuration unit is idle, because the message before
+  // it may change the engine number.
+  logic p_to_config;
+  logic p_discard;
+  logic p_discard_now;
+  logic cpl_discard;
 
-  assign closing = down && open_out && link_up && out_free;
-  assign flush_p = down && p_valid;
-  assign flush_cpl = down && cpl_valid;
+  assign p_to_config = p_valid && p_head.message && p_head.low[15:8] == eng_id;
+  assign p_discard = p_valid && (p_head.message ? (vdm_ready && p_head.low[15:8] != eng_id)
+                                                : (!p_head.result[1] || down[p_side]));
+  assign p_discard_now = !p_head.message && p_head.result[1];
+  assign cpl_discard = cpl_valid && (!cpl_deliver || down[cpl_side]);
 
-  logic load;
-  logic load_sop;
-  logic load_eop;
-  logic load_nullify;
-  logic [BEAT_BITS-1:0] load_data;
-  logic [HDR_BITS-1:0] read_header;
+  // DATA QUEUE READS
+  logic [1:0] load;
+  logic [1:0] load_sop;
+  logic [1:0] load_eop;
+  logic [1:0] load_nullify;
+  logic [1:0][BEAT_BITS-1:0] load_data;
+  logic p_start;
+  logic cpl_start;
+  logic [2:0] p_start_owner;
+  logic [2:0] cpl_start_owner;
+  logic np_pop_host;
 
   always_comb begin
-    read_header = np_head[HDR_BITS-1:0];
-    read_header[H_TAG_LSB +: 10] = {4'b0, tag_free_index};
-  end
-
-  always_comb begin
-    load = 1'b0;
-    load_sop = 1'b0;
-    load_eop = 1'b0;
-    load_nullify = 1'b0;
+    load = '0;
+    load_sop = '0;
+    load_eop = '0;
+    load_nullify = '0;
     load_data = '0;
     p_pop = 1'b0;
-    np_take = 1'b0;
+    p_data_pop = 1'b0;
+    np_pop_host = 1'b0;
     cpl_pop = 1'b0;
-    ur_pop = 1'b0;
-    tag_alloc = 1'b0;
+    cpl_data_pop = 1'b0;
+    ur_pop = '0;
+    tag_alloc = '0;
+    p_start = 1'b0;
+    cpl_start = 1'b0;
+    p_start_owner = OWN_NONE;
+    cpl_start_owner = OWN_NONE;
+    vdm_valid = 1'b0;
+    vdm_sop = 1'b0;
+    vdm_eop = 1'b0;
+    vdm_nullify = 1'b0;
+    vdm_data = {128'b0, p_header};
 
-    if (down) begin
-      if (closing) begin
-        load = 1'b1;
-        load_eop = 1'b1;
-        load_nullify = 1'b1;
-      end
-      p_pop = flush_p;
-      cpl_pop = flush_cpl;
-      ur_pop = ur_valid;
-    end else if (open_out) begin
-      if (out_free) begin
-        if (current == OUT_P && p_valid) begin
-          load = 1'b1;
-          load_eop = p_head_eop;
-          load_nullify = p_head[256];
-          load_data = p_head[255:0];
-          p_pop = 1'b1;
-        end else if (current == OUT_CPL && cpl_valid) begin
-          load = 1'b1;
-          load_eop = cpl_head_eop;
-          load_nullify = cpl_head[256];
-          load_data = cpl_head[255:0];
-          cpl_pop = 1'b1;
+    // beats of open TLPs
+    for (int x = 0; x < 2; x++) begin
+      if (down[x]) begin
+        if (closing[x]) begin
+          load[x] = 1'b1;
+          load_eop[x] = 1'b1;
+          load_nullify[x] = 1'b1;
+        end
+      end else if (out_free[x]) begin
+        if (p_owned[x] && p_data_valid) begin
+          load[x] = 1'b1;
+          load_eop[x] = p_data_eop;
+          load_nullify[x] = p_data_nullify;
+          load_data[x] = p_data;
+          p_data_pop = 1'b1;
+        end else if (cpl_owned[x] && cpl_data_valid) begin
+          load[x] = 1'b1;
+          load_eop[x] = cpl_data_eop;
+          load_nullify[x] = cpl_data_nullify;
+          load_data[x] = cpl_data;
+          cpl_data_pop = 1'b1;
         end
       end
-    end else if (pick_valid) begin
-      load = 1'b1;
-      load_sop = 1'b1;
-      case (pick)
-        OUT_P: begin
-          load_eop = p_head_eop;
-          load_nullify = p_head[256];
-          load_data = p_head[255:0];
-          p_pop = 1'b1;
-        end
-        OUT_NP: begin
-          load_eop = 1'b1;
-          load_data = {128'b0, read_header};
-          np_take = 1'b1;
-          tag_alloc = 1'b1;
-        end
-        OUT_CPL: begin
-          load_eop = cpl_head_eop;
-          load_nullify = cpl_head[256];
-          load_data = cpl_head[255:0];
-          cpl_pop = 1'b1;
-        end
-        default: begin
-          load_eop = 1'b1;
-          load_data = {128'b0, ur_header};
-          ur_pop = 1'b1;
-        end
-      endcase
     end
-  end
-
-  assign np_pop = np_take || np_drain;
-  assign tag_alloc_index = tag_free_index;
-  assign tag_alloc_rid = np_head[HDR_BITS+25:HDR_BITS+10];
-  assign tag_alloc_tag = np_head[HDR_BITS+9:HDR_BITS];
-
-  // ENGINE COMPLETIONS
-  // Zero-length reads are answered once ordered; while down, reads and flushes get UR.
-  always_comb begin
-    engine_valid = 1'b0;
-    engine_rid = fl_head[25:10];
-    engine_tag = fl_head[9:0];
-    engine_status = down ? STATUS_UR : STATUS_SC;
-    fl_pop = 1'b0;
-    np_drain = 1'b0;
-    if (down && np_valid) begin
-      engine_valid = 1'b1;
-      engine_rid = np_head[HDR_BITS+25:HDR_BITS+10];
-      engine_tag = np_head[HDR_BITS+9:HDR_BITS];
-      np_drain = engine_ready;
-    end else if (fl_valid && (down || fl_ready)) begin
-      engine_valid = 1'b1;
-      fl_pop = engine_ready;
+    if (p_owner == OWN_DRAIN && p_data_valid) begin
+      p_data_pop = 1'b1;
     end
-  end
+    if (cpl_owner == OWN_DRAIN && cpl_data_valid) begin
+      cpl_data_pop = 1'b1;
+    end
+    if (p_owner == OWN_CONFIG && p_data_valid) begin
+      vdm_valid = 1'b1;
+      vdm_eop = p_data_eop;
+      vdm_nullify = p_data_nullify;
+      vdm_data = p_data;
+      p_data_pop = vdm_ready;
+    end
 
-  // OUTPUT REGISTER AND STATE
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ing_valid <= 1'b0;
-      ing_sop <= 1'b0;
-      ing_eop <= 1'b0;
-      ing_nullify <= 1'b0;
-      open_out <= 1'b0;
-      current <= OUT_P;
-      pointer <= '0;
-      picked_last <= '0;
-    end else begin
-      if (!link_up) begin
-        ing_valid <= 1'b0;
-      end else if (load) begin
-        ing_valid <= 1'b1;
-        ing_sop <= load_sop;
-        ing_eop <= load_eop;
-        ing_nullify <= load_nullify;
-      end else if (ing_ready) begin
-        ing_valid <= 1'b0;
-      end
-
-      if (down && (!link_up || closing)) begin
-        open_out <= 1'b0;
-      end else if (load) begin
-        open_out <= !load_eop;
-      end
-
-      if (!down && !open_out && pick_valid) begin
-        current <= out_source_t'(pick);
-        pointer <= pick + 2'd1;
-      end
-      picked_last <= '0;
-      if (!down && !open_out && pick_valid) begin
-        case (pick)
-          OUT_P: picked_last <= 2'd1;
-          OUT_NP: picked_last <= 2'd2;
-          default: picked_last <= 2'd3;
+    // new TLPs towards the hosts
+    for (int x = 0; x < 2; x++) begin
+      if (pick_valid[x]) begin
+        load[x] = 1'b1;
+        load_sop[x] = 1'b1;
+        case (pick[x])
+          OUT_P: begin
+            load_eop[x] = p_head.single;
+            load_data[x] = {128'b0, p_header};
+            p_pop = 1'b1;
+            p_start = !p_head.single;
+            p_start_owner = (x == 0) ? OWN_A : OWN_B;
+          end
+          OUT_NP: begin
+            load_eop[x] = 1'b1;
+            load_data[x] = {128'b0, np_header};
+            np_pop_host = 1'b1;
+            tag_alloc[x] = 1'b1;
+          end
+          OUT_CPL: begin
+            load_eop[x] = cpl_head.single;
+            load_data[x] = {128'b0, cpl_header};
+            cpl_pop = 1'b1;
+            cpl_start = !cpl_head.single;
+            cpl_start_owner = (x == 0) ? OWN_A : OWN_B;
+          end
+          default: begin
+            load_eop[x] = 1'b1;
+            load_data[x] = {128'b0, ur_header[x]};
+            ur_pop[x] = 1'b1;
+          end
         endcase
       end
+      if (down[x] && ur_valid[x]) begin
+        ur_pop[x] = 1'b1;
+      end
+    end
+
+    // heads that no host takes
+    if (p_owner == OWN_NONE && !p_pop) begin
+      if (p_to_config && vdm_ready) begin
+        vdm_valid = 1'b1;
+        vdm_sop = 1'b1;
+        vdm_eop = p_head.single;
+        p_pop = 1'b1;
+        p_start = !p_head.single;
+        p_start_owner = OWN_CONFIG;
+      end else if (p_discard) begin
+        p_pop = 1'b1;
+        p_start = !p_head.single;
+        p_start_owner = OWN_DRAIN;
+      end
+    end
+    if (cpl_owner == OWN_NONE && !cpl_pop && cpl_discard) begin
+      cpl_pop = 1'b1;
+      cpl_start = !cpl_head.single;
+      cpl_start_owner = OWN_DRAIN;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (load) begin
-      ing_data <= load_data;
-    end
-  end
+  // ENGINE ANSWERS
+  // Reads for a side that is down, or that failed translation, get UR at once. A zero-length read is
+  // answered once the posted TLPs ahead of it have left, or with UR if it matched no window.
+  logic np_unsupported;
+  logic fl_answer;
 
-  // credits used since the host link came up
-  always_ff @(posedge clk) begin
-    if (!rst_n || !link_up) begin
-      used_p_hdr <= '0;
-      used_p_data <= '0;
-      used_np_hdr <= '0;
-      used_cpl_hdr <= '0;
-      used_cpl_data <= '0;
-    end else if (!down && !open_out && pick_valid) begin
-      case (pick)
-        OUT_P: begin
-          used_p_hdr <= used_p_hdr + 8'd1;
-          used_p_data <= used_p_data + 8'(p_beats);
-        end
-        OUT_NP: begin
-          used_np_hdr <= used_np_hdr + 8'd1;
-        end
-        OUT_CPL: begin
-          used_cpl_hdr <= used_cpl_hdr + 8'd1;
-          used_cpl_data <= used_cpl_data + 8'(cpl_beats);
-        end
-        default: begin
-          used_cpl_hdr <= used_cpl_hdr + 8'd1;
-        end
-      endcase
-    end
-  end
+  assign np_unsupported = np_valid && (!np_head.result[1] || down[np_side]);
+  assign fl_answer = fl_valid && (!fl_head.forward || down[fl_head.side] || fl_head.ordered);
 
-  // POSTED TLPS FINISHED OR DROPPED
+  assign engine_valid = {fl_answer, np_unsupported};
+  assign engine_rid = {fl_head.rid, np_head.rid};
+  assign engine_tag = {fl_head.tag, np_head.tag};
+  assign engine_status = {(fl_head.forward && !down[fl_head.side]) ? STATUS_SC : STATUS_UR, STATUS_UR};
+  assign fl_pop = fl_answer && engine_ready[1];
+
+  logic np_answered;
+
+  assign np_answered = np_unsupported && engine_ready[0];
+
+  assign np_pop = np_pop_host || np_answered;
+
+  // STATE
+  logic p_end;
+  logic cpl_end;
+
+  assign p_end = p_data_pop && p_data_eop;
+  assign cpl_end = cpl_data_pop && cpl_data_eop;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sent <= '0;
-    end else if (p_pop && p_head_eop) begin
-      sent <= sent + 1'b1;
+      p_owner <= OWN_NONE;
+      cpl_owner <= OWN_NONE;
+      p_drain_counts <= 1'b0;
+      cpl_drain_counts <= 1'b0;
+    end else begin
+      if (p_start) begin
+        p_owner <= owner_t'(p_start_owner);
+        p_drain_counts <= p_start_owner == OWN_DRAIN && !p_discard_now;
+      end else if (p_end) begin
+        p_owner <= OWN_NONE;
+      end else if (p_owned[0] && down[0] || p_owned[1] && down[1]) begin
+        p_owner <= OWN_DRAIN;
+        p_drain_counts <= 1'b0;
+      end
+      if (cpl_start) begin
+        cpl_owner <= owner_t'(cpl_start_owner);
+        cpl_drain_counts <= cpl_start_owner == OWN_DRAIN;
+      end else if (cpl_end) begin
+        cpl_owner <= OWN_NONE;
+      end else if (cpl_owned[0] && down[0] || cpl_owned[1] && down[1]) begin
+        cpl_owner <= OWN_DRAIN;
+        cpl_drain_counts <= 1'b0;
+      end
     end
   end
 
-  // every TLP dropped here is counted once, at its header or where an open one is ended
-  assign drop = {flush_p && p_head_sop, flush_cpl && cpl_head_sop, down && open_out && (closing || !link_up),
-                 down && ur_valid};
+  // The completion being streamed keeps what its end needs for the tracker and the log.
+  logic cpl_open_release;
+  logic cpl_open_cover;
+  logic [8:0] cpl_open_tag;
+  logic [3:0] cpl_open_dest;
+  logic [SEQ_BITS-1:0] cpl_open_seq;
+  logic [SEQ_BITS-1:0] cpl_open_data;
+  logic cpl_head_release;
+  logic cpl_head_cover;
+
+  assign cpl_head_release = cpl_head.result.live && cpl_final;
+  assign cpl_head_cover = cpl_head.result.live && !cpl_head.result.drop && cpl_head.result.flush
+                          && cpl_head.status == STATUS_SC && cpl_final;
+
+  always_ff @(posedge clk) begin
+    if (cpl_start) begin
+      cpl_open_release <= cpl_head_release;
+      cpl_open_cover <= cpl_head_cover;
+      cpl_open_tag <= cpl_head.tag[8:0];
+      cpl_open_dest <= cpl_head.result.dest;
+      cpl_open_seq <= cpl_head.result.seq;
+      cpl_open_data <= cpl_head.result.data_seq;
+    end
+  end
+
+  // The end of a completion reaches the tracker and the log a cycle later, from registers.
+  logic release_next;
+  logic cover_next;
+  logic [8:0] release_tag_next;
+  logic [3:0] cover_dest_next;
+  logic [SEQ_BITS-1:0] cover_seq_next;
+  logic [SEQ_BITS-1:0] cover_data_next;
+
+  always_comb begin
+    release_next = 1'b0;
+    cover_next = 1'b0;
+    release_tag_next = cpl_open_tag;
+    cover_dest_next = cpl_open_dest;
+    cover_seq_next = cpl_open_seq;
+    cover_data_next = cpl_open_data;
+    if (cpl_pop && cpl_head.single) begin
+      release_next = cpl_head_release;
+      cover_next = cpl_head_cover;
+      release_tag_next = cpl_head.tag[8:0];
+      cover_dest_next = cpl_head.result.dest;
+      cover_seq_next = cpl_head.result.seq;
+      cover_data_next = cpl_head.result.data_seq;
+    end else if (cpl_end && !cpl_data_nullify) begin
+      release_next = cpl_open_release;
+      cover_next = cpl_open_cover;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+      cover_valid <= 1'b0;
+    end else begin
+      release_valid <= release_next;
+      cover_valid <= cover_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_tag <= release_tag_next;
+    cover_dest <= cover_dest_next;
+    cover_seq <= cover_seq_next;
+    cover_data <= cover_data_next;
+  end
+
+  // OUTPUT REGISTERS AND CREDITS
+  logic [1:0] beat_clk;
+
+  for (genvar x = 0; x < 2; x++) begin : g_side
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        ing_valid[x] <= 1'b0;
+        ing_sop[x] <= 1'b0;
+        ing_eop[x] <= 1'b0;
+        ing_nullify[x] <= 1'b0;
+        open_out[x] <= 1'b0;
+        pointer[x] <= '0;
+        picked_last[x] <= '0;
+      end else begin
+        if (!link_up[x]) begin
+          ing_valid[x] <= 1'b0;
+        end else if (load[x]) begin
+          ing_valid[x] <= 1'b1;
+          ing_sop[x] <= load_sop[x];
+          ing_eop[x] <= load_eop[x];
+          ing_nullify[x] <= load_nullify[x];
+        end else if (ing_ready[x]) begin
+          ing_valid[x] <= 1'b0;
+        end
+
+        if (down[x] && (!link_up[x] || closing[x])) begin
+          open_out[x] <= 1'b0;
+        end else if (load[x]) begin
+          open_out[x] <= !load_eop[x];
+        end
+
+        picked_last[x] <= '0;
+        if (pick_valid[x]) begin
+          pointer[x] <= pick[x] + 2'd1;
+          case (pick[x])
+            OUT_P: picked_last[x] <= 2'd1;
+            OUT_NP: picked_last[x] <= 2'd2;
+            default: picked_last[x] <= 2'd3;
+          endcase
+        end
+      end
+    end
+
+    ntb_clock_gate u_beat_gate (
+      .clk(clk),
+      .enable(load[x]),
+      .test_enable(test_enable),
+      .gclk(beat_clk[x])
+    );
+
+    logic [BEAT_BITS-1:0] beat;
+
+    always_ff @(posedge beat_clk[x]) begin
+      beat <= load_data[x];
+    end
+
+    assign ing_data[x] = beat;
+
+    // credits used since the host link came up
+    logic [7:0] free_p_hdr;
+    logic [7:0] free_p_data;
+    logic [7:0] free_np_hdr;
+    logic [7:0] free_cpl_hdr;
+    logic [7:0] free_cpl_data;
+
+    assign free_p_hdr = host_cred_p_hdr[x] - used_p_hdr[x];
+    assign free_p_data = host_cred_p_data[x] - used_p_data[x];
+    assign free_np_hdr = host_cred_np_hdr[x] - used_np_hdr[x];
+    assign free_cpl_hdr = host_cred_cpl_hdr[x] - used_cpl_hdr[x];
+    assign free_cpl_data = host_cred_cpl_data[x] - used_cpl_data[x];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !link_up[x]) begin
+        used_p_hdr[x] <= '0;
+        used_p_data[x] <= '0;
+        used_np_hdr[x] <= '0;
+        used_cpl_hdr[x] <= '0;
+        used_cpl_data[x] <= '0;
+        p_hdr_ge[x] <= '0;
+        np_hdr_ge[x] <= '0;
+        cpl_hdr_ge[x] <= '0;
+        p_data_ge[x] <= 9'b1;
+        cpl_data_ge[x] <= 9'b1;
+      end else begin
+        if (pick_valid[x]) begin
+          case (pick[x])
+            OUT_P: begin
+              used_p_hdr[x] <= used_p_hdr[x] + 8'd1;
+              used_p_data[x] <= used_p_data[x] + 8'(p_beats);
+            end
+            OUT_NP: begin
+              used_np_hdr[x] <= used_np_hdr[x] + 8'd1;
+            end
+            OUT_CPL: begin
+              used_cpl_hdr[x] <= used_cpl_hdr[x] + 8'd1;
+              used_cpl_data[x] <= used_cpl_data[x] + 8'(cpl_beats);
+            end
+            default: begin
+              used_cpl_hdr[x] <= used_cpl_hdr[x] + 8'd1;
+            end
+          endcase
+        end
+        p_hdr_ge[x] <= {free_p_hdr >= 8'd2, free_p_hdr != 8'd0};
+        np_hdr_ge[x] <= {free_np_hdr >= 8'd2, free_np_hdr != 8'd0};
+        cpl_hdr_ge[x] <= {free_cpl_hdr >= 8'd2, free_cpl_hdr != 8'd0};
+        for (int n = 0; n < 9; n++) begin
+          p_data_ge[x][n] <= free_p_data >= 8'(n);
+          cpl_data_ge[x][n] <= free_cpl_data >= 8'(n);
+        end
+      end
+    end
+
+    assign tag_alloc_index[x] = tag_free_index[x];
+    assign tag_alloc_rid[x] = np_head.rid;
+    assign tag_alloc_tag[x] = np_head.tag;
+  end
+
+  // DROPS
+  // Every TLP dropped here is counted once: at its header, at its last beat, or where an open one is ended.
+  logic p_drop_header;
+  logic p_drop_end;
+  logic cpl_drop;
+
+  assign p_drop_header = p_pop && p_start_owner == OWN_DRAIN && (p_head.single || p_discard_now);
+  assign p_drop_end = p_end && p_owner == OWN_DRAIN && p_drain_counts && !p_data_nullify;
+  assign cpl_drop = (cpl_pop && cpl_start_owner == OWN_DRAIN && cpl_head.single)
+                    || (cpl_end && cpl_owner == OWN_DRAIN && cpl_drain_counts && !cpl_data_nullify);
+
+  assign drop = {p_drop_header, p_drop_end, cpl_drop, down & open_out & (closing | ~link_up), down & ur_valid};
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(np_pop_host && np_unsupported))
+        else $error("ntb_ingress_out: read both released and answered");
+    end
+  end
 
 endmodule

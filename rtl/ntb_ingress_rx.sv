@@ -1,13 +1,12 @@
-// Fabric receive: queues per credit class, arrival order state, credit return and dispatch.
+// Fabric receive: queues per credit class sized to the credits, arrival stamps and credit return.
 module ntb_ingress_rx
   import ntb_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic link_up,
   input  logic quiet,
-  input  logic [7:0] eng_id,
-  input  progress_t progress,
 
   // fabric receive
   input  logic fab_rx_valid,
@@ -22,32 +21,52 @@ module ntb_ingress_rx
   output logic fab_rx_cred_cpl_data,
   output logic fab_rx_cred_fl_hdr,
 
-  // requests to ingress translation
-  output logic req_valid,
-  output logic req_sop,
-  output logic req_eop,
-  output logic req_nullify,
-  output logic [BEAT_BITS-1:0] req_data,
-  output logic [1:0] req_class,
-  output order_t req_order,
-  input  logic room_p,
-  input  logic room_np,
-  input  logic room_fl,
+  // new request headers to translation
+  output logic xlate_valid,
+  output logic [1:0] xlate_class,
+  output logic [1:0] xlate_index,
+  output logic xlate_message,
+  output logic [63:0] xlate_address,
 
-  // configuration messages
-  output logic vdm_valid,
-  output logic vdm_sop,
-  output logic vdm_eop,
-  output logic vdm_nullify,
-  output logic [BEAT_BITS-1:0] vdm_data,
-  input  logic vdm_ready,
+  // translation results
+  input  logic result_valid,
+  input  logic [1:0] result_class,
+  input  logic [1:0] result_index,
+  input  logic [IN_RESULT_BITS-1:0] result,
 
-  // completions to the router
-  output logic cpl_header_valid,
-  output logic [HDR_BITS-1:0] cpl_header,
-  output logic cpl_header_single,
-  output order_t cpl_order,
-  input  logic cpl_header_pop,
+  // completion headers to the tracker lookup
+  output logic lookup_want,
+  output logic lookup_index,
+  output logic [9:0] lookup_tag,
+  input  logic lookup_issue,
+  input  logic cpl_result_valid,
+  input  logic cpl_result_index,
+  input  logic [CPL_RESULT_BITS-1:0] cpl_result,
+
+  // posted head
+  output logic p_valid,
+  output p_head_t p_head,
+  input  logic p_pop,
+  output logic p_data_valid,
+  output logic [BEAT_BITS-1:0] p_data,
+  output logic p_data_eop,
+  output logic p_data_nullify,
+  input  logic p_data_pop,
+
+  // non-posted head
+  output logic np_valid,
+  output np_head_t np_head,
+  input  logic np_pop,
+
+  // zero-length read head
+  output logic fl_valid,
+  output fl_head_t fl_head,
+  input  logic fl_pop,
+
+  // completion head
+  output logic cpl_valid,
+  output cpl_head_t cpl_head,
+  input  logic cpl_pop,
   output logic cpl_data_valid,
   output logic [BEAT_BITS-1:0] cpl_data,
   output logic cpl_data_eop,
@@ -59,11 +78,8 @@ module ntb_ingress_rx
   output logic [1:0] flush_done_index,
   output logic flush_done_ok,
 
-  output logic [1:0] drop
+  output logic drop
 );
-
-  localparam int HEADERS = 4;
-  localparam int DATA_BEATS = 16;
 
   // RECEIVE REGISTER
   logic r_valid;
@@ -130,13 +146,15 @@ module ntb_ingress_rx
   end
 
   // Single-beat TLPs that are nullified never enter a queue. Payload beats beyond the length are discarded
-  // so that a wrong length cannot overrun the data queues.
+  // so that a wrong length cannot overrun the data queues; the last one that fits ends the TLP.
   logic arrive_header;
   logic arrive_beat;
   logic beat_fits;
+  logic beat_last;
 
   assign arrive_header = r_valid && r_sop && !(r_eop && r_nullify);
   assign beat_fits = open_beats < open_expected;
+  assign beat_last = r_eop || (open_beats + 4'd1 == open_expected);
   assign arrive_beat = r_valid && !r_sop && open_tlp && beat_fits;
 
   always_ff @(posedge clk) begin
@@ -166,132 +184,386 @@ module ntb_ingress_rx
     end
   end
 
-  // ARRIVAL COUNT OF POSTED WRITES
-  logic [STAMP_BITS-1:0] arrived;
-  logic arrive_write;
-
-  assign arrive_write = arrive_header && header_kind == KIND_P && r_type == TYPE_MWR;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      arrived <= '0;
-    end else if (arrive_write) begin
-      arrived <= arrived + 1'b1;
-    end
-  end
-
-  // QUEUES
-  logic p_header_push;
+  // PUSHES
+  logic p_push;
   logic p_data_push;
   logic np_push;
   logic fl_push;
-  logic cpl_header_push;
+  logic cpl_push;
   logic cpl_data_push;
 
-  assign p_header_push = arrive_header && header_kind == KIND_P;
+  assign p_push = arrive_header && header_kind == KIND_P;
   assign p_data_push = arrive_beat && open_kind == KIND_P;
   assign np_push = arrive_header && header_kind == KIND_NP && r_eop;
   assign fl_push = arrive_header && header_kind == KIND_FL && r_eop;
-  assign cpl_header_push = arrive_header && header_kind == KIND_CPL;
+  assign cpl_push = arrive_header && header_kind == KIND_CPL;
   assign cpl_data_push = arrive_beat && open_kind == KIND_CPL;
 
-  logic p_header_valid;
-  logic [HDR_BITS:0] p_header_head;
-  logic p_header_pop;
-  logic p_data_valid;
-  logic [BEAT_BITS+1:0] p_data_head;
-  logic p_data_pop;
-  logic np_valid;
-  logic [HDR_BITS-1:0] np_head;
-  order_t np_order;
-  logic np_pop;
-  logic fl_valid;
-  logic [HDR_BITS-1:0] fl_head;
-  order_t fl_order;
-  logic fl_pop;
-  logic [BEAT_BITS+1:0] cpl_data_head;
-  logic [HDR_BITS:0] cpl_header_head;
+  // ARRIVAL STAMPS
+  // Every posted header counts on arrival and again when its last beat leaves. A request or completion
+  // keeps the arrival count seen when it came in and may leave once as many posted TLPs have left. Its flag
+  // is judged from the count of the previous cycle and then held, so it is never early and cannot fall again
+  // when the counts wrap.
+  logic [STAMP_BITS-1:0] p_arrived;
+  logic [STAMP_BITS-1:0] p_departed;
+  logic p_leaves;
 
-  ntb_fifo #(.WIDTH(HDR_BITS + 1), .DEPTH(HEADERS)) u_p_header (
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      p_arrived <= '0;
+      p_departed <= '0;
+    end else begin
+      if (p_push) begin
+        p_arrived <= p_arrived + 1'b1;
+      end
+      if (p_leaves) begin
+        p_departed <= p_departed + 1'b1;
+      end
+    end
+  end
+
+  // POSTED HEADERS
+  logic p_write_pointer;
+  logic p_read_pointer;
+  logic [1:0] p_present;
+  logic [1:0] p_done;
+  logic [P_RAW_BITS-1:0] p_raw;
+  logic [IN_RESULT_BITS-1:0] p_result;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      p_write_pointer <= 1'b0;
+      p_read_pointer <= 1'b0;
+      p_present <= '0;
+      p_done <= '0;
+    end else begin
+      if (p_push) begin
+        p_write_pointer <= !p_write_pointer;
+        p_present[p_write_pointer] <= 1'b1;
+        p_done[p_write_pointer] <= 1'b0;
+      end
+      if (result_valid && result_class == CLASS_P) begin
+        p_done[result_index[0]] <= 1'b1;
+      end
+      if (p_pop) begin
+        p_read_pointer <= !p_read_pointer;
+        p_present[p_read_pointer] <= 1'b0;
+      end
+    end
+  end
+
+  ntb_store #(.WIDTH(P_RAW_BITS), .DEPTH(2)) u_p_raw (
     .clk(clk),
-    .rst_n(rst_n && link_up),
-    .push(p_header_push),
-    .push_data({r_eop, r_data[127:0]}),
-    .pop(p_header_pop),
-    .head_valid(p_header_valid),
-    .head_data(p_header_head),
-    .count()
+    .test_enable(test_enable),
+    .write(p_push),
+    .write_index(p_write_pointer),
+    .write_data({r_eop, r_data[H_TYPE_LSB + 2], data_beats(r_len), r_data[H_RID_LSB +: 16], r_data[H_LEN_LSB +: 7],
+                 r_data[H_TAG_LSB +: 10], r_data[H_FIRST_BE_LSB +: 8], r_data[H_ADDR_LSB +: 32]}),
+    .read_index(p_read_pointer),
+    .read_data(p_raw)
   );
 
-  ntb_fifo #(.WIDTH(BEAT_BITS + 2), .DEPTH(DATA_BEATS)) u_p_data (
+  ntb_store #(.WIDTH(IN_RESULT_BITS), .DEPTH(2)) u_p_result (
+    .clk(clk),
+    .test_enable(test_enable),
+    .write(result_valid && result_class == CLASS_P),
+    .write_index(result_index[0]),
+    .write_data(result),
+    .read_index(p_read_pointer),
+    .read_data(p_result)
+  );
+
+  assign p_valid = p_present[p_read_pointer] && p_done[p_read_pointer];
+  assign {p_head.single, p_head.message, p_head.beats, p_head.rid, p_head.len, p_head.tag, p_head.be, p_head.low} = p_raw;
+  assign p_head.result = p_result;
+
+  ntb_fifo #(.WIDTH(BEAT_BITS + 2), .DEPTH(FABRIC_DATA_CREDITS)) u_p_data (
     .clk(clk),
     .rst_n(rst_n && link_up),
+    .test_enable(test_enable),
     .push(p_data_push),
-    .push_data({r_eop, r_nullify, r_data}),
+    .push_data({beat_last, r_eop && r_nullify, r_data}),
     .pop(p_data_pop),
     .head_valid(p_data_valid),
-    .head_data(p_data_head),
+    .head_data({p_data_eop, p_data_nullify, p_data}),
     .count()
   );
 
-  ntb_order_queue #(.WIDTH(HDR_BITS), .DEPTH(HEADERS)) u_np (
+  assign p_leaves = (p_pop && p_head.single) || (p_data_pop && p_data_eop);
+
+  // NON-POSTED HEADERS
+  logic np_write_pointer;
+  logic np_read_pointer;
+  logic [1:0] np_present;
+  logic [1:0] np_done;
+  logic [NP_RAW_BITS-1:0] np_raw;
+  logic [IN_RESULT_BITS-1:0] np_result;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      np_write_pointer <= 1'b0;
+      np_read_pointer <= 1'b0;
+      np_present <= '0;
+      np_done <= '0;
+    end else begin
+      if (np_push) begin
+        np_write_pointer <= !np_write_pointer;
+        np_present[np_write_pointer] <= 1'b1;
+        np_done[np_write_pointer] <= 1'b0;
+      end
+      if (result_valid && result_class == CLASS_NP) begin
+        np_done[result_index[0]] <= 1'b1;
+      end
+      if (np_pop) begin
+        np_read_pointer <= !np_read_pointer;
+        np_present[np_read_pointer] <= 1'b0;
+      end
+    end
+  end
+
+  ntb_store #(.WIDTH(NP_RAW_BITS), .DEPTH(2)) u_np_raw (
     .clk(clk),
-    .rst_n(rst_n && link_up),
-    .progress(progress),
-    .push(np_push),
-    .push_data(r_data[127:0]),
-    .push_order(order_new(arrived)),
-    .pop(np_pop),
-    .head_valid(np_valid),
-    .head_data(np_head),
-    .head_order(np_order),
-    .count()
+    .test_enable(test_enable),
+    .write(np_push),
+    .write_index(np_write_pointer),
+    .write_data({r_data[H_RID_LSB +: 16], r_data[H_LEN_LSB +: 7], r_data[H_TAG_LSB +: 10],
+                 r_data[H_FIRST_BE_LSB +: 8]}),
+    .read_index(np_read_pointer),
+    .read_data(np_raw)
   );
 
-  ntb_order_queue #(.WIDTH(HDR_BITS), .DEPTH(HEADERS)) u_fl (
+  ntb_store #(.WIDTH(IN_RESULT_BITS), .DEPTH(2)) u_np_result (
     .clk(clk),
-    .rst_n(rst_n && link_up),
-    .progress(progress),
-    .push(fl_push),
-    .push_data(r_data[127:0]),
-    .push_order(order_new(arrived)),
-    .pop(fl_pop),
-    .head_valid(fl_valid),
-    .head_data(fl_head),
-    .head_order(fl_order),
-    .count()
+    .test_enable(test_enable),
+    .write(result_valid && result_class == CLASS_NP),
+    .write_index(result_index[0]),
+    .write_data(result),
+    .read_index(np_read_pointer),
+    .read_data(np_result)
   );
 
-  ntb_order_queue #(.WIDTH(HDR_BITS + 1), .DEPTH(HEADERS)) u_cpl_header (
+  logic [1:0] np_ordered;
+  logic [STAMP_BITS-1:0] np_stamp [2];
+
+  for (genvar e = 0; e < 2; e++) begin : g_np_order
+    always_ff @(posedge clk) begin
+      if (np_push && np_write_pointer == 1'(e)) begin
+        np_stamp[e] <= p_arrived;
+        np_ordered[e] <= 1'b0;
+      end else if (stamp_reached(p_departed, np_stamp[e])) begin
+        np_ordered[e] <= 1'b1;
+      end
+    end
+  end
+
+  assign np_valid = np_present[np_read_pointer] && np_done[np_read_pointer];
+  assign {np_head.rid, np_head.len, np_head.tag, np_head.be} = np_raw;
+  assign np_head.result = np_result;
+  assign np_head.ordered = np_ordered[np_read_pointer];
+
+  // ZERO-LENGTH READS
+  logic [1:0] fl_write_pointer;
+  logic [1:0] fl_read_pointer;
+  logic [3:0] fl_present;
+  logic [3:0] fl_done;
+  logic [FL_RAW_BITS-1:0] fl_raw;
+  logic [IN_RESULT_BITS-1:0] fl_result;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      fl_write_pointer <= '0;
+      fl_read_pointer <= '0;
+      fl_present <= '0;
+      fl_done <= '0;
+    end else begin
+      if (fl_push) begin
+        fl_write_pointer <= fl_write_pointer + 2'd1;
+        fl_present[fl_write_pointer] <= 1'b1;
+        fl_done[fl_write_pointer] <= 1'b0;
+      end
+      if (result_valid && result_class == CLASS_FL) begin
+        fl_done[result_index] <= 1'b1;
+      end
+      if (fl_pop) begin
+        fl_read_pointer <= fl_read_pointer + 2'd1;
+        fl_present[fl_read_pointer] <= 1'b0;
+      end
+    end
+  end
+
+  ntb_store #(.WIDTH(FL_RAW_BITS), .DEPTH(4)) u_fl_raw (
     .clk(clk),
-    .rst_n(rst_n && link_up),
-    .progress(progress),
-    .push(cpl_header_push),
-    .push_data({r_eop, r_data[127:0]}),
-    .push_order(order_new(arrived)),
-    .pop(cpl_header_pop),
-    .head_valid(cpl_header_valid),
-    .head_data(cpl_header_head),
-    .head_order(cpl_order),
-    .count()
+    .test_enable(test_enable),
+    .write(fl_push),
+    .write_index(fl_write_pointer),
+    .write_data({r_data[H_RID_LSB +: 16], r_data[H_TAG_LSB +: 10]}),
+    .read_index(fl_read_pointer),
+    .read_data(fl_raw)
   );
 
-  ntb_fifo #(.WIDTH(BEAT_BITS + 2), .DEPTH(DATA_BEATS)) u_cpl_data (
+  // only the side and the verdict of a flush are kept
+  ntb_store #(.WIDTH(2), .DEPTH(4)) u_fl_result (
+    .clk(clk),
+    .test_enable(test_enable),
+    .write(result_valid && result_class == CLASS_FL),
+    .write_index(result_index),
+    .write_data(result[1:0]),
+    .read_index(fl_read_pointer),
+    .read_data(fl_result[1:0])
+  );
+
+  assign fl_result[IN_RESULT_BITS-1:2] = '0;
+
+  logic [3:0] fl_ordered;
+  logic [STAMP_BITS-1:0] fl_stamp [4];
+
+  for (genvar e = 0; e < 4; e++) begin : g_fl_order
+    always_ff @(posedge clk) begin
+      if (fl_push && fl_write_pointer == 2'(e)) begin
+        fl_stamp[e] <= p_arrived;
+        fl_ordered[e] <= 1'b0;
+      end else if (stamp_reached(p_departed, fl_stamp[e])) begin
+        fl_ordered[e] <= 1'b1;
+      end
+    end
+  end
+
+  assign fl_valid = fl_present[fl_read_pointer] && fl_done[fl_read_pointer];
+  assign {fl_head.rid, fl_head.tag} = fl_raw;
+  assign fl_head.side = fl_result[0];
+  assign fl_head.forward = fl_result[1];
+  assign fl_head.ordered = fl_ordered[fl_read_pointer];
+
+  // TRANSLATION REQUESTS
+  // The header goes to translation from the receive register, in the cycle it enters its queue.
+  assign xlate_valid = p_push || np_push || fl_push;
+  assign xlate_class = np_push ? CLASS_NP : (fl_push ? CLASS_FL : CLASS_P);
+  assign xlate_index = np_push ? {1'b0, np_write_pointer} : (fl_push ? fl_write_pointer : {1'b0, p_write_pointer});
+  assign xlate_message = r_type == TYPE_VDM;
+  assign xlate_address = r_data[H_ADDR_LSB +: 64];
+
+  // COMPLETION HEADERS
+  logic cpl_write_pointer;
+  logic cpl_read_pointer;
+  logic cpl_lookup_pointer;
+  logic [1:0] cpl_present;
+  logic [1:0] cpl_looked;
+  logic [1:0] cpl_done;
+  logic [CPL_RAW_BITS-1:0] cpl_raw;
+  logic [CPL_RAW_BITS-1:0] cpl_lookup_raw;
+  logic [CPL_RESULT_BITS-1:0] cpl_stored;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !link_up) begin
+      cpl_write_pointer <= 1'b0;
+      cpl_read_pointer <= 1'b0;
+      cpl_lookup_pointer <= 1'b0;
+      cpl_present <= '0;
+      cpl_looked <= '0;
+      cpl_done <= '0;
+    end else begin
+      if (cpl_push) begin
+        cpl_write_pointer <= !cpl_write_pointer;
+        cpl_present[cpl_write_pointer] <= 1'b1;
+        cpl_looked[cpl_write_pointer] <= 1'b0;
+        cpl_done[cpl_write_pointer] <= 1'b0;
+      end
+      if (lookup_issue) begin
+        cpl_lookup_pointer <= !cpl_lookup_pointer;
+        cpl_looked[cpl_lookup_pointer] <= 1'b1;
+      end
+      if (cpl_result_valid) begin
+        cpl_done[cpl_result_index] <= 1'b1;
+      end
+      if (cpl_pop) begin
+        cpl_read_pointer <= !cpl_read_pointer;
+        cpl_present[cpl_read_pointer] <= 1'b0;
+      end
+    end
+  end
+
+  // The header is read at two places: the lookup pointer and the head, so it sits in two word registers.
+  logic [CPL_RAW_BITS-1:0] cpl_word [2];
+  logic [CPL_RAW_BITS-1:0] cpl_new;
+
+  logic cpl_new_final;
+
+  assign cpl_new_final = r_type == TYPE_CPL || (r_data[H_BYTE_COUNT_LSB +: 12] <= {3'b0, r_len, 2'b00});
+  assign cpl_new = {r_eop, r_data[H_TYPE_LSB], cpl_new_final, data_beats(r_len), r_data[H_LEN_LSB +: 7],
+                    r_data[H_TAG_LSB +: 10], r_data[H_FIRST_BE_LSB +: 8], r_data[H_STATUS_LSB +: 3],
+                    r_data[H_BYTE_COUNT_LSB +: 35]};
+
+  for (genvar e = 0; e < 2; e++) begin : g_cpl_word
+    logic word_clk;
+
+    ntb_clock_gate u_gate (
+      .clk(clk),
+      .enable(cpl_push && cpl_write_pointer == 1'(e)),
+      .test_enable(test_enable),
+      .gclk(word_clk)
+    );
+
+    logic [CPL_RAW_BITS-1:0] value;
+
+    always_ff @(posedge word_clk) begin
+      value <= cpl_new;
+    end
+
+    assign cpl_word[e] = value;
+  end
+
+  assign cpl_raw = cpl_word[cpl_read_pointer];
+  assign cpl_lookup_raw = cpl_word[cpl_lookup_pointer];
+
+  ntb_store #(.WIDTH(CPL_RESULT_BITS), .DEPTH(2)) u_cpl_result (
+    .clk(clk),
+    .test_enable(test_enable),
+    .write(cpl_result_valid),
+    .write_index(cpl_result_index),
+    .write_data(cpl_result),
+    .read_index(cpl_read_pointer),
+    .read_data(cpl_stored)
+  );
+
+  // A completion that finds no older one waiting is looked up from the receive register as it arrives.
+  logic lookup_arrival;
+
+  assign lookup_arrival = cpl_push && cpl_lookup_pointer == cpl_write_pointer;
+  assign lookup_want = lookup_arrival || (cpl_present[cpl_lookup_pointer] && !cpl_looked[cpl_lookup_pointer]);
+  assign lookup_index = cpl_lookup_pointer;
+  assign lookup_tag = lookup_arrival ? r_tag : cpl_lookup_raw[46 +: 10];
+
+  logic [1:0] cpl_ordered;
+  logic [STAMP_BITS-1:0] cpl_stamp [2];
+
+  for (genvar e = 0; e < 2; e++) begin : g_cpl_order
+    always_ff @(posedge clk) begin
+      if (cpl_push && cpl_write_pointer == 1'(e)) begin
+        cpl_stamp[e] <= p_arrived;
+        cpl_ordered[e] <= 1'b0;
+      end else if (stamp_reached(p_departed, cpl_stamp[e])) begin
+        cpl_ordered[e] <= 1'b1;
+      end
+    end
+  end
+
+  assign cpl_valid = cpl_present[cpl_read_pointer] && cpl_done[cpl_read_pointer];
+  assign {cpl_head.single, cpl_head.with_data, cpl_head.final_completion, cpl_head.beats, cpl_head.len,
+          cpl_head.tag, cpl_head.be, cpl_head.status, cpl_head.high} = cpl_raw;
+  assign cpl_head.result = cpl_stored;
+  assign cpl_head.ordered = cpl_ordered[cpl_read_pointer];
+
+  ntb_fifo #(.WIDTH(BEAT_BITS + 2), .DEPTH(FABRIC_DATA_CREDITS)) u_cpl_data (
     .clk(clk),
     .rst_n(rst_n && link_up),
+    .test_enable(test_enable),
     .push(cpl_data_push),
-    .push_data({r_eop, r_nullify, r_data}),
+    .push_data({beat_last, r_eop && r_nullify, r_data}),
     .pop(cpl_data_pop),
     .head_valid(cpl_data_valid),
-    .head_data(cpl_data_head),
+    .head_data({cpl_data_eop, cpl_data_nullify, cpl_data}),
     .count()
   );
-
-  assign cpl_header = cpl_header_head[127:0];
-  assign cpl_header_single = cpl_header_head[128];
-  assign cpl_data = cpl_data_head[255:0];
-  assign cpl_data_nullify = cpl_data_head[256];
-  assign cpl_data_eop = cpl_data_head[257];
 
   // FLUSH COMPLETIONS
   logic flush_final;
@@ -313,212 +585,29 @@ module ntb_ingress_rx
   end
 
   // ARRIVAL DROPS
-  logic arrive_drop;
-
   always_comb begin
-    arrive_drop = 1'b0;
+    drop = 1'b0;
     if (r_valid && r_eop && !r_nullify) begin
       if (r_sop) begin
-        arrive_drop = header_kind == KIND_DISCARD_P || header_kind == KIND_DISCARD_CPL
-                      || ((header_kind == KIND_NP || header_kind == KIND_FL) && !r_eop);
+        drop = header_kind == KIND_DISCARD_P || header_kind == KIND_DISCARD_CPL
+               || ((header_kind == KIND_NP || header_kind == KIND_FL) && !r_eop);
       end else if (open_tlp) begin
-        arrive_drop = open_kind == KIND_DISCARD_P || open_kind == KIND_DISCARD_CPL;
+        drop = open_kind == KIND_DISCARD_P || open_kind == KIND_DISCARD_CPL;
       end
     end
   end
-
-  // DISPATCH
-  // One TLP at a time towards translation, round robin over posted, non-posted and flush heads. A posted
-  // TLP streams its payload as it arrives. Configuration messages leave on their own port.
-  typedef enum logic [1:0] {
-    DISPATCH_IDLE,
-    DISPATCH_WRITE,
-    DISPATCH_MESSAGE
-  } dispatch_state_t;
-
-  dispatch_state_t dispatch_state;
-  logic [1:0] turn;
-  logic p_head_message;
-  logic p_head_ours;
-  logic p_head_single;
-  logic pick_p;
-  logic pick_np;
-  logic pick_fl;
-  logic p_ready;
-  logic message_drop;
-  logic message_ours;
-
-  assign p_head_message = p_header_head[H_TYPE_LSB +: 3] == TYPE_VDM;
-  assign p_head_ours = p_header_head[H_VDM_ENGINE_LSB +: 8] == eng_id;
-  assign p_head_single = p_header_head[128];
-  assign p_ready = p_header_valid && (p_head_message ? (vdm_ready || !p_head_ours) : room_p);
-
-  always_comb begin
-    pick_p = 1'b0;
-    pick_np = 1'b0;
-    pick_fl = 1'b0;
-    if (dispatch_state == DISPATCH_IDLE) begin
-      case (turn)
-        2'd0: begin
-          if (p_ready) pick_p = 1'b1;
-          else if (np_valid && room_np) pick_np = 1'b1;
-          else if (fl_valid && room_fl) pick_fl = 1'b1;
-        end
-        2'd1: begin
-          if (np_valid && room_np) pick_np = 1'b1;
-          else if (fl_valid && room_fl) pick_fl = 1'b1;
-          else if (p_ready) pick_p = 1'b1;
-        end
-        default: begin
-          if (fl_valid && room_fl) pick_fl = 1'b1;
-          else if (p_ready) pick_p = 1'b1;
-          else if (np_valid && room_np) pick_np = 1'b1;
-        end
-      endcase
-    end
-  end
-
-  logic load;
-  logic load_sop;
-  logic load_eop;
-  logic load_nullify;
-  logic [BEAT_BITS-1:0] load_data;
-  logic [1:0] load_class;
-  order_t load_order;
-  logic message_load;
-
-  always_comb begin
-    load = 1'b0;
-    load_sop = 1'b0;
-    load_eop = 1'b0;
-    load_nullify = 1'b0;
-    load_data = '0;
-    load_class = CLASS_P;
-    load_order = order_free();
-    message_load = 1'b0;
-    p_header_pop = 1'b0;
-    p_data_pop = 1'b0;
-    np_pop = 1'b0;
-    fl_pop = 1'b0;
-    message_drop = 1'b0;
-
-    case (dispatch_state)
-      DISPATCH_IDLE: begin
-        if (pick_p) begin
-          p_header_pop = 1'b1;
-          load_sop = 1'b1;
-          load_eop = p_head_single;
-          load_data = {128'b0, p_header_head[127:0]};
-          if (p_head_message) begin
-            message_load = p_head_ours;
-            message_drop = !p_head_ours && p_head_single;
-          end else begin
-            load = 1'b1;
-          end
-        end else if (pick_np) begin
-          np_pop = 1'b1;
-          load = 1'b1;
-          load_sop = 1'b1;
-          load_eop = 1'b1;
-          load_data = {128'b0, np_head};
-          load_class = CLASS_NP;
-          load_order = np_order;
-        end else if (pick_fl) begin
-          fl_pop = 1'b1;
-          load = 1'b1;
-          load_sop = 1'b1;
-          load_eop = 1'b1;
-          load_data = {128'b0, fl_head};
-          load_class = CLASS_FL;
-          load_order = fl_order;
-        end
-      end
-      DISPATCH_WRITE: begin
-        if (p_data_valid && room_p) begin
-          p_data_pop = 1'b1;
-          load = 1'b1;
-          load_eop = p_data_head[257];
-          load_nullify = p_data_head[256];
-          load_data = p_data_head[255:0];
-        end
-      end
-      default: begin
-        if (p_data_valid && (vdm_ready || !message_ours)) begin
-          p_data_pop = 1'b1;
-          load_eop = p_data_head[257];
-          load_nullify = p_data_head[256];
-          load_data = p_data_head[255:0];
-          message_load = message_ours;
-          message_drop = !message_ours && p_data_head[257] && !p_data_head[256];
-        end
-      end
-    endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n || !link_up) begin
-      dispatch_state <= DISPATCH_IDLE;
-      turn <= '0;
-      message_ours <= 1'b0;
-    end else begin
-      case (dispatch_state)
-        DISPATCH_IDLE: begin
-          if (pick_p || pick_np || pick_fl) begin
-            turn <= (turn == 2'd2) ? 2'd0 : turn + 2'd1;
-          end
-          if (pick_p && !p_head_single) begin
-            dispatch_state <= p_head_message ? DISPATCH_MESSAGE : DISPATCH_WRITE;
-            message_ours <= p_head_ours;
-          end
-        end
-        DISPATCH_WRITE: begin
-          if (p_data_pop && p_data_head[257]) begin
-            dispatch_state <= DISPATCH_IDLE;
-          end
-        end
-        default: begin
-          if (p_data_pop && p_data_head[257]) begin
-            dispatch_state <= DISPATCH_IDLE;
-          end
-        end
-      endcase
-    end
-  end
-
-  // REQUEST REGISTER
-  always_ff @(posedge clk) begin
-    if (!rst_n || !link_up) begin
-      req_valid <= 1'b0;
-    end else begin
-      req_valid <= load;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    req_sop <= load_sop;
-    req_eop <= load_eop;
-    req_nullify <= load_nullify;
-    req_data <= load_data;
-    req_class <= load_class;
-    req_order <= order_update(load_order, progress);
-  end
-
-  assign vdm_valid = message_load;
-  assign vdm_sop = load_sop;
-  assign vdm_eop = load_eop;
-  assign vdm_nullify = load_nullify;
-  assign vdm_data = load_data;
 
   // CREDIT RETURN
   // Each class owes credits: its initial grant after link-up, then one per header and per payload beat that
   // leaves a queue or is discarded on arrival. One of each is returned per cycle.
-  logic [5:0] owed_hdr_p;
-  logic [5:0] owed_data_p;
-  logic [5:0] owed_hdr_np;
-  logic [5:0] owed_hdr_cpl;
-  logic [5:0] owed_data_cpl;
-  logic [5:0] owed_hdr_fl;
+  logic [4:0] owed_hdr_p;
+  logic [4:0] owed_data_p;
+  logic [4:0] owed_hdr_np;
+  logic [4:0] owed_hdr_cpl;
+  logic [4:0] owed_data_cpl;
+  logic [4:0] owed_hdr_fl;
 
+  logic [1:0] free_hdr_p;
   logic [1:0] free_data_p;
   logic [1:0] free_hdr_np;
   logic [1:0] free_hdr_cpl;
@@ -527,24 +616,25 @@ module ntb_ingress_rx
   logic discard_header;
   logic discard_beat;
 
-  assign discard_header = r_valid && r_sop;
-  assign discard_beat = r_valid && !r_sop && open_tlp;
+  assign discard_header = r_valid && r_sop && !p_push && !np_push && !fl_push && !cpl_push;
+  assign discard_beat = r_valid && !r_sop && open_tlp && !p_data_push && !cpl_data_push;
 
   always_comb begin
+    free_hdr_p = 2'(p_pop);
     free_data_p = 2'(p_data_pop);
     free_hdr_np = 2'(np_pop);
-    free_hdr_cpl = 2'(cpl_header_pop);
+    free_hdr_cpl = 2'(cpl_pop);
     free_data_cpl = 2'(cpl_data_pop);
     free_hdr_fl = 2'(fl_pop);
-    if (discard_header && !p_header_push && !np_push && !fl_push && !cpl_header_push) begin
+    if (discard_header) begin
       case (header_kind)
         KIND_NP: free_hdr_np = free_hdr_np + 2'd1;
         KIND_FL: free_hdr_fl = free_hdr_fl + 2'd1;
         KIND_CPL, KIND_FLUSH_CPL, KIND_DISCARD_CPL: free_hdr_cpl = free_hdr_cpl + 2'd1;
-        default: ;
+        default: free_hdr_p = free_hdr_p + 2'd1;
       endcase
     end
-    if (discard_beat && !p_data_push && !cpl_data_push) begin
+    if (discard_beat) begin
       case (open_kind)
         KIND_CPL, KIND_FLUSH_CPL, KIND_DISCARD_CPL: free_data_cpl = free_data_cpl + 2'd1;
         default: free_data_p = free_data_p + 2'd1;
@@ -552,24 +642,26 @@ module ntb_ingress_rx
     end
   end
 
-  logic p_header_discard;
-
-  // a posted header can be popped and discarded in one cycle, so it gets its own count
-  assign p_header_discard = discard_header && !p_header_push && !np_push && !fl_push && !cpl_header_push
-                            && (header_kind == KIND_DISCARD_P || header_kind == KIND_P);
-
-  function automatic logic [5:0] owed_next(input logic [5:0] owed, input logic [1:0] freed);
-    return owed + 6'(freed) - 6'(owed != '0);
+  // A credit freed in this cycle is returned at the next edge. The freed count arrives late, so it only
+  // picks one of three values prepared from the register.
+  function automatic logic [4:0] owed_next(input logic [4:0] owed, input logic [1:0] freed);
+    logic [4:0] less;
+    less = (owed != '0) ? owed - 5'd1 : 5'd0;
+    case (freed)
+      2'd0: return less;
+      2'd1: return owed;
+      default: return owed + 5'd1;
+    endcase
   endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
-      owed_hdr_p <= 6'd4;
-      owed_data_p <= 6'd16;
-      owed_hdr_np <= 6'd4;
-      owed_hdr_cpl <= 6'd4;
-      owed_data_cpl <= 6'd16;
-      owed_hdr_fl <= 6'd4;
+      owed_hdr_p <= 5'(FABRIC_HDR_CREDITS);
+      owed_data_p <= 5'(FABRIC_DATA_CREDITS);
+      owed_hdr_np <= 5'(FABRIC_HDR_CREDITS);
+      owed_hdr_cpl <= 5'(FABRIC_HDR_CREDITS);
+      owed_data_cpl <= 5'(FABRIC_DATA_CREDITS);
+      owed_hdr_fl <= 5'(FABRIC_FLUSH_CREDITS);
       fab_rx_cred_p_hdr <= 1'b0;
       fab_rx_cred_p_data <= 1'b0;
       fab_rx_cred_np_hdr <= 1'b0;
@@ -577,22 +669,20 @@ module ntb_ingress_rx
       fab_rx_cred_cpl_data <= 1'b0;
       fab_rx_cred_fl_hdr <= 1'b0;
     end else begin
-      owed_hdr_p <= owed_next(owed_hdr_p, 2'(p_header_pop) + 2'(p_header_discard));
+      owed_hdr_p <= owed_next(owed_hdr_p, free_hdr_p);
       owed_data_p <= owed_next(owed_data_p, free_data_p);
       owed_hdr_np <= owed_next(owed_hdr_np, free_hdr_np);
       owed_hdr_cpl <= owed_next(owed_hdr_cpl, free_hdr_cpl);
       owed_data_cpl <= owed_next(owed_data_cpl, free_data_cpl);
       owed_hdr_fl <= owed_next(owed_hdr_fl, free_hdr_fl);
-      fab_rx_cred_p_hdr <= owed_hdr_p != '0;
-      fab_rx_cred_p_data <= owed_data_p != '0;
-      fab_rx_cred_np_hdr <= owed_hdr_np != '0;
-      fab_rx_cred_cpl_hdr <= owed_hdr_cpl != '0;
-      fab_rx_cred_cpl_data <= owed_data_cpl != '0;
-      fab_rx_cred_fl_hdr <= owed_hdr_fl != '0;
+      fab_rx_cred_p_hdr <= owed_hdr_p != '0 || free_hdr_p != '0;
+      fab_rx_cred_p_data <= owed_data_p != '0 || free_data_p != '0;
+      fab_rx_cred_np_hdr <= owed_hdr_np != '0 || free_hdr_np != '0;
+      fab_rx_cred_cpl_hdr <= owed_hdr_cpl != '0 || free_hdr_cpl != '0;
+      fab_rx_cred_cpl_data <= owed_data_cpl != '0 || free_data_cpl != '0;
+      fab_rx_cred_fl_hdr <= owed_hdr_fl != '0 || free_hdr_fl != '0;
     end
   end
-
-  assign drop = {arrive_drop, message_drop};
 
   // CHECKS
   always_ff @(posedge clk) begin
@@ -601,6 +691,9 @@ module ntb_ingress_rx
         else $error("ntb_ingress_rx: payload beat outside a TLP");
       assert (!(r_valid && r_sop && open_tlp))
         else $error("ntb_ingress_rx: header inside an open TLP");
+      assert (!(p_push && p_present[p_write_pointer]) && !(np_push && np_present[np_write_pointer])
+              && !(fl_push && fl_present[fl_write_pointer]) && !(cpl_push && cpl_present[cpl_write_pointer]))
+        else $error("ntb_ingress_rx: header beyond the credits granted");
     end
   end
 

@@ -2,6 +2,7 @@
 module ntb_ingress_tags (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
 
   // allocation by the host output unit
   output logic free_valid,
@@ -30,8 +31,7 @@ module ntb_ingress_tags (
 
   logic [63:0] open;
   logic [63:0] owed;
-  logic [15:0] rid [64];
-  logic [9:0] tag [64];
+  logic [25:0] entry;
 
   logic candidate_valid;
   logic [5:0] candidate;
@@ -83,17 +83,20 @@ module ntb_ingress_tags (
   always_ff @(posedge clk) begin
     if (walk_read) begin
       ur_index <= owed_index;
-      ur_rid <= rid[read_index];
-      ur_tag <= tag[read_index];
+      ur_rid <= entry[15:0];
+      ur_tag <= entry[25:16];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (alloc_valid) begin
-      rid[alloc_index] <= alloc_rid;
-      tag[alloc_index] <= alloc_tag;
-    end
-  end
+  ntb_store #(.WIDTH(26), .DEPTH(64)) u_entries (
+    .clk(clk),
+    .test_enable(test_enable),
+    .write(alloc_valid),
+    .write_index(alloc_index),
+    .write_data({alloc_tag, alloc_rid}),
+    .read_index(read_index),
+    .read_data(entry)
+  );
 
   // LOWEST FREE AND LOWEST OWED ENTRY
   // Both are one cycle old, so each is withheld in the cycle after it was used.
@@ -132,7 +135,7 @@ module ntb_ingress_tags (
   assign free_index = candidate;
 
   assign lookup_open = open[lookup_index] && !owed[lookup_index];
-  assign lookup_rid = rid[read_index];
-  assign lookup_tag = tag[read_index];
+  assign lookup_rid = entry[15:0];
+  assign lookup_tag = entry[25:16];
 
 endmodule

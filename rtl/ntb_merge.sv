@@ -30,12 +30,13 @@ module ntb_merge
   output logic [1:0] np_pop,
 
   // replayed writes
+  input  logic replay_header_valid,
+  input  logic [HDR_BITS-1:0] replay_header,
+  input  logic [3:0] replay_beats,
+  output logic replay_header_pop,
   input  logic replay_valid,
-  input  logic replay_sop,
   input  logic replay_eop,
   input  logic [BEAT_BITS-1:0] replay_data,
-  input  logic [3:0] replay_beats,
-  output logic replay_pop,
 
   // engine completions, header only
   input  logic cpl_valid,
@@ -62,6 +63,7 @@ module ntb_merge
   // tag candidates from the tracker
   input  logic [1:0] tag_free_valid,
   input  logic [1:0][8:0] tag_free,
+  input  logic [1:0] tag_hold,
   input  logic tag_avoid_valid,
   input  logic tag_avoid_bank,
   output logic alloc_valid,
@@ -86,6 +88,7 @@ module ntb_merge
   output logic tx_logged,
   output logic [3:0] tx_dest,
   output logic tx_read,
+  output logic tx_side,
   output logic [15:0] tx_host_rid,
   output logic [9:0] tx_host_tag,
   output logic tx_flush_candidate,
@@ -236,12 +239,16 @@ module ntb_merge
                                            : (hdr_ok[CLASS_CPL] && cpl_data_ge[stream_beats[1]]))
                       && (!stream_logged[1] || log_room);
     eligible[SRC_A_NP] = np_valid[0] && np_ordered[0] && !hold[0] && !stream_reset[0] && !quiet && tag_ok
+                         && !tag_hold[0]
                          && (np_flush[0] ? hdr_ok[CLASS_FL] : hdr_ok[CLASS_NP]);
     eligible[SRC_B_NP] = np_valid[1] && np_ordered[1] && !hold[1] && !stream_reset[1] && !quiet && tag_ok
+                         && !tag_hold[1]
                          && (np_flush[1] ? hdr_ok[CLASS_FL] : hdr_ok[CLASS_NP]);
-    eligible[SRC_REPLAY] = replay_valid && replay_sop && hdr_ok[CLASS_P] && p_data_ge[replay_beats];
+    eligible[SRC_REPLAY] = replay_header_valid && hdr_ok[CLASS_P] && p_data_ge[replay_beats];
     eligible[SRC_ENGINE_CPL] = cpl_valid && hdr_ok[CLASS_CPL];
-    eligible[SRC_READ_DATA] = read_data_valid && hdr_ok[CLASS_P] && p_data_ge[1];
+    // a register read response leaves its source only with its payload beat, two cycles after the grant
+    eligible[SRC_READ_DATA] = read_data_valid && hdr_ok[CLASS_P] && p_data_ge[1]
+                              && !(busy && current == 3'(SRC_READ_DATA));
     eligible[SRC_FLUSH] = flush_valid && !quiet && hdr_ok[CLASS_FL];
     eligible = eligible & ~just_granted;
   end
@@ -351,7 +358,7 @@ module ntb_merge
       end
       3'(SRC_REPLAY): begin
         pick_beats = replay_beats;
-        pick_multi = !replay_eop;
+        pick_multi = replay_beats != 4'd0;
       end
       3'(SRC_ENGINE_CPL): begin
         pick_class = CLASS_CPL;
@@ -431,7 +438,7 @@ module ntb_merge
     end_tlp = 1'b0;
     stream_pop = '0;
     np_pop = '0;
-    replay_pop = 1'b0;
+    replay_header_pop = 1'b0;
     cpl_pop = 1'b0;
     read_data_pop = 1'b0;
     flush_pop = 1'b0;
@@ -456,10 +463,10 @@ module ntb_merge
           end_tlp = 1'b1;
         end
         3'(SRC_REPLAY): begin
-          load_eop = replay_eop;
-          load_data = replay_data;
-          replay_pop = 1'b1;
-          end_tlp = replay_eop;
+          load_eop = replay_beats == 4'd0;
+          load_data = {128'b0, replay_header};
+          replay_header_pop = 1'b1;
+          end_tlp = replay_beats == 4'd0;
         end
         3'(SRC_ENGINE_CPL): begin
           load_eop = 1'b1;
@@ -486,7 +493,7 @@ module ntb_merge
       end_tlp = continue_eop;
       case (current)
         3'(SRC_A), 3'(SRC_B): stream_pop[current[1]] = !continue_reset;
-        3'(SRC_REPLAY): replay_pop = 1'b1;
+        3'(SRC_REPLAY): ;
         default: read_data_pop = 1'b1;
       endcase
     end
@@ -550,6 +557,7 @@ module ntb_merge
     tx_host_rid <= read_rid;
     tx_host_tag <= read_tag;
     tx_flush_candidate <= grant_source[1] == active;
+    tx_side <= grant_source[1];
     tx_tag <= grant_tag;
   end
 
@@ -564,8 +572,8 @@ module ntb_merge
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n && link_up) begin
-      assert (!(busy && current == 3'(SRC_REPLAY) && replay_valid && replay_sop))
-        else $error("ntb_merge: replay source starts a TLP inside another");
+      assert (!(busy && current == 3'(SRC_REPLAY) && !replay_valid))
+        else $error("ntb_merge: replayed payload beat not ready when due");
       assert (!(grant_valid && busy))
         else $error("ntb_merge: grant while a TLP is open");
       assert (hdr_credits[CLASS_P][11] == 1'b0 && hdr_credits[CLASS_CPL][11] == 1'b0)

@@ -5,6 +5,7 @@ module ntb_mgmt
   input  logic clk,
   input  logic rst_n,
   input  logic rst_link_n,
+  input  logic test_enable,
 
   // event ring
   input  logic evt_in_valid,
@@ -29,7 +30,8 @@ module ntb_mgmt
   // messages from the core: toggle handshake
   input  logic message_toggle,
   input  logic [63:0] message_data,
-  output logic message_seen
+  output logic message_seen,
+  input  logic link_ready
 );
 
   // INPUT QUEUE
@@ -38,11 +40,12 @@ module ntb_mgmt
   logic in_pop;
   logic [1:0] in_count;
 
-  assign evt_in_ready = in_count != 2'd2;
+  assign evt_in_ready = rst_n && in_count != 2'd2;
 
   ntb_fifo #(.WIDTH(64), .DEPTH(2)) u_in (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .push(evt_in_valid && evt_in_ready),
     .push_data(evt_in_data),
     .pop(in_pop),
@@ -62,6 +65,7 @@ module ntb_mgmt
   ntb_fifo #(.WIDTH(64), .DEPTH(2)) u_out (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(test_enable),
     .push(out_push),
     .push_data(out_data),
     .pop(evt_out_valid && evt_out_ready),
@@ -125,7 +129,7 @@ module ntb_mgmt
   assign ours = in_head[55:48] == eng_id;
   assign code = in_head[63:56];
   assign command_free = command_toggle == command_seen;
-  assign message_waiting = message_toggle != message_seen;
+  assign message_waiting = link_ready && message_toggle != message_seen;
   assign lost_host = !lost_pending[0];
   assign expire_host = !expire_pending[0];
 

@@ -11,6 +11,7 @@ module ntb_mgmt_link (
   output logic message_toggle,
   output logic [63:0] message_data,
   input  logic message_seen,
+  output logic link_ready,
 
   // core side
   output logic ring_failover,
@@ -23,7 +24,9 @@ module ntb_mgmt_link (
 
   logic command_new;
 
-  assign command_new = command_toggle != command_seen;
+  // The two halves leave reset at different times. Each half looks at the other's toggle only while its own
+  // half is out of reset, so a toggle cleared by a reset on one side is never taken for a new one.
+  assign command_new = link_ready && command_toggle != command_seen;
   assign ring_failover = command_new && command_failover;
   assign ring_restore = command_new && !command_failover;
   assign ring_host = command_host;
@@ -33,7 +36,9 @@ module ntb_mgmt_link (
     if (!rst_n) begin
       command_seen <= 1'b0;
       message_toggle <= 1'b0;
+      link_ready <= 1'b0;
     end else begin
+      link_ready <= 1'b1;
       if (command_new) begin
         command_seen <= command_toggle;
       end

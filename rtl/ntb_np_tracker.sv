@@ -10,9 +10,10 @@ module ntb_np_tracker
   input  logic [7:0] sweep_addr,
   output logic [1:0] sweep_ack,
 
-  // free tag per bank
+  // free tag per bank, and sides whose reads must wait for a tag
   output logic [1:0] free_valid,
   output logic [1:0][8:0] free_tag,
+  output logic [1:0] hold,
 
   // allocation at the merge grant
   input  logic alloc_valid,
@@ -22,6 +23,7 @@ module ntb_np_tracker
   // entry write from the fabric transmit register
   input  logic tx_read,
   input  logic [8:0] tx_tag,
+  input  logic tx_side,
   input  logic [15:0] tx_host_rid,
   input  logic [9:0] tx_host_tag,
   input  logic [3:0] tx_dest,
@@ -59,14 +61,15 @@ module ntb_np_tracker
   localparam int BANK_ENTRIES = TAGS / 2;
 
   // TAG STATE IN FLOPS
-  // The allocation is registered here and applied a cycle later, so a tag shows as taken in the candidates
-  // two cycles after its grant. The merge leaves a bank alone for those two cycles.
+  // The side of a read is kept in its macro entry (bit 63). When a side goes down, a walk reads the entry
+  // of every live tag and marks the reads of that side to drop; the side allocates no tag until it is done.
   logic [TAGS-1:0] live;
-  logic [TAGS-1:0] side;
   logic [TAGS-1:0] drop;
   logic pending_valid;
   logic [8:0] pending_tag;
   logic pending_side;
+  logic mark_valid;
+  logic [8:0] mark_tag;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -86,10 +89,8 @@ module ntb_np_tracker
       live <= '0;
       drop <= '0;
     end else begin
-      for (int t = 0; t < TAGS; t++) begin
-        if (live[t] && side_down[side[t]]) begin
-          drop[t] <= 1'b1;
-        end
+      if (mark_valid) begin
+        drop[mark_tag] <= 1'b1;
       end
       if (release_valid && release_tag < 9'(TAGS)) begin
         live[release_tag] <= 1'b0;
@@ -102,46 +103,51 @@ module ntb_np_tracker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pending_valid) begin
-      side[pending_tag] <= pending_side;
+  // FREE CANDIDATES
+  // Each bank hands out its tags in turn and steps over those still live, one per cycle.
+  logic [1:0][7:0] pointer;
+  logic [1:0][7:0] pointer_after;
+  logic [1:0] live_at_pointer;
+  logic [1:0] live_after;
+  logic [1:0] advance;
+
+  function automatic logic [7:0] bank_next(input logic [7:0] entry);
+    return (entry == 8'(BANK_ENTRIES - 1)) ? 8'd0 : entry + 8'd1;
+  endfunction
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      live_at_pointer[b] = live[{pointer[b], 1'(b)}];
+      live_after[b] = live[{pointer_after[b], 1'(b)}];
+      advance[b] = (alloc_valid && alloc_tag[0] == 1'(b)) || !free_valid[b];
     end
   end
-
-  // FREE CANDIDATES
-  logic [1:0][BANK_ENTRIES-1:0] free_bits;
-  logic [1:0] bank_found;
-  logic [1:0][7:0] bank_index;
-
-  generate
-    for (genvar b = 0; b < 2; b++) begin : g_free
-      for (genvar e = 0; e < BANK_ENTRIES; e++) begin : g_entry
-        assign free_bits[b][e] = !live[2 * e + b];
-      end
-
-      ntb_first_one #(.WIDTH(BANK_ENTRIES)) u_first (
-        .bits(free_bits[b]),
-        .found(bank_found[b]),
-        .index(bank_index[b])
-      );
-    end
-  endgenerate
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pointer <= '0;
+      pointer_after <= {8'd1, 8'd1};
       free_valid <= '0;
-      free_tag <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        free_valid[b] <= bank_found[b];
-        free_tag[b] <= {bank_index[b], 1'(b)};
+        if (advance[b]) begin
+          pointer[b] <= pointer_after[b];
+          pointer_after[b] <= bank_next(pointer_after[b]);
+          free_valid[b] <= !live_after[b];
+        end else begin
+          free_valid[b] <= !live_at_pointer[b];
+        end
       end
     end
   end
+
+  assign free_tag[0] = {pointer[0], 1'b0};
+  assign free_tag[1] = {pointer[1], 1'b1};
 
   // ENTRY WRITE
   logic write_valid;
   logic [8:0] write_tag;
+  logic write_side;
   logic [15:0] write_rid;
   logic [9:0] write_host_tag;
   logic [3:0] write_dest;
@@ -158,6 +164,7 @@ module ntb_np_tracker
 
   always_ff @(posedge clk) begin
     write_tag <= tx_tag;
+    write_side <= tx_side;
     write_rid <= tx_host_rid;
     write_host_tag <= tx_host_tag;
     write_dest <= tx_dest;
@@ -166,7 +173,7 @@ module ntb_np_tracker
 
   // The snapshot is read here, one cycle after the transmit register, when every logged write sent ahead of
   // the read has committed.
-  assign write_entry = {1'b0, snapshot_data, snapshot_seq, write_flush, write_dest, write_host_tag, write_rid};
+  assign write_entry = {write_side, snapshot_data, snapshot_seq, write_flush, write_dest, write_host_tag, write_rid};
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -174,22 +181,30 @@ module ntb_np_tracker
     end
   end
 
-  // CAPTURE WALK
+  // WALKS
+  // A walk for a side that went down marks its reads to drop. The capture walk of a failover also reports
+  // each of them. Requests wait their turn; a walk reads only live tags, and only when the bank is free.
   typedef enum logic [2:0] {
-    CAPTURE_IDLE,
-    CAPTURE_EVALUATE,
-    CAPTURE_CHECK,
-    CAPTURE_READ,
-    CAPTURE_WAIT,
-    CAPTURE_SEND
-  } capture_state_t;
+    WALK_IDLE,
+    WALK_EVALUATE,
+    WALK_READ,
+    WALK_WAIT,
+    WALK_CHECK,
+    WALK_SEND
+  } walk_state_t;
 
-  capture_state_t capture_state;
-  logic [8:0] capture_index;
-  logic capture_match;
+  walk_state_t walk_state;
+  logic [8:0] walk_index;
   logic walk_side;
-  logic capture_read;
+  logic walk_report;
+  logic [1:0] down_last;
+  logic [1:0] down_wanted;
+  logic capture_wanted;
+  logic walk_read;
+  logic walk_live;
+  logic lost_rid_side;
   logic [1:0] lookup_bank_busy;
+  logic [63:0] read_data [2];
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
@@ -197,62 +212,94 @@ module ntb_np_tracker
     end
   end
 
-  assign capture_read = capture_state == CAPTURE_READ && !lookup_bank_busy[capture_index[0]];
+  assign walk_read = walk_state == WALK_READ && !lookup_bank_busy[walk_index[0]];
+  assign walk_live = live[walk_index];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capture_state <= CAPTURE_IDLE;
-      capture_index <= '0;
-      capture_match <= 1'b0;
+      walk_state <= WALK_IDLE;
+      walk_index <= '0;
       walk_side <= 1'b0;
+      walk_report <= 1'b0;
+      down_last <= '0;
+      down_wanted <= '0;
+      capture_wanted <= 1'b0;
       capture_done <= 1'b0;
     end else begin
       capture_done <= 1'b0;
-      case (capture_state)
-        CAPTURE_IDLE: begin
-          if (capture_start) begin
-            capture_state <= CAPTURE_EVALUATE;
-            capture_index <= '0;
+      down_last <= side_down;
+      down_wanted <= down_wanted | (side_down & ~down_last);
+      if (capture_start) begin
+        capture_wanted <= 1'b1;
+      end
+      case (walk_state)
+        WALK_IDLE: begin
+          walk_index <= '0;
+          if (capture_wanted) begin
+            walk_state <= WALK_EVALUATE;
             walk_side <= capture_side;
+            walk_report <= 1'b1;
+            capture_wanted <= 1'b0;
+          end else if (down_wanted != '0) begin
+            walk_state <= WALK_EVALUATE;
+            walk_side <= !down_wanted[0];
+            walk_report <= 1'b0;
+            down_wanted[!down_wanted[0]] <= 1'b0;
           end
         end
-        CAPTURE_EVALUATE: begin
-          if (capture_index == 9'(TAGS)) begin
-            capture_state <= CAPTURE_IDLE;
-            capture_done <= 1'b1;
+        WALK_EVALUATE: begin
+          if (walk_index == 9'(TAGS)) begin
+            walk_state <= WALK_IDLE;
+            capture_done <= walk_report;
+          end else if (walk_live) begin
+            walk_state <= WALK_READ;
           end else begin
-            capture_match <= live[capture_index] && side[capture_index] == walk_side;
-            capture_state <= CAPTURE_CHECK;
+            walk_index <= walk_index + 9'd1;
           end
         end
-        CAPTURE_CHECK: begin
-          if (capture_match) begin
-            capture_state <= CAPTURE_READ;
+        WALK_READ: begin
+          if (walk_read) begin
+            walk_state <= WALK_WAIT;
+          end
+        end
+        WALK_WAIT: begin
+          walk_state <= WALK_CHECK;
+        end
+        WALK_CHECK: begin
+          if (walk_report && lost_rid_side == walk_side) begin
+            walk_state <= WALK_SEND;
           end else begin
-            capture_index <= capture_index + 9'd1;
-            capture_state <= CAPTURE_EVALUATE;
+            walk_index <= walk_index + 9'd1;
+            walk_state <= WALK_EVALUATE;
           end
-        end
-        CAPTURE_READ: begin
-          if (capture_read) begin
-            capture_state <= CAPTURE_WAIT;
-          end
-        end
-        CAPTURE_WAIT: begin
-          capture_state <= CAPTURE_SEND;
         end
         default: begin
           if (lost_ready) begin
-            capture_index <= capture_index + 9'd1;
-            capture_state <= CAPTURE_EVALUATE;
+            walk_index <= walk_index + 9'd1;
+            walk_state <= WALK_EVALUATE;
           end
         end
       endcase
     end
   end
 
+  // the side being walked and those waiting for a walk allocate no tag
+  assign hold = down_wanted | ((walk_state != WALK_IDLE && !walk_report) ? {walk_side, !walk_side} : 2'b00);
+
+  // ENTRY OF THE WALKED TAG
+  always_ff @(posedge clk) begin
+    if (walk_state == WALK_WAIT) begin
+      lost_rid <= read_data[walk_index[0]][15:0];
+      lost_tag <= read_data[walk_index[0]][25:16];
+      lost_rid_side <= read_data[walk_index[0]][63];
+    end
+  end
+
+  assign mark_valid = walk_state == WALK_CHECK && lost_rid_side == walk_side;
+  assign mark_tag = walk_index;
+  assign lost_valid = walk_state == WALK_SEND;
+
   // MACROS
-  logic [63:0] read_data [2];
   logic [8:0] lookup_tag_last;
   logic [1:0] write_ack;
 
@@ -276,9 +323,9 @@ module ntb_np_tracker
         end else if (lookup_valid && lookup_tag[0] == 1'(b)) begin
           request = 1'b1;
           address = lookup_tag[8:1];
-        end else if (capture_read && capture_index[0] == 1'(b)) begin
+        end else if (walk_read && walk_index[0] == 1'(b)) begin
           request = 1'b1;
-          address = capture_index[8:1];
+          address = walk_index[8:1];
         end
       end
 
@@ -302,20 +349,11 @@ module ntb_np_tracker
   assign sweep_ack = write_ack;
 
   // LOOKUP RESULT
+  // A read whose side still waits for its walk is dropped as if the walk had marked it.
   assign lookup_data = read_data[lookup_tag_last[0]];
   assign lookup_live = (lookup_tag_last < 9'(TAGS)) && live[lookup_tag_last];
-  assign lookup_side = side[lookup_tag_last];
-  assign lookup_drop = drop[lookup_tag_last];
-
-  // CAPTURED ENTRY
-  always_ff @(posedge clk) begin
-    if (capture_state == CAPTURE_WAIT) begin
-      lost_rid <= read_data[capture_index[0]][15:0];
-      lost_tag <= read_data[capture_index[0]][25:16];
-    end
-  end
-
-  assign lost_valid = capture_state == CAPTURE_SEND;
+  assign lookup_side = lookup_data[63];
+  assign lookup_drop = drop[lookup_tag_last] || hold[lookup_data[63]];
 
   // CHECKS
   always_ff @(posedge clk) begin
@@ -324,6 +362,8 @@ module ntb_np_tracker
         else $error("ntb_np_tracker: allocation of a tag in use");
       assert (!(lookup_valid && write_busy[lookup_tag[0]]))
         else $error("ntb_np_tracker: lookup in a bank being written");
+      assert (!(alloc_valid && (!free_valid[alloc_tag[0]] || alloc_tag != free_tag[alloc_tag[0]])))
+        else $error("ntb_np_tracker: allocation of a tag that was not offered");
     end
   end
 

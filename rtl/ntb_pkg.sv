@@ -103,26 +103,76 @@ package ntb_pkg;
   localparam logic [15:0] REG_INGRESS_WINDOW = 16'h120;  // 0x120 to 0x12f
 
   localparam int SEQ_BITS = 16;            // replay log sequence numbers
-  localparam int STAMP_BITS = 8;           // ingress posted counters
+  localparam int STAMP_BITS = 8;           // ingress posted arrival counts
 
-  // Ingress ordering state carried by every non-posted request and completion
-  typedef struct packed {
-    logic [STAMP_BITS-1:0] ahead;          // posted TLPs that arrived ahead of it
-    logic resolved;                        // every one of them has a side
-    logic [STAMP_BITS-1:0] mark_a;         // posted TLPs for side A ahead of it
-    logic [STAMP_BITS-1:0] mark_b;
-    logic ready_a;                         // all of them sent to host A
-    logic ready_b;
-  } order_t;
+  // fabric receive credits granted at link-up
+  localparam int FABRIC_HDR_CREDITS = 2;
+  localparam int FABRIC_DATA_CREDITS = 12;
+  localparam int FABRIC_FLUSH_CREDITS = 4;
 
-  // Ingress posted progress seen by every holder of an order_t
+  // Ingress header words kept in the receive queues
+  localparam int P_RAW_BITS = 79;
+  localparam int NP_RAW_BITS = 41;
+  localparam int FL_RAW_BITS = 26;
+  localparam int CPL_RAW_BITS = 70;
+  localparam int IN_RESULT_BITS = 64;      // translated address 63:2, forward, side
+  localparam int CPL_RESULT_BITS = 66;
+
   typedef struct packed {
-    logic [STAMP_BITS-1:0] resolved;       // posted TLPs past the side decision
-    logic [STAMP_BITS-1:0] assigned_a;     // of those, sent towards side A
-    logic [STAMP_BITS-1:0] assigned_b;
-    logic [STAMP_BITS-1:0] sent_a;         // posted TLPs finished at host A
-    logic [STAMP_BITS-1:0] sent_b;
-  } progress_t;
+    logic single;
+    logic message;
+    logic [3:0] beats;
+    logic [15:0] rid;
+    logic [6:0] len;
+    logic [9:0] tag;
+    logic [7:0] be;
+    logic [31:0] low;                      // header bits 95:64, for messages
+    logic [IN_RESULT_BITS-1:0] result;
+  } p_head_t;
+
+  typedef struct packed {
+    logic [15:0] rid;
+    logic [6:0] len;
+    logic [9:0] tag;
+    logic [7:0] be;
+    logic [IN_RESULT_BITS-1:0] result;
+    logic ordered;
+  } np_head_t;
+
+  typedef struct packed {
+    logic [15:0] rid;
+    logic [9:0] tag;
+    logic side;
+    logic forward;
+    logic ordered;
+  } fl_head_t;
+
+  // tracker entry fields of a completion
+  typedef struct packed {
+    logic live;
+    logic drop;
+    logic side;
+    logic flush;
+    logic [3:0] dest;
+    logic [SEQ_BITS-1:0] seq;
+    logic [SEQ_BITS-1:0] data_seq;
+    logic [15:0] rid;
+    logic [9:0] tag;
+  } cpl_result_t;
+
+  typedef struct packed {
+    logic single;
+    logic with_data;
+    logic final_completion;
+    logic [3:0] beats;
+    logic [6:0] len;
+    logic [9:0] tag;
+    logic [7:0] be;
+    logic [2:0] status;
+    logic [34:0] high;                     // header bits 98:64: byte count, lower address, completer
+    cpl_result_t result;
+    logic ordered;
+  } cpl_head_t;
 
   function automatic logic [3:0] data_beats(input logic [6:0] len);
     logic [7:0] sum;
@@ -134,44 +184,6 @@ package ntb_pkg;
     logic [STAMP_BITS-1:0] diff;
     diff = now - mark;
     return !diff[STAMP_BITS-1];
-  endfunction
-
-  function automatic order_t order_new(input logic [STAMP_BITS-1:0] ahead);
-    order_t order;
-    order.ahead = ahead;
-    order.resolved = 1'b0;
-    order.mark_a = '0;
-    order.mark_b = '0;
-    order.ready_a = 1'b0;
-    order.ready_b = 1'b0;
-    return order;
-  endfunction
-
-  // The side marks are taken in one cycle and compared in the next, to keep each step short.
-  function automatic order_t order_update(input order_t order, input progress_t progress);
-    order_t next;
-    next = order;
-    if (!order.resolved && progress.resolved == order.ahead) begin
-      next.resolved = 1'b1;
-      next.mark_a = progress.assigned_a;
-      next.mark_b = progress.assigned_b;
-    end
-    if (order.resolved && stamp_reached(progress.sent_a, order.mark_a)) begin
-      next.ready_a = 1'b1;
-    end
-    if (order.resolved && stamp_reached(progress.sent_b, order.mark_b)) begin
-      next.ready_b = 1'b1;
-    end
-    return next;
-  endfunction
-
-  function automatic order_t order_free();
-    order_t order;
-    order = '0;
-    order.resolved = 1'b1;
-    order.ready_a = 1'b1;
-    order.ready_b = 1'b1;
-    return order;
   endfunction
 
   // Window sizes below 18 act as 18, because the base register holds bits 63:18 only.

@@ -43,12 +43,13 @@ module ntb_replay_log
   // replay after a failover
   input  logic replay_start,
   input  logic [15:0] replay_rid,
+  output logic replay_header_valid,
+  output logic [HDR_BITS-1:0] replay_header,
+  output logic [3:0] replay_beats,
+  input  logic replay_header_pop,
   output logic replay_valid,
-  output logic replay_sop,
   output logic replay_eop,
   output logic [BEAT_BITS-1:0] replay_data,
-  output logic [3:0] replay_beats,
-  input  logic replay_pop,
   output logic replay_active,
   output logic [23:0] replay_count,
   input  logic log_clear,
@@ -83,6 +84,14 @@ module ntb_replay_log
 
   function automatic logic [BANK_BITS-1:0] bank_of(input lin_t value);
     return BANK_BITS'(value >> 8);
+  endfunction
+
+  // Sequence numbers in use lie within half the number range of each other, so the sign of a difference
+  // orders two of them.
+  function automatic logic precedes(input seq_t left, input seq_t right);
+    seq_t difference;
+    difference = left - right;
+    return difference[SEQ_BITS-1];
   endfunction
 
   // TRANSMIT COPY
@@ -154,8 +163,16 @@ module ntb_replay_log
 
   logic round_valid;
 
-  assign retire = fetch_ready && fetch_index == 4'd0 && round_valid;
+  // The retire pointer only moves forward.
+  assign retire = fetch_ready && fetch_index == 4'd0 && round_valid && precedes(retire_seq, best_seq);
   assign retire_headers = best_seq - retire_seq;
+
+  // the log start after a clear
+  seq_t clear_seq;
+  seq_t clear_data;
+
+  assign clear_seq = write_seq + seq_t'(commit);
+  assign clear_data = write_data_seq + (commit ? seq_t'(commit_beats) : '0);
   assign retire_beats = best_data - retire_data_seq;
 
   always_ff @(posedge clk) begin
@@ -195,8 +212,8 @@ module ntb_replay_log
       end
 
       if (log_clear) begin
-        retire_seq <= write_seq + seq_t'(commit);
-        retire_data_seq <= write_data_seq + (commit ? seq_t'(commit_beats) : '0);
+        retire_seq <= clear_seq;
+        retire_data_seq <= clear_data;
         used_headers <= '0;
         used_beats <= '0;
       end else begin
@@ -392,7 +409,7 @@ module ntb_replay_log
   end
 
   assign apply_in_range = !after(apply_seq, write_seq) && !after(retire_seq, apply_seq);
-  assign apply_takes = apply_valid && apply_uncovered && apply_in_range
+  assign apply_takes = apply_valid && apply_in_range
                        && after(apply_seq, apply_covered);
   assign apply_clears = after(apply_seq, apply_newest);
 
@@ -414,25 +431,14 @@ module ntb_replay_log
       beats_since_round <= '0;
     end else begin
       now <= now + 1'b1;
-      if (apply_takes) begin
-        covered_seq[apply_dest] <= apply_seq;
-        covered_data[apply_dest] <= apply_data;
-        if (apply_clears) begin
-          uncovered[apply_dest] <= 1'b0;
-        end
+      if (apply_takes && apply_clears) begin
+        uncovered[apply_dest] <= 1'b0;
       end
 
       for (int d = 0; d < DESTINATIONS; d++) begin
         // a committed write leaves its destination uncovered
         if (commit && commit_dest == 4'(d)) begin
-          newest_seq[d] <= write_seq;
-          newest_lin[d] <= write_lin;
           uncovered[d] <= 1'b1;
-          if (!uncovered[d]) begin
-            covered_seq[d] <= write_seq;
-            covered_data[d] <= write_data_seq;
-            since[d] <= now;
-          end
         end
 
         if (quarter_round && uncovered[d]) begin
@@ -445,7 +451,6 @@ module ntb_replay_log
       end
       if (issue_done) begin
         pending[issue_dest] <= 1'b0;
-        since[issue_dest] <= now;
       end
 
       if (quarter_round) begin
@@ -465,6 +470,81 @@ module ntb_replay_log
     end
   end
 
+  // DESTINATION REGISTERS
+  // Each destination's words sit behind their own clock gates. The covered value of a destination is the
+  // write pointer at the issue of its newest completed flush, or the log start. A destination without writes
+  // has its value raised to the retire pointer when the scan passes it, so that no value falls behind by
+  // more than half the number range.
+  logic refresh;
+  logic [3:0] refresh_dest;
+
+  for (genvar d = 0; d < DESTINATIONS; d++) begin : g_dest
+    logic newest_write;
+    logic commit_cover;
+    logic covered_start;
+    logic covered_apply;
+    logic covered_write;
+    logic since_write;
+    logic newest_clk;
+    logic covered_clk;
+    logic since_clk;
+    logic [SEQ_BITS+LIN_BITS-1:0] newest_word;
+    logic [2*SEQ_BITS-1:0] covered_word;
+    seq_t since_word;
+
+    assign newest_write = commit && commit_dest == 4'(d);
+    assign commit_cover = newest_write && !uncovered[d];
+    assign covered_start = !rst_n || log_clear;
+    assign covered_apply = apply_takes && apply_dest == 4'(d);
+    assign covered_write = covered_start || covered_apply || (refresh && refresh_dest == 4'(d));
+    assign since_write = commit_cover || (issue_done && issue_dest == 4'(d));
+
+    ntb_clock_gate u_newest_gate (
+      .clk(clk),
+      .enable(newest_write),
+      .test_enable(scan_en),
+      .gclk(newest_clk)
+    );
+
+    ntb_clock_gate u_covered_gate (
+      .clk(clk),
+      .enable(covered_write),
+      .test_enable(scan_en),
+      .gclk(covered_clk)
+    );
+
+    ntb_clock_gate u_since_gate (
+      .clk(clk),
+      .enable(since_write),
+      .test_enable(scan_en),
+      .gclk(since_clk)
+    );
+
+    always_ff @(posedge newest_clk) begin
+      newest_word <= {write_seq, write_lin};
+    end
+
+    always_ff @(posedge covered_clk) begin
+      if (!rst_n) begin
+        covered_word <= '0;
+      end else if (log_clear) begin
+        covered_word <= {clear_seq, clear_data};
+      end else if (covered_apply) begin
+        covered_word <= {apply_seq, apply_data};
+      end else begin
+        covered_word <= {retire_seq, retire_data_seq};
+      end
+    end
+
+    always_ff @(posedge since_clk) begin
+      since_word <= now;
+    end
+
+    assign {newest_seq[d], newest_lin[d]} = newest_word;
+    assign {covered_seq[d], covered_data[d]} = covered_word;
+    assign since[d] = since_word;
+  end
+
   // One destination per cycle: retire minimum and the wait timer. The state of a destination is fetched in
   // one cycle, together with the write pointer, and judged in the next.
   logic fetch_uncovered;
@@ -474,8 +554,6 @@ module ntb_replay_log
   seq_t fetch_waited;
   seq_t fetch_write;
   seq_t fetch_write_data;
-  seq_t scan_offset;
-  seq_t best_offset;
 
   always_ff @(posedge clk) begin
     fetch_index <= scan_index;
@@ -488,8 +566,9 @@ module ntb_replay_log
     fetch_write_data <= write_data_seq;
   end
 
-  assign scan_offset = fetch_covered - retire_seq;
-  assign best_offset = best_seq - retire_seq;
+
+  assign refresh = fetch_ready && !uncovered[fetch_index] && precedes(covered_seq[fetch_index], retire_seq);
+  assign refresh_dest = fetch_index;
   assign expired = fetch_ready && fetch_uncovered && !fetch_pending && uncovered[fetch_index]
                    && (fetch_waited >= flush_interval);
 
@@ -508,14 +587,14 @@ module ntb_replay_log
         round_valid <= 1'b1;
       end
       if (fetch_ready && fetch_index == 4'd0) begin
-        if (fetch_uncovered && fetch_covered - retire_seq < fetch_write - retire_seq) begin
+        if (fetch_uncovered && precedes(fetch_covered, fetch_write)) begin
           best_seq <= fetch_covered;
           best_data <= fetch_covered_data;
         end else begin
           best_seq <= fetch_write;
           best_data <= fetch_write_data;
         end
-      end else if (fetch_ready && fetch_uncovered && scan_offset < best_offset) begin
+      end else if (fetch_ready && fetch_uncovered && precedes(fetch_covered, best_seq)) begin
         best_seq <= fetch_covered;
         best_data <= fetch_covered_data;
       end
@@ -561,7 +640,8 @@ module ntb_replay_log
   end
 
   assign issue_bank = bank_of(newest_lin[issue_dest]);
-  assign issue_read = issue_state == ISSUE_READ && !(header_write && bank_of(write_lin) == issue_bank);
+  assign issue_read = issue_state == ISSUE_READ && !(header_write && bank_of(write_lin) == issue_bank)
+                      && !(header_read && bank_of(replay_header_lin) == issue_bank);
   assign issue_done = issue_state == ISSUE_SEND && flush_pop;
 
   always_ff @(posedge clk) begin
@@ -616,7 +696,7 @@ module ntb_replay_log
 
   assign flush_valid = issue_state == ISSUE_SEND;
 
-  // Slots take their snapshot when the read is in the copy stage, behind every logged write sent before it.
+  // Slots take their snapshot when the read is in the copy stage, behind every l0_logged write sent before it.
   logic [1:0] l0_flush_slot;
 
   assign l0_flush_slot = l0_data[H_TAG_LSB +: 2];
@@ -649,53 +729,55 @@ module ntb_replay_log
     end
   end
 
-  // REPLAY READERS
+  // REPLAY
+  // The next header waits in a register for its grant. Its data beats are read one per cycle from the grant
+  // on, and the merge takes each in the cycle its read data is valid.
   seq_t replay_headers_left;
-  seq_t replay_beats_left;
   lin_t replay_header_lin;
   lin_t replay_data_lin;
   logic header_read;
-  logic data_read;
   logic header_read_pending;
+  logic data_read;
   logic data_read_pending;
+  logic [3:0] beats_open;
   logic [BANK_BITS-1:0] header_read_bank;
   logic [BANK_BITS-1:0] data_read_bank;
   logic [127:0] data_low_read [LOG_BANKS];
   logic [127:0] data_high_read [LOG_BANKS];
+  logic [127:0] read_header;
+  logic [3:0] read_beats;
 
-  logic header_queue_valid;
-  logic [127:0] header_queue_head;
-  logic [1:0] header_queue_count;
-  logic header_queue_pop;
-  logic data_queue_valid;
-  logic [255:0] data_queue_head;
-  logic [1:0] data_queue_count;
-  logic data_queue_pop;
-
-  assign header_read = replay_headers_left != '0 && (3'(header_queue_count) + 3'(header_read_pending) < 3'd3);
-  assign data_read = replay_beats_left != '0 && (3'(data_queue_count) + 3'(data_read_pending) < 3'd3);
+  assign header_read = replay_headers_left != '0 && (!replay_header_valid || replay_header_pop) && !header_read_pending;
+  assign data_read = (replay_header_pop && replay_beats != 4'd0) || beats_open != 4'd0;
+  assign read_header = header_read_data[header_read_bank];
+  assign read_beats = data_beats(read_header[H_LEN_LSB +: 7]);
 
   always_ff @(posedge clk) begin
     if (!rst_n || log_clear) begin
       replay_headers_left <= '0;
-      replay_beats_left <= '0;
       replay_running <= 1'b0;
       header_read_pending <= 1'b0;
       data_read_pending <= 1'b0;
+      replay_header_valid <= 1'b0;
+      beats_open <= '0;
     end else begin
       header_read_pending <= header_read;
       data_read_pending <= data_read;
       if (replay_start) begin
         replay_headers_left <= write_seq - retire_seq;
-        replay_beats_left <= write_data_seq - retire_data_seq;
         replay_running <= 1'b1;
-      end else begin
-        if (header_read) begin
-          replay_headers_left <= replay_headers_left - 1'b1;
-        end
-        if (data_read) begin
-          replay_beats_left <= replay_beats_left - 1'b1;
-        end
+      end else if (header_read) begin
+        replay_headers_left <= replay_headers_left - 1'b1;
+      end
+      if (header_read_pending) begin
+        replay_header_valid <= 1'b1;
+      end else if (replay_header_pop) begin
+        replay_header_valid <= 1'b0;
+      end
+      if (replay_header_pop && replay_beats != 4'd0) begin
+        beats_open <= replay_beats - 4'd1;
+      end else if (beats_open != 4'd0) begin
+        beats_open <= beats_open - 4'd1;
       end
     end
   end
@@ -721,107 +803,28 @@ module ntb_replay_log
     end
   end
 
-  ntb_fifo #(.WIDTH(128), .DEPTH(3)) u_header_queue (
-    .clk(clk),
-    .rst_n(rst_n && !log_clear),
-    .push(header_read_pending),
-    .push_data(header_read_data[header_read_bank]),
-    .pop(header_queue_pop),
-    .head_valid(header_queue_valid),
-    .head_data(header_queue_head),
-    .count(header_queue_count)
-  );
-
-  ntb_fifo #(.WIDTH(256), .DEPTH(3)) u_data_queue (
-    .clk(clk),
-    .rst_n(rst_n && !log_clear),
-    .push(data_read_pending),
-    .push_data({data_high_read[data_read_bank], data_low_read[data_read_bank]}),
-    .pop(data_queue_pop),
-    .head_valid(data_queue_valid),
-    .head_data(data_queue_head),
-    .count(data_queue_count)
-  );
-
-  // REPLAY ASSEMBLY
-  logic assemble_open;
-  logic [3:0] assemble_left;
-  logic out_push;
-  logic out_sop;
-  logic out_eop;
-  logic [255:0] out_data;
-  logic [3:0] out_beats;
-  logic [1:0] out_count;
-  logic out_room;
-  logic [3:0] header_beats;
-  logic [127:0] replay_header;
-
-  assign out_room = out_count < 2'd2 || replay_pop;
-  assign header_beats = data_beats(header_queue_head[H_LEN_LSB +: 7]);
-
-  always_comb begin
-    replay_header = header_queue_head;
-    replay_header[H_RID_LSB +: 16] = replay_rid;
-  end
-
-  always_comb begin
-    out_push = 1'b0;
-    out_sop = 1'b0;
-    out_eop = 1'b0;
-    out_data = data_queue_head;
-    out_beats = header_beats;
-    header_queue_pop = 1'b0;
-    data_queue_pop = 1'b0;
-    if (!assemble_open) begin
-      if (header_queue_valid && out_room) begin
-        out_push = 1'b1;
-        out_sop = 1'b1;
-        out_eop = header_beats == 4'd0;
-        out_data = {128'b0, replay_header};
-        header_queue_pop = 1'b1;
-      end
-    end else if (data_queue_valid && out_room) begin
-      out_push = 1'b1;
-      out_eop = assemble_left == 4'd1;
-      data_queue_pop = 1'b1;
+  always_ff @(posedge clk) begin
+    if (header_read_pending) begin
+      replay_header <= read_header;
+      replay_header[H_RID_LSB +: 16] <= replay_rid;
+      replay_beats <= read_beats;
     end
   end
+
+  // the data beat of the cycle, with its end
+  logic [3:0] beats_after;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || log_clear) begin
-      assemble_open <= 1'b0;
-      assemble_left <= '0;
-    end else if (out_push) begin
-      if (out_sop) begin
-        assemble_open <= !out_eop;
-        assemble_left <= header_beats;
-      end else begin
-        assemble_open <= !out_eop;
-        assemble_left <= assemble_left - 4'd1;
-      end
+    if (data_read) begin
+      beats_after <= (replay_header_pop && replay_beats != 4'd0) ? replay_beats - 4'd1 : beats_open - 4'd1;
     end
   end
 
-  logic [261:0] out_head;
-
-  ntb_fifo #(.WIDTH(262), .DEPTH(2)) u_out_queue (
-    .clk(clk),
-    .rst_n(rst_n && !log_clear),
-    .push(out_push),
-    .push_data({out_sop, out_eop, out_beats, out_data}),
-    .pop(replay_pop),
-    .head_valid(replay_valid),
-    .head_data(out_head),
-    .count(out_count)
-  );
-
-  assign replay_sop = out_head[261];
-  assign replay_eop = out_head[260];
-  assign replay_beats = out_head[259:256];
-  assign replay_data = out_head[255:0];
-  assign replay_active = replay_running && (replay_headers_left != '0 || replay_beats_left != '0
-                         || header_read_pending || data_read_pending || header_queue_valid || data_queue_valid
-                         || assemble_open || replay_valid);
+  assign replay_valid = data_read_pending;
+  assign replay_eop = beats_after == 4'd0;
+  assign replay_data = {data_high_read[data_read_bank], data_low_read[data_read_bank]};
+  assign replay_active = replay_running && (replay_headers_left != '0 || header_read_pending || replay_header_valid
+                         || beats_open != 4'd0 || data_read_pending);
 
   // LOG MACROS
   generate
@@ -930,9 +933,9 @@ module ntb_replay_log
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!(header_write && header_read))
-        else $error("ntb_replay_log: replay read while a write is logged");
+        else $error("ntb_replay_log: replay read while a write is l0_logged");
       assert (!(l0_logged && !l0_sop && !inflight))
-        else $error("ntb_replay_log: logged payload beat without a header");
+        else $error("ntb_replay_log: l0_logged payload beat without a header");
       assert (used_headers <= seq_t'(CAPACITY) && used_beats <= seq_t'(CAPACITY))
         else $error("ntb_replay_log: log overrun");
     end
