@@ -1,0 +1,242 @@
+Desmodium-NTB test plan
+=======================
+
+The testbench checks ``ntb_engine`` at its ports against the interface specification
+(``doc/interface.rst``). It was written from that document alone, so it shares no assumption with the RTL
+beyond the port list. One top module, ``ntb_tb``, holds the engine and four partner models, and one
+scoreboard judges every TLP, credit and ring message that the engine emits. A Python reference model
+writes test vectors that one run replays.
+
+Bench structure
+---------------
+
+========================= ===================== ============================================================
+file                      unit                  role
+========================= ===================== ============================================================
+``tb/ntb_tb.sv``          ``ntb_tb``            clocks, resets, ``clk_align``, reset and link-up checks, runs
+``tb/ntb_host_model.sv``  ``ntb_host_model`` x2 host port: segment packing, credits, completer for reads
+``tb/ntb_fabric_model.sv`` ``ntb_fabric_model`` crossbar: credits in four classes, completer, remote flushes
+``tb/ntb_event_model.sv`` ``ntb_event_model``   event ring node with random back pressure and heartbeats
+``tb/ntb_scoreboard.sv``  ``ntb_scoreboard_pkg`` expectations, ordering, replay log model, ring messages
+``tb/ntb_tb_pkg.sv``      ``ntb_tb_pkg``        TLP class, header fields, configuration shadow, translation
+``model/ntb_ref.py``      reference model       translation, log retire and failover replay, vector files
+``tests/cases/*.hex``     vectors               written by ``python3 model/ntb_ref.py --out tests/cases``
+========================= ===================== ============================================================
+
+Timing at the ports
+~~~~~~~~~~~~~~~~~~~
+
+The bench pulses ``clk_align`` once while every reset is asserted, so it knows which ``clk_core`` edges are
+also ``clk_host`` and ``clk_mgmt`` edges. Every model drives its inputs and samples the engine's outputs on
+the falling ``clk_core`` edge after the edge of its own clock, so no bench process races the engine.
+A host model also checks that no host output changes between ``clk_host`` edges, and the ring model does
+the same for ``clk_mgmt``. This catches a divider that comes up in the wrong phase. No output is judged
+before the first reset has been held for 70 core cycles, which lets the netlist runs start from random
+state.
+
+Partner models
+~~~~~~~~~~~~~~
+
+- Credits are counted per class at both ends of every port. A model never starts a TLP without credit
+  for its header and all its data beats, and it fails the run if the engine does. The engine may never
+  hold more credits than its initial grant (host 4/12 posted, 4 non-posted, 4/12 completion; fabric
+  4/16, 4, 4/16 and 4 flush), and after traffic drains each partner must hold exactly that grant.
+- Partners grant their own initial credits when the engine's link-up rises, at most two a cycle on a
+  host port and one on the fabric, and return credits as they consume TLPs. Tests can hold the return
+  of any class.
+- A model sends nothing while the engine's link-up is low, drops its open TLP when link-up falls, and
+  fails the run if the engine sends or returns credits while its link-up is low.
+- Host models start TLPs in either segment, leave random segments empty, can nullify a TLP, and answer
+  every read from the engine with completions of at most 16 DW. The crossbar answers the engine's reads
+  after a set latency with completions of at most 32 DW, answers zero-length reads as a remote engine
+  would, and can answer engine flush reads with UR per destination.
+- Read data of every completer is a function of the byte address (``pattern`` in both the bench and the
+  reference model), so a stale or misrouted completion is seen in its data.
+
+Scoreboard
+~~~~~~~~~~
+
+The scoreboard keeps a shadow of every register and table that the bench programs through
+configuration VDMs, and translates each TLP when it enters the engine.
+
+- Egress: writes and host completions must leave in host order, a read only after every earlier write
+  of its host, fabric tags 0 to 507 and never reused while open, engine flush reads on tags 508 to 511
+  with ``rid`` ``ENG_RID`` to the address of a logged write.
+- Ingress: writes reach a host in arrival order, and reads and completions only after every earlier
+  write for that host. Fabric reads get exactly one final answer, from the host or a UR. Zero-length
+  reads are answered by the engine only after the earlier writes for their side have left the host port.
+- Completions reach the host that sent the read, with its ``rid`` and tag restored.
+- Lost TLPs: only TLPs in flight when a reset or failover starts may be lost, and a TLP that arrives
+  after a later one of its ordered stream is an error. Everything else must arrive exactly once by the
+  end of each run.
+- Table changes in flight: while a test changes a table or swaps an image, a TLP may use the old or the
+  new value, but once the new value is seen the old one is an error.
+- Replay log: the scoreboard logs the active host's writes as they leave on the fabric, and tracks per
+  destination the newest write and the write pointer at the issue of each completed flush. At failover
+  the replayed writes must be the last N logged writes, in order, with ``rid`` ``REPLAY_RID``, where N
+  is the count in ``FAILOVER_DONE``. The first replayed write must lie between the retire pointer
+  computed from completions that reached the engine at least 150 cycles before the trigger and the one
+  computed from every completion, and no traffic of the standby host may fall between replayed writes.
+- Failover: each read of the failed host still open on the fabric at ``FAILOVER_DONE`` must be named
+  once in a ``READ_LOST`` message, its completions must reach no host, and the failed host gets no
+  credits until ``RESTORE``.
+- Event ring: messages for other engines pass unchanged and in order. ``HEARTBEAT_LOST`` and
+  ``FAILOVER_DONE`` are accepted only where a test expects them.
+
+Resets and link-up
+~~~~~~~~~~~~~~~~~~
+
+Resets are driven asynchronously at any point in a cycle. The top checks that ``fab_link_up`` is low
+from 6 core cycles after ``rst_core_n`` falls, that a host link-up is low from 12 core cycles after its
+own or the core reset falls, that no link-up rises within 256 core cycles of the core reset's release,
+that ``evt_in_ready`` and ``evt_out_valid`` are low from 20 core cycles into ``rst_mgmt_n``, and that
+``scan_out`` stays zero. The engine may issue no MRd for 4,096 core cycles after ``fab_link_up`` rises.
+Host resets are released one cycle ahead of a core reset released with them, so the core never comes
+out of reset with its active host still in reset.
+
+Figures
+~~~~~~~
+
+``FIGURE egress_gbps`` and ``FIGURE ingress_gbps`` count the beats on ``fab_tx`` and ``fab_rx`` over
+2,500 core cycles of saturating traffic from both hosts and the crossbar, times 256 bits, over the
+window's length times the period from ``+period_ns``. ``FIGURE egress_latency_cycles`` is the worst of
+three probes sent into an idle engine: a header in segment 0, in segment 1, and in segment 1 behind the
+tail beat of an earlier write in segment 0. Each is counted from the ``clk_core`` edge that captures the
+header at the host port to the edge that launches its first fabric beat.
+
+Runs
+----
+
+Every run is one ``+test=NAME`` entry and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog stops a
+run after 400,000 core cycles. ``+seed=N`` changes the random traffic, ``+trace`` prints every TLP and
+ring message, and ``+max_errors=N`` sets how many errors are printed in full.
+
+=============== ==================================================================================
+run             checks
+=============== ==================================================================================
+``workload``    Latency probes (R10). Both hosts saturating writes and reads and the crossbar
+                saturating writes, reads, flushes and doorbells for 2,500 cycles: both throughput
+                figures. Back-to-back one-DW reads from A with completions at full rate and writes
+                from B: both directions at least 358 Gb/s (R7). Host A holding over 508 reads open
+                with a 2,500-cycle fabric latency while it still answers a fabric read within 600
+                cycles (R7). Credits all returned at the end.
+``reset_core``  ``rst_core_n`` alone in mid-traffic. A host read and a write queued in the first cycle
+                after release are held by flow control, then the read gets UR and the write is dropped
+                because the tables are empty. Registers read their reset values. Minimum-length core
+                reset at each beat of a 256 B fabric write and at each core cycle of a 256 B host write,
+                then traffic in both directions (R1). Twenty back-to-back resets, then both figures at
+                least 358 Gb/s (R1). Reads open at the reset whose completions arrive inside the
+                4,096-cycle quiet time reach no host, and the same host tags then complete correctly
+                (C4).
+``reset_host``  Standby host reset alone in mid-traffic, a write queued in the first cycle after
+                release. Active host reset: failover, no credits while out of service, RESTORE.
+                Host B reset with 16 egress and 16 ingress reads open and completions arriving after
+                release: 16 UR completions on the fabric, no stale completion for reused tags, host A
+                completion transit no more than 16 cycles worse (R2). Reset of the active host 40 ps
+                before each core edge of a 256 B write that it is sending: the write is sent whole or
+                not at all and is replayed only if sent whole (C5).
+``reset_mgmt``  ``rst_mgmt_n`` alone with TLP traffic and ring traffic: TLPs unaffected, ring outputs
+                low, a pass-through message queued in the first cycle after release arrives. Heartbeat
+                timers restart and keep the active host alive; when A's heartbeats stop,
+                ``HEARTBEAT_LOST`` arrives within the limit and a failover follows.
+``reset_sweep`` Every reset at its minimum length of 64 core cycles, alone (core, A, B, management) and
+                all together, asserted at a random point in each of 12 core cycles around a 256 B host
+                write, a 256 B fabric write and a ring message, which cross between the clocks (6
+                cycles for host A, whose reset starts a failover each time). Then eight resets of
+                random choice and length in the middle of random traffic. Traffic in both directions
+                after each.
+``failover``    Failover of A by configuration message with traffic and 300-cycle reads in flight,
+                CONTROL and IMAGE_SELECT after it, doorbells following the target, RESTORE. Failback by
+                an event message and a configuration message together: one failover. A failover
+                request for the standby host is ignored. Failover triggered at each point of a 256 B
+                write (R4), after a host-nullified write (R4), and with an empty log (R4).
+``heartbeat``   Host A stops its heartbeats and returns no credits: HEARTBEAT_LOST, failover, fabric
+                writes for A dropped and reads for A answered UR, host B keeps receiving (C3).
+``ordering``    Host A withholds posted credits for 200 cycles while the crossbar sends writes,
+                completions, reads and zero-length reads for A: none passes an earlier write (R6).
+                A read completing to destination 1 while flushes to destination 0 fail: the write to
+                destination 0 is replayed at failover (C2). A quiet host's last writes are retired
+                within FLUSH_INTERVAL by an engine flush read (C6).
+``flush``       The crossbar returns no non-posted credits and host A holds the fabric's reads, so the
+                engine's non-posted credits run out too: flush reads still flow in the flush class, the
+                log keeps draining, and zero-length reads from the remote engine are answered (C1).
+                A write-only host with 600 ns fabric and flush latency reaches 358 Gb/s, a failover
+                while an engine flush read is open, then B's writes keep flowing and B's log drains (R5).
+``config``      Register reset values, read-back, read-only bits and unmapped addresses. DROP_COUNT
+                counts unmatched host writes, host VDMs, unknown requester IDs, VDMs for another engine
+                and completions for closed tags, and clears on a write. UR answers at both ports. One
+                A entry changed while both hosts send: B unchanged, and the failover uses the image
+                configured for it (R8). SWAP followed by a write to the image just swapped out during
+                one-DW writes into that window, doorbell table writes mixed with doorbells, an ingress
+                swap (R9). Pass-through, unknown codes and RESTORE of a host in service on the ring.
+``vectors``     Replays ``tests/cases/translate.hex`` (windows, lowest-window priority, segments, LUT and
+                requester ID translation, UR and drop cases, doorbells, zero-length reads, register
+                reads) and ``tests/cases/replay.hex`` (per-destination retire and the replay list at
+                failover) and compares every output stream with the reference model.
+=============== ==================================================================================
+
+Findings of the design review of the architecture plan and where they are covered:
+
+======= ================================================================ ==================
+finding test                                                             run
+======= ================================================================ ==================
+R1      minimum-length core reset at each beat, 20 resets then 358 Gb/s  ``reset_core``
+R2      host B reset with 16 + 16 reads open                             ``reset_host``
+R3      divider phase after alignment (output timing check in every run) all runs, netlists
+R4      failover at each beat, nullified write, empty log                ``failover``
+R5      write-only host with 600 ns latency, failover with a flush open  ``flush``
+R6      posted credits held for 200 cycles                               ``ordering``
+R7      one-DW reads at full rate, 512 reads open                        ``workload``
+R8      one A entry changed while both hosts send                        ``config``
+R9      swap then LUT write, doorbell table writes with doorbells        ``config``
+R10     latency for a header in each segment and behind a tail           ``workload``
+======= ================================================================ ==================
+
+Further cases reviewed with the plan:
+
+==== =============================================================================== ================
+case test                                                                            run
+==== =============================================================================== ================
+C1   flush reads in the flush class answered while non-posted credits are exhausted  ``flush``
+C2   a read completing to D does not retire a write to C                             ``ordering``,
+                                                                                     ``vectors``
+C3   heartbeat failover with the failed host returning no credits                    ``heartbeat``
+C4   late completion for a tag open before a core reset discarded                    ``reset_core``
+C5   host reset just before a clk_host edge while a write is received                ``reset_host``
+C6   a quiet host's last write retired within FLUSH_INTERVAL                         ``ordering``
+==== =============================================================================== ================
+
+Reference model
+---------------
+
+``model/ntb_ref.py`` is plain Python 3. It models the registers, both images of every table, window
+and segment lookup, requester ID translation, the UR and drop cases, doorbell retargeting, zero-length
+reads, host completion routing, the replay log with per-destination retire, and the replay list and
+register state after a failover. ``--self-test`` checks hand-worked translations, a doorbell, completion
+splitting and a retire case. ``--out DIR`` writes the vector files. Each line of a file is a 16-bit
+control word and a 256-bit beat in hex: bits 3:0 the stream (configuration, host A or B stimulus,
+fabric stimulus, the expected output of each port, replayed writes, ring messages, phase marks and
+commands), bits 5:4 start and end of TLP, and bits 10:8 fields left out of the comparison (tags that
+the engine assigns, and the fields of UR and flush completions that the specification leaves open).
+The bench drains the engine at each phase mark and compares: posted TLPs and replayed writes in order,
+reads and completions as a set. Engine flush reads are answered with UR in the replay case, so the
+retire pointer depends only on the host reads.
+
+Run time
+--------
+
+All runs together must stay under 40 seconds of simulation at ``-O2``. The engine simulates at about
+50,000 core cycles a second in Verilator, so the runs are sized to between 10,000 and 150,000 cycles
+each. The 4,096-cycle quiet time after each core reset is waited out only where reads are needed.
+
+Not covered
+-----------
+
+- Scan shift and the four-state reset check, which other scripts cover; ``scan_out`` is only checked to
+  stay zero in functional mode.
+- TLPs of reserved types, whose credit class the specification does not give.
+- DROP_COUNT after ingress drops, host resets and failovers, where the specification does not say
+  whether the discarded TLPs are counted.
+- READ_DATA fields other than ``rid``, tag, ``cfg_addr``, ``vdm_dest`` and the value, and the
+  ``cid``, ``byte_count`` and ``lower_addr`` of UR completions.
+- A table change that turns a valid entry invalid while traffic uses it.

@@ -1,0 +1,1740 @@
+package ntb_scoreboard_pkg;
+  import ntb_tb_pkg::*;
+
+  longint cycle = 0;                     // core edges since time zero
+  int errors = 0;
+  int max_errors = 40;                   // errors printed in full
+  bit quiet = 0;
+  bit trace = 0;
+  int host_phase = -1;                   // cycle modulo 2 of clk_host edges, -1 before alignment
+  int mgmt_phase = -1;                   // cycle modulo 4 of clk_mgmt edges
+  bit checks_on = 0;                     // outputs are judged once reset has acted
+
+  function automatic void fail(string msg);
+    errors++;
+    if (errors <= max_errors)
+      $display("ERROR cycle %0d: %s", cycle, msg);
+  endfunction
+
+  function automatic void note(string msg);
+    if (!quiet)
+      $display("cycle %0d: %s", cycle, msg);
+  endfunction
+
+  // EXPECTED TLP
+  class Exp;
+    int id;
+    Tlp src;
+    hdr_t hdr[$];                        // accepted headers, old image first
+    hdr_t mask;                          // ones are compared
+    beat_t pay[$];
+    int side;                            // egress: source side, ingress: destination host
+    int change;                          // configuration change key, or -1
+    bit may;                             // may be lost
+    bit done;
+    bit lost;
+    longint sent;
+    longint ordinal;                     // ingress posted ordinal
+    longint posted_before;               // ingress: posted ordinal bound
+    Exp prev_posted;                     // egress read: last posted write before it
+    Exp twin;                            // the same TLP expected at the other host
+    int order;                           // egress: host send order
+    int dest;
+    int fabric_key;
+    int host_tag;
+
+    function new();
+      id = 0;
+      change = -1;
+      may = 0;
+      done = 0;
+      lost = 0;
+      mask = '1;
+      prev_posted = null;
+      twin = null;
+      dest = -1;
+      fabric_key = -1;
+      host_tag = -1;
+      posted_before = 0;
+      ordinal = 0;
+    endfunction
+
+    // 0 no match, 1 first header, 2 second header
+    function int match_tlp(Tlp t);
+      if (t.pay.size() != pay.size())
+        return 0;
+      foreach (pay[i])
+        if (t.pay[i] !== pay[i])
+          return 0;
+      foreach (hdr[i])
+        if (((t.hdr ^ hdr[i]) & mask) == '0)
+          return i + 1;
+      return 0;
+    endfunction
+
+    function string show();
+      return $sformatf("expected %s (sent at %0d%s)", (hdr.size() > 0) ? make_tlp((hdr[0])).show() : "?", sent,
+                       may ? ", may be lost" : "");
+    endfunction
+  endclass
+
+  // READ RECORDS
+  class HostRead;                         // a read that a host sent to the engine
+    int side;
+    int tag;
+    Tlp req;
+    Exp item;                            // egress expectation of the read
+    int engine_tag;                      // fabric tag, -1 until seen
+    bit lost;
+    bit reported;
+    bit completed;
+    longint final_sent;                  // cycle the crossbar sent its final completion, -1 if not yet
+    function new();
+      engine_tag = -1;
+      lost = 0;
+      reported = 0;
+      completed = 0;
+      final_sent = -1;
+    endfunction
+  endclass
+
+  class EngineRead;                      // a read that the engine sent on the fabric
+    int tag;
+    Tlp req;
+    HostRead host_read;                  // null for an engine flush read
+    int side;
+    int dest;
+    int wp_lo;
+    int wp_hi;
+    int epoch;
+    bit flush_candidate;
+    bit drop;                            // completions must not reach a host
+    bit may;                             // completions may be lost
+    int remaining;                       // bytes still to return
+    longint issued;
+    function new();
+      host_read = null;
+      drop = 0;
+      may = 0;
+      flush_candidate = 0;
+      epoch = -1;
+    endfunction
+  endclass
+
+  class FabricRequest;                   // a request that the crossbar sent to the engine
+    int key;
+    Tlp req;
+    int side;
+    bit flush;
+    bit ur_ok;
+    bit host_ok;
+    bit may;
+    bit host_got;
+    bit answered;
+    bit closed;
+    longint posted_before;
+    longint sent;
+    function new();
+      flush = 0;
+      ur_ok = 0;
+      host_ok = 0;
+      may = 0;
+      host_got = 0;
+      answered = 0;
+      closed = 0;
+    endfunction
+  endclass
+
+  class IngressRead;                     // a read that a host received from the engine
+    int tag;
+    FabricRequest request;
+    int remaining;
+  endclass
+
+  // HOST AGENT
+  class HostAgent;
+    int side;
+    Tlp txq[$];
+    int empty_pct;
+    int nullify_pct;
+    bit hold_return[3];
+    int answer_latency;                  // host cycles
+    bit answer_reads;
+    bit link_up;
+    bit failed;                          // host stopped, sends nothing more
+    bit out_of_service;                  // no credits may arrive
+    int cred_hdr[3];                     // credits granted by the engine
+    int cred_data[3];
+    int grant_hdr[3];                    // credits this host grants the engine
+    int grant_data[3];
+    int avail_hdr[3];                    // engine's remaining credits
+    int avail_data[3];
+    int owe_hdr[3];                      // credits to return
+    int owe_data[3];
+    bit discarded_since_link;            // a TLP was discarded by a freeze
+    HostRead reads[int];
+    IngressRead ingress_reads[int];
+    Tlp answers[$];
+    longint answer_due[$];
+    int next_tag;
+    int max_reads;
+    // generator
+    bit gen_on;
+    int gen_write_pct;
+    int gen_read_pct;
+    int gen_cpl_pct;
+    int gen_bad_pct;
+    int gen_max_len;
+    int gen_min_len;
+    int gen_read_len;
+    int gen_windows;
+    int sent_tlps;
+    int received_tlps;
+    longint received_beats;
+    int rid_index;
+    longint last_delivery;
+    bit sending;
+    int force_segment;                   // next TLP starts in this segment, -1 either
+    int nullify_next;                    // nullify the next TLP that starts
+
+    function new(int s);
+      side = s;
+      empty_pct = 0;
+      nullify_pct = 0;
+      hold_return = '{0, 0, 0};
+      answer_latency = 8;
+      answer_reads = 1;
+      link_up = 0;
+      failed = 0;
+      out_of_service = 0;
+      grant_hdr = '{16, 16, 16};
+      grant_data = '{64, 0, 64};
+      next_tag = 0;
+      max_reads = 64;
+      gen_on = 0;
+      gen_write_pct = 70;
+      gen_read_pct = 20;
+      gen_cpl_pct = 0;
+      gen_bad_pct = 0;
+      gen_max_len = 64;
+      gen_min_len = 1;
+      gen_read_len = 16;
+      gen_windows = 4;
+      sent_tlps = 0;
+      received_tlps = 0;
+      received_beats = 0;
+      rid_index = 0;
+      last_delivery = 0;
+      discarded_since_link = 0;
+      sending = 0;
+      force_segment = -1;
+      nullify_next = 0;
+      link_reset();
+    endfunction
+
+    function void link_reset();
+      for (int c = 0; c < 3; c++) begin
+        cred_hdr[c] = 0;
+        cred_data[c] = 0;
+        avail_hdr[c] = 0;
+        avail_data[c] = 0;
+        owe_hdr[c] = 0;
+        owe_data[c] = 0;
+      end
+    endfunction
+
+    function int free_tag();
+      for (int i = 0; i < 1024; i++) begin
+        int t = (next_tag + i) % 1024;
+        if (!reads.exists(t)) begin
+          next_tag = (t + 1) % 1024;
+          return t;
+        end
+      end
+      return -1;
+    endfunction
+
+    function logic [15:0] own_rid();
+      return {8'h0A + 8'(side), 8'(rid_index)};
+    endfunction
+
+    function logic [63:0] window_address(int window, int segment, int offset);
+      logic [63:0] base;
+      int shift;
+      if (window == 0) begin
+        base = (side == 0) ? 64'h0000_0010_0000_0000 : 64'h0000_0030_0000_0000;
+        shift = 24;
+      end else if (window == 1) begin
+        base = (side == 0) ? 64'h0000_0020_0000_0000 : 64'h0000_0038_0000_0000;
+        shift = 14;
+      end else if (window == 2) begin
+        base = (side == 0) ? 64'h0000_0014_0000_0000 : 64'h0000_0034_0000_0000;
+        shift = 28;
+      end else begin
+        base = (side == 0) ? 64'h0000_0010_0000_0000 : 64'h0000_0030_0000_0000;
+        shift = 28;
+        segment += 16;
+      end
+      return base + (64'(segment) << shift) + 64'(offset);
+    endfunction
+
+    function Tlp make_write(logic [63:0] addr, int len);
+      Tlp t = make_tlp(mk_req(TYPE_MWR, len, own_rid(), '0, 4'hf, (len > 1) ? 4'hf : 4'h0, addr));
+      for (int i = 0; i < len; i++)
+        t.set_dw(i, $urandom());
+      return t;
+    endfunction
+
+    function Tlp make_read(logic [63:0] addr, int len, int tag = -1);
+      Tlp t;
+      if (tag < 0)
+        tag = free_tag();
+      t = make_tlp(mk_req(TYPE_MRD, len, own_rid(), 10'(tag), (len > 0) ? 4'hf : 4'h0, (len > 1) ? 4'hf : 4'h0,
+                     addr));
+      return t;
+    endfunction
+
+    function logic [63:0] random_address(bit bad);
+      int window = $urandom_range(gen_windows - 1, 0);
+      int segment = bad ? 10 : $urandom_range(3, 0);
+      int offset = {$urandom_range(1023, 0), 2'b00} & ~32'h3;
+      if (bad && $urandom_range(1, 0))
+        return 64'h0000_0700_0000_0000 + 64'(offset);
+      return window_address(window, segment, offset);
+    endfunction
+
+    function Tlp generate_one();
+      int pick = $urandom_range(99, 0);
+      bit bad = ($urandom_range(99, 0) < gen_bad_pct);
+      rid_index = $urandom_range(15, 0);
+      if (pick < gen_write_pct) begin
+        int len = $urandom_range(gen_max_len, gen_min_len);
+        return make_write(random_address(bad), len);
+      end
+      if (pick < gen_write_pct + gen_read_pct && reads.num() < max_reads) begin
+        int len = $urandom_range(gen_read_len, 1);
+        return make_read(random_address(bad), len);
+      end
+      return null;
+    endfunction
+  endclass
+
+  // CROSSBAR AGENT
+  class FabricAgent;
+    Tlp queue[4][$];                     // by credit class
+    int seq;
+    Tlp later[$];
+    longint later_due[$];
+    int cred_hdr[4];                     // credits granted by the engine
+    int cred_data[4];
+    int grant_hdr[4];                    // credits the crossbar grants the engine
+    int grant_data[4];
+    int avail_hdr[4];
+    int avail_data[4];
+    int owe_hdr[4];
+    int owe_data[4];
+    bit hold_return[4];
+    bit link_up;
+    int read_latency;                    // core cycles
+    int flush_latency;
+    int read_ur_pct;
+    bit flush_ur[16];                    // engine flush reads to this destination fail
+    bit flush_hold;                      // engine flush reads get no completion until released
+    Tlp held_flush[$];
+    int split_dw;                        // completions carry at most this many DW
+    logic [63:0] read_data[int];
+    bit read_data_seen[int];
+    int next_tag;
+    int next_cfg_tag;
+    bit key_open[int];
+    longint rx_beats;
+    longint tx_beats;
+    bit sending;
+    // generator
+    bit gen_on;
+    int gen_write_pct;
+    int gen_read_pct;
+    int gen_flush_pct;
+    int gen_doorbell_pct;
+    int gen_bad_pct;
+    int gen_max_len;
+    int gen_side_mask;
+    int gen_queue;
+
+    function new();
+      grant_hdr = '{32, 32, 32, 8};
+      grant_data = '{256, 0, 256, 0};
+      hold_return = '{0, 0, 0, 0};
+      read_latency = 40;
+      flush_latency = 40;
+      read_ur_pct = 0;
+      flush_ur = '{default: 0};
+      flush_hold = 0;
+      split_dw = 32;
+      next_tag = 0;
+      next_cfg_tag = 0;
+      seq = 0;
+      rx_beats = 0;
+      tx_beats = 0;
+      sending = 0;
+      gen_on = 0;
+      gen_write_pct = 60;
+      gen_read_pct = 20;
+      gen_flush_pct = 5;
+      gen_doorbell_pct = 5;
+      gen_bad_pct = 0;
+      gen_max_len = 64;
+      gen_side_mask = 3;
+      gen_queue = 4;
+      link_up = 0;
+      link_reset();
+    endfunction
+
+    function void link_reset();
+      for (int c = 0; c < 4; c++) begin
+        cred_hdr[c] = 0;
+        cred_data[c] = 0;
+        avail_hdr[c] = 0;
+        avail_data[c] = 0;
+        owe_hdr[c] = 0;
+        owe_data[c] = 0;
+      end
+    endfunction
+
+    function int pending();
+      return queue[0].size() + queue[1].size() + queue[2].size() + queue[3].size() + later.size()
+             + held_flush.size();
+    endfunction
+
+    function void push(Tlp t);
+      t.id = seq++;
+      queue[credit_class(t.hdr, 1)].push_back(t);
+    endfunction
+
+    function void push_later(Tlp t, longint due);
+      int i = later.size();
+      while (i > 0 && later_due[i - 1] > due)
+        i--;
+      later.insert(i, t);
+      later_due.insert(i, due);
+    endfunction
+
+    // Requester IDs F000 to F003 with tags 0 to 1023; the key is {rid, tag}.
+    function int new_key();
+      for (int i = 0; i < 4096; i++) begin
+        int key = {16'hF000 + 16'(next_tag / 1024), 10'(next_tag % 1024)};
+        next_tag = (next_tag + 1) % 4096;
+        if (!key_open.exists(key))
+          return key;
+      end
+      return -1;
+    endfunction
+
+    function logic [63:0] ingress_address(int side, int kind, int segment, int offset);
+      logic [63:0] base = (side == 0) ? 64'h0000_0040_0000_0000 : 64'h0000_0050_0000_0000;
+      if (kind == 1)
+        return base + 64'h1_0000_0000 + 64'(offset);
+      return base + (64'(segment) << 18) + 64'(offset);
+    endfunction
+
+    function Tlp make_request(logic [2:0] kind, logic [63:0] addr, int len);
+      int key = new_key();
+      Tlp t = make_tlp(mk_req(kind, len, 16'(key >> 10), (kind == TYPE_MWR) ? 10'b0 : 10'(key),
+                         (len > 0) ? 4'hf : 4'h0, (len > 1) ? 4'hf : 4'h0, addr));
+      for (int i = 0; i < len && kind == TYPE_MWR; i++)
+        t.set_dw(i, $urandom());
+      if (kind == TYPE_MRD)
+        key_open[key] = 1;
+      return t;
+    endfunction
+
+    function Tlp generate_one();
+      int pick = $urandom_range(99, 0);
+      int side = (gen_side_mask == 3) ? $urandom_range(1, 0) : (gen_side_mask == 2);
+      bit bad = ($urandom_range(99, 0) < gen_bad_pct);
+      int segment = bad ? 9 : $urandom_range(3, 0);
+      int offset = {$urandom_range(4095, 0), 2'b00} % (1 << 17);
+      logic [63:0] addr = ingress_address(side, 0, segment, offset);
+      if (bad && $urandom_range(1, 0))
+        addr = 64'h0000_0060_0000_0000 + 64'(offset);
+      if (pick < gen_write_pct)
+        return make_request(TYPE_MWR, addr, $urandom_range(gen_max_len, 1));
+      if (pick < gen_write_pct + gen_read_pct)
+        return make_request(TYPE_MRD, addr, $urandom_range(16, 1));
+      if (pick < gen_write_pct + gen_read_pct + gen_flush_pct)
+        return make_request(TYPE_MRD, ingress_address(side, 0, 0, 64), 0);
+      if (pick < gen_write_pct + gen_read_pct + gen_flush_pct + gen_doorbell_pct)
+        return make_request(TYPE_MWR, ingress_address(side, 1, 0, 4 * $urandom_range(7, 0)), 1);
+      return null;
+    endfunction
+  endclass
+
+  // EVENT RING AGENT
+  class EventAgent;
+    logic [63:0] inq[$];
+    int ready_pct;
+    int heartbeat_period;                // management cycles, 0 off
+    bit heartbeat_host[2];
+    longint received;
+    function new();
+      ready_pct = 100;
+      heartbeat_period = 0;
+      heartbeat_host = '{0, 0};
+      received = 0;
+    endfunction
+  endclass
+
+  class ExpQueue;
+    Exp q[$];
+  endclass
+
+  // CONFIGURATION CHANGE WINDOW
+  class Change;
+    bit open;
+    bit switched;
+    Shadow saved;
+    function new();
+      open = 0;
+      switched = 0;
+      saved = null;
+    endfunction
+  endclass
+
+  typedef struct {
+    longint cycle;
+    int dest;
+    int wp_lo;
+    int epoch;
+  } coverage_t;
+
+  typedef struct {
+    longint cycle;
+    int side;
+    longint posted_before;
+    int key;
+  } order_check_t;
+
+  // VECTOR STREAMS, as written by the reference model
+  localparam int V_CONFIG = 0;
+  localparam int V_HOST_A = 1;
+  localparam int V_FABRIC = 3;
+  localparam int V_FROM_A = 4;
+  localparam int V_TO_A = 6;
+  localparam int V_ENGINE = 8;
+  localparam int V_PHASE = 9;
+  localparam int V_EVENT = 10;
+  localparam int V_REPLAY = 11;
+  localparam int V_COMMAND = 12;
+  localparam int V_END = 15;
+
+  // SCOREBOARD
+  class Scoreboard;
+    Shadow cfg;
+    HostAgent host[2];
+    FabricAgent fab;
+    EventAgent evt;
+
+    ExpQueue egress_ordered[2];
+    ExpQueue egress_reads[2];
+    ExpQueue host_urs[2];
+    ExpQueue ingress_posted[2];
+    ExpQueue ingress_other[2];
+    longint posted_count[2];
+    int order_count[2];
+    Exp last_posted[2];
+    FabricRequest requests[int];
+    EngineRead engine_reads[int];
+    Change changes[4];
+    int next_id;
+    bit disturbed[2];                    // host side in reset or changing service
+    bit core_disturbed;
+    longint quiet_until;                 // no fabric MRd before this cycle
+    longint fabric_seen;
+    int expected_drops;
+    longint pass_through[$];
+    bit pass_may[$];
+    int expect_heartbeat_lost[2];
+    order_check_t order_checks[$];
+    logic [63:0] read_data[int];
+    int read_tag_open[int];
+
+    // replay log model
+    Tlp log[$];
+    int log_dest[$];
+    int log_order[$];
+    longint log_cycle[$];
+    int newest[16];
+    int cover_hi[16];
+    int cover_lo[16];
+    int retire_hi;
+    int retire_lo;
+    int epoch;
+    int active;
+    coverage_t lagged[$];
+    int lag_cycles;
+    bit check_flush_interval;
+    int flush_slack;
+
+    // failover
+    bit fo_active;
+    int fo_host;
+    longint fo_cycle;
+    int fo_retire_lo;
+    HostRead fo_reads[$];
+    Tlp replays[$];
+    longint replay_seq[$];
+    longint standby_seq[$];
+    Tlp standby_writes[$];
+    int standby_order[$];
+    int failovers_done;
+    int replayed_total;
+    int last_replay_count;
+    bit expect_done;
+    int done_count[2];
+    bit done_pending;                    // FAILOVER_DONE seen, replayed writes may still be arriving
+    int done_host;
+    int done_writes;
+    longint done_cycle;
+    Tlp probe;                           // latency probe
+    longint probe_latency;
+    longint transit_max[2];              // fabric to host, completions of host reads
+    bit capture;                         // keep every output TLP for the vector comparison
+    Tlp captured[16][$];
+    logic [63:0] captured_events[$];
+    longint heartbeat_lost_cycle[2];
+
+    function new();
+      cfg = new();
+      host[0] = new(0);
+      host[1] = new(1);
+      fab = new();
+      evt = new();
+      foreach (changes[i]) changes[i] = new();
+      for (int s = 0; s < 2; s++) begin
+        egress_ordered[s] = new();
+        egress_reads[s] = new();
+        host_urs[s] = new();
+        ingress_posted[s] = new();
+        ingress_other[s] = new();
+      end
+      next_id = 1;
+      lag_cycles = 150;
+      check_flush_interval = 0;
+      flush_slack = 200;
+      replayed_total = 0;
+      failovers_done = 0;
+      expect_done = 0;
+      done_count = '{0, 0};
+      expect_heartbeat_lost = '{0, 0};
+      core_reset();
+    endfunction
+
+    // STATE RESETS
+
+    function void new_log();
+      log.delete();
+      log_dest.delete();
+      log_order.delete();
+      log_cycle.delete();
+      foreach (newest[d]) begin
+        newest[d] = -1;
+        cover_hi[d] = 0;
+        cover_lo[d] = 0;
+      end
+      retire_hi = 0;
+      retire_lo = 0;
+      lagged.delete();
+      epoch++;
+    endfunction
+
+    function void core_reset();
+      for (int s = 0; s < 2; s++) begin
+        foreach (egress_ordered[s].q[i]) egress_ordered[s].q[i].may = 1;
+        foreach (egress_reads[s].q[i]) egress_reads[s].q[i].may = 1;
+        foreach (host_urs[s].q[i]) host_urs[s].q[i].may = 1;
+        foreach (ingress_posted[s].q[i]) ingress_posted[s].q[i].may = 1;
+        foreach (ingress_other[s].q[i]) ingress_other[s].q[i].may = 1;
+        last_posted[s] = null;
+      end
+      foreach (requests[k]) begin
+        requests[k].may = 1;
+        requests[k].ur_ok = 1;
+      end
+      foreach (engine_reads[t]) begin
+        engine_reads[t].drop = 1;
+        engine_reads[t].may = 1;
+      end
+      foreach (changes[i]) changes[i].open = 0;
+      cfg.reset();
+      fo_active = 0;
+      done_pending = 0;
+      active = 0;
+      new_log();
+      read_tag_open.delete();
+    endfunction
+
+    // Everything pending for a host side may now be lost, and its reads never complete.
+    function void side_down(int s);
+      foreach (egress_ordered[s].q[i]) egress_ordered[s].q[i].may = 1;
+      foreach (egress_reads[s].q[i]) egress_reads[s].q[i].may = 1;
+      foreach (host_urs[s].q[i]) host_urs[s].q[i].may = 1;
+      foreach (ingress_posted[s].q[i]) ingress_posted[s].q[i].may = 1;
+      foreach (ingress_other[s].q[i]) ingress_other[s].q[i].may = 1;
+      // A read that the host holds unanswered must be answered with UR.
+      foreach (requests[k])
+        if (requests[k].side == s && !requests[k].closed) begin
+          requests[k].ur_ok = 1;
+          requests[k].may = !(requests[k].host_got && !requests[k].answered && !core_disturbed && !requests[k].flush);
+        end
+      foreach (host[s].reads[t]) begin
+        HostRead r = host[s].reads[t];
+        r.lost = 1;
+        if (r.engine_tag >= 0 && engine_reads.exists(r.engine_tag))
+          engine_reads[r.engine_tag].drop = 1;
+        if (r.item != null)
+          r.item.may = 1;
+      end
+      host[s].reads.delete();
+      host[s].ingress_reads.delete();
+      host[s].answers.delete();
+      host[s].answer_due.delete();
+      last_posted[s] = null;
+    endfunction
+
+    function void begin_change(int s, int direction);
+      Change c = changes[s * 2 + direction];
+      if (!c.open) begin
+        c.saved = cfg.copy();
+        c.open = 1;
+        c.switched = 0;
+      end
+    endfunction
+
+    function void end_change(int s, int direction);
+      changes[s * 2 + direction].open = 0;
+    endfunction
+
+    // TLPs still queued in the engine may be translated after a change, so they also accept the new
+    // translation.
+    function void widen(Exp e, xlate_t x, int key);
+      if (e.done || (x.code != XL_FWD && x.code != XL_DOORBELL) || x.dest != e.side)
+        return;
+      foreach (e.hdr[i])
+        if (((e.hdr[i] ^ x.hdr) & e.mask) == '0)
+          return;
+      e.hdr.push_back(x.hdr);
+      e.change = key;
+    endfunction
+
+    function void widen_pending(int s);
+      foreach (egress_ordered[s].q[i])
+        if (h_type(egress_ordered[s].q[i].src.hdr) == TYPE_MWR)
+          widen(egress_ordered[s].q[i], cfg.egress(s, egress_ordered[s].q[i].src.hdr), s * 2);
+      foreach (egress_reads[s].q[i])
+        widen(egress_reads[s].q[i], cfg.egress(s, egress_reads[s].q[i].src.hdr), s * 2);
+      for (int h = 0; h < 2; h++) begin
+        foreach (ingress_posted[h].q[i]) begin
+          xlate_t x = cfg.ingress(ingress_posted[h].q[i].src.hdr);
+          if (x.side == s)
+            widen(ingress_posted[h].q[i], x, s * 2 + 1);
+        end
+        foreach (ingress_other[h].q[i])
+          if (h_type(ingress_other[h].q[i].src.hdr) == TYPE_MRD) begin
+            xlate_t x = cfg.ingress(ingress_other[h].q[i].src.hdr);
+            if (x.side == s)
+              widen(ingress_other[h].q[i], x, s * 2 + 1);
+          end
+      end
+    endfunction
+
+    function Exp new_exp(Tlp src, int side);
+      Exp e = new();
+      e.id = next_id++;
+      e.src = src;
+      e.side = side;
+      e.sent = cycle;
+      return e;
+    endfunction
+
+    // EGRESS EXPECTATIONS
+
+    // Queue a TLP at a host; a read gets its record now, so that its tag stays taken.
+    function void send(int s, Tlp t);
+      if (h_type(t.hdr) == TYPE_MRD) begin
+        HostRead r = new();
+        r.side = s;
+        r.tag = h_tag(t.hdr);
+        r.req = t;
+        r.item = null;
+        host[s].reads[r.tag] = r;
+      end
+      host[s].txq.push_back(t);
+    endfunction
+
+    function void host_sent(int s, Tlp t);
+      Exp e = new_exp(t, s);
+      logic [2:0] kind = h_type(t.hdr);
+      if (trace)
+        $display("cycle %0d: host %s out %s", cycle, s == 0 ? "A" : "B", t.show());
+      e.order = order_count[s]++;
+      e.may = disturbed[s] || core_disturbed || host[s].failed;
+      if (kind == TYPE_CPL || kind == TYPE_CPLD) begin
+        IngressRead ir;
+        if (!host[s].ingress_reads.exists(h_tag(t.hdr))) begin
+          expected_drops++;
+          return;
+        end
+        ir = host[s].ingress_reads[h_tag(t.hdr)];
+        e.hdr.push_back(t.hdr);
+        e.hdr[0][31:16] = h_rid(ir.request.req.hdr);
+        e.hdr[0][41:32] = h_tag(ir.request.req.hdr);
+        e.hdr[0][98:83] = cfg.engine_rid();
+        e.pay = t.pay;
+        e.fabric_key = ir.request.key;
+        e.may = e.may || ir.request.may;
+        ir.request.answered = 1;
+        egress_ordered[s].q.push_back(e);
+        if (is_final(t.hdr))
+          host[s].ingress_reads.delete(h_tag(t.hdr));
+        return;
+      end
+      if (kind == TYPE_VDM) begin
+        expected_drops++;
+        return;
+      end
+      begin
+        Change c = changes[s * 2];
+        xlate_t now = cfg.egress(s, t.hdr);
+        xlate_t old = now;
+        if (c.open)
+          old = c.saved.egress(s, t.hdr);
+        if (old.code != now.code) begin
+          if (kind == TYPE_MRD) begin
+            fail($sformatf("bench: read from side %0d into a changing entry", s));
+            return;
+          end
+          e.may = 1;
+          if (now.code != XL_FWD)
+            now = old;
+        end
+        if (now.code == XL_DROP) begin
+          expected_drops++;
+          return;
+        end
+        if (now.code == XL_UR) begin
+          e.hdr.push_back(mk_cpl(0, h_rid(t.hdr), h_tag(t.hdr), STATUS_UR, 0, 0, 0));
+          e.mask = '0;
+          e.mask[2:0] = '1;
+          e.mask[14:8] = '1;
+          e.mask[41:16] = '1;
+          e.mask[52:50] = '1;
+          host_urs[s].q.push_back(e);
+          if (host[s].reads.exists(h_tag(t.hdr)))
+            host[s].reads[h_tag(t.hdr)].item = e;
+          return;
+        end
+        if (c.open && old.hdr != now.hdr) begin
+          e.hdr.push_back(old.hdr);
+          e.change = s * 2;
+        end
+        e.hdr.push_back(now.hdr);
+        e.dest = now.dest;
+        e.pay = t.pay;
+        if (kind == TYPE_MWR) begin
+          egress_ordered[s].q.push_back(e);
+          last_posted[s] = e;
+        end else begin
+          e.mask[41:32] = '0;
+          e.prev_posted = last_posted[s];
+          e.host_tag = h_tag(t.hdr);
+          egress_reads[s].q.push_back(e);
+          if (host[s].reads.exists(h_tag(t.hdr)))
+            host[s].reads[h_tag(t.hdr)].item = e;
+        end
+      end
+    endfunction
+
+    // Cancelled before its last beat: the engine must forget it.
+    function void host_cancelled(int s, Tlp t);
+      for (int i = egress_ordered[s].q.size() - 1; i >= 0; i--)
+        if (egress_ordered[s].q[i].src == t) begin
+          egress_ordered[s].q.delete(i);
+          return;
+        end
+      for (int i = egress_reads[s].q.size() - 1; i >= 0; i--)
+        if (egress_reads[s].q[i].src == t) begin
+          egress_reads[s].q.delete(i);
+          break;
+        end
+      for (int i = host_urs[s].q.size() - 1; i >= 0; i--)
+        if (host_urs[s].q[i].src == t) begin
+          host_urs[s].q.delete(i);
+          break;
+        end
+      if (h_type(t.hdr) == TYPE_MRD)
+        host[s].reads.delete(h_tag(t.hdr));
+    endfunction
+
+    function void purge(ExpQueue list);
+      while (list.q.size() > 0 && list.q[0].done)
+        void'(list.q.pop_front());
+    endfunction
+
+    // Match t against the oldest pending entry of an ordered queue; older entries may only be skipped if
+    // they may be lost.
+    function Exp match_ordered(ExpQueue list, Tlp t, string where);
+      Exp q[$] = list.q;
+      int hit = -1;
+      int alt = 0;
+      for (int i = 0; i < q.size(); i++) begin
+        if (q[i].done)
+          continue;
+        alt = q[i].match_tlp(t);
+        if (alt != 0) begin
+          hit = i;
+          break;
+        end
+        if (!q[i].may)
+          break;
+      end
+      if (hit < 0) begin
+        Exp first = null;
+        foreach (q[i])
+          if (!q[i].done && first == null)
+            first = q[i];
+        fail($sformatf("%s: unexpected %s; %s", where, t.show(), first == null ? "nothing pending" : first.show()));
+        if (first != null && first.hdr.size() > 0 && first.pay.size() == t.pay.size())
+          foreach (t.pay[i])
+            if (t.pay[i] !== first.pay[i])
+              $display("  payload beat %0d got %h expected %h", i, t.pay[i], first.pay[i]);
+        return null;
+      end
+      for (int i = 0; i < hit; i++)
+        if (!q[i].done) begin
+          q[i].done = 1;
+          q[i].lost = 1;
+        end
+      accept(q[hit], alt, where);
+      purge(list);
+      return q[hit];
+    endfunction
+
+    function void accept(Exp e, int alt, string where);
+      e.done = 1;
+      if (e.twin != null && !e.twin.done) begin
+        e.twin.done = 1;
+        e.twin.lost = 1;
+      end
+      if (e.change >= 0) begin
+        Change c = changes[e.change];
+        if (alt == e.hdr.size())
+          c.switched = 1;
+        else if (c.switched)
+          fail($sformatf("%s: translation with the old table after the new one was seen: %s", where, e.show()));
+      end
+    endfunction
+
+    function Exp match_any(ExpQueue list, Tlp t);
+      Exp q[$] = list.q;
+      foreach (q[i])
+        if (!q[i].done) begin
+          int alt = q[i].match_tlp(t);
+          if (alt != 0) begin
+            accept(q[i], alt, "");
+            return q[i];
+          end
+        end
+      return null;
+    endfunction
+
+    // FABRIC TRANSMIT
+
+    function int side_of_rid(logic [15:0] rid);
+      for (int s = 0; s < 2; s++)
+        for (int i = 0; i < 2; i++)
+          for (int e = 0; e < 256; e++)
+            if (cfg.rid_table[s][i][e][16] && cfg.rid_table[s][i][e][15:0] == rid)
+              return s;
+      for (int s = 0; s < 2; s++)
+        if (changes[s * 2].open)
+          for (int i = 0; i < 2; i++)
+            for (int e = 0; e < 256; e++)
+              if (changes[s * 2].saved.rid_table[s][i][e][16] && changes[s * 2].saved.rid_table[s][i][e][15:0] == rid)
+                return s;
+      return -1;
+    endfunction
+
+    // Returns the engine read record when the crossbar must answer.
+    function EngineRead fabric_received(Tlp t);
+      logic [2:0] kind = h_type(t.hdr);
+      logic [15:0] rid = h_rid(t.hdr);
+      fabric_seen++;
+      if (trace)
+        $display("cycle %0d: fabric out %s", cycle, t.show());
+      if (kind == TYPE_VDM) begin
+        keep(V_ENGINE, t);
+        read_data_received(t);
+        return null;
+      end
+      if (kind == TYPE_CPL || kind == TYPE_CPLD) begin
+        completion_received(t);
+        return null;
+      end
+      if (kind == TYPE_MRD && cycle < quiet_until)
+        fail($sformatf("fabric: MRd during the quiet time after core reset (until %0d): %s", quiet_until, t.show()));
+      if (kind == TYPE_MWR && fo_active && rid == cfg.replay_rid()) begin
+        keep(V_REPLAY, t);
+        replays.push_back(t);
+        replay_seq.push_back(fabric_seen);
+        return null;
+      end
+      if (kind == TYPE_MRD && rid == cfg.engine_rid())
+        return engine_flush_received(t);
+      begin
+        int s = side_of_rid(rid);
+        if (s < 0 || (kind != TYPE_MWR && kind != TYPE_MRD)) begin
+          if (!core_disturbed)
+            fail($sformatf("fabric: TLP from no known source: %s", t.show()));
+          return null;
+        end
+        if (fo_active && s == fo_host && replays.size() > 0)
+          fail($sformatf("fabric: TLP of failed host %0d after the replay began: %s", s, t.show()));
+        keep(V_FROM_A + s, t);
+        if (kind == TYPE_MWR) begin
+          Exp e = match_ordered(egress_ordered[s], t, $sformatf("fabric from side %0d", s));
+          if (e != null && e.src == probe)
+            probe_latency = t.first_cycle - probe.first_cycle;
+          if (e != null)
+            write_logged(s, t, e);
+          return null;
+        end
+        return host_read_received(s, t);
+      end
+    endfunction
+
+    function void write_logged(int s, Tlp t, Exp e);
+      if (fo_active && s != fo_host) begin
+        standby_seq.push_back(fabric_seen);
+        standby_writes.push_back(t);
+        standby_order.push_back(e.order);
+        return;
+      end
+      if (fo_active && s == fo_host || !fo_active && s == active)
+        log_append(t, e.dest, e.order);
+      else if (fo_active)
+        standby_seq.push_back(fabric_seen);
+    endfunction
+
+    function void log_append(Tlp t, int dest, int order);
+      log.push_back(t);
+      log_dest.push_back(dest);
+      log_order.push_back(order);
+      log_cycle.push_back(cycle);
+      newest[dest] = log.size() - 1;
+    endfunction
+
+    function EngineRead host_read_received(int s, Tlp t);
+      Exp e = null;
+      EngineRead r;
+      int tag = h_tag(t.hdr);
+      foreach (egress_reads[s].q[i])
+        if (!egress_reads[s].q[i].done && egress_reads[s].q[i].match_tlp(t) != 0) begin
+          e = egress_reads[s].q[i];
+          accept(e, e.match_tlp(t), "");
+          break;
+        end
+      if (e == null) begin
+        fail($sformatf("fabric: unexpected read from side %0d: %s", s, t.show()));
+        return null;
+      end
+      if (e.prev_posted != null && !e.prev_posted.done) begin
+        if (e.prev_posted.may) begin
+          e.prev_posted.done = 1;
+          e.prev_posted.lost = 1;
+        end else
+          fail($sformatf("fabric: read from side %0d passed an earlier write: %s", s, t.show()));
+      end
+      if (fo_active && s != fo_host)
+        standby_seq.push_back(fabric_seen);
+      if (tag > 507)
+        fail($sformatf("fabric: host read with tag %0d outside 0 to 507", tag));
+      if (engine_reads.exists(tag) && !(engine_reads[tag].may && engine_reads[tag].drop && cycle >= quiet_until))
+        fail($sformatf("fabric: tag %0d reused while its read is open", tag));
+      r = new();
+      r.tag = tag;
+      r.req = t;
+      r.side = s;
+      r.dest = e.dest;
+      r.issued = cycle;
+      r.remaining = 4 * h_len(t.hdr);
+      r.may = e.may;
+      if (host[s].reads.exists(e.host_tag) && host[s].reads[e.host_tag].item == e) begin
+        r.host_read = host[s].reads[e.host_tag];
+        r.host_read.engine_tag = tag;
+      end else
+        r.drop = 1;
+      if (!fo_active && s == active) begin
+        r.flush_candidate = 1;
+        r.epoch = epoch;
+        r.wp_hi = log.size();
+        r.wp_lo = log.size();
+        while (r.wp_lo > 0 && log_order[r.wp_lo - 1] > e.order)
+          r.wp_lo--;
+      end
+      engine_reads[tag] = r;
+      return r;
+    endfunction
+
+    function EngineRead engine_flush_received(Tlp t);
+      int tag = h_tag(t.hdr);
+      EngineRead r = new();
+      int hit = -1;
+      if (tag < 508)
+        fail($sformatf("fabric: engine flush read with tag %0d outside 508 to 511", tag));
+      if (h_len(t.hdr) != 0)
+        fail($sformatf("fabric: engine read with length %0d", h_len(t.hdr)));
+      if (engine_reads.exists(tag) && !(engine_reads[tag].may && engine_reads[tag].drop && cycle >= quiet_until))
+        fail($sformatf("fabric: flush tag %0d reused while open", tag));
+      for (int i = log.size() - 1; i >= 0; i--)
+        if (h_addr(log[i].hdr) == h_addr(t.hdr)) begin
+          hit = i;
+          break;
+        end
+      r.tag = tag;
+      r.req = t;
+      r.side = -1;
+      r.issued = cycle;
+      r.remaining = 0;
+      if (hit < 0) begin
+        if (!fo_active && !core_disturbed)
+          fail($sformatf("fabric: engine flush read to an address that no logged write used: %s", t.show()));
+      end else begin
+        r.flush_candidate = !fo_active;
+        r.epoch = epoch;
+        r.dest = log_dest[hit];
+        r.wp_lo = hit + 1;
+        r.wp_hi = log.size();
+      end
+      engine_reads[tag] = r;
+      return r;
+    endfunction
+
+    function void read_data_received(Tlp t);
+      int tag = h_tag(t.hdr);
+      if (h_op(t.hdr) != OP_READ_DATA || h_rid(t.hdr) != cfg.engine_rid() || t.pay.size() != 1) begin
+        fail($sformatf("fabric: bad READ_DATA %s", t.show()));
+        return;
+      end
+      if (!read_tag_open.exists(tag)) begin
+        fail($sformatf("fabric: READ_DATA for no open register read: %s, value %h", t.show(), t.pay[0][63:0]));
+        return;
+      end
+      if (h_cfg_addr(t.hdr) != 16'(read_tag_open[tag]) || h_dest(t.hdr) != 16'hFC00)
+        fail($sformatf("fabric: READ_DATA fields wrong: %s", t.show()));
+      read_data[tag] = t.pay[0][63:0];
+      read_tag_open.delete(tag);
+    endfunction
+
+    function void completion_received(Tlp t);
+      int key = {h_rid(t.hdr), h_tag(t.hdr)};
+      FabricRequest q;
+      if (!requests.exists(key)) begin
+        fail($sformatf("fabric: completion for no open request: %s", t.show()));
+        return;
+      end
+      q = requests[key];
+      keep((q.flush || h_status(t.hdr) != STATUS_SC) ? V_ENGINE : V_FROM_A + q.side, t);
+      if (q.closed) begin
+        if (!q.may)
+          fail($sformatf("fabric: completion after the final one: %s", t.show()));
+        return;
+      end
+      if (h_type(t.hdr) == TYPE_CPL && h_status(t.hdr) == STATUS_UR && t.pay.size() == 0
+          && (q.ur_ok || q.may && !q.flush)) begin
+        close_request(q);
+        return;
+      end
+      if (q.flush) begin
+        hdr_t want = mk_cpl(0, h_rid(q.req.hdr), h_tag(q.req.hdr), STATUS_SC, 0, 0, cfg.engine_rid());
+        hdr_t mask = '1;
+        order_check_t oc;
+        mask[82:76] = '0;
+        if (((t.hdr ^ want) & mask) != '0 && !(q.may && h_status(t.hdr) == STATUS_UR))
+          fail($sformatf("fabric: flush completion wrong: %s", t.show()));
+        oc.cycle = cycle;
+        oc.side = q.side;
+        oc.posted_before = q.posted_before;
+        oc.key = key;
+        if (!q.may)
+          order_checks.push_back(oc);
+        close_request(q);
+        return;
+      end
+      if (!q.host_ok && !q.may) begin
+        fail($sformatf("fabric: completion for a request that should get UR: %s", t.show()));
+        return;
+      end
+      begin
+        Exp e = match_ordered(egress_ordered[q.side], t, $sformatf("fabric completion from side %0d", q.side));
+        if (e != null && is_final(t.hdr))
+          close_request(q);
+        if (fo_active && q.side != fo_host)
+          standby_seq.push_back(fabric_seen);
+      end
+    endfunction
+
+    function void close_request(FabricRequest q);
+      q.closed = 1;
+      fab.key_open.delete(q.key);
+    endfunction
+
+    // FABRIC RECEIVE (crossbar to engine)
+
+    function void fabric_sent(Tlp t);
+      logic [2:0] kind = h_type(t.hdr);
+      if (trace)
+        $display("cycle %0d: fabric in %s", cycle, t.show());
+      if (kind == TYPE_CPL || kind == TYPE_CPLD) begin
+        completion_sent(t);
+        return;
+      end
+      if (kind == TYPE_VDM)
+        return;
+      begin
+        FabricRequest q = new();
+        xlate_t x = cfg.ingress(t.hdr);
+        Exp e;
+        int key = {h_rid(t.hdr), h_tag(t.hdr)};
+        q.req = t;
+        q.key = key;
+        q.side = x.dest;
+        q.sent = cycle;
+        q.may = core_disturbed;
+        if (kind == TYPE_MRD)
+          requests[key] = q;
+        if (x.side >= 0 && changes[x.side * 2 + 1].open) begin
+          xlate_t old = changes[x.side * 2 + 1].saved.ingress(t.hdr);
+          if (old.code != x.code || old.dest != x.dest) begin
+            q.may = 1;
+            q.ur_ok = 1;
+            if (x.code == XL_DROP || x.code == XL_UR)
+              return;
+          end
+        end
+        if (x.code == XL_UR) begin
+          q.ur_ok = 1;
+          return;
+        end
+        if (x.code == XL_DROP)
+          return;
+        if (disturbed[x.dest] || core_disturbed || !cfg.control[1 + x.dest]) begin
+          q.ur_ok = 1;
+          q.may = disturbed[x.dest] || core_disturbed;
+          if (!q.may)
+            return;
+        end
+        if (x.code == XL_FLUSH) begin
+          q.flush = 1;
+          q.posted_before = posted_count[x.dest];
+          return;
+        end
+        e = new_exp(t, x.dest);
+        e.may = q.may;
+        e.hdr.push_back(x.hdr);
+        if (x.side >= 0 && changes[x.side * 2 + 1].open) begin
+          xlate_t old = changes[x.side * 2 + 1].saved.ingress(t.hdr);
+          if (old.hdr != x.hdr) begin
+            e.hdr.push_front(old.hdr);
+            e.change = x.side * 2 + 1;
+          end
+        end
+        e.pay = t.pay;
+        if (kind == TYPE_MWR && x.code == XL_DOORBELL && x.side >= 0 && changes[x.side * 2 + 1].open) begin
+          xlate_t old = changes[x.side * 2 + 1].saved.ingress(t.hdr);
+          if (old.code == XL_DOORBELL && old.dest != x.dest) begin
+            Exp other = new_exp(t, old.dest);
+            other.may = 1;
+            other.hdr.push_back(old.hdr);
+            other.pay = t.pay;
+            other.twin = e;
+            e.twin = other;
+            e.may = 1;
+            other.ordinal = posted_count[old.dest]++;
+            ingress_posted[old.dest].q.push_back(other);
+          end
+        end
+        if (kind == TYPE_MWR) begin
+          e.ordinal = posted_count[x.dest]++;
+          ingress_posted[x.dest].q.push_back(e);
+        end else begin
+          e.mask[41:32] = '0;
+          e.posted_before = posted_count[x.dest];
+          e.fabric_key = key;
+          q.host_ok = 1;
+          ingress_other[x.dest].q.push_back(e);
+        end
+      end
+    endfunction
+
+    function void completion_sent(Tlp t);
+      int tag = h_tag(t.hdr);
+      EngineRead r;
+      bit last = is_final(t.hdr);
+      if (!engine_reads.exists(tag))
+        return;                          // late completion, checked where it must not arrive
+      r = engine_reads[tag];
+      if (last) begin
+        engine_reads.delete(tag);
+        if (r.host_read != null)
+          r.host_read.final_sent = cycle;
+        if (r.flush_candidate && r.epoch == epoch && h_status(t.hdr) == STATUS_SC)
+          covered(r);
+      end
+      if (r.host_read == null || r.drop)
+        return;
+      begin
+        HostRead h = r.host_read;
+        Exp e = new_exp(t, r.side);
+        e.hdr.push_back(t.hdr);
+        e.hdr[0][31:16] = h_rid(h.req.hdr);
+        e.hdr[0][41:32] = h_tag(h.req.hdr);
+        e.pay = t.pay;
+        e.may = r.may || disturbed[r.side] || core_disturbed;
+        e.posted_before = posted_count[r.side];
+        e.host_tag = h.tag;
+        ingress_other[r.side].q.push_back(e);
+      end
+    endfunction
+
+    function int retire_value(ref int covers[16]);
+      int r = log.size();
+      for (int d = 0; d < 16; d++)
+        if (newest[d] >= 0 && newest[d] >= covers[d] && covers[d] < r)
+          r = covers[d];
+      return r;
+    endfunction
+
+    function void covered(EngineRead r);
+      coverage_t c;
+      int v;
+      if (r.wp_hi > cover_hi[r.dest])
+        cover_hi[r.dest] = r.wp_hi;
+      v = retire_value(cover_hi);
+      if (v > retire_hi)
+        retire_hi = v;
+      c.cycle = cycle;
+      c.dest = r.dest;
+      c.wp_lo = r.wp_lo;
+      c.epoch = r.epoch;
+      lagged.push_back(c);
+    endfunction
+
+    function void apply_lagged(longint limit);
+      while (lagged.size() > 0 && lagged[0].cycle <= limit) begin
+        coverage_t c = lagged.pop_front();
+        int v;
+        if (c.epoch != epoch)
+          continue;
+        if (c.wp_lo > cover_lo[c.dest])
+          cover_lo[c.dest] = c.wp_lo;
+        v = retire_value(cover_lo);
+        if (v > retire_lo)
+          retire_lo = v;
+      end
+    endfunction
+
+    // HOST RECEIVE (engine to host)
+
+    function void host_received(int s, Tlp t);
+      logic [2:0] kind = h_type(t.hdr);
+      string where = $sformatf("host %s", s == 0 ? "A" : "B");
+      if (trace)
+        $display("cycle %0d: %s in %s", cycle, where, t.show());
+      host[s].received_tlps++;
+      host[s].last_delivery = cycle;
+      keep(V_TO_A + s, t);
+      if (host[s].out_of_service && !disturbed[s])
+        fail($sformatf("%s: TLP while out of service: %s", where, t.show()));
+      if (kind == TYPE_MWR) begin
+        Exp e = match_ordered(ingress_posted[s], t, where);
+        return;
+      end
+      if (kind == TYPE_MRD) begin
+        Exp e = match_any(ingress_other[s], t);
+        IngressRead ir;
+        if (e == null) begin
+          fail($sformatf("%s: unexpected read %s", where, t.show()));
+          return;
+        end
+        ordered_after_posted(s, e.posted_before, where, t);
+        if (h_len(t.hdr) == 0)
+          fail($sformatf("%s: zero-length read forwarded", where));
+        if (h_tag(t.hdr) > 63)
+          fail($sformatf("%s: ingress tag %0d outside 0 to 63", where, h_tag(t.hdr)));
+        if (host[s].ingress_reads.exists(h_tag(t.hdr)))
+          fail($sformatf("%s: ingress tag %0d reused while open", where, h_tag(t.hdr)));
+        ir = new();
+        ir.tag = h_tag(t.hdr);
+        ir.request = requests[e.fabric_key];
+        ir.request.host_got = 1;
+        host[s].ingress_reads[ir.tag] = ir;
+        if (host[s].answer_reads)
+          schedule_answer(s, t);
+        return;
+      end
+      if (kind == TYPE_CPL || kind == TYPE_CPLD) begin
+        int tag = h_tag(t.hdr);
+        Exp e = match_any(host_urs[s], t);
+        if (e == null)
+          e = match_any(ingress_other[s], t);
+        if (e == null) begin
+          fail($sformatf("%s: unexpected or stale completion %s", where, t.show()));
+          return;
+        end
+        if (e.posted_before > 0)
+          ordered_after_posted(s, e.posted_before, where, t);
+        if (e.host_tag >= 0 && cycle - e.sent > transit_max[s])
+          transit_max[s] = cycle - e.sent;
+        if (is_final(t.hdr) && host[s].reads.exists(tag)) begin
+          host[s].reads[tag].completed = 1;
+          host[s].reads.delete(tag);
+        end
+        return;
+      end
+      fail($sformatf("%s: unexpected %s", where, t.show()));
+    endfunction
+
+    function void ordered_after_posted(int s, longint bound, string where, Tlp t);
+      foreach (ingress_posted[s].q[i]) begin
+        Exp p = ingress_posted[s].q[i];
+        if (p.ordinal >= bound)
+          break;
+        if (p.done)
+          continue;
+        if (p.may) begin
+          p.done = 1;
+          p.lost = 1;
+        end else
+          fail($sformatf("%s: %s passed an earlier posted write (%s)", where, t.show(), p.show()));
+      end
+      purge(ingress_posted[s]);
+    endfunction
+
+    function void schedule_answer(int s, Tlp request);
+      int len = h_len(request.hdr);
+      logic [63:0] addr = h_addr(request.hdr);
+      int done_dw = 0;
+      while (done_dw < len) begin
+        int chunk = (len - done_dw > 16) ? 16 : len - done_dw;
+        Tlp c = make_tlp(mk_cpl(chunk, h_rid(request.hdr), h_tag(request.hdr), STATUS_SC, 12'(4 * (len - done_dw)),
+                           7'(addr + 4 * done_dw), {8'hC0, 8'(s)}));
+        for (int i = 0; i < chunk; i++)
+          c.set_dw(i, pattern(addr + 64'(4 * (done_dw + i))));
+        host[s].answers.push_back(c);
+        host[s].answer_due.push_back(cycle + 2 * host[s].answer_latency);
+        done_dw += chunk;
+      end
+    endfunction
+
+    // DEFERRED CHECKS, once per core cycle after every model has sampled
+
+    // The message can overtake the last replayed write, which the ring does not order against the fabric.
+    function void tick();
+      if (done_pending && (replays.size() >= done_writes || cycle > done_cycle + 300))
+        failover_done(done_host, done_writes);
+      while (order_checks.size() > 0 && order_checks[0].cycle < cycle) begin
+        order_check_t oc = order_checks.pop_front();
+        foreach (ingress_posted[oc.side].q[i]) begin
+          Exp p = ingress_posted[oc.side].q[i];
+          if (p.ordinal >= oc.posted_before)
+            break;
+          if (!p.done && !p.may)
+            fail($sformatf("flush completion %h left before an earlier posted write reached host %0d (%s)", oc.key,
+                           oc.side, p.show()));
+        end
+      end
+      if (check_flush_interval && !fo_active)
+        for (int d = 0; d < 16; d++)
+          if (newest[d] >= cover_hi[d] && newest[d] >= 0) begin
+            int first = cover_hi[d];
+            while (log_dest[first] != d)
+              first++;
+            flush_overdue(d, log_cycle[first]);
+          end
+    endfunction
+
+    function void flush_overdue(int d, longint oldest);
+      bit pending = 0;
+      foreach (engine_reads[t])
+        if (engine_reads[t].flush_candidate && engine_reads[t].dest == d && engine_reads[t].wp_hi > cover_hi[d])
+          pending = 1;
+      if (!pending && cycle - oldest > longint'(cfg.flush_interval[15:0]) + flush_slack) begin
+        fail($sformatf("write to destination %0d logged at %0d not flushed within FLUSH_INTERVAL", d, oldest));
+        check_flush_interval = 0;
+      end
+    endfunction
+
+    // FAILOVER
+
+    function void failover_begin(int f);
+      int s = 1 - f;
+      fo_active = 1;
+      fo_host = f;
+      fo_cycle = cycle;
+      expect_done = 1;
+      replays.delete();
+      replay_seq.delete();
+      standby_seq.delete();
+      standby_writes.delete();
+      standby_order.delete();
+      fo_reads.delete();
+      apply_lagged(cycle - lag_cycles);
+      fo_retire_lo = retire_lo;
+      foreach (host[f].reads[t])
+        fo_reads.push_back(host[f].reads[t]);
+      foreach (egress_ordered[f].q[i]) egress_ordered[f].q[i].may = 1;
+      foreach (egress_reads[f].q[i]) egress_reads[f].q[i].may = 1;
+      foreach (ingress_posted[f].q[i]) ingress_posted[f].q[i].may = 1;
+      foreach (ingress_other[f].q[i]) ingress_other[f].q[i].may = 1;
+      foreach (engine_reads[t]) if (engine_reads[t].side == f) engine_reads[t].may = 1;
+      foreach (requests[k])
+        if (requests[k].side == f && !requests[k].closed) begin
+          requests[k].may = 1;
+          requests[k].ur_ok = 1;
+        end
+      begin_change(s, 0);
+      begin_change(s, 1);
+      begin_change(f, 1);
+      cfg.egress_image[s] ^= 1;
+      cfg.ingress_image[s] ^= 1;
+      cfg.doorbell_target[f] = s;
+      cfg.control[0] = s;
+      cfg.control[1 + f] = 0;
+      widen_pending(s);
+      widen_pending(f);
+      disturbed[f] = 1;
+      host[f].out_of_service = 1;
+    endfunction
+
+    function void failover_done(int f, int count);
+      int s = 1 - f;
+      int start;
+      longint last_replay;
+      expect_done = 0;
+      done_pending = 0;
+      done_count[f]++;
+      last_replay_count = count;
+      replayed_total += count;
+      note($sformatf("failover of host %0d done, %0d writes replayed, log %0d, retire bounds %0d to %0d", f, count,
+                     log.size(), fo_retire_lo, retire_hi));
+      if (trace)
+        for (int d = 0; d < 16; d++)
+          if (newest[d] >= 0)
+            $display("  destination %0d: newest write %0d, covered below %0d (at least %0d)", d, newest[d], cover_hi[d],
+                     cover_lo[d]);
+      if (count != replays.size())
+        fail($sformatf("failover: FAILOVER_DONE reports %0d writes but %0d were replayed", count, replays.size()));
+      start = log.size() - replays.size();
+      if (start < 0)
+        fail($sformatf("failover: %0d writes replayed but only %0d were logged", replays.size(), log.size()));
+      else begin
+        if (start > retire_hi)
+          fail($sformatf("failover: replay starts at write %0d, beyond the retire pointer %0d that the completed flushes give",
+                         start, retire_hi));
+        if (start < fo_retire_lo)
+          fail($sformatf("failover: replay starts at write %0d, before retired write %0d", start, fo_retire_lo));
+        foreach (replays[i]) begin
+          Tlp want = log[start + i].copy();
+          want.hdr[31:16] = cfg.replay_rid();
+          if (want.hdr !== replays[i].hdr || want.pay.size() != replays[i].pay.size()) begin
+            fail($sformatf("failover: replayed write %0d differs from logged write %0d: %s, logged %s", i, start + i,
+                           replays[i].show(), log[start + i].show()));
+            break;
+          end
+          foreach (want.pay[j])
+            if (want.pay[j] !== replays[i].pay[j]) begin
+              fail($sformatf("failover: replayed write %0d (%s) payload beat %0d is %h, logged %h", i,
+                             replays[i].show(), j, replays[i].pay[j], want.pay[j]));
+              break;
+            end
+        end
+      end
+      last_replay = replay_seq.size() > 0 ? replay_seq[replay_seq.size() - 1] : 0;
+      foreach (standby_seq[i])
+        if (replay_seq.size() > 0 && standby_seq[i] > replay_seq[0] && standby_seq[i] < last_replay)
+          fail($sformatf("failover: traffic of host %0d between replayed writes", s));
+      fo_active = 0;
+      active = s;
+      new_log();
+      foreach (standby_writes[i])
+        if (replay_seq.size() == 0 || standby_seq[i] > last_replay)
+          log_append(standby_writes[i], cfg.egress(s, standby_writes[i].hdr).dest, standby_order[i]);
+      failovers_done++;
+    endfunction
+
+    function void read_lost(int h, int tag, logic [15:0] rid);
+      HostRead hit = null;
+      foreach (fo_reads[i])
+        if (fo_reads[i].tag == tag && fo_reads[i].side == h && !fo_reads[i].reported)
+          hit = fo_reads[i];
+      if (!fo_active && hit == null) begin
+        fail($sformatf("event: READ_LOST host %0d tag %0d outside a failover", h, tag));
+        return;
+      end
+      if (hit == null) begin
+        fail($sformatf("event: READ_LOST for host %0d tag %0d, which had no open read", h, tag));
+        return;
+      end
+      if (h_rid(hit.req.hdr) != rid)
+        fail($sformatf("event: READ_LOST rid %h, read had rid %h", rid, h_rid(hit.req.hdr)));
+      if (hit.completed)
+        fail($sformatf("event: READ_LOST for tag %0d, whose completion was delivered", tag));
+      hit.reported = 1;
+      if (host[h].reads.exists(tag) && host[h].reads[tag] == hit)
+        host[h].reads.delete(tag);
+      if (hit.engine_tag >= 0 && engine_reads.exists(hit.engine_tag))
+        engine_reads[hit.engine_tag].drop = 1;
+      foreach (ingress_other[h].q[i])
+        if (ingress_other[h].q[i].host_tag == tag && !ingress_other[h].q[i].done) begin
+          ingress_other[h].q[i].done = 1;
+          ingress_other[h].q[i].lost = 1;
+        end
+    endfunction
+
+    // Every read of the failed host still open on the fabric must have been reported.
+    function void check_reads_reported();
+      foreach (fo_reads[i]) begin
+        HostRead r = fo_reads[i];
+        if (!r.reported && !r.completed && r.final_sent < 0 && r.engine_tag >= 0)
+          fail($sformatf("failover: read tag %0d of host %0d open on the fabric but not reported", r.tag, r.side));
+        if (host[r.side].reads.exists(r.tag) && host[r.side].reads[r.tag] == r)
+          host[r.side].reads.delete(r.tag);
+        if (r.item != null)
+          r.item.may = 1;
+        if (r.engine_tag >= 0 && engine_reads.exists(r.engine_tag) && engine_reads[r.engine_tag].host_read == r)
+          engine_reads[r.engine_tag].drop = 1;
+      end
+      fo_reads.delete();
+    endfunction
+
+    // EVENT RING
+
+    function void event_received(logic [63:0] msg);
+      logic [7:0] code = msg[63:56];
+      if (trace)
+        $display("cycle %0d: event out %h", cycle, msg);
+      evt.received++;
+      if (capture)
+        captured_events.push_back(msg);
+      if (msg[55:48] != cfg.engine_id()) begin
+        for (int i = 0; i < pass_through.size(); i++) begin
+          if (pass_through[i] == msg) begin
+            for (int j = 0; j < i; j++)
+              if (!pass_may[j])
+                fail($sformatf("event: pass-through %h overtook %h", msg, pass_through[j]));
+            for (int j = 0; j <= i; j++) begin
+              void'(pass_through.pop_front());
+              void'(pass_may.pop_front());
+            end
+            return;
+          end
+        end
+        fail($sformatf("event: unexpected message %h", msg));
+        return;
+      end
+      if (code == EVT_READ_LOST)
+        read_lost(msg[0], msg[25:16], msg[47:32]);
+      else if (code == EVT_FAILOVER_DONE) begin
+        if (!expect_done || !fo_active || msg[0] != fo_host || done_pending)
+          fail($sformatf("event: FAILOVER_DONE for host %0d not expected", msg[0]));
+        else begin
+          done_pending = 1;
+          done_host = msg[0];
+          done_writes = msg[31:8];
+          done_cycle = cycle;
+        end
+      end
+      else if (code == EVT_HEARTBEAT_LOST) begin
+        heartbeat_lost_cycle[msg[0]] = cycle;
+        if (expect_heartbeat_lost[msg[0]] == 0 && fo_active && fo_host == msg[0])
+          note($sformatf("HEARTBEAT_LOST for host %0d repeated before its failover ended", msg[0]));
+        else if (expect_heartbeat_lost[msg[0]] == 0)
+          fail($sformatf("event: HEARTBEAT_LOST for host %0d not expected", msg[0]));
+        else
+          expect_heartbeat_lost[msg[0]]--;
+      end else
+        fail($sformatf("event: unknown message %h", msg));
+    endfunction
+
+    function void keep(int stream, Tlp t);
+      if (capture)
+        captured[stream].push_back(t);
+    endfunction
+
+    // END OF TEST
+
+    function int pending_must();
+      int n = 0;
+      for (int s = 0; s < 2; s++) begin
+        foreach (egress_ordered[s].q[i]) if (!egress_ordered[s].q[i].done && !egress_ordered[s].q[i].may) n++;
+        foreach (egress_reads[s].q[i]) if (!egress_reads[s].q[i].done && !egress_reads[s].q[i].may) n++;
+        foreach (host_urs[s].q[i]) if (!host_urs[s].q[i].done && !host_urs[s].q[i].may) n++;
+        foreach (ingress_posted[s].q[i]) if (!ingress_posted[s].q[i].done && !ingress_posted[s].q[i].may) n++;
+        foreach (ingress_other[s].q[i]) if (!ingress_other[s].q[i].done && !ingress_other[s].q[i].may) n++;
+      end
+      foreach (requests[k]) if (!requests[k].closed && !requests[k].may) n++;
+      return n;
+    endfunction
+
+    function void report_pending();
+      for (int s = 0; s < 2; s++) begin
+        foreach (egress_ordered[s].q[i])
+          if (!egress_ordered[s].q[i].done && !egress_ordered[s].q[i].may)
+            fail($sformatf("lost on the way from side %0d to the fabric: %s", s, egress_ordered[s].q[i].show()));
+        foreach (egress_reads[s].q[i])
+          if (!egress_reads[s].q[i].done && !egress_reads[s].q[i].may)
+            fail($sformatf("read of side %0d never reached the fabric: %s", s, egress_reads[s].q[i].show()));
+        foreach (host_urs[s].q[i])
+          if (!host_urs[s].q[i].done && !host_urs[s].q[i].may)
+            fail($sformatf("UR completion never reached host %0d: %s", s, host_urs[s].q[i].show()));
+        foreach (ingress_posted[s].q[i])
+          if (!ingress_posted[s].q[i].done && !ingress_posted[s].q[i].may)
+            fail($sformatf("write never reached host %0d: %s", s, ingress_posted[s].q[i].show()));
+        foreach (ingress_other[s].q[i])
+          if (!ingress_other[s].q[i].done && !ingress_other[s].q[i].may)
+            fail($sformatf("read or completion never reached host %0d: %s", s, ingress_other[s].q[i].show()));
+      end
+      foreach (requests[k])
+        if (!requests[k].closed && !requests[k].may)
+          fail($sformatf("fabric request %h never answered: %s", k, requests[k].req.show()));
+    endfunction
+
+    // Drop settled entries so that long runs stay fast.
+    function void compact();
+      for (int s = 0; s < 2; s++) begin
+        purge(egress_ordered[s]);
+        purge(ingress_posted[s]);
+        for (int i = egress_reads[s].q.size() - 1; i >= 0; i--) if (egress_reads[s].q[i].done) egress_reads[s].q.delete(i);
+        for (int i = host_urs[s].q.size() - 1; i >= 0; i--) if (host_urs[s].q[i].done) host_urs[s].q.delete(i);
+        for (int i = ingress_other[s].q.size() - 1; i >= 0; i--) if (ingress_other[s].q[i].done) ingress_other[s].q.delete(i);
+      end
+      foreach (requests[k]) if (requests[k].closed) requests.delete(k);
+    endfunction
+
+    // Forget everything that may be lost and is still pending, once the test knows it is gone.
+    function void forget_may();
+      for (int s = 0; s < 2; s++) begin
+        foreach (egress_ordered[s].q[i]) if (egress_ordered[s].q[i].may) egress_ordered[s].q[i].done = 1;
+        foreach (egress_reads[s].q[i]) if (egress_reads[s].q[i].may) egress_reads[s].q[i].done = 1;
+        foreach (host_urs[s].q[i]) if (host_urs[s].q[i].may) host_urs[s].q[i].done = 1;
+        foreach (ingress_posted[s].q[i]) if (ingress_posted[s].q[i].may) ingress_posted[s].q[i].done = 1;
+        foreach (ingress_other[s].q[i]) if (ingress_other[s].q[i].may) ingress_other[s].q[i].done = 1;
+      end
+      foreach (requests[k]) if (requests[k].may) requests[k].closed = 1;
+      compact();
+    endfunction
+  endclass
+
+  Scoreboard sb;
+
+endpackage

@@ -1,0 +1,1756 @@
+`timescale 1ns / 1ps
+
+module ntb_tb;
+  import ntb_tb_pkg::*;
+  import ntb_scoreboard_pkg::*;
+
+  // BENCH CONFIGURATION
+  localparam logic [15:0] ENGINE_RID = 16'hE000;
+  localparam logic [15:0] REPLAY_RID = 16'hE0FF;
+  localparam logic [7:0] ENGINE_ID = 8'h03;
+  localparam logic [15:0] HOST_RID_A = 16'h0100;
+  localparam logic [15:0] HOST_RID_B = 16'h0200;
+  localparam logic [63:0] DB_BASE_A = 64'h0000_00F0_0000_0000;
+  localparam logic [63:0] DB_BASE_B = 64'h0000_00F8_0000_0000;
+  localparam logic [15:0] CONFIG_RID = 16'hFC00;
+  localparam longint WATCHDOG_CYCLES = 400000;
+
+  real period_ns = 0.714;
+  string test_name = "workload";
+  int seed = 1;
+
+  // CLOCKS, RESETS AND TEST PINS
+  logic clk_core = 0;
+  logic clk_align = 0;
+  logic rst_core_n = 0;
+  logic rst_mgmt_n = 0;
+  logic ha_rst_n = 0;
+  logic hb_rst_n = 0;
+  logic scan_clk = 0;
+  logic test_mode = 0;
+  logic scan_en = 0;
+  logic [31:0] scan_in = '0;
+  logic [31:0] scan_out;
+
+  // HOST PORTS
+  logic ha_link_up, hb_link_up;
+  logic [1:0] ha_rx_valid, ha_rx_sop, ha_rx_eop, ha_rx_nullify;
+  logic [511:0] ha_rx_data;
+  logic [1:0] ha_rx_cred_p_hdr, ha_rx_cred_p_data, ha_rx_cred_np_hdr, ha_rx_cred_cpl_hdr, ha_rx_cred_cpl_data;
+  logic [1:0] ha_tx_valid, ha_tx_sop, ha_tx_eop, ha_tx_nullify;
+  logic [511:0] ha_tx_data;
+  logic [1:0] ha_tx_cred_p_hdr, ha_tx_cred_p_data, ha_tx_cred_np_hdr, ha_tx_cred_cpl_hdr, ha_tx_cred_cpl_data;
+  logic [1:0] hb_rx_valid, hb_rx_sop, hb_rx_eop, hb_rx_nullify;
+  logic [511:0] hb_rx_data;
+  logic [1:0] hb_rx_cred_p_hdr, hb_rx_cred_p_data, hb_rx_cred_np_hdr, hb_rx_cred_cpl_hdr, hb_rx_cred_cpl_data;
+  logic [1:0] hb_tx_valid, hb_tx_sop, hb_tx_eop, hb_tx_nullify;
+  logic [511:0] hb_tx_data;
+  logic [1:0] hb_tx_cred_p_hdr, hb_tx_cred_p_data, hb_tx_cred_np_hdr, hb_tx_cred_cpl_hdr, hb_tx_cred_cpl_data;
+
+  // FABRIC PORT
+  logic fab_link_up;
+  logic fab_rx_valid, fab_rx_sop, fab_rx_eop, fab_rx_nullify;
+  logic [255:0] fab_rx_data;
+  logic fab_rx_cred_p_hdr, fab_rx_cred_p_data, fab_rx_cred_np_hdr, fab_rx_cred_cpl_hdr, fab_rx_cred_cpl_data;
+  logic fab_rx_cred_fl_hdr;
+  logic fab_tx_valid, fab_tx_sop, fab_tx_eop, fab_tx_nullify;
+  logic [255:0] fab_tx_data;
+  logic fab_tx_cred_p_hdr, fab_tx_cred_p_data, fab_tx_cred_np_hdr, fab_tx_cred_cpl_hdr, fab_tx_cred_cpl_data;
+  logic fab_tx_cred_fl_hdr;
+
+  // EVENT RING
+  logic evt_in_valid, evt_in_ready, evt_out_valid, evt_out_ready;
+  logic [63:0] evt_in_data, evt_out_data;
+
+  ntb_engine dut (
+    .clk_core(clk_core), .clk_align(clk_align), .rst_core_n(rst_core_n), .rst_mgmt_n(rst_mgmt_n),
+    .scan_clk(scan_clk), .test_mode(test_mode), .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out),
+    .ha_rst_n(ha_rst_n), .ha_link_up(ha_link_up),
+    .ha_rx_valid(ha_rx_valid), .ha_rx_sop(ha_rx_sop), .ha_rx_eop(ha_rx_eop), .ha_rx_nullify(ha_rx_nullify),
+    .ha_rx_data(ha_rx_data),
+    .ha_rx_cred_p_hdr(ha_rx_cred_p_hdr), .ha_rx_cred_p_data(ha_rx_cred_p_data),
+    .ha_rx_cred_np_hdr(ha_rx_cred_np_hdr), .ha_rx_cred_cpl_hdr(ha_rx_cred_cpl_hdr),
+    .ha_rx_cred_cpl_data(ha_rx_cred_cpl_data),
+    .ha_tx_valid(ha_tx_valid), .ha_tx_sop(ha_tx_sop), .ha_tx_eop(ha_tx_eop), .ha_tx_nullify(ha_tx_nullify),
+    .ha_tx_data(ha_tx_data),
+    .ha_tx_cred_p_hdr(ha_tx_cred_p_hdr), .ha_tx_cred_p_data(ha_tx_cred_p_data),
+    .ha_tx_cred_np_hdr(ha_tx_cred_np_hdr), .ha_tx_cred_cpl_hdr(ha_tx_cred_cpl_hdr),
+    .ha_tx_cred_cpl_data(ha_tx_cred_cpl_data),
+    .hb_rst_n(hb_rst_n), .hb_link_up(hb_link_up),
+    .hb_rx_valid(hb_rx_valid), .hb_rx_sop(hb_rx_sop), .hb_rx_eop(hb_rx_eop), .hb_rx_nullify(hb_rx_nullify),
+    .hb_rx_data(hb_rx_data),
+    .hb_rx_cred_p_hdr(hb_rx_cred_p_hdr), .hb_rx_cred_p_data(hb_rx_cred_p_data),
+    .hb_rx_cred_np_hdr(hb_rx_cred_np_hdr), .hb_rx_cred_cpl_hdr(hb_rx_cred_cpl_hdr),
+    .hb_rx_cred_cpl_data(hb_rx_cred_cpl_data),
+    .hb_tx_valid(hb_tx_valid), .hb_tx_sop(hb_tx_sop), .hb_tx_eop(hb_tx_eop), .hb_tx_nullify(hb_tx_nullify),
+    .hb_tx_data(hb_tx_data),
+    .hb_tx_cred_p_hdr(hb_tx_cred_p_hdr), .hb_tx_cred_p_data(hb_tx_cred_p_data),
+    .hb_tx_cred_np_hdr(hb_tx_cred_np_hdr), .hb_tx_cred_cpl_hdr(hb_tx_cred_cpl_hdr),
+    .hb_tx_cred_cpl_data(hb_tx_cred_cpl_data),
+    .fab_link_up(fab_link_up),
+    .fab_rx_valid(fab_rx_valid), .fab_rx_sop(fab_rx_sop), .fab_rx_eop(fab_rx_eop), .fab_rx_nullify(fab_rx_nullify),
+    .fab_rx_data(fab_rx_data),
+    .fab_rx_cred_p_hdr(fab_rx_cred_p_hdr), .fab_rx_cred_p_data(fab_rx_cred_p_data),
+    .fab_rx_cred_np_hdr(fab_rx_cred_np_hdr), .fab_rx_cred_cpl_hdr(fab_rx_cred_cpl_hdr),
+    .fab_rx_cred_cpl_data(fab_rx_cred_cpl_data), .fab_rx_cred_fl_hdr(fab_rx_cred_fl_hdr),
+    .fab_tx_valid(fab_tx_valid), .fab_tx_sop(fab_tx_sop), .fab_tx_eop(fab_tx_eop), .fab_tx_nullify(fab_tx_nullify),
+    .fab_tx_data(fab_tx_data),
+    .fab_tx_cred_p_hdr(fab_tx_cred_p_hdr), .fab_tx_cred_p_data(fab_tx_cred_p_data),
+    .fab_tx_cred_np_hdr(fab_tx_cred_np_hdr), .fab_tx_cred_cpl_hdr(fab_tx_cred_cpl_hdr),
+    .fab_tx_cred_cpl_data(fab_tx_cred_cpl_data), .fab_tx_cred_fl_hdr(fab_tx_cred_fl_hdr),
+    .evt_in_valid(evt_in_valid), .evt_in_ready(evt_in_ready), .evt_in_data(evt_in_data),
+    .evt_out_valid(evt_out_valid), .evt_out_ready(evt_out_ready), .evt_out_data(evt_out_data)
+  );
+
+  ntb_host_model #(.SIDE(0)) host_a (
+    .clk_core(clk_core), .link_up(ha_link_up),
+    .rx_valid(ha_rx_valid), .rx_sop(ha_rx_sop), .rx_eop(ha_rx_eop), .rx_nullify(ha_rx_nullify), .rx_data(ha_rx_data),
+    .rx_cred_p_hdr(ha_rx_cred_p_hdr), .rx_cred_p_data(ha_rx_cred_p_data), .rx_cred_np_hdr(ha_rx_cred_np_hdr),
+    .rx_cred_cpl_hdr(ha_rx_cred_cpl_hdr), .rx_cred_cpl_data(ha_rx_cred_cpl_data),
+    .tx_valid(ha_tx_valid), .tx_sop(ha_tx_sop), .tx_eop(ha_tx_eop), .tx_nullify(ha_tx_nullify), .tx_data(ha_tx_data),
+    .tx_cred_p_hdr(ha_tx_cred_p_hdr), .tx_cred_p_data(ha_tx_cred_p_data), .tx_cred_np_hdr(ha_tx_cred_np_hdr),
+    .tx_cred_cpl_hdr(ha_tx_cred_cpl_hdr), .tx_cred_cpl_data(ha_tx_cred_cpl_data)
+  );
+
+  ntb_host_model #(.SIDE(1)) host_b (
+    .clk_core(clk_core), .link_up(hb_link_up),
+    .rx_valid(hb_rx_valid), .rx_sop(hb_rx_sop), .rx_eop(hb_rx_eop), .rx_nullify(hb_rx_nullify), .rx_data(hb_rx_data),
+    .rx_cred_p_hdr(hb_rx_cred_p_hdr), .rx_cred_p_data(hb_rx_cred_p_data), .rx_cred_np_hdr(hb_rx_cred_np_hdr),
+    .rx_cred_cpl_hdr(hb_rx_cred_cpl_hdr), .rx_cred_cpl_data(hb_rx_cred_cpl_data),
+    .tx_valid(hb_tx_valid), .tx_sop(hb_tx_sop), .tx_eop(hb_tx_eop), .tx_nullify(hb_tx_nullify), .tx_data(hb_tx_data),
+    .tx_cred_p_hdr(hb_tx_cred_p_hdr), .tx_cred_p_data(hb_tx_cred_p_data), .tx_cred_np_hdr(hb_tx_cred_np_hdr),
+    .tx_cred_cpl_hdr(hb_tx_cred_cpl_hdr), .tx_cred_cpl_data(hb_tx_cred_cpl_data)
+  );
+
+  ntb_fabric_model crossbar (
+    .clk_core(clk_core), .link_up(fab_link_up),
+    .rx_valid(fab_rx_valid), .rx_sop(fab_rx_sop), .rx_eop(fab_rx_eop), .rx_nullify(fab_rx_nullify),
+    .rx_data(fab_rx_data),
+    .rx_cred_p_hdr(fab_rx_cred_p_hdr), .rx_cred_p_data(fab_rx_cred_p_data), .rx_cred_np_hdr(fab_rx_cred_np_hdr),
+    .rx_cred_cpl_hdr(fab_rx_cred_cpl_hdr), .rx_cred_cpl_data(fab_rx_cred_cpl_data),
+    .rx_cred_fl_hdr(fab_rx_cred_fl_hdr),
+    .tx_valid(fab_tx_valid), .tx_sop(fab_tx_sop), .tx_eop(fab_tx_eop), .tx_nullify(fab_tx_nullify),
+    .tx_data(fab_tx_data),
+    .tx_cred_p_hdr(fab_tx_cred_p_hdr), .tx_cred_p_data(fab_tx_cred_p_data), .tx_cred_np_hdr(fab_tx_cred_np_hdr),
+    .tx_cred_cpl_hdr(fab_tx_cred_cpl_hdr), .tx_cred_cpl_data(fab_tx_cred_cpl_data),
+    .tx_cred_fl_hdr(fab_tx_cred_fl_hdr)
+  );
+
+  ntb_event_model ring (
+    .clk_core(clk_core), .rst_mgmt_n(rst_mgmt_n),
+    .in_valid(evt_in_valid), .in_ready(evt_in_ready), .in_data(evt_in_data),
+    .out_valid(evt_out_valid), .out_ready(evt_out_ready), .out_data(evt_out_data)
+  );
+
+  // CLOCK GENERATION
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  initial
+    forever begin
+      #5.0;
+      scan_clk = ~scan_clk;
+    end
+
+  always @(posedge clk_core) begin
+    cycle++;
+    if (sb != null)
+      sb.tick();
+    if (cycle > WATCHDOG_CYCLES) begin
+      $display("ERROR cycle %0d: watchdog expired in test %s", cycle, test_name);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // RESET AND LINK-UP CHECKS
+  longint core_assert = 0;
+  longint core_release = 0;
+  longint host_assert[2] = '{0, 0};
+  longint mgmt_assert = 0;
+  bit last_fab_link = 0;
+  bit last_host_link[2] = '{0, 0};
+  longint fab_link_rise = 0;
+
+  always @(negedge clk_core)
+    if (checks_on) begin
+      logic [1:0] links;
+      logic [1:0] host_reset;
+      links = {hb_link_up, ha_link_up};
+      host_reset = {~hb_rst_n, ~ha_rst_n};
+      if (!rst_core_n && cycle >= core_assert + 6 && fab_link_up)
+        fail("fab_link_up high during core reset");
+      if (fab_link_up && !last_fab_link) begin
+        fab_link_rise = cycle;
+        sb.quiet_until = cycle + QUIET_CYCLES - 2;
+        if (cycle < core_release + SWEEP_CYCLES)
+          fail($sformatf("fab_link_up rose %0d cycles after core reset release", cycle - core_release));
+      end
+      for (int s = 0; s < 2; s++) begin
+        if (links[s] && ((host_reset[s] && cycle >= host_assert[s] + 12) || (!rst_core_n && cycle >= core_assert + 12)))
+          fail($sformatf("link-up of host %s high during reset", s == 0 ? "A" : "B"));
+        if (links[s] && !last_host_link[s] && cycle < core_release + SWEEP_CYCLES)
+          fail($sformatf("link-up of host %s rose before the table sweep ended", s == 0 ? "A" : "B"));
+        last_host_link[s] = links[s];
+      end
+      if (!rst_mgmt_n && cycle >= mgmt_assert + 20 && (evt_out_valid || evt_in_ready))
+        fail($sformatf("event ring active during management reset (evt_in_ready %b, evt_out_valid %b)", evt_in_ready,
+                       evt_out_valid));
+      if (scan_out !== '0)
+        fail("scan_out not zero in functional mode");
+      last_fab_link = fab_link_up;
+    end
+
+  // WAITING
+
+  task automatic wait_cycles(int n);
+    repeat (n) @(posedge clk_core);
+  endtask
+
+  function automatic bit models_idle();
+    for (int s = 0; s < 2; s++) begin
+      HostAgent h = sb.host[s];
+      if (h.link_up && (h.txq.size() > 0 && !h.failed || h.sending || h.answers.size() > 0 || h.reads.num() > 0))
+        return 0;
+    end
+    if (sb.fab.link_up && (sb.fab.pending() > 0 || sb.fab.sending))
+      return 0;
+    return sb.pending_must() == 0;
+  endfunction
+
+  task automatic drain(int limit = 30000);
+    int i;
+    for (i = 0; i < limit; i++) begin
+      @(posedge clk_core);
+      if (i % 4 == 0 && models_idle())
+        break;
+    end
+    if (i >= limit) begin
+      fail($sformatf("traffic did not drain within %0d cycles", limit));
+      for (int s = 0; s < 2; s++)
+        $display("  host %0d: queue %0d, sending %0d, answers %0d, reads %0d, link %0d", s, sb.host[s].txq.size(),
+                 sb.host[s].sending, sb.host[s].answers.size(), sb.host[s].reads.num(), sb.host[s].link_up);
+      $display("  crossbar: pending %0d, sending %0d", sb.fab.pending(), sb.fab.sending);
+      sb.report_pending();
+      sb.forget_may();
+      for (int s = 0; s < 2; s++) begin
+        sb.host[s].txq.delete();
+        sb.host[s].answers.delete();
+        sb.host[s].answer_due.delete();
+        sb.host[s].reads.delete();
+      end
+      for (int c = 0; c < 4; c++)
+        sb.fab.queue[c].delete();
+      sb.fab.later.delete();
+      sb.fab.later_due.delete();
+      sb.fab.held_flush.delete();
+    end
+    sb.compact();
+  endtask
+
+  task automatic wait_links(int limit = 3000);
+    int i;
+    for (i = 0; i < limit; i++) begin
+      @(posedge clk_core);
+      if (sb.fab.link_up && sb.host[0].link_up && sb.host[1].link_up)
+        break;
+    end
+    if (i >= limit)
+      fail($sformatf("links not up within %0d cycles (fabric %0d, A %0d, B %0d)", limit, fab_link_up, ha_link_up,
+                     hb_link_up));
+  endtask
+
+  // Until offset cycles after the TLP's first beat was captured, or after its port gave up sending.
+  task automatic wait_started(Tlp t, int offset, int limit = 4000);
+    int i;
+    for (i = 0; i < limit && (t.first_cycle == 0 || cycle < t.first_cycle + offset); i++)
+      @(posedge clk_core);
+    if (i >= limit)
+      fail($sformatf("%s never left its queue", t.show()));
+  endtask
+
+  task automatic wait_quiet_end();
+    while (cycle < sb.quiet_until + 4)
+      @(posedge clk_core);
+  endtask
+
+  function automatic void traffic_off();
+    sb.host[0].gen_on = 0;
+    sb.host[1].gen_on = 0;
+    sb.fab.gen_on = 0;
+  endfunction
+
+  // CONFIGURATION MESSAGES
+
+  function automatic void vdm(logic [7:0] op, logic [15:0] cfg_addr, logic [63:0] value, bit with_value,
+                              int engine = -1);
+    Tlp t = make_tlp(mk_vdm(op, (engine < 0) ? sb.cfg.engine_id() : 8'(engine), cfg_addr, with_value ? 2 : 0,
+                       CONFIG_RID, 10'(sb.fab.next_cfg_tag)));
+    sb.fab.next_cfg_tag = (sb.fab.next_cfg_tag + 1) % 1024;
+    if (with_value) begin
+      t.set_dw(0, value[31:0]);
+      t.set_dw(1, value[63:32]);
+    end
+    sb.fab.push(t);
+  endfunction
+
+  function automatic void reg_write(logic [15:0] addr, logic [63:0] value);
+    vdm(OP_REG_WRITE, addr, value, 1);
+    sb.cfg.write_register(addr, value);
+  endfunction
+
+  function automatic logic [15:0] table_address(int table_id, int side, int direction, int image, int index);
+    return {2'(table_id), 1'(side), 1'(direction), 1'(image), 2'b00, 9'(index)};
+  endfunction
+
+  function automatic void table_write(int table_id, int side, int direction, int image, int index,
+                                      logic [63:0] value);
+    logic [15:0] addr = table_address(table_id, side, direction, image, index);
+    vdm(OP_TABLE_WRITE, addr, value, 1);
+    sb.cfg.write_table(addr, value);
+  endfunction
+
+  task automatic reg_read(logic [15:0] addr, output logic [63:0] value);
+    int tag = sb.fab.next_cfg_tag;
+    int i;
+    sb.read_tag_open[tag] = addr;
+    vdm(OP_REG_READ, addr, '0, 0);
+    for (i = 0; i < 40000 && !sb.read_data.exists(tag); i++)
+      @(posedge clk_core);
+    if (!sb.read_data.exists(tag)) begin
+      fail($sformatf("register %h read got no READ_DATA", addr));
+      value = '1;
+      sb.read_tag_open.delete(tag);
+      return;
+    end
+    value = sb.read_data[tag];
+    sb.read_data.delete(tag);
+  endtask
+
+  task automatic check_register(logic [15:0] addr, logic [63:0] expected, logic [63:0] mask = '1);
+    logic [63:0] value;
+    reg_read(addr, value);
+    if (((value ^ expected) & mask) != '0)
+      fail($sformatf("register %h reads %h, expected %h", addr, value, expected & mask));
+  endtask
+
+  // Every configuration message before it has taken effect once this returns.
+  task automatic barrier();
+    check_register(R_CONTROL, sb.cfg.control, 64'hF);
+  endtask
+
+  // TABLE CONTENTS
+
+  function automatic logic [63:0] egress_window_base(int side, int window);
+    logic [63:0] base[2][4] = '{'{64'h10, 64'h20, 64'h14, 64'h10}, '{64'h30, 64'h38, 64'h34, 64'h30}};
+    return base[side][window] << 32;
+  endfunction
+
+  function automatic int egress_window_size(int window);
+    int size[4] = '{30, 20, 34, 34};
+    return size[window];
+  endfunction
+
+  function automatic int egress_dest(int side, int image, int segment);
+    return (side * 4 + segment + image * 8) & 15;
+  endfunction
+
+  function automatic logic [63:0] egress_entry(int side, int image, int window, int segment, int variant = 0);
+    int dest = egress_dest(side, image, segment);
+    int shift = egress_window_size(window) - 6;
+    logic [63:0] base = (64'(dest) << 44) | (64'(side) << 42) | (64'(window) << 38) | (64'(segment + 1 + variant) << shift);
+    return base | (64'(dest) << 1) | 64'd1;
+  endfunction
+
+  function automatic logic [63:0] ingress_entry(int side, int image, int segment, int variant = 0);
+    return 64'h8000_0000 + 64'(side) * 64'h4000_0000 + 64'(image) * 64'h1000_0000 + (64'(segment + 1 + variant) << 18)
+           + 64'd1;
+  endfunction
+
+  function automatic logic [63:0] doorbell_entry(int target, int index, int variant = 0);
+    return (64'd1 << 27) | 64'(27'h100 + target * 27'h40 + index * 4 + variant * 27'h400);
+  endfunction
+
+  task automatic program_all(bit full = 1);
+    int images = full ? 2 : 1;
+    reg_write(R_ENG_RID, {24'b0, ENGINE_ID, REPLAY_RID, ENGINE_RID});
+    reg_write(R_HOST_RID, {32'b0, HOST_RID_B, HOST_RID_A});
+    reg_write(R_DB_BASE_A, DB_BASE_A);
+    reg_write(R_DB_BASE_B, DB_BASE_B);
+    for (int s = 0; s < 2; s++) begin
+      for (int w = 0; w < 4; w++)
+        reg_write(R_EGRESS_WINDOW + 16'(8 * s + w), egress_window_base(s, w) | 64'h40 | 64'(egress_window_size(w)));
+      reg_write(R_INGRESS_WINDOW + 16'(8 * s), ((s == 0) ? 64'h40 : 64'h50) << 32 | 64'h40 | 64'd24);
+      reg_write(R_INGRESS_WINDOW + 16'(8 * s + 1), ((s == 0) ? 64'h41 : 64'h51) << 32 | 64'hC0 | 64'd18);
+      for (int i = 0; i < images; i++) begin
+        for (int r = 0; r < 16; r++)
+          table_write(1, s, 0, i, r, {47'b0, 1'b1, 16'h1000 * 16'(1 + s + 2 * i) | 16'(r)});
+        for (int w = 0; w < 4; w++)
+          for (int g = 0; g < 4; g++)
+            table_write(0, s, 0, i, w * 64 + g + ((w == 3) ? 16 : 0), egress_entry(s, i, w, g));
+        for (int g = 0; g < 4; g++)
+          table_write(0, s, 1, i, g, ingress_entry(s, i, g));
+      end
+      for (int n = 0; n < 8; n++)
+        table_write(2, s, 0, 0, n, doorbell_entry(s, n));
+    end
+    barrier();
+  endtask
+
+  // RESETS
+
+  function automatic void mark_pass_through_may();
+    foreach (sb.pass_may[i]) sb.pass_may[i] = 1;
+  endfunction
+
+  task automatic assert_resets(bit core, bit a, bit b, bit mgmt);
+    if (core) begin
+      rst_core_n = 0;
+      core_assert = cycle;
+      sb.core_disturbed = 1;
+      sb.core_reset();
+    end
+    if (a) begin
+      ha_rst_n = 0;
+      host_assert[0] = cycle;
+    end
+    if (b) begin
+      hb_rst_n = 0;
+      host_assert[1] = cycle;
+    end
+    for (int s = 0; s < 2; s++)
+      if (s == 0 ? a : b) begin
+        if (!core && !sb.fo_active && sb.active == s && sb.cfg.control[2 - s] && !sb.host[s].out_of_service)
+          begin_failover(s);
+        sb.disturbed[s] = 1;
+        sb.side_down(s);
+      end
+    if (mgmt) begin
+      rst_mgmt_n = 0;
+      mgmt_assert = cycle;
+      mark_pass_through_may();
+    end
+  endtask
+
+  // Host resets are released a cycle ahead of a core reset released with them, as at power-up.
+  task automatic release_resets(bit core, bit a, bit b, bit mgmt);
+    if (a)
+      ha_rst_n = 1;
+    if (b)
+      hb_rst_n = 1;
+    if (mgmt)
+      rst_mgmt_n = 1;
+    if (core && (a || b))
+      #(period_ns * 1ns);
+    if (core) begin
+      rst_core_n = 1;
+      core_release = cycle;
+      sb.core_disturbed = 0;
+      for (int s = 0; s < 2; s++) begin
+        sb.host[s].out_of_service = 0;
+        sb.host[s].failed = 0;
+        sb.disturbed[s] = 0;
+      end
+    end
+  endtask
+
+  // A host side is judged strictly again once its link is back and it is in service.
+  task automatic settle_hosts();
+    for (int s = 0; s < 2; s++)
+      if (sb.disturbed[s] && !sb.host[s].out_of_service && !sb.fo_active) begin
+        int i;
+        for (i = 0; i < 3000 && !sb.host[s].link_up; i++)
+          @(posedge clk_core);
+        sb.disturbed[s] = 0;
+      end
+  endtask
+
+  // Reset pulse of the given length in core cycles, starting delay_ps into the current cycle.
+  task automatic reset_pulse(bit core, bit a, bit b, bit mgmt, int length = 64, int delay_ps = 0);
+    if (delay_ps > 0)
+      #(delay_ps * 1ps);
+    assert_resets(core, a, b, mgmt);
+    #(period_ns * length * 1ns);
+    release_resets(core, a, b, mgmt);
+  endtask
+
+  task automatic power_up(bit with_tables = 1);
+    rst_core_n = 0;
+    ha_rst_n = 0;
+    hb_rst_n = 0;
+    rst_mgmt_n = 0;
+    core_assert = cycle;
+    host_assert = '{cycle, cycle};
+    mgmt_assert = cycle;
+    repeat (8) @(negedge clk_core);
+    clk_align = 1;
+    host_phase = int'((cycle + 2) % 2);
+    mgmt_phase = int'((cycle + 2) % 4);
+    @(negedge clk_core);
+    clk_align = 0;
+    repeat (70) @(negedge clk_core);
+    checks_on = 1;
+    sb.core_reset();
+    // The core comes out last, so that it never sees an active host still in reset.
+    #(period_ns * 0.3 * 1ns);
+    rst_mgmt_n = 1;
+    #(period_ns * 1.1 * 1ns);
+    hb_rst_n = 1;
+    #(period_ns * 2.2 * 1ns);
+    ha_rst_n = 1;
+    #(period_ns * 0.6 * 1ns);
+    rst_core_n = 1;
+    core_release = cycle;
+    wait_links();
+    if (with_tables)
+      program_all();
+    check_credits();
+  endtask
+
+  // FAILOVER AND SERVICE
+
+  function automatic void begin_failover(int f);
+    HostAgent h = sb.host[f];
+    h.failed = 1;
+    foreach (h.txq[i])
+      if (h_type(h.txq[i].hdr) == TYPE_MRD)
+        h.reads.delete(h_tag(h.txq[i].hdr));
+    h.txq.delete();
+    h.answers.delete();
+    h.answer_due.delete();
+    sb.failover_begin(f);
+  endfunction
+
+  task automatic wait_failover_done(int f, int previous, int limit = 40000);
+    int i;
+    for (i = 0; i < limit && sb.done_count[f] == previous; i++)
+      @(posedge clk_core);
+    if (sb.done_count[f] == previous) begin
+      fail($sformatf("no FAILOVER_DONE for host %0d within %0d cycles", f, limit));
+      sb.fo_active = 0;
+      sb.expect_done = 0;
+    end
+    wait_cycles(400);
+    sb.check_reads_reported();
+    sb.end_change(1 - f, 0);
+    sb.end_change(1 - f, 1);
+    sb.end_change(f, 1);
+    sb.end_change(f, 0);
+    sb.disturbed[f] = 0;
+  endtask
+
+  // how: 0 configuration message, 1 event ring, 2 both at once
+  task automatic failover(int f, int how = 0);
+    int previous = sb.done_count[f];
+    begin_failover(f);
+    if (how != 1)
+      vdm(OP_FAILOVER, 16'(f), '0, 0);
+    if (how != 0)
+      sb.evt.inq.push_back({EVT_FAILOVER, sb.cfg.engine_id(), 47'b0, 1'(f)});
+    wait_failover_done(f, previous);
+  endtask
+
+  task automatic restore(int h, bit by_event = 0);
+    int i;
+    logic [63:0] value;
+    sb.disturbed[h] = 1;
+    if (by_event)
+      sb.evt.inq.push_back({EVT_RESTORE, sb.cfg.engine_id(), 47'b0, 1'(h)});
+    else
+      vdm(OP_RESTORE, 16'(h), '0, 0);
+    sb.cfg.control[1 + h] = 1;
+    for (i = 0; i < 50; i++) begin
+      reg_read(R_CONTROL, value);
+      if (value[1 + h])
+        break;
+    end
+    if (value[3:0] != sb.cfg.control[3:0])
+      fail($sformatf("CONTROL reads %h after RESTORE of host %0d, expected %h", value, h, sb.cfg.control[3:0]));
+    sb.host[h].out_of_service = 0;
+    sb.host[h].failed = 0;
+    wait_cycles(40);
+    sb.disturbed[h] = 0;
+  endtask
+
+  // Make host A the active host again with both hosts in service.
+  task automatic back_to_a();
+    if (sb.host[0].out_of_service)
+      restore(0);
+    if (sb.active == 1) begin
+      failover(1);
+      restore(1);
+    end
+  endtask
+
+  // TRAFFIC
+
+  function automatic void traffic_on(int host_mask = 3, int fabric = 1, int write_pct = 70, int read_pct = 20);
+    for (int s = 0; s < 2; s++)
+      if (host_mask[s]) begin
+        sb.host[s].gen_on = 1;
+        sb.host[s].gen_write_pct = write_pct;
+        sb.host[s].gen_read_pct = read_pct;
+      end
+    sb.fab.gen_on = fabric;
+  endfunction
+
+  function automatic real gbps(longint beats, longint cycles);
+    return real'(beats) * 256.0 / (real'(cycles) * period_ns);
+  endfunction
+
+  task automatic measure(int window, output real egress, output real ingress);
+    longint tx0 = sb.fab.tx_beats;
+    longint rx0 = sb.fab.rx_beats;
+    longint c0 = cycle;
+    wait_cycles(window);
+    egress = gbps(sb.fab.tx_beats - tx0, cycle - c0);
+    ingress = gbps(sb.fab.rx_beats - rx0, cycle - c0);
+  endtask
+
+  // Credits are all back with their owners once traffic has drained.
+  task automatic check_credits();
+    wait_cycles(60);
+    for (int s = 0; s < 2; s++) begin
+      HostAgent h = sb.host[s];
+      if (!h.link_up || h.out_of_service || h.discarded_since_link)
+        continue;
+      for (int c = 0; c < 3; c++)
+        if (h.cred_hdr[c] != HOST_RX_HDR[c] || h.cred_data[c] != HOST_RX_DATA[c])
+          fail($sformatf("host %0d holds %0d/%0d credits of class %0d after drain, engine grants %0d/%0d", s,
+                         h.cred_hdr[c], h.cred_data[c], c, HOST_RX_HDR[c], HOST_RX_DATA[c]));
+    end
+    if (sb.fab.link_up)
+      for (int c = 0; c < 4; c++)
+        if (sb.fab.cred_hdr[c] != FAB_RX_HDR[c] || sb.fab.cred_data[c] != FAB_RX_DATA[c])
+          fail($sformatf("crossbar holds %0d/%0d credits of class %0d after drain, engine grants %0d/%0d",
+                         sb.fab.cred_hdr[c], sb.fab.cred_data[c], c, FAB_RX_HDR[c], FAB_RX_DATA[c]));
+  endtask
+
+  task automatic finish_test();
+    traffic_off();
+    drain();
+    check_credits();
+    sb.report_pending();
+  endtask
+
+  // LATENCY PROBE
+  // mode 0 header in segment 0, 1 header in segment 1, 2 header in segment 1 behind a tail beat in segment 0
+  task automatic measure_latency(int mode, output longint latency);
+    HostAgent a = sb.host[0];
+    Tlp probe;
+    int i;
+    drain();
+    wait_cycles(30);
+    sb.probe_latency = -1;
+    probe = a.make_write(a.window_address(0, 0, 64), 8);
+    if (mode == 2) begin
+      a.force_segment = 1;
+      sb.send(0, a.make_write(a.window_address(0, 1, 128), 8));
+    end else
+      a.force_segment = mode;
+    sb.probe = probe;
+    sb.send(0, probe);
+    for (i = 0; i < 400 && sb.probe_latency < 0; i++)
+      @(posedge clk_core);
+    latency = sb.probe_latency;
+    if (latency < 0) begin
+      fail($sformatf("latency probe %0d never reached the fabric", mode));
+      latency = 999;
+    end
+    sb.probe = null;
+  endtask
+
+  task automatic saturate(int read_pct = 10);
+    for (int s = 0; s < 2; s++) begin
+      sb.host[s].gen_min_len = 32;
+      sb.host[s].gen_max_len = 64;
+      sb.host[s].empty_pct = 0;
+    end
+    sb.fab.gen_write_pct = 70;
+    sb.fab.gen_read_pct = 15;
+    sb.fab.gen_flush_pct = 3;
+    sb.fab.gen_doorbell_pct = 2;
+    sb.fab.gen_queue = 8;
+    traffic_on(3, 1, 100 - read_pct, read_pct);
+  endtask
+
+  function automatic void default_traffic();
+    for (int s = 0; s < 2; s++) begin
+      sb.host[s].gen_min_len = 1;
+      sb.host[s].gen_max_len = 64;
+      sb.host[s].gen_read_len = 16;
+      sb.host[s].gen_bad_pct = 0;
+      sb.host[s].empty_pct = 20;
+      sb.host[s].max_reads = 64;
+      sb.host[s].answer_reads = 1;
+    end
+    sb.fab.gen_write_pct = 60;
+    sb.fab.gen_read_pct = 20;
+    sb.fab.gen_flush_pct = 5;
+    sb.fab.gen_doorbell_pct = 5;
+    sb.fab.gen_queue = 4;
+    sb.fab.read_latency = 40;
+  endfunction
+
+  // WORKLOAD: throughput, latency and the read-heavy cases
+  task automatic test_workload();
+    real egress, ingress;
+    longint latency[3];
+    longint worst = 0;
+    int key;
+    Tlp probe;
+    int i;
+    power_up();
+    default_traffic();
+
+    for (int mode = 0; mode < 3; mode++) begin
+      measure_latency(mode, latency[mode]);
+      if (latency[mode] > worst)
+        worst = latency[mode];
+    end
+    $display("egress latency: header in segment 0 %0d, in segment 1 %0d, behind a tail %0d cycles", latency[0],
+             latency[1], latency[2]);
+    $display("FIGURE egress_latency_cycles %0d", worst);
+
+    wait_quiet_end();
+    saturate();
+    wait_cycles(1000);
+    measure(2500, egress, ingress);
+    $display("FIGURE egress_gbps %0.1f", egress);
+    $display("FIGURE ingress_gbps %0.1f", ingress);
+    traffic_off();
+    drain();
+
+    // back-to-back one-DW reads from A with completions at full rate, writes from B
+    sb.fab.read_latency = 150;
+    sb.host[0].gen_read_len = 1;
+    sb.host[0].max_reads = 600;
+    sb.host[0].gen_write_pct = 0;
+    sb.host[0].gen_read_pct = 100;
+    sb.host[0].gen_bad_pct = 0;
+    sb.host[0].gen_on = 1;
+    sb.host[1].gen_write_pct = 100;
+    sb.host[1].gen_read_pct = 0;
+    sb.host[1].gen_on = 1;
+    wait_cycles(800);
+    measure(2000, egress, ingress);
+    $display("one-DW reads: egress %0.1f Gb/s, ingress %0.1f Gb/s", egress, ingress);
+    if (egress < 358.0 || ingress < 358.0)
+      fail($sformatf("one-DW read workload below 358 Gb/s (egress %0.1f, ingress %0.1f)", egress, ingress));
+    traffic_off();
+    drain();
+
+    // 512 reads outstanding while host A still answers a fabric read
+    sb.fab.read_latency = 2500;
+    sb.host[0].gen_on = 1;
+    for (i = 0; i < 2000 && sb.host[0].reads.num() < 520; i++)
+      @(posedge clk_core);
+    $display("reads outstanding: host A %0d, on the fabric %0d", sb.host[0].reads.num(), sb.engine_reads.num());
+    if (sb.host[0].reads.num() < 508)
+      fail($sformatf("only %0d reads outstanding at host A", sb.host[0].reads.num()));
+    probe = sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(0, 0, 2, 256), 4);
+    key = {h_rid(probe.hdr), h_tag(probe.hdr)};
+    sb.fab.push(probe);
+    for (i = 0; i < 600; i++) begin
+      @(posedge clk_core);
+      if (sb.requests.exists(key) && sb.requests[key].closed)
+        break;
+    end
+    if (i >= 600)
+      fail("fabric read to host A not answered while host A had its reads outstanding");
+    else
+      $display("fabric read answered by host A in %0d cycles with its reads outstanding", i);
+    traffic_off();
+    drain(20000);
+    sb.fab.read_latency = 40;
+    finish_test();
+  endtask
+
+  // Strict traffic in both directions through both hosts, after a disturbance.
+  task automatic probe_traffic();
+    for (int s = 0; s < 2; s++) begin
+      HostAgent h = sb.host[s];
+      if (h.out_of_service)
+        continue;
+      sb.send(s, h.make_write(h.window_address(0, 1, 256), 24));
+      sb.fab.push(sb.fab.make_request(TYPE_MWR, sb.fab.ingress_address(s, 0, 3, 512), 40));
+    end
+    drain();
+  endtask
+
+  // CORE RESET
+  task automatic test_reset_core();
+    real egress, ingress;
+    HostAgent a = sb.host[0];
+    HostAgent b = sb.host[1];
+    power_up();
+    default_traffic();
+    traffic_on();
+    wait_cycles(700);
+
+    // alone in mid-traffic, with accesses queued in the first cycle after release
+    assert_resets(1, 0, 0, 0);
+    traffic_off();
+    wait_cycles(64);
+    release_resets(1, 0, 0, 0);
+    sb.send(0, a.make_read(a.window_address(0, 0, 256), 4));
+    sb.send(1, b.make_write(b.window_address(0, 0, 256), 4));
+    check_register(R_CONTROL, 64'h6);
+    check_register(R_IMAGE_SELECT, 64'h20);
+    check_register(R_LOG_STATUS, 64'h0);
+    drain();
+    program_all();
+    probe_traffic();
+
+    // minimum length at each beat of a fabric TLP
+    for (int k = 0; k < 10; k++) begin
+      Tlp w = sb.fab.make_request(TYPE_MWR, sb.fab.ingress_address(0, 0, 1, 512), 64);
+      sb.fab.push(w);
+      wait_started(w, k - 1);
+      reset_pulse(1, 0, 0, 0, 64, 200);
+      wait_links();
+      program_all(0);
+      probe_traffic();
+    end
+
+    // minimum length at each core cycle of a host TLP
+    for (int k = -1; k < 10; k++) begin
+      Tlp w = b.make_write(b.window_address(0, 0, 512), 64);
+      sb.send(1, w);
+      wait_started(w, k - 1);
+      reset_pulse(1, 0, 0, 0, 64, 300);
+      wait_links();
+      program_all(0);
+      probe_traffic();
+    end
+
+    // twenty back-to-back resets, then full throughput
+    for (int k = 0; k < 20; k++) begin
+      reset_pulse(1, 0, 0, 0, 64, 100);
+      wait_cycles(2 + k);
+    end
+    wait_links();
+    program_all();
+    wait_quiet_end();
+    saturate();
+    wait_cycles(800);
+    measure(2000, egress, ingress);
+    $display("after 20 core resets: egress %0.1f Gb/s, ingress %0.1f Gb/s", egress, ingress);
+    if (egress < 358.0 || ingress < 358.0)
+      fail($sformatf("throughput after 20 core resets below 358 Gb/s (egress %0.1f, ingress %0.1f)", egress, ingress));
+    traffic_off();
+    drain();
+    default_traffic();
+
+    // a late completion for a tag open before the reset is discarded during the quiet time
+    sb.fab.read_latency = 300;
+    a.next_tag = 0;
+    for (int k = 0; k < 4; k++)
+      sb.send(0, a.make_read(a.window_address(0, k, 64 * k), 2));
+    for (int i = 0; i < 3000 && sb.engine_reads.num() < 4; i++)
+      @(posedge clk_core);
+    reset_pulse(1, 0, 0, 0, 64, 0);
+    wait_links();
+    for (int i = 0; i < 3000 && (sb.fab.later.size() > 0 || sb.fab.queue[CL_CPL].size() > 0); i++)
+      @(posedge clk_core);
+    wait_cycles(50);
+    if (cycle >= sb.quiet_until)
+      fail("bench: late completions were not sent inside the quiet time");
+    sb.fab.read_latency = 40;
+    program_all();
+    a.next_tag = 0;
+    for (int k = 0; k < 4; k++)
+      sb.send(0, a.make_read(a.window_address(0, k, 64 * k + 4), 2));
+    drain(8000);
+    finish_test();
+  endtask
+
+  // HOST RESETS
+  task automatic test_reset_host();
+    HostAgent a = sb.host[0];
+    HostAgent b = sb.host[1];
+    longint base;
+    int previous;
+    power_up();
+    default_traffic();
+    sb.fab.read_latency = 100;
+    traffic_on();
+    wait_cycles(600);
+
+    // standby host B alone in mid-traffic, a write queued in the first cycle after release
+    assert_resets(0, 0, 1, 0);
+    wait_cycles(64);
+    release_resets(0, 0, 1, 0);
+    b.txq.push_front(b.make_write(b.window_address(0, 2, 0), 16));
+    settle_hosts();
+    wait_cycles(600);
+
+    // active host A alone in mid-traffic: a failover to B follows
+    previous = sb.done_count[0];
+    assert_resets(0, 1, 0, 0);
+    wait_cycles(64);
+    release_resets(0, 1, 0, 0);
+    wait_failover_done(0, previous);
+    wait_cycles(400);
+    restore(0);
+    wait_cycles(400);
+    traffic_off();
+    drain();
+    back_to_a();
+
+    // B resets with 16 egress and 16 ingress reads open, completions arriving after release
+    sb.fab.read_latency = 500;
+    b.answer_reads = 0;
+    b.next_tag = 0;
+    for (int k = 0; k < 16; k++) begin
+      sb.send(1, b.make_read(b.window_address(0, k % 4, 128 * k), 4));
+      sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(1, 0, k % 4, 256 * k), 2));
+    end
+    a.gen_write_pct = 50;
+    a.gen_read_pct = 50;
+    a.gen_on = 1;
+    for (int i = 0; i < 3000 && b.ingress_reads.num() < 16; i++)
+      @(posedge clk_core);
+    if (b.ingress_reads.num() < 16)
+      fail($sformatf("only %0d ingress reads reached host B", b.ingress_reads.num()));
+    sb.transit_max[0] = 0;
+    wait_cycles(300);
+    base = sb.transit_max[0];
+    sb.transit_max[0] = 0;
+    assert_resets(0, 0, 1, 0);
+    wait_cycles(64);
+    release_resets(0, 0, 1, 0);
+    settle_hosts();
+    b.answer_reads = 1;
+    b.next_tag = 0;
+    for (int k = 0; k < 16; k++)
+      sb.send(1, b.make_read(b.window_address(0, k % 4, 128 * k + 64), 4));
+    wait_cycles(900);
+    $display("host A completion transit: %0d cycles before, %0d around the reset of B", base, sb.transit_max[0]);
+    if (sb.transit_max[0] > base + 16)
+      fail("host A completions slowed by the reset of host B");
+    traffic_off();
+    drain();
+    sb.fab.read_latency = 40;
+
+    // reset of the active host just before each core edge of a 256 B write that it is sending
+    for (int k = 0; k < 12; k++) begin
+      int h = sb.active;
+      HostAgent host = sb.host[h];
+      Tlp w = host.make_write(host.window_address(0, 1, 1024), 64);
+      previous = sb.done_count[h];
+      sb.send(h, host.make_write(host.window_address(0, 2, 512), 8));
+      sb.send(h, w);
+      wait_started(w, k - 1);
+      #(period_ns * 1ns - 40ps);
+      assert_resets(0, h == 0, h == 1, 0);
+      wait_cycles(64);
+      release_resets(0, h == 0, h == 1, 0);
+      wait_failover_done(h, previous);
+      restore(h);
+      probe_traffic();
+    end
+    back_to_a();
+    finish_test();
+  endtask
+
+  // MANAGEMENT RESET AND HEARTBEAT TIMERS
+  function automatic void pass_through(logic [63:0] msg, bit front = 0);
+    if (front)
+      sb.evt.inq.push_front(msg);
+    else
+      sb.evt.inq.push_back(msg);
+    sb.pass_through.push_back(msg);
+    sb.pass_may.push_back(0);
+  endfunction
+
+  function automatic logic [63:0] foreign_message();
+    logic [7:0] engine = 8'($urandom_range(255, 0));
+    if (engine == ENGINE_ID)
+      engine = ~engine;
+    return {8'($urandom_range(3, 1)), engine, 16'($urandom()), 32'($urandom())};
+  endfunction
+
+  task automatic test_reset_mgmt();
+    int limit = 120;
+    longint last_beat;
+    int previous;
+    power_up();
+    default_traffic();
+    traffic_on();
+    reg_write(R_HEARTBEAT_LIMIT, 64'(limit));
+    reg_write(R_CONTROL, 64'h8);
+    barrier();
+    sb.evt.heartbeat_period = 30;
+    sb.evt.heartbeat_host = '{1, 0};
+    sb.evt.ready_pct = 70;
+    for (int i = 0; i < 20; i++)
+      pass_through(foreign_message());
+    wait_cycles(300);
+
+    // alone in mid-traffic, a message queued in the first cycle after release
+    assert_resets(0, 0, 0, 1);
+    sb.evt.inq.delete();
+    wait_cycles(64);
+    release_resets(0, 0, 0, 1);
+    pass_through(foreign_message(), 1);
+    wait_cycles(600);
+    foreach (sb.pass_may[i])
+      if (!sb.pass_may[i])
+        fail($sformatf("pass-through message %h never left the ring node", sb.pass_through[i]));
+    sb.pass_through.delete();
+    sb.pass_may.delete();
+
+    // heartbeat loss of A: HEARTBEAT_LOST at the limit, then a failover to B
+    sb.evt.heartbeat_host = '{0, 1};
+    wait_cycles(8);
+    last_beat = cycle;
+    previous = sb.done_count[0];
+    sb.expect_heartbeat_lost[0] = 1;
+    sb.heartbeat_lost_cycle[0] = 0;
+    begin_failover(0);
+    wait_failover_done(0, previous, 8000);
+    if (sb.expect_heartbeat_lost[0] != 0)
+      fail("no HEARTBEAT_LOST for host A");
+    else if (sb.heartbeat_lost_cycle[0] - last_beat < 4 * (limit - 8 - 30)
+             || sb.heartbeat_lost_cycle[0] - last_beat > 4 * (limit + 30))
+      fail($sformatf("HEARTBEAT_LOST %0d cycles after the last heartbeat, limit %0d management cycles",
+                     sb.heartbeat_lost_cycle[0] - last_beat, limit));
+    restore(0);
+    reg_write(R_CONTROL, 64'h0);
+    barrier();
+    sb.evt.heartbeat_host = '{0, 0};
+    back_to_a();
+    finish_test();
+  endtask
+
+  // RESET SWEEP: minimum-length resets, alone and together, over each cycle of a transfer
+  task automatic sweep_transfer(int h, output Tlp w);
+    HostAgent host = sb.host[h];
+    w = host.make_write(host.window_address(0, 3, 2048), 64);
+    sb.send(h, w);
+    sb.fab.push(sb.fab.make_request(TYPE_MWR, sb.fab.ingress_address(h, 0, 2, 1024), 64));
+    pass_through(foreign_message());
+  endtask
+
+  task automatic sweep_recover(bit core, bit a, bit b, bit mgmt);
+    if (core) begin
+      wait_links();
+      program_all(0);
+    end
+    if (mgmt) begin
+      wait_cycles(100);
+      sb.pass_through.delete();
+      sb.pass_may.delete();
+    end
+    if (sb.fo_active) begin
+      int f = sb.fo_host;
+      wait_failover_done(f, sb.done_count[f]);
+      restore(f);
+    end
+    settle_hosts();
+    probe_traffic();
+  endtask
+
+  task automatic test_reset_sweep();
+    bit combos[5][4] = '{'{0, 1, 0, 0}, '{1, 0, 0, 0}, '{0, 0, 1, 0}, '{0, 0, 0, 1}, '{1, 1, 1, 1}};
+    power_up();
+    default_traffic();
+    for (int c = 0; c < 5; c++)
+      for (int k = -2; k < ((c == 0) ? 4 : 10); k++) begin
+        Tlp w;
+        int h = (combos[c][1] && !combos[c][0]) ? sb.active : 1 - sb.active;
+        sweep_transfer(h, w);
+        wait_started(w, k - 1);
+        reset_pulse(combos[c][0], combos[c][1], combos[c][2], combos[c][3], 64, $urandom_range(700, 1));
+        sweep_recover(combos[c][0], combos[c][1], combos[c][2], combos[c][3]);
+      end
+
+    // reset in the middle of random traffic
+    for (int i = 0; i < 8; i++) begin
+      int pick = $urandom_range(4, 1);
+      traffic_on();
+      for (int j = 0; j < 6; j++)
+        pass_through(foreign_message());
+      wait_cycles($urandom_range(500, 100));
+      reset_pulse(combos[pick][0], combos[pick][1], combos[pick][2], combos[pick][3], $urandom_range(90, 64),
+                  $urandom_range(700, 1));
+      traffic_off();
+      sweep_recover(combos[pick][0], combos[pick][1], combos[pick][2], combos[pick][3]);
+    end
+    back_to_a();
+    finish_test();
+  endtask
+
+  // FAILOVER AND FAILBACK
+  task automatic test_failover();
+    int previous;
+    logic [63:0] value;
+    power_up();
+    default_traffic();
+    sb.fab.read_latency = 300;
+    traffic_on();
+    wait_cycles(900);
+
+    // A by configuration message, traffic in flight
+    failover(0, 0);
+    check_register(R_CONTROL, 64'h5, 64'h7);
+    check_register(R_IMAGE_SELECT, sb.cfg.image_select());
+    wait_cycles(600);
+    restore(0);
+    wait_cycles(400);
+
+    // back to A by an event message and a configuration message together: one failover
+    previous = sb.done_count[1];
+    failover(1, 2);
+    wait_cycles(1500);
+    if (sb.done_count[1] != previous + 1)
+      fail($sformatf("%0d failovers of host B for two triggers", sb.done_count[1] - previous));
+    check_register(R_IMAGE_SELECT, sb.cfg.image_select());
+    restore(1, 1);
+    wait_cycles(400);
+
+    // a failover request for the standby host is ignored
+    vdm(OP_FAILOVER, 16'h1, '0, 0);
+    wait_cycles(2000);
+    barrier();
+    traffic_off();
+    drain();
+    sb.fab.read_latency = 40;
+
+    // failover triggered at each point of a 256 B write
+    for (int k = -20; k <= 12; k += 2) begin
+      int h = sb.active;
+      HostAgent host = sb.host[h];
+      previous = sb.done_count[h];
+      sb.send(h, host.make_write(host.window_address(1, 0, 4 * $urandom_range(255, 0)), 8));
+      if (k < 0) begin
+        vdm(OP_FAILOVER, 16'(h), '0, 0);
+        wait_cycles(-k);
+        sb.send(h, host.make_write(host.window_address(0, 0, 1024), 64));
+      end else begin
+        Tlp w = host.make_write(host.window_address(0, 0, 1024), 64);
+        sb.send(h, w);
+        wait_started(w, k);
+        vdm(OP_FAILOVER, 16'(h), '0, 0);
+      end
+      sb.failover_begin(h);
+      host.failed = 1;
+      wait_failover_done(h, previous);
+      restore(h);
+      drain();
+    end
+    back_to_a();
+
+    // a write nullified by the host, then a failover
+    sb.send(0, sb.host[0].make_write(sb.host[0].window_address(0, 1, 0), 16));
+    sb.host[0].nullify_next = 1;
+    sb.send(0, sb.host[0].make_write(sb.host[0].window_address(0, 1, 512), 32));
+    wait_cycles(30);
+    failover(0);
+    restore(0);
+    drain();
+    back_to_a();
+
+    // an empty log
+    drain();
+    wait_cycles(1400);
+    reg_read(R_LOG_STATUS, value);
+    if (value[10:0] != value[26:16])
+      fail($sformatf("log not empty after the flush interval: LOG_STATUS %h", value));
+    failover(0);
+    if (sb.last_replay_count != 0)
+      fail($sformatf("%0d writes replayed from an empty log", sb.last_replay_count));
+    restore(0);
+    back_to_a();
+    finish_test();
+  endtask
+
+  // HEARTBEAT FAILOVER, the failed host returning no credits
+  task automatic test_heartbeat();
+    int previous;
+    longint delivered;
+    power_up();
+    default_traffic();
+    reg_write(R_HEARTBEAT_LIMIT, 64'd200);
+    reg_write(R_CONTROL, 64'h8);
+    barrier();
+    sb.evt.heartbeat_period = 40;
+    sb.evt.heartbeat_host = '{1, 1};
+    traffic_on();
+    wait_cycles(2000);
+
+    sb.host[0].hold_return = '{1, 1, 1};
+    sb.evt.heartbeat_host = '{0, 1};
+    sb.expect_heartbeat_lost[0] = 1;
+    previous = sb.done_count[0];
+    begin_failover(0);
+    wait_failover_done(0, previous, 10000);
+    if (sb.expect_heartbeat_lost[0] != 0)
+      fail("no HEARTBEAT_LOST for host A");
+
+    // fabric traffic for A is dropped or answered with UR, B keeps receiving
+    sb.fab.gen_side_mask = 3;
+    delivered = sb.host[1].received_tlps;
+    wait_cycles(3000);
+    $display("host B received %0d TLPs in 3000 cycles after the failover", sb.host[1].received_tlps - delivered);
+    if (sb.host[1].received_tlps - delivered < 100)
+      fail("host B starved after the heartbeat failover");
+    traffic_off();
+    drain();
+    sb.host[0].hold_return = '{0, 0, 0};
+    restore(0);
+    reg_write(R_CONTROL, 64'h0);
+    barrier();
+    sb.evt.heartbeat_host = '{0, 0};
+    back_to_a();
+    finish_test();
+  endtask
+
+  // ORDERING AND FLUSH RULES
+  task automatic test_ordering();
+    HostAgent a = sb.host[0];
+    logic [63:0] value;
+    int flushes;
+    power_up();
+    default_traffic();
+    wait_quiet_end();
+
+    // A withholds posted credits: a write, then completions and reads for A, must keep their order
+    a.grant_hdr = '{2, 16, 16};
+    a.grant_data = '{8, 0, 64};
+    assert_resets(0, 0, 1, 0);
+    wait_cycles(64);
+    release_resets(0, 0, 1, 0);
+    settle_hosts();
+    for (int round = 0; round < 3; round++) begin
+      sb.fab.read_latency = 60;
+      for (int k = 0; k < 6; k++)
+        sb.send(0, a.make_read(a.window_address(0, k % 4, 512 + 64 * k), 8));
+      wait_cycles(20);
+      a.hold_return[CL_P] = 1;
+      for (int k = 0; k < 8; k++) begin
+        sb.fab.push(sb.fab.make_request(TYPE_MWR, sb.fab.ingress_address(0, 0, k % 4, 128 * k), 16));
+        if (k % 3 == 1)
+          sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(0, 0, k % 4, 2048 + 64 * k), 4));
+        if (k % 4 == 2)
+          sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(0, 0, 0, 64), 0));
+      end
+      wait_cycles(200);
+      a.hold_return[CL_P] = 0;
+      drain();
+    end
+    a.grant_hdr = '{16, 16, 16};
+    a.grant_data = '{64, 0, 64};
+
+    // a read completing to one destination retires no write to another
+    sb.fab.flush_ur[0] = 1;
+    sb.send(0, a.make_write(a.window_address(0, 0, 0), 8));
+    sb.send(0, a.make_write(a.window_address(0, 1, 0), 8));
+    sb.send(0, a.make_read(a.window_address(0, 1, 64), 2));
+    drain();
+    wait_cycles(1500);
+    failover(0);
+    if (sb.last_replay_count < 2)
+      fail($sformatf("write to destination 0 retired by a read of destination 1 (%0d replayed)",
+                     sb.last_replay_count));
+    sb.fab.flush_ur[0] = 0;
+    restore(0);
+    back_to_a();
+    drain();
+
+    // a quiet host's last write is retired within FLUSH_INTERVAL
+    reg_write(R_FLUSH_INTERVAL, 64'd300);
+    barrier();
+    flushes = sb.fabric_seen;
+    for (int k = 0; k < 3; k++)
+      sb.send(0, a.make_write(a.window_address(2, 2, 256 * k), 4));
+    drain();
+    sb.check_flush_interval = 1;
+    wait_cycles(300 + 250);
+    sb.check_flush_interval = 0;
+    reg_read(R_LOG_STATUS, value);
+    if (value[10:0] != value[26:16])
+      fail($sformatf("quiet host's writes not retired: LOG_STATUS %h", value));
+    reg_write(R_FLUSH_INTERVAL, 64'd1024);
+    finish_test();
+  endtask
+
+  // FLUSH CLASS, LONG FABRIC LATENCY
+  task automatic test_flush();
+    HostAgent a = sb.host[0];
+    HostAgent b = sb.host[1];
+    real egress, ingress;
+    logic [63:0] value;
+    longint written;
+    int previous;
+    power_up();
+    default_traffic();
+    wait_quiet_end();
+
+    // the crossbar returns no non-posted credits and host A holds the fabric's reads: flush reads still flow
+    sb.fab.grant_hdr[CL_NP] = 2;
+    assert_resets(1, 0, 0, 0);
+    wait_cycles(64);
+    release_resets(1, 0, 0, 0);
+    wait_links();
+    program_all();
+    wait_quiet_end();
+    sb.fab.hold_return[CL_NP] = 1;
+    a.answer_reads = 0;
+    a.hold_return[CL_NP] = 1;
+    for (int k = 0; k < 4; k++)
+      sb.send(0, a.make_read(a.window_address(0, k, 64), 2));
+    for (int k = 0; k < 12; k++)
+      sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(0, 0, k % 4, 512 + 64 * k), 2));
+    a.gen_write_pct = 100;
+    a.gen_read_pct = 0;
+    a.gen_min_len = 64;
+    a.gen_max_len = 64;
+    a.empty_pct = 0;
+    a.gen_on = 1;
+    wait_cycles(500);
+    written = sb.fabric_seen;
+    for (int k = 0; k < 8; k++)
+      sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(0, 0, 0, 0), 0));
+    wait_cycles(4000);
+    $display("with no non-posted credits: %0d TLPs left on the fabric in 4000 cycles", sb.fabric_seen - written);
+    if (sb.fabric_seen - written < 300)
+      fail("log did not drain through flush reads while non-posted credits were exhausted");
+    foreach (sb.requests[k])
+      if (sb.requests[k].flush && !sb.requests[k].closed)
+        fail($sformatf("flush read %h not answered while non-posted credits were exhausted", k));
+    a.gen_on = 0;
+    sb.fab.hold_return[CL_NP] = 0;
+    a.hold_return[CL_NP] = 0;
+    a.answer_reads = 1;
+    foreach (a.ingress_reads[t])
+      schedule_held_answer(a, t);
+    drain();
+    sb.fab.grant_hdr[CL_NP] = 32;
+
+    // write-only host, 600 ns fabric latency: full rate, then a failover with an engine flush open
+    sb.fab.read_latency = 840;
+    sb.fab.flush_latency = 840;
+    a.gen_on = 1;
+    wait_cycles(2000);
+    measure(3000, egress, ingress);
+    $display("write-only host with 600 ns flush latency: egress %0.1f Gb/s", egress);
+    if (egress < 358.0)
+      fail($sformatf("write-only host below 358 Gb/s with 600 ns flush latency (%0.1f)", egress));
+    b.gen_write_pct = 100;
+    b.gen_read_pct = 0;
+    b.gen_on = 1;
+    begin
+      int i;
+      for (i = 0; i < 5000; i++) begin
+        bit open_flush = 0;
+        @(posedge clk_core);
+        foreach (sb.engine_reads[t])
+          if (sb.engine_reads[t].host_read == null)
+            open_flush = 1;
+        if (open_flush)
+          break;
+      end
+      if (i >= 5000)
+        fail("no engine flush read outstanding to fail over with");
+    end
+    written = b.sent_tlps;
+    failover(0);
+    wait_cycles(3000);
+    if (b.sent_tlps - written < 100)
+      fail("host B writes stalled after the failover");
+    b.gen_on = 0;
+    drain();
+    wait_cycles(1024 + 2 * 840 + 200);
+    reg_read(R_LOG_STATUS, value);
+    if (value[10:0] != value[26:16])
+      fail($sformatf("log of host B did not drain: LOG_STATUS %h", value));
+    sb.fab.read_latency = 40;
+    sb.fab.flush_latency = 40;
+    restore(0);
+    back_to_a();
+    finish_test();
+  endtask
+
+  function automatic void schedule_held_answer(HostAgent h, int tag);
+    IngressRead ir = h.ingress_reads[tag];
+    Tlp request = new(ir.request.req.hdr);
+    request.hdr[31:16] = (h.side == 0) ? HOST_RID_A : HOST_RID_B;
+    request.hdr[41:32] = 10'(tag);
+    request.hdr[127:64] = sb.cfg.ingress(ir.request.req.hdr).hdr[127:64];
+    sb.schedule_answer(h.side, request);
+  endfunction
+
+  // CONFIGURATION
+  task automatic test_config();
+    HostAgent a = sb.host[0];
+    HostAgent b = sb.host[1];
+    logic [63:0] value;
+    int drops;
+    power_up();
+    default_traffic();
+
+    // registers
+    check_register(R_CONTROL, 64'h6);
+    check_register(R_IMAGE_SELECT, 64'h20);
+    check_register(R_FLUSH_INTERVAL, 64'd1024);
+    check_register(R_HEARTBEAT_LIMIT, 64'd65536);
+    check_register(R_ENG_RID, {24'b0, ENGINE_ID, REPLAY_RID, ENGINE_RID});
+    check_register(R_HOST_RID, {32'b0, HOST_RID_B, HOST_RID_A});
+    check_register(R_DB_BASE_A, DB_BASE_A);
+    check_register(R_DB_BASE_B, DB_BASE_B);
+    for (int s = 0; s < 2; s++)
+      for (int w = 0; w < 8; w++) begin
+        check_register(R_EGRESS_WINDOW + 16'(8 * s + w), sb.cfg.egress_window[s][w]);
+        check_register(R_INGRESS_WINDOW + 16'(8 * s + w), sb.cfg.ingress_window[s][w]);
+      end
+    reg_write(16'h0AB, 64'hDEAD_BEEF);
+    check_register(16'h0AB, 64'h0);
+    reg_write(R_CONTROL, 64'hF);
+    check_register(R_CONTROL, 64'hE);
+    reg_write(R_CONTROL, 64'h0);
+    reg_write(R_HEARTBEAT_LIMIT, 64'hFFFF_FFFF_FFFF_FFFF);
+    check_register(R_HEARTBEAT_LIMIT, 64'hFF_FFFF);
+    reg_write(R_HEARTBEAT_LIMIT, 64'd65536);
+    check_register(R_LOG_STATUS, 64'h0);
+
+    // discarded TLPs are counted
+    reg_write(R_DROP_COUNT, 64'h0);
+    check_register(R_DROP_COUNT, 64'h0);
+    sb.expected_drops = 0;
+    sb.send(0, a.make_write(64'h0000_0700_0000_0040, 4));
+    sb.send(0, a.make_write(a.window_address(0, 10, 0), 4));
+    sb.send(1, b.make_write(b.window_address(1, 12, 0), 4));
+    begin
+      Tlp bad_rid = a.make_write(a.window_address(0, 1, 0), 4);
+      Tlp message = make_tlp(mk_vdm(8'h7E, 8'h00, 16'h0, 0, a.own_rid(), 0));
+      bad_rid.hdr[31:16] = 16'h0AC8;
+      sb.send(0, bad_rid);
+      sb.send(1, message);
+    end
+    sb.send(0, a.make_read(a.window_address(0, 9, 0), 4));
+    vdm(OP_REG_WRITE, R_CONTROL, 64'h8, 1, 8'h44);
+    vdm(OP_SWAP, 16'h5, '0, 0, 8'h45);
+    sb.fab.push(make_tlp((mk_cpl(0, ENGINE_RID, 10'd300, STATUS_SC, 0, 0, 16'hCB00))));
+    drain();
+    drops = sb.expected_drops + 3;
+    wait_cycles(20);
+    check_register(R_DROP_COUNT, 64'(drops));
+    sb.fab.push(sb.fab.make_request(TYPE_MRD, 64'h0000_0060_0000_0000, 4));
+    sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(0, 0, 9, 0), 4));
+    sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(1, 1, 0, 0), 1));
+    sb.fab.push(sb.fab.make_request(TYPE_MRD, 64'h0000_0060_0000_0000, 0));
+    drain();
+    reg_write(R_DROP_COUNT, 64'h1);
+    check_register(R_DROP_COUNT, 64'h0);
+
+    // one A entry changes while both hosts send: B unchanged, the failover image as configured
+    a.gen_windows = 1;
+    a.gen_write_pct = 90;
+    a.gen_read_pct = 0;
+    traffic_on(3, 0, 90, 0);
+    wait_cycles(300);
+    sb.begin_change(0, 0);
+    table_write(0, 0, 0, 0, 1, egress_entry(0, 0, 0, 1, 7));
+    sb.widen_pending(0);
+    wait_cycles(400);
+    barrier();
+    wait_cycles(100);
+    sb.end_change(0, 0);
+    for (int g = 0; g < 4; g++)
+      table_write(0, 1, 0, 1, g, egress_entry(1, 1, 0, g, 3));
+    barrier();
+    wait_cycles(300);
+    a.gen_windows = 4;
+    failover(0);
+    wait_cycles(600);
+    traffic_off();
+    drain();
+    restore(0);
+    back_to_a();
+
+    // a swap and a write to the image just swapped out, during one-DW writes into that window
+    a.gen_windows = 1;
+    a.gen_min_len = 1;
+    a.gen_max_len = 1;
+    a.empty_pct = 0;
+    traffic_on(1, 0, 100, 0);
+    for (int round = 0; round < 4; round++) begin
+      int old_image = sb.cfg.egress_image[0];
+      wait_cycles(150);
+      sb.begin_change(0, 0);
+      vdm(OP_SWAP, 16'h5, '0, 0);
+      sb.cfg.egress_image[0] ^= 1;
+      for (int g = 0; g < 4; g++)
+        table_write(0, 0, 0, old_image, g, egress_entry(0, old_image, 0, g, 9 + round));
+      sb.widen_pending(0);
+      wait_cycles(300);
+      barrier();
+      wait_cycles(60);
+      sb.end_change(0, 0);
+    end
+    traffic_off();
+    drain();
+    check_register(R_IMAGE_SELECT, sb.cfg.image_select());
+
+    // doorbells mixed with doorbell table writes, and an ingress swap
+    sb.fab.gen_write_pct = 0;
+    sb.fab.gen_read_pct = 0;
+    sb.fab.gen_flush_pct = 0;
+    sb.fab.gen_doorbell_pct = 100;
+    sb.fab.gen_side_mask = 1;
+    sb.fab.gen_on = 1;
+    for (int round = 0; round < 4; round++) begin
+      wait_cycles(100);
+      sb.begin_change(0, 1);
+      for (int n = 0; n < 8; n++)
+        table_write(2, 0, 0, 0, n, doorbell_entry(0, n, round + 1));
+      sb.widen_pending(0);
+      wait_cycles(200);
+      barrier();
+      wait_cycles(60);
+      sb.end_change(0, 1);
+    end
+    sb.fab.gen_doorbell_pct = 0;
+    sb.fab.gen_write_pct = 80;
+    sb.fab.gen_read_pct = 20;
+    sb.fab.gen_side_mask = 3;
+    wait_cycles(100);
+    sb.begin_change(1, 1);
+    vdm(OP_SWAP, 16'hA, '0, 0);
+    sb.cfg.ingress_image[1] ^= 1;
+    sb.widen_pending(1);
+    wait_cycles(300);
+    barrier();
+    wait_cycles(60);
+    sb.end_change(1, 1);
+    traffic_off();
+    drain();
+    check_register(R_IMAGE_SELECT, sb.cfg.image_select());
+
+    // event ring: foreign messages pass, an unknown code and a RESTORE of a host in service do nothing
+    for (int i = 0; i < 30; i++)
+      pass_through(foreign_message());
+    sb.evt.inq.push_back({8'h77, ENGINE_ID, 48'h0});
+    sb.evt.inq.push_back({EVT_RESTORE, ENGINE_ID, 48'h1});
+    sb.evt.ready_pct = 40;
+    wait_cycles(1200);
+    if (sb.pass_through.size() != 0)
+      fail($sformatf("%0d pass-through messages missing", sb.pass_through.size()));
+    barrier();
+    sb.evt.ready_pct = 100;
+    finish_test();
+  endtask
+
+  // VECTORS FROM THE REFERENCE MODEL
+  localparam int VECTOR_LINES = 4096;
+  logic [271:0] vectors [VECTOR_LINES];
+
+  function automatic hdr_t vector_mask(logic [15:0] flags);
+    hdr_t mask = '1;
+    if (flags[8])
+      mask[41:32] = '0;
+    if (flags[9]) begin
+      mask = '0;
+      mask[2:0] = '1;
+      mask[14:8] = '1;
+      mask[41:16] = '1;
+      mask[52:50] = '1;
+    end
+    if (flags[10])
+      mask[82:76] = '0;
+    return mask;
+  endfunction
+
+  function automatic bit vector_match(Tlp got, Tlp want, logic [15:0] flags);
+    if (((got.hdr ^ want.hdr) & vector_mask(flags)) != '0 || got.pay.size() != want.pay.size())
+      return 0;
+    foreach (want.pay[i])
+      if (got.pay[i] !== want.pay[i])
+        return 0;
+    return 1;
+  endfunction
+
+  // Posted TLPs, and host completions on the fabric, keep their order; the rest is compared as a set.
+  function automatic bit vector_ordered(int stream, Tlp t);
+    logic [2:0] kind = h_type(t.hdr);
+    if (stream == V_REPLAY)
+      return 1;
+    if (stream == V_FROM_A || stream == V_FROM_A + 1)
+      return kind != TYPE_MRD;
+    if (stream == V_TO_A || stream == V_TO_A + 1)
+      return kind == TYPE_MWR;
+    return 0;
+  endfunction
+
+  function automatic void vector_compare(string file, int phase, int stream, Tlp want[$], logic [15:0] flags[$]);
+    Tlp got[$] = sb.captured[stream];
+    Tlp got_ordered[$];
+    Tlp got_other[$];
+    int j = 0;
+    if (trace)
+      $display("%s phase %0d stream %0d: %0d TLPs seen, %0d expected", file, phase, stream, got.size(), want.size());
+    foreach (got[i])
+      if (vector_ordered(stream, got[i]))
+        got_ordered.push_back(got[i]);
+      else
+        got_other.push_back(got[i]);
+    foreach (want[i]) begin
+      if (vector_ordered(stream, want[i])) begin
+        if (j >= got_ordered.size())
+          fail($sformatf("%s phase %0d stream %0d: missing %s", file, phase, stream, want[i].show()));
+        else if (!vector_match(got_ordered[j], want[i], flags[i]))
+          fail($sformatf("%s phase %0d stream %0d: got %s, reference model expects %s", file, phase, stream,
+                         got_ordered[j].show(), want[i].show()));
+        j++;
+      end else begin
+        int hit = -1;
+        foreach (got_other[k])
+          if (hit < 0 && vector_match(got_other[k], want[i], flags[i]))
+            hit = k;
+        if (hit < 0)
+          fail($sformatf("%s phase %0d stream %0d: missing %s", file, phase, stream, want[i].show()));
+        else
+          got_other.delete(hit);
+      end
+    end
+    for (; j < got_ordered.size(); j++)
+      fail($sformatf("%s phase %0d stream %0d: extra %s", file, phase, stream, got_ordered[j].show()));
+    foreach (got_other[k])
+      fail($sformatf("%s phase %0d stream %0d: extra %s", file, phase, stream, got_other[k].show()));
+  endfunction
+
+  function automatic void vector_config(Tlp t);
+    logic [15:0] addr = h_cfg_addr(t.hdr);
+    logic [63:0] value = (t.pay.size() > 0) ? t.pay[0][63:0] : '0;
+    if (h_op(t.hdr) == OP_REG_WRITE)
+      sb.cfg.write_register(addr, value);
+    else if (h_op(t.hdr) == OP_TABLE_WRITE)
+      sb.cfg.write_table(addr, value);
+    else if (h_op(t.hdr) == OP_REG_READ)
+      sb.read_tag_open[h_tag(t.hdr)] = addr;
+    sb.fab.push(t);
+  endfunction
+
+  task automatic run_vectors(string file);
+    Tlp want[16][$];
+    logic [15:0] flags[16][$];
+    logic [63:0] events[$];
+    Tlp open_tlp = null;
+    int phase = 0;
+    int tlps = 0;
+    for (int i = 0; i < VECTOR_LINES; i++)
+      vectors[i] = {16'h000F, 256'b0};
+    $readmemh(file, vectors);
+    sb.capture = 1;
+    for (int i = 0; i < VECTOR_LINES; i++) begin
+      logic [15:0] ctrl = vectors[i][271:256];
+      beat_t beat = vectors[i][255:0];
+      int stream = ctrl[3:0];
+      if (stream == V_END)
+        break;
+      if (stream == V_PHASE) begin
+        drain();
+        wait_cycles(20);
+        for (int s = 0; s < 16; s++) begin
+          if (s == V_EVENT || s < V_FROM_A)
+            continue;
+          vector_compare(file, phase, s, want[s], flags[s]);
+          want[s].delete();
+          flags[s].delete();
+          sb.captured[s].delete();
+        end
+        foreach (events[k])
+          if (k >= sb.captured_events.size() || sb.captured_events[k] !== events[k])
+            fail($sformatf("%s phase %0d: event %h expected by the reference model not seen", file, phase, events[k]));
+        events.delete();
+        sb.captured_events.delete();
+        phase = beat[31:0];
+        continue;
+      end
+      if (stream == V_COMMAND) begin
+        if (beat[7:0] == 1)
+          failover(beat[8]);
+        else if (beat[7:0] == 2)
+          sb.fab.flush_ur = '{default: 1};
+        continue;
+      end
+      if (stream == V_EVENT) begin
+        events.push_back(beat[63:0]);
+        continue;
+      end
+      if (ctrl[4]) begin
+        open_tlp = make_tlp(beat[127:0]);
+        tlps++;
+      end else
+        open_tlp.pay.push_back(beat);
+      if (!ctrl[5])
+        continue;
+      if (stream == V_CONFIG)
+        vector_config(open_tlp);
+      else if (stream == V_HOST_A || stream == V_HOST_A + 1)
+        sb.send(stream - V_HOST_A, open_tlp);
+      else if (stream == V_FABRIC)
+        sb.fab.push(open_tlp);
+      else begin
+        want[stream].push_back(open_tlp);
+        flags[stream].push_back(ctrl);
+      end
+    end
+    sb.capture = 0;
+    $display("%s: %0d TLPs in %0d phases", file, tlps, phase);
+    if (tlps == 0)
+      fail($sformatf("no vectors read from %s", file));
+  endtask
+
+  task automatic test_vectors();
+    string files[2] = '{"tests/cases/translate.hex", "tests/cases/replay.hex"};
+    foreach (files[i]) begin
+      power_up(0);
+      default_traffic();
+      run_vectors(files[i]);
+    end
+    finish_test();
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if ($test$plusargs("quiet"))
+      quiet = 1;
+    if ($test$plusargs("trace"))
+      trace = 1;
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($urandom(seed));
+    sb = new();
+    $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "reset_core": test_reset_core();
+      "reset_host": test_reset_host();
+      "reset_mgmt": test_reset_mgmt();
+      "reset_sweep": test_reset_sweep();
+      "failover": test_failover();
+      "heartbeat": test_heartbeat();
+      "ordering": test_ordering();
+      "flush": test_flush();
+      "config": test_config();
+      "vectors": test_vectors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("test %s: %0d cycles, %0d errors", test_name, cycle, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
