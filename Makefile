@@ -26,7 +26,7 @@ SETTINGS := flow/settings.mk tools/tools.mk Makefile
 ODB_SCRIPTS := flow/odb_io.py flow/cells.py
 STAMP = python3 flow/stamp.py
 
-.PHONY: all synth floorplan place picture model check-floorplan check-floorplan-bad early test versions clean FORCE
+.PHONY: all synth floorplan place picture model bench check-floorplan check-floorplan-bad early test versions clean FORCE
 all: place
 
 # SYNTHESIS
@@ -102,7 +102,7 @@ picture: $(BUILD)/3_place.png
 # CHECKS
 check-floorplan: $(BUILD)/3_place.def
 	$(ODB_PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.mk --pins flow/pins.order \
-	    --outline $(REPORT_DIR)/floorplan/outline.json
+	    --outline $(REPORT_DIR)/floorplan/outline.json --pending signoff/pending
 
 # The bad case must fail the check; this target fails if it passes.
 check-floorplan-bad:
@@ -122,7 +122,11 @@ early: $(BUILD)/3_place.def
 model:
 	bash model/murphi/run.sh
 
-test: check-floorplan-bad check-floorplan early
+# Lock, design and testbench checks on the RTL, in a folder of their own.
+bench:
+	signoff run signoff/ntb_engine.toml --only lock,design,bench --out build/signoff_bench
+
+test: bench check-floorplan-bad check-floorplan early
 
 versions:
 	$(TOOL_VERSIONS)

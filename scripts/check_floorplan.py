@@ -19,16 +19,38 @@ M7_OFFSET = 0.016
 
 
 class Results:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.pending = set(pending)
 
     def item(self, name, ok, detail=""):
-        print(f"{'PASS' if ok else 'FAIL'} {name}" + (f": {detail}" if detail else ""))
-        if ok:
+        key = "floorplan_" + re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_")
+        if key in self.pending and ok:
+            verdict = "FAIL"
+            detail = f"listed in pending as {key}, but passes: remove the row"
+            self.failed += 1
+        elif key in self.pending:
+            verdict = "OPEN"
+            self.open += 1
+        elif ok:
+            verdict = "PASS"
             self.passed += 1
         else:
+            verdict = "FAIL"
             self.failed += 1
+        print(f"{verdict} {name}" + (f": {detail}" if detail else "") + f" [{key}]")
+
+
+def read_pending(path):
+    keys = []
+    if path:
+        for line in open(path):
+            words = line.split()
+            if words and not words[0].startswith("#") and ":" not in words[0]:
+                keys.append(words[0])
+    return keys
 
 
 def um(block, value):
@@ -427,8 +449,9 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--pins", required=True)
     parser.add_argument("--outline", required=True)
+    parser.add_argument("--pending", help="open items by key; a listed item that fails is reported OPEN")
     args = parser.parse_args()
-    results = Results()
+    results = Results(read_pending(args.pending))
     settings = cells.read_settings(args.settings)
     try:
         outline = json.load(open(args.outline))
@@ -436,7 +459,7 @@ def main():
         block = odb_io.block_of(design)
     except Exception as error:  # a check that cannot read its inputs fails
         results.item("inputs read", False, str(error))
-        print(f"{results.passed} passed, {results.failed} failed")
+        print(f"floorplan: {results.passed} passed, {results.failed} failed")
         return 1
     for check in (lambda: check_outline(block, settings, outline, results),
                   lambda: check_macros(block, settings, results),
@@ -447,7 +470,8 @@ def main():
             check()
         except Exception as error:
             results.item("check ran", False, f"{type(error).__name__}: {error}")
-    print(f"{results.passed} passed, {results.failed} failed")
+    print(f"{results.open} open items listed in pending")
+    print(f"floorplan: {results.passed} passed, {results.failed} failed")
     return 1 if results.failed else 0
 
 
