@@ -157,7 +157,7 @@ Sizes and margins
 Area and outline
 ~~~~~~~~~~~~~~~~
 
-The 36 macros take 31,074 um2 by their LEF sizes (16 x 702.2 + 2 x 702.2 + 4 x 351.1 + 12 x 1,404.5 + 2 x 87.8). The outline is set from the first synthesis at 62% utilization with the macros counted, and an aspect ratio of 1.5 (tall), which gives the two host ports the long edges. The cell area, outline and utilization from synthesis are recorded in the run table.
+The 36 macros take 31,074 um2 by their LEF sizes (16 x 702.2 + 2 x 702.2 + 4 x 351.1 + 12 x 1,404.5 + 2 x 87.8). The outline is set from the first synthesis at 62% utilization with the macros counted, and an aspect ratio of 1.5 (tall), which gives the two host ports the long edges. The first synthesis gave 278,000 cells, almost all of them in credit-backed buffers, and the receive credits were trimmed to what the credit loops need. The planned size is corrected to about 114,000 cells (38,000 flops, 19,600 um2 of cells at the slow corner), with ``LOG_BANKS`` at 4, because the replay log's banks are macros and change the cell count very little. The outline at 62% is then 243.6 x 365.0 um. The cell area, outline and utilization of each run are recorded in the run table.
 
 Pins per edge
 ~~~~~~~~~~~~~
