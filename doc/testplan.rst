@@ -38,9 +38,9 @@ Partner models
 ~~~~~~~~~~~~~~
 
 - Credits are counted per class at both ends of every port. A model never starts a TLP without credit
-  for its header and all its data beats, and it fails the run if the engine does. The engine may never
-  hold more credits than its initial grant (host 4/12 posted, 4 non-posted, 4/12 completion; fabric
-  4/16, 4, 4/16 and 4 flush), and after traffic drains each partner must hold exactly that grant.
+  for its header and all its data beats, and it fails the run if the engine does. A partner may never
+  hold more credits than the engine's initial grant in the interface's credit table, and after traffic
+  drains it must hold exactly that grant.
 - Partners grant their own initial credits when the engine's link-up rises, at most two a cycle on a
   host port and one on the fabric, and return credits as they consume TLPs. Tests can hold the return
   of any class.
@@ -77,6 +77,11 @@ configuration VDMs, and translates each TLP when it enters the engine.
   is the count in ``FAILOVER_DONE``. The first replayed write must lie between the retire pointer
   computed from completions that reached the engine at least 150 cycles before the trigger and the one
   computed from every completion, and no traffic of the standby host may fall between replayed writes.
+  The lower bound counts a host read only when no other host read to its destination was open, because
+  the engine keeps one covering value per destination. ``FAILOVER_DONE`` may overtake the last replayed
+  writes, so the check waits for them.
+- Zero-length reads from the fabric must get an SC completion even for a host in reset or out of
+  service.
 - Failover: each read of the failed host still open on the fabric at ``FAILOVER_DONE`` must be named
   once in a ``READ_LOST`` message, its completions must reach no host, and the failed host gets no
   credits until ``RESTORE``.

@@ -297,9 +297,14 @@ class Engine:
         self.log_dest = []
         self.wp = 0
         self.covered = {}
+        self.newest = {}
         self.retire_pointer = 0
 
     def log_write(self, tlp, dest):
+        """A write to a fully covered destination moves its covered value up to the write itself."""
+        if self.newest.get(dest, -1) < self.covered.get(dest, 0):
+            self.covered[dest] = self.wp
+        self.newest[dest] = self.wp
         self.log.append(tlp)
         self.log_dest.append(dest)
         self.wp += 1
@@ -310,11 +315,8 @@ class Engine:
         self.retire_pointer = max(self.retire_pointer, self.retire())
 
     def retire(self):
-        newest = {}
-        for seq, dest in enumerate(self.log_dest):
-            newest[dest] = seq
         value = self.wp
-        for dest, seq in newest.items():
+        for dest, seq in self.newest.items():
             cover = self.covered.get(dest, 0)
             if seq >= cover:
                 value = min(value, cover)
@@ -603,7 +605,10 @@ def self_test():
     assert e.retire() == 0
     e.flush_completed(1, 1, SC)
     assert e.retire() == 2
+
+    # a write to a covered destination starts its covered value at itself; a failed flush covers nothing
     e.log_write(request(MWR, 1, 0, 0, 0x300, [3]), 1)
+    assert e.covered[1] == 2 and e.retire() == 2
     e.flush_completed(1, 3, UR)
     assert e.retire() == 2
     replay = e.failover(0)

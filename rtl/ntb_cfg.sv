@@ -56,6 +56,7 @@ module ntb_cfg
   output logic [1:0][WINDOWS-1:0][63:18] ingress_base,
 
   output logic core_up,
+  output logic link_up,                    // core_up again, in a flop that drives only the port
   output logic quiet,
 
   // table writes through the secondary ports
@@ -108,6 +109,7 @@ module ntb_cfg
       sweep_addr <= '0;
       sweep_done <= '0;
       core_up <= 1'b0;
+      link_up <= 1'b0;
       quiet_count <= '0;
     end else begin
       if (sweep_step) begin
@@ -116,6 +118,7 @@ module ntb_cfg
         if (sweep_addr == 8'd255) begin
           sweeping <= 1'b0;
           core_up <= 1'b1;
+          link_up <= 1'b1;
         end
       end else if (sweeping) begin
         sweep_done <= sweep_done | macro_ack;

@@ -31,8 +31,9 @@ module ntb_cpl_router
   logic tracked;
 
   assign tracked = lookup_tag < 10'(FABRIC_TAGS - FLUSH_TAGS);
-  assign lookup_issue = lookup_want && !(tracked && write_busy[lookup_tag[0]]);
-  assign tracker_valid = lookup_issue && tracked;
+  // Tags the tracker does not hold are read all the same, and their result is not live.
+  assign lookup_issue = lookup_want && !write_busy[lookup_tag[0]];
+  assign tracker_valid = lookup_issue;
   assign tracker_tag = lookup_tag[8:0];
   assign avoid_valid = lookup_want && tracked;
   assign avoid_bank = lookup_tag[0];

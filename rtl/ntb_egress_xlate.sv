@@ -31,6 +31,7 @@ module ntb_egress_xlate
   output logic [1:0] rid_write_ack,
 
   // ingress tag table of this side
+  output logic tag_lookup_soon,
   output logic tag_lookup,
   output logic [5:0] tag_index,
   input  logic tag_open,
@@ -70,14 +71,14 @@ module ntb_egress_xlate
   output logic busy
 );
 
-  localparam int STREAM_DEPTH = 6;
+  localparam int STREAM_DEPTH = 5;
   localparam int READ_DEPTH = 4;
 
   // ACCEPT
-  logic [2:0] stage_valid;
-  logic [2:0] stage_read;
-  logic s4_valid;
-  logic s4_read;
+  logic [1:0] stage_valid;
+  logic [1:0] stage_read;
+  logic s3_valid;
+  logic s3_read;
   logic [2:0] inflight;
   logic [2:0] inflight_reads;
   logic [3:0] stream_count;
@@ -91,12 +92,12 @@ module ntb_egress_xlate
   always_comb begin
     inflight = '0;
     inflight_reads = '0;
-    for (int s = 0; s < 3; s++) begin
+    for (int s = 0; s < 2; s++) begin
       inflight = inflight + 3'(stage_valid[s]);
       inflight_reads = inflight_reads + 3'(stage_read[s]);
     end
-    inflight = inflight + 3'(s4_valid);
-    inflight_reads = inflight_reads + 3'(s4_read);
+    inflight = inflight + 3'(s3_valid);
+    inflight_reads = inflight_reads + 3'(s3_read);
   end
 
   // A table write that has waited 16 cycles gets a free lookup slot: no header enters for one cycle.
@@ -121,18 +122,27 @@ module ntb_egress_xlate
     end
   end
 
-  // S1: WINDOW COMPARE
+  // S1: WINDOW COMPARE AND LOWEST MATCHING WINDOW
   logic s1_sop;
   logic s1_eop;
   logic s1_nullify;
   logic [BEAT_BITS-1:0] s1_data;
-  logic [WINDOWS-1:0] s1_hit;
+  logic s1_hit;
+  logic [2:0] s1_window;
+  logic [5:0] s1_size;
   logic [WINDOWS-1:0] compare_hit;
+  logic [2:0] first_window;
 
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
       compare_hit[w] = window_hit(egr_data[H_ADDR_LSB +: 64], window_enable[w], window_match_mask(window_size[w]),
                                   window_base[w]);
+    end
+    first_window = '0;
+    for (int w = WINDOWS - 1; w >= 0; w--) begin
+      if (compare_hit[w]) begin
+        first_window = 3'(w);
+      end
     end
   end
 
@@ -142,7 +152,7 @@ module ntb_egress_xlate
       stage_read[0] <= 1'b0;
     end else begin
       stage_valid[0] <= accept;
-      stage_read[0] <= accept && egr_sop && egr_data[2:0] == TYPE_MRD;
+      stage_read[0] <= accept && read_header;
     end
   end
 
@@ -151,27 +161,36 @@ module ntb_egress_xlate
     s1_eop <= egr_eop;
     s1_nullify <= egr_nullify;
     s1_data <= egr_data;
-    s1_hit <= compare_hit;
+    s1_hit <= compare_hit != '0;
+    s1_window <= first_window;
+    s1_size <= window_clamp(window_size[first_window]);
   end
 
-  // S2: LOWEST MATCHING WINDOW
+  // S2: TABLE READ
+  // The macros take their request from the S1 registers, and their data is registered into S3.
   logic s2_sop;
   logic s2_eop;
   logic s2_nullify;
   logic [BEAT_BITS-1:0] s2_data;
   logic s2_hit;
-  logic [2:0] s2_window;
-  logic [5:0] s2_size;
-  logic [2:0] first_window;
+  logic [40:12] s2_keep;
+  logic lut_req;
+  logic [1:0] lut_macro;
+  logic [7:0] lut_addr;
+  logic rid_req;
+  logic [1:0] lut_macro_last;
+  logic rid_image_last;
+  logic s1_request;
+  logic [2:0] s1_type;
+  logic [63:12] keep_next;
 
-  always_comb begin
-    first_window = '0;
-    for (int w = WINDOWS - 1; w >= 0; w--) begin
-      if (s1_hit[w]) begin
-        first_window = 3'(w);
-      end
-    end
-  end
+  assign s1_type = s1_data[H_TYPE_LSB +: 3];
+  assign s1_request = stage_valid[0] && s1_sop && (s1_type == TYPE_MWR || s1_type == TYPE_MRD);
+  assign lut_req = s1_request && s1_hit;
+  assign lut_macro = {image, s1_window[2]};
+  assign lut_addr = {s1_window[1:0], window_segment(s1_data[H_ADDR_LSB +: 64], s1_size)};
+  assign rid_req = s1_request;
+  assign keep_next = window_keep(s1_size);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,44 +207,39 @@ module ntb_egress_xlate
     s2_eop <= s1_eop;
     s2_nullify <= s1_nullify;
     s2_data <= s1_data;
-    s2_hit <= s1_hit != '0;
-    s2_window <= first_window;
-    s2_size <= window_clamp(window_size[first_window]);
+    s2_hit <= s1_hit;
+    s2_keep <= keep_next[40:12];
+    lut_macro_last <= lut_macro;
+    rid_image_last <= image;
   end
 
-  // S3: TABLE READ
-  // The macros take their request from the S2 registers, and their data is registered into S4.
+  assign tag_lookup_soon = stage_valid[0];
+  assign tag_lookup = stage_valid[1] && s2_sop
+                      && (s2_data[H_TYPE_LSB +: 3] == TYPE_CPL || s2_data[H_TYPE_LSB +: 3] == TYPE_CPLD);
+  assign tag_index = s2_data[H_TAG_LSB +: 6];
+
+  // S3: TABLE DATA
   logic s3_sop;
   logic s3_eop;
   logic s3_nullify;
   logic [BEAT_BITS-1:0] s3_data;
   logic s3_hit;
   logic [40:12] s3_keep;
-  logic lut_req;
-  logic [1:0] lut_macro;
-  logic [7:0] lut_addr;
-  logic rid_req;
-  logic [1:0] lut_macro_last;
-  logic rid_image_last;
-  logic s2_request;
-  logic [2:0] s2_type;
-  logic [63:12] keep_next;
-
-  assign s2_type = s2_data[H_TYPE_LSB +: 3];
-  assign s2_request = stage_valid[1] && s2_sop && (s2_type == TYPE_MWR || s2_type == TYPE_MRD);
-  assign lut_req = s2_request && s2_hit;
-  assign lut_macro = {image, s2_window[2]};
-  assign lut_addr = {s2_window[1:0], window_segment(s2_data[H_ADDR_LSB +: 64], s2_size)};
-  assign rid_req = s2_request;
-  assign keep_next = window_keep(s2_size);
+  logic [63:0] s3_lut;
+  logic [31:0] s3_rid;
+  logic s3_tag_open;
+  logic [15:0] s3_tag_rid;
+  logic [9:0] s3_tag_tag;
+  logic [63:0] lut_read [4];
+  logic [31:0] rid_read [2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid[2] <= 1'b0;
-      stage_read[2] <= 1'b0;
+      s3_valid <= 1'b0;
+      s3_read <= 1'b0;
     end else begin
-      stage_valid[2] <= stage_valid[1];
-      stage_read[2] <= stage_read[1];
+      s3_valid <= stage_valid[1];
+      s3_read <= stage_read[1];
     end
   end
 
@@ -235,81 +249,41 @@ module ntb_egress_xlate
     s3_nullify <= s2_nullify;
     s3_data <= s2_data;
     s3_hit <= s2_hit;
-    s3_keep <= keep_next[40:12];
-    lut_macro_last <= lut_macro;
-    rid_image_last <= image;
-  end
-
-  assign tag_lookup = stage_valid[2] && s3_sop
-                      && (s3_data[H_TYPE_LSB +: 3] == TYPE_CPL || s3_data[H_TYPE_LSB +: 3] == TYPE_CPLD);
-  assign tag_index = s3_data[H_TAG_LSB +: 6];
-
-  // S4: TABLE DATA
-  logic s4_sop;
-  logic s4_eop;
-  logic s4_nullify;
-  logic [BEAT_BITS-1:0] s4_data;
-  logic s4_hit;
-  logic [40:12] s4_keep;
-  logic [63:0] s4_lut;
-  logic [31:0] s4_rid;
-  logic s4_tag_open;
-  logic [15:0] s4_tag_rid;
-  logic [9:0] s4_tag_tag;
-  logic [63:0] lut_read [4];
-  logic [31:0] rid_read [2];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      s4_valid <= 1'b0;
-      s4_read <= 1'b0;
-    end else begin
-      s4_valid <= stage_valid[2];
-      s4_read <= stage_read[2];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    s4_sop <= s3_sop;
-    s4_eop <= s3_eop;
-    s4_nullify <= s3_nullify;
-    s4_data <= s3_data;
-    s4_hit <= s3_hit;
-    s4_keep <= s3_keep;
-    s4_lut <= lut_read[lut_macro_last];
-    s4_rid <= rid_read[rid_image_last];
-    s4_tag_open <= tag_open && s3_data[H_TAG_LSB + 6 +: 4] == 4'd0;
-    s4_tag_rid <= tag_rid;
-    s4_tag_tag <= tag_tag;
+    s3_keep <= s2_keep;
+    s3_lut <= lut_read[lut_macro_last];
+    s3_rid <= rid_read[rid_image_last];
+    s3_tag_open <= tag_open && s2_data[H_TAG_LSB + 6 +: 4] == 4'd0;
+    s3_tag_rid <= tag_rid;
+    s3_tag_tag <= tag_tag;
   end
 
   // REWRITE AND ROUTE
-  logic [2:0] s4_type;
-  logic [6:0] s4_len;
+  logic [2:0] s3_type;
+  logic [6:0] s3_len;
   logic translated;
   logic [63:0] translated_address;
   logic [HDR_BITS-1:0] rewritten;
   logic [HDR_BITS-1:0] restored;
   logic final_completion;
-  assign s4_type = s4_data[H_TYPE_LSB +: 3];
-  assign s4_len = s4_data[H_LEN_LSB +: 7];
-  assign translated = s4_hit && s4_lut[0] && s4_rid[16];
-  assign translated_address = {s4_lut[63:41], (s4_data[104:76] & s4_keep) | (s4_lut[40:12] & ~s4_keep),
-                               s4_data[75:64]};
+  assign s3_type = s3_data[H_TYPE_LSB +: 3];
+  assign s3_len = s3_data[H_LEN_LSB +: 7];
+  assign translated = s3_hit && s3_lut[0] && s3_rid[16];
+  assign translated_address = {s3_lut[63:41], (s3_data[104:76] & s3_keep) | (s3_lut[40:12] & ~s3_keep),
+                               s3_data[75:64]};
 
   always_comb begin
-    rewritten = s4_data[127:0];
-    rewritten[H_RID_LSB +: 16] = s4_rid[15:0];
+    rewritten = s3_data[127:0];
+    rewritten[H_RID_LSB +: 16] = s3_rid[15:0];
     rewritten[H_ADDR_LSB +: 64] = translated_address;
 
-    restored = s4_data[127:0];
-    restored[H_RID_LSB +: 16] = s4_tag_rid;
-    restored[H_TAG_LSB +: 10] = s4_tag_tag;
+    restored = s3_data[127:0];
+    restored[H_RID_LSB +: 16] = s3_tag_rid;
+    restored[H_TAG_LSB +: 10] = s3_tag_tag;
     restored[H_CID_LSB +: 16] = eng_rid;
   end
 
   // A completion is final when it has no data or returns the last bytes.
-  assign final_completion = s4_type == TYPE_CPL || (s4_data[H_BYTE_COUNT_LSB +: 12] <= {3'b0, s4_len, 2'b00});
+  assign final_completion = s3_type == TYPE_CPL || (s3_data[H_BYTE_COUNT_LSB +: 12] <= {3'b0, s3_len, 2'b00});
 
   // TLP STATE ACROSS PAYLOAD BEATS
   // A TLP whose payload does not match its length is ended nullified and counted, and the rest of it is
@@ -348,29 +322,29 @@ module ntb_egress_xlate
     push_read = 1'b0;
     push_failed = 1'b0;
     out_sop = 1'b0;
-    out_eop = s4_eop;
-    out_nullify = s4_nullify;
-    out_data = s4_data;
-    out_posted = s4_type == TYPE_MWR;
-    out_beats = data_beats(s4_len);
-    out_dest = s4_lut[4:1];
+    out_eop = s3_eop;
+    out_nullify = s3_nullify;
+    out_data = s3_data;
+    out_posted = s3_type == TYPE_MWR;
+    out_beats = data_beats(s3_len);
+    out_dest = s3_lut[4:1];
     drop_now = 1'b0;
     release_now = 1'b0;
     header_ok = 1'b0;
     next_forwarding = forwarding;
     next_drop_pending = drop_pending;
 
-    if (s4_valid && s4_sop) begin
+    if (s3_valid && s3_sop) begin
       out_sop = 1'b1;
       next_forwarding = 1'b0;
       next_drop_pending = 1'b0;
-      case (s4_type)
+      case (s3_type)
         TYPE_MWR: begin
-          header_ok = translated && s4_len != 7'd0 && s4_len <= 7'd64;
+          header_ok = translated && s3_len != 7'd0 && s3_len <= 7'd64;
           out_data = {128'b0, rewritten};
         end
         TYPE_CPL, TYPE_CPLD: begin
-          header_ok = s4_tag_open && s4_len <= 7'd64;
+          header_ok = s3_tag_open && s3_len <= 7'd64;
           out_data = {128'b0, restored};
         end
         default: begin
@@ -378,37 +352,37 @@ module ntb_egress_xlate
         end
       endcase
 
-      if (s4_type == TYPE_MRD && s4_eop) begin
+      if (s3_type == TYPE_MRD && s3_eop) begin
         // a nullified read is dropped silently
-        push_read = !s4_nullify && translated;
-        push_failed = !s4_nullify && !translated;
+        push_read = !s3_nullify && translated;
+        push_failed = !s3_nullify && !translated;
       end else if (header_ok) begin
         push_stream = 1'b1;
         if (out_beats == 4'd0) begin
-          if (!s4_eop) begin
+          if (!s3_eop) begin
             out_eop = 1'b1;
             out_nullify = 1'b1;
             drop_now = 1'b1;
           end
-          release_now = !out_posted && s4_eop && !s4_nullify && final_completion;
-        end else if (s4_eop) begin
+          release_now = !out_posted && s3_eop && !s3_nullify && final_completion;
+        end else if (s3_eop) begin
           out_nullify = 1'b1;
-          drop_now = !s4_nullify;
+          drop_now = !s3_nullify;
         end else begin
           next_forwarding = 1'b1;
         end
-      end else if (s4_eop) begin
-        drop_now = !s4_nullify;
+      end else if (s3_eop) begin
+        drop_now = !s3_nullify;
       end else begin
         next_drop_pending = 1'b1;
       end
-    end else if (s4_valid && open_tlp) begin
+    end else if (s3_valid && open_tlp) begin
       if (forwarding) begin
         push_stream = 1'b1;
-        if (s4_eop && !last_expected) begin
+        if (s3_eop && !last_expected) begin
           out_nullify = 1'b1;
-          drop_now = !s4_nullify;
-        end else if (!s4_eop && last_expected) begin
+          drop_now = !s3_nullify;
+        end else if (!s3_eop && last_expected) begin
           out_eop = 1'b1;
           out_nullify = 1'b1;
           drop_now = 1'b1;
@@ -416,9 +390,9 @@ module ntb_egress_xlate
         if (out_eop) begin
           next_forwarding = 1'b0;
         end
-        release_now = completion_open && completion_final && s4_eop && last_expected && !s4_nullify;
-      end else if (s4_eop) begin
-        drop_now = drop_pending && !s4_nullify;
+        release_now = completion_open && completion_final && s3_eop && last_expected && !s3_nullify;
+      end else if (s3_eop) begin
+        drop_now = drop_pending && !s3_nullify;
         next_drop_pending = 1'b0;
       end
     end
@@ -436,18 +410,18 @@ module ntb_egress_xlate
       completion_open <= 1'b0;
       completion_final <= 1'b0;
       completion_tag <= '0;
-    end else if (s4_valid) begin
+    end else if (s3_valid) begin
       forwarding <= next_forwarding;
       drop_pending <= next_drop_pending;
-      if (s4_sop) begin
-        open_tlp <= !s4_eop;
+      if (s3_sop) begin
+        open_tlp <= !s3_eop;
         expected_beats <= out_beats;
         seen_beats <= '0;
         completion_open <= !out_posted && header_ok;
         completion_final <= final_completion;
-        completion_tag <= s4_data[H_TAG_LSB +: 6];
+        completion_tag <= s3_data[H_TAG_LSB +: 6];
       end else if (open_tlp) begin
-        open_tlp <= !s4_eop;
+        open_tlp <= !s3_eop;
         if (seen_beats != 4'hf) begin
           seen_beats <= seen_beats + 4'd1;
         end
@@ -456,8 +430,19 @@ module ntb_egress_xlate
   end
 
   assign drop = drop_now;
-  assign tag_release = release_now;
-  assign tag_release_index = s4_sop ? s4_data[H_TAG_LSB +: 6] : completion_tag;
+
+  // The final host completion frees its ingress tag a cycle later, from registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_release <= 1'b0;
+    end else begin
+      tag_release <= release_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    tag_release_index <= s3_sop ? s3_data[H_TAG_LSB +: 6] : completion_tag;
+  end
 
   // STREAM QUEUE
   // The fields that the merge grant looks at come from a head register, the beat from the store.
@@ -522,13 +507,13 @@ module ntb_egress_xlate
 
   always_comb begin
     new_control.failed = push_failed;
-    new_control.flush = s4_len == 7'd0;
-    new_control.dest = s4_lut[4:1];
-    new_read.host_rid = s4_data[H_RID_LSB +: 16];
-    new_read.host_tag = s4_data[H_TAG_LSB +: 10];
-    new_read.rid = s4_rid[15:0];
-    new_read.len = s4_len;
-    new_read.be = s4_data[H_FIRST_BE_LSB +: 8];
+    new_control.flush = s3_len == 7'd0;
+    new_control.dest = s3_lut[4:1];
+    new_read.host_rid = s3_data[H_RID_LSB +: 16];
+    new_read.host_tag = s3_data[H_TAG_LSB +: 10];
+    new_read.rid = s3_rid[15:0];
+    new_read.len = s3_len;
+    new_read.be = s3_data[H_FIRST_BE_LSB +: 8];
     new_read.address = translated_address[63:2];
   end
 
@@ -631,7 +616,7 @@ module ntb_egress_xlate
     ur_header[H_CID_LSB +: 16] = eng_rid;
   end
 
-  assign busy = (stage_valid != '0) || s4_valid || open_tlp || stream_valid || read_valid || ur_valid;
+  assign busy = (stage_valid != '0) || s3_valid || open_tlp || stream_valid || read_valid || ur_valid;
 
   // TABLE MACROS
   generate
@@ -658,7 +643,7 @@ module ntb_egress_xlate
         .rst_n(rst_table_n),
         .pri_req(rid_req && image == 1'(m)),
         .pri_we(1'b0),
-        .pri_addr(s2_data[H_RID_LSB +: 8]),
+        .pri_addr(s1_data[H_RID_LSB +: 8]),
         .pri_wdata(32'd0),
         .sec_req(rid_write_req[m]),
         .sec_addr(write_addr),

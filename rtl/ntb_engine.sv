@@ -151,7 +151,6 @@ module ntb_engine
   logic [1:0] link_up_core;
   logic [1:0] side_down;
 
-  assign fab_link_up = core_up;
   assign side_down = ~link_up_core | ~in_service;
 
   // configuration values
@@ -328,6 +327,7 @@ module ntb_engine
   logic [1:0] egress_ur_pop;
   logic [1:0] egress_drop;
   logic [1:0] egress_busy;
+  logic [1:0] tag_lookup_soon;
   logic [1:0] tag_lookup;
   logic [1:0][5:0] tag_lookup_index;
   logic [1:0] tag_lookup_open;
@@ -359,6 +359,7 @@ module ntb_engine
       .write_data(table_data),
       .lut_write_ack(egress_lut_ack[x]),
       .rid_write_ack(rid_ack[x]),
+      .tag_lookup_soon(tag_lookup_soon[x]),
       .tag_lookup(tag_lookup[x]),
       .tag_index(tag_lookup_index[x]),
       .tag_open(tag_lookup_open[x]),
@@ -887,6 +888,7 @@ module ntb_engine
       .alloc_index(tag_alloc_index[x]),
       .alloc_rid(tag_alloc_rid[x]),
       .alloc_tag(tag_alloc_tag[x]),
+      .lookup_soon(tag_lookup_soon[x]),
       .lookup_valid(tag_lookup[x]),
       .lookup_index(tag_lookup_index[x]),
       .lookup_open(tag_lookup_open[x]),
@@ -972,6 +974,7 @@ module ntb_engine
     .ingress_size(ingress_size),
     .ingress_base(ingress_base),
     .core_up(core_up),
+    .link_up(fab_link_up),
     .quiet(quiet),
     .table_addr(table_addr),
     .table_data(table_data),

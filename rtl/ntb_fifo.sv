@@ -18,8 +18,8 @@ module ntb_fifo #(
   output logic [COUNT_BITS-1:0] count
 );
 
-  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer, input int size);
-    if (pointer == POINTER_BITS'(size - 1)) begin
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    if (pointer == POINTER_BITS'(DEPTH - 1)) begin
       return '0;
     end
     return pointer + 1'b1;
@@ -30,10 +30,18 @@ module ntb_fifo #(
 
       // The head register is the first entry, and the others wait in a small plain memory behind it.
       localparam int STORE = DEPTH - 1;
+      localparam int STORE_BITS = (STORE > 1) ? $clog2(STORE) : 1;
 
       logic [WIDTH-1:0] memory [STORE];
-      logic [POINTER_BITS-1:0] read_pointer;
-      logic [POINTER_BITS-1:0] write_pointer;
+      logic [STORE_BITS-1:0] read_pointer;
+      logic [STORE_BITS-1:0] write_pointer;
+
+      function automatic logic [STORE_BITS-1:0] store_next(input logic [STORE_BITS-1:0] pointer);
+        if (pointer == STORE_BITS'(STORE - 1)) begin
+          return '0;
+        end
+        return pointer + 1'b1;
+      endfunction
       logic [COUNT_BITS-1:0] stored;
       logic take;
       logic refill;
@@ -54,10 +62,10 @@ module ntb_fifo #(
             head_valid <= refill || push;
           end
           if (refill) begin
-            read_pointer <= advance(read_pointer, STORE);
+            read_pointer <= store_next(read_pointer);
           end
           if (push_store) begin
-            write_pointer <= advance(write_pointer, STORE);
+            write_pointer <= store_next(write_pointer);
           end
           stored <= stored + COUNT_BITS'(push_store) - COUNT_BITS'(refill);
         end
@@ -89,10 +97,10 @@ module ntb_fifo #(
           head_valid <= 1'b0;
         end else begin
           if (pop) begin
-            read_pointer <= advance(read_pointer, DEPTH);
+            read_pointer <= advance(read_pointer);
           end
           if (push) begin
-            write_pointer <= advance(write_pointer, DEPTH);
+            write_pointer <= advance(write_pointer);
           end
           count <= count + COUNT_BITS'(push) - COUNT_BITS'(pop);
           head_valid <= (count + COUNT_BITS'(push) - COUNT_BITS'(pop)) != '0;

@@ -367,7 +367,7 @@ module ntb_ingress_rx
   logic [3:0] fl_present;
   logic [3:0] fl_done;
   logic [FL_RAW_BITS-1:0] fl_raw;
-  logic [IN_RESULT_BITS-1:0] fl_result;
+  logic [1:0] fl_result;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
@@ -409,10 +409,8 @@ module ntb_ingress_rx
     .write_index(result_index),
     .write_data(result[1:0]),
     .read_index(fl_read_pointer),
-    .read_data(fl_result[1:0])
+    .read_data(fl_result)
   );
-
-  assign fl_result[IN_RESULT_BITS-1:2] = '0;
 
   logic [3:0] fl_ordered;
   logic [STAMP_BITS-1:0] fl_stamp [4];

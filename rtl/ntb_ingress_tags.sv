@@ -12,7 +12,8 @@ module ntb_ingress_tags (
   input  logic [15:0] alloc_rid,
   input  logic [9:0] alloc_tag,
 
-  // completions from the host
+  // completions from the host, and a header one stage before the lookup
+  input  logic lookup_soon,
   input  logic lookup_valid,
   input  logic [5:0] lookup_index,
   output logic lookup_open,
@@ -40,14 +41,29 @@ module ntb_ingress_tags (
   logic alloc_last;
   logic send_last;
   logic send;
+  logic walk_claim;
   logic walk_read;
+  logic [5:0] walk_index;
   logic [5:0] read_index;
   logic [5:0] ur_index;
 
-  // The walk reads through the lookup port in cycles without a host completion.
-  assign walk_read = owed_valid && !send_last && !ur_valid && !lookup_valid;
-  assign read_index = walk_read ? owed_index : lookup_index;
+  // The walk reads through the lookup port. It claims the port a cycle ahead, when no header is one stage
+  // before the lookup, so the read never meets a host completion.
+  assign walk_claim = owed_valid && !walk_read && !ur_valid && !send && !send_last && !lookup_soon;
+  assign read_index = walk_read ? walk_index : lookup_index;
   assign send = ur_valid && ur_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_read <= 1'b0;
+    end else begin
+      walk_read <= walk_claim;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_index <= owed_index;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -82,7 +98,7 @@ module ntb_ingress_tags (
 
   always_ff @(posedge clk) begin
     if (walk_read) begin
-      ur_index <= owed_index;
+      ur_index <= walk_index;
       ur_rid <= entry[15:0];
       ur_tag <= entry[25:16];
     end
@@ -137,5 +153,13 @@ module ntb_ingress_tags (
   assign lookup_open = open[lookup_index] && !owed[lookup_index];
   assign lookup_rid = entry[15:0];
   assign lookup_tag = entry[25:16];
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(walk_read && lookup_valid))
+        else $error("ntb_ingress_tags: walk read in a cycle with a host completion");
+    end
+  end
 
 endmodule

@@ -37,35 +37,43 @@ module ntb_ingress_xlate
   output logic [1:0] doorbell_write_ack
 );
 
-  // Stages: I1 compare, I2 priority, I3 table read, I4 table data and result.
-  logic [3:0] stage_valid;
-  logic [1:0] stage_class [4];
-  logic [1:0] stage_index [4];
-  logic [3:0] stage_message;
+  // Stages: I1 compare and priority, I2 table read, I3 table data and result.
+  logic [2:0] stage_valid;
+  logic [1:0] stage_class [3];
+  logic [1:0] stage_index [3];
+  logic [2:0] stage_message;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[2:0], xlate_valid};
+      stage_valid <= {stage_valid[1:0], xlate_valid};
     end
   end
 
   always_ff @(posedge clk) begin
     stage_class[0] <= xlate_class;
     stage_index[0] <= xlate_index;
-    stage_message <= {stage_message[2:0], xlate_message};
-    for (int s = 1; s < 4; s++) begin
+    stage_message <= {stage_message[1:0], xlate_message};
+    for (int s = 1; s < 3; s++) begin
       stage_class[s] <= stage_class[s - 1];
       stage_index[s] <= stage_index[s - 1];
     end
   end
 
-  // I1: COMPARE
-  // Bits above 40 are replaced by the table, so only the low address goes past the priority stage.
+  // I1: COMPARE, SIDE A WINDOWS FIRST, THEN SIDE B
+  // Bits above 40 are replaced by the table, so only the low address goes past this stage. The winning
+  // window's size and doorbell bit are looked up from the registered choice.
   logic [47:0] i1_address;
-  logic [1:0][WINDOWS-1:0] i1_hit;
+  logic i1_hit;
+  logic i1_side;
+  logic [2:0] i1_window;
+  logic [5:0] i1_size;
+  logic i1_doorbell;
+  logic i1_target;
   logic [1:0][WINDOWS-1:0] compare_hit;
+  logic winner_side;
+  logic [2:0] winner;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
@@ -74,93 +82,77 @@ module ntb_ingress_xlate
                                        window_base[x][w]);
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    i1_address <= xlate_address[47:0];
-    i1_hit <= compare_hit;
-  end
-
-  // I2: SIDE A WINDOWS FIRST, THEN SIDE B
-  logic [47:0] i2_address;
-  logic i2_hit;
-  logic [2:0] i2_window;
-  logic [5:0] i2_size;
-  logic i2_doorbell;
-  logic i2_target;
-  logic winner_side;
-  logic [2:0] winner;
-
-  always_comb begin
-    winner_side = i1_hit[0] == '0;
+    winner_side = compare_hit[0] == '0;
     winner = '0;
     for (int w = WINDOWS - 1; w >= 0; w--) begin
-      if (i1_hit[winner_side][w]) begin
+      if (compare_hit[winner_side][w]) begin
         winner = 3'(w);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    i2_address <= i1_address;
-    i2_hit <= i1_hit != '0;
-    i2_window <= winner;
-    i2_size <= window_clamp(window_size[winner_side][winner]);
-    i2_doorbell <= window_doorbell[winner_side][winner];
-    i2_target <= window_doorbell[winner_side][winner] ? doorbell_target[winner_side] : winner_side;
+    i1_address <= xlate_address[47:0];
+    i1_hit <= compare_hit != '0;
+    i1_side <= winner_side;
+    i1_window <= winner;
   end
 
-  // I3: TABLE READ
-  // The macros take their request from the I2 registers, and their data is registered into I4.
+  assign i1_size = window_clamp(window_size[i1_side][i1_window]);
+  assign i1_doorbell = window_doorbell[i1_side][i1_window];
+  assign i1_target = i1_doorbell ? doorbell_target[i1_side] : i1_side;
+
+  // I2: TABLE READ
+  // The macros take their request from the I1 registers, and their data is registered into I3.
+  logic [40:0] i2_address;
+  logic i2_hit;
+  logic i2_doorbell;
+  logic i2_target;
+  logic [40:12] i2_keep;
+  logic [1:0] i2_lut_macro;
+  logic lut_req;
+  logic [1:0] lut_macro;
+  logic [7:0] lut_addr;
+  logic doorbell_req;
+  logic i1_request;
+  logic [63:12] keep_next;
+
+  assign i1_request = stage_valid[0] && i1_hit && !stage_message[0]
+                      && (stage_class[0] == CLASS_P || stage_class[0] == CLASS_NP);
+  assign lut_req = i1_request && !i1_doorbell;
+  assign doorbell_req = i1_request && i1_doorbell && stage_class[0] == CLASS_P;
+  assign lut_macro = {image[i1_target], i1_window[2]};
+  assign lut_addr = {i1_window[1:0], window_segment({16'b0, i1_address}, i1_size)};
+  assign keep_next = window_keep(i1_size);
+
+  always_ff @(posedge clk) begin
+    i2_address <= i1_address[40:0];
+    i2_hit <= i1_hit;
+    i2_doorbell <= i1_doorbell;
+    i2_target <= i1_target;
+    i2_keep <= keep_next[40:12];
+    i2_lut_macro <= lut_macro;
+  end
+
+  // I3: TABLE DATA
   logic [40:0] i3_address;
   logic i3_hit;
   logic i3_doorbell;
   logic i3_target;
   logic [40:12] i3_keep;
-  logic [1:0] i3_lut_macro;
-  logic lut_req;
-  logic [1:0] lut_macro;
-  logic [7:0] lut_addr;
-  logic doorbell_req;
-  logic i2_request;
-  logic [63:12] keep_next;
-
-  assign i2_request = stage_valid[1] && i2_hit && !stage_message[1]
-                      && (stage_class[1] == CLASS_P || stage_class[1] == CLASS_NP);
-  assign lut_req = i2_request && !i2_doorbell;
-  assign doorbell_req = i2_request && i2_doorbell && stage_class[1] == CLASS_P;
-  assign lut_macro = {image[i2_target], i2_window[2]};
-  assign lut_addr = {i2_window[1:0], window_segment({16'b0, i2_address}, i2_size)};
-  assign keep_next = window_keep(i2_size);
-
-  always_ff @(posedge clk) begin
-    i3_address <= i2_address[40:0];
-    i3_hit <= i2_hit;
-    i3_doorbell <= i2_doorbell;
-    i3_target <= i2_target;
-    i3_keep <= keep_next[40:12];
-    i3_lut_macro <= lut_macro;
-  end
-
-  // I4: TABLE DATA
-  logic [40:0] i4_address;
-  logic i4_hit;
-  logic i4_doorbell;
-  logic i4_target;
-  logic [40:12] i4_keep;
-  logic [63:0] i4_lut;
-  logic [27:0] i4_entry;
+  logic [63:0] i3_lut;
+  logic [27:0] i3_entry;
   logic [63:0] lut_read [2][4];
   logic [27:0] doorbell_read [2];
 
   always_ff @(posedge clk) begin
-    i4_address <= i3_address;
-    i4_hit <= i3_hit;
-    i4_doorbell <= i3_doorbell;
-    i4_target <= i3_target;
-    i4_keep <= i3_keep;
-    i4_lut <= lut_read[i3_target][i3_lut_macro];
-    i4_entry <= doorbell_read[i3_target];
+    i3_address <= i2_address;
+    i3_hit <= i2_hit;
+    i3_doorbell <= i2_doorbell;
+    i3_target <= i2_target;
+    i3_keep <= i2_keep;
+    i3_lut <= lut_read[i2_target][i2_lut_macro];
+    i3_entry <= doorbell_read[i2_target];
   end
 
   // RESULT
@@ -168,23 +160,23 @@ module ntb_ingress_xlate
   logic [63:0] doorbell_address;
   logic forward;
 
-  assign lut_address = {i4_lut[63:41], (i4_address[40:12] & i4_keep) | (i4_lut[40:12] & ~i4_keep),
-                        i4_address[11:0]};
-  assign doorbell_address = doorbell_base[i4_target] + {35'b0, i4_entry[26:0], 2'b00};
+  assign lut_address = {i3_lut[63:41], (i3_address[40:12] & i3_keep) | (i3_lut[40:12] & ~i3_keep),
+                        i3_address[11:0]};
+  assign doorbell_address = doorbell_base[i3_target] + {35'b0, i3_entry[26:0], 2'b00};
 
   always_comb begin
     forward = 1'b0;
-    case (stage_class[3])
-      CLASS_P: forward = stage_message[3] || (i4_hit && (i4_doorbell ? i4_entry[27] : i4_lut[0]));
-      CLASS_NP: forward = i4_hit && !i4_doorbell && i4_lut[0];
-      default: forward = i4_hit;
+    case (stage_class[2])
+      CLASS_P: forward = stage_message[2] || (i3_hit && (i3_doorbell ? i3_entry[27] : i3_lut[0]));
+      CLASS_NP: forward = i3_hit && !i3_doorbell && i3_lut[0];
+      default: forward = i3_hit;
     endcase
   end
 
-  assign result_valid = stage_valid[3];
-  assign result_class = stage_class[3];
-  assign result_index = stage_index[3];
-  assign result = {(i4_doorbell ? doorbell_address[63:2] : lut_address[63:2]), forward, i4_target};
+  assign result_valid = stage_valid[2];
+  assign result_class = stage_class[2];
+  assign result_index = stage_index[2];
+  assign result = {(i3_doorbell ? doorbell_address[63:2] : lut_address[63:2]), forward, i3_target};
 
   // TABLE MACROS
   generate
@@ -193,7 +185,7 @@ module ntb_ingress_xlate
         ntb_sram_256x64 u_lut (
           .clk(clk),
           .rst_n(rst_table_n),
-          .pri_req(lut_req && i2_target == 1'(x) && lut_macro == 2'(m)),
+          .pri_req(lut_req && i1_target == 1'(x) && lut_macro == 2'(m)),
           .pri_we(1'b0),
           .pri_addr(lut_addr),
           .pri_wdata(64'd0),
@@ -209,9 +201,9 @@ module ntb_ingress_xlate
       ntb_sram_64x28 u_doorbell (
         .clk(clk),
         .rst_n(rst_table_n),
-        .pri_req(doorbell_req && i2_target == 1'(x)),
+        .pri_req(doorbell_req && i1_target == 1'(x)),
         .pri_we(1'b0),
-        .pri_addr(i2_address[7:2]),
+        .pri_addr(i1_address[7:2]),
         .pri_wdata(28'd0),
         .sec_req(doorbell_write_req[x]),
         .sec_addr(write_addr[5:0]),

@@ -215,6 +215,10 @@ module ntb_merge
     end
   end
 
+  // open TLP in the load stage
+  logic busy;
+  logic [2:0] current;
+
   // ELIGIBLE SOURCES
   // A source granted in the previous cycle still shows the granted TLP at its head, so it waits a cycle.
   logic [SOURCES-1:0] eligible;
@@ -254,8 +258,6 @@ module ntb_merge
   end
 
   // CONTINUATION OF THE OPEN TLP
-  logic busy;
-  logic [2:0] current;
   logic current_logged;
   logic continue_load;
   logic continue_eop;

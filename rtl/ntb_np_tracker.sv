@@ -104,12 +104,11 @@ module ntb_np_tracker
   end
 
   // FREE CANDIDATES
-  // Each bank hands out its tags in turn and steps over those still live, one per cycle.
+  // Each bank hands out its tags in turn. The pointer moves on with the registered allocation, and the merge
+  // leaves a bank alone for the two cycles until its candidate is withdrawn. A candidate is judged in the
+  // cycle after the pointer moves, and a live tag is stepped over, one per cycle.
   logic [1:0][7:0] pointer;
-  logic [1:0][7:0] pointer_after;
   logic [1:0] live_at_pointer;
-  logic [1:0] live_after;
-  logic [1:0] advance;
 
   function automatic logic [7:0] bank_next(input logic [7:0] entry);
     return (entry == 8'(BANK_ENTRIES - 1)) ? 8'd0 : entry + 8'd1;
@@ -118,24 +117,24 @@ module ntb_np_tracker
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       live_at_pointer[b] = live[{pointer[b], 1'(b)}];
-      live_after[b] = live[{pointer_after[b], 1'(b)}];
-      advance[b] = (alloc_valid && alloc_tag[0] == 1'(b)) || !free_valid[b];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= '0;
-      pointer_after <= {8'd1, 8'd1};
       free_valid <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        if (advance[b]) begin
-          pointer[b] <= pointer_after[b];
-          pointer_after[b] <= bank_next(pointer_after[b]);
-          free_valid[b] <= !live_after[b];
-        end else begin
-          free_valid[b] <= !live_at_pointer[b];
+        if (pending_valid && pending_tag[0] == 1'(b)) begin
+          pointer[b] <= bank_next(pointer[b]);
+          free_valid[b] <= 1'b0;
+        end else if (!free_valid[b]) begin
+          if (live_at_pointer[b]) begin
+            pointer[b] <= bank_next(pointer[b]);
+          end else begin
+            free_valid[b] <= 1'b1;
+          end
         end
       end
     end
@@ -300,11 +299,11 @@ module ntb_np_tracker
   assign lost_valid = walk_state == WALK_SEND;
 
   // MACROS
-  logic [8:0] lookup_tag_last;
+  logic lookup_bank_last;
   logic [1:0] write_ack;
 
   always_ff @(posedge clk) begin
-    lookup_tag_last <= lookup_tag;
+    lookup_bank_last <= lookup_tag[0];
   end
 
   generate
@@ -350,10 +349,19 @@ module ntb_np_tracker
 
   // LOOKUP RESULT
   // A read whose side still waits for its walk is dropped as if the walk had marked it.
-  assign lookup_data = read_data[lookup_tag_last[0]];
-  assign lookup_live = (lookup_tag_last < 9'(TAGS)) && live[lookup_tag_last];
+  // The flags of the looked-up tag are taken at the request, beside the macro read.
+  logic live_last;
+  logic drop_last;
+
+  always_ff @(posedge clk) begin
+    live_last <= (lookup_tag < 9'(TAGS)) && live[lookup_tag];
+    drop_last <= drop[lookup_tag];
+  end
+
+  assign lookup_data = read_data[lookup_bank_last];
+  assign lookup_live = live_last;
   assign lookup_side = lookup_data[63];
-  assign lookup_drop = drop[lookup_tag_last] || hold[lookup_data[63]];
+  assign lookup_drop = drop_last || hold[lookup_data[63]];
 
   // CHECKS
   always_ff @(posedge clk) begin
@@ -364,6 +372,8 @@ module ntb_np_tracker
         else $error("ntb_np_tracker: lookup in a bank being written");
       assert (!(alloc_valid && (!free_valid[alloc_tag[0]] || alloc_tag != free_tag[alloc_tag[0]])))
         else $error("ntb_np_tracker: allocation of a tag that was not offered");
+      assert (!(alloc_valid && pending_valid && alloc_tag[0] == pending_tag[0]))
+        else $error("ntb_np_tracker: allocation from a bank whose candidate is being withdrawn");
     end
   end
 

@@ -163,8 +163,7 @@ module ntb_replay_log
 
   logic round_valid;
 
-  // The retire pointer only moves forward.
-  assign retire = fetch_ready && fetch_index == 4'd0 && round_valid && precedes(retire_seq, best_seq);
+  assign retire = fetch_ready && fetch_index == 4'd0 && round_valid;
   assign retire_headers = best_seq - retire_seq;
 
   // the log start after a clear
@@ -385,31 +384,45 @@ module ntb_replay_log
     end
   end
 
-  // fetch, with the apply stage and a write committing now forwarded when they name the same destination
+  // The taken result is registered first. Then the state of its destination is fetched, with the apply stage
+  // and a write committing now forwarded when they name the same destination.
+  logic taken_valid;
+  logic [3:0] taken_dest;
+  seq_t taken_seq;
+  seq_t taken_data;
+
   always_ff @(posedge clk) begin
     if (!rst_n || log_clear) begin
+      taken_valid <= 1'b0;
       apply_valid <= 1'b0;
     end else begin
-      apply_valid <= fetch;
+      taken_valid <= fetch;
+      apply_valid <= taken_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    apply_dest <= fetch_dest;
-    apply_seq <= fetch_seq;
-    apply_data <= fetch_data;
-    apply_newest <= (commit && commit_dest == fetch_dest) ? write_seq : newest_seq[fetch_dest];
-    if (apply_takes && apply_dest == fetch_dest) begin
+    taken_dest <= fetch_dest;
+    taken_seq <= fetch_seq;
+    taken_data <= fetch_data;
+  end
+
+  always_ff @(posedge clk) begin
+    apply_dest <= taken_dest;
+    apply_seq <= taken_seq;
+    apply_data <= taken_data;
+    apply_newest <= (commit && commit_dest == taken_dest) ? write_seq : newest_seq[taken_dest];
+    if (apply_takes && apply_dest == taken_dest) begin
       apply_covered <= apply_seq;
       apply_uncovered <= !apply_clears;
     end else begin
-      apply_covered <= covered_seq[fetch_dest];
-      apply_uncovered <= uncovered[fetch_dest];
+      apply_covered <= covered_seq[taken_dest];
+      apply_uncovered <= uncovered[taken_dest];
     end
   end
 
   assign apply_in_range = !after(apply_seq, write_seq) && !after(retire_seq, apply_seq);
-  assign apply_takes = apply_valid && apply_in_range
+  assign apply_takes = apply_valid && apply_uncovered && apply_in_range
                        && after(apply_seq, apply_covered);
   assign apply_clears = after(apply_seq, apply_newest);
 
@@ -471,18 +484,11 @@ module ntb_replay_log
   end
 
   // DESTINATION REGISTERS
-  // Each destination's words sit behind their own clock gates. The covered value of a destination is the
-  // write pointer at the issue of its newest completed flush, or the log start. A destination without writes
-  // has its value raised to the retire pointer when the scan passes it, so that no value falls behind by
-  // more than half the number range.
-  logic refresh;
-  logic [3:0] refresh_dest;
-
+  // Each destination's words sit behind their own clock gates. A write to a destination that was covered
+  // moves its covered value up to the write itself.
   for (genvar d = 0; d < DESTINATIONS; d++) begin : g_dest
     logic newest_write;
     logic commit_cover;
-    logic covered_start;
-    logic covered_apply;
     logic covered_write;
     logic since_write;
     logic newest_clk;
@@ -494,9 +500,7 @@ module ntb_replay_log
 
     assign newest_write = commit && commit_dest == 4'(d);
     assign commit_cover = newest_write && !uncovered[d];
-    assign covered_start = !rst_n || log_clear;
-    assign covered_apply = apply_takes && apply_dest == 4'(d);
-    assign covered_write = covered_start || covered_apply || (refresh && refresh_dest == 4'(d));
+    assign covered_write = commit_cover || (apply_takes && apply_dest == 4'(d));
     assign since_write = commit_cover || (issue_done && issue_dest == 4'(d));
 
     ntb_clock_gate u_newest_gate (
@@ -525,15 +529,7 @@ module ntb_replay_log
     end
 
     always_ff @(posedge covered_clk) begin
-      if (!rst_n) begin
-        covered_word <= '0;
-      end else if (log_clear) begin
-        covered_word <= {clear_seq, clear_data};
-      end else if (covered_apply) begin
-        covered_word <= {apply_seq, apply_data};
-      end else begin
-        covered_word <= {retire_seq, retire_data_seq};
-      end
+      covered_word <= commit_cover ? {write_seq, write_data_seq} : {apply_seq, apply_data};
     end
 
     always_ff @(posedge since_clk) begin
@@ -567,8 +563,6 @@ module ntb_replay_log
   end
 
 
-  assign refresh = fetch_ready && !uncovered[fetch_index] && precedes(covered_seq[fetch_index], retire_seq);
-  assign refresh_dest = fetch_index;
   assign expired = fetch_ready && fetch_uncovered && !fetch_pending && uncovered[fetch_index]
                    && (fetch_waited >= flush_interval);
 
@@ -618,6 +612,9 @@ module ntb_replay_log
   logic [63:0] issue_address;
   logic issue_read_pending;
   logic [BANK_BITS-1:0] issue_bank;
+  logic header_read;                       // replay reads of the header macros
+  lin_t replay_header_lin;
+  lin_t issue_lin;                         // the newest write to the destination, read for its address
   logic [127:0] header_read_data [LOG_BANKS];
   logic replay_running;
 
@@ -639,7 +636,7 @@ module ntb_replay_log
     end
   end
 
-  assign issue_bank = bank_of(newest_lin[issue_dest]);
+  assign issue_bank = bank_of(issue_lin);
   assign issue_read = issue_state == ISSUE_READ && !(header_write && bank_of(write_lin) == issue_bank)
                       && !(header_read && bank_of(replay_header_lin) == issue_bank);
   assign issue_done = issue_state == ISSUE_SEND && flush_pop;
@@ -648,6 +645,7 @@ module ntb_replay_log
     if (!rst_n || log_clear) begin
       issue_state <= ISSUE_IDLE;
       issue_dest <= '0;
+      issue_lin <= '0;
       issue_read_pending <= 1'b0;
     end else begin
       issue_read_pending <= issue_read;
@@ -656,6 +654,7 @@ module ntb_replay_log
           if (issue_candidates != '0 && slot_available && !replay_running) begin
             issue_state <= ISSUE_READ;
             issue_dest <= candidate_dest;
+            issue_lin <= newest_lin[candidate_dest];
           end
         end
         ISSUE_READ: begin
@@ -733,9 +732,7 @@ module ntb_replay_log
   // The next header waits in a register for its grant. Its data beats are read one per cycle from the grant
   // on, and the merge takes each in the cycle its read data is valid.
   seq_t replay_headers_left;
-  lin_t replay_header_lin;
   lin_t replay_data_lin;
-  logic header_read;
   logic header_read_pending;
   logic data_read;
   logic data_read_pending;
@@ -852,7 +849,7 @@ module ntb_replay_log
           header_address = replay_header_lin[7:0];
         end else if (issue_read && issue_bank == BANK_BITS'(b)) begin
           header_request = 1'b1;
-          header_address = newest_lin[issue_dest][7:0];
+          header_address = issue_lin[7:0];
         end
 
         data_request = 1'b0;

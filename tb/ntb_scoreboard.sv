@@ -592,6 +592,7 @@ package ntb_scoreboard_pkg;
     bit expect_done;
     int done_count[2];
     bit done_pending;                    // FAILOVER_DONE seen, replayed writes may still be arriving
+    longint first_lost;                  // first READ_LOST of this failover
     int done_host;
     int done_writes;
     longint done_cycle;
@@ -717,7 +718,7 @@ package ntb_scoreboard_pkg;
     // TLPs still queued in the engine may be translated after a change, so they also accept the new
     // translation.
     function void widen(Exp e, xlate_t x, int key);
-      if (e.done || (x.code != XL_FWD && x.code != XL_DOORBELL) || x.dest != e.side)
+      if (e.done || (x.code != XL_FWD && x.code != XL_DOORBELL) || ((key % 2 == 0) ? x.side : x.dest) != e.side)
         return;
       foreach (e.hdr[i])
         if (((e.hdr[i] ^ x.hdr) & e.mask) == '0)
@@ -1025,7 +1026,13 @@ package ntb_scoreboard_pkg;
         standby_seq.push_back(fabric_seen);
     endfunction
 
+    // A write to a fully covered destination moves its covered value up to the write itself.
     function void log_append(Tlp t, int dest, int order);
+      int seq = log.size();
+      if (newest[dest] < cover_hi[dest])
+        cover_hi[dest] = seq;
+      if (newest[dest] < cover_lo[dest])
+        cover_lo[dest] = seq;
       log.push_back(t);
       log_dest.push_back(dest);
       log_order.push_back(order);
@@ -1073,13 +1080,18 @@ package ntb_scoreboard_pkg;
         r.host_read.engine_tag = tag;
       end else
         r.drop = 1;
-      if (!fo_active && s == active) begin
+      if (!fo_active && s == active || fo_active && s == fo_host) begin
         r.flush_candidate = 1;
         r.epoch = epoch;
         r.wp_hi = log.size();
         r.wp_lo = log.size();
         while (r.wp_lo > 0 && log_order[r.wp_lo - 1] > e.order)
           r.wp_lo--;
+        // Only one host read per destination holds a covering value; another one may count as ordinary.
+        foreach (engine_reads[t])
+          if (engine_reads[t].host_read != null && engine_reads[t].flush_candidate && engine_reads[t].dest == r.dest
+              && engine_reads[t].epoch == epoch)
+            r.wp_lo = 0;
       end
       engine_reads[tag] = r;
       return r;
@@ -1109,7 +1121,7 @@ package ntb_scoreboard_pkg;
         if (!fo_active && !core_disturbed)
           fail($sformatf("fabric: engine flush read to an address that no logged write used: %s", t.show()));
       end else begin
-        r.flush_candidate = !fo_active;
+        r.flush_candidate = 1;
         r.epoch = epoch;
         r.dest = log_dest[hit];
         r.wp_lo = hit + 1;
@@ -1227,16 +1239,18 @@ package ntb_scoreboard_pkg;
         end
         if (x.code == XL_DROP)
           return;
+        // A zero-length read is answered even for a host in reset or out of service.
+        if (x.code == XL_FLUSH) begin
+          q.flush = 1;
+          q.posted_before = posted_count[x.dest];
+          q.may = q.may || disturbed[x.dest];
+          return;
+        end
         if (disturbed[x.dest] || core_disturbed || !cfg.control[1 + x.dest]) begin
           q.ur_ok = 1;
           q.may = disturbed[x.dest] || core_disturbed;
           if (!q.may)
             return;
-        end
-        if (x.code == XL_FLUSH) begin
-          q.flush = 1;
-          q.posted_before = posted_count[x.dest];
-          return;
         end
         e = new_exp(t, x.dest);
         e.may = q.may;
@@ -1492,6 +1506,8 @@ package ntb_scoreboard_pkg;
       fo_retire_lo = retire_lo;
       foreach (host[f].reads[t])
         fo_reads.push_back(host[f].reads[t]);
+      host[f].ingress_reads.delete();
+      first_lost = 0;
       foreach (egress_ordered[f].q[i]) egress_ordered[f].q[i].may = 1;
       foreach (egress_reads[f].q[i]) egress_reads[f].q[i].may = 1;
       foreach (ingress_posted[f].q[i]) ingress_posted[f].q[i].may = 1;
@@ -1574,6 +1590,13 @@ package ntb_scoreboard_pkg;
 
     function void read_lost(int h, int tag, logic [15:0] rid);
       HostRead hit = null;
+      if (first_lost == 0)
+        first_lost = cycle;
+      foreach (fo_reads[i])
+        if (fo_reads[i].tag == tag && fo_reads[i].side == h && fo_reads[i].reported) begin
+          fail($sformatf("event: READ_LOST for host %0d tag %0d repeated", h, tag));
+          return;
+        end
       foreach (fo_reads[i])
         if (fo_reads[i].tag == tag && fo_reads[i].side == h && !fo_reads[i].reported)
           hit = fo_reads[i];
@@ -1601,11 +1624,13 @@ package ntb_scoreboard_pkg;
         end
     endfunction
 
-    // Every read of the failed host still open on the fabric must have been reported.
+    // Every read of the failed host still open on the fabric when the capture reported it must have been
+    // reported; a completion that the crossbar sent after the first READ_LOST arrived came too late.
     function void check_reads_reported();
+      longint capture = (first_lost > 0) ? first_lost : done_cycle;
       foreach (fo_reads[i]) begin
         HostRead r = fo_reads[i];
-        if (!r.reported && !r.completed && r.final_sent < 0 && r.engine_tag >= 0)
+        if (!r.reported && !r.completed && (r.final_sent < 0 || r.final_sent > capture) && r.engine_tag >= 0)
           fail($sformatf("failover: read tag %0d of host %0d open on the fabric but not reported", r.tag, r.side));
         if (host[r.side].reads.exists(r.tag) && host[r.side].reads[r.tag] == r)
           host[r.side].reads.delete(r.tag);
