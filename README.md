@@ -8,18 +8,18 @@
 
 ## Targets and results
 
-Figures come from commit `c1b7f8c` and the runs named in the last column (records in `runs/`).
+Figures come from commit `504ec79` and the runs named in the last column (records in `runs/`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| cells (synthesized) | about 80,000 planned, 160,000 ceiling | 113,798 (38,145 flops) | run 02 |
-| utilization at the start | 62% | 62.1% | run 02 |
-| outline | about 1.5:1 | 243.6 x 365.0 um (1.50) | run 02 |
-| placed setup slack, `clk_core` | no worse than -36 ps | -33.6 ps (met) | run 02 |
-| placed setup slack, `clk_host` | no worse than -71 ps | +116.6 ps (met) | run 02 |
-| placed setup slack, `clk_mgmt` | no worse than -143 ps | +54.5 ps (met) | run 02 |
-| 4.7% share | at most 32% of cells | 4.7% | run 02 (synthesis count) |
-| scan chains | 32, at most 1,000 flops each | 32 chains of 331 to 1,224 flops (open) | run 02 |
+| cells (synthesized) | about 80,000 planned, 160,000 ceiling | 111,571 (37,044 flops) | run 03 |
+| utilization at the start | 62% | 62.1% | run 03 |
+| outline | about 1.5:1 | 242.4 x 362.9 um (1.50) | run 03 |
+| placed setup slack, `clk_core` | no worse than -36 ps | -21.9 ps (met) | run 03 |
+| placed setup slack, `clk_host` | no worse than -71 ps | +110.3 ps (met) | run 03 |
+| placed setup slack, `clk_mgmt` | no worse than -143 ps | +114.1 ps (met) | run 03 |
+| 4.7% share | at most 32% of cells | 5.8% | run 03 (synthesis count) |
+| scan chains | 32, at most 1,000 flops each | 32 chains of 331 to 1,211 flops (open) | run 03 |
 | egress and ingress throughput | 358 Gb/s each | not met on RTL yet | bench |
 | egress latency | at most 9 core cycles | not measured yet | bench |
 | setup and hold after routing, both modes and corners | met | not run | |
@@ -56,7 +56,7 @@ Required tools: the installed `signoff` command (the project's sign-off; only SI
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Nine of the eleven testbench runs fail (ordering and vectors pass). The symptoms are in `signoff/pending`: failover replay and the log model disagree, the event ring sends unexpected messages after some resets, the replay log's overrun assertion fires in the flush run, and the one-DW read workload reaches 312 Gb/s egress and 126 Gb/s ingress against 358. The locked throughput and latency goals are therefore not yet shown on RTL.
-- The design has 114,000 cells against the planned 80,000, so 38,000 scan flops overflow 32 chains of 1,000. The specification's planned size is corrected; the chain limit stays open.
+- Seven of the eleven testbench runs fail (ordering, vectors, config and reset_mgmt pass). The symptoms are in `signoff/pending`: failover replay and the log model disagree, the event ring sends an all-zero message during a reset-started failover, the replay log's overrun assertion fires in the flush run, and the one-DW read workload reaches 313 Gb/s egress and 124 Gb/s ingress against 358. The locked throughput and latency goals are therefore not yet shown on RTL.
+- The design has 112,000 cells against the planned 80,000, so 37,000 scan flops overflow 32 chains of 1,000. The specification's planned size is corrected; the chain limit stays open.
 - Mutants, coverage and gate-level simulation are not in CI yet, because the bench does not pass.
 - Clock trees, routing, GDS, the full sign-off run in both modes, the insertion and crossing-skew reports, the list of paths between clocks, the scan shift simulation and the four-state reset check have not been made.
