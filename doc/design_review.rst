@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked from the requirements and the plan alone. They worked concrete cases through it and reported only faults that they could show. A second reading of the plan and the requirements later gave six more cases (C1 to C6), found by reasoning and not by a run. The plan was fixed as the table says, and the fixes stand in the specification and the interface document.
+The plan was reviewed before design work, from the requirements and the plan alone, by working concrete cases through it. Only faults shown by a failing case were kept. A second reading of the plan and the requirements later gave six more cases (C1 to C6), found by reasoning and not by a run. The plan was fixed as the table says, and the fixes stand in the specification and the interface document.
 
 Each row names the testbench run (``+test=NAME``, see the test plan) or the flow run that covers it. A row whose run has not been made yet says so.
 

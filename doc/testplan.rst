@@ -2,7 +2,7 @@ Desmodium-NTB test plan
 =======================
 
 The testbench checks ``ntb_engine`` at its ports against the interface specification
-(``doc/interface.rst``). It was written from that document alone, so it shares no assumption with the RTL
+(Desmodium-NTB interface). It was written from that document alone, so it shares no assumption with the RTL
 beyond the port list. One top module, ``ntb_tb``, holds the engine and four partner models, and one
 scoreboard judges every TLP, credit and ring message that the engine emits. A Python reference model
 writes test vectors that one run replays.
