@@ -35,6 +35,7 @@ module ntb_egress_xlate
   output logic tag_lookup,
   output logic [5:0] tag_index,
   input  logic tag_open,
+  input  logic tag_stale,
   input  logic [15:0] tag_rid,
   input  logic [9:0] tag_tag,
   output logic tag_release,
@@ -131,12 +132,15 @@ module ntb_egress_xlate
   logic [2:0] s1_window;
   logic [5:0] s1_size;
   logic [WINDOWS-1:0] compare_hit;
+  logic [WINDOWS-1:0][5:0] clamped_size;
   logic [2:0] first_window;
 
+  // The sizes are clamped beside the compare, so the choice of window only selects one.
   always_comb begin
     for (int w = 0; w < WINDOWS; w++) begin
       compare_hit[w] = window_hit(egr_data[H_ADDR_LSB +: 64], window_enable[w], window_match_mask(window_size[w]),
                                   window_base[w]);
+      clamped_size[w] = window_clamp(window_size[w]);
     end
     first_window = '0;
     for (int w = WINDOWS - 1; w >= 0; w--) begin
@@ -163,7 +167,7 @@ module ntb_egress_xlate
     s1_data <= egr_data;
     s1_hit <= compare_hit != '0;
     s1_window <= first_window;
-    s1_size <= window_clamp(window_size[first_window]);
+    s1_size <= clamped_size[first_window];
   end
 
   // S2: TABLE READ
@@ -228,6 +232,7 @@ module ntb_egress_xlate
   logic [63:0] s3_lut;
   logic [31:0] s3_rid;
   logic s3_tag_open;
+  logic s3_tag_stale;
   logic [15:0] s3_tag_rid;
   logic [9:0] s3_tag_tag;
   logic [63:0] lut_read [4];
@@ -253,6 +258,7 @@ module ntb_egress_xlate
     s3_lut <= lut_read[lut_macro_last];
     s3_rid <= rid_read[rid_image_last];
     s3_tag_open <= tag_open && s2_data[H_TAG_LSB + 6 +: 4] == 4'd0;
+    s3_tag_stale <= tag_stale && s2_data[H_TAG_LSB + 6 +: 4] == 4'd0;
     s3_tag_rid <= tag_rid;
     s3_tag_tag <= tag_tag;
   end
@@ -375,6 +381,12 @@ module ntb_egress_xlate
         drop_now = !s3_nullify;
       end else begin
         next_drop_pending = 1'b1;
+      end
+
+      // the final completion of a read that the engine already answered frees its tag, and is dropped
+      if ((s3_type == TYPE_CPL || s3_type == TYPE_CPLD) && s3_tag_stale && final_completion
+          && !(s3_eop && s3_nullify)) begin
+        release_now = 1'b1;
       end
     end else if (s3_valid && open_tlp) begin
       if (forwarding) begin

@@ -331,6 +331,7 @@ module ntb_engine
   logic [1:0] tag_lookup;
   logic [1:0][5:0] tag_lookup_index;
   logic [1:0] tag_lookup_open;
+  logic [1:0] tag_lookup_stale;
   logic [1:0][15:0] tag_lookup_rid;
   logic [1:0][9:0] tag_lookup_tag;
   logic [1:0] tag_release;
@@ -363,6 +364,7 @@ module ntb_engine
       .tag_lookup(tag_lookup[x]),
       .tag_index(tag_lookup_index[x]),
       .tag_open(tag_lookup_open[x]),
+      .tag_stale(tag_lookup_stale[x]),
       .tag_rid(tag_lookup_rid[x]),
       .tag_tag(tag_lookup_tag[x]),
       .tag_release(tag_release[x]),
@@ -763,6 +765,7 @@ module ntb_engine
     .image({image_select[3], image_select[1]}),
     .doorbell_target(doorbell_target),
     .doorbell_base(doorbell_base),
+    .side_down(side_down),
     .lut_write_req(ingress_lut_req),
     .doorbell_write_req(doorbell_req),
     .write_addr(table_addr),
@@ -892,11 +895,13 @@ module ntb_engine
       .lookup_valid(tag_lookup[x]),
       .lookup_index(tag_lookup_index[x]),
       .lookup_open(tag_lookup_open[x]),
+      .lookup_stale(tag_lookup_stale[x]),
       .lookup_rid(tag_lookup_rid[x]),
       .lookup_tag(tag_lookup_tag[x]),
       .release_valid(tag_release[x]),
       .release_index(tag_release_index[x]),
       .down(side_down[x]),
+      .link_down(!link_up_core[x]),
       .ur_valid(engine_request_valid[2 + x]),
       .ur_rid(engine_request_rid[2 + x]),
       .ur_tag(engine_request_tag[2 + x]),

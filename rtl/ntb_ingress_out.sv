@@ -368,17 +368,18 @@ module ntb_ingress_out
 
   // ENGINE ANSWERS
   // Reads for a side that is down, or that failed translation, get UR at once. A zero-length read is
-  // answered once the posted TLPs ahead of it have left, or with UR if it matched no window.
+  // answered once the posted TLPs ahead of it have left, also for a side that is down, whose posted TLPs
+  // are discarded; one that matched no window gets UR at once.
   logic np_unsupported;
   logic fl_answer;
 
   assign np_unsupported = np_valid && (!np_head.result[1] || down[np_side]);
-  assign fl_answer = fl_valid && (!fl_head.forward || down[fl_head.side] || fl_head.ordered);
+  assign fl_answer = fl_valid && (!fl_head.forward || fl_head.ordered);
 
   assign engine_valid = {fl_answer, np_unsupported};
   assign engine_rid = {fl_head.rid, np_head.rid};
   assign engine_tag = {fl_head.tag, np_head.tag};
-  assign engine_status = {(fl_head.forward && !down[fl_head.side]) ? STATUS_SC : STATUS_UR, STATUS_UR};
+  assign engine_status = {fl_head.forward ? STATUS_SC : STATUS_UR, STATUS_UR};
   assign fl_pop = fl_answer && engine_ready[1];
 
   logic np_answered;

@@ -17,6 +17,7 @@ module ntb_ingress_tags (
   input  logic lookup_valid,
   input  logic [5:0] lookup_index,
   output logic lookup_open,
+  output logic lookup_stale,
   output logic [15:0] lookup_rid,
   output logic [9:0] lookup_tag,
   input  logic release_valid,
@@ -24,6 +25,7 @@ module ntb_ingress_tags (
 
   // reads still open when the side goes down are answered with UR
   input  logic down,
+  input  logic link_down,
   output logic ur_valid,
   output logic [15:0] ur_rid,
   output logic [9:0] ur_tag,
@@ -32,6 +34,7 @@ module ntb_ingress_tags (
 
   logic [63:0] open;
   logic [63:0] owed;
+  logic [63:0] stale;
   logic [25:0] entry;
 
   logic candidate_valid;
@@ -69,10 +72,15 @@ module ntb_ingress_tags (
     if (!rst_n) begin
       open <= '0;
       owed <= '0;
+      stale <= '0;
       alloc_last <= 1'b0;
       send_last <= 1'b0;
       ur_valid <= 1'b0;
     end else begin
+      logic [63:0] next_open;
+      logic [63:0] next_owed;
+      logic [63:0] next_stale;
+
       alloc_last <= alloc_valid;
       send_last <= send;
       if (walk_read) begin
@@ -80,19 +88,37 @@ module ntb_ingress_tags (
       end else if (send) begin
         ur_valid <= 1'b0;
       end
+
+      next_open = open;
+      next_owed = owed;
+      next_stale = stale;
       if (down) begin
-        owed <= owed | open;
+        next_owed = next_owed | (open & ~stale);
       end
       if (release_valid && !owed[release_index]) begin
-        open[release_index] <= 1'b0;
+        next_open[release_index] = 1'b0;
+        next_stale[release_index] = 1'b0;
       end
+      // A read answered while the host is only frozen stays open at the host, so its tag stays taken until
+      // the host completes it or is reset.
       if (send) begin
-        open[ur_index] <= 1'b0;
-        owed[ur_index] <= 1'b0;
+        next_owed[ur_index] = 1'b0;
+        if (link_down) begin
+          next_open[ur_index] = 1'b0;
+        end else begin
+          next_stale[ur_index] = 1'b1;
+        end
+      end
+      if (link_down) begin
+        next_open = next_open & ~next_stale;
+        next_stale = '0;
       end
       if (alloc_valid) begin
-        open[alloc_index] <= 1'b1;
+        next_open[alloc_index] = 1'b1;
       end
+      open <= next_open;
+      owed <= next_owed;
+      stale <= next_stale;
     end
   end
 
@@ -150,7 +176,8 @@ module ntb_ingress_tags (
   assign free_valid = candidate_valid && !alloc_last;
   assign free_index = candidate;
 
-  assign lookup_open = open[lookup_index] && !owed[lookup_index];
+  assign lookup_open = open[lookup_index] && !owed[lookup_index] && !stale[lookup_index];
+  assign lookup_stale = stale[lookup_index];
   assign lookup_rid = entry[15:0];
   assign lookup_tag = entry[25:16];
 

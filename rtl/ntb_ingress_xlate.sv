@@ -27,6 +27,7 @@ module ntb_ingress_xlate
   input  logic [1:0] image,
   input  logic [1:0] doorbell_target,
   input  logic [1:0][63:0] doorbell_base,
+  input  logic [1:0] side_down,
 
   // table writes: LUT macro index per side is image * 2 + index bit 8
   input  logic [1:0][3:0] lut_write_req,
@@ -162,13 +163,22 @@ module ntb_ingress_xlate
 
   assign lut_address = {i3_lut[63:41], (i3_address[40:12] & i3_keep) | (i3_lut[40:12] & ~i3_keep),
                         i3_address[11:0]};
-  assign doorbell_address = doorbell_base[i3_target] + {35'b0, i3_entry[26:0], 2'b00};
+  // The doorbell offset reaches bit 28; above it the base only takes the carry.
+  logic [63:0] db_base;
+  logic [29:0] db_low;
 
+  assign db_base = doorbell_base[i3_target];
+  assign db_low = {1'b0, db_base[28:0]} + {1'b0, i3_entry[26:0], 2'b00};
+  assign doorbell_address = {db_base[63:29] + 35'(db_low[29]), db_low[28:0]};
+
+  // A request for a side that is down when it is translated is discarded or answered with UR, as it is when
+  // the side goes down while the request waits.
   always_comb begin
     forward = 1'b0;
     case (stage_class[2])
-      CLASS_P: forward = stage_message[2] || (i3_hit && (i3_doorbell ? i3_entry[27] : i3_lut[0]));
-      CLASS_NP: forward = i3_hit && !i3_doorbell && i3_lut[0];
+      CLASS_P: forward = stage_message[2]
+                         || (i3_hit && !side_down[i3_target] && (i3_doorbell ? i3_entry[27] : i3_lut[0]));
+      CLASS_NP: forward = i3_hit && !side_down[i3_target] && !i3_doorbell && i3_lut[0];
       default: forward = i3_hit;
     endcase
   end

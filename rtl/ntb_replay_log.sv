@@ -135,6 +135,7 @@ module ntb_replay_log
   logic [3:0] inflight_beats;
   logic [3:0] inflight_written;
   logic [3:0] inflight_dest;
+  logic inflight_room;                     // the write in flight still expects payload beats
   lin_t beat_lin;
 
   logic header_write;
@@ -142,7 +143,7 @@ module ntb_replay_log
   logic commit;
 
   assign header_write = l0_logged && l0_sop;
-  assign data_write = l0_logged && !l0_sop && !l0_nullify && (inflight_written < inflight_beats);
+  assign data_write = l0_logged && !l0_sop && !l0_nullify && inflight_room;
   assign commit = l0_logged && l0_eop && !l0_nullify;
 
   logic [3:0] commit_beats;
@@ -160,6 +161,8 @@ module ntb_replay_log
   logic retire;
   seq_t retire_headers;
   seq_t retire_beats;
+  seq_t freed_headers;
+  seq_t freed_beats;
 
   logic round_valid;
 
@@ -187,13 +190,17 @@ module ntb_replay_log
       inflight <= 1'b0;
       inflight_beats <= '0;
       inflight_written <= '0;
+      inflight_room <= 1'b0;
       inflight_dest <= '0;
       beat_lin <= '0;
+      freed_headers <= '0;
+      freed_beats <= '0;
     end else begin
       if (header_write) begin
         inflight <= !l0_eop;
         inflight_beats <= data_beats(l0_data[H_LEN_LSB +: 7]);
         inflight_written <= '0;
+        inflight_room <= data_beats(l0_data[H_LEN_LSB +: 7]) != 4'd0;
         inflight_dest <= l0_dest;
         beat_lin <= write_data_lin;
       end else if (l0_logged && l0_eop) begin
@@ -201,6 +208,7 @@ module ntb_replay_log
       end
       if (data_write) begin
         inflight_written <= inflight_written + 4'd1;
+        inflight_room <= inflight_written + 4'd1 < inflight_beats;
         beat_lin <= lin_next(beat_lin);
       end
       if (commit) begin
@@ -210,18 +218,23 @@ module ntb_replay_log
         write_data_lin <= data_write ? lin_next(beat_lin) : (l0_sop ? write_data_lin : beat_lin);
       end
 
+      // The space a retirement frees is counted a cycle later, which only makes the room flag cautious.
       if (log_clear) begin
         retire_seq <= clear_seq;
         retire_data_seq <= clear_data;
         used_headers <= '0;
         used_beats <= '0;
+        freed_headers <= '0;
+        freed_beats <= '0;
       end else begin
         if (retire) begin
           retire_seq <= best_seq;
           retire_data_seq <= best_data;
         end
-        used_headers <= used_headers + seq_t'(commit) - (retire ? retire_headers : '0);
-        used_beats <= used_beats + (commit ? seq_t'(commit_beats) : '0) - (retire ? retire_beats : '0);
+        freed_headers <= retire ? retire_headers : '0;
+        freed_beats <= retire ? retire_beats : '0;
+        used_headers <= used_headers + seq_t'(commit) - freed_headers;
+        used_beats <= used_beats + (commit ? seq_t'(commit_beats) : '0) - freed_beats;
       end
     end
   end
@@ -261,8 +274,9 @@ module ntb_replay_log
   end
 
   // The free space is registered a cycle late, so a write that committed in that cycle is still counted.
-  seq_t header_limit;
-  seq_t beat_limit;
+  // The limits carry a sign bit: the beats in use can pass the reserve for one more write.
+  logic [SEQ_BITS:0] header_limit;
+  logic [SEQ_BITS:0] beat_limit;
   logic last_commit;
   logic [3:0] last_commit_beats;
 
@@ -274,12 +288,13 @@ module ntb_replay_log
       last_commit <= 1'b0;
       last_commit_beats <= '0;
     end else begin
-      header_limit <= seq_t'(CAPACITY - 1) - used_headers;
-      beat_limit <= seq_t'(CAPACITY - 8) - used_beats;
+      header_limit <= (SEQ_BITS + 1)'(CAPACITY - 1) - {1'b0, used_headers};
+      beat_limit <= (SEQ_BITS + 1)'(CAPACITY - 8) - {1'b0, used_beats};
       last_commit <= commit;
       last_commit_beats <= commit ? commit_beats : 4'd0;
-      log_room <= (seq_t'(pending_headers) + seq_t'(last_commit) <= header_limit)
-                  && (seq_t'(pending_beats) + seq_t'(last_commit_beats) <= beat_limit);
+      log_room <= !header_limit[SEQ_BITS] && !beat_limit[SEQ_BITS]
+                  && (seq_t'(pending_headers) + seq_t'(last_commit) <= header_limit[SEQ_BITS-1:0])
+                  && (seq_t'(pending_beats) + seq_t'(last_commit_beats) <= beat_limit[SEQ_BITS-1:0]);
     end
   end
 

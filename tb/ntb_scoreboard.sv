@@ -26,6 +26,7 @@ package ntb_scoreboard_pkg;
     int id;
     Tlp src;
     hdr_t hdr[$];                        // accepted headers, old image first
+    int dests[$];                        // egress: destination host of each accepted header
     hdr_t mask;                          // ones are compared
     beat_t pay[$];
     int side;                            // egress: source side, ingress: destination host
@@ -586,6 +587,7 @@ package ntb_scoreboard_pkg;
     longint standby_seq[$];
     Tlp standby_writes[$];
     int standby_order[$];
+    int standby_dest[$];
     int failovers_done;
     int replayed_total;
     int last_replay_count;
@@ -724,6 +726,7 @@ package ntb_scoreboard_pkg;
         if (((e.hdr[i] ^ x.hdr) & e.mask) == '0)
           return;
       e.hdr.push_back(x.hdr);
+      e.dests.push_back(x.dest);
       e.change = key;
     endfunction
 
@@ -836,9 +839,11 @@ package ntb_scoreboard_pkg;
         end
         if (c.open && old.hdr != now.hdr) begin
           e.hdr.push_back(old.hdr);
+          e.dests.push_back(old.dest);
           e.change = s * 2;
         end
         e.hdr.push_back(now.hdr);
+        e.dests.push_back(now.dest);
         e.dest = now.dest;
         e.pay = t.pay;
         if (kind == TYPE_MWR) begin
@@ -922,6 +927,8 @@ package ntb_scoreboard_pkg;
 
     function void accept(Exp e, int alt, string where);
       e.done = 1;
+      if (alt > 0 && alt <= e.dests.size())
+        e.dest = e.dests[alt - 1];
       if (e.twin != null && !e.twin.done) begin
         e.twin.done = 1;
         e.twin.lost = 1;
@@ -1018,6 +1025,7 @@ package ntb_scoreboard_pkg;
         standby_seq.push_back(fabric_seen);
         standby_writes.push_back(t);
         standby_order.push_back(e.order);
+        standby_dest.push_back(e.dest);
         return;
       end
       if (fo_active && s == fo_host || !fo_active && s == active)
@@ -1501,6 +1509,7 @@ package ntb_scoreboard_pkg;
       standby_seq.delete();
       standby_writes.delete();
       standby_order.delete();
+      standby_dest.delete();
       fo_reads.delete();
       apply_lagged(cycle - lag_cycles);
       fo_retire_lo = retire_lo;
@@ -1584,7 +1593,7 @@ package ntb_scoreboard_pkg;
       new_log();
       foreach (standby_writes[i])
         if (replay_seq.size() == 0 || standby_seq[i] > last_replay)
-          log_append(standby_writes[i], cfg.egress(s, standby_writes[i].hdr).dest, standby_order[i]);
+          log_append(standby_writes[i], standby_dest[i], standby_order[i]);
       failovers_done++;
     endfunction
 

@@ -970,9 +970,10 @@ module ntb_tb;
   endfunction
 
   function automatic logic [63:0] foreign_message();
-    logic [7:0] engine = 8'($urandom_range(255, 0));
+    // Engine numbers from 0x10 up, so that none is this engine's, also while a core reset has cleared it.
+    logic [7:0] engine = 8'($urandom_range(255, 16));
     if (engine == ENGINE_ID)
-      engine = ~engine;
+      engine = 8'h10;
     return {8'($urandom_range(3, 1)), engine, 16'($urandom()), 32'($urandom())};
   endfunction
 
