@@ -1,0 +1,12 @@
+set platform $::env(PLATFORM_DIR)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
+
+read_def $::env(NETLIST_DEF)
+write_verilog $::env(NETLIST_OUT)

@@ -1,0 +1,6 @@
+module vt_bad (a, y);
+  input a;
+  output y;
+
+  assign y = a;
+endmodule
