@@ -41,7 +41,7 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize
+synthesize -stages $out_dir/stages
 
 # REPORTS
 report_results > $out_dir/results.rpt
