@@ -9,6 +9,7 @@ LOG_DIR := $(BUILD)/logs
 REPORT_DIR := $(BUILD)/reports
 include tools/tools.mk
 include scripts/checks.mk
+include tools/eqcheck.mk
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 RTL_FILES ?= $(shell python3 flow/rtl_files.py)
