@@ -118,6 +118,7 @@ module ntb_mgmt
   logic [7:0] code;
   logic command_free;
   logic message_waiting;
+  logic message_toggle_seen;
   logic local_first;
   logic pass;
   logic take_message;
@@ -129,7 +130,7 @@ module ntb_mgmt
   assign ours = in_head[55:48] == eng_id;
   assign code = in_head[63:56];
   assign command_free = command_toggle == command_seen;
-  assign message_waiting = link_ready && message_toggle != message_seen;
+  assign message_waiting = link_ready && message_toggle_seen != message_seen;
   assign lost_host = !lost_pending[0];
   assign expire_host = !expire_pending[0];
 
@@ -221,6 +222,16 @@ module ntb_mgmt
       local_first <= 1'b0;
     end else if (out_push) begin
       local_first <= pass;
+    end
+  end
+
+  // The core may flip its toggle on an edge shared with this clock. Take it through a flop here first, so the
+  // queue's clock gates and its pointers always see the same value.
+  always_ff @(posedge clk) begin
+    if (!rst_link_n) begin
+      message_toggle_seen <= 1'b0;
+    end else begin
+      message_toggle_seen <= message_toggle;
     end
   end
 

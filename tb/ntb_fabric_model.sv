@@ -151,7 +151,7 @@ module ntb_fabric_model (
       f.owe_hdr[c]++;
       f.owe_data[c] += payload_beats(in_tlp.hdr);
       if (tx_nullify) begin
-        if (!sb.disturbed[0] && !sb.disturbed[1] && !sb.core_disturbed)
+        if (!sb.disturbed[0] && !sb.disturbed[1] && !sb.core_disturbed && !sb.fabric_nullified(in_tlp))
           fail($sformatf("fabric: TLP nullified outside a reset or failover: %s", in_tlp.show()));
       end else if (in_tlp.beats() != 1 + in_tlp.pay.size())
         fail($sformatf("fabric: %0d beats for %s", 1 + in_tlp.pay.size(), in_tlp.show()));

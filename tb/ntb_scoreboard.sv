@@ -493,10 +493,12 @@ package ntb_scoreboard_pkg;
   class Change;
     bit open;
     bit switched;
+    int switched_order;                  // egress: lowest host order seen with the new table
     Shadow saved;
     function new();
       open = 0;
       switched = 0;
+      switched_order = 0;
       saved = null;
     endfunction
   endclass
@@ -538,6 +540,7 @@ package ntb_scoreboard_pkg;
     ExpQueue egress_ordered[2];
     ExpQueue egress_reads[2];
     ExpQueue host_urs[2];
+    ExpQueue nullified[2];               // cancelled by the host, may leave on the fabric nullified
     ExpQueue ingress_posted[2];
     ExpQueue ingress_other[2];
     longint posted_count[2];
@@ -564,7 +567,9 @@ package ntb_scoreboard_pkg;
     int log_dest[$];
     int log_order[$];
     longint log_cycle[$];
+    bit log_maybe[$];                    // the engine may not have logged it
     int newest[16];
+    int newest_sure[16];                 // newest write that the engine must have logged
     int cover_hi[16];
     int cover_lo[16];
     int retire_hi;
@@ -617,6 +622,7 @@ package ntb_scoreboard_pkg;
         egress_ordered[s] = new();
         egress_reads[s] = new();
         host_urs[s] = new();
+        nullified[s] = new();
         ingress_posted[s] = new();
         ingress_other[s] = new();
       end
@@ -639,8 +645,10 @@ package ntb_scoreboard_pkg;
       log_dest.delete();
       log_order.delete();
       log_cycle.delete();
+      log_maybe.delete();
       foreach (newest[d]) begin
         newest[d] = -1;
+        newest_sure[d] = -1;
         cover_hi[d] = 0;
         cover_lo[d] = 0;
       end
@@ -689,15 +697,22 @@ package ntb_scoreboard_pkg;
           requests[k].ur_ok = 1;
           requests[k].may = !(requests[k].host_got && !requests[k].answered && !core_disturbed && !requests[k].flush);
         end
-      foreach (host[s].reads[t]) begin
-        HostRead r = host[s].reads[t];
-        r.lost = 1;
-        if (r.engine_tag >= 0 && engine_reads.exists(r.engine_tag))
-          engine_reads[r.engine_tag].drop = 1;
-        if (r.item != null)
+      // A read still queued at the host was never sent, and it goes out once the link is back.
+      begin
+        int gone[$];
+        foreach (host[s].reads[t]) begin
+          HostRead r = host[s].reads[t];
+          if (r.item == null)
+            continue;
+          r.lost = 1;
+          if (r.engine_tag >= 0 && engine_reads.exists(r.engine_tag))
+            engine_reads[r.engine_tag].drop = 1;
           r.item.may = 1;
+          gone.push_back(t);
+        end
+        foreach (gone[i])
+          host[s].reads.delete(gone[i]);
       end
-      host[s].reads.delete();
       host[s].ingress_reads.delete();
       host[s].answers.delete();
       host[s].answer_due.delete();
@@ -710,6 +725,7 @@ package ntb_scoreboard_pkg;
         c.saved = cfg.copy();
         c.open = 1;
         c.switched = 0;
+        c.switched_order = 32'h7fffffff;
       end
     endfunction
 
@@ -860,15 +876,17 @@ package ntb_scoreboard_pkg;
       end
     endfunction
 
-    // Cancelled before its last beat: the engine must forget it.
+    // Cancelled before its last beat: the engine must forget it, or pass it on nullified.
     function void host_cancelled(int s, Tlp t);
       for (int i = egress_ordered[s].q.size() - 1; i >= 0; i--)
         if (egress_ordered[s].q[i].src == t) begin
+          cancelled(s, egress_ordered[s].q[i]);
           egress_ordered[s].q.delete(i);
           return;
         end
       for (int i = egress_reads[s].q.size() - 1; i >= 0; i--)
         if (egress_reads[s].q[i].src == t) begin
+          cancelled(s, egress_reads[s].q[i]);
           egress_reads[s].q.delete(i);
           break;
         end
@@ -879,6 +897,26 @@ package ntb_scoreboard_pkg;
         end
       if (h_type(t.hdr) == TYPE_MRD)
         host[s].reads.delete(h_tag(t.hdr));
+    endfunction
+
+    function void cancelled(int s, Exp e);
+      nullified[s].q.push_back(e);
+      if (nullified[s].q.size() > 16)
+        void'(nullified[s].q.pop_front());
+    endfunction
+
+    // A nullified TLP on the fabric must be one that its host cancelled.
+    function bit fabric_nullified(Tlp t);
+      int s = side_of_rid(h_rid(t.hdr));
+      if (s < 0)
+        return 0;
+      foreach (nullified[s].q[i])
+        foreach (nullified[s].q[i].hdr[j])
+          if (((t.hdr ^ nullified[s].q[i].hdr[j]) & nullified[s].q[i].mask) == '0) begin
+            nullified[s].q.delete(i);
+            return 1;
+          end
+      return 0;
     endfunction
 
     function void purge(ExpQueue list);
@@ -933,11 +971,17 @@ package ntb_scoreboard_pkg;
         e.twin.done = 1;
         e.twin.lost = 1;
       end
+      // Egress TLPs are translated in host order, but posted TLPs may pass a read that was translated earlier
+      // and waits, so the old table stays valid for every TLP that the host sent before the first one seen
+      // with the new table.
       if (e.change >= 0) begin
         Change c = changes[e.change];
-        if (alt == e.hdr.size())
+        bit egress = e.change % 2 == 0;
+        if (alt == e.hdr.size()) begin
           c.switched = 1;
-        else if (c.switched)
+          if (egress && e.order < c.switched_order)
+            c.switched_order = e.order;
+        end else if (c.switched && !(egress && e.order < c.switched_order))
           fail($sformatf("%s: translation with the old table after the new one was seen: %s", where, e.show()));
       end
     endfunction
@@ -1034,10 +1078,11 @@ package ntb_scoreboard_pkg;
         standby_seq.push_back(fabric_seen);
     endfunction
 
-    // A write to a fully covered destination moves its covered value up to the write itself.
-    function void log_append(Tlp t, int dest, int order);
+    // A write to a fully covered destination moves its covered value up to the write itself. A write that the
+    // engine may not have logged is left out of the upper retire bound, which then assumes it covered.
+    function void log_append(Tlp t, int dest, int order, bit maybe = 0);
       int seq = log.size();
-      if (newest[dest] < cover_hi[dest])
+      if (!maybe && newest_sure[dest] < cover_hi[dest])
         cover_hi[dest] = seq;
       if (newest[dest] < cover_lo[dest])
         cover_lo[dest] = seq;
@@ -1045,7 +1090,10 @@ package ntb_scoreboard_pkg;
       log_dest.push_back(dest);
       log_order.push_back(order);
       log_cycle.push_back(cycle);
-      newest[dest] = log.size() - 1;
+      log_maybe.push_back(maybe);
+      newest[dest] = seq;
+      if (!maybe)
+        newest_sure[dest] = seq;
     endfunction
 
     function EngineRead host_read_received(int s, Tlp t);
@@ -1328,10 +1376,10 @@ package ntb_scoreboard_pkg;
       end
     endfunction
 
-    function int retire_value(ref int covers[16]);
+    function int retire_value(ref int covers[16], ref int newest_of[16]);
       int r = log.size();
       for (int d = 0; d < 16; d++)
-        if (newest[d] >= 0 && newest[d] >= covers[d] && covers[d] < r)
+        if (newest_of[d] >= 0 && newest_of[d] >= covers[d] && covers[d] < r)
           r = covers[d];
       return r;
     endfunction
@@ -1341,7 +1389,7 @@ package ntb_scoreboard_pkg;
       int v;
       if (r.wp_hi > cover_hi[r.dest])
         cover_hi[r.dest] = r.wp_hi;
-      v = retire_value(cover_hi);
+      v = retire_value(cover_hi, newest_sure);
       if (v > retire_hi)
         retire_hi = v;
       c.cycle = cycle;
@@ -1359,7 +1407,7 @@ package ntb_scoreboard_pkg;
           continue;
         if (c.wp_lo > cover_lo[c.dest])
           cover_lo[c.dest] = c.wp_lo;
-        v = retire_value(cover_lo);
+        v = retire_value(cover_lo, newest);
         if (v > retire_lo)
           retire_lo = v;
       end
@@ -1477,9 +1525,9 @@ package ntb_scoreboard_pkg;
       end
       if (check_flush_interval && !fo_active)
         for (int d = 0; d < 16; d++)
-          if (newest[d] >= cover_hi[d] && newest[d] >= 0) begin
+          if (newest_sure[d] >= cover_hi[d] && newest_sure[d] >= 0) begin
             int first = cover_hi[d];
-            while (log_dest[first] != d)
+            while (log_dest[first] != d || log_maybe[first])
               first++;
             flush_overdue(d, log_cycle[first]);
           end
@@ -1590,10 +1638,12 @@ package ntb_scoreboard_pkg;
           fail($sformatf("failover: traffic of host %0d between replayed writes", s));
       fo_active = 0;
       active = s;
+      // The standby's writes released behind the replay are logged. Without a replay the bench cannot tell
+      // those from the writes that left before the hold, which the engine does not log.
       new_log();
       foreach (standby_writes[i])
         if (replay_seq.size() == 0 || standby_seq[i] > last_replay)
-          log_append(standby_writes[i], standby_dest[i], standby_order[i]);
+          log_append(standby_writes[i], standby_dest[i], standby_order[i], replay_seq.size() == 0);
       failovers_done++;
     endfunction
 

@@ -409,6 +409,8 @@ module ntb_tb;
   endfunction
 
   task automatic assert_resets(bit core, bit a, bit b, bit mgmt);
+    if (trace)
+      $display("cycle %0d: reset core %0d A %0d B %0d management %0d", cycle, core, a, b, mgmt);
     if (core) begin
       rst_core_n = 0;
       core_assert = cycle;
@@ -439,6 +441,8 @@ module ntb_tb;
 
   // Host resets are released a cycle ahead of a core reset released with them, as at power-up.
   task automatic release_resets(bit core, bit a, bit b, bit mgmt);
+    if (trace)
+      $display("cycle %0d: release core %0d A %0d B %0d management %0d", cycle, core, a, b, mgmt);
     if (a)
       ha_rst_n = 1;
     if (b)
@@ -1039,9 +1043,11 @@ module ntb_tb;
     pass_through(foreign_message());
   endtask
 
+  // What was queued across a core reset meets empty tables, so it drains before the tables are written again.
   task automatic sweep_recover(bit core, bit a, bit b, bit mgmt);
     if (core) begin
       wait_links();
+      drain();
       program_all(0);
     end
     if (mgmt) begin
