@@ -8,3 +8,9 @@ PNR = laypnr -exit -no_splash -threads $(THREADS)
 PNR_HOOKS = tools/pnr_hooks.tcl
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version
+
+# Settings of the router's own that the routing stages source after detailed routing.
+ROUTE_HOOKS = tools/route_hooks.tcl
+
+# Options of the tree builder's own: the limit on skew within each tree.
+TREE_OPTIONS = -max_skew $(CTS_MAX_SKEW)
