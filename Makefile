@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 include flow/settings.mk
 
-BUILD := build/flow
+BUILD ?= build/flow
 LOG_DIR := $(BUILD)/logs
 REPORT_DIR := $(BUILD)/reports
 include tools/tools.mk
@@ -20,15 +20,16 @@ PICTURE_TOOL := openroad -exit -no_splash
 # Narrower pictures leave the standard cells out, as each must span a few pixels.
 PICTURE_WIDTH ?= 1600
 
-export PLATFORM_DIR DESIGN_TOP MACROS THREADS SDC_FILE SITE PNR_HOOKS
+export PLATFORM_DIR DESIGN_TOP MACROS THREADS SDC_FILE SITE PNR_HOOKS ROUTE_HOOKS
 export M7_TRACK_KEEP M7_TRACK_OF TAP_DISTANCE TAP_CELL MACRO_ROW_HALO POWER_NET GROUND_NET SUPPLY_PIN_LAYERS
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_SEED SETUP_MARGIN DONT_USE
+export TREE_OPTIONS ROUTING_ADJUSTMENT FILL_CELLS CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER ROOT_CLUSTER_SIZES CLOCK_WIRE_LAYERS HOLD_MARGIN
 
 SETTINGS := flow/settings.mk tools/tools.mk Makefile
 ODB_SCRIPTS := flow/odb_io.py flow/cells.py
 STAMP = python3 flow/stamp.py
 
-.PHONY: all synth floorplan place picture model bench check-floorplan check-floorplan-bad early test versions clean FORCE
+.PHONY: all synth floorplan place picture cts route eco final flow clock-reports clock-reports-bad checks-routed check-floorplan-routed slack-gate-bad model bench check-floorplan check-floorplan-bad early test versions clean FORCE
 all: place
 
 # SYNTHESIS
@@ -100,6 +101,141 @@ $(BUILD)/3_place.png: $(BUILD)/3_place.def flow/picture.tcl
 
 place: $(BUILD)/3_place.def $(BUILD)/3_place.png
 picture: $(BUILD)/3_place.png
+
+# CLOCK TREE
+CTS_SCRIPTS := flow/common.tcl flow/cts.tcl flow/report_built.tcl flow/stage_summary.py $(PNR_HOOKS)
+
+$(BUILD)/cts.stamp: $(BUILD)/3_place.def FORCE
+	@$(STAMP) $@ $< $(SDC_FILE) $(CTS_SCRIPTS) $(SETTINGS) "=$(PNR)"
+
+$(BUILD)/4_cts.def: $(BUILD)/cts.stamp
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)/cts
+	STAGE_DIR=$(BUILD) STAGE_INPUT=$(BUILD)/3_place.odb REPORT_DIR=$(REPORT_DIR)/cts \
+	    $(PNR) flow/cts.tcl 2>&1 | tee $(LOG_DIR)/4_cts.log
+	python3 flow/stage_summary.py --stage "clock tree" --figures $(REPORT_DIR)/cts/figures.txt \
+	    | tee $(REPORT_DIR)/cts/summary.rpt
+
+cts: $(BUILD)/4_cts.def
+
+# ROUTING
+ROUTE_SCRIPTS := flow/common.tcl flow/global_route.tcl flow/detail_route.tcl flow/report_built.tcl \
+    flow/router_drc.py flow/stage_summary.py $(PNR_HOOKS) $(ROUTE_HOOKS)
+
+$(BUILD)/grt.stamp: $(BUILD)/4_cts.def FORCE
+	@$(STAMP) $@ $< $(SDC_FILE) $(ROUTE_SCRIPTS) $(SETTINGS) "=$(PNR)"
+
+$(BUILD)/5_1_grt.def: $(BUILD)/grt.stamp
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)/grt
+	STAGE_DIR=$(BUILD) STAGE_INPUT=$(BUILD)/4_cts.odb REPORT_DIR=$(REPORT_DIR)/grt \
+	    $(PNR) flow/global_route.tcl 2>&1 | tee $(LOG_DIR)/5_1_grt.log
+	python3 flow/stage_summary.py --stage "global route" --figures $(REPORT_DIR)/grt/figures.txt \
+	    --route-log $(LOG_DIR)/5_1_grt.log | tee $(REPORT_DIR)/grt/summary.rpt
+
+$(BUILD)/route.stamp: $(BUILD)/5_1_grt.def FORCE
+	@$(STAMP) $@ $< $(SDC_FILE) $(ROUTE_SCRIPTS) signoff/pending $(SETTINGS) "=$(PNR)"
+
+$(BUILD)/5_2_route.def: $(BUILD)/route.stamp
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)/route
+	STAGE_DIR=$(BUILD) STAGE_INPUT=$(BUILD)/5_1_grt.odb REPORT_DIR=$(REPORT_DIR)/route \
+	    $(PNR) flow/detail_route.tcl 2>&1 | tee $(LOG_DIR)/5_2_route.log
+	python3 flow/router_drc.py --drc $(REPORT_DIR)/route/drc.rpt --pending signoff/pending \
+	    --design $(DESIGN_TOP) --figures $(REPORT_DIR)/route/figures.txt | tee $(REPORT_DIR)/route/drc_summary.rpt
+	python3 flow/stage_summary.py --stage "detailed route" --figures $(REPORT_DIR)/route/figures.txt \
+	    | tee $(REPORT_DIR)/route/summary.rpt
+
+route: $(BUILD)/5_2_route.def
+
+# ECO
+# Repairs what the routed timing still misses, and keeps the routed database as
+# it is when nothing misses.
+$(BUILD)/eco.stamp: $(BUILD)/5_2_route.def FORCE
+	@$(STAMP) $@ $< $(SDC_FILE) flow/eco.tcl $(ROUTE_SCRIPTS) signoff/pending $(SETTINGS) "=$(PNR)"
+
+$(BUILD)/5_3_eco.def: $(BUILD)/eco.stamp
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)/eco
+	STAGE_DIR=$(BUILD) STAGE_INPUT=$(BUILD)/5_2_route.odb REPORT_DIR=$(REPORT_DIR)/eco \
+	    ROUTE_DRC=$(REPORT_DIR)/route/drc.rpt $(PNR) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+	python3 flow/router_drc.py --drc $(REPORT_DIR)/eco/drc.rpt --pending signoff/pending \
+	    --design $(DESIGN_TOP) --figures $(REPORT_DIR)/eco/figures.txt | tee $(REPORT_DIR)/eco/drc_summary.rpt
+	python3 flow/stage_summary.py --stage "ECO" --figures $(REPORT_DIR)/eco/figures.txt --pending signoff/pending \
+	    | tee $(REPORT_DIR)/eco/summary.rpt
+
+eco: $(BUILD)/5_3_eco.def
+
+# FINAL VIEWS
+GDS_FILES := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(BUILD)/final.stamp: $(BUILD)/5_3_eco.def FORCE
+	@$(STAMP) $@ $< $(SDC_FILE) flow/final.tcl flow/gds.py flow/picture.tcl flow/flow_summary.py \
+	    flow/report_built.tcl $(SETTINGS) "=$(PNR)"
+
+$(BUILD)/final.def: $(BUILD)/final.stamp
+	@mkdir -p $(LOG_DIR) $(REPORT_DIR)/final
+	STAGE_DIR=$(BUILD) STAGE_INPUT=$(BUILD)/5_3_eco.odb REPORT_DIR=$(REPORT_DIR)/final \
+	    $(PNR) flow/final.tcl 2>&1 | tee $(LOG_DIR)/6_final.log
+	klayout -zz -r flow/gds.py -rd def_path=$(BUILD)/6_final.def -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    -rd lef_files="$(LEF_FILES)" -rd gds_files="$(GDS_FILES)" -rd allow_empty=fakeram \
+	    -rd out_path=$(BUILD)/final.gds 2>&1 | tee $(LOG_DIR)/6_gds.log
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) PICTURE_DEF=$(BUILD)/6_final.def \
+	    PICTURE_PNG=$(BUILD)/final.png PICTURE_WIDTH=$(PICTURE_WIDTH) $(PICTURE_TOOL) flow/picture.tcl 2>&1 \
+	    | tee $(LOG_DIR)/6_picture.log
+	test -s $(BUILD)/final.png
+	python3 flow/flow_summary.py --reports $(REPORT_DIR) | tee $(REPORT_DIR)/final/flow_summary.rpt
+	cp $(BUILD)/6_final.def $@
+
+final: $(BUILD)/final.def
+
+flow: final
+
+# CLOCK REPORTS
+# Each corner is timed in a session of its own, from the routed database and its
+# extracted parasitics.
+CLOCK_DIR := $(REPORT_DIR)/clocks
+
+$(CLOCK_DIR)/arrivals_%.tsv: $(BUILD)/final.def scripts/clock_dump.tcl
+	@mkdir -p $(CLOCK_DIR)
+	CLOCK_CORNER=$* CLOCK_REPORT_DIR=$(CLOCK_DIR) CLOCK_DATABASE=$(BUILD)/6_final.odb \
+	    CLOCK_SPEF=$(BUILD)/6_final.spef $(PNR) scripts/clock_dump.tcl 2>&1 | tee $(LOG_DIR)/clocks_$*.log
+
+clock-reports: $(CLOCK_DIR)/arrivals_slow.tsv $(CLOCK_DIR)/arrivals_fast.tsv
+	python3 scripts/clock_report.py --dir $(CLOCK_DIR) --corners slow fast --root-cluster u_clock_gen. | tee $(CLOCK_DIR)/clock_report.rpt
+
+# The bad case must fail the report; this target fails if it passes.
+clock-reports-bad:
+	@mkdir -p $(LOG_DIR)
+	if python3 scripts/clock_report.py --dir tests/cases/clock_bad --corners slow --listing-dir $(LOG_DIR) \
+	        > $(LOG_DIR)/clock_report_bad.log 2>&1; then \
+	    cat $(LOG_DIR)/clock_report_bad.log; echo "clock_report passed a bad case"; exit 1; \
+	else \
+	    cat $(LOG_DIR)/clock_report_bad.log; echo "clock_report failed the bad case, as it must"; \
+	fi
+
+# ROUTED CHECKS
+# The project's own checks on the final netlist and DEF.
+ROUTED_NETLIST := $(BUILD)/final_logic.v
+
+checks-routed: $(BUILD)/final.def check-floorplan-routed clock-reports
+	$(MAKE) scan-shift reset-x-netlist vt-check NETLIST=$(ROUTED_NETLIST)
+
+check-floorplan-routed: $(BUILD)/final.def
+	$(ODB_PYTHON) scripts/check_floorplan.py --def $< --settings flow/settings.mk --pins flow/pins.order \
+	    --outline $(REPORT_DIR)/floorplan/outline.json --pending signoff/pending
+
+# A stage with negative slack that the pending list does not name must fail the gate;
+# this target fails if it passes.
+slack-gate-bad:
+	@mkdir -p $(LOG_DIR)
+	cp tests/cases/slack_bad/figures.txt $(LOG_DIR)/slack_bad_figures.txt
+	if python3 flow/stage_summary.py --stage "bad case" --figures $(LOG_DIR)/slack_bad_figures.txt \
+	        --pending signoff/pending > $(LOG_DIR)/slack_bad.log 2>&1; then \
+	    cat $(LOG_DIR)/slack_bad.log; echo "the slack gate passed a bad case"; exit 1; \
+	fi
+	cat $(LOG_DIR)/slack_bad.log
+	grep -q 'not on the pending list: 2$$' $(LOG_DIR)/slack_bad.log
+	@echo "the slack gate failed the bad case, as it must"
 
 # CHECKS
 check-floorplan: $(BUILD)/3_place.def

@@ -52,3 +52,61 @@ proc save_stage {name} {
     write_db $stage_dir/$name.odb
     write_def $stage_dir/$name.def
 }
+
+# From the clock tree on, the slow and the fast corner are timed together. The
+# SRAMs have one view, which serves both.
+proc read_libraries_by_corner {} {
+    global platform
+    define_corners slow fast
+    set lib_dir $platform/lib/NLDM
+    foreach {corner tag} {slow SS fast FF} {
+        foreach vt {RVT LVT SLVT} {
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+            read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+        }
+        foreach macro $::env(MACROS) {
+            read_liberty -corner $corner $lib_dir/$macro.lib
+        }
+    }
+}
+
+# Clock wires are estimated on the layers that the trees route on, not with the
+# kit's generic clock value, which is close to three times the resistance of M5.
+proc read_wire_model {} {
+    read_parasitics_model
+    set_wire_rc -clock -layers [split $::env(CLOCK_WIRE_LAYERS)]
+}
+
+# A stage after the clock tree starts from the router's own database, which
+# keeps the global routes. Port budgets count from the built tree, so the
+# constraints are read once the wires have an estimate.
+proc read_built_stage {odb parasitics} {
+    read_libraries_by_corner
+    read_db $odb
+    read_wire_model
+    set_dont_use $::env(DONT_USE)
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    estimate_parasitics $parasitics
+    read_built_constraints
+}
+
+proc read_built_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+    if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+        source $::env(PNR_HOOKS)
+    }
+}
+
+# Parasitics of the routed wires for the timer, through a SPEF file, which keeps
+# the database free of the extraction.
+proc extract_for_timing {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}

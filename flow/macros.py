@@ -180,6 +180,9 @@ def place(block, stacks, settings):
     origins = column_origins(width, column_width, channel)
     mirrored = {west for west, _ in PAIRS}
     grid = 0.048  # M4 track pitch: pins stay on tracks when the macro's y is on it
+    # Stacked macros stand apart, because the wire into a pin next to the top edge
+    # broke M4 spacing to the obstruction of an abutting macro.
+    gap = round(float(settings["MACRO_STACK_GAP"]) / grid) * grid
 
     placed = []
     for name in COLUMNS:
@@ -195,7 +198,7 @@ def place(block, stacks, settings):
             inst.setLocation(odb_io.dbu(block, x), odb_io.dbu(block, y))
             inst.setPlacementStatus("FIRM")
             placed.append((name, inst.getName(), master.getName(), round(x, 3), round(y, 3), "MY" if name in mirrored else "R0"))
-            top = y
+            top = y - gap
 
     return placed, channel
 

@@ -12,6 +12,7 @@ SITE = asap7sc7p5t
 ROW_HEIGHT_GRID = 2.16
 CHANNEL_MIN = 8
 MACRO_ROW_HALO = 1.0
+MACRO_STACK_GAP = 0.576
 CTS_SINKS_PER_BUFFER = 16
 CTS_BUFFER = BUFx8_ASAP7_75t_R
 HOLD_BUFFERS_PER_MACRO_INPUT = 5
@@ -43,3 +44,21 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* SDFL*
 PLACE_DENSITY = 0.62
 PLACE_SEED = 1
 SETUP_MARGIN = 0
+
+# CLOCK TREE
+# Skew inside each tree: the 40 ps of spread that the crossing budget leaves after
+# the 20 ps between the clocks' mean arrivals.
+CTS_MAX_SKEW = 40
+# SLVT tree buffers, for the 380 ps insertion cap on clk_core.
+CTS_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
+# Sizes in the root cluster that differ from the RTL's, as pairs of RTL cell and size.
+ROOT_CLUSTER_SIZES = DFFHQNx1_ASAP7_75t_SL DFFHQNx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+CLOCK_WIRE_LAYERS = M4 M5
+HOLD_MARGIN = 5
+
+# ROUTING
+# Global routing leaves a share of each layer for the detailed router, which met
+# more nets than tracks at the mouths of the macro channels without it.
+ROUTING_ADJUSTMENT = 0.15
+FILL_CELLS = FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL

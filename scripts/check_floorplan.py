@@ -129,13 +129,15 @@ def check_macros(block, settings, results):
                 break
     results.item(f"pin edges face channels of {settings['CHANNEL_MIN']} um", not blocked, "; ".join(blocked[:3]))
 
-    # Columns hang from the north edge: every macro has the edge or another macro right above it.
+    # Columns hang from the north edge: every macro has the edge or another macro right above it,
+    # the stacking gap of the settings away.
+    gap = odb_io.dbu(block, float(settings["MACRO_STACK_GAP"])) + 100
     hanging = []
     for inst in macros:
         box = boxes[inst.getName()]
         if box.yMax() == die.yMax():
             continue
-        above = [other for other in boxes.values() if other.yMin() >= box.yMax() and other.yMin() - box.yMax() <= 100
+        above = [other for other in boxes.values() if other.yMin() >= box.yMax() and other.yMin() - box.yMax() <= gap
                  and other.xMin() < box.xMax() and box.xMin() < other.xMax()]
         if not above:
             hanging.append(inst.getName())
@@ -292,6 +294,136 @@ def check_layers(block, settings, results):
     results.item("power grid on M1, M5, M6, M8 and M9", not bare, "; ".join(bare[:4]))
 
 
+# ROUTED WIRES
+# The routed wires are read from the DEF text: a session holds a routed design of this
+# size only slowly, and the wire iterators differ between database versions.
+LAYER_LEVEL = re.compile(r"^M(\d+)$")
+
+
+def def_statements(path, section):
+    """Statements (lists of tokens, up to each ';') of one DEF section."""
+    inside = False
+    tokens = []
+    with open(path) as source:
+        for line in source:
+            words = line.split()
+            if not words:
+                continue
+            if not inside:
+                inside = words[0] == section
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                return
+            for word in words:
+                if word == ";":
+                    yield tokens
+                    tokens = []
+                else:
+                    tokens.append(word)
+    raise ValueError(f"no {section} section in {path}")
+
+
+def via_layers(path):
+    """Metal layers of each via that the DEF defines, by name."""
+    vias = {}
+    for tokens in def_statements(path, "VIAS"):
+        if tokens and tokens[0] == "-":
+            layers = [token for token in tokens if LAYER_LEVEL.match(token)]
+            vias[tokens[1]] = set(layers)
+    return vias
+
+
+def routed_segments(tokens):
+    """(layer, via or None, x values) of each routing part of one NETS statement, in DEF units."""
+    layer = None
+    x_values = []
+    last_x = None
+    index = 0
+    while index < len(tokens):
+        token = tokens[index]
+        if token in ("ROUTED", "NEW", "FIXED", "COVER", "NOSHIELD"):
+            if layer is not None:
+                yield layer, None, x_values
+            layer = tokens[index + 1]
+            x_values = []
+            index += 2
+            continue
+        if layer is not None and token == "(":
+            close = tokens.index(")", index)
+            point = tokens[index + 1:close]
+            if point and point[0] != "*":
+                last_x = int(point[0])
+            if last_x is not None:
+                x_values.append(last_x)
+            index = close + 1
+            continue
+        if token == "MASK":
+            index += 2
+            continue
+        if layer is not None and token in ("RECT", "VIRTUAL"):
+            close = tokens.index(")", index)
+            index = close + 1
+            continue
+        if layer is not None and tokens[index - 1] == ")" and last_x is not None \
+                and not token.startswith(("+", "-")) and token not in ("TAPER", "STYLE", "TAPERRULE"):
+            yield layer, token, [last_x]
+        index += 1
+    if layer is not None:
+        yield layer, None, x_values
+
+
+def check_routing(def_path, settings, results):
+    units = None
+    with open(def_path) as source:
+        for line in source:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+                break
+            if line.startswith(("NETS", "COMPONENTS")):
+                break
+    if units is None:
+        raise ValueError(f"no UNITS line in {def_path}")
+    top = settings["SIGNAL_LAYERS"].split("-")[-1]
+    allowed = int(LAYER_LEVEL.match(top).group(1))
+    pitch, offset = round(M7_PITCH * units), round(M7_OFFSET * units)
+    keep, of = int(settings["M7_TRACK_KEEP"]), int(settings["M7_TRACK_OF"])
+    defined = via_layers(def_path)
+
+    def reserved_between(x_min, x_max):
+        first = max(0, -(-(x_min - offset - pitch // 2) // pitch))
+        for index in range(first, (x_max - offset + pitch // 2) // pitch + 1):
+            track = offset + index * pitch
+            if index % of >= keep and x_min - pitch // 2 < track < x_max + pitch // 2:
+                return track
+        return None
+
+    # Block metal on M7 stays off every track the top owns.
+    high, crossing = [], []
+    routed = 0
+    for tokens in def_statements(def_path, "NETS"):
+        if len(tokens) < 2 or tokens[0] != "-":
+            continue
+        name = tokens[1]
+        for layer, via, x_values in routed_segments(tokens):
+            routed += 1
+            if via is None:
+                layers = {layer}
+            else:
+                layers = defined.get(via) or {f"M{level}" for level in re.findall(r"(\d)", via)[:2]}
+            levels = [int(LAYER_LEVEL.match(item).group(1)) for item in layers if LAYER_LEVEL.match(item)]
+            if any(level > allowed for level in levels):
+                high.append(f"{name} on {sorted(layers)}")
+            if "M7" in layers and x_values:
+                track = reserved_between(min(x_values), max(x_values))
+                if track is not None:
+                    crossing.append(f"{name} at x {track / units:.3f} um")
+    if routed == 0:
+        return
+    results.item(f"routed signal wires up to {top}", not high, "; ".join(high[:4]))
+    results.item("routed M7 wires clear of the top's tracks", not crossing,
+                 f"{len(crossing)} shapes, " + "; ".join(crossing[:4]) if crossing else f"{routed} routed parts read")
+
+
 # SCAN
 _drivers = {}
 
@@ -383,11 +515,24 @@ def check_scan(block, settings, results):
             nets = ahead
         return found
 
-    core = block.findBTerm("clk_core").getNet().getId()
+    # The port net, and the nets behind the buffers that the tree builder may put on it.
+    port_nets = set()
+    pending = [block.findBTerm("clk_core").getNet()]
+    while pending:
+        net = pending.pop()
+        if net.getId() in port_nets:
+            continue
+        port_nets.add(net.getId())
+        for term in net.getITerms():
+            inst = term.getInst()
+            if term.isInputSignal() and re.match(r"(BUF|INV)", inst.getMaster().getName()):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        pending.append(output.getNet())
 
     def clocked_by_port(inst):
         net = inst.findITerm("CLK").getNet()
-        return net is not None and net.getId() == core
+        return net is not None and net.getId() in port_nets
 
     on_chain_dividers = [name for name, inst in scan_flops.items() if clocked_by_port(inst)]
     results.item("dividers and align register off the chains", not on_chain_dividers, ", ".join(on_chain_dividers[:4]))
@@ -465,6 +610,7 @@ def main():
                   lambda: check_macros(block, settings, results),
                   lambda: check_pins(block, args.pins, results),
                   lambda: check_layers(block, settings, results),
+                  lambda: check_routing(args.def_path, settings, results),
                   lambda: check_scan(block, settings, results)):
         try:
             check()

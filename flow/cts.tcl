@@ -1,0 +1,173 @@
+source [file dirname [info script]]/common.tcl
+
+read_libraries_by_corner
+read_db $::env(STAGE_INPUT)
+read_wire_model
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+read_sdc $::env(SDC_FILE)
+if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
+    source $::env(PNR_HOOKS)
+}
+
+# ROOT CLUSTER
+# The placer leaves the dividers and root muxes beside the clk_core pin on the
+# north edge, so every tree would start by crossing the log. They go to the middle
+# of the registers below the log and stay there, which leaves one trunk from the pin.
+set block [ord::get_db_block]
+set cluster {}
+set x_sum 0.0
+set y_sum 0.0
+set registers 0
+foreach inst [$block getInsts] {
+    if {[string match u_clock_gen.* [$inst getName]]} {
+        lappend cluster $inst
+        continue
+    }
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![$master isBlock]} {
+        lassign [$inst getLocation] x y
+        set x_sum [expr {$x_sum + $x}]
+        set y_sum [expr {$y_sum + $y}]
+        incr registers
+    }
+}
+set root_x [expr {round($x_sum / $registers)}]
+set root_y [expr {round($y_sum / $registers)}]
+# The cluster keeps the SLVT cells of the RTL, which placement repair had swapped for
+# slower ones. The divider flops and their buffers get stronger sizes, because
+# every divided register waits on them.
+set db [ord::get_db]
+foreach inst $cluster {
+    set name [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_SL name
+    if {[dict exists $::env(ROOT_CLUSTER_SIZES) $name]} {
+        set name [dict get $::env(ROOT_CLUSTER_SIZES) $name]
+    }
+    $inst swapMaster [$db findMaster $name]
+    $inst setLocation $root_x $root_y
+}
+detailed_placement
+foreach inst $cluster {
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+}
+puts "root cluster of [llength $cluster] cells at [expr {$root_x / 1000.0}] [expr {$root_y / 1000.0}] um"
+
+# SRAM CLOCK PINS
+# The tree builder puts macros on a tree of their own, which clocks them well ahead
+# of the registers and costs hold buffers at every macro input. SRAM clock pins on a
+# net that also clocks registers leave it for the build and join the register tree
+# after it. A macro alone behind its clock gate stays, so the gate gets its subtree.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    set registers 0
+    foreach sink [$net getITerms] {
+        set master [[$sink getInst] getMaster]
+        if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+            incr registers
+        }
+    }
+    if {$registers == 0} continue
+    lappend sram_clocks $pin [$net getName]
+    $pin disconnect
+}
+puts "SRAM clock pins off their nets: [expr {[llength $sram_clocks] / 2}]"
+
+# CLOCK TREES
+# The trees of clk_core, clk_host and clk_mgmt start at the root muxes, which carry
+# scan_clk in shift mode. The port net of clk_core crosses the log to the root
+# cluster, about 210 um, so the strongest buffers are offered. Non-default rules
+# are left off the tree, because repair after the tree stopped with ODB-0445 on
+# ruled clock nets.
+estimate_parasitics -placement
+clock_tree_synthesis -apply_ndr none -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    {*}$::env(TREE_OPTIONS)
+
+# Nets that a tree net feeds through buffers and inverters alone, with the count
+# of inversions, down to the nets that clock registers.
+proc register_leaves {net} {
+    set leaves {}
+    set pending [list $net 0]
+    set seen {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net inversions]
+        if {[dict exists $seen [$net getId]]} continue
+        dict set seen [$net getId] 1
+        set registers 0
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal] && ![$sink isClocked]} continue
+            set master [[$sink getInst] getMaster]
+            set name [$master getName]
+            if {[regexp {^(BUF|INV)} $name]} {
+                set output [lindex [lmap term [[$sink getInst] getITerms] {
+                    expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+                set next [$output getNet]
+                if {$next ne "NULL"} {
+                    lappend pending $next [expr {$inversions + [string match INV* $name]}]
+                }
+            } elseif {[$master isSequential] && ![string match ICG* $name]} {
+                incr registers
+            }
+        }
+        if {$registers && $inversions % 2 == 0} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc driver_location {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [[$term getInst] getLocation]
+        }
+    }
+    return ""
+}
+
+# Each SRAM clock pin joins the nearest leaf under its own net, so a gated macro
+# stays behind its clock gate.
+foreach {pin name} $sram_clocks {
+    set net [$block findNet $name]
+    lassign [[$pin getInst] getLocation] x y
+    set best $net
+    set best_distance ""
+    foreach leaf [register_leaves $net] {
+        set location [driver_location $leaf]
+        if {$location eq ""} continue
+        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+    puts "SRAM clock [[$pin getInst] getName] on [$best getName]"
+}
+
+# TIMING REPAIR
+# Port budgets follow the built tree, so the constraints are read again first.
+estimate_parasitics -placement
+read_built_constraints
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+
+# Hold at both corners. The padding of the SRAM inputs lands next to their pins,
+# which face the channels.
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+
+save_stage 4_cts
+
+# REPORTS
+estimate_parasitics -placement
+file mkdir $::env(REPORT_DIR)
+report_cts -out_file $::env(REPORT_DIR)/cts.rpt
+source [file dirname [info script]]/report_built.tcl
