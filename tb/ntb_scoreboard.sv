@@ -545,6 +545,7 @@ package ntb_scoreboard_pkg;
     ExpQueue ingress_other[2];
     longint posted_count[2];
     int order_count[2];
+    int fabric_order;                    // crossbar send order of ingress requests
     Exp last_posted[2];
     FabricRequest requests[int];
     EngineRead engine_reads[int];
@@ -971,17 +972,16 @@ package ntb_scoreboard_pkg;
         e.twin.done = 1;
         e.twin.lost = 1;
       end
-      // Egress TLPs are translated in host order, but posted TLPs may pass a read that was translated earlier
-      // and waits, so the old table stays valid for every TLP that the host sent before the first one seen
-      // with the new table.
+      // TLPs are translated in the order the host or the crossbar sent them, but posted TLPs may pass a request
+      // that was translated earlier and waits, so the old table stays valid for every TLP sent before the first
+      // one seen with the new table.
       if (e.change >= 0) begin
         Change c = changes[e.change];
-        bit egress = e.change % 2 == 0;
         if (alt == e.hdr.size()) begin
           c.switched = 1;
-          if (egress && e.order < c.switched_order)
+          if (e.order < c.switched_order)
             c.switched_order = e.order;
-        end else if (c.switched && !(egress && e.order < c.switched_order))
+        end else if (c.switched && !(e.order < c.switched_order))
           fail($sformatf("%s: translation with the old table after the new one was seen: %s", where, e.show()));
       end
     endfunction
@@ -1309,6 +1309,7 @@ package ntb_scoreboard_pkg;
             return;
         end
         e = new_exp(t, x.dest);
+        e.order = fabric_order++;
         e.may = q.may;
         e.hdr.push_back(x.hdr);
         if (x.side >= 0 && changes[x.side * 2 + 1].open) begin
