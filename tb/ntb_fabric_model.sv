@@ -180,12 +180,28 @@ module ntb_fabric_model (
     return best;
   endfunction
 
+  // The oldest head TLP that lacks credits is charged to its class.
+  function automatic void waited(FabricAgent f);
+    int oldest = -1;
+    for (int c = 0; c < 4; c++)
+      if (f.queue[c].size() > 0 && (oldest < 0 || f.queue[c][0].id < f.queue[oldest][0].id))
+        oldest = c;
+    if (oldest < 0)
+      return;
+    if (f.cred_hdr[oldest] < 1)
+      f.wait_hdr[oldest]++;
+    else
+      f.wait_data[oldest]++;
+  endfunction
+
   function automatic void drive(FabricAgent f);
     bit last;
     if (out_tlp == null) begin
       int c = pick(f);
-      if (c < 0)
+      if (c < 0) begin
+        waited(f);
         return;
+      end
       out_tlp = f.queue[c].pop_front();
       out_beat = 0;
       out_tlp.first_cycle = cycle + 1;

@@ -253,6 +253,16 @@ module ntb_host_model #(
           for (int seg = 0; seg < 2; seg++)
             drive_segment(h, seg);
         h.sending = (out_tlp != null);
+        if (link_up && out_tlp == null && !h.failed && h.txq.size() > 0) begin
+          Tlp head;
+          int c;
+          head = h.txq[0];
+          c = credit_class(head.hdr, 0);
+          if (h.cred_hdr[c] < 1)
+            h.wait_hdr[c]++;
+          else if (h.cred_data[c] < payload_beats(head.hdr))
+            h.wait_data[c]++;
+        end
         return_credits(h);
       end
     end

@@ -195,6 +195,8 @@ package ntb_scoreboard_pkg;
     int rid_index;
     longint last_delivery;
     bit sending;
+    longint wait_hdr[3];                 // host cycles the head TLP waited for credits, by class
+    longint wait_data[3];
     int force_segment;                   // next TLP starts in this segment, -1 either
     int nullify_next;                    // nullify the next TLP that starts
 
@@ -351,6 +353,8 @@ package ntb_scoreboard_pkg;
     longint rx_beats;
     longint tx_beats;
     bit sending;
+    longint wait_hdr[4];                 // cycles the oldest head TLP waited for credits, by class
+    longint wait_data[4];
     // generator
     bit gen_on;
     int gen_write_pct;
