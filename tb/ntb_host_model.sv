@@ -63,6 +63,10 @@ module ntb_host_model #(
         out_tlp = null;
       end
       in_tlp = null;
+      // Completions still queued answer reads of the old link, which the engine has already closed.
+      for (int i = h.txq.size() - 1; i >= 0; i--)
+        if (credit_class(h.txq[i].hdr, 0) == CL_CPL)
+          h.txq.delete(i);
       h.link_reset();
       h.sending = 0;
       sb.side_down(SIDE);
