@@ -1681,6 +1681,13 @@ module ntb_tb;
     sb.fab.push(t);
   endfunction
 
+  function automatic bit vectors_seen(ref Tlp want[16][$], input int events);
+    for (int s = V_FROM_A; s < 16; s++)
+      if (s != V_EVENT && sb.captured[s].size() < want[s].size())
+        return 0;
+    return sb.captured_events.size() >= events;
+  endfunction
+
   task automatic run_vectors(string file);
     Tlp want[16][$];
     logic [15:0] flags[16][$];
@@ -1700,6 +1707,9 @@ module ntb_tb;
         break;
       if (stream == V_PHASE) begin
         drain();
+        // Register reads are answered one at a time, so the last answers can follow the drain.
+        for (int k = 0; k < 2000 && !vectors_seen(want, events.size()); k++)
+          @(posedge clk_core);
         wait_cycles(20);
         for (int s = 0; s < 16; s++) begin
           if (s == V_EVENT || s < V_FROM_A)
