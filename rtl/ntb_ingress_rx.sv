@@ -223,36 +223,43 @@ module ntb_ingress_rx
   end
 
   // POSTED HEADERS
-  logic p_write_pointer;
-  logic p_read_pointer;
-  logic [1:0] p_present;
-  logic [1:0] p_done;
+  localparam int P_HEADERS = FABRIC_P_HDR_CREDITS;
+  localparam int P_INDEX_BITS = $clog2(P_HEADERS);
+
+  function automatic logic [P_INDEX_BITS-1:0] p_next(input logic [P_INDEX_BITS-1:0] pointer);
+    return (pointer == P_INDEX_BITS'(P_HEADERS - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  logic [P_INDEX_BITS-1:0] p_write_pointer;
+  logic [P_INDEX_BITS-1:0] p_read_pointer;
+  logic [P_HEADERS-1:0] p_present;
+  logic [P_HEADERS-1:0] p_done;
   logic [P_RAW_BITS-1:0] p_raw;
   logic [IN_RESULT_BITS-1:0] p_result;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
-      p_write_pointer <= 1'b0;
-      p_read_pointer <= 1'b0;
+      p_write_pointer <= '0;
+      p_read_pointer <= '0;
       p_present <= '0;
       p_done <= '0;
     end else begin
       if (p_push) begin
-        p_write_pointer <= !p_write_pointer;
+        p_write_pointer <= p_next(p_write_pointer);
         p_present[p_write_pointer] <= 1'b1;
         p_done[p_write_pointer] <= 1'b0;
       end
       if (result_valid && result_class == CLASS_P) begin
-        p_done[result_index[0]] <= 1'b1;
+        p_done[result_index[P_INDEX_BITS-1:0]] <= 1'b1;
       end
       if (p_pop) begin
-        p_read_pointer <= !p_read_pointer;
+        p_read_pointer <= p_next(p_read_pointer);
         p_present[p_read_pointer] <= 1'b0;
       end
     end
   end
 
-  ntb_store #(.WIDTH(P_RAW_BITS), .DEPTH(2)) u_p_raw (
+  ntb_store #(.WIDTH(P_RAW_BITS), .DEPTH(P_HEADERS)) u_p_raw (
     .clk(clk),
     .test_enable(test_enable),
     .write(p_push),
@@ -263,11 +270,11 @@ module ntb_ingress_rx
     .read_data(p_raw)
   );
 
-  ntb_store #(.WIDTH(IN_RESULT_BITS), .DEPTH(2)) u_p_result (
+  ntb_store #(.WIDTH(IN_RESULT_BITS), .DEPTH(P_HEADERS)) u_p_result (
     .clk(clk),
     .test_enable(test_enable),
     .write(result_valid && result_class == CLASS_P),
-    .write_index(result_index[0]),
+    .write_index(result_index[P_INDEX_BITS-1:0]),
     .write_data(result),
     .read_index(p_read_pointer),
     .read_data(p_result)
@@ -277,7 +284,7 @@ module ntb_ingress_rx
   assign {p_head.single, p_head.message, p_head.beats, p_head.rid, p_head.len, p_head.tag, p_head.be, p_head.low} = p_raw;
   assign p_head.result = p_result;
 
-  ntb_fifo #(.WIDTH(BEAT_BITS + 2), .DEPTH(FABRIC_DATA_CREDITS)) u_p_data (
+  ntb_fifo #(.WIDTH(BEAT_BITS + 2), .DEPTH(FABRIC_P_DATA_CREDITS)) u_p_data (
     .clk(clk),
     .rst_n(rst_n && link_up),
     .test_enable(test_enable),
@@ -436,7 +443,7 @@ module ntb_ingress_rx
   // The header goes to translation from the receive register, in the cycle it enters its queue.
   assign xlate_valid = p_push || np_push || fl_push;
   assign xlate_class = np_push ? CLASS_NP : (fl_push ? CLASS_FL : CLASS_P);
-  assign xlate_index = np_push ? {1'b0, np_write_pointer} : (fl_push ? fl_write_pointer : {1'b0, p_write_pointer});
+  assign xlate_index = np_push ? {1'b0, np_write_pointer} : (fl_push ? fl_write_pointer : 2'(p_write_pointer));
   assign xlate_message = r_type == TYPE_VDM;
   assign xlate_address = r_data[H_ADDR_LSB +: 64];
 
@@ -654,8 +661,8 @@ module ntb_ingress_rx
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
-      owed_hdr_p <= 5'(FABRIC_HDR_CREDITS);
-      owed_data_p <= 5'(FABRIC_DATA_CREDITS);
+      owed_hdr_p <= 5'(FABRIC_P_HDR_CREDITS);
+      owed_data_p <= 5'(FABRIC_P_DATA_CREDITS);
       owed_hdr_np <= 5'(FABRIC_HDR_CREDITS);
       owed_hdr_cpl <= 5'(FABRIC_HDR_CREDITS);
       owed_data_cpl <= 5'(FABRIC_DATA_CREDITS);
