@@ -607,24 +607,21 @@ module ntb_tb;
     return real'(beats) * 256.0 / (real'(cycles) * period_ns);
   endfunction
 
-  // Idle fabric cycles, and cycles in which a host write waits at the merge for room in the replay log.
+  // IDLE FABRIC CYCLES
   longint tx_idle = 0;
   longint rx_idle = 0;
-  longint log_waits = 0;
 
   always @(posedge clk_core)
     if (fab_link_up) begin
       tx_idle += !fab_tx_valid;
       rx_idle += !fab_rx_valid;
-      log_waits += (dut.u_merge.stream_valid & dut.u_merge.stream_sop & dut.u_merge.stream_logged) != '0
-                   && !dut.u_merge.log_room;
     end
 
   task automatic measure(int window, output real egress, output real ingress);
     longint tx0 = sb.fab.tx_beats;
     longint rx0 = sb.fab.rx_beats;
     longint c0 = cycle;
-    longint idle0[3] = '{tx_idle, rx_idle, log_waits};
+    longint idle0[2] = '{tx_idle, rx_idle};
     longint host0[2][6];
     longint fab0[8];
     for (int s = 0; s < 2; s++)
@@ -639,8 +636,7 @@ module ntb_tb;
     wait_cycles(window);
     egress = gbps(sb.fab.tx_beats - tx0, cycle - c0);
     ingress = gbps(sb.fab.rx_beats - rx0, cycle - c0);
-    $display("in %0d cycles: fabric idle %0d out, %0d in; host writes waiting for log room %0d", cycle - c0,
-             tx_idle - idle0[0], rx_idle - idle0[1], log_waits - idle0[2]);
+    $display("in %0d cycles: fabric idle %0d out, %0d in", cycle - c0, tx_idle - idle0[0], rx_idle - idle0[1]);
     for (int s = 0; s < 2; s++)
       $display("  host %s waits for credits (host cycles): header p %0d np %0d cpl %0d, data p %0d cpl %0d",
                s == 0 ? "A" : "B", sb.host[s].wait_hdr[0] - host0[s][0], sb.host[s].wait_hdr[1] - host0[s][1],
