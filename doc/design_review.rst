@@ -18,7 +18,7 @@ Each row names the testbench run (``+test=NAME``, see the test plan) or the flow
      - ``rst_core_n`` alone in the middle of a TLP stops the fabric transmit with no end beat, partners keep sending on old credits into logic in reset, and the credit state is lost after release.
      - high
      - A link-up output per TLP port. While it is low the partner sends nothing, discards open TLPs and clears credits, and both sides advertise again when it rises.
-     - ``reset_core``; fails at run 02, listed in the open items.
+     - ``reset_core``; passes.
    * - R2
      - ``hb_rst_n`` with reads open in both directions: the core keeps the tracker and ingress tag entries, host B reuses a tag and takes a stale completion, the ingress reads never complete, and a completion for B at the queue head stalls A.
      - high
@@ -38,7 +38,7 @@ Each row names the testbench run (``+test=NAME``, see the test plan) or the flow
      - Two engines whose hosts write to each other with both logs full: each flush read waits for a completion that is blocked behind the other log, and a flush read outstanding at failover was dropped.
      - high
      - The engine answers zero-length reads from the fabric itself. Engine flush reads use reserved tags outside the failover walk, one round per quarter of the log, up to four outstanding.
-     - ``flush``; fails at run 02, listed in the open items.
+     - ``flush``; passes.
    * - R6
      - Separate posted, non-posted and completion queues let a completion for host A pass an older posted write while A withholds posted credits, so A reads stale data.
      - high
@@ -88,7 +88,7 @@ Each row names the testbench run (``+test=NAME``, see the test plan) or the flow
      - Two engines with full logs and ordinary reads filling every non-posted credit: the flush reads never reach the engine that would answer them, so both logs stay full.
      - high
      - A flush credit class on the fabric port, used by every zero-length read, with its own queue in the engine.
-     - ``flush``; fails at run 02, listed in the open items.
+     - ``flush``; passes.
    * - C2
      - A read from host A to a destination D retires A's earlier write to destination C, which may not have landed; a later reset at C and failover of A lose the write.
      - high
@@ -103,7 +103,7 @@ Each row names the testbench run (``+test=NAME``, see the test plan) or the flow
      - After a core reset, a late completion for a read sent before the reset matches a reused tag and returns wrong data with good status.
      - high
      - For 4,096 core cycles after the core comes back the engine sends no read and discards every fabric completion.
-     - ``reset_core``; fails at run 02, listed in the open items.
+     - ``reset_core``; passes.
    * - C5
      - An asynchronous assertion of a host reset reaches some flops of a transfer before a clock edge and others after it, while the other clock samples them, so a corrupt write can be logged and sent.
      - high
