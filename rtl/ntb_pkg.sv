@@ -107,7 +107,7 @@ package ntb_pkg;
 
   // fabric receive credits granted at link-up
   localparam int FABRIC_HDR_CREDITS = 2;
-  localparam int FABRIC_P_HDR_CREDITS = 3;
+  localparam int FABRIC_P_HDR_CREDITS = 4;
   localparam int FABRIC_P_DATA_CREDITS = 14;
   localparam int FABRIC_DATA_CREDITS = 12;
   localparam int FABRIC_FLUSH_CREDITS = 4;
