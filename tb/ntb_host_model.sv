@@ -63,6 +63,10 @@ module ntb_host_model #(
         out_tlp = null;
       end
       in_tlp = null;
+      // Completions still queued answer reads of the old link, which the engine has already closed.
+      for (int i = h.txq.size() - 1; i >= 0; i--)
+        if (credit_class(h.txq[i].hdr, 0) == CL_CPL)
+          h.txq.delete(i);
       h.link_reset();
       h.sending = 0;
       sb.side_down(SIDE);
@@ -253,6 +257,16 @@ module ntb_host_model #(
           for (int seg = 0; seg < 2; seg++)
             drive_segment(h, seg);
         h.sending = (out_tlp != null);
+        if (link_up && out_tlp == null && !h.failed && h.txq.size() > 0) begin
+          Tlp head;
+          int c;
+          head = h.txq[0];
+          c = credit_class(head.hdr, 0);
+          if (h.cred_hdr[c] < 1)
+            h.wait_hdr[c]++;
+          else if (h.cred_data[c] < payload_beats(head.hdr))
+            h.wait_data[c]++;
+        end
         return_credits(h);
       end
     end

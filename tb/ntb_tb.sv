@@ -607,13 +607,44 @@ module ntb_tb;
     return real'(beats) * 256.0 / (real'(cycles) * period_ns);
   endfunction
 
+  // IDLE FABRIC CYCLES
+  longint tx_idle = 0;
+  longint rx_idle = 0;
+
+  always @(posedge clk_core)
+    if (fab_link_up) begin
+      tx_idle += !fab_tx_valid;
+      rx_idle += !fab_rx_valid;
+    end
+
   task automatic measure(int window, output real egress, output real ingress);
     longint tx0 = sb.fab.tx_beats;
     longint rx0 = sb.fab.rx_beats;
     longint c0 = cycle;
+    longint idle0[2] = '{tx_idle, rx_idle};
+    longint host0[2][6];
+    longint fab0[8];
+    for (int s = 0; s < 2; s++)
+      for (int c = 0; c < 3; c++) begin
+        host0[s][c] = sb.host[s].wait_hdr[c];
+        host0[s][3 + c] = sb.host[s].wait_data[c];
+      end
+    for (int c = 0; c < 4; c++) begin
+      fab0[c] = sb.fab.wait_hdr[c];
+      fab0[4 + c] = sb.fab.wait_data[c];
+    end
     wait_cycles(window);
     egress = gbps(sb.fab.tx_beats - tx0, cycle - c0);
     ingress = gbps(sb.fab.rx_beats - rx0, cycle - c0);
+    $display("in %0d cycles: fabric idle %0d out, %0d in", cycle - c0, tx_idle - idle0[0], rx_idle - idle0[1]);
+    for (int s = 0; s < 2; s++)
+      $display("  host %s waits for credits (host cycles): header p %0d np %0d cpl %0d, data p %0d cpl %0d",
+               s == 0 ? "A" : "B", sb.host[s].wait_hdr[0] - host0[s][0], sb.host[s].wait_hdr[1] - host0[s][1],
+               sb.host[s].wait_hdr[2] - host0[s][2], sb.host[s].wait_data[0] - host0[s][3],
+               sb.host[s].wait_data[2] - host0[s][5]);
+    $display("  crossbar waits for credits: header p %0d np %0d cpl %0d fl %0d, data p %0d cpl %0d",
+             sb.fab.wait_hdr[0] - fab0[0], sb.fab.wait_hdr[1] - fab0[1], sb.fab.wait_hdr[2] - fab0[2],
+             sb.fab.wait_hdr[3] - fab0[3], sb.fab.wait_data[0] - fab0[4], sb.fab.wait_data[2] - fab0[6]);
   endtask
 
   // Credits are all back with their owners once traffic has drained.
@@ -1341,15 +1372,16 @@ module ntb_tb;
     drain();
     sb.fab.grant_hdr[CL_NP] = 32;
 
-    // write-only host, 600 ns fabric latency: full rate, then a failover with an engine flush open
+    // write-only host, 600 ns fabric latency: the host's line rate, then a failover with an engine flush open
     sb.fab.read_latency = 840;
     sb.fab.flush_latency = 840;
     a.gen_on = 1;
     wait_cycles(2000);
     measure(3000, egress, ingress);
     $display("write-only host with 600 ns flush latency: egress %0.1f Gb/s", egress);
-    if (egress < 358.0)
-      fail($sformatf("write-only host below 358 Gb/s with 600 ns flush latency (%0.1f)", egress));
+    if (egress < HOST_LINE_GBPS)
+      fail($sformatf("write-only host below its %0.0f Gb/s line rate with 600 ns flush latency (%0.1f)",
+                     HOST_LINE_GBPS, egress));
     b.gen_write_pct = 100;
     b.gen_read_pct = 0;
     b.gen_on = 1;
@@ -1645,6 +1677,13 @@ module ntb_tb;
     sb.fab.push(t);
   endfunction
 
+  function automatic bit vectors_seen(ref Tlp want[16][$], input int events);
+    for (int s = V_FROM_A; s < 16; s++)
+      if (s != V_EVENT && sb.captured[s].size() < want[s].size())
+        return 0;
+    return sb.captured_events.size() >= events;
+  endfunction
+
   task automatic run_vectors(string file);
     Tlp want[16][$];
     logic [15:0] flags[16][$];
@@ -1664,6 +1703,9 @@ module ntb_tb;
         break;
       if (stream == V_PHASE) begin
         drain();
+        // Register reads are answered one at a time, so the last answers can follow the drain.
+        for (int k = 0; k < 2000 && !vectors_seen(want, events.size()); k++)
+          @(posedge clk_core);
         wait_cycles(20);
         for (int s = 0; s < 16; s++) begin
           if (s == V_EVENT || s < V_FROM_A)
