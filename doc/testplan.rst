@@ -165,9 +165,8 @@ run             checks
 ``flush``       The crossbar returns no non-posted credits and host A holds the fabric's reads, so the
                 engine's non-posted credits run out too: flush reads still flow in the flush class, the
                 log keeps draining, and zero-length reads from the remote engine are answered (C1).
-                A write-only host with 600 ns fabric and flush latency keeps its 256 Gb/s line rate,
-                a failover while an engine flush read is open, then B's writes keep flowing and B's log
-                drains (R5).
+                A write-only host with 600 ns fabric and flush latency reaches 358 Gb/s, a failover
+                while an engine flush read is open, then B's writes keep flowing and B's log drains (R5).
 ``config``      Register reset values, read-back, read-only bits and unmapped addresses. DROP_COUNT
                 counts unmatched host writes, host VDMs, unknown requester IDs, VDMs for another engine
                 and completions for closed tags, and clears on a write. UR answers at both ports. One

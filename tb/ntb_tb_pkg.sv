@@ -56,9 +56,6 @@ package ntb_tb_pkg;
   localparam int FAB_RX_HDR[4] = '{4, 2, 2, 4};
   localparam int FAB_RX_DATA[4] = '{14, 0, 12, 0};
 
-  // Raw rate of a Gen5 x8 host link; only the active host's writes are logged, so the log is judged at this rate.
-  localparam real HOST_LINE_GBPS = 256.0;
-
   localparam int LOG_HEADERS = 1024;       // 256 per bank, four banks as built
   localparam int QUIET_CYCLES = 4096;
   localparam int SWEEP_CYCLES = 256;
