@@ -553,6 +553,8 @@ package ntb_scoreboard_pkg;
     bit disturbed[2];                    // host side in reset or changing service
     bit core_disturbed;
     longint quiet_until;                 // no fabric MRd before this cycle
+    bit old_rid_live;                    // core reset asserted but not yet acted
+    logic [15:0] old_engine_rid;
     longint fabric_seen;
     int expected_drops;
     longint pass_through[$];
@@ -676,6 +678,8 @@ package ntb_scoreboard_pkg;
         engine_reads[t].may = 1;
       end
       foreach (changes[i]) changes[i].open = 0;
+      old_rid_live = fab.link_up;
+      old_engine_rid = cfg.engine_rid();
       cfg.reset();
       fo_active = 0;
       done_pending = 0;
@@ -1227,7 +1231,8 @@ package ntb_scoreboard_pkg;
         hdr_t mask = '1;
         order_check_t oc;
         mask[82:76] = '0;
-        if (((t.hdr ^ want) & mask) != '0 && !(q.may && h_status(t.hdr) == STATUS_UR))
+        mask[98:83] = '0;
+        if ((((t.hdr ^ want) & mask) != '0 || !engine_cid(h_cid(t.hdr))) && !(q.may && h_status(t.hdr) == STATUS_UR))
           fail($sformatf("fabric: flush completion wrong: %s", t.show()));
         oc.cycle = cycle;
         oc.side = q.side;
@@ -1249,6 +1254,11 @@ package ntb_scoreboard_pkg;
         if (fo_active && q.side != fo_host)
           standby_seq.push_back(fabric_seen);
       end
+    endfunction
+
+    // The registers keep their values until the synchronized core reset acts, and fab_link_up falls with it.
+    function bit engine_cid(logic [15:0] cid);
+      return cid == cfg.engine_rid() || old_rid_live && cid == old_engine_rid;
     endfunction
 
     function void close_request(FabricRequest q);

@@ -185,6 +185,8 @@ module ntb_tb;
       host_reset = {~hb_rst_n, ~ha_rst_n};
       if (!rst_core_n && cycle >= core_assert + 6 && fab_link_up)
         fail("fab_link_up high during core reset");
+      if (!fab_link_up && last_fab_link)
+        sb.old_rid_live = 0;
       if (fab_link_up && !last_fab_link) begin
         fab_link_rise = cycle;
         sb.quiet_until = cycle + QUIET_CYCLES - 2;
