@@ -133,6 +133,7 @@ package ntb_scoreboard_pkg;
     bit host_got;
     bit answered;
     bit closed;
+    bit forgotten;                       // open across a core reset, which cleared the engine's copy
     longint posted_before;
     longint sent;
     function new();
@@ -143,6 +144,7 @@ package ntb_scoreboard_pkg;
       host_got = 0;
       answered = 0;
       closed = 0;
+      forgotten = 0;
     endfunction
   endclass
 
@@ -672,6 +674,7 @@ package ntb_scoreboard_pkg;
       foreach (requests[k]) begin
         requests[k].may = 1;
         requests[k].ur_ok = 1;
+        requests[k].forgotten = 1;
       end
       foreach (engine_reads[t]) begin
         engine_reads[t].drop = 1;
@@ -695,11 +698,12 @@ package ntb_scoreboard_pkg;
       foreach (host_urs[s].q[i]) host_urs[s].q[i].may = 1;
       foreach (ingress_posted[s].q[i]) ingress_posted[s].q[i].may = 1;
       foreach (ingress_other[s].q[i]) ingress_other[s].q[i].may = 1;
-      // A read that the host holds unanswered must be answered with UR.
+      // A read that the host holds unanswered must be answered with UR, unless a core reset has cleared its tag.
       foreach (requests[k])
         if (requests[k].side == s && !requests[k].closed) begin
           requests[k].ur_ok = 1;
-          requests[k].may = !(requests[k].host_got && !requests[k].answered && !core_disturbed && !requests[k].flush);
+          requests[k].may = requests[k].forgotten
+                            || !(requests[k].host_got && !requests[k].answered && !core_disturbed && !requests[k].flush);
         end
       // A read still queued at the host was never sent, and it goes out once the link is back.
       begin
