@@ -45,23 +45,24 @@ module ntb_sram_arbiter #(
   assign sec_starved = wait_count == STARVE_LIMIT;
 
   // CHECKS
+  // The reset is unknown until its synchronizer has filled, and the checks wait for it to read 1.
   // The macro spoils its whole array on an unknown address or write enable
-  ram_pins_known: assert property (@(posedge clk) disable iff (!rst_n)
+  ram_pins_known: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ram_ce !== 1'bx && (!ram_ce || ^{ram_we, ram_addr} !== 1'bx));
 
   // One request reaches the macro per cycle, and it is the winner's
-  primary_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  primary_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !pri_req || (ram_ce && !sec_ack && ram_we === pri_we && ram_addr === pri_addr
                  && (!pri_we || ram_wdata === pri_wdata)));
 
-  secondary_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  secondary_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !sec_ack || (ram_ce && !pri_req && ram_we && ram_addr === sec_addr && ram_wdata === sec_wdata));
 
-  idle_macro: assert property (@(posedge clk) disable iff (!rst_n)
+  idle_macro: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     pri_req || sec_req || (!ram_ce && !sec_ack));
 
   // The owner has four cycles to answer sec_starved with a free cycle
-  bubble_given: assert property (@(posedge clk) disable iff (!rst_n)
+  bubble_given: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !($past(sec_starved, 3) && $past(sec_starved, 2) && $past(sec_starved))
     || !sec_starved || sec_ack || !sec_req);
 
