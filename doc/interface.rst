@@ -161,7 +161,7 @@ flush (``fl``, fabric only) MRd, len 0  --     4 / 0       none
 
 The table gives the header and data credits that the engine grants when a link comes up. Credits that the partner grants to the engine are returned on the ``*_tx_cred_*`` inputs in the same way, and the engine sends nothing on a port before the partner has returned credits for it. A host must grant completion credits for every read it has outstanding, and the crossbar must do the same for the engine's reads, as PCIe endpoints and root ports do.
 
-``X_link_up`` is high only while the host side reset, the core reset and the host side's own initialization are all complete. ``fab_link_up`` is high only while the core reset and its table sweep are complete. While a link-up output is low, both sides send nothing on that port, discard any TLP that is open on it in either direction and clear their credit counts. The engine returns no credits and sends nothing while its link-up output is low. When it rises, both sides return their initial credits through the credit ports, at most the port's per-cycle maximum in each cycle. The engine ends a TLP that it is sending when its own link-up falls: it sends nothing more, and the partner discards the open TLP.
+``X_link_up`` is high only while the host side reset, the core reset and the host side's own initialization are all complete. ``fab_link_up`` is high only while the core reset and its table sweep are complete. While a link-up output is low, both sides send nothing on that port, discard any TLP that is open on it in either direction and clear their credit counts. The engine returns no credits and sends nothing while its link-up output is low. When it rises, both sides return their initial credits through the credit ports, at most the port's per-cycle maximum in each cycle. The engine ends a TLP that it is sending when its own link-up falls: it sends nothing more, and the partner discards the open TLP. A host also drops every request that it received before ``X_link_up`` fell and sends no completion for it after the link rises again, as a PCIe port does on a link-down, because the engine starts its ingress tags afresh.
 
 Resets
 ------
@@ -321,7 +321,7 @@ TABLE_WRITE to an image just swapped out             Held until every TLP transl
 Two failover triggers for one host                   One failover; the later trigger is ignored.
 Failover requested for the standby host              Ignored.
 Fabric tag reuse                                     A tag is reused only after its final completion, or after the 4,096-cycle quiet time that follows a core reset.
-Ingress tag reuse                                    A tag is reused only after the host's final completion, or after that host's reset.
+Ingress tag reuse                                    A tag is reused only after the host's final completion, or after ``X_link_up`` has fallen.
 Host reset with a TLP in flight toward the host      The TLP ends nullified, and the TLP is counted as dropped.
 Host reset with a TLP in flight from the host        The TLP is discarded and never logged.
 Core reset with TLPs in flight                       All three link-up outputs fall, every open TLP is discarded by both sides, and credits start again.

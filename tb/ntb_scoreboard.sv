@@ -724,6 +724,14 @@ package ntb_scoreboard_pkg;
       host[s].ingress_reads.delete();
       host[s].answers.delete();
       host[s].answer_due.delete();
+      // Queued completions answer requests of the link that just fell, whose tags the engine will reuse.
+      begin
+        Tlp kept[$];
+        foreach (host[s].txq[i])
+          if (h_type(host[s].txq[i].hdr) != TYPE_CPL && h_type(host[s].txq[i].hdr) != TYPE_CPLD)
+            kept.push_back(host[s].txq[i]);
+        host[s].txq = kept;
+      end
       last_posted[s] = null;
     endfunction
 
