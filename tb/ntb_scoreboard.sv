@@ -133,6 +133,7 @@ package ntb_scoreboard_pkg;
     bit host_got;
     bit answered;
     bit closed;
+    bit forgotten;                       // open across a core reset, which cleared the engine's copy
     longint posted_before;
     longint sent;
     function new();
@@ -143,6 +144,7 @@ package ntb_scoreboard_pkg;
       host_got = 0;
       answered = 0;
       closed = 0;
+      forgotten = 0;
     endfunction
   endclass
 
@@ -558,6 +560,8 @@ package ntb_scoreboard_pkg;
     bit disturbed[2];                    // host side in reset or changing service
     bit core_disturbed;
     longint quiet_until;                 // no fabric MRd before this cycle
+    bit old_rid_live;                    // core reset asserted but not yet acted
+    logic [15:0] old_engine_rid;
     longint fabric_seen;
     int expected_drops;
     longint pass_through[$];
@@ -675,12 +679,15 @@ package ntb_scoreboard_pkg;
       foreach (requests[k]) begin
         requests[k].may = 1;
         requests[k].ur_ok = 1;
+        requests[k].forgotten = 1;
       end
       foreach (engine_reads[t]) begin
         engine_reads[t].drop = 1;
         engine_reads[t].may = 1;
       end
       foreach (changes[i]) changes[i].open = 0;
+      old_rid_live = fab.link_up;
+      old_engine_rid = cfg.engine_rid();
       cfg.reset();
       fo_active = 0;
       done_pending = 0;
@@ -696,11 +703,12 @@ package ntb_scoreboard_pkg;
       foreach (host_urs[s].q[i]) host_urs[s].q[i].may = 1;
       foreach (ingress_posted[s].q[i]) ingress_posted[s].q[i].may = 1;
       foreach (ingress_other[s].q[i]) ingress_other[s].q[i].may = 1;
-      // A read that the host holds unanswered must be answered with UR.
+      // A read that the host holds unanswered must be answered with UR, unless a core reset has cleared its tag.
       foreach (requests[k])
         if (requests[k].side == s && !requests[k].closed) begin
           requests[k].ur_ok = 1;
-          requests[k].may = !(requests[k].host_got && !requests[k].answered && !core_disturbed && !requests[k].flush);
+          requests[k].may = requests[k].forgotten
+                            || !(requests[k].host_got && !requests[k].answered && !core_disturbed && !requests[k].flush);
         end
       // A read still queued at the host was never sent, and it goes out once the link is back.
       begin
@@ -721,6 +729,14 @@ package ntb_scoreboard_pkg;
       host[s].ingress_reads.delete();
       host[s].answers.delete();
       host[s].answer_due.delete();
+      // Queued completions answer requests of the link that just fell, whose tags the engine will reuse.
+      begin
+        Tlp kept[$];
+        foreach (host[s].txq[i])
+          if (h_type(host[s].txq[i].hdr) != TYPE_CPL && h_type(host[s].txq[i].hdr) != TYPE_CPLD)
+            kept.push_back(host[s].txq[i]);
+        host[s].txq = kept;
+      end
       last_posted[s] = null;
     endfunction
 
@@ -1231,7 +1247,8 @@ package ntb_scoreboard_pkg;
         hdr_t mask = '1;
         order_check_t oc;
         mask[82:76] = '0;
-        if (((t.hdr ^ want) & mask) != '0 && !(q.may && h_status(t.hdr) == STATUS_UR))
+        mask[98:83] = '0;
+        if ((((t.hdr ^ want) & mask) != '0 || !engine_cid(h_cid(t.hdr))) && !(q.may && h_status(t.hdr) == STATUS_UR))
           fail($sformatf("fabric: flush completion wrong: %s", t.show()));
         oc.cycle = cycle;
         oc.side = q.side;
@@ -1253,6 +1270,11 @@ package ntb_scoreboard_pkg;
         if (fo_active && q.side != fo_host)
           standby_seq.push_back(fabric_seen);
       end
+    endfunction
+
+    // The registers keep their values until the synchronized core reset acts, and fab_link_up falls with it.
+    function bit engine_cid(logic [15:0] cid);
+      return cid == cfg.engine_rid() || old_rid_live && cid == old_engine_rid;
     endfunction
 
     function void close_request(FabricRequest q);
