@@ -421,7 +421,7 @@ module ntb_gearbox_h2c
     -> (int'(freed[TYPE_P_HDR]) + int'(freed[TYPE_P_DATA]) + int'(freed[TYPE_NP_HDR]) + int'(freed[TYPE_CPL_HDR])
         + int'(freed[TYPE_CPL_DATA]) <= 2));
 
-  a_header_only_between_tlps: assert property (@(posedge clk_core) disable iff (!rst_host_cn || !rst_core_cn)
+  a_header_only_between_tlps: assert property (@(posedge clk_core) disable iff (rst_host_cn !== 1'b1 || rst_core_cn !== 1'b1)
     !egr_valid || (egr_sop == !tlp_open));
 
 endmodule

@@ -81,7 +81,7 @@ module ntb_host_rx #(
       rx_cred[t] <= grant[t];
     end
 
-    a_owed_within_grant: assert property (@(posedge clk_host) disable iff (!link_up_next)
+    a_owed_within_grant: assert property (@(posedge clk_host) disable iff (link_up_next !== 1'b1)
       owed_now[t] <= TYPE_INIT[t]);
   end
 

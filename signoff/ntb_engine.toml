@@ -2,10 +2,22 @@ include = "signoff/ntb_engine.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow's build folder; -D flow=FOLDER signs off another build of the same commit.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/final.def"
+gds = "$flow/final.gds"
+
+# POWER
+# Activity from the workload run's saturating phase, both hosts and the fabric at
+# full rate. The run stops after that phase, before its read-throughput phases.
+[power]
+workload = "test=workload +activity_only"
+from_ns = "saturate_from_ns"
+to_ns = "saturate_to_ns"
 
 # MODES
 [[mode]]

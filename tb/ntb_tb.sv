@@ -757,11 +757,19 @@ module ntb_tb;
     wait_quiet_end();
     saturate();
     wait_cycles(1000);
+    $display("FIGURE saturate_from_ns %0.1f", $realtime);
     measure(2500, egress, ingress);
+    $display("FIGURE saturate_to_ns %0.1f", $realtime);
     $display("FIGURE egress_gbps %0.1f", egress);
     $display("FIGURE ingress_gbps %0.1f", ingress);
     traffic_off();
     drain();
+
+    // The power activity comes from the saturating phase alone; the read phases below judge throughput only.
+    if ($test$plusargs("activity_only")) begin
+      finish_test();
+      return;
+    end
 
     // back-to-back one-DW reads from A with completions at full rate, writes from B
     sb.fab.read_latency = 150;
