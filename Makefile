@@ -23,13 +23,13 @@ PICTURE_WIDTH ?= 1600
 export PLATFORM_DIR DESIGN_TOP MACROS THREADS SDC_FILE SITE PNR_HOOKS ROUTE_HOOKS
 export M7_TRACK_KEEP M7_TRACK_OF TAP_DISTANCE TAP_CELL MACRO_ROW_HALO POWER_NET GROUND_NET SUPPLY_PIN_LAYERS
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_SEED SETUP_MARGIN DONT_USE
-export TREE_OPTIONS ROUTING_ADJUSTMENT FILL_CELLS CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER ROOT_CLUSTER_SIZES CLOCK_WIRE_LAYERS HOLD_MARGIN
+export ECO_SETUP_MARGIN SLEW_MARGIN TREE_OPTIONS ROUTING_ADJUSTMENT ROUTING_ADJUSTMENT_M6 FILL_CELLS CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER ROOT_CLUSTER_SIZES CLOCK_WIRE_LAYERS HOLD_MARGIN
 
 SETTINGS := flow/settings.mk tools/tools.mk Makefile
 ODB_SCRIPTS := flow/odb_io.py flow/cells.py
 STAMP = python3 flow/stamp.py
 
-.PHONY: all synth floorplan place picture cts route eco final flow clock-reports clock-reports-bad checks-routed check-floorplan-routed slack-gate-bad model bench check-floorplan check-floorplan-bad early test versions clean FORCE
+.PHONY: all synth floorplan place picture picture-small cts route eco final flow clock-reports clock-reports-bad checks-routed check-floorplan-routed slack-gate-bad model bench check-floorplan check-floorplan-bad early test versions clean FORCE
 all: place
 
 # SYNTHESIS
@@ -187,6 +187,15 @@ $(BUILD)/final.def: $(BUILD)/final.stamp
 	cp $(BUILD)/6_final.def $@
 
 final: $(BUILD)/final.def
+
+# A small copy of the final picture for the run records, in 64 colours.
+$(BUILD)/final_small.png: $(BUILD)/final.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) PICTURE_DEF=$(BUILD)/6_final.def \
+	    PICTURE_PNG=$(BUILD)/final_480.png PICTURE_WIDTH=480 $(PICTURE_TOOL) flow/picture.tcl 2>&1 \
+	    | tee $(LOG_DIR)/6_picture_small.log
+	convert $(BUILD)/final_480.png -colors 64 PNG8:$@
+
+picture-small: $(BUILD)/final_small.png
 
 flow: final
 

@@ -46,6 +46,13 @@ proc read_stage {def} {
     }
 }
 
+# Supply pins of every cell, those added since the grid was built included.
+proc connect_supplies {} {
+    add_global_connection -net $::env(POWER_NET) -inst_pattern {.*} -pin_pattern {^VDD$} -power
+    add_global_connection -net $::env(GROUND_NET) -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
 # Every stage leaves a database for the router and a DEF for the open tools.
 proc save_stage {name} {
     global stage_dir

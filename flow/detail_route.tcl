@@ -14,7 +14,7 @@ if {[info exists ::env(ROUTE_HOOKS)] && $::env(ROUTE_HOOKS) ne ""} {
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to wires.
 filler_placement $::env(FILL_CELLS)
-global_connect
+connect_supplies
 check_placement -verbose
 
 save_stage 5_2_route

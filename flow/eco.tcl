@@ -12,18 +12,10 @@ file mkdir $report_dir
 
 # MISSES ON THE ROUTED WIRES
 set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max 0]]
+    -slack_max $::env(ECO_SETUP_MARGIN)]]
 set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
     -slack_max 0]]
-puts "ECO: $setup_misses setup and $hold_misses hold endpoints to repair"
-
-if {$setup_misses + $hold_misses == 0} {
-    puts "ECO: nothing to repair, the routed database is kept as it is"
-    file copy -force $::env(ROUTE_DRC) $report_dir/drc.rpt
-    save_stage 5_3_eco
-    source [file dirname [info script]]/report_built.tcl
-    return
-}
+puts "ECO: $setup_misses setup ends within the margin and $hold_misses hold misses before repair"
 
 # Cell, place and pins of every instance, to find the nets that the repair touches.
 proc instance_states {block} {
@@ -50,8 +42,10 @@ set states_before [instance_states $block]
 set pins_before [net_pins $block]
 
 # INCREMENTAL REPAIR
+# Slew first, with its margin, then setup and hold on the extracted wires.
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 
@@ -88,13 +82,19 @@ puts "ECO: [dict size $touched] nets touched, wires taken up on $destroyed"
 global_route -end_incremental
 
 # ROUTE AGAIN
-detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
-    -output_drc $report_dir/drc.rpt -verbose 1
-if {[info exists ::env(ROUTE_HOOKS)] && $::env(ROUTE_HOOKS) ne ""} {
-    source $::env(ROUTE_HOOKS)
+# With nothing touched the routed wires stand, and the router's report of the
+# routed stage holds.
+if {[dict size $touched] > 0} {
+    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+        -output_drc $report_dir/drc.rpt -verbose 1
+    if {[info exists ::env(ROUTE_HOOKS)] && $::env(ROUTE_HOOKS) ne ""} {
+        source $::env(ROUTE_HOOKS)
+    }
+} else {
+    file copy -force $::env(ROUTE_DRC) $report_dir/drc.rpt
 }
 filler_placement $::env(FILL_CELLS)
-global_connect
+connect_supplies
 check_placement -verbose
 
 save_stage 5_3_eco

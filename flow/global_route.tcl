@@ -9,6 +9,7 @@ file mkdir $report_dir
 # every third M7 track out of the grid, so the router has no capacity there. Any
 # overflow stops the stage.
 set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) $::env(ROUTING_ADJUSTMENT)
+set_global_routing_layer_adjustment M6 $::env(ROUTING_ADJUSTMENT_M6)
 global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 
 # ANTENNAS
@@ -19,12 +20,13 @@ check_antennas -report_file $report_dir/antenna.rpt
 # TIMING REPAIR ON ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+connect_supplies
 
 save_stage 5_1_grt
 

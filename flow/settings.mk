@@ -61,4 +61,15 @@ HOLD_MARGIN = 5
 # Global routing leaves a share of each layer for the detailed router, which met
 # more nets than tracks at the mouths of the macro channels without it.
 ROUTING_ADJUSTMENT = 0.15
+# The first routed design overflowed 59 gcell edges on M6 below the log columns, by
+# one or two tracks each, and the detailed router routed them clean: M6 keeps a
+# smaller share.
+ROUTING_ADJUSTMENT_M6 = 0.05
 FILL_CELLS = FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
+
+# ECO
+# Sign-off extracts the routed wires on its own, and read up to 2 ps worse than the
+# flow on the first routed design, so the last repairs keep a margin. Repeaters
+# placed late on long nets came within 6% of the slew limit.
+ECO_SETUP_MARGIN = 5
+SLEW_MARGIN = 10
