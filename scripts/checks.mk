@@ -8,15 +8,15 @@ CHECK_TIMEOUT ?= 1800
 CHECK_MACROS = fakeram_256x64 fakeram_256x128 fakeram7_256x32 fakeram7_64x28
 CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
-SYNTH_NETLIST ?= build/flow/1_synth.v
-PLACED_DEF ?= build/flow/3_place.def
+SYNTH_NETLIST ?= $(BUILD)/1_synth.v
+PLACED_DEF ?= $(BUILD)/3_place.def
 PLACED_NETLIST := $(CHECKS_DIR)/netlists/3_place.v
 
 # NETLIST given on the command line picks the netlist. Other includes may give NETLIST a
 # default of their own, which is not taken here.
 CHECK_NETLIST = $(if $(filter command line environment,$(origin NETLIST)),$(NETLIST),$(PLACED_NETLIST))
-CHAIN_REPORT ?= build/flow/reports/place/scan_chains.rpt
-OUTLINE_DEF ?= build/flow/2_floorplan.def
+CHAIN_REPORT ?= $(BUILD)/reports/place/scan_chains.rpt
+OUTLINE_DEF ?= $(BUILD)/2_floorplan.def
 SLVT_MAX ?= 32
 
 .PHONY: checks reset-x reset-x-rtl reset-x-synth reset-x-netlist reset-x-bad scan-shift scan-shift-bad \
