@@ -300,7 +300,7 @@ def check_layers(block, settings, results):
 LAYER_LEVEL = re.compile(r"^M(\d+)$")
 
 
-def def_statements(path, section):
+def def_statements(path, section, required=True):
     """Statements (lists of tokens, up to each ';') of one DEF section."""
     inside = False
     tokens = []
@@ -320,13 +320,14 @@ def def_statements(path, section):
                     tokens = []
                 else:
                     tokens.append(word)
-    raise ValueError(f"no {section} section in {path}")
+    if required:
+        raise ValueError(f"no {section} section in {path}")
 
 
 def via_layers(path):
     """Metal layers of each via that the DEF defines, by name."""
     vias = {}
-    for tokens in def_statements(path, "VIAS"):
+    for tokens in def_statements(path, "VIAS", required=False):
         if tokens and tokens[0] == "-":
             layers = [token for token in tokens if LAYER_LEVEL.match(token)]
             vias[tokens[1]] = set(layers)

@@ -33,8 +33,10 @@ SPECIALNETS 2 ;
 END SPECIALNETS
 NETS 4 ;
     - clk_core ( PIN clk_core ) ( u_flop CLK ) ( u_table clk ) ( u_log clk ) + USE SIGNAL ;
-    - test_mode ( PIN test_mode ) + USE SIGNAL ;
-    - scan_in[0] ( PIN scan_in[0] ) ( u_flop D ) + USE SIGNAL ;
+    - test_mode ( PIN test_mode ) + USE SIGNAL
+      + ROUTED M8 ( 10000 10000 ) ( 50000 * ) ;
+    - scan_in[0] ( PIN scan_in[0] ) ( u_flop D ) + USE SIGNAL
+      + ROUTED M7 ( 144 10000 ) ( * 90000 ) ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_flop QN ) + USE SIGNAL ;
 END NETS
 END DESIGN
