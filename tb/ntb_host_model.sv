@@ -255,6 +255,10 @@ module ntb_host_model #(
         h.sending = (out_tlp != null);
         return_credits(h);
       end
+    end else if (host_phase >= 0 && cycle % 2 == host_phase) begin
+      // Sampling starts at alignment and not with the checks. The checks can start between two clk_host
+      // edges, and the first comparison must then see the outputs of the edge before.
+      last_outputs = outputs();
     end
   end
 
