@@ -70,8 +70,9 @@ def check_outline(block, settings, outline, results):
     planned = outline["utilization_pct"]
     results.item("planned utilization", abs(planned - float(settings["UTILIZATION"])) <= 1.0,
                  f"{planned}% against {settings['UTILIZATION']}%")
+    # Fill cells only close the rows, so a routed design is counted without them.
     cell_area = sum(um(block, inst.getMaster().getWidth()) * um(block, inst.getMaster().getHeight())
-                    for inst in block.getInsts())
+                    for inst in block.getInsts() if inst.getMaster().getType() != "CORE_SPACER")
     actual = 100.0 * cell_area / (width * height)
     results.item("placed utilization", actual <= float(settings["UTILIZATION"]) + 10,
                  f"{actual:.1f}% of the core with taps, repair buffers and macros")
