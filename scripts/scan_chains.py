@@ -74,10 +74,29 @@ class Netlist:
         return net, self.driver.get(net)
 
 
+def behind_buffers(netlist, net):
+    """The first driver behind buffers and inverters: (net, driver or None, inversions)."""
+    inversions = 0
+    for _ in range(1000):
+        net, found = netlist.source(net)
+        if found is None:
+            return net, None, inversions
+        cell, pins, _, _ = netlist.instances[found[0]]
+        if cell.startswith(("BUF", "HB")):
+            net = pins["A"]
+        elif cell.startswith("INV"):
+            inversions += 1
+            net = pins["A"]
+        else:
+            return net, found, inversions
+    raise SystemExit(f"scan_chains: {net} is behind a loop of buffers")
+
+
 def trace(netlist, index):
     """The flops of chain index from scan_in to scan_out, and whether scan_out is inverted."""
     port = f"scan_out[{index}]"
-    net, found = netlist.source(port)
+    # Port buffers may stand between the test_mode gate and the port.
+    net, found, inversions = behind_buffers(netlist, port)
     if found is None:
         raise SystemExit(f"scan_chains: {port} has no driving cell")
     gate, _ = found
@@ -86,10 +105,11 @@ def trace(netlist, index):
         raise SystemExit(f"scan_chains: {port} is driven by {cell} {gate}, not by the test_mode gate")
     inputs = [pins.get("A"), pins.get("B")]
     flops = []
-    inverted = False
+    inverted = inversions % 2 == 1
     for start in inputs:
-        net, found = netlist.source(start)
+        _, found, _ = behind_buffers(netlist, start)
         if found is not None and SCAN_FLOP.match(netlist.instances[found[0]][0]):
+            net = start
             break
     else:
         raise SystemExit(f"scan_chains: no scan flop behind the gate of {port}")
