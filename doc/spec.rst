@@ -217,3 +217,10 @@ Floorplan
 - The clock root cluster (dividers and muxes) sits in the logic below the log. ``clk_core`` enters at the north edge centre.
 - Signals route on M1 to M7. Every third M7 track is removed from the block's track grid for the top's buses. Power uses M1 rails, M5 and M6 straps, and M8 and M9 straps that carry the block's supply pins.
 - Scan: 32 chains of at most 1,000 flops, each within one functional clock domain, stitched by placement. No chain ends on a synchronizer's first stage, and the dividers and the ``clk_align`` register stay off the chains.
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 4bba350, the RTL of run 05. From here on an RTL change needs a reason from a report, a design review finding or a failing test, and its commit and run record state that reason. Two open items call for such changes: the one-DW read phase of the workload run (design review finding R7) and the write-only host against 600 ns flush latency (R5), both listed in the open items with their figures.
+
+An attempt at R7 that did not land gave the merge a host's next queued read from registers so that one host's reads can be granted on consecutive cycles, let the tracker find a bank's next free tag in the cycle after an allocation, kept the round-robin pointer in place after a read grant, and raised the host non-posted header credits from 2 to 3. It took the one-DW ingress rate from 86.2 to 326.6 Gb/s with placement timing held, and then met two limits: the engine's two completion header credits, which the crossbar waited on for 178 of 2,000 cycles, and a fabric read to host A left unanswered while host A held 520 reads outstanding.
