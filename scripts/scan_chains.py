@@ -84,7 +84,7 @@ def behind_buffers(netlist, net):
         cell, pins, _, _ = netlist.instances[found[0]]
         if cell.startswith(("BUF", "HB")):
             net = pins["A"]
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             inversions += 1
             net = pins["A"]
         else:
@@ -128,7 +128,7 @@ def trace(netlist, index):
             net = pins["SI"]
         elif cell.startswith("BUF") or cell.startswith("HB"):
             net = pins["A"]
-        elif cell.startswith("INV"):
+        elif cell.startswith(("INV", "CKINV")):
             inverted = not inverted
             net = pins["A"]
         else:
