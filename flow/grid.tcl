@@ -17,11 +17,13 @@ set_voltage_domain -name CORE -power $::env(POWER_NET) -ground $::env(GROUND_NET
 # CORE GRID
 # M1 rails under the rows, M5 and M6 straps over the cells and macros, and M8 and M9
 # straps that carry the block's supply pins. Narrow M7 straps under the M9 straps lift
-# the M6 grid to M8, because a stacked M6 to M8 via left the lower grid cut off.
+# the M6 grid to M8, because a stacked M6 to M8 via left the lower grid cut off. The
+# thin M1 rails carry the current between the M5 straps, so those stand close: with
+# both strap layers 10.8 um apart the static drop reached 13% of the supply.
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYERS)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset 1.35
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6_STRAP_PITCH) -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.6 -pitch 43.2 -offset 10.8
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.8 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.8 -extend_to_boundary
