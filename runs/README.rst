@@ -7,8 +7,11 @@ run          commit          stage reached WNS (ps)  TNS (ps)  hold   overflow  
 01           before e7bff36  synthesis     -293 est. --        --     --         --        277,854    42,095
 02           c1b7f8c         placement     -33.6     -63.1     --     --         --        113,798    19,631
 03           504ec79         placement     -21.9     -170.8    --     --         --        111,571    19,192
+04           6d97131         sign-off      +0.8      0         +5.4   66         0         112,800    19,350
+05           4bba350         sign-off      +9.5      0         +7.8   19         0         120,807    20,864
+06           1619d13         GDS, IR       +16.9     0         +7.7   11         0         120,807    20,864
 ============ =============== ============= ========= ========= ====== ========== ========= ========== ===========
 
-WNS and TNS are the worst setup slack and total negative slack at the slow corner over all clocks (run 01: synthesis's own layout estimate). Hold, overflow and DRC count have no figure until the clock tree and routing stages run. Area is standard-cell area from synthesis, without the 31,074 um2 of macros.
+WNS and TNS are the worst setup slack and total negative slack at the slow corner over all clocks (run 01: synthesis's own layout estimate), after the last stage reached, from the flow's own extraction. Hold is the worst hold slack at the fast corner, overflow the global route's overflowing gcell edges, and DRC the router's violation count; the sign-off's own figures stand in each run's record. Area is standard-cell area from synthesis, without the 31,074 um2 of macros.
 
-Records: run 01 (first synthesis and the buffer cuts that followed), run 02 (trial placement) and run 03 (placement after the first bench fixes). The placement picture of run 03 is place.png.
+Records: run 01 (first synthesis and the buffer cuts that followed), run 02 (trial placement), run 03 (placement after the first bench fixes), run 04 (first routed pass and full sign-off), run 05 (routed pass after the sign-off fixes, with the credit changes) and run 06 (closer power straps against the static drop, with the power, IR and grid checks alone). The placement picture of run 03 is place.png; runs 04, 05 and 06 have a picture of the routed layout each.
