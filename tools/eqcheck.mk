@@ -15,7 +15,7 @@ EQCHECK = DESIGN_TOP=$(DESIGN_TOP) RTL_FILES="$(RTL_FILES)" EQCHECK_LIBS="$(EQCH
     EQCHECK_HINTS=$(REPORT_DIR)/synth/stages EQCHECK_THREADS=$(EQCHECK_THREADS) EQCHECK_WALL=$(EQCHECK_WALL) \
     bash tools/eqcheck.sh
 
-.PHONY: eqcheck-synth eqcheck-final eqcheck-bad
+.PHONY: eqcheck-synth eqcheck-final eqcheck-bad equivalence-routed equivalence-bad
 
 eqcheck-synth: $(BUILD)/1_synth.v
 	$(EQCHECK) synth $<
@@ -33,7 +33,13 @@ $(EQCHECK_DIR)/3_place.v: $(BUILD)/3_place.def
 # input fails this target.
 eqcheck-bad: $(BUILD)/1_synth.v
 	@mkdir -p $(EQCHECK_DIR)
-	python3 scripts/swap_gate.py $< $(EQCHECK_DIR)/bad_netlist.v --case tests/cases/eqcheck_bad/swap.json
+	python3 scripts/swap_gate.py $< $(EQCHECK_DIR)/bad_netlist.v --case tests/cases/equivalence_bad/swap.json
 	status=0; $(EQCHECK) bad $(EQCHECK_DIR)/bad_netlist.v || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "eqcheck-bad: exit $$status on a swapped gate, where 1 is required"; exit 1; fi; \
 	echo "eqcheck-bad: the swapped gate was found, as it must be"
+
+# Names by which the Makefile asks for the routed netlist's proof and the bad case.
+equivalence-routed: $(BUILD)/final.def
+	$(MAKE) eqcheck-final NETLIST=$(BUILD)/final_logic.v
+
+equivalence-bad: eqcheck-bad
