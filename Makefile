@@ -29,7 +29,7 @@ SETTINGS := flow/settings.mk tools/tools.mk Makefile
 ODB_SCRIPTS := flow/odb_io.py flow/cells.py
 STAMP = python3 flow/stamp.py
 
-.PHONY: all synth floorplan place picture picture-small checks-bad eqcheck-routed signoff cts route eco final flow clock-reports clock-reports-bad checks-routed check-floorplan-routed slack-gate-bad model bench check-floorplan check-floorplan-bad early test versions clean FORCE
+.PHONY: all synth floorplan place picture picture-small checks-bad signoff cts route eco final flow clock-reports clock-reports-bad checks-routed check-floorplan-routed slack-gate-bad model bench check-floorplan check-floorplan-bad early test versions clean FORCE
 all: place
 
 # SYNTHESIS
@@ -276,16 +276,12 @@ bench:
 # The project's own checks, each shown failing once on a bad case.
 checks-bad: check-floorplan-bad slack-gate-bad clock-reports-bad vt-check-bad
 
-# The last netlist of the flow against the RTL.
-eqcheck-routed: $(BUILD)/final.def
-	$(MAKE) eqcheck-final NETLIST=$(ROUTED_NETLIST)
-
 # Continuous integration: the testbench on RTL, the flow at full size to the routed,
 # repaired database and its GDS (the ECO stage fails on negative slack and the
 # routing stages on router violations that signoff/pending does not name), the
 # floorplan and early sign-off checks on the placed design, and the equivalence of
 # the routed netlist.
-test: bench checks-bad eqcheck-bad flow check-floorplan early eqcheck-routed
+test: bench checks-bad equivalence-bad flow check-floorplan early equivalence-routed
 
 # SIGN-OFF
 # The whole flow from a clean build folder, the sign-off command on its result, and
