@@ -109,6 +109,61 @@ proc read_built_constraints {} {
     }
 }
 
+# Scan shift at the fast corner, as a second mode beside the functional one, so that
+# hold repair sees the shift paths too. The scene comes before its constraints,
+# because their port budgets count from the clock arrivals of the scene that reads
+# them. The functional mode must have been named with set_mode before its own
+# constraints were read, since the first mode named replaces the default one.
+proc add_shift_scene {spef} {
+    set fast [lmap library [get_libs {*_FF_* fakeram*}] {get_name $library}]
+    set_mode shift
+    define_scene shift_fast -mode shift -liberty $fast
+    read_spef -corner shift_fast $spef
+    set ::clock_tree_built 1
+    read_sdc $::env(SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
+
+# Nets named in a violation report lose their wires and are routed again from the
+# global routes, for the few markers that the detailed router can leave. Returns
+# the number of nets routed again.
+proc reroute_marked_nets {report} {
+    set block [ord::get_db_block]
+    set names {}
+    set handle [open $report]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {srcs:(.*)} $line -> sources]} {
+            foreach source $sources {
+                if {[regexp {^net:(.+)$} $source -> name]} {
+                    dict set names $name 1
+                }
+            }
+        }
+    }
+    close $handle
+    if {[dict size $names] == 0} {
+        return 0
+    }
+    global_route -start_incremental
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "violation report names net $name, which the database lacks"
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 -output_drc $report -verbose 1
+    if {[info exists ::env(ROUTE_HOOKS)] && $::env(ROUTE_HOOKS) ne ""} {
+        source $::env(ROUTE_HOOKS)
+    }
+    return [dict size $names]
+}
+
 # Parasitics of the routed wires for the timer, through a SPEF file, which keeps
 # the database free of the extraction.
 proc extract_for_timing {spef} {

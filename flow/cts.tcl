@@ -154,7 +154,9 @@ foreach {pin name} $sram_clocks {
 # Port budgets follow the built tree, so the constraints are read again first.
 estimate_parasitics -placement
 read_built_constraints
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 

@@ -8,10 +8,30 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 # sees one known load and the outside one known driver.
 buffer_ports -inputs -outputs
 
+# Later repair replaced some port buffers with pairs of inverters. The port nets
+# are held as they are, so each port keeps its one buffer, which can still be sized.
+set block [ord::get_db_block]
+set held 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set terms [$net getITerms]
+    if {[llength $terms] != 1} continue
+    if {![string match BUF* [[[[lindex $terms 0] getInst] getMaster] getName]]} continue
+    $net setDoNotTouch 1
+    incr held
+}
+puts "port nets held with their buffers: $held"
+
 # ELECTRICAL REPAIR
 # Slew, capacitance and fanout, which also builds the buffer tree of scan_en.
+# The functional mode holds scan_en at 0, and the timer gives a constant net no
+# slew, so the tree and the scan inputs are repaired with it released. Sign-off
+# judges their slew in every mode.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 # TIMING REPAIR

@@ -11,6 +11,9 @@ if {[info exists ::env(ROUTE_HOOKS)] && $::env(ROUTE_HOOKS) ne ""} {
     source $::env(ROUTE_HOOKS)
 }
 
+# A marker that outlasts the router's last pass is cleared by routing its nets again.
+puts "nets of leftover markers routed again: [reroute_marked_nets $report_dir/drc.rpt]"
+
 # FILL
 # Plain fillers only: decap cells placed after routing can break spacing to wires.
 filler_placement $::env(FILL_CELLS)

@@ -1,6 +1,7 @@
 source [file dirname [info script]]/common.tcl
 
 read_libraries_by_corner
+set_mode func
 read_db $::env(STAGE_INPUT)
 read_wire_model
 set_dont_use $::env(DONT_USE)
@@ -42,11 +43,23 @@ set states_before [instance_states $block]
 set pins_before [net_pins $block]
 
 # INCREMENTAL REPAIR
-# Slew first, with its margin, then setup and hold on the extracted wires.
+# Slew first, with its margin and scan_en released as at placement, then setup
+# and hold on the extracted wires.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN)
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Scan shift joins as a second mode for its hold misses alone. With the functional
+# margin over both modes, repair padded thousands of scan paths that sign-off
+# passes, and the rerouted nets came back with spacing errors.
+add_shift_scene $stage_dir/5_3_eco_input.spef
+set shift_misses [llength [find_timing_paths -path_delay min -scenes shift_fast -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 0]]
+puts "ECO: $shift_misses hold misses in scan shift before repair"
+repair_timing -hold -hold_margin 0
 detailed_placement
 
 # Wires of every net whose pins, cells or places changed are taken up, so the
@@ -93,6 +106,7 @@ if {[dict size $touched] > 0} {
 } else {
     file copy -force $::env(ROUTE_DRC) $report_dir/drc.rpt
 }
+puts "ECO: nets of leftover markers routed again: [reroute_marked_nets $report_dir/drc.rpt]"
 filler_placement $::env(FILL_CELLS)
 connect_supplies
 check_placement -verbose
