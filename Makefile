@@ -29,7 +29,7 @@ SETTINGS := flow/settings.mk tools/tools.mk Makefile
 ODB_SCRIPTS := flow/odb_io.py flow/cells.py
 STAMP = python3 flow/stamp.py
 
-.PHONY: all synth floorplan place picture picture-small checks-bad signoff cts route eco final flow clock-reports clock-reports-bad checks-routed check-floorplan-routed slack-gate-bad model bench check-floorplan check-floorplan-bad early test versions clean FORCE
+.PHONY: all synth floorplan place picture picture-small checks-bad signoff handoff cts route eco final flow clock-reports clock-reports-bad checks-routed check-floorplan-routed slack-gate-bad model bench check-floorplan check-floorplan-bad early test versions clean FORCE
 all: place
 
 # SYNTHESIS
@@ -197,6 +197,36 @@ $(BUILD)/final_small.png: $(BUILD)/final.def flow/picture.tcl
 
 picture-small: $(BUILD)/final_small.png
 
+# HAND-OFF VIEWS
+# Abstract, timing models at both corners and the constraints of both modes as
+# timed on the routed block, each written in a session of its own, beside the
+# GDS, the netlist and the parasitics of the same build.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_VIEWS := lib_slow lib_fast lef sdc_func sdc_shift
+HANDOFF_FILES := ntb_engine.gds ntb_engine.v ntb_engine.spef ntb_engine.lef ntb_engine_slow.lib \
+    ntb_engine_fast.lib ntb_engine_func.sdc ntb_engine_shift.sdc
+
+$(BUILD)/handoff_model.sdc: $(SDC_FILE)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF_DIR)/%.view: $(BUILD)/final.def $(BUILD)/handoff_model.sdc flow/handoff.tcl flow/common.tcl flow/abstract.py
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	HANDOFF_VIEW=$* HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DATABASE=$(BUILD)/6_final.odb \
+	    HANDOFF_SPEF=$(BUILD)/6_final.spef HANDOFF_MODEL_SDC=$(BUILD)/handoff_model.sdc STAGE_DIR=$(BUILD) \
+	    $(PNR) flow/handoff.tcl > $(LOG_DIR)/handoff_$*.log 2>&1
+	touch $@
+
+handoff: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(view).view)
+	cp $(BUILD)/final.gds $(HANDOFF_DIR)/ntb_engine.gds
+	cp $(BUILD)/final_logic.v $(HANDOFF_DIR)/ntb_engine.v
+	cp $(BUILD)/6_final.spef $(HANDOFF_DIR)/ntb_engine.spef
+	python3 flow/abstract.py --lef $(HANDOFF_DIR)/ntb_engine_blocked.lef --def $(BUILD)/6_final.def \
+	    --keep $(M7_TRACK_KEEP) --of $(M7_TRACK_OF) --out $(HANDOFF_DIR)/ntb_engine.lef
+	rm $(HANDOFF_DIR)/ntb_engine_blocked.lef
+	cd $(HANDOFF_DIR) && for file in $(HANDOFF_FILES); do \
+	    test -s $$file || { echo "hand-off view $$file is missing"; exit 1; }; done
+	ls -l $(HANDOFF_DIR)
+
 flow: final
 
 # CLOCK REPORTS
@@ -291,6 +321,7 @@ SIGNOFF_JOBS ?= 4
 
 signoff: flow
 	status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run signoff/ntb_engine.toml -j $(SIGNOFF_JOBS) -D flow=$(BUILD) --out build/signoff/ntb_engine \
 	    || status=1; \
 	$(MAKE) checks-routed reset-x || status=1; \
