@@ -50,6 +50,11 @@ module ntb_egress_xlate
   output logic stream_posted,
   output logic [3:0] stream_beats,
   output logic [3:0] stream_dest,
+  output logic stream_next_valid,          // the TLP start behind an end beat at the head
+  output logic stream_next_eop,
+  output logic stream_next_posted,
+  output logic [3:0] stream_next_beats,
+  output logic [3:0] stream_next_dest,
   input  logic stream_pop,
   input  logic stream_granted,
 
@@ -72,7 +77,7 @@ module ntb_egress_xlate
   output logic busy
 );
 
-  localparam int STREAM_DEPTH = 5;
+  localparam int STREAM_DEPTH = 6;
   localparam int READ_DEPTH = 4;
 
   // ACCEPT
@@ -457,11 +462,14 @@ module ntb_egress_xlate
   end
 
   // STREAM QUEUE
-  // The fields that the merge grant looks at come from a head register, the beat from the store.
+  // The fields that the merge grant looks at come from registers, for the head and for the entry behind it,
+  // the beat from the store.
   logic [11:0] stream_control;
+  logic [11:0] stream_next_control;
+  logic stream_next_entry;
   logic [2:0] stream_fill;
 
-  ntb_fifo #(.WIDTH(12), .DEPTH(STREAM_DEPTH), .REGISTERED_HEAD(1'b1)) u_stream_control (
+  ntb_fifo #(.WIDTH(12), .DEPTH(STREAM_DEPTH), .REGISTERED_HEAD(1'b1), .REGISTERED_NEXT(1'b1)) u_stream_control (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(test_enable),
@@ -470,6 +478,8 @@ module ntb_egress_xlate
     .pop(stream_pop),
     .head_valid(stream_valid),
     .head_data(stream_control),
+    .next_valid(stream_next_entry),
+    .next_data(stream_next_control),
     .count(stream_fill)
   );
 
@@ -487,6 +497,9 @@ module ntb_egress_xlate
 
   assign stream_count = 4'(stream_fill);
   assign {stream_sop, stream_eop, stream_nullify, stream_posted, stream_beats, stream_dest} = stream_control;
+  assign stream_next_valid = stream_next_entry && stream_next_control[11];
+  assign {stream_next_eop, stream_next_posted, stream_next_beats, stream_next_dest} =
+      {stream_next_control[10], stream_next_control[8:0]};
 
   // READ QUEUE
   // Each read keeps the count of stream TLPs pushed before it, and leaves once as many have been granted.

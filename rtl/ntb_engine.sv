@@ -312,6 +312,11 @@ module ntb_engine
   logic [1:0] stream_posted;
   logic [1:0][3:0] stream_beats;
   logic [1:0][3:0] stream_dest;
+  logic [1:0] stream_next_valid;
+  logic [1:0] stream_next_eop;
+  logic [1:0] stream_next_posted;
+  logic [1:0][3:0] stream_next_beats;
+  logic [1:0][3:0] stream_next_dest;
   logic [1:0] stream_pop;
   logic [1:0] stream_granted;
   logic [1:0] np_valid;
@@ -377,6 +382,11 @@ module ntb_engine
       .stream_posted(stream_posted[x]),
       .stream_beats(stream_beats[x]),
       .stream_dest(stream_dest[x]),
+      .stream_next_valid(stream_next_valid[x]),
+      .stream_next_eop(stream_next_eop[x]),
+      .stream_next_posted(stream_next_posted[x]),
+      .stream_next_beats(stream_next_beats[x]),
+      .stream_next_dest(stream_next_dest[x]),
       .stream_pop(stream_pop[x]),
       .stream_granted(stream_granted[x]),
       .np_valid(np_valid[x]),
@@ -448,6 +458,11 @@ module ntb_engine
     .stream_posted(stream_posted),
     .stream_beats(stream_beats),
     .stream_dest(stream_dest),
+    .stream_next_valid(stream_next_valid),
+    .stream_next_eop(stream_next_eop),
+    .stream_next_posted(stream_next_posted),
+    .stream_next_beats(stream_next_beats),
+    .stream_next_dest(stream_next_dest),
     .stream_reset(~rst_side_n),
     .stream_pop(stream_pop),
     .stream_granted(stream_granted),

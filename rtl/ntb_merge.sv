@@ -15,6 +15,11 @@ module ntb_merge
   input  logic [1:0] stream_posted,
   input  logic [1:0][3:0] stream_beats,
   input  logic [1:0][3:0] stream_dest,
+  input  logic [1:0] stream_next_valid,
+  input  logic [1:0] stream_next_eop,
+  input  logic [1:0] stream_next_posted,
+  input  logic [1:0][3:0] stream_next_beats,
+  input  logic [1:0][3:0] stream_next_dest,
   input  logic [1:0] stream_reset,
   output logic [1:0] stream_pop,
   output logic [1:0] stream_granted,
@@ -219,6 +224,26 @@ module ntb_merge
   logic busy;
   logic [2:0] current;
 
+  // STREAM STARTS
+  // While a stream's end beat is loaded, the TLP behind it can be granted, so one host alone keeps the fabric
+  // busy. The grant then looks at the queue's next entry.
+  logic [1:0] stream_start;
+  logic [1:0] start_eop;
+  logic [1:0] start_posted;
+  logic [1:0][3:0] start_beats;
+  logic [1:0][3:0] start_dest;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      stream_start[s] = (stream_valid[s] && stream_sop[s])
+                        || (busy && current == 3'(2 * s) && stream_valid[s] && stream_eop[s] && stream_next_valid[s]);
+      start_eop[s] = stream_sop[s] ? stream_eop[s] : stream_next_eop[s];
+      start_posted[s] = stream_sop[s] ? stream_posted[s] : stream_next_posted[s];
+      start_beats[s] = stream_sop[s] ? stream_beats[s] : stream_next_beats[s];
+      start_dest[s] = stream_sop[s] ? stream_dest[s] : stream_next_dest[s];
+    end
+  end
+
   // ELIGIBLE SOURCES
   // A source granted in the previous cycle still shows the granted TLP at its head, so it waits a cycle.
   logic [SOURCES-1:0] eligible;
@@ -227,20 +252,20 @@ module ntb_merge
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      stream_logged[s] = stream_posted[s] && (active == 1'(s));
+      stream_logged[s] = start_posted[s] && (active == 1'(s));
     end
     just_granted = '0;
     if (grant_valid) begin
       just_granted[grant_source] = 1'b1;
     end
 
-    eligible[SRC_A] = stream_valid[0] && stream_sop[0] && !hold[0] && !stream_reset[0]
-                      && (stream_posted[0] ? (hdr_ok[CLASS_P] && p_data_ge[stream_beats[0]])
-                                           : (hdr_ok[CLASS_CPL] && cpl_data_ge[stream_beats[0]]))
+    eligible[SRC_A] = stream_start[0] && !hold[0] && !stream_reset[0]
+                      && (start_posted[0] ? (hdr_ok[CLASS_P] && p_data_ge[start_beats[0]])
+                                          : (hdr_ok[CLASS_CPL] && cpl_data_ge[start_beats[0]]))
                       && (!stream_logged[0] || log_room);
-    eligible[SRC_B] = stream_valid[1] && stream_sop[1] && !hold[1] && !stream_reset[1]
-                      && (stream_posted[1] ? (hdr_ok[CLASS_P] && p_data_ge[stream_beats[1]])
-                                           : (hdr_ok[CLASS_CPL] && cpl_data_ge[stream_beats[1]]))
+    eligible[SRC_B] = stream_start[1] && !hold[1] && !stream_reset[1]
+                      && (start_posted[1] ? (hdr_ok[CLASS_P] && p_data_ge[start_beats[1]])
+                                          : (hdr_ok[CLASS_CPL] && cpl_data_ge[start_beats[1]]))
                       && (!stream_logged[1] || log_room);
     eligible[SRC_A_NP] = np_valid[0] && np_ordered[0] && !hold[0] && !stream_reset[0] && !quiet && tag_ok
                          && !tag_hold[0]
@@ -348,11 +373,11 @@ module ntb_merge
     pick_dest = '0;
     case (grant_index)
       3'(SRC_A), 3'(SRC_B): begin
-        pick_class = stream_posted[grant_index[1]] ? CLASS_P : CLASS_CPL;
-        pick_beats = stream_beats[grant_index[1]];
-        pick_multi = !stream_eop[grant_index[1]];
+        pick_class = start_posted[grant_index[1]] ? CLASS_P : CLASS_CPL;
+        pick_beats = start_beats[grant_index[1]];
+        pick_multi = !start_eop[grant_index[1]];
         pick_logged = stream_logged[grant_index[1]];
-        pick_dest = stream_dest[grant_index[1]];
+        pick_dest = start_dest[grant_index[1]];
       end
       3'(SRC_A_NP), 3'(SRC_B_NP): begin
         pick_class = np_flush[grant_index[1]] ? CLASS_FL : CLASS_NP;
