@@ -56,7 +56,7 @@ module ntb_host_side (
   // Receive credits that the engine grants to the host. The host-to-core
   // stores hold exactly what they allow.
   localparam int P_HDR_CREDITS = 2;
-  localparam int P_DATA_CREDITS = 12;
+  localparam int P_DATA_CREDITS = 13;
   localparam int NP_HDR_CREDITS = 2;
   localparam int CPL_HDR_CREDITS = 2;
   localparam int CPL_DATA_CREDITS = 8;
