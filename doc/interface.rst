@@ -224,7 +224,7 @@ The engine logs every posted write that the active host sends, after translation
 
 A logged write is retired when a later read proves that it has landed. For each destination host ``d`` the log keeps the sequence number of its newest write to ``d`` and the write pointer value at the issue of the newest completed flush to ``d``. A flush to ``d`` is an MRd of the active host that is translated to destination ``d`` and completes successfully, or an engine flush read to ``d``. The retire pointer moves forward to the smallest such covered value among the destinations whose newest write is not yet covered, or to the write pointer when every destination is covered. Sequence values are compared only within the window from the retire pointer to the write pointer. The issue value of a host read that may cover a destination is kept in a register per destination and dropped when the retire pointer passes it, so a read outstanding for a whole turn of the log covers nothing (a host read that finds that register busy counts as an ordinary read). When a write is logged to a destination that is fully covered, that destination's covered value is set to the write's sequence number, so an old covered value never makes a later write look covered.
 
-The engine issues its own flush read, an MRd with ``len`` 0 to the address of the newest write to ``d`` with ``rid`` ``ENG_RID`` and a tag from 508 to 511, to each destination ``d`` whose newest write is not covered, when either another quarter of the log has filled since the last such round, or the oldest uncovered write to ``d`` has waited ``FLUSH_INTERVAL`` core cycles. At most four are outstanding. A completion of an engine flush read with a status other than SC covers nothing.
+The engine issues its own flush read, an MRd with ``len`` 0 to the address of the newest write to ``d`` with ``rid`` ``ENG_RID`` and a tag from 508 to 539, to each destination ``d`` whose newest write is not covered, when either another eighth of the log has filled since the last such round, or the oldest uncovered write to ``d`` has waited ``FLUSH_INTERVAL`` core cycles. At most 32 are outstanding. A destination gets another one while one is outstanding only if it has been written since that one was issued. A completion of an engine flush read with a status other than SC covers nothing.
 
 Failover
 --------

@@ -135,7 +135,7 @@ The log records the active host's egress posted writes after translation, at the
 
 Retirement is per destination, because a read to one host proves nothing about writes to another. The log keeps, for each of the 16 destinations, the sequence of its newest write and the write pointer at the issue of its newest completed flush. A write is covered when a flush to its own destination was issued after it and has completed. The retire pointer moves to the smallest covered point among destinations with uncovered writes, or to the write pointer when none has any.
 
-The engine issues its own zero-length flush reads, in the flush credit class and on the four reserved tags, to each destination with uncovered writes. It does so each time another quarter of the log has filled since the last round, and whenever the oldest uncovered write to a destination has waited ``FLUSH_INTERVAL`` core cycles (1,024 at reset, 731 ns), so that a quiet host's last writes are retired and a later failover cannot replay old data over newer data. Engine flush reads always retire, and the failover walk leaves them alone.
+The engine issues its own zero-length flush reads, in the flush credit class and on 32 reserved tags (508 to 539), to each destination with uncovered writes. It does so each time another eighth of the log has filled since the last round, and whenever the oldest uncovered write to a destination has waited ``FLUSH_INTERVAL`` core cycles (1,024 at reset, 731 ns), so that a quiet host's last writes are retired and a later failover cannot replay old data over newer data. A destination with a flush read outstanding gets another one only if it has been written since that read was issued. Engine flush reads always retire, and the failover walk leaves them alone. Tags 508 to 511 are the four that the tracker leaves free, and tags 512 to 539 lie above the tracker's 9-bit range, which host reads never use.
 
 An engine answers a zero-length read that arrives from the fabric itself, once every earlier posted TLP for that host has passed its host port. Flush reads have their own credit class from the merge through the crossbar to the answering engine, so ordinary reads that fill the non-posted queues can never block them, and two engines whose hosts write to each other cannot deadlock on full logs.
 
@@ -203,6 +203,28 @@ crossing     60 ps per pair  20 ps between the clocks' mean arrivals and 40 ps o
 ============ =============== ========================================================
 
 SRAM clock pins stay on the register tree with no planned offset, and each macro input is padded against the macro's 50 ps hold (55 ps with the 10% derate on a typical-only view) by delay cells in the macro's channel.
+
+Flush rounds
+~~~~~~~~~~~~
+
+The log has to retire writes as fast as one host fills it against the longest flush latency that the switch allows. We size the rounds for a host that streams 256 B writes at full rate to four destinations, with 600 ns (840 core cycles) of flush latency, as in the ``flush`` run.
+
+- A 256 B write takes 9 fabric cycles, so the log takes 8 beats every 9 cycles and beats bind long before headers. The beat limit (1,024 less the 8 kept for the next write) fills in about 1,140 cycles.
+- A flush read covers only its own destination's writes from before its issue. In the ``flush`` run a read takes 842 cycles from issue to completion, and the retire pointer follows about 30 cycles later.
+- With a round every ``P`` cycles, the oldest write waits for about 842 + ``P`` + 70 cycles (completion, one round, the retire scan and the issue of a round's reads one after the other). This must stay under 1,140 cycles.
+- A round issues one read to each destination, and every read stays outstanding for 842 cycles.
+
+The plan's rule, a round every quarter of the log with four reads outstanding, cannot meet this. With four destinations the four tags hold one round, so each destination is flushed at most once per flush latency and the log would have to hold two latencies of writes, about 1,500 beats. More tags do not help on their own, because a quarter of the log (288 cycles at full rate) is already too long a round.
+
+================== ============= ===================== ==============================
+rule               round every   reads outstanding     log at its peak
+================== ============= ===================== ==============================
+quarter, 4 tags    288 cycles    4                     full, 274.9 Gb/s
+quarter, any tags  288 cycles    12                    about 1,070 beats, over 1,016
+eighth, 32 tags    148 cycles    24                    880 beats, 358.5 Gb/s
+================== ============= ===================== ==============================
+
+The first row is the ``flush`` run before the change, the last one the run after it, and the middle one is computed from the figures above. We take an eighth of the log per round and 32 tags, which leave room for a fifth destination.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~

@@ -538,7 +538,7 @@ module ntb_engine
   logic [SEQ_BITS-1:0] cover_seq;
   logic [SEQ_BITS-1:0] cover_data;
   logic flush_done_valid;
-  logic [1:0] flush_done_index;
+  logic [FLUSH_SLOT_BITS-1:0] flush_done_index;
   logic flush_done_ok;
   logic replay_start;
   logic replay_active;

@@ -75,7 +75,7 @@ module ntb_ingress_rx
 
   // completions of engine flush reads
   output logic flush_done_valid,
-  output logic [1:0] flush_done_index,
+  output logic [FLUSH_SLOT_BITS-1:0] flush_done_index,
   output logic flush_done_ok,
 
   output logic drop
@@ -135,7 +135,7 @@ module ntb_ingress_rx
       TYPE_CPL, TYPE_CPLD: begin
         if (quiet) begin
           header_kind = KIND_DISCARD_CPL;
-        end else if (r_tag >= 10'd508 && r_tag <= 10'd511) begin
+        end else if (r_tag >= 10'(FLUSH_TAG_BASE) && r_tag < 10'(FLUSH_TAG_BASE + FLUSH_SLOTS)) begin
           header_kind = KIND_FLUSH_CPL;
         end else begin
           header_kind = KIND_CPL;
@@ -578,13 +578,13 @@ module ntb_ingress_rx
 
   always_comb begin
     flush_done_valid = 1'b0;
-    flush_done_index = r_tag[1:0];
+    flush_done_index = FLUSH_SLOT_BITS'(r_tag - 10'(FLUSH_TAG_BASE));
     flush_done_ok = r_data[H_STATUS_LSB +: 3] == STATUS_SC;
     if (r_valid && r_sop && r_eop && !r_nullify && header_kind == KIND_FLUSH_CPL) begin
       flush_done_valid = r_type == TYPE_CPL || (r_data[H_BYTE_COUNT_LSB +: 12] <= {3'b0, r_len, 2'b00});
     end else if (r_valid && !r_sop && open_tlp && r_eop && !r_nullify && open_kind == KIND_FLUSH_CPL) begin
       flush_done_valid = flush_final;
-      flush_done_index = open_header[H_TAG_LSB +: 2];
+      flush_done_index = FLUSH_SLOT_BITS'(open_header[H_TAG_LSB +: 10] - 10'(FLUSH_TAG_BASE));
       flush_done_ok = open_header[H_STATUS_LSB +: 3] == STATUS_SC;
     end
   end

@@ -11,7 +11,10 @@ package ntb_pkg;
   localparam int LUT_INDEX_BITS = 9;       // window and segment
   localparam int DESTINATIONS = 16;
   localparam int FABRIC_TAGS = 512;
-  localparam int FLUSH_TAGS = 4;           // tags 508 to 511
+  localparam int FLUSH_TAGS = 4;           // tags 508 to 511, left out of the tracker
+  localparam int FLUSH_SLOTS = 32;         // engine flush reads outstanding, tags 508 to 539
+  localparam int FLUSH_SLOT_BITS = $clog2(FLUSH_SLOTS);
+  localparam int FLUSH_TAG_BASE = FABRIC_TAGS - FLUSH_TAGS;
   localparam int INGRESS_TAGS = 64;        // per side
 
   // TLP TYPES

@@ -30,7 +30,7 @@ module ntb_replay_log
   input  logic [SEQ_BITS-1:0] cover_seq,
   input  logic [SEQ_BITS-1:0] cover_data,
   input  logic flush_done_valid,
-  input  logic [1:0] flush_done_index,
+  input  logic [FLUSH_SLOT_BITS-1:0] flush_done_index,
   input  logic flush_done_ok,
 
   // engine flush reads
@@ -61,7 +61,7 @@ module ntb_replay_log
   localparam int CAPACITY = 256 * LOG_BANKS;
   localparam int LIN_BITS = $clog2(CAPACITY);
   localparam int BANK_BITS = (LOG_BANKS > 1) ? $clog2(LOG_BANKS) : 1;
-  localparam int QUARTER = CAPACITY / 4;
+  localparam int ROUND = CAPACITY / 8;
 
   typedef logic [LIN_BITS-1:0] lin_t;
   typedef logic [SEQ_BITS-1:0] seq_t;
@@ -307,18 +307,21 @@ module ntb_replay_log
   logic [DESTINATIONS-1:0] uncovered;
   logic [DESTINATIONS-1:0] pending;
   logic [DESTINATIONS-1:0] outstanding;
+  logic [DESTINATIONS-1:0] written;        // a write since the last engine flush to the destination
   seq_t now;
 
-  // flush slots, tags 508 to 511
-  logic [3:0] slot_busy;
-  logic [3:0] slot_stale;
-  logic [3:0] slot_dest [4];
-  seq_t slot_seq [4];
-  seq_t slot_data [4];
+  // flush slots, tags 508 to 539
+  typedef logic [FLUSH_SLOT_BITS-1:0] slot_t;
+
+  logic [FLUSH_SLOTS-1:0] slot_busy;
+  logic [FLUSH_SLOTS-1:0] slot_stale;
+  logic [3:0] slot_dest [FLUSH_SLOTS];
+  seq_t slot_seq [FLUSH_SLOTS];
+  seq_t slot_data [FLUSH_SLOTS];
 
   always_comb begin
     outstanding = '0;
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < FLUSH_SLOTS; k++) begin
       if (slot_busy[k]) begin
         outstanding[slot_dest[k]] = 1'b1;
       end
@@ -441,19 +444,20 @@ module ntb_replay_log
                        && after(apply_seq, apply_covered);
   assign apply_clears = after(apply_seq, apply_newest);
 
-  logic quarter_round;
+  logic round_due;
   seq_t headers_since_round;
   seq_t beats_since_round;
   logic expired;
   logic [3:0] issue_dest;
   logic issue_done;
 
-  assign quarter_round = (headers_since_round >= seq_t'(QUARTER)) || (beats_since_round >= seq_t'(QUARTER));
+  assign round_due = (headers_since_round >= seq_t'(ROUND)) || (beats_since_round >= seq_t'(ROUND));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       uncovered <= '0;
       pending <= '0;
+      written <= '0;
       now <= '0;
       headers_since_round <= '0;
       beats_since_round <= '0;
@@ -469,9 +473,16 @@ module ntb_replay_log
           uncovered[d] <= 1'b1;
         end
 
-        if (quarter_round && uncovered[d]) begin
+        if (round_due && uncovered[d]) begin
           pending[d] <= 1'b1;
         end
+      end
+
+      if (issue_done) begin
+        written[issue_dest] <= 1'b0;
+      end
+      if (commit) begin
+        written[commit_dest] <= 1'b1;
       end
 
       if (expired) begin
@@ -481,7 +492,7 @@ module ntb_replay_log
         pending[issue_dest] <= 1'b0;
       end
 
-      if (quarter_round) begin
+      if (round_due) begin
         headers_since_round <= seq_t'(commit);
         beats_since_round <= commit ? seq_t'(commit_beats) : '0;
       end else if (commit) begin
@@ -492,6 +503,7 @@ module ntb_replay_log
       if (log_clear) begin
         uncovered <= '0;
         pending <= '0;
+        written <= '0;
         headers_since_round <= '0;
         beats_since_round <= '0;
       end
@@ -621,7 +633,7 @@ module ntb_replay_log
   issue_state_t issue_state;
   logic [DESTINATIONS-1:0] issue_candidates;
   logic [3:0] candidate_dest;
-  logic [1:0] free_slot;
+  slot_t free_slot;
   logic slot_available;
   logic issue_read;
   logic [63:0] issue_address;
@@ -633,8 +645,9 @@ module ntb_replay_log
   logic [127:0] header_read_data [LOG_BANKS];
   logic replay_running;
 
-  assign issue_candidates = pending & uncovered & ~outstanding;
-  assign slot_available = slot_busy != 4'b1111;
+  // A destination gets another flush while one is outstanding only if it was written since that one left.
+  assign issue_candidates = pending & uncovered & (~outstanding | written);
+  assign slot_available = ~slot_busy != '0;
 
   always_comb begin
     candidate_dest = '0;
@@ -644,9 +657,9 @@ module ntb_replay_log
       end
     end
     free_slot = '0;
-    for (int k = 3; k >= 0; k--) begin
+    for (int k = FLUSH_SLOTS - 1; k >= 0; k--) begin
       if (!slot_busy[k]) begin
-        free_slot = 2'(k);
+        free_slot = slot_t'(k);
       end
     end
   end
@@ -689,7 +702,7 @@ module ntb_replay_log
     end
   end
 
-  logic [1:0] issue_slot;
+  slot_t issue_slot;
 
   always_ff @(posedge clk) begin
     if (issue_read_pending) begin
@@ -704,16 +717,16 @@ module ntb_replay_log
     flush_header = '0;
     flush_header[H_TYPE_LSB +: 3] = TYPE_MRD;
     flush_header[H_RID_LSB +: 16] = eng_rid;
-    flush_header[H_TAG_LSB +: 10] = 10'd508 + 10'(issue_slot);
+    flush_header[H_TAG_LSB +: 10] = 10'(FLUSH_TAG_BASE) + 10'(issue_slot);
     flush_header[H_ADDR_LSB +: 64] = issue_address;
   end
 
   assign flush_valid = issue_state == ISSUE_SEND;
 
   // Slots take their snapshot when the read is in the copy stage, behind every l0_logged write sent before it.
-  logic [1:0] l0_flush_slot;
+  slot_t l0_flush_slot;
 
-  assign l0_flush_slot = l0_data[H_TAG_LSB +: 2];
+  assign l0_flush_slot = slot_t'(l0_data[H_TAG_LSB +: 10] - 10'(FLUSH_TAG_BASE));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -728,7 +741,7 @@ module ntb_replay_log
         slot_stale[issue_slot] <= 1'b0;
       end
       if (log_clear) begin
-        slot_stale <= 4'b1111;
+        slot_stale <= '1;
       end
     end
   end
