@@ -37,8 +37,8 @@ Each row names the testbench run (``+test=NAME``, see the test plan) or the flow
    * - R5
      - Two engines whose hosts write to each other with both logs full: each flush read waits for a completion that is blocked behind the other log, and a flush read outstanding at failover was dropped.
      - high
-     - The engine answers zero-length reads from the fabric itself. Engine flush reads use reserved tags outside the failover walk, one round per quarter of the log, up to four outstanding.
-     - ``flush``; fails, listed in the open items (274.9 Gb/s against 358).
+     - The engine answers zero-length reads from the fabric itself. Engine flush reads use reserved tags outside the failover walk, one round per eighth of the log, up to 32 outstanding (the plan's quarter and four could not keep one host at full rate, see Flush rounds in the specification).
+     - ``flush``; passes (358.5 Gb/s).
    * - R6
      - Separate posted, non-posted and completion queues let a completion for host A pass an older posted write while A withholds posted credits, so A reads stale data.
      - high
@@ -88,7 +88,7 @@ Each row names the testbench run (``+test=NAME``, see the test plan) or the flow
      - Two engines with full logs and ordinary reads filling every non-posted credit: the flush reads never reach the engine that would answer them, so both logs stay full.
      - high
      - A flush credit class on the fabric port, used by every zero-length read, with its own queue in the engine.
-     - ``flush``; fails, listed in the open items (274.9 Gb/s against 358).
+     - ``flush``; passes.
    * - C2
      - A read from host A to a destination D retires A's earlier write to destination C, which may not have landed; a later reset at C and failover of A lose the write.
      - high

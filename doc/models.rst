@@ -22,7 +22,7 @@ item                           model                     as built
 ============================== ========================= =====================================
 log                            1 or 2 writes             ``LOG_BANKS`` x 256 writes
 host read tags per engine      2                         508
-engine flush reads             1 per far host            4
+engine flush reads             1 per far host            32
 fabric credits per engine      posted 2, read 1,         4 headers per class
                                flush 1, completion 2
 host egress places             1 posted or completion,   host credits 4 per class
@@ -75,7 +75,7 @@ At resume the two sides are renumbered, so the active host is always side 0. The
 item                           model                      as built
 ============================== ========================== =================================
 log                            2 writes, pointers mod 4   1,024 writes, pointers mod 2,048
-tags                           2 host, 1 engine flush     508 host, 4 engine flush
+tags                           2 host, 1 engine flush     508 host, 32 engine flush
 destinations                   2 (host reads to 0 only)   16
 write on the fabric            header and one data beat   up to 9 beats
 ============================== ========================== =================================

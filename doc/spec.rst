@@ -106,7 +106,8 @@ Throughput
 
 Each direction carries one 256-bit beat per core cycle, 358 Gb/s. A Gen5 x8 port carries 256 Gb/s of raw data before encoding, so the engine has about 40% of headroom for headers and gaps. The engine reaches full rate only if the credit loops cover their round trips. Every credit is backed by a buffer entry in flops, so the credit counts set most of the block's flop count, and they are held to what the measured loops need.
 
-- Host loop: 6 core cycles (three host cycles, 6 beats) from the core reading a store entry to the host's next beat landing in it. A TLP is sent only with credits for all of its payload, so a host that streams 256 B writes waits for the credits of its last beats before the next write starts. One host alone also leaves a gap of one core cycle after each TLP at the merge, because its next header cannot be granted before the end beat has left. Against 600 ns flush latency a write-only host reaches 233, 253 and 275 Gb/s with 8, 10 and 12 posted data credits, so 12 is the smallest count that keeps a host at its 256 Gb/s line rate. Two hosts together fill the fabric port with it. Completion data stays at 8 credits, one completion of the largest size.
+- Host loop: 6 core cycles (three host cycles, 6 beats) from the core reading a store entry to the host's next beat landing in it. A TLP is sent only with credits for all of its payload, so a host that streams 256 B writes waits for the credits of its last beats before the next write starts. With 12 posted data credits the next write starts one segment late, and one host fills 9 of every 10 segments. 13 credits let it start in the segment after the previous end, so one write-only host fills the fabric port on its own. Completion data stays at 8 credits, one completion of the largest size.
+- Merge: a stream's next TLP is granted in the cycle that loads the end beat of the one before, so one host alone leaves no gap between TLPs. The grant reads the entry behind the head from a register of the stream queue. The queue has 6 entries, because with the three translation stages in flight a queue of 5 holds only its head while a host streams, and the next header then arrives too late for the grant.
 - Fabric loop: 5 core cycles for a header credit and 2 to 3 for a data credit, measured in the testbench with the crossbar next to the port. The data of a posted TLP leaves only after its header has been translated, so posted data credits are held about as long as header credits. With 2 posted header and 12 data credits the crossbar waited 10 to 15 cycles in 2,500 of saturating traffic (356.4 Gb/s in). 3 header credits remove the header waits, and 14 data credits the data waits (13 leave 1 to 2). The posted header store nevertheless has 4 entries and grants 4 credits, because a store of 3 needs a wrapping pointer and a 3-way head multiplexer on the path to the host output picks, which the synthesis estimate then misses by 78 to 88 ps. Completions keep 2 header and 12 data credits, for which the crossbar never waited.
 
 Memories
@@ -243,6 +244,14 @@ Floorplan
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 4bba350, the RTL of run 05. From here on an RTL change needs a reason from a report, a design review finding or a failing test, and its commit and run record state that reason. Two open items call for such changes: the one-DW read phase of the workload run (design review finding R7) and the write-only host against 600 ns flush latency (R5), both listed in the open items with their figures.
+The RTL is frozen as it stands at commit 4bba350, the RTL of run 05. From here on an RTL change needs a reason from a report, a design review finding or a failing test, and its commit and run record state that reason. Two open items called for such changes: the one-DW read phase of the workload run (design review finding R7) and the write-only host against 600 ns flush latency (R5).
+
+The ``flush`` run failed R5 at 274.9 Gb/s against 358, and the RTL was changed for it in three steps:
+
+- The merge grants a stream's next TLP while the end beat of the one before loads, from the stream queue's second entry, and the queue grows from 5 to 6 entries. Before, one host alone was granted 9 of every 10 cycles.
+- The host posted data credits go from 12 to 13. With 12 a host streaming 256 B writes started each write a segment late and filled 9 of 10 segments.
+- Engine flush rounds come every eighth of the log instead of every quarter, with up to 32 reads outstanding on tags 508 to 539 instead of 4, and a destination may have several. With four destinations the four tags allowed one round at a time, the log filled, and 701 of the 3,000 fabric cycles stayed idle.
+
+The run now reaches 358.5 Gb/s with no idle fabric cycle in its 3,000-cycle window, and the log peaks at 880 beats. The sizes are derived under Flush rounds. Synthesis gives 127,815 cells and 42,237 registers, against 120,843 and 40,093 in run 06, and placement leaves a worst setup slack of -0.9 ps on ``clk_core`` in a die of 249.6 x 373.7 um.
 
 An attempt at R7 that did not land gave the merge a host's next queued read from registers so that one host's reads can be granted on consecutive cycles, let the tracker find a bank's next free tag in the cycle after an allocation, kept the round-robin pointer in place after a read grant, and raised the host non-posted header credits from 2 to 3. It took the one-DW ingress rate from 86.2 to 326.6 Gb/s with placement timing held, and then met two limits: the engine's two completion header credits, which the crossbar waited on for 178 of 2,000 cycles, and a fabric read to host A left unanswered while host A held 520 reads outstanding.

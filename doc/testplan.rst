@@ -60,7 +60,7 @@ The scoreboard keeps a shadow of every register and table that the bench program
 configuration VDMs, and translates each TLP when it enters the engine.
 
 - Egress: writes and host completions must leave in host order, a read only after every earlier write
-  of its host, fabric tags 0 to 507 and never reused while open, engine flush reads on tags 508 to 511
+  of its host, fabric tags 0 to 507 and never reused while open, engine flush reads on tags 508 and up
   with ``rid`` ``ENG_RID`` to the address of a logged write.
 - Ingress: writes reach a host in arrival order, and reads and completions only after every earlier
   write for that host. Fabric reads get exactly one final answer, from the host or a UR. Zero-length

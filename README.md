@@ -32,7 +32,7 @@ The layout figures come from commit `1619d13` (run 06). The sign-off checks that
 | four-state reset check | no control output unknown | pass on RTL, synthesized and routed netlists | run 06 |
 | egress and ingress throughput | 358 Gb/s each | 358.5 and 358.5 Gb/s saturating; one-DW reads 358.5 and 86.2 (open) | bench, run 05 |
 | egress latency | at most 9 core cycles | 8 | bench, run 05 |
-| write-only host, 600 ns flush latency | 358 Gb/s | 274.9 Gb/s (open) | bench, run 05 |
+| write-only host, 600 ns flush latency | 358 Gb/s | 358.5 Gb/s | bench, RTL after run 06 |
 | gate-level simulation | every run, both netlists | all but workload and flush, from every start state | run 05 netlists |
 | coverage | 90% of lines and branches | not measured (open) | |
 
@@ -67,9 +67,9 @@ Required tools: the installed `signoff` command (the project's sign-off; only SI
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Testbench: the workload run's one-DW read phase reaches 86.2 Gb/s into the engine against 358 (design review finding R7), and a write-only host reaches 274.9 Gb/s against 358 with 600 ns flush latency (R5). The other thirteen items pass.
-- Coverage and mutants cannot run: the sign-off command runs them only when every bench run passes, so they wait for the two runs above. Mutants are therefore not in CI yet.
-- Scan: 40,093 registers do not fit 32 chains of 1,000 flops. Every credit-backed buffer is at its measured loop; meeting the limit needs about 8,000 fewer flops, for example buffers moved into SRAM, which the plan's 36 macros do not allow.
+- Testbench: the workload run's one-DW read phase reaches 85.0 Gb/s into the engine against 358 (design review finding R7). The other fourteen items pass. The write-only host against 600 ns flush latency (R5) reaches 358.5 Gb/s on the RTL after run 06, and neither the netlists nor the layout have been rebuilt from that RTL yet.
+- Coverage and mutants cannot run: the sign-off command runs them only when every bench run passes, so they wait for the workload run. Mutants are therefore not in CI yet.
+- Scan: 40,093 registers do not fit 32 chains of 1,000 flops, and the R5 changes raise the synthesized count to 42,237. Every credit-backed buffer is at its measured loop; meeting the limit needs about 8,000 fewer flops, for example buffers moved into SRAM, which the plan's 36 macros do not allow.
 - Clocks: `clk_core` reaches its registers 467.1 ps after the port at the slow corner (cap 380) with 60.6 ps of skew (cap 60). Its tree starts 178 ps after the port, at the root mux beside the registers, and the tree below pads seven levels to its latest branch.
 - Global routing leaves 11 overflowing gcell edges (19 in run 05, in the channel between the two middle log columns), which the detailed router routes clean.
 - Static IR drop: 4.33% on VDD and 4.98% on VSS against 2%. Closer M5 and M6 straps took it from 13.9% to 5.0%; the worst points are now the SRAMs, whose M4 supply pins meet the grid only under the M5 straps.
