@@ -80,6 +80,11 @@ unit                        clock       function
 
 SRAMs, clock gates, clock muxes and reset synchronizers sit behind the wrappers ``ntb_sram_*``, ``ntb_clock_gate``, ``ntb_clock_mux`` and ``ntb_reset_sync``.
 
+Merge grant
+~~~~~~~~~~~
+
+The merge grants one TLP per cycle, round robin over its eight sources in index order, whenever its load stage will be free in the next cycle. The pointer moves past the granted source, except after a grant to a host's read queue, which keeps the pointer. The queued reads of a host then leave back to back, one per cycle, and one-beat reads get about as many fabric beats as the writes they waited behind. The read queue offers the merge both its head and the read behind it, and the tracker offers a new tag candidate in a bank two cycles after that bank's last allocation, so reads from one host can be granted in consecutive cycles, alternating tag banks. A host's reads are bounded by its three non-posted header credits, so this cannot hold off the other sources for long. The read queue holds eight reads, to cover the reads that arrive while a write of nine beats is sent.
+
 Egress latency
 ~~~~~~~~~~~~~~
 

@@ -61,6 +61,10 @@ module ntb_egress_xlate
   output logic [15:0] np_host_rid,
   output logic [9:0] np_host_tag,
   output logic [3:0] np_dest,
+  output logic np_next_valid,
+  output logic np_next_flush,
+  output logic np_next_ordered,
+  output logic [3:0] np_next_dest,
   input  logic np_pop,
 
   // unsupported request completions back to the host
@@ -73,7 +77,7 @@ module ntb_egress_xlate
 );
 
   localparam int STREAM_DEPTH = 5;
-  localparam int READ_DEPTH = 4;
+  localparam int READ_DEPTH = 8;
 
   // ACCEPT
   logic [1:0] stage_valid;
@@ -83,7 +87,7 @@ module ntb_egress_xlate
   logic [2:0] inflight;
   logic [2:0] inflight_reads;
   logic [3:0] stream_count;
-  logic [2:0] read_count;
+  logic [3:0] read_count;
   logic [3:0] starved;
   logic [1:0] rid_starved;
   logic [2:0] bubble_wait;
@@ -109,7 +113,7 @@ module ntb_egress_xlate
 
   assign read_header = egr_sop && egr_data[H_TYPE_LSB +: 3] == TYPE_MRD;
   assign egr_ready = (4'(stream_count) + 4'(inflight) < 4'(STREAM_DEPTH))
-                     && (!read_header || 3'(read_count) + inflight_reads < 3'(READ_DEPTH))
+                     && (!read_header || read_count + 4'(inflight_reads) < 4'(READ_DEPTH))
                      && !bubble;
   assign accept = egr_valid && egr_ready;
 
@@ -541,24 +545,55 @@ module ntb_egress_xlate
   assign failed_move = read_valid && read_control.failed && ur_room;
   assign read_pop = np_pop || failed_move;
 
-  // the fields of the merge grant again come from a head register
-  ntb_fifo #(.WIDTH($bits(read_control_t)), .DEPTH(READ_DEPTH), .REGISTERED_HEAD(1'b1)) u_read_control (
-    .clk(clk),
-    .rst_n(rst_n),
-    .test_enable(test_enable),
-    .push(push_read || push_failed),
-    .push_data(new_control),
-    .pop(read_pop),
-    .head_valid(read_valid),
-    .head_data(read_control),
-    .count(read_count)
-  );
+  // READ CONTROL
+  // The fields of the merge grant shift toward slot 0, the head, so the head and the read behind it both
+  // come from registers.
+  read_control_t [READ_DEPTH-1:0] control;
+  logic [READ_DEPTH-1:0] control_valid;
+  logic [3:0] ahead_slot;
+  logic read_push;
+
+  assign read_push = push_read || push_failed;
+  assign ahead_slot = read_count - 4'(read_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_count <= '0;
+      control_valid <= '0;
+    end else begin
+      read_count <= read_count + 4'(read_push) - 4'(read_pop);
+      for (int e = 0; e < READ_DEPTH; e++) begin
+        logic next;
+        next = control_valid[e];
+        if (read_pop) begin
+          next = (e < READ_DEPTH - 1) ? control_valid[e + 1] : 1'b0;
+        end
+        if (read_push && ahead_slot == 4'(e)) begin
+          next = 1'b1;
+        end
+        control_valid[e] <= next;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < READ_DEPTH; e++) begin
+      if (read_push && ahead_slot == 4'(e)) begin
+        control[e] <= new_control;
+      end else if (read_pop && e < READ_DEPTH - 1) begin
+        control[e] <= control[e + 1];
+      end
+    end
+  end
+
+  assign read_valid = control_valid[0];
+  assign read_control = control[0];
 
   ntb_fifo #(.WIDTH($bits(read_entry_t)), .DEPTH(READ_DEPTH)) u_read (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(test_enable),
-    .push(push_read || push_failed),
+    .push(read_push),
     .push_data(new_read),
     .pop(read_pop),
     .head_valid(),
@@ -569,9 +604,6 @@ module ntb_egress_xlate
   // Each read counts the stream TLPs still ahead of it; the head may leave when its count is zero. The
   // counts shift with the queue, entry 0 being the head.
   logic [READ_DEPTH-1:0][3:0] ahead;
-  logic [2:0] ahead_slot;
-
-  assign ahead_slot = read_count - 3'(read_pop);
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < READ_DEPTH; e++) begin
@@ -580,7 +612,7 @@ module ntb_egress_xlate
       if (stream_granted && next != 4'd0) begin
         next = next - 4'd1;
       end
-      if ((push_read || push_failed) && ahead_slot == 3'(e)) begin
+      if (read_push && ahead_slot == 4'(e)) begin
         next = stream_ahead - 4'(stream_granted);
       end
       ahead[e] <= next;
@@ -603,6 +635,10 @@ module ntb_egress_xlate
   assign np_host_rid = read_head.host_rid;
   assign np_host_tag = read_head.host_tag;
   assign np_dest = read_control.dest;
+  assign np_next_valid = control_valid[1] && !control[1].failed;
+  assign np_next_flush = control[1].flush;
+  assign np_next_ordered = ahead[1] == 4'd0;
+  assign np_next_dest = control[1].dest;
 
   // UNSUPPORTED REQUEST QUEUE
   assign ur_room = ur_count < 2'd2;

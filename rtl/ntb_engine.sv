@@ -321,6 +321,10 @@ module ntb_engine
   logic [1:0][15:0] np_host_rid;
   logic [1:0][9:0] np_host_tag;
   logic [1:0][3:0] np_dest;
+  logic [1:0] np_next_valid;
+  logic [1:0] np_next_flush;
+  logic [1:0] np_next_ordered;
+  logic [1:0][3:0] np_next_dest;
   logic [1:0] np_pop;
   logic [1:0] egress_ur_valid;
   logic [1:0][HDR_BITS-1:0] egress_ur_header;
@@ -386,6 +390,10 @@ module ntb_engine
       .np_host_rid(np_host_rid[x]),
       .np_host_tag(np_host_tag[x]),
       .np_dest(np_dest[x]),
+      .np_next_valid(np_next_valid[x]),
+      .np_next_flush(np_next_flush[x]),
+      .np_next_ordered(np_next_ordered[x]),
+      .np_next_dest(np_next_dest[x]),
       .np_pop(np_pop[x]),
       .ur_valid(egress_ur_valid[x]),
       .ur_header(egress_ur_header[x]),
@@ -458,6 +466,10 @@ module ntb_engine
     .np_host_rid(np_host_rid),
     .np_host_tag(np_host_tag),
     .np_dest(np_dest),
+    .np_next_valid(np_next_valid),
+    .np_next_flush(np_next_flush),
+    .np_next_ordered(np_next_ordered),
+    .np_next_dest(np_next_dest),
     .np_pop(np_pop),
     .replay_header_valid(replay_header_valid),
     .replay_header(replay_header),

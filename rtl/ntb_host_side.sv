@@ -57,7 +57,7 @@ module ntb_host_side (
   // stores hold exactly what they allow.
   localparam int P_HDR_CREDITS = 2;
   localparam int P_DATA_CREDITS = 12;
-  localparam int NP_HDR_CREDITS = 2;
+  localparam int NP_HDR_CREDITS = 3;
   localparam int CPL_HDR_CREDITS = 2;
   localparam int CPL_DATA_CREDITS = 8;
   localparam int HEADERS = P_HDR_CREDITS + NP_HDR_CREDITS + CPL_HDR_CREDITS;

@@ -27,6 +27,10 @@ module ntb_merge
   input  logic [1:0][15:0] np_host_rid,
   input  logic [1:0][9:0] np_host_tag,
   input  logic [1:0][3:0] np_dest,
+  input  logic [1:0] np_next_valid,      // the read behind the head
+  input  logic [1:0] np_next_flush,
+  input  logic [1:0] np_next_ordered,
+  input  logic [1:0][3:0] np_next_dest,
   output logic [1:0] np_pop,
 
   // replayed writes
@@ -195,17 +199,16 @@ module ntb_merge
   end
 
   // TAG BANK CHOICE
-  // A bank's candidate shows an allocation two cycles late, so a bank is not used again for two cycles.
-  logic [1:0] last_alloc_valid;
-  logic [1:0] last_alloc_bank;
+  // A bank's candidate shows an allocation one cycle late, so a bank is not used in two cycles running.
+  logic last_alloc_valid;
+  logic last_alloc_bank;
   logic [1:0] bank_allowed;
   logic tag_ok;
   logic tag_bank;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      bank_allowed[b] = tag_free_valid[b] && !(last_alloc_valid[0] && last_alloc_bank[0] == 1'(b))
-                        && !(last_alloc_valid[1] && last_alloc_bank[1] == 1'(b));
+      bank_allowed[b] = tag_free_valid[b] && !(last_alloc_valid && last_alloc_bank == 1'(b));
     end
     tag_ok = |bank_allowed;
     if (tag_avoid_valid) begin
@@ -220,10 +223,15 @@ module ntb_merge
   logic [2:0] current;
 
   // ELIGIBLE SOURCES
-  // A source granted in the previous cycle still shows the granted TLP at its head, so it waits a cycle.
+  // A source granted in the previous cycle still shows the granted TLP at its head. A read queue then offers
+  // the read behind it, and any other source waits a cycle.
   logic [SOURCES-1:0] eligible;
   logic [1:0] stream_logged;
   logic [SOURCES-1:0] just_granted;
+  logic [1:0] np_again;
+  logic [1:0] np_ready;
+  logic [1:0] np_pick_flush;
+  logic [1:0][3:0] np_pick_dest;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -232,6 +240,14 @@ module ntb_merge
     just_granted = '0;
     if (grant_valid) begin
       just_granted[grant_source] = 1'b1;
+    end
+    np_again = {just_granted[SRC_B_NP], just_granted[SRC_A_NP]};
+    just_granted[SRC_A_NP] = 1'b0;
+    just_granted[SRC_B_NP] = 1'b0;
+    for (int s = 0; s < 2; s++) begin
+      np_ready[s] = np_again[s] ? (np_next_valid[s] && np_next_ordered[s]) : (np_valid[s] && np_ordered[s]);
+      np_pick_flush[s] = np_again[s] ? np_next_flush[s] : np_flush[s];
+      np_pick_dest[s] = np_again[s] ? np_next_dest[s] : np_dest[s];
     end
 
     eligible[SRC_A] = stream_valid[0] && stream_sop[0] && !hold[0] && !stream_reset[0]
@@ -242,12 +258,10 @@ module ntb_merge
                       && (stream_posted[1] ? (hdr_ok[CLASS_P] && p_data_ge[stream_beats[1]])
                                            : (hdr_ok[CLASS_CPL] && cpl_data_ge[stream_beats[1]]))
                       && (!stream_logged[1] || log_room);
-    eligible[SRC_A_NP] = np_valid[0] && np_ordered[0] && !hold[0] && !stream_reset[0] && !quiet && tag_ok
-                         && !tag_hold[0]
-                         && (np_flush[0] ? hdr_ok[CLASS_FL] : hdr_ok[CLASS_NP]);
-    eligible[SRC_B_NP] = np_valid[1] && np_ordered[1] && !hold[1] && !stream_reset[1] && !quiet && tag_ok
-                         && !tag_hold[1]
-                         && (np_flush[1] ? hdr_ok[CLASS_FL] : hdr_ok[CLASS_NP]);
+    eligible[SRC_A_NP] = np_ready[0] && !hold[0] && !stream_reset[0] && !quiet && tag_ok && !tag_hold[0]
+                         && (np_pick_flush[0] ? hdr_ok[CLASS_FL] : hdr_ok[CLASS_NP]);
+    eligible[SRC_B_NP] = np_ready[1] && !hold[1] && !stream_reset[1] && !quiet && tag_ok && !tag_hold[1]
+                         && (np_pick_flush[1] ? hdr_ok[CLASS_FL] : hdr_ok[CLASS_NP]);
     eligible[SRC_REPLAY] = replay_header_valid && hdr_ok[CLASS_P] && p_data_ge[replay_beats];
     eligible[SRC_ENGINE_CPL] = cpl_valid && hdr_ok[CLASS_CPL];
     // a register read response leaves its source only with its payload beat, two cycles after the grant
@@ -301,7 +315,9 @@ module ntb_merge
   end
 
   // ROUND-ROBIN GRANT
-  // A new TLP is granted when the load stage will be free in the next cycle.
+  // A new TLP is granted when the load stage will be free in the next cycle. The pointer moves past the
+  // granted source, except that a read queue keeps it. A host's queued reads then leave back to back, which
+  // gives one-beat reads about the fabric beats of the writes they waited behind.
   logic can_grant;
   logic [2:0] pointer;
   logic [SOURCES-1:0] masked;
@@ -355,8 +371,8 @@ module ntb_merge
         pick_dest = stream_dest[grant_index[1]];
       end
       3'(SRC_A_NP), 3'(SRC_B_NP): begin
-        pick_class = np_flush[grant_index[1]] ? CLASS_FL : CLASS_NP;
-        pick_dest = np_dest[grant_index[1]];
+        pick_class = np_pick_flush[grant_index[1]] ? CLASS_FL : CLASS_NP;
+        pick_dest = np_pick_dest[grant_index[1]];
       end
       3'(SRC_REPLAY): begin
         pick_beats = replay_beats;
@@ -391,10 +407,10 @@ module ntb_merge
     end else begin
       grant_valid <= grant != '0;
       if (grant != '0) begin
-        pointer <= grant_index + 3'd1;
+        pointer <= (grant[SRC_A_NP] || grant[SRC_B_NP]) ? grant_index : grant_index + 3'd1;
       end
-      last_alloc_valid <= {last_alloc_valid[0], pick_read};
-      last_alloc_bank <= {last_alloc_bank[0], tag_bank};
+      last_alloc_valid <= pick_read;
+      last_alloc_bank <= tag_bank;
     end
   end
 

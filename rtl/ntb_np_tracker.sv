@@ -105,10 +105,12 @@ module ntb_np_tracker
 
   // FREE CANDIDATES
   // Each bank hands out its tags in turn. The pointer moves on with the registered allocation, and the merge
-  // leaves a bank alone for the two cycles until its candidate is withdrawn. A candidate is judged in the
-  // cycle after the pointer moves, and a live tag is stepped over, one per cycle.
+  // leaves a bank alone for the one cycle until its candidate is withdrawn. The next entry is judged in that
+  // same cycle, so a bank can allocate every other cycle. A live tag is stepped over, one per cycle.
   logic [1:0][7:0] pointer;
+  logic [1:0][7:0] pointer_next;
   logic [1:0] live_at_pointer;
+  logic [1:0] live_at_next;
 
   function automatic logic [7:0] bank_next(input logic [7:0] entry);
     return (entry == 8'(BANK_ENTRIES - 1)) ? 8'd0 : entry + 8'd1;
@@ -116,7 +118,9 @@ module ntb_np_tracker
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
+      pointer_next[b] = bank_next(pointer[b]);
       live_at_pointer[b] = live[{pointer[b], 1'(b)}];
+      live_at_next[b] = live[{pointer_next[b], 1'(b)}];
     end
   end
 
@@ -127,11 +131,11 @@ module ntb_np_tracker
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (pending_valid && pending_tag[0] == 1'(b)) begin
-          pointer[b] <= bank_next(pointer[b]);
-          free_valid[b] <= 1'b0;
+          pointer[b] <= pointer_next[b];
+          free_valid[b] <= !live_at_next[b];
         end else if (!free_valid[b]) begin
           if (live_at_pointer[b]) begin
-            pointer[b] <= bank_next(pointer[b]);
+            pointer[b] <= pointer_next[b];
           end else begin
             free_valid[b] <= 1'b1;
           end
