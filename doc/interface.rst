@@ -155,7 +155,7 @@ credit type                 TLPs      host rx  fabric rx   data per TLP
 =========================== ========= ======== =========== =============
 posted (``p``)              MWr, VDM  2 / 12   4 / 14      ``ceil(len/8)``
 non-posted (``np``)         MRd       3 / 0    2 / 0       none
-completion (``cpl``)        Cpl, CplD 2 / 8    2 / 12      ``ceil(len/8)``
+completion (``cpl``)        Cpl, CplD 2 / 8    4 / 12      ``ceil(len/8)``
 flush (``fl``, fabric only) MRd, len 0  --     4 / 0       none
 =========================== ========= ======== =========== =============
 

@@ -112,7 +112,7 @@ Throughput
 Each direction carries one 256-bit beat per core cycle, 358 Gb/s. A Gen5 x8 port carries 256 Gb/s of raw data before encoding, so the engine has about 40% of headroom for headers and gaps. The engine reaches full rate only if the credit loops cover their round trips. Every credit is backed by a buffer entry in flops, so the credit counts set most of the block's flop count, and they are held to what the measured loops need.
 
 - Host loop: 6 core cycles (three host cycles, 6 beats) from the core reading a store entry to the host's next beat landing in it. A TLP is sent only with credits for all of its payload, so a host that streams 256 B writes waits for the credits of its last beats before the next write starts. One host alone also leaves a gap of one core cycle after each TLP at the merge, because its next header cannot be granted before the end beat has left. Against 600 ns flush latency a write-only host reaches 233, 253 and 275 Gb/s with 8, 10 and 12 posted data credits, so 12 is the smallest count that keeps a host at its 256 Gb/s line rate. Two hosts together fill the fabric port with it. Completion data stays at 8 credits, one completion of the largest size.
-- Fabric loop: 5 core cycles for a header credit and 2 to 3 for a data credit, measured in the testbench with the crossbar next to the port. The data of a posted TLP leaves only after its header has been translated, so posted data credits are held about as long as header credits. With 2 posted header and 12 data credits the crossbar waited 10 to 15 cycles in 2,500 of saturating traffic (356.4 Gb/s in). 3 header credits remove the header waits, and 14 data credits the data waits (13 leave 1 to 2). The posted header store nevertheless has 4 entries and grants 4 credits, because a store of 3 needs a wrapping pointer and a 3-way head multiplexer on the path to the host output picks, which the synthesis estimate then misses by 78 to 88 ps. Completions keep 2 header and 12 data credits, for which the crossbar never waited.
+- Fabric loop: 5 core cycles for a header credit and 2 to 3 for a data credit, measured in the testbench with the crossbar next to the port. The data of a posted TLP leaves only after its header has been translated, so posted data credits are held about as long as header credits. With 2 posted header and 12 data credits the crossbar waited 10 to 15 cycles in 2,500 of saturating traffic (356.4 Gb/s in). 3 header credits remove the header waits, and 14 data credits the data waits (13 leave 1 to 2). The posted header store nevertheless has 4 entries and grants 4 credits, because a store of 3 needs a wrapping pointer and a 3-way head multiplexer on the path to the host output picks, which the synthesis estimate then misses by 78 to 88 ps. Completions have 4 header and 12 data credits. A one-DW completion takes two beats, so at full rate a header credit comes back after two and a half completions, and with 2 header credits the crossbar waited 178 of 2,000 cycles of back-to-back one-DW reads (326.6 Gb/s in). 4 credits remove the waits and leave a cycle of margin for a lookup that meets a tracker write. The completion header store has 4 entries to match.
 
 Memories
 --------

@@ -7,7 +7,7 @@ module ntb_cpl_router
 
   // completion headers waiting in fabric receive
   input  logic lookup_want,
-  input  logic lookup_index,
+  input  logic [CPL_INDEX_BITS-1:0] lookup_index,
   input  logic [9:0] lookup_tag,
   output logic lookup_issue,
 
@@ -24,7 +24,7 @@ module ntb_cpl_router
 
   // entry written back beside the header
   output logic result_valid,
-  output logic result_index,
+  output logic [CPL_INDEX_BITS-1:0] result_index,
   output cpl_result_t result
 );
 

@@ -665,11 +665,11 @@ module ntb_engine
   logic [1:0] result_index;
   logic [IN_RESULT_BITS-1:0] result;
   logic cpl_lookup_want;
-  logic cpl_lookup_index;
+  logic [CPL_INDEX_BITS-1:0] cpl_lookup_index;
   logic [9:0] cpl_lookup_tag;
   logic cpl_lookup_issue;
   logic cpl_result_valid;
-  logic cpl_result_index;
+  logic [CPL_INDEX_BITS-1:0] cpl_result_index;
   cpl_result_t cpl_result;
   logic p_valid;
   p_head_t p_head;

@@ -36,11 +36,11 @@ module ntb_ingress_rx
 
   // completion headers to the tracker lookup
   output logic lookup_want,
-  output logic lookup_index,
+  output logic [CPL_INDEX_BITS-1:0] lookup_index,
   output logic [9:0] lookup_tag,
   input  logic lookup_issue,
   input  logic cpl_result_valid,
-  input  logic cpl_result_index,
+  input  logic [CPL_INDEX_BITS-1:0] cpl_result_index,
   input  logic [CPL_RESULT_BITS-1:0] cpl_result,
 
   // posted head
@@ -448,47 +448,49 @@ module ntb_ingress_rx
   assign xlate_address = r_data[H_ADDR_LSB +: 64];
 
   // COMPLETION HEADERS
-  logic cpl_write_pointer;
-  logic cpl_read_pointer;
-  logic cpl_lookup_pointer;
-  logic [1:0] cpl_present;
-  logic [1:0] cpl_looked;
-  logic [1:0] cpl_done;
+  localparam int CPL_HEADERS = FABRIC_CPL_HDR_CREDITS;
+
+  logic [CPL_INDEX_BITS-1:0] cpl_write_pointer;
+  logic [CPL_INDEX_BITS-1:0] cpl_read_pointer;
+  logic [CPL_INDEX_BITS-1:0] cpl_lookup_pointer;
+  logic [CPL_HEADERS-1:0] cpl_present;
+  logic [CPL_HEADERS-1:0] cpl_looked;
+  logic [CPL_HEADERS-1:0] cpl_done;
   logic [CPL_RAW_BITS-1:0] cpl_raw;
   logic [CPL_RAW_BITS-1:0] cpl_lookup_raw;
   logic [CPL_RESULT_BITS-1:0] cpl_stored;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
-      cpl_write_pointer <= 1'b0;
-      cpl_read_pointer <= 1'b0;
-      cpl_lookup_pointer <= 1'b0;
+      cpl_write_pointer <= '0;
+      cpl_read_pointer <= '0;
+      cpl_lookup_pointer <= '0;
       cpl_present <= '0;
       cpl_looked <= '0;
       cpl_done <= '0;
     end else begin
       if (cpl_push) begin
-        cpl_write_pointer <= !cpl_write_pointer;
+        cpl_write_pointer <= cpl_write_pointer + 1'b1;
         cpl_present[cpl_write_pointer] <= 1'b1;
         cpl_looked[cpl_write_pointer] <= 1'b0;
         cpl_done[cpl_write_pointer] <= 1'b0;
       end
       if (lookup_issue) begin
-        cpl_lookup_pointer <= !cpl_lookup_pointer;
+        cpl_lookup_pointer <= cpl_lookup_pointer + 1'b1;
         cpl_looked[cpl_lookup_pointer] <= 1'b1;
       end
       if (cpl_result_valid) begin
         cpl_done[cpl_result_index] <= 1'b1;
       end
       if (cpl_pop) begin
-        cpl_read_pointer <= !cpl_read_pointer;
+        cpl_read_pointer <= cpl_read_pointer + 1'b1;
         cpl_present[cpl_read_pointer] <= 1'b0;
       end
     end
   end
 
-  // The header is read at two places: the lookup pointer and the head, so it sits in two word registers.
-  logic [CPL_RAW_BITS-1:0] cpl_word [2];
+  // The header is read at two places: the lookup pointer and the head, so it sits in word registers.
+  logic [CPL_RAW_BITS-1:0] cpl_word [CPL_HEADERS];
   logic [CPL_RAW_BITS-1:0] cpl_new;
 
   logic cpl_new_final;
@@ -498,12 +500,12 @@ module ntb_ingress_rx
                     r_data[H_TAG_LSB +: 10], r_data[H_FIRST_BE_LSB +: 8], r_data[H_STATUS_LSB +: 3],
                     r_data[H_BYTE_COUNT_LSB +: 35]};
 
-  for (genvar e = 0; e < 2; e++) begin : g_cpl_word
+  for (genvar e = 0; e < CPL_HEADERS; e++) begin : g_cpl_word
     logic word_clk;
 
     ntb_clock_gate u_gate (
       .clk(clk),
-      .enable(cpl_push && cpl_write_pointer == 1'(e)),
+      .enable(cpl_push && cpl_write_pointer == CPL_INDEX_BITS'(e)),
       .test_enable(test_enable),
       .gclk(word_clk)
     );
@@ -520,7 +522,7 @@ module ntb_ingress_rx
   assign cpl_raw = cpl_word[cpl_read_pointer];
   assign cpl_lookup_raw = cpl_word[cpl_lookup_pointer];
 
-  ntb_store #(.WIDTH(CPL_RESULT_BITS), .DEPTH(2)) u_cpl_result (
+  ntb_store #(.WIDTH(CPL_RESULT_BITS), .DEPTH(CPL_HEADERS)) u_cpl_result (
     .clk(clk),
     .test_enable(test_enable),
     .write(cpl_result_valid),
@@ -538,12 +540,12 @@ module ntb_ingress_rx
   assign lookup_index = cpl_lookup_pointer;
   assign lookup_tag = lookup_arrival ? r_tag : cpl_lookup_raw[46 +: 10];
 
-  logic [1:0] cpl_ordered;
-  logic [STAMP_BITS-1:0] cpl_stamp [2];
+  logic [CPL_HEADERS-1:0] cpl_ordered;
+  logic [STAMP_BITS-1:0] cpl_stamp [CPL_HEADERS];
 
-  for (genvar e = 0; e < 2; e++) begin : g_cpl_order
+  for (genvar e = 0; e < CPL_HEADERS; e++) begin : g_cpl_order
     always_ff @(posedge clk) begin
-      if (cpl_push && cpl_write_pointer == 1'(e)) begin
+      if (cpl_push && cpl_write_pointer == CPL_INDEX_BITS'(e)) begin
         cpl_stamp[e] <= p_arrived;
         cpl_ordered[e] <= 1'b0;
       end else if (stamp_reached(p_departed, cpl_stamp[e])) begin
@@ -663,8 +665,8 @@ module ntb_ingress_rx
     if (!rst_n || !link_up) begin
       owed_hdr_p <= 5'(FABRIC_P_HDR_CREDITS);
       owed_data_p <= 5'(FABRIC_P_DATA_CREDITS);
-      owed_hdr_np <= 5'(FABRIC_HDR_CREDITS);
-      owed_hdr_cpl <= 5'(FABRIC_HDR_CREDITS);
+      owed_hdr_np <= 5'(FABRIC_NP_HDR_CREDITS);
+      owed_hdr_cpl <= 5'(FABRIC_CPL_HDR_CREDITS);
       owed_data_cpl <= 5'(FABRIC_DATA_CREDITS);
       owed_hdr_fl <= 5'(FABRIC_FLUSH_CREDITS);
       fab_rx_cred_p_hdr <= 1'b0;

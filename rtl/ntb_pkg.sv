@@ -106,7 +106,8 @@ package ntb_pkg;
   localparam int STAMP_BITS = 8;           // ingress posted arrival counts
 
   // fabric receive credits granted at link-up
-  localparam int FABRIC_HDR_CREDITS = 2;
+  localparam int FABRIC_NP_HDR_CREDITS = 2;
+  localparam int FABRIC_CPL_HDR_CREDITS = 4;
   localparam int FABRIC_P_HDR_CREDITS = 4;
   localparam int FABRIC_P_DATA_CREDITS = 14;
   localparam int FABRIC_DATA_CREDITS = 12;
@@ -117,6 +118,7 @@ package ntb_pkg;
   localparam int NP_RAW_BITS = 41;
   localparam int FL_RAW_BITS = 26;
   localparam int CPL_RAW_BITS = 70;
+  localparam int CPL_INDEX_BITS = $clog2(FABRIC_CPL_HDR_CREDITS);
   localparam int IN_RESULT_BITS = 64;      // translated address 63:2, forward, side
   localparam int CPL_RESULT_BITS = 66;
 

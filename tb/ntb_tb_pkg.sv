@@ -53,7 +53,7 @@ package ntb_tb_pkg;
   // INITIAL CREDITS GRANTED BY THE ENGINE
   localparam int HOST_RX_HDR[3] = '{2, 3, 2};
   localparam int HOST_RX_DATA[3] = '{12, 0, 8};
-  localparam int FAB_RX_HDR[4] = '{4, 2, 2, 4};
+  localparam int FAB_RX_HDR[4] = '{4, 2, 4, 4};
   localparam int FAB_RX_DATA[4] = '{14, 0, 12, 0};
 
   localparam int LOG_HEADERS = 1024;       // 256 per bank, four banks as built
