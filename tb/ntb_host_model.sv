@@ -153,16 +153,34 @@ module ntb_host_model #(
     return h.cred_hdr[c] >= 1 && h.cred_data[c] >= payload_beats(t.hdr);
   endfunction
 
+  // The queued TLP to send next: the head, or a completion behind reads that wait for non-posted credits. A
+  // PCIe port lets completions pass such reads, because the reads may wait on the completion.
+  function automatic int next_to_send(HostAgent h);
+    int i = 0;
+    while (i < h.txq.size() && credit_class(h.txq[i].hdr, 0) == CL_NP && !can_start(h, h.txq[i]))
+      i++;
+    if (i == h.txq.size() || !can_start(h, h.txq[i]))
+      return -1;
+    if (i > 0 && credit_class(h.txq[i].hdr, 0) != CL_CPL)
+      return -1;
+    return i;
+  endfunction
+
   function automatic void drive_segment(HostAgent h, int seg);
     bit last;
+    int pick;
     if (out_tlp == null) begin
-      if (h.failed || h.txq.size() == 0 || !can_start(h, h.txq[0]))
+      if (h.failed)
+        return;
+      pick = next_to_send(h);
+      if (pick < 0)
         return;
       if (h.force_segment >= 0 && h.force_segment != seg)
         return;
       if (h.empty_pct > 0 && $urandom_range(99, 0) < h.empty_pct)
         return;
-      out_tlp = h.txq.pop_front();
+      out_tlp = h.txq[pick];
+      h.txq.delete(pick);
       out_beat = 0;
       out_tlp.first_cycle = cycle + 2;
       begin
