@@ -603,6 +603,9 @@ module ntb_engine
   logic capture_start;
   logic capture_side;
   logic capture_done;
+  logic capture_busy;
+  logic capture_busy_side;
+  logic [8:0] capture_index;
   logic lost_valid;
   logic [15:0] lost_rid;
   logic [9:0] lost_tag;
@@ -645,7 +648,10 @@ module ntb_engine
     .lost_rid(lost_rid),
     .lost_tag(lost_tag),
     .lost_ready(lost_ready),
-    .capture_done(capture_done)
+    .capture_done(capture_done),
+    .capture_busy(capture_busy),
+    .capture_busy_side(capture_busy_side),
+    .capture_index(capture_index)
   );
 
   // FABRIC RECEIVE
@@ -883,6 +889,9 @@ module ntb_engine
     .engine_tag(engine_request_tag[1:0]),
     .engine_status(engine_request_status[1:0]),
     .engine_ready(engine_request_ready[1:0]),
+    .capture_busy(capture_busy),
+    .capture_side(capture_busy_side),
+    .capture_index(capture_index),
     .ing_valid(ing_valid),
     .ing_sop(ing_sop),
     .ing_eop(ing_eop),

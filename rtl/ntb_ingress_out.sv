@@ -77,6 +77,11 @@ module ntb_ingress_out
   output logic [1:0][2:0] engine_status,
   input  logic [1:0] engine_ready,
 
+  // failover capture walk
+  input  logic capture_busy,
+  input  logic capture_side,
+  input  logic [8:0] capture_index,
+
   // host sides
   output logic [1:0] ing_valid,
   output logic [1:0] ing_sop,
@@ -231,7 +236,12 @@ module ntb_ingress_out
   assign p_discard = p_valid && (p_head.message ? (vdm_ready && p_head.low[15:8] != eng_id)
                                                 : (!p_head.result[1] || down[p_side]));
   assign p_discard_now = !p_head.message && p_head.result[1];
-  assign cpl_discard = cpl_valid && (!cpl_deliver || down[cpl_side]);
+  // A live completion of the side under capture is discarded only once the walk has reported its read.
+  logic cpl_awaits_capture;
+
+  assign cpl_awaits_capture = capture_busy && cpl_head.result.live && cpl_side == capture_side
+                              && cpl_head.tag[8:0] >= capture_index;
+  assign cpl_discard = cpl_valid && (!cpl_deliver || down[cpl_side]) && !cpl_awaits_capture;
 
   // DATA QUEUE READS
   logic [1:0] load;

@@ -54,7 +54,12 @@ module ntb_np_tracker
   output logic [15:0] lost_rid,
   output logic [9:0] lost_tag,
   input  logic lost_ready,
-  output logic capture_done
+  output logic capture_done,
+
+  // capture requested or running, and the tag it has reached
+  output logic capture_busy,
+  output logic capture_busy_side,
+  output logic [8:0] capture_index
 );
 
   localparam int TAGS = FABRIC_TAGS - FLUSH_TAGS;
@@ -285,6 +290,11 @@ module ntb_np_tracker
       endcase
     end
   end
+
+  // Completions of the captured side at or beyond the walk wait, so that the walk still finds their reads live.
+  assign capture_busy = capture_wanted || (walk_state != WALK_IDLE && walk_report);
+  assign capture_busy_side = (walk_state != WALK_IDLE && walk_report) ? walk_side : capture_side;
+  assign capture_index = (walk_state != WALK_IDLE && walk_report) ? walk_index : 9'd0;
 
   // the side being walked and those waiting for a walk allocate no tag
   assign hold = down_wanted | ((walk_state != WALK_IDLE && !walk_report) ? {walk_side, !walk_side} : 2'b00);
