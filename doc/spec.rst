@@ -83,7 +83,9 @@ SRAMs, clock gates, clock muxes and reset synchronizers sit behind the wrappers 
 Merge grant
 ~~~~~~~~~~~
 
-The merge grants one TLP per cycle, round robin over its eight sources in index order, whenever its load stage will be free in the next cycle. The pointer moves past the granted source, except after a grant to a host's read queue, which keeps the pointer. The queued reads of a host then leave back to back, one per cycle, and one-beat reads get about as many fabric beats as the writes they waited behind. The read queue offers the merge both its head and the read behind it, and the tracker offers a new tag candidate in a bank two cycles after that bank's last allocation, so reads from one host can be granted in consecutive cycles, alternating tag banks. A host's reads are bounded by its three non-posted header credits, so this cannot hold off the other sources for long. The read queue holds eight reads, to cover the reads that arrive while a write of nine beats is sent.
+The merge grants one TLP per cycle, round robin over its eight sources in index order, whenever its load stage will be free in the next cycle. The pointer moves past the granted source, except after a grant to a host's read queue, which keeps the pointer. The queued reads of a host then leave back to back, one per cycle, and one-beat reads get about as many fabric beats as the writes they waited behind. The read queue offers the merge both its head and the read behind it, and the tracker offers a new tag candidate in a bank two cycles after that bank's last allocation, so reads from one host can be granted in consecutive cycles, alternating tag banks. A burst is bounded by the read queue, so this cannot hold off the other sources for long.
+
+The read queue holds ten reads. A read returns its non-posted credit to the host as it leaves the host store, but only while the reads past the store, plus the three credits that can still bring reads, fit in the queue. Otherwise the credit is held in the gearbox and returned when a read leaves the queue. A read header therefore never waits at the gearbox output when all tags are in use, and completions that the host sends behind its reads still reach the fabric. With eight entries the hold started while reads gathered behind a write of nine beats, and the one-DW ingress rate fell to 321.1 Gb/s. Ten entries leave the credits free in that case.
 
 Egress latency
 ~~~~~~~~~~~~~~

@@ -14,6 +14,7 @@ module ntb_egress_xlate
   input  logic egr_nullify,
   input  logic [BEAT_BITS-1:0] egr_data,
   output logic egr_ready,
+  output logic [3:0] reads_queued,
 
   // configuration
   input  logic [WINDOWS-1:0] window_enable,
@@ -77,7 +78,7 @@ module ntb_egress_xlate
 );
 
   localparam int STREAM_DEPTH = 5;
-  localparam int READ_DEPTH = 8;
+  localparam int READ_DEPTH = EGRESS_READ_DEPTH;
 
   // ACCEPT
   logic [1:0] stage_valid;
@@ -116,6 +117,9 @@ module ntb_egress_xlate
                      && (!read_header || read_count + 4'(inflight_reads) < 4'(READ_DEPTH))
                      && !bubble;
   assign accept = egr_valid && egr_ready;
+
+  // reads that have left the host store and not yet the read queue
+  assign reads_queued = read_count + 4'(inflight_reads) + 4'(egr_valid && read_header);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

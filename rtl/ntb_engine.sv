@@ -191,6 +191,7 @@ module ntb_engine
   logic [1:0] egr_nullify;
   logic [1:0][255:0] egr_data;
   logic [1:0] egr_ready;
+  logic [1:0][3:0] reads_queued;
   logic [1:0] ing_valid;
   logic [1:0] ing_sop;
   logic [1:0] ing_eop;
@@ -240,6 +241,7 @@ module ntb_engine
     .egr_nullify(egr_nullify[0]),
     .egr_data(egr_data[0]),
     .egr_ready(egr_ready[0]),
+    .reads_queued(reads_queued[0]),
     .ing_valid(ing_valid[0]),
     .ing_sop(ing_sop[0]),
     .ing_eop(ing_eop[0]),
@@ -290,6 +292,7 @@ module ntb_engine
     .egr_nullify(egr_nullify[1]),
     .egr_data(egr_data[1]),
     .egr_ready(egr_ready[1]),
+    .reads_queued(reads_queued[1]),
     .ing_valid(ing_valid[1]),
     .ing_sop(ing_sop[1]),
     .ing_eop(ing_eop[1]),
@@ -353,6 +356,7 @@ module ntb_engine
       .egr_nullify(egr_nullify[x]),
       .egr_data(egr_data[x]),
       .egr_ready(egr_ready[x]),
+      .reads_queued(reads_queued[x]),
       .window_enable(egress_enable[x]),
       .window_size(egress_size[x]),
       .window_base(egress_base[x]),

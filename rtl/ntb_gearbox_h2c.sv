@@ -3,7 +3,8 @@ module ntb_gearbox_h2c
   import ntb_pkg::*;
 #(
   parameter int HEADERS = 6,    // header credits of all three types
-  parameter int PAYLOAD = 16    // posted and completion data credits
+  parameter int PAYLOAD = 16,   // posted and completion data credits
+  parameter int NP_HDR_CREDITS = 2
 ) (
   input  logic                 clk_host,
   input  logic                 clk_core,
@@ -27,7 +28,8 @@ module ntb_gearbox_h2c
   output logic                 egr_eop,
   output logic                 egr_nullify,
   output logic [255:0]         egr_data,
-  input  logic                 egr_ready
+  input  logic                 egr_ready,
+  input  logic [3:0]           reads_queued
 );
 
   localparam int CREDIT_TYPES = 5;
@@ -344,11 +346,38 @@ module ntb_gearbox_h2c
     end
   end
 
+  // NON-POSTED CREDIT HOLD
+  // A read frees its credit as it leaves the store only while the reads past the store and the credits out at
+  // the host still fit the read queue. Otherwise the credit is held until a read leaves the queue. A read
+  // header then never waits at the output with the host's completions behind it.
+  localparam int READ_LIMIT = EGRESS_READ_DEPTH - NP_HDR_CREDITS - 1;
+
+  logic [CREDIT_TYPES-1:0] freeing;
+  logic                    np_leaving;
+  logic                    np_release;
+  logic [2:0]              np_held;
+
+  assign np_leaving = pop & leaving[TYPE_NP_HDR];
+  assign np_release = (np_leaving | (np_held != '0)) & (reads_queued <= 4'(READ_LIMIT) + 4'(np_held));
+
+  always_ff @(posedge clk_core) begin
+    if (!link_up_core) begin
+      np_held <= '0;
+    end else begin
+      np_held <= np_held + 3'(np_leaving) - 3'(np_release);
+    end
+  end
+
+  always_comb begin
+    freeing = {CREDIT_TYPES{pop}} & leaving;
+    freeing[TYPE_NP_HDR] = np_release;
+  end
+
   for (genvar t = 0; t < CREDIT_TYPES; t++) begin : g_type
     always_ff @(posedge clk_core) begin
       if (!link_up_core) begin
         left_count[t] <= '0;
-      end else if (pop && leaving[t]) begin
+      end else if (freeing[t]) begin
         left_count[t] <= left_count[t] + 2'd1;
       end
     end
@@ -416,10 +445,14 @@ module ntb_gearbox_h2c
         && payload_read[PAYLOAD-1:0] != '0 && (payload_read[PAYLOAD-1:0] & (payload_read[PAYLOAD-1:0] - 1'b1)) == '0
         && payload_write[PAYLOAD-1:0] != '0 && (payload_write[PAYLOAD-1:0] & (payload_write[PAYLOAD-1:0] - 1'b1)) == '0));
 
+  // A held read credit can be freed in a host cycle whose two beats free other credits.
   a_freed_within_two: assert property (@(posedge clk_host)
     (link_up === 1'b1)
-    -> (int'(freed[TYPE_P_HDR]) + int'(freed[TYPE_P_DATA]) + int'(freed[TYPE_NP_HDR]) + int'(freed[TYPE_CPL_HDR])
-        + int'(freed[TYPE_CPL_DATA]) <= 2));
+    -> (int'(freed[TYPE_P_HDR]) + int'(freed[TYPE_P_DATA]) + int'(freed[TYPE_CPL_HDR]) + int'(freed[TYPE_CPL_DATA])
+        <= 2 && freed[TYPE_NP_HDR] <= 2'd2));
+
+  a_np_held_within_credits: assert property (@(posedge clk_core)
+    (link_up_core === 1'b1) -> (int'(np_held) <= NP_HDR_CREDITS));
 
   a_header_only_between_tlps: assert property (@(posedge clk_core) disable iff (rst_host_cn !== 1'b1 || rst_core_cn !== 1'b1)
     !egr_valid || (egr_sop == !tlp_open));

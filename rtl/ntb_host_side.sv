@@ -40,6 +40,7 @@ module ntb_host_side (
   output logic         egr_nullify,
   output logic [255:0] egr_data,
   input  logic         egr_ready,
+  input  logic [3:0]   reads_queued,
   input  logic         ing_valid,
   input  logic         ing_sop,
   input  logic         ing_eop,
@@ -96,8 +97,9 @@ module ntb_host_side (
 
   // HOST TO CORE
   ntb_gearbox_h2c #(
-    .HEADERS      (HEADERS),
-    .PAYLOAD      (PAYLOAD)
+    .HEADERS        (HEADERS),
+    .PAYLOAD        (PAYLOAD),
+    .NP_HDR_CREDITS (NP_HDR_CREDITS)
   ) u_h2c (
     .clk_host     (clk_host),
     .clk_core     (clk_core),
@@ -117,7 +119,8 @@ module ntb_host_side (
     .egr_eop      (egr_eop),
     .egr_nullify  (egr_nullify),
     .egr_data     (egr_data),
-    .egr_ready    (egr_ready)
+    .egr_ready    (egr_ready),
+    .reads_queued (reads_queued)
   );
 
   // CORE TO HOST

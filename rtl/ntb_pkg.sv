@@ -113,6 +113,8 @@ package ntb_pkg;
   localparam int FABRIC_DATA_CREDITS = 12;
   localparam int FABRIC_FLUSH_CREDITS = 4;
 
+  localparam int EGRESS_READ_DEPTH = 10;   // read queue of each egress side
+
   // Ingress header words kept in the receive queues
   localparam int P_RAW_BITS = 79;
   localparam int NP_RAW_BITS = 41;
