@@ -75,6 +75,8 @@ module ntb_ingress_xlate
   logic [1:0][WINDOWS-1:0] compare_hit;
   logic winner_side;
   logic [2:0] winner;
+  logic [1:0][WINDOWS-1:0] winner_first;
+  logic [1:0][WINDOWS-1:0] i1_first;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
@@ -90,6 +92,21 @@ module ntb_ingress_xlate
         winner = 3'(w);
       end
     end
+
+    // The same choice one-hot, with side B window 0 when nothing matches, as the encoded choice gives.
+    for (int x = 0; x < 2; x++) begin
+      for (int w = 0; w < WINDOWS; w++) begin
+        logic earlier;
+        earlier = (x == 1) && (compare_hit[0] != '0);
+        for (int v = 0; v < w; v++) begin
+          earlier = earlier || compare_hit[x][v];
+        end
+        winner_first[x][w] = compare_hit[x][w] && !earlier;
+      end
+    end
+    if (compare_hit == '0) begin
+      winner_first[1][0] = 1'b1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -97,10 +114,21 @@ module ntb_ingress_xlate
     i1_hit <= compare_hit != '0;
     i1_side <= winner_side;
     i1_window <= winner;
+    i1_first <= winner_first;
   end
 
-  assign i1_size = window_clamp(window_size[i1_side][i1_window]);
-  assign i1_doorbell = window_doorbell[i1_side][i1_window];
+  // Size and doorbell bit are picked one-hot, which keeps the LUT address path short.
+  always_comb begin
+    i1_size = '0;
+    i1_doorbell = 1'b0;
+    for (int x = 0; x < 2; x++) begin
+      for (int w = 0; w < WINDOWS; w++) begin
+        i1_size = i1_size | ({6{i1_first[x][w]}} & window_clamp(window_size[x][w]));
+        i1_doorbell = i1_doorbell | (i1_first[x][w] & window_doorbell[x][w]);
+      end
+    end
+  end
+
   assign i1_target = i1_doorbell ? doorbell_target[i1_side] : i1_side;
 
   // I2: TABLE READ
