@@ -48,7 +48,7 @@ Each row names the testbench run (``+test=NAME``, see the test plan) or the flow
      - Back-to-back one-DW reads: a single-port tracker macro per side needs a write and a read every cycle, so both directions fall to half rate, and the 257th read stalls the pipeline.
      - high
      - Both tracker macros are shared by both sides and banked by tag parity. Tags are allocated in the bank that the completion router is not reading, and a read side queue holds reads when no tag is free.
-     - ``workload``; its one-DW read phase fails (run 05: egress 358.5, ingress 86.2 Gb/s), listed in the open items.
+     - ``workload``; passes on RTL after the R7 changes in the RTL freeze section (358.5 Gb/s in both directions, against 86.2 Gb/s in for run 05).
    * - R8
      - One image select for both sides and configuration only of the standby image: changing one entry of side A switched side B to an invalid image.
      - high
@@ -63,7 +63,7 @@ Each row names the testbench run (``+test=NAME``, see the test plan) or the flow
      - A header in segment 1 behind a tail in segment 0 reached the fabric at cycle 10.
      - medium
      - The header tap reads whichever segment carries the start. One wire stage in the budget.
-     - ``workload``; the latency part passes (8 cycles at most, run 05); the run as a whole fails on its one-DW read phase.
+     - ``workload``; the latency part passes (8 cycles at most, run 05), and the whole run passes on RTL after the R7 changes.
    * - R11
      - The macros did not fit in the north half: eleven or twelve columns and their channels needed 232 to 240 um against a 224 um die.
      - high

@@ -228,6 +228,14 @@ Floorplan
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 4bba350, the RTL of run 05. From here on an RTL change needs a reason from a report, a design review finding or a failing test, and its commit and run record state that reason. Two open items call for such changes: the one-DW read phase of the workload run (design review finding R7) and the write-only host against 600 ns flush latency (R5), both listed in the open items with their figures.
+The RTL is frozen as it stands at commit 4bba350, the RTL of run 05. From here on an RTL change needs a reason from a report, a design review finding or a failing test, and its commit and run record state that reason. Two items called for such changes: the one-DW read phase of the workload run (design review finding R7), which the changes below close, and the write-only host against 600 ns flush latency (R5), which stays in the open items with its figures.
 
-An attempt at R7 that did not land gave the merge a host's next queued read from registers so that one host's reads can be granted on consecutive cycles, let the tracker find a bank's next free tag in the cycle after an allocation, kept the round-robin pointer in place after a read grant, and raised the host non-posted header credits from 2 to 3. It took the one-DW ingress rate from 86.2 to 326.6 Gb/s with placement timing held, and then met two limits: the engine's two completion header credits, which the crossbar waited on for 178 of 2,000 cycles, and a fabric read to host A left unanswered while host A held 520 reads outstanding.
+The one-DW read phase of the workload run (R7) changed the RTL as follows, and the run now passes at 358.5 Gb/s in both directions:
+
+- The merge takes a host's next queued read from registers and keeps the round-robin pointer on a read queue after a grant, and the tracker judges a bank's next free tag in the cycle after an allocation, so one host's reads leave on consecutive cycles. The read queue grew from 4 to 8 reads and the host non-posted header credits from 2 to 3. This took the ingress rate from 86.2 to 326.6 Gb/s.
+- The fabric completion header credits went from 2 to 4, with a completion header store of 4 entries, because the crossbar waited on them for 178 of 2,000 cycles.
+- The read queue went from 8 to 10 entries, and a read's non-posted credit is held while the queue could overfill. Before, a read header blocked at the gearbox output once all 508 tags were in use, and a fabric read to host A was not answered while host A held 520 reads outstanding.
+- A completion of the failed side waits during the failover capture until the walk has passed its tag. The faster completions of the new credit counts let one arrive and be discarded before the walk reached its tag, so its read was not reported (heartbeat run).
+- Ingress translation registers the winning window one-hot and picks its size and doorbell bit by an AND-OR, because the larger stores moved the ingress LUT address path to -20.9 ps at placement. It is +6.7 ps after the change.
+
+The host model of the testbench changed with them: it used to send strictly in order, so an answer to a fabric read waited behind reads that no engine could take while every tag was in use. It now lets a completion pass reads that wait for non-posted credits, as the interface requires of a host.
