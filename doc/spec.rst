@@ -80,6 +80,13 @@ unit                        clock       function
 
 SRAMs, clock gates, clock muxes and reset synchronizers sit behind the wrappers ``ntb_sram_*``, ``ntb_clock_gate``, ``ntb_clock_mux`` and ``ntb_reset_sync``.
 
+Merge grant
+~~~~~~~~~~~
+
+The merge grants one TLP per cycle, round robin over its eight sources in index order, whenever its load stage will be free in the next cycle. The pointer moves past the granted source, except after a grant to a host's read queue, which keeps the pointer. The queued reads of a host then leave back to back, one per cycle, and one-beat reads get about as many fabric beats as the writes they waited behind. The read queue offers the merge both its head and the read behind it, and the tracker offers a new tag candidate in a bank two cycles after that bank's last allocation, so reads from one host can be granted in consecutive cycles, alternating tag banks. A burst is bounded by the read queue, so this cannot hold off the other sources for long.
+
+The read queue holds ten reads. A read returns its non-posted credit to the host as it leaves the host store, but only while the reads past the store, plus the three credits that can still bring reads, fit in the queue. Otherwise the credit is held in the gearbox and returned when a read leaves the queue. A read header therefore never waits at the gearbox output when all tags are in use, and completions that the host sends behind its reads still reach the fabric. With eight entries the hold started while reads gathered behind a write of nine beats, and the one-DW ingress rate fell to 321.1 Gb/s. Ten entries leave the credits free in that case.
+
 Egress latency
 ~~~~~~~~~~~~~~
 
@@ -108,7 +115,7 @@ Each direction carries one 256-bit beat per core cycle, 358 Gb/s. A Gen5 x8 port
 
 - Host loop: 6 core cycles (three host cycles, 6 beats) from the core reading a store entry to the host's next beat landing in it. A TLP is sent only with credits for all of its payload, so a host that streams 256 B writes waits for the credits of its last beats before the next write starts. With 12 posted data credits the next write starts one segment late, and one host fills 9 of every 10 segments. 13 credits let it start in the segment after the previous end, so one write-only host fills the fabric port on its own. Completion data stays at 8 credits, one completion of the largest size.
 - Merge: a stream's next TLP is granted in the cycle that loads the end beat of the one before, so one host alone leaves no gap between TLPs. The grant reads the entry behind the head from a register of the stream queue. The queue has 6 entries, because with the three translation stages in flight a queue of 5 holds only its head while a host streams, and the next header then arrives too late for the grant.
-- Fabric loop: 5 core cycles for a header credit and 2 to 3 for a data credit, measured in the testbench with the crossbar next to the port. The data of a posted TLP leaves only after its header has been translated, so posted data credits are held about as long as header credits. With 2 posted header and 12 data credits the crossbar waited 10 to 15 cycles in 2,500 of saturating traffic (356.4 Gb/s in). 3 header credits remove the header waits, and 14 data credits the data waits (13 leave 1 to 2). The posted header store nevertheless has 4 entries and grants 4 credits, because a store of 3 needs a wrapping pointer and a 3-way head multiplexer on the path to the host output picks, which the synthesis estimate then misses by 78 to 88 ps. Completions keep 2 header and 12 data credits, for which the crossbar never waited.
+- Fabric loop: 5 core cycles for a header credit and 2 to 3 for a data credit, measured in the testbench with the crossbar next to the port. The data of a posted TLP leaves only after its header has been translated, so posted data credits are held about as long as header credits. With 2 posted header and 12 data credits the crossbar waited 10 to 15 cycles in 2,500 of saturating traffic (356.4 Gb/s in). 3 header credits remove the header waits, and 14 data credits the data waits (13 leave 1 to 2). The posted header store nevertheless has 4 entries and grants 4 credits, because a store of 3 needs a wrapping pointer and a 3-way head multiplexer on the path to the host output picks, which the synthesis estimate then misses by 78 to 88 ps. Completions have 4 header and 12 data credits. A one-DW completion takes two beats, so at full rate a header credit comes back after two and a half completions, and with 2 header credits the crossbar waited 178 of 2,000 cycles of back-to-back one-DW reads (326.6 Gb/s in). 4 credits remove the waits and leave a cycle of margin for a lookup that meets a tracker write. The completion header store has 4 entries to match.
 
 Memories
 --------
@@ -149,7 +156,7 @@ Failover is started by a FAILOVER event or message, by the active host's reset, 
 2. holds the standby's new egress traffic at the merge;
 3. drains every translated TLP of the failed side;
 4. swaps the standby's image selects and points the failed side's doorbell windows at the standby;
-5. walks the tracker and reports each outstanding read of the failed side on the event ring, marking it to drop its completion;
+5. walks the tracker and reports each outstanding read of the failed side on the event ring, marking it to drop its completion (a completion of the failed side whose tag the walk has not yet passed waits at the head of the completion queue, so that its read is still reported);
 6. replays the log from the retire pointer to the write pointer in order, with ``REPLAY_RID``;
 7. makes the standby active and releases its traffic behind the last replayed write.
 
@@ -244,7 +251,7 @@ Floorplan
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 4bba350, the RTL of run 05. From here on an RTL change needs a reason from a report, a design review finding or a failing test, and its commit and run record state that reason. Two open items called for such changes: the one-DW read phase of the workload run (design review finding R7) and the write-only host against 600 ns flush latency (R5).
+The RTL is frozen as it stands at commit 4bba350, the RTL of run 05. From here on an RTL change needs a reason from a report, a design review finding or a failing test, and its commit and run record state that reason. Two open items called for such changes: the one-DW read phase of the workload run (design review finding R7) and the write-only host against 600 ns flush latency (R5). Both runs now pass, and the changes are listed below.
 
 The ``flush`` run failed R5 at 274.9 Gb/s against 358, and the RTL was changed for it in three steps:
 
@@ -254,4 +261,12 @@ The ``flush`` run failed R5 at 274.9 Gb/s against 358, and the RTL was changed f
 
 The run now reaches 358.5 Gb/s with no idle fabric cycle in its 3,000-cycle window, and the log peaks at 880 beats. The sizes are derived under Flush rounds. Synthesis gives 127,815 cells and 42,237 registers, against 120,843 and 40,093 in run 06, and placement leaves a worst setup slack of -0.9 ps on ``clk_core`` in a die of 249.6 x 373.7 um.
 
-An attempt at R7 that did not land gave the merge a host's next queued read from registers so that one host's reads can be granted on consecutive cycles, let the tracker find a bank's next free tag in the cycle after an allocation, kept the round-robin pointer in place after a read grant, and raised the host non-posted header credits from 2 to 3. It took the one-DW ingress rate from 86.2 to 326.6 Gb/s with placement timing held, and then met two limits: the engine's two completion header credits, which the crossbar waited on for 178 of 2,000 cycles, and a fabric read to host A left unanswered while host A held 520 reads outstanding.
+The one-DW read phase of the workload run (R7) changed the RTL as follows, and the run now passes at 358.5 Gb/s in both directions:
+
+- The merge takes a host's next queued read from registers and keeps the round-robin pointer on a read queue after a grant, and the tracker judges a bank's next free tag in the cycle after an allocation, so one host's reads leave on consecutive cycles. The read queue grew from 4 to 8 reads and the host non-posted header credits from 2 to 3. This took the ingress rate from 86.2 to 326.6 Gb/s.
+- The fabric completion header credits went from 2 to 4, with a completion header store of 4 entries, because the crossbar waited on them for 178 of 2,000 cycles.
+- The read queue went from 8 to 10 entries, and a read's non-posted credit is held while the queue could overfill. Before, a read header blocked at the gearbox output once all 508 tags were in use, and a fabric read to host A was not answered while host A held 520 reads outstanding.
+- A completion of the failed side waits during the failover capture until the walk has passed its tag. The faster completions of the new credit counts let one arrive and be discarded before the walk reached its tag, so its read was not reported (heartbeat run).
+- Ingress translation registers the winning window one-hot and picks its size and doorbell bit by an AND-OR, because the larger stores moved the ingress LUT address path to -20.9 ps at placement. It is +6.7 ps after the change.
+
+The host model of the testbench changed with them: it used to send strictly in order, so an answer to a fabric read waited behind reads that no engine could take while every tag was in use. It now lets a completion pass reads that wait for non-posted credits, as the interface requires of a host.

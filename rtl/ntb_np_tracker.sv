@@ -54,7 +54,12 @@ module ntb_np_tracker
   output logic [15:0] lost_rid,
   output logic [9:0] lost_tag,
   input  logic lost_ready,
-  output logic capture_done
+  output logic capture_done,
+
+  // capture requested or running, and the tag it has reached
+  output logic capture_busy,
+  output logic capture_busy_side,
+  output logic [8:0] capture_index
 );
 
   localparam int TAGS = FABRIC_TAGS - FLUSH_TAGS;
@@ -105,10 +110,12 @@ module ntb_np_tracker
 
   // FREE CANDIDATES
   // Each bank hands out its tags in turn. The pointer moves on with the registered allocation, and the merge
-  // leaves a bank alone for the two cycles until its candidate is withdrawn. A candidate is judged in the
-  // cycle after the pointer moves, and a live tag is stepped over, one per cycle.
+  // leaves a bank alone for the one cycle until its candidate is withdrawn. The next entry is judged in that
+  // same cycle, so a bank can allocate every other cycle. A live tag is stepped over, one per cycle.
   logic [1:0][7:0] pointer;
+  logic [1:0][7:0] pointer_next;
   logic [1:0] live_at_pointer;
+  logic [1:0] live_at_next;
 
   function automatic logic [7:0] bank_next(input logic [7:0] entry);
     return (entry == 8'(BANK_ENTRIES - 1)) ? 8'd0 : entry + 8'd1;
@@ -116,7 +123,9 @@ module ntb_np_tracker
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
+      pointer_next[b] = bank_next(pointer[b]);
       live_at_pointer[b] = live[{pointer[b], 1'(b)}];
+      live_at_next[b] = live[{pointer_next[b], 1'(b)}];
     end
   end
 
@@ -127,11 +136,11 @@ module ntb_np_tracker
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (pending_valid && pending_tag[0] == 1'(b)) begin
-          pointer[b] <= bank_next(pointer[b]);
-          free_valid[b] <= 1'b0;
+          pointer[b] <= pointer_next[b];
+          free_valid[b] <= !live_at_next[b];
         end else if (!free_valid[b]) begin
           if (live_at_pointer[b]) begin
-            pointer[b] <= bank_next(pointer[b]);
+            pointer[b] <= pointer_next[b];
           end else begin
             free_valid[b] <= 1'b1;
           end
@@ -281,6 +290,11 @@ module ntb_np_tracker
       endcase
     end
   end
+
+  // Completions of the captured side at or beyond the walk wait, so that the walk still finds their reads live.
+  assign capture_busy = capture_wanted || (walk_state != WALK_IDLE && walk_report);
+  assign capture_busy_side = (walk_state != WALK_IDLE && walk_report) ? walk_side : capture_side;
+  assign capture_index = (walk_state != WALK_IDLE && walk_report) ? walk_index : 9'd0;
 
   // the side being walked and those waiting for a walk allocate no tag
   assign hold = down_wanted | ((walk_state != WALK_IDLE && !walk_report) ? {walk_side, !walk_side} : 2'b00);
