@@ -600,6 +600,7 @@ package ntb_scoreboard_pkg;
     longint replay_seq[$];
     longint standby_seq[$];
     Tlp standby_writes[$];
+    longint standby_write_seq[$];        // fabric_seen of each standby write
     int standby_order[$];
     int standby_dest[$];
     int failovers_done;
@@ -1088,6 +1089,7 @@ package ntb_scoreboard_pkg;
       if (fo_active && s != fo_host) begin
         standby_seq.push_back(fabric_seen);
         standby_writes.push_back(t);
+        standby_write_seq.push_back(fabric_seen);
         standby_order.push_back(e.order);
         standby_dest.push_back(e.dest);
         return;
@@ -1583,6 +1585,7 @@ package ntb_scoreboard_pkg;
       replay_seq.delete();
       standby_seq.delete();
       standby_writes.delete();
+      standby_write_seq.delete();
       standby_order.delete();
       standby_dest.delete();
       fo_reads.delete();
@@ -1669,7 +1672,7 @@ package ntb_scoreboard_pkg;
       // those from the writes that left before the hold, which the engine does not log.
       new_log();
       foreach (standby_writes[i])
-        if (replay_seq.size() == 0 || standby_seq[i] > last_replay)
+        if (replay_seq.size() == 0 || standby_write_seq[i] > last_replay)
           log_append(standby_writes[i], standby_dest[i], standby_order[i], replay_seq.size() == 0);
       failovers_done++;
     endfunction
