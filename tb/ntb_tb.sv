@@ -1178,6 +1178,9 @@ module ntb_tb;
       previous = sb.done_count[h];
       sb.send(h, host.make_write(host.window_address(1, 0, 4 * $urandom_range(255, 0)), 8));
       if (k < 0) begin
+        // The engine freezes the side when the message arrives and may nullify a write open at that point, so
+        // the side counts as disturbed from the message on.
+        sb.disturbed[h] = 1;
         vdm(OP_FAILOVER, 16'(h), '0, 0);
         wait_cycles(-k);
         sb.send(h, host.make_write(host.window_address(0, 0, 1024), 64));
