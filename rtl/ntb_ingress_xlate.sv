@@ -69,7 +69,7 @@ module ntb_ingress_xlate
   logic i1_hit;
   logic i1_side;
   logic [2:0] i1_window;
-  logic [5:0] i1_size;
+  logic [5:0] i1_shift;                      // segment position: window size less 6
   logic i1_doorbell;
   logic i1_target;
   logic [1:0][WINDOWS-1:0] compare_hit;
@@ -77,6 +77,7 @@ module ntb_ingress_xlate
   logic [2:0] winner;
   logic [1:0][WINDOWS-1:0] winner_first;
   logic [1:0][WINDOWS-1:0] i1_first;
+  logic [1:0][WINDOWS-1:0][5:0] i1_shifts;   // segment positions as the compare saw them
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
@@ -115,15 +116,21 @@ module ntb_ingress_xlate
     i1_side <= winner_side;
     i1_window <= winner;
     i1_first <= winner_first;
+    for (int x = 0; x < 2; x++) begin
+      for (int w = 0; w < WINDOWS; w++) begin
+        i1_shifts[x][w] <= window_clamp(window_size[x][w]) - 6'd6;
+      end
+    end
   end
 
-  // Size and doorbell bit are picked one-hot, which keeps the LUT address path short.
+  // Segment position and doorbell bit are picked one-hot. The positions come from registers beside the stage
+  // rather than from the configuration block, and are stored less 6, which keeps the LUT address path short.
   always_comb begin
-    i1_size = '0;
+    i1_shift = '0;
     i1_doorbell = 1'b0;
     for (int x = 0; x < 2; x++) begin
       for (int w = 0; w < WINDOWS; w++) begin
-        i1_size = i1_size | ({6{i1_first[x][w]}} & window_clamp(window_size[x][w]));
+        i1_shift = i1_shift | ({6{i1_first[x][w]}} & i1_shifts[x][w]);
         i1_doorbell = i1_doorbell | (i1_first[x][w] & window_doorbell[x][w]);
       end
     end
@@ -151,8 +158,16 @@ module ntb_ingress_xlate
   assign lut_req = i1_request && !i1_doorbell;
   assign doorbell_req = i1_request && i1_doorbell && stage_class[0] == CLASS_P;
   assign lut_macro = {image[i1_target], i1_window[2]};
-  assign lut_addr = {i1_window[1:0], window_segment({16'b0, i1_address}, i1_size)};
-  assign keep_next = window_keep(i1_size);
+  logic [47:0] segment_bits;
+
+  assign segment_bits = i1_address >> i1_shift;
+  assign lut_addr = {i1_window[1:0], segment_bits[5:0]};
+
+  always_comb begin
+    for (int i = 12; i < 64; i++) begin
+      keep_next[i] = 6'(i) < i1_shift;
+    end
+  end
 
   always_ff @(posedge clk) begin
     i2_address <= i1_address[40:0];
