@@ -270,3 +270,10 @@ The one-DW read phase of the workload run (R7) changed the RTL as follows, and t
 - Ingress translation registers the winning window one-hot and picks its size and doorbell bit by an AND-OR, because the larger stores moved the ingress LUT address path to -20.9 ps at placement. It is +6.7 ps after the change.
 
 The host model of the testbench changed with them: it used to send strictly in order, so an answer to a fabric read waited behind reads that no engine could take while every tag was in use. It now lets a completion pass reads that wait for non-posted credits, as the interface requires of a host.
+
+With both sets of changes merged, two bench runs failed that had passed with each set alone, and placement missed its target. Neither bench failure came from the RTL. Each was a testbench fault that the merged timing exposed, and the testbench was corrected against the failover steps above:
+
+- ``reset_mgmt`` reported an engine flush read to an address that no logged write used. At FAILOVER_DONE the testbench logs the standby's writes that reached the fabric behind the last replayed write, but it took each write's fabric position from a list that also holds the standby's reads and completions. A write of host A released right behind the replay was therefore taken for one sent before the hold and left out of the testbench's log, although the engine logs it as step 7 requires. Each standby write now keeps its own position.
+- ``failover`` reported a TLP nullified outside a reset or failover. Where the sweep over a 256 B write triggers the failover ahead of the write, the testbench marked the side as failing up to 20 cycles after the FAILOVER message. The engine froze the side 7 cycles after the message, while an 8-DW write of host A was open, and ended that write nullified as step 1 allows. The side now counts as disturbed from the message on.
+
+Placement of the merged RTL left -20.2 ps on ``clk_core``, again at the address of side B's ingress LUT macros, now from the window size registers of the configuration block through the clamp, the one-hot pick, the subtraction of 6 and the segment shift. The compare stage now also registers each window's clamped size less 6, so the I1 stage only picks the segment position and shifts by it. Synthesis gives 133,988 cells and 44,453 registers, and placement leaves a worst setup slack of +25.5 ps on ``clk_core`` (in the tracker's free tag candidate) and +36.5 ps at the LUT address. The merge grant is unchanged, and every bench run passes, with 358.5 Gb/s in the flush run and in both directions of the workload run, whose egress latency stays at 8 cycles.
