@@ -37,8 +37,8 @@ Each row names the testbench run (``+test=NAME``, see the test plan) or the flow
    * - R5
      - Two engines whose hosts write to each other with both logs full: each flush read waits for a completion that is blocked behind the other log, and a flush read outstanding at failover was dropped.
      - high
-     - The engine answers zero-length reads from the fabric itself. Engine flush reads use reserved tags outside the failover walk, one round per quarter of the log, up to four outstanding.
-     - ``flush``; fails, listed in the open items (274.9 Gb/s against 358).
+     - The engine answers zero-length reads from the fabric itself. Engine flush reads use reserved tags outside the failover walk, one round per eighth of the log, up to 32 outstanding (the plan's quarter and four could not keep one host at full rate, see Flush rounds in the specification).
+     - ``flush``; passes (358.5 Gb/s).
    * - R6
      - Separate posted, non-posted and completion queues let a completion for host A pass an older posted write while A withholds posted credits, so A reads stale data.
      - high
@@ -48,7 +48,7 @@ Each row names the testbench run (``+test=NAME``, see the test plan) or the flow
      - Back-to-back one-DW reads: a single-port tracker macro per side needs a write and a read every cycle, so both directions fall to half rate, and the 257th read stalls the pipeline.
      - high
      - Both tracker macros are shared by both sides and banked by tag parity. Tags are allocated in the bank that the completion router is not reading, and a read side queue holds reads when no tag is free.
-     - ``workload``; its one-DW read phase fails (run 05: egress 358.5, ingress 86.2 Gb/s), listed in the open items.
+     - ``workload``; passes on RTL after the R7 changes in the RTL freeze section (358.5 Gb/s in both directions, against 86.2 Gb/s in for run 05).
    * - R8
      - One image select for both sides and configuration only of the standby image: changing one entry of side A switched side B to an invalid image.
      - high
@@ -63,7 +63,7 @@ Each row names the testbench run (``+test=NAME``, see the test plan) or the flow
      - A header in segment 1 behind a tail in segment 0 reached the fabric at cycle 10.
      - medium
      - The header tap reads whichever segment carries the start. One wire stage in the budget.
-     - ``workload``; the latency part passes (8 cycles at most, run 05); the run as a whole fails on its one-DW read phase.
+     - ``workload``; the latency part passes (8 cycles at most, run 05), and the whole run passes on RTL after the R7 changes.
    * - R11
      - The macros did not fit in the north half: eleven or twelve columns and their channels needed 232 to 240 um against a 224 um die.
      - high
@@ -88,7 +88,7 @@ Each row names the testbench run (``+test=NAME``, see the test plan) or the flow
      - Two engines with full logs and ordinary reads filling every non-posted credit: the flush reads never reach the engine that would answer them, so both logs stay full.
      - high
      - A flush credit class on the fabric port, used by every zero-length read, with its own queue in the engine.
-     - ``flush``; fails, listed in the open items (274.9 Gb/s against 358).
+     - ``flush``; passes.
    * - C2
      - A read from host A to a destination D retires A's earlier write to destination C, which may not have landed; a later reset at C and failover of A lose the write.
      - high

@@ -153,13 +153,13 @@ Flow control is by credits per type. A header credit allows one TLP, and a data 
 =========================== ========= ======== =========== =============
 credit type                 TLPs      host rx  fabric rx   data per TLP
 =========================== ========= ======== =========== =============
-posted (``p``)              MWr, VDM  2 / 12   4 / 14      ``ceil(len/8)``
-non-posted (``np``)         MRd       2 / 0    2 / 0       none
-completion (``cpl``)        Cpl, CplD 2 / 8    2 / 12      ``ceil(len/8)``
+posted (``p``)              MWr, VDM  2 / 13   4 / 14      ``ceil(len/8)``
+non-posted (``np``)         MRd       3 / 0    2 / 0       none
+completion (``cpl``)        Cpl, CplD 2 / 8    4 / 12      ``ceil(len/8)``
 flush (``fl``, fabric only) MRd, len 0  --     4 / 0       none
 =========================== ========= ======== =========== =============
 
-The table gives the header and data credits that the engine grants when a link comes up. Credits that the partner grants to the engine are returned on the ``*_tx_cred_*`` inputs in the same way, and the engine sends nothing on a port before the partner has returned credits for it. A host must grant completion credits for every read it has outstanding, and the crossbar must do the same for the engine's reads, as PCIe endpoints and root ports do.
+The table gives the header and data credits that the engine grants when a link comes up. Credits that the partner grants to the engine are returned on the ``*_tx_cred_*`` inputs in the same way, and the engine sends nothing on a port before the partner has returned credits for it. A host must grant completion credits for every read it has outstanding, and the crossbar must do the same for the engine's reads, as PCIe endpoints and root ports do. A host must also let its completions pass its own reads that wait for non-posted credits, as the PCIe ordering rules require, because the engine can hold those credits until its fabric tags come free.
 
 ``X_link_up`` is high only while the host side reset, the core reset and the host side's own initialization are all complete. ``fab_link_up`` is high only while the core reset and its table sweep are complete. While a link-up output is low, both sides send nothing on that port, discard any TLP that is open on it in either direction and clear their credit counts. The engine returns no credits and sends nothing while its link-up output is low. When it rises, both sides return their initial credits through the credit ports, at most the port's per-cycle maximum in each cycle. The engine ends a TLP that it is sending when its own link-up falls: it sends nothing more, and the partner discards the open TLP. A host also drops every request that it received before ``X_link_up`` fell and sends no completion for it after the link rises again, as a PCIe port does on a link-down, because the engine starts its ingress tags afresh.
 
@@ -224,7 +224,7 @@ The engine logs every posted write that the active host sends, after translation
 
 A logged write is retired when a later read proves that it has landed. For each destination host ``d`` the log keeps the sequence number of its newest write to ``d`` and the write pointer value at the issue of the newest completed flush to ``d``. A flush to ``d`` is an MRd of the active host that is translated to destination ``d`` and completes successfully, or an engine flush read to ``d``. The retire pointer moves forward to the smallest such covered value among the destinations whose newest write is not yet covered, or to the write pointer when every destination is covered. Sequence values are compared only within the window from the retire pointer to the write pointer. The issue value of a host read that may cover a destination is kept in a register per destination and dropped when the retire pointer passes it, so a read outstanding for a whole turn of the log covers nothing (a host read that finds that register busy counts as an ordinary read). When a write is logged to a destination that is fully covered, that destination's covered value is set to the write's sequence number, so an old covered value never makes a later write look covered.
 
-The engine issues its own flush read, an MRd with ``len`` 0 to the address of the newest write to ``d`` with ``rid`` ``ENG_RID`` and a tag from 508 to 511, to each destination ``d`` whose newest write is not covered, when either another quarter of the log has filled since the last such round, or the oldest uncovered write to ``d`` has waited ``FLUSH_INTERVAL`` core cycles. At most four are outstanding. A completion of an engine flush read with a status other than SC covers nothing.
+The engine issues its own flush read, an MRd with ``len`` 0 to the address of the newest write to ``d`` with ``rid`` ``ENG_RID`` and a tag from 508 to 539, to each destination ``d`` whose newest write is not covered, when either another eighth of the log has filled since the last such round, or the oldest uncovered write to ``d`` has waited ``FLUSH_INTERVAL`` core cycles. At most 32 are outstanding. A destination gets another one while one is outstanding only if it has been written since that one was issued. A completion of an engine flush read with a status other than SC covers nothing.
 
 Failover
 --------

@@ -80,6 +80,13 @@ unit                        clock       function
 
 SRAMs, clock gates, clock muxes and reset synchronizers sit behind the wrappers ``ntb_sram_*``, ``ntb_clock_gate``, ``ntb_clock_mux`` and ``ntb_reset_sync``.
 
+Merge grant
+~~~~~~~~~~~
+
+The merge grants one TLP per cycle, round robin over its eight sources in index order, whenever its load stage will be free in the next cycle. The pointer moves past the granted source, except after a grant to a host's read queue, which keeps the pointer. The queued reads of a host then leave back to back, one per cycle, and one-beat reads get about as many fabric beats as the writes they waited behind. The read queue offers the merge both its head and the read behind it, and the tracker offers a new tag candidate in a bank two cycles after that bank's last allocation, so reads from one host can be granted in consecutive cycles, alternating tag banks. A burst is bounded by the read queue, so this cannot hold off the other sources for long.
+
+The read queue holds ten reads. A read returns its non-posted credit to the host as it leaves the host store, but only while the reads past the store, plus the three credits that can still bring reads, fit in the queue. Otherwise the credit is held in the gearbox and returned when a read leaves the queue. A read header therefore never waits at the gearbox output when all tags are in use, and completions that the host sends behind its reads still reach the fabric. With eight entries the hold started while reads gathered behind a write of nine beats, and the one-DW ingress rate fell to 321.1 Gb/s. Ten entries leave the credits free in that case.
+
 Egress latency
 ~~~~~~~~~~~~~~
 
@@ -106,8 +113,9 @@ Throughput
 
 Each direction carries one 256-bit beat per core cycle, 358 Gb/s. A Gen5 x8 port carries 256 Gb/s of raw data before encoding, so the engine has about 40% of headroom for headers and gaps. The engine reaches full rate only if the credit loops cover their round trips. Every credit is backed by a buffer entry in flops, so the credit counts set most of the block's flop count, and they are held to what the measured loops need.
 
-- Host loop: 6 core cycles (three host cycles, 6 beats) from the core reading a store entry to the host's next beat landing in it. A TLP is sent only with credits for all of its payload, so a host that streams 256 B writes waits for the credits of its last beats before the next write starts. One host alone also leaves a gap of one core cycle after each TLP at the merge, because its next header cannot be granted before the end beat has left. Against 600 ns flush latency a write-only host reaches 233, 253 and 275 Gb/s with 8, 10 and 12 posted data credits, so 12 is the smallest count that keeps a host at its 256 Gb/s line rate. Two hosts together fill the fabric port with it. Completion data stays at 8 credits, one completion of the largest size.
-- Fabric loop: 5 core cycles for a header credit and 2 to 3 for a data credit, measured in the testbench with the crossbar next to the port. The data of a posted TLP leaves only after its header has been translated, so posted data credits are held about as long as header credits. With 2 posted header and 12 data credits the crossbar waited 10 to 15 cycles in 2,500 of saturating traffic (356.4 Gb/s in). 3 header credits remove the header waits, and 14 data credits the data waits (13 leave 1 to 2). The posted header store nevertheless has 4 entries and grants 4 credits, because a store of 3 needs a wrapping pointer and a 3-way head multiplexer on the path to the host output picks, which the synthesis estimate then misses by 78 to 88 ps. Completions keep 2 header and 12 data credits, for which the crossbar never waited.
+- Host loop: 6 core cycles (three host cycles, 6 beats) from the core reading a store entry to the host's next beat landing in it. A TLP is sent only with credits for all of its payload, so a host that streams 256 B writes waits for the credits of its last beats before the next write starts. With 12 posted data credits the next write starts one segment late, and one host fills 9 of every 10 segments. 13 credits let it start in the segment after the previous end, so one write-only host fills the fabric port on its own. Completion data stays at 8 credits, one completion of the largest size.
+- Merge: a stream's next TLP is granted in the cycle that loads the end beat of the one before, so one host alone leaves no gap between TLPs. The grant reads the entry behind the head from a register of the stream queue. The queue has 6 entries, because with the three translation stages in flight a queue of 5 holds only its head while a host streams, and the next header then arrives too late for the grant.
+- Fabric loop: 5 core cycles for a header credit and 2 to 3 for a data credit, measured in the testbench with the crossbar next to the port. The data of a posted TLP leaves only after its header has been translated, so posted data credits are held about as long as header credits. With 2 posted header and 12 data credits the crossbar waited 10 to 15 cycles in 2,500 of saturating traffic (356.4 Gb/s in). 3 header credits remove the header waits, and 14 data credits the data waits (13 leave 1 to 2). The posted header store nevertheless has 4 entries and grants 4 credits, because a store of 3 needs a wrapping pointer and a 3-way head multiplexer on the path to the host output picks, which the synthesis estimate then misses by 78 to 88 ps. Completions have 4 header and 12 data credits. A one-DW completion takes two beats, so at full rate a header credit comes back after two and a half completions, and with 2 header credits the crossbar waited 178 of 2,000 cycles of back-to-back one-DW reads (326.6 Gb/s in). 4 credits remove the waits and leave a cycle of margin for a lookup that meets a tracker write. The completion header store has 4 entries to match.
 
 Memories
 --------
@@ -135,7 +143,7 @@ The log records the active host's egress posted writes after translation, at the
 
 Retirement is per destination, because a read to one host proves nothing about writes to another. The log keeps, for each of the 16 destinations, the sequence of its newest write and the write pointer at the issue of its newest completed flush. A write is covered when a flush to its own destination was issued after it and has completed. The retire pointer moves to the smallest covered point among destinations with uncovered writes, or to the write pointer when none has any.
 
-The engine issues its own zero-length flush reads, in the flush credit class and on the four reserved tags, to each destination with uncovered writes. It does so each time another quarter of the log has filled since the last round, and whenever the oldest uncovered write to a destination has waited ``FLUSH_INTERVAL`` core cycles (1,024 at reset, 731 ns), so that a quiet host's last writes are retired and a later failover cannot replay old data over newer data. Engine flush reads always retire, and the failover walk leaves them alone.
+The engine issues its own zero-length flush reads, in the flush credit class and on 32 reserved tags (508 to 539), to each destination with uncovered writes. It does so each time another eighth of the log has filled since the last round, and whenever the oldest uncovered write to a destination has waited ``FLUSH_INTERVAL`` core cycles (1,024 at reset, 731 ns), so that a quiet host's last writes are retired and a later failover cannot replay old data over newer data. A destination with a flush read outstanding gets another one only if it has been written since that read was issued. Engine flush reads always retire, and the failover walk leaves them alone. Tags 508 to 511 are the four that the tracker leaves free, and tags 512 to 539 lie above the tracker's 9-bit range, which host reads never use.
 
 An engine answers a zero-length read that arrives from the fabric itself, once every earlier posted TLP for that host has passed its host port. Flush reads have their own credit class from the merge through the crossbar to the answering engine, so ordinary reads that fill the non-posted queues can never block them, and two engines whose hosts write to each other cannot deadlock on full logs.
 
@@ -148,7 +156,7 @@ Failover is started by a FAILOVER event or message, by the active host's reset, 
 2. holds the standby's new egress traffic at the merge;
 3. drains every translated TLP of the failed side;
 4. swaps the standby's image selects and points the failed side's doorbell windows at the standby;
-5. walks the tracker and reports each outstanding read of the failed side on the event ring, marking it to drop its completion;
+5. walks the tracker and reports each outstanding read of the failed side on the event ring, marking it to drop its completion (a completion of the failed side whose tag the walk has not yet passed waits at the head of the completion queue, so that its read is still reported);
 6. replays the log from the retire pointer to the write pointer in order, with ``REPLAY_RID``;
 7. makes the standby active and releases its traffic behind the last replayed write.
 
@@ -204,6 +212,28 @@ crossing     60 ps per pair  20 ps between the clocks' mean arrivals and 40 ps o
 
 SRAM clock pins stay on the register tree with no planned offset, and each macro input is padded against the macro's 50 ps hold (55 ps with the 10% derate on a typical-only view) by delay cells in the macro's channel.
 
+Flush rounds
+~~~~~~~~~~~~
+
+The log has to retire writes as fast as one host fills it against the longest flush latency that the switch allows. We size the rounds for a host that streams 256 B writes at full rate to four destinations, with 600 ns (840 core cycles) of flush latency, as in the ``flush`` run.
+
+- A 256 B write takes 9 fabric cycles, so the log takes 8 beats every 9 cycles and beats bind long before headers. The beat limit (1,024 less the 8 kept for the next write) fills in about 1,140 cycles.
+- A flush read covers only its own destination's writes from before its issue. In the ``flush`` run a read takes 842 cycles from issue to completion, and the retire pointer follows about 30 cycles later.
+- With a round every ``P`` cycles, the oldest write waits for about 842 + ``P`` + 70 cycles (completion, one round, the retire scan and the issue of a round's reads one after the other). This must stay under 1,140 cycles.
+- A round issues one read to each destination, and every read stays outstanding for 842 cycles.
+
+The plan's rule, a round every quarter of the log with four reads outstanding, cannot meet this. With four destinations the four tags hold one round, so each destination is flushed at most once per flush latency and the log would have to hold two latencies of writes, about 1,500 beats. More tags do not help on their own, because a quarter of the log (288 cycles at full rate) is already too long a round.
+
+================== ============= ===================== ==============================
+rule               round every   reads outstanding     log at its peak
+================== ============= ===================== ==============================
+quarter, 4 tags    288 cycles    4                     full, 274.9 Gb/s
+quarter, any tags  288 cycles    12                    about 1,070 beats, over 1,016
+eighth, 32 tags    148 cycles    24                    880 beats, 358.5 Gb/s
+================== ============= ===================== ==============================
+
+The first row is the ``flush`` run before the change, the last one the run after it, and the middle one is computed from the figures above. We take an eighth of the log per round and 32 tags, which leave room for a fifth destination.
+
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
@@ -221,6 +251,29 @@ Floorplan
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 4bba350, the RTL of run 05. From here on an RTL change needs a reason from a report, a design review finding or a failing test, and its commit and run record state that reason. Two open items call for such changes: the one-DW read phase of the workload run (design review finding R7) and the write-only host against 600 ns flush latency (R5), both listed in the open items with their figures.
+The RTL is frozen as it stands at commit 4bba350, the RTL of run 05. From here on an RTL change needs a reason from a report, a design review finding or a failing test, and its commit and run record state that reason. Two open items called for such changes: the one-DW read phase of the workload run (design review finding R7) and the write-only host against 600 ns flush latency (R5). Both runs now pass, and the changes are listed below.
 
-An attempt at R7 that did not land gave the merge a host's next queued read from registers so that one host's reads can be granted on consecutive cycles, let the tracker find a bank's next free tag in the cycle after an allocation, kept the round-robin pointer in place after a read grant, and raised the host non-posted header credits from 2 to 3. It took the one-DW ingress rate from 86.2 to 326.6 Gb/s with placement timing held, and then met two limits: the engine's two completion header credits, which the crossbar waited on for 178 of 2,000 cycles, and a fabric read to host A left unanswered while host A held 520 reads outstanding.
+The ``flush`` run failed R5 at 274.9 Gb/s against 358, and the RTL was changed for it in three steps:
+
+- The merge grants a stream's next TLP while the end beat of the one before loads, from the stream queue's second entry, and the queue grows from 5 to 6 entries. Before, one host alone was granted 9 of every 10 cycles.
+- The host posted data credits go from 12 to 13. With 12 a host streaming 256 B writes started each write a segment late and filled 9 of 10 segments.
+- Engine flush rounds come every eighth of the log instead of every quarter, with up to 32 reads outstanding on tags 508 to 539 instead of 4, and a destination may have several. With four destinations the four tags allowed one round at a time, the log filled, and 701 of the 3,000 fabric cycles stayed idle.
+
+The run now reaches 358.5 Gb/s with no idle fabric cycle in its 3,000-cycle window, and the log peaks at 880 beats. The sizes are derived under Flush rounds. Synthesis gives 127,815 cells and 42,237 registers, against 120,843 and 40,093 in run 06, and placement leaves a worst setup slack of -0.9 ps on ``clk_core`` in a die of 249.6 x 373.7 um.
+
+The one-DW read phase of the workload run (R7) changed the RTL as follows, and the run now passes at 358.5 Gb/s in both directions:
+
+- The merge takes a host's next queued read from registers and keeps the round-robin pointer on a read queue after a grant, and the tracker judges a bank's next free tag in the cycle after an allocation, so one host's reads leave on consecutive cycles. The read queue grew from 4 to 8 reads and the host non-posted header credits from 2 to 3. This took the ingress rate from 86.2 to 326.6 Gb/s.
+- The fabric completion header credits went from 2 to 4, with a completion header store of 4 entries, because the crossbar waited on them for 178 of 2,000 cycles.
+- The read queue went from 8 to 10 entries, and a read's non-posted credit is held while the queue could overfill. Before, a read header blocked at the gearbox output once all 508 tags were in use, and a fabric read to host A was not answered while host A held 520 reads outstanding.
+- A completion of the failed side waits during the failover capture until the walk has passed its tag. The faster completions of the new credit counts let one arrive and be discarded before the walk reached its tag, so its read was not reported (heartbeat run).
+- Ingress translation registers the winning window one-hot and picks its size and doorbell bit by an AND-OR, because the larger stores moved the ingress LUT address path to -20.9 ps at placement. It is +6.7 ps after the change.
+
+The host model of the testbench changed with them: it used to send strictly in order, so an answer to a fabric read waited behind reads that no engine could take while every tag was in use. It now lets a completion pass reads that wait for non-posted credits, as the interface requires of a host.
+
+With both sets of changes merged, two bench runs failed that had passed with each set alone, and placement missed its target. Neither bench failure came from the RTL. Each was a testbench fault that the merged timing exposed, and the testbench was corrected against the failover steps above:
+
+- ``reset_mgmt`` reported an engine flush read to an address that no logged write used. At FAILOVER_DONE the testbench logs the standby's writes that reached the fabric behind the last replayed write, but it took each write's fabric position from a list that also holds the standby's reads and completions. A write of host A released right behind the replay was therefore taken for one sent before the hold and left out of the testbench's log, although the engine logs it as step 7 requires. Each standby write now keeps its own position.
+- ``failover`` reported a TLP nullified outside a reset or failover. Where the sweep over a 256 B write triggers the failover ahead of the write, the testbench marked the side as failing up to 20 cycles after the FAILOVER message. The engine froze the side 7 cycles after the message, while an 8-DW write of host A was open, and ended that write nullified as step 1 allows. The side now counts as disturbed from the message on.
+
+Placement of the merged RTL left -20.2 ps on ``clk_core``, again at the address of side B's ingress LUT macros, now from the window size registers of the configuration block through the clamp, the one-hot pick, the subtraction of 6 and the segment shift. The compare stage now also registers each window's clamped size less 6, so the I1 stage only picks the segment position and shifts by it. Synthesis gives 133,988 cells and 44,453 registers, and placement leaves a worst setup slack of +25.5 ps on ``clk_core`` (in the tracker's free tag candidate) and +36.5 ps at the LUT address. The merge grant is unchanged, and every bench run passes, with 358.5 Gb/s in the flush run and in both directions of the workload run, whose egress latency stays at 8 cycles.

@@ -191,6 +191,7 @@ module ntb_engine
   logic [1:0] egr_nullify;
   logic [1:0][255:0] egr_data;
   logic [1:0] egr_ready;
+  logic [1:0][3:0] reads_queued;
   logic [1:0] ing_valid;
   logic [1:0] ing_sop;
   logic [1:0] ing_eop;
@@ -240,6 +241,7 @@ module ntb_engine
     .egr_nullify(egr_nullify[0]),
     .egr_data(egr_data[0]),
     .egr_ready(egr_ready[0]),
+    .reads_queued(reads_queued[0]),
     .ing_valid(ing_valid[0]),
     .ing_sop(ing_sop[0]),
     .ing_eop(ing_eop[0]),
@@ -290,6 +292,7 @@ module ntb_engine
     .egr_nullify(egr_nullify[1]),
     .egr_data(egr_data[1]),
     .egr_ready(egr_ready[1]),
+    .reads_queued(reads_queued[1]),
     .ing_valid(ing_valid[1]),
     .ing_sop(ing_sop[1]),
     .ing_eop(ing_eop[1]),
@@ -312,6 +315,11 @@ module ntb_engine
   logic [1:0] stream_posted;
   logic [1:0][3:0] stream_beats;
   logic [1:0][3:0] stream_dest;
+  logic [1:0] stream_next_valid;
+  logic [1:0] stream_next_eop;
+  logic [1:0] stream_next_posted;
+  logic [1:0][3:0] stream_next_beats;
+  logic [1:0][3:0] stream_next_dest;
   logic [1:0] stream_pop;
   logic [1:0] stream_granted;
   logic [1:0] np_valid;
@@ -321,6 +329,10 @@ module ntb_engine
   logic [1:0][15:0] np_host_rid;
   logic [1:0][9:0] np_host_tag;
   logic [1:0][3:0] np_dest;
+  logic [1:0] np_next_valid;
+  logic [1:0] np_next_flush;
+  logic [1:0] np_next_ordered;
+  logic [1:0][3:0] np_next_dest;
   logic [1:0] np_pop;
   logic [1:0] egress_ur_valid;
   logic [1:0][HDR_BITS-1:0] egress_ur_header;
@@ -349,6 +361,7 @@ module ntb_engine
       .egr_nullify(egr_nullify[x]),
       .egr_data(egr_data[x]),
       .egr_ready(egr_ready[x]),
+      .reads_queued(reads_queued[x]),
       .window_enable(egress_enable[x]),
       .window_size(egress_size[x]),
       .window_base(egress_base[x]),
@@ -377,6 +390,11 @@ module ntb_engine
       .stream_posted(stream_posted[x]),
       .stream_beats(stream_beats[x]),
       .stream_dest(stream_dest[x]),
+      .stream_next_valid(stream_next_valid[x]),
+      .stream_next_eop(stream_next_eop[x]),
+      .stream_next_posted(stream_next_posted[x]),
+      .stream_next_beats(stream_next_beats[x]),
+      .stream_next_dest(stream_next_dest[x]),
       .stream_pop(stream_pop[x]),
       .stream_granted(stream_granted[x]),
       .np_valid(np_valid[x]),
@@ -386,6 +404,10 @@ module ntb_engine
       .np_host_rid(np_host_rid[x]),
       .np_host_tag(np_host_tag[x]),
       .np_dest(np_dest[x]),
+      .np_next_valid(np_next_valid[x]),
+      .np_next_flush(np_next_flush[x]),
+      .np_next_ordered(np_next_ordered[x]),
+      .np_next_dest(np_next_dest[x]),
       .np_pop(np_pop[x]),
       .ur_valid(egress_ur_valid[x]),
       .ur_header(egress_ur_header[x]),
@@ -448,6 +470,11 @@ module ntb_engine
     .stream_posted(stream_posted),
     .stream_beats(stream_beats),
     .stream_dest(stream_dest),
+    .stream_next_valid(stream_next_valid),
+    .stream_next_eop(stream_next_eop),
+    .stream_next_posted(stream_next_posted),
+    .stream_next_beats(stream_next_beats),
+    .stream_next_dest(stream_next_dest),
     .stream_reset(~rst_side_n),
     .stream_pop(stream_pop),
     .stream_granted(stream_granted),
@@ -458,6 +485,10 @@ module ntb_engine
     .np_host_rid(np_host_rid),
     .np_host_tag(np_host_tag),
     .np_dest(np_dest),
+    .np_next_valid(np_next_valid),
+    .np_next_flush(np_next_flush),
+    .np_next_ordered(np_next_ordered),
+    .np_next_dest(np_next_dest),
     .np_pop(np_pop),
     .replay_header_valid(replay_header_valid),
     .replay_header(replay_header),
@@ -523,7 +554,7 @@ module ntb_engine
   logic [SEQ_BITS-1:0] cover_seq;
   logic [SEQ_BITS-1:0] cover_data;
   logic flush_done_valid;
-  logic [1:0] flush_done_index;
+  logic [FLUSH_SLOT_BITS-1:0] flush_done_index;
   logic flush_done_ok;
   logic replay_start;
   logic replay_active;
@@ -591,6 +622,9 @@ module ntb_engine
   logic capture_start;
   logic capture_side;
   logic capture_done;
+  logic capture_busy;
+  logic capture_busy_side;
+  logic [8:0] capture_index;
   logic lost_valid;
   logic [15:0] lost_rid;
   logic [9:0] lost_tag;
@@ -633,7 +667,10 @@ module ntb_engine
     .lost_rid(lost_rid),
     .lost_tag(lost_tag),
     .lost_ready(lost_ready),
-    .capture_done(capture_done)
+    .capture_done(capture_done),
+    .capture_busy(capture_busy),
+    .capture_busy_side(capture_busy_side),
+    .capture_index(capture_index)
   );
 
   // FABRIC RECEIVE
@@ -653,11 +690,11 @@ module ntb_engine
   logic [1:0] result_index;
   logic [IN_RESULT_BITS-1:0] result;
   logic cpl_lookup_want;
-  logic cpl_lookup_index;
+  logic [CPL_INDEX_BITS-1:0] cpl_lookup_index;
   logic [9:0] cpl_lookup_tag;
   logic cpl_lookup_issue;
   logic cpl_result_valid;
-  logic cpl_result_index;
+  logic [CPL_INDEX_BITS-1:0] cpl_result_index;
   cpl_result_t cpl_result;
   logic p_valid;
   p_head_t p_head;
@@ -871,6 +908,9 @@ module ntb_engine
     .engine_tag(engine_request_tag[1:0]),
     .engine_status(engine_request_status[1:0]),
     .engine_ready(engine_request_ready[1:0]),
+    .capture_busy(capture_busy),
+    .capture_side(capture_busy_side),
+    .capture_index(capture_index),
     .ing_valid(ing_valid),
     .ing_sop(ing_sop),
     .ing_eop(ing_eop),
