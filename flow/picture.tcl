@@ -8,11 +8,18 @@ foreach macro $::env(MACROS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells and macros only: the power grid would hide the placement. This session
-# writes nothing back.
+# Cells and macros only: the power grid and its M8 and M9 pins would hide the
+# placement. This session writes nothing back.
 foreach net [[ord::get_db_block] getNets] {
     foreach wire [$net getSWires] {
         odb::dbSWire_destroy $wire
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                odb::dbBPin_destroy $pin
+            }
+        }
     }
 }
 save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
