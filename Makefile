@@ -299,9 +299,9 @@ early: $(BUILD)/3_place.def
 model:
 	bash model/murphi/run.sh
 
-# Lock, design and testbench checks on the RTL, in a folder of their own.
+# Lock, design, testbench, mutant and coverage checks on the RTL, in a folder of their own.
 bench:
-	signoff run signoff/ntb_engine.toml --only lock,design,bench --out build/signoff_bench
+	signoff run signoff/ntb_engine.toml --only lock,design,bench,mutants,coverage --out build/signoff_bench
 
 # The project's own checks, each shown failing once on a bad case.
 checks-bad: check-floorplan-bad slack-gate-bad clock-reports-bad vt-check-bad
