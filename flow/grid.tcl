@@ -23,10 +23,11 @@ set_voltage_domain -name CORE -power $::env(POWER_NET) -ground $::env(GROUND_NET
 # static drop reached 5% of the supply. Wider M6 straps in place of the added M7
 # ones left the router shorts on M6 in the crowded middle of the die. The M2 rails
 # halve the drop along the rows at the die edge, where the port buffers draw most.
+# The M5 straps stay narrow for routing (see the routing share in the settings).
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYERS)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset 1.35
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6_STRAP_PITCH) -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.6 -pitch $::env(M7_STRAP_PITCH) -offset 10.8
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch $::env(M8_STRAP_PITCH) -offset 10.8 -extend_to_boundary

@@ -63,8 +63,11 @@ HOLD_MARGIN = 5
 
 # ROUTING
 # Global routing leaves a share of each layer for the detailed router, which met
-# more nets than tracks at the mouths of the macro channels without it.
-ROUTING_ADJUSTMENT = 0.15
+# more nets than tracks at the mouths of the macro channels without it. With the
+# M2 rails and the larger RTL of run 08, a share of 0.15 and M5 straps of 0.216 um
+# left shorts on M6 in the middle of the die; 0.10 and straps of 0.12 um routed
+# clean.
+ROUTING_ADJUSTMENT = 0.10
 # The first routed design overflowed 59 gcell edges on M6 below the log columns, by
 # one or two tracks each, and the detailed router routed them clean: M6 keeps a
 # smaller share.
