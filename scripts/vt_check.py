@@ -96,7 +96,7 @@ def main():
     cells = collections.Counter()
     area = collections.Counter()
     physical = macros = 0
-    macro_area = physical_area = 0.0
+    macro_area = physical_area = tap_area = 0.0
     for cell, number in usage.items():
         match = STANDARD_CELL.match(cell)
         if match is None:
@@ -105,6 +105,8 @@ def main():
         elif PHYSICAL.match(cell):
             physical += number
             physical_area += sizes[cell] * number
+            if cell.startswith("TAPCELL"):
+                tap_area += sizes[cell] * number
         else:
             cells[VT_NAMES[match.group(2)]] += number
             area[VT_NAMES[match.group(2)]] += sizes[cell] * number
@@ -120,7 +122,7 @@ def main():
     print(f"macros {macros}, {macro_area:.1f} um2; tap and fill cells left out: {physical}, {physical_area:.1f} um2")
 
     width, height = die_area(args.def_file)
-    used = sum(area.values()) + physical_area + macro_area
+    used = sum(area.values()) + tap_area + macro_area
     print(f"utilization {100.0 * used / (width * height):.1f}% of the {width:.3f} x {height:.3f} um die "
           f"(standard, tap and macro area; die from {args.def_file})")
 
