@@ -29,7 +29,7 @@ There are two modes:
 - ``func``: ``test_mode`` = 0, ``scan_en`` = 0, the three functional clocks.
 - ``shift``: ``test_mode`` = 1, ``scan_en`` = 1, only ``scan_clk``. ``test_mode`` changes only with the clocks stopped.
 
-Crossing flops (the gearbox registers and the merge registers on either side of a clock boundary) form their own sink groups in clock-tree synthesis, on ungated leaves. Crossing skew is judged per launching and capturing pair, at both corners.
+Crossing flops (the gearbox registers and the merge registers on either side of a clock boundary) are planned to form their own sink groups in clock-tree synthesis, on ungated leaves. The flow does not build such groups yet: the tree builder balances them with the rest of their clock, and the crossing skew has stayed within its budget without them. Crossing skew is judged per launching and capturing pair, at both corners.
 
 Resets
 ------
@@ -239,14 +239,36 @@ Power and IR drop
 
 For the IR analysis each 256-row macro is taken at 1.5 mW and each 64-row macro at 0.4 mW, 51.8 mW for the 36 macros. The static drop is held to 2% per rail at the block level. At the switch top the drops of the levels add, so the top keeps its own share on top of this block's 2%.
 
+The grid has M1 and M2 rails under every row, M5 straps of 0.216 um every 2.7 um, M6 straps of 0.288 um every 5.4 um, M7 straps of 0.544 um every 21.6 um, M8 straps of 2.0 um every 10.8 um and M9 straps of 1.6 um every 43.2 um, each as a VDD and VSS pair. The block is fed over its M9 straps, and every other M7 strap lies under one of them. The rails carry the current only between M5 straps, and M8 crosses every M7 strap each 10.8 um, so no strap carries the current of more than a narrow band of cells. The SRAM supply pins (M4) join the M5 straps where these cross them. The M7 straps lie on 61 of the 1,285 M7 tracks that the top owns over the block (4.7% of their length), and the abstract shows them to the top as obstructions.
+
 Floorplan
 ---------
 
 - Macros stand in columns with their pin edge (left, M4) facing a shared channel of at least 8 um for pin access and hold padding. The twelve log macros stand three high in four centre columns from the north edge down towards the merge. The 22 macros that are 42 um tall (16 LUT, 4 requester ID, 2 tracker) stand four high in three columns on each side against the north corners: side A's tables in the north-west, side B's mirrored in the north-east, the tracker macros in the innermost columns next to the log. The doorbell macros sit at the foot of their side's columns. Macros are flush with the die edge, so no short rows are left beside them.
 - Logic: host A against the west edge below its tables, host B against the east, the merge, fabric port and ingress queues along the south edge in bit order of the fabric bus, configuration and sequencer in the centre below the log.
 - The clock root cluster (dividers and muxes) sits in the logic below the log. ``clk_core`` enters at the north edge centre.
-- Signals route on M1 to M7. Every third M7 track is removed from the block's track grid for the top's buses. Power uses M1 rails, M5 and M6 straps, and M8 and M9 straps that carry the block's supply pins.
+- Signals route on M1 to M7. Every third M7 track is removed from the block's track grid for the top's buses. Power uses M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps that carry the block's supply pins.
 - Scan: 32 chains of at most 1,000 flops, each within one functional clock domain, stitched by placement. No chain ends on a synchronizer's first stage, and the dividers and the ``clk_align`` register stay off the chains.
+
+Hand-off
+--------
+
+``make handoff`` writes the views for the switch top from the final database of a build, each in a session of its own, into ``build/flow/handoff``:
+
+==================================== ====================================================================
+file                                 content
+==================================== ====================================================================
+``ntb_engine.gds``                   layout with the kit's cells merged
+``ntb_engine.lef``                   abstract: pins in the committed pin order, every layer blocked over the die except the top's M7 tracks, which are open wherever the block's M7 supply straps leave them
+``ntb_engine_slow.lib``              timing model at the slow corner, functional mode
+``ntb_engine_fast.lib``              timing model at the fast corner, functional mode
+``ntb_engine_func.sdc``              functional constraints as timed on the routed block
+``ntb_engine_shift.sdc``             shift constraints as timed on the routed block
+``ntb_engine.v``                     netlist without fill and tap cells
+``ntb_engine.spef``                  parasitics of the routed block
+==================================== ====================================================================
+
+The timing models are written from the functional constraints without the driving cells at the ports, because a driving cell would be counted into every arc of the model. Each corner is written with only its own libraries loaded, since with both loaded the fast model took the slow corner's clock to output. The constraints in ``constraints/`` need the sign-off command's helper for their port budgets, and the written copies have those budgets resolved against the built trees, so the top can read them without it.
 
 RTL freeze
 ----------
