@@ -73,12 +73,12 @@ Each row names the testbench run (``+test=NAME``, see the test plan) or the flow
      - A delay matched to the divider on the ``clk_core`` branch gave about 430 ps of insertion against the 380 ps cap.
      - high
      - No added delay on ``clk_core``; the divider flops are clocked ahead of the root buffer.
-     - Clock-tree stage and the insertion report (``make clock-reports``). Not met: run 04 gave 458.9 ps at the slow corner, listed in the open items.
+     - Clock-tree stage and the insertion report (``make clock-reports``). Not met: 458.9 ps at the slow corner in run 08, listed in the open items. Larger sink clusters and an own trunk from the pin were tried (run 07's record).
    * - R13
      - Skew tuned on mean arrival passes a mean test while one crossing pair is 85 ps apart.
      - high
      - Crossing flops in their own sink groups; skew judged per pair at both corners; 20 ps offset and 40 ps spread.
-     - Crossing skew report per pair from the routed database at both corners (``make clock-reports``). Met in run 04: 32.6 ps at worst. The flow does not yet give the crossing flops their own sink groups.
+     - Crossing skew report per pair from the routed database at both corners (``make clock-reports``). Met in run 08: 32.6 ps at worst at the slow corner. The flow does not yet give the crossing flops their own sink groups.
    * - R14
      - A planned early SRAM clock spends two thirds of the skew budget at the slow corner and still fails hold at the fast corner.
      - medium
