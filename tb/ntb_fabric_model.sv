@@ -207,13 +207,17 @@ module ntb_fabric_model (
       out_tlp.first_cycle = cycle + 1;
       f.cred_hdr[c]--;
       f.cred_data[c] -= payload_beats(out_tlp.hdr);
-      sb.fabric_sent(out_tlp);
+      if (h_type(out_tlp.hdr) == TYPE_MWR && f.nullify_pct > 0 && $urandom_range(99, 0) < f.nullify_pct) begin
+        out_tlp.nullify = 1;
+        sb.fabric_cancelled(out_tlp);
+      end else
+        sb.fabric_sent(out_tlp);
     end
     last = (out_beat == out_tlp.beats() - 1);
     rx_valid = 1;
     rx_sop = (out_beat == 0);
     rx_eop = last;
-    rx_nullify = 0;
+    rx_nullify = last && out_tlp.nullify;
     rx_data = out_tlp.beat(out_beat);
     f.rx_beats++;
     out_beat++;

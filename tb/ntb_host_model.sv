@@ -137,7 +137,9 @@ module ntb_host_model #(
       h.owe_hdr[c]++;
       h.owe_data[c] += payload_beats(in_tlp.hdr);
       if (tx_nullify[seg]) begin
-        if (!sb.disturbed[SIDE] && !sb.core_disturbed)
+        if (sb.host_cancels[SIDE] > 0)
+          sb.host_cancels[SIDE]--;
+        else if (!sb.disturbed[SIDE] && !sb.core_disturbed)
           fail($sformatf("%s: TLP nullified outside a reset or failover: %s", name, in_tlp.show()));
       end else if (in_tlp.beats() != 1 + in_tlp.pay.size())
         fail($sformatf("%s: %0d beats for %s", name, 1 + in_tlp.pay.size(), in_tlp.show()));

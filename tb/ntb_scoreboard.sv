@@ -367,6 +367,7 @@ package ntb_scoreboard_pkg;
     int gen_max_len;
     int gen_side_mask;
     int gen_queue;
+    int nullify_pct;                     // posted writes ended nullified
 
     function new();
       grant_hdr = '{32, 32, 32, 8};
@@ -393,6 +394,7 @@ package ntb_scoreboard_pkg;
       gen_max_len = 64;
       gen_side_mask = 3;
       gen_queue = 4;
+      nullify_pct = 0;
       link_up = 0;
       link_reset();
     endfunction
@@ -564,6 +566,7 @@ package ntb_scoreboard_pkg;
     logic [15:0] old_engine_rid;
     longint fabric_seen;
     int expected_drops;
+    int host_cancels[2];                 // writes the crossbar nullified that may reach the host nullified
     longint pass_through[$];
     bit pass_may[$];
     int expect_heartbeat_lost[2];
@@ -645,6 +648,7 @@ package ntb_scoreboard_pkg;
       expect_done = 0;
       done_count = '{0, 0};
       expect_heartbeat_lost = '{0, 0};
+      host_cancels = '{0, 0};
       core_reset();
     endfunction
 
@@ -1285,6 +1289,15 @@ package ntb_scoreboard_pkg;
     endfunction
 
     // FABRIC RECEIVE (crossbar to engine)
+
+    // A write that the crossbar nullified must never reach a host, except as a nullified TLP.
+    function void fabric_cancelled(Tlp t);
+      xlate_t x = cfg.ingress(t.hdr);
+      if (trace)
+        $display("cycle %0d: fabric in, nullified %s", cycle, t.show());
+      if (x.code == XL_FWD || x.code == XL_DOORBELL)
+        host_cancels[x.dest]++;
+    endfunction
 
     function void fabric_sent(Tlp t);
       logic [2:0] kind = h_type(t.hdr);

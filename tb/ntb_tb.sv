@@ -369,6 +369,12 @@ module ntb_tb;
     return base | (64'(dest) << 1) | 64'd1;
   endfunction
 
+  // Unique in all four tables, and every bit from 15:12 and 7:0 takes both values within each table.
+  function automatic logic [15:0] fabric_rid(int side, int image, int index);
+    logic [1:0] table_id = 2'(side + 2 * image);
+    return {4'(index) ^ 4'(5 * table_id), table_id, 2'b01, ~4'(index), 4'(index)};
+  endfunction
+
   function automatic logic [63:0] ingress_entry(int side, int image, int segment, int variant = 0);
     return 64'h8000_0000 + 64'(side) * 64'h4000_0000 + 64'(image) * 64'h1000_0000 + (64'(segment + 1 + variant) << 18)
            + 64'd1;
@@ -391,7 +397,7 @@ module ntb_tb;
       reg_write(R_INGRESS_WINDOW + 16'(8 * s + 1), ((s == 0) ? 64'h41 : 64'h51) << 32 | 64'hC0 | 64'd18);
       for (int i = 0; i < images; i++) begin
         for (int r = 0; r < 16; r++)
-          table_write(1, s, 0, i, r, {47'b0, 1'b1, 16'h1000 * 16'(1 + s + 2 * i) | 16'(r)});
+          table_write(1, s, 0, i, r, {47'b0, 1'b1, fabric_rid(s, i, r)});
         for (int w = 0; w < 4; w++)
           for (int g = 0; g < 4; g++)
             table_write(0, s, 0, i, w * 64 + g + ((w == 3) ? 16 : 0), egress_entry(s, i, w, g));
@@ -577,6 +583,18 @@ module ntb_tb;
     end
     if (value[3:0] != sb.cfg.control[3:0])
       fail($sformatf("CONTROL reads %h after RESTORE of host %0d, expected %h", value, h, sb.cfg.control[3:0]));
+    sb.host[h].out_of_service = 0;
+    sb.host[h].failed = 0;
+    wait_cycles(40);
+    sb.disturbed[h] = 0;
+  endtask
+
+  // RESTORE by the event ring alone, with no configuration message that could stand in for it.
+  task automatic ring_restore(int h);
+    sb.disturbed[h] = 1;
+    sb.evt.inq.push_back({EVT_RESTORE, sb.cfg.engine_id(), 47'b0, 1'(h)});
+    sb.cfg.control[1 + h] = 1;
+    wait_cycles(400);
     sb.host[h].out_of_service = 0;
     sb.host[h].failed = 0;
     wait_cycles(40);
@@ -1208,6 +1226,30 @@ module ntb_tb;
     drain();
     back_to_a();
 
+    // reads that are still open on the fabric when the failover ends are reported, and their completions dropped
+    sb.fab.read_latency = 2500;
+    for (int i = 0; i < 8; i++)
+      sb.send(0, sb.host[0].make_read(sb.host[0].window_address(i % 4, i % 4, 64 * i), 4));
+    wait_cycles(200);
+    failover(0);
+    drain();
+    sb.fab.read_latency = 40;
+    restore(0);
+    back_to_a();
+
+    // after a FAILOVER message, failback and restores on the ring alone start no further failover
+    previous = sb.done_count[0];
+    failover(0);
+    ring_restore(0);
+    failover(1, 1);
+    ring_restore(1);
+    wait_cycles(1000);
+    if (sb.done_count[0] != previous + 1)
+      fail($sformatf("%0d failovers of host A for one FAILOVER message", sb.done_count[0] - previous));
+    barrier();
+    check_register(R_IMAGE_SELECT, sb.cfg.image_select());
+    back_to_a();
+
     // an empty log
     drain();
     wait_cycles(1400);
@@ -1439,6 +1481,62 @@ module ntb_tb;
   endfunction
 
   // CONFIGURATION
+  function automatic logic [63:0] probe_window_base(int side, int window);
+    return 64'h0000_0400_0000_0000 + (64'(side * 8 + window) << 36);
+  endfunction
+
+  function automatic int probe_window_size(int pass, int window);
+    return (pass == 0) ? 20 + window : 32 + window % 4;
+  endfunction
+
+  function automatic logic [63:0] probe_entry(int side, int image, int window, int segment, int size);
+    return (64'h0000_0600_0000_0000 + (64'(side * 16 + image * 8 + window) << 36)) | (64'(segment) << (size - 6))
+           | (64'(egress_dest(side, image, segment)) << 1) | 64'd1;
+  endfunction
+
+  // Every egress window of both sides in both images, at a size below 32 and at one of 32 or more. Writes and
+  // reads go to two segments inside each window and just beyond its end, where no window matches.
+  task automatic probe_windows();
+    for (int pass = 0; pass < 2; pass++)
+      for (int s = 0; s < 2; s++) begin
+        HostAgent h = sb.host[s];
+        int first_image = sb.cfg.egress_image[s];
+        for (int w = 0; w < 8; w++) begin
+          int size = probe_window_size(pass, w);
+          reg_write(R_EGRESS_WINDOW + 16'(8 * s + w), probe_window_base(s, w) | 64'h40 | 64'(size));
+          for (int i = 0; i < 2; i++)
+            for (int k = 0; k < 3; k++) begin
+              int segment = (k == 0) ? 8 : (k == 1) ? 40 : 48;
+              table_write(0, s, 0, i, w * 64 + segment, probe_entry(s, i, w, segment, size));
+            end
+        end
+        for (int round = 0; round < 2; round++) begin
+          barrier();
+          for (int w = 0; w < 8; w++) begin
+            logic [63:0] base = probe_window_base(s, w);
+            int size = probe_window_size(pass, w);
+            logic [63:0] beyond = base + (64'd1 << size) + (64'd48 << (size - 6));
+            h.rid_index = (3 * w + 5 * round + pass) % 16;
+            sb.send(s, h.make_write(base + (64'd8 << (size - 6)) + 64'h40, 2));
+            sb.send(s, h.make_read(base + (64'd40 << (size - 6)) + 64'h80, 1));
+            sb.send(s, h.make_write(base + (64'd40 << (size - 6)), 9));
+            sb.send(s, h.make_read(beyond + 64'h40, 1));
+            sb.send(s, h.make_write(beyond, 1));
+          end
+          drain();
+          vdm(OP_SWAP, 16'(4 | (1 << s)), '0, 0);
+          sb.cfg.egress_image[s] ^= 1;
+        end
+        if (sb.cfg.egress_image[s] != first_image)
+          fail("bench: image select not restored after the window probes");
+      end
+    for (int s = 0; s < 2; s++)
+      for (int w = 0; w < 8; w++)
+        reg_write(R_EGRESS_WINDOW + 16'(8 * s + w),
+                  (w < 4) ? egress_window_base(s, w) | 64'h40 | 64'(egress_window_size(w)) : 64'h0);
+    barrier();
+  endtask
+
   task automatic test_config();
     HostAgent a = sb.host[0];
     HostAgent b = sb.host[1];
@@ -1584,6 +1682,24 @@ module ntb_tb;
     traffic_off();
     drain();
     check_register(R_IMAGE_SELECT, sb.cfg.image_select());
+
+    // every egress window in both images
+    probe_windows();
+
+    // crossbar writes that end nullified reach no host
+    sb.fab.gen_write_pct = 100;
+    sb.fab.gen_read_pct = 0;
+    sb.fab.gen_flush_pct = 0;
+    sb.fab.gen_doorbell_pct = 0;
+    sb.fab.nullify_pct = 40;
+    sb.fab.gen_on = 1;
+    wait_cycles(1500);
+    sb.fab.gen_on = 0;
+    drain();
+    sb.fab.nullify_pct = 0;
+    // the bench does not track nullified writes, so drain cannot wait for them
+    wait_cycles(300);
+    sb.host_cancels = '{0, 0};
 
     // event ring: foreign messages pass, an unknown code and a RESTORE of a host in service do nothing
     for (int i = 0; i < 30; i++)
