@@ -49,7 +49,8 @@ Partner models
 - Host models start TLPs in either segment, leave random segments empty, can nullify a TLP, and answer
   every read from the engine with completions of at most 16 DW. The crossbar answers the engine's reads
   after a set latency with completions of at most 32 DW, answers zero-length reads as a remote engine
-  would, and can answer engine flush reads with UR per destination.
+  would, and can answer engine flush reads with UR per destination. The crossbar can also end a share of
+  its writes nullified, and such a write may reach a host only as a nullified TLP.
 - Read data of every completer is a function of the byte address (``pattern`` in both the bench and the
   reference model), so a stale or misrouted completion is seen in its data.
 
@@ -57,7 +58,9 @@ Scoreboard
 ~~~~~~~~~~
 
 The scoreboard keeps a shadow of every register and table that the bench programs through
-configuration VDMs, and translates each TLP when it enters the engine.
+configuration VDMs, and translates each TLP when it enters the engine. The requester ID tables are programmed with values
+that are unique over all four tables, and bits 15:12 and 7:0 take both values within each table, so a stuck
+data bit shows up as a TLP from no known source.
 
 - Egress: writes and host completions must leave in host order, a read only after every earlier write
   of its host, fabric tags 0 to 507 and never reused while open, engine flush reads on tags 508 and up
@@ -154,7 +157,10 @@ run             checks
                 CONTROL and IMAGE_SELECT after it, doorbells following the target, RESTORE. Failback by
                 an event message and a configuration message together: one failover. A failover
                 request for the standby host is ignored. Failover triggered at each point of a 256 B
-                write (R4), after a host-nullified write (R4), and with an empty log (R4).
+                write (R4), after a host-nullified write (R4), and with an empty log (R4). Reads
+                with a 2,500-cycle fabric latency still open at ``FAILOVER_DONE``: each is named
+                in a ``READ_LOST`` message. A FAILOVER message, then RESTORE, failback and RESTORE on
+                the ring alone: exactly one failover of A.
 ``heartbeat``   Host A stops its heartbeats and returns no credits: HEARTBEAT_LOST, failover, fabric
                 writes for A dropped and reads for A answered UR, host B keeps receiving (C3).
 ``ordering``    Host A withholds posted credits for 200 cycles while the crossbar sends writes,
@@ -173,7 +179,10 @@ run             checks
                 A entry changed while both hosts send: B unchanged, and the failover uses the image
                 configured for it (R8). SWAP followed by a write to the image just swapped out during
                 one-DW writes into that window, doorbell table writes mixed with doorbells, an ingress
-                swap (R9). Pass-through, unknown codes and RESTORE of a host in service on the ring.
+                swap (R9). All eight egress windows of each side in both images, at sizes 20 to 27
+                and 32 to 35: writes and reads into two segments of each window and just beyond
+                its end, where they must be dropped or answered with UR. Crossbar writes nullified
+                at 40%. Pass-through, unknown codes and RESTORE of a host in service on the ring.
 ``vectors``     Replays ``tests/cases/translate.hex`` (windows, lowest-window priority, segments, LUT and
                 requester ID translation, UR and drop cases, doorbells, zero-length reads, register
                 reads) and ``tests/cases/replay.hex`` (per-destination retire and the replay list at
@@ -246,3 +255,6 @@ Not covered
 - READ_DATA fields other than ``rid``, tag, ``cfg_addr``, ``vdm_dest`` and the value, and the
   ``cid``, ``byte_count`` and ``lower_addr`` of UR completions.
 - A table change that turns a valid entry invalid while traffic uses it.
+- A host TLP whose payload is longer than its ``len``, and a host receive store filled to all 21 data
+  credits at once (13 posted and 8 completion), which the host model cannot produce because it splits
+  completions at 16 DW.
