@@ -35,7 +35,7 @@ The figures come from run 08 (layout files of commit `1e363f2`; a clean build at
 | write-only host, 600 ns flush latency | 358 Gb/s | 358.5 Gb/s | bench |
 | gate-level simulation | every run, both netlists | pass | run 08 sign-off |
 | coverage | 90% of lines and branches | 98.1% of lines, 96.0% of branches | run 08 sign-off |
-| mutants | 26 of 30, 14 of 20 in control logic | 26 of 30, 14 of 20 | run 08 sign-off |
+| mutants | 26 of 30, 14 of 20 in control logic | 28 of 30, 17 of 20 (26 and 14 before the checks for the survivors) | commit `d9ef9a8`, bench and mutant checks |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC from one build | all written by `make handoff` | run 08 |
 
 ## Using it
@@ -76,4 +76,5 @@ Every open item stands in `signoff/pending` with its figure. In short:
 - Electrical: 5 pins over the 320 ps slew limit at the slow corner (scan inputs at the end of long chain wires and one repair buffer), which the flow's own extraction reads under the limit, and 31 scan outputs without a port buffer, because the port buffering passes by outputs that are constant in the functional mode.
 - Static IR drop: the run 08 figure of the denser grid stands in `signoff/pending` once measured; run 06 read 4.33% on VDD and 4.98% on VSS, and an estimate of run 08's grid on run 06's placement read 1.9% and 2.1%.
 - The sign-off command's per-port constraint audit (sdc, constrained, exceptions and clocks) takes about two hours for each mode on this design: on run 06's layout the functional mode's two passes over the 2,862 ports took over two hours, and the whole run of run 08 was stopped while its audit was still in the functional mode. These checks stay pending with a 'tool:' reason. The early run, which groups bus bits, passes sdc, constrained and exceptions in both modes on the placed design in CI, and the project's clock report stands in for clocks.
+- Mutants: five survivors of run 08's draw got checks that catch them. Of the five left, two (the capture step held at 1 for the replay start, and one bit of the bubble wait counter) were argued equivalent at the ports in the test plan, and three have no test yet: one bit of one window's size compare (the egress windows are probed only near their size bit), a host TLP with more payload beats than its length, and host B's receive store filled with all 21 data credits.
 - Weaknesses found and not yet covered: the testbench's traffic does not vary with the seed, so every run replays one sequence; two failures seen only after the R5 and R7 changes were merged were testbench faults against the failover steps and were fixed in the testbench, and one of those fixes relaxes the host-side checks for up to 20 cycles after a FAILOVER message; the one-DW read rate and the host posted credits have no margin (13 credits and a read queue of 10 are the smallest that reach 358 Gb/s); engine flush reads now use tags up to 539, so the crossbar and the answering engines must carry 10-bit tags; during a failover capture host B's completions can wait behind a held completion for the length of the walk, which no test measures; the bench checks completions to the fabric against the host's data, never against the read's address; the M7 supply straps take 67 of the 1,314 M7 tracks that the top owns (5.0% of their length); routing again the nets of a marker that the router leaves cleared one marker in run 07 but turned shorts into opens in a trial of run 08's RTL.
