@@ -244,6 +244,16 @@ All runs together must stay under 40 seconds of simulation at ``-O2``. The engin
 current RTL, the longest being ``reset_sweep`` (about 280,000 cycles). The 4,096-cycle quiet time after
 each core reset is waited out only where reads are needed.
 
+Mutants
+-------
+
+The sign-off's draw for the RTL of run 08 left ten mutants alive at first. Checks for five of them were added (window probes in both images, unique requester IDs, nullified crossbar writes, reads open at ``FAILOVER_DONE``, failback on the ring alone), and the draw then gave 28 of 30 and 17 of 20. Of the five left:
+
+- The capture step held at 1 for the replay start is equivalent at the ports. The tracker pulses the end of a walk only for a walk that the sequencer starts on entering the capture step, and the sequencer leaves that step only on that pulse, under the same reset.
+- Bit 1 of the bubble wait counter held at 0 is equivalent at the ports. It only shortens the gap allowed between two bubbles from 5 to 3 cycles, and a configuration write asks for its next bubble only after 16 cycles of waiting, when the counter is back at 0. The reset sweep runs while the host links are down.
+- One bit of one window's clamped size in the egress compare is not caught. The window probes differ from the window base only near the size bit, so a compare bit far from it is never exercised. Probes that differ from the base in exactly one address bit, for bits 18 to 49, would catch it.
+- The end-of-TLP term of the egress drop and a segment select of host B's receive store need the stimulus listed under Not covered.
+
 Not covered
 -----------
 
