@@ -42,6 +42,15 @@ Sign-off
 
 The gate-level simulation passes every run on the synthesized and the final netlist, the workload run too, so its pending row went. The V1 corner-spacing markers of runs 04 and 05 are gone. The slew misses are scan inputs at the end of long stitched chain wires and one repair buffer, which the flow's own extraction reads under the limit. The scan outputs leave their ``test_mode`` gates without a port buffer, because the port buffering passes by outputs that are constant in the functional mode.
 
-The IR, goals, routing and macro checks and the per-port constraint audit were still running when this record was written; their results are in the README and the open items as far as they came.
+The whole run was stopped after 3 hours 50 minutes with its per-port constraint audit still in the functional mode (the first pass over the ports done), so sdc, constrained, exceptions and clocks have no result from it. Power, IR, routing, macros and goals ran in runs of their own on the same layout, with the testbench of commit d9ef9a8 for the activity and the goals::
+
+    PASS  power        4 of 4 items passed
+    FAIL  ir           drop/VDD: 2.3827 % (at most 2), 16.7 mV at u_ingress_xlate.g_side[1].u_doorbell.u_macro
+                       drop/VSS: 2.6031 % (at most 2), 18.2 mV at u_ingress_xlate.g_side[1].u_doorbell.u_macro
+    PASS  macros       19 of 19 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  goals        (358.5 Gb/s each way, 8 cycles)
+
+The drop fell from 4.33% and 4.98% in run 06 to one point on each rail over 2%, the doorbell macro of side B, whose short M4 supply pins meet few M5 straps; the next worst points (the other doorbell macro and cells beside it) read 1.7 to 1.9%.
 
 The project's own checks on the routed netlist and DEF all pass but the chain length: scan shift through all 32 chains (332 to 1,448 flops), the four-state reset check on RTL, synthesized and routed netlists, the SLVT share, and the floorplan check (open: chains over 1,000 flops). The clock report misses the ``clk_core`` insertion (458.9 ps) and skew (69.6 ps) at the slow corner and meets the divided clocks (409.8 and 415.4 ps) and every crossing pair (25.0 and 32.6 ps at worst). ``make handoff`` wrote every view from this layout. The picture is 08_route.png.

@@ -22,7 +22,7 @@ The figures come from run 08 (layout files of commit `1e363f2`; a clean build at
 | kit DRC deck | no rule beyond a stock block's | 3 V0 width markers in the sampled windows (open) | run 08 sign-off |
 | LVS, equivalence, RTL match, structure, crossings, placement, grid, power | pass | pass | run 08 sign-off |
 | slew and port buffers | Liberty's and the SDC's limits; a buffer at each switching port | 5 pins over 320 ps at the slow corner, 31 scan outputs without a buffer (open) | run 08 sign-off |
-| static IR drop | 2% per rail | see below (4.33% and 4.98% in run 06) | run 08 sign-off |
+| static IR drop | 2% per rail | 2.38% VDD, 2.60% VSS at side B's doorbell macro (open; 4.33% and 4.98% in run 06) | run 08 layout, IR check with the testbench of `d9ef9a8` |
 | insertion delay, slow corner | `clk_core` 380 ps, divided 450 ps | 458.9 ps (open), 409.8 and 415.4 ps | run 08 clock report |
 | skew within each clock | 60 ps | `clk_core` 69.6 ps slow (open), 42.5 ps fast; divided 21.1 ps at most | run 08 clock report |
 | skew over every crossing pair | 60 ps | 32.6 ps at most (slow), met at fast | run 08 clock report |
@@ -74,7 +74,7 @@ Every open item stands in `signoff/pending` with its figure. In short:
 - Global routing leaves 44 overflowing gcell edges, which the detailed router routes clean. The M2 rails and M7 straps that the static drop needed took that capacity, and the router's margin is small: a trial with 32 more buffers left four markers.
 - The kit's DRC deck finds 3 V0 width markers in its sampled windows at cell pins that the router reached.
 - Electrical: 5 pins over the 320 ps slew limit at the slow corner (scan inputs at the end of long chain wires and one repair buffer), which the flow's own extraction reads under the limit, and 31 scan outputs without a port buffer, because the port buffering passes by outputs that are constant in the functional mode.
-- Static IR drop: the run 08 figure of the denser grid stands in `signoff/pending` once measured; run 06 read 4.33% on VDD and 4.98% on VSS, and an estimate of run 08's grid on run 06's placement read 1.9% and 2.1%.
+- Static IR drop: 2.38% on VDD and 2.60% on VSS against 2%, at one point each, side B's doorbell macro, whose short M4 supply pins meet few M5 straps; the cells stay under about 1.7%. M8 straps every 10.8 um, M7 straps every 21.6 um and M2 rails took it from 4.33% and 4.98% in run 06. A macro grid with closer M5 straps over the doorbell macros is the next step.
 - The sign-off command's per-port constraint audit (sdc, constrained, exceptions and clocks) takes about two hours for each mode on this design: on run 06's layout the functional mode's two passes over the 2,862 ports took over two hours, and the whole run of run 08 was stopped while its audit was still in the functional mode. These checks stay pending with a 'tool:' reason. The early run, which groups bus bits, passes sdc, constrained and exceptions in both modes on the placed design in CI, and the project's clock report stands in for clocks.
 - Mutants: five survivors of run 08's draw got checks that catch them. Of the five left, two (the capture step held at 1 for the replay start, and one bit of the bubble wait counter) were argued equivalent at the ports in the test plan, and three have no test yet: one bit of one window's size compare (the egress windows are probed only near their size bit), a host TLP with more payload beats than its length, and host B's receive store filled with all 21 data credits.
 - Weaknesses found and not yet covered: the testbench's traffic does not vary with the seed, so every run replays one sequence; two failures seen only after the R5 and R7 changes were merged were testbench faults against the failover steps and were fixed in the testbench, and one of those fixes relaxes the host-side checks for up to 20 cycles after a FAILOVER message; the one-DW read rate and the host posted credits have no margin (13 credits and a read queue of 10 are the smallest that reach 358 Gb/s); engine flush reads now use tags up to 539, so the crossbar and the answering engines must carry 10-bit tags; during a failover capture host B's completions can wait behind a held completion for the length of the walk, which no test measures; the bench checks completions to the fabric against the host's data, never against the read's address; the M7 supply straps take 67 of the 1,314 M7 tracks that the top owns (5.0% of their length); routing again the nets of a marker that the router leaves cleared one marker in run 07 but turned shorts into opens in a trial of run 08's RTL.
