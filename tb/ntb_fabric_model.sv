@@ -141,6 +141,8 @@ module ntb_fabric_model (
         return;
       end
       in_tlp.pay.push_back(tx_data);
+      if (in_tlp.pay.size() > payload_beats(in_tlp.hdr))
+        fail($sformatf("fabric: payload beat %0d past the length of %s", in_tlp.pay.size(), in_tlp.show()));
     end
     f.tx_beats++;
     if (tx_nullify && !tx_eop)

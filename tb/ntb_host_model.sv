@@ -127,6 +127,8 @@ module ntb_host_model #(
         return;
       end
       in_tlp.pay.push_back(beat);
+      if (in_tlp.pay.size() > payload_beats(in_tlp.hdr))
+        fail($sformatf("%s: payload beat %0d past the length of %s", name, in_tlp.pay.size(), in_tlp.show()));
     end
     h.received_beats++;
     if (tx_nullify[seg] && !tx_eop[seg])
@@ -152,7 +154,7 @@ module ntb_host_model #(
   // SEND TO THE ENGINE
   function automatic bit can_start(HostAgent h, Tlp t);
     int c = credit_class(t.hdr, 0);
-    return h.cred_hdr[c] >= 1 && h.cred_data[c] >= payload_beats(t.hdr);
+    return h.cred_hdr[c] >= 1 && h.cred_data[c] >= payload_beats(t.hdr) + t.overrun;
   endfunction
 
   // The queued TLP to send next: the head, or a completion behind reads that wait for non-posted credits. A
@@ -188,7 +190,7 @@ module ntb_host_model #(
       begin
         int c = credit_class(out_tlp.hdr, 0);
         h.cred_hdr[c]--;
-        h.cred_data[c] -= payload_beats(out_tlp.hdr);
+        h.cred_data[c] -= payload_beats(out_tlp.hdr) + out_tlp.overrun;
       end
       if (h.force_segment >= 0)
         h.force_segment = -1;
@@ -201,7 +203,7 @@ module ntb_host_model #(
       h.sent_tlps++;
     end else if (h.empty_pct > 0 && $urandom_range(99, 0) < h.empty_pct)
       return;
-    last = (out_beat == out_tlp.beats() - 1);
+    last = (out_beat == out_tlp.beats() + out_tlp.overrun - 1);
     rx_valid[seg] = 1;
     rx_sop[seg] = (out_beat == 0);
     rx_eop[seg] = last;

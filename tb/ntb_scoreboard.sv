@@ -888,7 +888,11 @@ package ntb_scoreboard_pkg;
         e.dests.push_back(now.dest);
         e.dest = now.dest;
         e.pay = t.pay;
-        if (kind == TYPE_MWR) begin
+        if (kind == TYPE_MWR && t.overrun > 0) begin
+          // Longer than its len: discarded and counted, at most ended nullified at its length on the fabric.
+          cancelled(s, e);
+          expected_drops++;
+        end else if (kind == TYPE_MWR) begin
           egress_ordered[s].q.push_back(e);
           last_posted[s] = e;
         end else begin

@@ -1584,6 +1584,16 @@ module ntb_tb;
       sb.send(1, message);
     end
     sb.send(0, a.make_read(a.window_address(0, 9, 0), 4));
+    // writes with one or two payload beats past their len, each followed by a sound write
+    for (int i = 0; i < 4; i++)
+      for (int s = 0; s < 2; s++) begin
+        HostAgent h = sb.host[s];
+        int len = (i == 0) ? 1 : (i == 1) ? 8 : (i == 2) ? 20 : 64;
+        Tlp long_write = h.make_write(h.window_address(i % 2, i, 64 * i), len);
+        long_write.overrun = 1 + (i + s) % 2;
+        sb.send(s, long_write);
+        sb.send(s, h.make_write(h.window_address(0, 1, 64 * i), 3));
+      end
     vdm(OP_REG_WRITE, R_CONTROL, 64'h8, 1, 8'h44);
     vdm(OP_SWAP, 16'h5, '0, 0, 8'h45);
     sb.fab.push(make_tlp((mk_cpl(0, ENGINE_RID, 10'd300, STATUS_SC, 0, 0, 16'hCB00))));

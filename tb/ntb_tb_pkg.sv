@@ -160,6 +160,7 @@ package ntb_tb_pkg;
     hdr_t hdr;
     beat_t pay[$];
     bit nullify;
+    int overrun;                         // payload beats sent beyond len
     int id;
     longint first_cycle;
     longint last_cycle;
@@ -167,6 +168,7 @@ package ntb_tb_pkg;
     function new(hdr_t h = '0);
       hdr = h;
       nullify = 0;
+      overrun = 0;
       id = 0;
       first_cycle = 0;
       last_cycle = 0;
@@ -179,6 +181,8 @@ package ntb_tb_pkg;
     function beat_t beat(int i);
       if (i == 0)
         return {128'b0, hdr};
+      if (i > pay.size())
+        return {8{32'hBAD0_0000 | 32'(i)}};
       return pay[i - 1];
     endfunction
 
@@ -196,6 +200,7 @@ package ntb_tb_pkg;
       Tlp t = new(hdr);
       t.pay = pay;
       t.nullify = nullify;
+      t.overrun = overrun;
       t.id = id;
       t.first_cycle = first_cycle;
       t.last_cycle = last_cycle;
