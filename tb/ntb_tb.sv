@@ -1494,6 +1494,22 @@ module ntb_tb;
            | (64'(egress_dest(side, image, segment)) << 1) | 64'd1;
   endfunction
 
+  // One write and one read to the base of each window with exactly one address bit flipped, for every bit of
+  // a DW address. A bit below the size stays in the window, in segment 0 or a power-of-two segment, and a bit
+  // at or above it leaves the window unless a lower window of the side takes the address.
+  task automatic probe_address_bits(int side, int pass, int round);
+    HostAgent h = sb.host[side];
+    for (int w = 0; w < 8; w++) begin
+      logic [63:0] base = probe_window_base(side, w);
+      for (int b = 2; b < 64; b++) begin
+        h.rid_index = (w + b + round + pass) % 16;
+        sb.send(side, h.make_write(base ^ (64'd1 << b), 1));
+        sb.send(side, h.make_read(base ^ (64'd1 << b), 1));
+      end
+      drain();
+    end
+  endtask
+
   // Every egress window of both sides in both images, at a size below 32 and at one of 32 or more. Writes and
   // reads go to two segments inside each window and just beyond its end, where no window matches.
   task automatic probe_windows();
@@ -1505,8 +1521,8 @@ module ntb_tb;
           int size = probe_window_size(pass, w);
           reg_write(R_EGRESS_WINDOW + 16'(8 * s + w), probe_window_base(s, w) | 64'h40 | 64'(size));
           for (int i = 0; i < 2; i++)
-            for (int k = 0; k < 3; k++) begin
-              int segment = (k == 0) ? 8 : (k == 1) ? 40 : 48;
+            for (int k = 0; k < 9; k++) begin
+              int segment = (k < 7) ? (1 << k) >> 1 : (k == 7) ? 40 : 48;
               table_write(0, s, 0, i, w * 64 + segment, probe_entry(s, i, w, segment, size));
             end
         end
@@ -1524,6 +1540,7 @@ module ntb_tb;
             sb.send(s, h.make_write(beyond, 1));
           end
           drain();
+          probe_address_bits(s, pass, round);
           vdm(OP_SWAP, 16'(4 | (1 << s)), '0, 0);
           sb.cfg.egress_image[s] ^= 1;
         end
