@@ -74,6 +74,7 @@ module ntb_host_model #(
     end else begin
       h.link_up = 1;
       h.discarded_since_link = 0;
+      h.payload_sent = 0;
       for (int c = 0; c < 3; c++) begin
         h.owe_hdr[c] = h.grant_hdr[c];
         h.owe_data[c] = h.grant_data[c];
@@ -209,6 +210,8 @@ module ntb_host_model #(
     rx_eop[seg] = last;
     rx_nullify[seg] = last && out_tlp.nullify;
     rx_data[256 * seg +: 256] = out_tlp.beat(out_beat);
+    if (out_beat > 0)
+      h.payload_sent++;
     out_beat++;
     if (last) begin
       out_tlp.last_cycle = cycle + 2;

@@ -162,6 +162,7 @@ package ntb_scoreboard_pkg;
     int nullify_pct;
     bit hold_return[3];
     int answer_latency;                  // host cycles
+    int split_dw;                        // completions carry at most this many DW
     bit answer_reads;
     bit link_up;
     bit failed;                          // host stopped, sends nothing more
@@ -194,6 +195,7 @@ package ntb_scoreboard_pkg;
     int sent_tlps;
     int received_tlps;
     longint received_beats;
+    longint payload_sent;                // payload beats sent since link-up
     int rid_index;
     longint last_delivery;
     bit sending;
@@ -208,6 +210,7 @@ package ntb_scoreboard_pkg;
       nullify_pct = 0;
       hold_return = '{0, 0, 0};
       answer_latency = 8;
+      split_dw = 16;
       answer_reads = 1;
       link_up = 0;
       failed = 0;
@@ -228,6 +231,7 @@ package ntb_scoreboard_pkg;
       sent_tlps = 0;
       received_tlps = 0;
       received_beats = 0;
+      payload_sent = 0;
       rid_index = 0;
       last_delivery = 0;
       discarded_since_link = 0;
@@ -1541,7 +1545,7 @@ package ntb_scoreboard_pkg;
       logic [63:0] addr = h_addr(request.hdr);
       int done_dw = 0;
       while (done_dw < len) begin
-        int chunk = (len - done_dw > 16) ? 16 : len - done_dw;
+        int chunk = (len - done_dw > host[s].split_dw) ? host[s].split_dw : len - done_dw;
         Tlp c = make_tlp(mk_cpl(chunk, h_rid(request.hdr), h_tag(request.hdr), STATUS_SC, 12'(4 * (len - done_dw)),
                            7'(addr + 4 * done_dw), {8'hC0, 8'(s)}));
         for (int i = 0; i < chunk; i++)

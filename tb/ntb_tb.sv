@@ -1371,7 +1371,79 @@ module ntb_tb;
     if (value[10:0] != value[26:16])
       fail($sformatf("quiet host's writes not retired: LOG_STATUS %h", value));
     reg_write(R_FLUSH_INTERVAL, 64'd1024);
+
+    // each host's receive store full at once, at every position
+    fill_host_store(0);
+    fill_host_store(1);
     finish_test();
+  endtask
+
+  // HOST STORE FILL
+  // The crossbar holds its posted credits while a host sends 256 B writes, so the engine stops taking TLPs from
+  // the host. Writes sized to the host's remaining posted data credits and one 64 DW completion then use all
+  // 21 data credits at once. Each fill ends at another payload beat count modulo 21, until the store has
+  // been full at every count.
+  task automatic stall_host(HostAgent h);
+    int last = -1;
+    int steady = 0;
+    for (int i = 0; i < 3000 && steady < 40; i++) begin
+      @(posedge clk_core);
+      steady = (h.cred_data[CL_P] == last && !h.sending) ? steady + 1 : 0;
+      last = h.cred_data[CL_P];
+      if (h.txq.size() == 0 && h.cred_data[CL_P] >= 8)
+        sb.send(h.side, h.make_write(h.window_address(0, 1, 0), 64));
+    end
+    h.txq.delete();
+  endtask
+
+  task automatic fill_host_store(int s);
+    HostAgent h = sb.host[s];
+    bit reached[21] = '{default: 0};
+    int count = 0;
+    int pad = 0;
+    h.split_dw = 64;
+    for (int round = 0; round < 42 && count < 21; round++) begin
+      longint start;
+      int position;
+      for (int k = 0; k < pad; k++)
+        sb.send(s, h.make_write(h.window_address(0, 2, 4 * k), 1 + k % 8));
+      drain();
+      for (int i = 0; i < 600 && (sb.fab.owe_hdr[CL_P] > 0 || sb.fab.owe_data[CL_P] > 0); i++)
+        @(posedge clk_core);
+      wait_cycles(20);
+      start = h.payload_sent;
+      sb.fab.hold_return[CL_P] = 1;
+      stall_host(h);
+      for (int k = 0; k < 3 && h.cred_data[CL_P] > 0 && h.cred_hdr[CL_P] > 0; k++) begin
+        int beats = (h.cred_data[CL_P] > 8) ? 8 : h.cred_data[CL_P];
+        sb.send(s, h.make_write(h.window_address(1, 2, 0), 8 * beats));
+        wait_cycles(40);
+      end
+      sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(s, 0, 1, 256), 64));
+      for (int i = 0; i < 400 && h.cred_data[CL_CPL] > 0; i++)
+        @(posedge clk_core);
+      wait_cycles(40);
+      if (h.cred_data[CL_P] != 0 || h.cred_data[CL_CPL] != 0) begin
+        fail($sformatf("host %0d store not filled: posted %0d/%0d, completion %0d/%0d credits left", s,
+                       h.cred_hdr[CL_P], h.cred_data[CL_P], h.cred_hdr[CL_CPL], h.cred_data[CL_CPL]));
+        sb.fab.hold_return[CL_P] = 0;
+        break;
+      end
+      position = int'(h.payload_sent % 21);
+      if (!reached[position])
+        count++;
+      reached[position] = 1;
+      sb.fab.hold_return[CL_P] = 0;
+      drain();
+      for (int k = 0; k < 21; k++)
+        if (!reached[(position + k) % 21]) begin
+          pad = int'((k + 21 - (h.payload_sent - start) % 21) % 21);
+          break;
+        end
+    end
+    if (count < 21)
+      fail($sformatf("host %0d store full at %0d of 21 positions", s, count));
+    h.split_dw = 16;
   endtask
 
   // FLUSH CLASS, LONG FABRIC LATENCY
