@@ -45,9 +45,12 @@ Partner models
   host port and one on the fabric, and return credits as they consume TLPs. Tests can hold the return
   of any class.
 - A model sends nothing while the engine's link-up is low, drops its open TLP when link-up falls, and
-  fails the run if the engine sends or returns credits while its link-up is low.
+  fails the run if the engine sends or returns credits while its link-up is low. It also fails the run
+  if a TLP from the engine, nullified or not, carries more payload beats than its ``len`` gives.
 - Host models start TLPs in either segment, leave random segments empty, can nullify a TLP, and answer
-  every read from the engine with completions of at most 16 DW. The crossbar answers the engine's reads
+  every read from the engine with completions of at most 16 DW, or of up to 64 DW where a test asks for
+  it. A host model can also send a write whose payload runs past its ``len``, and it then holds a data
+  credit for every beat it sends. The crossbar answers the engine's reads
   after a set latency with completions of at most 32 DW, answers zero-length reads as a remote engine
   would, and can answer engine flush reads with UR per destination. The crossbar can also end a share of
   its writes nullified, and such a write may reach a host only as a nullified TLP.
@@ -74,6 +77,9 @@ data bit shows up as a TLP from no known source.
   end of each run.
 - Table changes in flight: while a test changes a table or swaps an image, a TLP may use the old or the
   new value, but once the new value is seen the old one is an error.
+- Malformed writes: a host write whose payload runs past its ``len`` breaks the TLP format and was sent
+  on more data credits than its ``len`` asks for, so it may never reach the fabric whole. The scoreboard
+  expects it discarded and counted in ``DROP_COUNT``, and accepts it ended nullified within its length.
 - Replay log: the scoreboard logs the active host's writes as they leave on the fabric, and tracks per
   destination the newest write and the write pointer at the issue of each completed flush. At failover
   the replayed writes must be the last N logged writes, in order, with ``rid`` ``REPLAY_RID``, where N
@@ -167,7 +173,10 @@ run             checks
                 completions, reads and zero-length reads for A: none passes an earlier write (R6).
                 A read completing to destination 1 while flushes to destination 0 fail: the write to
                 destination 0 is replayed at failover (C2). A quiet host's last writes are retired
-                within FLUSH_INTERVAL by an engine flush read (C6).
+                within FLUSH_INTERVAL by an engine flush read (C6). The crossbar holds its posted
+                credits until each host has used all 21 data credits at once (13 posted, and 8 in
+                one 64 DW completion), ending at each of the 21 payload beat counts modulo 21: every
+                TLP arrives intact once the credits flow, and the credits all come back.
 ``flush``       The crossbar returns no non-posted credits and host A holds the fabric's reads, so the
                 engine's non-posted credits run out too: flush reads still flow in the flush class, the
                 log keeps draining, and zero-length reads from the remote engine are answered (C1).
@@ -175,13 +184,17 @@ run             checks
                 while an engine flush read is open, then B's writes keep flowing and B's log drains (R5).
 ``config``      Register reset values, read-back, read-only bits and unmapped addresses. DROP_COUNT
                 counts unmatched host writes, host VDMs, unknown requester IDs, VDMs for another engine
-                and completions for closed tags, and clears on a write. UR answers at both ports. One
+                and completions for closed tags, and clears on a write. Writes of both hosts with one
+                or two payload beats past their ``len`` are dropped and counted, and the write behind
+                each arrives. UR answers at both ports. One
                 A entry changed while both hosts send: B unchanged, and the failover uses the image
                 configured for it (R8). SWAP followed by a write to the image just swapped out during
                 one-DW writes into that window, doorbell table writes mixed with doorbells, an ingress
                 swap (R9). All eight egress windows of each side in both images, at sizes 20 to 27
                 and 32 to 35: writes and reads into two segments of each window and just beyond
-                its end, where they must be dropped or answered with UR. Crossbar writes nullified
+                its end, where they must be dropped or answered with UR. A write and a read to each
+                window's base with exactly one address bit flipped, for bits 2 to 63, which hit
+                below the size and miss at or above it. Crossbar writes nullified
                 at 40%. Pass-through, unknown codes and RESTORE of a host in service on the ring.
 ``vectors``     Replays ``tests/cases/translate.hex`` (windows, lowest-window priority, segments, LUT and
                 requester ID translation, UR and drop cases, doorbells, zero-length reads, register
@@ -240,19 +253,25 @@ Run time
 --------
 
 All runs together must stay under 40 seconds of simulation at ``-O2``. The engine simulates at 50,000 to
-65,000 core cycles a second in Verilator, and the eleven runs took about 12 seconds together against the
-current RTL, the longest being ``reset_sweep`` (about 280,000 cycles). The 4,096-cycle quiet time after
-each core reset is waited out only where reads are needed.
+65,000 core cycles a second in Verilator, and the eleven runs took about 17 seconds together against the
+current RTL (sign-off build), the longest being ``failover`` at about 3 seconds. The 4,096-cycle quiet
+time after each core reset is waited out only where reads are needed.
 
 Mutants
 -------
 
-The sign-off's draw for the RTL of run 08 left ten mutants alive at first. Checks for five of them were added (window probes in both images, unique requester IDs, nullified crossbar writes, reads open at ``FAILOVER_DONE``, failback on the ring alone), and the draw then gave 28 of 30 and 17 of 20. Of the five left:
+The sign-off's draw for the RTL of run 08 left ten mutants alive at first. Checks for five of them were added (window probes in both images, unique requester IDs, nullified crossbar writes, reads open at ``FAILOVER_DONE``, failback on the ring alone), and the draw then gave 28 of 30 and 17 of 20. Two of the five left are equivalent at the ports:
 
 - The capture step held at 1 for the replay start is equivalent at the ports. The tracker pulses the end of a walk only for a walk that the sequencer starts on entering the capture step, and the sequencer leaves that step only on that pulse, under the same reset.
 - Bit 1 of the bubble wait counter held at 0 is equivalent at the ports. It only shortens the gap allowed between two bubbles from 5 to 3 cycles, and a configuration write asks for its next bubble only after 16 cycles of waiting, when the counter is back at 0. The reset sweep runs while the host links are down.
-- One bit of one window's clamped size in the egress compare is not caught. The window probes differ from the window base only near the size bit, so a compare bit far from it is never exercised. Probes that differ from the base in exactly one address bit, for bits 18 to 49, would catch it.
-- The end-of-TLP term of the egress drop and a segment select of host B's receive store need the stimulus listed under Not covered.
+
+The other three had no test, and a check was added for each:
+
+- One bit of one window's clamped size in the egress compare (side B, the compare of address bit 22) was not caught, because the window probes differ from the window base only near the size bit. The ``config`` run now sends a write and a read to each window's base with exactly one address bit flipped, for every bit from 2 to 63, in both images and at both sets of sizes.
+- The end-of-TLP term of the egress drop (side B) needs a host write whose payload runs past its ``len``. The host model can now send one, and the ``config`` run sends them from both hosts. The interface gives no rule of its own for such a write, so the bench holds it to the TLP format and to the credits it was sent with. Such a write may never reach the fabric whole, and it is counted as discarded. No TLP from the engine may carry payload beats past its ``len`` at either port, which is the check that the mutant fails.
+- A payload segment select of host B's receive store only matters when the store is full. The host model can now answer a read with one 64 DW completion, and the ``ordering`` run fills each host's store to all 21 data credits at once at every payload beat count modulo 21.
+
+Each new check fails on its mutant in the sign-off's mutated netlist and passes on the RTL. The draw at commit ``c65ba0e`` gave 29 of 30 and 19 of 20, with every bench run passing and 98.2% of lines and 96.0% of branches covered. The window mutant is reported as hung rather than caught, because the ``config`` run waits for the UR completions that never come and the sign-off's time limit ends it first. The two mutants argued equivalent above are the only survivors.
 
 Not covered
 -----------
@@ -265,6 +284,5 @@ Not covered
 - READ_DATA fields other than ``rid``, tag, ``cfg_addr``, ``vdm_dest`` and the value, and the
   ``cid``, ``byte_count`` and ``lower_addr`` of UR completions.
 - A table change that turns a valid entry invalid while traffic uses it.
-- A host TLP whose payload is longer than its ``len``, and a host receive store filled to all 21 data
-  credits at once (13 posted and 8 completion), which the host model cannot produce because it splits
-  completions at 16 DW.
+- A host TLP whose payload is shorter than its ``len``, and host completions whose payload runs past
+  their ``len``.
