@@ -74,6 +74,7 @@ module ntb_host_model #(
     end else begin
       h.link_up = 1;
       h.discarded_since_link = 0;
+      h.payload_sent = 0;
       for (int c = 0; c < 3; c++) begin
         h.owe_hdr[c] = h.grant_hdr[c];
         h.owe_data[c] = h.grant_data[c];
@@ -127,6 +128,8 @@ module ntb_host_model #(
         return;
       end
       in_tlp.pay.push_back(beat);
+      if (in_tlp.pay.size() > payload_beats(in_tlp.hdr))
+        fail($sformatf("%s: payload beat %0d past the length of %s", name, in_tlp.pay.size(), in_tlp.show()));
     end
     h.received_beats++;
     if (tx_nullify[seg] && !tx_eop[seg])
@@ -152,7 +155,7 @@ module ntb_host_model #(
   // SEND TO THE ENGINE
   function automatic bit can_start(HostAgent h, Tlp t);
     int c = credit_class(t.hdr, 0);
-    return h.cred_hdr[c] >= 1 && h.cred_data[c] >= payload_beats(t.hdr);
+    return h.cred_hdr[c] >= 1 && h.cred_data[c] >= payload_beats(t.hdr) + t.overrun;
   endfunction
 
   // The queued TLP to send next: the head, or a completion behind reads that wait for non-posted credits. A
@@ -188,7 +191,7 @@ module ntb_host_model #(
       begin
         int c = credit_class(out_tlp.hdr, 0);
         h.cred_hdr[c]--;
-        h.cred_data[c] -= payload_beats(out_tlp.hdr);
+        h.cred_data[c] -= payload_beats(out_tlp.hdr) + out_tlp.overrun;
       end
       if (h.force_segment >= 0)
         h.force_segment = -1;
@@ -201,12 +204,14 @@ module ntb_host_model #(
       h.sent_tlps++;
     end else if (h.empty_pct > 0 && $urandom_range(99, 0) < h.empty_pct)
       return;
-    last = (out_beat == out_tlp.beats() - 1);
+    last = (out_beat == out_tlp.beats() + out_tlp.overrun - 1);
     rx_valid[seg] = 1;
     rx_sop[seg] = (out_beat == 0);
     rx_eop[seg] = last;
     rx_nullify[seg] = last && out_tlp.nullify;
     rx_data[256 * seg +: 256] = out_tlp.beat(out_beat);
+    if (out_beat > 0)
+      h.payload_sent++;
     out_beat++;
     if (last) begin
       out_tlp.last_cycle = cycle + 2;

@@ -1371,7 +1371,79 @@ module ntb_tb;
     if (value[10:0] != value[26:16])
       fail($sformatf("quiet host's writes not retired: LOG_STATUS %h", value));
     reg_write(R_FLUSH_INTERVAL, 64'd1024);
+
+    // each host's receive store full at once, at every position
+    fill_host_store(0);
+    fill_host_store(1);
     finish_test();
+  endtask
+
+  // HOST STORE FILL
+  // The crossbar holds its posted credits while a host sends 256 B writes, so the engine stops taking TLPs from
+  // the host. Writes sized to the host's remaining posted data credits and one 64 DW completion then use all
+  // 21 data credits at once. Each fill ends at another payload beat count modulo 21, until the store has
+  // been full at every count.
+  task automatic stall_host(HostAgent h);
+    int last = -1;
+    int steady = 0;
+    for (int i = 0; i < 3000 && steady < 40; i++) begin
+      @(posedge clk_core);
+      steady = (h.cred_data[CL_P] == last && !h.sending) ? steady + 1 : 0;
+      last = h.cred_data[CL_P];
+      if (h.txq.size() == 0 && h.cred_data[CL_P] >= 8)
+        sb.send(h.side, h.make_write(h.window_address(0, 1, 0), 64));
+    end
+    h.txq.delete();
+  endtask
+
+  task automatic fill_host_store(int s);
+    HostAgent h = sb.host[s];
+    bit reached[21] = '{default: 0};
+    int count = 0;
+    int pad = 0;
+    h.split_dw = 64;
+    for (int round = 0; round < 42 && count < 21; round++) begin
+      longint start;
+      int position;
+      for (int k = 0; k < pad; k++)
+        sb.send(s, h.make_write(h.window_address(0, 2, 4 * k), 1 + k % 8));
+      drain();
+      for (int i = 0; i < 600 && (sb.fab.owe_hdr[CL_P] > 0 || sb.fab.owe_data[CL_P] > 0); i++)
+        @(posedge clk_core);
+      wait_cycles(20);
+      start = h.payload_sent;
+      sb.fab.hold_return[CL_P] = 1;
+      stall_host(h);
+      for (int k = 0; k < 3 && h.cred_data[CL_P] > 0 && h.cred_hdr[CL_P] > 0; k++) begin
+        int beats = (h.cred_data[CL_P] > 8) ? 8 : h.cred_data[CL_P];
+        sb.send(s, h.make_write(h.window_address(1, 2, 0), 8 * beats));
+        wait_cycles(40);
+      end
+      sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(s, 0, 1, 256), 64));
+      for (int i = 0; i < 400 && h.cred_data[CL_CPL] > 0; i++)
+        @(posedge clk_core);
+      wait_cycles(40);
+      if (h.cred_data[CL_P] != 0 || h.cred_data[CL_CPL] != 0) begin
+        fail($sformatf("host %0d store not filled: posted %0d/%0d, completion %0d/%0d credits left", s,
+                       h.cred_hdr[CL_P], h.cred_data[CL_P], h.cred_hdr[CL_CPL], h.cred_data[CL_CPL]));
+        sb.fab.hold_return[CL_P] = 0;
+        break;
+      end
+      position = int'(h.payload_sent % 21);
+      if (!reached[position])
+        count++;
+      reached[position] = 1;
+      sb.fab.hold_return[CL_P] = 0;
+      drain();
+      for (int k = 0; k < 21; k++)
+        if (!reached[(position + k) % 21]) begin
+          pad = int'((k + 21 - (h.payload_sent - start) % 21) % 21);
+          break;
+        end
+    end
+    if (count < 21)
+      fail($sformatf("host %0d store full at %0d of 21 positions", s, count));
+    h.split_dw = 16;
   endtask
 
   // FLUSH CLASS, LONG FABRIC LATENCY
@@ -1494,6 +1566,22 @@ module ntb_tb;
            | (64'(egress_dest(side, image, segment)) << 1) | 64'd1;
   endfunction
 
+  // One write and one read to the base of each window with exactly one address bit flipped, for every bit of
+  // a DW address. A bit below the size stays in the window, in segment 0 or a power-of-two segment, and a bit
+  // at or above it leaves the window unless a lower window of the side takes the address.
+  task automatic probe_address_bits(int side, int pass, int round);
+    HostAgent h = sb.host[side];
+    for (int w = 0; w < 8; w++) begin
+      logic [63:0] base = probe_window_base(side, w);
+      for (int b = 2; b < 64; b++) begin
+        h.rid_index = (w + b + round + pass) % 16;
+        sb.send(side, h.make_write(base ^ (64'd1 << b), 1));
+        sb.send(side, h.make_read(base ^ (64'd1 << b), 1));
+      end
+      drain();
+    end
+  endtask
+
   // Every egress window of both sides in both images, at a size below 32 and at one of 32 or more. Writes and
   // reads go to two segments inside each window and just beyond its end, where no window matches.
   task automatic probe_windows();
@@ -1505,8 +1593,8 @@ module ntb_tb;
           int size = probe_window_size(pass, w);
           reg_write(R_EGRESS_WINDOW + 16'(8 * s + w), probe_window_base(s, w) | 64'h40 | 64'(size));
           for (int i = 0; i < 2; i++)
-            for (int k = 0; k < 3; k++) begin
-              int segment = (k == 0) ? 8 : (k == 1) ? 40 : 48;
+            for (int k = 0; k < 9; k++) begin
+              int segment = (k < 7) ? (1 << k) >> 1 : (k == 7) ? 40 : 48;
               table_write(0, s, 0, i, w * 64 + segment, probe_entry(s, i, w, segment, size));
             end
         end
@@ -1524,6 +1612,7 @@ module ntb_tb;
             sb.send(s, h.make_write(beyond, 1));
           end
           drain();
+          probe_address_bits(s, pass, round);
           vdm(OP_SWAP, 16'(4 | (1 << s)), '0, 0);
           sb.cfg.egress_image[s] ^= 1;
         end
@@ -1584,6 +1673,16 @@ module ntb_tb;
       sb.send(1, message);
     end
     sb.send(0, a.make_read(a.window_address(0, 9, 0), 4));
+    // writes with one or two payload beats past their len, each followed by a sound write
+    for (int i = 0; i < 4; i++)
+      for (int s = 0; s < 2; s++) begin
+        HostAgent h = sb.host[s];
+        int len = (i == 0) ? 1 : (i == 1) ? 8 : (i == 2) ? 20 : 64;
+        Tlp long_write = h.make_write(h.window_address(i % 2, i, 64 * i), len);
+        long_write.overrun = 1 + (i + s) % 2;
+        sb.send(s, long_write);
+        sb.send(s, h.make_write(h.window_address(0, 1, 64 * i), 3));
+      end
     vdm(OP_REG_WRITE, R_CONTROL, 64'h8, 1, 8'h44);
     vdm(OP_SWAP, 16'h5, '0, 0, 8'h45);
     sb.fab.push(make_tlp((mk_cpl(0, ENGINE_RID, 10'd300, STATUS_SC, 0, 0, 16'hCB00))));
