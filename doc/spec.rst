@@ -210,7 +210,7 @@ skew         60 ps per clock
 crossing     60 ps per pair  20 ps between the clocks' mean arrivals and 40 ps of spread
 ============ =============== ========================================================
 
-SRAM clock pins stay on the register tree with no planned offset, and each macro input is padded against the macro's 50 ps hold (55 ps with the 10% derate on a typical-only view) by delay cells in the macro's channel.
+SRAM clock pins stay on the register tree with no planned offset. Each pin has a buffer of its own at the leaf nearest to it, fed from the net above that leaf, because a macro clock pin loads as much as 40 register pins. Each macro input is padded against the macro's 50 ps hold (55 ps with the 10% derate on a typical-only view) by delay cells in the macro's channel.
 
 Flush rounds
 ~~~~~~~~~~~~

@@ -17,15 +17,15 @@ The figures come from run 08 (layout files of commit `1e363f2`; a clean build at
 | setup after routing, flow's extraction | not negative | +2.6 ps (`clk_core`) | run 08 |
 | hold after routing, fast corner, flow's extraction | not negative | +7.4 ps | run 08 |
 | setup and hold, sign-off, both modes and all corners | not negative | met (36 of 36 items) | run 08 sign-off |
-| global route overflow | none | 44 gcell edges (open) | run 08 |
+| global route overflow | none | 57 gcell edges (open; 44 in run 08) | run 09 |
 | router DRC | none | 0 | run 08 |
 | kit DRC deck | no rule beyond a stock block's | 3 V0 width markers in the sampled windows (open) | run 08 sign-off |
 | LVS, equivalence, RTL match, structure, crossings, placement, grid, power | pass | pass | run 08 sign-off |
 | slew and port buffers | Liberty's and the SDC's limits; a buffer at each switching port | 5 pins over 320 ps at the slow corner, 31 scan outputs without a buffer (open) | run 08 sign-off |
 | static IR drop | 2% per rail | 2.38% VDD, 2.60% VSS at side B's doorbell macro (open; 4.33% and 4.98% in run 06) | run 08 layout, IR check with the testbench of `d9ef9a8` |
-| insertion delay, slow corner | `clk_core` 380 ps, divided 450 ps | 458.9 ps (open), 409.8 and 415.4 ps | run 08 clock report |
-| skew within each clock | 60 ps | `clk_core` 69.6 ps slow (open), 42.5 ps fast; divided 21.1 ps at most | run 08 clock report |
-| skew over every crossing pair | 60 ps | 32.6 ps at most (slow), met at fast | run 08 clock report |
+| insertion delay, slow corner | `clk_core` 380 ps, divided 450 ps | 466.0 ps (open), 443.7 and 448.5 ps | run 09 clock report |
+| skew within each clock | 60 ps | `clk_core` 62.9 ps slow (open), 55.1 ps fast; divided 40.7 ps at most | run 09 clock report |
+| skew over every crossing pair | 60 ps | 34.4 ps at most (slow), 37.0 ps at fast | run 09 clock report |
 | paths between clocks | listed, multicycles marked | 35,142 paths, none failing, none under a multicycle | run 08 clock report |
 | SLVT share | at most 32% of cells | 10.5% of the routed netlist | run 08 |
 | scan chains | 32, at most 1,000 flops each | 32 chains of 332 to 1,448 flops (open); all shift on the routed netlist | run 08 |
@@ -70,7 +70,7 @@ Required tools: the installed `signoff` command (the project's sign-off; only SI
 Every open item stands in `signoff/pending` with its figure. In short:
 
 - Scan: 44,449 scan flops do not fit 32 chains of 1,000 flops (longest 1,448). Every credit-backed buffer is at its measured loop, and the R5 and R7 changes added about 4,400 registers; meeting the limit needs about 12,500 fewer flops, for example buffers moved into SRAM, which the plan's 36 macros do not allow.
-- Clocks: `clk_core` reaches its registers 458.9 ps after the port at the slow corner (cap 380) with 69.6 ps of skew (cap 60). Its tree starts about 185 ps after the port, at the root mux beside the registers, and has seven levels below it. Larger sink clusters and an own trunk from the pin were tried on run 06's placement (run 07's record): the trunk gained 34 ps and spent as much of the crossing budget, and none came near 380 ps.
+- Clocks: `clk_core` reaches its registers 466.0 ps after the port at the slow corner (cap 380) with 62.9 ps of skew (cap 60), in run 09. SRAM clock buffers and a slew aim of 50 ps took 40.7 ps and 20.5 ps off the build of the current main. The port reaches the root mux about 150 ps late, and the latest registers sit behind a gated branch with a long routed wire (run 09's record). Larger sink clusters and an own trunk from the pin were tried on run 06's placement (run 07's record): the trunk gained 34 ps and spent as much of the crossing budget.
 - Global routing leaves 44 overflowing gcell edges, which the detailed router routes clean. The M2 rails and M7 straps that the static drop needed took that capacity, and the router's margin is small: a trial with 32 more buffers left four markers.
 - The kit's DRC deck finds 3 V0 width markers in its sampled windows at cell pins that the router reached.
 - Electrical: 5 pins over the 320 ps slew limit at the slow corner (scan inputs at the end of long chain wires and one repair buffer), which the flow's own extraction reads under the limit, and 31 scan outputs without a port buffer, because the port buffering passes by outputs that are constant in the functional mode.
