@@ -71,7 +71,7 @@ Every open item stands in `signoff/pending` with its figure. In short:
 
 - Scan: 44,449 scan flops do not fit 32 chains of 1,000 flops (longest 1,448). Every credit-backed buffer is at its measured loop, and the R5 and R7 changes added about 4,400 registers; meeting the limit needs about 12,500 fewer flops, for example buffers moved into SRAM, which the plan's 36 macros do not allow.
 - Clocks: `clk_core` reaches its registers 466.0 ps after the port at the slow corner (cap 380) with 62.9 ps of skew (cap 60), in run 09. SRAM clock buffers and a slew aim of 50 ps took 40.7 ps and 20.5 ps off the build of the current main. The port reaches the root mux about 150 ps late, and the latest registers sit behind a gated branch with a long routed wire (run 09's record). Larger sink clusters and an own trunk from the pin were tried on run 06's placement (run 07's record): the trunk gained 34 ps and spent as much of the crossing budget.
-- Global routing leaves 44 overflowing gcell edges, which the detailed router routes clean. The M2 rails and M7 straps that the static drop needed took that capacity, and the router's margin is small: a trial with 32 more buffers left four markers.
+- Global routing leaves 57 overflowing gcell edges in run 09 (44 in run 08), which the detailed router routes clean. The M2 rails and M7 straps that the static drop needed took that capacity, and the router's margin is small: a trial with 32 more buffers left four markers.
 - The kit's DRC deck finds 3 V0 width markers in its sampled windows at cell pins that the router reached.
 - Electrical: 5 pins over the 320 ps slew limit at the slow corner (scan inputs at the end of long chain wires and one repair buffer), which the flow's own extraction reads under the limit, and 31 scan outputs without a port buffer, because the port buffering passes by outputs that are constant in the functional mode.
 - Static IR drop: 2.38% on VDD and 2.60% on VSS against 2%, at one point each, side B's doorbell macro, whose short M4 supply pins meet few M5 straps; the cells stay under about 1.7%. M8 straps every 10.8 um, M7 straps every 21.6 um and M2 rails took it from 4.33% and 4.98% in run 06. A macro grid with closer M5 straps over the doorbell macros is the next step.
