@@ -18,9 +18,11 @@ set_voltage_domain -name CORE -power $::env(POWER_NET) -ground $::env(GROUND_NET
 # M1 and M2 rails under the rows, M5 and M6 straps over the cells and macros, M7
 # straps every 21.6 um, and M8 and M9 straps that carry the block's supply pins.
 # The M7 straps lift the M6 grid to M8, because a stacked M6 to M8 via left the
-# lower grid cut off, and every other one lies under an M9 strap. With M7 and M8
-# straps 43.2 um apart each M7 strap carried the current of a 43 um square and the
-# static drop reached 5% of the supply. Wider M6 straps in place of the added M7
+# lower grid cut off, and each lies under an M9 strap. With M7 and M8 straps
+# 43.2 um apart each M7 strap carried the current of a 43 um square and the static
+# drop reached 5% of the supply. M9 straps 43.2 um apart left the drop at 2.4%
+# and 2.6% beside a doorbell macro, with the M8 straps carrying the current along
+# up to 21.6 um to the next M9 strap. Wider M6 straps in place of the added M7
 # ones left the router shorts on M6 in the crowded middle of the die. The M2 rails
 # halve the drop along the rows at the die edge, where the port buffers draw most.
 # The M5 straps stay narrow for routing (see the routing share in the settings).
@@ -31,7 +33,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6_STRAP_PITCH) -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.6 -pitch $::env(M7_STRAP_PITCH) -offset 10.8
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch $::env(M8_STRAP_PITCH) -offset 10.8 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.8 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(M9_STRAP_PITCH) -offset 10.8 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
