@@ -5,8 +5,12 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 # PORT BUFFERS
 # Every signal port gets its own buffer next to its pin, so the logic behind it
-# sees one known load and the outside one known driver.
+# sees one known load and the outside one known driver. The functional mode holds
+# test_mode at 0, which makes the scan outputs constant, and constant outputs get
+# no buffer, so test_mode is released for this step.
+unset_case_analysis [get_ports test_mode]
 buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports test_mode]
 
 # Later repair replaced some port buffers with pairs of inverters. The port nets
 # are held as they are, so each port keeps its one buffer, which can still be sized.
