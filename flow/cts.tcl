@@ -155,7 +155,7 @@ foreach {pin name} $sram_clocks {
 estimate_parasitics -placement
 read_built_constraints
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)

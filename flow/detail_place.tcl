@@ -34,7 +34,7 @@ puts "port nets held with their buffers: $held"
 # judges their slew in every mode.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 

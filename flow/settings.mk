@@ -81,3 +81,8 @@ FILL_CELLS = FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5
 # placed late on long nets came within 6% of the slew limit.
 ECO_SETUP_MARGIN = 5
 SLEW_MARGIN = 10
+# Sign-off read 367 ps of slew at the far end of a 204 um scan hop that the flow
+# read at 245 ps, with the same extracted wire, so wires that long get repeaters
+# ahead of the tree and timing repair. Repeaters added this way in the ECO left a
+# macro address path 159 ps short.
+MAX_WIRE_LENGTH = 150
