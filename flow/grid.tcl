@@ -26,14 +26,46 @@ set_voltage_domain -name CORE -power $::env(POWER_NET) -ground $::env(GROUND_NET
 # ones left the router shorts on M6 in the crowded middle of the die. The M2 rails
 # halve the drop along the rows at the die edge, where the port buffers draw most.
 # The M5 straps stay narrow for routing (see the routing share in the settings).
+# The M7 and M9 straps are shifted so that an M7 pair runs over each doorbell macro.
+# With the pairs 21.6 um apart, side B's doorbell macro sat midway between two, its
+# current crossed 10 um of M6 strap, and its static drop read 2.2% and 2.3%.
+set block [ord::get_db_block]
+set doorbells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(DOORBELL_MACRO)} {
+        set box [$inst getBBox]
+        lappend doorbells [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+    }
+}
+set pair_middle [expr {0.544 + 1.6 / 2}]
+set m7_offset 10.8
+set best_miss ""
+for {set step 0} {$step < 108} {incr step} {
+    set offset [expr {$step * 0.2}]
+    set miss 0.0
+    foreach center $doorbells {
+        set distance [expr {fmod($center - $offset - $pair_middle, $::env(M7_STRAP_PITCH))}]
+        if {$distance < 0} {
+            set distance [expr {$distance + $::env(M7_STRAP_PITCH)}]
+        }
+        set distance [expr {min($distance, $::env(M7_STRAP_PITCH) - $distance)}]
+        set miss [expr {max($miss, $distance)}]
+    }
+    if {$best_miss eq "" || $miss < $best_miss} {
+        set best_miss $miss
+        set m7_offset $offset
+    }
+}
+puts "M7 and M9 strap offset [format %.1f $m7_offset] um, doorbell macros within [format %.1f $best_miss] um of a pair"
+
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYERS)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(M5_STRAP_PITCH) -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6_STRAP_PITCH) -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.6 -pitch $::env(M7_STRAP_PITCH) -offset 10.8
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.6 -pitch $::env(M7_STRAP_PITCH) -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch $::env(M8_STRAP_PITCH) -offset 10.8 -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(M9_STRAP_PITCH) -offset 10.8 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(M9_STRAP_PITCH) -offset $m7_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -53,7 +85,6 @@ pdngen
 
 # pdngen also makes pins where lower straps meet the die edge. The block's supply
 # pins stay on M8 and M9 alone, where the top connects to them.
-set block [ord::get_db_block]
 foreach supply [list $::env(POWER_NET) $::env(GROUND_NET)] {
     set bterm [$block findBTerm $supply]
     set kept {}
