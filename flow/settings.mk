@@ -31,6 +31,8 @@ M5_STRAP_PITCH = 2.7
 M6_STRAP_PITCH = 5.4
 M7_STRAP_PITCH = 21.6
 M8_STRAP_PITCH = 10.8
+M9_STRAP_PITCH = 21.6
+DOORBELL_MACRO = fakeram7_64x28
 POWER_NET = VDD
 GROUND_NET = VSS
 SUPPLY_PIN_LAYERS = M8 M9
@@ -87,3 +89,8 @@ FILL_CELLS = FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5
 # placed late on long nets came within 6% of the slew limit.
 ECO_SETUP_MARGIN = 5
 SLEW_MARGIN = 10
+# Sign-off read 367 ps of slew at the far end of a 204 um scan hop that the flow
+# read at 245 ps, with the same extracted wire, so wires that long get repeaters
+# ahead of the tree and timing repair. Repeaters added this way in the ECO left a
+# macro address path 159 ps short.
+MAX_WIRE_LENGTH = 150
