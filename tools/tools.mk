@@ -12,6 +12,5 @@ TOOL_VERSIONS = gatesyn --version; laypnr -version
 # Settings of the router's own that the routing stages source after detailed routing.
 ROUTE_HOOKS = tools/route_hooks.tcl
 
-# Options of the tree builder's own: the limit on skew within each tree and the
-# slew aim at the register clock pins.
-TREE_OPTIONS = -max_skew $(CTS_MAX_SKEW) -max_slew $(CTS_MAX_SLEW)
+# Options of the tree builder's own: the limit on skew within each tree.
+TREE_OPTIONS = -max_skew $(CTS_MAX_SKEW)
