@@ -130,54 +130,25 @@ proc driver_location {net} {
     return ""
 }
 
-# The net at the input of the buffer that drives a net.
-proc driver_input {net} {
-    foreach term [$net getITerms] {
-        if {![$term isOutputSignal]} continue
-        foreach input [[$term getInst] getITerms] {
-            if {[$input isInputSignal]} {
-                return [$input getNet]
-            }
-        }
-    }
-    return $net
-}
-
-# SRAM BUFFERS
-# A macro clock pin loads as much as 40 register pins, and leaves that took two or
-# three macros reached 190 ps of slew and made the latest registers. Each macro
-# gets a buffer of its own beside the leaf nearest its pin, fed from the net above
-# that leaf, so the leaf keeps its load. A gated macro stays behind its clock gate.
-set sram_buffer [$db findMaster $::env(CTS_SRAM_BUFFER)]
-set sram_count 0
+# Each SRAM clock pin joins the nearest leaf under its own net, so a gated macro
+# stays behind its clock gate.
 foreach {pin name} $sram_clocks {
     set net [$block findNet $name]
-    lassign [$pin getAvgXY] found x y
-    set feed $net
-    set place [list [expr {int($x)}] [expr {int($y)}]]
+    lassign [[$pin getInst] getLocation] x y
+    set best $net
     set best_distance ""
     foreach leaf [register_leaves $net] {
         set location [driver_location $leaf]
         if {$location eq ""} continue
         set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
         if {$best_distance eq "" || $distance < $best_distance} {
-            set feed [driver_input $leaf]
-            set place $location
+            set best $leaf
             set best_distance $distance
         }
     }
-    incr sram_count
-    set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$sram_count]
-    set output [odb::dbNet_create $block clknet_sram_$sram_count]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $output
-    $pin connect $output
-    $buffer setLocation {*}$place
-    $buffer setPlacementStatus PLACED
-    puts "SRAM clock [[$pin getInst] getName] on [$output getName] from [$feed getName]"
+    $pin connect $best
+    puts "SRAM clock [[$pin getInst] getName] on [$best getName]"
 }
-detailed_placement
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again first.

@@ -55,16 +55,9 @@ SETUP_MARGIN = 0
 # Skew inside each tree: the 40 ps of spread that the crossing budget leaves after
 # the 20 ps between the clocks' mean arrivals.
 CTS_MAX_SKEW = 40
-# Slew aim at the register clock pins. The libraries' own aim of 37.5 ps took 2,380
-# leaves and paths of up to 18 cells; 50 ps takes 2,048 leaves and 19 ps off the
-# latest register, and 60 ps and more spread the registers by 41 to 58 ps before
-# routing.
-CTS_MAX_SLEW = 50
 # SLVT tree buffers, for the 380 ps insertion cap on clk_core.
 CTS_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
-# Drives one SRAM clock pin and the wire to it from the nearest leaf.
-CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
 # Sizes in the root cluster that differ from the RTL's, as pairs of RTL cell and size.
 ROOT_CLUSTER_SIZES = DFFHQNx1_ASAP7_75t_SL DFFHQNx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CLOCK_WIRE_LAYERS = M4 M5
