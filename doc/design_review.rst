@@ -73,12 +73,12 @@ Each row names the testbench run (``+test=NAME``, see the test plan) or the flow
      - A delay matched to the divider on the ``clk_core`` branch gave about 430 ps of insertion against the 380 ps cap.
      - high
      - No added delay on ``clk_core``; the divider flops are clocked ahead of the root buffer.
-     - Clock-tree stage and the insertion report (``make clock-reports``). Not met: 458.9 ps at the slow corner in run 08, listed in the open items. Larger sink clusters and an own trunk from the pin were tried (run 07's record).
+     - Clock-tree stage and the insertion report (``make clock-reports``). Not met: 471.8 ps at the slow corner in run 10 (506.7 ps in run 08), listed in the open items. Larger sink clusters and an own trunk from the pin (run 07's record), SRAM clock buffers and a looser slew aim (runs 09 and 10) were tried.
    * - R13
      - Skew tuned on mean arrival passes a mean test while one crossing pair is 85 ps apart.
      - high
      - Crossing flops in their own sink groups; skew judged per pair at both corners; 20 ps offset and 40 ps spread.
-     - Crossing skew report per pair from the routed database at both corners (``make clock-reports``). Met in run 08: 32.6 ps at worst at the slow corner. The flow does not yet give the crossing flops their own sink groups.
+     - Crossing skew report per pair from the routed database at both corners (``make clock-reports``). Met in run 10: 29.7 ps at worst at the slow corner, 28.8 ps at the fast corner. The crossing flops have no sink groups of their own: the per-pair skew is met without them, so they were not built.
    * - R14
      - A planned early SRAM clock spends two thirds of the skew budget at the slow corner and still fails hold at the fast corner.
      - medium

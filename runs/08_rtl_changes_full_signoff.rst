@@ -53,4 +53,23 @@ The whole run was stopped after 3 hours 50 minutes with its per-port constraint 
 
 The drop fell from 4.33% and 4.98% in run 06 to one point on each rail over 2%, the doorbell macro of side B, whose short M4 supply pins meet few M5 straps; the next worst points (the other doorbell macro and cells beside it) read 1.7 to 1.9%.
 
-The project's own checks on the routed netlist and DEF all pass but the chain length: scan shift through all 32 chains (332 to 1,448 flops), the four-state reset check on RTL, synthesized and routed netlists, the SLVT share, and the floorplan check (open: chains over 1,000 flops). The clock report misses the ``clk_core`` insertion (458.9 ps) and skew (69.6 ps) at the slow corner and meets the divided clocks (409.8 and 415.4 ps) and every crossing pair (25.0 and 32.6 ps at worst). ``make handoff`` wrote every view from this layout. The picture is 08_route.png.
+The project's own checks on the routed netlist and DEF all pass but the chain length: scan shift through all 32 chains (332 to 1,448 flops), the four-state reset check on RTL, synthesized and routed netlists, the SLVT share, and the floorplan check (open: chains over 1,000 flops). ``make handoff`` wrote every view from this layout. The picture is 08_route.png.
+
+The clock figures first given here (``clk_core`` 458.9 ps and 69.6 ps of skew, divided clocks 409.8 and 415.4 ps, crossing pairs 25.0 and 32.6 ps) do not reproduce. The clock report of the rebuilt layout below, whose flow figures are the same, reads ``clk_core`` 506.7 ps with 83.4 ps of skew at the slow corner, ``clk_host`` 442.8 ps and ``clk_mgmt`` 452.6 ps (over its 450 ps cap), and 22.5 and 20.8 ps on the crossing pairs. The insertion figure given first equals run 04's, so those figures most likely came from another report.
+
+Second whole run
+----------------
+
+The layout was rebuilt from a clean folder at commit 2447842 (same flow figures: +2.6 ps, +7.4 ps, 44 edges, 0 markers) and ``make signoff`` ran the whole command on it with four jobs, while other runs shared the machine. When this was written the run had been going for over five hours, and 20 checks had a result::
+
+    PASS  lock, design, size, structure, equiv, coverage, bench, rtl, gatesim, placement, lvs,
+          grid, mutants, crossings, parasitics, corners, power
+    PASS  slack        36 of 36 items passed
+    OPEN  drc          3 of 4 items passed
+            fail rule/V0.M1.AUX.3: 3 of 'V0 must exactly be the same width as M1 ...' at (221.59, 122.98),
+            (127.38, 103.55), (78.92, 50.36)
+    OPEN  electrical   8 of 13 items passed
+            fail slew/func/SS: 5 pins over; worst u_ingress_rx.r_data[130]$_DFF_P_/SI 0.3939 ns (at most 0.32)
+            fail slew/func/TT: 1 pins over; worst u_ingress_rx.r_data[130]$_DFF_P_/SI 0.3375 ns (at most 0.32)
+
+The constraint audit of the shift mode had run for over two hours and that of the functional mode had not started, so ir, routing, macros, goals, sdc, constrained, exceptions and clocks had no result from it. The misses are those of the first run. The layout changes of run 10 answer the slew, port buffer and drop misses.

@@ -1,0 +1,64 @@
+Run 10: M9 straps, M7 pairs over the doorbell macros, scan output buffers and repeaters on long wires
+=====================================================================================================
+
+Run 10 keeps the RTL of run 08 and changes the flow against the misses of run 08's sign-off: static drop at side B's doorbell macro, 31 scan outputs without a port buffer, and 5 to 7 pins over the slew limit. Its layout is that of commit 0ae64bf, which equals the flow files of the README's commit. Run 09's clock-tree changes were then tried on this layout and taken back. Five builds ran at eight threads:
+
+- A: M9 straps every 21.6 um in place of 43.2 um, and ``test_mode`` released while the ports are buffered (commits 516b858 and b340542).
+- B: A, with repair_design given a 150 um wire length limit at placement, after the tree, at global route and in the ECO. The ECO's repeaters left a macro address path 159 ps short (``max_length117288`` on ``u_tracker.g_bank[1]``'s ``addr_in[5]``), so the stage stopped.
+- C: A, with the wire length limit at placement and after the tree only, and the M7 and M9 straps shifted so that an M7 pair runs over each doorbell macro (commits ea6061b and 0ae64bf). This is run 10.
+- D: C with both changes of run 09 (SRAM clock buffers and a slew aim of 50 ps).
+- E: C with the SRAM clock buffers alone.
+
+Causes
+------
+
+- Static drop. With A, the drop at side B's doorbell macro fell from 2.38% and 2.60% to 2.18% and 2.35%. The macro's 48 M4 to M5 vias on each rail were not the limit. The macro sat midway between two M7 pairs (x 183.6 and 205.2 um), so its current and that of the cells around it crossed up to 10 um of the 0.288 um M6 strap, which has about 1.3 ohm per um. The grid script now picks the M7 and M9 offset (16.8 um) that puts a pair within 3.7 um of each doorbell macro's centre.
+- Port buffers. The functional mode holds ``test_mode`` at 0, which makes the scan outputs constant, and the port buffering passes by constant outputs. Released for that step, all 32 scan outputs and ``test_mode`` got their buffer (2,826 held port nets against 2,793).
+- Slew. Sign-off read 366.8 ps at ``u_ingress_rx.r_data[130]/SI`` where the flow read 245 ps, on a scan hop of 204 um driven by a BUFx3, with the same extracted wire (45.4 against 42.5 fF and 5.04 against 5.09 kohm). The two delay calculators differ on such long RC wires, so wires over 150 um now get repeaters before the tree and timing repair.
+- Clocks. The clock report of run 08's layout, rebuilt byte for byte, reads 506.7 ps and 83.4 ps of skew for ``clk_core`` (see run 08's record). In C the tree reaches the registers 35 ps earlier. With run 09's changes on this placement the tree builder put more buffers on the trunk: D met the ``clk_core`` skew but left all three clocks later, and E gained nothing over C.
+
+Figures
+-------
+
+======================== ============== ============== ============== ============== ==============
+figure                   run 08         A              C (run 10)     D              E
+======================== ============== ============== ============== ============== ==============
+setup WNS slow (flow)    +2.6 ps        +6.6 ps        +3.6 ps        +7.1 ps        +4.9 ps
+hold WNS fast (flow)     +7.4 ps        +7.0 ps        +7.3 ps        +1.8 ps        +7.3 ps
+global route overflow    44 edges       53 edges       6 edges        10 edges       67 edges
+router DRC               0              0              0              0              0
+``clk_core`` slow        506.7 / 83.4   510.8 / 79.8   471.8 / 64.1   499.0 / 54.5   476.6 / 66.9
+``clk_host`` slow        442.8 / 18.6   465.7 / 33.4   436.4 / 29.9   476.9 / 39.3   427.7 / 23.2
+``clk_mgmt`` slow        452.6 / 19.9   458.7 / 16.0   438.2 / 13.8   477.5 / 21.4   439.6 / 14.6
+``clk_core`` fast        --             341.6 / 60.9   325.1 / 58.2   335.2 / 46.7   329.9 / 61.5
+crossing slow, worst     22.5 / 20.8    27.5 / 21.3    29.7 / 21.1    44.9 / 30.5    19.5 / 20.7
+======================== ============== ============== ============== ============== ==============
+
+Clock rows give insertion and skew in ps from the project's clock report. Crossing rows give ``clk_host`` and then ``clk_mgmt`` against ``clk_core``. Build C's fast corner reads 293.0 and 296.6 ps for the divided clocks and 28.8 and 19.1 ps on the crossing pairs; 42,314 paths between clocks, none failing and none under a multicycle exception.
+
+::
+
+    M7 and M9 strap offset 16.8 um, doorbell macros within 3.7 um of a pair
+    port nets held with their buffers: 2826
+    final: setup WNS 3.6 ps, TNS at the slow corner 0.0 ps, hold WNS 7.3 ps, overflow 6, router violations 0
+
+Sign-off
+--------
+
+Power, IR and electrical ran on build A (``signoff run ... --only power,ir,electrical``)::
+
+    PASS  power        4 of 4 items passed
+    FAIL  electrical   11 of 14 items passed
+            fail pending/port_buffers: nothing fails under the pending row ntb_engine:electrical:port_buffers: remove the row
+            fail slew/func/SS: 7 pins over; worst u_ingress_rx.r_data[130]$_DFF_P_/SI 0.3668 ns (at most 0.32), load_slew89571/A 0.3494 ns (at most 0.32)
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 2.1836 % (at most 2), 15.3 mV at u_ingress_xlate.g_side[1].u_doorbell.u_macro (194.602, 247.392)
+            fail drop/VSS: 2.3459 % (at most 2), 16.4 mV at u_ingress_xlate.g_side[1].u_doorbell.u_macro (194.602, 247.008)
+
+So the port buffer row went from the pending list. The same checks with drc on build C were still running when this record was written. A clean build of C from an empty folder gave the same final DEF, byte for byte, and ``make handoff`` wrote every view from it. The floorplan and scan settings check passes on C's placement but for the chain length.
+
+Open
+----
+
+- ``clk_core`` misses its insertion cap by 92 ps and its skew by 4 ps at the slow corner, and its skew by nothing at the fast corner (58.2 ps).
+- The whole sign-off command ran on run 08's layout, not on this one (see run 08's record); this layout had the checks above only.
