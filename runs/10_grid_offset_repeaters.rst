@@ -55,7 +55,7 @@ Power, IR and electrical ran on build A (``signoff run ... --only power,ir,elect
             fail drop/VDD: 2.1836 % (at most 2), 15.3 mV at u_ingress_xlate.g_side[1].u_doorbell.u_macro (194.602, 247.392)
             fail drop/VSS: 2.3459 % (at most 2), 16.4 mV at u_ingress_xlate.g_side[1].u_doorbell.u_macro (194.602, 247.008)
 
-So the port buffer row went from the pending list. The same checks with drc on build C were still running when this record was written. A clean build of C from an empty folder gave the same final DEF, byte for byte, and ``make handoff`` wrote every view from it. The floorplan and scan settings check passes on C's placement but for the chain length.
+So the port buffer row went from the pending list. The same checks with drc on build C were still running when this record was written. A clean build of C from an empty folder gave the same final DEF, byte for byte, and ``make handoff`` wrote every view from it. The floorplan and scan settings check passes on C's placement and routed DEF but for the chain length (31 items). On C's routed netlist the scan shift simulation passes through all 32 chains, the four-state reset check passes (40 outputs known in every sampled cycle, resets together and staggered), and SLVT is 11.0% of the cells at 64.7% utilization.
 
 Open
 ----

@@ -13,7 +13,7 @@ The layout figures come from run 10, whose flow files (commit `0ae64bf`) are tho
 | target | limit | measured | source |
 |---|---|---|---|
 | cells (synthesized) | 160,000 ceiling (80,000 planned) | 134,024 (44,453 registers) | run 08 |
-| outline and utilization | 1.5:1, 62% planned | 252.4 x 378.0 um, 62.1% planned, 65% routed | run 10 |
+| outline and utilization | 1.5:1, 62% planned | 252.4 x 378.0 um, 62.1% planned, 64.7% routed | run 10 |
 | setup after routing, flow's extraction | not negative | +3.6 ps (`clk_core`) | run 10 |
 | hold after routing, fast corner, flow's extraction | not negative | +7.3 ps | run 10 |
 | setup and hold, sign-off, both modes and all corners | not negative | met (36 of 36 items) | run 08 sign-off; not yet run on run 10 |
@@ -27,9 +27,9 @@ The layout figures come from run 10, whose flow files (commit `0ae64bf`) are tho
 | skew within each clock | 60 ps | `clk_core` 64.1 ps slow (open), 58.2 ps fast; divided 29.9 ps at most | run 10 clock report |
 | skew over every crossing pair | 60 ps | 29.7 ps at most (slow), 28.8 ps at fast | run 10 clock report |
 | paths between clocks | listed, multicycles marked | 42,314 paths, none failing, none under a multicycle | run 10 clock report |
-| SLVT share | at most 32% of cells | 10.5% of the routed netlist | run 08 |
-| scan chains | 32, at most 1,000 flops each | 32 chains of 332 to 1,448 flops (open); all shift on the routed netlist | run 08 |
-| four-state reset check | no control output unknown | pass on RTL, synthesized and routed netlists | run 08 |
+| SLVT share | at most 32% of cells | 11.0% of the routed netlist | run 10 |
+| scan chains | 32, at most 1,000 flops each | 32 chains of 332 to 1,448 flops (open); all shift on the routed netlist | run 10 |
+| four-state reset check | no control output unknown | pass on RTL and synthesized netlists (run 08) and on the routed netlist (run 10) | runs 08 and 10 |
 | egress and ingress throughput | 358 Gb/s each | 358.5 and 358.5 Gb/s, saturating and one-DW reads | bench |
 | egress latency | at most 9 core cycles | 8 | bench |
 | write-only host, 600 ns flush latency | 358 Gb/s | 358.5 Gb/s | bench |
