@@ -55,10 +55,27 @@ Power, IR and electrical ran on build A (``signoff run ... --only power,ir,elect
             fail drop/VDD: 2.1836 % (at most 2), 15.3 mV at u_ingress_xlate.g_side[1].u_doorbell.u_macro (194.602, 247.392)
             fail drop/VSS: 2.3459 % (at most 2), 16.4 mV at u_ingress_xlate.g_side[1].u_doorbell.u_macro (194.602, 247.008)
 
-So the port buffer row went from the pending list. The same checks with drc on build C were still running when this record was written. A clean build of C from an empty folder gave the same final DEF, byte for byte, and ``make handoff`` wrote every view from it. The floorplan and scan settings check passes on C's placement and routed DEF but for the chain length (31 items). On C's routed netlist the scan shift simulation passes through all 32 chains, the four-state reset check passes (40 outputs known in every sampled cycle, resets together and staggered), and SLVT is 11.0% of the cells at 64.7% utilization.
+The same checks with drc ran on build C, the layout of run 10, with the pending list of run 08::
+
+    PASS  power        4 of 4 items passed
+    OPEN  drc          3 of 4 items passed
+            fail rule/V0.M1.AUX.3: 3 of 'V0 must exactly be the same width as M1 ...' at (107.47, 78.44),
+            (133.64, 83.83), (228.94, 121.36)
+    FAIL  electrical   9 of 14 items passed
+            fail pending/port_buffers: nothing fails under the pending row ntb_engine:electrical:port_buffers: remove the row
+            fail slew/func/SS: 7 pins over; worst u_ingress_rx.r_data[130]$_DFF_P_/SI 0.392 ns (at most 0.32),
+            u_host_a.u_h2c.payload_store_n[5][52]$_DFFE_PP_/SI 0.3856 ns (at most 0.32)
+            fail slew/func/TT: 2 pins over; worst u_host_a.u_h2c.payload_store_n[5][52]$_DFFE_PP_/SI 0.3371 ns
+    FAIL  ir           2 of 3 items passed
+            fail pending/drop/*: nothing fails under the pending row ntb_engine:ir:drop/*: remove the row
+            drop/VDD: 1.82 % (at most 2), 12.7 mV at u_ingress_xlate.g_side[0].u_doorbell.u_macro
+            drop/VSS: 1.974 % (at most 2), 13.8 mV at u_ingress_xlate.g_side[1].u_doorbell.u_macro
+
+The static drop now meets 2% on both rails, and every port has its buffer, so both rows went from the pending list. The repeaters on long wires did not cure the slew misses: the worst scan input still reads 392 ps, so the cause lies in how the two delay calculations treat these scan hops rather than in wire length alone, and it is still open. A clean build of C from an empty folder gave the same final DEF, byte for byte, and ``make handoff`` wrote every view from it. The floorplan and scan settings check passes on C's placement and routed DEF but for the chain length (31 items). On C's routed netlist the scan shift simulation passes through all 32 chains, the four-state reset check passes (40 outputs known in every sampled cycle, resets together and staggered), and SLVT is 11.0% of the cells at 64.7% utilization.
 
 Open
 ----
 
 - ``clk_core`` misses its insertion cap by 92 ps and its skew by 4 ps at the slow corner, and its skew by nothing at the fast corner (58.2 ps).
+- Slew at 7 scan inputs (392 ps at worst against 320) and 3 V0 markers.
 - The whole sign-off command ran on run 08's layout, not on this one (see run 08's record); this layout had the checks above only.
