@@ -17,13 +17,15 @@ SDC_FILE := constraints/ntb_engine_func.sdc
 SHIFT_SDC := constraints/ntb_engine_shift.sdc
 ODB_PYTHON := openroad -python -exit
 PICTURE_TOOL := openroad -exit -no_splash
+# The timer that sign-off's delay calculation matches, for the slew list.
+STA := openroad -exit -no_splash -threads $(THREADS)
 # Narrower pictures leave the standard cells out, as each must span a few pixels.
 PICTURE_WIDTH ?= 1600
 
 export PLATFORM_DIR DESIGN_TOP MACROS THREADS SDC_FILE SHIFT_SDC SITE PNR_HOOKS ROUTE_HOOKS
 export M5_STRAP_PITCH M6_STRAP_PITCH M7_STRAP_PITCH M8_STRAP_PITCH M9_STRAP_PITCH DOORBELL_MACRO M7_TRACK_KEEP M7_TRACK_OF TAP_DISTANCE TAP_CELL MACRO_ROW_HALO POWER_NET GROUND_NET SUPPLY_PIN_LAYERS
 export SIGNAL_LAYERS CLOCK_LAYERS PLACE_DENSITY PLACE_SEED SETUP_MARGIN DONT_USE
-export ECO_SETUP_MARGIN SLEW_MARGIN MAX_WIRE_LENGTH TREE_OPTIONS ROUTING_ADJUSTMENT ROUTING_ADJUSTMENT_M6 FILL_CELLS CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER ROOT_CLUSTER_SIZES CLOCK_WIRE_LAYERS HOLD_MARGIN
+export ECO_SETUP_MARGIN SLEW_MARGIN SLEW_LIMIT ECO_SLEW_BUFFER MAX_WIRE_LENGTH TREE_OPTIONS ROUTING_ADJUSTMENT ROUTING_ADJUSTMENT_M6 FILL_CELLS CTS_MAX_SKEW CTS_BUFFERS CTS_ROOT_BUFFER ROOT_CLUSTER_SIZES CLOCK_WIRE_LAYERS HOLD_MARGIN
 
 SETTINGS := flow/settings.mk tools/tools.mk Makefile
 ODB_SCRIPTS := flow/odb_io.py flow/cells.py
@@ -149,12 +151,20 @@ route: $(BUILD)/5_2_route.def
 # Repairs what the routed timing still misses, and keeps the routed database as
 # it is when nothing misses.
 $(BUILD)/eco.stamp: $(BUILD)/5_2_route.def FORCE
-	@$(STAMP) $@ $< $(SDC_FILE) $(SHIFT_SDC) flow/eco.tcl $(ROUTE_SCRIPTS) signoff/pending $(SETTINGS) "=$(PNR)"
+	@$(STAMP) $@ $< $(SDC_FILE) $(SHIFT_SDC) flow/eco.tcl flow/slew_pins.tcl $(ROUTE_SCRIPTS) signoff/pending \
+	    $(SETTINGS) "=$(PNR)" "=$(STA)"
 
+# The timer's slew list on the routed wires goes into the ECO, and is taken again
+# on its result.
 $(BUILD)/5_3_eco.def: $(BUILD)/eco.stamp
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)/eco
+	STAGE_DIR=$(BUILD) SLEW_DEF=$(BUILD)/5_2_route.def SLEW_SPEF=$(BUILD)/5_2_route.spef \
+	    SLEW_PINS=$(REPORT_DIR)/eco/slew_pins_route.txt $(STA) flow/slew_pins.tcl 2>&1 | tee $(LOG_DIR)/5_3_slew_route.log
 	STAGE_DIR=$(BUILD) STAGE_INPUT=$(BUILD)/5_2_route.odb REPORT_DIR=$(REPORT_DIR)/eco \
-	    ROUTE_DRC=$(REPORT_DIR)/route/drc.rpt $(PNR) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+	    ROUTE_DRC=$(REPORT_DIR)/route/drc.rpt SLEW_PINS=$(REPORT_DIR)/eco/slew_pins_route.txt \
+	    $(PNR) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
+	STAGE_DIR=$(BUILD) SLEW_DEF=$(BUILD)/5_3_eco.def SLEW_SPEF=$(BUILD)/5_3_eco.spef \
+	    SLEW_PINS=$(REPORT_DIR)/eco/slew_pins_eco.txt $(STA) flow/slew_pins.tcl 2>&1 | tee $(LOG_DIR)/5_3_slew_eco.log
 	python3 flow/router_drc.py --drc $(REPORT_DIR)/eco/drc.rpt --pending signoff/pending \
 	    --design $(DESIGN_TOP) --figures $(REPORT_DIR)/eco/figures.txt | tee $(REPORT_DIR)/eco/drc_summary.rpt
 	python3 flow/stage_summary.py --stage "ECO" --figures $(REPORT_DIR)/eco/figures.txt --pending signoff/pending \

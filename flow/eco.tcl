@@ -42,10 +42,97 @@ remove_fillers
 set states_before [instance_states $block]
 set pins_before [net_pins $block]
 
+# SLEW AT THE FAR END OF LONG WIRES
+# The pins that the sign-off timer reads within the slew margin on the routed
+# wires (flow/slew_pins.tcl, SLEW_PINS) and that this tool's delay calculation
+# reads lower. The listed loads of one net share a buffer half way from the
+# driver to their mean place; a listed driver gets a buffer beside it that takes
+# all its loads. Returns the number of buffers.
+proc pin_place {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    return [list $x $y]
+}
+
+proc net_driver_place {net} {
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+            return [pin_place $term]
+        }
+    }
+    foreach term [$net getBTerms] {
+        set box [$term getBBox]
+        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    error "net [$net getName] on the slew list has no driver"
+}
+
+proc buffer_slew_pins {block list_file buffer} {
+    set loads {}
+    set drivers {}
+    set handle [open $list_file]
+    foreach line [split [read $handle] "\n"] {
+        set fields [split [string trim $line] " "]
+        if {[llength $fields] == 0 || [lindex $fields 0] eq ""} continue
+        if {[llength $fields] != 5} {
+            error "slew list line not understood: $line"
+        }
+        lassign $fields kind inst_name term_name
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            error "slew list names instance $inst_name, which the database lacks"
+        }
+        set iterm [$inst findITerm $term_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "slew list names pin $inst_name/$term_name, which has no net"
+        }
+        set net_name [[$iterm getNet] getName]
+        if {$kind eq "input"} {
+            dict lappend loads $net_name [list $iterm $inst_name/$term_name]
+        } else {
+            dict set drivers $net_name $inst_name/$term_name
+        }
+    }
+    close $handle
+    set dbu [$block getDbUnitsPerMicron]
+    set added 0
+    dict for {net_name driver} $drivers {
+        set net [get_nets -of_objects [get_pins $driver]]
+        lassign [net_driver_place [$block findNet $net_name]] x y
+        insert_buffer -buffer_cell $buffer -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name eco_slew -net_name eco_slew
+        incr added
+    }
+    dict for {net_name members} $loads {
+        if {[dict exists $drivers $net_name]} continue
+        lassign [net_driver_place [$block findNet $net_name]] x0 y0
+        set sx 0.0
+        set sy 0.0
+        foreach member $members {
+            lassign [pin_place [lindex $member 0]] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set count [llength $members]
+        set x [expr {($x0 + $sx / $count) / 2.0 / $dbu}]
+        set y [expr {($y0 + $sy / $count) / 2.0 / $dbu}]
+        set pins [lmap member $members {get_pins [lindex $member 1]}]
+        insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
+            -buffer_name eco_slew -net_name eco_slew
+        incr added
+    }
+    return $added
+}
+
 # INCREMENTAL REPAIR
-# Slew first, with its margin and scan_en released as at placement, then setup
-# and hold on the extracted wires.
+# Slew first: the listed pins, then the tool's own repair with its margin and
+# scan_en released as at placement; then setup and hold on the extracted wires.
 global_route -start_incremental
+puts "ECO: [buffer_slew_pins $block $::env(SLEW_PINS) $::env(ECO_SLEW_BUFFER)] buffers ahead of pins on the slew list"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]

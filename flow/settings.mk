@@ -87,3 +87,10 @@ SLEW_MARGIN = 10
 # ahead of the tree and timing repair. Repeaters added this way in the ECO left a
 # macro address path 159 ps short.
 MAX_WIRE_LENGTH = 150
+# That scan hop and the other slew misses of run 10 lie on long, thin wires whose
+# far end the place-and-route tool's delay calculation reads far lower than the
+# sign-off timer (253 against 393 ps with the same extraction). The ECO takes the
+# timer's list of pins within SLEW_MARGIN of the slow library's limit and puts a
+# buffer ahead of each.
+SLEW_LIMIT = 320
+ECO_SLEW_BUFFER = BUFx4f_ASAP7_75t_R
