@@ -2,34 +2,34 @@
 
 `ntb_engine` is the non-transparent bridge failover engine of a dual-host PCIe Gen5 switch. It joins host A (west), host B (east), the crossbar's 256-bit fabric port (south) and the management event ring (north). It translates TLPs through segmented lookup tables, logs the active host's posted writes until a flush read proves they have landed, and on failover swaps table images, retargets doorbells and replays the logged writes ahead of the standby host's traffic. It is one flat ASAP7 block with 36 SRAM macros, closed at 714 ps (`clk_core`, 1.4 GHz) with on-block divide-by-2 (`clk_host`) and divide-by-4 (`clk_mgmt`) clocks.
 
-![routed layout, run 10](runs/10_route.png)
+![routed layout, run 11](runs/11_route.png)
 
 **Status: not signed off.** The design goes from RTL to a routed, filled layout, its GDS and the hand-off views at full size, and the sign-off command has run on it in both modes. Every testbench run passes, on RTL and on both netlists, with 98.2% of lines and 96.0% of branches covered. Its misses stand in `signoff/pending` and below. The RTL was frozen at commit `4bba350`, and changed after the freeze for design review findings R5 and R7, as the specification's RTL freeze section records.
 
 ## Targets and results
 
-The layout figures come from run 10, whose flow files (commit `0ae64bf`) are those of this README's commit. The sign-off command ran on run 10's layout only in part; power, IR, electrical and DRC ran on it, and the rows marked run 08 come from the second whole sign-off run of run 08's layout (commit `2447842`). Records are in `runs/`.
+The layout figures come from run 11, whose flow files (commit `f1bdb3f`) are those of this README's commit. Run 11 changed only the ECO stage of run 10, and the sign-off command ran on its layout in part (electrical and slack); the rows marked run 10 sign-off come from the whole sign-off run of run 10's layout (commit `46ba455`). Records are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | cells (synthesized) | 160,000 ceiling (80,000 planned) | 134,024 (44,453 registers) | run 08 |
-| outline and utilization | 1.5:1, 62% planned | 252.4 x 378.0 um, 62.1% planned, 64.7% routed | run 10 |
-| setup after routing, flow's extraction | not negative | +3.6 ps (`clk_core`) | run 10 |
-| hold after routing, fast corner, flow's extraction | not negative | +7.3 ps | run 10 |
-| setup and hold, sign-off, both modes and all corners | not negative | met (36 of 36 items) | run 08 sign-off; not yet run on run 10 |
-| global route overflow | none | 6 gcell edges (open; 44 in run 08) | run 10 |
-| router DRC | none | 0 | run 10 |
+| outline and utilization | 1.5:1, 62% planned | 252.4 x 378.0 um, 62.1% planned, 64.7% routed | run 11 |
+| setup after routing, flow's extraction | not negative | +4.6 ps (`clk_core`) | run 11 |
+| hold after routing, fast corner, flow's extraction | not negative | +7.3 ps | run 11 |
+| setup and hold, sign-off, both modes and all corners | not negative | met (36 of 36 items; setup +4.2 ps, hold +7.0 ps) | run 11 sign-off checks; run 10 sign-off |
+| global route overflow | none | 6 gcell edges (open; 44 in run 08) | run 11 |
+| router DRC | none | 0 | run 11 |
 | kit DRC deck | no rule beyond a stock block's | 3 V0 width markers in the sampled windows (open) | run 10 sign-off checks |
 | LVS, equivalence, RTL match, structure, crossings, placement, grid, power | pass | pass | run 08 sign-off |
-| slew and port buffers | Liberty's and the SDC's limits; a buffer at each switching port | every port buffered; 7 pins over 320 ps at the slow corner and 2 at the typical one (open) | run 10 sign-off checks |
+| slew and port buffers | Liberty's and the SDC's limits; a buffer at each switching port | met: worst slew 283.2 ps at the slow corner, every port buffered (7 pins over 320 ps in run 10) | run 11 sign-off checks |
 | static IR drop | 2% per rail | 1.82% VDD, 1.97% VSS, at the doorbell macros (2.38% and 2.60% in run 08) | run 10 sign-off checks |
-| insertion delay, slow corner | `clk_core` 380 ps, divided 450 ps | 471.8 ps (open), 436.4 and 438.2 ps | run 10 clock report |
-| skew within each clock | 60 ps | `clk_core` 64.1 ps slow (open), 58.2 ps fast; divided 29.9 ps at most | run 10 clock report |
-| skew over every crossing pair | 60 ps | 29.7 ps at most (slow), 28.8 ps at fast | run 10 clock report |
-| paths between clocks | listed, multicycles marked | 42,314 paths, none failing, none under a multicycle | run 10 clock report |
-| SLVT share | at most 32% of cells | 11.0% of the routed netlist | run 10 |
-| scan chains | 32, at most 1,000 flops each | 32 chains of 332 to 1,448 flops (open); all shift on the routed netlist | run 10 |
-| four-state reset check | no control output unknown | pass on RTL and synthesized netlists (run 08) and on the routed netlist (run 10) | runs 08 and 10 |
+| insertion delay, slow corner | `clk_core` 380 ps, divided 450 ps | 471.1 ps (open), 435.9 and 437.6 ps | run 11 clock report |
+| skew within each clock | 60 ps | `clk_core` 64.0 ps slow (open), 58.2 ps fast; divided 30.0 ps at most | run 11 clock report |
+| skew over every crossing pair | 60 ps | 29.7 ps at most (slow), 28.7 ps at fast | run 11 clock report |
+| paths between clocks | listed, multicycles marked | 42,314 paths, none failing, none under a multicycle | run 11 clock report |
+| SLVT share | at most 32% of cells | 11.0% of the routed netlist | run 11 |
+| scan chains | 32, at most 1,000 flops each | 32 chains of 332 to 1,448 flops (open); all shift on the routed netlist | run 11 |
+| four-state reset check | no control output unknown | pass on RTL and synthesized netlists (run 08) and on the routed netlist (run 11) | runs 08 and 11 |
 | egress and ingress throughput | 358 Gb/s each | 358.5 and 358.5 Gb/s, saturating and one-DW reads | bench |
 | egress latency | at most 9 core cycles | 8 | bench |
 | write-only host, 600 ns flush latency | 358 Gb/s | 358.5 Gb/s | bench |
@@ -70,10 +70,9 @@ Required tools: the installed `signoff` command (the project's sign-off; only SI
 Every open item stands in `signoff/pending` with its figure. In short:
 
 - Scan: 44,449 scan flops do not fit 32 chains of 1,000 flops (longest 1,448). Every credit-backed buffer is at its measured loop, and the R5 and R7 changes added about 4,400 registers; meeting the limit needs about 12,500 fewer flops, for example buffers moved into SRAM, which the plan's 36 macros do not allow.
-- Clocks: `clk_core` reaches its registers 471.8 ps after the port at the slow corner (cap 380) with 64.1 ps of skew (cap 60), in run 10; the divided clocks and every crossing pair meet their limits. The port reaches the root mux about 150 ps late. Larger sink clusters and an own trunk from the pin (run 07's record), SRAM clock buffers and a slew aim of 50 ps (runs 09 and 10) were tried: on run 10's placement the slew aim met the `clk_core` skew but made all three trees later, and the buffers alone gained nothing.
-- Global routing leaves 6 overflowing gcell edges in run 10 (44 in run 08), which the detailed router routes clean. The router's margin is small: a trial of run 08's RTL with 32 more buffers left four markers.
+- Clocks: `clk_core` reaches its registers 471.1 ps after the port at the slow corner (cap 380) with 64.0 ps of skew (cap 60), in run 11; the divided clocks and every crossing pair meet their limits. The port reaches the root mux about 150 ps late. Larger sink clusters and an own trunk from the pin (run 07's record), SRAM clock buffers and a slew aim of 50 ps (runs 09 and 10) were tried: on run 10's placement the slew aim met the `clk_core` skew but made all three trees later, and the buffers alone gained nothing.
+- Global routing leaves 6 overflowing gcell edges in runs 10 and 11 (44 in run 08), which the detailed router routes clean. The router's margin is small: a trial of run 08's RTL with 32 more buffers left four markers.
 - The kit's DRC deck finds 3 V0 width markers in its sampled windows at cell pins that the router reached (run 10, as in run 08).
-- Electrical: 7 pins over the 320 ps slew limit at the slow corner and 2 at the typical one (run 10), all scan inputs at the ends of long scan hops, which the flow's delay calculation reads far lower with the same extracted wire. Repeaters on wires over 150 um did not cure them. Every port now has its buffer.
 - The sign-off command's per-port constraint audit (sdc, constrained, exceptions and clocks) takes hours for each mode on this design. In the second whole run of run 08's layout the audit of the shift mode had run for over two hours, and that of the functional mode had not started, when this was written. These checks stay pending with a 'tool:' reason. The early run, which groups bus bits, passes sdc, constrained and exceptions in both modes on the placed design in CI, and the project's clock report stands in for clocks.
 - Mutants: every survivor of the draw has a check but two, which the test plan argues are equivalent at the ports (the capture step held at 1 for the replay start, and one bit of the bubble wait counter). The window-size survivor ends as a time-out of the configuration run rather than as a failed check, because that run waits for completions after its errors.
-- Weaknesses found and not yet covered: the testbench's traffic does not vary with the seed, so every run replays one sequence; two failures seen only after the R5 and R7 changes were merged were testbench faults against the failover steps and were fixed in the testbench, and one of those fixes relaxes the host-side checks for up to 20 cycles after a FAILOVER message; the one-DW read rate and the host posted credits have no margin (13 credits and a read queue of 10 are the smallest that reach 358 Gb/s); engine flush reads now use tags up to 539, so the crossbar and the answering engines must carry 10-bit tags; during a failover capture host B's completions can wait behind a held completion for the length of the walk, which no test measures; the bench checks completions to the fabric against the host's data, never against the read's address; the rule that a host write longer than its length is dropped and counted is the testbench's reading, which the interface does not state; the receive-store fill test depends on the engine's credit timing; the M7 supply straps take some of the M7 tracks that the top owns (67 of 1,314 in run 08, 5.0% of their length); routing again the nets of a marker that the router leaves cleared one marker in run 07 but turned shorts into opens in a trial of run 08's RTL.
+- Weaknesses found and not yet covered: the testbench's traffic does not vary with the seed, so every run replays one sequence; two failures seen only after the R5 and R7 changes were merged were testbench faults against the failover steps and were fixed in the testbench, and one of those fixes relaxes the host-side checks for up to 20 cycles after a FAILOVER message; the one-DW read rate and the host posted credits have no margin (13 credits and a read queue of 10 are the smallest that reach 358 Gb/s); engine flush reads now use tags up to 539, so the crossbar and the answering engines must carry 10-bit tags; during a failover capture host B's completions can wait behind a held completion for the length of the walk, which no test measures; the bench checks completions to the fabric against the host's data, never against the read's address; the rule that a host write longer than its length is dropped and counted is the testbench's reading, which the interface does not state; the receive-store fill test depends on the engine's credit timing; the place-and-route tool reads slew on long, thin wires lower than the sign-off timer, and only the ECO's slew list (OpenROAD's timer at the slow corner, 10% margin) makes up for it, so a stage before the ECO can leave such a pin unseen; the M7 supply straps take some of the M7 tracks that the top owns (67 of 1,314 in run 08, 5.0% of their length); routing again the nets of a marker that the router leaves cleared one marker in run 07 but turned shorts into opens in a trial of run 08's RTL.
