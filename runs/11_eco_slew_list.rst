@@ -47,7 +47,11 @@ Sign-off
     PASS  slack        36 of 36 items passed
     figures: period_ns=0.714 setup_slack_ns=0.004163 hold_slack_ns=0.007024
 
-The worst slew is now 283.2 ps at the slow corner (``u_ingress_rx.r_data[85]/SI``) and 231.6 ps at the typical one, so the slew row went from the pending list. DRC_RESULT
+The worst slew is now 283.2 ps at the slow corner (``u_ingress_rx.r_data[85]/SI``) and 231.6 ps at the typical one, so the slew row went from the pending list. ``--only drc`` on the same layout found the same 3 V0.M1.AUX.3 markers as in run 10, at the same places::
+
+    OPEN  drc          3 of 4 items passed
+            fail rule/V0.M1.AUX.3: 3 of 'V0 must exactly be the same width as M1 along the direction
+            perpendicular to the M1 length' at (107.47, 78.44), (133.64, 83.83), (228.94, 121.36)
 
 The equivalence of the routed netlist with the RTL passes (55 s), and on the routed netlist the scan shift simulation passes through all 32 chains (332 to 1,448 flops), the four-state reset check passes (40 outputs known in every sampled cycle, resets together and staggered) and SLVT is 11.0% of the cells at 64.7% utilization. The picture is 11_route.png.
 
