@@ -44,7 +44,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs the sign-off command's lock, design, testbench, mutant and coverage checks on the RTL; each of the project's own checks on its bad case; the flow at full size from synthesis to the routed, repaired layout and its GDS (about 15 minutes on eight threads), where the ECO stage fails on negative slack and the routing stages on router violations that `signoff/pending` does not name; the floorplan and scan settings check and the sign-off command's early checks on the placed design; and the equivalence of the routed netlist with the RTL. CI took 31 minutes on this machine at commit `0bf34a4`, with the mutant and coverage checks, while other runs shared the machine (24 to 31 minutes without them, commits `183d3db` to `4123a6c`).
+It runs the sign-off command's lock, design, testbench, mutant and coverage checks on the RTL; each of the project's own checks on its bad case; the flow at full size from synthesis to the routed, repaired layout and its GDS (about 15 minutes on eight threads, 25 with other runs beside it), where the ECO stage buffers the pins that OpenROAD's timer reads within 10% of the slew limit and fails on negative slack and the routing stages on router violations that `signoff/pending` does not name; the floorplan and scan settings check and the sign-off command's early checks on the placed design; and the equivalence of the routed netlist with the RTL. `.ci/run` took 49 minutes on this machine at commit `bb7fc12`, from a clean clone with an empty HOME, while a whole sign-off run shared the machine (31 minutes at commit `0bf34a4`).
 
 `make signoff` builds the flow and the hand-off views and runs the whole sign-off command on the result (up to 36 GB; its per-port constraint audit takes over two hours for each mode at this size, see below), then the project's own checks on the routed design: `make clock-reports` (insertion, skew, crossing pairs and the paths between clocks, one corner per session), `make check-floorplan-routed`, and the scan shift simulation, four-state reset check and SLVT share on the routed netlist. `make handoff` writes the views for the switch top into `build/flow/handoff` (see Hand-off in the specification). Single stages run with `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`, into `build/flow/` (or `BUILD=`); each stage reruns only when the content of its inputs changes. `make model` runs the two Murphi protocol models (outside CI; needs Debian's rumur).
 
