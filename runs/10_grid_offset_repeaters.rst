@@ -73,6 +73,29 @@ The same checks with drc ran on build C, the layout of run 10, with the pending 
 
 The static drop now meets 2% on both rails, and every port has its buffer, so both rows went from the pending list. The repeaters on long wires did not cure the slew misses: the worst scan input still reads 392 ps, so the cause lies in how the two delay calculations treat these scan hops rather than in wire length alone, and it is still open. A clean build of C from an empty folder gave the same final DEF, byte for byte, and ``make handoff`` wrote every view from it. The floorplan and scan settings check passes on C's placement and routed DEF but for the chain length (31 items). On C's routed netlist the scan shift simulation passes through all 32 chains, the four-state reset check passes (40 outputs known in every sampled cycle, resets together and staggered), and SLVT is 11.0% of the cells at 64.7% utilization.
 
+Whole sign-off run
+------------------
+
+On a new machine, run 10's layout was built again from an empty folder at commit 46ba455 (eight threads), which gave its flow figures again (setup +3.6 ps, hold +7.3 ps, overflow 6, no router violation), and ``signoff run signoff/ntb_engine.toml -j 4`` ran on it in full, both modes, from 23:39. Results as they came (seconds from the start)::
+
+    PASS  lock, size, design, structure, equiv (281 s), placement, coverage, rtl, bench (1244 s)
+    PASS  gatesim      22 of 22 items passed, 1963 s
+    PASS  crossings    3 of 3 items passed, 2253 s
+    PASS  lvs          7 of 7 items passed, 3294 s
+    PASS  grid         7 of 7 items passed, 4565 s
+    PASS  mutants      2 of 2 items passed, 4618 s
+    OPEN  drc          3 of 4 items passed, 5221 s
+            fail rule/V0.M1.AUX.3: 3 at (107.47, 78.44), (133.64, 83.83), (228.94, 121.36)
+    OPEN  electrical   9 of 13 items passed, 5947 s
+            fail slew/func/SS: 7 pins over; worst u_ingress_rx.r_data[130]$_DFF_P_/SI 0.392 ns (at most 0.32)
+            fail slew/func/TT: 2 pins over; worst u_host_a.u_h2c.payload_store_n[5][52]$_DFFE_PP_/SI 0.3371 ns
+            (the same in shift mode)
+    PASS  parasitics   3 of 3 items passed, 5951 s
+    PASS  slack        36 of 36 items passed, 5964 s
+    PASS  corners      11 of 11 items passed, 5966 s
+
+The per-port constraint audit then ran one mode after the other at the slow corner, in two passes over the 2,851 ports each: the shift mode from 01:18 to 03:32 (about 34 to 63 ports a minute), then the functional mode, whose first pass had covered 907 ports at 04:00. Power, IR, macros, routing, goals and the audit's checks (sdc, constrained, exceptions, clocks) had no result yet when this was written.
+
 Open
 ----
 

@@ -16,7 +16,7 @@ The ECO stage first lists, with OpenROAD's timer at the slow corner on the route
 Figures
 -------
 
-The build started from run 10's routed database (the stages before the ECO are unchanged and give the same files) and ran the ECO and final stages with eight threads. A build of commit 129c6cd from an empty folder, eight threads, gave the same final DEF, byte for byte.
+The build started from run 10's routed database (the stages before the ECO are unchanged and give the same files) and ran the ECO and final stages with eight threads. A build of commit 129c6cd from an empty folder, eight threads, gave the same final DEF, byte for byte. ``make handoff`` wrote every view from that build.
 
 ========================== ============== ==============
 figure                     run 10         run 11

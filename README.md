@@ -20,7 +20,7 @@ The layout figures come from run 11, whose flow files (commit `f1bdb3f`) are tho
 | global route overflow | none | 6 gcell edges (open; 44 in run 08) | run 11 |
 | router DRC | none | 0 | run 11 |
 | kit DRC deck | no rule beyond a stock block's | 3 V0 width markers in the sampled windows (open) | run 11 sign-off checks; run 10 sign-off |
-| LVS, equivalence, RTL match, structure, crossings, placement, grid, power | pass | pass | run 08 sign-off |
+| LVS, equivalence, RTL match, structure, crossings, placement, grid, parasitics, corners | pass | pass | run 10 sign-off |
 | slew and port buffers | Liberty's and the SDC's limits; a buffer at each switching port | met: worst slew 283.2 ps at the slow corner, every port buffered (7 pins over 320 ps in run 10) | run 11 sign-off checks |
 | static IR drop | 2% per rail | 1.82% VDD, 1.97% VSS, at the doorbell macros (2.38% and 2.60% in run 08) | run 10 sign-off checks |
 | insertion delay, slow corner | `clk_core` 380 ps, divided 450 ps | 471.1 ps (open), 435.9 and 437.6 ps | run 11 clock report |
@@ -33,10 +33,10 @@ The layout figures come from run 11, whose flow files (commit `f1bdb3f`) are tho
 | egress and ingress throughput | 358 Gb/s each | 358.5 and 358.5 Gb/s, saturating and one-DW reads | bench |
 | egress latency | at most 9 core cycles | 8 | bench |
 | write-only host, 600 ns flush latency | 358 Gb/s | 358.5 Gb/s | bench |
-| gate-level simulation | every run, both netlists | pass | run 08 sign-off |
+| gate-level simulation | every run, both netlists | pass (22 of 22) | run 10 sign-off |
 | coverage | 90% of lines and branches | 98.2% of lines, 96.0% of branches | commit `c65ba0e`, bench, mutant and coverage checks |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20; the two left are argued equivalent in the test plan | commit `c65ba0e`, bench, mutant and coverage checks |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC from one build | all written by `make handoff` | run 08 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC from one build | all written by `make handoff` | run 11, build from an empty folder |
 
 ## Using it
 
