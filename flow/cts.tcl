@@ -132,7 +132,6 @@ proc driver_location {net} {
 
 # Each SRAM clock pin joins the nearest leaf under its own net, so a gated macro
 # stays behind its clock gate.
-set sram_leaves {}
 foreach {pin name} $sram_clocks {
     set net [$block findNet $name]
     lassign [[$pin getInst] getLocation] x y
@@ -149,24 +148,6 @@ foreach {pin name} $sram_clocks {
     }
     $pin connect $best
     puts "SRAM clock [[$pin getInst] getName] on [$best getName]"
-    dict incr sram_leaves [$best getName]
-}
-
-# A leaf that takes SRAM clock pins (25 fF each, as much as 40 register pins)
-# drove up to 145 ps of slew at the typical corner with the tree builder's size
-# (run 10's sign-off: 428 register clock pins over 60 ps, all on 15 such leaves),
-# so it gets the strongest tree buffer.
-foreach {name count} $sram_leaves {
-    set net [$block findNet $name]
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            set inst [$term getInst]
-            if {[regexp {^BUF} [[$inst getMaster] getName]]} {
-                $inst swapMaster [$db findMaster $::env(CTS_SRAM_LEAF_BUFFER)]
-                puts "SRAM leaf [$inst getName] with $count macros: $::env(CTS_SRAM_LEAF_BUFFER)"
-            }
-        }
-    }
 }
 
 # TIMING REPAIR

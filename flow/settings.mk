@@ -58,8 +58,6 @@ CTS_MAX_SKEW = 40
 # SLVT tree buffers, for the 380 ps insertion cap on clk_core.
 CTS_BUFFERS = BUFx24_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
-# Leaves that take SRAM clock pins after the build.
-CTS_SRAM_LEAF_BUFFER = BUFx24_ASAP7_75t_SL
 # Sizes in the root cluster that differ from the RTL's, as pairs of RTL cell and size.
 ROOT_CLUSTER_SIZES = DFFHQNx1_ASAP7_75t_SL DFFHQNx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CLOCK_WIRE_LAYERS = M4 M5
