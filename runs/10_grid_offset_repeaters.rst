@@ -94,7 +94,29 @@ On a new machine, run 10's layout was built again from an empty folder at commit
     PASS  slack        36 of 36 items passed, 5964 s
     PASS  corners      11 of 11 items passed, 5966 s
 
-The per-port constraint audit then ran one mode after the other at the slow corner, in two passes over the 2,851 ports each: the shift mode from 01:18 to 03:32 (about 34 to 63 ports a minute), then the functional mode, whose first pass had covered 907 ports at 04:00. Power, IR, macros, routing, goals and the audit's checks (sdc, constrained, exceptions, clocks) had no result yet when this was written.
+The per-port constraint audit then ran one mode after the other at the slow corner, in two passes over the 2,851 ports each: the shift mode from 01:18 to 03:32, the functional mode from 03:32 to 05:33 (about 34 to 63 ports a minute). It is the first time that the audit finished here::
+
+    PASS  exceptions   3 of 3 items passed, 21208 s
+    PASS  constrained  19 of 19 items passed, 21210 s
+            note: timed by set_max_delay alone, with no port budget: ha_rst_n, hb_rst_n, rst_core_n, rst_mgmt_n
+    OPEN  clocks       12 of 16 items passed, 21211 s
+            fail port_skew/func/SS/clk_core: 0.045417 ns (at most 0.0357), u_merge.fab_tx_data[228]$_DFF_P_/CLK
+            at 0.446, mean 0.4006; 12 of 534 port registers over
+            fail slew/func/TT: 145.51 ps (at most 60), g_egress[1].u_egress.g_rid[1].u_rid.u_arbiter.wait_count[4]
+            $_DFFE_PP_/CLK; 427 of 44453 pins over
+            fail port_skew/func/TT/clk_core: 0.035828 ns (at most 0.0357); 2 of 534 port registers over
+            fail slew/shift/TT: 145.51 ps (at most 60); 427 of 44449 pins over
+    PASS  sdc          21 of 21 items passed, 21214 s
+    PASS  macros       19 of 19 items passed, 21214 s
+
+So sdc, constrained and exceptions pass in both modes, and their 'tool:' rows went from the pending list. The clocks check, whose row had waited for the audit, has two real misses, now pending with their figures. On run 11's layout, whose trees are those of run 10, OpenROAD's timer at the typical corner puts all 428 register clock pins over 60 ps on 15 tree leaves (BUFx6f) that took one to three SRAM clock pins after the tree was built: 66 to 70 ps behind one macro, 104 ps behind two and 137 to 138 ps behind three. The port registers over their bound are fabric output registers at the south edge.
+
+After the audit::
+
+    PASS  power        4 of 4 items passed, 22435 s
+    PASS  ir           2 of 2 items passed, 23258 s    1.82% on VDD, 1.97% on VSS
+
+Routing, goals, faults, levels and the record had not reported when this was written (06:20, 6 h 40 min into the run).
 
 Open
 ----

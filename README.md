@@ -8,7 +8,7 @@
 
 ## Targets and results
 
-The layout figures come from run 11, whose flow files (commit `f1bdb3f`) are those of this README's commit. Run 11 changed only the ECO stage of run 10, and the sign-off command ran on its layout in part (electrical and slack); the rows marked run 10 sign-off come from the whole sign-off run of run 10's layout (commit `46ba455`). Records are in `runs/`.
+The layout figures come from run 11, whose flow files (commit `f1bdb3f`) are those of this README's commit. Run 11 changed only the ECO stage of run 10, and the sign-off command ran on its layout in part (electrical and slack); the rows marked run 10 sign-off come from the whole sign-off run of run 10's layout (commit `46ba455`), the first whole run here whose per-port constraint audit finished in both modes. Run 12, a clock-tree trial, was taken back. Records are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -22,10 +22,12 @@ The layout figures come from run 11, whose flow files (commit `f1bdb3f`) are tho
 | kit DRC deck | no rule beyond a stock block's | 3 V0 width markers in the sampled windows (open) | run 11 sign-off checks; run 10 sign-off |
 | LVS, equivalence, RTL match, structure, crossings, placement, grid, parasitics, corners | pass | pass | run 10 sign-off |
 | slew and port buffers | Liberty's and the SDC's limits; a buffer at each switching port | met: worst slew 283.2 ps at the slow corner, every port buffered (7 pins over 320 ps in run 10) | run 11 sign-off checks |
-| static IR drop | 2% per rail | 1.82% VDD, 1.97% VSS, at the doorbell macros (2.38% and 2.60% in run 08) | run 10 sign-off checks |
+| power and static IR drop | 2% per rail | power passes; 1.82% VDD, 1.97% VSS, at the doorbell macros (2.38% and 2.60% in run 08) | run 10 sign-off |
 | insertion delay, slow corner | `clk_core` 380 ps, divided 450 ps | 471.1 ps (open), 435.9 and 437.6 ps | run 11 clock report |
 | skew within each clock | 60 ps | `clk_core` 64.0 ps slow (open), 58.2 ps fast; divided 30.0 ps at most | run 11 clock report |
 | skew over every crossing pair | 60 ps | 29.7 ps at most (slow), 28.7 ps at fast | run 11 clock report |
+| sign-off clock checks | clock-pin slew 60 ps at typical; port registers within 5% of the period of the mean arrival | 145.5 ps, 427 pins over (open); 45.4 ps against 35.7, 12 of 534 over (open) | run 10 sign-off |
+| constraints: sdc, constrained, exceptions | pass in both modes | pass (21, 19 and 3 items) | run 10 sign-off |
 | paths between clocks | listed, multicycles marked | 42,314 paths, none failing, none under a multicycle | run 11 clock report |
 | SLVT share | at most 32% of cells | 11.0% of the routed netlist | run 11 |
 | scan chains | 32, at most 1,000 flops each | 32 chains of 332 to 1,448 flops (open); all shift on the routed netlist | run 11 |
@@ -70,9 +72,9 @@ Required tools: the installed `signoff` command (the project's sign-off; only SI
 Every open item stands in `signoff/pending` with its figure. In short:
 
 - Scan: 44,449 scan flops do not fit 32 chains of 1,000 flops (longest 1,448). Every credit-backed buffer is at its measured loop, and the R5 and R7 changes added about 4,400 registers; meeting the limit needs about 12,500 fewer flops, for example buffers moved into SRAM, which the plan's 36 macros do not allow.
-- Clocks: `clk_core` reaches its registers 471.1 ps after the port at the slow corner (cap 380) with 64.0 ps of skew (cap 60), in run 11; the divided clocks and every crossing pair meet their limits. The port reaches the root mux about 150 ps late. Larger sink clusters and an own trunk from the pin (run 07's record), SRAM clock buffers and a slew aim of 50 ps (runs 09 and 10) were tried: on run 10's placement the slew aim met the `clk_core` skew but made all three trees later, and the buffers alone gained nothing.
+- Clocks: `clk_core` reaches its registers 471.1 ps after the port at the slow corner (cap 380) with 64.0 ps of skew (cap 60), in run 11; the divided clocks and every crossing pair meet their limits. The port reaches the root mux about 150 ps late. Larger sink clusters and an own trunk from the pin (run 07's record), SRAM clock buffers and a slew aim of 50 ps (runs 09 and 10) were tried: on run 10's placement the slew aim met the `clk_core` skew but made all three trees later, and the buffers alone gained nothing. A BUFx24 on each leaf that takes SRAM clock pins (run 12) cut the register clock pins over 60 ps of slew at the typical corner from 428 to 13 but put the fast-corner skew at 61.4 ps, and was taken back.
 - Global routing leaves 6 overflowing gcell edges in runs 10 and 11 (44 in run 08), which the detailed router routes clean. The router's margin is small: a trial of run 08's RTL with 32 more buffers left four markers.
 - The kit's DRC deck finds 3 V0 width markers in its sampled windows at cell pins that the router reached (runs 10 and 11, as in run 08).
-- The sign-off command's per-port constraint audit (sdc, constrained, exceptions and clocks) takes hours for each mode on this design. In the second whole run of run 08's layout the audit of the shift mode had run for over two hours, and that of the functional mode had not started, when this was written. These checks stay pending with a 'tool:' reason. The early run, which groups bus bits, passes sdc, constrained and exceptions in both modes on the placed design in CI, and the project's clock report stands in for clocks.
+- Sign-off clock checks (run 10's whole sign-off run): the clock pins of 427 registers see up to 145.5 ps of slew at the typical corner against 60 ps, all on the 15 tree leaves that take SRAM clock pins after the tree is built, and 12 of the 534 fabric port registers arrive up to 45.4 ps from the mean clock arrival against 35.7 ps (5% of the period). The per-port constraint audit behind sdc, constrained, exceptions and clocks took 4 hours 15 minutes for the two modes, and sdc, constrained and exceptions pass in both.
 - Mutants: every survivor of the draw has a check but two, which the test plan argues are equivalent at the ports (the capture step held at 1 for the replay start, and one bit of the bubble wait counter). The window-size survivor ends as a time-out of the configuration run rather than as a failed check, because that run waits for completions after its errors.
 - Weaknesses found and not yet covered: the testbench's traffic does not vary with the seed, so every run replays one sequence; two failures seen only after the R5 and R7 changes were merged were testbench faults against the failover steps and were fixed in the testbench, and one of those fixes relaxes the host-side checks for up to 20 cycles after a FAILOVER message; the one-DW read rate and the host posted credits have no margin (13 credits and a read queue of 10 are the smallest that reach 358 Gb/s); engine flush reads now use tags up to 539, so the crossbar and the answering engines must carry 10-bit tags; during a failover capture host B's completions can wait behind a held completion for the length of the walk, which no test measures; the bench checks completions to the fabric against the host's data, never against the read's address; the rule that a host write longer than its length is dropped and counted is the testbench's reading, which the interface does not state; the receive-store fill test depends on the engine's credit timing; the place-and-route tool reads slew on long, thin wires lower than the sign-off timer, and only the ECO's slew list (OpenROAD's timer at the slow corner, 10% margin) makes up for it, so a stage before the ECO can leave such a pin unseen; the M7 supply straps take some of the M7 tracks that the top owns (67 of 1,314 in run 08, 5.0% of their length); routing again the nets of a marker that the router leaves cleared one marker in run 07 but turned shorts into opens in a trial of run 08's RTL.
