@@ -116,7 +116,20 @@ After the audit::
     PASS  power        4 of 4 items passed, 22435 s
     PASS  ir           2 of 2 items passed, 23258 s    1.82% on VDD, 1.97% on VSS
 
-Routing, goals, faults, levels and the record had not reported when this was written (06:20, 6 h 40 min into the run).
+The run ended at 06:21, 6 hours 42 minutes after it started::
+
+    PASS  routing      6 of 6 items passed, 24107 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    ERROR record       0 of 1 items passed
+            error run: runs/signoff.csv has no row for ntb_engine: run once with --record, and commit it
+    figures: bench_egress_latency_cycles=8 bench_egress_gbps=358.5 bench_ingress_gbps=358.5 synth_cells=1.3399e+05
+    die_area_um2=95406 cell_area_um2=30618 wire_length_um=2.1052e+06 power_mw=232.62 period_ns=0.714
+    setup_slack_ns=0.004132 hold_slack_ns=0.007024 timed_endpoints=1.8765e+05 exceptions=10 ...
+    SIGNOFF FAIL ntb_engine (not signed off): 25 passed; failed: record; open: drc, clocks, electrical
+
+Every check ran in both modes. 25 passed; drc (3 V0 markers), electrical (run 10's slew pins, cleared in run 11) and clocks (clock-pin slew and port skew) are open on the pending list; the record check failed because the project has no recorded figures yet (runs/signoff.csv), which only a whole run with ``--record`` writes. The verdict is therefore FAIL, and a whole run with ``--record`` on the layout of the README's commit is the next step.
 
 Open
 ----

@@ -4,7 +4,7 @@
 
 ![routed layout, run 11](runs/11_route.png)
 
-**Status: not signed off.** The design goes from RTL to a routed, filled layout, its GDS and the hand-off views at full size, and the sign-off command has run on it in both modes. Every testbench run passes, on RTL and on both netlists, with 98.2% of lines and 96.0% of branches covered. Its misses stand in `signoff/pending` and below. The RTL was frozen at commit `4bba350`, and changed after the freeze for design review findings R5 and R7, as the specification's RTL freeze section records.
+**Status: not signed off.** The design goes from RTL to a routed, filled layout, its GDS and the hand-off views at full size, and the sign-off command has run on it in full, in both modes (run 10's layout: SIGNOFF FAIL, 25 checks passed, drc, electrical and clocks open, and the record check failed for want of recorded figures). Every testbench run passes, on RTL and on both netlists, with 98.2% of lines and 96.0% of branches covered. Its misses stand in `signoff/pending` and below. The RTL was frozen at commit `4bba350`, and changed after the freeze for design review findings R5 and R7, as the specification's RTL freeze section records.
 
 ## Targets and results
 
@@ -48,7 +48,7 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, testbench, mutant and coverage checks on the RTL; each of the project's own checks on its bad case; the flow at full size from synthesis to the routed, repaired layout and its GDS (about 15 minutes on eight threads, 25 with other runs beside it), where the ECO stage buffers the pins that OpenROAD's timer reads within 10% of the slew limit and fails on negative slack and the routing stages on router violations that `signoff/pending` does not name; the floorplan and scan settings check and the sign-off command's early checks on the placed design; and the equivalence of the routed netlist with the RTL. `.ci/run` took 49 minutes on this machine at commit `bb7fc12`, from a clean clone with an empty HOME, while a whole sign-off run shared the machine (31 minutes at commit `0bf34a4`).
 
-`make signoff` builds the flow and the hand-off views and runs the whole sign-off command on the result (up to 36 GB; its per-port constraint audit takes over two hours for each mode at this size, see below), then the project's own checks on the routed design: `make clock-reports` (insertion, skew, crossing pairs and the paths between clocks, one corner per session), `make check-floorplan-routed`, and the scan shift simulation, four-state reset check and SLVT share on the routed netlist. `make handoff` writes the views for the switch top into `build/flow/handoff` (see Hand-off in the specification). Single stages run with `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`, into `build/flow/` (or `BUILD=`); each stage reruns only when the content of its inputs changes. `make model` runs the two Murphi protocol models (outside CI; needs Debian's rumur).
+`make signoff` builds the flow and the hand-off views and runs the whole sign-off command on the result (up to 36 GB; 6 hours 42 minutes for run 10's layout, of which the per-port constraint audit took about two hours for each mode), then the project's own checks on the routed design: `make clock-reports` (insertion, skew, crossing pairs and the paths between clocks, one corner per session), `make check-floorplan-routed`, and the scan shift simulation, four-state reset check and SLVT share on the routed netlist. `make handoff` writes the views for the switch top into `build/flow/handoff` (see Hand-off in the specification). Single stages run with `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`, into `build/flow/` (or `BUILD=`); each stage reruns only when the content of its inputs changes. `make model` runs the two Murphi protocol models (outside CI; needs Debian's rumur).
 
 Required tools: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts), OpenROAD, KLayout, Verilator, Python 3, and the ASAP7 kit of OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, place-and-route, simulation and equivalence tools, their versions and which of them runs each stage are listed in `tools/README.rst`, and only `tools/` names them.
 
