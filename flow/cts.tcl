@@ -121,34 +121,67 @@ proc register_leaves {net} {
     return $leaves
 }
 
-proc driver_location {net} {
+# The buffer that drives a net, and the net at its input.
+proc net_driver {net} {
     foreach term [$net getITerms] {
         if {[$term isOutputSignal]} {
-            return [[$term getInst] getLocation]
+            return [$term getInst]
         }
     }
     return ""
 }
 
-# Each SRAM clock pin joins the nearest leaf under its own net, so a gated macro
-# stays behind its clock gate.
+proc driver_input {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isInputSignal]} {
+            return [$term getNet]
+        }
+    }
+    return "NULL"
+}
+
+# SRAM LEAVES
+# A macro clock pin loads 25 fF, as much as 40 register pins. Joined to a leaf, it
+# slowed that leaf's registers to over 60 ps of clock slew at the typical corner and
+# made them the latest of clk_core. Each macro gets a copy of the leaf nearest its
+# clock pin: the same cell, beside the leaf's driver and fed from the same net, so
+# the macro arrives with that leaf's registers and the leaf keeps the load that the
+# tree was balanced for. A gated macro stays behind its clock gate.
+set sram_count 0
 foreach {pin name} $sram_clocks {
     set net [$block findNet $name]
-    lassign [[$pin getInst] getLocation] x y
-    set best $net
+    lassign [$pin getAvgXY] found x y
+    set leaf_driver ""
     set best_distance ""
     foreach leaf [register_leaves $net] {
-        set location [driver_location $leaf]
-        if {$location eq ""} continue
-        set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+        set driver [net_driver $leaf]
+        if {$driver eq "" || [driver_input $driver] eq "NULL"} continue
+        lassign [$driver getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
         if {$best_distance eq "" || $distance < $best_distance} {
-            set best $leaf
+            set leaf_driver $driver
             set best_distance $distance
         }
     }
-    $pin connect $best
-    puts "SRAM clock [[$pin getInst] getName] on [$best getName]"
+    if {$leaf_driver eq ""} {
+        $pin connect $net
+        puts "SRAM clock [[$pin getInst] getName] on [$net getName]"
+        continue
+    }
+    incr sram_count
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_sram_$sram_count]
+    set output [odb::dbNet_create $block clknet_sram_$sram_count]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect [driver_input $leaf_driver]
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    $buffer setLocation {*}[$leaf_driver getLocation]
+    $buffer setPlacementStatus PLACED
+    puts "SRAM clock [[$pin getInst] getName] on [$buffer getName] ([[$leaf_driver getMaster] getName]),\
+ a copy of [$leaf_driver getName] [expr {$best_distance / 1000.0}] um away"
 }
+puts "SRAM leaf copies: $sram_count"
+detailed_placement
 
 # TIMING REPAIR
 # Port budgets follow the built tree, so the constraints are read again first.
