@@ -137,7 +137,9 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+# Hold repair keeps the setup margin too: without it, the padding of a macro
+# address input took a path from 19 ps of setup slack to none (run 13).
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Scan shift joins as a second mode for its hold misses alone. With the functional
 # margin over both modes, repair padded thousands of scan paths that sign-off
@@ -146,7 +148,7 @@ add_shift_scene $stage_dir/5_3_eco_input.spef
 set shift_misses [llength [find_timing_paths -path_delay min -scenes shift_fast -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max 0]]
 puts "ECO: $shift_misses hold misses in scan shift before repair"
-repair_timing -hold -hold_margin 0
+repair_timing -hold -hold_margin 0 -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_placement
 
 # Wires of every net whose pins, cells or places changed are taken up, so the
