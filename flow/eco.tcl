@@ -128,6 +128,45 @@ proc buffer_slew_pins {block list_file buffer} {
     return $added
 }
 
+# HOLD PADDING ON LATE PATHS
+# The tree stage pads hold on estimated wires and clocks, and on the routed wires
+# some of that padding is more than hold needs: in run 13 the fabric input paths
+# kept 40 ps of hold slack behind five hold buffers each and missed setup by 5 ps.
+# On each path within the setup margin, a hold buffer goes while the hold slack
+# through it, less its own early delay, keeps twice the hold margin. The hold
+# repairs after this put back whatever either mode still needs.
+proc trim_hold_padding {setup_margin hold_margin} {
+    set removed 0
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                          -slack_max $setup_margin] {
+        set buffers {}
+        foreach pin [[$path_end path] pins] {
+            set inst [$pin instance]
+            if {$inst eq "NULL"} continue
+            set name [get_full_name $inst]
+            if {[string match hold* $name] && [string match BUF* [get_property $inst ref_name]]
+                && [get_property [$pin liberty_port] direction] eq "output"} {
+                lappend buffers $name
+            }
+        }
+        foreach name $buffers {
+            if {[get_cells -quiet $name] eq ""} continue
+            set output [get_pins $name/Y]
+            set delay 0.0
+            foreach edge [get_timing_edges -of_objects [get_cells $name]] {
+                foreach property {delay_min_rise delay_min_fall} {
+                    set delay [expr {max($delay, [get_property $edge $property])}]
+                }
+            }
+            if {[get_property $output slack_min] - $delay >= 2 * $hold_margin} {
+                remove_buffers [list $name]
+                incr removed
+            }
+        }
+    }
+    return $removed
+}
+
 # INCREMENTAL REPAIR
 # Slew first: the listed pins, then the tool's own repair with its margin and
 # scan_en released as at placement; then setup and hold on the extracted wires.
@@ -136,6 +175,7 @@ puts "ECO: [buffer_slew_pins $block $::env(SLEW_PINS) $::env(ECO_SLEW_BUFFER)] b
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
+puts "ECO: [trim_hold_padding $::env(ECO_SETUP_MARGIN) $::env(HOLD_MARGIN)] hold buffers taken off paths within the setup margin"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 # Hold repair keeps the setup margin too: without it, the padding of a macro
 # address input took a path from 19 ps of setup slack to none (run 13).
