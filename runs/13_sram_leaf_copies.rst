@@ -1,0 +1,83 @@
+Run 13: SRAM clock pins on copies of their leaves, and hold padding trimmed in the ECO
+=====================================================================================
+
+Run 13 keeps the RTL, floorplan and placement of run 11 and changes the clock-tree stage and the ECO (commits b405a0c, 257da09 and b1e8389). It answers the two clock misses of run 10's whole sign-off run: register clock pins with up to 145.5 ps of slew at the typical corner against 60 ps, and 12 fabric port registers up to 45.4 ps from the mean clock arrival against 35.7 ps.
+
+Cause
+-----
+
+Both misses sat on the tree leaves that take SRAM clock pins. The tree is built without the macros, and each SRAM clock pin then joined the nearest leaf. A macro clock pin is 25 fF, as much as 40 register pins, so a BUFx6f leaf that took two or three macros drove its registers with up to 145.5 ps of slew at the typical corner and clocked them late. On run 11's layout, OpenROAD's timer at the typical corner put all 428 register pins over 60 ps on 15 such leaves, and the project's clock report put all 12 port registers over the limit on two of them (``clkbuf_leaf_447`` and ``clkbuf_leaf_462``, two and three macros), among them ``u_merge.fab_tx_data[228]``, the worst of sign-off. The same leaves held most of the latest ``clk_core`` registers, and with them the skew.
+
+Changes
+-------
+
+- Clock tree (``flow/cts.tcl``): each SRAM clock pin that leaves its net for the build gets a copy of the leaf buffer nearest its pin, of the same cell, placed at the leaf's driver and fed from the leaf's own input net. The leaf keeps the load that the tree was balanced for, and the macro arrives with that leaf's registers. Run 12 had instead made those leaves stronger (BUFx24), which cleared the slew but moved their registers early and put the fast-corner skew over its limit. Run 09 had given each macro a BUFx12f at the same place; on run 10's placement that gained nothing in insertion and skew and was taken back, and the slew at the typical corner and the port skew had not been measured then. 24 macros got a copy (BUFx6f, or BUFx4f for three of them); the other 12 sit alone behind a clock gate and keep their own subtree.
+- ECO (``flow/eco.tcl``): the first build ended at -0.0 ps of setup, because the ECO's hold repair padded a log macro's address input (``u_log.g_bank[1].u_header.u_macro/addr_in[5]``) from 19 ps of setup slack to none. Both hold repairs of the ECO now keep the setup margin (5 ps). That build then ended at +0.2 ps: the fabric input paths ``u_ingress_rx.r_data[58..63]`` kept about 40 ps of hold slack at the fast corner behind five hold buffers each, put in at the tree stage on estimated wires, and missed setup by up to 5.2 ps after detailed routing. The ECO now takes a hold buffer off each path within the setup margin while the hold slack through the buffer, less its early delay, stays at twice the hold margin (10 ps); the hold repairs that follow put back what either mode needs. It took 12 buffers off, and setup repair then found nothing to do.
+
+Figures
+-------
+
+The trial builds started from run 11's placement, which no change reaches, and ran from the clock tree to the final views with eight threads. A build of commit b1e8389 from an empty folder then ran the whole flow, also with eight threads, and gave the same final DEF byte for byte.
+
+============================ ============== ==============
+figure                       run 11         run 13
+============================ ============== ==============
+setup WNS slow (flow)        +4.6 ps        +5.7 ps
+hold WNS fast (flow)         +7.3 ps        +7.4 ps
+global route overflow        6 edges        50 edges
+router DRC                   0              0
+hold buffers at the tree     12,288         9,763
+instances after the ECO      1,276,786      1,272,999
+standard-cell area           62,059 um2     62,116 um2
+``clk_core`` slow            471.1 / 64.0   460.9 / 51.7
+``clk_host`` slow            435.9 / 30.0   436.3 / 29.9
+``clk_mgmt`` slow            437.6 / 13.8   439.5 / 14.3
+``clk_core`` fast            324.5 / 58.2   318.2 / 50.2
+macros after the earliest    26.5 to 140.6  19.4 to 75.0
+register, slow (ps)
+crossing slow, worst         29.7 / 21.1    23.9 / 18.9
+crossing fast, worst         28.7 / 19.1    25.1 / 18.4
+clock pins over 60 ps, TT    428            0
+port registers over 35.7 ps  12 of 534      0 of 534
+``clk_core``, slow           (45.5 ps)      (19.1 ps)
+============================ ============== ==============
+
+Clock rows give insertion and skew in ps from the project's clock report; crossing rows give ``clk_host`` and then ``clk_mgmt`` against ``clk_core``; 42,314 paths between clocks, none failing and none under a multicycle exception. Instances include fill cells. The clock pins over 60 ps are counted by OpenROAD's timer at the typical corner on the flow's extraction. The port-register row is a one-off reading of the sign-off rule, not sign-off's check: the 534 ``clk_core`` port registers that run 10's sign-off audit listed, with each register's arrival (the mean of early and late) from the clock report against their mean, at the slow corner. On run 11's layout this reading gave 45.5 ps and 12 registers over, where run 10's sign-off gave 45.4 ps and 12, with the same worst register.
+
+``clk_core`` now meets its skew limit at both corners; its insertion delay is still 81 ps over the cap of 380 ps.
+
+Global routing overflows 50 gcell edges against 6, by one or two tracks each, in 29 places along the pin edges of the log macros (x of about 84, 117 and 167 um, y from 155 to 280 um), where run 11 had two of its places. Run 10's trial with a BUFx12f for each macro had 67. The detailed router routes them clean. The cause was not isolated: the copies sit at their leaves' drivers, away from those edges, and the tree stage now puts in 2,500 fewer hold buffers, so the placement that global routing sees differs in many small ways.
+
+Sign-off
+--------
+
+``signoff run signoff/ntb_engine.toml --only bench,size,power,slack,goals,placement,electrical,drc --record`` on the trial build of this layout (the same final DEF as the build from an empty folder), with run 11's pending list::
+
+    PASS  size         2 of 2 items passed, 62 s
+    PASS  bench        15 of 15 items passed, 172 s
+    PASS  placement    4 of 4 items passed, 390 s
+    PASS  power        4 of 4 items passed, 2648 s
+    OPEN  drc          3 of 4 items passed, 3602 s
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction
+            perpendicular to the M1 length' at (21.89, 223.96) in ntb_engine; stock blocks have none
+            note: the deck ran on 198 of the die's 988 windows; --seed draws others
+    PASS  electrical   13 of 13 items passed, 5096 s
+    PASS  slack        36 of 36 items passed, 5102 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row ntb_engine:record: remove the row
+            note: 13 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=30679 power_mw=234.17 period_ns=0.714 setup_slack_ns=0.006832 hold_slack_ns=0.006914
+
+The record row went from the pending list, and ``runs/signoff.csv`` holds these 13 figures.
+
+Sign-off's clocks check was started on this layout and stopped: it waits for the per-port constraint audit, which took about two hours a mode on run 10's layout and would not have ended within this session. Its two open items were read instead with the project's means. OpenROAD's timer at the typical corner, on the final DEF and the flow's extraction, finds no register clock pin over 60 ps (428 on run 11's layout). The clock report's arrivals (the mean of early and late) of the 534 ``clk_core`` port registers that run 10's audit listed lie within 19.1 ps of their mean at the slow corner and 17.9 ps at the fast one; the same reading on run 11's layout gave 45.5 ps and 12 registers over 35.7 ps, where run 10's sign-off gave 45.4 ps and 12, with the same worst register. These readings are one-off probes, not checks of the project, and both items stay in ``signoff/pending`` until sign-off's clocks check passes.
+
+On the routed netlist of the build from an empty folder, the equivalence with the RTL passes (93 s), the scan shift simulation passes through all 32 chains (332 to 1,448 flops), the four-state reset check passes (40 outputs known in every sampled cycle, resets together and staggered), SLVT is 13.6% of the cells (11.0% in run 11) at 64.7% utilization, and the floorplan and scan settings check passes 31 items with the chain length open. ``make handoff`` wrote every view from that build. The picture is 13_route.png.
+
+Open
+----
+
+- ``clk_core`` misses its insertion cap by 81 ps at the slow corner.
+- Global routing leaves 50 overflowing edges, which the detailed router routes clean.
+- The scan chains are still up to 1,448 flops long.

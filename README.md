@@ -2,43 +2,44 @@
 
 `ntb_engine` is the non-transparent bridge failover engine of a dual-host PCIe Gen5 switch. It joins host A (west), host B (east), the crossbar's 256-bit fabric port (south) and the management event ring (north). It translates TLPs through segmented lookup tables, logs the active host's posted writes until a flush read proves they have landed, and on failover swaps table images, retargets doorbells and replays the logged writes ahead of the standby host's traffic. It is one flat ASAP7 block with 36 SRAM macros, closed at 714 ps (`clk_core`, 1.4 GHz) with on-block divide-by-2 (`clk_host`) and divide-by-4 (`clk_mgmt`) clocks.
 
-![routed layout, run 11](runs/11_route.png)
+![routed layout, run 13](runs/13_route.png)
 
-**Status: not signed off.** The design goes from RTL to a routed, filled layout, its GDS and the hand-off views at full size, and the sign-off command has run on it in full, in both modes (run 10's layout: SIGNOFF FAIL, 25 checks passed, drc, electrical and clocks open, and the record check failed for want of recorded figures). Every testbench run passes, on RTL and on both netlists, with 98.2% of lines and 96.0% of branches covered. Its misses stand in `signoff/pending` and below. The RTL was frozen at commit `4bba350`, and changed after the freeze for design review findings R5 and R7, as the specification's RTL freeze section records.
+**Status: not signed off.** The design goes from RTL to a routed, filled layout, its GDS and the hand-off views at full size, and the sign-off command has run on it in full, in both modes (run 10's layout: SIGNOFF FAIL, 25 checks passed, drc, electrical and clocks open, and the record check failed for want of recorded figures). The layout of this commit (run 13) has had the sign-off command's slack, electrical, drc, power, placement, bench, size and goals checks, not the whole run. Every testbench run passes, on RTL and on both netlists, with 98.2% of lines and 96.0% of branches covered. Its misses stand in `signoff/pending` and below. The RTL was frozen at commit `4bba350`, and changed after the freeze for design review findings R5 and R7, as the specification's RTL freeze section records.
 
 ## Targets and results
 
-The layout figures come from run 11, whose flow files (commit `f1bdb3f`) are those of this README's commit. Run 11 changed only the ECO stage of run 10, and the sign-off command ran on its layout in part (electrical and slack); the rows marked run 10 sign-off come from the whole sign-off run of run 10's layout (commit `46ba455`), the first whole run here whose per-port constraint audit finished in both modes. Run 12, a clock-tree trial, was taken back. Records are in `runs/`.
+The layout figures come from run 13, whose flow files (commit `b1e8389`) are those of this README's commit; a build of that commit from an empty folder gave the trial build's final DEF byte for byte. Run 13 changed the clock-tree stage and the ECO of run 11, and the sign-off command ran on its layout in part (rows marked run 13 sign-off checks); the rows marked run 10 sign-off come from the whole sign-off run of run 10's layout (commit `46ba455`), the first whole run here whose per-port constraint audit finished in both modes, and stand for checks that no change since reaches only where the row says so. Run 12, a clock-tree trial, was taken back. Records are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
 | cells (synthesized) | 160,000 ceiling (80,000 planned) | 134,024 (44,453 registers) | run 08 |
-| outline and utilization | 1.5:1, 62% planned | 252.4 x 378.0 um, 62.1% planned, 64.7% routed | run 11 |
-| setup after routing, flow's extraction | not negative | +4.6 ps (`clk_core`) | run 11 |
-| hold after routing, fast corner, flow's extraction | not negative | +7.3 ps | run 11 |
-| setup and hold, sign-off, both modes and all corners | not negative | met (36 of 36 items; setup +4.2 ps, hold +7.0 ps) | run 11 sign-off checks; run 10 sign-off |
-| global route overflow | none | 6 gcell edges (open; 44 in run 08) | run 11 |
-| router DRC | none | 0 | run 11 |
-| kit DRC deck | no rule beyond a stock block's | 3 V0 width markers in the sampled windows (open) | run 11 sign-off checks; run 10 sign-off |
-| LVS, equivalence, RTL match, structure, crossings, placement, grid, parasitics, corners | pass | pass | run 10 sign-off |
-| slew and port buffers | Liberty's and the SDC's limits; a buffer at each switching port | met: worst slew 283.2 ps at the slow corner, every port buffered (7 pins over 320 ps in run 10) | run 11 sign-off checks |
-| power and static IR drop | 2% per rail | power passes; 1.82% VDD, 1.97% VSS, at the doorbell macros (2.38% and 2.60% in run 08) | run 10 sign-off |
-| insertion delay, slow corner | `clk_core` 380 ps, divided 450 ps | 471.1 ps (open), 435.9 and 437.6 ps | run 11 clock report |
-| skew within each clock | 60 ps | `clk_core` 64.0 ps slow (open), 58.2 ps fast; divided 30.0 ps at most | run 11 clock report |
-| skew over every crossing pair | 60 ps | 29.7 ps at most (slow), 28.7 ps at fast | run 11 clock report |
-| sign-off clock checks | clock-pin slew 60 ps at typical; port registers within 5% of the period of the mean arrival | 145.5 ps, 427 pins over (open); 45.4 ps against 35.7, 12 of 534 over (open) | run 10 sign-off |
+| outline and utilization | 1.5:1, 62% planned | 252.4 x 378.0 um, 62.1% planned, 64.7% routed | run 13 |
+| setup after routing, flow's extraction | not negative | +5.7 ps (`clk_core`) | run 13 |
+| hold after routing, fast corner, flow's extraction | not negative | +7.4 ps | run 13 |
+| setup and hold, sign-off, both modes and all corners | not negative | met (36 of 36 items; setup +6.8 ps, hold +6.9 ps) | run 13 sign-off checks |
+| global route overflow | none | 50 gcell edges (open; 6 in runs 10 and 11) | run 13 |
+| router DRC | none | 0 | run 13 |
+| kit DRC deck | no rule beyond a stock block's | 1 V0 width marker in the sampled windows (open; 3 in runs 10 and 11) | run 13 sign-off checks |
+| LVS, equivalence, RTL match, structure, crossings, grid, parasitics, corners | pass | pass; the project's own equivalence of the routed netlist with the RTL passes on run 13 | run 10 sign-off (not run on run 13); run 13 |
+| placement | pass | pass | run 13 sign-off checks |
+| slew and port buffers | Liberty's and the SDC's limits; a buffer at each switching port | met (13 of 13 items; 7 pins over 320 ps in run 10) | run 13 sign-off checks |
+| power and static IR drop | 2% per rail | power passes (234.2 mW, run 13 sign-off checks); 1.82% VDD, 1.97% VSS, at the doorbell macros (run 10 sign-off; not run on run 13) | run 13 sign-off checks; run 10 sign-off |
+| insertion delay, slow corner | `clk_core` 380 ps, divided 450 ps | 460.9 ps (open), 436.3 and 439.5 ps | run 13 clock report |
+| skew within each clock | 60 ps | `clk_core` 51.7 ps slow, 50.2 ps fast; divided 29.9 ps at most | run 13 clock report |
+| skew over every crossing pair | 60 ps | 23.9 ps at most (slow), 25.1 ps at fast | run 13 clock report |
+| sign-off clock checks | clock-pin slew 60 ps at typical; port registers within 5% of the period of the mean arrival | run 10: 145.5 ps, 427 pins over; 45.4 ps against 35.7, 12 of 534 over (both open). Run 13, sign-off's check not run: OpenROAD's timer finds no register clock pin over 60 ps at typical, and the clock report's arrivals put the 534 fabric port registers within 19.1 ps of their mean | run 10 sign-off; run 13 (see its record) |
 | constraints: sdc, constrained, exceptions | pass in both modes | pass (21, 19 and 3 items) | run 10 sign-off |
-| paths between clocks | listed, multicycles marked | 42,314 paths, none failing, none under a multicycle | run 11 clock report |
-| SLVT share | at most 32% of cells | 11.0% of the routed netlist | run 11 |
-| scan chains | 32, at most 1,000 flops each | 32 chains of 332 to 1,448 flops (open); all shift on the routed netlist | run 11 |
-| four-state reset check | no control output unknown | pass on RTL and synthesized netlists (run 08) and on the routed netlist (run 11) | runs 08 and 11 |
+| paths between clocks | listed, multicycles marked | 42,314 paths, none failing, none under a multicycle | run 13 clock report |
+| SLVT share | at most 32% of cells | 13.6% of the routed netlist | run 13 |
+| scan chains | 32, at most 1,000 flops each | 32 chains of 332 to 1,448 flops (open); all shift on the routed netlist | run 13 |
+| four-state reset check | no control output unknown | pass on RTL and synthesized netlists (run 08) and on the routed netlist (run 13) | runs 08 and 13 |
 | egress and ingress throughput | 358 Gb/s each | 358.5 and 358.5 Gb/s, saturating and one-DW reads | bench |
 | egress latency | at most 9 core cycles | 8 | bench |
 | write-only host, 600 ns flush latency | 358 Gb/s | 358.5 Gb/s | bench |
-| gate-level simulation | every run, both netlists | pass (22 of 22) | run 10 sign-off |
+| gate-level simulation | every run, both netlists | pass (22 of 22) | run 10 sign-off (not run on run 13) |
 | coverage | 90% of lines and branches | 98.2% of lines, 96.0% of branches | commit `c65ba0e`, bench, mutant and coverage checks |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20; the two left are argued equivalent in the test plan | commit `c65ba0e`, bench, mutant and coverage checks |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC from one build | all written by `make handoff` | run 11, build from an empty folder |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC from one build | all written by `make handoff` | run 13, build from an empty folder |
 
 ## Using it
 
@@ -72,9 +73,10 @@ Required tools: the installed `signoff` command (the project's sign-off; only SI
 Every open item stands in `signoff/pending` with its figure. In short:
 
 - Scan: 44,449 scan flops do not fit 32 chains of 1,000 flops (longest 1,448). Every credit-backed buffer is at its measured loop, and the R5 and R7 changes added about 4,400 registers; meeting the limit needs about 12,500 fewer flops, for example buffers moved into SRAM, which the plan's 36 macros do not allow.
-- Clocks: `clk_core` reaches its registers 471.1 ps after the port at the slow corner (cap 380) with 64.0 ps of skew (cap 60), in run 11; the divided clocks and every crossing pair meet their limits. The port reaches the root mux about 150 ps late. Larger sink clusters and an own trunk from the pin (run 07's record), SRAM clock buffers and a slew aim of 50 ps (runs 09 and 10) were tried: on run 10's placement the slew aim met the `clk_core` skew but made all three trees later, and the buffers alone gained nothing. A BUFx24 on each leaf that takes SRAM clock pins (run 12) cut the register clock pins over 60 ps of slew at the typical corner from 428 to 13 but put the fast-corner skew at 61.4 ps, and was taken back.
-- Global routing leaves 6 overflowing gcell edges in runs 10 and 11 (44 in run 08), which the detailed router routes clean. The router's margin is small: a trial of run 08's RTL with 32 more buffers left four markers.
-- The kit's DRC deck finds 3 V0 width markers in its sampled windows at cell pins that the router reached (runs 10 and 11, as in run 08).
-- Sign-off clock checks (run 10's whole sign-off run): the clock pins of 427 registers see up to 145.5 ps of slew at the typical corner against 60 ps, all on the 15 tree leaves that take SRAM clock pins after the tree is built, and 12 of the 534 fabric port registers arrive up to 45.4 ps from the mean clock arrival against 35.7 ps (5% of the period). The per-port constraint audit behind sdc, constrained, exceptions and clocks took 4 hours 15 minutes for the two modes, and sdc, constrained and exceptions pass in both.
+- Clocks: `clk_core` reaches its registers 460.9 ps after the port at the slow corner (cap 380) in run 13; its skew (51.7 ps slow, 50.2 ps fast), the divided clocks and every crossing pair meet their limits. The port reaches the root mux about 150 ps late. Larger sink clusters and an own trunk from the pin (run 07's record), SRAM clock buffers and a slew aim of 50 ps (runs 09 and 10) were tried for the insertion delay and did not reach the cap.
+- Global routing leaves 50 overflowing gcell edges in run 13, by one or two tracks each along the pin edges of the log macros (6 in runs 10 and 11), which the detailed router routes clean; the cause of the rise was not isolated. The router's margin is small: a trial of run 08's RTL with 32 more buffers left four markers.
+- The kit's DRC deck finds 1 V0 width marker in its sampled windows of run 13 (3 in runs 10 and 11), at a cell pin that the router reached.
+- Sign-off clock checks: on run 10's layout the clock pins of 427 registers saw up to 145.5 ps of slew at the typical corner against 60 ps, all on the 15 tree leaves that took SRAM clock pins after the tree was built, and 12 of the 534 fabric port registers, on two of those leaves, arrived up to 45.4 ps from the mean clock arrival against 35.7 ps. Run 13 puts each SRAM clock pin on a copy of its leaf; there OpenROAD's timer finds no register clock pin over 60 ps at the typical corner, and the clock report's arrivals put the 534 port registers within 19.1 ps of their mean (45.5 ps by the same reading on run 11's layout). Sign-off's clocks check itself waits for the per-port constraint audit, which took 4 hours 15 minutes for the two modes, and has not run on run 13's layout, so both rows stay in `signoff/pending`.
+- Record: `runs/signoff.csv` holds the figures that the bench, size, placement, power, slack and goals checks wrote on run 13's layout with `--record`; the wire length, which the routing check gives, and the figures that only the constraint audit gives (timed and excepted endpoints, exceptions, maximum delays) are not in it, as no whole run has recorded them.
 - Mutants: every survivor of the draw has a check but two, which the test plan argues are equivalent at the ports (the capture step held at 1 for the replay start, and one bit of the bubble wait counter). The window-size survivor ends as a time-out of the configuration run rather than as a failed check, because that run waits for completions after its errors.
-- Weaknesses found and not yet covered: the testbench's traffic does not vary with the seed, so every run replays one sequence; two failures seen only after the R5 and R7 changes were merged were testbench faults against the failover steps and were fixed in the testbench, and one of those fixes relaxes the host-side checks for up to 20 cycles after a FAILOVER message; the one-DW read rate and the host posted credits have no margin (13 credits and a read queue of 10 are the smallest that reach 358 Gb/s); engine flush reads now use tags up to 539, so the crossbar and the answering engines must carry 10-bit tags; during a failover capture host B's completions can wait behind a held completion for the length of the walk, which no test measures; the bench checks completions to the fabric against the host's data, never against the read's address; the rule that a host write longer than its length is dropped and counted is the testbench's reading, which the interface does not state; the receive-store fill test depends on the engine's credit timing; the place-and-route tool reads slew on long, thin wires lower than the sign-off timer, and only the ECO's slew list (OpenROAD's timer at the slow corner, 10% margin) makes up for it, so a stage before the ECO can leave such a pin unseen; the M7 supply straps take some of the M7 tracks that the top owns (67 of 1,314 in run 08, 5.0% of their length); routing again the nets of a marker that the router leaves cleared one marker in run 07 but turned shorts into opens in a trial of run 08's RTL.
+- Weaknesses found and not yet covered: the testbench's traffic does not vary with the seed, so every run replays one sequence; two failures seen only after the R5 and R7 changes were merged were testbench faults against the failover steps and were fixed in the testbench, and one of those fixes relaxes the host-side checks for up to 20 cycles after a FAILOVER message; the one-DW read rate and the host posted credits have no margin (13 credits and a read queue of 10 are the smallest that reach 358 Gb/s); engine flush reads now use tags up to 539, so the crossbar and the answering engines must carry 10-bit tags; during a failover capture host B's completions can wait behind a held completion for the length of the walk, which no test measures; the bench checks completions to the fabric against the host's data, never against the read's address; the rule that a host write longer than its length is dropped and counted is the testbench's reading, which the interface does not state; the receive-store fill test depends on the engine's credit timing; the place-and-route tool reads slew on long, thin wires lower than the sign-off timer, and only the ECO's slew list (OpenROAD's timer at the slow corner, 10% margin) makes up for it, so a stage before the ECO can leave such a pin unseen; the ECO's trim of hold padding judges each hold buffer by the functional mode's hold slack through it and the buffer's early delay from its timing arcs, and scan-shift hold is repaired only after it; the readings of clock-pin slew and port-register spread on run 13 come from OpenROAD's timer and the clock report, not from sign-off's clocks check; the M7 supply straps take some of the M7 tracks that the top owns (67 of 1,314 in run 08, 5.0% of their length); routing again the nets of a marker that the router leaves cleared one marker in run 07 but turned shorts into opens in a trial of run 08's RTL.
