@@ -69,7 +69,7 @@ Sign-off
             note: 13 figures were written to runs/signoff.csv, not compared
     figures: ... cell_area_um2=30679 power_mw=234.17 period_ns=0.714 setup_slack_ns=0.006832 hold_slack_ns=0.006914
 
-The record row went from the pending list, and ``runs/signoff.csv`` holds these 13 figures.
+The record row went from the pending list, and ``runs/signoff.csv`` holds these 13 figures. ``--only routing --record`` then passed (6 of 6 items, 1,357 s) and added the wire length (2,099,840 um).
 
 Sign-off's clocks check was started on this layout and stopped: it waits for the per-port constraint audit, which took about two hours a mode on run 10's layout and would not have ended within this session. Its two open items were read instead with the project's means. OpenROAD's timer at the typical corner, on the final DEF and the flow's extraction, finds no register clock pin over 60 ps (428 on run 11's layout). The clock report's arrivals (the mean of early and late) of the 534 ``clk_core`` port registers that run 10's audit listed lie within 19.1 ps of their mean at the slow corner and 17.9 ps at the fast one; the same reading on run 11's layout gave 45.5 ps and 12 registers over 35.7 ps, where run 10's sign-off gave 45.4 ps and 12, with the same worst register. These readings are one-off probes, not checks of the project, and both items stay in ``signoff/pending`` until sign-off's clocks check passes.
 

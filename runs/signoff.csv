@@ -12,3 +12,4 @@ ntb_engine,period_ns,0.714
 ntb_engine,power_mw,234.173
 ntb_engine,setup_slack_ns,0.006832
 ntb_engine,synth_cells,133988
+ntb_engine,wire_length_um,2.09984e+06

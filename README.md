@@ -4,7 +4,7 @@
 
 ![routed layout, run 13](runs/13_route.png)
 
-**Status: not signed off.** The design goes from RTL to a routed, filled layout, its GDS and the hand-off views at full size, and the sign-off command has run on it in full, in both modes (run 10's layout: SIGNOFF FAIL, 25 checks passed, drc, electrical and clocks open, and the record check failed for want of recorded figures). The layout of this commit (run 13) has had the sign-off command's slack, electrical, drc, power, placement, bench, size and goals checks, not the whole run. Every testbench run passes, on RTL and on both netlists, with 98.2% of lines and 96.0% of branches covered. Its misses stand in `signoff/pending` and below. The RTL was frozen at commit `4bba350`, and changed after the freeze for design review findings R5 and R7, as the specification's RTL freeze section records.
+**Status: not signed off.** The design goes from RTL to a routed, filled layout, its GDS and the hand-off views at full size, and the sign-off command has run on it in full, in both modes (run 10's layout: SIGNOFF FAIL, 25 checks passed, drc, electrical and clocks open, and the record check failed for want of recorded figures). The layout of this commit (run 13) has had the sign-off command's slack, electrical, drc, power, placement, routing, bench, size and goals checks, not the whole run. Every testbench run passes, on RTL and on both netlists, with 98.2% of lines and 96.0% of branches covered. Its misses stand in `signoff/pending` and below. The RTL was frozen at commit `4bba350`, and changed after the freeze for design review findings R5 and R7, as the specification's RTL freeze section records.
 
 ## Targets and results
 
@@ -19,6 +19,7 @@ The layout figures come from run 13, whose flow files (commit `b1e8389`) are tho
 | setup and hold, sign-off, both modes and all corners | not negative | met (36 of 36 items; setup +6.8 ps, hold +6.9 ps) | run 13 sign-off checks |
 | global route overflow | none | 50 gcell edges (open; 6 in runs 10 and 11) | run 13 |
 | router DRC | none | 0 | run 13 |
+| sign-off routing check | pass | pass (6 of 6 items) | run 13 sign-off checks |
 | kit DRC deck | no rule beyond a stock block's | 1 V0 width marker in the sampled windows (open; 3 in runs 10 and 11) | run 13 sign-off checks |
 | LVS, equivalence, RTL match, structure, crossings, grid, parasitics, corners | pass | pass; the project's own equivalence of the routed netlist with the RTL passes on run 13 | run 10 sign-off (not run on run 13); run 13 |
 | placement | pass | pass | run 13 sign-off checks |
@@ -77,6 +78,6 @@ Every open item stands in `signoff/pending` with its figure. In short:
 - Global routing leaves 50 overflowing gcell edges in run 13, by one or two tracks each along the pin edges of the log macros (6 in runs 10 and 11), which the detailed router routes clean; the cause of the rise was not isolated. The router's margin is small: a trial of run 08's RTL with 32 more buffers left four markers.
 - The kit's DRC deck finds 1 V0 width marker in its sampled windows of run 13 (3 in runs 10 and 11), at a cell pin that the router reached.
 - Sign-off clock checks: on run 10's layout the clock pins of 427 registers saw up to 145.5 ps of slew at the typical corner against 60 ps, all on the 15 tree leaves that took SRAM clock pins after the tree was built, and 12 of the 534 fabric port registers, on two of those leaves, arrived up to 45.4 ps from the mean clock arrival against 35.7 ps. Run 13 puts each SRAM clock pin on a copy of its leaf; there OpenROAD's timer finds no register clock pin over 60 ps at the typical corner, and the clock report's arrivals put the 534 port registers within 19.1 ps of their mean (45.5 ps by the same reading on run 11's layout). Sign-off's clocks check itself waits for the per-port constraint audit, which took 4 hours 15 minutes for the two modes, and has not run on run 13's layout, so both rows stay in `signoff/pending`.
-- Record: `runs/signoff.csv` holds the figures that the bench, size, placement, power, slack and goals checks wrote on run 13's layout with `--record`; the wire length, which the routing check gives, and the figures that only the constraint audit gives (timed and excepted endpoints, exceptions, maximum delays) are not in it, as no whole run has recorded them.
+- Record: `runs/signoff.csv` holds the figures that the bench, size, placement, power, slack, goals and routing checks wrote on run 13's layout with `--record`; the figures that only the constraint audit gives (timed and excepted endpoints, exceptions, maximum delays) are not in it, as no whole run has recorded them.
 - Mutants: every survivor of the draw has a check but two, which the test plan argues are equivalent at the ports (the capture step held at 1 for the replay start, and one bit of the bubble wait counter). The window-size survivor ends as a time-out of the configuration run rather than as a failed check, because that run waits for completions after its errors.
 - Weaknesses found and not yet covered: the testbench's traffic does not vary with the seed, so every run replays one sequence; two failures seen only after the R5 and R7 changes were merged were testbench faults against the failover steps and were fixed in the testbench, and one of those fixes relaxes the host-side checks for up to 20 cycles after a FAILOVER message; the one-DW read rate and the host posted credits have no margin (13 credits and a read queue of 10 are the smallest that reach 358 Gb/s); engine flush reads now use tags up to 539, so the crossbar and the answering engines must carry 10-bit tags; during a failover capture host B's completions can wait behind a held completion for the length of the walk, which no test measures; the bench checks completions to the fabric against the host's data, never against the read's address; the rule that a host write longer than its length is dropped and counted is the testbench's reading, which the interface does not state; the receive-store fill test depends on the engine's credit timing; the place-and-route tool reads slew on long, thin wires lower than the sign-off timer, and only the ECO's slew list (OpenROAD's timer at the slow corner, 10% margin) makes up for it, so a stage before the ECO can leave such a pin unseen; the ECO's trim of hold padding judges each hold buffer by the functional mode's hold slack through it and the buffer's early delay from its timing arcs, and scan-shift hold is repaired only after it; the readings of clock-pin slew and port-register spread on run 13 come from OpenROAD's timer and the clock report, not from sign-off's clocks check; the M7 supply straps take some of the M7 tracks that the top owns (67 of 1,314 in run 08, 5.0% of their length); routing again the nets of a marker that the router leaves cleared one marker in run 07 but turned shorts into opens in a trial of run 08's RTL.
