@@ -71,6 +71,8 @@ Sign-off
 
 The record row went from the pending list, and ``runs/signoff.csv`` holds these 13 figures. ``--only routing --record`` then passed (6 of 6 items, 1,357 s) and added the wire length (2,099,840 um).
 
+``--only lvs,equiv,gatesim,crossings,grid,ir,parasitics,corners,macros,structure,rtl,antenna`` on the same build passed every check (antenna N/A, the kit has no antenna rules): lvs 7 of 7, gatesim 22 of 22, crossings 3 of 3, macros 19 of 19, ir 1.82% on VDD and 1.97% on VSS at the doorbell macros.
+
 Sign-off's clocks check was started on this layout and stopped: it waits for the per-port constraint audit, which took about two hours a mode on run 10's layout and would not have ended within this session. Its two open items were read instead with the project's means. OpenROAD's timer at the typical corner, on the final DEF and the flow's extraction, finds no register clock pin over 60 ps (428 on run 11's layout). The clock report's arrivals (the mean of early and late) of the 534 ``clk_core`` port registers that run 10's audit listed lie within 19.1 ps of their mean at the slow corner and 17.9 ps at the fast one; the same reading on run 11's layout gave 45.5 ps and 12 registers over 35.7 ps, where run 10's sign-off gave 45.4 ps and 12, with the same worst register. These readings are one-off probes, not checks of the project, and both items stay in ``signoff/pending`` until sign-off's clocks check passes.
 
 On the routed netlist of the build from an empty folder, the equivalence with the RTL passes (93 s), the scan shift simulation passes through all 32 chains (332 to 1,448 flops), the four-state reset check passes (40 outputs known in every sampled cycle, resets together and staggered), SLVT is 13.6% of the cells (11.0% in run 11) at 64.7% utilization, and the floorplan and scan settings check passes 31 items with the chain length open. ``make handoff`` wrote every view from that build. The picture is 13_route.png.

@@ -4,7 +4,7 @@
 
 ![routed layout, run 13](runs/13_route.png)
 
-**Status: not signed off.** The design goes from RTL to a routed, filled layout, its GDS and the hand-off views at full size, and the sign-off command has run on it in full, in both modes (run 10's layout: SIGNOFF FAIL, 25 checks passed, drc, electrical and clocks open, and the record check failed for want of recorded figures). The layout of this commit (run 13) has had the sign-off command's slack, electrical, drc, power, placement, routing, bench, size and goals checks, not the whole run. Every testbench run passes, on RTL and on both netlists, with 98.2% of lines and 96.0% of branches covered. Its misses stand in `signoff/pending` and below. The RTL was frozen at commit `4bba350`, and changed after the freeze for design review findings R5 and R7, as the specification's RTL freeze section records.
+**Status: not signed off.** The design goes from RTL to a routed, filled layout, its GDS and the hand-off views at full size, and the sign-off command has run on it in full, in both modes (run 10's layout: SIGNOFF FAIL, 25 checks passed, drc, electrical and clocks open, and the record check failed for want of recorded figures). The layout of this commit (run 13) has had the sign-off command's slack, electrical, drc, power, placement, routing, bench, size, goals, LVS, equivalence, RTL match, structure, crossings, grid, IR, parasitics, corners, macros and gate-level simulation checks (all pass but drc, 1 V0 marker), not the whole run: the constraint audit and the clocks check that waits for it did not run on it. Every testbench run passes, on RTL and on both netlists, with 98.2% of lines and 96.0% of branches covered. Its misses stand in `signoff/pending` and below. The RTL was frozen at commit `4bba350`, and changed after the freeze for design review findings R5 and R7, as the specification's RTL freeze section records.
 
 ## Targets and results
 
@@ -21,10 +21,10 @@ The layout figures come from run 13, whose flow files (commit `b1e8389`) are tho
 | router DRC | none | 0 | run 13 |
 | sign-off routing check | pass | pass (6 of 6 items) | run 13 sign-off checks |
 | kit DRC deck | no rule beyond a stock block's | 1 V0 width marker in the sampled windows (open; 3 in runs 10 and 11) | run 13 sign-off checks |
-| LVS, equivalence, RTL match, structure, crossings, grid, parasitics, corners | pass | pass; the project's own equivalence of the routed netlist with the RTL passes on run 13 | run 10 sign-off (not run on run 13); run 13 |
+| LVS, equivalence, RTL match, structure, crossings, grid, parasitics, corners, macros | pass | pass; the project's own equivalence of the routed netlist with the RTL passes too | run 13 sign-off checks |
 | placement | pass | pass | run 13 sign-off checks |
 | slew and port buffers | Liberty's and the SDC's limits; a buffer at each switching port | met (13 of 13 items; 7 pins over 320 ps in run 10) | run 13 sign-off checks |
-| power and static IR drop | 2% per rail | power passes (234.2 mW, run 13 sign-off checks); 1.82% VDD, 1.97% VSS, at the doorbell macros (run 10 sign-off; not run on run 13) | run 13 sign-off checks; run 10 sign-off |
+| power and static IR drop | 2% per rail | power passes (234.2 mW); 1.82% VDD, 1.97% VSS, at the doorbell macros | run 13 sign-off checks |
 | insertion delay, slow corner | `clk_core` 380 ps, divided 450 ps | 460.9 ps (open), 436.3 and 439.5 ps | run 13 clock report |
 | skew within each clock | 60 ps | `clk_core` 51.7 ps slow, 50.2 ps fast; divided 29.9 ps at most | run 13 clock report |
 | skew over every crossing pair | 60 ps | 23.9 ps at most (slow), 25.1 ps at fast | run 13 clock report |
@@ -37,7 +37,7 @@ The layout figures come from run 13, whose flow files (commit `b1e8389`) are tho
 | egress and ingress throughput | 358 Gb/s each | 358.5 and 358.5 Gb/s, saturating and one-DW reads | bench |
 | egress latency | at most 9 core cycles | 8 | bench |
 | write-only host, 600 ns flush latency | 358 Gb/s | 358.5 Gb/s | bench |
-| gate-level simulation | every run, both netlists | pass (22 of 22) | run 10 sign-off (not run on run 13) |
+| gate-level simulation | every run, both netlists | pass (22 of 22) | run 13 sign-off checks |
 | coverage | 90% of lines and branches | 98.2% of lines, 96.0% of branches | commit `c65ba0e`, bench, mutant and coverage checks |
 | mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20; the two left are argued equivalent in the test plan | commit `c65ba0e`, bench, mutant and coverage checks |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC from one build | all written by `make handoff` | run 13, build from an empty folder |
@@ -48,7 +48,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs the sign-off command's lock, design, testbench, mutant and coverage checks on the RTL; each of the project's own checks on its bad case; the flow at full size from synthesis to the routed, repaired layout and its GDS (about 15 minutes on eight threads, 25 with other runs beside it), where the ECO stage buffers the pins that OpenROAD's timer reads within 10% of the slew limit and fails on negative slack and the routing stages on router violations that `signoff/pending` does not name; the floorplan and scan settings check and the sign-off command's early checks on the placed design; and the equivalence of the routed netlist with the RTL. `.ci/run` took 49 minutes on this machine at commit `bb7fc12`, from a clean clone with an empty HOME, while a whole sign-off run shared the machine (31 minutes at commit `0bf34a4`).
+It runs the sign-off command's lock, design, testbench, mutant and coverage checks on the RTL; each of the project's own checks on its bad case; the flow at full size from synthesis to the routed, repaired layout and its GDS (about 15 minutes on eight threads, 25 with other runs beside it), where the ECO stage buffers the pins that OpenROAD's timer reads within 10% of the slew limit and fails on negative slack and the routing stages on router violations that `signoff/pending` does not name; the floorplan and scan settings check and the sign-off command's early checks on the placed design; and the equivalence of the routed netlist with the RTL. `.ci/run` passed in 32 minutes on this machine at commit `c259246`, from a clean clone with an empty HOME, beside partial sign-off runs (49 minutes at `bb7fc12` beside a whole sign-off run).
 
 `make signoff` builds the flow and the hand-off views and runs the whole sign-off command on the result (up to 36 GB; 6 hours 42 minutes for run 10's layout, of which the per-port constraint audit took about two hours for each mode), then the project's own checks on the routed design: `make clock-reports` (insertion, skew, crossing pairs and the paths between clocks, one corner per session), `make check-floorplan-routed`, and the scan shift simulation, four-state reset check and SLVT share on the routed netlist. `make handoff` writes the views for the switch top into `build/flow/handoff` (see Hand-off in the specification). Single stages run with `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`, into `build/flow/` (or `BUILD=`); each stage reruns only when the content of its inputs changes. `make model` runs the two Murphi protocol models (outside CI; needs Debian's rumur).
 
