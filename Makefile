@@ -316,12 +316,12 @@ bench:
 # The project's own checks, each shown failing once on a bad case.
 checks-bad: check-floorplan-bad slack-gate-bad clock-reports-bad vt-check-bad
 
-# Continuous integration: the testbench on RTL, the flow at full size to the routed,
+# Continuous integration: the testbench on RTL, also with further seeds, the flow at full size to the routed,
 # repaired database and its GDS (the ECO stage fails on negative slack and the
 # routing stages on router violations that signoff/pending does not name), the
 # floorplan and early sign-off checks on the placed design, and the equivalence of
 # the routed netlist.
-test: bench checks-bad equivalence-bad flow check-floorplan early equivalence-routed
+test: bench seeds-bad checks-bad equivalence-bad flow check-floorplan early equivalence-routed
 
 # SIGN-OFF
 # The whole flow from a clean build folder, the sign-off command on its result, and
@@ -334,7 +334,7 @@ signoff: flow
 	$(MAKE) handoff || status=1; \
 	signoff run signoff/ntb_engine.toml -j $(SIGNOFF_JOBS) -D flow=$(BUILD) --out build/signoff/ntb_engine \
 	    || status=1; \
-	$(MAKE) checks-routed reset-x || status=1; \
+	$(MAKE) checks-routed reset-x seeds-bad || status=1; \
 	$(MAKE) checks-bad || status=1; \
 	exit $$status
 

@@ -19,7 +19,7 @@ CHAIN_REPORT ?= $(BUILD)/reports/place/scan_chains.rpt
 OUTLINE_DEF ?= $(BUILD)/2_floorplan.def
 SLVT_MAX ?= 32
 
-.PHONY: checks reset-x reset-x-rtl reset-x-synth reset-x-netlist reset-x-bad scan-shift scan-shift-bad \
+.PHONY: checks reset-x reset-x-rtl reset-x-synth reset-x-netlist reset-x-bad scan-shift scan-shift-bad seeds seeds-bad \
     vt-check vt-check-bad check-versions checks-force
 
 checks: reset-x reset-x-bad scan-shift scan-shift-bad vt-check vt-check-bad
@@ -144,6 +144,32 @@ vt-check-bad:
 	    grep -q "$${case#*:}" $(CHECKS_DIR)/vt_bad.log; \
 	    echo "vt-check failed $$netlist, as it must"; \
 	done
+
+# SEED SWEEP
+# Every test of the bench on the RTL with seeds other than the default one, which is the
+# seed that the sign-off command runs. Two-state, in Verilator, with the flops clocked
+# from the clk_core port kept as they are, as in the sign-off command's own bench runs.
+SEED_DIR := $(CHECKS_DIR)/seeds
+SEEDS ?= 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17
+SEED_JOBS ?= 8
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+seeds:
+	python3 scripts/sim_files.py --no-edge-models --out $(SEED_DIR)/files.f --models $(CHECK_MODELS) $(BENCH_FILES)
+	python3 scripts/seed_sweep.py --files $(SEED_DIR)/files.f --out $(SEED_DIR)/good --seeds $(SEEDS) \
+	    --jobs $(SEED_JOBS) > $(SEED_DIR)/sweep.log 2>&1 || { cat $(SEED_DIR)/sweep.log; exit 1; }
+	cat $(SEED_DIR)/sweep.log
+
+# A test that the bench does not know ends with an error and without its pass line: the
+# sweep must fail on it.
+seeds-bad: seeds
+	@if python3 scripts/seed_sweep.py --bench $(SEED_DIR)/good/obj/bench --out $(SEED_DIR)/bad \
+	        --tests no_such_test --seeds 2 --jobs 1 > $(SEED_DIR)/bad.log 2>&1; then \
+	    cat $(SEED_DIR)/bad.log; echo "the seed sweep passed a run of an unknown test"; exit 1; \
+	fi
+	cat $(SEED_DIR)/bad.log
+	grep -q '^FAIL  no_such_test ' $(SEED_DIR)/bad.log
+	@echo "the seed sweep failed the run of an unknown test, as it must"
 
 check-versions:
 	$(SIM_VERSION)

@@ -163,6 +163,8 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--netlist", help="gate netlist in place of the RTL")
     parser.add_argument("--unreset", help="FILE:SIGNAL, drop that register's reset in a copy")
+    parser.add_argument("--no-edge-models", action="store_true",
+                        help="keep the flops clocked from the clk_core port as they are (two-state runs)")
     parser.add_argument("bench", nargs="+", help="testbench files")
     args = parser.parse_args()
 
@@ -177,8 +179,9 @@ def main():
             if source not in files:
                 raise SystemExit(f"sim_files: {source} is not a design file")
             files[files.index(source)] = unreset(source, signal, os.path.dirname(args.out))
-    copies, clock_models = clock_flops(files, os.path.dirname(args.out))
-    files = [copies.get(path, path) for path in files] + [clock_models]
+    if not args.no_edge_models:
+        copies, clock_models = clock_flops(files, os.path.dirname(args.out))
+        files = [copies.get(path, path) for path in files] + [clock_models]
     files += cell_models(args.models)
     files += OWN_MODELS
     files += args.bench
