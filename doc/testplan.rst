@@ -122,7 +122,7 @@ Runs
 ----
 
 Every run is one ``+test=NAME`` entry and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog stops a
-run after 400,000 core cycles. ``+seed=N`` changes the random traffic, ``+trace`` prints every TLP and
+run after 400,000 core cycles. ``+seed=N`` changes the random traffic (see Seed sweep), ``+trace`` prints every TLP and
 ring message, and ``+max_errors=N`` sets how many errors are printed in full.
 
 =============== ==================================================================================
@@ -256,6 +256,27 @@ All runs together must stay under 40 seconds of simulation at ``-O2``. The engin
 65,000 core cycles a second in Verilator, and the eleven runs took about 17 seconds together against the
 current RTL (sign-off build), the longest being ``failover`` at about 3 seconds. The 4,096-cycle quiet
 time after each core reset is waited out only where reads are needed.
+
+Seed sweep
+----------
+
+The sign-off command runs each test once, with the default seed of 1. ``make seeds``
+(``scripts/seed_sweep.py``) builds the bench on the RTL in Verilator and runs all eleven tests with
+seeds 2 to 17. It passes only when every run ends with its result line, no error, ``BENCH PASS`` and
+exit code 0 within 20 minutes, and ``make seeds-bad`` shows it failing on a run of a test that the bench
+does not know. CI runs both. The C++ file that holds the test sequences is compiled without
+optimization, which keeps the build to about a minute and a half on eight cores.
+
+The first sweep, seeds 2 to 17, failed one run of 176: ``failover`` with seed 12. The crossbar sent a
+read for host B while a failover was taking B out of service, and the engine answered it with UR
+itself, which the scoreboard accepts in that window. The scoreboard still kept the copy of the read
+that it expects at the host in case the read had gone through. About 4,500 cycles later a read from
+another requester to the same address matched that stale copy, its completion was judged against the
+first read's requester and tag, and the run reported a wrong completion and a read that never reached
+host B. This was a fault of the scoreboard, not of the engine: the engine had forwarded the second read
+and returned its completion with the right requester and tag. The scoreboard now drops the host copy
+of a read that the engine answers with UR. After that change seeds 1 to 32 passed in all eleven tests
+(352 runs).
 
 Mutants
 -------

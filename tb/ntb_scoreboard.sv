@@ -134,6 +134,7 @@ package ntb_scoreboard_pkg;
     bit answered;
     bit closed;
     bit forgotten;                       // open across a core reset, which cleared the engine's copy
+    Exp host_copy;                       // the read as the host would receive it, if forwarded
     longint posted_before;
     longint sent;
     function new();
@@ -145,6 +146,7 @@ package ntb_scoreboard_pkg;
       answered = 0;
       closed = 0;
       forgotten = 0;
+      host_copy = null;
     endfunction
   endclass
 
@@ -1253,6 +1255,10 @@ package ntb_scoreboard_pkg;
       end
       if (h_type(t.hdr) == TYPE_CPL && h_status(t.hdr) == STATUS_UR && t.pay.size() == 0
           && (q.ur_ok || q.may && !q.flush)) begin
+        // The engine answered the read itself, so a copy that the host might have received
+        // will not come. Left expected, it would take the next read to the same address.
+        if (q.host_copy != null && !q.host_copy.done)
+          q.host_copy.done = 1;
         close_request(q);
         return;
       end
@@ -1391,6 +1397,7 @@ package ntb_scoreboard_pkg;
           e.posted_before = posted_count[x.dest];
           e.fabric_key = key;
           q.host_ok = 1;
+          q.host_copy = e;
           ingress_other[x.dest].q.push_back(e);
         end
       end
