@@ -82,7 +82,7 @@ Causes read after the run
 
 These readings were taken on run 13's databases after the run, with probe scripts that are not part of the flow, and changed nothing in it.
 
-- Global route overflow. The congestion report lists the 50 edges in 29 places; 287 nets cross them, of which 47 reach a macro pin and 239 have pins more than 1 um on both sides of the edge, so most of the demand is wiring that crosses the log columns rather than wiring into their pins. The edges hold 7 to 9 tracks, which is M6 alone: over the macros M1 to M4 lie under the macro's obstruction and M5 and M7 run upright, and the log columns stand in two pairs 33.4 um wide with no gap inside a pair. 34 of the 50 edges are on M6, 8 on M2 and 8 on M4. The router's congestion rounds ended at round 26 of 50 in run 13 and at round 32 in run 11, with every overflowing edge still below its full track count; the share of the die above what detailed routing can fill is the same in both (10.4% and 10.5%). Run 13's global route stage run again with the number of rounds given outright ended at the same round with the same 50 edges. The difference between runs 11 and 13 is therefore where the router stopped, not a new crowded place; the crowding itself is the horizontal wiring over the log pairs, which has one layer.
+- Global route overflow. The congestion report lists the 50 edges in 29 places; 287 nets cross them, of which 47 reach a macro pin and 239 have pins more than 1 um on both sides of the edge, so most of the demand is wiring that crosses the log columns rather than wiring into their pins. The edges hold 7 to 9 tracks, which is M6 alone: over the macros M1 to M4 lie under the macro's obstruction and M5 and M7 run upright, and the log columns stand in two pairs 33.4 um wide with no gap inside a pair. 34 of the 50 edges are on M6, 8 on M2 and 8 on M4. The router's congestion rounds ended at round 26 of 50 in run 13 and at round 32 in run 11, with every overflowing edge still below its full track count; the share of the die above what detailed routing can fill is the same in both (10.4% and 10.5%). Run 13's global route stage run again with the number of rounds given outright ended at the same round with the same 50 edges. The difference between runs 11 and 13 is therefore where the router stopped, not a new crowded place; the crowding itself is the horizontal wiring over the log pairs, which has one layer. Most of that wiring is the log macros' own nets, as run 14's record shows.
 - V0 marker. The marker at (21.89, 223.96) lies inside ``_212045_`` (OAI21x1), on its A2 pin, net ``_043114_``. The router drew two M1 patches 7 nm wide beside the pin's M1 wire, above and below the cell's V0, and the marker sits in the 18 nm step between them, where the V0 no longer matches the M1 width. The router's rules have no V0 layer, so it cannot see the rule.
 - ``clk_core`` insertion. The tree builder balances the three clocks as one tree from the ``clk_core`` port (44,465 sinks). The host divider flop is clocked at 109.0 ps at the slow corner (late arrival), the management divider at 124.7 ps, and the ``clk_core`` root mux at 161.2 ps, behind two further buffers that each drive one or two pins: about 52 ps of delay matched to the divided branches, which the design review's finding R12 rules out. Taking D ps off the ``clk_core`` branch alone would move the worst crossing pair's late arrivals apart (computed from this run's clock-report arrivals, not run): D of 40 ps gives 59.3 ps against the 60 ps limit, and D of 52 ps gives 71.3 ps. Alone, that change would bring the insertion to about 421 ps; the rest of the miss is the tree below the root mux, about 300 ps at the slow corner in seven levels, among them buffers with one load that balance the gated branches. Trees built apart, with the divided trees shallower than the ``clk_core`` tree, are the route that R12 plans; run 07's trunk built outside the tree builder spent the crossing budget.
 
