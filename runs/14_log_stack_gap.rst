@@ -1,7 +1,7 @@
-Run 14: wider gaps between stacked macros, a trial to global route
-===================================================================
+Run 14: wider gaps between stacked macros, trials to global route
+=================================================================
 
-Run 14 asks whether the global route overflow of run 13 (50 gcell edges over their adjusted capacity) comes from too little horizontal room across the log columns, and whether gaps between the stacked macros give enough of it. It is a trial: it ran from synthesis to global route only, its setting is not in the flow, and the layout of this commit is still run 13's.
+Run 14 asks whether the global route overflow of run 13 (50 gcell edges over their adjusted capacity) comes from too little horizontal room across the log columns, and whether gaps between the stacked macros give enough of it. It is a pair of trials: each ran from synthesis to global route only, the setting is not in the flow, and the layout of this commit is still run 13's.
 
 Cause
 -----
@@ -15,27 +15,27 @@ Read on run 13's databases with probe scripts that are not part of the flow:
 Change
 ------
 
-``MACRO_STACK_GAP`` from 0.576 to 2.0 um (2.016 um on the M4 grid) on top of commit b22be9d, in every column. With the rows' halo of 1.0 um from each macro no row fits in such a gap, so each gap is a horizontal routing channel on M2, M4 and M6. The log columns reach 2.9 um lower and the lookup-table columns 4.3 um lower.
+``MACRO_STACK_GAP`` from 0.576 to 2.0 um (2.016 um on the M4 grid) on top of commit b22be9d, in every column. With the rows' halo of 1.0 um from each macro no row fits in such a gap, so each gap is a horizontal routing channel on M2, M4 and M6. The log columns reach 2.9 um lower and the lookup-table columns 4.3 um lower. A second build then tried 4.0 um (4.032 um), where a row of cells fits in each gap.
 
 Figures
 -------
 
-Both builds ran from synthesis with eight threads (run 13) and four threads (run 14); figures are the global route stage's own.
+The builds ran from synthesis with eight threads (run 13) and four threads (run 14); figures are the global route stage's own.
 
-=================================== ============ ============
-figure (global route)               run 13       run 14
-=================================== ============ ============
-overflowing gcell edges             50           34
-share of the die above what         10.4%        9.2%
+=================================== ============ ============ ============
+figure (global route)               run 13       gap 2.0 um   gap 4.0 um
+=================================== ============ ============ ============
+overflowing gcell edges             50           34           40
+share of the die above what         10.4%        9.2%         8.8%
 detailed routing can fill
-setup WNS ``clk_core`` slow         +3.2 ps      +10.2 ps
-hold WNS ``clk_core`` fast          +5.0 ps      +5.1 ps
-standard-cell area                  61,741 um2   61,737 um2
-=================================== ============ ============
+setup WNS ``clk_core`` slow         +3.2 ps      +10.2 ps     +0.9 ps
+hold WNS ``clk_core`` fast          +5.0 ps      +5.1 ps      +5.6 ps
+standard-cell area                  61,741 um2   61,737 um2   61,504 um2
+=================================== ============ ============ ============
 
-The 34 edges lie in 26 places. 22 of them are still at the pin edges of the log pairs between y of 160 and 237 um, in the macros' bodies, where M6 is again the only horizontal layer; 4 lie in the gap between the log header and data macros at y of 205 to 207 um, three of them with 32 nets on 31 tracks.
+With gaps of 2.0 um, the 34 edges lie in 26 places. 22 of them are still at the pin edges of the log pairs between y of 160 and 237 um, in the macros' bodies, where M6 is again the only horizontal layer; 4 lie in the gap between the log header and data macros at y of 205 to 207 um, three of them with 32 nets on 31 tracks. With gaps of 4.0 um, 30 of the 36 places lie at the outer pin edges of the western pair (banks 0 and 1, x of about 84 and 117 um), where bank 0's nets cross.
 
 Decision
 --------
 
-The gaps help but do not remove the overflow, because most of the crossing runs over the macros' bodies and the gaps add room only at two heights. The setting was not taken into the flow: it would change the layout that the sign-off runs of run 13 judged, for a figure that still misses. The cause points at the floorplan instead: bank 0's and bank 3's pins face away from the log's logic, so about 800 of their nets cross the neighbouring bank. Turning those banks' pin edges towards the logic, or placing their read and write registers in their own channels, would remove most of the demand; neither was tried.
+The gaps lower the share of crowded die but do not remove the overflow, and twice the gap did not halve it again, because most of the crossing runs over the macros' bodies and the gaps add room only at two heights. The setting was not taken into the flow: it would change the layout that the sign-off runs of run 13 judged, for a figure that still misses. The cause points at the floorplan instead: bank 0's and bank 3's pins face away from the log's logic, so about 800 of their nets cross the neighbouring bank. Turning those banks' pin edges towards the logic, or placing their read and write registers in their own channels, would remove most of the demand; neither was tried.
