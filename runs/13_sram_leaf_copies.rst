@@ -73,7 +73,22 @@ The record row went from the pending list, and ``runs/signoff.csv`` holds these 
 
 ``--only lvs,equiv,gatesim,crossings,grid,ir,parasitics,corners,macros,structure,rtl,antenna`` on the same build passed every check (antenna N/A, the kit has no antenna rules): lvs 7 of 7, gatesim 22 of 22, crossings 3 of 3, macros 19 of 19, ir 1.82% on VDD and 1.97% on VSS at the doorbell macros.
 
-Sign-off's clocks check was started on this layout and stopped: it waits for the per-port constraint audit, which took about two hours a mode on run 10's layout and would not have ended within this session. Its two open items were read instead with the project's means. OpenROAD's timer at the typical corner, on the final DEF and the flow's extraction, finds no register clock pin over 60 ps (428 on run 11's layout). The clock report's arrivals (the mean of early and late) of the 534 ``clk_core`` port registers that run 10's audit listed lie within 19.1 ps of their mean at the slow corner and 17.9 ps at the fast one; the same reading on run 11's layout gave 45.5 ps and 12 registers over 35.7 ps, where run 10's sign-off gave 45.4 ps and 12, with the same worst register. These readings are one-off probes, not checks of the project, and both items stay in ``signoff/pending`` until sign-off's clocks check passes.
+Sign-off's clocks check waits for the per-port constraint audit. A first attempt was stopped for want of time, and the clock-pin slew and port-register spread were read with the project's means instead: OpenROAD's timer at the typical corner found no register clock pin over 60 ps (428 on run 11's layout), and the clock report's arrivals put the 534 fabric port registers within 19.1 ps of their mean. ``--only clocks,sdc,exceptions,constrained --record`` then ran on the same build in 4 hours 33 minutes (the audit took 2 hours 1 minute in shift mode and 1 hour 33 minutes in functional mode)::
+
+    PASS  exceptions   3 of 3 items passed, 16400 s
+    FAIL  clocks       16 of 18 items passed, 16402 s
+            fail pending/slew/*/TT: nothing fails under the pending row ntb_engine:clocks:slew/*/TT: remove the row
+            fail pending/port_skew/func/*/clk_core: nothing fails under the pending row ntb_engine:clocks:port_skew/func/*/clk_core: remove the row
+    PASS  constrained  19 of 19 items passed, 16402 s
+    PASS  sdc          21 of 21 items passed, 16404 s
+    N/A   record       4 figures were written to runs/signoff.csv, not compared
+    figures: timed_endpoints=1.8765e+05 exceptions=10 excepted_endpoints=36 max_delays_ns=0.5
+
+All 16 items of the clocks check pass, and the two failures only ask for the rows of run 10's misses to go, which they did. Clock-pin slew at the typical corner is at most 59.1 ps against 60 (0 of 44,453 pins over, at ``g_egress[0].u_egress.u_read.g_store.u_store.g_word[1].value[24]``), in both modes. The ``clk_core`` port registers lie within 19.0 ps of their mean arrival at the slow corner against 35.7 (18.8 ps at typical, 18.5 ps at fast), and over the three corners the ``clk_host`` ones lie within 20.9 ps against 71.4 and the ``clk_mgmt`` ones within 12.7 ps against 142.8; in shift mode the ``scan_clk`` port registers lie within 33.5 ps against 500. ``runs/signoff.csv`` now also holds the four figures of the audit.
+
+After the scoreboard change of commit b22be9d (run 13's layout unchanged), ``--only gatesim`` passed again on this build (22 of 22 items, 1,303 s), and ``--only lock,design,bench,mutants,coverage`` passed on the RTL with the same figures as before (98.2% of lines, 96.0% of branches, 29 of 30 and 19 of 20 mutants).
+
+With these runs every check of the sign-off command has run on run 13's layout or on its RTL, in runs of a few checks each: all pass but drc (1 V0 marker, pending); antenna, frozen, rebuilt, levels and faults have nothing to judge. No single whole run was made on this layout; the last whole run is run 10's.
 
 On the routed netlist of the build from an empty folder, the equivalence with the RTL passes (93 s), the scan shift simulation passes through all 32 chains (332 to 1,448 flops), the four-state reset check passes (40 outputs known in every sampled cycle, resets together and staggered), SLVT is 13.6% of the cells (11.0% in run 11) at 64.7% utilization, and the floorplan and scan settings check passes 31 items with the chain length open. ``make handoff`` wrote every view from that build. The picture is 13_route.png.
 

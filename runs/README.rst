@@ -16,7 +16,7 @@ run          commit          stage reached WNS (ps)  TNS (ps)  hold   overflow  
 10           0ae64bf         sign-off      +3.6      0         +7.3   6          0         134,024    22,494
 11           f1bdb3f         GDS, clocks   +4.6      0         +7.3   6          0         134,024    22,494
 12           213b997         GDS, clocks   +5.0      0         +7.3   8          0         134,024    22,494
-13           b1e8389         part sign-off +5.7      0         +7.4   50         0         134,024    22,494
+13           b1e8389         sign-off      +5.7      0         +7.4   50         0         134,024    22,494
 14           b22be9d, trial  global route  +10.2     0         +5.1   34         --        134,024    22,494
 ============ =============== ============= ========= ========= ====== ========== ========= ========== ===========
 
@@ -24,4 +24,4 @@ Run 14 changed one setting on top of commit b22be9d and is not in the flow; its 
 
 Records: run 01 (first synthesis and the buffer cuts that followed), run 02 (trial placement), run 03 (placement after the first bench fixes), run 04 (first routed pass and full sign-off), run 05 (routed pass after the sign-off fixes, with the credit changes), run 06 (closer power straps against the static drop, with the power, IR and grid checks alone), run 07 (denser upper grid, held port buffers, shift-mode hold, hand-off views and the clock insertion attempts), run 08 (the RTL changes for R5 and R7, routed, with two whole sign-off runs), run 09 (SRAM clock buffers and a looser slew aim in the clock tree) run 10 (M9 straps, M7 pairs over the doorbell macros, scan output buffers and repeaters on long wires, with run 09's changes tried again, and this layout's whole sign-off run) run 11 (the sign-off timer's slew list in the ECO) run 12 (stronger tree leaves where SRAM clock pins join, taken back) run 13 (SRAM clock pins on copies of their leaves, and hold padding trimmed in the ECO) and run 14 (wider gaps between stacked macros against the global route overflow, two trials to global route, not taken). The placement picture of run 03 is place.png; runs 04 to 08, 10, 11 and 13 have a picture of the routed layout each.
 
-``signoff.csv`` is generated: the sign-off command writes it with ``--record`` (``signoff run signoff/ntb_engine.toml --only ... --record``), and it is committed as written. Its figures come from run 13's layout.
+``signoff.csv`` is generated: the sign-off command writes it with ``--record`` (``signoff run signoff/ntb_engine.toml --only ... --record``), and it is committed as written. Its figures come from run 13's layout, whose sign-off ran in parts (see its record).

@@ -4,11 +4,11 @@
 
 ![routed layout, run 13](runs/13_route.png)
 
-**Status: not signed off.** The design goes from RTL to a routed, filled layout, its GDS and the hand-off views at full size, and the sign-off command has run on it in full, in both modes (run 10's layout: SIGNOFF FAIL, 25 checks passed, drc, electrical and clocks open, and the record check failed for want of recorded figures). The layout of this commit (run 13) has had the sign-off command's slack, electrical, drc, power, placement, routing, bench, size, goals, LVS, equivalence, RTL match, structure, crossings, grid, IR, parasitics, corners, macros and gate-level simulation checks (all pass but drc, 1 V0 marker), not the whole run: the constraint audit and the clocks check that waits for it did not run on it. Every testbench run passes, on RTL and on both netlists, with 98.2% of lines and 96.0% of branches covered. Its misses stand in `signoff/pending` and below. The RTL was frozen at commit `4bba350`, and changed after the freeze for design review findings R5 and R7, as the specification's RTL freeze section records.
+**Status: not signed off.** The design goes from RTL to a routed, filled layout, its GDS and the hand-off views at full size, and the sign-off command has run on it in full, in both modes (run 10's layout: SIGNOFF FAIL, 25 checks passed, drc, electrical and clocks open, and the record check failed for want of recorded figures). Every check of the sign-off command has run on the layout of this commit (run 13) or on its RTL, in both modes and all corners, in runs of a few checks each (`--only`) rather than in one whole run: all pass but drc (1 V0 marker, open), and antenna, frozen, rebuilt, levels and faults have nothing to judge. Every testbench run passes, on RTL and on both netlists, with 98.2% of lines and 96.0% of branches covered. Its misses stand in `signoff/pending` and below. The RTL was frozen at commit `4bba350`, and changed after the freeze for design review findings R5 and R7, as the specification's RTL freeze section records.
 
 ## Targets and results
 
-The layout figures come from run 13, whose flow files (commit `b1e8389`) are those of this README's commit; a build of that commit from an empty folder gave the trial build's final DEF byte for byte. Run 13 changed the clock-tree stage and the ECO of run 11, and the sign-off command ran on its layout in part (rows marked run 13 sign-off checks); the rows marked run 10 sign-off come from the whole sign-off run of run 10's layout (commit `46ba455`), the first whole run here whose per-port constraint audit finished in both modes, and stand for checks that no change since reaches only where the row says so. Run 12, a clock-tree trial, was taken back. Records are in `runs/`.
+The layout figures come from run 13, whose flow files (commit `b1e8389`) are those of this README's commit; a build of that commit from an empty folder gave the trial build's final DEF byte for byte. Run 13 changed the clock-tree stage and the ECO of run 11, and every sign-off check ran on its layout in parts (rows marked run 13 sign-off checks); the last whole sign-off run was on run 10's layout (commit `46ba455`). The testbench and gate-level rows were run again after the scoreboard change of commit `b22be9d`, which left the layout as it was. Run 12, a clock-tree trial, was taken back. Records are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -28,8 +28,8 @@ The layout figures come from run 13, whose flow files (commit `b1e8389`) are tho
 | insertion delay, slow corner | `clk_core` 380 ps, divided 450 ps | 460.9 ps (open), 436.3 and 439.5 ps | run 13 clock report |
 | skew within each clock | 60 ps | `clk_core` 51.7 ps slow, 50.2 ps fast; divided 29.9 ps at most | run 13 clock report |
 | skew over every crossing pair | 60 ps | 23.9 ps at most (slow), 25.1 ps at fast | run 13 clock report |
-| sign-off clock checks | clock-pin slew 60 ps at typical; port registers within 5% of the period of the mean arrival | run 10: 145.5 ps, 427 pins over; 45.4 ps against 35.7, 12 of 534 over (both open). Run 13, sign-off's check not run: OpenROAD's timer finds no register clock pin over 60 ps at typical, and the clock report's arrivals put the 534 fabric port registers within 19.1 ps of their mean | run 10 sign-off; run 13 (see its record) |
-| constraints: sdc, constrained, exceptions | pass in both modes | pass (21, 19 and 3 items) | run 10 sign-off |
+| sign-off clock checks | clock-pin slew 60 ps at typical; port registers within 5% of the period of the mean arrival | pass (16 of 16 items): slew at most 59.1 ps, 0 of 44,453 pins over; `clk_core` port registers within 19.0 ps of the mean against 35.7 (run 10: 145.5 ps and 45.4 ps, both failed) | run 13 sign-off checks |
+| constraints: sdc, constrained, exceptions | pass in both modes | pass (21, 19 and 3 items; 187,647 timed endpoints, 10 exceptions) | run 13 sign-off checks |
 | paths between clocks | listed, multicycles marked | 42,314 paths, none failing, none under a multicycle | run 13 clock report |
 | SLVT share | at most 32% of cells | 13.6% of the routed netlist | run 13 |
 | scan chains | 32, at most 1,000 flops each | 32 chains of 332 to 1,448 flops (open); all shift on the routed netlist | run 13 |
@@ -77,7 +77,7 @@ Every open item stands in `signoff/pending` with its figure. In short:
 - Clocks: `clk_core` reaches its registers 460.9 ps after the port at the slow corner (cap 380) in run 13; its skew (51.7 ps slow, 50.2 ps fast), the divided clocks and every crossing pair meet their limits. The tree builder balances the three clocks as one tree from the port, so the `clk_core` root mux waits about 52 ps behind the divider flops, a delay that design review finding R12 and the specification (Clocks and modes) rule out; taken off alone, it would spread the worst crossing pair to about 71 ps against 60, so the divided trees would have to be built shallower at the same time, and the tree below the root mux still takes about 300 ps (run 13's record). Larger sink clusters and an own trunk from the pin (run 07's record), SRAM clock buffers and a slew aim of 50 ps (runs 09 and 10) were tried for the insertion delay and did not reach the cap.
 - Global routing leaves 50 overflowing gcell edges in run 13, by one or two tracks each along the pin edges of the log macros (6 in runs 10 and 11), which the detailed router routes clean. Most nets at those edges (239 of 287) cross the pairs of log columns, over which M6 is the only horizontal layer, and about 800 of the log macros' own nets do so, because banks 0 and 3 face away from the log's logic; the router's rounds stopped at 26 of 50 against 32 in run 11, with the die's crowding otherwise the same, so the rise from 6 is where the router stopped rather than a new crowded place. Gaps of 2.0 and 4.0 um between stacked macros brought the global route to 34 and 40 edges (run 14, trials that were not taken). The router's margin is small: a trial of run 08's RTL with 32 more buffers left four markers.
 - The kit's DRC deck finds 1 V0 width marker in its sampled windows of run 13 (3 in runs 10 and 11), inside an OAI21x1 cell, where two 7 nm M1 patches of the router beside the A2 pin leave a step at the cell's V0; the router's rules have no V0 layer.
-- Sign-off clock checks: on run 10's layout the clock pins of 427 registers saw up to 145.5 ps of slew at the typical corner against 60 ps, all on the 15 tree leaves that took SRAM clock pins after the tree was built, and 12 of the 534 fabric port registers, on two of those leaves, arrived up to 45.4 ps from the mean clock arrival against 35.7 ps. Run 13 puts each SRAM clock pin on a copy of its leaf; there OpenROAD's timer finds no register clock pin over 60 ps at the typical corner, and the clock report's arrivals put the 534 port registers within 19.1 ps of their mean (45.5 ps by the same reading on run 11's layout). Sign-off's clocks check itself waits for the per-port constraint audit, which took 4 hours 15 minutes for the two modes, and has not run on run 13's layout, so both rows stay in `signoff/pending`.
-- Record: `runs/signoff.csv` holds the figures that the bench, size, placement, power, slack, goals and routing checks wrote on run 13's layout with `--record`; the figures that only the constraint audit gives (timed and excepted endpoints, exceptions, maximum delays) are not in it, as no whole run has recorded them.
+- Sign-off clock checks: they pass on run 13's layout, but the clock-pin slew at the typical corner is 59.1 ps against 60, a margin of 0.9 ps.
+- Record: `runs/signoff.csv` holds the figures that the sign-off command wrote with `--record` in its runs on run 13's layout, the constraint audit's four among them; a whole run, which compares its figures with the file, has not been made on this layout.
 - Mutants: every survivor of the draw has a check but two, which the test plan argues are equivalent at the ports (the capture step held at 1 for the replay start, and one bit of the bubble wait counter). The window-size survivor ends as a time-out of the configuration run rather than as a failed check, because that run waits for completions after its errors.
-- Weaknesses found and not yet covered: the sign-off command runs every test with seed 1 alone, and the project's seed sweep (seeds 2 to 17 in CI, seeds 1 to 32 once) runs on the RTL only, not on the netlists; two failures seen only after the R5 and R7 changes were merged were testbench faults against the failover steps and were fixed in the testbench, and one of those fixes relaxes the host-side checks for up to 20 cycles after a FAILOVER message; the one-DW read rate and the host posted credits have no margin (13 credits and a read queue of 10 are the smallest that reach 358 Gb/s); engine flush reads now use tags up to 539, so the crossbar and the answering engines must carry 10-bit tags; during a failover capture host B's completions can wait behind a held completion for the length of the walk, which no test measures; the bench checks completions to the fabric against the host's data, never against the read's address; the rule that a host write longer than its length is dropped and counted is the testbench's reading, which the interface does not state; the receive-store fill test depends on the engine's credit timing; the place-and-route tool reads slew on long, thin wires lower than the sign-off timer, and only the ECO's slew list (OpenROAD's timer at the slow corner, 10% margin) makes up for it, so a stage before the ECO can leave such a pin unseen; the ECO's trim of hold padding judges each hold buffer by the functional mode's hold slack through it and the buffer's early delay from its timing arcs, and scan-shift hold is repaired only after it; the readings of clock-pin slew and port-register spread on run 13 come from OpenROAD's timer and the clock report, not from sign-off's clocks check; the M7 supply straps take some of the M7 tracks that the top owns (67 of 1,314 in run 08, 5.0% of their length); routing again the nets of a marker that the router leaves cleared one marker in run 07 but turned shorts into opens in a trial of run 08's RTL.
+- Weaknesses found and not yet covered: the sign-off command runs every test with seed 1 alone, and the project's seed sweep (seeds 2 to 17 in CI, seeds 1 to 32 once) runs on the RTL only, not on the netlists; two failures seen only after the R5 and R7 changes were merged were testbench faults against the failover steps and were fixed in the testbench, and one of those fixes relaxes the host-side checks for up to 20 cycles after a FAILOVER message; the one-DW read rate and the host posted credits have no margin (13 credits and a read queue of 10 are the smallest that reach 358 Gb/s); engine flush reads now use tags up to 539, so the crossbar and the answering engines must carry 10-bit tags; during a failover capture host B's completions can wait behind a held completion for the length of the walk, which no test measures; the bench checks completions to the fabric against the host's data, never against the read's address; the rule that a host write longer than its length is dropped and counted is the testbench's reading, which the interface does not state; the receive-store fill test depends on the engine's credit timing; the place-and-route tool reads slew on long, thin wires lower than the sign-off timer, and only the ECO's slew list (OpenROAD's timer at the slow corner, 10% margin) makes up for it, so a stage before the ECO can leave such a pin unseen; the ECO's trim of hold padding judges each hold buffer by the functional mode's hold slack through it and the buffer's early delay from its timing arcs, and scan-shift hold is repaired only after it; the M7 supply straps take some of the M7 tracks that the top owns (67 of 1,314 in run 08, 5.0% of their length); routing again the nets of a marker that the router leaves cleared one marker in run 07 but turned shorts into opens in a trial of run 08's RTL.
