@@ -56,6 +56,15 @@ Most ``clk_core`` registers came 37 to 40 ps earlier than in run 13 (the earlies
 
 The same word was the latest in run 13 too, 37.5 ps above the median there. The root split gains about 40 ps only when that word's flops get a leaf on their own side of the log, for example a second clock gate on the same enable for the flops west of the log; this was not tried.
 
+Further trials
+--------------
+
+Three more trials, after the build, sought that word's flops a better tree; none was taken.
+
+- With a largest leaf span of 30 um (the tree builder's cluster diameter) on run 13's placement, the estimate read 454.0 ps and 26.7 ps of skew for ``clk_core``, and 45.9 and 54.1 ps for the worst crossing pairs: the tree grew deeper, and the chain above the root mux shorter, so the root split had one buffer to take.
+- With that span and copies of clock gates allowed as well, it read 423.5 ps and 43.8 ps, and 767 crossing flops needed a buffer of their own.
+- The tree builder's repair of a routed tree, run on run 15's routed database with a skew limit of 40 ps, read the routed ``clk_core`` skew as 91.1 ps by its own measure, changed 459 clock cells and connections, found 98.3 ps with setup down to +5.8 ps, and undid the round.
+
 Open
 ----
 
