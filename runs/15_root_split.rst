@@ -1,7 +1,7 @@
 Run 15: root split after the tree build (R12) and crossing sink groups (R13), a trial not taken
 ================================================================================================
 
-Run 15 is commit 7ef365b on the branch ``r12-tree``, on top of commit 100b158; it changes the clock-tree stage alone (``flow/cts.tcl``, three settings). It answers the ``clk_core`` insertion miss of run 13 (460.9 ps against 380 at the slow corner), whose record traced about 52 ps of it to delay that the tree builder puts ahead of the ``clk_core`` root mux, which design review finding R12 and the specification (Clocks and modes) rule out. The run was not taken: ``clk_core`` skew went over its limit at both corners.
+Run 15 is commit 7ef365b on the branch ``r12-tree`` (which ends at 6c4fb4f), on top of commit 100b158; it changes the clock-tree stage alone (``flow/cts.tcl``, three settings). It answers the ``clk_core`` insertion miss of run 13 (460.9 ps against 380 at the slow corner), whose record traced about 52 ps of it to delay that the tree builder puts ahead of the ``clk_core`` root mux, which design review finding R12 and the specification (Clocks and modes) rule out. The run was not taken: ``clk_core`` skew went over its limit at both corners.
 
 Changes
 -------
@@ -59,10 +59,11 @@ The same word was the latest in run 13 too, 37.5 ps above the median there. The 
 Further trials
 --------------
 
-Three more trials, after the build, sought that word's flops a better tree; none was taken.
+Four more trials, after the build, sought that word's flops a better tree; none was taken.
 
 - With a largest leaf span of 30 um (the tree builder's cluster diameter) on run 13's placement, the estimate read 454.0 ps and 26.7 ps of skew for ``clk_core``, and 45.9 and 54.1 ps for the worst crossing pairs: the tree grew deeper, and the chain above the root mux shorter, so the root split had one buffer to take.
 - With that span and copies of clock gates allowed as well, it read 423.5 ps and 43.8 ps, and 767 crossing flops needed a buffer of their own.
+- With copies of clock gates allowed alone, the tree builder made 656 copies and put its own latency at 420.7 to 451.6 ps (384.4 to 417.7 without them), and no buffer of the chain above the root mux stood in the root cluster, so the root split had nothing to take and the stage stopped; commit 6c4fb4f makes it stop with a message there.
 - The tree builder's repair of a routed tree, run on run 15's routed database with a skew limit of 40 ps, read the routed ``clk_core`` skew as 91.1 ps by its own measure, changed 459 clock cells and connections, found 98.3 ps with setup down to +5.8 ps, and undid the round.
 
 Open
