@@ -101,9 +101,24 @@ These readings were taken on run 13's databases after the run, with probe script
 - V0 marker. The marker at (21.89, 223.96) lies inside ``_212045_`` (OAI21x1), on its A2 pin, net ``_043114_``. The router drew two M1 patches 7 nm wide beside the pin's M1 wire, above and below the cell's V0, and the marker sits in the 18 nm step between them, where the V0 no longer matches the M1 width. The router's rules have no V0 layer, so it cannot see the rule.
 - ``clk_core`` insertion. The tree builder balances the three clocks as one tree from the ``clk_core`` port (44,465 sinks). The host divider flop is clocked at 109.0 ps at the slow corner (late arrival), the management divider at 124.7 ps, and the ``clk_core`` root mux at 161.2 ps, behind two further buffers that each drive one or two pins: about 52 ps of delay matched to the divided branches, which the design review's finding R12 rules out. Taking D ps off the ``clk_core`` branch alone would move the worst crossing pair's late arrivals apart (computed from this run's clock-report arrivals, not run): D of 40 ps gives 59.3 ps against the 60 ps limit, and D of 52 ps gives 71.3 ps. Alone, that change would bring the insertion to about 421 ps; the rest of the miss is the tree below the root mux, about 300 ps at the slow corner in seven levels, among them buffers with one load that balance the gated branches. Trees built apart, with the divided trees shallower than the ``clk_core`` tree, are the route that R12 plans; run 07's trunk built outside the tree builder spent the crossing budget.
 
+V0 markers over more of the die
+-------------------------------
+
+The kit's deck runs on 198 of the die's 988 windows. ``signoff run signoff/ntb_engine.toml --only drc --seed 2`` on the trial build drew 198 others and found 3 more markers of the same rule, at (8.00, 146.75), (152.61, 103.00) and (35.83, 80.06), and no other rule beyond a stock block's::
+
+    OPEN  drc          3 of 4 items passed, 1487 s
+            fail rule/V0.M1.AUX.3: 3 of 'V0 must exactly be the same width as M1 along the direction
+            perpendicular to the M1 length' at (8.00, 146.75) in ntb_engine, (152.61, 103.00) in
+            ntb_engine, (35.83, 80.06) in ntb_engine; stock blocks have none
+
+Four markers in two draws of 198 windows suggest about ten over the whole die; no draw has covered it all. All four lie on an input pin whose V0 sits on a short horizontal M1 stub of the cell (OR2x2 pin B twice, AO21x1 pin A1, OAI21x1 pin A2), where the router reached the pin with two V1 vias 36 nm apart on the V0's vertical track, one on each side of the stub, joined by M1 across it. In the three new places the router drew no M1 patch, so its M1 crosses the stub at the V0 and no M1 edge meets the V0's edges; at (21.89, 223.96) it also drew the two 7 nm patches.
+
+A copy of the trial build's final DEF without those two patches (net ``_043114_``), streamed to GDS with the flow's script and checked with ``--only drc`` and the same windows, left no marker of this rule there and the same 179,703 markers in the rules that stock blocks break too; the only failing item was the pending row that no longer applied. The patches alone made that marker; the other three need the router's jog across the stub gone. This was a hand edit to find the cause, not a flow step, and no repair is in the flow.
+
 Open
 ----
 
+- The deck's V0 rule: 1 marker in the sampled windows, 4 in two draws.
 - ``clk_core`` misses its insertion cap by 81 ps at the slow corner.
 - Global routing leaves 50 overflowing edges, which the detailed router routes clean.
 - The scan chains are still up to 1,448 flops long.

@@ -76,7 +76,7 @@ Every open item stands in `signoff/pending` with its figure. In short:
 - Scan: 44,449 scan flops do not fit 32 chains of 1,000 flops (longest 1,448). Every credit-backed buffer is at its measured loop, and the R5 and R7 changes added about 4,400 registers; meeting the limit needs about 12,500 fewer flops, for example buffers moved into SRAM, which the plan's 36 macros do not allow.
 - Clocks: `clk_core` reaches its registers 460.9 ps after the port at the slow corner (cap 380) in run 13; its skew (51.7 ps slow, 50.2 ps fast), the divided clocks and every crossing pair meet their limits. The tree builder balances the three clocks as one tree from the port, so the `clk_core` root mux waits about 52 ps behind the divider flops, a delay that design review finding R12 and the specification (Clocks and modes) rule out; taken off alone, it would spread the worst crossing pair to about 71 ps against 60, so the divided trees would have to be built shallower at the same time, and the tree below the root mux still takes about 300 ps (run 13's record). Larger sink clusters and an own trunk from the pin (run 07's record), SRAM clock buffers and a slew aim of 50 ps (runs 09 and 10) were tried for the insertion delay and did not reach the cap. Run 15, a trial kept on the branch `r12-tree`, took the matched delay off after the tree build, with the divider flops ahead of the root buffer as the plan has them: most `clk_core` registers came 37 to 40 ps earlier and setup gained 15 ps, but the 256 flops of one clock gate, spread across the west log pair, came only 18 ps earlier, so the insertion read 442.2 ps and the skew 74.5 ps at the slow corner and 65.0 ps at the fast one, over the 60 ps limit; without that word it would have read 417.9 and 51.6 ps.
 - Global routing leaves 50 overflowing gcell edges in run 13, by one or two tracks each along the pin edges of the log macros (6 in runs 10 and 11), which the detailed router routes clean. Most nets at those edges (239 of 287) cross the pairs of log columns, over which M6 is the only horizontal layer, and about 800 of the log macros' own nets do so, because banks 0 and 3 face away from the log's logic; the router's rounds stopped at 26 of 50 against 32 in run 11, with the die's crowding otherwise the same, so the rise from 6 is where the router stopped rather than a new crowded place. Gaps of 2.0 and 4.0 um between stacked macros brought the global route to 34 and 40 edges (run 14, trials that were not taken). Turning the outer log columns to face the inner ones across an 8 um gap (run 16, a trial on the branch `log-facing`) left 44 edges, now at the edges of the inner log columns, whose M6 then carries the outer banks' nets as well: the crossing demand moved rather than fell. The router's margin is small: a trial of run 08's RTL with 32 more buffers left four markers.
-- The kit's DRC deck finds 1 V0 width marker in its sampled windows of run 13 (3 in runs 10 and 11), inside an OAI21x1 cell, where two 7 nm M1 patches of the router beside the A2 pin leave a step at the cell's V0; the router's rules have no V0 layer.
+- The kit's DRC deck finds 1 V0 width marker in its sampled windows of run 13 (3 in runs 10 and 11), inside an OAI21x1 cell, where two 7 nm M1 patches of the router beside the A2 pin leave a step at the cell's V0; the router's rules have no V0 layer. The deck runs on a fifth of the die: a second draw of windows found 3 more markers, so the whole die may hold about ten. In all four the router reached an input pin with two vias on either side of the cell's short M1 stub at its V0 and joined them with M1 across it; removing the two patches by hand cleared the first marker without a new one, and the other three need that jog gone. No repair is in the flow.
 - Sign-off clock checks: they pass on run 13's layout, but the clock-pin slew at the typical corner is 59.1 ps against 60, a margin of 0.9 ps.
 - Record: `runs/signoff.csv` holds the figures that the sign-off command wrote with `--record` in its runs on run 13's layout, the constraint audit's four among them; a whole run, which compares its figures with the file, has not been made on this layout.
 - Mutants: every survivor of the draw has a check but two, which the test plan argues are equivalent at the ports (the capture step held at 1 for the replay start, and one bit of the bubble wait counter). The window-size survivor ends as a time-out of the configuration run rather than as a failed check, because that run waits for completions after its errors.
