@@ -52,7 +52,7 @@ Clock rows give insertion and skew in ps from the project's clock report (``make
 Cause of the skew
 -----------------
 
-Most ``clk_core`` registers came 37 to 40 ps earlier than in run 13 (the earliest at 338.2 ps against 378.6, the median at 355.5 against 392.8, middle of early and late, slow corner), but the flops of one clock gate, word 3 of the stream store of ``g_egress[1].u_egress``, came only 17.6 ps earlier and stayed the latest (412.7 ps). That gate drives 256 flops spread over x 69 to 190 um and y 112 to 315 um. The leaf that clocks its flops near x = 71 um sits in the channel between the middle log columns at x = 122.6 um and reaches them across the west log pair, where M6 is the only horizontal layer; its own feed comes 47 um from x = 169.8 um. Routed, the path from the root mux to ``value[20]`` took 251.9 ps against 233.5 in run 13, with the last wire at 13.1 ps against 3.5, and 92.5 ps of slew at the input of the buffer that feeds the leaf. The tree of that gate is the same in both runs; the routing over the log differs. Without that word ``clk_core`` would have read 417.9 ps of insertion and 51.6 ps of skew at the slow corner (45.9 ps fast).
+Most ``clk_core`` registers came 37 to 40 ps earlier than in run 13 (the earliest at 338.2 ps against 378.6, the median at 355.5 against 392.8, middle of early and late, slow corner), but the flops of one clock gate, word 3 of the stream store of ``g_egress[1].u_egress``, came only 17.6 ps earlier and stayed the latest (412.7 ps). That gate drives 256 flops spread over x 69 to 190 um and y 112 to 315 um. The leaf that clocks its flops near x = 71 um sits in the channel between the middle log columns at x = 122.6 um and reaches them across the west log pair, where M6 is the only horizontal layer; its own feed comes 47 um from x = 169.8 um. Routed, the path from the root mux to ``value[20]`` took 251.9 ps against 233.5 in run 13, with the last wire at 13.1 ps against 3.5, and 92.5 ps of slew at the input of the buffer that feeds the leaf. The tree of that gate is the same in both runs; the routing over the log differs: the leaf's net took 102.4 um of wire against 77.2 um in run 13, with nine M6 segments against four, a detour through the crowded M6 over the log columns that the global route overflow also marks. Without that word ``clk_core`` would have read 417.9 ps of insertion and 51.6 ps of skew at the slow corner (45.9 ps fast).
 
 The same word was the latest in run 13 too, 37.5 ps above the median there. The root split gains about 40 ps only when that word's flops get a leaf on their own side of the log, for example a second clock gate on the same enable for the flops west of the log; this was not tried.
 
