@@ -336,6 +336,7 @@ signoff: flow
 	    || status=1; \
 	$(MAKE) checks-routed reset-x seeds-bad || status=1; \
 	$(MAKE) checks-bad || status=1; \
+	$(MAKE) seeds-netlist NETLIST=$(BUILD)/final_logic.v || status=1; \
 	exit $$status
 
 versions:

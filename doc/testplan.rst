@@ -278,6 +278,26 @@ and returned its completion with the right requester and tag. The scoreboard now
 of a read that the engine answers with UR. After that change seeds 1 to 32 passed in all eleven tests
 (352 runs).
 
+The same sweep on a gate netlist is ``make seeds-netlist NETLIST=FILE``, which ``make signoff`` runs
+on the routed netlist without fill and tap cells; it is not in CI. Its first run, on run 13's netlists
+with seeds 2 to 17, failed 2 of 176 runs on both the synthesized and the routed netlist, with the same
+cycle counts and errors, while the RTL passes both seeds:
+
+- ``reset_sweep`` with seed 3: after the final drain the crossbar holds 3 of the 12 header credits of
+  completions that the engine grants (4), one header credit short.
+- ``failover`` with seed 4: from cycle 9,816 the fabric sees posted writes and completions from side B
+  where it waits for a completion with tag 935, and 833 errors follow.
+
+The runs are two-state and at zero delay, as the sign-off command's, and the netlists give the same
+result with any start values of their registers. In ``reset_sweep`` with seed 3 the two runs first
+differ at cycle 2,608, just after both hosts sent a posted write in the same cycle: the netlist returns
+the hosts' posted data credits in another order and sends the first of the two writes to the fabric one
+cycle earlier. The project's equivalence check proves the routed netlist equal to the RTL register by
+register, and synthesis warns of reads that can pass the end of ten arrays (stores of 6, 10, 12 and 14 words,
+the tracker's flags, and the credit compares), where simulation gives an unknown and the netlist some
+value; which difference makes the runs part was not found. These two runs are listed misses: the
+sign-off command's gate-level runs use seed 1 and pass.
+
 Mutants
 -------
 
@@ -293,6 +313,24 @@ The other three had no test, and a check was added for each:
 - A payload segment select of host B's receive store only matters when the store is full. The host model can now answer a read with one 64 DW completion, and the ``ordering`` run fills each host's store to all 21 data credits at once at every payload beat count modulo 21.
 
 Each new check fails on its mutant in the sign-off's mutated netlist and passes on the RTL. The draw at commit ``c65ba0e`` gave 29 of 30 and 19 of 20, with every bench run passing and 98.2% of lines and 96.0% of branches covered. The window mutant is reported as hung rather than caught, because the ``config`` run waits for the UR completions that never come and the sign-off's time limit ends it first. The two mutants argued equivalent above are the only survivors.
+
+A second draw (``signoff run ... --only mutants --seed 2``, for review, on the RTL of commit
+``9b808ab``) caught 25 of 30 mutants of all logic, under the 85% that the specification asks, and 18
+of 20 in control logic; it proved two others equivalent. Its seven survivors have no test yet, and are
+listed here as open:
+
+- the reset value of bit 4 of the log's header limit inverted (``ntb_replay_log.sv``, line 284);
+- the tracker's walk side with ``down_wanted[0]`` held at 0 (``ntb_np_tracker.sv``, line 253);
+- the test enable of one configuration window's clock gate inverted, which leaves that register
+  clocked on every cycle (``ntb_clock_gate.sv``, line 9);
+- the scan clock input of the ``clk_mgmt`` root mux held at 1, which only scan shift can see
+  (``ntb_clock_mux.sv``, line 18);
+- bit 0 of the inverted in-service flags held at 0 in the ingress side-down term
+  (``ntb_engine.sv``, line 154);
+- the egress release of a completion forced on after its header check (``ntb_egress_xlate.sv``, line
+  378, control);
+- ``r_valid`` held at 1 in the flush-done index of the ingress receiver (``ntb_ingress_rx.sv``, line
+  587, control).
 
 Not covered
 -----------

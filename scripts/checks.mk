@@ -19,7 +19,7 @@ CHAIN_REPORT ?= $(BUILD)/reports/place/scan_chains.rpt
 OUTLINE_DEF ?= $(BUILD)/2_floorplan.def
 SLVT_MAX ?= 32
 
-.PHONY: checks reset-x reset-x-rtl reset-x-synth reset-x-netlist reset-x-bad scan-shift scan-shift-bad seeds seeds-bad \
+.PHONY: checks reset-x reset-x-rtl reset-x-synth reset-x-netlist reset-x-bad scan-shift scan-shift-bad seeds seeds-bad seeds-netlist \
     vt-check vt-check-bad check-versions checks-force
 
 checks: reset-x reset-x-bad scan-shift scan-shift-bad vt-check vt-check-bad
@@ -170,6 +170,20 @@ seeds-bad: seeds
 	cat $(SEED_DIR)/bad.log
 	grep -q '^FAIL  no_such_test ' $(SEED_DIR)/bad.log
 	@echo "the seed sweep failed the run of an unknown test, as it must"
+
+# The same sweep on a gate netlist (NETLIST=..., else the placed one), outside CI: the
+# sign-off command runs each test on the netlists with seed 1 alone. Seeds 3 and 4 fail on
+# the synthesized and the routed netlist and pass on the RTL (test plan, Seed sweep).
+NETLIST_SEED_DIR := $(CHECKS_DIR)/seeds_netlist
+
+seeds-netlist: $(CHECK_NETLIST)
+	@mkdir -p $(NETLIST_SEED_DIR)
+	python3 scripts/sim_files.py --no-edge-models --netlist $(CHECK_NETLIST) --out $(NETLIST_SEED_DIR)/files.f \
+	    --models $(CHECK_MODELS) $(BENCH_FILES)
+	python3 scripts/seed_sweep.py --files $(NETLIST_SEED_DIR)/files.f --out $(NETLIST_SEED_DIR)/good \
+	    --seeds $(SEEDS) --jobs $(SEED_JOBS) > $(NETLIST_SEED_DIR)/sweep.log 2>&1 \
+	    || { cat $(NETLIST_SEED_DIR)/sweep.log; exit 1; }
+	cat $(NETLIST_SEED_DIR)/sweep.log
 
 check-versions:
 	$(SIM_VERSION)

@@ -50,7 +50,7 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, testbench, mutant and coverage checks on the RTL; every test of the bench on the RTL with seeds 2 to 17 as well (`make seeds`; the sign-off command runs seed 1 alone); each of the project's own checks on its bad case; the flow at full size from synthesis to the routed, repaired layout and its GDS (about 15 minutes on eight threads, 25 with other runs beside it), where the ECO stage buffers the pins that OpenROAD's timer reads within 10% of the slew limit and fails on negative slack and the routing stages on router violations that `signoff/pending` does not name; the floorplan and scan settings check and the sign-off command's early checks on the placed design; and the equivalence of the routed netlist with the RTL. `.ci/run` passed in 51 minutes on this machine at commit `b22be9d`, from a clean clone with an empty HOME, beside a trial flow run and partial sign-off runs (32 minutes at `c259246`, before the seed sweep, beside partial sign-off runs); its routed layout was run 13's, byte for byte.
 
-`make signoff` builds the flow and the hand-off views and runs the whole sign-off command on the result (up to 36 GB; 6 hours 42 minutes for run 10's layout, of which the per-port constraint audit took about two hours for each mode), then the project's own checks on the routed design: `make clock-reports` (insertion, skew, crossing pairs and the paths between clocks, one corner per session), `make check-floorplan-routed`, and the scan shift simulation, four-state reset check and SLVT share on the routed netlist. `make handoff` writes the views for the switch top into `build/flow/handoff` (see Hand-off in the specification). Single stages run with `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`, into `build/flow/` (or `BUILD=`); each stage reruns only when the content of its inputs changes. `make model` runs the two Murphi protocol models (outside CI; needs Debian's rumur).
+`make signoff` builds the flow and the hand-off views and runs the whole sign-off command on the result (up to 36 GB; 6 hours 42 minutes for run 10's layout, of which the per-port constraint audit took about two hours for each mode), then the project's own checks on the routed design: `make clock-reports` (insertion, skew, crossing pairs and the paths between clocks, one corner per session), `make check-floorplan-routed`, the scan shift simulation, four-state reset check and SLVT share on the routed netlist, and the seed sweep on the routed netlist (`make seeds-netlist`, which fails today on two runs). `make handoff` writes the views for the switch top into `build/flow/handoff` (see Hand-off in the specification). Single stages run with `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`, into `build/flow/` (or `BUILD=`); each stage reruns only when the content of its inputs changes. `make model` runs the two Murphi protocol models (outside CI; needs Debian's rumur).
 
 Required tools: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts), OpenROAD, KLayout, Verilator, Python 3, and the ASAP7 kit of OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, place-and-route, simulation and equivalence tools, their versions and which of them runs each stage are listed in `tools/README.rst`, and only `tools/` names them.
 
@@ -80,4 +80,6 @@ Every open item stands in `signoff/pending` with its figure. In short:
 - Sign-off clock checks: they pass on run 13's layout, but the clock-pin slew at the typical corner is 59.1 ps against 60, a margin of 0.9 ps.
 - Record: `runs/signoff.csv` holds the figures that the sign-off command wrote with `--record` in its runs on run 13's layout, the constraint audit's four among them; a whole run, which compares its figures with the file, has not been made on this layout.
 - Mutants: every survivor of the draw has a check but two, which the test plan argues are equivalent at the ports (the capture step held at 1 for the replay start, and one bit of the bubble wait counter). The window-size survivor ends as a time-out of the configuration run rather than as a failed check, because that run waits for completions after its errors.
-- Weaknesses found and not yet covered: the sign-off command runs every test with seed 1 alone, and the project's seed sweep (seeds 2 to 17 in CI, seeds 1 to 32 once) runs on the RTL only, not on the netlists; two failures seen only after the R5 and R7 changes were merged were testbench faults against the failover steps and were fixed in the testbench, and one of those fixes relaxes the host-side checks for up to 20 cycles after a FAILOVER message; the one-DW read rate and the host posted credits have no margin (13 credits and a read queue of 10 are the smallest that reach 358 Gb/s); engine flush reads now use tags up to 539, so the crossbar and the answering engines must carry 10-bit tags; during a failover capture host B's completions can wait behind a held completion for the length of the walk, which no test measures; the bench checks completions to the fabric against the host's data, never against the read's address; the rule that a host write longer than its length is dropped and counted is the testbench's reading, which the interface does not state; the receive-store fill test depends on the engine's credit timing; the place-and-route tool reads slew on long, thin wires lower than the sign-off timer, and only the ECO's slew list (OpenROAD's timer at the slow corner, 10% margin) makes up for it, so a stage before the ECO can leave such a pin unseen; the ECO's trim of hold padding judges each hold buffer by the functional mode's hold slack through it and the buffer's early delay from its timing arcs, and scan-shift hold is repaired only after it; the M7 supply straps take some of the M7 tracks that the top owns (67 of 1,314 in run 08, 5.0% of their length); routing again the nets of a marker that the router leaves cleared one marker in run 07 but turned shorts into opens in a trial of run 08's RTL.
+- Gate-level seeds: the sign-off command runs every test with seed 1 alone. The project's seed sweep on the netlists (`make seeds-netlist`, in `make signoff`, not in CI) failed 2 of 176 runs on both run 13's synthesized and routed netlists, which pass on the RTL: `reset_sweep` with seed 3 ends one completion header credit short at the crossbar, and `failover` with seed 4 loses a completion's place on the fabric. The equivalence check proves the netlist equal to the RTL register by register; the cause was not found, and both stay listed misses (test plan, Seed sweep).
+- Mutants, second draw: a review draw of the sign-off command's mutants (`--seed 2`) caught 25 of 30 (83.3%, under the 85% asked) and 18 of 20 in control logic, with 2 proved equivalent; its seven survivors have no test yet and are listed in the test plan.
+- Weaknesses found and not yet covered: the sign-off command runs every test with seed 1 alone, and CI's seed sweep (seeds 2 to 17) runs on the RTL only; two failures seen only after the R5 and R7 changes were merged were testbench faults against the failover steps and were fixed in the testbench, and one of those fixes relaxes the host-side checks for up to 20 cycles after a FAILOVER message; the one-DW read rate and the host posted credits have no margin (13 credits and a read queue of 10 are the smallest that reach 358 Gb/s); engine flush reads now use tags up to 539, so the crossbar and the answering engines must carry 10-bit tags; during a failover capture host B's completions can wait behind a held completion for the length of the walk, which no test measures; the bench checks completions to the fabric against the host's data, never against the read's address; the rule that a host write longer than its length is dropped and counted is the testbench's reading, which the interface does not state; the receive-store fill test depends on the engine's credit timing; the place-and-route tool reads slew on long, thin wires lower than the sign-off timer, and only the ECO's slew list (OpenROAD's timer at the slow corner, 10% margin) makes up for it, so a stage before the ECO can leave such a pin unseen; the ECO's trim of hold padding judges each hold buffer by the functional mode's hold slack through it and the buffer's early delay from its timing arcs, and scan-shift hold is repaired only after it; the M7 supply straps take some of the M7 tracks that the top owns (67 of 1,314 in run 08, 5.0% of their length); routing again the nets of a marker that the router leaves cleared one marker in run 07 but turned shorts into opens in a trial of run 08's RTL.
