@@ -20,7 +20,7 @@ The layout figures come from run 13, whose flow files (commit `b1e8389`) are tho
 | global route overflow | none | 50 gcell edges (open; 6 in runs 10 and 11) | run 13 |
 | router DRC | none | 0 | run 13 |
 | sign-off routing check | pass | pass (6 of 6 items) | run 13 sign-off checks |
-| kit DRC deck | no rule beyond a stock block's | 1 V0 width marker in the sampled windows (open; 3 in runs 10 and 11) | run 13 sign-off checks |
+| kit DRC deck | no rule beyond a stock block's | 1 V0 width marker in the sampled windows (open; 3 in runs 10 and 11); 3 more in a second draw of windows (`--seed 2`) | run 13 sign-off checks |
 | LVS, equivalence, RTL match, structure, crossings, grid, parasitics, corners, macros | pass | pass; the project's own equivalence of the routed netlist with the RTL passes too | run 13 sign-off checks |
 | placement | pass | pass | run 13 sign-off checks |
 | slew and port buffers | Liberty's and the SDC's limits; a buffer at each switching port | met (13 of 13 items; 7 pins over 320 ps in run 10) | run 13 sign-off checks |
@@ -37,9 +37,9 @@ The layout figures come from run 13, whose flow files (commit `b1e8389`) are tho
 | egress and ingress throughput | 358 Gb/s each | 358.5 and 358.5 Gb/s, saturating and one-DW reads | bench |
 | egress latency | at most 9 core cycles | 8 | bench |
 | write-only host, 600 ns flush latency | 358 Gb/s | 358.5 Gb/s | bench |
-| gate-level simulation | every run, both netlists | pass (22 of 22) | run 13 sign-off checks |
+| gate-level simulation | every run, both netlists | pass (22 of 22, seed 1); seeds 2 to 17: 174 of 176 on each netlist (open) | run 13 sign-off checks; `make seeds-netlist` |
 | coverage | 90% of lines and branches | 98.2% of lines, 96.0% of branches | commit `c65ba0e`, bench, mutant and coverage checks |
-| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20; the two left are argued equivalent in the test plan | commit `c65ba0e`, bench, mutant and coverage checks |
+| mutants | 26 of 30, 14 of 20 in control logic | 29 of 30, 19 of 20; the two left are argued equivalent in the test plan. A second draw for review (`--seed 2`, commit `9b808ab`): 25 of 30 (missed) and 18 of 20, seven survivors without a test yet | commit `c65ba0e`, bench, mutant and coverage checks |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC from one build | all written by `make handoff` | run 13, build from an empty folder |
 
 ## Using it
