@@ -88,7 +88,7 @@ All 16 items of the clocks check pass, and the two failures only ask for the row
 
 After the scoreboard change of commit b22be9d (run 13's layout unchanged), ``--only gatesim`` passed again on this build (22 of 22 items, 1,303 s), and ``--only lock,design,bench,mutants,coverage`` passed on the RTL with the same figures as before (98.2% of lines, 96.0% of branches, 29 of 30 and 19 of 20 mutants).
 
-With these runs every check of the sign-off command has run on run 13's layout or on its RTL, in runs of a few checks each: all pass but drc (1 V0 marker, pending); antenna, frozen, rebuilt, levels and faults have nothing to judge. No single whole run was made on this layout; the last whole run is run 10's.
+With these runs every check of the sign-off command had run on run 13's layout or on its RTL, in runs of a few checks each: all pass but drc (1 V0 marker, pending); antenna, frozen, rebuilt, levels and faults have nothing to judge. The whole run below then ran them all at once.
 
 On the routed netlist of the build from an empty folder, the equivalence with the RTL passes (93 s), the scan shift simulation passes through all 32 chains (332 to 1,448 flops), the four-state reset check passes (40 outputs known in every sampled cycle, resets together and staggered), SLVT is 13.6% of the cells (11.0% in run 11) at 64.7% utilization, and the floorplan and scan settings check passes 31 items with the chain length open. ``make handoff`` wrote every view from that build. The picture is 13_route.png.
 
@@ -100,6 +100,35 @@ These readings were taken on run 13's databases after the run, with probe script
 - Global route overflow. The congestion report lists the 50 edges in 29 places; 287 nets cross them, of which 47 reach a macro pin and 239 have pins more than 1 um on both sides of the edge, so most of the demand is wiring that crosses the log columns rather than wiring into their pins. The edges hold 7 to 9 tracks, which is M6 alone: over the macros M1 to M4 lie under the macro's obstruction and M5 and M7 run upright, and the log columns stand in two pairs 33.4 um wide with no gap inside a pair. 34 of the 50 edges are on M6, 8 on M2 and 8 on M4. The router's congestion rounds ended at round 26 of 50 in run 13 and at round 32 in run 11, with every overflowing edge still below its full track count; the share of the die above what detailed routing can fill is the same in both (10.4% and 10.5%). Run 13's global route stage run again with the number of rounds given outright ended at the same round with the same 50 edges. The difference between runs 11 and 13 is therefore where the router stopped, not a new crowded place; the crowding itself is the horizontal wiring over the log pairs, which has one layer. Most of that wiring is the log macros' own nets, as run 14's record shows.
 - V0 marker. The marker at (21.89, 223.96) lies inside ``_212045_`` (OAI21x1), on its A2 pin, net ``_043114_``. The router drew two M1 patches 7 nm wide beside the pin's M1 wire, above and below the cell's V0, and the marker sits in the 18 nm step between them, where the V0 no longer matches the M1 width. The router's rules have no V0 layer, so it cannot see the rule.
 - ``clk_core`` insertion. The tree builder balances the three clocks as one tree from the ``clk_core`` port (44,465 sinks). The host divider flop is clocked at 109.0 ps at the slow corner (late arrival), the management divider at 124.7 ps, and the ``clk_core`` root mux at 161.2 ps, behind two further buffers that each drive one or two pins: about 52 ps of delay matched to the divided branches, which the design review's finding R12 rules out. Taking D ps off the ``clk_core`` branch alone would move the worst crossing pair's late arrivals apart (computed from this run's clock-report arrivals, not run): D of 40 ps gives 59.3 ps against the 60 ps limit, and D of 52 ps gives 71.3 ps. Alone, that change would bring the insertion to about 421 ps; the rest of the miss is the tree below the root mux, about 300 ps at the slow corner in seven levels, among them buffers with one load that balance the gated branches. Trees built apart, with the divided trees shallower than the ``clk_core`` tree, are the route that R12 plans; run 07's trunk built outside the tree builder spent the crossing budget.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/ntb_engine.toml -j 8`` on the trial build of this layout (the same final DEF as the build from an empty folder), from a checkout of commit 100b158, ran every check in one run, in both modes and all corners, in 5 hours 11 minutes (18,637 s; the per-port constraint audit took 1 hour 34 minutes in functional mode and about 2 hours in shift mode)::
+
+    PASS  bench        15 of 15 items passed, 128 s
+    PASS  equiv        6 of 6 items passed, 235 s
+    PASS  coverage     3 of 3 items passed, 293 s
+    PASS  gatesim      22 of 22 items passed, 1015 s
+    PASS  mutants      2 of 2 items passed, 1542 s
+    OPEN  drc          3 of 4 items passed, 1965 s
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction
+            perpendicular to the M1 length' at (21.89, 223.96) in ntb_engine; stock blocks have none [open: ...]
+    PASS  lvs          7 of 7 items passed, 2996 s
+    PASS  electrical   13 of 13 items passed, 5068 s
+    PASS  slack        36 of 36 items passed, 5087 s
+    PASS  power        4 of 4 items passed, 5864 s
+    PASS  clocks       16 of 16 items passed, 17251 s
+    PASS  sdc          21 of 21 items passed, 17252 s
+    PASS  ir           2 of 2 items passed, 17778 s
+    PASS  routing      6 of 6 items passed, 18637 s
+    PASS  record       20 of 20 items passed, 0 s
+    figures: ... cell_area_um2=30679 wire_length_um=2.0998e+06 power_mw=234.17 period_ns=0.714
+             setup_slack_ns=0.006832 hold_slack_ns=0.006914 timed_endpoints=1.8765e+05 exceptions=10
+    SIGNOFF OPEN ntb_engine (not signed off): 28 passed; open: drc; not applicable: frozen, antenna,
+             rebuilt, levels, faults
+
+The other checks (lock, size, structure, design, crossings, rtl, grid, placement, parasitics, corners, exceptions, constrained, macros, goals) passed as well. The verdict is SIGNOFF OPEN: the only failing item is the V0 marker, which the pending list holds, and the figures match ``runs/signoff.csv`` (the record check, 20 of 20). This is the whole run on this layout that the earlier runs in parts stood in for.
 
 V0 markers over more of the die
 -------------------------------

@@ -4,11 +4,11 @@
 
 ![routed layout, run 13](runs/13_route.png)
 
-**Status: not signed off.** The design goes from RTL to a routed, filled layout, its GDS and the hand-off views at full size, and the sign-off command has run on it in full, in both modes (run 10's layout: SIGNOFF FAIL, 25 checks passed, drc, electrical and clocks open, and the record check failed for want of recorded figures). Every check of the sign-off command has run on the layout of this commit (run 13) or on its RTL, in both modes and all corners, in runs of a few checks each (`--only`) rather than in one whole run: all pass but drc (1 V0 marker, open), and antenna, frozen, rebuilt, levels and faults have nothing to judge. Every testbench run passes, on RTL and on both netlists, with 98.2% of lines and 96.0% of branches covered. Its misses stand in `signoff/pending` and below. The RTL was frozen at commit `4bba350`, and changed after the freeze for design review findings R5 and R7, as the specification's RTL freeze section records.
+**Status: not signed off.** The design goes from RTL to a routed, filled layout, its GDS and the hand-off views at full size. The whole sign-off command ran on the layout of this commit (run 13) in one run, in both modes and all corners: SIGNOFF OPEN, 28 checks passed, drc open on 1 V0 marker that `signoff/pending` holds, and antenna, frozen, rebuilt, levels and faults with nothing to judge. Every testbench run passes on RTL and on both netlists with the sign-off's seed, with 98.2% of lines and 96.0% of branches covered; other seeds fail two runs on the netlists (below). Its misses stand in `signoff/pending` and below. The RTL was frozen at commit `4bba350`, and changed after the freeze for design review findings R5 and R7, as the specification's RTL freeze section records.
 
 ## Targets and results
 
-The layout figures come from run 13, whose flow files (commit `b1e8389`) are those of this README's commit; a build of that commit from an empty folder gave the trial build's final DEF byte for byte. Run 13 changed the clock-tree stage and the ECO of run 11, and every sign-off check ran on its layout in parts (rows marked run 13 sign-off checks); the last whole sign-off run was on run 10's layout (commit `46ba455`). The testbench and gate-level rows were run again after the scoreboard change of commit `b22be9d`, which left the layout as it was. Run 12, a clock-tree trial, was taken back. Records are in `runs/`.
+The layout figures come from run 13, whose flow files (commit `b1e8389`) are those of this README's commit; a build of that commit from an empty folder gave the trial build's final DEF byte for byte. Run 13 changed the clock-tree stage and the ECO of run 11. Every sign-off check ran on its layout first in parts and then in one whole run (5 hours 11 minutes, from a checkout of commit `100b158`), which gave the same figures; rows marked run 13 sign-off checks come from these runs. The testbench and gate-level rows were run again after the scoreboard change of commit `b22be9d`, which left the layout as it was. Run 12, a clock-tree trial, was taken back. Records are in `runs/`.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -50,7 +50,7 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, testbench, mutant and coverage checks on the RTL; every test of the bench on the RTL with seeds 2 to 17 as well (`make seeds`; the sign-off command runs seed 1 alone); each of the project's own checks on its bad case; the flow at full size from synthesis to the routed, repaired layout and its GDS (about 15 minutes on eight threads, 25 with other runs beside it), where the ECO stage buffers the pins that OpenROAD's timer reads within 10% of the slew limit and fails on negative slack and the routing stages on router violations that `signoff/pending` does not name; the floorplan and scan settings check and the sign-off command's early checks on the placed design; and the equivalence of the routed netlist with the RTL. `.ci/run` passed in 51 minutes on this machine at commit `b22be9d`, from a clean clone with an empty HOME, beside a trial flow run and partial sign-off runs (32 minutes at `c259246`, before the seed sweep, beside partial sign-off runs); its routed layout was run 13's, byte for byte.
 
-`make signoff` builds the flow and the hand-off views and runs the whole sign-off command on the result (up to 36 GB; 6 hours 42 minutes for run 10's layout, of which the per-port constraint audit took about two hours for each mode), then the project's own checks on the routed design: `make clock-reports` (insertion, skew, crossing pairs and the paths between clocks, one corner per session), `make check-floorplan-routed`, the scan shift simulation, four-state reset check and SLVT share on the routed netlist, and the seed sweep on the routed netlist (`make seeds-netlist`, which fails today on two runs). `make handoff` writes the views for the switch top into `build/flow/handoff` (see Hand-off in the specification). Single stages run with `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`, into `build/flow/` (or `BUILD=`); each stage reruns only when the content of its inputs changes. `make model` runs the two Murphi protocol models (outside CI; needs Debian's rumur).
+`make signoff` builds the flow and the hand-off views and runs the whole sign-off command on the result (up to 36 GB; 5 hours 11 minutes with eight cores for run 13's layout, of which the per-port constraint audit took about an hour and a half in functional mode and two hours in shift mode), then the project's own checks on the routed design: `make clock-reports` (insertion, skew, crossing pairs and the paths between clocks, one corner per session), `make check-floorplan-routed`, the scan shift simulation, four-state reset check and SLVT share on the routed netlist, and the seed sweep on the routed netlist (`make seeds-netlist`, which fails today on two runs). `make handoff` writes the views for the switch top into `build/flow/handoff` (see Hand-off in the specification). Single stages run with `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`, into `build/flow/` (or `BUILD=`); each stage reruns only when the content of its inputs changes. `make model` runs the two Murphi protocol models (outside CI; needs Debian's rumur).
 
 Required tools: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts), OpenROAD, KLayout, Verilator, Python 3, and the ASAP7 kit of OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, place-and-route, simulation and equivalence tools, their versions and which of them runs each stage are listed in `tools/README.rst`, and only `tools/` names them.
 
@@ -78,7 +78,6 @@ Every open item stands in `signoff/pending` with its figure. In short:
 - Global routing leaves 50 overflowing gcell edges in run 13, by one or two tracks each along the pin edges of the log macros (6 in runs 10 and 11), which the detailed router routes clean. Most nets at those edges (239 of 287) cross the pairs of log columns, over which M6 is the only horizontal layer, and about 800 of the log macros' own nets do so, because banks 0 and 3 face away from the log's logic; the router's rounds stopped at 26 of 50 against 32 in run 11, with the die's crowding otherwise the same, so the rise from 6 is where the router stopped rather than a new crowded place. Gaps of 2.0 and 4.0 um between stacked macros brought the global route to 34 and 40 edges (run 14, trials that were not taken). Turning the outer log columns to face the inner ones across an 8 um gap (run 16, a trial on the branch `log-facing`) left 44 edges, now at the edges of the inner log columns, whose M6 then carries the outer banks' nets as well: the crossing demand moved rather than fell. The router's margin is small: a trial of run 08's RTL with 32 more buffers left four markers.
 - The kit's DRC deck finds 1 V0 width marker in its sampled windows of run 13 (3 in runs 10 and 11), inside an OAI21x1 cell, where two 7 nm M1 patches of the router beside the A2 pin leave a step at the cell's V0; the router's rules have no V0 layer. The deck runs on a fifth of the die: a second draw of windows found 3 more markers, so the whole die may hold about ten. In all four the router reached an input pin with two vias on either side of the cell's short M1 stub at its V0 and joined them with M1 across it; removing the two patches by hand cleared the first marker without a new one, and the other three need that jog gone. No repair is in the flow.
 - Sign-off clock checks: they pass on run 13's layout, but the clock-pin slew at the typical corner is 59.1 ps against 60, a margin of 0.9 ps.
-- Record: `runs/signoff.csv` holds the figures that the sign-off command wrote with `--record` in its runs on run 13's layout, the constraint audit's four among them; a whole run, which compares its figures with the file, has not been made on this layout.
 - Mutants: every survivor of the draw has a check but two, which the test plan argues are equivalent at the ports (the capture step held at 1 for the replay start, and one bit of the bubble wait counter). The window-size survivor ends as a time-out of the configuration run rather than as a failed check, because that run waits for completions after its errors.
 - Gate-level seeds: the sign-off command runs every test with seed 1 alone. The project's seed sweep on the netlists (`make seeds-netlist`, in `make signoff`, not in CI) failed 2 of 176 runs on both run 13's synthesized and routed netlists, which pass on the RTL: `reset_sweep` with seed 3 ends one completion header credit short at the crossbar, and `failover` with seed 4 loses a completion's place on the fabric. The equivalence check proves the netlist equal to the RTL register by register; the cause was not found, and both stay listed misses (test plan, Seed sweep).
 - Mutants, second draw: a review draw of the sign-off command's mutants (`--seed 2`) caught 25 of 30 (83.3%, under the 85% asked) and 18 of 20 in control logic, with 2 proved equivalent; its seven survivors have no test yet and are listed in the test plan.
