@@ -48,7 +48,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs the sign-off command's lock, design, testbench, mutant and coverage checks on the RTL; every test of the bench on the RTL with seeds 2 to 17 as well (`make seeds`; the sign-off command runs seed 1 alone); each of the project's own checks on its bad case; the flow at full size from synthesis to the routed, repaired layout and its GDS (about 15 minutes on eight threads, 25 with other runs beside it), where the ECO stage buffers the pins that OpenROAD's timer reads within 10% of the slew limit and fails on negative slack and the routing stages on router violations that `signoff/pending` does not name; the floorplan and scan settings check and the sign-off command's early checks on the placed design; and the equivalence of the routed netlist with the RTL. `.ci/run` passed in 51 minutes on this machine at commit `b22be9d`, from a clean clone with an empty HOME, beside a trial flow run and partial sign-off runs (32 minutes at `c259246`, before the seed sweep, beside partial sign-off runs); its routed layout was run 13's, byte for byte.
+It runs the sign-off command's lock, design, testbench, mutant and coverage checks on the RTL; every test of the bench on the RTL with seeds 2 to 17 as well (`make seeds`; the sign-off command runs seed 1 alone); each of the project's own checks on its bad case; the flow at full size from synthesis to the routed, repaired layout and its GDS (about 15 minutes on eight threads, 25 with other runs beside it), where the ECO stage buffers the pins that OpenROAD's timer reads within 10% of the slew limit and fails on negative slack and the routing stages on router violations that `signoff/pending` does not name; the floorplan and scan settings check and the sign-off command's early checks on the placed design; and the equivalence of the routed netlist with the RTL. `.ci/run` passed in 33 minutes on this machine at commit `be1c76d`, from a clean clone with an empty HOME; its routed layout was run 13's, byte for byte (51 minutes at `b22be9d`, beside other runs).
 
 `make signoff` builds the flow and the hand-off views and runs the whole sign-off command on the result (up to 36 GB; 5 hours 11 minutes with eight cores for run 13's layout, of which the per-port constraint audit took about an hour and a half in functional mode and two hours in shift mode), then the project's own checks on the routed design: `make clock-reports` (insertion, skew, crossing pairs and the paths between clocks, one corner per session), `make check-floorplan-routed`, the scan shift simulation, four-state reset check and SLVT share on the routed netlist, and the seed sweep on the routed netlist (`make seeds-netlist`, which fails today on two runs). `make handoff` writes the views for the switch top into `build/flow/handoff` (see Hand-off in the specification). Single stages run with `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`, into `build/flow/` (or `BUILD=`); each stage reruns only when the content of its inputs changes. `make model` runs the two Murphi protocol models (outside CI; needs Debian's rumur).
 
