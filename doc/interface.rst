@@ -197,7 +197,7 @@ LUT field    bits    use
 
 The translated address is the entry's base with the low ``size - 6`` bits of ``a`` put in. The requester ID table of the side's active image, indexed by bits 7:0 of the host's ``rid``, gives the fabric requester ID in bits 15:0 and a valid bit in bit 16. An MWr that matches no window, or whose LUT or requester ID entry is invalid, is discarded and counted in ``DROP_COUNT``. An MRd in that case is answered to the host with a UR completion. A VDM from a host is discarded and counted.
 
-An egress MRd gets a fabric tag from 0 to 507 in place of its own. Tags 508 to 511 are the engine's own flush reads. A completion from the fabric whose tag is open has its ``rid`` and ``tag`` restored to the host's values and goes to the host that sent the read. A completion whose tag is not open, or whose read was marked to drop, is discarded and counted.
+An egress MRd gets a fabric tag from 0 to 507 in place of its own. Tags 508 to 539 are the engine's own flush reads. A completion from the fabric whose tag is open has its ``rid`` and ``tag`` restored to the host's values and goes to the host that sent the read. A completion whose tag is not open, or whose read was marked to drop, is discarded and counted.
 
 A completion that a host sends for a fabric read is matched by its tag to the side's ingress tag table, which restores the fabric requester's ``rid`` and ``tag``. It leaves with ``cid`` set to ``ENG_RID``. A host completion whose tag is not open is discarded and counted.
 
@@ -222,7 +222,7 @@ Replay log
 
 The engine logs every posted write that the active host sends, after translation, from the beat it is sent on the fabric. A write enters the log, takes the next sequence number and advances the write pointer only on its last beat, and only if that beat is not nullified. The log holds 256 headers and 256 payload beats per bank (``LOG_BANKS`` banks, 4 as built). The active host's writes wait while the log has no room for a header and eight beats.
 
-A logged write is retired when a later read proves that it has landed. For each destination host ``d`` the log keeps the sequence number of its newest write to ``d`` and the write pointer value at the issue of the newest completed flush to ``d``. A flush to ``d`` is an MRd of the active host that is translated to destination ``d`` and completes successfully, or an engine flush read to ``d``. The retire pointer moves forward to the smallest such covered value among the destinations whose newest write is not yet covered, or to the write pointer when every destination is covered. Sequence values are compared only within the window from the retire pointer to the write pointer. The issue value of a host read that may cover a destination is kept in a register per destination and dropped when the retire pointer passes it, so a read outstanding for a whole turn of the log covers nothing (a host read that finds that register busy counts as an ordinary read). When a write is logged to a destination that is fully covered, that destination's covered value is set to the write's sequence number, so an old covered value never makes a later write look covered.
+A logged write is retired when a later read proves that it has landed. For each destination host ``d`` the log keeps the sequence number of its newest write to ``d`` and the write pointer value at the issue of the newest completed flush to ``d``. A flush to ``d`` is an MRd of the active host that is translated to destination ``d`` and completes successfully, or an engine flush read to ``d``. The retire pointer moves forward to the smallest such covered value among the destinations whose newest write is not yet covered, or to the write pointer when every destination is covered. Sequence values are compared only within the window from the retire pointer to the write pointer. Each read keeps the sequence number at its issue, and one that the retire pointer has passed covers nothing, so a read outstanding for a whole turn of the log covers nothing. When a write is logged to a destination that is fully covered, that destination's covered value is set to the write's sequence number, so an old covered value never makes a later write look covered.
 
 The engine issues its own flush read, an MRd with ``len`` 0 to the address of the newest write to ``d`` with ``rid`` ``ENG_RID`` and a tag from 508 to 539, to each destination ``d`` whose newest write is not covered, when either another eighth of the log has filled since the last such round, or the oldest uncovered write to ``d`` has waited ``FLUSH_INTERVAL`` core cycles. At most 32 are outstanding. A destination gets another one while one is outstanding only if it has been written since that one was issued. A completion of an engine flush read with a status other than SC covers nothing.
 

@@ -134,7 +134,7 @@ Faults found in the protocol as written
 Three counterexamples are faults of the interface as it stands, and the checked models contain the fix proposed for each.
 
 1. Zero-length read to a host out of service. During a failover and afterwards the failed host is treated as in reset, so a zero-length read for it is answered with UR, and an engine flush completion that is not SC covers nothing. The peer engine then keeps every logged write to the failed host unretired. It reissues its flush and gets UR again, and once its log fills its active host stops for good (the liveness error of ``FLUSH_SC_WHEN_DOWN``). Proposed fix: a zero-length read for a side in reset or out of service is answered with SC once every older posted TLP for that side has been sent or discarded. The writes are lost either way, and a replay could not bring them back.
-2. Stale flush issue values. The tracker keeps the write pointer at issue, and pointers wrap. A host read that stays outstanding while the log advances by the log size or more can complete with an issue value that now reads as a recent write pointer, and its destination then looks covered. In the model (``FLUSH_REGISTERS``) a read to destination 0 is issued at pointer 0, four writes to destination 0 follow with an engine flush retiring the first two, and the late completion of the read retires the last two. As built this needs a read outstanding over 1,024 writes, which a slow device can do. Proposed fix: hold the flush issue value in a register per destination (one host read flush and the engine flushes), drop it in the cycle the retire pointer passes it, and treat a host read that finds its destination's register in use as an ordinary read.
+2. Stale flush issue values. The tracker keeps the write pointer at issue, and pointers wrap. A host read that stays outstanding while the log advances by the log size or more can complete with an issue value that now reads as a recent write pointer, and its destination then looks covered. In the model (``FLUSH_REGISTERS``) a read to destination 0 is issued at pointer 0, four writes to destination 0 follow with an engine flush retiring the first two, and the late completion of the read retires the last two. At the built log size this needs a read outstanding over 1,024 writes, which a slow device can do. Proposed fix: hold the flush issue value in a register per destination (one host read flush and the engine flushes), drop it in the cycle the retire pointer passes it, and treat a host read that finds its destination's register in use as an ordinary read. The built design keeps a value per read instead, the 16-bit sequence number at its issue, held in the tracker. Sequence numbers are compared only inside the window from the retire pointer to the write pointer, and one that the retire pointer has passed covers nothing. Aliasing needs 32,768 writes, and within the switch's completion latency of 4,096 core cycles at most 2,048 writes are logged (each takes at least two fabric cycles), so a per-read value cannot alias.
 3. Stale covered values. A destination that has not been flushed for a whole turn of the pointer keeps an old covered value, which can read as the current write pointer after its next write. In the model (``COVER_ON_WRITE``) destination 1 keeps its covered value from reset, and after two writes to it the pointer has wrapped onto that value. Proposed fix: when a write to a destination whose writes are all covered is logged, its covered value is set to that write's sequence number.
 
 We also compare pointers only inside the window from the retire pointer to the write pointer, and a value outside it covers nothing. Without that, a value one write behind the retire pointer already reads as far ahead. This is a rule of the model that the specification must state.
@@ -144,7 +144,7 @@ Tests for the testbench
 
 Each counterexample is a test. The steps use the block's ports and registers, and the fabric model plays the far engine and its hosts.
 
-**T1, flush class (review case 1).** The fabric model issues reads to host A until the engine's read credits are used up, and does not answer host A's reads. Host A issues four reads, then writes until the log is full and one more write waits, and holds the reads that reach it. Expect an MRd with length 0 and a tag from 508 to 511 on ``fab_tx`` under flush credits while no read credit is left, and the waiting write leaving once the fabric model answers it.
+**T1, flush class (review case 1).** The fabric model issues reads to host A until the engine's read credits are used up, and does not answer host A's reads. Host A issues four reads, then writes until the log is full and one more write waits, and holds the reads that reach it. Expect an MRd with length 0 and a tag from 508 to 539 on ``fab_tx`` under flush credits while no read credit is left, and the waiting write leaving once the fabric model answers it.
 
 **T2, engine answers flush reads (R5).** Host A holds one read from the fabric unanswered and has a write waiting for log room. The fabric model sends an MWr and then an MRd with length 0 for host A. Expect a Cpl (SC, ``byte_count`` 0, ``cid`` ``ENG_RID``) on ``fab_tx`` after the MWr has left on ``ha_tx``, with no MRd on ``ha_tx``.
 

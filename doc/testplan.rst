@@ -86,9 +86,9 @@ data bit shows up as a TLP from no known source.
   is the count in ``FAILOVER_DONE``. The first replayed write must lie between the retire pointer
   computed from completions that reached the engine at least 150 cycles before the trigger and the one
   computed from every completion, and no traffic of the standby host may fall between replayed writes.
-  The lower bound counts a host read only when no other host read to its destination was open, because
-  the engine keeps one covering value per destination. ``FAILOVER_DONE`` may overtake the last replayed
-  writes, so the check waits for them.
+  The lower bound counts a host read only when no other host read to its destination was open. This is
+  looser than the engine, where every read keeps its own sequence number from its issue.
+  ``FAILOVER_DONE`` may overtake the last replayed writes, so the check waits for them.
 - Zero-length reads from the fabric must get an SC completion even for a host in reset or out of
   service.
 - Failover: each read of the failed host still open on the fabric at ``FAILOVER_DONE`` must be named
