@@ -222,9 +222,9 @@ Replay log
 
 The engine logs every posted write that the active host sends, after translation, from the beat it is sent on the fabric. A write enters the log, takes the next sequence number and advances the write pointer only on its last beat, and only if that beat is not nullified. The log holds 256 headers and 256 payload beats per bank (``LOG_BANKS`` banks, 4 as built). The active host's writes wait while the log has no room for a header and eight beats.
 
-A logged write is retired when a later read proves that it has landed. For each destination host ``d`` the log keeps the sequence number of its newest write to ``d`` and the write pointer value at the issue of the newest completed flush to ``d``. A flush to ``d`` is an MRd of the active host that is translated to destination ``d`` and completes successfully, or an engine flush read to ``d``. The retire pointer moves forward to the smallest such covered value among the destinations whose newest write is not yet covered, or to the write pointer when every destination is covered. Sequence values are compared only within the window from the retire pointer to the write pointer. Each read keeps the sequence number at its issue, and one that the retire pointer has passed covers nothing, so a read outstanding for a whole turn of the log covers nothing. When a write is logged to a destination that is fully covered, that destination's covered value is set to the write's sequence number, so an old covered value never makes a later write look covered.
+A logged write is retired when a later read proves that it has landed. For each destination host ``d`` the log keeps the sequence number of its newest write to ``d`` and the write pointer value at the issue of the newest completed flush to ``d``. A flush to ``d`` is an MRd that leaves on the fabric while its host is active, is translated to destination ``d`` and completes successfully, or an engine flush read to ``d``. The retire pointer moves forward to the smallest such covered value among the destinations whose newest write is not yet covered, or to the write pointer when every destination is covered. Sequence values are compared only within the window from the retire pointer to the write pointer. Each read keeps the sequence number at its issue, and one that the retire pointer has passed covers nothing, so a read outstanding for a whole turn of the log covers nothing. When a write is logged to a destination that is fully covered, that destination's covered value is set to the write's sequence number, so an old covered value never makes a later write look covered.
 
-The engine issues its own flush read, an MRd with ``len`` 0 to the address of the newest write to ``d`` with ``rid`` ``ENG_RID`` and a tag from 508 to 539, to each destination ``d`` whose newest write is not covered, when either another eighth of the log has filled since the last such round, or the oldest uncovered write to ``d`` has waited ``FLUSH_INTERVAL`` core cycles. At most 32 are outstanding. A destination gets another one while one is outstanding only if it has been written since that one was issued. A completion of an engine flush read with a status other than SC covers nothing.
+The engine issues its own flush read, an MRd with ``len`` 0 to the address of the newest write to ``d`` with ``rid`` ``ENG_RID`` and a tag from 508 to 539, to each destination ``d`` whose newest write is not covered, when either another eighth of the log's headers or of its payload beats has filled since the last such round, or when ``d`` has had uncovered writes, and no engine flush read to ``d`` has been issued, for ``FLUSH_INTERVAL`` core cycles. The read then leaves on the fabric within 24 core cycles, unless it waits for a flush tag, flush credits, the fabric port or the read of another destination, or a failover replays the log. At most 32 are outstanding. A destination gets another one while one is outstanding only if it has been written since that one was issued. A completion of an engine flush read with a status other than SC covers nothing.
 
 Failover
 --------
@@ -285,7 +285,8 @@ register            ``cfg_addr``  fields
 ``IMAGE_SELECT``    0x007         read-only: bit 0 A egress, bit 1 A ingress, bit 2 B egress, bit 3 B
                                   ingress, bit 4 doorbell target of A's windows, bit 5 of B's
 ``LOG_STATUS``      0x008         read-only: bits 10:0 write pointer, bits 26:16 retire pointer,
-                                  bits 34:32 failover step (0 idle)
+                                  bits 34:32 failover step (0 idle). Each pointer counts the writes
+                                  logged, modulo 2,048.
 ``DROP_COUNT``      0x009         read-only, bits 31:0, TLPs discarded; cleared by any write
 ``EGRESS_WINDOW``   0x100 + 8s + w bits 5:0 log2 size, bit 6 enable, bits 63:18 base (side ``s``, window ``w``)
 ``INGRESS_WINDOW``  0x120 + 8s + w as ``EGRESS_WINDOW``, and bit 7 doorbell
