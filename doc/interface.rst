@@ -143,7 +143,7 @@ field          bits      use
 ``vdm_dest``   111:96    read responses: requester ID of the read
 ============== ========= ==================================================================
 
-All other bits are zero when sent and ignored when received. An MWr has ``len`` 1 to 64. An MRd with ``len`` 0 is a zero-length read, which PCIe uses as a flush: its completion is a Cpl with ``byte_count`` 0. Other MRd have ``len`` 1 to 64 and are answered by one or more CplD, the last of which has ``byte_count`` equal to four times its ``len``. A completion is final when it is a Cpl, or a CplD whose ``byte_count`` is at most four times its ``len``. Types 5 to 7 are reserved, and a TLP of a reserved type is discarded and counted in ``DROP_COUNT``.
+All other bits are zero when sent and ignored when received. An MWr has ``len`` 1 to 64. An MRd with ``len`` 0 is a zero-length read, which PCIe uses as a flush: its completion is a Cpl with ``byte_count`` 0. Other MRd have ``len`` 1 to 64 and are answered by one or more CplD, the last of which has ``byte_count`` equal to four times its ``len``. A completion is final when it is a Cpl, or a CplD whose ``byte_count`` is at most four times its ``len``. Types 5 to 7 are reserved. A TLP of a reserved type uses posted credits and is discarded and counted in ``DROP_COUNT``.
 
 Credits and link-up
 -------------------
@@ -195,7 +195,7 @@ LUT field    bits    use
 ``base``     63:12   bits 63:12 of the translated segment base, aligned to the segment size
 ============ ======= ===================================================================
 
-The translated address is the entry's base with the low ``size - 6`` bits of ``a`` put in. The requester ID table of the side's active image, indexed by bits 7:0 of the host's ``rid``, gives the fabric requester ID in bits 15:0 and a valid bit in bit 16. An MWr that matches no window, or whose LUT or requester ID entry is invalid, is discarded and counted in ``DROP_COUNT``. An MRd in that case is answered to the host with a UR completion. A VDM from a host is discarded and counted.
+The translated address is the entry's base with the low ``size - 6`` bits of ``a`` put in. The requester ID table of the side's active image, indexed by bits 7:0 of the host's ``rid``, gives the fabric requester ID in bits 15:0 and a valid bit in bit 16. An MWr that matches no window, or whose LUT or requester ID entry is invalid, is discarded and counted in ``DROP_COUNT``. An MRd in that case is answered to the host with a UR completion. The engine's own UR completions are Cpl with ``cid`` ``ENG_RID``, ``byte_count`` 0 and ``lower_addr`` 0. A VDM from a host is discarded and counted.
 
 An egress MRd gets a fabric tag from 0 to 507 in place of its own. Tags 508 to 539 are the engine's own flush reads. A completion from the fabric whose tag is open has its ``rid`` and ``tag`` restored to the host's values and goes to the host that sent the read. A completion whose tag is not open, or whose read was marked to drop, is discarded and counted.
 
@@ -204,9 +204,9 @@ A completion that a host sends for a fabric read is matched by its tag to the si
 Ingress (fabric to host)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each side also has eight ingress windows, which match fabric addresses in the same way, side A's windows before side B's. The side's active ingress image gives the host address. An ingress request reaches the host with ``rid`` set to the side's ``HOST_RID`` and, for an MRd, with a tag from 0 to 63 taken from the side's ingress tag table, which keeps the fabric ``rid`` and ``tag``. An ingress MRd waits while the side's table is full. An ingress request that matches no window, or whose entry is invalid, is discarded (MWr) or answered with UR (MRd).
+Each side also has eight ingress windows, which match fabric addresses in the same way, side A's windows before side B's. The side's active ingress image gives the host address. An ingress request reaches the host with ``rid`` set to the side's ``HOST_RID`` and, for an MRd, with a tag from 0 to 63 taken from the side's ingress tag table, which keeps the fabric ``rid`` and ``tag``. An ingress MRd waits while the side's table is full. An ingress request that matches no window, or whose entry is invalid, is discarded and counted (MWr) or answered with UR (MRd).
 
-A window with its doorbell bit set is a doorbell window. An MWr into it goes to doorbell ``n = (offset >> 2) & 63``, where ``offset`` is the address less the window base. The target side ``t`` is the window side's doorbell target (itself, until a failover moves it). Entry ``n`` of side ``t``'s doorbell table holds a DW address in bits 26:0 and a valid bit in bit 27, and the write goes to host ``t`` at ``DB_BASE[t] + 4 * entry[26:0]``. An MRd into a doorbell window is answered with UR.
+A window with its doorbell bit set is a doorbell window. An MWr into it goes to doorbell ``n = (offset >> 2) & 63``, where ``offset`` is the address less the window base. The target side ``t`` is the window side's doorbell target (itself, until a failover moves it). Entry ``n`` of side ``t``'s doorbell table holds a DW address in bits 26:0 and a valid bit in bit 27, and the write goes to host ``t`` at ``DB_BASE[t] + 4 * entry[26:0]``, with ``rid`` ``HOST_RID`` of side ``t`` and its payload unchanged. An MRd of ``len`` 1 or more into a doorbell window is answered with UR.
 
 An MRd with ``len`` 0 that arrives on the fabric is answered by the engine itself with a Cpl (status SC, ``byte_count`` 0, ``cid`` ``ENG_RID``), after every posted TLP for the matching side that arrived before it has been sent to that host or discarded. This holds also while that side is in reset or out of service, so a peer engine can always retire its writes. One that matches no window is answered with UR.
 
@@ -244,16 +244,16 @@ Host ``f`` stays out of service, with no credits and ingress treated as in reset
 Configuration
 -------------
 
-Configuration arrives as VDMs on the fabric port with ``vdm_engine`` equal to ``ENG_ID``. VDMs for another engine number are discarded and counted. Register writes and table writes carry one payload beat whose DW 0 and DW 1 hold the 64-bit value (``len`` 2). Every operation takes effect in arrival order.
+Configuration arrives as VDMs on the fabric port with ``vdm_engine`` equal to ``ENG_ID``. VDMs for another engine number are discarded and counted. Register writes and table writes carry one payload beat whose DW 0 and DW 1 hold the 64-bit value (``len`` 2). DW 0 holds bits 31:0 of the value and DW 1 bits 63:32. Every operation takes effect in arrival order.
 
 ============== ======= ===================================================================
 operation      code    effect
 ============== ======= ===================================================================
 REG_WRITE      0x01    write register ``cfg_addr``
-REG_READ       0x02    answer with a READ_DATA VDM: ``rid`` ``ENG_RID``, ``tag`` of the
-                       request, ``cfg_addr`` of the request, ``vdm_dest`` the request's
-                       ``rid``, one payload beat with the value, sent on the fabric with
-                       posted credits
+REG_READ       0x02    answer with a READ_DATA VDM: ``len`` 2, ``rid`` ``ENG_RID``,
+                       ``vdm_engine`` ``ENG_ID``, ``tag`` of the request, ``cfg_addr`` of the
+                       request, ``vdm_dest`` the request's ``rid``, one payload beat with the
+                       value, sent on the fabric with posted credits
 TABLE_WRITE    0x03    write one table entry, addressed as below
 SWAP           0x04    ``cfg_addr`` bit 0 side A, bit 1 side B, bit 2 egress, bit 3
                        ingress: flip the selected image selects
@@ -262,12 +262,12 @@ RESTORE        0x06    bring the host in ``cfg_addr`` bit 0 back into service
 READ_DATA      0x82    sent by the engine only
 ============== ======= ===================================================================
 
-A TABLE_WRITE addresses one entry by ``cfg_addr``: bits 15:14 the table (0 LUT, 1 requester ID, 2 doorbell), bit 13 the side, bit 12 the direction (LUT only: 0 egress, 1 ingress), bit 11 the image (0 or 1; LUT and requester ID), bits 8:0 the index (LUT 0 to 511, requester ID 0 to 255, doorbell 0 to 63). Unused bits are zero. Writes to either image are allowed, and a write to an image that is in use takes effect for lookups that read the entry after the write.
+A TABLE_WRITE addresses one entry by ``cfg_addr``: bits 15:14 the table (0 LUT, 1 requester ID, 2 doorbell), bit 13 the side, bit 12 the direction (LUT only: 0 egress, 1 ingress), bit 11 the image (0 or 1; LUT and requester ID), bits 8:0 the index (LUT 0 to 511, requester ID 0 to 255, doorbell 0 to 63). Unused bits are zero. Writes to either image are allowed, and a write to an image that is in use takes effect for lookups that read the entry after the write. A message with an undefined operation, or a TABLE_WRITE to table 3 or past the end of its table, is discarded and counted.
 
 Registers
 ~~~~~~~~~
 
-All registers are 64 bits and reset by ``rst_core_n``. A read of an address that holds no register returns zero, and a write to it is ignored.
+All registers are 64 bits and reset by ``rst_core_n``. Registers with no stated reset value reset to 0. The first configuration messages after a core reset therefore carry ``vdm_engine`` 0. A read of an address that holds no register returns zero, and a write to it is ignored.
 
 =================== ============= ===============================================================
 register            ``cfg_addr``  fields
@@ -283,7 +283,8 @@ register            ``cfg_addr``  fields
 ``FLUSH_INTERVAL``  0x005         bits 15:0, core cycles (reset 1,024)
 ``HEARTBEAT_LIMIT`` 0x006         bits 23:0, management cycles (reset 65,536)
 ``IMAGE_SELECT``    0x007         read-only: bit 0 A egress, bit 1 A ingress, bit 2 B egress, bit 3 B
-                                  ingress, bit 4 doorbell target of A's windows, bit 5 of B's
+                                  ingress, bit 4 the host that A's doorbell windows target (0 A, 1 B,
+                                  reset 0), bit 5 that of B's windows (reset 1)
 ``LOG_STATUS``      0x008         read-only: bits 10:0 write pointer, bits 26:16 retire pointer,
                                   bits 34:32 failover step (0 idle). Each pointer counts the writes
                                   logged, modulo 2,048.
@@ -295,7 +296,7 @@ register            ``cfg_addr``  fields
 Event ring messages
 ~~~~~~~~~~~~~~~~~~~
 
-Bits 63:56 hold the code and bits 55:48 the engine number. A message whose engine number is not ``ENG_ID`` is passed on unchanged to ``evt_out``. Messages for this engine are taken, and those below are sent.
+Bits 63:56 hold the code and bits 55:48 the engine number. A message whose engine number is not ``ENG_ID`` is passed on unchanged to ``evt_out``, in arrival order. Messages for this engine are taken, and those below are sent.
 
 ================== ====== ================================================================
 message            code   fields
@@ -305,10 +306,11 @@ FAILOVER           0x02   in: bit 0 host. Starts a failover of that host.
 RESTORE            0x03   in: bit 0 host. Brings it back into service.
 READ_LOST          0x81   out: bit 0 host, bits 25:16 host tag, bits 47:32 host ``rid``
 FAILOVER_DONE      0x82   out: bit 0 failed host, bits 31:8 writes replayed
-HEARTBEAT_LOST     0x83   out: bit 0 host. Its timer expired and a failover starts.
+HEARTBEAT_LOST     0x83   out: bit 0 host. Its timer expired, and a failover starts if the other
+                          host is in service.
 ================== ====== ================================================================
 
-Unknown codes for this engine are discarded. A host's heartbeat timer runs only while ``CONTROL`` bit 3 is set and the host is active, and it expires ``HEARTBEAT_LIMIT`` management cycles after the last HEARTBEAT for that host or after it became active.
+Unknown codes for this engine are discarded. A host's heartbeat timer runs only while ``CONTROL`` bit 3 is set and the host is active, and it expires ``HEARTBEAT_LIMIT`` management cycles after the last HEARTBEAT for that host, after the host became active or after ``CONTROL`` bit 3 was set, whichever is latest.
 
 Where requests meet
 -------------------
@@ -324,7 +326,7 @@ Failover requested for the standby host              Ignored.
 Fabric tag reuse                                     A tag is reused only after its final completion, or after the 4,096-cycle quiet time that follows a core reset.
 Ingress tag reuse                                    A tag is reused only after the host's final completion, or after ``X_link_up`` has fallen.
 Host reset with a TLP in flight toward the host      The TLP ends nullified, and the TLP is counted as dropped.
-Host reset with a TLP in flight from the host        The TLP is discarded and never logged.
+Host reset with a TLP in flight from the host        The TLP is discarded, not counted and never logged.
 Core reset with TLPs in flight                       All three link-up outputs fall, every open TLP is discarded by both sides, and credits start again.
 Configuration messages and register reads            Taken in arrival order, after every earlier VDM.
 Engine flush completion and host completion          Not ordered against each other; flush completions are taken at once and never wait behind host completions.

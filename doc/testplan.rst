@@ -337,9 +337,8 @@ Not covered
 
 - Scan shift and the four-state reset check, which other scripts cover; ``scan_out`` is only checked to
   stay zero in functional mode.
-- TLPs of reserved types, whose credit class the specification does not give.
-- DROP_COUNT after ingress drops, host resets and failovers, where the specification does not say
-  whether the discarded TLPs are counted.
+- TLPs of reserved types.
+- DROP_COUNT after ingress drops, host resets and failovers.
 - READ_DATA fields other than ``rid``, tag, ``cfg_addr``, ``vdm_dest`` and the value, and the
   ``cid``, ``byte_count`` and ``lower_addr`` of UR completions.
 - A table change that turns a valid entry invalid while traffic uses it.
