@@ -253,14 +253,17 @@ clock-reports: $(CLOCK_DIR)/arrivals_slow.tsv $(CLOCK_DIR)/arrivals_fast.tsv
 	python3 scripts/clock_report.py --dir $(CLOCK_DIR) --corners slow fast --root-cluster u_clock_gen. | tee $(CLOCK_DIR)/clock_report.rpt
 
 # The bad case must fail the report; this target fails if it passes.
+# Both cases must fail: the first on registers and crossings, the second on a macro clock
+# pin alone, which sets the skew of its clock although every register meets.
 clock-reports-bad:
 	@mkdir -p $(LOG_DIR)
-	if python3 scripts/clock_report.py --dir tests/cases/clock_bad --corners slow --listing-dir $(LOG_DIR) \
-	        > $(LOG_DIR)/clock_report_bad.log 2>&1; then \
-	    cat $(LOG_DIR)/clock_report_bad.log; echo "clock_report passed a bad case"; exit 1; \
-	else \
-	    cat $(LOG_DIR)/clock_report_bad.log; echo "clock_report failed the bad case, as it must"; \
-	fi
+	for case in clock_bad clock_macro_bad; do \
+	    if python3 scripts/clock_report.py --dir tests/cases/$$case --corners slow --listing-dir $(LOG_DIR) \
+	            > $(LOG_DIR)/$${case}_report.log 2>&1; then \
+	        cat $(LOG_DIR)/$${case}_report.log; echo "clock_report passed the bad case $$case"; exit 1; \
+	    fi; \
+	    cat $(LOG_DIR)/$${case}_report.log; echo "clock_report failed the bad case $$case, as it must"; \
+	done
 
 # ROUTED CHECKS
 # The project's own checks on the final netlist and DEF.

@@ -64,35 +64,36 @@ def report_corner(directory, corner, listing_dir, root_cluster):
 
     print(f"\nCORNER {corner}")
     print(f"{'clock':9} {'kind':9} {'pins':>6} {'insertion':>10} {'limit':>6} {'skew':>6} {'limit':>6}  result")
-    # The divider flops are clocked from the port ahead of the root buffer, so they
-    # are shown apart from the tree's sinks and not judged with them.
     by_clock = collections.defaultdict(lambda: collections.defaultdict(list))
     for instance, arrival in arrivals.items():
         kind = "root" if any(instance.startswith(prefix) for prefix in root_cluster) else arrival[1]
         by_clock[arrival[0]][kind].append(arrival)
     for clock in INSERTION_LIMIT_PS:
-        registers = by_clock[clock]["register"]
-        if not registers:
+        # Insertion and skew are judged over every clock pin of the tree, macros included.
+        sinks = by_clock[clock]["register"] + by_clock[clock]["macro"]
+        if not by_clock[clock]["register"]:
             print(f"{clock:9} register      0  no clock pin found  FAIL")
             missed += 1
             continue
-        insertion = max(arrival[3] for arrival in registers)
-        middles = [middle(arrival) for arrival in registers]
+        insertion = max(arrival[3] for arrival in sinks)
+        middles = [middle(arrival) for arrival in sinks]
         skew = max(middles) - min(middles)
         met = insertion <= INSERTION_LIMIT_PS[clock] and skew <= SKEW_LIMIT_PS
         missed += 0 if met else 1
-        print(f"{clock:9} {'register':9} {len(registers):6} {insertion:10.1f} {INSERTION_LIMIT_PS[clock]:6.0f} "
+        print(f"{clock:9} {'all':9} {len(sinks):6} {insertion:10.1f} {INSERTION_LIMIT_PS[clock]:6.0f} "
               f"{skew:6.1f} {SKEW_LIMIT_PS:6.0f}  {'met' if met else 'FAIL'}")
+        for kind in ("register", "macro"):
+            group = by_clock[clock][kind]
+            if group:
+                spread = max(map(middle, group)) - min(map(middle, group))
+                print(f"{clock:9} {kind:9} {len(group):6} {max(arrival[3] for arrival in group):10.1f} "
+                      f"{'':6} {spread:6.1f} {'':6}  part of the above")
+        # The divider flops are clocked from the port ahead of the root buffer (design
+        # review R12), so they are shown apart from the tree's sinks.
         roots = by_clock[clock]["root"]
         if roots:
             print(f"{clock:9} {'root':9} {len(roots):6} {max(arrival[3] for arrival in roots):10.1f} "
                   f"{'':20}  ahead of the tree, not judged")
-        macros = by_clock[clock]["macro"]
-        if macros:
-            # Macros are shown against the registers' span; the limits are judged on registers.
-            offsets = [middle(arrival) - min(middles) for arrival in macros]
-            print(f"{clock:9} {'macro':9} {len(macros):6} {max(arrival[3] for arrival in macros):10.1f} "
-                  f"{'':20}  {min(offsets):.1f} to {max(offsets):.1f} ps after the earliest register")
 
     # Crossing pairs between clk_core and each divided clock, in either direction.
     print(f"\n{'crossing':20} {'pairs':>6} {'worst skew':>11} {'limit':>6}  result  worst pair")
