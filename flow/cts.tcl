@@ -144,9 +144,10 @@ proc driver_input {inst} {
 # A macro clock pin loads 25 fF, as much as 40 register pins. Joined to a leaf, it
 # slowed that leaf's registers to over 60 ps of clock slew at the typical corner and
 # made them the latest of clk_core. Each macro gets a copy of the leaf nearest its
-# clock pin: the same cell, beside the leaf's driver and fed from the same net, so
-# the macro arrives with that leaf's registers and the leaf keeps the load that the
-# tree was balanced for. A gated macro stays behind its clock gate.
+# clock pin: the same cell, fed from the same net, so the leaf keeps the load that the
+# tree was balanced for. The copy stands at the macro's clock pin, because a leaf can
+# lie 100 um away, and that wire behind a leaf-sized buffer made the far macros the
+# latest sinks of clk_core by 80 ps. A gated macro stays behind its clock gate.
 set sram_count 0
 foreach {pin name} $sram_clocks {
     set net [$block findNet $name]
@@ -175,7 +176,7 @@ foreach {pin name} $sram_clocks {
     [$buffer findITerm A] connect [driver_input $leaf_driver]
     [$buffer findITerm Y] connect $output
     $pin connect $output
-    $buffer setLocation {*}[$leaf_driver getLocation]
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     puts "SRAM clock [[$pin getInst] getName] on [$buffer getName] ([[$leaf_driver getMaster] getName]),\
  a copy of [$leaf_driver getName] [expr {$best_distance / 1000.0}] um away"
