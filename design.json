@@ -96,6 +96,8 @@
    "+test=heartbeat",
    "+test=ordering",
    "+test=flush",
+   "+test=flush_issue",
+   "+test=flush_tags",
    "+test=config",
    "+test=vectors"
   ]

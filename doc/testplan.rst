@@ -89,6 +89,14 @@ data bit shows up as a TLP from no known source.
   The lower bound counts a host read only when no other host read to its destination was open, because
   the engine keeps one covering value per destination. ``FAILOVER_DONE`` may overtake the last replayed
   writes, so the check waits for them.
+- Engine flush reads: each needs a write to its destination that no earlier engine flush read covers. A
+  read that is still open counts as covering, and one that completed with a status other than SC does
+  not. Where a run asks for it, a destination whose newest write no open read covers must get an engine
+  flush read within FLUSH_INTERVAL and 200 cycles of the later of its oldest uncovered write and its last
+  engine flush read. ``flush_issue`` also fails a read sooner than FLUSH_INTERVAL after the later of its
+  destination's last engine flush read and the write that left the destination uncovered.
+- Every completion that the crossbar sends for no open tag adds one to the DROP_COUNT that the runs
+  expect.
 - Zero-length reads from the fabric must get an SC completion even for a host in reset or out of
   service.
 - Failover: each read of the failed host still open on the fabric at ``FAILOVER_DONE`` must be named
@@ -182,6 +190,14 @@ run             checks
                 log keeps draining, and zero-length reads from the remote engine are answered (C1).
                 A write-only host with 600 ns fabric and flush latency reaches 358 Gb/s, a failover
                 while an engine flush read is open, then B's writes keep flowing and B's log drains (R5).
+``flush_issue`` FLUSH_INTERVAL 100. Two writes to one destination 160 cycles apart, with flush completions
+                after 600 cycles: two engine flush reads, and none once both have completed. A later write
+                waits FLUSH_INTERVAL for its own. A flush read answered with UR while an older one is held
+                open: the next one follows within FLUSH_INTERVAL. An older flush read answered with UR
+                while a newer one is open and the destination is not written again: no further read.
+``flush_tags``  Cpl on engine flush tags 508, 511, 512 and 539 with no flush read open: each is counted
+                in DROP_COUNT. With one flush read held open, completions on the other flush tags are
+                counted, and its own completion is not counted and retires the write.
 ``config``      Register reset values, read-back, read-only bits and unmapped addresses. DROP_COUNT
                 counts unmatched host writes, host VDMs, unknown requester IDs, VDMs for another engine
                 and completions for closed tags, and clears on a write. Writes of both hosts with one
@@ -254,14 +270,15 @@ Run time
 
 All runs together must stay under 40 seconds of simulation at ``-O2``. The engine simulates at 50,000 to
 65,000 core cycles a second in Verilator, and the eleven runs took about 17 seconds together against the
-current RTL (sign-off build), the longest being ``failover`` at about 3 seconds. The 4,096-cycle quiet
+current RTL (sign-off build), the longest being ``failover`` at about 3 seconds. ``flush_issue`` and
+``flush_tags`` take about half a second each in the seed sweep's build. The 4,096-cycle quiet
 time after each core reset is waited out only where reads are needed.
 
 Seed sweep
 ----------
 
 The sign-off command runs each test once, with the default seed of 1. ``make seeds``
-(``scripts/seed_sweep.py``) builds the bench on the RTL in Verilator and runs all eleven tests with
+(``scripts/seed_sweep.py``) builds the bench on the RTL in Verilator and runs every test with
 seeds 2 to 17. It passes only when every run ends with its result line, no error, ``BENCH PASS`` and
 exit code 0 within 20 minutes, and ``make seeds-bad`` shows it failing on a run of a test that the bench
 does not know. CI runs both. The C++ file that holds the test sequences is compiled without

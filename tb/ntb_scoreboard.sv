@@ -597,7 +597,11 @@ package ntb_scoreboard_pkg;
     coverage_t lagged[$];
     int lag_cycles;
     bit check_flush_interval;
+    bit check_flush_early;               // no engine flush read before FLUSH_INTERVAL has passed
     int flush_slack;
+    int flush_cover[16];                 // log position up to which a completed engine flush read covers
+    longint flush_clock[16];             // last engine flush read, or the write that left the destination uncovered
+    int engine_flushes[16];              // engine flush reads seen, by destination
 
     // failover
     bit fo_active;
@@ -648,7 +652,9 @@ package ntb_scoreboard_pkg;
       next_id = 1;
       lag_cycles = 150;
       check_flush_interval = 0;
+      check_flush_early = 0;
       flush_slack = 200;
+      engine_flushes = '{default: 0};
       replayed_total = 0;
       failovers_done = 0;
       expect_done = 0;
@@ -671,6 +677,8 @@ package ntb_scoreboard_pkg;
         newest_sure[d] = -1;
         cover_hi[d] = 0;
         cover_lo[d] = 0;
+        flush_cover[d] = 0;
+        flush_clock[d] = 0;
       end
       retire_hi = 0;
       retire_lo = 0;
@@ -1118,8 +1126,10 @@ package ntb_scoreboard_pkg;
     // engine may not have logged is left out of the upper retire bound, which then assumes it covered.
     function void log_append(Tlp t, int dest, int order, bit maybe = 0);
       int seq = log.size();
-      if (!maybe && newest_sure[dest] < cover_hi[dest])
+      if (!maybe && newest_sure[dest] < cover_hi[dest]) begin
         cover_hi[dest] = seq;
+        flush_clock[dest] = cycle;
+      end
       if (newest[dest] < cover_lo[dest])
         cover_lo[dest] = seq;
       log.push_back(t);
@@ -1218,9 +1228,29 @@ package ntb_scoreboard_pkg;
         r.dest = log_dest[hit];
         r.wp_lo = hit + 1;
         r.wp_hi = log.size();
+        if (!fo_active)
+          flush_issue_check(r.dest);
+        flush_clock[r.dest] = cycle;
+        engine_flushes[r.dest]++;
       end
       engine_reads[tag] = r;
       return r;
+    endfunction
+
+    // An engine flush read needs a write to its destination that no earlier engine flush read covers, unless that
+    // read failed. A read still open counts as covering, whenever its completion may come.
+    function void flush_issue_check(int d);
+      int covered_to = flush_cover[d];
+      foreach (engine_reads[t])
+        if (engine_reads[t].host_read == null && engine_reads[t].flush_candidate && engine_reads[t].epoch == epoch
+            && engine_reads[t].dest == d && engine_reads[t].wp_hi > covered_to)
+          covered_to = engine_reads[t].wp_hi;
+      if (newest[d] < covered_to)
+        fail($sformatf("fabric: engine flush read to destination %0d with no write since one that covers to %0d", d,
+                       covered_to));
+      if (check_flush_early && cycle < flush_clock[d] + longint'(cfg.flush_interval[15:0]))
+        fail($sformatf("fabric: engine flush read to destination %0d within FLUSH_INTERVAL (%0d cycles after %0d)", d,
+                       cycle - flush_clock[d], flush_clock[d]));
     endfunction
 
     function void read_data_received(Tlp t);
@@ -1407,8 +1437,11 @@ package ntb_scoreboard_pkg;
       int tag = h_tag(t.hdr);
       EngineRead r;
       bit last = is_final(t.hdr);
-      if (!engine_reads.exists(tag))
-        return;                          // late completion, checked where it must not arrive
+      // A completion for no open tag is discarded and counted. Where one must not arrive is checked at the host.
+      if (!engine_reads.exists(tag)) begin
+        expected_drops++;
+        return;
+      end
       r = engine_reads[tag];
       if (last) begin
         engine_reads.delete(tag);
@@ -1416,6 +1449,9 @@ package ntb_scoreboard_pkg;
           r.host_read.final_sent = cycle;
         if (r.flush_candidate && r.epoch == epoch && h_status(t.hdr) == STATUS_SC)
           covered(r);
+        if (r.host_read == null && r.flush_candidate && r.epoch == epoch && h_status(t.hdr) == STATUS_SC
+            && r.wp_hi > flush_cover[r.dest])
+          flush_cover[r.dest] = r.wp_hi;
       end
       if (r.host_read == null || r.drop)
         return;
@@ -1590,13 +1626,18 @@ package ntb_scoreboard_pkg;
           end
     endfunction
 
+    // A destination waits only for an open read issued after its newest write. Otherwise FLUSH_INTERVAL runs
+    // from its oldest uncovered write or its last engine flush read, whichever is later.
     function void flush_overdue(int d, longint oldest);
       bit pending = 0;
       foreach (engine_reads[t])
-        if (engine_reads[t].flush_candidate && engine_reads[t].dest == d && engine_reads[t].wp_hi > cover_hi[d])
+        if (engine_reads[t].flush_candidate && engine_reads[t].dest == d && engine_reads[t].epoch == epoch
+            && engine_reads[t].wp_hi > newest_sure[d])
           pending = 1;
+      if (flush_clock[d] > oldest)
+        oldest = flush_clock[d];
       if (!pending && cycle - oldest > longint'(cfg.flush_interval[15:0]) + flush_slack) begin
-        fail($sformatf("write to destination %0d logged at %0d not flushed within FLUSH_INTERVAL", d, oldest));
+        fail($sformatf("write to destination %0d not flushed within FLUSH_INTERVAL of cycle %0d", d, oldest));
         check_flush_interval = 0;
       end
     endfunction

@@ -1543,6 +1543,137 @@ module ntb_tb;
     finish_test();
   endtask
 
+  // ENGINE FLUSH READS AFTER A COMPLETION
+  task automatic wait_flushes(int d, int count, int limit);
+    int i;
+    for (i = 0; i < limit && sb.engine_flushes[d] < count; i++)
+      @(posedge clk_core);
+    if (sb.engine_flushes[d] < count)
+      fail($sformatf("%0d engine flush reads to destination %0d within %0d cycles, expected %0d",
+                     sb.engine_flushes[d], d, limit, count));
+  endtask
+
+  function automatic void release_flushes();
+    foreach (sb.fab.held_flush[i])
+      sb.fab.push_later(sb.fab.held_flush[i], cycle);
+    sb.fab.held_flush.delete();
+  endfunction
+
+  task automatic test_flush_issue();
+    HostAgent a = sb.host[0];
+    logic [63:0] value;
+    int first;
+    power_up();
+    default_traffic();
+    wait_quiet_end();
+    reg_write(R_FLUSH_INTERVAL, 64'd100);
+    barrier();
+    sb.check_flush_interval = 1;
+    sb.check_flush_early = 1;
+
+    // two writes 160 cycles apart, flush reads answered after 600 cycles
+    sb.fab.flush_latency = 600;
+    first = sb.engine_flushes[1];
+    sb.send(0, a.make_write(a.window_address(0, 1, 0), 1));
+    wait_cycles(160);
+    sb.send(0, a.make_write(a.window_address(0, 1, 64), 1));
+    wait_cycles(2000);
+    if (sb.engine_flushes[1] - first != 2)
+      fail($sformatf("%0d engine flush reads for two writes 160 cycles apart, expected 2",
+                     sb.engine_flushes[1] - first));
+
+    // the next write, once both have completed, waits FLUSH_INTERVAL for its own
+    first = sb.engine_flushes[1];
+    sb.send(0, a.make_write(a.window_address(0, 1, 128), 1));
+    wait_cycles(1500);
+    if (sb.engine_flushes[1] - first != 1)
+      fail($sformatf("%0d engine flush reads for a write to a covered destination, expected 1",
+                     sb.engine_flushes[1] - first));
+
+    // a flush read answered with UR while an older one stays open
+    sb.fab.flush_latency = 40;
+    sb.fab.flush_hold = 1;
+    first = sb.engine_flushes[2];
+    sb.send(0, a.make_write(a.window_address(0, 2, 0), 1));
+    wait_flushes(2, first + 1, 1000);
+    sb.fab.flush_hold = 0;
+    sb.fab.flush_ur[2] = 1;
+    sb.send(0, a.make_write(a.window_address(0, 2, 64), 1));
+    wait_flushes(2, first + 2, 1000);
+    sb.fab.flush_ur[2] = 0;
+    wait_flushes(2, first + 3, 1500);
+    release_flushes();
+    wait_cycles(200);
+
+    // an older flush read answered with UR while a newer one is open, with no write since the newer one
+    sb.fab.flush_hold = 1;
+    sb.fab.flush_ur[3] = 1;
+    first = sb.engine_flushes[3];
+    sb.send(0, a.make_write(a.window_address(0, 3, 0), 1));
+    wait_flushes(3, first + 1, 1000);
+    sb.fab.flush_hold = 0;
+    sb.fab.flush_ur[3] = 0;
+    sb.fab.flush_latency = 600;
+    sb.send(0, a.make_write(a.window_address(0, 3, 64), 1));
+    wait_flushes(3, first + 2, 1000);
+    wait_cycles(150);
+    release_flushes();
+    wait_cycles(1500);
+    if (sb.engine_flushes[3] - first != 2)
+      fail($sformatf("%0d engine flush reads around a failed older one, expected 2",
+                     sb.engine_flushes[3] - first));
+
+    sb.check_flush_interval = 0;
+    sb.check_flush_early = 0;
+    reg_read(R_LOG_STATUS, value);
+    if (value[10:0] != value[26:16])
+      fail($sformatf("writes not retired: LOG_STATUS %h", value));
+    sb.fab.flush_latency = 40;
+    reg_write(R_FLUSH_INTERVAL, 64'd1024);
+    finish_test();
+  endtask
+
+  // COMPLETIONS ON FREE ENGINE FLUSH TAGS
+  task automatic test_flush_tags();
+    HostAgent a = sb.host[0];
+    logic [63:0] value;
+    int tags[4] = '{508, 511, 512, 539};
+    int first;
+    power_up();
+    default_traffic();
+    wait_quiet_end();
+    reg_write(R_DROP_COUNT, 64'h0);
+    barrier();
+    sb.expected_drops = 0;
+
+    // no engine flush read open
+    foreach (tags[i])
+      sb.fab.push(make_tlp(mk_cpl(0, ENGINE_RID, 10'(tags[i]), STATUS_SC, 0, 0, 16'hCB00)));
+    drain();
+    wait_cycles(20);
+    check_register(R_DROP_COUNT, 64'(sb.expected_drops));
+
+    // one open, held by the crossbar: only completions on the other tags are counted, and its own retires
+    sb.fab.flush_hold = 1;
+    first = sb.engine_flushes[1];
+    sb.send(0, a.make_write(a.window_address(0, 1, 0), 4));
+    wait_flushes(1, first + 1, 2000);
+    foreach (tags[i])
+      if (!sb.engine_reads.exists(tags[i]))
+        sb.fab.push(make_tlp(mk_cpl(0, ENGINE_RID, 10'(tags[i]), STATUS_SC, 0, 0, 16'hCB00)));
+    wait_cycles(100);
+    check_register(R_DROP_COUNT, 64'(sb.expected_drops));
+    sb.fab.flush_hold = 0;
+    release_flushes();
+    drain();
+    wait_cycles(100);
+    check_register(R_DROP_COUNT, 64'(sb.expected_drops));
+    reg_read(R_LOG_STATUS, value);
+    if (value[10:0] != value[26:16])
+      fail($sformatf("write not retired by its flush read: LOG_STATUS %h", value));
+    finish_test();
+  endtask
+
   function automatic void schedule_held_answer(HostAgent h, int tag);
     IngressRead ir = h.ingress_reads[tag];
     Tlp request = new(ir.request.req.hdr);
@@ -1687,7 +1818,7 @@ module ntb_tb;
     vdm(OP_SWAP, 16'h5, '0, 0, 8'h45);
     sb.fab.push(make_tlp((mk_cpl(0, ENGINE_RID, 10'd300, STATUS_SC, 0, 0, 16'hCB00))));
     drain();
-    drops = sb.expected_drops + 3;
+    drops = sb.expected_drops + 2;
     wait_cycles(20);
     check_register(R_DROP_COUNT, 64'(drops));
     sb.fab.push(sb.fab.make_request(TYPE_MRD, 64'h0000_0060_0000_0000, 4));
@@ -2017,6 +2148,8 @@ module ntb_tb;
       "heartbeat": test_heartbeat();
       "ordering": test_ordering();
       "flush": test_flush();
+      "flush_issue": test_flush_issue();
+      "flush_tags": test_flush_tags();
       "config": test_config();
       "vectors": test_vectors();
       default: fail($sformatf("unknown test %s", test_name));
