@@ -306,8 +306,7 @@ module ntb_replay_log
   seq_t since [DESTINATIONS];
   logic [DESTINATIONS-1:0] uncovered;
   logic [DESTINATIONS-1:0] pending;
-  logic [DESTINATIONS-1:0] outstanding;
-  logic [DESTINATIONS-1:0] written;        // a write since the last engine flush to the destination
+  logic [DESTINATIONS-1:0] blocked;        // an open engine flush left after the newest write
   seq_t now;
 
   // flush slots, tags 508 to 539
@@ -315,15 +314,16 @@ module ntb_replay_log
 
   logic [FLUSH_SLOTS-1:0] slot_busy;
   logic [FLUSH_SLOTS-1:0] slot_stale;
+  logic [FLUSH_SLOTS-1:0] slot_written;    // a write to the slot's destination since its read left
   logic [3:0] slot_dest [FLUSH_SLOTS];
   seq_t slot_seq [FLUSH_SLOTS];
   seq_t slot_data [FLUSH_SLOTS];
 
   always_comb begin
-    outstanding = '0;
+    blocked = '0;
     for (int k = 0; k < FLUSH_SLOTS; k++) begin
-      if (slot_busy[k]) begin
-        outstanding[slot_dest[k]] = 1'b1;
+      if (slot_busy[k] && !slot_written[k]) begin
+        blocked[slot_dest[k]] = 1'b1;
       end
     end
   end
@@ -405,6 +405,9 @@ module ntb_replay_log
   // The taken result is registered first. Then the state of its destination is fetched, with the apply stage
   // and a write committing now forwarded when they name the same destination.
   logic taken_valid;
+  logic taken_flush;
+  logic apply_flush;
+  logic flush_covering;
   logic [3:0] taken_dest;
   seq_t taken_seq;
   seq_t taken_data;
@@ -413,11 +416,19 @@ module ntb_replay_log
     if (!rst_n || log_clear) begin
       taken_valid <= 1'b0;
       apply_valid <= 1'b0;
+      taken_flush <= 1'b0;
+      apply_flush <= 1'b0;
     end else begin
       taken_valid <= fetch;
       apply_valid <= taken_valid;
+      taken_flush <= take_flush;
+      apply_flush <= taken_flush;
     end
   end
+
+  // A flush completion frees its slot three cycles before it reaches its destination's state. No issue starts in
+  // those cycles, so a destination that the completion covers never looks due.
+  assign flush_covering = flush_wait || taken_flush || apply_flush;
 
   always_ff @(posedge clk) begin
     taken_dest <= fetch_dest;
@@ -457,7 +468,6 @@ module ntb_replay_log
     if (!rst_n) begin
       uncovered <= '0;
       pending <= '0;
-      written <= '0;
       now <= '0;
       headers_since_round <= '0;
       beats_since_round <= '0;
@@ -478,15 +488,12 @@ module ntb_replay_log
         end
       end
 
-      if (issue_done) begin
-        written[issue_dest] <= 1'b0;
-      end
-      if (commit) begin
-        written[commit_dest] <= 1'b1;
-      end
-
       if (expired) begin
         pending[fetch_index] <= 1'b1;
+      end
+      // a covered destination owes no flush, whichever trigger asked for one
+      if (apply_takes && apply_clears) begin
+        pending[apply_dest] <= 1'b0;
       end
       if (issue_done) begin
         pending[issue_dest] <= 1'b0;
@@ -503,7 +510,6 @@ module ntb_replay_log
       if (log_clear) begin
         uncovered <= '0;
         pending <= '0;
-        written <= '0;
         headers_since_round <= '0;
         beats_since_round <= '0;
       end
@@ -646,7 +652,7 @@ module ntb_replay_log
   logic replay_running;
 
   // A destination gets another flush while one is outstanding only if it was written since that one left.
-  assign issue_candidates = pending & uncovered & (~outstanding | written);
+  assign issue_candidates = pending & uncovered & ~blocked;
   assign slot_available = ~slot_busy != '0;
 
   always_comb begin
@@ -679,7 +685,7 @@ module ntb_replay_log
       issue_read_pending <= issue_read;
       case (issue_state)
         ISSUE_IDLE: begin
-          if (issue_candidates != '0 && slot_available && !replay_running) begin
+          if (issue_candidates != '0 && slot_available && !replay_running && !flush_covering) begin
             issue_state <= ISSUE_READ;
             issue_dest <= candidate_dest;
             issue_lin <= newest_lin[candidate_dest];
@@ -728,11 +734,15 @@ module ntb_replay_log
 
   assign l0_flush_slot = slot_t'(l0_data[H_TAG_LSB +: 10] - 10'(FLUSH_TAG_BASE));
 
+  logic issue_sent;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_busy <= '0;
       slot_stale <= '0;
+      issue_sent <= 1'b0;
     end else begin
+      issue_sent <= issue_done;
       if (flush_done_valid) begin
         slot_busy[flush_done_index] <= 1'b0;
       end
@@ -742,6 +752,17 @@ module ntb_replay_log
       end
       if (log_clear) begin
         slot_stale <= '1;
+      end
+    end
+  end
+
+  // Writes that commit in the issue cycle and the next one went out ahead of the read, so they do not count.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < FLUSH_SLOTS; k++) begin
+      if (issue_done && issue_slot == slot_t'(k)) begin
+        slot_written[k] <= 1'b0;
+      end else if (commit && commit_dest == slot_dest[k] && !(issue_sent && issue_slot == slot_t'(k))) begin
+        slot_written[k] <= 1'b1;
       end
     end
   end
