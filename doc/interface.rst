@@ -197,7 +197,7 @@ LUT field    bits    use
 
 The translated address is the entry's base with the low ``size - 6`` bits of ``a`` put in. The requester ID table of the side's active image, indexed by bits 7:0 of the host's ``rid``, gives the fabric requester ID in bits 15:0 and a valid bit in bit 16. An MWr that matches no window, or whose LUT or requester ID entry is invalid, is discarded and counted in ``DROP_COUNT``. An MRd in that case is answered to the host with a UR completion. A VDM from a host is discarded and counted.
 
-An egress MRd gets a fabric tag from 0 to 507 in place of its own. Tags 508 to 511 are the engine's own flush reads. A completion from the fabric whose tag is open has its ``rid`` and ``tag`` restored to the host's values and goes to the host that sent the read. A completion whose tag is not open, or whose read was marked to drop, is discarded and counted.
+An egress MRd gets a fabric tag from 0 to 507 in place of its own. Tags 508 to 539 are the engine's own flush reads, and each is open only while its read is outstanding. A completion from the fabric whose tag is open has its ``rid`` and ``tag`` restored to the host's values and goes to the host that sent the read. A completion whose tag is not open, or whose read was marked to drop, is discarded and counted.
 
 A completion that a host sends for a fabric read is matched by its tag to the side's ingress tag table, which restores the fabric requester's ``rid`` and ``tag``. It leaves with ``cid`` set to ``ENG_RID``. A host completion whose tag is not open is discarded and counted.
 

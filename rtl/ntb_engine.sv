@@ -556,6 +556,7 @@ module ntb_engine
   logic flush_done_valid;
   logic [FLUSH_SLOT_BITS-1:0] flush_done_index;
   logic flush_done_ok;
+  logic [FLUSH_SLOTS-1:0] flush_tag_open;
   logic replay_start;
   logic replay_active;
   logic [23:0] replay_count;
@@ -588,6 +589,7 @@ module ntb_engine
     .flush_done_valid(flush_done_valid),
     .flush_done_index(flush_done_index),
     .flush_done_ok(flush_done_ok),
+    .flush_tag_open(flush_tag_open),
     .flush_valid(flush_valid),
     .flush_header(flush_header),
     .flush_pop(flush_pop),
@@ -775,6 +777,7 @@ module ntb_engine
     .cpl_data_eop(cpl_data_eop),
     .cpl_data_nullify(cpl_data_nullify),
     .cpl_data_pop(cpl_data_pop),
+    .flush_tag_open(flush_tag_open),
     .flush_done_valid(flush_done_valid),
     .flush_done_index(flush_done_index),
     .flush_done_ok(flush_done_ok),

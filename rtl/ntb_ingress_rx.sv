@@ -74,6 +74,7 @@ module ntb_ingress_rx
   input  logic cpl_data_pop,
 
   // completions of engine flush reads
+  input  logic [FLUSH_SLOTS-1:0] flush_tag_open,
   output logic flush_done_valid,
   output logic [FLUSH_SLOT_BITS-1:0] flush_done_index,
   output logic flush_done_ok,
@@ -136,7 +137,7 @@ module ntb_ingress_rx
         if (quiet) begin
           header_kind = KIND_DISCARD_CPL;
         end else if (r_tag >= 10'(FLUSH_TAG_BASE) && r_tag < 10'(FLUSH_TAG_BASE + FLUSH_SLOTS)) begin
-          header_kind = KIND_FLUSH_CPL;
+          header_kind = flush_tag_open[r_tag[FLUSH_SLOT_BITS-1:0]] ? KIND_FLUSH_CPL : KIND_DISCARD_CPL;
         end else begin
           header_kind = KIND_CPL;
         end

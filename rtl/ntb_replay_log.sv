@@ -32,6 +32,7 @@ module ntb_replay_log
   input  logic flush_done_valid,
   input  logic [FLUSH_SLOT_BITS-1:0] flush_done_index,
   input  logic flush_done_ok,
+  output logic [FLUSH_SLOTS-1:0] flush_tag_open,   // by the low bits of the tag
 
   // engine flush reads
   output logic flush_valid,
@@ -764,6 +765,12 @@ module ntb_replay_log
       end else if (commit && commit_dest == slot_dest[k] && !(issue_sent && issue_slot == slot_t'(k))) begin
         slot_written[k] <= 1'b1;
       end
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < FLUSH_SLOTS; k++) begin
+      flush_tag_open[(k + FLUSH_TAG_BASE) % FLUSH_SLOTS] = slot_busy[k];
     end
   end
 
