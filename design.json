@@ -94,6 +94,7 @@
    "+test=reset_sweep",
    "+test=failover",
    "+test=heartbeat",
+   "+test=hung_host",
    "+test=ordering",
    "+test=flush",
    "+test=config",

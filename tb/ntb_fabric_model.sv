@@ -196,6 +196,15 @@ module ntb_fabric_model (
       f.wait_data[oldest]++;
   endfunction
 
+  function automatic void track_blocked(FabricAgent f);
+    for (int c = 0; c < 4; c++)
+      if (!link_up || f.queue[c].size() == 0
+          || f.cred_hdr[c] >= 1 && f.cred_data[c] >= payload_beats(f.queue[c][0].hdr))
+        f.blocked_since[c] = -1;
+      else if (f.blocked_since[c] < 0)
+        f.blocked_since[c] = cycle;
+  endfunction
+
   function automatic void drive(FabricAgent f);
     bit last;
     if (out_tlp == null) begin
@@ -283,6 +292,7 @@ module ntb_fabric_model (
       if (link_up)
         drive(f);
       f.sending = (out_tlp != null);
+      track_blocked(f);
       return_credits(f);
     end
   end

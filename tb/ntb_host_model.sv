@@ -234,12 +234,27 @@ module ntb_host_model #(
       h.owe_data[c] -= n[c][1];
       h.avail_hdr[c] += n[c][0];
       h.avail_data[c] += n[c][1];
+      if (n[c][0] != 0 || n[c][1] != 0)
+        h.last_return = cycle;
     end
     tx_cred_p_hdr = 2'(n[CL_P][0]);
     tx_cred_p_data = 2'(n[CL_P][1]);
     tx_cred_np_hdr = 2'(n[CL_NP][0]);
     tx_cred_cpl_hdr = 2'(n[CL_CPL][0]);
     tx_cred_cpl_data = 2'(n[CL_CPL][1]);
+  endfunction
+
+  // The engine is short when it cannot send a TLP of the largest size, or up to the whole grant, in some
+  // class. A TLP waiting at the engine for this host's credits implies it.
+  function automatic void track_short(HostAgent h);
+    bit lacking = 0;
+    for (int c = 0; c < 3; c++)
+      if (h.avail_hdr[c] < 1 || c != CL_NP && h.avail_data[c] < ((h.grant_data[c] < 8) ? h.grant_data[c] : 8))
+        lacking = 1;
+    if (!lacking || !link_up)
+      h.short_since = -1;
+    else if (h.short_since < 0)
+      h.short_since = cycle;
   endfunction
 
   // Sample just after every clk_host edge and drive the inputs for the next one.
@@ -293,6 +308,7 @@ module ntb_host_model #(
             h.wait_data[c]++;
         end
         return_credits(h);
+        track_short(h);
       end
     end else if (host_phase >= 0 && cycle % 2 == host_phase) begin
       // Sampling starts at alignment and not with the checks. The checks can start between two clk_host

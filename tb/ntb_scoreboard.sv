@@ -196,6 +196,7 @@ package ntb_scoreboard_pkg;
     int gen_windows;
     int sent_tlps;
     int received_tlps;
+    int received_writes;
     longint received_beats;
     longint payload_sent;                // payload beats sent since link-up
     int rid_index;
@@ -205,6 +206,8 @@ package ntb_scoreboard_pkg;
     longint wait_data[3];
     int force_segment;                   // next TLP starts in this segment, -1 either
     int nullify_next;                    // nullify the next TLP that starts
+    longint short_since;                 // engine short of credits for a TLP of some class since, -1 if not
+    longint last_return;                 // last cycle this host returned a credit
 
     function new(int s);
       side = s;
@@ -232,6 +235,7 @@ package ntb_scoreboard_pkg;
       gen_windows = 4;
       sent_tlps = 0;
       received_tlps = 0;
+      received_writes = 0;
       received_beats = 0;
       payload_sent = 0;
       rid_index = 0;
@@ -240,6 +244,8 @@ package ntb_scoreboard_pkg;
       sending = 0;
       force_segment = -1;
       nullify_next = 0;
+      short_since = -1;
+      last_return = 0;
       link_reset();
     endfunction
 
@@ -363,6 +369,7 @@ package ntb_scoreboard_pkg;
     bit sending;
     longint wait_hdr[4];                 // cycles the oldest head TLP waited for credits, by class
     longint wait_data[4];
+    longint blocked_since[4];            // head TLP of the class without credits since, -1 if not
     // generator
     bit gen_on;
     int gen_write_pct;
@@ -402,6 +409,7 @@ package ntb_scoreboard_pkg;
       gen_queue = 4;
       nullify_pct = 0;
       link_up = 0;
+      blocked_since = '{-1, -1, -1, -1};
       link_reset();
     endfunction
 
@@ -566,6 +574,9 @@ package ntb_scoreboard_pkg;
     Change changes[4];
     int next_id;
     bit disturbed[2];                    // host side in reset or changing service
+    bit hung[2];                         // host short of credits for too long: its ingress may be discarded
+    longint hung_since[2];
+    longint hung_until[2];               // TLPs sent before this may still meet the hung state
     bit core_disturbed;
     longint quiet_until;                 // no fabric MRd before this cycle
     bit old_rid_live;                    // core reset asserted but not yet acted
@@ -655,6 +666,7 @@ package ntb_scoreboard_pkg;
       done_count = '{0, 0};
       expect_heartbeat_lost = '{0, 0};
       host_cancels = '{0, 0};
+      hung_until = '{0, 0};
       core_reset();
     endfunction
 
@@ -703,6 +715,7 @@ package ntb_scoreboard_pkg;
       fo_active = 0;
       done_pending = 0;
       active = 0;
+      hung = '{0, 0};
       new_log();
       read_tag_open.delete();
     endfunction
@@ -740,6 +753,7 @@ package ntb_scoreboard_pkg;
       host[s].ingress_reads.delete();
       host[s].answers.delete();
       host[s].answer_due.delete();
+      hung[s] = 0;
       // Queued completions answer requests of the link that just fell, whose tags the engine will reuse.
       begin
         Tlp kept[$];
@@ -1365,7 +1379,9 @@ package ntb_scoreboard_pkg;
         end
         e = new_exp(t, x.dest);
         e.order = fabric_order++;
-        e.may = q.may;
+        e.may = q.may || hang_loose(x.dest);
+        if (hang_loose(x.dest))
+          q.ur_ok = 1;
         e.hdr.push_back(x.hdr);
         if (x.side >= 0 && changes[x.side * 2 + 1].open) begin
           xlate_t old = changes[x.side * 2 + 1].saved.ingress(t.hdr);
@@ -1426,7 +1442,7 @@ package ntb_scoreboard_pkg;
         e.hdr[0][31:16] = h_rid(h.req.hdr);
         e.hdr[0][41:32] = h_tag(h.req.hdr);
         e.pay = t.pay;
-        e.may = r.may || disturbed[r.side] || core_disturbed;
+        e.may = r.may || disturbed[r.side] || core_disturbed || hang_loose(r.side);
         e.posted_before = posted_count[r.side];
         e.host_tag = h.tag;
         ingress_other[r.side].q.push_back(e);
@@ -1484,6 +1500,7 @@ package ntb_scoreboard_pkg;
         fail($sformatf("%s: TLP while out of service: %s", where, t.show()));
       if (kind == TYPE_MWR) begin
         Exp e = match_ordered(ingress_posted[s], t, where);
+        host[s].received_writes++;
         return;
       end
       if (kind == TYPE_MRD) begin
@@ -1569,6 +1586,9 @@ package ntb_scoreboard_pkg;
     function void tick();
       if (done_pending && (replays.size() >= done_writes || cycle > done_cycle + 300))
         failover_done(done_host, done_writes);
+      for (int s = 0; s < 2; s++)
+        hang_watch(s);
+      crossbar_held();
       while (order_checks.size() > 0 && order_checks[0].cycle < cycle) begin
         order_check_t oc = order_checks.pop_front();
         foreach (ingress_posted[oc.side].q[i]) begin
@@ -1599,6 +1619,69 @@ package ntb_scoreboard_pkg;
         fail($sformatf("write to destination %0d logged at %0d not flushed within FLUSH_INTERVAL", d, oldest));
         check_flush_interval = 0;
       end
+    endfunction
+
+    // HUNG HOSTS
+    // A host whose credits have been short for the hang time, while TLPs for it wait, may be treated as hung
+    // until it returns a credit: its posted TLPs and completions may be discarded and its reads answered
+    // with UR. The engine's own condition, a head TLP without credits for the hang time, implies this one.
+
+    function bit hang_loose(int s);
+      return s >= 0 && s < 2 && (hung[s] || cycle < hung_until[s]);
+    endfunction
+
+    function bit ingress_waiting(int s);
+      foreach (ingress_posted[s].q[i])
+        if (!ingress_posted[s].q[i].done)
+          return 1;
+      foreach (ingress_other[s].q[i])
+        if (!ingress_other[s].q[i].done)
+          return 1;
+      return 0;
+    endfunction
+
+    function void hang_watch(int s);
+      HostAgent h = host[s];
+      if (hung[s]) begin
+        if (h.last_return > hung_since[s]) begin
+          hung[s] = 0;
+          hung_until[s] = cycle + HANG_SLACK;
+          note($sformatf("host %s returns credits again", s == 0 ? "A" : "B"));
+        end
+        return;
+      end
+      if (h.short_since < 0 || cycle - h.short_since < HANG_CYCLES - HANG_SLACK || cycle % 8 != 0)
+        return;
+      if (!h.link_up || h.out_of_service || disturbed[s] || core_disturbed || !ingress_waiting(s))
+        return;
+      hung[s] = 1;
+      hung_since[s] = cycle;
+      note($sformatf("host %s short of credits since cycle %0d: its ingress TLPs may be discarded", s == 0 ? "A" : "B",
+                     h.short_since));
+      foreach (ingress_posted[s].q[i]) ingress_posted[s].q[i].may = 1;
+      foreach (ingress_other[s].q[i]) ingress_other[s].q[i].may = 1;
+      foreach (requests[k])
+        if (requests[k].side == s && !requests[k].closed && !requests[k].host_got && !requests[k].flush)
+          requests[k].ur_ok = 1;
+    endfunction
+
+    // A host that takes nothing holds the engine's fabric credits for the hang time at most, after which its
+    // TLPs are discarded. A core reset, a failover and the crossbar's own held credits, which stop the
+    // engine's register answers, may hold the crossbar longer, so the wait is counted from their end.
+    function void crossbar_held();
+      bit excused = core_disturbed || fo_active;
+      foreach (fab.hold_return[c])
+        excused |= fab.hold_return[c];
+      foreach (fab.blocked_since[c])
+        if (fab.blocked_since[c] >= 0) begin
+          if (excused)
+            fab.blocked_since[c] = cycle;
+          else if (cycle - fab.blocked_since[c] > HANG_CYCLES + HANG_MARGIN) begin
+            fail($sformatf("crossbar: TLP of class %0d held for %0d cycles without credits", c,
+                           cycle - fab.blocked_since[c]));
+            fab.blocked_since[c] = cycle;
+          end
+        end
     endfunction
 
     // FAILOVER

@@ -1305,6 +1305,110 @@ module ntb_tb;
     finish_test();
   endtask
 
+  // HUNG HOSTS
+  task automatic test_hung_host();
+    HostAgent a = sb.host[0];
+    HostAgent b = sb.host[1];
+    int keys[$];
+    int base_a;
+    int base_b;
+    int delivered;
+    int tag;
+    int previous;
+    longint start;
+    longint first = 0;
+    power_up();
+    default_traffic();
+    reg_write(R_DROP_COUNT, 64'h0);
+    barrier();
+
+    // standby host B returns no credits: its writes use them up, and A's writes and reads arrive behind them
+    b.hold_return = '{1, 1, 1};
+    base_a = a.received_tlps;
+    base_b = b.received_writes;
+    for (int k = 0; k < 12; k++)
+      sb.fab.push(sb.fab.make_request(TYPE_MWR, sb.fab.ingress_address(1, 0, k % 4, 256 * k), 64));
+    for (int k = 0; k < 2; k++) begin
+      Tlp r = sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(1, 0, k, 4096 + 64 * k), 4);
+      keys.push_back({h_rid(r.hdr), h_tag(r.hdr)});
+      sb.fab.push(r);
+    end
+    for (int k = 0; k < 12; k++) begin
+      sb.fab.push(sb.fab.make_request(TYPE_MWR, sb.fab.ingress_address(0, 0, k % 4, 128 * k), 16));
+      sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(0, 0, k % 4, 2048 + 64 * k), 4));
+    end
+    for (int i = 0; i < 2000 && b.short_since < 0; i++)
+      @(posedge clk_core);
+    start = b.short_since;
+    if (start < 0)
+      fail("bench: host B never ran short of credits");
+    for (int i = 0; i < 4000 && a.received_tlps - base_a < 24; i++) begin
+      @(posedge clk_core);
+      if (first == 0 && a.received_tlps != base_a)
+        first = cycle;
+    end
+    $display("host B short of credits from cycle %0d: host A received %0d of 24 TLPs, from cycle %0d to %0d", start,
+             a.received_tlps - base_a, first, cycle);
+    if (a.received_tlps - base_a < 24)
+      fail($sformatf("host A received %0d of 24 TLPs in 4000 cycles while host B returned no credits",
+                     a.received_tlps - base_a));
+    else if (first - start < HANG_CYCLES - HANG_SLACK || cycle - start > HANG_CYCLES + HANG_MARGIN)
+      fail($sformatf("host A received its TLPs %0d to %0d cycles after host B ran short, hang time %0d cycles",
+                     first - start, cycle - start, HANG_CYCLES));
+    foreach (keys[i])
+      if (!sb.requests.exists(keys[i]) || !sb.requests[keys[i]].closed || sb.requests[keys[i]].host_got)
+        fail($sformatf("read %h for hung host B not answered with UR", keys[i]));
+
+    // B takes traffic again once it returns credits, and every write it missed is counted
+    b.hold_return = '{0, 0, 0};
+    drain();
+    delivered = b.received_writes - base_b;
+    base_b = b.received_tlps;
+    for (int k = 0; k < 4; k++)
+      sb.fab.push(sb.fab.make_request(TYPE_MWR, sb.fab.ingress_address(1, 0, k, 8192 + 128 * k), 16));
+    for (int k = 0; k < 2; k++)
+      sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(1, 0, k, 12288 + 64 * k), 4));
+    drain();
+    if (b.received_tlps - base_b != 6)
+      fail($sformatf("host B received %0d of 6 TLPs once it returned credits", b.received_tlps - base_b));
+    check_register(R_DROP_COUNT, 64'(12 - delivered));
+
+    // active host A returns no credits: a register read and a failover of A still get through
+    a.hold_return = '{1, 1, 1};
+    for (int k = 0; k < 12; k++)
+      sb.fab.push(sb.fab.make_request(TYPE_MWR, sb.fab.ingress_address(0, 0, k % 4, 256 * k), 64));
+    for (int i = 0; i < 2000 && a.short_since < 0; i++)
+      @(posedge clk_core);
+    start = a.short_since;
+    if (start < 0)
+      fail("bench: host A never ran short of credits");
+    tag = sb.fab.next_cfg_tag;
+    sb.read_tag_open[tag] = R_HOST_RID;
+    vdm(OP_REG_READ, R_HOST_RID, '0, 0);
+    previous = sb.done_count[0];
+    begin_failover(0);
+    vdm(OP_FAILOVER, 16'h0, '0, 0);
+    for (int i = 0; i < 3000 && !sb.read_data.exists(tag); i++)
+      @(posedge clk_core);
+    if (!sb.read_data.exists(tag))
+      fail("REG_READ got no READ_DATA in 3000 cycles while host A returned no credits");
+    else begin
+      $display("READ_DATA %0d cycles after host A ran short of credits", cycle - start);
+      if (cycle - start > HANG_CYCLES + HANG_MARGIN)
+        fail($sformatf("READ_DATA %0d cycles after host A ran short, hang time %0d cycles", cycle - start,
+                       HANG_CYCLES));
+      if (sb.read_data[tag] != {32'b0, HOST_RID_B, HOST_RID_A})
+        fail($sformatf("HOST_RID reads %h", sb.read_data[tag]));
+      sb.read_data.delete(tag);
+    end
+    wait_failover_done(0, previous, 3000);
+    a.hold_return = '{0, 0, 0};
+    wait_cycles(100);
+    restore(0);
+    back_to_a();
+    finish_test();
+  endtask
+
   // ORDERING AND FLUSH RULES
   task automatic test_ordering();
     HostAgent a = sb.host[0];
@@ -2015,6 +2119,7 @@ module ntb_tb;
       "reset_sweep": test_reset_sweep();
       "failover": test_failover();
       "heartbeat": test_heartbeat();
+      "hung_host": test_hung_host();
       "ordering": test_ordering();
       "flush": test_flush();
       "config": test_config();

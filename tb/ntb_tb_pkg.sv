@@ -59,6 +59,9 @@ package ntb_tb_pkg;
   localparam int LOG_HEADERS = 1024;       // 256 per bank, four banks as built
   localparam int QUIET_CYCLES = 4096;
   localparam int SWEEP_CYCLES = 256;
+  localparam int HANG_CYCLES = 1024;       // a head TLP waiting this long for host credits marks the host hung
+  localparam int HANG_SLACK = 32;          // credit return and pick lag between the host port and the engine
+  localparam int HANG_MARGIN = 600;        // discarding the hung host's TLPs and sending what waited behind
 
   typedef logic [127:0] hdr_t;
   typedef logic [255:0] beat_t;
