@@ -161,6 +161,8 @@ flush (``fl``, fabric only) MRd, len 0  --     4 / 0       none
 
 The table gives the header and data credits that the engine grants when a link comes up. Credits that the partner grants to the engine are returned on the ``*_tx_cred_*`` inputs in the same way, and the engine sends nothing on a port before the partner has returned credits for it. A host must grant completion credits for every read it has outstanding, and the crossbar must do the same for the engine's reads, as PCIe endpoints and root ports do. A host must also let its completions pass its own reads that wait for non-posted credits, as the PCIe ordering rules require, because the engine can hold those credits until its fabric tags come free.
 
+Posted TLPs and configuration messages share one fabric receive queue, and the non-posted and completion queues serve both hosts. A host that stops returning credits is therefore treated as hung. When in each of 1,024 consecutive core cycles a TLP for host ``X`` waits at the head of a fabric receive queue without the credits of ``X`` that it needs, the engine treats ingress traffic for ``X`` as during the reset of ``X`` until ``X`` returns a credit of any type. Posted TLPs and completions for ``X`` are discarded and counted in ``DROP_COUNT``, and non-posted requests for ``X`` are answered with UR. Reads that ``X`` has already received stay open, and its egress traffic is not affected. A host that takes nothing thus holds the other host's traffic and the configuration messages for at most 1,024 core cycles and the few cycles needed to discard its queued TLPs.
+
 ``X_link_up`` is high only while the host side reset, the core reset and the host side's own initialization are all complete. ``fab_link_up`` is high only while the core reset and its table sweep are complete. While a link-up output is low, both sides send nothing on that port, discard any TLP that is open on it in either direction and clear their credit counts. The engine returns no credits and sends nothing while its link-up output is low. When it rises, both sides return their initial credits through the credit ports, at most the port's per-cycle maximum in each cycle. The engine ends a TLP that it is sending when its own link-up falls: it sends nothing more, and the partner discards the open TLP. A host also drops every request that it received before ``X_link_up`` fell and sends no completion for it after the link rises again, as a PCIe port does on a link-down, because the engine starts its ingress tags afresh.
 
 Resets

@@ -117,6 +117,15 @@ Each direction carries one 256-bit beat per core cycle, 358 Gb/s. A Gen5 x8 port
 - Merge: a stream's next TLP is granted in the cycle that loads the end beat of the one before, so one host alone leaves no gap between TLPs. The grant reads the entry behind the head from a register of the stream queue. The queue has 6 entries, because with the three translation stages in flight a queue of 5 holds only its head while a host streams, and the next header then arrives too late for the grant.
 - Fabric loop: 5 core cycles for a header credit and 2 to 3 for a data credit, measured in the testbench with the crossbar next to the port. The data of a posted TLP leaves only after its header has been translated, so posted data credits are held about as long as header credits. With 2 posted header and 12 data credits the crossbar waited 10 to 15 cycles in 2,500 of saturating traffic (356.4 Gb/s in). 3 header credits remove the header waits, and 14 data credits the data waits (13 leave 1 to 2). The posted header store nevertheless has 4 entries and grants 4 credits, because a store of 3 needs a wrapping pointer and a 3-way head multiplexer on the path to the host output picks, which the synthesis estimate then misses by 78 to 88 ps. Completions have 4 header and 12 data credits. A one-DW completion takes two beats, so at full rate a header credit comes back after two and a half completions, and with 2 header credits the crossbar waited 178 of 2,000 cycles of back-to-back one-DW reads (326.6 Gb/s in). 4 credits remove the waits and leave a cycle of margin for a lookup that meets a tracker write. The completion header store has 4 entries to match.
 
+Hung hosts
+~~~~~~~~~~
+
+The posted receive queue holds the writes for both hosts and the configuration messages in arrival order, and the non-posted and completion queues also serve both hosts. A host that stops returning credits would hold a queue head, and everything behind it, for as long as it hangs. The release logic (``ntb_ingress_out``) therefore counts, for each host, the consecutive core cycles in which a TLP for that host waits at a queue head without that host's credits. At 1,024 it marks the host hung, which takes the side down in the release logic alone: the host's queued posted TLPs and completions are discarded and its reads answered with UR, as during its reset. The mark clears when any of the host's five credit totals moves. A total grows by at most two in a host cycle, so its two low bits show every return, and ten flops per host watch them. With a 10-bit counter and the mark, the logic adds 42 flops. The mark joins the link-up and freeze terms of the side's down signal, which also come straight from flops.
+
+- 1,024 cycles is more than a hundred times the 6-cycle host loop, so a host that returns credits at any useful rate is never marked.
+- It is a quarter of the 4,096-cycle completion latency that the switch allows between engines, so a read for the other host that waited behind a hung host can still be answered in time.
+- The ingress tag table, the tracker and the failover sequencer do not see the mark. A read that the host has received stays open, and a hung active host is failed over only by a FAILOVER request, its heartbeat timer or its reset.
+
 Memories
 --------
 
@@ -299,3 +308,5 @@ With both sets of changes merged, two bench runs failed that had passed with eac
 - ``failover`` reported a TLP nullified outside a reset or failover. Where the sweep over a 256 B write triggers the failover ahead of the write, the testbench marked the side as failing up to 20 cycles after the FAILOVER message. The engine froze the side 7 cycles after the message, while an 8-DW write of host A was open, and ended that write nullified as step 1 allows. The side now counts as disturbed from the message on.
 
 Placement of the merged RTL left -20.2 ps on ``clk_core``, again at the address of side B's ingress LUT macros, now from the window size registers of the configuration block through the clamp, the one-hot pick, the subtraction of 6 and the segment shift. The compare stage now also registers each window's clamped size less 6, so the I1 stage only picks the segment position and shifts by it. Synthesis gives 133,988 cells and 44,453 registers, and placement leaves a worst setup slack of +25.5 ps on ``clk_core`` (in the tracker's free tag candidate) and +36.5 ps at the LUT address. The merge grant is unchanged, and every bench run passes, with 358.5 Gb/s in the flush run and in both directions of the workload run, whose egress latency stays at 8 cycles.
+
+The ``hung_host`` run failed on that RTL, because a host that returned no credits held the other host's traffic and the configuration messages for as long as it hung, and a FAILOVER message for a hung active host never took effect. The release logic now marks such a host hung (Hung hosts above). Synthesis gives 134,066 cells and 44,495 registers, against 134,024 and 44,453 before, and its estimate meets the 714 ps clock with 12 ps to spare (0 ps before). Placement has not been run on this RTL.

@@ -94,8 +94,9 @@ module ntb_ingress_out
 );
 
   logic [1:0] down;
+  logic [1:0] hung;
 
-  assign down = ~link_up | frozen;
+  assign down = ~link_up | frozen | hung;
 
   // HEADERS AS SENT TO A HOST
   logic [HDR_BITS-1:0] p_header;
@@ -217,6 +218,53 @@ module ntb_ingress_out
       for (int k = 3; k >= 0; k--) begin
         if (eligible[x][2'(pointer[x] + 2'(k))]) begin
           pick[x] = 2'(pointer[x] + 2'(k));
+        end
+      end
+    end
+  end
+
+  // HUNG HOSTS
+  // A host whose TLPs wait 1,024 cycles at the queue heads without its credits is taken down until it returns
+  // a credit, so that it cannot hold the other host or configuration. A return always changes the two low
+  // bits of a credit total, which grows by at most two per host cycle.
+  localparam int HANG_BITS = 10;
+
+  logic [1:0] starved;
+  logic [1:0][9:0] credit_low;
+  logic [1:0][9:0] credit_seen;
+  logic [1:0][HANG_BITS-1:0] waited;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      starved[x] = (p_valid && !p_head.message && p_head.result[1] && p_side == 1'(x)
+                    && !(p_hdr_ge[x][0] && p_data_ge[x][p_beats]))
+                   || (np_valid && np_head.result[1] && np_side == 1'(x) && !np_hdr_ge[x][0])
+                   || (cpl_valid && cpl_deliver && cpl_side == 1'(x)
+                       && !(cpl_hdr_ge[x][0] && cpl_data_ge[x][cpl_beats]));
+      credit_low[x] = {host_cred_p_hdr[x][1:0], host_cred_p_data[x][1:0], host_cred_np_hdr[x][1:0],
+                       host_cred_cpl_hdr[x][1:0], host_cred_cpl_data[x][1:0]};
+    end
+  end
+
+  for (genvar x = 0; x < 2; x++) begin : g_hang
+    always_ff @(posedge clk) begin
+      credit_seen[x] <= credit_low[x];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || !link_up[x]) begin
+        hung[x] <= 1'b0;
+        waited[x] <= '0;
+      end else begin
+        if (credit_seen[x] != credit_low[x]) begin
+          hung[x] <= 1'b0;
+        end else if (starved[x] && waited[x] == '1) begin
+          hung[x] <= 1'b1;
+        end
+        if (starved[x] && !down[x]) begin
+          waited[x] <= waited[x] + 1'b1;
+        end else begin
+          waited[x] <= '0;
         end
       end
     end
