@@ -75,6 +75,11 @@ data bit shows up as a TLP from no known source.
 - Lost TLPs: only TLPs in flight when a reset or failover starts may be lost, and a TLP that arrives
   after a later one of its ordered stream is an error. Everything else must arrive exactly once by the
   end of each run.
+- Hung hosts: TLPs for a host may also be lost, and its reads answered with UR, once the engine has
+  lacked that host's credits for the interface's 1,024-cycle hang time less 32 cycles while a TLP for
+  it waited, and until the host returns a credit. The engine lacks credits when the host model holds too few for a 256 B TLP,
+  or for its whole grant, in some class. Outside a core reset, a failover and the crossbar's own held
+  credits, the crossbar may wait for the engine's credits no longer than the hang time and 600 cycles.
 - Table changes in flight: while a test changes a table or swaps an image, a TLP may use the old or the
   new value, but once the new value is seen the old one is an error.
 - Malformed writes: a host write whose payload runs past its ``len`` breaks the TLP format and was sent
@@ -169,6 +174,13 @@ run             checks
                 the ring alone: exactly one failover of A.
 ``heartbeat``   Host A stops its heartbeats and returns no credits: HEARTBEAT_LOST, failover, fabric
                 writes for A dropped and reads for A answered UR, host B keeps receiving (C3).
+``hung_host``   Standby host B returns no credits, and the crossbar sends twelve 256 B writes and
+                two reads for B, then twelve writes and twelve reads for A. A's TLPs arrive from
+                992 to 1,624 cycles after B's credits ran out, B's reads get UR, DROP_COUNT counts
+                B's discarded writes, and B takes traffic again once it returns credits. Active
+                host A returns no credits with twelve 256 B writes for it: a REG_READ is answered
+                within 1,624 cycles of A's credits running out, and a FAILOVER message for A
+                completes.
 ``ordering``    Host A withholds posted credits for 200 cycles while the crossbar sends writes,
                 completions, reads and zero-length reads for A: none passes an earlier write (R6).
                 A read completing to destination 1 while flushes to destination 0 fail: the write to
@@ -253,15 +265,16 @@ Run time
 --------
 
 All runs together must stay under 40 seconds of simulation at ``-O2``. The engine simulates at 50,000 to
-65,000 core cycles a second in Verilator, and the eleven runs took about 17 seconds together against the
-current RTL (sign-off build), the longest being ``failover`` at about 3 seconds. The 4,096-cycle quiet
+65,000 core cycles a second in Verilator, and the eleven runs other than ``hung_host`` took about 17
+seconds together (sign-off build), the longest being ``failover`` at about 3 seconds. ``hung_host`` adds
+about 6,700 core cycles, under half a second. The 4,096-cycle quiet
 time after each core reset is waited out only where reads are needed.
 
 Seed sweep
 ----------
 
 The sign-off command runs each test once, with the default seed of 1. ``make seeds``
-(``scripts/seed_sweep.py``) builds the bench on the RTL in Verilator and runs all eleven tests with
+(``scripts/seed_sweep.py``) builds the bench on the RTL in Verilator and runs every test with
 seeds 2 to 17. It passes only when every run ends with its result line, no error, ``BENCH PASS`` and
 exit code 0 within 20 minutes, and ``make seeds-bad`` shows it failing on a run of a test that the bench
 does not know. CI runs both. The C++ file that holds the test sequences is compiled without
@@ -339,7 +352,9 @@ Not covered
   stay zero in functional mode.
 - TLPs of reserved types, whose credit class the specification does not give.
 - DROP_COUNT after ingress drops, host resets and failovers, where the specification does not say
-  whether the discarded TLPs are counted.
+  whether the discarded TLPs are counted. Only the writes discarded for a hung host are checked.
+- Completions of a hung host's own reads, which the engine discards while the host is marked hung,
+  and a host that returns credits of one class while it lacks those of another.
 - READ_DATA fields other than ``rid``, tag, ``cfg_addr``, ``vdm_dest`` and the value, and the
   ``cid``, ``byte_count`` and ``lower_addr`` of UR completions.
 - A table change that turns a valid entry invalid while traffic uses it.
