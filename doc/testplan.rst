@@ -75,6 +75,11 @@ data bit shows up as a TLP from no known source.
 - Lost TLPs: only TLPs in flight when a reset or failover starts may be lost, and a TLP that arrives
   after a later one of its ordered stream is an error. Everything else must arrive exactly once by the
   end of each run.
+- Hung hosts: TLPs for a host may also be lost, and its reads answered with UR, once the engine has
+  lacked that host's credits for the interface's 1,024-cycle hang time less 32 cycles while a TLP for
+  it waited, and until the host returns a credit. The engine lacks credits when the host model holds too few for a 256 B TLP,
+  or for its whole grant, in some class. Outside a core reset, a failover and the crossbar's own held
+  credits, the crossbar may wait for the engine's credits no longer than the hang time and 600 cycles.
 - Table changes in flight: while a test changes a table or swaps an image, a TLP may use the old or the
   new value, but once the new value is seen the old one is an error.
 - Malformed writes: a host write whose payload runs past its ``len`` breaks the TLP format and was sent
@@ -177,6 +182,13 @@ run             checks
                 the ring alone: exactly one failover of A.
 ``heartbeat``   Host A stops its heartbeats and returns no credits: HEARTBEAT_LOST, failover, fabric
                 writes for A dropped and reads for A answered UR, host B keeps receiving (C3).
+``hung_host``   Standby host B returns no credits, and the crossbar sends twelve 256 B writes and
+                two reads for B, then twelve writes and twelve reads for A. A's TLPs arrive from
+                992 to 1,624 cycles after B's credits ran out, B's reads get UR, DROP_COUNT counts
+                B's discarded writes, and B takes traffic again once it returns credits. Active
+                host A returns no credits with twelve 256 B writes for it: a REG_READ is answered
+                within 1,624 cycles of A's credits running out, and a FAILOVER message for A
+                completes.
 ``ordering``    Host A withholds posted credits for 200 cycles while the crossbar sends writes,
                 completions, reads and zero-length reads for A: none passes an earlier write (R6).
                 A read completing to destination 1 while flushes to destination 0 fail: the write to
@@ -269,9 +281,9 @@ Run time
 --------
 
 All runs together must stay under 40 seconds of simulation at ``-O2``. The engine simulates at 50,000 to
-65,000 core cycles a second in Verilator, and the eleven runs took about 17 seconds together against the
-current RTL (sign-off build), the longest being ``failover`` at about 3 seconds. ``flush_issue`` and
-``flush_tags`` take about half a second each in the seed sweep's build. The 4,096-cycle quiet
+65,000 core cycles a second in Verilator. The eleven runs of the first bench took about 17 seconds
+together (sign-off build), the longest being ``failover`` at about 3 seconds, and ``flush_issue``,
+``flush_tags`` and ``hung_host`` take under a second each. The 4,096-cycle quiet
 time after each core reset is waited out only where reads are needed.
 
 Seed sweep
@@ -355,7 +367,10 @@ Not covered
 - Scan shift and the four-state reset check, which other scripts cover; ``scan_out`` is only checked to
   stay zero in functional mode.
 - TLPs of reserved types.
-- DROP_COUNT after ingress drops, host resets and failovers.
+- DROP_COUNT after ingress drops, host resets and failovers. Only the writes discarded for a hung host
+  are checked.
+- Completions of a hung host's own reads, which the engine discards while the host is marked hung,
+  and a host that returns credits of one class while it lacks those of another.
 - READ_DATA fields other than ``rid``, tag, ``cfg_addr``, ``vdm_dest`` and the value, and the
   ``cid``, ``byte_count`` and ``lower_addr`` of UR completions.
 - A table change that turns a valid entry invalid while traffic uses it.
