@@ -97,7 +97,9 @@
    "+test=ordering",
    "+test=flush",
    "+test=config",
-   "+test=vectors"
+   "+test=vectors",
+   "+test=capture_hold",
+   "+test=reset_queued_cpl"
   ]
  },
  "spec": "doc/spec.rst",

@@ -71,7 +71,8 @@ data bit shows up as a TLP from no known source.
 - Ingress: writes reach a host in arrival order, and reads and completions only after every earlier
   write for that host. Fabric reads get exactly one final answer, from the host or a UR. Zero-length
   reads are answered by the engine only after the earlier writes for their side have left the host port.
-- Completions reach the host that sent the read, with its ``rid`` and tag restored.
+- Completions reach the host that sent the read, with its ``rid`` and tag restored. Once a host's
+  link-up has fallen, no completion for a read of the old link may reach it.
 - Lost TLPs: only TLPs in flight when a reset or failover starts may be lost, and a TLP that arrives
   after a later one of its ordered stream is an error. Everything else must arrive exactly once by the
   end of each run.
@@ -91,9 +92,9 @@ data bit shows up as a TLP from no known source.
   writes, so the check waits for them.
 - Zero-length reads from the fabric must get an SC completion even for a host in reset or out of
   service.
-- Failover: each read of the failed host still open on the fabric at ``FAILOVER_DONE`` must be named
-  once in a ``READ_LOST`` message, its completions must reach no host, and the failed host gets no
-  credits until ``RESTORE``.
+- Failover: each read of the failed host that reached the fabric and whose final completion did not
+  reach the host must be named once in a ``READ_LOST`` message, its completions must reach no host, and
+  the failed host gets no credits until ``RESTORE``.
 - Event ring: messages for other engines pass unchanged and in order. ``HEARTBEAT_LOST`` and
   ``FAILOVER_DONE`` are accepted only where a test expects them.
 
@@ -125,82 +126,91 @@ Every run is one ``+test=NAME`` entry and ends with ``BENCH PASS`` or ``BENCH FA
 run after 400,000 core cycles. ``+seed=N`` changes the random traffic (see Seed sweep), ``+trace`` prints every TLP and
 ring message, and ``+max_errors=N`` sets how many errors are printed in full.
 
-=============== ==================================================================================
-run             checks
-=============== ==================================================================================
-``workload``    Latency probes (R10). Both hosts saturating writes and reads and the crossbar
-                saturating writes, reads, flushes and doorbells for 2,500 cycles: both throughput
-                figures. Back-to-back one-DW reads from A with completions at full rate and writes
-                from B: both directions at least 358 Gb/s (R7). Host A holding over 508 reads open
-                with a 2,500-cycle fabric latency while it still answers a fabric read within 600
-                cycles (R7). Credits all returned at the end.
-``reset_core``  ``rst_core_n`` alone in mid-traffic. A host read and a write queued in the first cycle
-                after release are held by flow control, then the read gets UR and the write is dropped
-                because the tables are empty. Registers read their reset values. Minimum-length core
-                reset at each beat of a 256 B fabric write and at each core cycle of a 256 B host write,
-                then traffic in both directions (R1). Twenty back-to-back resets, then both figures at
-                least 358 Gb/s (R1). Reads open at the reset whose completions arrive inside the
-                4,096-cycle quiet time reach no host, and the same host tags then complete correctly
-                (C4).
-``reset_host``  Standby host reset alone in mid-traffic, a write queued in the first cycle after
-                release. Active host reset: failover, no credits while out of service, RESTORE.
-                Host B reset with 16 egress and 16 ingress reads open and completions arriving after
-                release: 16 UR completions on the fabric, no stale completion for reused tags, host A
-                completion transit no more than 16 cycles worse (R2). Reset of the active host 40 ps
-                before each core edge of a 256 B write that it is sending: the write is sent whole or
-                not at all and is replayed only if sent whole (C5).
-``reset_mgmt``  ``rst_mgmt_n`` alone with TLP traffic and ring traffic: TLPs unaffected, ring outputs
-                low, a pass-through message queued in the first cycle after release arrives. Heartbeat
-                timers restart and keep the active host alive; when A's heartbeats stop,
-                ``HEARTBEAT_LOST`` arrives within the limit and a failover follows.
-``reset_sweep`` Every reset at its minimum length of 64 core cycles, alone (core, A, B, management) and
-                all together, asserted at a random point in each of 12 core cycles around a 256 B host
-                write, a 256 B fabric write and a ring message, which cross between the clocks (6
-                cycles for host A, whose reset starts a failover each time). Then eight resets of
-                random choice and length in the middle of random traffic. Traffic in both directions
-                after each.
-``failover``    Failover of A by configuration message with traffic and 300-cycle reads in flight,
-                CONTROL and IMAGE_SELECT after it, doorbells following the target, RESTORE. Failback by
-                an event message and a configuration message together: one failover. A failover
-                request for the standby host is ignored. Failover triggered at each point of a 256 B
-                write (R4), after a host-nullified write (R4), and with an empty log (R4). Reads
-                with a 2,500-cycle fabric latency still open at ``FAILOVER_DONE``: each is named
-                in a ``READ_LOST`` message. A FAILOVER message, then RESTORE, failback and RESTORE on
-                the ring alone: exactly one failover of A.
-``heartbeat``   Host A stops its heartbeats and returns no credits: HEARTBEAT_LOST, failover, fabric
-                writes for A dropped and reads for A answered UR, host B keeps receiving (C3).
-``ordering``    Host A withholds posted credits for 200 cycles while the crossbar sends writes,
-                completions, reads and zero-length reads for A: none passes an earlier write (R6).
-                A read completing to destination 1 while flushes to destination 0 fail: the write to
-                destination 0 is replayed at failover (C2). A quiet host's last writes are retired
-                within FLUSH_INTERVAL by an engine flush read (C6). The crossbar holds its posted
-                credits until each host has used all 21 data credits at once (13 posted, and 8 in
-                one 64 DW completion), ending at each of the 21 payload beat counts modulo 21: every
-                TLP arrives intact once the credits flow, and the credits all come back.
-``flush``       The crossbar returns no non-posted credits and host A holds the fabric's reads, so the
-                engine's non-posted credits run out too: flush reads still flow in the flush class, the
-                log keeps draining, and zero-length reads from the remote engine are answered (C1).
-                A write-only host with 600 ns fabric and flush latency reaches 358 Gb/s, a failover
-                while an engine flush read is open, then B's writes keep flowing and B's log drains (R5).
-``config``      Register reset values, read-back, read-only bits and unmapped addresses. DROP_COUNT
-                counts unmatched host writes, host VDMs, unknown requester IDs, VDMs for another engine
-                and completions for closed tags, and clears on a write. Writes of both hosts with one
-                or two payload beats past their ``len`` are dropped and counted, and the write behind
-                each arrives. UR answers at both ports. One
-                A entry changed while both hosts send: B unchanged, and the failover uses the image
-                configured for it (R8). SWAP followed by a write to the image just swapped out during
-                one-DW writes into that window, doorbell table writes mixed with doorbells, an ingress
-                swap (R9). All eight egress windows of each side in both images, at sizes 20 to 27
-                and 32 to 35: writes and reads into two segments of each window and just beyond
-                its end, where they must be dropped or answered with UR. A write and a read to each
-                window's base with exactly one address bit flipped, for bits 2 to 63, which hit
-                below the size and miss at or above it. Crossbar writes nullified
-                at 40%. Pass-through, unknown codes and RESTORE of a host in service on the ring.
-``vectors``     Replays ``tests/cases/translate.hex`` (windows, lowest-window priority, segments, LUT and
-                requester ID translation, UR and drop cases, doorbells, zero-length reads, register
-                reads) and ``tests/cases/replay.hex`` (per-destination retire and the replay list at
-                failover) and compares every output stream with the reference model.
-=============== ==================================================================================
+==================== ==================================================================================
+run                  checks
+==================== ==================================================================================
+``workload``         Latency probes (R10). Both hosts saturating writes and reads and the crossbar
+                     saturating writes, reads, flushes and doorbells for 2,500 cycles: both throughput
+                     figures. Back-to-back one-DW reads from A with completions at full rate and writes
+                     from B: both directions at least 358 Gb/s (R7). Host A holding over 508 reads open
+                     with a 2,500-cycle fabric latency while it still answers a fabric read within 600
+                     cycles (R7). Credits all returned at the end.
+``reset_core``       ``rst_core_n`` alone in mid-traffic. A host read and a write queued in the first cycle
+                     after release are held by flow control, then the read gets UR and the write is dropped
+                     because the tables are empty. Registers read their reset values. Minimum-length core
+                     reset at each beat of a 256 B fabric write and at each core cycle of a 256 B host write,
+                     then traffic in both directions (R1). Twenty back-to-back resets, then both figures at
+                     least 358 Gb/s (R1). Reads open at the reset whose completions arrive inside the
+                     4,096-cycle quiet time reach no host, and the same host tags then complete correctly
+                     (C4).
+``reset_host``       Standby host reset alone in mid-traffic, a write queued in the first cycle after
+                     release. Active host reset: failover, no credits while out of service, RESTORE.
+                     Host B reset with 16 egress and 16 ingress reads open and completions arriving after
+                     release: 16 UR completions on the fabric, no stale completion for reused tags, host A
+                     completion transit no more than 16 cycles worse (R2). Reset of the active host 40 ps
+                     before each core edge of a 256 B write that it is sending: the write is sent whole or
+                     not at all and is replayed only if sent whole (C5).
+``reset_mgmt``       ``rst_mgmt_n`` alone with TLP traffic and ring traffic: TLPs unaffected, ring outputs
+                     low, a pass-through message queued in the first cycle after release arrives. Heartbeat
+                     timers restart and keep the active host alive; when A's heartbeats stop,
+                     ``HEARTBEAT_LOST`` arrives within the limit and a failover follows.
+``reset_sweep``      Every reset at its minimum length of 64 core cycles, alone (core, A, B, management) and
+                     all together, asserted at a random point in each of 12 core cycles around a 256 B host
+                     write, a 256 B fabric write and a ring message, which cross between the clocks (6
+                     cycles for host A, whose reset starts a failover each time). Then eight resets of
+                     random choice and length in the middle of random traffic. Traffic in both directions
+                     after each.
+``failover``         Failover of A by configuration message with traffic and 300-cycle reads in flight,
+                     CONTROL and IMAGE_SELECT after it, doorbells following the target, RESTORE. Failback by
+                     an event message and a configuration message together: one failover. A failover
+                     request for the standby host is ignored. Failover triggered at each point of a 256 B
+                     write (R4), after a host-nullified write (R4), and with an empty log (R4). Reads
+                     with a 2,500-cycle fabric latency still open at ``FAILOVER_DONE``: each is named
+                     in a ``READ_LOST`` message. A FAILOVER message, then RESTORE, failback and RESTORE on
+                     the ring alone: exactly one failover of A.
+``heartbeat``        Host A stops its heartbeats and returns no credits: HEARTBEAT_LOST, failover, fabric
+                     writes for A dropped and reads for A answered UR, host B keeps receiving (C3).
+``ordering``         Host A withholds posted credits for 200 cycles while the crossbar sends writes,
+                     completions, reads and zero-length reads for A: none passes an earlier write (R6).
+                     A read completing to destination 1 while flushes to destination 0 fail: the write to
+                     destination 0 is replayed at failover (C2). A quiet host's last writes are retired
+                     within FLUSH_INTERVAL by an engine flush read (C6). The crossbar holds its posted
+                     credits until each host has used all 21 data credits at once (13 posted, and 8 in
+                     one 64 DW completion), ending at each of the 21 payload beat counts modulo 21: every
+                     TLP arrives intact once the credits flow, and the credits all come back.
+``flush``            The crossbar returns no non-posted credits and host A holds the fabric's reads, so the
+                     engine's non-posted credits run out too: flush reads still flow in the flush class, the
+                     log keeps draining, and zero-length reads from the remote engine are answered (C1).
+                     A write-only host with 600 ns fabric and flush latency reaches 358 Gb/s, a failover
+                     while an engine flush read is open, then B's writes keep flowing and B's log drains (R5).
+``config``           Register reset values, read-back, read-only bits and unmapped addresses. DROP_COUNT
+                     counts unmatched host writes, host VDMs, unknown requester IDs, VDMs for another engine
+                     and completions for closed tags, and clears on a write. Writes of both hosts with one
+                     or two payload beats past their ``len`` are dropped and counted, and the write behind
+                     each arrives. UR answers at both ports. One
+                     A entry changed while both hosts send: B unchanged, and the failover uses the image
+                     configured for it (R8). SWAP followed by a write to the image just swapped out during
+                     one-DW writes into that window, doorbell table writes mixed with doorbells, an ingress
+                     swap (R9). All eight egress windows of each side in both images, at sizes 20 to 27
+                     and 32 to 35: writes and reads into two segments of each window and just beyond
+                     its end, where they must be dropped or answered with UR. A write and a read to each
+                     window's base with exactly one address bit flipped, for bits 2 to 63, which hit
+                     below the size and miss at or above it. Crossbar writes nullified
+                     at 40%. Pass-through, unknown codes and RESTORE of a host in service on the ring.
+``vectors``          Replays ``tests/cases/translate.hex`` (windows, lowest-window priority, segments, LUT and
+                     requester ID translation, UR and drop cases, doorbells, zero-length reads, register
+                     reads) and ``tests/cases/replay.hex`` (per-destination retire and the replay list at
+                     failover) and compares every output stream with the reference model.
+``capture_hold``     Host A returns no posted credits, the crossbar's writes for A wait in the engine and
+                     the completions of 16 reads of A wait behind them, then a FAILOVER event. Completions
+                     of A's reads arrive 130 to 360 cycles after a FAILOVER event while the drain waits for
+                     the crossbar's posted credits. A failover at each of 40 core cycles around a 64 DW
+                     completion that leaves for the failed host, so that the freeze cuts some of them.
+                     Every read whose data did not reach its host is named in ``READ_LOST``.
+``reset_queued_cpl`` Twelve rounds: host A holds its posted credits, so completions for A and then for
+                     B wait in the engine behind writes for A. B resets for 200 cycles and then sends a
+                     read with the tag of its earlier read: the old completion never reaches B.
+==================== ==================================================================================
 
 Findings of the design review of the architecture plan and where they are covered:
 

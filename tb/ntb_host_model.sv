@@ -70,6 +70,7 @@ module ntb_host_model #(
       h.link_reset();
       h.sending = 0;
       sb.side_down(SIDE);
+      sb.link_fell(SIDE);
       h.link_up = 0;
     end else begin
       h.link_up = 1;
@@ -140,6 +141,8 @@ module ntb_host_model #(
       h.owe_hdr[c]++;
       h.owe_data[c] += payload_beats(in_tlp.hdr);
       if (tx_nullify[seg]) begin
+        if (c == CL_CPL)
+          h.cut_completions++;
         if (sb.host_cancels[SIDE] > 0)
           sb.host_cancels[SIDE]--;
         else if (!sb.disturbed[SIDE] && !sb.core_disturbed)

@@ -89,13 +89,11 @@ package ntb_scoreboard_pkg;
     bit lost;
     bit reported;
     bit completed;
-    longint final_sent;                  // cycle the crossbar sent its final completion, -1 if not yet
     function new();
       engine_tag = -1;
       lost = 0;
       reported = 0;
       completed = 0;
-      final_sent = -1;
     endfunction
   endclass
 
@@ -200,6 +198,7 @@ package ntb_scoreboard_pkg;
     longint payload_sent;                // payload beats sent since link-up
     int rid_index;
     longint last_delivery;
+    int cut_completions;                 // completions ended nullified toward this host
     bit sending;
     longint wait_hdr[3];                 // host cycles the head TLP waited for credits, by class
     longint wait_data[3];
@@ -236,6 +235,7 @@ package ntb_scoreboard_pkg;
       payload_sent = 0;
       rid_index = 0;
       last_delivery = 0;
+      cut_completions = 0;
       discarded_since_link = 0;
       sending = 0;
       force_segment = -1;
@@ -618,7 +618,6 @@ package ntb_scoreboard_pkg;
     bit expect_done;
     int done_count[2];
     bit done_pending;                    // FAILOVER_DONE seen, replayed writes may still be arriving
-    longint first_lost;                  // first READ_LOST of this failover
     int done_host;
     int done_writes;
     longint done_cycle;
@@ -1412,8 +1411,6 @@ package ntb_scoreboard_pkg;
       r = engine_reads[tag];
       if (last) begin
         engine_reads.delete(tag);
-        if (r.host_read != null)
-          r.host_read.final_sent = cycle;
         if (r.flush_candidate && r.epoch == epoch && h_status(t.hdr) == STATUS_SC)
           covered(r);
       end
@@ -1622,7 +1619,6 @@ package ntb_scoreboard_pkg;
       foreach (host[f].reads[t])
         fo_reads.push_back(host[f].reads[t]);
       host[f].ingress_reads.delete();
-      first_lost = 0;
       foreach (egress_ordered[f].q[i]) egress_ordered[f].q[i].may = 1;
       foreach (egress_reads[f].q[i]) egress_reads[f].q[i].may = 1;
       foreach (ingress_posted[f].q[i]) ingress_posted[f].q[i].may = 1;
@@ -1707,8 +1703,6 @@ package ntb_scoreboard_pkg;
 
     function void read_lost(int h, int tag, logic [15:0] rid);
       HostRead hit = null;
-      if (first_lost == 0)
-        first_lost = cycle;
       foreach (fo_reads[i])
         if (fo_reads[i].tag == tag && fo_reads[i].side == h && fo_reads[i].reported) begin
           fail($sformatf("event: READ_LOST for host %0d tag %0d repeated", h, tag));
@@ -1741,14 +1735,19 @@ package ntb_scoreboard_pkg;
         end
     endfunction
 
-    // Every read of the failed host still open on the fabric when the capture reported it must have been
-    // reported; a completion that the crossbar sent after the first READ_LOST arrived came too late.
+    // Every read of the failed host that reached the fabric and whose final completion never reached the host
+    // must have been reported, wherever its completion was at the freeze.
     function void check_reads_reported();
-      longint capture = (first_lost > 0) ? first_lost : done_cycle;
+      int sent = 0;
+      int completed = 0;
+      int reported = 0;
       foreach (fo_reads[i]) begin
         HostRead r = fo_reads[i];
-        if (!r.reported && !r.completed && (r.final_sent < 0 || r.final_sent > capture) && r.engine_tag >= 0)
-          fail($sformatf("failover: read tag %0d of host %0d open on the fabric but not reported", r.tag, r.side));
+        sent += r.engine_tag >= 0;
+        completed += r.completed;
+        reported += r.reported;
+        if (!r.reported && !r.completed && r.engine_tag >= 0)
+          fail($sformatf("failover: read tag %0d of host %0d never answered and not reported", r.tag, r.side));
         if (host[r.side].reads.exists(r.tag) && host[r.side].reads[r.tag] == r)
           host[r.side].reads.delete(r.tag);
         if (r.item != null)
@@ -1756,7 +1755,19 @@ package ntb_scoreboard_pkg;
         if (r.engine_tag >= 0 && engine_reads.exists(r.engine_tag) && engine_reads[r.engine_tag].host_read == r)
           engine_reads[r.engine_tag].drop = 1;
       end
+      if (fo_reads.size() > 0)
+        note($sformatf("failover of host %0d: %0d reads open, %0d on the fabric, %0d answered, %0d reported",
+                       fo_host, fo_reads.size(), sent, completed, reported));
       fo_reads.delete();
+    endfunction
+
+    // Once the link has fallen, no completion for a read of the old link may reach the host.
+    function void link_fell(int s);
+      foreach (ingress_other[s].q[i])
+        if (ingress_other[s].q[i].host_tag >= 0 && !ingress_other[s].q[i].done) begin
+          ingress_other[s].q[i].done = 1;
+          ingress_other[s].q[i].lost = 1;
+        end
     endfunction
 
     // EVENT RING

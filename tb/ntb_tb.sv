@@ -1995,6 +1995,147 @@ module ntb_tb;
     finish_test();
   endtask
 
+  // CAPTURE OF READS WHOSE COMPLETIONS ARE IN THE ENGINE
+  task automatic wait_read_out(HostAgent h, int tag, int limit = 2000);
+    int i;
+    for (i = 0; i < limit && !(h.reads.exists(tag) && h.reads[tag].engine_tag >= 0); i++)
+      @(posedge clk_core);
+    if (i >= limit)
+      fail($sformatf("read tag %0d of host %0d never reached the fabric", tag, h.side));
+  endtask
+
+  task automatic test_capture_hold();
+    HostAgent a = sb.host[0];
+    int previous;
+    int cut;
+    power_up();
+    default_traffic();
+    wait_quiet_end();
+
+    // a hung host: the crossbar's writes for A wait in the engine, and the completions of A's reads behind them
+    for (int round = 0; round < 3; round++) begin
+      a.hold_return[CL_P] = 1;
+      for (int k = 0; k < 12; k++)
+        sb.fab.push(sb.fab.make_request(TYPE_MWR, sb.fab.ingress_address(0, 0, k % 4, 256 * k), 64));
+      wait_cycles(150);
+      for (int k = 0; k < 16; k++)
+        sb.send(0, a.make_read(a.window_address(k % 4, k % 4, 1024 * round + 64 * k), $urandom_range(8, 1)));
+      for (int i = 0; i < 800; i++) begin
+        sb.fab.read_latency = $urandom_range(60, 20);
+        @(posedge clk_core);
+      end
+      failover(0, 1);
+      a.hold_return[CL_P] = 0;
+      restore(0);
+      back_to_a();
+      drain();
+    end
+    sb.fab.read_latency = 40;
+
+    // completions of A's reads arrive while the drain waits for the crossbar's posted credits
+    for (int round = 0; round < 3; round++) begin
+      longint due = 0;
+      previous = sb.done_count[0];
+      for (int k = 0; k < 4; k++) begin
+        Tlp r = a.make_read(a.window_address(0, k, 2048 + 64 * k), 4);
+        sb.fab.read_latency = 1400 + 70 * k + 20 * round;
+        sb.send(0, r);
+        wait_read_out(a, h_tag(r.hdr));
+        if (due == 0)
+          due = cycle + sb.fab.read_latency;
+      end
+      sb.fab.read_latency = 40;
+      sb.fab.hold_return[CL_P] = 1;
+      for (int k = 0; k < 40; k++)
+        sb.send(0, a.make_write(a.window_address(1, k % 4, 256 * k), 64));
+      while (cycle < due - 150)
+        @(posedge clk_core);
+      begin_failover(0);
+      sb.evt.inq.push_back({EVT_FAILOVER, sb.cfg.engine_id(), 47'b0, 1'b0});
+      wait_cycles(700);
+      sb.fab.hold_return[CL_P] = 0;
+      wait_failover_done(0, previous);
+      restore(0);
+      back_to_a();
+      drain();
+    end
+
+    // a failover at each point of a 64 DW completion that leaves for the failed host once it takes the
+    // crossbar's writes again
+    sb.fab.split_dw = 64;
+    for (int k = 0; k < 40; k++) begin
+      int h = sb.active;
+      HostAgent host = sb.host[h];
+      Tlp r = host.make_read(host.window_address(0, 1, 512), 64);
+      previous = sb.done_count[h];
+      host.hold_return[CL_P] = 1;
+      for (int w = 0; w < 10; w++)
+        sb.fab.push(sb.fab.make_request(TYPE_MWR, sb.fab.ingress_address(h, 0, w % 4, 256 * w), 64));
+      wait_cycles(150);
+      sb.send(h, r);
+      wait_read_out(host, h_tag(r.hdr));
+      wait_cycles(100);
+      host.hold_return[CL_P] = 0;
+      wait_cycles(k);
+      begin_failover(h);
+      vdm(OP_FAILOVER, 16'(h), '0, 0);
+      wait_failover_done(h, previous);
+      restore(h);
+      drain();
+    end
+    cut = sb.host[0].cut_completions + sb.host[1].cut_completions;
+    $display("completions cut by a freeze: %0d", cut);
+    if (cut == 0)
+      fail("bench: no completion was cut by a freeze");
+    sb.fab.split_dw = 32;
+    sb.fab.read_latency = 40;
+    back_to_a();
+    finish_test();
+  endtask
+
+  // COMPLETIONS QUEUED ACROSS A HOST RESET
+  // A holds its posted credits, so a completion for A waits in the engine behind the crossbar's writes, with
+  // one for B behind it. B resets and then reuses the tag of its read before the queue moves again.
+  task automatic test_reset_queued_cpl();
+    HostAgent a = sb.host[0];
+    HostAgent b = sb.host[1];
+    power_up();
+    default_traffic();
+    wait_quiet_end();
+    for (int round = 0; round < 12; round++) begin
+      Tlp first;
+      Tlp other;
+      int tag;
+      a.hold_return[CL_P] = 1;
+      for (int k = 0; k < 12; k++)
+        sb.fab.push(sb.fab.make_request(TYPE_MWR, sb.fab.ingress_address(0, 0, k % 4, 256 * k), 64));
+      wait_cycles(100);
+      sb.fab.read_latency = $urandom_range(60, 20);
+      other = a.make_read(a.window_address(0, 2, 64 * round), $urandom_range(8, 1));
+      sb.send(0, other);
+      wait_read_out(a, h_tag(other.hdr));
+      first = b.make_read(b.window_address(0, 1, 128 * round), $urandom_range(8, 1));
+      tag = h_tag(first.hdr);
+      sb.send(1, first);
+      wait_read_out(b, tag);
+      for (int i = 0; i < 400 && (sb.fab.later.size() > 0 || sb.fab.queue[CL_CPL].size() > 0); i++)
+        @(posedge clk_core);
+      wait_cycles(40);
+
+      assert_resets(0, 0, 1, 0);
+      wait_cycles(200);
+      release_resets(0, 0, 1, 0);
+      settle_hosts();
+      wait_cycles(20);
+      sb.send(1, b.make_read(b.window_address(0, 3, 128 * round + 4096), $urandom_range(8, 1), tag));
+      wait_read_out(b, tag);
+      a.hold_return[CL_P] = 0;
+      drain();
+    end
+    sb.fab.read_latency = 40;
+    finish_test();
+  endtask
+
   // RUN SELECTION
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2019,6 +2160,8 @@ module ntb_tb;
       "flush": test_flush();
       "config": test_config();
       "vectors": test_vectors();
+      "capture_hold": test_capture_hold();
+      "reset_queued_cpl": test_reset_queued_cpl();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d cycles, %0d errors", test_name, cycle, errors);
