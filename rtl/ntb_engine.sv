@@ -619,6 +619,7 @@ module ntb_engine
   logic lookup_drop;
   logic release_valid;
   logic [8:0] release_tag;
+  logic capture_pending;
   logic capture_start;
   logic capture_side;
   logic capture_done;
@@ -629,6 +630,8 @@ module ntb_engine
   logic [15:0] lost_rid;
   logic [9:0] lost_tag;
   logic lost_ready;
+
+  assign capture_pending = step != STEP_IDLE && step < STEP_CAPTURE;
 
   ntb_np_tracker u_tracker (
     .clk(clk),
@@ -661,6 +664,7 @@ module ntb_engine
     .release_valid(release_valid),
     .release_tag(release_tag),
     .side_down(side_down),
+    .capture_pending(capture_pending),
     .capture_start(capture_start),
     .capture_side(capture_side),
     .lost_valid(lost_valid),

@@ -237,11 +237,15 @@ module ntb_ingress_out
                                                 : (!p_head.result[1] || down[p_side]));
   assign p_discard_now = !p_head.message && p_head.result[1];
   // A live completion of the side under capture is discarded only once the walk has reported its read.
+  // A completion cut by the freeze keeps its last beat until the walk is over, because that beat releases
+  // the tag.
   logic cpl_awaits_capture;
+  logic cpl_cut_waits;
 
   assign cpl_awaits_capture = capture_busy && cpl_head.result.live && cpl_side == capture_side
                               && cpl_head.tag[8:0] >= capture_index;
   assign cpl_discard = cpl_valid && (!cpl_deliver || down[cpl_side]) && !cpl_awaits_capture;
+  assign cpl_cut_waits = capture_busy && !cpl_drain_counts && cpl_data_eop;
 
   // DATA QUEUE READS
   logic [1:0] load;
@@ -305,7 +309,7 @@ module ntb_ingress_out
     if (p_owner == OWN_DRAIN && p_data_valid) begin
       p_data_pop = 1'b1;
     end
-    if (cpl_owner == OWN_DRAIN && cpl_data_valid) begin
+    if (cpl_owner == OWN_DRAIN && cpl_data_valid && !cpl_cut_waits) begin
       cpl_data_pop = 1'b1;
     end
     if (p_owner == OWN_CONFIG && p_data_valid) begin

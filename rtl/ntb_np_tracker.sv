@@ -48,6 +48,7 @@ module ntb_np_tracker
   input  logic [1:0] side_down,
 
   // failover capture walk
+  input  logic capture_pending,             // failed side frozen, walk not yet requested
   input  logic capture_start,
   input  logic capture_side,
   output logic lost_valid,
@@ -291,8 +292,9 @@ module ntb_np_tracker
     end
   end
 
-  // Completions of the captured side at or beyond the walk wait, so that the walk still finds their reads live.
-  assign capture_busy = capture_wanted || (walk_state != WALK_IDLE && walk_report);
+  // From the freeze on, completions of the failed side at or beyond the walk wait, so that the walk still
+  // finds their reads live.
+  assign capture_busy = capture_pending || capture_wanted || (walk_state != WALK_IDLE && walk_report);
   assign capture_busy_side = (walk_state != WALK_IDLE && walk_report) ? walk_side : capture_side;
   assign capture_index = (walk_state != WALK_IDLE && walk_report) ? walk_index : 9'd0;
 
