@@ -730,6 +730,7 @@ module ntb_engine
     .test_enable(scan_en),
     .link_up(core_up),
     .quiet(quiet),
+    .side_down(side_down),
     .fab_rx_valid(fab_rx_valid),
     .fab_rx_sop(fab_rx_sop),
     .fab_rx_eop(fab_rx_eop),

@@ -112,7 +112,7 @@ module ntb_ingress_out
   assign p_side = p_head.result[0];
   assign np_side = np_head.result[0];
   assign cpl_side = cpl_head.result.side;
-  assign cpl_deliver = cpl_head.result.live && !cpl_head.result.drop;
+  assign cpl_deliver = cpl_head.result.live && !cpl_head.result.drop && !cpl_head.down_seen[cpl_side];
   assign cpl_final = cpl_head.final_completion;
   assign p_beats = p_head.beats;
   assign cpl_beats = cpl_head.beats;

@@ -7,6 +7,7 @@ module ntb_ingress_rx
   input  logic test_enable,
   input  logic link_up,
   input  logic quiet,
+  input  logic [1:0] side_down,
 
   // fabric receive
   input  logic fab_rx_valid,
@@ -554,11 +555,26 @@ module ntb_ingress_rx
     end
   end
 
+  // A side that goes down forgets its reads, so a completion queued for it then must never be delivered,
+  // whatever its tracker entry said at the lookup.
+  logic [1:0] cpl_down_seen [CPL_HEADERS];
+
+  for (genvar e = 0; e < CPL_HEADERS; e++) begin : g_cpl_down
+    always_ff @(posedge clk) begin
+      if (cpl_push && cpl_write_pointer == CPL_INDEX_BITS'(e)) begin
+        cpl_down_seen[e] <= '0;
+      end else begin
+        cpl_down_seen[e] <= cpl_down_seen[e] | side_down;
+      end
+    end
+  end
+
   assign cpl_valid = cpl_present[cpl_read_pointer] && cpl_done[cpl_read_pointer];
   assign {cpl_head.single, cpl_head.with_data, cpl_head.final_completion, cpl_head.beats, cpl_head.len,
           cpl_head.tag, cpl_head.be, cpl_head.status, cpl_head.high} = cpl_raw;
   assign cpl_head.result = cpl_stored;
   assign cpl_head.ordered = cpl_ordered[cpl_read_pointer];
+  assign cpl_head.down_seen = cpl_down_seen[cpl_read_pointer];
 
   ntb_fifo #(.WIDTH(BEAT_BITS + 2), .DEPTH(FABRIC_DATA_CREDITS)) u_cpl_data (
     .clk(clk),

@@ -181,6 +181,7 @@ package ntb_pkg;
     logic [34:0] high;                     // header bits 98:64: byte count, lower address, completer
     cpl_result_t result;
     logic ordered;
+    logic [1:0] down_seen;                 // sides that went down since the completion arrived
   } cpl_head_t;
 
   function automatic logic [3:0] data_beats(input logic [6:0] len);
