@@ -172,7 +172,7 @@ The four reset inputs may be asserted and released at any time and in any order,
 reset          effect while asserted and after release
 ============== ========================================================================================
 ``rst_core_n`` Clears every ``clk_core`` unit and every register below. All three link-up outputs fall. After release the engine writes every table and tracker entry invalid, taking 256 core cycles, then raises ``fab_link_up`` and, where the host side is out of reset, ``X_link_up``. For 4,096 core cycles after ``fab_link_up`` rises the engine issues no MRd to the fabric and discards every completion that arrives from the fabric, so that a completion for a read sent before the reset can never match a reused tag. Host reads wait in the engine during that time.
-``ha_rst_n``   Clears host side A's ``clk_host`` logic and its halves of the gearboxes. ``ha_link_up`` falls. The engine drops the completions of every read that host A has outstanding on the fabric, answers every fabric read that is open at host A with a UR completion, discards posted TLPs for host A and answers non-posted requests for host A with UR, so host B is never blocked. If host A is the active host and host B is in service, a failover starts. ``ha_link_up`` rises again after release, and host A traffic then flows as before.
+``ha_rst_n``   Clears host side A's ``clk_host`` logic and its halves of the gearboxes. ``ha_link_up`` falls. The engine drops the completions of every read that host A has outstanding, including completions already waiting in the engine, answers every fabric read that is open at host A with a UR completion, discards posted TLPs for host A and answers non-posted requests for host A with UR, so host B is never blocked. If host A is the active host and host B is in service, a failover starts. ``ha_link_up`` rises again after release, and host A traffic then flows as before.
 ``hb_rst_n``   As ``ha_rst_n``, for host B.
 ``rst_mgmt_n`` Clears the event ring node and the timers. ``evt_in_ready`` and ``evt_out_valid`` stay low. Heartbeat timers restart after release.
 ============== ========================================================================================
@@ -235,7 +235,7 @@ One host is active and the other is the standby. A failover of the active host `
 2. Hold: new egress traffic from ``s`` is held at the fabric port.
 3. Drain: every TLP of ``f`` already translated leaves on the fabric.
 4. Swap: the egress and ingress image selects of ``s`` flip, and the doorbell target of ``f``'s windows becomes ``s``.
-5. Capture: each read of ``f`` outstanding on the fabric is reported on the event ring in a READ_LOST message and marked to drop its completions.
+5. Capture: each read of ``f`` whose final completion has not reached ``f`` is reported on the event ring in a READ_LOST message and marked to drop its completions. This includes a read whose completion waits in the engine or was cut by the freeze. From the freeze until the capture has passed their reads, completions for ``f`` wait in the engine, and fabric completions for ``s`` queued behind them wait too.
 6. Replay: the logged writes from the retire pointer to the write pointer are sent again in order, with ``rid`` set to ``REPLAY_RID``. A replayed write can repeat a write that landed but was not yet retired.
 7. Resume: ``s`` becomes the active host, its held traffic is released after the last replayed write, and a FAILOVER_DONE message reports the number of writes replayed. The log starts empty for the new active host.
 

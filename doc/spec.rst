@@ -156,7 +156,7 @@ Failover is started by a FAILOVER event or message, by the active host's reset, 
 2. holds the standby's new egress traffic at the merge;
 3. drains every translated TLP of the failed side;
 4. swaps the standby's image selects and points the failed side's doorbell windows at the standby;
-5. walks the tracker and reports each outstanding read of the failed side on the event ring, marking it to drop its completion (a completion of the failed side whose tag the walk has not yet passed waits at the head of the completion queue, so that its read is still reported);
+5. walks the tracker and reports each outstanding read of the failed side on the event ring, marking it to drop its completion. From the freeze on, a completion of the failed side whose tag the walk has not yet passed waits at the head of the completion queue, and a completion cut by the freeze keeps its last beat in the drain until the walk ends, because the end of a completion releases its tag and the walk must still find the read;
 6. replays the log from the retire pointer to the write pointer in order, with ``REPLAY_RID``;
 7. makes the standby active and releases its traffic behind the last replayed write.
 
