@@ -100,7 +100,9 @@
    "+test=flush_issue",
    "+test=flush_tags",
    "+test=config",
-   "+test=vectors"
+   "+test=vectors",
+   "+test=capture_hold",
+   "+test=reset_queued_cpl"
   ]
  },
  "spec": "doc/spec.rst",

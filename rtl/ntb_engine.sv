@@ -621,6 +621,7 @@ module ntb_engine
   logic lookup_drop;
   logic release_valid;
   logic [8:0] release_tag;
+  logic capture_pending;
   logic capture_start;
   logic capture_side;
   logic capture_done;
@@ -631,6 +632,8 @@ module ntb_engine
   logic [15:0] lost_rid;
   logic [9:0] lost_tag;
   logic lost_ready;
+
+  assign capture_pending = step != STEP_IDLE && step < STEP_CAPTURE;
 
   ntb_np_tracker u_tracker (
     .clk(clk),
@@ -663,6 +666,7 @@ module ntb_engine
     .release_valid(release_valid),
     .release_tag(release_tag),
     .side_down(side_down),
+    .capture_pending(capture_pending),
     .capture_start(capture_start),
     .capture_side(capture_side),
     .lost_valid(lost_valid),
@@ -728,6 +732,7 @@ module ntb_engine
     .test_enable(scan_en),
     .link_up(core_up),
     .quiet(quiet),
+    .side_down(side_down),
     .fab_rx_valid(fab_rx_valid),
     .fab_rx_sop(fab_rx_sop),
     .fab_rx_eop(fab_rx_eop),
