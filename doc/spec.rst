@@ -198,14 +198,14 @@ Timing budgets
 
 Setup uncertainty is 3% of each period and hold uncertainty 10 ps, with 5% derates early and late.
 
-============ ========= ========== =========== ================================================
-interface    clock     in / out   inside      note
-============ ========= ========== =========== ================================================
-host ports   clk_host  500 / 570  928 / 858   port controller adjacent; capture registers at the pins
-fabric port  clk_core  390 / 360  324 / 354   crossbar far away; registers right at the pins
-event ring   clk_mgmt  1290 / 1290 1566 / 1566
-clk_align    clk_core  320        394         registered once, no logic in front
-============ ========= ========== =========== ================================================
+============ ========= ============ ============ ========================================================
+interface    clock     in / out     inside       note
+============ ========= ============ ============ ========================================================
+host ports   clk_host  500 / 570    928 / 858    port controller adjacent; capture registers at the pins
+fabric port  clk_core  390 / 360    324 / 354    crossbar far away; registers right at the pins
+event ring   clk_mgmt  1290 / 1290  1566 / 1566
+clk_align    clk_core  320          394          registered once, no logic in front
+============ ========= ============ ============ ========================================================
 
 Clock trees
 ~~~~~~~~~~~

@@ -10,18 +10,18 @@ writes test vectors that one run replays.
 Bench structure
 ---------------
 
-========================= ===================== ============================================================
-file                      unit                  role
-========================= ===================== ============================================================
-``tb/ntb_tb.sv``          ``ntb_tb``            clocks, resets, ``clk_align``, reset and link-up checks, runs
-``tb/ntb_host_model.sv``  ``ntb_host_model`` x2 host port: segment packing, credits, completer for reads
-``tb/ntb_fabric_model.sv`` ``ntb_fabric_model`` crossbar: credits in four classes, completer, remote flushes
-``tb/ntb_event_model.sv`` ``ntb_event_model``   event ring node with random back pressure and heartbeats
-``tb/ntb_scoreboard.sv``  ``ntb_scoreboard_pkg`` expectations, ordering, replay log model, ring messages
-``tb/ntb_tb_pkg.sv``      ``ntb_tb_pkg``        TLP class, header fields, configuration shadow, translation
-``model/ntb_ref.py``      reference model       translation, log retire and failover replay, vector files
-``tests/cases/*.hex``     vectors               written by ``python3 model/ntb_ref.py --out tests/cases``
-========================= ===================== ============================================================
+=========================== ======================= ==============================================================
+file                        unit                    role
+=========================== ======================= ==============================================================
+``tb/ntb_tb.sv``            ``ntb_tb``              clocks, resets, ``clk_align``, reset and link-up checks, runs
+``tb/ntb_host_model.sv``    ``ntb_host_model`` x2   host port: segment packing, credits, completer for reads
+``tb/ntb_fabric_model.sv``  ``ntb_fabric_model``    crossbar: credits in four classes, completer, remote flushes
+``tb/ntb_event_model.sv``   ``ntb_event_model``     event ring node with random back pressure and heartbeats
+``tb/ntb_scoreboard.sv``    ``ntb_scoreboard_pkg``  expectations, ordering, replay log model, ring messages
+``tb/ntb_tb_pkg.sv``        ``ntb_tb_pkg``          TLP class, header fields, configuration shadow, translation
+``model/ntb_ref.py``        reference model         translation, log retire and failover replay, vector files
+``tests/cases/*.hex``       vectors                 written by ``python3 model/ntb_ref.py --out tests/cases``
+=========================== ======================= ==============================================================
 
 Timing at the ports
 ~~~~~~~~~~~~~~~~~~~
