@@ -93,6 +93,8 @@
    "+test=reset_mgmt",
    "+test=reset_sweep",
    "+test=failover",
+   "+test=failover_swap",
+   "+test=failover_mgmt_reset",
    "+test=heartbeat",
    "+test=ordering",
    "+test=flush",

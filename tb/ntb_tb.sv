@@ -1264,6 +1264,110 @@ module ntb_tb;
     finish_test();
   endtask
 
+  // SWAP MESSAGE MEETING THE FAILOVER SWAP
+  // A SWAP of the standby's selects follows the FAILOVER message by a gap that sweeps over the cycle in which
+  // the sequencer flips the same selects. Both flips must stay, whatever their order.
+  task automatic test_failover_swap();
+    int selects[3] = '{4, 8, 12};
+    power_up();
+    default_traffic();
+    for (int gap = 8; gap <= 30; gap++) begin
+      int f = sb.active;
+      int s = 1 - f;
+      int sides = (gap % 4 == 0) ? 3 : 1 << s;
+      int select = sides | selects[gap % 3];
+      int previous = sb.done_count[f];
+      begin_failover(f);
+      vdm(OP_FAILOVER, 16'(f), '0, 0);
+      wait_cycles(gap);
+      vdm(OP_SWAP, 16'(select), '0, 0);
+      for (int x = 0; x < 2; x++) begin
+        if (!sides[x])
+          continue;
+        if (select[2]) begin
+          sb.begin_change(x, 0);
+          sb.cfg.egress_image[x] ^= 1;
+        end
+        if (select[3]) begin
+          sb.begin_change(x, 1);
+          sb.cfg.ingress_image[x] ^= 1;
+        end
+      end
+      wait_failover_done(f, previous);
+      check_register(R_IMAGE_SELECT, sb.cfg.image_select());
+      probe_traffic();
+      for (int k = 0; k < 4; k++) begin
+        HostAgent h = sb.host[s];
+        sb.send(s, h.make_read(h.window_address(0, k, 64 * k), 2));
+        sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(s, 0, k, 256 * k), 2));
+      end
+      drain();
+      restore(f);
+    end
+    back_to_a();
+    finish_test();
+  endtask
+
+  // FAILOVER DURING A MANAGEMENT RESET
+  // Host reads stay open on the fabric while rst_mgmt_n is held for 3,000 cycles, and a failover starts
+  // inside the reset or just before it. Every READ_LOST and the FAILOVER_DONE must follow the release.
+  task automatic test_failover_mgmt_reset();
+    int offsets[7] = '{-40, -20, -5, 0, 4, 8, -30};
+    power_up();
+    default_traffic();
+    wait_quiet_end();
+    sb.fab.read_latency = 5000;
+    foreach (offsets[k]) begin
+      int f = sb.active;
+      HostAgent h = sb.host[f];
+      int previous = sb.done_count[f];
+      int i;
+      longint released;
+      // the last round fails over by the reset of the active host
+      bit by_reset = k == 6;
+      for (int r = 0; r < 4; r++)
+        sb.send(f, h.make_read(h.window_address(r, r, 64 * r), 4));
+      for (i = 0; i < 2000 && sb.engine_reads.num() < 4; i++)
+        @(posedge clk_core);
+      if (sb.engine_reads.num() < 4)
+        fail($sformatf("only %0d reads of host %0d reached the fabric", sb.engine_reads.num(), f));
+      if (offsets[k] < 0) begin
+        assert_resets(0, 0, 0, 1);
+        wait_cycles(-offsets[k]);
+      end
+      if (by_reset)
+        assert_resets(0, f == 0, f == 1, 0);
+      else begin
+        begin_failover(f);
+        vdm(OP_FAILOVER, 16'(f), '0, 0);
+      end
+      if (offsets[k] >= 0) begin
+        wait_cycles(offsets[k]);
+        assert_resets(0, 0, 0, 1);
+      end
+      wait_cycles(by_reset ? 64 : 3000);
+      if (by_reset) begin
+        release_resets(0, f == 0, f == 1, 0);
+        wait_cycles(3000 - 64);
+      end
+      if (sb.done_count[f] != previous || sb.first_lost != 0)
+        fail($sformatf("failover of host %0d reported before the management reset took effect", f));
+      release_resets(0, 0, 0, 1);
+      released = cycle;
+      wait_failover_done(f, previous, 4000);
+      $display("failover of host %0d with the management reset at %0d cycles: first READ_LOST %0d cycles after release",
+               f, offsets[k], (sb.first_lost > 0) ? sb.first_lost - released : -1);
+      if (sb.first_lost == 0)
+        fail($sformatf("no READ_LOST after the management reset for the %0d open reads of host %0d", 4, f));
+      drain(12000);
+      restore(f);
+      settle_hosts();
+    end
+    sb.fab.read_latency = 40;
+    back_to_a();
+    finish_test();
+  endtask
+
   // HEARTBEAT FAILOVER, the failed host returning no credits
   task automatic test_heartbeat();
     int previous;
@@ -2014,6 +2118,8 @@ module ntb_tb;
       "reset_mgmt": test_reset_mgmt();
       "reset_sweep": test_reset_sweep();
       "failover": test_failover();
+      "failover_swap": test_failover_swap();
+      "failover_mgmt_reset": test_failover_mgmt_reset();
       "heartbeat": test_heartbeat();
       "ordering": test_ordering();
       "flush": test_flush();
