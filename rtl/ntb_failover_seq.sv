@@ -83,8 +83,16 @@ module ntb_failover_seq
 
   // SEQUENCE
   logic drained;
+  logic [3:0] swap_flip;
+  logic [3:0] step_flip;
 
   assign drained = !egress_busy[failed] && !stream_busy[failed] && !log_busy;
+
+  // A SWAP message can meet the swap step on the same select, so the two flips are XORed and neither replaces
+  // the other.
+  assign swap_flip = {cfg_select[1] && cfg_select[3], cfg_select[1] && cfg_select[2],
+                      cfg_select[0] && cfg_select[3], cfg_select[0] && cfg_select[2]} & {4{cfg_swap}};
+  assign step_flip = (step == STEP_SWAP) ? (failed ? 4'b0011 : 4'b1100) : 4'b0000;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -102,12 +110,9 @@ module ntb_failover_seq
       swapped <= 1'b0;
     end else begin
       swapped <= 1'b0;
+      image_select <= image_select ^ swap_flip ^ step_flip;
 
       if (cfg_swap) begin
-        image_select[0] <= image_select[0] ^ (cfg_select[0] && cfg_select[2]);
-        image_select[1] <= image_select[1] ^ (cfg_select[0] && cfg_select[3]);
-        image_select[2] <= image_select[2] ^ (cfg_select[1] && cfg_select[2]);
-        image_select[3] <= image_select[3] ^ (cfg_select[1] && cfg_select[3]);
         swapped <= 1'b1;
       end
 
@@ -153,8 +158,6 @@ module ntb_failover_seq
           end
         end
         STEP_SWAP: begin
-          image_select[{!failed, 1'b0}] <= !image_select[{!failed, 1'b0}];
-          image_select[{!failed, 1'b1}] <= !image_select[{!failed, 1'b1}];
           doorbell_target[failed] <= !failed;
           swapped <= 1'b1;
           step <= STEP_CAPTURE;
