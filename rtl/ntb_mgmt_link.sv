@@ -30,7 +30,10 @@ module ntb_mgmt_link (
   assign ring_failover = command_new && command_failover;
   assign ring_restore = command_new && !command_failover;
   assign ring_host = command_host;
-  assign message_ready = message_toggle == message_seen;
+
+  // The reset holds both toggles equal, so the link is not ready until this half is out of reset. Otherwise
+  // the sequencer would hand its messages to a node that is not there.
+  assign message_ready = link_ready && message_toggle == message_seen;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
