@@ -93,8 +93,8 @@
    "+test=reset_mgmt",
    "+test=reset_sweep",
    "+test=failover",
-   "+test=failover_swap",
-   "+test=failover_mgmt_reset",
+   "+test=swap_race",
+   "+test=mgmt_race",
    "+test=heartbeat",
    "+test=ordering",
    "+test=flush",

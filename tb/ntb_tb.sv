@@ -1267,7 +1267,7 @@ module ntb_tb;
   // SWAP MESSAGE MEETING THE FAILOVER SWAP
   // A SWAP of the standby's selects follows the FAILOVER message by a gap that sweeps over the cycle in which
   // the sequencer flips the same selects. Both flips must stay, whatever their order.
-  task automatic test_failover_swap();
+  task automatic test_swap_race();
     int selects[3] = '{4, 8, 12};
     power_up();
     default_traffic();
@@ -1309,10 +1309,12 @@ module ntb_tb;
   endtask
 
   // FAILOVER DURING A MANAGEMENT RESET
-  // Host reads stay open on the fabric while rst_mgmt_n is held for 3,000 cycles, and a failover starts
-  // inside the reset or just before it. Every READ_LOST and the FAILOVER_DONE must follow the release.
-  task automatic test_failover_mgmt_reset();
-    int offsets[7] = '{-40, -20, -5, 0, 4, 8, -30};
+  // Host reads stay open on the fabric while rst_mgmt_n is held for 3,000 cycles. The failover starts up to 40
+  // cycles into the reset, or up to 300 cycles before it, which is still before the capture reports its first
+  // read. Every READ_LOST and the FAILOVER_DONE must then follow the release. In one round the reset falls
+  // between the last READ_LOST and the FAILOVER_DONE, and in one the active host's reset starts the failover.
+  task automatic test_mgmt_race();
+    int offsets[9] = '{-40, -20, -5, 0, 8, 60, 300, 800, -30};
     power_up();
     default_traffic();
     wait_quiet_end();
@@ -1321,16 +1323,17 @@ module ntb_tb;
       int f = sb.active;
       HostAgent h = sb.host[f];
       int previous = sb.done_count[f];
+      bit by_reset = k == 8;
+      bit lost_before = offsets[k] >= 800;
       int i;
       longint released;
-      // the last round fails over by the reset of the active host
-      bit by_reset = k == 6;
       for (int r = 0; r < 4; r++)
         sb.send(f, h.make_read(h.window_address(r, r, 64 * r), 4));
       for (i = 0; i < 2000 && sb.engine_reads.num() < 4; i++)
         @(posedge clk_core);
       if (sb.engine_reads.num() < 4)
         fail($sformatf("only %0d reads of host %0d reached the fabric", sb.engine_reads.num(), f));
+
       if (offsets[k] < 0) begin
         assert_resets(0, 0, 0, 1);
         wait_cycles(-offsets[k]);
@@ -1345,20 +1348,26 @@ module ntb_tb;
         wait_cycles(offsets[k]);
         assert_resets(0, 0, 0, 1);
       end
-      wait_cycles(by_reset ? 64 : 3000);
       if (by_reset) begin
+        wait_cycles(64);
         release_resets(0, f == 0, f == 1, 0);
         wait_cycles(3000 - 64);
-      end
-      if (sb.done_count[f] != previous || sb.first_lost != 0)
-        fail($sformatf("failover of host %0d reported before the management reset took effect", f));
+      end else
+        wait_cycles(3000);
+
+      if (sb.done_count[f] != previous)
+        fail($sformatf("FAILOVER_DONE for host %0d before the management reset took effect", f));
+      if (lost_before && sb.first_lost == 0)
+        fail($sformatf("bench: the capture of host %0d had not reported before the management reset", f));
+      if (!lost_before && sb.first_lost != 0)
+        fail($sformatf("bench: READ_LOST for host %0d before the management reset took effect", f));
       release_resets(0, 0, 0, 1);
       released = cycle;
       wait_failover_done(f, previous, 4000);
-      $display("failover of host %0d with the management reset at %0d cycles: first READ_LOST %0d cycles after release",
-               f, offsets[k], (sb.first_lost > 0) ? sb.first_lost - released : -1);
+      $display("failover of host %0d, management reset %0d cycles after the trigger: first READ_LOST %0d, FAILOVER_DONE %0d cycles after release",
+               f, offsets[k], sb.first_lost - released, sb.done_cycle - released);
       if (sb.first_lost == 0)
-        fail($sformatf("no READ_LOST after the management reset for the %0d open reads of host %0d", 4, f));
+        fail($sformatf("no READ_LOST for the four open reads of host %0d", f));
       drain(12000);
       restore(f);
       settle_hosts();
@@ -2118,8 +2127,8 @@ module ntb_tb;
       "reset_mgmt": test_reset_mgmt();
       "reset_sweep": test_reset_sweep();
       "failover": test_failover();
-      "failover_swap": test_failover_swap();
-      "failover_mgmt_reset": test_failover_mgmt_reset();
+      "swap_race": test_swap_race();
+      "mgmt_race": test_mgmt_race();
       "heartbeat": test_heartbeat();
       "ordering": test_ordering();
       "flush": test_flush();
