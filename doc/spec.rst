@@ -43,7 +43,8 @@ reset          synchronized into
 ``ha_rst_n``   ``clk_host`` (side A host logic), ``clk_core`` (side A core halves, tracker
                marking, ingress handling)
 ``hb_rst_n``   as ``ha_rst_n`` for side B
-``rst_mgmt_n`` ``clk_mgmt``
+``rst_mgmt_n`` ``clk_mgmt`` (event ring node, timers), ``clk_core`` (core half of the
+               management link)
 ============== =============================================================================
 
 The minimum reset length is 64 core cycles (16 management cycles) for every reset. A synchronizer takes three cycles of its clock to pass an edge, which is 12 core cycles in ``clk_mgmt``, the slowest clock. The link-up output then falls in the next host cycle, and the partner needs its own cycles to see it and discard open TLPs. 64 core cycles leaves a margin of more than four times the synchronizer depth in every clock. The effect of each reset alone is given in the interface document.
@@ -132,7 +133,7 @@ macro                        count use
 
 Each macro is single-ported, so every wrapper has one arbiter with two ports. The primary port (lookups, tracker writes and completion reads, log traffic) is always served. The secondary port takes configuration writes and the reset sweep in a free cycle. After 16 cycles of waiting it asks its owner for one bubble, which the owner gives by leaving the primary port idle for a cycle. A lookup that meets a write to the same entry sees the old value. Each wrapper asserts that the macro never gets two requests in a cycle.
 
-Image selects are one flop per side and direction. A swap flips them at a TLP boundary: each TLP samples the select with its header. Configuration writes into an image that has just been swapped out wait until every pipeline has passed its last read of that image. The 64x28 macro ships no simulation model, so the project keeps its own.
+Image selects are one flop per side and direction. A swap flips them at a TLP boundary: each TLP samples the select with its header. The sequencer XORs the flips of a SWAP message and of its own swap step into the selects, so the two can meet in one cycle. Configuration writes into an image that has just been swapped out wait until every pipeline has passed its last read of that image. The 64x28 macro ships no simulation model, so the project keeps its own.
 
 The tracker keeps, per fabric tag, the side, the host ``rid`` and ``tag``, the destination, the log sequence at issue, whether the read is a flush candidate, and a drop mark. Tags are allocated at the merge grant in the bank that the completion router is not reading in that cycle, so a read and a completion never meet on one macro.
 
@@ -161,6 +162,8 @@ Failover is started by a FAILOVER event or message, by the active host's reset, 
 7. makes the standby active and releases its traffic behind the last replayed write.
 
 Replayed writes can repeat writes that landed but were not yet retired. The flush interval bounds their age.
+
+The sequencer hands each READ_LOST and FAILOVER_DONE message to the event ring node through a toggle handshake into ``clk_mgmt``. The core half of the handshake is not ready while it is in reset, which ``rst_core_n`` and ``rst_mgmt_n`` both cause, so during a management reset the capture walk and the resume step wait at their next message. The core half leaves reset before the node, and its flipped toggle holds the first message until the node takes it.
 
 Sizes and margins
 -----------------

@@ -167,6 +167,15 @@ run             checks
                 with a 2,500-cycle fabric latency still open at ``FAILOVER_DONE``: each is named
                 in a ``READ_LOST`` message. A FAILOVER message, then RESTORE, failback and RESTORE on
                 the ring alone: exactly one failover of A.
+``swap_race``   A SWAP of the standby's image selects, or in some rounds of both sides' selects, follows
+                a FAILOVER message by 8 to 30 cycles, a range that covers the cycle of the failover's own
+                swap step. Failovers go in both directions. After each, IMAGE_SELECT holds both flips,
+                and writes and reads through the swapped images are translated with them.
+``mgmt_race``   ``rst_mgmt_n`` held for 3,000 cycles while four reads of the active host are open on the
+                fabric. A failover by configuration message starts up to 40 cycles into the reset or up
+                to 300 cycles before it, and once by the reset of the active host: the four READ_LOST and
+                the FAILOVER_DONE all follow the release. With the reset between the last READ_LOST and
+                FAILOVER_DONE, FAILOVER_DONE follows the release.
 ``heartbeat``   Host A stops its heartbeats and returns no credits: HEARTBEAT_LOST, failover, fabric
                 writes for A dropped and reads for A answered UR, host B keeps receiving (C3).
 ``ordering``    Host A withholds posted credits for 200 cycles while the crossbar sends writes,
@@ -254,14 +263,15 @@ Run time
 
 All runs together must stay under 40 seconds of simulation at ``-O2``. The engine simulates at 50,000 to
 65,000 core cycles a second in Verilator, and the eleven runs took about 17 seconds together against the
-current RTL (sign-off build), the longest being ``failover`` at about 3 seconds. The 4,096-cycle quiet
-time after each core reset is waited out only where reads are needed.
+current RTL (sign-off build), the longest being ``failover`` at about 3 seconds. ``swap_race`` and
+``mgmt_race`` take about 2 seconds each in the seed sweep's build. The 4,096-cycle quiet time after each
+core reset is waited out only where reads are needed.
 
 Seed sweep
 ----------
 
 The sign-off command runs each test once, with the default seed of 1. ``make seeds``
-(``scripts/seed_sweep.py``) builds the bench on the RTL in Verilator and runs all eleven tests with
+(``scripts/seed_sweep.py``) builds the bench on the RTL in Verilator and runs every test with
 seeds 2 to 17. It passes only when every run ends with its result line, no error, ``BENCH PASS`` and
 exit code 0 within 20 minutes, and ``make seeds-bad`` shows it failing on a run of a test that the bench
 does not know. CI runs both. The C++ file that holds the test sequences is compiled without
@@ -345,3 +355,6 @@ Not covered
 - A table change that turns a valid entry invalid while traffic uses it.
 - A host TLP whose payload is shorter than its ``len``, and host completions whose payload runs past
   their ``len``.
+- A management reset that acts while the capture is sending its READ_LOST messages. The message that is
+  on its way through the event ring node can then be lost (interface, Resets), and ``mgmt_race`` keeps
+  its resets clear of that point.
