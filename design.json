@@ -93,6 +93,8 @@
    "+test=reset_mgmt",
    "+test=reset_sweep",
    "+test=failover",
+   "+test=swap_race",
+   "+test=mgmt_race",
    "+test=heartbeat",
    "+test=hung_host",
    "+test=ordering",

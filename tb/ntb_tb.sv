@@ -1264,6 +1264,119 @@ module ntb_tb;
     finish_test();
   endtask
 
+  // SWAP MESSAGE MEETING THE FAILOVER SWAP
+  // A SWAP of the standby's selects follows the FAILOVER message by a gap that sweeps over the cycle in which
+  // the sequencer flips the same selects. Both flips must stay, whatever their order.
+  task automatic test_swap_race();
+    int selects[3] = '{4, 8, 12};
+    power_up();
+    default_traffic();
+    for (int gap = 8; gap <= 30; gap++) begin
+      int f = sb.active;
+      int s = 1 - f;
+      int sides = (gap % 4 == 0) ? 3 : 1 << s;
+      int select = sides | selects[gap % 3];
+      int previous = sb.done_count[f];
+      begin_failover(f);
+      vdm(OP_FAILOVER, 16'(f), '0, 0);
+      wait_cycles(gap);
+      vdm(OP_SWAP, 16'(select), '0, 0);
+      for (int x = 0; x < 2; x++) begin
+        if (!sides[x])
+          continue;
+        if (select[2]) begin
+          sb.begin_change(x, 0);
+          sb.cfg.egress_image[x] ^= 1;
+        end
+        if (select[3]) begin
+          sb.begin_change(x, 1);
+          sb.cfg.ingress_image[x] ^= 1;
+        end
+      end
+      wait_failover_done(f, previous);
+      check_register(R_IMAGE_SELECT, sb.cfg.image_select());
+      probe_traffic();
+      for (int k = 0; k < 4; k++) begin
+        HostAgent h = sb.host[s];
+        sb.send(s, h.make_read(h.window_address(0, k, 64 * k), 2));
+        sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(s, 0, k, 256 * k), 2));
+      end
+      drain();
+      restore(f);
+    end
+    back_to_a();
+    finish_test();
+  endtask
+
+  // FAILOVER DURING A MANAGEMENT RESET
+  // Host reads stay open on the fabric while rst_mgmt_n is held for 3,000 cycles. The failover starts up to 40
+  // cycles into the reset, or up to 300 cycles before it, which is still before the capture reports its first
+  // read. Every READ_LOST and the FAILOVER_DONE must then follow the release. In one round the reset falls
+  // between the last READ_LOST and the FAILOVER_DONE, and in one the active host's reset starts the failover.
+  task automatic test_mgmt_race();
+    int offsets[9] = '{-40, -20, -5, 0, 8, 60, 300, 800, -30};
+    power_up();
+    default_traffic();
+    wait_quiet_end();
+    sb.fab.read_latency = 5000;
+    foreach (offsets[k]) begin
+      int f = sb.active;
+      HostAgent h = sb.host[f];
+      int previous = sb.done_count[f];
+      bit by_reset = k == 8;
+      bit lost_before = offsets[k] >= 800;
+      int i;
+      longint released;
+      for (int r = 0; r < 4; r++)
+        sb.send(f, h.make_read(h.window_address(r, r, 64 * r), 4));
+      for (i = 0; i < 2000 && sb.engine_reads.num() < 4; i++)
+        @(posedge clk_core);
+      if (sb.engine_reads.num() < 4)
+        fail($sformatf("only %0d reads of host %0d reached the fabric", sb.engine_reads.num(), f));
+
+      if (offsets[k] < 0) begin
+        assert_resets(0, 0, 0, 1);
+        wait_cycles(-offsets[k]);
+      end
+      if (by_reset)
+        assert_resets(0, f == 0, f == 1, 0);
+      else begin
+        begin_failover(f);
+        vdm(OP_FAILOVER, 16'(f), '0, 0);
+      end
+      if (offsets[k] >= 0) begin
+        wait_cycles(offsets[k]);
+        assert_resets(0, 0, 0, 1);
+      end
+      if (by_reset) begin
+        wait_cycles(64);
+        release_resets(0, f == 0, f == 1, 0);
+        wait_cycles(3000 - 64);
+      end else
+        wait_cycles(3000);
+
+      if (sb.done_count[f] != previous)
+        fail($sformatf("FAILOVER_DONE for host %0d before the management reset took effect", f));
+      if (lost_before && sb.first_lost == 0)
+        fail($sformatf("bench: the capture of host %0d had not reported before the management reset", f));
+      if (!lost_before && sb.first_lost != 0)
+        fail($sformatf("bench: READ_LOST for host %0d before the management reset took effect", f));
+      release_resets(0, 0, 0, 1);
+      released = cycle;
+      wait_failover_done(f, previous, 4000);
+      $display("failover of host %0d, management reset %0d cycles after the trigger: first READ_LOST %0d, FAILOVER_DONE %0d cycles after release",
+               f, offsets[k], sb.first_lost - released, sb.done_cycle - released);
+      if (sb.first_lost == 0)
+        fail($sformatf("no READ_LOST for the four open reads of host %0d", f));
+      drain(12000);
+      restore(f);
+      settle_hosts();
+    end
+    sb.fab.read_latency = 40;
+    back_to_a();
+    finish_test();
+  endtask
+
   // HEARTBEAT FAILOVER, the failed host returning no credits
   task automatic test_heartbeat();
     int previous;
@@ -2390,6 +2503,8 @@ module ntb_tb;
       "reset_mgmt": test_reset_mgmt();
       "reset_sweep": test_reset_sweep();
       "failover": test_failover();
+      "swap_race": test_swap_race();
+      "mgmt_race": test_mgmt_race();
       "heartbeat": test_heartbeat();
       "hung_host": test_hung_host();
       "ordering": test_ordering();
