@@ -32,6 +32,8 @@ module ntb_host_model #(
   Tlp out_tlp = null;                    // TLP being sent to the engine
   int out_beat = 0;
   Tlp in_tlp = null;                     // TLP being received from the engine
+  int seen_hdr[3] = '{0, 0, 0};          // credits captured at the last clk_host edge
+  int seen_data[3] = '{0, 0, 0};
   logic [1051:0] last_outputs = '0;
   bit last_link = 0;
 
@@ -63,6 +65,8 @@ module ntb_host_model #(
         out_tlp = null;
       end
       in_tlp = null;
+      seen_hdr = '{0, 0, 0};
+      seen_data = '{0, 0, 0};
       // Completions still queued answer reads of the old link, which the engine has already closed.
       for (int i = h.txq.size() - 1; i >= 0; i--)
         if (credit_class(h.txq[i].hdr, 0) == CL_CPL)
@@ -83,6 +87,8 @@ module ntb_host_model #(
   endfunction
 
   // CREDITS FROM THE ENGINE
+  // Credits count for sending one clk_host edge after their capture, as in a host with registers at its pins.
+  // The port budgets leave no time for a path from the credit outputs to the data inputs within one host cycle.
   function automatic void take_credits(HostAgent h);
     int hdr[3] = '{int'(rx_cred_p_hdr), int'(rx_cred_np_hdr), int'(rx_cred_cpl_hdr)};
     int data[3] = '{int'(rx_cred_p_data), 0, int'(rx_cred_cpl_data)};
@@ -95,11 +101,13 @@ module ntb_host_model #(
         fail($sformatf("%s: credits returned while out of service", name));
       if (trace && (hdr[c] != 0 || data[c] != 0))
         $display("cycle %0d: %s gets credits class %0d: %0d header, %0d data", cycle, name, c, hdr[c], data[c]);
-      h.cred_hdr[c] += hdr[c];
-      h.cred_data[c] += data[c];
-      if (h.cred_hdr[c] > HOST_RX_HDR[c] || h.cred_data[c] > HOST_RX_DATA[c])
+      h.cred_hdr[c] += seen_hdr[c];
+      h.cred_data[c] += seen_data[c];
+      seen_hdr[c] = hdr[c];
+      seen_data[c] = data[c];
+      if (h.cred_hdr[c] + hdr[c] > HOST_RX_HDR[c] || h.cred_data[c] + data[c] > HOST_RX_DATA[c])
         fail($sformatf("%s: engine granted more than its initial credits in class %0d (%0d/%0d)", name, c,
-                       h.cred_hdr[c], h.cred_data[c]));
+                       h.cred_hdr[c] + hdr[c], h.cred_data[c] + data[c]));
     end
   endfunction
 
