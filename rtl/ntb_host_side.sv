@@ -57,8 +57,8 @@ module ntb_host_side (
   // Receive credits that the engine grants to the host. The host-to-core
   // stores hold exactly what they allow.
   localparam int P_HDR_CREDITS = 2;
-  localparam int P_DATA_CREDITS = 13;
-  localparam int NP_HDR_CREDITS = 3;
+  localparam int P_DATA_CREDITS = 15;
+  localparam int NP_HDR_CREDITS = 5;
   localparam int CPL_HDR_CREDITS = 2;
   localparam int CPL_DATA_CREDITS = 8;
   localparam int HEADERS = P_HDR_CREDITS + NP_HDR_CREDITS + CPL_HDR_CREDITS;

@@ -1380,9 +1380,11 @@ module ntb_tb;
 
   // HOST STORE FILL
   // The crossbar holds its posted credits while a host sends 256 B writes, so the engine stops taking TLPs from
-  // the host. Writes sized to the host's remaining posted data credits and one 64 DW completion then use all
-  // 21 data credits at once. Each fill ends at another payload beat count modulo 21, until the store has
-  // been full at every count.
+  // the host. Writes sized to the host's remaining posted data credits and one 64 DW completion then use every
+  // data credit at once. Each fill ends at another payload beat count modulo the store size, until the store
+  // has been full at every count.
+  localparam int HOST_PAYLOAD = HOST_RX_DATA[CL_P] + HOST_RX_DATA[CL_CPL];
+
   task automatic stall_host(HostAgent h);
     int last = -1;
     int steady = 0;
@@ -1398,11 +1400,11 @@ module ntb_tb;
 
   task automatic fill_host_store(int s);
     HostAgent h = sb.host[s];
-    bit reached[21] = '{default: 0};
+    bit reached[HOST_PAYLOAD] = '{default: 0};
     int count = 0;
     int pad = 0;
     h.split_dw = 64;
-    for (int round = 0; round < 42 && count < 21; round++) begin
+    for (int round = 0; round < 2 * HOST_PAYLOAD && count < HOST_PAYLOAD; round++) begin
       longint start;
       int position;
       for (int k = 0; k < pad; k++)
@@ -1429,20 +1431,20 @@ module ntb_tb;
         sb.fab.hold_return[CL_P] = 0;
         break;
       end
-      position = int'(h.payload_sent % 21);
+      position = int'(h.payload_sent % HOST_PAYLOAD);
       if (!reached[position])
         count++;
       reached[position] = 1;
       sb.fab.hold_return[CL_P] = 0;
       drain();
-      for (int k = 0; k < 21; k++)
-        if (!reached[(position + k) % 21]) begin
-          pad = int'((k + 21 - (h.payload_sent - start) % 21) % 21);
+      for (int k = 0; k < HOST_PAYLOAD; k++)
+        if (!reached[(position + k) % HOST_PAYLOAD]) begin
+          pad = int'((k + HOST_PAYLOAD - (h.payload_sent - start) % HOST_PAYLOAD) % HOST_PAYLOAD);
           break;
         end
     end
-    if (count < 21)
-      fail($sformatf("host %0d store full at %0d of 21 positions", s, count));
+    if (count < HOST_PAYLOAD)
+      fail($sformatf("host %0d store full at %0d of %0d positions", s, count, HOST_PAYLOAD));
     h.split_dw = 16;
   endtask
 

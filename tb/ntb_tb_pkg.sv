@@ -51,8 +51,8 @@ package ntb_tb_pkg;
   localparam logic [15:0] R_INGRESS_WINDOW = 16'h120;
 
   // INITIAL CREDITS GRANTED BY THE ENGINE
-  localparam int HOST_RX_HDR[3] = '{2, 3, 2};
-  localparam int HOST_RX_DATA[3] = '{13, 0, 8};
+  localparam int HOST_RX_HDR[3] = '{2, 5, 2};
+  localparam int HOST_RX_DATA[3] = '{15, 0, 8};
   localparam int FAB_RX_HDR[4] = '{4, 2, 4, 4};
   localparam int FAB_RX_DATA[4] = '{14, 0, 12, 0};
 
