@@ -153,8 +153,8 @@ Flow control is by credits per type. A header credit allows one TLP, and a data 
 =========================== ========= ======== =========== =============
 credit type                 TLPs      host rx  fabric rx   data per TLP
 =========================== ========= ======== =========== =============
-posted (``p``)              MWr, VDM  2 / 13   4 / 14      ``ceil(len/8)``
-non-posted (``np``)         MRd       3 / 0    2 / 0       none
+posted (``p``)              MWr, VDM  2 / 15   4 / 14      ``ceil(len/8)``
+non-posted (``np``)         MRd       5 / 0    2 / 0       none
 completion (``cpl``)        Cpl, CplD 2 / 8    4 / 12      ``ceil(len/8)``
 flush (``fl``, fabric only) MRd, len 0  --     4 / 0       none
 =========================== ========= ======== =========== =============

@@ -85,7 +85,7 @@ Merge grant
 
 The merge grants one TLP per cycle, round robin over its eight sources in index order, whenever its load stage will be free in the next cycle. The pointer moves past the granted source, except after a grant to a host's read queue, which keeps the pointer. The queued reads of a host then leave back to back, one per cycle, and one-beat reads get about as many fabric beats as the writes they waited behind. The read queue offers the merge both its head and the read behind it, and the tracker offers a new tag candidate in a bank two cycles after that bank's last allocation, so reads from one host can be granted in consecutive cycles, alternating tag banks. A burst is bounded by the read queue, so this cannot hold off the other sources for long.
 
-The read queue holds ten reads. A read returns its non-posted credit to the host as it leaves the host store, but only while the reads past the store, plus the three credits that can still bring reads, fit in the queue. Otherwise the credit is held in the gearbox and returned when a read leaves the queue. A read header therefore never waits at the gearbox output when all tags are in use, and completions that the host sends behind its reads still reach the fabric. With eight entries the hold started while reads gathered behind a write of nine beats, and the one-DW ingress rate fell to 321.1 Gb/s. Ten entries leave the credits free in that case.
+The read queue holds ten reads. A read returns its non-posted credit to the host as it leaves the host store, but only while the reads past the store, plus the five credits that can still bring reads, fit in the queue. Otherwise the credit is held in the gearbox and returned when a read leaves the queue. A read header therefore never waits at the gearbox output when all tags are in use, and completions that the host sends behind its reads still reach the fabric. In the one-DW read phase of the ``workload`` run a credit is held in about 1,070 of its 2,800 cycles (seed 1), and the reads already queued keep the fabric busy meanwhile.
 
 Egress latency
 ~~~~~~~~~~~~~~
@@ -113,9 +113,26 @@ Throughput
 
 Each direction carries one 256-bit beat per core cycle, 358 Gb/s. A Gen5 x8 port carries 256 Gb/s of raw data before encoding, so the engine has about 40% of headroom for headers and gaps. The engine reaches full rate only if the credit loops cover their round trips. Every credit is backed by a buffer entry in flops, so the credit counts set most of the block's flop count, and they are held to what the measured loops need.
 
-- Host loop: 6 core cycles (three host cycles, 6 beats) from the core reading a store entry to the host's next beat landing in it. A TLP is sent only with credits for all of its payload, so a host that streams 256 B writes waits for the credits of its last beats before the next write starts. With 12 posted data credits the next write starts one segment late, and one host fills 9 of every 10 segments. 13 credits let it start in the segment after the previous end, so one write-only host fills the fabric port on its own. Completion data stays at 8 credits, one completion of the largest size.
+- Host loop: 8 core cycles (four host cycles, 8 beats) from the core reading a store entry to the host's next beat landing in it. The freed count crosses into ``clk_host`` and leaves on the credit port from a register, and the host registers it before sending on it, because the host port budgets (Timing budgets) leave no time for a path from the credit outputs to the data inputs. A credit returned at one ``clk_host`` edge is therefore used at the earliest by a beat that the engine captures two edges later, and the testbench's host model waits as long.
+- Host posted data: a TLP is sent only with credits for all of its payload, so a host that streams 256 B writes waits for the credits of its last beats before the next write starts. With 13 or 14 credits it starts each write late, and the ``flush`` run leaves 224 of 3,000 fabric cycles idle (331.8 Gb/s). 15 credits let the next write start in the segment after the previous end, so one write-only host fills the fabric port on its own. Completion data stays at 8 credits, one completion of the largest size.
+- Host reads: a one-DW read takes one fabric beat out and a completion of two beats back, so one host fills the ingress direction only with a read every two core cycles, which is 4 reads in flight over the host loop. With 3 non-posted header credits the one-DW phase of the ``workload`` run reaches 268.4 to 269.4 Gb/s in. Each extra credit also lowers the queue fill at which the gearbox holds credits back (Merge grant), so 4 credits need a read queue of 11, while 5 credits reach full rate with the queue at 10. We take 5 credits and 10 entries, 30 flops fewer than the other choice.
 - Merge: a stream's next TLP is granted in the cycle that loads the end beat of the one before, so one host alone leaves no gap between TLPs. The grant reads the entry behind the head from a register of the stream queue. The queue has 6 entries, because with the three translation stages in flight a queue of 5 holds only its head while a host streams, and the next header then arrives too late for the grant.
 - Fabric loop: 5 core cycles for a header credit and 2 to 3 for a data credit, measured in the testbench with the crossbar next to the port. The data of a posted TLP leaves only after its header has been translated, so posted data credits are held about as long as header credits. With 2 posted header and 12 data credits the crossbar waited 10 to 15 cycles in 2,500 of saturating traffic (356.4 Gb/s in). 3 header credits remove the header waits, and 14 data credits the data waits (13 leave 1 to 2). The posted header store nevertheless has 4 entries and grants 4 credits, because a store of 3 needs a wrapping pointer and a 3-way head multiplexer on the path to the host output picks, which the synthesis estimate then misses by 78 to 88 ps. Completions have 4 header and 12 data credits. A one-DW completion takes two beats, so at full rate a header credit comes back after two and a half completions, and with 2 header credits the crossbar waited 178 of 2,000 cycles of back-to-back one-DW reads (326.6 Gb/s in). 4 credits remove the waits and leave a cycle of margin for a lookup that meets a tracker write. The completion header store has 4 entries to match.
+
+The table gives the host credit choices that we measured in the ``flush`` and ``workload`` runs with seeds 1 to 3, in Gb/s. Flops are added over both host sides and counted from the RTL widths: a payload store entry holds 258 bits and a header store entry 113, each store entry adds a bit to both of its one-hot pointers, and a read queue entry holds 130 bits. Synthesis gives 45,953 registers for the built choice and 45,983 for 4 credits with 11 entries, against 44,453 with 13 and 3. The last row is the built choice.
+
+============ ============ =========== =========== ================= ===============
+posted data  non-posted   read queue  flops added write-only host   one-DW reads in
+============ ============ =========== =========== ================= ===============
+13           3            10          0           331.8             268.4 to 269.4
+14           3            10          520         331.8             268.7 to 269.4
+15           3            10          1,040       358.5             268.4 to 268.7
+15           4            10          1,270       358.5             345.6 to 347.6
+15           4            11          1,530       358.5             358.5
+15           6            8           1,206       358.5             320.0 to 326.5
+15           5            9           1,240       358.5             351.0 to 353.0
+15           5            10          1,500       358.5             358.5
+============ ============ =========== =========== ================= ===============
 
 Memories
 --------
@@ -299,3 +316,5 @@ With both sets of changes merged, two bench runs failed that had passed with eac
 - ``failover`` reported a TLP nullified outside a reset or failover. Where the sweep over a 256 B write triggers the failover ahead of the write, the testbench marked the side as failing up to 20 cycles after the FAILOVER message. The engine froze the side 7 cycles after the message, while an 8-DW write of host A was open, and ended that write nullified as step 1 allows. The side now counts as disturbed from the message on.
 
 Placement of the merged RTL left -20.2 ps on ``clk_core``, again at the address of side B's ingress LUT macros, now from the window size registers of the configuration block through the clamp, the one-hot pick, the subtraction of 6 and the segment shift. The compare stage now also registers each window's clamped size less 6, so the I1 stage only picks the segment position and shifts by it. Synthesis gives 133,988 cells and 44,453 registers, and placement leaves a worst setup slack of +25.5 ps on ``clk_core`` (in the tracker's free tag candidate) and +36.5 ps at the LUT address. The merge grant is unchanged, and every bench run passes, with 358.5 Gb/s in the flush run and in both directions of the workload run, whose egress latency stays at 8 cycles.
+
+A third change came from two failing bench runs. The testbench's host had used a credit for the beat captured at the host edge after the one that returned it, which the host port budgets do not allow. With the host registering its credits as described under Throughput, the ``flush`` run fell to 331.8 Gb/s and the one-DW read phase of the ``workload`` run to 268.4 to 269.4 Gb/s in. The host posted data credits went from 13 to 15 and the host non-posted header credits from 3 to 5, with the receive stores sized to match, and both runs are back at 358.5 Gb/s. Synthesis gives 138,435 cells and 45,953 registers.

@@ -44,6 +44,9 @@ Partner models
 - Partners grant their own initial credits when the engine's link-up rises, at most two a cycle on a
   host port and one on the fabric, and return credits as they consume TLPs. Tests can hold the return
   of any class.
+- A host model counts a credit from the engine one ``clk_host`` edge after it samples it, as a host with
+  registers at its pins does, so a credit returned at one edge starts a beat that the engine captures
+  two edges later at the earliest. This holds for every class, for requests and completions alike.
 - A model sends nothing while the engine's link-up is low, drops its open TLP when link-up falls, and
   fails the run if the engine sends or returns credits while its link-up is low. It also fails the run
   if a TLP from the engine, nullified or not, carries more payload beats than its ``len`` gives.
@@ -174,8 +177,8 @@ run             checks
                 A read completing to destination 1 while flushes to destination 0 fail: the write to
                 destination 0 is replayed at failover (C2). A quiet host's last writes are retired
                 within FLUSH_INTERVAL by an engine flush read (C6). The crossbar holds its posted
-                credits until each host has used all 21 data credits at once (13 posted, and 8 in
-                one 64 DW completion), ending at each of the 21 payload beat counts modulo 21: every
+                credits until each host has used all 23 data credits at once (15 posted, and 8 in
+                one 64 DW completion), ending at each of the 23 payload beat counts modulo 23: every
                 TLP arrives intact once the credits flow, and the credits all come back.
 ``flush``       The crossbar returns no non-posted credits and host A holds the fabric's reads, so the
                 engine's non-posted credits run out too: flush reads still flow in the flush class, the
@@ -310,7 +313,7 @@ The other three had no test, and a check was added for each:
 
 - One bit of one window's clamped size in the egress compare (side B, the compare of address bit 22) was not caught, because the window probes differ from the window base only near the size bit. The ``config`` run now sends a write and a read to each window's base with exactly one address bit flipped, for every bit from 2 to 63, in both images and at both sets of sizes.
 - The end-of-TLP term of the egress drop (side B) needs a host write whose payload runs past its ``len``. The host model can now send one, and the ``config`` run sends them from both hosts. The interface gives no rule of its own for such a write, so the bench holds it to the TLP format and to the credits it was sent with. Such a write may never reach the fabric whole, and it is counted as discarded. No TLP from the engine may carry payload beats past its ``len`` at either port, which is the check that the mutant fails.
-- A payload segment select of host B's receive store only matters when the store is full. The host model can now answer a read with one 64 DW completion, and the ``ordering`` run fills each host's store to all 21 data credits at once at every payload beat count modulo 21.
+- A payload segment select of host B's receive store only matters when the store is full. The host model can now answer a read with one 64 DW completion, and the ``ordering`` run fills each host's store to all 23 data credits at once at every payload beat count modulo 23.
 
 Each new check fails on its mutant in the sign-off's mutated netlist and passes on the RTL. The draw at commit ``c65ba0e`` gave 29 of 30 and 19 of 20, with every bench run passing and 98.2% of lines and 96.0% of branches covered. The window mutant is reported as hung rather than caught, because the ``config`` run waits for the UR completions that never come and the sign-off's time limit ends it first. The two mutants argued equivalent above are the only survivors.
 

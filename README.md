@@ -4,7 +4,7 @@
 
 ![routed layout, run 13](runs/13_route.png)
 
-**Status: not signed off.** The design goes from RTL to a routed, filled layout, its GDS and the hand-off views at full size. The whole sign-off command ran on the layout of this commit (run 13) in one run, in both modes and all corners: SIGNOFF OPEN, 28 checks passed, drc open on 1 V0 marker that `signoff/pending` holds, and antenna, frozen, rebuilt, levels and faults with nothing to judge. Every testbench run passes on RTL and on both netlists with the sign-off's seed, with 98.2% of lines and 96.0% of branches covered; other seeds fail two runs on the netlists (below). Its misses stand in `signoff/pending` and below. The RTL was frozen at commit `4bba350`, and changed after the freeze for design review findings R5 and R7, as the specification's RTL freeze section records.
+**Status: not signed off.** The design goes from RTL to a routed, filled layout, its GDS and the hand-off views at full size. The whole sign-off command ran on the layout of run 13 in one run, in both modes and all corners: SIGNOFF OPEN, 28 checks passed, drc open on 1 V0 marker that `signoff/pending` holds, and antenna, frozen, rebuilt, levels and faults with nothing to judge. Every testbench run passes on RTL and on both netlists with the sign-off's seed, with 98.2% of lines and 96.0% of branches covered; other seeds fail two runs on the netlists (below). Its misses stand in `signoff/pending` and below. The RTL was frozen at commit `4bba350`, and changed after the freeze for design review findings R5 and R7 and for the host credit loop, as the specification's RTL freeze section records. Run 13's layout and every sign-off figure predate the host credit change, which adds 1,500 registers (15 posted data and 5 non-posted header credits per host).
 
 ## Targets and results
 
@@ -73,7 +73,7 @@ Required tools: the installed `signoff` command (the project's sign-off; only SI
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Scan: 44,449 scan flops do not fit 32 chains of 1,000 flops (longest 1,448). Every credit-backed buffer is at its measured loop, and the R5 and R7 changes added about 4,400 registers; meeting the limit needs about 12,500 fewer flops, for example buffers moved into SRAM, which the plan's 36 macros do not allow.
+- Scan: 44,449 scan flops do not fit 32 chains of 1,000 flops (longest 1,448). Every credit-backed buffer is at its measured loop, the R5 and R7 changes added about 4,400 registers and the host credit change 1,500 more; meeting the limit needs about 14,000 fewer flops, for example buffers moved into SRAM, which the plan's 36 macros do not allow.
 - Clocks: `clk_core` reaches its registers 460.9 ps after the port at the slow corner (cap 380) in run 13; its skew (51.7 ps slow, 50.2 ps fast), the divided clocks and every crossing pair meet their limits. The tree builder balances the three clocks as one tree from the port, so the `clk_core` root mux waits about 52 ps behind the divider flops, a delay that design review finding R12 and the specification (Clocks and modes) rule out; taken off alone, it would spread the worst crossing pair to about 71 ps against 60, so the divided trees would have to be built shallower at the same time, and the tree below the root mux still takes about 300 ps (run 13's record). Larger sink clusters and an own trunk from the pin (run 07's record), SRAM clock buffers and a slew aim of 50 ps (runs 09 and 10) were tried for the insertion delay and did not reach the cap. Run 15, a trial kept on the branch `r12-tree`, took the matched delay off after the tree build, with the divider flops ahead of the root buffer as the plan has them: most `clk_core` registers came 37 to 40 ps earlier and setup gained 15 ps, but the 256 flops of one clock gate, spread across the west log pair, came only 18 ps earlier, so the insertion read 442.2 ps and the skew 74.5 ps at the slow corner and 65.0 ps at the fast one, over the 60 ps limit; without that word it would have read 417.9 and 51.6 ps.
 - Global routing leaves 50 overflowing gcell edges in run 13, by one or two tracks each along the pin edges of the log macros (6 in runs 10 and 11), which the detailed router routes clean. Most nets at those edges (239 of 287) cross the pairs of log columns, over which M6 is the only horizontal layer, and about 800 of the log macros' own nets do so, because banks 0 and 3 face away from the log's logic; the router's rounds stopped at 26 of 50 against 32 in run 11, with the die's crowding otherwise the same, so the rise from 6 is where the router stopped rather than a new crowded place. Gaps of 2.0 and 4.0 um between stacked macros brought the global route to 34 and 40 edges (run 14, trials that were not taken). Turning the outer log columns to face the inner ones across an 8 um gap (run 16, a trial on the branch `log-facing`) left 44 edges, now at the edges of the inner log columns, whose M6 then carries the outer banks' nets as well: the crossing demand moved rather than fell. The router's margin is small: a trial of run 08's RTL with 32 more buffers left four markers.
 - The kit's DRC deck finds 1 V0 width marker in its sampled windows of run 13 (3 in runs 10 and 11), inside an OAI21x1 cell, where two 7 nm M1 patches of the router beside the A2 pin leave a step at the cell's V0; the router's rules have no V0 layer. The deck runs on a fifth of the die: a second draw of windows found 3 more markers, so the whole die may hold about ten. In all four the router reached an input pin with two vias on either side of the cell's short M1 stub at its V0 and joined them with M1 across it; removing the two patches by hand cleared the first marker without a new one, and the other three need that jog gone. No repair is in the flow.
@@ -81,4 +81,4 @@ Every open item stands in `signoff/pending` with its figure. In short:
 - Mutants: every survivor of the draw has a check but two, which the test plan argues are equivalent at the ports (the capture step held at 1 for the replay start, and one bit of the bubble wait counter). The window-size survivor ends as a time-out of the configuration run rather than as a failed check, because that run waits for completions after its errors.
 - Gate-level seeds: the sign-off command runs every test with seed 1 alone. The project's seed sweep on the netlists (`make seeds-netlist`, in `make signoff`, not in CI) failed 2 of 176 runs on both run 13's synthesized and routed netlists, which pass on the RTL: `reset_sweep` with seed 3 ends one completion header credit short at the crossbar, and `failover` with seed 4 loses a completion's place on the fabric. The equivalence check proves the netlist equal to the RTL register by register; the cause was not found, and both stay listed misses (test plan, Seed sweep).
 - Mutants, second draw: a review draw of the sign-off command's mutants (`--seed 2`) caught 25 of 30 (83.3%, under the 85% asked) and 18 of 20 in control logic, with 2 proved equivalent; its seven survivors have no test yet and are listed in the test plan.
-- Weaknesses found and not yet covered: the sign-off command runs every test with seed 1 alone, and CI's seed sweep (seeds 2 to 17) runs on the RTL only; two failures seen only after the R5 and R7 changes were merged were testbench faults against the failover steps and were fixed in the testbench, and one of those fixes relaxes the host-side checks for up to 20 cycles after a FAILOVER message; the one-DW read rate and the host posted credits have no margin (13 credits and a read queue of 10 are the smallest that reach 358 Gb/s); engine flush reads now use tags up to 539, so the crossbar and the answering engines must carry 10-bit tags; during a failover capture host B's completions can wait behind a held completion for the length of the walk, which no test measures; the bench checks completions to the fabric against the host's data, never against the read's address; the rule that a host write longer than its length is dropped and counted is the testbench's reading, which the interface does not state; the receive-store fill test depends on the engine's credit timing; the place-and-route tool reads slew on long, thin wires lower than the sign-off timer, and only the ECO's slew list (OpenROAD's timer at the slow corner, 10% margin) makes up for it, so a stage before the ECO can leave such a pin unseen; the ECO's trim of hold padding judges each hold buffer by the functional mode's hold slack through it and the buffer's early delay from its timing arcs, and scan-shift hold is repaired only after it; the M7 supply straps take some of the M7 tracks that the top owns (67 of 1,314 in run 08, 5.0% of their length); routing again the nets of a marker that the router leaves cleared one marker in run 07 but turned shorts into opens in a trial of run 08's RTL.
+- Weaknesses found and not yet covered: the sign-off command runs every test with seed 1 alone, and CI's seed sweep (seeds 2 to 17) runs on the RTL only; two failures seen only after the R5 and R7 changes were merged were testbench faults against the failover steps and were fixed in the testbench, and one of those fixes relaxes the host-side checks for up to 20 cycles after a FAILOVER message; the one-DW read rate and the host posted credits have no margin (15 posted data credits, 5 non-posted header credits and a read queue of 10 are the smallest that reach 358 Gb/s with a host that registers its credits); engine flush reads now use tags up to 539, so the crossbar and the answering engines must carry 10-bit tags; during a failover capture host B's completions can wait behind a held completion for the length of the walk, which no test measures; the bench checks completions to the fabric against the host's data, never against the read's address; the rule that a host write longer than its length is dropped and counted is the testbench's reading, which the interface does not state; the receive-store fill test depends on the engine's credit timing; the place-and-route tool reads slew on long, thin wires lower than the sign-off timer, and only the ECO's slew list (OpenROAD's timer at the slow corner, 10% margin) makes up for it, so a stage before the ECO can leave such a pin unseen; the ECO's trim of hold padding judges each hold buffer by the functional mode's hold slack through it and the buffer's early delay from its timing arcs, and scan-shift hold is repaired only after it; the M7 supply straps take some of the M7 tracks that the top owns (67 of 1,314 in run 08, 5.0% of their length); routing again the nets of a marker that the router leaves cleared one marker in run 07 but turned shorts into opens in a trial of run 08's RTL.
