@@ -71,6 +71,20 @@ proc net_driver_place {net} {
     error "net [$net getName] on the slew list has no driver"
 }
 
+# The clock root muxes are dont_touch, and their test_mode select can come onto
+# the slew list. A buffer ahead of such a pin leaves the cell as it is, so the
+# mark is lifted for the insertion alone.
+proc release_touch {insts} {
+    set held {}
+    foreach inst [lsort -unique $insts] {
+        if {[$inst isDoNotTouch]} {
+            $inst setDoNotTouch 0
+            lappend held $inst
+        }
+    }
+    return $held
+}
+
 proc buffer_slew_pins {block list_file buffer} {
     set loads {}
     set drivers {}
@@ -103,8 +117,10 @@ proc buffer_slew_pins {block list_file buffer} {
     dict for {net_name driver} $drivers {
         set net [get_nets -of_objects [get_pins $driver]]
         lassign [net_driver_place [$block findNet $net_name]] x y
+        set held [release_touch [lmap term [[$block findNet $net_name] getITerms] {$term getInst}]]
         insert_buffer -buffer_cell $buffer -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
             -buffer_name eco_slew -net_name eco_slew
+        foreach inst $held { $inst setDoNotTouch 1 }
         incr added
     }
     dict for {net_name members} $loads {
@@ -121,8 +137,10 @@ proc buffer_slew_pins {block list_file buffer} {
         set x [expr {($x0 + $sx / $count) / 2.0 / $dbu}]
         set y [expr {($y0 + $sy / $count) / 2.0 / $dbu}]
         set pins [lmap member $members {get_pins [lindex $member 1]}]
+        set held [release_touch [lmap member $members {[lindex $member 0] getInst}]]
         insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
             -buffer_name eco_slew -net_name eco_slew
+        foreach inst $held { $inst setDoNotTouch 1 }
         incr added
     }
     return $added
