@@ -94,6 +94,8 @@
    "+test=reset_sweep",
    "+test=failover",
    "+test=heartbeat",
+   "+test=cpl_race",
+   "+test=stale_tag",
    "+test=ordering",
    "+test=flush",
    "+test=config",

@@ -217,6 +217,8 @@ module ntb_host_model #(
       out_tlp.last_cycle = cycle + 2;
       if (out_tlp.nullify)
         sb.host_cancelled(SIDE, out_tlp);
+      else
+        sb.host_ended(SIDE, out_tlp);
       out_tlp = null;
     end
   endfunction

@@ -131,7 +131,6 @@ package ntb_scoreboard_pkg;
     bit host_ok;
     bit may;
     bit host_got;
-    bit answered;
     bit closed;
     bit forgotten;                       // open across a core reset, which cleared the engine's copy
     Exp host_copy;                       // the read as the host would receive it, if forwarded
@@ -143,7 +142,6 @@ package ntb_scoreboard_pkg;
       host_ok = 0;
       may = 0;
       host_got = 0;
-      answered = 0;
       closed = 0;
       forgotten = 0;
       host_copy = null;
@@ -180,6 +178,7 @@ package ntb_scoreboard_pkg;
     bit discarded_since_link;            // a TLP was discarded by a freeze
     HostRead reads[int];
     IngressRead ingress_reads[int];
+    IngressRead answering;               // read whose final completion is being sent
     Tlp answers[$];
     longint answer_due[$];
     int next_tag;
@@ -714,13 +713,7 @@ package ntb_scoreboard_pkg;
       foreach (host_urs[s].q[i]) host_urs[s].q[i].may = 1;
       foreach (ingress_posted[s].q[i]) ingress_posted[s].q[i].may = 1;
       foreach (ingress_other[s].q[i]) ingress_other[s].q[i].may = 1;
-      // A read that the host holds unanswered must be answered with UR, unless a core reset has cleared its tag.
-      foreach (requests[k])
-        if (requests[k].side == s && !requests[k].closed) begin
-          requests[k].ur_ok = 1;
-          requests[k].may = requests[k].forgotten
-                            || !(requests[k].host_got && !requests[k].answered && !core_disturbed && !requests[k].flush);
-        end
+      reads_at_host_down(s);
       // A read still queued at the host was never sent, and it goes out once the link is back.
       begin
         int gone[$];
@@ -738,6 +731,7 @@ package ntb_scoreboard_pkg;
           host[s].reads.delete(gone[i]);
       end
       host[s].ingress_reads.delete();
+      host[s].answering = null;
       host[s].answers.delete();
       host[s].answer_due.delete();
       // Queued completions answer requests of the link that just fell, whose tags the engine will reuse.
@@ -749,6 +743,16 @@ package ntb_scoreboard_pkg;
         host[s].txq = kept;
       end
       last_posted[s] = null;
+    endfunction
+
+    // A read that reached the host gets exactly one final completion, answered or not: the host's, if the
+    // engine sent it, or a UR. Only a core reset clears its tag.
+    function void reads_at_host_down(int s);
+      foreach (requests[k])
+        if (requests[k].side == s && !requests[k].closed) begin
+          requests[k].ur_ok = 1;
+          requests[k].may = requests[k].forgotten || !(requests[k].host_got && !core_disturbed && !requests[k].flush);
+        end
     endfunction
 
     function void begin_change(int s, int direction);
@@ -832,11 +836,19 @@ package ntb_scoreboard_pkg;
       e.may = disturbed[s] || core_disturbed || host[s].failed;
       if (kind == TYPE_CPL || kind == TYPE_CPLD) begin
         IngressRead ir;
+        host[s].answering = null;
         if (!host[s].ingress_reads.exists(h_tag(t.hdr))) begin
           expected_drops++;
           return;
         end
         ir = host[s].ingress_reads[h_tag(t.hdr)];
+        if (is_final(t.hdr))
+          host[s].answering = ir;
+        // The engine has already answered this read with UR, so it drops the host's completion.
+        if (ir.request.closed) begin
+          expected_drops++;
+          return;
+        end
         e.hdr.push_back(t.hdr);
         e.hdr[0][31:16] = h_rid(ir.request.req.hdr);
         e.hdr[0][41:32] = h_tag(ir.request.req.hdr);
@@ -844,10 +856,7 @@ package ntb_scoreboard_pkg;
         e.pay = t.pay;
         e.fabric_key = ir.request.key;
         e.may = e.may || ir.request.may;
-        ir.request.answered = 1;
         egress_ordered[s].q.push_back(e);
-        if (is_final(t.hdr))
-          host[s].ingress_reads.delete(h_tag(t.hdr));
         return;
       end
       if (kind == TYPE_VDM) begin
@@ -933,6 +942,17 @@ package ntb_scoreboard_pkg;
         end
       if (h_type(t.hdr) == TYPE_MRD)
         host[s].reads.delete(h_tag(t.hdr));
+    endfunction
+
+    // The host closes a read once the last beat of its final completion has gone out without nullify.
+    function void host_ended(int s, Tlp t);
+      IngressRead ir = host[s].answering;
+      logic [2:0] kind = h_type(t.hdr);
+      if ((kind != TYPE_CPL && kind != TYPE_CPLD) || !is_final(t.hdr) || ir == null)
+        return;
+      if (host[s].ingress_reads.exists(ir.tag) && host[s].ingress_reads[ir.tag] == ir)
+        host[s].ingress_reads.delete(ir.tag);
+      host[s].answering = null;
     endfunction
 
     function void cancelled(int s, Exp e);
@@ -1249,8 +1269,7 @@ package ntb_scoreboard_pkg;
       q = requests[key];
       keep((q.flush || h_status(t.hdr) != STATUS_SC) ? V_ENGINE : V_FROM_A + q.side, t);
       if (q.closed) begin
-        if (!q.may)
-          fail($sformatf("fabric: completion after the final one: %s", t.show()));
+        fail($sformatf("fabric: completion after the final one: %s", t.show()));
         return;
       end
       if (h_type(t.hdr) == TYPE_CPL && h_status(t.hdr) == STATUS_UR && t.pay.size() == 0
@@ -1283,6 +1302,8 @@ package ntb_scoreboard_pkg;
         fail($sformatf("fabric: completion for a request that should get UR: %s", t.show()));
         return;
       end
+      if (h_len(t.hdr) > h_len(q.req.hdr))
+        fail($sformatf("fabric: completion longer than its read of %0d DW: %s", h_len(q.req.hdr), t.show()));
       begin
         Exp e = match_ordered(egress_ordered[q.side], t, $sformatf("fabric completion from side %0d", q.side));
         if (e != null && is_final(t.hdr))
@@ -1621,18 +1642,14 @@ package ntb_scoreboard_pkg;
       fo_retire_lo = retire_lo;
       foreach (host[f].reads[t])
         fo_reads.push_back(host[f].reads[t]);
-      host[f].ingress_reads.delete();
       first_lost = 0;
       foreach (egress_ordered[f].q[i]) egress_ordered[f].q[i].may = 1;
       foreach (egress_reads[f].q[i]) egress_reads[f].q[i].may = 1;
       foreach (ingress_posted[f].q[i]) ingress_posted[f].q[i].may = 1;
       foreach (ingress_other[f].q[i]) ingress_other[f].q[i].may = 1;
       foreach (engine_reads[t]) if (engine_reads[t].side == f) engine_reads[t].may = 1;
-      foreach (requests[k])
-        if (requests[k].side == f && !requests[k].closed) begin
-          requests[k].may = 1;
-          requests[k].ur_ok = 1;
-        end
+      // The frozen host keeps the reads it holds, and their tags stay taken until it completes them.
+      reads_at_host_down(f);
       begin_change(s, 0);
       begin_change(s, 1);
       begin_change(f, 1);

@@ -939,6 +939,7 @@ module ntb_tb;
     HostAgent b = sb.host[1];
     longint base;
     int previous;
+    int held;
     power_up();
     default_traffic();
     sb.fab.read_latency = 100;
@@ -970,6 +971,7 @@ module ntb_tb;
     sb.fab.read_latency = 500;
     b.answer_reads = 0;
     b.next_tag = 0;
+    held = b.ingress_reads.num();
     for (int k = 0; k < 16; k++) begin
       sb.send(1, b.make_read(b.window_address(0, k % 4, 128 * k), 4));
       sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(1, 0, k % 4, 256 * k), 2));
@@ -977,10 +979,10 @@ module ntb_tb;
     a.gen_write_pct = 50;
     a.gen_read_pct = 50;
     a.gen_on = 1;
-    for (int i = 0; i < 3000 && b.ingress_reads.num() < 16; i++)
+    for (int i = 0; i < 3000 && b.ingress_reads.num() < held + 16; i++)
       @(posedge clk_core);
-    if (b.ingress_reads.num() < 16)
-      fail($sformatf("only %0d ingress reads reached host B", b.ingress_reads.num()));
+    if (b.ingress_reads.num() < held + 16)
+      fail($sformatf("only %0d ingress reads reached host B", b.ingress_reads.num() - held));
     sb.transit_max[0] = 0;
     wait_cycles(300);
     base = sb.transit_max[0];
@@ -1301,6 +1303,154 @@ module ntb_tb;
     reg_write(R_CONTROL, 64'h0);
     barrier();
     sb.evt.heartbeat_host = '{0, 0};
+    back_to_a();
+    finish_test();
+  endtask
+
+  // COMPLETION RACES: a host answers a fabric read next to a freeze or a reset of its side
+  // A fabric read that reaches host h with automatic answers off; returns its key and host tag.
+  task automatic held_read(int h, int len, output int key, output int tag);
+    HostAgent host = sb.host[h];
+    Tlp r = sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(h, 0, 1, 64 * $urandom_range(63, 0)), len);
+    int i;
+    key = {h_rid(r.hdr), h_tag(r.hdr)};
+    tag = -1;
+    host.answer_reads = 0;
+    sb.fab.push(r);
+    for (i = 0; i < 2000 && tag < 0; i++) begin
+      @(posedge clk_core);
+      foreach (host.ingress_reads[t])
+        if (host.ingress_reads[t].request.key == key)
+          tag = t;
+    end
+    if (tag < 0)
+      fail($sformatf("fabric read %h never reached host %0d", key, h));
+    host.answer_reads = 1;
+  endtask
+
+  // Reads for host h that its host answers at once; every one must get exactly one completion.
+  task automatic fresh_reads(int h, int count);
+    for (int k = 0; k < count; k++)
+      sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(h, 0, 2, 128 * k), 1 + k % 4));
+    drain(4000);
+  endtask
+
+  // FAILOVER message for the active host d cycles after its answer is queued (before it, for d below 0)
+  task automatic race_failover(int d);
+    int h = sb.active;
+    HostAgent host = sb.host[h];
+    int previous = sb.done_count[h];
+    int key;
+    int tag;
+    held_read(h, 4, key, tag);
+    if (tag < 0)
+      return;
+    sb.disturbed[h] = 1;
+    if (d < 0) begin
+      vdm(OP_FAILOVER, 16'(h), '0, 0);
+      sb.failover_begin(h);
+      wait_cycles(-d);
+      schedule_held_answer(host, tag);
+    end else begin
+      schedule_held_answer(host, tag);
+      wait_cycles(d);
+      vdm(OP_FAILOVER, 16'(h), '0, 0);
+      sb.failover_begin(h);
+    end
+    wait_cycles(80);
+    host.failed = 1;
+    wait_failover_done(h, previous);
+    restore(h);
+    fresh_reads(h, 4);
+  endtask
+
+  // reset of the standby host d cycles after its answer is queued
+  task automatic race_reset(int d);
+    int s = 1 - sb.active;
+    int key;
+    int tag;
+    held_read(s, 2, key, tag);
+    if (tag < 0)
+      return;
+    schedule_held_answer(sb.host[s], tag);
+    wait_cycles(d);
+    assert_resets(0, s == 0, s == 1, 0);
+    wait_cycles(64);
+    release_resets(0, s == 0, s == 1, 0);
+    settle_hosts();
+    fresh_reads(s, 4);
+  endtask
+
+  task automatic test_cpl_race();
+    HostAgent b = sb.host[1];
+    int key;
+    int tag;
+    int count;
+    power_up();
+    default_traffic();
+    for (int s = 0; s < 2; s++)
+      sb.host[s].answer_latency = 0;
+
+    // a freeze at each cycle around the capture of the answer, then RESTORE and new reads for the host
+    for (int d = -40; d <= 16; d++)
+      race_failover(d);
+    back_to_a();
+
+    // a standby reset at each cycle around the capture of the answer
+    for (int d = 0; d <= 30; d++)
+      race_reset(d);
+
+    // the standby's answer waits in the engine for fabric completion credits when its host is reset
+    sb.fab.hold_return[CL_CPL] = 1;
+    for (count = 0; count < 64 && sb.fab.avail_hdr[CL_CPL] > 0 && sb.fab.avail_data[CL_CPL] > 0; count++) begin
+      held_read(1, 2, key, tag);
+      schedule_held_answer(b, tag);
+      wait_cycles(40);
+    end
+    held_read(1, 2, key, tag);
+    schedule_held_answer(b, tag);
+    wait_cycles(100);
+    if (!sb.requests.exists(key) || sb.requests[key].closed)
+      fail("bench: the last answer of host B did not wait for completion credits");
+    assert_resets(0, 0, 1, 0);
+    wait_cycles(64);
+    release_resets(0, 0, 1, 0);
+    sb.fab.hold_return[CL_CPL] = 0;
+    settle_hosts();
+    fresh_reads(1, 4);
+    finish_test();
+  endtask
+
+  // STALE INGRESS TAGS: the host answers reads that a failover closed, after RESTORE
+  task automatic test_stale_tag();
+    HostAgent a = sb.host[0];
+    Tlp late[$];
+    int keys[3];
+    int tags[3];
+    power_up();
+    default_traffic();
+    a.split_dw = 64;
+    a.answer_latency = 0;
+    for (int k = 0; k < 3; k++)
+      held_read(0, 54, keys[k], tags[k]);
+    failover(0, 1);
+    restore(0, 1);
+
+    // the late answers, gaps between their beats, and the first one nullified and sent again
+    a.nullify_next = 1;
+    a.empty_pct = 85;
+    schedule_held_answer(a, tags[0]);
+    foreach (tags[k])
+      schedule_held_answer(a, tags[k]);
+    late = a.answers;
+    foreach (late[k]) begin
+      wait_started(late[k], 0);
+      for (int n = 0; n < 2; n++)
+        sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(0, 0, 2, 64 * (2 * k + n)), 1));
+    end
+    drain();
+    a.empty_pct = 20;
+    a.split_dw = 16;
     back_to_a();
     finish_test();
   endtask
@@ -2015,6 +2165,8 @@ module ntb_tb;
       "reset_sweep": test_reset_sweep();
       "failover": test_failover();
       "heartbeat": test_heartbeat();
+      "cpl_race": test_cpl_race();
+      "stale_tag": test_stale_tag();
       "ordering": test_ordering();
       "flush": test_flush();
       "config": test_config();
