@@ -132,6 +132,7 @@ package ntb_scoreboard_pkg;
     bit may;
     bit host_got;
     bit closed;
+    bit engine_ur;                       // closed by a UR of the engine
     bit forgotten;                       // open across a core reset, which cleared the engine's copy
     Exp host_copy;                       // the read as the host would receive it, if forwarded
     longint posted_before;
@@ -143,6 +144,7 @@ package ntb_scoreboard_pkg;
       may = 0;
       host_got = 0;
       closed = 0;
+      engine_ur = 0;
       forgotten = 0;
       host_copy = null;
     endfunction
@@ -1278,6 +1280,7 @@ package ntb_scoreboard_pkg;
         // will not come. Left expected, it would take the next read to the same address.
         if (q.host_copy != null && !q.host_copy.done)
           q.host_copy.done = 1;
+        q.engine_ur = 1;
         close_request(q);
         return;
       end
@@ -1880,16 +1883,17 @@ package ntb_scoreboard_pkg;
       foreach (requests[k]) if (requests[k].closed) requests.delete(k);
     endfunction
 
-    // Forget everything that may be lost and is still pending, once the test knows it is gone.
-    function void forget_may();
+    // Forget everything still pending once a failed drain has reported it, so that each miss is reported once
+    // and the drains after it are judged on their own.
+    function void forget_pending();
       for (int s = 0; s < 2; s++) begin
-        foreach (egress_ordered[s].q[i]) if (egress_ordered[s].q[i].may) egress_ordered[s].q[i].done = 1;
-        foreach (egress_reads[s].q[i]) if (egress_reads[s].q[i].may) egress_reads[s].q[i].done = 1;
-        foreach (host_urs[s].q[i]) if (host_urs[s].q[i].may) host_urs[s].q[i].done = 1;
-        foreach (ingress_posted[s].q[i]) if (ingress_posted[s].q[i].may) ingress_posted[s].q[i].done = 1;
-        foreach (ingress_other[s].q[i]) if (ingress_other[s].q[i].may) ingress_other[s].q[i].done = 1;
+        foreach (egress_ordered[s].q[i]) egress_ordered[s].q[i].done = 1;
+        foreach (egress_reads[s].q[i]) egress_reads[s].q[i].done = 1;
+        foreach (host_urs[s].q[i]) host_urs[s].q[i].done = 1;
+        foreach (ingress_posted[s].q[i]) ingress_posted[s].q[i].done = 1;
+        foreach (ingress_other[s].q[i]) ingress_other[s].q[i].done = 1;
       end
-      foreach (requests[k]) if (requests[k].may) requests[k].closed = 1;
+      foreach (requests[k]) requests[k].closed = 1;
       compact();
     endfunction
   endclass

@@ -239,7 +239,7 @@ module ntb_tb;
                  sb.host[s].sending, sb.host[s].answers.size(), sb.host[s].reads.num(), sb.host[s].link_up);
       $display("  crossbar: pending %0d, sending %0d", sb.fab.pending(), sb.fab.sending);
       sb.report_pending();
-      sb.forget_may();
+      sb.forget_pending();
       for (int s = 0; s < 2; s++) begin
         sb.host[s].txq.delete();
         sb.host[s].answers.delete();
@@ -1328,6 +1328,13 @@ module ntb_tb;
     host.answer_reads = 1;
   endtask
 
+  // 0 the host's completion, 1 a UR of the engine, 2 still open
+  function automatic int answer_of(int key);
+    if (!sb.requests.exists(key) || !sb.requests[key].closed)
+      return 2;
+    return sb.requests[key].engine_ur;
+  endfunction
+
   // Reads for host h that its host answers at once; every one must get exactly one completion.
   task automatic fresh_reads(int h, int count);
     for (int k = 0; k < count; k++)
@@ -1336,7 +1343,7 @@ module ntb_tb;
   endtask
 
   // FAILOVER message for the active host d cycles after its answer is queued (before it, for d below 0)
-  task automatic race_failover(int d);
+  task automatic race_failover(int d, inout int outcomes[3]);
     int h = sb.active;
     HostAgent host = sb.host[h];
     int previous = sb.done_count[h];
@@ -1361,44 +1368,70 @@ module ntb_tb;
     host.failed = 1;
     wait_failover_done(h, previous);
     restore(h);
+    outcomes[answer_of(key)]++;
     fresh_reads(h, 4);
   endtask
 
-  // reset of the standby host d cycles after its answer is queued
-  task automatic race_reset(int d);
-    int s = 1 - sb.active;
+  // reset of host h d cycles after its answer is queued; a reset of the active host also starts a failover
+  task automatic race_reset(int h, int d, inout int outcomes[3]);
+    bit was_active = (h == sb.active);
+    int previous = sb.done_count[h];
     int key;
     int tag;
-    held_read(s, 2, key, tag);
+    held_read(h, was_active ? 4 : 2, key, tag);
     if (tag < 0)
       return;
-    schedule_held_answer(sb.host[s], tag);
+    schedule_held_answer(sb.host[h], tag);
     wait_cycles(d);
-    assert_resets(0, s == 0, s == 1, 0);
+    assert_resets(0, h == 0, h == 1, 0);
     wait_cycles(64);
-    release_resets(0, s == 0, s == 1, 0);
-    settle_hosts();
-    fresh_reads(s, 4);
+    release_resets(0, h == 0, h == 1, 0);
+    if (was_active) begin
+      wait_failover_done(h, previous);
+      restore(h);
+    end else begin
+      settle_hosts();
+      wait_cycles(200);
+    end
+    outcomes[answer_of(key)]++;
+    fresh_reads(h, 4);
   endtask
+
+  // Both outcomes must occur, or the sweep missed the cycles where they meet.
+  function automatic void sweep_outcomes(string what, int outcomes[3]);
+    $display("%s: %0d answered by the host, %0d by UR, %0d open", what, outcomes[0], outcomes[1], outcomes[2]);
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      fail($sformatf("bench: the %s never reached both outcomes", what));
+  endfunction
 
   task automatic test_cpl_race();
     HostAgent b = sb.host[1];
     int key;
     int tag;
     int count;
+    int outcomes[3];
     power_up();
     default_traffic();
     for (int s = 0; s < 2; s++)
       sb.host[s].answer_latency = 0;
 
     // a freeze at each cycle around the capture of the answer, then RESTORE and new reads for the host
+    outcomes = '{0, 0, 0};
     for (int d = -40; d <= 16; d++)
-      race_failover(d);
+      race_failover(d, outcomes);
+    sweep_outcomes("failover sweep", outcomes);
     back_to_a();
 
-    // a standby reset at each cycle around the capture of the answer
+    // a reset of the standby, then of the active host, at each cycle around the capture of the answer
+    outcomes = '{0, 0, 0};
     for (int d = 0; d <= 30; d++)
-      race_reset(d);
+      race_reset(1, d, outcomes);
+    sweep_outcomes("standby reset sweep", outcomes);
+    outcomes = '{0, 0, 0};
+    for (int d = 0; d <= 24; d++)
+      race_reset(sb.active, d, outcomes);
+    sweep_outcomes("active host reset sweep", outcomes);
+    back_to_a();
 
     // the standby's answer waits in the engine for fabric completion credits when its host is reset
     sb.fab.hold_return[CL_CPL] = 1;
@@ -1417,6 +1450,9 @@ module ntb_tb;
     release_resets(0, 0, 1, 0);
     sb.fab.hold_return[CL_CPL] = 0;
     settle_hosts();
+    wait_cycles(200);
+    if (answer_of(key) != 1)
+      fail("the answer that a host reset cleared from the engine was not replaced by a UR");
     fresh_reads(1, 4);
     finish_test();
   endtask
@@ -1427,6 +1463,7 @@ module ntb_tb;
     Tlp late[$];
     int keys[3];
     int tags[3];
+    int held;
     power_up();
     default_traffic();
     a.split_dw = 64;
@@ -1451,6 +1488,20 @@ module ntb_tb;
     drain();
     a.empty_pct = 20;
     a.split_dw = 16;
+
+    // the old reads' tags are free again: host A can hold 64 reads
+    held = a.ingress_reads.num();
+    a.answer_reads = 0;
+    for (int k = 0; k < 64 - held; k++)
+      sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(0, 0, 3, 64 * k), 1));
+    for (int i = 0; i < 4000 && a.ingress_reads.num() < 64; i++)
+      @(posedge clk_core);
+    if (a.ingress_reads.num() < 64)
+      fail($sformatf("only %0d of 64 reads reached host A, the others wait for a tag", a.ingress_reads.num()));
+    a.answer_reads = 1;
+    foreach (a.ingress_reads[t])
+      schedule_held_answer(a, t);
+    drain();
     back_to_a();
     finish_test();
   endtask
