@@ -172,7 +172,7 @@ The four reset inputs may be asserted and released at any time and in any order,
 reset          effect while asserted and after release
 ============== ========================================================================================
 ``rst_core_n`` Clears every ``clk_core`` unit and every register below. All three link-up outputs fall. After release the engine writes every table and tracker entry invalid, taking 256 core cycles, then raises ``fab_link_up`` and, where the host side is out of reset, ``X_link_up``. For 4,096 core cycles after ``fab_link_up`` rises the engine issues no MRd to the fabric and discards every completion that arrives from the fabric, so that a completion for a read sent before the reset can never match a reused tag. Host reads wait in the engine during that time.
-``ha_rst_n``   Clears host side A's ``clk_host`` logic and its halves of the gearboxes. ``ha_link_up`` falls. The engine drops the completions of every read that host A has outstanding on the fabric, answers every fabric read that is open at host A with a UR completion, discards posted TLPs for host A and answers non-posted requests for host A with UR, so host B is never blocked. If host A is the active host and host B is in service, a failover starts. ``ha_link_up`` rises again after release, and host A traffic then flows as before.
+``ha_rst_n``   Clears host side A's ``clk_host`` logic and its halves of the gearboxes. ``ha_link_up`` falls. The engine drops the completions of every read that host A has outstanding on the fabric, answers every fabric read that is open at host A with a UR completion, discards posted TLPs for host A and answers non-posted requests for host A with UR, so host B is never blocked. A fabric read stays open until the last beat of host A's final completion for it has left on the fabric, so a completion that the reset clears from the engine is replaced by a UR. If host A is the active host and host B is in service, a failover starts. ``ha_link_up`` rises again after release, and host A traffic then flows as before.
 ``hb_rst_n``   As ``ha_rst_n``, for host B.
 ``rst_mgmt_n`` Clears the event ring node and the timers. ``evt_in_ready`` and ``evt_out_valid`` stay low. Heartbeat timers restart after release.
 ============== ========================================================================================
@@ -321,7 +321,8 @@ TABLE_WRITE to an image just swapped out             Held until every TLP transl
 Two failover triggers for one host                   One failover; the later trigger is ignored.
 Failover requested for the standby host              Ignored.
 Fabric tag reuse                                     A tag is reused only after its final completion, or after the 4,096-cycle quiet time that follows a core reset.
-Ingress tag reuse                                    A tag is reused only after the host's final completion, or after ``X_link_up`` has fallen.
+Ingress tag reuse                                    A tag is reused only after the last beat of the host's final completion has left on the fabric, or after ``X_link_up`` has fallen.
+Host completion next to a freeze or a host reset     Whatever the cycle, the read gets either the host's completion or a UR, and not both.
 Host reset with a TLP in flight toward the host      The TLP ends nullified, and the TLP is counted as dropped.
 Host reset with a TLP in flight from the host        The TLP is discarded and never logged.
 Core reset with TLPs in flight                       All three link-up outputs fall, every open TLP is discarded by both sides, and credits start again.

@@ -39,8 +39,11 @@ module ntb_egress_xlate
   input  logic tag_stale,
   input  logic [15:0] tag_rid,
   input  logic [9:0] tag_tag,
-  output logic tag_release,
+  output logic tag_release,                // final completion sent on the fabric
   output logic [5:0] tag_release_index,
+  output logic tag_stale_release,          // final completion of a read already answered with UR
+  output logic [5:0] tag_stale_release_index,
+  output logic tag_pending,                // a completion taken here may not have left yet
 
   // posted writes and completions to the merge
   output logic stream_valid,
@@ -329,6 +332,8 @@ module ntb_egress_xlate
   logic [3:0] out_dest;
   logic drop_now;
   logic release_now;
+  logic stale_now;
+  logic stale_header;
   logic header_ok;
   logic last_expected;
   logic next_forwarding;
@@ -349,6 +354,7 @@ module ntb_egress_xlate
     out_dest = s3_lut[4:1];
     drop_now = 1'b0;
     release_now = 1'b0;
+    stale_now = 1'b0;
     header_ok = 1'b0;
     next_forwarding = forwarding;
     next_drop_pending = drop_pending;
@@ -397,10 +403,7 @@ module ntb_egress_xlate
       end
 
       // the final completion of a read that the engine already answered frees its tag, and is dropped
-      if ((s3_type == TYPE_CPL || s3_type == TYPE_CPLD) && s3_tag_stale && final_completion
-          && !(s3_eop && s3_nullify)) begin
-        release_now = 1'b1;
-      end
+      stale_now = stale_header && !(s3_eop && s3_nullify);
     end else if (s3_valid && open_tlp) begin
       if (forwarding) begin
         push_stream = 1'b1;
@@ -422,6 +425,8 @@ module ntb_egress_xlate
       end
     end
   end
+
+  assign stale_header = (s3_type == TYPE_CPL || s3_type == TYPE_CPLD) && s3_tag_stale && final_completion;
 
   assign stream_entry = {out_sop, out_eop, out_nullify, out_posted, out_beats, out_dest, out_data};
 
@@ -456,24 +461,39 @@ module ntb_egress_xlate
 
   assign drop = drop_now;
 
-  // The final host completion frees its ingress tag a cycle later, from registers.
+  // TAG RELEASE
+  // A final host completion frees its ingress tag in the cycle after its last beat leaves the stream queue, so
+  // one that a host reset clears from the queue leaves its tag to be answered with UR. The release is reset
+  // with the core only, because the merge can still load a TLP in the first cycle of a host reset.
+  logic [5:0] release_index;
+  logic head_release;
+  logic [5:0] head_release_index;
+
+  assign release_index = s3_sop ? s3_data[H_TAG_LSB +: 6] : completion_tag;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_table_n) begin
       tag_release <= 1'b0;
+      tag_stale_release <= 1'b0;
     end else begin
-      tag_release <= release_now;
+      tag_release <= stream_pop && head_release;
+      tag_stale_release <= stale_now;
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_release_index <= s3_sop ? s3_data[H_TAG_LSB +: 6] : completion_tag;
+    tag_release_index <= head_release_index;
+    tag_stale_release_index <= release_index;
   end
+
+  assign tag_pending = stream_valid || (forwarding && completion_open);
 
   // STREAM QUEUE
   // The fields that the merge grant looks at come from registers, for the head and for the entry behind it,
   // the beat from the store.
   logic [11:0] stream_control;
   logic [11:0] stream_next_control;
+  logic [BEAT_BITS+6:0] stream_head;
   logic stream_next_entry;
   logic [2:0] stream_fill;
 
@@ -491,17 +511,19 @@ module ntb_egress_xlate
     .count(stream_fill)
   );
 
-  ntb_fifo #(.WIDTH(BEAT_BITS), .DEPTH(STREAM_DEPTH)) u_stream (
+  ntb_fifo #(.WIDTH(BEAT_BITS + 7), .DEPTH(STREAM_DEPTH)) u_stream (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(test_enable),
     .push(push_stream),
-    .push_data(stream_entry[255:0]),
+    .push_data({release_now, release_index, stream_entry[255:0]}),
     .pop(stream_pop),
     .head_valid(),
-    .head_data(stream_data),
+    .head_data(stream_head),
     .count()
   );
+
+  assign {head_release, head_release_index, stream_data} = stream_head;
 
   assign stream_count = 4'(stream_fill);
   assign {stream_sop, stream_eop, stream_nullify, stream_posted, stream_beats, stream_dest} = stream_control;

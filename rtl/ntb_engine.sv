@@ -348,6 +348,9 @@ module ntb_engine
   logic [1:0][9:0] tag_lookup_tag;
   logic [1:0] tag_release;
   logic [1:0][5:0] tag_release_index;
+  logic [1:0] tag_stale_release;
+  logic [1:0][5:0] tag_stale_release_index;
+  logic [1:0] tag_pending;
 
   for (genvar x = 0; x < 2; x++) begin : g_egress
     ntb_egress_xlate u_egress (
@@ -382,6 +385,9 @@ module ntb_engine
       .tag_tag(tag_lookup_tag[x]),
       .tag_release(tag_release[x]),
       .tag_release_index(tag_release_index[x]),
+      .tag_stale_release(tag_stale_release[x]),
+      .tag_stale_release_index(tag_stale_release_index[x]),
+      .tag_pending(tag_pending[x]),
       .stream_valid(stream_valid[x]),
       .stream_sop(stream_sop[x]),
       .stream_eop(stream_eop[x]),
@@ -940,6 +946,9 @@ module ntb_engine
       .lookup_tag(tag_lookup_tag[x]),
       .release_valid(tag_release[x]),
       .release_index(tag_release_index[x]),
+      .stale_release_valid(tag_stale_release[x]),
+      .stale_release_index(tag_stale_release_index[x]),
+      .release_pending(tag_pending[x]),
       .down(side_down[x]),
       .link_down(!link_up_core[x]),
       .ur_valid(engine_request_valid[2 + x]),

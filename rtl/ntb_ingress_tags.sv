@@ -22,6 +22,9 @@ module ntb_ingress_tags (
   output logic [9:0] lookup_tag,
   input  logic release_valid,
   input  logic [5:0] release_index,
+  input  logic stale_release_valid,
+  input  logic [5:0] stale_release_index,
+  input  logic release_pending,
 
   // reads still open when the side goes down are answered with UR
   input  logic down,
@@ -51,8 +54,11 @@ module ntb_ingress_tags (
   logic [5:0] ur_index;
 
   // The walk reads through the lookup port. It claims the port a cycle ahead, when no header is one stage
-  // before the lookup, so the read never meets a host completion.
-  assign walk_claim = owed_valid && !walk_read && !ur_valid && !send && !send_last && !lookup_soon;
+  // before the lookup, so the read never meets a host completion. It also waits while a completion that the
+  // egress translation has taken is still on its way out, and drops a claim whose tag that completion has freed
+  // since, so a read never gets both its host's completion and a UR.
+  assign walk_claim = owed_valid && !walk_read && !ur_valid && !send && !send_last && !lookup_soon
+                      && !release_pending;
   assign read_index = walk_read ? walk_index : lookup_index;
   assign send = ur_valid && ur_ready;
 
@@ -84,7 +90,7 @@ module ntb_ingress_tags (
       alloc_last <= alloc_valid;
       send_last <= send;
       if (walk_read) begin
-        ur_valid <= 1'b1;
+        ur_valid <= owed[walk_index];
       end else if (send) begin
         ur_valid <= 1'b0;
       end
@@ -95,9 +101,14 @@ module ntb_ingress_tags (
       if (down) begin
         next_owed = next_owed | (open & ~stale);
       end
-      if (release_valid && !owed[release_index]) begin
+      if (release_valid) begin
         next_open[release_index] = 1'b0;
+        next_owed[release_index] = 1'b0;
         next_stale[release_index] = 1'b0;
+      end
+      if (stale_release_valid) begin
+        next_open[stale_release_index] = 1'b0;
+        next_stale[stale_release_index] = 1'b0;
       end
       // A read answered while the host is only frozen stays open at the host, so its tag stays taken until
       // the host completes it or is reset.
@@ -115,6 +126,7 @@ module ntb_ingress_tags (
       end
       if (alloc_valid) begin
         next_open[alloc_index] = 1'b1;
+        next_stale[alloc_index] = 1'b0;
       end
       open <= next_open;
       owed <= next_owed;
