@@ -318,6 +318,7 @@ module ntb_egress_xlate
   logic completion_open;
   logic [5:0] completion_tag;
   logic completion_final;
+  logic completion_stale;
 
   logic push_stream;
   logic push_read;
@@ -402,8 +403,9 @@ module ntb_egress_xlate
         next_drop_pending = 1'b1;
       end
 
-      // the final completion of a read that the engine already answered frees its tag, and is dropped
-      stale_now = stale_header && !(s3_eop && s3_nullify);
+      // the final completion of a read that the engine already answered is dropped, and frees the tag once it
+      // has ended without nullify
+      stale_now = stale_header && s3_eop && !s3_nullify && out_beats == 4'd0;
     end else if (s3_valid && open_tlp) begin
       if (forwarding) begin
         push_stream = 1'b1;
@@ -422,6 +424,7 @@ module ntb_egress_xlate
       end else if (s3_eop) begin
         drop_now = drop_pending && !s3_nullify;
         next_drop_pending = 1'b0;
+        stale_now = completion_stale && last_expected && !s3_nullify;
       end
     end
   end
@@ -439,6 +442,7 @@ module ntb_egress_xlate
       seen_beats <= '0;
       completion_open <= 1'b0;
       completion_final <= 1'b0;
+      completion_stale <= 1'b0;
       completion_tag <= '0;
     end else if (s3_valid) begin
       forwarding <= next_forwarding;
@@ -449,6 +453,7 @@ module ntb_egress_xlate
         seen_beats <= '0;
         completion_open <= !out_posted && header_ok;
         completion_final <= final_completion;
+        completion_stale <= stale_header;
         completion_tag <= s3_data[H_TAG_LSB +: 6];
       end else if (open_tlp) begin
         open_tlp <= !s3_eop;
