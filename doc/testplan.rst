@@ -69,8 +69,11 @@ data bit shows up as a TLP from no known source.
   of its host, fabric tags 0 to 507 and never reused while open, engine flush reads on tags 508 and up
   with ``rid`` ``ENG_RID`` to the address of a logged write.
 - Ingress: writes reach a host in arrival order, and reads and completions only after every earlier
-  write for that host. Fabric reads get exactly one final answer, from the host or a UR. Zero-length
-  reads are answered by the engine only after the earlier writes for their side have left the host port.
+  write for that host. Fabric reads get exactly one final answer, from the host or a UR, also where a
+  freeze or a host reset meets the host's answer, and no completion is longer than its read. A host keeps
+  the reads it holds across a freeze, and a tag that comes back while the host still holds its read is an
+  error at the host port. Zero-length reads are answered by the engine only after the earlier writes for
+  their side have left the host port.
 - Completions reach the host that sent the read, with its ``rid`` and tag restored.
 - Lost TLPs: only TLPs in flight when a reset or failover starts may be lost, and a TLP that arrives
   after a later one of its ordered stream is an error. Everything else must arrive exactly once by the
@@ -169,6 +172,17 @@ run             checks
                 the ring alone: exactly one failover of A.
 ``heartbeat``   Host A stops its heartbeats and returns no credits: HEARTBEAT_LOST, failover, fabric
                 writes for A dropped and reads for A answered UR, host B keeps receiving (C3).
+``cpl_race``    The active host answers a 4 DW fabric read at once, and a FAILOVER message for it
+                arrives at each of 57 core cycles around the capture of the answer, each time followed
+                by RESTORE and four new reads for that host. The same with a reset of the standby (2 DW,
+                31 cycles) and of the active host (4 DW, 25 cycles, with the failover that follows), and
+                a standby reset while its answer waits for fabric completion credits. Every read gets
+                one final completion, the host's or a UR, each sweep must see both outcomes, and the
+                answer caught waiting for credits is replaced by a UR.
+``stale_tag``   Host A answers three 54 DW reads only after a failover and RESTORE, with gaps between
+                the beats and the first answer nullified and sent again, while two new reads for A
+                arrive at the start of each answer. No old read's tag is reused before its final
+                answer has ended, the old answers are dropped, and host A then holds 64 reads.
 ``ordering``    Host A withholds posted credits for 200 cycles while the crossbar sends writes,
                 completions, reads and zero-length reads for A: none passes an earlier write (R6).
                 A read completing to destination 1 while flushes to destination 0 fail: the write to
@@ -253,15 +267,17 @@ Run time
 --------
 
 All runs together must stay under 40 seconds of simulation at ``-O2``. The engine simulates at 50,000 to
-65,000 core cycles a second in Verilator, and the eleven runs took about 17 seconds together against the
-current RTL (sign-off build), the longest being ``failover`` at about 3 seconds. The 4,096-cycle quiet
-time after each core reset is waited out only where reads are needed.
+65,000 core cycles a second in Verilator. The eleven runs other than ``cpl_race`` and ``stale_tag`` took
+about 17 seconds together against the RTL of run 13 (sign-off build), with ``failover`` at about 3
+seconds. ``cpl_race`` is the longest run at 141,704 core cycles, about 5 seconds in the seed sweep's less
+optimized build, and ``stale_tag`` takes about 5,000 cycles. The 4,096-cycle quiet time after each core
+reset is waited out only where reads are needed.
 
 Seed sweep
 ----------
 
 The sign-off command runs each test once, with the default seed of 1. ``make seeds``
-(``scripts/seed_sweep.py``) builds the bench on the RTL in Verilator and runs all eleven tests with
+(``scripts/seed_sweep.py``) builds the bench on the RTL in Verilator and runs all thirteen tests with
 seeds 2 to 17. It passes only when every run ends with its result line, no error, ``BENCH PASS`` and
 exit code 0 within 20 minutes, and ``make seeds-bad`` shows it failing on a run of a test that the bench
 does not know. CI runs both. The C++ file that holds the test sequences is compiled without
