@@ -361,3 +361,9 @@ Not covered
 - A table change that turns a valid entry invalid while traffic uses it.
 - A host TLP whose payload is shorter than its ``len``, and host completions whose payload runs past
   their ``len``.
+- A freeze or a host reset that meets a fabric read answered in several completions. The bench's hosts
+  split only reads of more than 16 DW, and the swept reads are of 2 and 4 DW.
+- A host that sends a second final completion for one read. The engine takes it while the first still
+  waits in the stream queue, and its release could then free the tag of a newer read.
+- How long a UR waits at a side that goes down. The walk holds its URs while that side's stream queue
+  has beats, also writes that wait for fabric credits, and no test measures the delay.
