@@ -97,6 +97,8 @@
    "+test=mgmt_race",
    "+test=heartbeat",
    "+test=hung_host",
+   "+test=cpl_race",
+   "+test=stale_tag",
    "+test=ordering",
    "+test=flush",
    "+test=flush_issue",

@@ -239,7 +239,7 @@ module ntb_tb;
                  sb.host[s].sending, sb.host[s].answers.size(), sb.host[s].reads.num(), sb.host[s].link_up);
       $display("  crossbar: pending %0d, sending %0d", sb.fab.pending(), sb.fab.sending);
       sb.report_pending();
-      sb.forget_may();
+      sb.forget_pending();
       for (int s = 0; s < 2; s++) begin
         sb.host[s].txq.delete();
         sb.host[s].answers.delete();
@@ -939,6 +939,7 @@ module ntb_tb;
     HostAgent b = sb.host[1];
     longint base;
     int previous;
+    int held;
     power_up();
     default_traffic();
     sb.fab.read_latency = 100;
@@ -970,6 +971,7 @@ module ntb_tb;
     sb.fab.read_latency = 500;
     b.answer_reads = 0;
     b.next_tag = 0;
+    held = b.ingress_reads.num();
     for (int k = 0; k < 16; k++) begin
       sb.send(1, b.make_read(b.window_address(0, k % 4, 128 * k), 4));
       sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(1, 0, k % 4, 256 * k), 2));
@@ -977,10 +979,10 @@ module ntb_tb;
     a.gen_write_pct = 50;
     a.gen_read_pct = 50;
     a.gen_on = 1;
-    for (int i = 0; i < 3000 && b.ingress_reads.num() < 16; i++)
+    for (int i = 0; i < 3000 && b.ingress_reads.num() < held + 16; i++)
       @(posedge clk_core);
-    if (b.ingress_reads.num() < 16)
-      fail($sformatf("only %0d ingress reads reached host B", b.ingress_reads.num()));
+    if (b.ingress_reads.num() < held + 16)
+      fail($sformatf("only %0d ingress reads reached host B", b.ingress_reads.num() - held));
     sb.transit_max[0] = 0;
     wait_cycles(300);
     base = sb.transit_max[0];
@@ -1518,6 +1520,205 @@ module ntb_tb;
     a.hold_return = '{0, 0, 0};
     wait_cycles(100);
     restore(0);
+    back_to_a();
+    finish_test();
+  endtask
+
+  // COMPLETION RACES: a host answers a fabric read next to a freeze or a reset of its side
+  // A fabric read that reaches host h with automatic answers off; returns its key and host tag.
+  task automatic held_read(int h, int len, output int key, output int tag);
+    HostAgent host = sb.host[h];
+    Tlp r = sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(h, 0, 1, 64 * $urandom_range(63, 0)), len);
+    int i;
+    key = {h_rid(r.hdr), h_tag(r.hdr)};
+    tag = -1;
+    host.answer_reads = 0;
+    sb.fab.push(r);
+    for (i = 0; i < 2000 && tag < 0; i++) begin
+      @(posedge clk_core);
+      foreach (host.ingress_reads[t])
+        if (host.ingress_reads[t].request.key == key)
+          tag = t;
+    end
+    if (tag < 0)
+      fail($sformatf("fabric read %h never reached host %0d", key, h));
+    host.answer_reads = 1;
+  endtask
+
+  // 0 the host's completion, 1 a UR of the engine, 2 still open
+  function automatic int answer_of(int key);
+    if (!sb.requests.exists(key) || !sb.requests[key].closed)
+      return 2;
+    return sb.requests[key].engine_ur;
+  endfunction
+
+  // Reads for host h that its host answers at once; every one must get exactly one completion.
+  task automatic fresh_reads(int h, int count);
+    for (int k = 0; k < count; k++)
+      sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(h, 0, 2, 128 * k), 1 + k % 4));
+    drain(4000);
+  endtask
+
+  // FAILOVER message for the active host d cycles after its answer is queued (before it, for d below 0)
+  task automatic race_failover(int d, inout int outcomes[3]);
+    int h = sb.active;
+    HostAgent host = sb.host[h];
+    int previous = sb.done_count[h];
+    int key;
+    int tag;
+    held_read(h, 4, key, tag);
+    if (tag < 0)
+      return;
+    sb.disturbed[h] = 1;
+    if (d < 0) begin
+      vdm(OP_FAILOVER, 16'(h), '0, 0);
+      sb.failover_begin(h);
+      wait_cycles(-d);
+      schedule_held_answer(host, tag);
+    end else begin
+      schedule_held_answer(host, tag);
+      wait_cycles(d);
+      vdm(OP_FAILOVER, 16'(h), '0, 0);
+      sb.failover_begin(h);
+    end
+    wait_cycles(80);
+    host.failed = 1;
+    wait_failover_done(h, previous);
+    restore(h);
+    outcomes[answer_of(key)]++;
+    fresh_reads(h, 4);
+  endtask
+
+  // reset of host h d cycles after its answer is queued; a reset of the active host also starts a failover
+  task automatic race_reset(int h, int d, inout int outcomes[3]);
+    bit was_active = (h == sb.active);
+    int previous = sb.done_count[h];
+    int key;
+    int tag;
+    held_read(h, was_active ? 4 : 2, key, tag);
+    if (tag < 0)
+      return;
+    schedule_held_answer(sb.host[h], tag);
+    wait_cycles(d);
+    assert_resets(0, h == 0, h == 1, 0);
+    wait_cycles(64);
+    release_resets(0, h == 0, h == 1, 0);
+    if (was_active) begin
+      wait_failover_done(h, previous);
+      restore(h);
+    end else begin
+      settle_hosts();
+      wait_cycles(200);
+    end
+    outcomes[answer_of(key)]++;
+    fresh_reads(h, 4);
+  endtask
+
+  // Both outcomes must occur, or the sweep missed the cycles where they meet.
+  function automatic void sweep_outcomes(string what, int outcomes[3]);
+    $display("%s: %0d answered by the host, %0d by UR, %0d open", what, outcomes[0], outcomes[1], outcomes[2]);
+    if (outcomes[0] == 0 || outcomes[1] == 0)
+      fail($sformatf("bench: the %s never reached both outcomes", what));
+  endfunction
+
+  task automatic test_cpl_race();
+    HostAgent b = sb.host[1];
+    int key;
+    int tag;
+    int count;
+    int outcomes[3];
+    power_up();
+    default_traffic();
+    for (int s = 0; s < 2; s++)
+      sb.host[s].answer_latency = 0;
+
+    // a freeze at each cycle around the capture of the answer, then RESTORE and new reads for the host
+    outcomes = '{0, 0, 0};
+    for (int d = -40; d <= 16; d++)
+      race_failover(d, outcomes);
+    sweep_outcomes("failover sweep", outcomes);
+    back_to_a();
+
+    // a reset of the standby, then of the active host, at each cycle around the capture of the answer
+    outcomes = '{0, 0, 0};
+    for (int d = 0; d <= 30; d++)
+      race_reset(1, d, outcomes);
+    sweep_outcomes("standby reset sweep", outcomes);
+    outcomes = '{0, 0, 0};
+    for (int d = 0; d <= 24; d++)
+      race_reset(sb.active, d, outcomes);
+    sweep_outcomes("active host reset sweep", outcomes);
+    back_to_a();
+
+    // the standby's answer waits in the engine for fabric completion credits when its host is reset
+    sb.fab.hold_return[CL_CPL] = 1;
+    for (count = 0; count < 64 && sb.fab.avail_hdr[CL_CPL] > 0 && sb.fab.avail_data[CL_CPL] > 0; count++) begin
+      held_read(1, 2, key, tag);
+      schedule_held_answer(b, tag);
+      wait_cycles(40);
+    end
+    held_read(1, 2, key, tag);
+    schedule_held_answer(b, tag);
+    wait_cycles(100);
+    if (!sb.requests.exists(key) || sb.requests[key].closed)
+      fail("bench: the last answer of host B did not wait for completion credits");
+    assert_resets(0, 0, 1, 0);
+    wait_cycles(64);
+    release_resets(0, 0, 1, 0);
+    sb.fab.hold_return[CL_CPL] = 0;
+    settle_hosts();
+    wait_cycles(200);
+    if (answer_of(key) != 1)
+      fail("the answer that a host reset cleared from the engine was not replaced by a UR");
+    fresh_reads(1, 4);
+    finish_test();
+  endtask
+
+  // STALE INGRESS TAGS: the host answers reads that a failover closed, after RESTORE
+  task automatic test_stale_tag();
+    HostAgent a = sb.host[0];
+    Tlp late[$];
+    int keys[3];
+    int tags[3];
+    int held;
+    power_up();
+    default_traffic();
+    a.split_dw = 64;
+    a.answer_latency = 0;
+    for (int k = 0; k < 3; k++)
+      held_read(0, 54, keys[k], tags[k]);
+    failover(0, 1);
+    restore(0, 1);
+
+    // the late answers, gaps between their beats, and the first one nullified and sent again
+    a.nullify_next = 1;
+    a.empty_pct = 85;
+    schedule_held_answer(a, tags[0]);
+    foreach (tags[k])
+      schedule_held_answer(a, tags[k]);
+    late = a.answers;
+    foreach (late[k]) begin
+      wait_started(late[k], 0);
+      for (int n = 0; n < 2; n++)
+        sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(0, 0, 2, 64 * (2 * k + n)), 1));
+    end
+    drain();
+    a.empty_pct = 20;
+    a.split_dw = 16;
+
+    // the old reads' tags are free again: host A can hold 64 reads
+    held = a.ingress_reads.num();
+    a.answer_reads = 0;
+    for (int k = 0; k < 64 - held; k++)
+      sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(0, 0, 3, 64 * k), 1));
+    for (int i = 0; i < 4000 && a.ingress_reads.num() < 64; i++)
+      @(posedge clk_core);
+    if (a.ingress_reads.num() < 64)
+      fail($sformatf("only %0d of 64 reads reached host A, the others wait for a tag", a.ingress_reads.num()));
+    a.answer_reads = 1;
+    foreach (a.ingress_reads[t])
+      schedule_held_answer(a, t);
+    drain();
     back_to_a();
     finish_test();
   endtask
@@ -2509,6 +2710,8 @@ module ntb_tb;
       "mgmt_race": test_mgmt_race();
       "heartbeat": test_heartbeat();
       "hung_host": test_hung_host();
+      "cpl_race": test_cpl_race();
+      "stale_tag": test_stale_tag();
       "ordering": test_ordering();
       "flush": test_flush();
       "flush_issue": test_flush_issue();
