@@ -634,6 +634,7 @@ package ntb_scoreboard_pkg;
     bit expect_done;
     int done_count[2];
     bit done_pending;                    // FAILOVER_DONE seen, replayed writes may still be arriving
+    int lost_count;                      // READ_LOST messages that matched an open read
     int done_host;
     int done_writes;
     longint done_cycle;
@@ -1755,6 +1756,7 @@ package ntb_scoreboard_pkg;
       fo_host = f;
       fo_cycle = cycle;
       first_lost = 0;
+      lost_count = 0;
       expect_done = 1;
       replays.delete();
       replay_seq.delete();
@@ -1872,6 +1874,7 @@ package ntb_scoreboard_pkg;
       if (hit.completed)
         fail($sformatf("event: READ_LOST for tag %0d, whose completion was delivered", tag));
       hit.reported = 1;
+      lost_count++;
       if (host[h].reads.exists(tag) && host[h].reads[tag] == hit)
         host[h].reads.delete(tag);
       if (hit.engine_tag >= 0 && engine_reads.exists(hit.engine_tag))
