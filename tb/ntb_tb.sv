@@ -1374,9 +1374,76 @@ module ntb_tb;
       restore(f);
       settle_hosts();
     end
+    sb.fab.read_latency = 2000;
+    mgmt_race_sweep();
     sb.fab.read_latency = 40;
     back_to_a();
     finish_test();
+  endtask
+
+  // Wait until this engine offers a message with the given code on evt_out.
+  task automatic wait_offered(logic [7:0] code, int limit = 4000);
+    int i;
+    for (i = 0; i < limit && !(evt_out_valid && evt_out_data[63:56] == code); i++)
+      @(posedge clk_core);
+    if (i >= limit)
+      fail($sformatf("no message %h offered on evt_out within %0d cycles", code, limit));
+  endtask
+
+  // The ring stalls until the node holds the failover's first messages. The stall then ends, and rst_mgmt_n is
+  // asserted for 100 cycles at a point swept in steps of 3 cycles, which meet every phase of clk_mgmt, from 16
+  // before that to 47 after it, while the READ_LOST are handed over and sent. Later rounds do the same with the
+  // FAILOVER_DONE alone. Every READ_LOST and the FAILOVER_DONE must then arrive exactly once.
+  task automatic mgmt_race_sweep();
+    for (int k = 0; k < 31; k++) begin
+      int f = sb.active;
+      HostAgent h = sb.host[f];
+      int previous = sb.done_count[f];
+      bit done_round = k >= 22;
+      int gap = 3 * (done_round ? k - 22 : k) - 16;
+      string stalled = done_round ? "FAILOVER_DONE" : "first READ_LOST";
+      int i;
+      for (int r = 0; r < 4; r++)
+        sb.send(f, h.make_read(h.window_address(r, r, 64 * r), 4));
+      for (i = 0; i < 2000 && sb.engine_reads.num() < 4; i++)
+        @(posedge clk_core);
+      if (sb.engine_reads.num() < 4)
+        fail($sformatf("only %0d reads of host %0d reached the fabric", sb.engine_reads.num(), f));
+
+      if (!done_round)
+        sb.evt.ready_pct = 0;
+      begin_failover(f);
+      vdm(OP_FAILOVER, 16'(f), '0, 0);
+      if (done_round) begin
+        for (i = 0; i < 4000 && sb.lost_count < 4; i++)
+          @(posedge clk_core);
+        sb.evt.ready_pct = 0;
+        wait_offered(EVT_FAILOVER_DONE);
+      end else
+        wait_offered(EVT_READ_LOST);
+      wait_cycles(40);
+
+      if (gap < 0) begin
+        assert_resets(0, 0, 0, 1);
+        wait_cycles(-gap);
+        sb.evt.ready_pct = 100;
+        wait_cycles(100 + gap);
+      end else begin
+        sb.evt.ready_pct = 100;
+        wait_cycles(gap);
+        assert_resets(0, 0, 0, 1);
+        wait_cycles(100);
+      end
+      release_resets(0, 0, 0, 1);
+      wait_failover_done(f, previous, 8000);
+      $display("failover of host %0d, management reset %0d cycles after the ring stall on the %s ended: %0d READ_LOST",
+               f, gap, stalled, sb.lost_count);
+      if (sb.lost_count != 4)
+        fail($sformatf("%0d READ_LOST for the four open reads of host %0d", sb.lost_count, f));
+      drain(12000);
+      restore(f);
+      settle_hosts();
+    end
   endtask
 
   // HEARTBEAT FAILOVER, the failed host returning no credits
