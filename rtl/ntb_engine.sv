@@ -1104,22 +1104,23 @@ module ntb_engine
   logic command_failover;
   logic command_host;
   logic command_seen;
-  logic message_toggle;
+  logic message_pending;
   logic [63:0] message_data;
-  logic message_seen;
-  logic link_ready;
+  logic message_sent;
+  logic sent_valid;
 
   ntb_mgmt_link u_mgmt_link (
     .clk(clk),
     .rst_n(rst_core_cn && rst_mgmt_cn),
+    .rst_core_n(rst_core_cn),
     .command_toggle(command_toggle),
     .command_failover(command_failover),
     .command_host(command_host),
     .command_seen(command_seen),
-    .message_toggle(message_toggle),
+    .message_pending(message_pending),
     .message_data(message_data),
-    .message_seen(message_seen),
-    .link_ready(link_ready),
+    .message_sent(message_sent),
+    .sent_valid(sent_valid),
     .ring_failover(ring_failover),
     .ring_restore(ring_restore),
     .ring_host(ring_host),
@@ -1132,6 +1133,7 @@ module ntb_engine
     .clk(clk_mgmt),
     .rst_n(rst_mgmt_mn),
     .rst_link_n(rst_mgmt_mn && rst_core_mn),
+    .rst_core_n(rst_core_mn),
     .test_enable(scan_en),
     .evt_in_valid(evt_in_valid),
     .evt_in_ready(evt_in_ready),
@@ -1147,10 +1149,10 @@ module ntb_engine
     .command_failover(command_failover),
     .command_host(command_host),
     .command_seen(command_seen),
-    .message_toggle(message_toggle),
+    .message_pending(message_pending),
     .message_data(message_data),
-    .message_seen(message_seen),
-    .link_ready(link_ready)
+    .message_sent(message_sent),
+    .sent_valid(sent_valid)
   );
 
 endmodule

@@ -5,6 +5,7 @@ module ntb_mgmt
   input  logic clk,
   input  logic rst_n,
   input  logic rst_link_n,
+  input  logic rst_core_n,
   input  logic test_enable,
 
   // event ring
@@ -27,11 +28,11 @@ module ntb_mgmt
   output logic command_host,
   input  logic command_seen,
 
-  // messages from the core: toggle handshake
-  input  logic message_toggle,
+  // messages from the core, acknowledged once sent
+  input  logic message_pending,
   input  logic [63:0] message_data,
-  output logic message_seen,
-  input  logic link_ready
+  output logic message_sent,
+  output logic sent_valid
 );
 
   // INPUT QUEUE
@@ -59,18 +60,20 @@ module ntb_mgmt
   logic [63:0] out_data;
   logic [1:0] out_count;
   logic out_room;
+  logic take_message;
+  logic out_local;                       // head came from the core
 
   assign out_room = out_count != 2'd2;
 
-  ntb_fifo #(.WIDTH(64), .DEPTH(2)) u_out (
+  ntb_fifo #(.WIDTH(65), .DEPTH(2)) u_out (
     .clk(clk),
     .rst_n(rst_n),
     .test_enable(test_enable),
     .push(out_push),
-    .push_data(out_data),
+    .push_data({take_message, out_data}),
     .pop(evt_out_valid && evt_out_ready),
     .head_valid(evt_out_valid),
-    .head_data(evt_out_data),
+    .head_data({out_local, evt_out_data}),
     .count(out_count)
   );
 
@@ -118,10 +121,12 @@ module ntb_mgmt
   logic [7:0] code;
   logic command_free;
   logic message_waiting;
-  logic message_toggle_seen;
+  logic pending_seen;
+  logic message_queued;
+  logic message_taken;
+  logic local_sent;
   logic local_first;
   logic pass;
-  logic take_message;
   logic lost_host;
   logic ring_command;
   logic expire_command;
@@ -130,7 +135,7 @@ module ntb_mgmt
   assign ours = in_head[55:48] == eng_id;
   assign code = in_head[63:56];
   assign command_free = command_toggle == command_seen;
-  assign message_waiting = link_ready && message_toggle_seen != message_seen;
+  assign message_waiting = pending_seen && !message_queued;
   assign lost_host = !lost_pending[0];
   assign expire_host = !expire_pending[0];
 
@@ -225,21 +230,50 @@ module ntb_mgmt
     end
   end
 
-  // The core may flip its toggle on an edge shared with this clock. Take it through a flop here first, so the
-  // queue's clock gates and its pointers always see the same value.
+  // CORE MESSAGE STATE
+  // The queue holds at most one message from the core. message_taken marks it as the core's pending one, and
+  // a core reset clears the mark, so a message left over from before that reset is sent without an
+  // acknowledgement and no new one is taken until it has gone.
+  assign local_sent = evt_out_valid && evt_out_ready && out_local;
+
   always_ff @(posedge clk) begin
-    if (!rst_link_n) begin
-      message_toggle_seen <= 1'b0;
-    end else begin
-      message_toggle_seen <= message_toggle;
+    if (!rst_n) begin
+      message_queued <= 1'b0;
+    end else if (take_message) begin
+      message_queued <= 1'b1;
+    end else if (local_sent) begin
+      message_queued <= 1'b0;
     end
   end
 
+  // The core may set its pending flag on an edge shared with this clock. Take it through a flop here first,
+  // so the queue's clock gates and its pointers always see the same value. The flop would show a sent message's
+  // flag for one more cycle, so it is cleared on the edge where that message leaves.
   always_ff @(posedge clk) begin
     if (!rst_link_n) begin
-      message_seen <= 1'b0;
-    end else if (take_message) begin
-      message_seen <= !message_seen;
+      pending_seen <= 1'b0;
+      message_taken <= 1'b0;
+    end else begin
+      pending_seen <= message_pending && !(local_sent && message_taken);
+      if (take_message) begin
+        message_taken <= 1'b1;
+      end else if (local_sent) begin
+        message_taken <= 1'b0;
+      end
+    end
+  end
+
+  // The sent toggle is kept through a management reset. A message that leaves on the edge where the reset
+  // acts is still reported, so the core never offers it again.
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      message_sent <= 1'b0;
+      sent_valid <= 1'b0;
+    end else begin
+      sent_valid <= 1'b1;
+      if (local_sent && message_taken) begin
+        message_sent <= !message_sent;
+      end
     end
   end
 
