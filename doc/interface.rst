@@ -176,7 +176,7 @@ reset          effect while asserted and after release
 ``rst_core_n`` Clears every ``clk_core`` unit and every register below. All three link-up outputs fall. After release the engine writes every table and tracker entry invalid, taking 256 core cycles, then raises ``fab_link_up`` and, where the host side is out of reset, ``X_link_up``. For 4,096 core cycles after ``fab_link_up`` rises the engine issues no MRd to the fabric and discards every completion that arrives from the fabric, so that a completion for a read sent before the reset can never match a reused tag. Host reads wait in the engine during that time.
 ``ha_rst_n``   Clears host side A's ``clk_host`` logic and its halves of the gearboxes. ``ha_link_up`` falls. The engine drops the completions of every read that host A has outstanding on the fabric, including completions already waiting in the engine, answers every fabric read that is open at host A with a UR completion, discards posted TLPs for host A and answers non-posted requests for host A with UR, so host B is never blocked. A fabric read stays open until the last beat of host A's final completion for it has left on the fabric, so a completion that the reset clears from the engine is replaced by a UR. If host A is the active host and host B is in service, a failover starts. ``ha_link_up`` rises again after release, and host A traffic then flows as before.
 ``hb_rst_n``   As ``ha_rst_n``, for host B.
-``rst_mgmt_n`` Clears the event ring node and the timers. ``evt_in_ready`` and ``evt_out_valid`` stay low. A message that the engine made before the reset acted and that has not yet left on ``evt_out`` can be lost. A failover waits before each of its READ_LOST and FAILOVER_DONE messages until release, and the standby's traffic stays held while it waits for a READ_LOST. Heartbeat timers restart after release.
+``rst_mgmt_n`` Clears the event ring node and the timers. ``evt_in_ready`` and ``evt_out_valid`` stay low. Messages passing through and a HEARTBEAT_LOST that have not left on ``evt_out`` are dropped. A READ_LOST or FAILOVER_DONE that has not left on ``evt_out`` when the reset acts is sent after release, and one that has left is not sent again. The engine holds one such message through the reset, and a failover waits at its next message until that one has been sent, so the standby's traffic stays held while the capture waits. Heartbeat timers restart after release.
 ============== ========================================================================================
 
 A core reset does not clear the host side logic and a host side reset does not clear the core. An access in the first cycle after a reset ends is held by flow control, because the engine grants credits only after its link-up output rises.

@@ -39,12 +39,13 @@ Each reset input goes through ``ntb_reset_sync`` (three flops, no reset of their
 ============== =============================================================================
 reset          synchronized into
 ============== =============================================================================
-``rst_core_n`` ``clk_core`` (core units), ``clk_host`` (link-up and gearbox host halves)
+``rst_core_n`` ``clk_core`` (core units), ``clk_host`` (link-up and gearbox host halves),
+               ``clk_mgmt`` (node side of the management link)
 ``ha_rst_n``   ``clk_host`` (side A host logic), ``clk_core`` (side A core halves, tracker
                marking, ingress handling)
 ``hb_rst_n``   as ``ha_rst_n`` for side B
-``rst_mgmt_n`` ``clk_mgmt`` (event ring node, timers), ``clk_core`` (core half of the
-               management link)
+``rst_mgmt_n`` ``clk_mgmt`` (event ring node, timers), ``clk_core`` (command handshake of
+               the management link)
 ============== =============================================================================
 
 The minimum reset length is 64 core cycles (16 management cycles) for every reset. A synchronizer takes three cycles of its clock to pass an edge, which is 12 core cycles in ``clk_mgmt``, the slowest clock. The link-up output then falls in the next host cycle, and the partner needs its own cycles to see it and discard open TLPs. 64 core cycles leaves a margin of more than four times the synchronizer depth in every clock. The effect of each reset alone is given in the interface document.
@@ -189,7 +190,12 @@ Failover is started by a FAILOVER event or message, by the active host's reset, 
 
 Replayed writes can repeat writes that landed but were not yet retired. The flush interval bounds their age.
 
-The sequencer hands each READ_LOST and FAILOVER_DONE message to the event ring node through a toggle handshake into ``clk_mgmt``. The core half of the handshake is not ready while it is in reset, which ``rst_core_n`` and ``rst_mgmt_n`` both cause, so during a management reset the capture walk and the resume step wait at their next message. The core half leaves reset before the node, and its flipped toggle holds the first message until the node takes it.
+The sequencer hands each READ_LOST and FAILOVER_DONE message to the core half of the management link, which holds it with a pending flag until the event ring node has sent it on ``evt_out``. Only ``rst_core_n`` clears the flag. The sequencer hands over its next message once the flag is clear, so during a management reset the capture walk or the resume step waits at its next message.
+
+The node samples the flag through a flop, because the core can set it on an edge shared with ``clk_mgmt``. The node pushes the message into its output queue with a tag bit and flips a sent toggle when the tagged entry leaves on ``evt_out``, and the core half clears its flag when the toggle changes. The sampled flag still shows the old message for one management cycle after that, so the node clears it on the same edge. Two hazards shape the node's side:
+
+- A management reset clears the queue and the node's copy but not the sent toggle. A message that leaves on the edge where the reset acts is still reported, and one cleared from the queue is taken again after release, so each message is sent exactly once.
+- A core reset clears the toggle and drops the core's message. A valid flag for the toggle falls on the same edge, so the clearing is not taken for a report. A tagged entry already in the queue is then sent without a report, and the node takes no new message until it has left.
 
 Sizes and margins
 -----------------

@@ -202,7 +202,11 @@ run                  checks
                      fabric. A failover by configuration message starts up to 40 cycles into the reset or up
                      to 300 cycles before it, and once by the reset of the active host: the four READ_LOST and
                      the FAILOVER_DONE all follow the release. With the reset between the last READ_LOST and
-                     FAILOVER_DONE, FAILOVER_DONE follows the release.
+                     FAILOVER_DONE, FAILOVER_DONE follows the release. Then 31 failovers in which the ring
+                     stalls until the node offers the first READ_LOST, or in nine of them the FAILOVER_DONE,
+                     and a 100-cycle management reset starts at a point swept in 3-cycle steps from 16
+                     cycles before the stall ends to 47 after it: exactly four READ_LOST and one
+                     FAILOVER_DONE each time.
 ``heartbeat``        Host A stops its heartbeats and returns no credits: HEARTBEAT_LOST, failover, fabric
                      writes for A dropped and reads for A answered UR, host B keeps receiving (C3).
 ``hung_host``        Standby host B returns no credits, and the crossbar sends twelve 256 B writes and
@@ -405,9 +409,9 @@ All runs together must stay under 40 seconds of simulation at ``-O2``. The engin
 <<<<<<< HEAD
 65,000 core cycles a second in Verilator. The eleven runs of the first bench took about 17 seconds
 together (sign-off build), the longest being ``failover`` at about 3 seconds. ``flush_issue``,
-``flush_tags`` and ``hung_host`` take under a second each, and ``swap_race`` and ``mgmt_race`` about 2
-seconds each, in the seed sweep's build. The 4,096-cycle quiet time after each core reset is waited out
-only where reads are needed.
+``flush_tags`` and ``hung_host`` take under a second each, ``swap_race`` about 2 seconds and
+``mgmt_race`` about 6 seconds, in the seed sweep's build. The 4,096-cycle quiet time after each core
+reset is waited out only where reads are needed.
 =======
 65,000 core cycles a second in Verilator. The eleven runs other than ``cpl_race`` and ``stale_tag`` took
 about 17 seconds together against the RTL of run 13 (sign-off build), with ``failover`` at about 3
@@ -511,9 +515,8 @@ Not covered
 - A host TLP whose payload is shorter than its ``len``, and host completions whose payload runs past
   their ``len``.
 <<<<<<< HEAD
-- A management reset that acts while the capture is sending its READ_LOST messages. The message that is
-  on its way through the event ring node can then be lost (interface, Resets), and ``mgmt_race`` keeps
-  its resets clear of that point.
+- A core reset while a READ_LOST or FAILOVER_DONE waits in the event ring node's queue. The node then
+  sends it without acknowledging it, and no run places a core reset there.
 =======
 - A freeze or a host reset that meets a fabric read answered in several completions. The bench's hosts
   split only reads of more than 16 DW, and the swept reads are of 2 and 4 DW.
