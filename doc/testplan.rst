@@ -72,19 +72,13 @@ data bit shows up as a TLP from no known source.
   of its host, fabric tags 0 to 507 and never reused while open, engine flush reads on tags 508 and up
   with ``rid`` ``ENG_RID`` to the address of a logged write.
 - Ingress: writes reach a host in arrival order, and reads and completions only after every earlier
-<<<<<<< HEAD
-  write for that host. Fabric reads get exactly one final answer, from the host or a UR. Zero-length
-  reads are answered by the engine only after the earlier writes for their side have left the host port.
-- Completions reach the host that sent the read, with its ``rid`` and tag restored. Once a host's
-  link-up has fallen, no completion for a read of the old link may reach it.
-=======
   write for that host. Fabric reads get exactly one final answer, from the host or a UR, also where a
   freeze or a host reset meets the host's answer, and no completion is longer than its read. A host keeps
   the reads it holds across a freeze, and a tag that comes back while the host still holds its read is an
   error at the host port. Zero-length reads are answered by the engine only after the earlier writes for
   their side have left the host port.
-- Completions reach the host that sent the read, with its ``rid`` and tag restored.
->>>>>>> tags
+- Completions reach the host that sent the read, with its ``rid`` and tag restored. Once a host's
+  link-up has fallen, no completion for a read of the old link may reach it.
 - Lost TLPs: only TLPs in flight when a reset or failover starts may be lost, and a TLP that arrives
   after a later one of its ordered stream is an error. Everything else must arrive exactly once by the
   end of each run.
@@ -151,7 +145,6 @@ Every run is one ``+test=NAME`` entry and ends with ``BENCH PASS`` or ``BENCH FA
 run after 400,000 core cycles. ``+seed=N`` changes the random traffic (see Seed sweep), ``+trace`` prints every TLP and
 ring message, and ``+max_errors=N`` sets how many errors are printed in full.
 
-<<<<<<< HEAD
 ==================== ==================================================================================
 run                  checks
 ==================== ==================================================================================
@@ -209,6 +202,17 @@ run                  checks
                      FAILOVER_DONE each time.
 ``heartbeat``        Host A stops its heartbeats and returns no credits: HEARTBEAT_LOST, failover, fabric
                      writes for A dropped and reads for A answered UR, host B keeps receiving (C3).
+``cpl_race``         The active host answers a 4 DW fabric read at once, and a FAILOVER message for it
+                     arrives at each of 57 core cycles around the capture of the answer, each time followed
+                     by RESTORE and four new reads for that host. The same with a reset of the standby (2 DW,
+                     31 cycles) and of the active host (4 DW, 25 cycles, with the failover that follows), and
+                     a standby reset while its answer waits for fabric completion credits. Every read gets
+                     one final completion, the host's or a UR, each sweep must see both outcomes, and the
+                     answer caught waiting for credits is replaced by a UR.
+``stale_tag``        Host A answers three 54 DW reads only after a failover and RESTORE, with gaps between
+                     the beats and the first answer nullified and sent again, while two new reads for A
+                     arrive at the start of each answer. No old read's tag is reused before its final
+                     answer has ended, the old answers are dropped, and host A then holds 64 reads.
 ``hung_host``        Standby host B returns no credits, and the crossbar sends twelve 256 B writes and
                      two reads for B, then twelve writes and twelve reads for A. A's TLPs arrive from
                      992 to 1,624 cycles after B's credits ran out, B's reads get UR, DROP_COUNT counts
@@ -265,95 +269,6 @@ run                  checks
                      B wait in the engine behind writes for A. B resets for 200 cycles and then sends a
                      read with the tag of its earlier read: the old completion never reaches B.
 ==================== ==================================================================================
-=======
-=============== ==================================================================================
-run             checks
-=============== ==================================================================================
-``workload``    Latency probes (R10). Both hosts saturating writes and reads and the crossbar
-                saturating writes, reads, flushes and doorbells for 2,500 cycles: both throughput
-                figures. Back-to-back one-DW reads from A with completions at full rate and writes
-                from B: both directions at least 358 Gb/s (R7). Host A holding over 508 reads open
-                with a 2,500-cycle fabric latency while it still answers a fabric read within 600
-                cycles (R7). Credits all returned at the end.
-``reset_core``  ``rst_core_n`` alone in mid-traffic. A host read and a write queued in the first cycle
-                after release are held by flow control, then the read gets UR and the write is dropped
-                because the tables are empty. Registers read their reset values. Minimum-length core
-                reset at each beat of a 256 B fabric write and at each core cycle of a 256 B host write,
-                then traffic in both directions (R1). Twenty back-to-back resets, then both figures at
-                least 358 Gb/s (R1). Reads open at the reset whose completions arrive inside the
-                4,096-cycle quiet time reach no host, and the same host tags then complete correctly
-                (C4).
-``reset_host``  Standby host reset alone in mid-traffic, a write queued in the first cycle after
-                release. Active host reset: failover, no credits while out of service, RESTORE.
-                Host B reset with 16 egress and 16 ingress reads open and completions arriving after
-                release: 16 UR completions on the fabric, no stale completion for reused tags, host A
-                completion transit no more than 16 cycles worse (R2). Reset of the active host 40 ps
-                before each core edge of a 256 B write that it is sending: the write is sent whole or
-                not at all and is replayed only if sent whole (C5).
-``reset_mgmt``  ``rst_mgmt_n`` alone with TLP traffic and ring traffic: TLPs unaffected, ring outputs
-                low, a pass-through message queued in the first cycle after release arrives. Heartbeat
-                timers restart and keep the active host alive; when A's heartbeats stop,
-                ``HEARTBEAT_LOST`` arrives within the limit and a failover follows.
-``reset_sweep`` Every reset at its minimum length of 64 core cycles, alone (core, A, B, management) and
-                all together, asserted at a random point in each of 12 core cycles around a 256 B host
-                write, a 256 B fabric write and a ring message, which cross between the clocks (6
-                cycles for host A, whose reset starts a failover each time). Then eight resets of
-                random choice and length in the middle of random traffic. Traffic in both directions
-                after each.
-``failover``    Failover of A by configuration message with traffic and 300-cycle reads in flight,
-                CONTROL and IMAGE_SELECT after it, doorbells following the target, RESTORE. Failback by
-                an event message and a configuration message together: one failover. A failover
-                request for the standby host is ignored. Failover triggered at each point of a 256 B
-                write (R4), after a host-nullified write (R4), and with an empty log (R4). Reads
-                with a 2,500-cycle fabric latency still open at ``FAILOVER_DONE``: each is named
-                in a ``READ_LOST`` message. A FAILOVER message, then RESTORE, failback and RESTORE on
-                the ring alone: exactly one failover of A.
-``heartbeat``   Host A stops its heartbeats and returns no credits: HEARTBEAT_LOST, failover, fabric
-                writes for A dropped and reads for A answered UR, host B keeps receiving (C3).
-``cpl_race``    The active host answers a 4 DW fabric read at once, and a FAILOVER message for it
-                arrives at each of 57 core cycles around the capture of the answer, each time followed
-                by RESTORE and four new reads for that host. The same with a reset of the standby (2 DW,
-                31 cycles) and of the active host (4 DW, 25 cycles, with the failover that follows), and
-                a standby reset while its answer waits for fabric completion credits. Every read gets
-                one final completion, the host's or a UR, each sweep must see both outcomes, and the
-                answer caught waiting for credits is replaced by a UR.
-``stale_tag``   Host A answers three 54 DW reads only after a failover and RESTORE, with gaps between
-                the beats and the first answer nullified and sent again, while two new reads for A
-                arrive at the start of each answer. No old read's tag is reused before its final
-                answer has ended, the old answers are dropped, and host A then holds 64 reads.
-``ordering``    Host A withholds posted credits for 200 cycles while the crossbar sends writes,
-                completions, reads and zero-length reads for A: none passes an earlier write (R6).
-                A read completing to destination 1 while flushes to destination 0 fail: the write to
-                destination 0 is replayed at failover (C2). A quiet host's last writes are retired
-                within FLUSH_INTERVAL by an engine flush read (C6). The crossbar holds its posted
-                credits until each host has used all 21 data credits at once (13 posted, and 8 in
-                one 64 DW completion), ending at each of the 21 payload beat counts modulo 21: every
-                TLP arrives intact once the credits flow, and the credits all come back.
-``flush``       The crossbar returns no non-posted credits and host A holds the fabric's reads, so the
-                engine's non-posted credits run out too: flush reads still flow in the flush class, the
-                log keeps draining, and zero-length reads from the remote engine are answered (C1).
-                A write-only host with 600 ns fabric and flush latency reaches 358 Gb/s, a failover
-                while an engine flush read is open, then B's writes keep flowing and B's log drains (R5).
-``config``      Register reset values, read-back, read-only bits and unmapped addresses. DROP_COUNT
-                counts unmatched host writes, host VDMs, unknown requester IDs, VDMs for another engine
-                and completions for closed tags, and clears on a write. Writes of both hosts with one
-                or two payload beats past their ``len`` are dropped and counted, and the write behind
-                each arrives. UR answers at both ports. One
-                A entry changed while both hosts send: B unchanged, and the failover uses the image
-                configured for it (R8). SWAP followed by a write to the image just swapped out during
-                one-DW writes into that window, doorbell table writes mixed with doorbells, an ingress
-                swap (R9). All eight egress windows of each side in both images, at sizes 20 to 27
-                and 32 to 35: writes and reads into two segments of each window and just beyond
-                its end, where they must be dropped or answered with UR. A write and a read to each
-                window's base with exactly one address bit flipped, for bits 2 to 63, which hit
-                below the size and miss at or above it. Crossbar writes nullified
-                at 40%. Pass-through, unknown codes and RESTORE of a host in service on the ring.
-``vectors``     Replays ``tests/cases/translate.hex`` (windows, lowest-window priority, segments, LUT and
-                requester ID translation, UR and drop cases, doorbells, zero-length reads, register
-                reads) and ``tests/cases/replay.hex`` (per-destination retire and the replay list at
-                failover) and compares every output stream with the reference model.
-=============== ==================================================================================
->>>>>>> tags
 
 Findings of the design review of the architecture plan and where they are covered:
 
@@ -406,29 +321,17 @@ Run time
 --------
 
 All runs together must stay under 40 seconds of simulation at ``-O2``. The engine simulates at 50,000 to
-<<<<<<< HEAD
 65,000 core cycles a second in Verilator. The eleven runs of the first bench took about 17 seconds
-together (sign-off build), the longest being ``failover`` at about 3 seconds. ``flush_issue``,
-``flush_tags`` and ``hung_host`` take under a second each, ``swap_race`` about 2 seconds and
-``mgmt_race`` about 6 seconds, in the seed sweep's build. The 4,096-cycle quiet time after each core
-reset is waited out only where reads are needed.
-=======
-65,000 core cycles a second in Verilator. The eleven runs other than ``cpl_race`` and ``stale_tag`` took
-about 17 seconds together against the RTL of run 13 (sign-off build), with ``failover`` at about 3
-seconds. ``cpl_race`` is the longest run at 141,704 core cycles, about 5 seconds in the seed sweep's less
-optimized build, and ``stale_tag`` takes about 5,000 cycles. The 4,096-cycle quiet time after each core
-reset is waited out only where reads are needed.
->>>>>>> tags
+together (sign-off build), the longest being ``failover`` at about 3 seconds. In the seed sweep's less
+optimized build ``flush_issue``, ``flush_tags``, ``hung_host`` and ``stale_tag`` take under a second
+each, ``swap_race`` about 2 seconds, ``capture_hold`` about 5, ``mgmt_race`` about 6 and ``cpl_race``
+about 7. The 4,096-cycle quiet time after each core reset is waited out only where reads are needed.
 
 Seed sweep
 ----------
 
 The sign-off command runs each test once, with the default seed of 1. ``make seeds``
-<<<<<<< HEAD
 (``scripts/seed_sweep.py``) builds the bench on the RTL in Verilator and runs every test with
-=======
-(``scripts/seed_sweep.py``) builds the bench on the RTL in Verilator and runs all thirteen tests with
->>>>>>> tags
 seeds 2 to 17. It passes only when every run ends with its result line, no error, ``BENCH PASS`` and
 exit code 0 within 20 minutes, and ``make seeds-bad`` shows it failing on a run of a test that the bench
 does not know. CI runs both. The C++ file that holds the test sequences is compiled without
@@ -514,14 +417,11 @@ Not covered
 - A table change that turns a valid entry invalid while traffic uses it.
 - A host TLP whose payload is shorter than its ``len``, and host completions whose payload runs past
   their ``len``.
-<<<<<<< HEAD
 - A core reset while a READ_LOST or FAILOVER_DONE waits in the event ring node's queue. The node then
   sends it without acknowledging it, and no run places a core reset there.
-=======
 - A freeze or a host reset that meets a fabric read answered in several completions. The bench's hosts
   split only reads of more than 16 DW, and the swept reads are of 2 and 4 DW.
 - A host that sends a second final completion for one read. The engine takes it while the first still
   waits in the stream queue, and its release could then free the tag of a newer read.
 - How long a UR waits at a side that goes down. The walk holds its URs while that side's stream queue
   has beats, also writes that wait for fabric credits, and no test measures the delay.
->>>>>>> tags
