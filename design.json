@@ -93,20 +93,11 @@
    "+test=reset_mgmt",
    "+test=reset_sweep",
    "+test=failover",
-   "+test=swap_race",
-   "+test=mgmt_race",
    "+test=heartbeat",
-   "+test=hung_host",
-   "+test=cpl_race",
-   "+test=stale_tag",
    "+test=ordering",
    "+test=flush",
-   "+test=flush_issue",
-   "+test=flush_tags",
    "+test=config",
-   "+test=vectors",
-   "+test=capture_hold",
-   "+test=reset_queued_cpl"
+   "+test=vectors"
   ]
  },
  "spec": "doc/spec.rst",

@@ -142,7 +142,12 @@ Runs
 ----
 
 Every run is one ``+test=NAME`` entry and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog stops a
-run after 400,000 core cycles. ``+seed=N`` changes the random traffic (see Seed sweep), ``+trace`` prints every TLP and
+run after 400,000 core cycles. The sign-off command takes at most 12 runs, so some tests run behind the
+first test of their theme in one run: ``reset_host`` also runs ``cpl_race``, ``stale_tag`` and
+``reset_queued_cpl``, ``failover`` also runs ``swap_race`` and ``mgmt_race``, ``heartbeat`` also runs
+``hung_host`` and ``capture_hold``, and ``flush`` also runs ``flush_issue`` and ``flush_tags``. Each test
+starts from a power-up and still runs alone under its own name (``+test=failover_alone`` and the like for
+the first ones). ``+seed=N`` changes the random traffic (see Seed sweep), ``+trace`` prints every TLP and
 ring message, and ``+max_errors=N`` sets how many errors are printed in full.
 
 ==================== ==================================================================================

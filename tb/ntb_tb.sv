@@ -2766,25 +2766,48 @@ module ntb_tb;
     void'($urandom(seed));
     sb = new();
     $display("test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    // The sign-off command takes at most 12 runs, so later tests run behind the first
+    // test of their theme. Each still runs alone by its own name.
     case (test_name)
       "workload": test_workload();
       "reset_core": test_reset_core();
-      "reset_host": test_reset_host();
+      "reset_host": begin
+        test_reset_host();
+        test_cpl_race();
+        test_stale_tag();
+        test_reset_queued_cpl();
+      end
       "reset_mgmt": test_reset_mgmt();
       "reset_sweep": test_reset_sweep();
-      "failover": test_failover();
+      "failover": begin
+        test_failover();
+        test_swap_race();
+        test_mgmt_race();
+      end
+      "heartbeat": begin
+        test_heartbeat();
+        test_hung_host();
+        test_capture_hold();
+      end
+      "ordering": test_ordering();
+      "flush": begin
+        test_flush();
+        test_flush_issue();
+        test_flush_tags();
+      end
+      "config": test_config();
+      "vectors": test_vectors();
+      "reset_host_alone": test_reset_host();
+      "failover_alone": test_failover();
+      "heartbeat_alone": test_heartbeat();
+      "flush_alone": test_flush();
       "swap_race": test_swap_race();
       "mgmt_race": test_mgmt_race();
-      "heartbeat": test_heartbeat();
       "hung_host": test_hung_host();
       "cpl_race": test_cpl_race();
       "stale_tag": test_stale_tag();
-      "ordering": test_ordering();
-      "flush": test_flush();
       "flush_issue": test_flush_issue();
       "flush_tags": test_flush_tags();
-      "config": test_config();
-      "vectors": test_vectors();
       "capture_hold": test_capture_hold();
       "reset_queued_cpl": test_reset_queued_cpl();
       default: fail($sformatf("unknown test %s", test_name));
