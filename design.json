@@ -102,7 +102,8 @@
    "+test=config",
    "+test=vectors",
    "+test=capture_hold",
-   "+test=reset_queued_cpl"
+   "+test=reset_queued_cpl",
+   "+test=capture_tags"
   ]
  },
  "spec": "doc/spec.rst",

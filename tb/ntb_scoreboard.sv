@@ -639,6 +639,9 @@ package ntb_scoreboard_pkg;
     Tlp probe;                           // latency probe
     longint probe_latency;
     longint transit_max[2];              // fabric to host, completions of host reads
+    longint last_read_out[2];            // last host read of each side on the fabric
+    longint fo_cpl_held;                 // longest wait of the crossbar's completions for credits in a failover
+    longint fo_cpl_since;
     bit capture;                         // keep every output TLP for the vector comparison
     Tlp captured[16][$];
     logic [63:0] captured_events[$];
@@ -672,6 +675,7 @@ package ntb_scoreboard_pkg;
       expect_heartbeat_lost = '{0, 0};
       host_cancels = '{0, 0};
       hung_until = '{0, 0};
+      fo_cpl_since = -1;
       core_reset();
     endfunction
 
@@ -1188,6 +1192,7 @@ package ntb_scoreboard_pkg;
       r.side = s;
       r.dest = e.dest;
       r.issued = cycle;
+      last_read_out[s] = cycle;
       r.remaining = 4 * h_len(t.hdr);
       r.may = e.may;
       if (host[s].reads.exists(e.host_tag) && host[s].reads[e.host_tag].item == e) begin
@@ -1705,14 +1710,24 @@ package ntb_scoreboard_pkg;
 
     // A host that takes nothing holds the engine's fabric credits for the hang time at most, after which its
     // TLPs are discarded. A core reset, a failover and the crossbar's own held credits, which stop the
-    // engine's register answers, may hold the crossbar longer, so the wait is counted from their end.
+    // engine's register answers, may hold the crossbar longer, so the wait is counted from their end. A
+    // failover does not excuse held completions, because those of the failed host are discarded from the
+    // freeze on and the standby's must not wait for the capture.
     function void crossbar_held();
-      bit excused = core_disturbed || fo_active;
+      bit excused = core_disturbed;
       foreach (fab.hold_return[c])
         excused |= fab.hold_return[c];
+      if (!fo_active || fab.blocked_since[CL_CPL] < 0)
+        fo_cpl_since = -1;
+      else begin
+        if (fo_cpl_since < 0)
+          fo_cpl_since = fab.blocked_since[CL_CPL];
+        if (cycle - fo_cpl_since > fo_cpl_held)
+          fo_cpl_held = cycle - fo_cpl_since;
+      end
       foreach (fab.blocked_since[c])
         if (fab.blocked_since[c] >= 0) begin
-          if (excused)
+          if (excused || fo_active && c != CL_CPL)
             fab.blocked_since[c] = cycle;
           else if (cycle - fab.blocked_since[c] > HANG_CYCLES + HANG_MARGIN) begin
             fail($sformatf("crossbar: TLP of class %0d held for %0d cycles without credits", c,

@@ -2371,6 +2371,96 @@ module ntb_tb;
     finish_test();
   endtask
 
+  // FAILOVER WITH EVERY FABRIC TAG IN USE
+  // A's one-DW reads hold all 508 fabric tags and more wait in the engine for one when A fails. The crossbar
+  // answers 2,500 cycles after each read, so its completions arrive during the capture. In the second round
+  // B's reads are answered among them and the event ring takes a message in one of three management cycles,
+  // which slows the walk. In the third the answers come after 1,200 cycles, so tags turn over while A fills them.
+  function automatic int host_reads_out();
+    int n = 0;
+    foreach (sb.engine_reads[t])
+      n += sb.engine_reads[t].host_read != null;
+    return n;
+  endfunction
+
+  function automatic int reads_waiting(HostAgent h);
+    int n = 0;
+    foreach (h.reads[t])
+      n += h.reads[t].engine_tag < 0;
+    return n;
+  endfunction
+
+  // until every fabric tag is in use and at least eight of A's reads wait for one
+  task automatic fill_tags(int limit = 4000);
+    HostAgent a = sb.host[0];
+    a.gen_read_len = 1;
+    a.max_reads = 600;
+    a.gen_write_pct = 0;
+    a.gen_read_pct = 100;
+    a.gen_on = 1;
+    for (int i = 0; i < limit && !(host_reads_out() >= 508 && reads_waiting(a) >= 8); i++)
+      @(posedge clk_core);
+  endtask
+
+  task automatic test_capture_tags();
+    HostAgent a = sb.host[0];
+    HostAgent b = sb.host[1];
+    power_up();
+    default_traffic();
+    wait_quiet_end();
+    for (int round = 0; round < 3; round++) begin
+      int previous = sb.done_count[0];
+      int waiting;
+      longint taken;
+      sb.fab.read_latency = (round == 2) ? 1200 : 2500;
+      if (round == 1) begin
+        b.gen_read_len = 1;
+        b.max_reads = 24;
+        b.gen_write_pct = 0;
+        b.gen_read_pct = 100;
+        b.gen_on = 1;
+        sb.evt.ready_pct = 33;
+      end
+      fill_tags();
+      waiting = reads_waiting(a);
+      $display("round %0d: host A reads %0d, %0d not on the fabric, host reads on the fabric %0d", round,
+               a.reads.num(), waiting, host_reads_out());
+      if (host_reads_out() < 508 || waiting < 8)
+        fail($sformatf("round %0d: host reads do not fill every fabric tag", round));
+      b.gen_on = 0;
+      sb.fo_cpl_held = 0;
+      begin_failover(0);
+      sb.evt.inq.push_back({EVT_FAILOVER, sb.cfg.engine_id(), 47'b0, 1'b0});
+      while (sb.evt.inq.size() > 0)
+        @(posedge clk_core);
+      taken = cycle;
+      wait_failover_done(0, previous, 12000);
+      $display("round %0d: FAILOVER_DONE %0d cycles after the event was taken, crossbar completions held %0d cycles",
+               round, sb.done_cycle - taken, sb.fo_cpl_held);
+      // a read granted a tag in the cycle before the freeze is on the fabric two cycles later
+      if (sb.last_read_out[0] > taken + 12)
+        fail($sformatf("host A read on the fabric %0d cycles after the FAILOVER event was taken",
+                       sb.last_read_out[0] - taken));
+      sb.evt.ready_pct = 100;
+      traffic_off();
+      drain(6000);
+      restore(0);
+      back_to_a();
+    end
+
+    // no tag was left behind by a failover
+    sb.fab.read_latency = 2500;
+    fill_tags();
+    $display("after the failovers: host reads on the fabric %0d", host_reads_out());
+    if (host_reads_out() < 508)
+      fail($sformatf("only %0d fabric tags free after the failovers", host_reads_out()));
+    traffic_off();
+    drain(6000);
+    sb.fab.read_latency = 40;
+    default_traffic();
+    finish_test();
+  endtask
+
   // RUN SELECTION
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2400,6 +2490,7 @@ module ntb_tb;
       "vectors": test_vectors();
       "capture_hold": test_capture_hold();
       "reset_queued_cpl": test_reset_queued_cpl();
+      "capture_tags": test_capture_tags();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d cycles, %0d errors", test_name, cycle, errors);
