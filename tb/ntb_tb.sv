@@ -1089,6 +1089,11 @@ module ntb_tb;
     reg_write(R_CONTROL, 64'h0);
     barrier();
     sb.evt.heartbeat_host = '{0, 0};
+    // B's answers to the crossbar's reads wait behind B's own reads, which the quiet time after the core reset
+    // holds in the engine. They must leave before B fails over: the bench drops a failed host's queue, and the
+    // engine keeps the ingress tags of unanswered reads open while the link stays up.
+    traffic_off();
+    drain();
     back_to_a();
     finish_test();
   endtask
