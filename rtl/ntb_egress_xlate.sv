@@ -72,6 +72,7 @@ module ntb_egress_xlate
   output logic np_next_ordered,
   output logic [3:0] np_next_dest,
   input  logic np_pop,
+  input  logic frozen,                     // side out of service: reads still queued never leave
 
   // unsupported request completions back to the host
   output logic ur_valid,
@@ -559,8 +560,13 @@ module ntb_egress_xlate
     end
   end
 
+  // A read that has no fabric tag when its side is frozen is discarded here, as if it had never been translated.
+  // The merge grants no read of a frozen side, so only a read granted before the freeze leaves with np_pop.
+  logic frozen_discard;
+
   assign failed_move = read_valid && read_control.failed && ur_room;
-  assign read_pop = np_pop || failed_move;
+  assign frozen_discard = frozen && np_valid && !np_pop;
+  assign read_pop = np_pop || failed_move || frozen_discard;
 
   // READ CONTROL
   // The fields of the merge grant shift toward slot 0, the head, so the head and the read behind it both

@@ -409,6 +409,7 @@ module ntb_engine
       .np_next_ordered(np_next_ordered[x]),
       .np_next_dest(np_next_dest[x]),
       .np_pop(np_pop[x]),
+      .frozen(!in_service[x]),
       .ur_valid(egress_ur_valid[x]),
       .ur_header(egress_ur_header[x]),
       .ur_pop(egress_ur_pop[x]),
@@ -457,6 +458,10 @@ module ntb_engine
   logic alloc_valid;
   logic [8:0] alloc_tag;
   logic alloc_side;
+  logic [1:0] read_hold;
+
+  // a side out of service gets no new fabric tag
+  assign read_hold = tag_hold | ~in_service;
 
   ntb_merge u_merge (
     .clk(clk),
@@ -513,7 +518,7 @@ module ntb_engine
     .log_room(log_room),
     .tag_free_valid(tag_free_valid),
     .tag_free(tag_free),
-    .tag_hold(tag_hold),
+    .tag_hold(read_hold),
     .tag_avoid_valid(tag_avoid_valid),
     .tag_avoid_bank(tag_avoid_bank),
     .alloc_valid(alloc_valid),
