@@ -626,13 +626,12 @@ module ntb_engine
   logic lookup_drop;
   logic release_valid;
   logic [8:0] release_tag;
+  logic release_side;
+  logic release_lost;
   logic capture_pending;
   logic capture_start;
   logic capture_side;
   logic capture_done;
-  logic capture_busy;
-  logic capture_busy_side;
-  logic [8:0] capture_index;
   logic lost_valid;
   logic [15:0] lost_rid;
   logic [9:0] lost_tag;
@@ -670,6 +669,8 @@ module ntb_engine
     .lookup_drop(lookup_drop),
     .release_valid(release_valid),
     .release_tag(release_tag),
+    .release_side(release_side),
+    .release_lost(release_lost),
     .side_down(side_down),
     .capture_pending(capture_pending),
     .capture_start(capture_start),
@@ -678,10 +679,7 @@ module ntb_engine
     .lost_rid(lost_rid),
     .lost_tag(lost_tag),
     .lost_ready(lost_ready),
-    .capture_done(capture_done),
-    .capture_busy(capture_busy),
-    .capture_busy_side(capture_busy_side),
-    .capture_index(capture_index)
+    .capture_done(capture_done)
   );
 
   // FABRIC RECEIVE
@@ -903,6 +901,8 @@ module ntb_engine
     .vdm_ready(vdm_ready),
     .release_valid(release_valid),
     .release_tag(release_tag),
+    .release_side(release_side),
+    .release_lost(release_lost),
     .cover_valid(cover_valid),
     .cover_dest(cover_dest),
     .cover_seq(cover_seq),
@@ -921,9 +921,6 @@ module ntb_engine
     .engine_tag(engine_request_tag[1:0]),
     .engine_status(engine_request_status[1:0]),
     .engine_ready(engine_request_ready[1:0]),
-    .capture_busy(capture_busy),
-    .capture_side(capture_busy_side),
-    .capture_index(capture_index),
     .ing_valid(ing_valid),
     .ing_sop(ing_sop),
     .ing_eop(ing_eop),

@@ -52,6 +52,8 @@ module ntb_ingress_out
   // end of a completion from the fabric
   output logic release_valid,
   output logic [8:0] release_tag,
+  output logic release_side,
+  output logic release_lost,               // the completion was discarded or cut, so no host got its data
   output logic cover_valid,
   output logic [3:0] cover_dest,
   output logic [SEQ_BITS-1:0] cover_seq,
@@ -76,11 +78,6 @@ module ntb_ingress_out
   output logic [1:0][9:0] engine_tag,
   output logic [1:0][2:0] engine_status,
   input  logic [1:0] engine_ready,
-
-  // failover capture walk
-  input  logic capture_busy,
-  input  logic capture_side,
-  input  logic [8:0] capture_index,
 
   // host sides
   output logic [1:0] ing_valid,
@@ -284,16 +281,7 @@ module ntb_ingress_out
   assign p_discard = p_valid && (p_head.message ? (vdm_ready && p_head.low[15:8] != eng_id)
                                                 : (!p_head.result[1] || down[p_side]));
   assign p_discard_now = !p_head.message && p_head.result[1];
-  // A live completion of the side under capture is discarded only once the walk has reported its read.
-  // A completion cut by the freeze keeps its last beat until the walk is over, because that beat releases
-  // the tag.
-  logic cpl_awaits_capture;
-  logic cpl_cut_waits;
-
-  assign cpl_awaits_capture = capture_busy && cpl_head.result.live && cpl_side == capture_side
-                              && cpl_head.tag[8:0] >= capture_index;
-  assign cpl_discard = cpl_valid && (!cpl_deliver || down[cpl_side]) && !cpl_awaits_capture;
-  assign cpl_cut_waits = capture_busy && !cpl_drain_counts && cpl_data_eop;
+  assign cpl_discard = cpl_valid && (!cpl_deliver || down[cpl_side]);
 
   // DATA QUEUE READS
   logic [1:0] load;
@@ -357,7 +345,7 @@ module ntb_ingress_out
     if (p_owner == OWN_DRAIN && p_data_valid) begin
       p_data_pop = 1'b1;
     end
-    if (cpl_owner == OWN_DRAIN && cpl_data_valid && !cpl_cut_waits) begin
+    if (cpl_owner == OWN_DRAIN && cpl_data_valid) begin
       cpl_data_pop = 1'b1;
     end
     if (p_owner == OWN_CONFIG && p_data_valid) begin
@@ -488,6 +476,7 @@ module ntb_ingress_out
   // The completion being streamed keeps what its end needs for the tracker and the log.
   logic cpl_open_release;
   logic cpl_open_cover;
+  logic cpl_open_side;
   logic [8:0] cpl_open_tag;
   logic [3:0] cpl_open_dest;
   logic [SEQ_BITS-1:0] cpl_open_seq;
@@ -503,6 +492,7 @@ module ntb_ingress_out
     if (cpl_start) begin
       cpl_open_release <= cpl_head_release;
       cpl_open_cover <= cpl_head_cover;
+      cpl_open_side <= cpl_side;
       cpl_open_tag <= cpl_head.tag[8:0];
       cpl_open_dest <= cpl_head.result.dest;
       cpl_open_seq <= cpl_head.result.seq;
@@ -514,6 +504,8 @@ module ntb_ingress_out
   logic release_next;
   logic cover_next;
   logic [8:0] release_tag_next;
+  logic release_side_next;
+  logic release_lost_next;
   logic [3:0] cover_dest_next;
   logic [SEQ_BITS-1:0] cover_seq_next;
   logic [SEQ_BITS-1:0] cover_data_next;
@@ -522,6 +514,8 @@ module ntb_ingress_out
     release_next = 1'b0;
     cover_next = 1'b0;
     release_tag_next = cpl_open_tag;
+    release_side_next = cpl_open_side;
+    release_lost_next = cpl_owner == OWN_DRAIN;
     cover_dest_next = cpl_open_dest;
     cover_seq_next = cpl_open_seq;
     cover_data_next = cpl_open_data;
@@ -529,6 +523,8 @@ module ntb_ingress_out
       release_next = cpl_head_release;
       cover_next = cpl_head_cover;
       release_tag_next = cpl_head.tag[8:0];
+      release_side_next = cpl_side;
+      release_lost_next = cpl_discard;
       cover_dest_next = cpl_head.result.dest;
       cover_seq_next = cpl_head.result.seq;
       cover_data_next = cpl_head.result.data_seq;
@@ -550,6 +546,8 @@ module ntb_ingress_out
 
   always_ff @(posedge clk) begin
     release_tag <= release_tag_next;
+    release_side <= release_side_next;
+    release_lost <= release_lost_next;
     cover_dest <= cover_dest_next;
     cover_seq <= cover_seq_next;
     cover_data <= cover_data_next;

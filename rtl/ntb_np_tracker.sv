@@ -43,6 +43,8 @@ module ntb_np_tracker
   // final completion
   input  logic release_valid,
   input  logic [8:0] release_tag,
+  input  logic release_side,
+  input  logic release_lost,
 
   // sides whose reads lose their completions
   input  logic [1:0] side_down,
@@ -55,12 +57,7 @@ module ntb_np_tracker
   output logic [15:0] lost_rid,
   output logic [9:0] lost_tag,
   input  logic lost_ready,
-  output logic capture_done,
-
-  // capture requested or running, and the tag it has reached
-  output logic capture_busy,
-  output logic capture_busy_side,
-  output logic [8:0] capture_index
+  output logic capture_done
 );
 
   localparam int TAGS = FABRIC_TAGS - FLUSH_TAGS;
@@ -69,8 +66,13 @@ module ntb_np_tracker
   // TAG STATE IN FLOPS
   // The side of a read is kept in its macro entry (bit 63). When a side goes down, a walk reads the entry
   // of every live tag and marks the reads of that side to drop; the side allocates no tag until it is done.
+  // A tag with drop set and live clear is parked: its read's final completion was discarded before the
+  // capture walk reported it, and the walk frees the tag.
   logic [TAGS-1:0] live;
   logic [TAGS-1:0] drop;
+  logic [TAGS-1:0] in_use;
+  logic release_park;
+  logic mark_value;
   logic pending_valid;
   logic [8:0] pending_tag;
   logic pending_side;
@@ -96,11 +98,11 @@ module ntb_np_tracker
       drop <= '0;
     end else begin
       if (mark_valid) begin
-        drop[mark_tag] <= 1'b1;
+        drop[mark_tag] <= mark_value;
       end
       if (release_valid && release_tag < 9'(TAGS)) begin
         live[release_tag] <= 1'b0;
-        drop[release_tag] <= 1'b0;
+        drop[release_tag] <= release_park;
       end
       if (pending_valid) begin
         live[pending_tag] <= 1'b1;
@@ -108,6 +110,8 @@ module ntb_np_tracker
       end
     end
   end
+
+  assign in_use = live | drop;
 
   // FREE CANDIDATES
   // Each bank hands out its tags in turn. The pointer moves on with the registered allocation, and the merge
@@ -125,8 +129,8 @@ module ntb_np_tracker
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       pointer_next[b] = bank_next(pointer[b]);
-      live_at_pointer[b] = live[{pointer[b], 1'(b)}];
-      live_at_next[b] = live[{pointer_next[b], 1'(b)}];
+      live_at_pointer[b] = in_use[{pointer[b], 1'(b)}];
+      live_at_next[b] = in_use[{pointer_next[b], 1'(b)}];
     end
   end
 
@@ -210,7 +214,9 @@ module ntb_np_tracker
   logic [1:0] down_wanted;
   logic capture_wanted;
   logic walk_read;
-  logic walk_live;
+  logic walk_in_use;
+  logic walk_live;                         // the walked tag's live flag as its check step sees it
+  logic capture_walk;
   logic lost_rid_side;
   logic [1:0] lookup_bank_busy;
   logic [63:0] read_data [2];
@@ -222,7 +228,8 @@ module ntb_np_tracker
   end
 
   assign walk_read = walk_state == WALK_READ && !lookup_bank_busy[walk_index[0]];
-  assign walk_live = live[walk_index];
+  assign walk_in_use = in_use[walk_index];
+  assign capture_walk = walk_state != WALK_IDLE && walk_report;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,7 +267,7 @@ module ntb_np_tracker
           if (walk_index == 9'(TAGS)) begin
             walk_state <= WALK_IDLE;
             capture_done <= walk_report;
-          end else if (walk_live) begin
+          end else if (walk_in_use) begin
             walk_state <= WALK_READ;
           end else begin
             walk_index <= walk_index + 9'd1;
@@ -292,11 +299,14 @@ module ntb_np_tracker
     end
   end
 
-  // From the freeze on, completions of the failed side at or beyond the walk wait, so that the walk still
-  // finds their reads live.
-  assign capture_busy = capture_pending || capture_wanted || (walk_state != WALK_IDLE && walk_report);
-  assign capture_busy_side = (walk_state != WALK_IDLE && walk_report) ? walk_side : capture_side;
-  assign capture_index = (walk_state != WALK_IDLE && walk_report) ? walk_index : 9'd0;
+  // PARKED TAGS
+  // From the freeze until the capture walk has read a tag, a discarded final completion of a read of the
+  // failed side parks the tag instead of freeing it. Once the walk has read the entry, in its check or send
+  // step, the tag is freed as usual, because the report is on its way and a parked tag there would be missed.
+  assign release_park = release_lost && release_side == capture_side
+                        && (capture_pending || capture_wanted
+                            || capture_walk && (release_tag > walk_index
+                                                || release_tag == walk_index && walk_state < WALK_CHECK));
 
   // the side being walked and those waiting for a walk allocate no tag
   assign hold = down_wanted | ((walk_state != WALK_IDLE && !walk_report) ? {walk_side, !walk_side} : 2'b00);
@@ -307,11 +317,15 @@ module ntb_np_tracker
       lost_rid <= read_data[walk_index[0]][15:0];
       lost_tag <= read_data[walk_index[0]][25:16];
       lost_rid_side <= read_data[walk_index[0]][63];
+      walk_live <= live[walk_index] && !(release_valid && release_tag == walk_index);
     end
   end
 
-  assign mark_valid = walk_state == WALK_CHECK && lost_rid_side == walk_side;
+  // The capture walk frees a parked tag and marks a live one. A down walk passes over parked tags and marks
+  // only a tag still live, so that a tag freed since it was evaluated is not left looking parked.
+  assign mark_valid = walk_state == WALK_CHECK && lost_rid_side == walk_side && (walk_live || walk_report);
   assign mark_tag = walk_index;
+  assign mark_value = walk_live;
   assign lost_valid = walk_state == WALK_SEND;
 
   // MACROS
@@ -382,7 +396,7 @@ module ntb_np_tracker
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(pending_valid && (pending_tag >= 9'(TAGS) || live[pending_tag])))
+      assert (!(pending_valid && (pending_tag >= 9'(TAGS) || in_use[pending_tag])))
         else $error("ntb_np_tracker: allocation of a tag in use");
       assert (!(lookup_valid && write_busy[lookup_tag[0]]))
         else $error("ntb_np_tracker: lookup in a bank being written");
