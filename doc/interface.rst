@@ -233,15 +233,15 @@ Failover
 
 One host is active and the other is the standby. A failover of the active host ``f`` to the standby ``s`` starts on a FAILOVER event or configuration message naming ``f``, on the reset of ``f``, or when ``f``'s heartbeat timer expires. It starts only when ``s`` is in service, and a failover request for a host that is not active is ignored. The freeze acts at most 10 core cycles after a FAILOVER event is taken, the reset of ``f`` acts, or a FAILOVER message is taken in its turn after earlier messages. The steps are:
 
-1. Freeze: no more credits are returned to ``f``, a TLP that ``f`` has open toward the engine is discarded, and a TLP open toward ``f`` ends nullified. From here until ``f`` is restored, ingress traffic for ``f`` is treated as during its reset. Every TLP of ``f`` not yet translated at the freeze, and every TLP that ``f`` sends until it is restored, is discarded and not counted, and a read among them gets no completion.
+1. Freeze: no more credits are returned to ``f``, a TLP that ``f`` has open toward the engine is discarded, and a TLP open toward ``f`` ends nullified. From here until ``f`` is restored, ingress traffic for ``f`` is treated as during its reset. Every TLP of ``f`` not yet translated at the freeze, every read of ``f`` that has no fabric tag yet, and every TLP that ``f`` sends until it is restored, is discarded and not counted, and a read among them gets no completion.
 2. Hold: new egress traffic from ``s`` is held at the fabric port.
-3. Drain: every TLP of ``f`` already translated leaves on the fabric.
+3. Drain: every other TLP of ``f`` already translated leaves on the fabric.
 4. Swap: the egress and ingress image selects of ``s`` flip, and the doorbell target of ``f``'s windows becomes ``s``.
-5. Capture: each read of ``f`` whose final completion has not reached ``f`` is reported on the event ring in a READ_LOST message and marked to drop its completions. This includes a read whose completion waits in the engine or was cut by the freeze. From the freeze until the capture has passed their reads, completions for ``f`` wait in the engine, and fabric completions for ``s`` queued behind them wait too.
+5. Capture: each read of ``f`` that left on the fabric and whose final completion has not reached ``f`` is reported once on the event ring in a READ_LOST message and marked to drop its completions. This includes a read whose final completion arrived after the freeze or was cut by it. Completions for ``f`` are discarded from the freeze on and never hold fabric completions for ``s``, and the fabric tag of a read whose final completion is discarded stays in use until the capture has reported the read.
 6. Replay: the logged writes from the retire pointer to the write pointer are sent again in order, with ``rid`` set to ``REPLAY_RID``. A replayed write can repeat a write that landed but was not yet retired.
 7. Resume: ``s`` becomes the active host, its held traffic is released after the last replayed write, and a FAILOVER_DONE message reports the number of writes replayed. The log starts empty for the new active host.
 
-Host ``f`` stays out of service, with no credits and ingress treated as in reset, until a RESTORE event or message brings it back as the standby. RESTORE acts at most 11 core cycles after it is taken, or when a running failover ends, and returns to the host the credits held back since the freeze. Failback is a later failover in the other direction.
+No step waits for a fabric completion, so the failover ends however many reads are open. Host ``f`` stays out of service, with no credits and ingress treated as in reset, until a RESTORE event or message brings it back as the standby. RESTORE acts at most 11 core cycles after it is taken, or when a running failover ends, and returns to the host the credits held back since the freeze. Failback is a later failover in the other direction.
 
 Configuration
 -------------

@@ -161,13 +161,15 @@ Failover
 
 Failover is started by a FAILOVER event or message, by the active host's reset, or by its heartbeat timer. The sequencer then:
 
-1. freezes the failed side: no credits, its open TLPs discarded or nullified, and its ingress traffic treated as during its reset until it is restored, so traffic for a hung host can never block the surviving one;
+1. freezes the failed side: no credits, its open TLPs discarded or nullified, and its ingress traffic treated as during its reset until it is restored, so traffic for a hung host can never block the surviving one. The merge grants no read of a side out of service, and the egress read queue discards the reads that it still holds, so a read without a fabric tag never leaves;
 2. holds the standby's new egress traffic at the merge;
-3. drains every translated TLP of the failed side;
+3. drains every translated TLP of the failed side that was not discarded, which never waits for a fabric tag;
 4. swaps the standby's image selects and points the failed side's doorbell windows at the standby;
-5. walks the tracker and reports each outstanding read of the failed side on the event ring, marking it to drop its completion. From the freeze on, a completion of the failed side whose tag the walk has not yet passed waits at the head of the completion queue, and a completion cut by the freeze keeps its last beat in the drain until the walk ends, because the end of a completion releases its tag and the walk must still find the read;
+5. walks the tracker and reports each outstanding read of the failed side on the event ring, marking it to drop its completion. The failed side's completions are discarded at the queue head from the freeze on. Until the walk has read a tag's entry, a final completion of the failed side that no host received parks the tag instead of freeing it: the tracker clears its live flag and sets its drop flag, and a tag with either flag set is never allocated. The walk reads parked tags as well as live ones, reports the read and frees a parked tag. A completion that ends while the walk is checking or reporting its own tag frees it as usual, because the report is already under way;
 6. replays the log from the retire pointer to the write pointer in order, with ``REPLAY_RID``;
 7. makes the standby active and releases its traffic behind the last replayed write.
+
+No step waits for a completion. Each walk takes a cycle for each free tag and four for each tag in use, and the capture walk also waits for the ring to take each READ_LOST. In the ``capture_tags`` run, with all 508 tags held by the failed host, FAILOVER_DONE followed the FAILOVER event by 6,120 core cycles, and by 8,272 cycles for 484 reports while the ring took a message in one of three management cycles.
 
 Replayed writes can repeat writes that landed but were not yet retired. The flush interval bounds their age.
 
@@ -310,3 +312,5 @@ With both sets of changes merged, two bench runs failed that had passed with eac
 Placement of the merged RTL left -20.2 ps on ``clk_core``, again at the address of side B's ingress LUT macros, now from the window size registers of the configuration block through the clamp, the one-hot pick, the subtraction of 6 and the segment shift. The compare stage now also registers each window's clamped size less 6, so the I1 stage only picks the segment position and shifts by it. Synthesis gives 133,988 cells and 44,453 registers, and placement leaves a worst setup slack of +25.5 ps on ``clk_core`` (in the tracker's free tag candidate) and +36.5 ps at the LUT address. The merge grant is unchanged, and every bench run passes, with 358.5 Gb/s in the flush run and in both directions of the workload run, whose egress latency stays at 8 cycles.
 
 The ``hung_host`` run failed on that RTL, because a host that returned no credits held the other host's traffic and the configuration messages for as long as it hung, and a FAILOVER message for a hung active host never took effect. The release logic now marks such a host hung (Hung hosts above). Synthesis gives 134,066 cells and 44,495 registers, against 134,024 and 44,453 before, and its estimate meets the 714 ps clock with 12 ps to spare (0 ps before). Placement has not been run on this RTL.
+
+The ``capture_tags`` run failed on the RTL of commit 06f22f8. With every fabric tag held by the active host and more of its reads waiting for one, a failover of that host never ended: the drain waited for a tag, only completions free tags, and the failed side's completions waited at the queue head for the capture walk, which follows the drain. A read without a tag is now discarded at the freeze, and the failed side's completions are discarded at once, their tags parked until the walk has reported the read (Failover above). The standby's completions no longer wait behind them. Synthesis gives 136,997 cells and 44,526 registers, against 133,887 and 44,522 before, and its estimate misses the 714 ps clock by 12 ps at the fabric transmit port (5 ps before). Placement has not been run on this RTL.

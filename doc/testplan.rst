@@ -79,8 +79,9 @@ data bit shows up as a TLP from no known source.
 - Hung hosts: TLPs for a host may also be lost, and its reads answered with UR, once the engine has
   lacked that host's credits for the interface's 1,024-cycle hang time less 32 cycles while a TLP for
   it waited, and until the host returns a credit. The engine lacks credits when the host model holds too few for a 256 B TLP,
-  or for its whole grant, in some class. Outside a core reset, a failover and the crossbar's own held
-  credits, the crossbar may wait for the engine's credits no longer than the hang time and 600 cycles.
+  or for its whole grant, in some class. Outside a core reset and the crossbar's own held credits, the
+  crossbar may wait for the engine's credits no longer than the hang time and 600 cycles. A failover
+  lifts this limit for every class but completions.
 - Table changes in flight: while a test changes a table or swaps an image, a TLP may use the old or the
   new value, but once the new value is seen the old one is an error.
 - Malformed writes: a host write whose payload runs past its ``len`` breaks the TLP format and was sent
@@ -238,6 +239,12 @@ run                  checks
 ``reset_queued_cpl`` Twelve rounds: host A holds its posted credits, so completions for A and then for
                      B wait in the engine behind writes for A. B resets for 200 cycles and then sends a
                      read with the tag of its earlier read: the old completion never reaches B.
+``capture_tags``     Three failovers of A by a FAILOVER event while A's one-DW reads hold all 508 fabric
+                     tags and at least eight more wait for one, with answers 2,500 or 1,200 cycles after
+                     each read, and in one round B's reads answered among A's and the ring slowed to one
+                     message in three management cycles. FAILOVER_DONE within 12,000 cycles, every read
+                     on the fabric named in ``READ_LOST``, no read of A on the fabric later than 12 cycles
+                     after the event was taken, and all 508 tags free again afterwards.
 ==================== ==================================================================================
 
 Findings of the design review of the architecture plan and where they are covered:
