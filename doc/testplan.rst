@@ -108,7 +108,8 @@ data bit shows up as a TLP from no known source.
   service.
 - Failover: each read of the failed host that reached the fabric and whose final completion did not
   reach the host must be named once in a ``READ_LOST`` message, its completions must reach no host, and
-  the failed host gets no credits until ``RESTORE``.
+  the failed host gets no credits until ``RESTORE``. A read that had not reached the fabric by
+  ``FAILOVER_DONE`` must never reach it.
 - Event ring: messages for other engines pass unchanged and in order. ``HEARTBEAT_LOST`` and
   ``FAILOVER_DONE`` are accepted only where a test expects them.
 

@@ -1889,8 +1889,14 @@ package ntb_scoreboard_pkg;
           fail($sformatf("failover: read tag %0d of host %0d never answered and not reported", r.tag, r.side));
         if (host[r.side].reads.exists(r.tag) && host[r.side].reads[r.tag] == r)
           host[r.side].reads.delete(r.tag);
-        if (r.item != null)
+        // A read without a fabric tag was discarded by the freeze and must not stand in for a later read.
+        if (r.item != null) begin
           r.item.may = 1;
+          if (r.engine_tag < 0) begin
+            r.item.done = 1;
+            r.item.lost = 1;
+          end
+        end
         if (r.engine_tag >= 0 && engine_reads.exists(r.engine_tag) && engine_reads[r.engine_tag].host_read == r)
           engine_reads[r.engine_tag].drop = 1;
       end
