@@ -415,6 +415,7 @@ module ntb_engine
       .np_next_ordered(np_next_ordered[x]),
       .np_next_dest(np_next_dest[x]),
       .np_pop(np_pop[x]),
+      .frozen(!in_service[x]),
       .ur_valid(egress_ur_valid[x]),
       .ur_header(egress_ur_header[x]),
       .ur_pop(egress_ur_pop[x]),
@@ -463,6 +464,10 @@ module ntb_engine
   logic alloc_valid;
   logic [8:0] alloc_tag;
   logic alloc_side;
+  logic [1:0] read_hold;
+
+  // a side out of service gets no new fabric tag
+  assign read_hold = tag_hold | ~in_service;
 
   ntb_merge u_merge (
     .clk(clk),
@@ -519,7 +524,7 @@ module ntb_engine
     .log_room(log_room),
     .tag_free_valid(tag_free_valid),
     .tag_free(tag_free),
-    .tag_hold(tag_hold),
+    .tag_hold(read_hold),
     .tag_avoid_valid(tag_avoid_valid),
     .tag_avoid_bank(tag_avoid_bank),
     .alloc_valid(alloc_valid),
@@ -627,13 +632,12 @@ module ntb_engine
   logic lookup_drop;
   logic release_valid;
   logic [8:0] release_tag;
+  logic release_side;
+  logic release_lost;
   logic capture_pending;
   logic capture_start;
   logic capture_side;
   logic capture_done;
-  logic capture_busy;
-  logic capture_busy_side;
-  logic [8:0] capture_index;
   logic lost_valid;
   logic [15:0] lost_rid;
   logic [9:0] lost_tag;
@@ -671,6 +675,8 @@ module ntb_engine
     .lookup_drop(lookup_drop),
     .release_valid(release_valid),
     .release_tag(release_tag),
+    .release_side(release_side),
+    .release_lost(release_lost),
     .side_down(side_down),
     .capture_pending(capture_pending),
     .capture_start(capture_start),
@@ -679,10 +685,7 @@ module ntb_engine
     .lost_rid(lost_rid),
     .lost_tag(lost_tag),
     .lost_ready(lost_ready),
-    .capture_done(capture_done),
-    .capture_busy(capture_busy),
-    .capture_busy_side(capture_busy_side),
-    .capture_index(capture_index)
+    .capture_done(capture_done)
   );
 
   // FABRIC RECEIVE
@@ -904,6 +907,8 @@ module ntb_engine
     .vdm_ready(vdm_ready),
     .release_valid(release_valid),
     .release_tag(release_tag),
+    .release_side(release_side),
+    .release_lost(release_lost),
     .cover_valid(cover_valid),
     .cover_dest(cover_dest),
     .cover_seq(cover_seq),
@@ -922,9 +927,6 @@ module ntb_engine
     .engine_tag(engine_request_tag[1:0]),
     .engine_status(engine_request_status[1:0]),
     .engine_ready(engine_request_ready[1:0]),
-    .capture_busy(capture_busy),
-    .capture_side(capture_busy_side),
-    .capture_index(capture_index),
     .ing_valid(ing_valid),
     .ing_sop(ing_sop),
     .ing_eop(ing_eop),
