@@ -99,6 +99,7 @@
    "+test=hung_host",
    "+test=cpl_race",
    "+test=stale_tag",
+   "+test=frozen_cpl",
    "+test=ordering",
    "+test=flush",
    "+test=flush_issue",

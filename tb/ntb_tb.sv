@@ -1704,6 +1704,8 @@ module ntb_tb;
     for (int d = -40; d <= 16; d++)
       race_failover(d, outcomes);
     sweep_outcomes("failover sweep", outcomes);
+    for (int s = 0; s < 2; s++)
+      hold_every_tag(s);
     back_to_a();
 
     // a reset of the standby, then of the active host, at each cycle around the capture of the answer
@@ -1738,6 +1740,8 @@ module ntb_tb;
     if (answer_of(key) != 1)
       fail("the answer that a host reset cleared from the engine was not replaced by a UR");
     fresh_reads(1, 4);
+    for (int s = 0; s < 2; s++)
+      hold_every_tag(s);
     finish_test();
   endtask
 
@@ -1787,6 +1791,77 @@ module ntb_tb;
       schedule_held_answer(a, t);
     drain();
     back_to_a();
+    finish_test();
+  endtask
+
+  // Host h must be able to hold 64 fabric reads at once, so every ingress tag of its side is free.
+  task automatic hold_every_tag(int h);
+    HostAgent host = sb.host[h];
+    int held = host.ingress_reads.num();
+    host.answer_reads = 0;
+    for (int k = 0; k < 64 - held; k++)
+      sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(h, 0, 3, 64 * k), 1));
+    for (int i = 0; i < 4000 && host.ingress_reads.num() < 64; i++)
+      @(posedge clk_core);
+    if (host.ingress_reads.num() < 64)
+      fail($sformatf("only %0d of 64 reads reached host %s, the others wait for a tag", host.ingress_reads.num(),
+                     h == 0 ? "A" : "B"));
+    host.answer_reads = 1;
+    foreach (host.ingress_reads[t])
+      schedule_held_answer(host, t);
+    drain();
+  endtask
+
+  // FROZEN ANSWERS: host A completes reads while a failover holds it frozen
+  // Host A stays alive through the freeze. It answers its last read while the UR walk is still on its way there,
+  // and another once the failover is done. Both completions are discarded, and they must still free their tags.
+  task automatic test_frozen_cpl();
+    HostAgent a = sb.host[0];
+    int keys[8];
+    int tags[8];
+    int outcomes[3];
+    power_up();
+    default_traffic();
+    a.split_dw = 64;
+    a.answer_latency = 0;
+    outcomes = '{0, 0, 0};
+    for (int round = 0; round < 4; round++) begin
+      Tlp early;
+      Tlp late;
+      int previous = sb.done_count[0];
+      for (int k = 0; k < 8; k++)
+        held_read(0, (k < 6) ? 1 : 8 * k - 31, keys[k], tags[k]);
+
+      // the freeze, with host A still sending
+      begin_failover(0);
+      a.failed = 0;
+      vdm(OP_FAILOVER, 16'(0), '0, 0);
+      wait_cycles(12 + 4 * round);
+      schedule_held_answer(a, tags[7]);
+      early = a.answers[$];
+      wait_started(early, 0);
+      outcomes[answer_of(keys[7])]++;
+      wait_failover_done(0, previous);
+      schedule_held_answer(a, tags[6]);
+      late = a.answers[$];
+      wait_started(late, 0);
+      wait_cycles(100);
+      restore(0);
+      foreach (keys[k])
+        if (answer_of(keys[k]) != 1)
+          fail($sformatf("bench: fabric read %h of the frozen host was not answered with UR", keys[k]));
+
+      // the other reads are completed after RESTORE
+      for (int k = 0; k < 6; k++)
+        schedule_held_answer(a, tags[k]);
+      drain();
+
+      hold_every_tag(0);
+      back_to_a();
+    end
+    $display("early answers while frozen: %0d started before the UR, %0d after it", outcomes[2], outcomes[1]);
+    if (outcomes[2] == 0)
+      fail("bench: no early answer started while its read still waited for a UR");
     finish_test();
   endtask
 
@@ -2779,6 +2854,7 @@ module ntb_tb;
       "hung_host": test_hung_host();
       "cpl_race": test_cpl_race();
       "stale_tag": test_stale_tag();
+      "frozen_cpl": test_frozen_cpl();
       "ordering": test_ordering();
       "flush": test_flush();
       "flush_issue": test_flush_issue();
