@@ -192,6 +192,8 @@ module ntb_engine
   logic [1:0][255:0] egr_data;
   logic [1:0] egr_ready;
   logic [1:0][3:0] reads_queued;
+  logic [1:0] frozen_release;
+  logic [1:0][5:0] frozen_release_index;
   logic [1:0] ing_valid;
   logic [1:0] ing_sop;
   logic [1:0] ing_eop;
@@ -242,6 +244,8 @@ module ntb_engine
     .egr_data(egr_data[0]),
     .egr_ready(egr_ready[0]),
     .reads_queued(reads_queued[0]),
+    .frozen_release(frozen_release[0]),
+    .frozen_release_index(frozen_release_index[0]),
     .ing_valid(ing_valid[0]),
     .ing_sop(ing_sop[0]),
     .ing_eop(ing_eop[0]),
@@ -293,6 +297,8 @@ module ntb_engine
     .egr_data(egr_data[1]),
     .egr_ready(egr_ready[1]),
     .reads_queued(reads_queued[1]),
+    .frozen_release(frozen_release[1]),
+    .frozen_release_index(frozen_release_index[1]),
     .ing_valid(ing_valid[1]),
     .ing_sop(ing_sop[1]),
     .ing_eop(ing_eop[1]),
@@ -957,6 +963,8 @@ module ntb_engine
       .stale_release_valid(tag_stale_release[x]),
       .stale_release_index(tag_stale_release_index[x]),
       .release_pending(tag_pending[x]),
+      .frozen_release_valid(frozen_release[x]),
+      .frozen_release_index(frozen_release_index[x]),
       .down(side_down[x]),
       .link_down(!link_up_core[x]),
       .ur_valid(engine_request_valid[2 + x]),

@@ -29,7 +29,9 @@ module ntb_gearbox_h2c
   output logic                 egr_nullify,
   output logic [255:0]         egr_data,
   input  logic                 egr_ready,
-  input  logic [3:0]           reads_queued
+  input  logic [3:0]           reads_queued,
+  output logic                 frozen_release,        // final completion discarded by the freeze
+  output logic [5:0]           frozen_release_index
 );
 
   localparam int CREDIT_TYPES = 5;
@@ -321,6 +323,114 @@ module ntb_gearbox_h2c
   end
 
   assign egr_data = ~egr_data_n;
+
+  // DISCARDED COMPLETIONS
+  // A final completion that the freeze discards still ends the host's read, so its tag goes to the tag table
+  // once its last beat has ended without nullify and matches its length. That covers a completion dropped
+  // from the stores, one cut by a nullified end, and one whose end beat is withdrawn from the output register.
+  // The beats are followed one cycle after they leave the stores, to keep these checks off the store read,
+  // so the beat they look at is the one in the output register.
+  logic        seen_valid;
+  logic        seen_discard;
+  logic        seen_sop;
+  logic        seen_eop;
+  logic        seen_nullify;
+  logic [2:0]  seen_type;
+  logic [6:0]  seen_len;
+  logic [9:0]  seen_tag;
+  logic [11:0] seen_count;
+  logic        seen_final;    // a completion that ends its read, with a tag below 64
+  logic [3:0]  seen_beats;
+  logic        follow;        // the payload of a final completion is being counted
+  logic        follow_lost;   // a beat of it was discarded
+  logic [5:0]  follow_tag;
+  logic [3:0]  follow_beats;
+  logic [3:0]  follow_seen;
+  logic        held;          // its intact end beat still waits in the output register
+  logic [5:0]  held_tag;
+  logic        end_ok;
+  logic        end_lost;
+  logic        end_held;
+  logic [5:0]  end_tag;
+  logic        release_now;
+  logic [5:0]  release_tag;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_cn || !link_up_core) begin
+      seen_valid <= 1'b0;
+    end else begin
+      seen_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (pop) begin
+      seen_discard <= !active | drop_beat;
+      seen_sop <= beat_sop;
+      seen_eop <= beat_eop;
+      seen_nullify <= beat_nullify;
+    end
+    if (pop && beat_sop) begin
+      seen_type <= header_type;
+      seen_len <= beat_data[H_LEN_LSB +: 7];
+      seen_tag <= beat_data[H_TAG_LSB +: 10];
+      seen_count <= beat_data[H_BYTE_COUNT_LSB +: 12];
+    end
+  end
+
+  assign seen_final = (seen_type == TYPE_CPL || (seen_type == TYPE_CPLD && seen_count <= {3'b0, seen_len, 2'b00}))
+                      && seen_tag[9:6] == 4'd0 && seen_len <= 7'd64;
+  assign seen_beats = data_beats(seen_len);
+
+  always_comb begin
+    end_ok = 1'b0;
+    end_lost = seen_discard;
+    end_tag = seen_tag[5:0];
+    if (seen_valid && seen_sop) begin
+      end_ok = seen_eop && seen_final && seen_beats == 4'd0 && !seen_nullify;
+    end else if (seen_valid && follow) begin
+      end_ok = seen_eop && follow_seen + 4'd1 == follow_beats && !seen_nullify;
+      end_lost = follow_lost || seen_discard;
+      end_tag = follow_tag;
+    end
+    end_held = end_ok && !end_lost;
+    release_now = (end_ok && end_lost) || ((end_held || held) && !active && !handshake);
+    release_tag = (end_ok || !held) ? end_tag : held_tag;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_cn || !link_up_core) begin
+      follow <= 1'b0;
+      held <= 1'b0;
+      frozen_release <= 1'b0;
+    end else begin
+      frozen_release <= release_now;
+      held <= (end_held || held) && active && !handshake;
+      if (seen_valid && seen_sop) begin
+        follow <= seen_final && !seen_eop;
+      end else if (seen_valid && seen_eop) begin
+        follow <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (seen_valid && seen_sop) begin
+      follow_lost <= seen_discard;
+      follow_tag <= seen_tag[5:0];
+      follow_beats <= seen_beats;
+      follow_seen <= '0;
+    end else if (seen_valid) begin
+      follow_lost <= follow_lost || seen_discard;
+      if (follow_seen != 4'hf) begin
+        follow_seen <= follow_seen + 4'd1;
+      end
+    end
+    if (end_held) begin
+      held_tag <= end_tag;
+    end
+    frozen_release_index <= release_tag;
+  end
 
   // CREDIT FREE
   // Every beat read from a store, forwarded or dropped, frees the credit it

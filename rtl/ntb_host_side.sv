@@ -41,6 +41,8 @@ module ntb_host_side (
   output logic [255:0] egr_data,
   input  logic         egr_ready,
   input  logic [3:0]   reads_queued,
+  output logic         frozen_release,
+  output logic [5:0]   frozen_release_index,
   input  logic         ing_valid,
   input  logic         ing_sop,
   input  logic         ing_eop,
@@ -120,7 +122,9 @@ module ntb_host_side (
     .egr_nullify  (egr_nullify),
     .egr_data     (egr_data),
     .egr_ready    (egr_ready),
-    .reads_queued (reads_queued)
+    .reads_queued (reads_queued),
+    .frozen_release       (frozen_release),
+    .frozen_release_index (frozen_release_index)
   );
 
   // CORE TO HOST

@@ -25,6 +25,8 @@ module ntb_ingress_tags (
   input  logic stale_release_valid,
   input  logic [5:0] stale_release_index,
   input  logic release_pending,
+  input  logic frozen_release_valid,       // final completion discarded by the freeze
+  input  logic [5:0] frozen_release_index,
 
   // reads still open when the side goes down are answered with UR
   input  logic down,
@@ -106,22 +108,41 @@ module ntb_ingress_tags (
         next_owed[release_index] = 1'b0;
         next_stale[release_index] = 1'b0;
       end
-      if (stale_release_valid) begin
-        next_open[stale_release_index] = 1'b0;
-        next_stale[stale_release_index] = 1'b0;
-      end
       // A read answered while the host is only frozen stays open at the host, so its tag stays taken until
-      // the host completes it or is reset.
+      // the host completes it or is reset. An owed tag that is also stale was completed by its frozen host
+      // already, and its UR frees it.
       if (send) begin
         next_owed[ur_index] = 1'b0;
-        if (link_down) begin
+        if (link_down || stale[ur_index]) begin
           next_open[ur_index] = 1'b0;
+          next_stale[ur_index] = 1'b0;
         end else begin
           next_stale[ur_index] = 1'b1;
         end
       end
+
+      // The host's final completion for a read that is owed or answered with UR was dropped, by the egress
+      // translation or by the freeze. It frees a stale tag, and marks an owed one stale so that its UR frees it.
+      // Both take the flags as they stand, which keeps the freeze off these paths: such a tag is owed or stale
+      // from the freeze on.
+      if (stale_release_valid) begin
+        if (owed[stale_release_index] && !(send && ur_index == stale_release_index)) begin
+          next_stale[stale_release_index] = 1'b1;
+        end else if (owed[stale_release_index] || stale[stale_release_index]) begin
+          next_open[stale_release_index] = 1'b0;
+          next_stale[stale_release_index] = 1'b0;
+        end
+      end
+      if (frozen_release_valid) begin
+        if (owed[frozen_release_index] && !(send && ur_index == frozen_release_index)) begin
+          next_stale[frozen_release_index] = 1'b1;
+        end else if (owed[frozen_release_index] || stale[frozen_release_index]) begin
+          next_open[frozen_release_index] = 1'b0;
+          next_stale[frozen_release_index] = 1'b0;
+        end
+      end
       if (link_down) begin
-        next_open = next_open & ~next_stale;
+        next_open = next_open & ~(next_stale & ~owed);
         next_stale = '0;
       end
       if (alloc_valid) begin
@@ -189,7 +210,7 @@ module ntb_ingress_tags (
   assign free_index = candidate;
 
   assign lookup_open = open[lookup_index] && !owed[lookup_index] && !stale[lookup_index];
-  assign lookup_stale = stale[lookup_index];
+  assign lookup_stale = stale[lookup_index] || owed[lookup_index];
   assign lookup_rid = entry[15:0];
   assign lookup_tag = entry[25:16];
 
