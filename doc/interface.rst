@@ -327,7 +327,7 @@ TABLE_WRITE to an image just swapped out             Held until every TLP transl
 Two failover triggers for one host                   One failover; the later trigger is ignored.
 Failover requested for the standby host              Ignored.
 Fabric tag reuse                                     A tag is reused only after its final completion, or after the 4,096-cycle quiet time that follows a core reset.
-Ingress tag reuse                                    A tag is reused only after the last beat of the host's final completion has left on the fabric, or after ``X_link_up`` has fallen. Where the engine has answered the read with UR, the host's completions for it are discarded, and the tag is reused once the final one has ended without nullify.
+Ingress tag reuse                                    A tag is reused only after the last beat of the host's final completion has left on the fabric, or after ``X_link_up`` has fallen. Where the engine answers the read with UR, the host's completions for it are discarded, and the tag is reused once the UR has been sent and the host's final completion has ended without nullify and with the payload that its length gives. This holds also for a completion that the freeze discards or cuts.
 Host completion next to a freeze or a host reset     Whatever the cycle, the read gets either the host's completion or a UR, and not both.
 Host reset with a TLP in flight toward the host      The TLP ends nullified, and the TLP is counted as dropped.
 Host reset with a TLP in flight from the host        The TLP is discarded, not counted and never logged.

@@ -208,11 +208,16 @@ run                  checks
                      31 cycles) and of the active host (4 DW, 25 cycles, with the failover that follows), and
                      a standby reset while its answer waits for fabric completion credits. Every read gets
                      one final completion, the host's or a UR, each sweep must see both outcomes, and the
-                     answer caught waiting for credits is replaced by a UR.
+                     answer caught waiting for credits is replaced by a UR. Both hosts hold 64 reads after
+                     the failover sweep and again at the end.
 ``stale_tag``        Host A answers three 54 DW reads only after a failover and RESTORE, with gaps between
                      the beats and the first answer nullified and sent again, while two new reads for A
                      arrive at the start of each answer. No old read's tag is reused before its final
                      answer has ended, the old answers are dropped, and host A then holds 64 reads.
+``frozen_cpl``       Host A holds eight reads and stays alive through a failover. It answers a 25 DW read
+                     12 to 24 cycles after the FAILOVER message, while the UR walk is still on its way to that
+                     read, and a 17 DW read after FAILOVER_DONE. Both answers are discarded, every read gets
+                     its UR, and after RESTORE host A holds 64 reads. Four rounds.
 ``hung_host``        Standby host B returns no credits, and the crossbar sends twelve 256 B writes and
                      two reads for B, then twelve writes and twelve reads for A. A's TLPs arrive from
                      992 to 1,624 cycles after B's credits ran out, B's reads get UR, DROP_COUNT counts
@@ -324,8 +329,9 @@ All runs together must stay under 40 seconds of simulation at ``-O2``. The engin
 65,000 core cycles a second in Verilator. The eleven runs of the first bench took about 17 seconds
 together (sign-off build), the longest being ``failover`` at about 3 seconds. In the seed sweep's less
 optimized build ``flush_issue``, ``flush_tags``, ``hung_host`` and ``stale_tag`` take under a second
-each, ``swap_race`` about 2 seconds, ``capture_hold`` about 5, ``mgmt_race`` about 6 and ``cpl_race``
-about 7. The 4,096-cycle quiet time after each core reset is waited out only where reads are needed.
+each, ``frozen_cpl`` about 1 second, ``swap_race`` about 2, ``capture_hold`` about 5, ``mgmt_race``
+about 6 and ``cpl_race`` about 9. The 4,096-cycle quiet time after each core reset is waited out only
+where reads are needed.
 
 Seed sweep
 ----------
@@ -421,6 +427,9 @@ Not covered
   sends it without acknowledging it, and no run places a core reset there.
 - A freeze or a host reset that meets a fabric read answered in several completions. The bench's hosts
   split only reads of more than 16 DW, and the swept reads are of 2 and 4 DW.
+- A host completion whose header or end beat waits in the host-to-core output register when the freeze
+  starts, so that the freeze withdraws it or ends it nullified. Its tag is then freed from the beats that
+  the host sent, and ``cpl_race`` places no freeze in that cycle with seeds 1 to 3.
 - A host that sends a second final completion for one read. The engine takes it while the first still
   waits in the stream queue, and its release could then free the tag of a newer read.
 - How long a UR waits at a side that goes down. The walk holds its URs while that side's stream queue
