@@ -32,32 +32,32 @@ Host ports (A west, B east)
 
 Each host side has the ports below, with the prefix ``ha_`` for host A and ``hb_`` for host B. Every port except the reset is synchronous to ``clk_host``. Two 256-bit segments travel per host cycle. Segment 0 occupies bits 255:0 and comes first in TLP order, segment 1 occupies bits 511:256.
 
-===================== ===== ====== ============================================================
-port                  dir   width  function
-===================== ===== ====== ============================================================
-``X_rst_n``           in    1      host side reset, active low, asynchronous
-``X_link_up``         out   1      the engine side of this port is out of reset and initialized
-``X_rx_valid``        in    2      segment carries a beat (one bit per segment)
-``X_rx_sop``          in    2      beat is the header beat of a TLP
-``X_rx_eop``          in    2      beat is the last beat of a TLP
-``X_rx_nullify``      in    2      with ``eop``: discard the whole TLP
-``X_rx_data``         in    512    two beats
-``X_rx_cred_p_hdr``   out   2      posted header credits returned this cycle (0 to 2)
-``X_rx_cred_p_data``  out   2      posted data credits returned this cycle
-``X_rx_cred_np_hdr``  out   2      non-posted header credits returned this cycle
-``X_rx_cred_cpl_hdr`` out   2      completion header credits returned this cycle
-``X_rx_cred_cpl_data`` out  2      completion data credits returned this cycle
-``X_tx_valid``        out   2      segment carries a beat
-``X_tx_sop``          out   2      header beat
-``X_tx_eop``          out   2      last beat
-``X_tx_nullify``      out   2      with ``eop``: the TLP is cancelled
-``X_tx_data``         out   512    two beats
-``X_tx_cred_p_hdr``   in    2      posted header credits returned by the host
-``X_tx_cred_p_data``  in    2      posted data credits returned by the host
-``X_tx_cred_np_hdr``  in    2      non-posted header credits returned by the host
-``X_tx_cred_cpl_hdr`` in    2      completion header credits returned by the host
-``X_tx_cred_cpl_data`` in   2      completion data credits returned by the host
-===================== ===== ====== ============================================================
+======================= ==== ====== =============================================================
+port                    dir  width  function
+======================= ==== ====== =============================================================
+``X_rst_n``             in   1      host side reset, active low, asynchronous
+``X_link_up``           out  1      the engine side of this port is out of reset and initialized
+``X_rx_valid``          in   2      segment carries a beat (one bit per segment)
+``X_rx_sop``            in   2      beat is the header beat of a TLP
+``X_rx_eop``            in   2      beat is the last beat of a TLP
+``X_rx_nullify``        in   2      with ``eop``: discard the whole TLP
+``X_rx_data``           in   512    two beats
+``X_rx_cred_p_hdr``     out  2      posted header credits returned this cycle (0 to 2)
+``X_rx_cred_p_data``    out  2      posted data credits returned this cycle
+``X_rx_cred_np_hdr``    out  2      non-posted header credits returned this cycle
+``X_rx_cred_cpl_hdr``   out  2      completion header credits returned this cycle
+``X_rx_cred_cpl_data``  out  2      completion data credits returned this cycle
+``X_tx_valid``          out  2      segment carries a beat
+``X_tx_sop``            out  2      header beat
+``X_tx_eop``            out  2      last beat
+``X_tx_nullify``        out  2      with ``eop``: the TLP is cancelled
+``X_tx_data``           out  512    two beats
+``X_tx_cred_p_hdr``     in   2      posted header credits returned by the host
+``X_tx_cred_p_data``    in   2      posted data credits returned by the host
+``X_tx_cred_np_hdr``    in   2      non-posted header credits returned by the host
+``X_tx_cred_cpl_hdr``   in   2      completion header credits returned by the host
+``X_tx_cred_cpl_data``  in   2      completion data credits returned by the host
+======================= ==== ====== =============================================================
 
 A TLP may start in either segment, and either segment may be empty. The beats of one TLP follow each other in segment order, possibly with empty segments between them. In each direction every beat of a TLP is sent only while ``X_link_up`` is high.
 
@@ -150,14 +150,14 @@ Credits and link-up
 
 Flow control is by credits per type. A header credit allows one TLP, and a data credit allows one payload beat (32 bytes). A TLP is sent only when the receiver has granted enough credits of its type for its header and all its payload beats. Each credit return port gives the number of credits returned in that cycle. The fabric port has a fourth type, flush, used for every MRd with ``len`` 0 and for nothing else, so that flush reads never wait behind ordinary reads.
 
-=========================== ========= ======== =========== =============
-credit type                 TLPs      host rx  fabric rx   data per TLP
-=========================== ========= ======== =========== =============
-posted (``p``)              MWr, VDM  2 / 15   4 / 14      ``ceil(len/8)``
-non-posted (``np``)         MRd       5 / 0    2 / 0       none
-completion (``cpl``)        Cpl, CplD 2 / 8    4 / 12      ``ceil(len/8)``
-flush (``fl``, fabric only) MRd, len 0  --     4 / 0       none
-=========================== ========= ======== =========== =============
+============================ =========== ======== ========== ================
+credit type                  TLPs        host rx  fabric rx  data per TLP
+============================ =========== ======== ========== ================
+posted (``p``)               MWr, VDM    2 / 15   4 / 14     ``ceil(len/8)``
+non-posted (``np``)          MRd         5 / 0    2 / 0      none
+completion (``cpl``)         Cpl, CplD   2 / 8    4 / 12     ``ceil(len/8)``
+flush (``fl``, fabric only)  MRd, len 0  --       4 / 0      none
+============================ =========== ======== ========== ================
 
 The table gives the header and data credits that the engine grants when a link comes up. Credits that the partner grants to the engine are returned on the ``*_tx_cred_*`` inputs in the same way, and the engine sends nothing on a port before the partner has returned credits for it. A host must grant completion credits for every read it has outstanding, and the crossbar must do the same for the engine's reads, as PCIe endpoints and root ports do. A host must also let its completions pass its own reads that wait for non-posted credits, as the PCIe ordering rules require, because the engine can hold those credits until its fabric tags come free.
 
@@ -271,29 +271,29 @@ Registers
 
 All registers are 64 bits and reset by ``rst_core_n``. Registers with no stated reset value reset to 0. The first configuration messages after a core reset therefore carry ``vdm_engine`` 0. A read of an address that holds no register returns zero, and a write to it is ignored.
 
-=================== ============= ===============================================================
-register            ``cfg_addr``  fields
-=================== ============= ===============================================================
-``CONTROL``         0x000         bit 0 active host (0 A, reset 0), bit 1 A in service (reset 1), bit 2
-                                  B in service (reset 1), bit 3 heartbeat timers enabled (reset 0).
-                                  Bits 0 to 2 are read-only (failover and RESTORE change them).
-``ENG_RID``         0x001         bits 15:0 engine requester ID, bits 31:16 ``REPLAY_RID``, bits 39:32
-                                  ``ENG_ID``
-``HOST_RID``        0x002         bits 15:0 side A, bits 31:16 side B
-``DB_BASE_A``       0x003         doorbell base address of host A, bits 1:0 zero
-``DB_BASE_B``       0x004         doorbell base address of host B
-``FLUSH_INTERVAL``  0x005         bits 15:0, core cycles (reset 1,024)
-``HEARTBEAT_LIMIT`` 0x006         bits 23:0, management cycles (reset 65,536)
-``IMAGE_SELECT``    0x007         read-only: bit 0 A egress, bit 1 A ingress, bit 2 B egress, bit 3 B
-                                  ingress, bit 4 the host that A's doorbell windows target (0 A, 1 B,
-                                  reset 0), bit 5 that of B's windows (reset 1)
-``LOG_STATUS``      0x008         read-only: bits 10:0 write pointer, bits 26:16 retire pointer,
-                                  bits 34:32 failover step (0 idle). Each pointer counts the writes
-                                  logged, modulo 2,048.
-``DROP_COUNT``      0x009         read-only, bits 31:0, TLPs discarded; cleared by any write
-``EGRESS_WINDOW``   0x100 + 8s + w bits 5:0 log2 size, bit 6 enable, bits 63:18 base (side ``s``, window ``w``)
-``INGRESS_WINDOW``  0x120 + 8s + w as ``EGRESS_WINDOW``, and bit 7 doorbell
-=================== ============= ===============================================================
+==================== =============== =============================================================================
+register             ``cfg_addr``    fields
+==================== =============== =============================================================================
+``CONTROL``          0x000           bit 0 active host (0 A, reset 0), bit 1 A in service (reset 1), bit 2
+                                     B in service (reset 1), bit 3 heartbeat timers enabled (reset 0).
+                                     Bits 0 to 2 are read-only (failover and RESTORE change them).
+``ENG_RID``          0x001           bits 15:0 engine requester ID, bits 31:16 ``REPLAY_RID``, bits 39:32
+                                     ``ENG_ID``
+``HOST_RID``         0x002           bits 15:0 side A, bits 31:16 side B
+``DB_BASE_A``        0x003           doorbell base address of host A, bits 1:0 zero
+``DB_BASE_B``        0x004           doorbell base address of host B
+``FLUSH_INTERVAL``   0x005           bits 15:0, core cycles (reset 1,024)
+``HEARTBEAT_LIMIT``  0x006           bits 23:0, management cycles (reset 65,536)
+``IMAGE_SELECT``     0x007           read-only: bit 0 A egress, bit 1 A ingress, bit 2 B egress, bit 3 B
+                                     ingress, bit 4 the host that A's doorbell windows target (0 A, 1 B,
+                                     reset 0), bit 5 that of B's windows (reset 1)
+``LOG_STATUS``       0x008           read-only: bits 10:0 write pointer, bits 26:16 retire pointer,
+                                     bits 34:32 failover step (0 idle). Each pointer counts the writes
+                                     logged, modulo 2,048.
+``DROP_COUNT``       0x009           read-only, bits 31:0, TLPs discarded; cleared by any write
+``EGRESS_WINDOW``    0x100 + 8s + w  bits 5:0 log2 size, bit 6 enable, bits 63:18 base (side ``s``, window ``w``)
+``INGRESS_WINDOW``   0x120 + 8s + w  as ``EGRESS_WINDOW``, and bit 7 doorbell
+==================== =============== =============================================================================
 
 Event ring messages
 ~~~~~~~~~~~~~~~~~~~
@@ -317,21 +317,21 @@ Unknown codes for this engine are discarded. A host's heartbeat timer runs only 
 Where requests meet
 -------------------
 
-=================================================== =====================================================================
-case                                                outcome
-=================================================== =====================================================================
-Lookup and TABLE_WRITE to the same entry, same cycle The lookup sees the old value.
-SWAP while TLPs are in the pipeline                  A TLP uses the image selected when its header was translated, so no TLP mixes images.
-SWAP during a failover                               The SWAP's flips and those of the swap step (Failover, step 4) all take effect, in either order.
-TABLE_WRITE to an image just swapped out             Held until every TLP translated with the old image has passed.
-Two failover triggers for one host                   One failover; the later trigger is ignored.
-Failover requested for the standby host              Ignored.
-Fabric tag reuse                                     A tag is reused only after its final completion, or after the 4,096-cycle quiet time that follows a core reset.
-Ingress tag reuse                                    A tag is reused only after the last beat of the host's final completion has left on the fabric, or after ``X_link_up`` has fallen. Where the engine answers the read with UR, the host's completions for it are discarded, and the tag is reused once the UR has been sent and the host's final completion has ended without nullify and with the payload that its length gives. This holds also for a completion that the freeze discards or cuts.
-Host completion next to a freeze or a host reset     Whatever the cycle, the read gets either the host's completion or a UR, and not both.
-Host reset with a TLP in flight toward the host      The TLP ends nullified, and the TLP is counted as dropped.
-Host reset with a TLP in flight from the host        The TLP is discarded, not counted and never logged.
-Core reset with TLPs in flight                       All three link-up outputs fall, every open TLP is discarded by both sides, and credits start again.
-Configuration messages and register reads            Taken in arrival order, after every earlier VDM.
-Engine flush completion and host completion          Not ordered against each other; flush completions are taken at once and never wait behind host completions.
-=================================================== =====================================================================
+===================================================== ====================================================================================================
+case                                                  outcome
+===================================================== ====================================================================================================
+Lookup and TABLE_WRITE to the same entry, same cycle  The lookup sees the old value.
+SWAP while TLPs are in the pipeline                   A TLP uses the image selected when its header was translated, so no TLP mixes images.
+SWAP during a failover                                The SWAP's flips and those of the swap step (Failover, step 4) all take effect, in either order.
+TABLE_WRITE to an image just swapped out              Held until every TLP translated with the old image has passed.
+Two failover triggers for one host                    One failover; the later trigger is ignored.
+Failover requested for the standby host               Ignored.
+Fabric tag reuse                                      A tag is reused only after its final completion, or after the 4,096-cycle quiet time that follows a core reset.
+Ingress tag reuse                                     A tag is reused only after the last beat of the host's final completion has left on the fabric, or after ``X_link_up`` has fallen. Where the engine answers the read with UR, the host's completions for it are discarded, and the tag is reused once the UR has been sent and the host's final completion has ended without nullify and with the payload that its length gives. This holds also for a completion that the freeze discards or cuts.
+Host completion next to a freeze or a host reset      Whatever the cycle, the read gets either the host's completion or a UR, and not both.
+Host reset with a TLP in flight toward the host       The TLP ends nullified, and the TLP is counted as dropped.
+Host reset with a TLP in flight from the host         The TLP is discarded, not counted and never logged.
+Core reset with TLPs in flight                        All three link-up outputs fall, every open TLP is discarded by both sides, and credits start again.
+Configuration messages and register reads             Taken in arrival order, after every earlier VDM.
+Engine flush completion and host completion           Not ordered against each other; flush completions are taken at once and never wait behind host completions.
+===================================================== ====================================================================================================
