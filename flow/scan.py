@@ -233,7 +233,7 @@ def stitch(block, settings):
         if root is None:
             raise SystemExit(f"scan: the clock of {inst.getName()} comes from no root mux")
         domains[clock_name(root)].append(inst)
-        if reaches_port(inst.findITerm("D"), RESETS):
+        if reaches_port(inst.findITerm("D"), RESETS, depth=16):
             first_stage.add(inst.getName())
 
     counts = chain_counts(domains, total, longest)

@@ -478,7 +478,7 @@ def from_port(net, name):
 
 def from_reset(inst):
     iterm = inst.findITerm("D")
-    for _ in range(4):
+    for _ in range(16):
         net = iterm.getNet() if iterm is not None else None
         if net is None:
             return False
