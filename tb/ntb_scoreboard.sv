@@ -132,6 +132,7 @@ package ntb_scoreboard_pkg;
     bit closed;
     bit engine_ur;                       // closed by a UR of the engine
     bit forgotten;                       // open across a core reset, which cleared the engine's copy
+    bit down_at_host;                    // at its host when the side went down
     Exp host_copy;                       // the read as the host would receive it, if forwarded
     longint posted_before;
     longint sent;
@@ -144,6 +145,7 @@ package ntb_scoreboard_pkg;
       closed = 0;
       engine_ur = 0;
       forgotten = 0;
+      down_at_host = 0;
       host_copy = null;
     endfunction
   endclass
@@ -781,6 +783,7 @@ package ntb_scoreboard_pkg;
         if (requests[k].side == s && !requests[k].closed) begin
           requests[k].ur_ok = 1;
           requests[k].may = requests[k].forgotten || !(requests[k].host_got && !core_disturbed && !requests[k].flush);
+          requests[k].down_at_host |= requests[k].host_got;
         end
     endfunction
 
@@ -873,8 +876,9 @@ package ntb_scoreboard_pkg;
         ir = host[s].ingress_reads[h_tag(t.hdr)];
         if (is_final(t.hdr))
           host[s].answering = ir;
-        // The engine has already answered this read with UR, so it drops the host's completion.
-        if (ir.request.closed) begin
+        // The engine has already answered this read with UR, or owes it one since the side went down, so it
+        // drops the host's completion. Sent while the side is still changing, the completion may yet leave.
+        if (ir.request.closed || ir.request.down_at_host && !e.may) begin
           expected_drops++;
           return;
         end
