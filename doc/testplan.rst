@@ -75,8 +75,9 @@ data bit shows up as a TLP from no known source.
   write for that host. Fabric reads get exactly one final answer, from the host or a UR, also where a
   freeze or a host reset meets the host's answer, and no completion is longer than its read. A host keeps
   the reads it holds across a freeze, and a tag that comes back while the host still holds its read is an
-  error at the host port. Zero-length reads are answered by the engine only after the earlier writes for
-  their side have left the host port.
+  error at the host port. Its answer to such a read must be dropped once the side is back in service,
+  also while the read still waits for its UR. Zero-length reads are answered by the engine only after
+  the earlier writes for their side have left the host port.
 - Completions reach the host that sent the read, with its ``rid`` and tag restored. Once a host's
   link-up has fallen, no completion for a read of the old link may reach it.
 - Lost TLPs: only TLPs in flight when a reset or failover starts may be lost, and a TLP that arrives
@@ -146,7 +147,7 @@ Runs
 Every run is one ``+test=NAME`` entry and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog stops a
 run after 400,000 core cycles. The sign-off command takes at most 12 runs, so some tests run behind the
 first test of their theme in one run: ``reset_host`` also runs ``cpl_race``, ``stale_tag``,
-``frozen_cpl`` and ``reset_queued_cpl``, ``failover`` also runs ``swap_race`` and ``mgmt_race``, ``heartbeat`` also runs
+``frozen_cpl``, ``reset_queued_cpl`` and ``stale_mark``, ``failover`` also runs ``swap_race`` and ``mgmt_race``, ``heartbeat`` also runs
 ``hung_host``, ``capture_hold`` and ``capture_tags``, and ``flush`` also runs ``flush_issue`` and ``flush_tags``. Each test
 starts from a power-up and still runs alone under its own name (``+test=failover_alone`` and the like for
 the first ones). ``+seed=N`` changes the random traffic (see Seed sweep), ``+trace`` prints every TLP and
@@ -280,6 +281,11 @@ run                  checks
 ``reset_queued_cpl`` Twelve rounds: host A holds its posted credits, so completions for A and then for
                      B wait in the engine behind writes for A. B resets for 200 cycles and then sends a
                      read with the tag of its earlier read: the old completion never reaches B.
+``stale_mark``       Host A holds 30 reads on tags 0 to 29 and the crossbar holds its completion
+                     credits, so the UR walk of a failover of A stops at tag 2 and RESTORE comes before
+                     it moves on. A new read takes tag 30, then A answers the owed read on tag 29 and
+                     the new one. The answer on tag 29 is dropped, the new read gets A's completion
+                     once the credits flow, the 30 held reads get UR, and host A then holds 64 reads.
 ``capture_tags``     Three failovers of A by a FAILOVER event while A's one-DW reads hold all 508 fabric
                      tags and at least eight more wait for one, with answers 2,500 or 1,200 cycles after
                      each read, and in one round B's reads answered among A's and the ring slowed to one
@@ -420,6 +426,13 @@ listed here as open:
   378, control);
 - ``r_valid`` held at 1 in the flush-done index of the ingress receiver (``ntb_ingress_rx.sv``, line
   587, control).
+
+A later draw of 50 mutants left bit 30 of the stale flags that a host completion sets in side A's
+ingress tag table held at 1 (``ntb_ingress_tags.sv``, line 130). A completion for a read still owed a
+UR then also marks tag 30 stale, so a live read on tag 30 loses its host's completion. No run had a
+live read on tag 30 while another read was owed a UR, because the walk sends its URs long before
+RESTORE. The ``stale_mark`` test places one there. With the mutation applied by hand to the RTL, the
+read on tag 30 is never answered and the run fails, and it passes on the RTL.
 
 Not covered
 -----------

@@ -2926,6 +2926,68 @@ module ntb_tb;
     finish_test();
   endtask
 
+  // READS STILL OWED A UR AFTER RESTORE
+  // The crossbar holds its completion credits, so the UR walk stops near the start of host A's 30 held reads
+  // and RESTORE comes before it moves on. A's answer to one of the owed reads marks that tag stale while a new
+  // read holds tag 30, and that read must still get A's own answer.
+  task automatic test_stale_mark();
+    HostAgent a = sb.host[0];
+    int keys[30];
+    int tags[30];
+    int key;
+    int tag;
+    power_up();
+    default_traffic();
+    a.answer_latency = 0;
+    for (int k = 0; k < 30; k++) begin
+      held_read(0, 1, keys[k], tags[k]);
+      if (tags[k] != k)
+        fail($sformatf("bench: held read %0d of host A took tag %0d", k, tags[k]));
+    end
+
+    // the engine's completion queue fills behind the crossbar's held credits
+    sb.fab.hold_return[CL_CPL] = 1;
+    for (int i = 0; i < 200 && sb.fab.avail_hdr[CL_CPL] > 0; i++) begin
+      sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(1, 0, 0, 64), 0));
+      wait_cycles(20);
+    end
+    for (int k = 0; k < 2; k++)
+      sb.fab.push(sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(1, 0, 0, 64), 0));
+    wait_cycles(100);
+    if (sb.fab.avail_hdr[CL_CPL] > 0)
+      fail("bench: the crossbar still grants completion credits");
+    failover(0);
+    restore(0);
+    if (answer_of(keys[29]) != 2)
+      fail("bench: the UR walk reached the last held read before RESTORE");
+
+    // a new read takes tag 30, then A answers the last owed read and the new one
+    held_read(0, 1, key, tag);
+    if (tag != 30)
+      fail($sformatf("bench: the read after RESTORE took tag %0d, not 30", tag));
+    schedule_held_answer(a, tags[29]);
+    wait_started(a.answers[$], 40);
+    schedule_held_answer(a, tag);
+    wait_started(a.answers[$], 40);
+    sb.fab.hold_return[CL_CPL] = 0;
+    for (int i = 0; i < 4000 && (answer_of(key) == 2 || answer_of(keys[29]) == 2); i++)
+      @(posedge clk_core);
+    if (answer_of(key) != 0)
+      fail($sformatf("read %h on tag 30 of host A %s", key, answer_of(key) == 1 ? "got a UR" : "never answered"));
+    foreach (keys[k])
+      if (answer_of(keys[k]) != 1)
+        fail($sformatf("held read %h of host A not answered with UR", keys[k]));
+    drain();
+
+    // the held reads' tags are free once A has answered the rest
+    for (int k = 0; k < 29; k++)
+      schedule_held_answer(a, tags[k]);
+    drain();
+    hold_every_tag(0);
+    back_to_a();
+    finish_test();
+  endtask
+
   // RUN SELECTION
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2949,6 +3011,7 @@ module ntb_tb;
         test_stale_tag();
         test_frozen_cpl();
         test_reset_queued_cpl();
+        test_stale_mark();
       end
       "reset_mgmt": test_reset_mgmt();
       "reset_sweep": test_reset_sweep();
@@ -2986,6 +3049,7 @@ module ntb_tb;
       "capture_hold": test_capture_hold();
       "reset_queued_cpl": test_reset_queued_cpl();
       "capture_tags": test_capture_tags();
+      "stale_mark": test_stale_mark();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d cycles, %0d errors", test_name, cycle, errors);
