@@ -639,6 +639,8 @@ package ntb_scoreboard_pkg;
     int done_writes;
     longint done_cycle;
     longint first_lost;                  // first READ_LOST of this failover
+    logic [63:0] held_events[$];         // left in the node's queue by a core reset
+    longint held_cycle;
     Tlp probe;                           // latency probe
     longint probe_latency;
     longint transit_max[2];              // fabric to host, completions of host reads
@@ -1951,6 +1953,13 @@ package ntb_scoreboard_pkg;
       evt.received++;
       if (capture)
         captured_events.push_back(msg);
+      // A message that a core reset left in the node's queue keeps the engine number of before the reset. It
+      // leaves once, ahead of every newer message of this engine.
+      if (held_events.size() > 0 && msg == held_events[0]) begin
+        void'(held_events.pop_front());
+        held_cycle = cycle;
+        return;
+      end
       if (msg[55:48] != cfg.engine_id()) begin
         for (int i = 0; i < pass_through.size(); i++) begin
           if (pass_through[i] == msg) begin
@@ -1967,6 +1976,8 @@ package ntb_scoreboard_pkg;
         fail($sformatf("event: unexpected message %h", msg));
         return;
       end
+      if (held_events.size() > 0)
+        fail($sformatf("event: %h sent ahead of %h, which the core reset left queued", msg, held_events[0]));
       if (code == EVT_READ_LOST)
         read_lost(msg[0], msg[25:16], msg[47:32]);
       else if (code == EVT_FAILOVER_DONE) begin

@@ -1451,6 +1451,110 @@ module ntb_tb;
     end
   endtask
 
+  // CORE RESET WITH A FAILOVER MESSAGE QUEUED
+  // The ring stalls until the node offers the failover's first READ_LOST, or in later rounds its FAILOVER_DONE,
+  // and rst_core_n is then held for 64 cycles. The node still sends that message, without a report, and a
+  // failover after the release must deliver its own four READ_LOST and FAILOVER_DONE exactly once. The stall
+  // ends during the reset, after the release, or after the new failover has handed over its first message,
+  // which must then wait behind the old one.
+  task automatic test_core_msg_reset();
+    string when[3] = '{"in the reset", "after the release", "behind the new failover"};
+    power_up();
+    default_traffic();
+    wait_quiet_end();
+    sb.fab.read_latency = 2000;
+    for (int k = 0; k < 6; k++) begin
+      int f = sb.active;
+      HostAgent h = sb.host[f];
+      bit done_round = k >= 3;
+      int stall_end = k % 3;
+      logic [7:0] code = done_round ? EVT_FAILOVER_DONE : EVT_READ_LOST;
+      logic [63:0] held;
+      int previous;
+      int i;
+      longint opened;
+      longint triggered;
+      for (int r = 0; r < 4; r++)
+        sb.send(f, h.make_read(h.window_address(r, r, 64 * r), 4));
+      for (i = 0; i < 2000 && sb.engine_reads.num() < 4; i++)
+        @(posedge clk_core);
+      if (sb.engine_reads.num() < 4)
+        fail($sformatf("only %0d reads of host %0d reached the fabric", sb.engine_reads.num(), f));
+
+      // stall the ring on the chosen message
+      if (!done_round)
+        sb.evt.ready_pct = 0;
+      begin_failover(f);
+      vdm(OP_FAILOVER, 16'(f), '0, 0);
+      if (done_round) begin
+        for (i = 0; i < 4000 && sb.lost_count < 4; i++)
+          @(posedge clk_core);
+        sb.evt.ready_pct = 0;
+      end
+      wait_offered(code);
+      wait_cycles(40 + k % 4);
+      held = evt_out_data;
+      if (!evt_out_valid || held[63:56] != code || held[55:48] != sb.cfg.engine_id())
+        fail($sformatf("bench: evt_out holds %h, not the stalled message", held));
+      sb.held_events.push_back(held);
+      sb.held_cycle = 0;
+
+      // core reset
+      assert_resets(1, 0, 0, 0);
+      if (stall_end == 0) begin
+        wait_cycles(30);
+        sb.evt.ready_pct = 100;
+        opened = cycle;
+        wait_cycles(34);
+      end else
+        wait_cycles(64);
+      release_resets(1, 0, 0, 0);
+      wait_links();
+      if (stall_end == 1) begin
+        wait_cycles(200);
+        sb.evt.ready_pct = 100;
+        opened = cycle;
+      end
+      program_all();
+      wait_quiet_end();
+
+      // failover after the release
+      f = sb.active;
+      h = sb.host[f];
+      previous = sb.done_count[f];
+      for (int r = 0; r < 4; r++)
+        sb.send(f, h.make_read(h.window_address(r, r, 64 * r + 4), 2));
+      for (i = 0; i < 2000 && sb.engine_reads.num() < 4; i++)
+        @(posedge clk_core);
+      if (sb.engine_reads.num() < 4)
+        fail($sformatf("only %0d reads of host %0d reached the fabric after the core reset", sb.engine_reads.num(), f));
+      begin_failover(f);
+      vdm(OP_FAILOVER, 16'(f), '0, 0);
+      triggered = cycle;
+      if (stall_end == 2) begin
+        wait_cycles(300);
+        if (sb.held_events.size() != 1 || sb.lost_count != 0 || sb.done_count[f] != previous)
+          fail("bench: the ring stall did not hold the messages");
+        sb.evt.ready_pct = 100;
+        opened = cycle;
+      end
+      wait_failover_done(f, previous, 8000);
+      $display("core reset with %h queued, ring stall ended %s: sent %0d cycles after the stall, then %0d READ_LOST and FAILOVER_DONE %0d cycles after the FAILOVER message",
+               held, when[stall_end], sb.held_cycle - opened, sb.lost_count, sb.done_cycle - triggered);
+      if (sb.held_events.size() != 0)
+        fail($sformatf("event: %h, queued at the core reset, never sent", sb.held_events[0]));
+      if (sb.lost_count != 4)
+        fail($sformatf("%0d READ_LOST for the four open reads of host %0d", sb.lost_count, f));
+      sb.held_events.delete();
+      drain(12000);
+      restore(f);
+      settle_hosts();
+    end
+    sb.fab.read_latency = 40;
+    back_to_a();
+    finish_test();
+  endtask
+
   // HEARTBEAT FAILOVER, the failed host returning no credits
   task automatic test_heartbeat();
     int previous;
@@ -2956,6 +3060,7 @@ module ntb_tb;
         test_failover();
         test_swap_race();
         test_mgmt_race();
+        test_core_msg_reset();
       end
       "heartbeat": begin
         test_heartbeat();
@@ -2977,6 +3082,7 @@ module ntb_tb;
       "flush_alone": test_flush();
       "swap_race": test_swap_race();
       "mgmt_race": test_mgmt_race();
+      "core_msg_reset": test_core_msg_reset();
       "hung_host": test_hung_host();
       "cpl_race": test_cpl_race();
       "stale_tag": test_stale_tag();
