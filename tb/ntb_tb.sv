@@ -1455,8 +1455,8 @@ module ntb_tb;
   // The ring stalls until the node offers the failover's first READ_LOST, or in later rounds its FAILOVER_DONE,
   // and rst_core_n is then held for 64 cycles. The node still sends that message, without a report, and a
   // failover after the release must deliver its own four READ_LOST and FAILOVER_DONE exactly once. The stall
-  // ends during the reset, after the release, or after the new failover has handed over its first message,
-  // which must then wait behind the old one.
+  // ends during the reset, 200 cycles after the release, or 1,000 cycles after the new failover starts, when
+  // its first READ_LOST waits behind the old message.
   task automatic test_core_msg_reset();
     string when[3] = '{"in the reset", "after the release", "behind the new failover"};
     power_up();
@@ -1532,15 +1532,19 @@ module ntb_tb;
       vdm(OP_FAILOVER, 16'(f), '0, 0);
       triggered = cycle;
       if (stall_end == 2) begin
-        wait_cycles(300);
+        wait_cycles(1000);
         if (sb.held_events.size() != 1 || sb.lost_count != 0 || sb.done_count[f] != previous)
           fail("bench: the ring stall did not hold the messages");
         sb.evt.ready_pct = 100;
         opened = cycle;
       end
       wait_failover_done(f, previous, 8000);
-      $display("core reset with %h queued, ring stall ended %s: sent %0d cycles after the stall, then %0d READ_LOST and FAILOVER_DONE %0d cycles after the FAILOVER message",
-               held, when[stall_end], sb.held_cycle - opened, sb.lost_count, sb.done_cycle - triggered);
+      $display("core reset with %h queued, ring stall ended %s: sent %0d cycles after the stall, first READ_LOST %0d cycles after it, FAILOVER_DONE %0d cycles after the FAILOVER message, %0d READ_LOST",
+               held, when[stall_end], sb.held_cycle - opened, sb.first_lost - sb.held_cycle,
+               sb.done_cycle - triggered, sb.lost_count);
+      if (stall_end == 2 && sb.first_lost - sb.held_cycle > 40)
+        fail($sformatf("bench: the first READ_LOST followed the queued message by %0d cycles, so it had not waited",
+                       sb.first_lost - sb.held_cycle));
       if (sb.held_events.size() != 0)
         fail($sformatf("event: %h, queued at the core reset, never sent", sb.held_events[0]));
       if (sb.lost_count != 4)
