@@ -146,7 +146,7 @@ Runs
 Every run is one ``+test=NAME`` entry and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog stops a
 run after 400,000 core cycles. The sign-off command takes at most 12 runs, so some tests run behind the
 first test of their theme in one run: ``reset_host`` also runs ``cpl_race``, ``stale_tag``,
-``frozen_cpl`` and ``reset_queued_cpl``, ``failover`` also runs ``swap_race`` and ``mgmt_race``, ``heartbeat`` also runs
+``frozen_cpl`` and ``reset_queued_cpl``, ``failover`` also runs ``swap_race``, ``mgmt_race`` and ``core_msg_reset``, ``heartbeat`` also runs
 ``hung_host``, ``capture_hold`` and ``capture_tags``, and ``flush`` also runs ``flush_issue`` and ``flush_tags``. Each test
 starts from a power-up and still runs alone under its own name (``+test=failover_alone`` and the like for
 the first ones). ``+seed=N`` changes the random traffic (see Seed sweep), ``+trace`` prints every TLP and
@@ -207,6 +207,12 @@ run                  checks
                      and a 100-cycle management reset starts at a point swept in 3-cycle steps from 16
                      cycles before the stall ends to 47 after it: exactly four READ_LOST and one
                      FAILOVER_DONE each time.
+``core_msg_reset``   The ring stalls until the node offers a failover's first READ_LOST, or in three of six
+                     rounds its FAILOVER_DONE, and ``rst_core_n`` is then held for 64 cycles. The stall ends
+                     in the reset, 200 cycles after the release, or 1,000 cycles after a new failover has
+                     started, when its first READ_LOST waits behind the queued one. The queued message
+                     arrives exactly once, still carrying the engine number of before the reset, and ahead
+                     of the new failover's messages, which are then four READ_LOST and one FAILOVER_DONE.
 ``heartbeat``        Host A stops its heartbeats and returns no credits: HEARTBEAT_LOST, failover, fabric
                      writes for A dropped and reads for A answered UR, host B keeps receiving (C3).
 ``cpl_race``         The active host answers a 4 DW fabric read at once, and a FAILOVER message for it
@@ -421,6 +427,22 @@ listed here as open:
 - ``r_valid`` held at 1 in the flush-done index of the ingress receiver (``ntb_ingress_rx.sv``, line
   587, control).
 
+A later draw left ``sent_valid`` held at 1 in the core half's delivered term (``ntb_mgmt_link.sv``,
+line 56). The ``core_msg_reset`` run places a core reset while a READ_LOST or FAILOVER_DONE waits in
+the node's queue, and it passes unchanged on a copy of the RTL with that term held at 1 (seeds 1 to 3),
+so the mutant is still alive. We hold it equivalent at the ports for resets of the minimum length:
+
+- ``sent_valid`` is low only while the node's copy of ``rst_core_n`` is asserted and for one
+  management cycle after it. In that time the sent toggle changes only when the reset clears it, at
+  most 16 core cycles after ``rst_core_n`` falls.
+- The core half's copy of the same reset holds its pending flag clear from 4 core cycles after the
+  fall until after the release, so the flag is clear when the cleared toggle reaches it.
+- After release the toggle and its copy in the core half agree until the node reports a message
+  that it took after the reset.
+
+Only a core reset shorter than the interface allows could let the core half see the cleared toggle
+with its flag set.
+
 Not covered
 -----------
 
@@ -436,8 +458,6 @@ Not covered
 - A table change that turns a valid entry invalid while traffic uses it.
 - A host TLP whose payload is shorter than its ``len``, and host completions whose payload runs past
   their ``len``.
-- A core reset while a READ_LOST or FAILOVER_DONE waits in the event ring node's queue. The node then
-  sends it without acknowledging it, and no run places a core reset there.
 - A freeze or a host reset that meets a fabric read answered in several completions. The bench's hosts
   split only reads of more than 16 DW, and the swept reads are of 2 and 4 DW.
 - A host completion whose header or end beat waits in the host-to-core output register when the freeze
