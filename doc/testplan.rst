@@ -441,7 +441,8 @@ so the mutant is still alive. We hold it equivalent at the ports for resets of t
   that it took after the reset.
 
 Only a core reset shorter than the interface allows could let the core half see the cleared toggle
-with its flag set.
+with its flag set. A monitor on the core half, in a copy of the bench run over all eleven runs with seed 1,
+found 8 cycles in which ``sent_valid`` masked a toggle change, each with the core half in reset.
 
 Not covered
 -----------
