@@ -325,7 +325,7 @@ The one-DW read phase of the workload run (R7) changed the RTL as follows, and t
 - The merge takes a host's next queued read from registers and keeps the round-robin pointer on a read queue after a grant, and the tracker judges a bank's next free tag in the cycle after an allocation, so one host's reads leave on consecutive cycles. The read queue grew from 4 to 8 reads and the host non-posted header credits from 2 to 3. This took the ingress rate from 86.2 to 326.6 Gb/s.
 - The fabric completion header credits went from 2 to 4, with a completion header store of 4 entries, because the crossbar waited on them for 178 of 2,000 cycles.
 - The read queue went from 8 to 10 entries, and a read's non-posted credit is held while the queue could overfill. Before, a read header blocked at the gearbox output once all 508 tags were in use, and a fabric read to host A was not answered while host A held 520 reads outstanding.
-- A completion of the failed side waits during the failover capture until the walk has passed its tag. The faster completions of the new credit counts let one arrive and be discarded before the walk reached its tag, so its read was not reported (heartbeat run).
+- A completion of the failed side waited during the failover capture until the walk had passed its tag, because the faster completions of the new credit counts let one be discarded before the walk reached its tag (heartbeat run). The repairs below replaced that wait.
 - Ingress translation registers the winning window one-hot and picks its size and doorbell bit by an AND-OR, because the larger stores moved the ingress LUT address path to -20.9 ps at placement. It is +6.7 ps after the change.
 
 The host model of the testbench changed with them: it used to send strictly in order, so an answer to a fabric read waited behind reads that no engine could take while every tag was in use. It now lets a completion pass reads that wait for non-posted credits, as the interface requires of a host.
@@ -337,8 +337,4 @@ With both sets of changes merged, two bench runs failed that had passed with eac
 
 Placement of the merged RTL left -20.2 ps on ``clk_core``, again at the address of side B's ingress LUT macros, now from the window size registers of the configuration block through the clamp, the one-hot pick, the subtraction of 6 and the segment shift. The compare stage now also registers each window's clamped size less 6, so the I1 stage only picks the segment position and shifts by it. Synthesis gives 133,988 cells and 44,453 registers, and placement leaves a worst setup slack of +25.5 ps on ``clk_core`` (in the tracker's free tag candidate) and +36.5 ps at the LUT address. The merge grant is unchanged, and every bench run passes, with 358.5 Gb/s in the flush run and in both directions of the workload run, whose egress latency stays at 8 cycles.
 
-The ``hung_host`` run failed on that RTL, because a host that returned no credits held the other host's traffic and the configuration messages for as long as it hung, and a FAILOVER message for a hung active host never took effect. The release logic now marks such a host hung (Hung hosts above). Synthesis gives 134,066 cells and 44,495 registers, against 134,024 and 44,453 before, and its estimate meets the 714 ps clock with 12 ps to spare (0 ps before). Placement has not been run on this RTL.
-
-Another change came from two failing bench runs. The testbench's host had used a credit for the beat captured at the host edge after the one that returned it, which the host port budgets do not allow. With the host registering its credits as described under Throughput, the ``flush`` run fell to 331.8 Gb/s and the one-DW read phase of the ``workload`` run to 268.4 to 269.4 Gb/s in. The host posted data credits went from 13 to 15 and the host non-posted header credits from 3 to 5, with the receive stores sized to match, and both runs are back at 358.5 Gb/s. Synthesis gives 138,435 cells and 45,953 registers.
-
-The ``capture_tags`` run failed on the RTL of commit 06f22f8. With every fabric tag held by the active host and more of its reads waiting for one, a failover of that host never ended: the drain waited for a tag, only completions free tags, and the failed side's completions waited at the queue head for the capture walk, which follows the drain. A read without a tag is now discarded at the freeze, and the failed side's completions are discarded at once, their tags parked until the walk has reported the read (Failover above). The standby's completions no longer wait behind them. Synthesis gives 136,997 cells and 44,526 registers, against 133,887 and 44,522 before, and its estimate misses the 714 ps clock by 12 ps at the fabric transmit port (5 ps before). Placement has not been run on this RTL.
+Bench runs written from the interface and the specification then failed on that RTL at the ports, and each was answered by an RTL change with a test that failed before it (test plan, runs table, and the commit of each change): one final answer for a fabric read that meets a freeze or a host reset, stale ingress tags freed only at the end of the host's final completion and also where the freeze discards it, reads of the failed side without a fabric tag discarded at the freeze and its completions discarded with their tags parked until the capture walk reports the read, queued completions dropped once their side has gone down, a hung host taken down after 1,024 cycles (Hung hosts above), a SWAP that meets the swap step keeping its flip, failover messages acknowledged only once they have left on ``evt_out``, engine flush reads neither repeated after a covering completion nor withheld after a failed one, and completions on free engine flush tags counted. With them came the host credits for a host that registers its credits (Throughput). The testbench's host had used a credit for the beat captured at the host edge after the one that returned it, which the host port budgets do not allow, and the ``flush`` run fell to 331.8 Gb/s and the one-DW read phase of the ``workload`` run to 268.4 to 269.4 Gb/s in. The host posted data credits went from 13 to 15 and the non-posted header credits from 3 to 5, with the receive stores sized to match, and both runs are back at 358.5 Gb/s. Synthesis of the result gives 145,066 cells and 46,266 registers, and run 17 laid it out with +6.2 ps of setup and +7.1 ps of hold slack after the ECO (run 17's record).
