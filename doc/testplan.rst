@@ -377,7 +377,8 @@ first read's requester and tag, and the run reported a wrong completion and a re
 host B. This was a fault of the scoreboard, not of the engine: the engine had forwarded the second read
 and returned its completion with the right requester and tag. The scoreboard now drops the host copy
 of a read that the engine answers with UR. After that change seeds 1 to 32 passed in all eleven tests
-(352 runs).
+(352 runs). On the RTL and bench of run 17, with the new tests in the eleven runs, seeds 1 to 17 pass
+(187 runs).
 
 The same sweep on a gate netlist is ``make seeds-netlist NETLIST=FILE``, which ``make signoff`` runs
 on the routed netlist without fill and tap cells; it is not in CI. Its first run, on run 13's netlists
