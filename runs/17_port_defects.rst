@@ -1,0 +1,88 @@
+Run 17: the port defect repairs, host credits for a registered host, and clocks judged over every pin
+====================================================================================================
+
+Run 17 lays out the RTL after the repairs of the defects found at the ports (commits 7ca58c5 to eec54f8), with the host receive credits sized for a host that registers its credits, and takes the whole flow from synthesis to the GDS once more. The flow changed in three places: each SRAM leaf copy of the clock tree stands at its macro's clock pin, the ECO lifts the dont_touch mark of a clock root mux around a buffer ahead of its select pin, and the scan stitch finds a synchronizer's first stage behind up to 16 buffers and inverters. The clock report now judges insertion and skew over every clock pin of each clock, SRAM clock pins included.
+
+Changes
+-------
+
+- RTL. Each repair has its test in the bench, which failed on the RTL before the repair and passes after it (test plan, runs table). In short: ingress tags and egress translation (one final answer for a fabric read that meets a freeze or a host reset, stale tags freed at the end of the host's final completion, also where the freeze discards it); failover capture (reads of the failed side without a fabric tag are discarded at the freeze, its completions are discarded from the freeze on and park their tags until the walk reports the read); fabric receive (a queued completion is discarded once its side has gone down, DROP_COUNT counts completions on free engine flush tags); release logic (a host that holds a queue head without credits for 1,024 cycles is taken down until it returns a credit); failover sequencer (a SWAP that meets the swap step keeps its flip); management link (a failover message is acknowledged once it has left on ``evt_out``, so a management reset loses none); replay log (no extra engine flush read after a covering completion, and none withheld after a failed one).
+- Host credits. The bench's host model now uses a credit no earlier than a host with registers at its pins. With it one write-only host reached 331.8 Gb/s and one-DW reads 268.4 to 269.4 Gb/s. The host posted data credits went from 13 to 15 and the non-posted header credits from 3 to 5, with the stores sized to match (1,500 flops), and both runs are back at 358.5 Gb/s (specification, Throughput).
+- Clock tree (``flow/cts.tcl``). The SRAM leaf copy stood beside the leaf driver it was taken from, up to 103 um from its macro. On run 13's RTL the tree estimate put the latest macro 87 ps after the latest register, and with the copy at the pin 34 ps. On run 17's RTL the estimate gave 508.6 ps and 77.4 ps of skew over every ``clk_core`` pin with the copy at the leaf, and 494.6 ps and 63.8 ps at the pin, so the copy stands at the pin.
+- ECO (``flow/eco.tcl``). In a trial build of the larger stores, ``test_mode``'s slew at the three root mux selects came onto the slew list, and the buffer ahead of them stopped the ECO with RSZ-3006, because the muxes are dont_touch.
+- Scan (``flow/scan.py``, ``scripts/check_floorplan.py``). The first build of this RTL ended chain 26 on the first stage of the host-clock core reset synchronizer, which the routed check found: at the stitch its data input came from ``rst_core_n`` through four inverters of the placement's repair, one more than the stitch traced. That layout was rebuilt with the deeper trace; its figures were within a few ps of these.
+
+Figures
+-------
+
+============================ ================ ==================
+figure                       run 13           run 17
+============================ ================ ==================
+cells, registers (synthesis) 134,024, 44,453  145,066, 46,266
+standard-cell area (synth.)  22,494 um2       24,056 um2
+outline                      252.4 x 378.0 um 256.0 x 384.5 um
+setup WNS slow (flow)        +5.7 ps          +6.2 ps
+hold WNS fast (flow)         +7.4 ps          +7.1 ps
+global route overflow        50 edges         5 edges
+router DRC                   0                0
+hold buffers at the tree     9,763            9,762
+instances after the ECO      1,272,999        1,339,886
+``clk_core`` slow, all pins  (not judged)     508.5 / 71.5
+``clk_core`` slow, registers 460.9 / 51.7     487.0 / 48.2
+``clk_core`` fast, all pins  (not judged)     331.5 / 49.2
+macros after the earliest    19.4 to 75.0     20.8 to 71.5
+register, slow (ps)
+``clk_host`` slow            436.3 / 29.9     451.3 / 25.7
+``clk_mgmt`` slow            439.5 / 14.3     462.7 / 13.2
+crossing slow, worst         23.9 / 18.9      36.8 / 17.5
+crossing fast, worst         25.1 / 18.4      22.9 / 24.1
+paths between clocks         42,314           56,416
+scan chains                  332 to 1,448     337 to 1,521
+============================ ================ ==================
+
+Clock rows give insertion and skew in ps from the project's clock report (``make clock-reports``); crossing rows give ``clk_host`` and then ``clk_mgmt`` against ``clk_core``. No path between clocks fails and none is under a multicycle exception. Instances include fill cells.
+
+Every clock target but the crossing skew is missed at the slow corner: ``clk_core`` insertion (508.5 ps against 380) and skew over all its pins (71.5 ps against 60, the registers alone 48.2 ps), and both divided insertions (451.3 and 462.7 ps against 450), which met in run 13. The whole tree came about 25 ps later with this RTL: both tree estimates on it put the ``clk_align`` register, at the end of the branch matched to the divided clocks, at 429 ps where run 13's RTL put it at 403 ps. Placing the SRAM leaf copies at the pins did not bring the macros in on the routed layout: the far LUT and requester ID macros of side B still arrive about 21 ps after the latest register. All five stand in ``signoff/pending``.
+
+Global routing overflows 5 gcell edges against 50, and the detailed router routes them clean.
+
+Checks on this layout
+---------------------
+
+Flow and project checks, from the build of commit 7291612 with eight threads (synthesis taken from the first build of the same RTL, the stages from the floorplan on in 28 minutes 52 seconds): the ECO's slack gate (no negative slack), the router's check (no violation), the routed floorplan and scan check (30 of 31 items; chains of up to 1,521 flops open), the scan shift, the four-state reset check and the SLVT share on the routed netlist, the project's equivalence of the routed netlist with the RTL, and the hand-off views (``make handoff``).
+
+Sign-off checks in parts
+------------------------
+
+The sign-off command ran on this layout in four runs side by side, each with four cores and a folder of its own (``--only``): the RTL checks on this commit, and the logic, layout and timing checks on the build above::
+
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed     98.3% of lines, 96.0% of branches
+    PASS  mutants      2 of 2 items passed     28 of 30, 19 of 20
+    PASS  size         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    3 of 3 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  gatesim      22 of 22 items passed, 3002 s
+    PASS  grid         7 of 7 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  power        4 of 4 items passed     235 mW
+    PASS  macros       19 of 19 items passed
+    OPEN  drc          3 of 4 items passed, 4744 s
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction
+            perpendicular to the M1 length' at (6.88, 44.42) in ntb_engine; stock blocks have none
+    FAIL  ir           1 of 2 items passed, 4855 s
+            fail drop/VSS: 2.1716 % (at most 2), 15.2 mV at g_egress[1].u_egress.g_lut[0].u_lut.u_macro
+    PASS  routing      6 of 6 items passed, 6132 s
+    PASS  electrical   13 of 13 items passed, 4740 s
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed, 4762 s
+    PASS  corners      11 of 11 items passed
+
+The timer's reports of the slack check give +4.9 ps of setup at the slow corner and +6.8 ps of hold at the fast one in the functional mode. The ir row of ``signoff/pending`` was written after the layout run had started, which read the list at its start, so that run reports the drop as failed rather than open. The deck ran on 203 of the die's 1,014 windows.
+
+Not run to the end on this layout: clocks, sdc, constrained and exceptions, which share the per-port constraint audit (about 3.5 hours in run 13's whole run; the run was stopped with the audit of the functional mode at the slow corner under way), and goals and record. The whole sign-off run in one piece has not run on this layout, and ``runs/signoff.csv`` still holds run 13's figures. The project's seed sweep on the gate netlists (``make seeds-netlist``) and the early checks on the placed design were not run either.
