@@ -83,6 +83,6 @@ The sign-off command ran on this layout in four runs side by side, each with fou
     PASS  slack        36 of 36 items passed, 4762 s
     PASS  corners      11 of 11 items passed
 
-The timer's reports of the slack check give +4.9 ps of setup at the slow corner and +6.8 ps of hold at the fast one in the functional mode. The ir row of ``signoff/pending`` was written after the layout run had started, which read the list at its start, so that run reports the drop as failed rather than open. The deck ran on 203 of the die's 1,014 windows.
+The timer's reports of the slack check give +4.9 ps of setup at the slow corner and +6.8 ps of hold at the fast one in the functional mode. The ir row of ``signoff/pending`` was added while the layout run was under way, and that run reported the drop as failed, not open. The deck ran on 203 of the die's 1,014 windows.
 
 Not run to the end on this layout: clocks, sdc, constrained and exceptions, which share the per-port constraint audit (about 3.5 hours in run 13's whole run; the run was stopped with the audit of the functional mode at the slow corner under way), and goals and record. The whole sign-off run in one piece has not run on this layout, and ``runs/signoff.csv`` still holds run 13's figures. The project's seed sweep on the gate netlists (``make seeds-netlist``) and the early checks on the placed design were not run either.
