@@ -11,7 +11,7 @@ Message model
 ``ntb_messages.m`` has two engines, 0 and 1, each with host A (active) and host B (standby). We name the hosts A0, B0, A1 and B1. Every TLP from one engine goes to the other. A TLP sent by an engine is placed in the other engine's ingress queues in the same step, so the crossbar is a link with the receiving engine's credits and no buffer of its own.
 
 - Egress: each host has one place for a posted write or completion (kept in host order) and one place for a read, which leaves only after the writes sent before it. Reads take a fabric tag, and zero-length reads use the flush credit class.
-- Log: the active host's writes are logged when they leave on the fabric. For each far host the engine keeps the newest write and the covered value, and retires as the interface states. Host reads of the active host and engine flush reads are the flushes. An engine flush read may be issued in any state where a far host is uncovered, which stands for both the interval and the quarter-fill trigger.
+- Log: the active host's writes are logged when they leave on the fabric. For each far host the engine keeps the newest write and the covered value, and retires as the interface states. Host reads of the active host and engine flush reads are the flushes. An engine flush read may be issued in any state where a far host is uncovered, which stands for both the interval and the round trigger (each eighth of the log).
 - Ingress: per host side, separate posted, read, flush and completion queues, with an arrival stamp on every non-posted TLP and completion. The engine answers a zero-length read itself once the older posted TLPs for that side have gone. A host holds at most one read and answers it into its egress place.
 - Failover (engine 0 only, once): freeze, drain, capture (reads marked to drop), replay from the retire pointer, resume with an empty log. The standby's traffic is held until the replay ends. A side out of service drops posted TLPs and answers reads with UR.
 

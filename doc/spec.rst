@@ -171,7 +171,7 @@ The log records the active host's egress posted writes after translation, at the
 
 Retirement is per destination, because a read to one host proves nothing about writes to another. The log keeps, for each of the 16 destinations, the sequence of its newest write and the write pointer at the issue of its newest completed flush. A write is covered when a flush to its own destination was issued after it and has completed. The retire pointer moves to the smallest covered point among destinations with uncovered writes, or to the write pointer when none has any.
 
-The engine issues its own zero-length flush reads, in the flush credit class and on 32 reserved tags (508 to 539), to each destination with uncovered writes. It does so each time another eighth of the log has filled since the last round, and whenever the oldest uncovered write to a destination has waited ``FLUSH_INTERVAL`` core cycles (1,024 at reset, 731 ns), so that a quiet host's last writes are retired and a later failover cannot replay old data over newer data. A destination with a flush read outstanding gets another one only if it has been written since that read was issued. Each of the 32 slots keeps a bit that a write to its destination sets after the read has left, and only an open slot without that bit holds the destination back, so a read that completes or fails stops holding it at once. A request for a flush lapses when its destination becomes covered. A completion frees its slot three cycles before its cover reaches the destination, and no read is issued in those cycles. Engine flush reads always retire, and the failover walk leaves them alone. Tags 508 to 511 are the four that the tracker leaves free, and tags 512 to 539 lie above the tracker's 9-bit range, which host reads never use. A completion on a flush tag whose slot is free is discarded and counted like any other completion for a closed tag.
+The engine issues its own zero-length flush reads, in the flush credit class and on 32 reserved tags (508 to 539), to each destination with uncovered writes. It does so each time another eighth of the log has filled since the last round, and whenever a destination has had uncovered writes, and no engine flush read to it has been issued, for ``FLUSH_INTERVAL`` core cycles (1,024 at reset, 731 ns), so that a quiet host's last writes are retired and a later failover cannot replay old data over newer data. A destination with a flush read outstanding gets another one only if it has been written since that read was issued. Each of the 32 slots keeps a bit that a write to its destination sets after the read has left, and only an open slot without that bit holds the destination back, so a read that completes or fails stops holding it at once. A request for a flush lapses when its destination becomes covered. A completion frees its slot three cycles before its cover reaches the destination, and no read is issued in those cycles. Engine flush reads always retire, and the failover walk leaves them alone. Tags 508 to 511 are the four that the tracker leaves free, and tags 512 to 539 lie above the tracker's 9-bit range, which host reads never use. A completion on a flush tag whose slot is free is discarded and counted like any other completion for a closed tag.
 
 An engine answers a zero-length read that arrives from the fabric itself, once every earlier posted TLP for that host has passed its host port. Flush reads have their own credit class from the merge through the crossbar to the answering engine, so ordinary reads that fill the non-posted queues can never block them, and two engines whose hosts write to each other cannot deadlock on full logs.
 
