@@ -2620,6 +2620,64 @@ module ntb_tb;
     finish_test();
   endtask
 
+  // WINDOW REGISTERS
+  // Ingress window 5 of side A is set up and used after later configuration messages. Then every window
+  // register of both sides is written with a random word and with its complement, and read back.
+  task automatic test_window_registers();
+    logic [63:0] egress_saved[2][8];
+    logic [63:0] ingress_saved[2][8];
+    logic [63:0] base = 64'h0000_0044_0000_0000;
+    power_up();
+    default_traffic();
+    egress_saved = sb.cfg.egress_window;
+    ingress_saved = sb.cfg.ingress_window;
+
+    reg_write(R_INGRESS_WINDOW + 16'd5, base | 64'h40 | 64'd20);
+    for (int i = 0; i < 2; i++)
+      for (int g = 0; g < 4; g++)
+        table_write(0, 0, 1, i, 5 * 64 + g, ingress_entry(0, i, 8 + g));
+    reg_write(R_FLUSH_INTERVAL, sb.cfg.flush_interval);
+    reg_write(R_EGRESS_WINDOW + 16'd13, 64'h0);
+    barrier();
+    for (int g = 0; g < 4; g++) begin
+      sb.fab.push(sb.fab.make_request(TYPE_MWR, base + (64'(g) << 14) + 64'h40, 8));
+      sb.fab.push(sb.fab.make_request(TYPE_MRD, base + (64'(g) << 14) + 64'h100, 4));
+    end
+    drain();
+    check_register(R_INGRESS_WINDOW + 16'd5, sb.cfg.ingress_window[0][5]);
+
+    // writable bits only: base, doorbell (ingress), enable and size
+    for (int pass = 0; pass < 2; pass++) begin
+      logic [63:0] words[2][2][8];
+      for (int s = 0; s < 2; s++)
+        for (int w = 0; w < 8; w++) begin
+          if (pass == 0) begin
+            words[0][s][w] = {$urandom(), $urandom()} & 64'hFFFF_FFFF_FFFC_007F;
+            words[1][s][w] = {$urandom(), $urandom()} & 64'hFFFF_FFFF_FFFC_00FF;
+          end else begin
+            words[0][s][w] = ~sb.cfg.egress_window[s][w] & 64'hFFFF_FFFF_FFFC_007F;
+            words[1][s][w] = ~sb.cfg.ingress_window[s][w] & 64'hFFFF_FFFF_FFFC_00FF;
+          end
+          reg_write(R_EGRESS_WINDOW + 16'(8 * s + w), words[0][s][w]);
+          reg_write(R_INGRESS_WINDOW + 16'(8 * s + w), words[1][s][w]);
+        end
+      for (int s = 0; s < 2; s++)
+        for (int w = 0; w < 8; w++) begin
+          check_register(R_EGRESS_WINDOW + 16'(8 * s + w), words[0][s][w]);
+          check_register(R_INGRESS_WINDOW + 16'(8 * s + w), words[1][s][w]);
+        end
+    end
+
+    for (int s = 0; s < 2; s++)
+      for (int w = 0; w < 8; w++) begin
+        reg_write(R_EGRESS_WINDOW + 16'(8 * s + w), egress_saved[s][w]);
+        reg_write(R_INGRESS_WINDOW + 16'(8 * s + w), ingress_saved[s][w]);
+      end
+    barrier();
+    probe_traffic();
+    finish_test();
+  endtask
+
   // VECTORS FROM THE REFERENCE MODEL
   localparam int VECTOR_LINES = 4096;
   logic [271:0] vectors [VECTOR_LINES];
@@ -3141,7 +3199,10 @@ module ntb_tb;
         test_flush_issue();
         test_flush_tags();
       end
-      "config": test_config();
+      "config": begin
+        test_config();
+        test_window_registers();
+      end
       "vectors": test_vectors();
       "reset_host_alone": test_reset_host();
       "failover_alone": test_failover();
@@ -3160,6 +3221,7 @@ module ntb_tb;
       "reset_queued_cpl": test_reset_queued_cpl();
       "capture_tags": test_capture_tags();
       "stale_mark": test_stale_mark();
+      "window_registers": test_window_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d cycles, %0d errors", test_name, cycle, errors);
