@@ -1271,6 +1271,43 @@ module ntb_tb;
     finish_test();
   endtask
 
+  // REPLAY FROM EACH LOG BANK
+  // A log bank holds 256 data beats, and the log starts at bank 0 after a core reset. Writes of 8 beats
+  // bring the log to the start of the bank and retire, and the next writes, which all fall in that bank,
+  // are replayed by a failover ahead of their flush. Other runs replay from banks 0 and 3 only.
+  task automatic test_replay_banks();
+    for (int bank = 0; bank < 4; bank++) begin
+      HostAgent a;
+      logic [63:0] value;
+      int count;
+      power_up();
+      default_traffic();
+      a = sb.host[0];
+
+      // retired writes up to the bank
+      wait_quiet_end();
+      for (int i = 0; i < 32 * bank; i++)
+        sb.send(0, a.make_write(a.window_address(0, i % 4, 256 * i), 64));
+      drain();
+      wait_cycles(1400);
+      reg_read(R_LOG_STATUS, value);
+      if (value[10:0] != 11'(32 * bank) || value[26:16] != 11'(32 * bank))
+        fail($sformatf("LOG_STATUS %h after %0d writes of 8 beats, expected both pointers at %0d", value,
+                       32 * bank, 32 * bank));
+
+      count = $urandom_range(12, 8);
+      for (int i = 0; i < count; i++)
+        sb.send(0, a.make_write(a.window_address(0, i % 4, 256 * (i + 1)), $urandom_range(64, 1)));
+      drain();
+      failover(0);
+      if (sb.last_replay_count != count)
+        fail($sformatf("%0d writes replayed from log bank %0d, expected %0d", sb.last_replay_count, bank, count));
+      restore(0);
+      back_to_a();
+    end
+    finish_test();
+  endtask
+
   // SWAP MESSAGE MEETING THE FAILOVER SWAP
   // A SWAP of the standby's selects follows the FAILOVER message by a gap that sweeps over the cycle in which
   // the sequencer flips the same selects. Both flips must stay, whatever their order.
@@ -3183,6 +3220,7 @@ module ntb_tb;
       "reset_sweep": test_reset_sweep();
       "failover": begin
         test_failover();
+        test_replay_banks();
         test_swap_race();
         test_mgmt_race();
         test_core_msg_reset();
@@ -3221,6 +3259,7 @@ module ntb_tb;
       "reset_queued_cpl": test_reset_queued_cpl();
       "capture_tags": test_capture_tags();
       "stale_mark": test_stale_mark();
+      "replay_banks": test_replay_banks();
       "window_registers": test_window_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
