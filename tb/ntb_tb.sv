@@ -1295,6 +1295,8 @@ module ntb_tb;
         fail($sformatf("LOG_STATUS %h after %0d writes of 8 beats, expected both pointers at %0d", value,
                        32 * bank, 32 * bank));
 
+      // The replay can start about 1,100 cycles after the writes, later than the default flush interval.
+      reg_write(R_FLUSH_INTERVAL, 64'd8192);
       count = $urandom_range(12, 8);
       for (int i = 0; i < count; i++)
         sb.send(0, a.make_write(a.window_address(0, i % 4, 256 * (i + 1)), $urandom_range(64, 1)));
