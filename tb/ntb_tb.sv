@@ -1274,7 +1274,7 @@ module ntb_tb;
   // REPLAY FROM EACH LOG BANK
   // A log bank holds 256 data beats, and the log starts at bank 0 after a core reset. Writes of 8 beats
   // bring the log to the start of the bank and retire, and the next writes, which all fall in that bank,
-  // are replayed by a failover ahead of their flush. Other runs replay from banks 0 and 3 only.
+  // are replayed by a failover ahead of their flush. No other run replays from bank 2.
   task automatic test_replay_banks();
     for (int bank = 0; bank < 4; bank++) begin
       HostAgent a;
