@@ -147,11 +147,13 @@ Runs
 Every run is one ``+test=NAME`` entry and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog stops a
 run after 400,000 core cycles. The sign-off command takes at most 12 runs, so some tests run behind the
 first test of their theme in one run: ``reset_host`` also runs ``cpl_race``, ``stale_tag``,
-``frozen_cpl``, ``reset_queued_cpl`` and ``stale_mark``, ``failover`` also runs ``swap_race``, ``mgmt_race`` and ``core_msg_reset``, ``heartbeat`` also runs
-``hung_host``, ``capture_hold`` and ``capture_tags``, and ``flush`` also runs ``flush_issue`` and ``flush_tags``. Each test
-starts from a power-up and still runs alone under its own name (``+test=failover_alone`` and the like for
-the first ones). ``+seed=N`` changes the random traffic (see Seed sweep), ``+trace`` prints every TLP and
-ring message, and ``+max_errors=N`` sets how many errors are printed in full.
+``frozen_cpl``, ``reset_queued_cpl`` and ``stale_mark``, ``failover`` also runs ``replay_banks``,
+``swap_race``, ``mgmt_race`` and ``core_msg_reset``, ``heartbeat`` also runs ``hung_host``,
+``capture_hold`` and ``capture_tags``, ``flush`` also runs ``flush_issue`` and ``flush_tags``, and
+``config`` also runs ``window_registers``. Each test starts from a power-up and still runs alone under
+its own name (``+test=failover_alone`` and the like for the first ones). ``+seed=N`` changes the random
+traffic (see Seed sweep), ``+trace`` prints every TLP and ring message, and ``+max_errors=N`` sets how
+many errors are printed in full.
 
 ==================== ==================================================================================
 run                  checks
@@ -195,6 +197,10 @@ run                  checks
                      with a 2,500-cycle fabric latency still open at ``FAILOVER_DONE``: each is named
                      in a ``READ_LOST`` message. A FAILOVER message, then RESTORE, failback and RESTORE on
                      the ring alone: exactly one failover of A.
+``replay_banks``     For each of the four log banks, after a core reset: writes of 8 beats from A bring the
+                     log to the start of the bank and retire (LOG_STATUS), then 8 to 12 writes of 1 to 64
+                     DW that all fall in that bank, with FLUSH_INTERVAL at 8,192, and a failover of A. All
+                     of them are replayed with their logged payload.
 ``swap_race``        A SWAP of the standby's image selects, or in some rounds of both sides' selects, follows
                      a FAILOVER message by 8 to 30 cycles, a range that covers the cycle of the failover's own
                      swap step. Failovers go in both directions. After each, IMAGE_SELECT holds both flips,
@@ -274,6 +280,10 @@ run                  checks
                      window's base with exactly one address bit flipped, for bits 2 to 63, which hit
                      below the size and miss at or above it. Crossbar writes nullified
                      at 40%. Pass-through, unknown codes and RESTORE of a host in service on the ring.
+``window_registers`` Side A's ingress window 5 set up, then two configuration writes and a register read,
+                     then crossbar writes and reads through that window. Every egress and ingress window
+                     register of both sides written with a random word and then its complement, and read
+                     back each time.
 ``vectors``          Replays ``tests/cases/translate.hex`` (windows, lowest-window priority, segments, LUT and
                      requester ID translation, UR and drop cases, doorbells, zero-length reads, register
                      reads) and ``tests/cases/replay.hex`` (per-destination retire and the replay list at
@@ -353,10 +363,10 @@ Run time
 All runs together must stay under 40 seconds of simulation at ``-O2``. The engine simulates at 50,000 to
 65,000 core cycles a second in Verilator. The eleven runs of the first bench took about 17 seconds
 together (sign-off build), the longest being ``failover`` at about 3 seconds. In the seed sweep's less
-optimized build ``flush_issue``, ``flush_tags``, ``hung_host`` and ``stale_tag`` take under a second
-each, ``frozen_cpl`` about 1 second, ``swap_race`` about 2, ``capture_hold`` about 5, ``mgmt_race``
-about 6 and ``cpl_race`` about 9. The 4,096-cycle quiet time after each core reset is waited out only
-where reads are needed.
+optimized build ``flush_issue``, ``flush_tags``, ``hung_host``, ``stale_tag`` and ``window_registers``
+take under a second each, ``frozen_cpl`` about 1 second, ``swap_race`` and ``replay_banks`` about 2,
+``capture_hold`` about 5, ``mgmt_race`` about 6 and ``cpl_race`` about 9. The 4,096-cycle quiet time
+after each core reset is waited out only where reads are needed.
 
 Seed sweep
 ----------
@@ -378,7 +388,8 @@ host B. This was a fault of the scoreboard, not of the engine: the engine had fo
 and returned its completion with the right requester and tag. The scoreboard now drops the host copy
 of a read that the engine answers with UR. After that change seeds 1 to 32 passed in all eleven tests
 (352 runs). On the RTL and bench of run 17, with the new tests in the eleven runs, seeds 1 to 17 pass
-(187 runs).
+(187 runs). With ``replay_banks`` and ``window_registers`` added, seeds 1 to 6 pass (66 runs), and
+seeds 7 to 17 have not been run on that bench.
 
 The same sweep on a gate netlist is ``make seeds-netlist NETLIST=FILE``, which ``make signoff`` runs
 on the routed netlist without fill and tap cells; it is not in CI. Its first run, on run 13's netlists
@@ -417,22 +428,32 @@ The other three had no test, and a check was added for each:
 Each new check fails on its mutant in the sign-off's mutated netlist and passes on the RTL. The draw at commit ``c65ba0e`` gave 29 of 30 and 19 of 20, with every bench run passing and 98.2% of lines and 96.0% of branches covered. The window mutant is reported as hung rather than caught, because the ``config`` run waits for the UR completions that never come and the sign-off's time limit ends it first. The two mutants argued equivalent above are the only survivors.
 
 A second draw (``signoff run ... --only mutants --seed 2``, for review, on the RTL of commit
-``9b808ab``) caught 25 of 30 mutants of all logic, under the 85% that the specification asks, and 18
-of 20 in control logic; it proved two others equivalent. Its seven survivors have no test yet, and are
-listed here as open:
+``284977d``) caught 26 of 30 mutants of all logic and 19 of 20 in control logic, and the command proved
+two others equivalent. Five survived. Two of them now have a test, and each test fails on a copy of the
+RTL with the mutation made by hand and passes on the RTL:
 
-- the reset value of bit 4 of the log's header limit inverted (``ntb_replay_log.sv``, line 284);
-- the tracker's walk side with ``down_wanted[0]`` held at 0 (``ntb_np_tracker.sv``, line 253);
-- the test enable of one configuration window's clock gate inverted, which leaves that register
-  clocked on every cycle (``ntb_clock_gate.sv``, line 9);
-- the scan clock input of the ``clk_mgmt`` root mux held at 1, which only scan shift can see
-  (``ntb_clock_mux.sv``, line 18);
-- bit 0 of the inverted in-service flags held at 0 in the ingress side-down term
-  (``ntb_engine.sv``, line 154);
-- the egress release of a completion forced on after its header check (``ntb_egress_xlate.sv``, line
-  378, control);
-- ``r_valid`` held at 1 in the flush-done index of the ingress receiver (``ntb_ingress_rx.sv``, line
-  587, control).
+- The test enable of the clock gate in front of side A's ingress window 5 inverted at the gate's SE pin
+  (``ntb_clock_gate.sv``, line 9). The gate then passes every edge, so the window register takes bits
+  63:18 and 7:0 of the configuration unit's value register on every cycle. That register follows each
+  configuration message and is cleared by a register read. The runs read window 5 back only while it
+  held 0 and sent no traffic through it, so the mutant went unseen. The ``window_registers`` test sets
+  up that window with LUT entries, sends two more configuration writes and a register read, and then
+  sends crossbar writes and reads through it. It then writes every window register of both sides with a
+  random word and with its complement and reads each back. With the gate held open, the four reads get
+  UR, the four writes never reach host A, and window 5 reads back 0 three times (20 errors).
+- The chip enable of the replay log's bank 2 low data macro driven by the inverse of the bank's data
+  request (``ntb_sram_256x128.sv``, line 43). The secondary port of the log macros is tied off, so the
+  enable is the data request alone. Inverted, it turns the macro off for every payload write and replay
+  read of bank 2, and on in the other cycles of the bank clock, where it writes 0 to word 0. Bank 2 holds
+  the low 128 bits of data beats 512 to 767 of the log, counted from the core reset. With seed 1 the
+  runs replay data from banks 0, 1 and 3 but never from bank 2, so the mutant went unseen. The
+  ``replay_banks`` test brings the log to the start of each of the four banks with retired writes of 8
+  beats, logs 8 to 12 writes of 1 to 64 DW that all fall in that bank, and fails host A over before
+  their flush. All of them must be replayed with the payload that was logged. With the macro's enable
+  inverted, each of the 8 writes replayed from bank 2 carries wrong low 128 bits in its payload (8
+  errors).
+
+The other three survivors of this draw have no test or argument in this section.
 
 A later draw of 50 mutants left bit 30 of the stale flags that a host completion sets in side A's
 ingress tag table held at 1 (``ntb_ingress_tags.sv``, line 130). A completion for a read still owed a
