@@ -143,18 +143,23 @@ module ntb_tb;
   );
 
   // CLOCK GENERATION
+  bit core_clock_stopped = 0;            // clk_core parks low while set
+  bit scan_clock_stopped = 0;            // scan_clk parks low while set
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
       #(period_ns / 2.0);
-      clk_core = ~clk_core;
+      if (clk_core || !core_clock_stopped)
+        clk_core = ~clk_core;
     end
   end
 
   initial
     forever begin
       #5.0;
-      scan_clk = ~scan_clk;
+      if (scan_clk || !scan_clock_stopped)
+        scan_clk = ~scan_clk;
     end
 
   always @(posedge clk_core) begin
@@ -930,6 +935,189 @@ module ntb_tb;
     for (int k = 0; k < 4; k++)
       sb.send(0, a.make_read(a.window_address(0, k, 64 * k + 4), 2));
     drain(8000);
+    finish_test();
+  endtask
+
+  // TEST MODE CLOCKS
+  // The resets stay asserted at the pins while test_mode holds them released, so each tree shows at the
+  // ports whether scan_clk drives it: the table sweep and fab_link_up need clk_core, the host links also
+  // clk_host, and a message that passes the ring node needs clk_mgmt.
+  function automatic void idle_partners();
+    host_a.rx_valid = '0;
+    host_a.rx_sop = '0;
+    host_a.rx_eop = '0;
+    host_a.rx_nullify = '0;
+    host_a.rx_data = '0;
+    host_a.tx_cred_p_hdr = '0;
+    host_a.tx_cred_p_data = '0;
+    host_a.tx_cred_np_hdr = '0;
+    host_a.tx_cred_cpl_hdr = '0;
+    host_a.tx_cred_cpl_data = '0;
+    host_b.rx_valid = '0;
+    host_b.rx_sop = '0;
+    host_b.rx_eop = '0;
+    host_b.rx_nullify = '0;
+    host_b.rx_data = '0;
+    host_b.tx_cred_p_hdr = '0;
+    host_b.tx_cred_p_data = '0;
+    host_b.tx_cred_np_hdr = '0;
+    host_b.tx_cred_cpl_hdr = '0;
+    host_b.tx_cred_cpl_data = '0;
+    crossbar.rx_valid = 0;
+    crossbar.rx_sop = 0;
+    crossbar.rx_eop = 0;
+    crossbar.rx_nullify = 0;
+    crossbar.rx_data = '0;
+    crossbar.tx_cred_p_hdr = 0;
+    crossbar.tx_cred_p_data = 0;
+    crossbar.tx_cred_np_hdr = 0;
+    crossbar.tx_cred_cpl_hdr = 0;
+    crossbar.tx_cred_cpl_data = 0;
+    crossbar.tx_cred_fl_hdr = 0;
+    ring.in_valid = 0;
+    ring.in_data = '0;
+    ring.out_ready = 0;
+  endfunction
+
+  // Both divided clocks are low after the clk_core edge in the fourth core cycle of a clk_mgmt period, so
+  // no tree sees an edge when test_mode changes. scan_clk stops at a falling edge, and the 2 ns after it
+  // keep every later input change of the test off the scan_clk edges.
+  task automatic stop_clocks();
+    do
+      @(negedge clk_core);
+    while ((cycle - mgmt_phase) % 4 != 3);
+    core_clock_stopped = 1;
+    @(negedge scan_clk);
+    scan_clock_stopped = 1;
+    #2ns;
+  endtask
+
+  task automatic test_scan_clocks();
+    logic [63:0] messages[$];
+    logic [63:0] passed[$];
+    int next = 0;
+    int edges = 0;
+    int last_rise = 0;
+    int fab_rise = 0;
+    int host_rise[2] = '{0, 0};
+    int host_hdr[2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
+    int host_data[2][3] = '{'{0, 0, 0}, '{0, 0, 0}};
+    int fab_hdr[4] = '{0, 0, 0, 0};
+    int fab_data[4] = '{0, 0, 0, 0};
+    power_up(0);
+
+    // every reset asserted in functional mode, the partner models idle
+    checks_on = 0;
+    idle_partners();
+    rst_core_n = 0;
+    ha_rst_n = 0;
+    hb_rst_n = 0;
+    rst_mgmt_n = 0;
+    wait_cycles(80);
+    if (fab_link_up || ha_link_up || hb_link_up || evt_in_ready || evt_out_valid)
+      fail("outputs not in reset after 80 core cycles of every reset");
+
+    // test mode entered with the clocks parked, two messages for other engines offered on the ring
+    // The engine's own assertions expect two clk_core edges to each clk_host edge, so they are off while
+    // scan_clk drives every tree.
+    stop_clocks();
+    $assertoff(0, dut);
+    test_mode = 1;
+    scan_en = 0;
+    #10ns;
+    for (int i = 0; i < 2; i++)
+      messages.push_back(foreign_message());
+    ring.in_valid = 1;
+    ring.in_data = messages[0];
+    ring.out_ready = 1;
+    scan_clock_stopped = 0;
+
+    // capture cycles on scan_clk: transfers are judged before each rising edge, outputs after it
+    while (edges < 1000 && !(fab_rise > 0 && host_rise[0] > 0 && host_rise[1] > 0 && passed.size() == 2
+                              && edges >= last_rise + 40)) begin
+      logic [1:0] links;
+      bit taken = ring.in_valid && evt_in_ready;
+      if (evt_out_valid && ring.out_ready)
+        passed.push_back(evt_out_data);
+      @(posedge scan_clk);
+      edges++;
+      #1ns;
+      if (taken) begin
+        next++;
+        ring.in_valid = next < messages.size();
+        ring.in_data = ring.in_valid ? messages[next] : '0;
+      end
+      @(negedge scan_clk);
+      links = {hb_link_up, ha_link_up};
+      if (fab_link_up && fab_rise == 0) begin
+        fab_rise = edges;
+        last_rise = edges;
+      end
+      for (int s = 0; s < 2; s++)
+        if (links[s] && host_rise[s] == 0) begin
+          host_rise[s] = edges;
+          last_rise = edges;
+        end
+      host_hdr[0][CL_P] += ha_rx_cred_p_hdr;
+      host_data[0][CL_P] += ha_rx_cred_p_data;
+      host_hdr[0][CL_NP] += ha_rx_cred_np_hdr;
+      host_hdr[0][CL_CPL] += ha_rx_cred_cpl_hdr;
+      host_data[0][CL_CPL] += ha_rx_cred_cpl_data;
+      host_hdr[1][CL_P] += hb_rx_cred_p_hdr;
+      host_data[1][CL_P] += hb_rx_cred_p_data;
+      host_hdr[1][CL_NP] += hb_rx_cred_np_hdr;
+      host_hdr[1][CL_CPL] += hb_rx_cred_cpl_hdr;
+      host_data[1][CL_CPL] += hb_rx_cred_cpl_data;
+      fab_hdr[CL_P] += fab_rx_cred_p_hdr;
+      fab_data[CL_P] += fab_rx_cred_p_data;
+      fab_hdr[CL_NP] += fab_rx_cred_np_hdr;
+      fab_hdr[CL_CPL] += fab_rx_cred_cpl_hdr;
+      fab_data[CL_CPL] += fab_rx_cred_cpl_data;
+      fab_hdr[CL_FL] += fab_rx_cred_fl_hdr;
+    end
+    note($sformatf("test mode: fab_link_up after %0d scan_clk edges, host links after %0d and %0d, %0d of 2 messages",
+                   fab_rise, host_rise[0], host_rise[1], passed.size()));
+
+    if (fab_rise == 0)
+      fail($sformatf("test mode: fab_link_up still low after %0d scan_clk edges", edges));
+    else if (fab_rise < SWEEP_CYCLES)
+      fail($sformatf("test mode: fab_link_up rose after %0d scan_clk edges, before the table sweep ended",
+                     fab_rise));
+    for (int s = 0; s < 2; s++)
+      if (host_rise[s] == 0)
+        fail($sformatf("test mode: link-up of host %s still low after %0d scan_clk edges", s == 0 ? "A" : "B",
+                       edges));
+      else if (host_rise[s] < fab_rise)
+        fail($sformatf("test mode: link-up of host %s rose before fab_link_up", s == 0 ? "A" : "B"));
+    if (passed.size() != 2)
+      fail($sformatf("test mode: %0d of 2 messages for other engines left on evt_out in %0d scan_clk edges",
+                     passed.size(), edges));
+    foreach (passed[i])
+      if (passed[i] !== messages[i])
+        fail($sformatf("test mode: evt_out carried %h, expected %h", passed[i], messages[i]));
+    for (int s = 0; s < 2; s++)
+      for (int c = 0; c < 3; c++)
+        if (host_hdr[s][c] != HOST_RX_HDR[c] || host_data[s][c] != HOST_RX_DATA[c])
+          fail($sformatf("test mode: host %s got %0d/%0d credits of class %0d, engine grants %0d/%0d",
+                         s == 0 ? "A" : "B", host_hdr[s][c], host_data[s][c], c, HOST_RX_HDR[c],
+                         HOST_RX_DATA[c]));
+    for (int c = 0; c < 4; c++)
+      if (fab_hdr[c] != FAB_RX_HDR[c] || fab_data[c] != FAB_RX_DATA[c])
+        fail($sformatf("test mode: crossbar got %0d/%0d credits of class %0d, engine grants %0d/%0d", fab_hdr[c],
+                       fab_data[c], c, FAB_RX_HDR[c], FAB_RX_DATA[c]));
+
+    // back to functional mode with the resets still asserted, then a full power-up
+    scan_clock_stopped = 1;
+    #2ns;
+    idle_partners();
+    test_mode = 0;
+    #10ns;
+    scan_clock_stopped = 0;
+    core_clock_stopped = 0;
+    wait_cycles(16);
+    $asserton(0, dut);
+    power_up();
+    probe_traffic();
     finish_test();
   endtask
 
@@ -3112,7 +3300,10 @@ module ntb_tb;
     // test of their theme. Each still runs alone by its own name.
     case (test_name)
       "workload": test_workload();
-      "reset_core": test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        test_scan_clocks();
+      end
       "reset_host": begin
         test_reset_host();
         test_cpl_race();
@@ -3143,6 +3334,7 @@ module ntb_tb;
       end
       "config": test_config();
       "vectors": test_vectors();
+      "reset_core_alone": test_reset_core();
       "reset_host_alone": test_reset_host();
       "failover_alone": test_failover();
       "heartbeat_alone": test_heartbeat();
@@ -3160,6 +3352,7 @@ module ntb_tb;
       "reset_queued_cpl": test_reset_queued_cpl();
       "capture_tags": test_capture_tags();
       "stale_mark": test_stale_mark();
+      "scan_clocks": test_scan_clocks();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s: %0d cycles, %0d errors", test_name, cycle, errors);
