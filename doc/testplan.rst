@@ -146,7 +146,7 @@ Runs
 
 Every run is one ``+test=NAME`` entry and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog stops a
 run after 400,000 core cycles. The sign-off command takes at most 12 runs, so some tests run behind the
-first test of their theme in one run: ``reset_host`` also runs ``cpl_race``, ``stale_tag``,
+first test of their theme in one run: ``reset_core`` also runs ``scan_clocks``, ``reset_host`` also runs ``cpl_race``, ``stale_tag``,
 ``frozen_cpl``, ``reset_queued_cpl`` and ``stale_mark``, ``failover`` also runs ``swap_race``, ``mgmt_race`` and ``core_msg_reset``, ``heartbeat`` also runs
 ``hung_host``, ``capture_hold`` and ``capture_tags``, and ``flush`` also runs ``flush_issue`` and ``flush_tags``. Each test
 starts from a power-up and still runs alone under its own name (``+test=failover_alone`` and the like for
@@ -170,6 +170,14 @@ run                  checks
                      least 358 Gb/s (R1). Reads open at the reset whose completions arrive inside the
                      4,096-cycle quiet time reach no host, and the same host tags then complete correctly
                      (C4).
+``scan_clocks``      Every reset input asserted, then test mode with ``scan_en`` low, entered and left
+                     with the clocks stopped and every divided clock low. Within 1,000 ``scan_clk``
+                     cycles two messages for other engines pass the ring node unchanged and in order,
+                     ``fab_link_up`` rises once the 256-cycle table sweep has ended, both host links
+                     follow it, and each port returns exactly its initial credits. The partner models
+                     are idle in test mode and the test judges the ports itself. The engine's own
+                     assertions are off there too, because they expect two ``clk_core`` edges to each
+                     ``clk_host`` edge. A power-up and traffic in both directions follow.
 ``reset_host``       Standby host reset alone in mid-traffic, a write queued in the first cycle after
                      release. Active host reset: failover, no credits while out of service, RESTORE.
                      Host B reset with 16 egress and 16 ingress reads open and completions arriving after
@@ -416,23 +424,65 @@ The other three had no test, and a check was added for each:
 
 Each new check fails on its mutant in the sign-off's mutated netlist and passes on the RTL. The draw at commit ``c65ba0e`` gave 29 of 30 and 19 of 20, with every bench run passing and 98.2% of lines and 96.0% of branches covered. The window mutant is reported as hung rather than caught, because the ``config`` run waits for the UR completions that never come and the sign-off's time limit ends it first. The two mutants argued equivalent above are the only survivors.
 
-A second draw (``signoff run ... --only mutants --seed 2``, for review, on the RTL of commit
-``9b808ab``) caught 25 of 30 mutants of all logic, under the 85% that the specification asks, and 18
-of 20 in control logic; it proved two others equivalent. Its seven survivors have no test yet, and are
-listed here as open:
+A second draw for review (``signoff run ... --only mutants --seed 2``) on the RTL of commit ``284977d``
+caught 26 of 30 mutants of all logic and 19 of 20 in control logic, and the command proved two others
+equivalent. Five survived:
 
-- the reset value of bit 4 of the log's header limit inverted (``ntb_replay_log.sv``, line 284);
-- the tracker's walk side with ``down_wanted[0]`` held at 0 (``ntb_np_tracker.sv``, line 253);
-- the test enable of one configuration window's clock gate inverted, which leaves that register
-  clocked on every cycle (``ntb_clock_gate.sv``, line 9);
-- the scan clock input of the ``clk_mgmt`` root mux held at 1, which only scan shift can see
-  (``ntb_clock_mux.sv``, line 18);
-- bit 0 of the inverted in-service flags held at 0 in the ingress side-down term
-  (``ntb_engine.sv``, line 154);
-- the egress release of a completion forced on after its header check (``ntb_egress_xlate.sv``, line
-  378, control);
-- ``r_valid`` held at 1 in the flush-done index of the ingress receiver (``ntb_ingress_rx.sv``, line
-  587, control).
+- The scan clock input of the ``clk_mgmt`` root mux held at 1 (``ntb_clock_mux.sv``, line 18). No run
+  had set ``test_mode``, so no run could see it. The ``scan_clocks`` test now runs the engine in test
+  mode with ``scan_en`` low and checks each clock tree at the ports (runs table). With that input tied
+  to 1 in a copy of the RTL, neither message passes the ring node and the run fails, and it passes on
+  the RTL. Tying the scan clock input of the ``clk_core`` or the ``clk_host`` root to 1 fails it too.
+- Bit 4 of the reset value of the log's header limit inverted (``ntb_replay_log.sv``, line 285). We
+  hold it equivalent at the ports, as argued below.
+- ``r_valid`` held at 1 in the multi-beat term of the ingress receiver's flush completion logic
+  (``ntb_ingress_rx.sv``, line 604, control). We hold it equivalent at the ports, as argued below.
+- The test enable inverted at the clock gate of side A's ingress window 5 (``ntb_clock_gate.sv``,
+  line 9). It has no test yet.
+- The chip enable of log bank 2's low data macro inverted (``ntb_sram_256x128.sv``, line 43). It has
+  no test yet.
+
+The header limit is read only by the log's room flag, and it is loaded from the used header count at
+every edge out of reset. The mutant can therefore change only the room flag that is set at the first
+``clk_core`` edge after the core reset releases the log.
+
+- At that edge the flag compares the pending header and beat counts with the header limit (0 in the
+  RTL, 16 in the mutant) and the beat limit (0 in both). The counts are sums over registers only: the
+  merge's grant (``grant_valid``, ``grant_logged``, ``grant_beats``), the fabric transmit register
+  (``fab_tx_valid``, ``fab_tx_sop``, ``tx_logged``), the log's copy stage (``l0_logged``) and its
+  write in flight (``inflight``). No port reaches them without passing a register.
+- All of these registers are cleared by the same synchronized core reset at the edge before, so both
+  counts are 0. The host and management resets do not touch them, so this holds for every order of
+  the four resets, and also where test mode releases the core reset.
+- With both counts at 0 the RTL and the mutant both set the flag. From then on the header limit holds
+  1,023 less the used headers in both.
+
+A copy of the RTL with this mutant, the next one and two monitors ran all eleven runs with seed 1, and
+every run passed. The monitor at that edge saw the log leave reset 107 times and never found a pending
+header or beat.
+
+The multi-beat term of the flush completion logic differs from the mutant only in a cycle without a
+valid beat in the receive register, in which ``open_tlp`` is set, ``open_kind`` is
+``KIND_FLUSH_CPL``, and the held ``sop``, ``eop`` and ``nullify`` bits read 0, 1 and 0. The held bits
+follow the port in every cycle and the interface gives them no value between beats, so the question is
+whether ``open_tlp`` and ``KIND_FLUSH_CPL`` can hold together.
+
+- ``open_tlp`` is set only by a valid header beat without ``eop``, and ``open_kind`` is loaded at the
+  same edge with that header's class. Both hold until the next valid beat with ``eop``, a core reset or
+  the fall of ``fab_link_up``. So they hold together only while a TLP whose header was classed
+  ``KIND_FLUSH_CPL`` is open over more than one beat.
+- A header is classed ``KIND_FLUSH_CPL`` only if it is a completion, outside the quiet time, whose tag
+  lies from 508 to 539 and whose engine flush read is outstanding. A completion on a flush tag that is
+  not open is classed ``KIND_DISCARD_CPL``.
+- Those tags carry only the engine's flush reads, which are zero-length reads, and the completion of a
+  zero-length read is a Cpl with ``byte_count`` 0 (interface, TLP format). A Cpl has no payload, so it
+  is one beat with ``sop`` and ``eop`` set, and ``open_tlp`` is clear after it.
+
+With legal input at the fabric port neither the RTL's multi-beat term nor the mutant's is ever true,
+and the flush completion outputs come from the single-beat term in both. Note that the argument rests
+on the single-beat Cpl. A crossbar that answered a zero-length read with a one-DW CplD would reach the
+multi-beat term, but the interface does not allow it. In the copy of the RTL described above, the
+second monitor counted 767 flush completions and no cycle with one open over more than one beat.
 
 A later draw of 50 mutants left bit 30 of the stale flags that a host completion sets in side A's
 ingress tag table held at 1 (``ntb_ingress_tags.sv``, line 130). A completion for a read still owed a
@@ -461,8 +511,8 @@ found 8 cycles in which ``sent_valid`` masked a toggle change, each with the cor
 Not covered
 -----------
 
-- Scan shift and the four-state reset check, which other scripts cover; ``scan_out`` is only checked to
-  stay zero in functional mode.
+- Scan shift and the four-state reset check, which other scripts cover. ``scan_out`` is only checked to
+  stay zero in functional mode, and test mode is run only with ``scan_en`` low (``scan_clocks``).
 - TLPs of reserved types.
 - DROP_COUNT after ingress drops, host resets and failovers. Only the writes discarded for a hung host
   are checked.
