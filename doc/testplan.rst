@@ -396,28 +396,17 @@ host B. This was a fault of the scoreboard, not of the engine: the engine had fo
 and returned its completion with the right requester and tag. The scoreboard now drops the host copy
 of a read that the engine answers with UR. After that change seeds 1 to 32 passed in all eleven tests
 (352 runs). On the RTL and bench of run 17, with the new tests in the eleven runs, seeds 1 to 17 pass
-(187 runs). With ``replay_banks`` and ``window_registers`` added, seeds 1 to 6 pass (66 runs), and
-seeds 7 to 17 have not been run on that bench.
+(187 runs). With ``scan_clocks``, ``replay_banks`` and ``window_registers`` added, seeds 2 to 17 pass
+in all eleven runs (176 runs), and the sign-off command's bench check passes them with seed 1.
 
 The same sweep on a gate netlist is ``make seeds-netlist NETLIST=FILE``, which ``make signoff`` runs
-on the routed netlist without fill and tap cells; it is not in CI. Its first run, on run 13's netlists
-with seeds 2 to 17, failed 2 of 176 runs on both the synthesized and the routed netlist, with the same
-cycle counts and errors, while the RTL passes both seeds:
-
-- ``reset_sweep`` with seed 3: after the final drain the crossbar holds 3 of the 12 header credits of
-  completions that the engine grants (4), one header credit short.
-- ``failover`` with seed 4: from cycle 9,816 the fabric sees posted writes and completions from side B
-  where it waits for a completion with tag 935, and 833 errors follow.
-
-The runs are two-state and at zero delay, as the sign-off command's, and the netlists give the same
-result with any start values of their registers. In ``reset_sweep`` with seed 3 the two runs first
-differ at cycle 2,608, just after both hosts sent a posted write in the same cycle: the netlist returns
-the hosts' posted data credits in another order and sends the first of the two writes to the fabric one
-cycle earlier. The project's equivalence check proves the routed netlist equal to the RTL register by
-register, and synthesis warns of reads that can pass the end of ten arrays (stores of 6, 10, 12 and 14 words,
-the tracker's flags, and the credit compares), where simulation gives an unknown and the netlist some
-value; which difference makes the runs part was not found. These two runs are listed misses: the
-sign-off command's gate-level runs use seed 1 and pass.
+on the routed netlist without fill and tap cells; it is not in CI. On run 17's routed netlist, with the
+bench of commit ``284977d`` (before the three tests above), seeds 2 to 17 pass in all 176 runs. The runs
+are two-state and at zero delay, as the sign-off command's. On run 13's netlists two runs had failed
+where the RTL passed (``reset_sweep`` with seed 3, where the netlist returned two posted data credits
+in another order, and ``failover`` with seed 4); the cause was not found, and the project's equivalence
+check proves each routed netlist equal to its RTL register by register. The sweep has not run on a
+netlist with the three newer tests.
 
 Mutants
 -------
