@@ -405,8 +405,8 @@ bench of commit ``284977d`` (before the three tests above), seeds 2 to 17 pass i
 are two-state and at zero delay, as the sign-off command's. On run 13's netlists two runs had failed
 where the RTL passed (``reset_sweep`` with seed 3, where the netlist returned two posted data credits
 in another order, and ``failover`` with seed 4); the cause was not found, and the project's equivalence
-check proves each routed netlist equal to its RTL register by register. The sweep has not run on a
-netlist with the three newer tests.
+check proves each routed netlist equal to its RTL register by register. With the three newer tests, seeds
+2 to 17 pass on that netlist as well (176 runs).
 
 Mutants
 -------
