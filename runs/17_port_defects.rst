@@ -1,5 +1,5 @@
 Run 17: the port defect repairs, host credits for a registered host, and clocks judged over every pin
-====================================================================================================
+=====================================================================================================
 
 Run 17 lays out the RTL after the repairs of the defects found at the ports (commits 7ca58c5 to eec54f8), with the host receive credits sized for a host that registers its credits, and takes the whole flow from synthesis to the GDS once more. The flow changed in three places: each SRAM leaf copy of the clock tree stands at its macro's clock pin, the ECO lifts the dont_touch mark of a clock root mux around a buffer ahead of its select pin, and the scan stitch finds a synchronizer's first stage behind up to 16 buffers and inverters. The clock report now judges insertion and skew over every clock pin of each clock, SRAM clock pins included.
 
@@ -85,4 +85,49 @@ The sign-off command ran on this layout in four runs side by side, each with fou
 
 The timer's reports of the slack check give +4.9 ps of setup at the slow corner and +6.8 ps of hold at the fast one in the functional mode. The ir row of ``signoff/pending`` was added while the layout run was under way, and that run reported the drop as failed, not open. The deck ran on 203 of the die's 1,014 windows.
 
-Not run to the end on this layout: clocks, sdc, constrained and exceptions, which share the per-port constraint audit (about 3.5 hours in run 13's whole run; the run was stopped with the audit of the functional mode at the slow corner under way), and goals and record. The whole sign-off run in one piece has not run on this layout, and ``runs/signoff.csv`` still holds run 13's figures. The project's seed sweep on the gate netlists (``make seeds-netlist``) and the early checks on the placed design were not run either.
+The audit-bound checks (clocks, sdc, constrained and exceptions), goals and record did not finish in that session, and the whole run below took their place.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/ntb_engine.toml -j 8 --record`` runs every check on this layout in one run, from a checkout of commit 284977d (the RTL, constraints and flow of 7291612, with that commit's bench). The sign-off command runs one step on the routed database at a time, so the per-port constraint audit (1 hour 31 minutes in shift mode, then 1 hour 27 minutes in functional mode) held back power, ir and routing until it ended. Its lines so far, with the times at which each check ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 83 s
+    PASS  design       14 of 14 items passed, 149 s
+    PASS  structure    6 of 6 items passed, 170 s
+    PASS  equiv        6 of 6 items passed, 764 s
+    PASS  bench        15 of 15 items passed, 863 s
+    PASS  coverage     3 of 3 items passed, 869 s
+    PASS  placement    4 of 4 items passed, 991 s
+    PASS  rtl          6 of 6 items passed, 2534 s
+    PASS  gatesim      22 of 22 items passed, 2961 s
+    PASS  mutants      2 of 2 items passed, 3249 s
+    PASS  crossings    3 of 3 items passed, 5087 s
+    PASS  grid         7 of 7 items passed, 5803 s
+    OPEN  drc          3 of 4 items passed, 6236 s
+            fail rule/V0.M1.AUX.3: 1 of 'V0 must exactly be the same width as M1 along the direction
+            perpendicular to the M1 length' at (6.88, 44.42) in ntb_engine; stock blocks have none [open: ...]
+    PASS  parasitics   3 of 3 items passed, 6287 s
+    PASS  electrical   13 of 13 items passed, 6287 s
+    PASS  slack        36 of 36 items passed, 6315 s
+    PASS  corners      11 of 11 items passed, 6315 s
+    PASS  lvs          7 of 7 items passed, 6414 s
+    PASS  exceptions   3 of 3 items passed, 17057 s
+    PASS  clocks       16 of 16 items passed, 17060 s
+    PASS  constrained  19 of 19 items passed, 17061 s
+    PASS  sdc          21 of 21 items passed, 17066 s
+    PASS  power        4 of 4 items passed, 17634 s
+    PASS  macros       19 of 19 items passed, 18711 s
+    OPEN  ir           1 of 2 items passed, 18951 s
+            fail drop/VSS: 2.1716 % (at most 2), 15.2 mV at g_egress[1].u_egress.g_lut[0].u_lut.u_macro
+            (247.654, 363.264) [open: ...]
+
+Frozen, rebuilt and antenna have nothing to judge. When this record was written the routing check was under way (it passed on this layout in the runs in parts) and goals, record, levels and faults were still to come; ``runs/signoff.csv`` holds run 13's figures until the record check writes this run's.
+
+Further checks on this layout
+-----------------------------
+
+- The project's seed sweep on the routed netlist without fill and tap cells (``make seeds-netlist``), with seeds 2 to 17 and the bench of commit 284977d, passed 176 of 176 runs; with the three bench tests added after it, 176 of 176 again.
+- The early checks on the placed design ran in CI on commit 284977d, on CI's own build of the same commit, and passed.
+- A review draw of mutants (``--only mutants --seed 2``) on this RTL caught 26 of 30 and 19 of 20; three bench tests were added for its survivors and two are argued equivalent (test plan, Mutants). The bench, coverage and mutant checks on the bench with those tests gave the same figures as the whole run: 98.3% of lines, 96.0% of branches, 28 of 30 and 19 of 20.
