@@ -90,7 +90,7 @@ The audit-bound checks (clocks, sdc, constrained and exceptions), goals and reco
 Whole sign-off run
 ------------------
 
-``signoff run signoff/ntb_engine.toml -j 8 --record`` runs every check on this layout in one run, from a checkout of commit 284977d (the RTL, constraints and flow of 7291612, with that commit's bench). The sign-off command runs one step on the routed database at a time, so the per-port constraint audit (1 hour 31 minutes in shift mode, then 1 hour 27 minutes in functional mode) held back power, ir and routing until it ended. Its lines so far, with the times at which each check ended::
+``signoff run signoff/ntb_engine.toml -j 8 --record`` ran every check on this layout in one run, in 5 hours 32 minutes (19,883 s to the last check), from a checkout of commit 284977d (the RTL, constraints and flow of 7291612, with that commit's bench). The sign-off command runs one step on the routed database at a time, so the per-port constraint audit (1 hour 31 minutes in shift mode, then 1 hour 27 minutes in functional mode) held back power, ir and routing until it ended::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  size         2 of 2 items passed, 83 s
@@ -122,8 +122,16 @@ Whole sign-off run
     OPEN  ir           1 of 2 items passed, 18951 s
             fail drop/VSS: 2.1716 % (at most 2), 15.2 mV at g_egress[1].u_egress.g_lut[0].u_lut.u_macro
             (247.654, 363.264) [open: ...]
+    PASS  routing      6 of 6 items passed, 19883 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: ... synth_cells=1.4503e+05 die_area_um2=98432 cell_area_um2=32222 wire_length_um=2.1997e+06
+             power_mw=235.26 period_ns=0.714 setup_slack_ns=0.004937 hold_slack_ns=0.001491
+             timed_endpoints=1.949e+05 exceptions=10 excepted_endpoints=36
+    SIGNOFF OPEN ntb_engine (not signed off): 26 passed; open: ir, drc; not applicable: frozen, antenna,
+             rebuilt, levels, faults, record
 
-Frozen, rebuilt and antenna have nothing to judge. When this record was written the routing check was under way (it passed on this layout in the runs in parts) and goals, record, levels and faults were still to come; ``runs/signoff.csv`` holds run 13's figures until the record check writes this run's.
+The verdict is SIGNOFF OPEN: the only failing items are the V0 marker and the static drop on VSS, which the pending list holds. Frozen, antenna, rebuilt, levels and faults have nothing to judge, and the record check wrote the run's figures to ``runs/signoff.csv`` in place of run 13's, so it compared nothing. The worst hold slack of the run, +1.5 ps, is scan shift at the fast corner; in the functional mode setup is +4.9 ps at the slow corner and hold +6.8 ps at the fast one. The clocks check gives 44.6 ps as its clock-pin slew figure, against 60.
 
 Further checks on this layout
 -----------------------------

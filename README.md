@@ -4,7 +4,7 @@
 
 ![routed layout, run 17](runs/17_route.png)
 
-**Status: not signed off.** The RTL of this commit carries the repairs of the defects found at the ports, each with a bench test that failed before it, and host credits sized for a host that registers its credits. Run 17 took it from synthesis to a routed, filled layout, its GDS and the hand-off views, and the whole sign-off command is running on that layout in one run with eight cores. When this commit was made, 24 of its checks had passed, among them slack, clocks, sdc, constrained and exceptions in both modes, and drc and ir were open on their rows of `signoff/pending` (one V0 marker, and 2.17% of static drop on VSS against 2%); routing, goals and record were still to come, and routing had passed on this layout in the earlier runs in parts. Every bench run passes on the RTL with seeds 1 to 17, with 98.3% of lines and 96.0% of branches covered, and with seeds 2 to 17 on run 17's routed netlist. Every clock target but the crossing skew is missed at the slow corner, and the misses stand in `signoff/pending` and below.
+**Status: not signed off.** The RTL of this commit carries the repairs of the defects found at the ports, each with a bench test that failed before it, and host credits sized for a host that registers its credits. Run 17 took it from synthesis to a routed, filled layout, its GDS and the hand-off views, and the whole sign-off command ran on that layout in one run (5 hours 32 minutes with eight cores) and gave SIGNOFF OPEN: 26 checks passed, among them slack, clocks, sdc, constrained and exceptions in both modes and all corners, and the only failing items are the two that `signoff/pending` holds, one V0 marker of the kit's DRC deck and 2.17% of static drop on VSS against 2%. Every bench run passes on the RTL with seeds 1 to 17, with 98.3% of lines and 96.0% of branches covered, and with seeds 2 to 17 on run 17's routed netlist. Every clock target but the crossing skew is missed at the slow corner, and the misses stand in `signoff/pending` and below.
 
 ## Targets and results
 
@@ -16,7 +16,7 @@ The layout figures come from run 17, built from commit `7291612`, whose RTL, con
 | outline and utilization | 1.5:1, 62% planned | 256.0 x 384.5 um, 61.9% planned, 65% routed | run 17 |
 | setup after routing, flow's extraction | not negative | +6.2 ps (`clk_core`) | run 17 |
 | hold after routing, fast corner, flow's extraction | not negative | +7.1 ps | run 17 |
-| setup and hold, sign-off, both modes and all corners | not negative | met (36 of 36 items); functional mode: setup +4.9 ps at the slow corner, hold +6.8 ps at the fast one | run 17 sign-off |
+| setup and hold, sign-off, both modes and all corners | not negative | met (36 of 36 items); functional mode: setup +4.9 ps at the slow corner, hold +6.8 ps at the fast one; scan shift: hold +1.5 ps at the fast corner | run 17 sign-off |
 | global route overflow | none | 5 gcell edges (open; 50 in run 13) | run 17 |
 | router DRC | none | 0 | run 17 |
 | sign-off routing check | pass | pass (6 of 6 items) | run 17 sign-off |
@@ -29,7 +29,7 @@ The layout figures come from run 17, built from commit `7291612`, whose RTL, con
 | insertion delay, slow corner, every clock pin | `clk_core` 380 ps, divided 450 ps | 508.5 ps (487.0 over the registers), 451.3 and 462.7 ps (all open) | run 17 clock report |
 | skew within each clock, every clock pin | 60 ps | `clk_core` 71.5 ps slow (open; registers 48.2 ps, SRAM clock pins 20.8 to 71.5 ps after the earliest register), 49.2 ps fast; divided 25.7 ps at most | run 17 clock report |
 | skew over every crossing pair | 60 ps | 36.8 ps at most (slow), 24.1 ps at fast | run 17 clock report |
-| sign-off clock checks | clock-pin slew 60 ps at typical; port registers within 5% of the period of the mean arrival | pass (16 of 16 items) | run 17 sign-off |
+| sign-off clock checks | clock-pin slew 60 ps at typical; port registers within 5% of the period of the mean arrival | pass (16 of 16 items); clock-pin slew figure 44.6 ps | run 17 sign-off |
 | constraints: sdc, constrained, exceptions | pass in both modes | pass (21, 19 and 3 items) | run 17 sign-off |
 | paths between clocks | listed, multicycles marked | 56,416 paths, none failing, none under a multicycle | run 17 clock report |
 | SLVT share | at most 32% of cells | 11.5% of the routed netlist | run 17 |
@@ -52,7 +52,7 @@ The test command, which CI runs, is
 
 It runs the sign-off command's lock, design, testbench, mutant and coverage checks on the RTL; every run of the bench on the RTL with seeds 2 to 17 as well (`make seeds`; the sign-off command runs seed 1 alone); each of the project's own checks on its bad case; the flow at full size from synthesis to the routed, repaired layout and its GDS (25 to 29 minutes on eight threads with other runs beside it), where the ECO stage buffers the pins that OpenROAD's timer reads within 10% of the slew limit and fails on negative slack and the routing stages on router violations that `signoff/pending` does not name; the floorplan and scan settings check and the sign-off command's early checks on the placed design; and the equivalence of the routed netlist with the RTL. `.ci/run` last passed on this machine at commit `284977d`, in 71 minutes from a clean clone with an empty HOME; this commit adds three bench tests, which lengthen the `failover` run by about 15%.
 
-`make signoff` builds the flow and the hand-off views and runs the whole sign-off command on the result (up to 36 GB, and over five hours with eight cores for run 17's layout: the command runs one step on the routed database at a time, and its per-port constraint audit took about an hour and a half in each mode), then the project's own checks on the routed design: `make clock-reports` (insertion, skew, crossing pairs and the paths between clocks, one corner per session), `make check-floorplan-routed`, the scan shift simulation, four-state reset check and SLVT share on the routed netlist, and the seed sweep on the routed netlist (`make seeds-netlist`, which failed two runs on run 13's netlists). `make handoff` writes the views for the switch top into `build/flow/handoff` (see Hand-off in the specification). Single stages run with `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`, into `build/flow/` (or `BUILD=`); each stage reruns only when the content of its inputs changes. `make model` runs the two Murphi protocol models (outside CI; needs Debian's rumur).
+`make signoff` builds the flow and the hand-off views and runs the whole sign-off command on the result (up to 36 GB, and 5 hours 32 minutes with eight cores for run 17's layout: the command runs one step on the routed database at a time, and its per-port constraint audit took about an hour and a half in each mode), then the project's own checks on the routed design: `make clock-reports` (insertion, skew, crossing pairs and the paths between clocks, one corner per session), `make check-floorplan-routed`, the scan shift simulation, four-state reset check and SLVT share on the routed netlist, and the seed sweep on the routed netlist (`make seeds-netlist`, which failed two runs on run 13's netlists). `make handoff` writes the views for the switch top into `build/flow/handoff` (see Hand-off in the specification). Single stages run with `make synth`, `floorplan`, `place`, `cts`, `route`, `eco` and `final`, into `build/flow/` (or `BUILD=`); each stage reruns only when the content of its inputs changes. `make model` runs the two Murphi protocol models (outside CI; needs Debian's rumur).
 
 Required tools: the installed `signoff` command (the project's sign-off; only SIGNOFF PASS counts), OpenROAD, KLayout, Verilator, Python 3, and the ASAP7 kit of OpenROAD-flow-scripts in `$FLOW_HOME`. The synthesis, place-and-route, simulation and equivalence tools, their versions and which of them runs each stage are listed in `tools/README.rst`, and only `tools/` names them.
 
@@ -75,7 +75,7 @@ Required tools: the installed `signoff` command (the project's sign-off; only SI
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Sign-off: the whole sign-off run on run 17's layout had passed 24 checks when this commit was made, with drc and ir open on their pending rows and routing, goals and record still running (run 17's record). `runs/signoff.csv` still holds run 13's figures until that run writes its own.
+- Sign-off: the whole sign-off run on run 17's layout gave SIGNOFF OPEN, with 26 checks passed and drc and ir open on their pending rows (run 17's record); it wrote its figures to `runs/signoff.csv`. Together with the project's own misses below, the design is not signed off.
 - Scan: 46,262 scan flops do not fit 32 chains of 1,000 flops (longest 1,521). Every credit-backed buffer is at its measured loop; the R5 and R7 changes added about 4,400 registers and the host credits for a registered host 1,500 more. Meeting the limit needs about 14,300 fewer flops, for example buffers moved into SRAM, which the plan's 36 macros do not allow.
 - Clocks: at the slow corner `clk_core` reaches its last clock pin 508.5 ps after the port (cap 380) and spreads over 71.5 ps (limit 60), and `clk_host` and `clk_mgmt` reach theirs at 451.3 and 462.7 ps (cap 450). The report now judges every clock pin, SRAM clock pins included: the registers alone span 48.2 ps, and the far LUT and requester ID macros of side B arrive about 21 ps after the latest register. The tree builder balances the three clocks as one tree from the port, so the `clk_core` root mux waits behind a delay matched to the divided branches, which design review finding R12 and the specification (Clocks and modes) rule out, and the whole tree came about 25 ps later with this RTL (run 17's record). Run 15, a trial kept on the branch `r12-tree`, took the matched delay off after the tree build and brought most `clk_core` registers 37 to 40 ps earlier, but one clock gate's flops across the west log pair moved less and the skew went over its limit; larger sink clusters, an own trunk, SRAM clock buffers and a slew aim of 50 ps (runs 07, 09 and 10) did not reach the cap either. Trees built apart, with the divided trees shallower than the `clk_core` tree, are the route that R12 plans.
 - Global routing leaves 5 overflowing gcell edges in run 17 (50 in run 13), which the detailed router routes clean. The crossing demand over the pairs of log columns, where M6 is the only horizontal layer, is the known cause (runs 13, 14 and 16).
