@@ -92,6 +92,7 @@ module ntb_ingress_out
 
   logic [1:0] down;
   logic [1:0] hung;
+  logic [1:0] tags_held;                   // reads for the side are answered with UR
 
   assign down = ~link_up | frozen | hung;
 
@@ -204,7 +205,7 @@ module ntb_ingress_out
                              && p_owner == OWN_NONE && p_hdr_ge[x][picked_last[x] == 2'd1]
                              && p_data_ge[x][p_beats];
         eligible[x][OUT_NP] = np_valid && np_head.result[1] && np_side == 1'(x) && np_head.ordered
-                              && tag_free_valid[x] && np_hdr_ge[x][picked_last[x] == 2'd2];
+                              && tag_free_valid[x] && !tags_held[x] && np_hdr_ge[x][picked_last[x] == 2'd2];
         eligible[x][OUT_CPL] = cpl_valid && cpl_deliver && cpl_side == 1'(x) && cpl_head.ordered
                                && cpl_owner == OWN_NONE && cpl_hdr_ge[x][picked_last[x] == 2'd3]
                                && cpl_data_ge[x][cpl_beats];
@@ -262,6 +263,39 @@ module ntb_ingress_out
           waited[x] <= waited[x] + 1'b1;
         end else begin
           waited[x] <= '0;
+        end
+      end
+    end
+  end
+
+  // HELD TAGS
+  // A host that holds all 64 of its ingress tags would hold a read for it at the head of the non-posted
+  // queue, which both sides share, for as long as it answers none. When a read for a side that is up has
+  // waited 1,024 cycles there for a tag, the side's reads are answered with UR until it frees a tag.
+  logic [1:0] tag_starved;
+  logic [1:0][HANG_BITS-1:0] tag_waited;
+
+  always_comb begin
+    for (int x = 0; x < 2; x++) begin
+      tag_starved[x] = np_valid && np_head.result[1] && np_side == 1'(x) && !tag_free_valid[x];
+    end
+  end
+
+  for (genvar x = 0; x < 2; x++) begin : g_held
+    always_ff @(posedge clk) begin
+      if (!rst_n || !link_up[x]) begin
+        tags_held[x] <= 1'b0;
+        tag_waited[x] <= '0;
+      end else begin
+        if (tag_free_valid[x]) begin
+          tags_held[x] <= 1'b0;
+        end else if (tag_starved[x] && tag_waited[x] == '1) begin
+          tags_held[x] <= 1'b1;
+        end
+        if (tag_starved[x] && !down[x] && !tags_held[x]) begin
+          tag_waited[x] <= tag_waited[x] + 1'b1;
+        end else begin
+          tag_waited[x] <= '0;
         end
       end
     end
@@ -417,13 +451,13 @@ module ntb_ingress_out
   end
 
   // ENGINE ANSWERS
-  // Reads for a side that is down, or that failed translation, get UR at once. A zero-length read is
+  // Reads for a side that is down or holds its tags, or that failed translation, get UR at once. A zero-length read is
   // answered once the posted TLPs ahead of it have left, also for a side that is down, whose posted TLPs
   // are discarded; one that matched no window gets UR at once.
   logic np_unsupported;
   logic fl_answer;
 
-  assign np_unsupported = np_valid && (!np_head.result[1] || down[np_side]);
+  assign np_unsupported = np_valid && (!np_head.result[1] || down[np_side] || tags_held[np_side]);
   assign fl_answer = fl_valid && (!fl_head.forward || fl_head.ordered);
 
   assign engine_valid = {fl_answer, np_unsupported};
