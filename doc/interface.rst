@@ -241,7 +241,7 @@ One host is active and the other is the standby. A failover of the active host `
 6. Replay: the logged writes from the retire pointer to the write pointer are sent again in order, with ``rid`` set to ``REPLAY_RID``. A replayed write can repeat a write that landed but was not yet retired.
 7. Resume: ``s`` becomes the active host, its held traffic is released after the last replayed write, and a FAILOVER_DONE message reports the number of writes replayed. The log starts empty for the new active host.
 
-No step waits for a fabric completion, so the failover ends however many reads are open. Host ``f`` stays out of service, with no credits and ingress treated as in reset, until a RESTORE event or message brings it back as the standby. RESTORE acts at most 11 core cycles after it is taken, or when a running failover ends, and returns to the host the credits held back since the freeze. Failback is a later failover in the other direction.
+No step waits for the completion of a host's read, so the failover ends however many reads are open. When the replay log is full, the drain waits for the completions of the engine's flush reads, which come within the switch's completion latency. Host ``f`` stays out of service, with no credits and ingress treated as in reset, until a RESTORE event or message brings it back as the standby. RESTORE acts at most 11 core cycles after it is taken, or when a running failover ends, and returns to the host the credits held back since the freeze. Failback is a later failover in the other direction.
 
 Configuration
 -------------

@@ -188,7 +188,7 @@ Failover is started by a FAILOVER event or message, by the active host's reset, 
 6. replays the log from the retire pointer to the write pointer in order, with ``REPLAY_RID``;
 7. makes the standby active and releases its traffic behind the last replayed write.
 
-No step waits for a completion. Each walk takes a cycle for each free tag and four for each tag in use, and the capture walk also waits for the ring to take each READ_LOST. In the ``capture_tags`` run, with all 508 tags held by the failed host, FAILOVER_DONE followed the FAILOVER event by 6,120 core cycles, and by 8,272 cycles for 484 reports while the ring took a message in one of three management cycles.
+No step waits for the completion of a host's read. A drain that meets a full log waits for the log room that the engine's flush completions give, which come within the switch's completion latency. Each walk takes a cycle for each free tag and four for each tag in use, and the capture walk also waits for the ring to take each READ_LOST. In the ``capture_tags`` run, with all 508 tags held by the failed host, FAILOVER_DONE followed the FAILOVER event by 6,120 core cycles, and by 8,272 cycles for 484 reports while the ring took a message in one of three management cycles.
 
 Replayed writes can repeat writes that landed but were not yet retired. The flush interval bounds their age.
 
