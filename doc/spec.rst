@@ -276,7 +276,7 @@ Power and IR drop
 
 For the IR analysis each 256-row macro is taken at 1.5 mW and each 64-row macro at 0.4 mW, 51.8 mW for the 36 macros. The static drop is held to 2% per rail at the block level. At the switch top the drops of the levels add, so the top keeps its own share on top of this block's 2%.
 
-The grid has M1 and M2 rails under every row, M5 straps of 0.12 um every 2.7 um, M6 straps of 0.288 um every 5.4 um, M7 straps of 0.544 um every 21.6 um, M8 straps of 2.0 um every 10.8 um and M9 straps of 1.6 um every 21.6 um, each as a VDD and VSS pair. The block is fed over its M9 straps, and every M7 strap lies under one of them. The M7 and M9 straps start at the offset that puts an M7 pair over each doorbell macro (16.8 um in run 10), because a doorbell macro midway between two pairs drew its current over 10 um of M6 strap. The rails carry the current only between M5 straps, and M8 crosses every M7 strap each 10.8 um, so no strap carries the current of more than a narrow band of cells. The SRAM supply pins (M4) join the M5 straps where these cross them. The M7 straps lie on 67 of the 1,314 M7 tracks that the top owns over the block (5.0% of their length, run 08), and the abstract shows them to the top as obstructions.
+The grid has M1 and M2 rails under every row, M5 straps of 0.12 um every 2.7 um, M6 straps of 0.288 um every 5.4 um, M7 straps of 0.544 um every 21.6 um, M8 straps of 2.0 um every 10.8 um and M9 straps of 1.6 um every 21.6 um, each as a VDD and VSS pair. The block is fed over its M9 straps, and every M7 strap lies under one of them. The M7 and M9 straps start at the offset that puts an M7 pair within 4.8 um of each doorbell macro (18.6 um in run 19), because a doorbell macro midway between two pairs drew its current over 10 um of M6 strap. Each doorbell macro gets one more M7 pair over its middle, and each macro column against the east or west core edge one more M7 and M9 pair over its middle. The outer LUT columns stood 10 to 13 um from the nearest regular pair, and the analysis of run 17 read 2.17% of drop on VSS there. The rails carry the current only between M5 straps, and M8 crosses every M7 strap each 10.8 um, so no strap carries the current of more than a narrow band of cells. The SRAM supply pins (M4) join the M5 straps where these cross them. The M7 straps lie on 67 of the 1,314 M7 tracks that the top owns over the block (5.0% of their length, run 08), and the abstract shows them to the top as obstructions.
 
 Floorplan
 ---------

@@ -66,6 +66,36 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(M6
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.6 -pitch $::env(M7_STRAP_PITCH) -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.6 -pitch $::env(M8_STRAP_PITCH) -offset 10.8 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(M9_STRAP_PITCH) -offset $m7_offset -extend_to_boundary
+
+# Pairs added over the macros that draw most. The outer LUT columns stand against
+# the east and west core edges, 10 to 13 um from the nearest regular pair, and their
+# current crossed that on the narrow M6 straps (2.17% of static drop on VSS). Each
+# column gets an M7 and an M9 pair over its middle, and each doorbell macro an M7
+# pair. A doorbell's M9 pair would meet the regular one.
+set core [$block getCoreArea]
+set units [$block getDbUnitsPerMicron]
+set edge_columns {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] <= [$core xMin] || [$box xMax] >= [$core xMax]} {
+        lappend edge_columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    }
+}
+set core_left [expr {[$core xMin] / double($units)}]
+foreach center [lsort -real -unique $edge_columns] {
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.6 -pitch $::env(M7_STRAP_PITCH) \
+        -offset [expr {$center - $core_left - $pair_middle}] -number_of_straps 1
+    add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch $::env(M9_STRAP_PITCH) \
+        -offset [expr {$center - $core_left - 2.4}] -number_of_straps 1 -extend_to_boundary
+    puts "M7 and M9 pair over the edge column at [format %.2f $center] um"
+}
+foreach center $doorbells {
+    add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.6 -pitch $::env(M7_STRAP_PITCH) \
+        -offset [expr {$center - $core_left - $pair_middle}] -number_of_straps 1
+    puts "M7 pair over the doorbell macro at [format %.2f $center] um"
+}
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
