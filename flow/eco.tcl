@@ -153,8 +153,10 @@ proc buffer_slew_pins {block list_file buffer} {
 # On each path within the setup margin, a hold buffer goes while the hold slack
 # through it, less its own early delay, keeps twice the hold margin. The hold
 # repairs after this put back whatever either mode still needs.
+# The buffers of every such path are listed before any goes, because removing one
+# takes its pins off the other paths that the timer returned.
 proc trim_hold_padding {setup_margin hold_margin} {
-    set removed 0
+    set paths {}
     foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
                           -slack_max $setup_margin] {
         set buffers {}
@@ -167,6 +169,10 @@ proc trim_hold_padding {setup_margin hold_margin} {
                 lappend buffers $name
             }
         }
+        lappend paths $buffers
+    }
+    set removed 0
+    foreach buffers $paths {
         foreach name $buffers {
             if {[get_cells -quiet $name] eq ""} continue
             set output [get_pins $name/Y]
@@ -185,6 +191,34 @@ proc trim_hold_padding {setup_margin hold_margin} {
     return $removed
 }
 
+# CLOCK GATES ON LATE PATHS
+# A clock gate's enable is checked against the gate's own clock pin, which the tree
+# reaches about 100 ps before the registers that launch the path, and the low-Vt
+# gate needs 75 to 86 ps of setup time at the slow corner. Each gate at the end of
+# a path within the setup margin takes the SLVT cell of its size (59 to 73 ps), which
+# repair leaves alone.
+proc faster_clock_gates {setup_margin} {
+    set gates {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+                          -slack_max $setup_margin] {
+        set inst [[$path_end pin] instance]
+        if {$inst eq "NULL"} continue
+        set cell [get_property $inst ref_name]
+        if {[string match ICG* $cell] && ![string match *_SL $cell]} {
+            dict set gates [get_full_name $inst] $cell
+        }
+    }
+    set swapped 0
+    dict for {name cell} $gates {
+        regsub {_ASAP7_75t_[A-Z]+$} $cell _ASAP7_75t_SL faster
+        set lib_cell [get_lib_cells -quiet */$faster]
+        if {$lib_cell eq ""} continue
+        replace_cell [get_cells $name] [lindex $lib_cell 0]
+        incr swapped
+    }
+    return $swapped
+}
+
 # INCREMENTAL REPAIR
 # Slew first: the listed pins, then the tool's own repair with its margin and
 # scan_en released as at placement; then setup and hold on the extracted wires.
@@ -194,6 +228,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
 puts "ECO: [trim_hold_padding $::env(ECO_SETUP_MARGIN) $::env(HOLD_MARGIN)] hold buffers taken off paths within the setup margin"
+puts "ECO: [faster_clock_gates $::env(ECO_SETUP_MARGIN)] clock gates at the end of late paths made SLVT"
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 # Hold repair keeps the setup margin too: without it, the padding of a macro
 # address input took a path from 19 ps of setup slack to none (run 13).
