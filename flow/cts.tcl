@@ -12,8 +12,10 @@ if {[info exists ::env(PNR_HOOKS)] && $::env(PNR_HOOKS) ne ""} {
 
 # ROOT CLUSTER
 # The placer leaves the dividers and root muxes beside the clk_core pin on the
-# north edge, so every tree would start by crossing the log. They go to the middle
-# of the registers below the log and stay there, which leaves one trunk from the pin.
+# north edge. They go to the registers' middle across the die and to
+# ROOT_CLUSTER_Y up the channel between the centre log columns, and stay there,
+# which leaves one trunk from the pin. At the registers' middle height (151 um)
+# the trees of the clk_mgmt registers along the north edge ran back up the die.
 set block [ord::get_db_block]
 set cluster {}
 set x_sum 0.0
@@ -33,7 +35,7 @@ foreach inst [$block getInsts] {
     }
 }
 set root_x [expr {round($x_sum / $registers)}]
-set root_y [expr {round($y_sum / $registers)}]
+set root_y [expr {round($::env(ROOT_CLUSTER_Y) * [$block getDbUnitsPerMicron])}]
 # The cluster keeps the SLVT cells of the RTL, which placement repair had swapped for
 # slower ones. The divider flops and their buffers get stronger sizes, because
 # every divided register waits on them.
@@ -139,6 +141,35 @@ proc driver_input {inst} {
     }
     return "NULL"
 }
+
+# CLK_CORE ROOT TAP
+# The tree is balanced from the port, so the clk_core root mux waits behind a
+# chain of buffers that matches the divider and root mux of the divided clocks.
+# The gated clk_core branches that span the log columns still reached their
+# registers about 60 ps after the divided ones on the routed wires, so the mux
+# input moves up that chain to the first net that is CORE_ROOT_ADVANCE earlier.
+# Paths from clk_host to clk_core give up that much setup, and hold on paths
+# the other way is repaired below.
+set mux_name u_clock_gen.u_core_root.u_select
+set mux_input [get_pins $mux_name/A1]
+set tap_arrival [get_property $mux_input arrival_max_rise]
+set tap_net [[[$block findInst $mux_name] findITerm A1] getNet]
+set target [expr {$tap_arrival - $::env(CORE_ROOT_ADVANCE)}]
+while {1} {
+    set driver [net_driver $tap_net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    set upstream [driver_input $driver]
+    set upstream_driver [net_driver $upstream]
+    if {$upstream_driver eq ""} break
+    set tap_net $upstream
+    set arrival [get_property [get_pins [$upstream_driver getName]/Y] arrival_max_rise]
+    if {$arrival <= $target} break
+}
+unset_dont_touch [get_cells $mux_name]
+disconnect_pin [get_nets -of_objects $mux_input] $mux_input
+connect_pin [get_nets [$tap_net getName]] $mux_input
+set_dont_touch [get_cells $mux_name]
+puts "clk_core root mux on [$tap_net getName], [format %.1f [expr {$tap_arrival - [get_property $mux_input arrival_max_rise]}]] ps earlier"
 
 # SRAM LEAVES
 # A macro clock pin loads 25 fF, as much as 40 register pins. Joined to a leaf, it

@@ -61,6 +61,13 @@ CTS_ROOT_BUFFER = BUFx24_ASAP7_75t_SL
 # Sizes in the root cluster that differ from the RTL's, as pairs of RTL cell and size.
 ROOT_CLUSTER_SIZES = DFFHQNx1_ASAP7_75t_SL DFFHQNx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 CLOCK_WIRE_LAYERS = M4 M5
+# Height of the root cluster in the channel between the centre log columns, and
+# how far up the trunk the clk_core root mux is fed (flow/cts.tcl). Trial trees
+# with the cluster at 200, 230, 260 and 290 um spanned 395 to 428, 376 to 406,
+# 380 to 402 and 381 to 411 ps on estimated wires, against 410 to 436 ps at the
+# registers' middle height (run 19).
+ROOT_CLUSTER_Y = 230
+CORE_ROOT_ADVANCE = 30
 HOLD_MARGIN = 5
 
 # ROUTING
