@@ -129,6 +129,7 @@ package ntb_scoreboard_pkg;
     bit host_ok;
     bit may;
     bit host_got;
+    bit host_done;                       // the host has sent its final completion
     bit closed;
     bit engine_ur;                       // closed by a UR of the engine
     bit forgotten;                       // open across a core reset, which cleared the engine's copy
@@ -142,6 +143,7 @@ package ntb_scoreboard_pkg;
       host_ok = 0;
       may = 0;
       host_got = 0;
+      host_done = 0;
       closed = 0;
       engine_ur = 0;
       forgotten = 0;
@@ -580,6 +582,10 @@ package ntb_scoreboard_pkg;
     bit hung[2];                         // host short of credits for too long: its ingress may be discarded
     longint hung_since[2];
     longint hung_until[2];               // TLPs sent before this may still meet the hung state
+    bit tags_held[2];                    // every ingress tag taken for the hang time with a read waiting
+    longint tags_full_since[2];          // every ingress tag of the side taken since, -1 if not
+    longint tags_held_until[2];          // reads sent before this may still meet the held state
+    int answered_open[2];                // reads the host has answered whose answer has not left on the fabric
     bit core_disturbed;
     longint quiet_until;                 // no fabric MRd before this cycle
     bit old_rid_live;                    // core reset asserted but not yet acted
@@ -682,6 +688,7 @@ package ntb_scoreboard_pkg;
       expect_heartbeat_lost = '{0, 0};
       host_cancels = '{0, 0};
       hung_until = '{0, 0};
+      tags_held_until = '{0, 0};
       fo_cpl_since = -1;
       core_reset();
     endfunction
@@ -734,6 +741,9 @@ package ntb_scoreboard_pkg;
       done_pending = 0;
       active = 0;
       hung = '{0, 0};
+      tags_held = '{0, 0};
+      tags_full_since = '{-1, -1};
+      answered_open = '{0, 0};
       new_log();
       read_tag_open.delete();
     endfunction
@@ -767,6 +777,8 @@ package ntb_scoreboard_pkg;
       host[s].answers.delete();
       host[s].answer_due.delete();
       hung[s] = 0;
+      tags_held[s] = 0;
+      tags_full_since[s] = -1;
       // Queued completions answer requests of the link that just fell, whose tags the engine will reuse.
       begin
         Tlp kept[$];
@@ -987,6 +999,9 @@ package ntb_scoreboard_pkg;
         return;
       if (host[s].ingress_reads.exists(ir.tag) && host[s].ingress_reads[ir.tag] == ir)
         host[s].ingress_reads.delete(ir.tag);
+      if (!ir.request.host_done && !ir.request.closed && !ir.request.forgotten)
+        answered_open[s]++;
+      ir.request.host_done = 1;
       host[s].answering = null;
     endfunction
 
@@ -1378,6 +1393,8 @@ package ntb_scoreboard_pkg;
     endfunction
 
     function void close_request(FabricRequest q);
+      if (q.host_done && !q.closed && !q.forgotten && q.side >= 0 && q.side < 2)
+        answered_open[q.side]--;
       q.closed = 1;
       fab.key_open.delete(q.key);
     endfunction
@@ -1446,7 +1463,7 @@ package ntb_scoreboard_pkg;
         e = new_exp(t, x.dest);
         e.order = fabric_order++;
         e.may = q.may || hang_loose(x.dest);
-        if (hang_loose(x.dest))
+        if (hang_loose(x.dest) || kind == TYPE_MRD && tags_loose(x.dest))
           q.ur_ok = 1;
         e.hdr.push_back(x.hdr);
         if (x.side >= 0 && changes[x.side * 2 + 1].open) begin
@@ -1656,8 +1673,10 @@ package ntb_scoreboard_pkg;
     function void tick();
       if (done_pending && (replays.size() >= done_writes || cycle > done_cycle + 300))
         failover_done(done_host, done_writes);
-      for (int s = 0; s < 2; s++)
+      for (int s = 0; s < 2; s++) begin
         hang_watch(s);
+        tag_watch(s);
+      end
       crossbar_held();
       while (order_checks.size() > 0 && order_checks[0].cycle < cycle) begin
         order_check_t oc = order_checks.pop_front();
@@ -1735,6 +1754,45 @@ package ntb_scoreboard_pkg;
                      h.short_since));
       foreach (ingress_posted[s].q[i]) ingress_posted[s].q[i].may = 1;
       foreach (ingress_other[s].q[i]) ingress_other[s].q[i].may = 1;
+      foreach (requests[k])
+        if (requests[k].side == s && !requests[k].closed && !requests[k].host_got && !requests[k].flush)
+          requests[k].ur_ok = 1;
+    endfunction
+
+    // HELD INGRESS TAGS
+    // A side whose 64 ingress tags have all been taken for the hang time, while a read for it waited, may have
+    // the reads that have not reached its host answered with UR until a tag comes free. Its writes and
+    // completions are not affected. A tag stays taken from the host's receipt of the read until the host's
+    // final completion has left on the fabric, or its UR has, and the engine frees it a few cycles later.
+
+    function bit tags_loose(int s);
+      return s >= 0 && s < 2 && (tags_held[s] || cycle < tags_held_until[s]);
+    endfunction
+
+    function void tag_watch(int s);
+      bit waited = 0;
+      if (host[s].ingress_reads.num() + answered_open[s] < 64) begin
+        if (tags_held[s]) begin
+          tags_held[s] = 0;
+          tags_held_until[s] = cycle + HANG_SLACK;
+          note($sformatf("host %s frees an ingress tag", s == 0 ? "A" : "B"));
+        end
+        tags_full_since[s] = -1;
+        return;
+      end
+      if (tags_full_since[s] < 0)
+        tags_full_since[s] = cycle;
+      if (tags_held[s] || cycle - tags_full_since[s] < HANG_CYCLES - HANG_SLACK)
+        return;
+      foreach (requests[k])
+        if (requests[k].side == s && requests[k].host_ok && !requests[k].host_got && !requests[k].closed
+            && cycle - requests[k].sent >= HANG_CYCLES - HANG_SLACK)
+          waited = 1;
+      if (!waited)
+        return;
+      tags_held[s] = 1;
+      note($sformatf("host %s holds every ingress tag since cycle %0d: its waiting reads may get UR",
+                     s == 0 ? "A" : "B", tags_full_since[s]));
       foreach (requests[k])
         if (requests[k].side == s && !requests[k].closed && !requests[k].host_got && !requests[k].flush)
           requests[k].ur_ok = 1;
@@ -2072,6 +2130,7 @@ package ntb_scoreboard_pkg;
         foreach (ingress_other[s].q[i]) ingress_other[s].q[i].done = 1;
       end
       foreach (requests[k]) requests[k].closed = 1;
+      answered_open = '{0, 0};
       compact();
     endfunction
   endclass
