@@ -1931,6 +1931,173 @@ module ntb_tb;
     finish_test();
   endtask
 
+  // HELD INGRESS TAGS
+  // A host that holds all 64 of its ingress tags keeps a read for it at the head of the non-posted queue, which
+  // both sides share. The read waits the hang time for a tag, and the side's reads are then answered with UR
+  // until it frees one. The wait is timed from the host's 64th read, which reaches it a few cycles after the
+  // engine gave out the last tag, so the lower bound allows the hang slack. The upper bound takes the margin
+  // of a hung host, for answering the queued reads and sending what waited behind them.
+  function automatic FabricRequest request_of(int key);
+    return sb.requests.exists(key) ? sb.requests[key] : null;
+  endfunction
+
+  function automatic bit reached_host(int key);
+    FabricRequest q = request_of(key);
+    return q != null && q.host_got;
+  endfunction
+
+  // Reads for host h, one DW or of random length, that the crossbar queues now.
+  function automatic void queue_reads(int h, int count, int offset, bit random_length, ref int keys[$]);
+    for (int k = 0; k < count; k++) begin
+      Tlp r = sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(h, 0, k % 4, offset + 64 * k),
+                                  random_length ? $urandom_range(8, 1) : 1);
+      keys.push_back({h_rid(r.hdr), h_tag(r.hdr)});
+      sb.fab.push(r);
+    end
+  endfunction
+
+  // Until every read of the list has its final answer at the fabric, or limit cycles.
+  task automatic wait_answered(int keys[$], int limit);
+    for (int i = 0; i < limit; i++) begin
+      int open = 0;
+      foreach (keys[k])
+        open += answer_of(keys[k]) == 2;
+      if (open == 0)
+        break;
+      @(posedge clk_core);
+    end
+  endtask
+
+  // outcome 0 the host's answer, 1 a UR of the engine, 2 still open; reached the host or not
+  function automatic int count_reads(int keys[$], int first, int last, int outcome, bit at_host);
+    int n = 0;
+    for (int k = first; k <= last; k++)
+      n += answer_of(keys[k]) == outcome && reached_host(keys[k]) == at_host;
+    return n;
+  endfunction
+
+  task automatic test_held_tags();
+    HostAgent a = sb.host[0];
+    HostAgent b = sb.host[1];
+    int keys_a[$];
+    int keys_b[$];
+    int fresh[$];
+    int writes_a;
+    int got;
+    longint start = -1;
+    longint sent = 0;
+    longint first = 0;
+    longint writes_done = 0;
+    longint last = 0;
+    longint queued;
+    longint slowest = 0;
+    longint answered[int];
+    power_up();
+    default_traffic();
+    barrier();
+
+    // standby host B answers none of its reads: 64 take its tags and six wait behind them
+    b.answer_reads = 0;
+    writes_a = a.received_writes;
+    queue_reads(1, 70, 0, 0, keys_b);
+    for (int i = 0; i < 6000 && (last == 0 || writes_done == 0); i++) begin
+      @(posedge clk_core);
+      if (start < 0 && b.ingress_reads.num() == 64)
+        start = cycle;
+      if (i == 200) begin
+        sent = cycle;
+        for (int k = 0; k < 10; k++) begin
+          sb.fab.push(sb.fab.make_request(TYPE_MWR, sb.fab.ingress_address(0, 0, k % 4, 256 * k),
+                                          $urandom_range(16, 1)));
+          queue_reads(0, 1, 4096 + 64 * k, 1, keys_a);
+        end
+      end
+      if (sent > 0 && writes_done == 0 && a.received_writes - writes_a == 10)
+        writes_done = cycle;
+      got = 0;
+      foreach (keys_a[k])
+        got += reached_host(keys_a[k]);
+      if (first == 0 && got > 0)
+        first = cycle;
+      if (last == 0 && keys_a.size() == 10 && count_reads(keys_a, 0, 9, 0, 1) == 10)
+        last = cycle;
+    end
+    $display("host B holds 64 reads from cycle %0d: host A's writes all in by cycle %0d, its reads in from cycle %0d",
+             start, writes_done, first);
+    $display("  and all answered by cycle %0d", last);
+    if (start < 0)
+      fail("bench: host B never held 64 reads");
+    else if (writes_done == 0 || writes_done - start >= HANG_CYCLES - HANG_SLACK)
+      fail($sformatf("host A's writes waited behind host B's held reads (%0d of 10 in)",
+                     a.received_writes - writes_a));
+    else if (first == 0 || last == 0)
+      fail($sformatf("host A's reads: %0d of 10 reached A and %0d answered while host B held every tag",
+                     got, count_reads(keys_a, 0, 9, 0, 1)));
+    else if (first - start < HANG_CYCLES - HANG_SLACK || last - start > HANG_CYCLES + HANG_MARGIN)
+      fail($sformatf("host A's reads reached A %0d and were answered %0d cycles after host B held every tag",
+                     first - start, last - start));
+    if (count_reads(keys_b, 0, 63, 2, 1) != 64)
+      fail($sformatf("%0d of the 64 reads that host B holds are still open at B",
+                     count_reads(keys_b, 0, 63, 2, 1)));
+    if (count_reads(keys_b, 64, 69, 1, 0) != 6)
+      fail($sformatf("%0d of the six reads waiting for a tag of host B answered with UR",
+                     count_reads(keys_b, 64, 69, 1, 0)));
+
+    // B answers the reads it holds, and a fresh read for B reaches it once a tag is free
+    b.answer_reads = 1;
+    foreach (b.ingress_reads[t])
+      schedule_held_answer(b, t);
+    wait_answered(keys_b, 3000);
+    if (count_reads(keys_b, 0, 63, 0, 1) != 64)
+      fail($sformatf("host B answered %0d of the 64 reads it held", count_reads(keys_b, 0, 63, 0, 1)));
+    queue_reads(1, 1, 8192, 1, fresh);
+    wait_answered(fresh, 1000);
+    if (count_reads(fresh, 0, 0, 0, 1) != 1)
+      fail("the read for host B after it freed its tags did not get B's answer");
+    drain();
+
+    // slow host A answers 3,000 to 3,400 cycles after each read, while B's reads arrive behind A's 65th
+    keys_a.delete();
+    keys_b.delete();
+    b.answer_latency = 0;
+    start = -1;
+    queue_reads(0, 70, 0, 0, keys_a);
+    queue_reads(1, 10, 0, 1, keys_b);
+    queued = cycle;
+    for (int i = 0; i < 8000 && answered.num() < 10; i++) begin
+      a.answer_latency = $urandom_range(1700, 1500);
+      @(posedge clk_core);
+      if (start < 0 && a.ingress_reads.num() == 64)
+        start = cycle;
+      foreach (keys_b[k])
+        if (!answered.exists(k) && answer_of(keys_b[k]) != 2)
+          answered[k] = cycle;
+    end
+    foreach (answered[k])
+      if (answered[k] - queued > slowest)
+        slowest = answered[k] - queued;
+    $display("host A holds 64 reads from cycle %0d: host B's reads answered %0d cycles at most after the crossbar",
+             start, slowest);
+    $display("  queued them, %0d cycles after host A held every tag", queued + slowest - start);
+    if (start < 0)
+      fail("bench: host A never held 64 reads");
+    else if (answered.num() < 10)
+      fail($sformatf("%0d of host B's 10 reads answered in 8000 cycles", answered.num()));
+    else if (queued + slowest - start > HANG_CYCLES + HANG_MARGIN)
+      fail($sformatf("host B's reads answered up to %0d cycles after host A held every tag", queued + slowest - start));
+    if (count_reads(keys_b, 0, 9, 0, 1) != 10)
+      fail($sformatf("host B answered %0d of its 10 reads", count_reads(keys_b, 0, 9, 0, 1)));
+    if (count_reads(keys_a, 64, 69, 1, 0) != 6)
+      fail($sformatf("%0d of the six reads waiting for a tag of host A answered with UR",
+                     count_reads(keys_a, 64, 69, 1, 0)));
+    a.answer_latency = 8;
+    wait_answered(keys_a, 6000);
+    if (count_reads(keys_a, 0, 63, 0, 1) != 64)
+      fail($sformatf("host A answered %0d of the 64 reads it held", count_reads(keys_a, 0, 63, 0, 1)));
+    b.answer_latency = 8;
+    finish_test();
+  endtask
+
   // COMPLETION RACES: a host answers a fabric read next to a freeze or a reset of its side
   // A fabric read that reaches host h with automatic answers off; returns its key and host tag.
   task automatic held_read(int h, int len, output int key, output int tag);
@@ -3421,6 +3588,7 @@ module ntb_tb;
       "heartbeat": begin
         test_heartbeat();
         test_hung_host();
+        test_held_tags();
         test_capture_hold();
         test_capture_tags();
       end
@@ -3444,6 +3612,7 @@ module ntb_tb;
       "mgmt_race": test_mgmt_race();
       "core_msg_reset": test_core_msg_reset();
       "hung_host": test_hung_host();
+      "held_tags": test_held_tags();
       "cpl_race": test_cpl_race();
       "stale_tag": test_stale_tag();
       "frozen_cpl": test_frozen_cpl();
