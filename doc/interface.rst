@@ -163,6 +163,8 @@ The table gives the header and data credits that the engine grants when a link c
 
 Posted TLPs and configuration messages share one fabric receive queue, and the non-posted and completion queues serve both hosts. A host that stops returning credits is therefore treated as hung. When in each of 1,024 consecutive core cycles a TLP for host ``X`` waits at the head of a fabric receive queue without the credits of ``X`` that it needs, the engine treats ingress traffic for ``X`` as during the reset of ``X`` until ``X`` returns a credit of any type. Posted TLPs and completions for ``X`` are discarded and counted in ``DROP_COUNT``, and non-posted requests for ``X`` are answered with UR. Reads that ``X`` has already received stay open, and its egress traffic is not affected. A host that takes nothing thus holds the other host's traffic and the configuration messages for at most 1,024 core cycles and the few cycles needed to discard its queued TLPs.
 
+A host that returns credits but answers none of the reads it holds can still fill its side's ingress tag table (Translation, Ingress), and the next read for it would then hold the head of the non-posted queue. A read for host ``X`` therefore waits at most 1,024 core cycles at the head of that queue for a tag of ``X``. After that the engine answers every read for ``X`` that reaches the head with UR until ``X`` frees a tag. The reads that ``X`` holds stay open, and its posted TLPs and completions are not affected. A host that holds all its tags thus holds the other host's reads for at most 1,024 core cycles and the few cycles needed to answer its queued reads.
+
 ``X_link_up`` is high only while the host side reset, the core reset and the host side's own initialization are all complete. ``fab_link_up`` is high only while the core reset and its table sweep are complete. While a link-up output is low, both sides send nothing on that port, discard any TLP that is open on it in either direction and clear their credit counts. The engine returns no credits and sends nothing while its link-up output is low. When it rises, both sides return their initial credits through the credit ports, at most the port's per-cycle maximum in each cycle. The engine ends a TLP that it is sending when its own link-up falls: it sends nothing more, and the partner discards the open TLP. A host also drops every request that it received before ``X_link_up`` fell and sends no completion for it after the link rises again, as a PCIe port does on a link-down, because the engine starts its ingress tags afresh.
 
 Resets
@@ -206,7 +208,7 @@ A completion that a host sends for a fabric read is matched by its tag to the si
 Ingress (fabric to host)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each side also has eight ingress windows, which match fabric addresses in the same way, side A's windows before side B's. The side's active ingress image gives the host address. An ingress request reaches the host with ``rid`` set to the side's ``HOST_RID`` and, for an MRd, with a tag from 0 to 63 taken from the side's ingress tag table, which keeps the fabric ``rid`` and ``tag``. An ingress MRd waits while the side's table is full. An ingress request that matches no window, or whose entry is invalid, is discarded and counted (MWr) or answered with UR (MRd).
+Each side also has eight ingress windows, which match fabric addresses in the same way, side A's windows before side B's. The side's active ingress image gives the host address. An ingress request reaches the host with ``rid`` set to the side's ``HOST_RID`` and, for an MRd, with a tag from 0 to 63 taken from the side's ingress tag table, which keeps the fabric ``rid`` and ``tag``. An ingress MRd waits while the side's table is full, for a bounded time (Credits and link-up). An ingress request that matches no window, or whose entry is invalid, is discarded and counted (MWr) or answered with UR (MRd).
 
 A window with its doorbell bit set is a doorbell window. An MWr into it goes to doorbell ``n = (offset >> 2) & 63``, where ``offset`` is the address less the window base. The target side ``t`` is the window side's doorbell target (itself, until a failover moves it). Entry ``n`` of side ``t``'s doorbell table holds a DW address in bits 26:0 and a valid bit in bit 27, and the write goes to host ``t`` at ``DB_BASE[t] + 4 * entry[26:0]``, with ``rid`` ``HOST_RID`` of side ``t`` and its payload unchanged. An MRd of ``len`` 1 or more into a doorbell window is answered with UR.
 
