@@ -89,6 +89,11 @@ data bit shows up as a TLP from no known source.
   or for its whole grant, in some class. Outside a core reset and the crossbar's own held credits, the
   crossbar may wait for the engine's credits no longer than the hang time and 600 cycles. A failover
   lifts this limit for every class but completions.
+- Held ingress tags: a read that has not reached its host may also be answered with UR once all 64
+  ingress tags of that side have been taken for the hang time less 32 cycles, while a read for it sent
+  at least as long ago waited, and until 32 cycles after a tag comes free. A tag counts as taken from the
+  host's receipt of the read until the host's final completion for it has left on the fabric. The side's
+  writes and completions are judged as usual.
 - Table changes in flight: while a test changes a table or swaps an image, a TLP may use the old or the
   new value, but once the new value is seen the old one is an error.
 - Malformed writes: a host write whose payload runs past its ``len`` breaks the TLP format and was sent
@@ -146,14 +151,14 @@ Runs
 
 Every run is one ``+test=NAME`` entry and ends with ``BENCH PASS`` or ``BENCH FAIL``. A watchdog stops a
 run after 400,000 core cycles. The sign-off command takes at most 12 runs, so some tests run behind the
-first test of their theme in one run: ``reset_core`` also runs ``scan_clocks``, ``reset_host`` also
-runs ``cpl_race``, ``stale_tag``, ``frozen_cpl``, ``reset_queued_cpl`` and ``stale_mark``, ``failover``
-also runs ``replay_banks``, ``swap_race``, ``mgmt_race`` and ``core_msg_reset``, ``heartbeat`` also runs
-``hung_host``, ``capture_hold`` and ``capture_tags``, ``flush`` also runs ``flush_issue`` and
-``flush_tags``, and ``config`` also runs ``window_registers``. Each test starts from a power-up and still
-runs alone under its own name (``+test=failover_alone`` and the like for the first ones). ``+seed=N``
-changes the random traffic (see Seed sweep), ``+trace`` prints every TLP and ring message, and
-``+max_errors=N`` sets how many errors are printed in full.
+first test of their theme in one run: ``reset_core`` also runs ``scan_clocks``, ``reset_host`` also runs
+``cpl_race``, ``stale_tag``, ``frozen_cpl``, ``reset_queued_cpl`` and ``stale_mark``, ``failover`` also
+runs ``replay_banks``, ``swap_race``, ``mgmt_race`` and ``core_msg_reset``, ``heartbeat`` also runs
+``hung_host``, ``held_tags``, ``capture_hold`` and ``capture_tags``, ``flush`` also runs ``flush_issue``
+and ``flush_tags``, and ``config`` also runs ``window_registers``. Each test starts from a power-up and
+still runs alone under its own name (``+test=failover_alone`` and the like for the first ones).
+``+seed=N`` changes the random traffic (see Seed sweep), ``+trace`` prints every TLP and ring message,
+and ``+max_errors=N`` sets how many errors are printed in full.
 
 ==================== ==================================================================================
 run                  checks
@@ -253,6 +258,15 @@ run                  checks
                      host A returns no credits with twelve 256 B writes for it: a REG_READ is answered
                      within 1,624 cycles of A's credits running out, and a FAILOVER message for A
                      completes.
+``held_tags``        Standby host B returns its credits but answers none of 70 one-DW crossbar reads, so
+                     64 hold its ingress tags and six wait, and 200 cycles later ten writes and ten reads
+                     of 1 to 8 DW for A follow. A's writes arrive while B holds its tags, A's reads reach
+                     A from 992 cycles after B's tags ran out and are answered within 1,624, B's six
+                     waiting reads get UR, and the 64 it holds stay open until B answers them. A new read
+                     for B then gets B's answer. Host A answers each read 3,000 to 3,400 cycles after it
+                     arrives while ten reads for B queue behind A's 65th to 70th: B's reads are answered
+                     within 1,624 cycles of A's tags running out, A's six waiting reads get UR, and A
+                     answers the 64 it holds.
 ``ordering``         Host A withholds posted credits for 200 cycles while the crossbar sends writes,
                      completions, reads and zero-length reads for A: none passes an earlier write (R6).
                      A read completing to destination 1 while flushes to destination 0 fail: the write to
@@ -371,10 +385,10 @@ Run time
 All runs together must stay under 40 seconds of simulation at ``-O2``. The engine simulates at 50,000 to
 65,000 core cycles a second in Verilator. The eleven runs of the first bench took about 17 seconds
 together (sign-off build), the longest being ``failover`` at about 3 seconds. In the seed sweep's less
-optimized build ``flush_issue``, ``flush_tags``, ``hung_host``, ``stale_tag`` and ``window_registers``
-take under a second each, ``frozen_cpl`` about 1 second, ``swap_race`` and ``replay_banks`` about 2,
-``capture_hold`` about 5, ``mgmt_race`` about 6 and ``cpl_race`` about 9. The 4,096-cycle quiet time
-after each core reset is waited out only where reads are needed.
+optimized build ``flush_issue``, ``flush_tags``, ``hung_host``, ``held_tags``, ``stale_tag`` and
+``window_registers`` take under a second each, ``frozen_cpl`` about 1 second, ``swap_race`` and
+``replay_banks`` about 2, ``capture_hold`` about 5, ``mgmt_race`` about 6 and ``cpl_race`` about 9. The
+4,096-cycle quiet time after each core reset is waited out only where reads are needed.
 
 Seed sweep
 ----------
@@ -397,7 +411,8 @@ and returned its completion with the right requester and tag. The scoreboard now
 of a read that the engine answers with UR. After that change seeds 1 to 32 passed in all eleven tests
 (352 runs). On the RTL and bench of run 17, with the new tests in the eleven runs, seeds 1 to 17 pass
 (187 runs). With ``scan_clocks``, ``replay_banks`` and ``window_registers`` added, seeds 2 to 17 pass
-in all eleven runs (176 runs), and the sign-off command's bench check passes them with seed 1.
+in all eleven runs (176 runs), and the sign-off command's bench check passes them with seed 1. With
+``held_tags`` added behind ``hung_host``, seeds 1 to 6 pass in all eleven runs (66 runs).
 
 The same sweep on a gate netlist is ``make seeds-netlist NETLIST=FILE``, which ``make signoff`` runs
 on the routed netlist without fill and tap cells; it is not in CI. On run 17's routed netlist, with the
