@@ -550,6 +550,11 @@ Not covered
   are checked.
 - Completions of a hung host's own reads, which the engine discards while the host is marked hung,
   and a host that returns credits of one class while it lacks those of another.
+- A host that frees its ingress tags one at a time, at least once every 1,024 cycles, while reads for
+  it keep arriving. Its reads then never wait the hang time, and reads for the other host queued behind
+  them move at its pace. In a probe outside the bench, host B answered one read every 600 cycles with
+  20 of its reads queued ahead of one for host A. A's read was answered 12,042 cycles after it was
+  queued, and the crossbar waited longer for non-posted credits than the scoreboard allows.
 - READ_DATA fields other than ``rid``, tag, ``cfg_addr``, ``vdm_dest`` and the value, and the
   ``cid``, ``byte_count`` and ``lower_addr`` of UR completions.
 - A table change that turns a valid entry invalid while traffic uses it.
