@@ -219,10 +219,108 @@ proc faster_clock_gates {setup_margin} {
     return $swapped
 }
 
+# PORT REGISTER CLOCKS
+# Sign-off holds every register on a port path within 5% of the period of its
+# clock's mean arrival. With the root cluster up the centre channel, a group of
+# fabric output registers placed beside it came out of the routed tree up to 53 ps
+# after the mean of clk_core (run 19). Each port register that lies more than
+# PORT_CLOCK_MARGIN inside that bar from the mean moves to the nearest leaf net of
+# its own clock gate or root, within PORT_CLOCK_REACH, whose registers arrive
+# within the bar less the margin and 5 ps for the longer wire, and each such leaf
+# takes at most six. Both nets are then routed again.
+proc clock_domain {net} {
+    while {1} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} { set driver [$term getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return [list $driver [$net getName]]
+        }
+        set input "NULL"
+        foreach term [$driver getITerms] {
+            if {[$term isInputSignal]} { set input [$term getNet] }
+        }
+        if {$input eq "NULL"} { return [list $driver [$net getName]] }
+        set net $input
+    }
+}
+
+proc port_register_clocks {block share margin reach} {
+    set dbu [$block getDbUnitsPerMicron]
+    set port_registers {}
+    foreach path_end [concat \
+            [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1] \
+            [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 1000000 -endpoint_path_count 1]] {
+        set end [get_full_name [$path_end pin]]
+        dict set port_registers [join [lrange [split $end /] 0 end-1] /] 1
+        set start [get_full_name [get_property $path_end startpoint]]
+        dict set port_registers [join [lrange [split $start /] 0 end-1] /] 1
+    }
+    set moved 0
+    set taken {}
+    foreach clock [all_clocks] {
+        set period [get_property $clock period]
+        set arrivals {}
+        foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock==1"] {
+            dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+        }
+        if {![dict size $arrivals]} continue
+        set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+        set bar [expr {$share * $period}]
+        # leaf nets with the mean arrival of their registers and their driver's place
+        set leaves {}
+        dict for {name arrival} $arrivals {
+            set net [get_full_name [get_nets -of_objects [get_pins $name]]]
+            dict lappend leaves $net $arrival
+        }
+        foreach register [dict keys $port_registers] {
+            set pin_name $register/CLK
+            if {![dict exists $arrivals $pin_name]} continue
+            set arrival [dict get $arrivals $pin_name]
+            if {abs($arrival - $mean) <= $bar - $margin} continue
+            set inst [sta::sta_to_db_inst [get_cells $register]]
+            set term [$inst findITerm CLK]
+            set domain [clock_domain [$term getNet]]
+            lassign [$inst getLocation] x y
+            set best ""
+            set best_distance ""
+            dict for {net values} $leaves {
+                set leaf_arrival [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+                if {abs($leaf_arrival - $mean) > $bar - $margin - 5} continue
+                set leaf [$block findNet $net]
+                if {$leaf eq "NULL" || $leaf eq [$term getNet]} continue
+                if {[dict exists $taken $net] && [dict get $taken $net] >= 6} continue
+                set place ""
+                foreach leaf_term [$leaf getITerms] {
+                    if {[$leaf_term isOutputSignal]} { set place [[$leaf_term getInst] getLocation] }
+                }
+                if {$place eq ""} continue
+                set distance [expr {(abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)) / double($dbu)}]
+                if {$distance > $reach || ($best_distance ne "" && $distance >= $best_distance)} continue
+                if {[lindex [clock_domain $leaf] 1] ne [lindex $domain 1]} continue
+                set best $leaf
+                set best_distance $distance
+            }
+            if {$best eq ""} {
+                puts "ECO: port register $register at [format %.1f $arrival] ps, mean [format %.1f $mean], no leaf in reach"
+                continue
+            }
+            $term disconnect
+            $term connect $best
+            dict incr taken [$best getName]
+            incr moved
+            puts "ECO: port register $register from [format %.1f $arrival] ps to [$best getName], [format %.1f $best_distance] um away"
+        }
+    }
+    return $moved
+}
+
 # INCREMENTAL REPAIR
 # Slew first: the listed pins, then the tool's own repair with its margin and
 # scan_en released as at placement; then setup and hold on the extracted wires.
 global_route -start_incremental
+puts "ECO: [port_register_clocks $block 0.05 $::env(PORT_CLOCK_MARGIN) $::env(PORT_CLOCK_REACH)] port registers moved to other leaves"
 puts "ECO: [buffer_slew_pins $block $::env(SLEW_PINS) $::env(ECO_SLEW_BUFFER)] buffers ahead of pins on the slew list"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN)
@@ -245,49 +343,72 @@ repair_timing -hold -hold_margin 0 -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_placement
 
 # Wires of every net whose pins, cells or places changed are taken up, so the
-# router lays them anew from the updated guides.
-set touched {}
-dict for {name pins} [net_pins $block] {
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-        dict set touched $name 1
-    }
-}
-set states_after [instance_states $block]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $states_before $name] && [dict get $states_before $name] eq [dict get $states_after $name]} continue
-    foreach term [$inst getITerms] {
-        set net [$term getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] 1
+# router lays them anew from the updated guides. With nothing touched the routed
+# wires stand, and the router's report of the routed stage holds. Returns the
+# number of nets touched.
+proc route_touched {block states_before pins_before report_dir} {
+    set touched {}
+    dict for {name pins} [net_pins $block] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            dict set touched $name 1
         }
     }
-}
-set destroyed 0
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
+    set states_after [instance_states $block]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $states_before $name] && [dict get $states_before $name] eq [dict get $states_after $name]} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
     }
+    set destroyed 0
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr destroyed
+        }
+    }
+    puts "ECO: [dict size $touched] nets touched, wires taken up on $destroyed"
+    global_route -end_incremental
+    if {[dict size $touched] > 0} {
+        detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
+            -output_drc $report_dir/drc.rpt -verbose 1
+        if {[info exists ::env(ROUTE_HOOKS)] && $::env(ROUTE_HOOKS) ne ""} {
+            source $::env(ROUTE_HOOKS)
+        }
+    } else {
+        file copy -force $::env(ROUTE_DRC) $report_dir/drc.rpt
+    }
+    return [dict size $touched]
 }
-puts "ECO: [dict size $touched] nets touched, wires taken up on $destroyed"
-global_route -end_incremental
+route_touched $block $states_before $pins_before $report_dir
 
-# ROUTE AGAIN
-# With nothing touched the routed wires stand, and the router's report of the
-# routed stage holds.
-if {[dict size $touched] > 0} {
-    detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
-        -output_drc $report_dir/drc.rpt -verbose 1
-    if {[info exists ::env(ROUTE_HOOKS)] && $::env(ROUTE_HOOKS) ne ""} {
-        source $::env(ROUTE_HOOKS)
-    }
-} else {
-    file copy -force $::env(ROUTE_DRC) $report_dir/drc.rpt
+# SECOND ROUND
+# Nets that the repair added or moved were timed on their global routes, and some
+# came back slower once routed: in run 19 a slew buffer's 47 fF wire had 150 ps of
+# slew and its path missed setup by 9.8 ps. The routed wires are extracted, and
+# where setup is missed, setup and hold are repaired once more.
+extract_for_timing $stage_dir/5_3_eco_round.spef
+read_spef -corner shift_fast $stage_dir/5_3_eco_round.spef
+set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max 0]]
+puts "ECO: $setup_misses setup misses on the routed repair"
+if {$setup_misses > 0} {
+    set states_before [instance_states $block]
+    set pins_before [net_pins $block]
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+    repair_timing -hold -hold_margin 0 -setup_margin $::env(ECO_SETUP_MARGIN)
+    detailed_placement
+    route_touched $block $states_before $pins_before $report_dir
 }
+
 puts "ECO: nets of leftover markers routed again: [reroute_marked_nets $report_dir/drc.rpt]"
 filler_placement $::env(FILL_CELLS)
 connect_supplies

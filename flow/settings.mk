@@ -88,6 +88,11 @@ FILL_CELLS = FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5
 # flow on the first routed design, so the last repairs keep a margin. Repeaters
 # placed late on long nets came within 6% of the slew limit.
 ECO_SETUP_MARGIN = 5
+# Port registers whose clock arrives within this much of the sign-off's bar (5% of
+# the period from the mean) stay on their leaf; the others move to a leaf net
+# within reach (ps, um).
+PORT_CLOCK_MARGIN = 8
+PORT_CLOCK_REACH = 60
 SLEW_MARGIN = 10
 # Sign-off read 367 ps of slew at the far end of a 204 um scan hop that the flow
 # read at 245 ps, with the same extracted wire, so wires that long get repeaters
