@@ -412,7 +412,8 @@ of a read that the engine answers with UR. After that change seeds 1 to 32 passe
 (352 runs). On the RTL and bench of run 17, with the new tests in the eleven runs, seeds 1 to 17 pass
 (187 runs). With ``scan_clocks``, ``replay_banks`` and ``window_registers`` added, seeds 2 to 17 pass
 in all eleven runs (176 runs), and the sign-off command's bench check passes them with seed 1. With
-``held_tags`` added behind ``hung_host``, seeds 1 to 6 pass in all eleven runs (66 runs).
+``held_tags`` added behind ``hung_host``, seeds 1 to 6 pass in all eleven runs (66 runs), seeds 2 to 17
+also (176 runs), and the sign-off command's bench check passes them with seed 1.
 
 The same sweep on a gate netlist is ``make seeds-netlist NETLIST=FILE``, which ``make signoff`` runs
 on the routed netlist without fill and tap cells; it is not in CI. On run 17's routed netlist, with the
