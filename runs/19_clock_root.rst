@@ -35,7 +35,7 @@ routed                              230 um       38.7 ps earlier   376-406   459
 routed                              200 um       41.3 ps earlier   395-428   460.8     465.2 465.1 35
 =================================== ============ ================= ========= ========= ========== ========
 
-On the 230 um routing with the matched chain, the ``clk_core`` to ``clk_mgmt`` crossing skew was 70.3 ps against 60; with the mux moved up it was 38.4 ps, and 35.8 ps to ``clk_host``, with 9.3 ps of setup left on paths from ``clk_host`` to ``clk_core``. The first routed build with the moved mux missed setup by 9.8 ps after the ECO, on a path whose slew buffer from the ECO drove a 47 fF wire with 150 ps of slew; the second repair round took it to +5.4 ps. In that build the sign-off's port rule would have failed: 21 fabric output registers placed beside the root cluster arrived up to 52.7 ps after the mean of ``clk_core``, where the bar is 35.7 ps (5% of the period). Moving the late port registers to nearby leaves brought them within 25.8 ps on the timer (that build's routing, not rerouted).
+On the 230 um routing with the matched chain, the ``clk_core`` to ``clk_mgmt`` crossing skew was 70.3 ps against 60; with the mux moved up it was 38.4 ps, and 35.8 ps to ``clk_host``, with 9.3 ps of setup left on paths from ``clk_host`` to ``clk_core``. The first routed build with the moved mux missed setup by 9.8 ps after the ECO, on a path whose slew buffer from the ECO drove a 47 fF wire with 150 ps of slew; the second repair round took it to +5.4 ps. That build would have failed the sign-off's port rule, by the project's clock report: 21 fabric output registers placed beside the root cluster arrived up to 52.7 ps after the mean of ``clk_core``, where the bar is 35.7 ps (5% of the period). Moving the late port registers to nearby leaves brought them within 25.8 ps on the timer (that build's routing, not rerouted).
 
 Tried and not taken:
 
@@ -99,6 +99,7 @@ The sign-off command ran on this layout in parts, each check once with ``--only`
     PASS  equiv        6 of 6 items passed
     PASS  crossings    3 of 3 items passed
     PASS  rtl          6 of 6 items passed
+          gatesim      not ended: 35 of 44 runs on the synthesized netlist and 22 of 44 on the routed one passed, none failed
     PASS  grid         7 of 7 items passed
     PASS  lvs          7 of 7 items passed
     PASS  placement    4 of 4 items passed
@@ -113,9 +114,12 @@ The sign-off command ran on this layout in parts, each check once with ``--only`
     FAIL  slack        35 of 36 items passed
             fail setup/func/SS: -2.4e-05 ns (at least 0), fab_rx_data[33] to u_ingress_rx.r_data[33]$_DFF_P_/D; 1 of 96069 endpoints miss, by 2.4e-05 ns in all
     PASS  corners      11 of 11 items passed
+    PASS  routing      6 of 6 items passed
 
 The static drop reads 1.58% on VSS (11.0 mV) and 1.38% on VDD (9.7 mV) at 237 mW, so the pending row for it has gone. The bench part figures: egress and ingress 358.5 Gb/s, egress latency 8 cycles, 28 of 30 and 19 of 20 mutants caught, 98.3% of lines and 96.0% of branches covered. Hold reads +6.7 ps at the fast corner in both modes (scan shift +1.5 ps in run 17).
 
 The one setup miss is a fabric input path that the flow's extraction reads at +6.2 ps: the input budget counts from the clock's mean arrival, the register at ``fab_rx_data[33]`` is clocked 16.7 ps before that mean, and the path carries a hold buffer against the port's zero minimum delay. It stands in ``signoff/pending`` with the two V0 markers. A larger ECO margin on the fabric input paths is the next step; it was not tried.
 
-Not run on this layout: the clock, sdc, constrained and exceptions checks of the sign-off command, and its whole run.
+The early checks (``make early``, the sign-off command on the placed design) pass the sdc, constrained and exceptions checks (21, 19 and 3 items) in ten minutes there.
+
+Not run on the routed layout: the clock, sdc, constrained and exceptions checks of the sign-off command, and its whole run. The gate-level simulation check had not ended when the record was written, and the project's seed sweep on the routed netlist (``make seeds-netlist``) was stopped before it ended.
