@@ -392,21 +392,26 @@ route_touched $block $states_before $pins_before $report_dir
 # SECOND ROUND
 # Nets that the repair added or moved were timed on their global routes, and some
 # came back slower once routed: in run 19 a slew buffer's 47 fF wire had 150 ps of
-# slew and its path missed setup by 9.8 ps. The routed wires are extracted, and
-# where setup is missed, setup and hold are repaired once more.
+# slew and its path missed setup by 9.8 ps, and leaves that took six moved port
+# registers came out about 10 ps later than timed. The routed wires are extracted;
+# port registers that now lie within PORT_CLOCK_RECHECK of the bar move once more,
+# and where setup is within ECO_RECHECK_MARGIN, setup and hold are repaired again.
 extract_for_timing $stage_dir/5_3_eco_round.spef
 read_spef -corner shift_fast $stage_dir/5_3_eco_round.spef
+set states_before [instance_states $block]
+set pins_before [net_pins $block]
+global_route -start_incremental
+set moved [port_register_clocks $block 0.05 $::env(PORT_CLOCK_RECHECK) $::env(PORT_CLOCK_REACH)]
 set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max 0]]
-puts "ECO: $setup_misses setup misses on the routed repair"
-if {$setup_misses > 0} {
-    set states_before [instance_states $block]
-    set pins_before [net_pins $block]
-    global_route -start_incremental
+    -slack_max $::env(ECO_RECHECK_MARGIN)]]
+puts "ECO: $moved port registers moved again and $setup_misses setup ends within the recheck margin on the routed repair"
+if {$moved > 0 || $setup_misses > 0} {
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin 0 -setup_margin $::env(ECO_SETUP_MARGIN)
     detailed_placement
     route_touched $block $states_before $pins_before $report_dir
+} else {
+    global_route -end_incremental
 }
 
 puts "ECO: nets of leftover markers routed again: [reroute_marked_nets $report_dir/drc.rpt]"

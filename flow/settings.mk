@@ -84,14 +84,23 @@ ROUTING_ADJUSTMENT_M6 = 0.05
 FILL_CELLS = FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL
 
 # ECO
-# Sign-off extracts the routed wires on its own, and read up to 2 ps worse than the
-# flow on the first routed design, so the last repairs keep a margin. Repeaters
-# placed late on long nets came within 6% of the slew limit.
-ECO_SETUP_MARGIN = 5
+# Sign-off extracts the routed wires on its own and times every delay about 1%
+# longer than the flow: on the worst fabric input path of run 19 it read the
+# budget's reference 5.0 ps later, the data path 4.5 ps longer and the capture
+# clock 3.3 ps later, 6.2 ps worse in all, and missed setup by 0.024 ps. The
+# repairs aim at a setup margin of 12 ps, and the second round on the routed
+# repair runs again where an end lies within 8 ps. Repeaters placed late on long
+# nets came within 6% of the slew limit.
+ECO_SETUP_MARGIN = 12
+ECO_RECHECK_MARGIN = 8
 # Port registers whose clock arrives within this much of the sign-off's bar (5% of
 # the period from the mean) stay on their leaf; the others move to a leaf net
-# within reach (ps, um).
-PORT_CLOCK_MARGIN = 8
+# within reach (ps, um). The leaves that took six moved registers came out about
+# 10 ps later than timed in run 19, the worst 35.0 ps from the mean against a bar
+# of 35.7 ps, so the margin is 12 ps, and the second round moves again any that
+# the routed wires bring within 4 ps of the bar.
+PORT_CLOCK_MARGIN = 12
+PORT_CLOCK_RECHECK = 4
 PORT_CLOCK_REACH = 60
 SLEW_MARGIN = 10
 # Sign-off read 367 ps of slew at the far end of a 204 um scan hop that the flow
