@@ -10,6 +10,7 @@ extract_for_timing $stage_dir/5_3_eco_input.spef
 read_built_constraints
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
+file delete -force $report_dir/drc.rpt
 
 # MISSES ON THE ROUTED WIRES
 set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
@@ -224,10 +225,12 @@ proc faster_clock_gates {setup_margin} {
 # clock's mean arrival. With the root cluster up the centre channel, a group of
 # fabric output registers placed beside it came out of the routed tree up to 53 ps
 # after the mean of clk_core (run 19). Each port register that lies more than
-# PORT_CLOCK_MARGIN inside that bar from the mean moves to the nearest leaf net of
+# a given margin inside that bar from the mean moves to the nearest leaf net of
 # its own clock gate or root, within PORT_CLOCK_REACH, whose registers arrive
-# within the bar less the margin and 5 ps for the longer wire, and each such leaf
-# takes at most six. Both nets are then routed again.
+# within the bar less PORT_CLOCK_MARGIN and 5 ps for the longer wire. Each leaf
+# takes at most six over all rounds: leaves that took more came out later than
+# the bar, and their registers moved back and forth between rounds (first builds
+# of run 20). Both nets are then routed again.
 proc clock_domain {net} {
     while {1} {
         set driver ""
@@ -246,7 +249,7 @@ proc clock_domain {net} {
     }
 }
 
-proc port_register_clocks {block share margin reach} {
+proc port_register_clocks {block share margin target reach} {
     set dbu [$block getDbUnitsPerMicron]
     set port_registers {}
     foreach path_end [concat \
@@ -258,7 +261,7 @@ proc port_register_clocks {block share margin reach} {
         dict set port_registers [join [lrange [split $start /] 0 end-1] /] 1
     }
     set moved 0
-    set taken {}
+    global port_leaf_taken
     foreach clock [all_clocks] {
         set period [get_property $clock period]
         set arrivals {}
@@ -287,10 +290,10 @@ proc port_register_clocks {block share margin reach} {
             set best_distance ""
             dict for {net values} $leaves {
                 set leaf_arrival [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-                if {abs($leaf_arrival - $mean) > $bar - $margin - 5} continue
+                if {abs($leaf_arrival - $mean) > $bar - $target - 5} continue
                 set leaf [$block findNet $net]
                 if {$leaf eq "NULL" || $leaf eq [$term getNet]} continue
-                if {[dict exists $taken $net] && [dict get $taken $net] >= 6} continue
+                if {[dict exists $port_leaf_taken $net] && [dict get $port_leaf_taken $net] >= 6} continue
                 set place ""
                 foreach leaf_term [$leaf getITerms] {
                     if {[$leaf_term isOutputSignal]} { set place [[$leaf_term getInst] getLocation] }
@@ -308,7 +311,7 @@ proc port_register_clocks {block share margin reach} {
             }
             $term disconnect
             $term connect $best
-            dict incr taken [$best getName]
+            dict incr port_leaf_taken [$best getName]
             incr moved
             puts "ECO: port register $register from [format %.1f $arrival] ps to [$best getName], [format %.1f $best_distance] um away"
         }
@@ -320,7 +323,9 @@ proc port_register_clocks {block share margin reach} {
 # Slew first: the listed pins, then the tool's own repair with its margin and
 # scan_en released as at placement; then setup and hold on the extracted wires.
 global_route -start_incremental
-puts "ECO: [port_register_clocks $block 0.05 $::env(PORT_CLOCK_MARGIN) $::env(PORT_CLOCK_REACH)] port registers moved to other leaves"
+set port_leaf_taken {}
+puts "ECO: [port_register_clocks $block 0.05 $::env(PORT_CLOCK_MARGIN) $::env(PORT_CLOCK_MARGIN) \
+    $::env(PORT_CLOCK_REACH)] port registers moved to other leaves"
 puts "ECO: [buffer_slew_pins $block $::env(SLEW_PINS) $::env(ECO_SLEW_BUFFER)] buffers ahead of pins on the slew list"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN)
@@ -344,8 +349,8 @@ detailed_placement
 
 # Wires of every net whose pins, cells or places changed are taken up, so the
 # router lays them anew from the updated guides. With nothing touched the routed
-# wires stand, and the router's report of the routed stage holds. Returns the
-# number of nets touched.
+# wires stand, and the last router report holds: the routed stage's, if no round
+# has routed yet. Returns the number of nets touched.
 proc route_touched {block states_before pins_before report_dir} {
     set touched {}
     dict for {name pins} [net_pins $block] {
@@ -382,36 +387,64 @@ proc route_touched {block states_before pins_before report_dir} {
         if {[info exists ::env(ROUTE_HOOKS)] && $::env(ROUTE_HOOKS) ne ""} {
             source $::env(ROUTE_HOOKS)
         }
-    } else {
+    } elseif {![file exists $report_dir/drc.rpt]} {
         file copy -force $::env(ROUTE_DRC) $report_dir/drc.rpt
     }
     return [dict size $touched]
 }
 route_touched $block $states_before $pins_before $report_dir
 
-# SECOND ROUND
+# LATER ROUNDS
 # Nets that the repair added or moved were timed on their global routes, and some
 # came back slower once routed: in run 19 a slew buffer's 47 fF wire had 150 ps of
 # slew and its path missed setup by 9.8 ps, and leaves that took six moved port
-# registers came out about 10 ps later than timed. The routed wires are extracted;
-# port registers that now lie within PORT_CLOCK_RECHECK of the bar move once more,
-# and where setup is within ECO_RECHECK_MARGIN, setup and hold are repaired again.
-extract_for_timing $stage_dir/5_3_eco_round.spef
-read_spef -corner shift_fast $stage_dir/5_3_eco_round.spef
-set states_before [instance_states $block]
-set pins_before [net_pins $block]
-global_route -start_incremental
-set moved [port_register_clocks $block 0.05 $::env(PORT_CLOCK_RECHECK) $::env(PORT_CLOCK_REACH)]
-set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-    -slack_max $::env(ECO_RECHECK_MARGIN)]]
-puts "ECO: $moved port registers moved again and $setup_misses setup ends within the recheck margin on the routed repair"
-if {$moved > 0 || $setup_misses > 0} {
+# registers came out about 10 ps later than timed; in the first build of run 20 a
+# path to a macro's address pin missed setup by 13.8 ps after the second round.
+# Each round extracts the routed wires; port registers that now lie within
+# PORT_CLOCK_RECHECK of the bar move once more, and where setup is within
+# ECO_RECHECK_MARGIN, slew, setup and hold are repaired again and the touched nets
+# routed anew. Rounds end when nothing is left to do, after at most three more.
+set eco_rounds 3
+set clean 0
+for {set round 2} {$round <= $eco_rounds + 1} {incr round} {
+    extract_for_timing $stage_dir/5_3_eco_round.spef
+    read_spef -corner shift_fast $stage_dir/5_3_eco_round.spef
+    set states_before [instance_states $block]
+    set pins_before [net_pins $block]
+    global_route -start_incremental
+    set moved [port_register_clocks $block 0.05 $::env(PORT_CLOCK_RECHECK) $::env(PORT_CLOCK_MARGIN) \
+        $::env(PORT_CLOCK_REACH)]
+    set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_RECHECK_MARGIN)]]
+    puts "ECO: round $round: $moved port registers moved again and $setup_misses setup ends within the recheck margin"
+    if {$moved == 0 && $setup_misses == 0} {
+        global_route -end_incremental
+        set clean 1
+        break
+    }
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $::env(SLEW_MARGIN)
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
     repair_timing -hold -hold_margin 0 -setup_margin $::env(ECO_SETUP_MARGIN)
     detailed_placement
     route_touched $block $states_before $pins_before $report_dir
-} else {
-    global_route -end_incremental
+}
+
+# Where the last round still left work, its wires are extracted once more, and
+# ends within the recheck margin get faster threshold flavors of their cells.
+# These share footprint and pins, so no wire changes and the timing read here
+# stands (the first builds of run 20 ended with a path 13.8 ps and then 42.6 ps
+# late after their last round).
+if {!$clean} {
+    extract_for_timing $stage_dir/5_3_eco_round.spef
+    read_spef -corner shift_fast $stage_dir/5_3_eco_round.spef
+    set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max $::env(ECO_RECHECK_MARGIN)]]
+    puts "ECO: after the last round, $setup_misses setup ends within the recheck margin"
+    if {$setup_misses > 0} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap
+    }
 }
 
 puts "ECO: nets of leftover markers routed again: [reroute_marked_nets $report_dir/drc.rpt]"
