@@ -172,8 +172,8 @@ seeds-bad: seeds
 	@echo "the seed sweep failed the run of an unknown test, as it must"
 
 # The same sweep on a gate netlist (NETLIST=..., else the placed one), outside CI: the
-# sign-off command runs each test on the netlists with seed 1 alone. Seeds 3 and 4 fail on
-# the synthesized and the routed netlist and pass on the RTL (test plan, Seed sweep).
+# sign-off command runs each test on the netlists with seed 1 alone. Two runs that pass on
+# the RTL failed on run 13's netlists (test plan, Seed sweep).
 NETLIST_SEED_DIR := $(CHECKS_DIR)/seeds_netlist
 
 seeds-netlist: $(CHECK_NETLIST)
