@@ -422,7 +422,8 @@ are two-state and at zero delay, as the sign-off command's. On run 13's netlists
 where the RTL passed (``reset_sweep`` with seed 3, where the netlist returned two posted data credits
 in another order, and ``failover`` with seed 4); the cause was not found, and the project's equivalence
 check proves each routed netlist equal to its RTL register by register. With the three newer tests, seeds
-2 to 17 pass on that netlist as well (176 runs).
+2 to 17 pass on that netlist as well (176 runs). On run 20's routed netlist, with ``held_tags`` in the
+bench, seeds 2 to 17 pass in all 176 runs.
 
 Mutants
 -------
