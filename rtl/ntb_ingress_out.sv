@@ -271,9 +271,13 @@ module ntb_ingress_out
   // HELD TAGS
   // A host that holds all 64 of its ingress tags would hold a read for it at the head of the non-posted
   // queue, which both sides share, for as long as it answers none. When a read for a side that is up has
-  // waited 1,024 cycles there for a tag, the side's reads are answered with UR until it frees a tag.
+  // waited 2,048 cycles there for a tag, the side's reads are answered with UR until it frees a tag. A host
+  // that answers each read within the 1,792 cycles that the interface allows frees its oldest tag before
+  // that, so only a host that breaks that bound is marked.
+  localparam int HELD_BITS = 11;
+
   logic [1:0] tag_starved;
-  logic [1:0][HANG_BITS-1:0] tag_waited;
+  logic [1:0][HELD_BITS-1:0] tag_waited;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
