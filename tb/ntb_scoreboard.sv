@@ -582,8 +582,9 @@ package ntb_scoreboard_pkg;
     bit hung[2];                         // host short of credits for too long: its ingress may be discarded
     longint hung_since[2];
     longint hung_until[2];               // TLPs sent before this may still meet the hung state
-    bit tags_held[2];                    // every ingress tag taken for the hang time with a read waiting
+    bit tags_held[2];                    // every ingress tag taken for the held-tag time with a read waiting
     longint tags_full_since[2];          // every ingress tag of the side taken since, -1 if not
+    longint tags_judged_from[2];         // a read for the side waits for a tag from no earlier than this
     longint tags_held_until[2];          // reads sent before this may still meet the held state
     int answered_open[2];                // reads the host has answered whose answer has not left on the fabric
     bit core_disturbed;
@@ -655,6 +656,7 @@ package ntb_scoreboard_pkg;
     longint last_read_out[2];            // last host read of each side on the fabric
     longint fo_cpl_held;                 // longest wait of the crossbar's completions for credits in a failover
     longint fo_cpl_since;
+    bit np_tag_wait;                     // the crossbar's blocked reads met a side that held every ingress tag
     bit capture;                         // keep every output TLP for the vector comparison
     Tlp captured[16][$];
     logic [63:0] captured_events[$];
@@ -690,6 +692,7 @@ package ntb_scoreboard_pkg;
       hung_until = '{0, 0};
       tags_held_until = '{0, 0};
       fo_cpl_since = -1;
+      np_tag_wait = 0;
       core_reset();
     endfunction
 
@@ -743,6 +746,7 @@ package ntb_scoreboard_pkg;
       hung = '{0, 0};
       tags_held = '{0, 0};
       tags_full_since = '{-1, -1};
+      tags_judged_from = '{0, 0};
       answered_open = '{0, 0};
       new_log();
       read_tag_open.delete();
@@ -1760,8 +1764,8 @@ package ntb_scoreboard_pkg;
     endfunction
 
     // HELD INGRESS TAGS
-    // A side whose 64 ingress tags have all been taken for the hang time, while a read for it waited, may have
-    // the reads that have not reached its host answered with UR until a tag comes free. Its writes and
+    // A side whose 64 ingress tags have all been taken for the held-tag time, while a read for it waited, may
+    // have the reads that have not reached its host answered with UR until a tag comes free. Its writes and
     // completions are not affected. A tag stays taken from the host's receipt of the read until the host's
     // final completion has left on the fabric, or its UR has, and the engine frees it a few cycles later.
 
@@ -1782,11 +1786,12 @@ package ntb_scoreboard_pkg;
       end
       if (tags_full_since[s] < 0)
         tags_full_since[s] = cycle;
-      if (tags_held[s] || cycle - tags_full_since[s] < HANG_CYCLES - HANG_SLACK)
+      tag_overdue(s);
+      if (tags_held[s] || cycle - tags_full_since[s] < HELD_CYCLES - HANG_SLACK)
         return;
       foreach (requests[k])
         if (requests[k].side == s && requests[k].host_ok && !requests[k].host_got && !requests[k].closed
-            && cycle - requests[k].sent >= HANG_CYCLES - HANG_SLACK)
+            && cycle - requests[k].sent >= HELD_CYCLES - HANG_SLACK)
           waited = 1;
       if (!waited)
         return;
@@ -1798,11 +1803,37 @@ package ntb_scoreboard_pkg;
           requests[k].ur_ok = 1;
     endfunction
 
+    // A read for a side whose tags are all taken gets a tag or its UR within the held-tag time and the margin,
+    // counted from its arrival or from the table filling up, whichever is later. A reset, a failover, a hung
+    // host, a side out of service or a full table at the other side restarts the count, because each can
+    // hold the head of the non-posted queue on its own.
+    function void tag_overdue(int s);
+      if (tags_judged_from[s] < tags_full_since[s])
+        tags_judged_from[s] = tags_full_since[s];
+      if (disturbed[0] || disturbed[1] || core_disturbed || fo_active || hung[0] || hung[1] || !host[s].link_up
+          || host[s].out_of_service || !cfg.control[1 + s] || tags_full_since[1 - s] >= 0)
+        tags_judged_from[s] = cycle;
+      if (cycle - tags_judged_from[s] <= HELD_CYCLES + HANG_MARGIN || cycle % 8 != 0)
+        return;
+      foreach (requests[k]) begin
+        FabricRequest q = requests[k];
+        longint from = (q.sent > tags_judged_from[s]) ? q.sent : tags_judged_from[s];
+        if (q.side == s && q.host_ok && !q.host_got && !q.closed && !q.may
+            && cycle - from > HELD_CYCLES + HANG_MARGIN) begin
+          fail($sformatf("fabric read %h for host %s waited %0d cycles for a tag, held-tag time %0d cycles", k,
+                         s == 0 ? "A" : "B", cycle - from, HELD_CYCLES));
+          tags_judged_from[s] = cycle;
+          return;
+        end
+      end
+    endfunction
+
     // A host that takes nothing holds the engine's fabric credits for the hang time at most, after which its
     // TLPs are discarded. A core reset, a failover and the crossbar's own held credits, which stop the
     // engine's register answers, may hold the crossbar longer, so the wait is counted from their end. A
     // failover does not excuse held completions, because those of the failed host are discarded from the
-    // freeze on and the standby's must not wait for the capture.
+    // freeze on and the standby's must not wait for the capture. Reads may wait the held-tag time instead
+    // where a side holds every ingress tag while they are blocked.
     function void crossbar_held();
       bit excused = core_disturbed;
       foreach (fab.hold_return[c])
@@ -1815,11 +1846,16 @@ package ntb_scoreboard_pkg;
         if (cycle - fo_cpl_since > fo_cpl_held)
           fo_cpl_held = cycle - fo_cpl_since;
       end
+      if (fab.blocked_since[CL_NP] < 0)
+        np_tag_wait = 0;
+      else if (tags_full_since[0] >= 0 || tags_full_since[1] >= 0)
+        np_tag_wait = 1;
       foreach (fab.blocked_since[c])
         if (fab.blocked_since[c] >= 0) begin
+          int limit = (c == CL_NP && np_tag_wait) ? HELD_CYCLES : HANG_CYCLES;
           if (excused || fo_active && c != CL_CPL)
             fab.blocked_since[c] = cycle;
-          else if (cycle - fab.blocked_since[c] > HANG_CYCLES + HANG_MARGIN) begin
+          else if (cycle - fab.blocked_since[c] > limit + HANG_MARGIN) begin
             fail($sformatf("crossbar: TLP of class %0d held for %0d cycles without credits", c,
                            cycle - fab.blocked_since[c]));
             fab.blocked_since[c] = cycle;

@@ -1933,8 +1933,8 @@ module ntb_tb;
 
   // HELD INGRESS TAGS
   // A host that holds all 64 of its ingress tags keeps a read for it at the head of the non-posted queue, which
-  // both sides share. The read waits the hang time for a tag, and the side's reads are then answered with UR
-  // until it frees one. The wait is timed from the host's 64th read, which reaches it a few cycles after the
+  // both sides share. The read waits the held-tag time for a tag, and the side's reads are then answered with
+  // UR until it frees one. The wait is timed from the host's 64th read, which reaches it a few cycles after the
   // engine gave out the last tag, so the lower bound allows the hang slack. The upper bound takes the margin
   // of a hung host, for answering the queued reads and sending what waited behind them.
   function automatic FabricRequest request_of(int key);
@@ -2027,13 +2027,13 @@ module ntb_tb;
     $display("  and all answered by cycle %0d", last);
     if (start < 0)
       fail("bench: host B never held 64 reads");
-    else if (writes_done == 0 || writes_done - start >= HANG_CYCLES - HANG_SLACK)
+    else if (writes_done == 0 || writes_done - start >= HELD_CYCLES - HANG_SLACK)
       fail($sformatf("host A's writes waited behind host B's held reads (%0d of 10 in)",
                      a.received_writes - writes_a));
     else if (first == 0 || last == 0)
       fail($sformatf("host A's reads: %0d of 10 reached A and %0d answered while host B held every tag",
                      got, count_reads(keys_a, 0, 9, 0, 1)));
-    else if (first - start < HANG_CYCLES - HANG_SLACK || last - start > HANG_CYCLES + HANG_MARGIN)
+    else if (first - start < HELD_CYCLES - HANG_SLACK || last - start > HELD_CYCLES + HANG_MARGIN)
       fail($sformatf("host A's reads reached A %0d and were answered %0d cycles after host B held every tag",
                      first - start, last - start));
     if (count_reads(keys_b, 0, 63, 2, 1) != 64)
@@ -2056,7 +2056,8 @@ module ntb_tb;
       fail("the read for host B after it freed its tags did not get B's answer");
     drain();
 
-    // slow host A answers 3,000 to 3,400 cycles after each read, while B's reads arrive behind A's 65th
+    // slow host A answers 3,000 to 3,400 cycles after each read, beyond the interface's 1,792, while B's reads
+    // arrive behind A's 65th
     keys_a.delete();
     keys_b.delete();
     b.answer_latency = 0;
@@ -2083,13 +2084,18 @@ module ntb_tb;
       fail("bench: host A never held 64 reads");
     else if (answered.num() < 10)
       fail($sformatf("%0d of host B's 10 reads answered in 8000 cycles", answered.num()));
-    else if (queued + slowest - start > HANG_CYCLES + HANG_MARGIN)
+    else if (queued + slowest - start > HELD_CYCLES + HANG_MARGIN)
       fail($sformatf("host B's reads answered up to %0d cycles after host A held every tag", queued + slowest - start));
     if (count_reads(keys_b, 0, 9, 0, 1) != 10)
       fail($sformatf("host B answered %0d of its 10 reads", count_reads(keys_b, 0, 9, 0, 1)));
     if (count_reads(keys_a, 64, 69, 1, 0) != 6)
       fail($sformatf("%0d of the six reads waiting for a tag of host A answered with UR",
                      count_reads(keys_a, 64, 69, 1, 0)));
+    for (int i = 0; i < 2000 && a.ingress_reads.num() == 64; i++)
+      @(posedge clk_core);
+    $display("host A answers its first held read %0d cycles after it held every tag", cycle - start);
+    if (start >= 0 && cycle - start < HELD_CYCLES)
+      fail("bench: host A answered within the held-tag time, so its waiting reads need not get UR");
     a.answer_latency = 8;
     wait_answered(keys_a, 6000);
     if (count_reads(keys_a, 0, 63, 0, 1) != 64)
