@@ -132,6 +132,7 @@ package ntb_scoreboard_pkg;
     bit host_done;                       // the host has sent its final completion
     bit closed;
     bit engine_ur;                       // closed by a UR of the engine
+    bit ur_seen;                         // the engine sent a UR for it, allowed or not
     bit forgotten;                       // open across a core reset, which cleared the engine's copy
     bit down_at_host;                    // at its host when the side went down
     Exp host_copy;                       // the read as the host would receive it, if forwarded
@@ -146,6 +147,7 @@ package ntb_scoreboard_pkg;
       host_done = 0;
       closed = 0;
       engine_ur = 0;
+      ur_seen = 0;
       forgotten = 0;
       down_at_host = 0;
       host_copy = null;
@@ -1349,6 +1351,8 @@ package ntb_scoreboard_pkg;
         fail($sformatf("fabric: completion after the final one: %s", t.show()));
         return;
       end
+      if (h_type(t.hdr) == TYPE_CPL && h_status(t.hdr) == STATUS_UR && t.pay.size() == 0)
+        q.ur_seen = 1;
       if (h_type(t.hdr) == TYPE_CPL && h_status(t.hdr) == STATUS_UR && t.pay.size() == 0
           && (q.ur_ok || q.may && !q.flush)) begin
         // The engine answered the read itself, so a copy that the host might have received

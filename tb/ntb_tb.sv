@@ -2104,6 +2104,62 @@ module ntb_tb;
     finish_test();
   endtask
 
+  // SLOW HOST
+  // Host A answers each read 1,300 to 1,500 cycles after it arrives, within the interface's 1,792, while the
+  // crossbar sends 96 reads of 16 DW for A back to back. From the 65th on, each read waits at the head for the
+  // tag of A's oldest read, which comes free well before the held-tag time, so every read must get A's data.
+  task automatic test_slow_host();
+    HostAgent a = sb.host[0];
+    int keys[$];
+    int open;
+    int urs;
+    longint queued;
+    longint start = -1;
+    longint reached = 0;
+    longint last = 0;
+    power_up();
+    default_traffic();
+    barrier();
+
+    for (int k = 0; k < 96; k++) begin
+      Tlp r = sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(0, 0, k % 4, 64 * k), 16);
+      keys.push_back({h_rid(r.hdr), h_tag(r.hdr)});
+      sb.fab.push(r);
+    end
+    queued = cycle;
+    for (int i = 0; i < 12000 && last == 0; i++) begin
+      a.answer_latency = $urandom_range(750, 650);
+      @(posedge clk_core);
+      if (start < 0 && a.ingress_reads.num() == 64)
+        start = cycle;
+      if (reached == 0 && reached_host(keys[64]))
+        reached = cycle;
+      open = 0;
+      foreach (keys[k])
+        open += answer_of(keys[k]) == 2;
+      if (open == 0)
+        last = cycle;
+    end
+    a.answer_latency = 8;
+
+    urs = 0;
+    foreach (keys[k])
+      urs += request_of(keys[k]) != null && request_of(keys[k]).ur_seen;
+    $display("host A holds 64 reads from cycle %0d, and its 65th read reaches it at cycle %0d", start, reached);
+    $display("  %0d of 96 reads answered by host A and %0d with UR", count_reads(keys, 0, 95, 0, 1), urs);
+    if (last > 0)
+      $display("  the last answer at cycle %0d, %0d cycles after the crossbar queued the reads", last, last - queued);
+    if (start < 0)
+      fail("bench: host A never held 64 reads");
+    if (last == 0)
+      fail($sformatf("%0d of the 96 reads for host A still open after 12000 cycles", open));
+    if (urs != 0)
+      fail($sformatf("%0d of the 96 reads for host A answered with UR", urs));
+    if (count_reads(keys, 0, 95, 0, 1) != 96)
+      fail($sformatf("host A's data reached the crossbar for %0d of the 96 reads", count_reads(keys, 0, 95, 0, 1)));
+    finish_test();
+  endtask
+
   // COMPLETION RACES: a host answers a fabric read next to a freeze or a reset of its side
   // A fabric read that reaches host h with automatic answers off; returns its key and host tag.
   task automatic held_read(int h, int len, output int key, output int tag);
@@ -3595,6 +3651,7 @@ module ntb_tb;
         test_heartbeat();
         test_hung_host();
         test_held_tags();
+        test_slow_host();
         test_capture_hold();
         test_capture_tags();
       end
@@ -3619,6 +3676,7 @@ module ntb_tb;
       "core_msg_reset": test_core_msg_reset();
       "hung_host": test_hung_host();
       "held_tags": test_held_tags();
+      "slow_host": test_slow_host();
       "cpl_race": test_cpl_race();
       "stale_tag": test_stale_tag();
       "frozen_cpl": test_frozen_cpl();
