@@ -145,7 +145,10 @@ The posted receive queue holds the writes for both hosts and the configuration m
 - It is a quarter of the 4,096-cycle completion latency that the switch allows between engines, so a read for the other host that waited behind a hung host can still be answered in time.
 - The ingress tag table, the tracker and the failover sequencer do not see the mark. A read that the host has received stays open, and a hung active host is failed over only by a FAILOVER request, its heartbeat timer or its reset.
 
-A host that still returns credits can hold all 64 of its ingress tags by answering none of its reads. The next read for it then waits for a tag at the head of the non-posted queue, with every read for the other host behind it. The release logic therefore also counts, for each side that is up, the consecutive core cycles in which a read for that side waits at that head without a free tag. At 1,024, the hang time above and for the same reasons, it marks the side, and reads for the side that reach the head are then answered with UR by the engine, as for a side that is down. The mark clears as soon as the tag table offers a free tag again, which is once the host's final completion for one of its reads has left on the fabric. The side's posted TLPs and completions still go through, and the reads that the host holds stay open. A 10-bit counter and the mark per side add 22 flops. The mark only stops the side's reads at the head and joins the engine's UR term, so the tag table, the tracker and the failover sequencer do not see it either.
+A host that still returns credits can hold all 64 of its ingress tags by answering none of its reads. The next read for it then waits for a tag at the head of the non-posted queue, with every read for the other host behind it. The release logic therefore also counts, for each side that is up, the consecutive core cycles in which a read for that side waits at that head without a free tag. At 2,048 it marks the side, and reads for the side that reach the head are then answered with UR by the engine, as for a side that is down. The mark clears as soon as the tag table offers a free tag again, which is once the host's final completion for one of its reads has left on the fabric. The side's posted TLPs and completions still go through, and the reads that the host holds stay open. An 11-bit counter and the mark per side add 24 flops. The mark only stops the side's reads at the head and joins the engine's UR term, so the tag table, the tracker and the failover sequencer do not see it either.
+
+- The interface gives a host 1,792 cycles from a read leaving on its port to its final completion. When a read starts to wait, all 64 tags are in use, and the oldest of them was given out no later than that. A host within its bound therefore frees that tag before the wait reaches 2,048 cycles, and the 256 cycles left cover the engine's path for the completion to the fabric. A host within the bound is thus never marked, however long its bursts of reads.
+- A host that answers nothing holds the other host's reads for 2,048 cycles and the few cycles needed to answer its queued reads. With the 1,792 cycles that the other host may then take to answer, this stays within the switch's 4,096-cycle completion latency (Resets), so a read for the other host that waited behind it is still answered in time.
 
 Memories
 --------
