@@ -87,13 +87,17 @@ data bit shows up as a TLP from no known source.
   lacked that host's credits for the interface's 1,024-cycle hang time less 32 cycles while a TLP for
   it waited, and until the host returns a credit. The engine lacks credits when the host model holds too few for a 256 B TLP,
   or for its whole grant, in some class. Outside a core reset and the crossbar's own held credits, the
-  crossbar may wait for the engine's credits no longer than the hang time and 600 cycles. A failover
-  lifts this limit for every class but completions.
+  crossbar may wait for the engine's credits no longer than the hang time and 600 cycles. Its reads may
+  wait the held-tag time below and 600 cycles instead where a side held every ingress tag while they
+  waited. A failover lifts this limit for every class but completions.
 - Held ingress tags: a read that has not reached its host may also be answered with UR once all 64
-  ingress tags of that side have been taken for the hang time less 32 cycles, while a read for it sent
-  at least as long ago waited, and until 32 cycles after a tag comes free. A tag counts as taken from the
-  host's receipt of the read until the host's final completion for it has left on the fabric. The side's
-  writes and completions are judged as usual.
+  ingress tags of that side have been taken for the interface's 2,048-cycle held-tag time less 32
+  cycles, while a read for it sent at least as long ago waited, and until 32 cycles after a tag comes
+  free. A tag counts as taken from the host's receipt of the read until the host's final completion for
+  it has left on the fabric. While every tag of a side is taken, a read for it may wait for a tag or its
+  UR no longer than the held-tag time and 600 cycles, counted from its arrival or from the taking of the
+  last tag, whichever is later. Resets, failovers, a hung host, the side out of service and a full
+  table at the other side restart that count. The side's writes and completions are judged as usual.
 - Table changes in flight: while a test changes a table or swaps an image, a TLP may use the old or the
   new value, but once the new value is seen the old one is an error.
 - Malformed writes: a host write whose payload runs past its ``len`` breaks the TLP format and was sent
@@ -154,10 +158,10 @@ run after 400,000 core cycles. The sign-off command takes at most 12 runs, so so
 first test of their theme in one run: ``reset_core`` also runs ``scan_clocks``, ``reset_host`` also runs
 ``cpl_race``, ``stale_tag``, ``frozen_cpl``, ``reset_queued_cpl`` and ``stale_mark``, ``failover`` also
 runs ``replay_banks``, ``swap_race``, ``mgmt_race`` and ``core_msg_reset``, ``heartbeat`` also runs
-``hung_host``, ``held_tags``, ``capture_hold`` and ``capture_tags``, ``flush`` also runs ``flush_issue``
-and ``flush_tags``, and ``config`` also runs ``window_registers``. Each test starts from a power-up and
-still runs alone under its own name (``+test=failover_alone`` and the like for the first ones).
-``+seed=N`` changes the random traffic (see Seed sweep), ``+trace`` prints every TLP and ring message,
+``hung_host``, ``held_tags``, ``slow_host``, ``capture_hold`` and ``capture_tags``, ``flush`` also runs
+``flush_issue`` and ``flush_tags``, and ``config`` also runs ``window_registers``. Each test starts from
+a power-up and still runs alone under its own name (``+test=failover_alone`` and the like for the first
+ones). ``+seed=N`` changes the random traffic (see Seed sweep), ``+trace`` prints every TLP and ring message,
 and ``+max_errors=N`` sets how many errors are printed in full.
 
 ==================== ==================================================================================
@@ -261,12 +265,17 @@ run                  checks
 ``held_tags``        Standby host B returns its credits but answers none of 70 one-DW crossbar reads, so
                      64 hold its ingress tags and six wait, and 200 cycles later ten writes and ten reads
                      of 1 to 8 DW for A follow. A's writes arrive while B holds its tags, A's reads reach
-                     A from 992 cycles after B's tags ran out and are answered within 1,624, B's six
+                     A from 2,016 cycles after B's tags ran out and are answered within 2,648, B's six
                      waiting reads get UR, and the 64 it holds stay open until B answers them. A new read
                      for B then gets B's answer. Host A answers each read 3,000 to 3,400 cycles after it
-                     arrives while ten reads for B queue behind A's 65th to 70th: B's reads are answered
-                     within 1,624 cycles of A's tags running out, A's six waiting reads get UR, and A
+                     arrives, beyond the interface's 1,792, while ten reads for B queue behind A's 65th
+                     to 70th: B's reads are answered within 2,648 cycles of A's tags running out, A's six
+                     waiting reads get UR, A answers no read within 2,048 cycles of holding 64, and A
                      answers the 64 it holds.
+``slow_host``        Host A answers each read 1,300 to 1,500 cycles after it arrives, within the
+                     interface's 1,792, while the crossbar sends 96 MRd of 16 DW for A back to back. From
+                     the 65th on, each read waits for the tag of A's oldest read. All 96 get A's data,
+                     none gets UR, and the run prints the cycle of the last answer.
 ``ordering``         Host A withholds posted credits for 200 cycles while the crossbar sends writes,
                      completions, reads and zero-length reads for A: none passes an earlier write (R6).
                      A read completing to destination 1 while flushes to destination 0 fail: the write to
@@ -385,10 +394,11 @@ Run time
 All runs together must stay under 40 seconds of simulation at ``-O2``. The engine simulates at 50,000 to
 65,000 core cycles a second in Verilator. The eleven runs of the first bench took about 17 seconds
 together (sign-off build), the longest being ``failover`` at about 3 seconds. In the seed sweep's less
-optimized build ``flush_issue``, ``flush_tags``, ``hung_host``, ``held_tags``, ``stale_tag`` and
-``window_registers`` take under a second each, ``frozen_cpl`` about 1 second, ``swap_race`` and
+optimized build ``flush_issue``, ``flush_tags``, ``hung_host``, ``held_tags``, ``slow_host``, ``stale_tag``
+and ``window_registers`` take under a second each, ``frozen_cpl`` about 1 second, ``swap_race`` and
 ``replay_banks`` about 2, ``capture_hold`` about 5, ``mgmt_race`` about 6 and ``cpl_race`` about 9. The
-4,096-cycle quiet time after each core reset is waited out only where reads are needed.
+whole ``heartbeat`` run takes 11 to 15 seconds there, with four runs in parallel. The 4,096-cycle quiet
+time after each core reset is waited out only where reads are needed.
 
 Seed sweep
 ----------
@@ -413,7 +423,8 @@ of a read that the engine answers with UR. After that change seeds 1 to 32 passe
 (187 runs). With ``scan_clocks``, ``replay_banks`` and ``window_registers`` added, seeds 2 to 17 pass
 in all eleven runs (176 runs), and the sign-off command's bench check passes them with seed 1. With
 ``held_tags`` added behind ``hung_host``, seeds 1 to 6 pass in all eleven runs (66 runs), seeds 2 to 17
-also (176 runs), and the sign-off command's bench check passes them with seed 1.
+also (176 runs), and the sign-off command's bench check passes them with seed 1. With the held-tag time
+at 2,048 cycles and ``slow_host`` behind ``held_tags``, seeds 1 to 6 pass in all eleven runs (66 runs).
 
 The same sweep on a gate netlist is ``make seeds-netlist NETLIST=FILE``, which ``make signoff`` runs
 on the routed netlist without fill and tap cells; it is not in CI. On run 17's routed netlist, with the
@@ -552,10 +563,10 @@ Not covered
   are checked.
 - Completions of a hung host's own reads, which the engine discards while the host is marked hung,
   and a host that returns credits of one class while it lacks those of another.
-- A host that frees its ingress tags one at a time, at least once every 1,024 cycles, while reads for
-  it keep arriving. Its reads then never wait the hang time, and reads for the other host queued behind
-  them move at its pace. In a probe outside the bench, host B answered one read every 600 cycles with
-  20 of its reads queued ahead of one for host A. A's read was answered 12,042 cycles after it was
+- A host that frees its ingress tags one at a time, at least once every 2,048 cycles, while reads for
+  it keep arriving. Its reads then never wait the held-tag time, and reads for the other host queued
+  behind them move at its pace. In a probe outside the bench, host B answered one read every 600 cycles
+  with 20 of its reads queued ahead of one for host A. A's read was answered 12,042 cycles after it was
   queued, and the crossbar waited longer for non-posted credits than the scoreboard allows.
 - READ_DATA fields other than ``rid``, tag, ``cfg_addr``, ``vdm_dest`` and the value, and the
   ``cid``, ``byte_count`` and ``lower_addr`` of UR completions.
