@@ -1933,8 +1933,8 @@ module ntb_tb;
 
   // HELD INGRESS TAGS
   // A host that holds all 64 of its ingress tags keeps a read for it at the head of the non-posted queue, which
-  // both sides share. The read waits the hang time for a tag, and the side's reads are then answered with UR
-  // until it frees one. The wait is timed from the host's 64th read, which reaches it a few cycles after the
+  // both sides share. The read waits the held-tag time for a tag, and the side's reads are then answered with
+  // UR until it frees one. The wait is timed from the host's 64th read, which reaches it a few cycles after the
   // engine gave out the last tag, so the lower bound allows the hang slack. The upper bound takes the margin
   // of a hung host, for answering the queued reads and sending what waited behind them.
   function automatic FabricRequest request_of(int key);
@@ -2027,13 +2027,13 @@ module ntb_tb;
     $display("  and all answered by cycle %0d", last);
     if (start < 0)
       fail("bench: host B never held 64 reads");
-    else if (writes_done == 0 || writes_done - start >= HANG_CYCLES - HANG_SLACK)
+    else if (writes_done == 0 || writes_done - start >= HELD_CYCLES - HANG_SLACK)
       fail($sformatf("host A's writes waited behind host B's held reads (%0d of 10 in)",
                      a.received_writes - writes_a));
     else if (first == 0 || last == 0)
       fail($sformatf("host A's reads: %0d of 10 reached A and %0d answered while host B held every tag",
                      got, count_reads(keys_a, 0, 9, 0, 1)));
-    else if (first - start < HANG_CYCLES - HANG_SLACK || last - start > HANG_CYCLES + HANG_MARGIN)
+    else if (first - start < HELD_CYCLES - HANG_SLACK || last - start > HELD_CYCLES + HANG_MARGIN)
       fail($sformatf("host A's reads reached A %0d and were answered %0d cycles after host B held every tag",
                      first - start, last - start));
     if (count_reads(keys_b, 0, 63, 2, 1) != 64)
@@ -2056,7 +2056,8 @@ module ntb_tb;
       fail("the read for host B after it freed its tags did not get B's answer");
     drain();
 
-    // slow host A answers 3,000 to 3,400 cycles after each read, while B's reads arrive behind A's 65th
+    // slow host A answers 3,000 to 3,400 cycles after each read, beyond the interface's 1,792, while B's reads
+    // arrive behind A's 65th
     keys_a.delete();
     keys_b.delete();
     b.answer_latency = 0;
@@ -2083,18 +2084,79 @@ module ntb_tb;
       fail("bench: host A never held 64 reads");
     else if (answered.num() < 10)
       fail($sformatf("%0d of host B's 10 reads answered in 8000 cycles", answered.num()));
-    else if (queued + slowest - start > HANG_CYCLES + HANG_MARGIN)
+    else if (queued + slowest - start > HELD_CYCLES + HANG_MARGIN)
       fail($sformatf("host B's reads answered up to %0d cycles after host A held every tag", queued + slowest - start));
     if (count_reads(keys_b, 0, 9, 0, 1) != 10)
       fail($sformatf("host B answered %0d of its 10 reads", count_reads(keys_b, 0, 9, 0, 1)));
     if (count_reads(keys_a, 64, 69, 1, 0) != 6)
       fail($sformatf("%0d of the six reads waiting for a tag of host A answered with UR",
                      count_reads(keys_a, 64, 69, 1, 0)));
+    for (int i = 0; i < 2000 && a.ingress_reads.num() == 64; i++)
+      @(posedge clk_core);
+    $display("host A answers its first held read %0d cycles after it held every tag", cycle - start);
+    if (start >= 0 && cycle - start < HELD_CYCLES)
+      fail("bench: host A answered within the held-tag time, so its waiting reads need not get UR");
     a.answer_latency = 8;
     wait_answered(keys_a, 6000);
     if (count_reads(keys_a, 0, 63, 0, 1) != 64)
       fail($sformatf("host A answered %0d of the 64 reads it held", count_reads(keys_a, 0, 63, 0, 1)));
     b.answer_latency = 8;
+    finish_test();
+  endtask
+
+  // SLOW HOST
+  // Host A answers each read 1,300 to 1,500 cycles after it arrives, within the interface's 1,792, while the
+  // crossbar sends 96 reads of 16 DW for A back to back. From the 65th on, each read waits at the head for the
+  // tag of A's oldest read, which comes free well before the held-tag time, so every read must get A's data.
+  task automatic test_slow_host();
+    HostAgent a = sb.host[0];
+    int keys[$];
+    int open;
+    int urs;
+    longint queued;
+    longint start = -1;
+    longint reached = 0;
+    longint last = 0;
+    power_up();
+    default_traffic();
+    barrier();
+
+    for (int k = 0; k < 96; k++) begin
+      Tlp r = sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(0, 0, k % 4, 64 * k), 16);
+      keys.push_back({h_rid(r.hdr), h_tag(r.hdr)});
+      sb.fab.push(r);
+    end
+    queued = cycle;
+    for (int i = 0; i < 12000 && last == 0; i++) begin
+      a.answer_latency = $urandom_range(750, 650);
+      @(posedge clk_core);
+      if (start < 0 && a.ingress_reads.num() == 64)
+        start = cycle;
+      if (reached == 0 && reached_host(keys[64]))
+        reached = cycle;
+      open = 0;
+      foreach (keys[k])
+        open += answer_of(keys[k]) == 2;
+      if (open == 0)
+        last = cycle;
+    end
+    a.answer_latency = 8;
+
+    urs = 0;
+    foreach (keys[k])
+      urs += request_of(keys[k]) != null && request_of(keys[k]).ur_seen;
+    $display("host A holds 64 reads from cycle %0d, and its 65th read reaches it at cycle %0d", start, reached);
+    $display("  %0d of 96 reads answered by host A and %0d with UR", count_reads(keys, 0, 95, 0, 1), urs);
+    if (last > 0)
+      $display("  the last answer at cycle %0d, %0d cycles after the crossbar queued the reads", last, last - queued);
+    if (start < 0)
+      fail("bench: host A never held 64 reads");
+    if (last == 0)
+      fail($sformatf("%0d of the 96 reads for host A still open after 12000 cycles", open));
+    if (urs != 0)
+      fail($sformatf("%0d of the 96 reads for host A answered with UR", urs));
+    if (count_reads(keys, 0, 95, 0, 1) != 96)
+      fail($sformatf("host A's data reached the crossbar for %0d of the 96 reads", count_reads(keys, 0, 95, 0, 1)));
     finish_test();
   endtask
 
@@ -3589,6 +3651,7 @@ module ntb_tb;
         test_heartbeat();
         test_hung_host();
         test_held_tags();
+        test_slow_host();
         test_capture_hold();
         test_capture_tags();
       end
@@ -3613,6 +3676,7 @@ module ntb_tb;
       "core_msg_reset": test_core_msg_reset();
       "hung_host": test_hung_host();
       "held_tags": test_held_tags();
+      "slow_host": test_slow_host();
       "cpl_race": test_cpl_race();
       "stale_tag": test_stale_tag();
       "frozen_cpl": test_frozen_cpl();
