@@ -151,11 +151,13 @@ route: $(BUILD)/5_2_route.def
 # Repairs what the routed timing still misses, and keeps the routed database as
 # it is when nothing misses.
 $(BUILD)/eco.stamp: $(BUILD)/5_2_route.def FORCE
-	@$(STAMP) $@ $< $(SDC_FILE) $(SHIFT_SDC) flow/eco.tcl flow/slew_pins.tcl $(ROUTE_SCRIPTS) signoff/pending \
+	@$(STAMP) $@ $< $(SDC_FILE) $(SHIFT_SDC) flow/eco.tcl flow/eco_procs.tcl flow/eco_slew.tcl flow/slew_pins.tcl \
+	    $(ROUTE_SCRIPTS) signoff/pending \
 	    $(SETTINGS) "=$(PNR)" "=$(STA)"
 
 # The timer's slew list on the routed wires goes into the ECO, and is taken again
-# on its result.
+# on its result. Pins still over the limit get a buffer in up to two passes, and
+# the stage fails on any that remain.
 $(BUILD)/5_3_eco.def: $(BUILD)/eco.stamp
 	@mkdir -p $(LOG_DIR) $(REPORT_DIR)/eco
 	STAGE_DIR=$(BUILD) SLEW_DEF=$(BUILD)/5_2_route.def SLEW_SPEF=$(BUILD)/5_2_route.spef \
@@ -165,9 +167,18 @@ $(BUILD)/5_3_eco.def: $(BUILD)/eco.stamp
 	    $(PNR) flow/eco.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco.log
 	STAGE_DIR=$(BUILD) SLEW_DEF=$(BUILD)/5_3_eco.def SLEW_SPEF=$(BUILD)/5_3_eco.spef \
 	    SLEW_PINS=$(REPORT_DIR)/eco/slew_pins_eco.txt $(STA) flow/slew_pins.tcl 2>&1 | tee $(LOG_DIR)/5_3_slew_eco.log
+	for pass in 1 2; do \
+	    awk '$$4 > $$5' $(REPORT_DIR)/eco/slew_pins_eco.txt > $(REPORT_DIR)/eco/slew_pins_over.txt; \
+	    if [ ! -s $(REPORT_DIR)/eco/slew_pins_over.txt ]; then break; fi; \
+	    STAGE_DIR=$(BUILD) STAGE_INPUT=$(BUILD)/5_3_eco.odb REPORT_DIR=$(REPORT_DIR)/eco \
+	        SLEW_PINS=$(REPORT_DIR)/eco/slew_pins_over.txt $(PNR) flow/eco_slew.tcl 2>&1 | tee $(LOG_DIR)/5_3_eco_slew_$$pass.log; \
+	    STAGE_DIR=$(BUILD) SLEW_DEF=$(BUILD)/5_3_eco.def SLEW_SPEF=$(BUILD)/5_3_eco.spef \
+	        SLEW_PINS=$(REPORT_DIR)/eco/slew_pins_eco.txt $(STA) flow/slew_pins.tcl 2>&1 | tee $(LOG_DIR)/5_3_slew_eco_$$pass.log; \
+	done
 	python3 flow/router_drc.py --drc $(REPORT_DIR)/eco/drc.rpt --pending signoff/pending \
 	    --design $(DESIGN_TOP) --figures $(REPORT_DIR)/eco/figures.txt | tee $(REPORT_DIR)/eco/drc_summary.rpt
 	python3 flow/stage_summary.py --stage "ECO" --figures $(REPORT_DIR)/eco/figures.txt --pending signoff/pending \
+	    --slew-pins $(REPORT_DIR)/eco/slew_pins_eco.txt \
 	    | tee $(REPORT_DIR)/eco/summary.rpt
 
 eco: $(BUILD)/5_3_eco.def
@@ -288,6 +299,13 @@ slack-gate-bad:
 	cat $(LOG_DIR)/slack_bad.log
 	grep -q 'not on the pending list: 2$$' $(LOG_DIR)/slack_bad.log
 	@echo "the slack gate failed the bad case, as it must"
+	if python3 flow/stage_summary.py --stage "bad slew case" --figures tests/cases/slack_bad/figures.txt \
+	        --slew-pins tests/cases/slew_bad/slew_pins.txt > $(LOG_DIR)/slew_bad.log 2>&1; then \
+	    cat $(LOG_DIR)/slew_bad.log; echo "the slew gate passed a bad case"; exit 1; \
+	fi
+	cat $(LOG_DIR)/slew_bad.log
+	grep -q 'over the limit on the timer.s list: 1$$' $(LOG_DIR)/slew_bad.log
+	@echo "the slew gate failed the bad case, as it must"
 
 # CHECKS
 check-floorplan: $(BUILD)/3_place.def

@@ -90,6 +90,27 @@ estimate_parasitics -placement
 clock_tree_synthesis -apply_ndr none -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
     {*}$::env(TREE_OPTIONS)
 
+# ROOT BUFFER AT THE PORT
+# The constraints drive the clock port from a BUFx4, and the tree builder may leave
+# the root buffer well inside the edge: 22 um in run 21 against 9 um in run 20,
+# which made every clock about 8 ps later. The buffers on the port's net go to
+# the core's top row at the pin, and drive the trunk from there.
+set core [$block getCoreArea]
+foreach port_term [$block getBTerms] {
+    set port_net [$port_term getNet]
+    if {$port_net eq "NULL" || [$port_term getName] ne "clk_core"} continue
+    set pin_box [$port_term getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    foreach term [$port_net getITerms] {
+        set inst [$term getInst]
+        set master [$inst getMaster]
+        set x [expr {$pin_x - [$master getWidth] / 2}]
+        set y [expr {[$core yMax] - [$master getHeight]}]
+        $inst setLocation $x $y
+        puts "root buffer [$inst getName] beside the clock port at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
+    }
+}
+
 # Nets that a tree net feeds through buffers and inverters alone, with the count
 # of inversions, down to the nets that clock registers.
 proc register_leaves {net} {

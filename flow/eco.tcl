@@ -1,4 +1,5 @@
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_procs.tcl
 
 read_libraries_by_corner
 set_mode func
@@ -19,133 +20,10 @@ set hold_misses [llength [find_timing_paths -path_delay min -group_path_count 10
     -slack_max 0]]
 puts "ECO: $setup_misses setup ends within the margin and $hold_misses hold misses before repair"
 
-# Cell, place and pins of every instance, to find the nets that the repair touches.
-proc instance_states {block} {
-    set states {}
-    foreach inst [$block getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    }
-    return $states
-}
-
-proc net_pins {block} {
-    set pins {}
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        dict set pins [$net getName] [lsort [lmap term [$net getITerms] {
-            list [[$term getInst] getName] [[$term getMTerm] getName]}]]
-    }
-    return $pins
-}
-
 set block [ord::get_db_block]
 remove_fillers
 set states_before [instance_states $block]
 set pins_before [net_pins $block]
-
-# SLEW AT THE FAR END OF LONG WIRES
-# The pins that the sign-off timer reads within the slew margin on the routed
-# wires (flow/slew_pins.tcl, SLEW_PINS) and that this tool's delay calculation
-# reads lower. The listed loads of one net share a buffer half way from the
-# driver to their mean place; a listed driver gets a buffer beside it that takes
-# all its loads. Returns the number of buffers.
-proc pin_place {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    return [list $x $y]
-}
-
-proc net_driver_place {net} {
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-            return [pin_place $term]
-        }
-    }
-    foreach term [$net getBTerms] {
-        set box [$term getBBox]
-        return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-    error "net [$net getName] on the slew list has no driver"
-}
-
-# The clock root muxes are dont_touch, and their test_mode select can come onto
-# the slew list. A buffer ahead of such a pin leaves the cell as it is, so the
-# mark is lifted for the insertion alone.
-proc release_touch {insts} {
-    set held {}
-    foreach inst [lsort -unique $insts] {
-        if {[$inst isDoNotTouch]} {
-            $inst setDoNotTouch 0
-            lappend held $inst
-        }
-    }
-    return $held
-}
-
-proc buffer_slew_pins {block list_file buffer} {
-    set loads {}
-    set drivers {}
-    set handle [open $list_file]
-    foreach line [split [read $handle] "\n"] {
-        set fields [split [string trim $line] " "]
-        if {[llength $fields] == 0 || [lindex $fields 0] eq ""} continue
-        if {[llength $fields] != 5} {
-            error "slew list line not understood: $line"
-        }
-        lassign $fields kind inst_name term_name
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-            error "slew list names instance $inst_name, which the database lacks"
-        }
-        set iterm [$inst findITerm $term_name]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "slew list names pin $inst_name/$term_name, which has no net"
-        }
-        set net_name [[$iterm getNet] getName]
-        if {$kind eq "input"} {
-            dict lappend loads $net_name [list $iterm $inst_name/$term_name]
-        } else {
-            dict set drivers $net_name $inst_name/$term_name
-        }
-    }
-    close $handle
-    set dbu [$block getDbUnitsPerMicron]
-    set added 0
-    dict for {net_name driver} $drivers {
-        set net [get_nets -of_objects [get_pins $driver]]
-        lassign [net_driver_place [$block findNet $net_name]] x y
-        set held [release_touch [lmap term [[$block findNet $net_name] getITerms] {$term getInst}]]
-        insert_buffer -buffer_cell $buffer -net $net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-            -buffer_name eco_slew -net_name eco_slew
-        foreach inst $held { $inst setDoNotTouch 1 }
-        incr added
-    }
-    dict for {net_name members} $loads {
-        if {[dict exists $drivers $net_name]} continue
-        lassign [net_driver_place [$block findNet $net_name]] x0 y0
-        set sx 0.0
-        set sy 0.0
-        foreach member $members {
-            lassign [pin_place [lindex $member 0]] x y
-            set sx [expr {$sx + $x}]
-            set sy [expr {$sy + $y}]
-        }
-        set count [llength $members]
-        set x [expr {($x0 + $sx / $count) / 2.0 / $dbu}]
-        set y [expr {($y0 + $sy / $count) / 2.0 / $dbu}]
-        set pins [lmap member $members {get_pins [lindex $member 1]}]
-        set held [release_touch [lmap member $members {[lindex $member 0] getInst}]]
-        insert_buffer -buffer_cell $buffer -load_pins $pins -location [list $x $y] \
-            -buffer_name eco_slew -net_name eco_slew
-        foreach inst $held { $inst setDoNotTouch 1 }
-        incr added
-    }
-    return $added
-}
 
 # HOLD PADDING ON LATE PATHS
 # The tree stage pads hold on estimated wires and clocks, and on the routed wires
@@ -323,10 +201,26 @@ proc port_register_clocks {block share margin target reach} {
 # Slew first: the listed pins, then the tool's own repair with its margin and
 # scan_en released as at placement; then setup and hold on the extracted wires.
 global_route -start_incremental
+# CLOCK SKEW AND INSERTION
+# Clock, window and cap in ps. The divided clocks meet their skew with room, and
+# their trees are worked on insertion alone; clk_core gets the skew limit of the
+# requirements as its window. The caps leave 10 ps under the divided clocks'
+# 450 ps limit for the routing of the resized cells, and keep clk_core within the
+# 459.9 ps of run 20 (its 380 ps limit is not met).
+set clock_targets {clk_host 0 440 clk_mgmt 0 440 clk_core 60 455}
+set clock_guards {}
+foreach {clock width cap} $clock_targets {
+    set sinks [clock_sinks $clock]
+    lappend clock_guards $sinks [lindex [clock_bounds $sinks $width $cap] 1]
+}
+foreach {clock width cap} $clock_targets {
+    puts "ECO: [balance_clock_tree $clock $width $cap 0 100 $clock_guards] $clock tree cells resized"
+}
 set port_leaf_taken {}
 puts "ECO: [port_register_clocks $block 0.05 $::env(PORT_CLOCK_MARGIN) $::env(PORT_CLOCK_MARGIN) \
     $::env(PORT_CLOCK_REACH)] port registers moved to other leaves"
 puts "ECO: [buffer_slew_pins $block $::env(SLEW_PINS) $::env(ECO_SLEW_BUFFER)] buffers ahead of pins on the slew list"
+puts "ECO: [hold_slew_buffers $block] slew buffers held at their size"
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 set_case_analysis 0 [get_ports scan_en]
@@ -347,51 +241,6 @@ puts "ECO: $shift_misses hold misses in scan shift before repair"
 repair_timing -hold -hold_margin 0 -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_placement
 
-# Wires of every net whose pins, cells or places changed are taken up, so the
-# router lays them anew from the updated guides. With nothing touched the routed
-# wires stand, and the last router report holds: the routed stage's, if no round
-# has routed yet. Returns the number of nets touched.
-proc route_touched {block states_before pins_before report_dir} {
-    set touched {}
-    dict for {name pins} [net_pins $block] {
-        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-            dict set touched $name 1
-        }
-    }
-    set states_after [instance_states $block]
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $states_before $name] && [dict get $states_before $name] eq [dict get $states_after $name]} continue
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] 1
-            }
-        }
-    }
-    set destroyed 0
-    foreach name [dict keys $touched] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr destroyed
-        }
-    }
-    puts "ECO: [dict size $touched] nets touched, wires taken up on $destroyed"
-    global_route -end_incremental
-    if {[dict size $touched] > 0} {
-        detailed_route -bottom_routing_layer M1 -top_routing_layer M7 \
-            -output_drc $report_dir/drc.rpt -verbose 1
-        if {[info exists ::env(ROUTE_HOOKS)] && $::env(ROUTE_HOOKS) ne ""} {
-            source $::env(ROUTE_HOOKS)
-        }
-    } elseif {![file exists $report_dir/drc.rpt]} {
-        file copy -force $::env(ROUTE_DRC) $report_dir/drc.rpt
-    }
-    return [dict size $touched]
-}
 route_touched $block $states_before $pins_before $report_dir
 
 # LATER ROUNDS
@@ -400,8 +249,9 @@ route_touched $block $states_before $pins_before $report_dir
 # slew and its path missed setup by 9.8 ps, and leaves that took six moved port
 # registers came out about 10 ps later than timed; in the first build of run 20 a
 # path to a macro's address pin missed setup by 13.8 ps after the second round.
-# Each round extracts the routed wires; port registers that now lie within
-# PORT_CLOCK_RECHECK of the bar move once more, and where setup is within
+# Each round extracts the routed wires; the clock trees are resized again where a
+# sink lies more than 4 ps outside its window, port registers that now lie
+# within PORT_CLOCK_RECHECK of the bar move once more, and where setup is within
 # ECO_RECHECK_MARGIN, slew, setup and hold are repaired again and the touched nets
 # routed anew. Rounds end when nothing is left to do, after at most three more.
 set eco_rounds 3
@@ -412,12 +262,17 @@ for {set round 2} {$round <= $eco_rounds + 1} {incr round} {
     set states_before [instance_states $block]
     set pins_before [net_pins $block]
     global_route -start_incremental
+    set resized 0
+    foreach {clock width cap} $clock_targets {
+        incr resized [balance_clock_tree $clock $width $cap 4 100 $clock_guards]
+    }
     set moved [port_register_clocks $block 0.05 $::env(PORT_CLOCK_RECHECK) $::env(PORT_CLOCK_MARGIN) \
         $::env(PORT_CLOCK_REACH)]
     set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
         -slack_max $::env(ECO_RECHECK_MARGIN)]]
-    puts "ECO: round $round: $moved port registers moved again and $setup_misses setup ends within the recheck margin"
-    if {$moved == 0 && $setup_misses == 0} {
+    puts "ECO: round $round: $resized clock tree cells resized, $moved port registers moved again and\
+ $setup_misses setup ends within the recheck margin"
+    if {$resized == 0 && $moved == 0 && $setup_misses == 0} {
         global_route -end_incremental
         set clean 1
         break

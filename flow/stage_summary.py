@@ -59,6 +59,21 @@ def negative_slack(figures, pending):
     return misses
 
 
+def slew_over(path):
+    """Pins of a slew list whose slew exceeds their limit, as (instance/pin, slew, limit)."""
+    over = []
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 5 or words[0] not in ("input", "output"):
+            raise ValueError(f"slew list line not understood: {line.strip()}")
+        slew, limit = float(words[3]), float(words[4])
+        if slew > limit:
+            over.append((f"{words[1]}/{words[2]}", slew, limit))
+    return over
+
+
 def shown(value):
     try:
         return f"{float(value):.1f}"
@@ -72,6 +87,7 @@ def main():
     parser.add_argument("--figures", required=True, nargs="+")
     parser.add_argument("--route-log", help="global route log, for the overflow")
     parser.add_argument("--pending", help="fail on negative slack that this pending list does not name")
+    parser.add_argument("--slew-pins", help="the timer's slew list on the stage's result: fail on a pin over its limit")
     args = parser.parse_args()
     figures = {}
     for path in args.figures:
@@ -96,8 +112,19 @@ def main():
     for key in sorted(figures):
         if not key.startswith(("setup_", "hold_")):
             print(f"{key} {figures[key]}")
+    failed = 0
+    if args.slew_pins:
+        try:
+            over = slew_over(args.slew_pins)
+        except (OSError, ValueError) as error:
+            print(f"slew gate: {error}")
+            return 1
+        for pin, slew, limit in over:
+            print(f"FAIL  slew {pin}  {slew:.1f} ps against {limit:.1f}")
+        print(f"slew pins over the limit on the timer's list: {len(over)}")
+        failed += len(over)
     if not args.pending:
-        return 0
+        return 1 if failed else 0
     try:
         misses = negative_slack(figures, read_pending(args.pending))
     except ValueError as error:
@@ -107,7 +134,7 @@ def main():
         print(f"{'OPEN' if listed else 'FAIL'}  {key}  {slack:.1f} ps")
     unlisted = sum(1 for _, _, listed in misses if not listed)
     print(f"negative slack: {len(misses)} clock and corner checks, not on the pending list: {unlisted}")
-    return 1 if unlisted else 0
+    return 1 if unlisted or failed else 0
 
 
 if __name__ == "__main__":
