@@ -288,7 +288,7 @@ Floorplan
 
 - Macros stand in columns with their pin edge (left, M4) facing a shared channel of at least 8 um for pin access and hold padding. The twelve log macros stand three high in four centre columns from the north edge down towards the merge. The 22 macros that are 42 um tall (16 LUT, 4 requester ID, 2 tracker) stand four high in three columns on each side against the north corners: side A's tables in the north-west, side B's mirrored in the north-east, the tracker macros in the innermost columns next to the log. The doorbell macros sit at the foot of their side's columns. Macros are flush with the die edge, so no short rows are left beside them.
 - Logic: host A against the west edge below its tables, host B against the east, the merge, fabric port and ingress queues along the south edge in bit order of the fabric bus, configuration and sequencer in the centre below the log.
-- The clock root cluster (dividers and muxes) stands 230 um up the channel between the centre log columns, 154 um below the ``clk_core`` pin at the north edge centre, so that the trees of the registers along the north edge do not run back up the die.
+- The clock root cluster (dividers and muxes) stands 230 um up the channel between the centre log columns, 154 um below the ``clk_core`` pin at the north edge centre, so that the trees of the registers along the north edge do not run back up the die. The tree's root buffer stands at the pin. On the routed wires the ECO resizes the tree's buffers and clock gates until the ``clk_core`` sinks lie within a 60 ps window and the divided clocks' sinks under 440 ps at the slow corner, as far as resizing reaches.
 - Signals route on M1 to M7. Every third M7 track is removed from the block's track grid for the top's buses. Power uses M1 and M2 rails, M5, M6 and M7 straps, and M8 and M9 straps that carry the block's supply pins.
 - Scan: 32 chains of at most 1,000 flops, each within one functional clock domain, stitched by placement. No chain ends on a synchronizer's first stage, and the dividers and the ``clk_align`` register stay off the chains.
 
