@@ -75,7 +75,7 @@ Required tools: the installed `signoff` command (the project's sign-off; only SI
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Sign-off: no whole sign-off run has been made on run 21's layout. A whole run on this design takes over five hours here (run 20's had not ended after four hours and twenty minutes), more than a session leaves once the layout is built, so the checks ran in parts (see the rows marked run 21 sign-off). Of the checks that ended on run 21, all passed; crossings, routing, drc, lvs, grid, macros, power, ir, parasitics, corners, slack, clocks, sdc, constrained and exceptions had not ended, and the static drop on VSS has not been read on a layout since run 19. A whole run needs a session that starts with the layout built. `runs/signoff.csv` still holds run 17's figures, from its whole run. Together with the project's own misses below, the design is not signed off.
+- Sign-off: no whole sign-off run has been made on run 21's layout. A whole run on this design takes more than four hours and twenty minutes here (run 20's had not ended then), more than a session leaves once the layout is built, so the checks ran in parts (see the rows marked run 21 sign-off). Of the checks that ended on run 21, all passed their own items (electrical failed only on run 20's two pending slew rows, which have left `signoff/pending`); crossings, routing, drc, lvs, grid, macros, power, ir, parasitics, corners, slack, clocks, sdc, constrained and exceptions had not ended, and the static drop on VSS has not been read on a layout since run 19. A whole run needs a session that starts with the layout built. `runs/signoff.csv` still holds run 17's figures, from its whole run. Together with the project's own misses below, the design is not signed off.
 - Scan: 46,286 scan flops do not fit 32 chains of 1,000 flops (longest 1,521). Every credit-backed buffer is at its measured loop; the R5 and R7 changes added about 4,400 registers and the host credits for a registered host 1,500 more. Meeting the limit needs about 14,300 fewer flops, for example buffers moved into SRAM, which the plan's 36 macros do not allow.
 - Clocks: at the slow corner `clk_core` reaches its last clock pin 442.2 ps after the port (cap 380) and spreads over 63.1 ps (limit 60); at the fast corner it spreads over 53.2 ps, which meets the limit. `clk_host` and `clk_mgmt` reach theirs at 438.7 and 440.4 ps (cap 450, met). The tree builder balances the three clocks as one tree from the port. The root cluster stands 230 um up the centre channel, the `clk_core` root mux is fed up the chain of buffers that the builder matched to the divided clocks' divider and root mux (run 19's record), and the root buffer stands at the clock pin. On the routed wires the ECO resizes the tree's buffers and clock gates one trial at a time: it took `clk_core` from 373.8 to 454.7 ps down to 377.8 to 435.2 ps on its own timer, and the divided clocks from 447.2 and 456.9 ps to 438.7 and 440.3 ps once routed. Once the resized cells were routed, the SRAM clock pins came out 4.1 ps above the `clk_core` window, within the later rounds' 4 ps tolerance, and they set the 63.1 ps (51.7 ps over the registers alone). Resizing cannot reach the 380 ps cap, which needs a shallower tree: trees built apart, with the divided trees shallower than the `clk_core` tree, are the route that design review finding R12 plans. The ECO moves port registers whose clock arrives near the sign-off's bar to nearby leaves; run 21 needed no move, and the latest `clk_core` port register lies 22.3 ps after the mean on the flow's extraction, against 35.7 ps.
 - Global routing leaves 16 overflowing gcell edges in run 21 (23 in runs 19 and 20, 5 in run 17, 50 in run 13), which the detailed router routes clean. Most lie on M6 in the centre channel around the root cluster, near (117, 221); the crossing demand over the pairs of log columns, where M6 is the only horizontal layer, is the older cause (runs 13, 14 and 16).
