@@ -85,10 +85,13 @@ The sign-off command ran on this layout and on the RTL and bench of the README's
     PASS  placement    4 of 4 items passed
     PASS  rtl          6 of 6 items passed
     PASS  gatesim      22 of 22 items passed
+    OPEN  drc          3 of 4 items passed
+            fail rule/V0.M1.AUX.3: 2 of 'V0 must exactly be the same width as M1 along the direction perpendicular to the M1 length' at (11.74, 33.34) in ntb_engine, (223.10, 140.54) in ntb_engine; stock blocks have none [open: the pending row]
+    PASS  grid         7 of 7 items passed
     FAIL  electrical   13 of 15 items passed
             fail pending/slew/func/SS: nothing fails under the pending row ntb_engine:electrical:slew/func/SS: remove the row
             fail pending/slew/shift/SS: nothing fails under the pending row ntb_engine:electrical:slew/shift/SS: remove the row
 
 Electrical (the part of its own) passed all 13 of its own items, with no pin over the 320 ps slew limit in either mode, and failed only on run 20's two pending slew rows, which have left ``signoff/pending`` since.
 
-The bench part figures: egress and ingress 358.5 Gb/s, egress latency 8 cycles, 28 of 30 and 19 of 20 mutants caught (the survivors of run 20), 98.3% of lines and 96.0% of branches covered. The per-port audit of the functional mode was running; crossings, routing, drc, lvs, grid, macros, power, ir, parasitics, corners, slack, clocks, sdc, constrained and exceptions had not printed a result, so run 21 has no verdict, and the static drop on VSS is still not known on a current layout.
+The bench part figures: egress and ingress 358.5 Gb/s, egress latency 8 cycles, 28 of 30 and 19 of 20 mutants caught (the survivors of run 20), 98.3% of lines and 96.0% of branches covered. The DRC deck's 2 V0 markers lie in other sampled windows than run 20's and stand on their pending row. The per-port audit of the functional mode was running; crossings, routing, lvs, macros, power, ir, parasitics, corners, slack, clocks, sdc, constrained and exceptions had not printed a result, so run 21 has no verdict, and the static drop on VSS is still not known on a current layout.

@@ -4,7 +4,7 @@
 
 ![routed layout, run 21](runs/21_route.png)
 
-**Status: not signed off.** In the RTL of this commit a read for a host that holds all 64 of its ingress tags waits up to 2,048 cycles at the head of the shared non-posted queue before that side's reads are answered with UR, and the interface allows a host 1,792 cycles to answer a read, so a host that answers in about 1 us is never marked (interface, Credits and link-up). Run 21 took it from synthesis to a routed, filled layout, its GDS and the hand-off views, with the tree's root buffer at the clock port and an ECO that resizes the clock trees' cells on the routed wires and ends in a slew pass that the stage gates on. At the slow corner `clk_core` now reaches its last clock pin at 442.2 ps (cap 380, open; run 20 459.9) and spreads over 63.1 ps (limit 60, open; run 20 87.7), and at the fast corner over 53.2 ps (met; run 20 69.6); the divided clocks stay under their 450 ps cap (438.7 and 440.4 ps). The flow's own slew list after the ECO has no pin over the limit. The sign-off command ran on this layout in parts, each with `--only` and a folder of its own; no whole run was made (see What is open). These checks ended and passed: lock, design, bench, coverage, mutants, size, structure, equivalence, RTL match, placement and the gate-level simulation (22 of 22). Electrical finds no pin over the slew limit in either mode (13 of its 13 own items pass; it failed only on the two pending rows of run 20's slew miss, which have nothing left under them and have now left `signoff/pending`). The per-port constraint audit that the clocks, sdc, constrained and exceptions checks need, and the routing, drc, lvs, crossings, grid, macros, power, ir, parasitics, corners and slack checks, had not ended when this commit was made, so the static drop on VSS is still not known on a current layout. Every bench run passes on the RTL with seeds 1 to 17, with 98.3% of lines and 96.0% of branches covered.
+**Status: not signed off.** In the RTL of this commit a read for a host that holds all 64 of its ingress tags waits up to 2,048 cycles at the head of the shared non-posted queue before that side's reads are answered with UR, and the interface allows a host 1,792 cycles to answer a read, so a host that answers in about 1 us is never marked (interface, Credits and link-up). Run 21 took it from synthesis to a routed, filled layout, its GDS and the hand-off views, with the tree's root buffer at the clock port and an ECO that resizes the clock trees' cells on the routed wires and ends in a slew pass that the stage gates on. At the slow corner `clk_core` now reaches its last clock pin at 442.2 ps (cap 380, open; run 20 459.9) and spreads over 63.1 ps (limit 60, open; run 20 87.7), and at the fast corner over 53.2 ps (met; run 20 69.6); the divided clocks stay under their 450 ps cap (438.7 and 440.4 ps). The flow's own slew list after the ECO has no pin over the limit. The sign-off command ran on this layout in parts, each with `--only` and a folder of its own; no whole run was made (see What is open). These checks ended and passed: lock, design, bench, coverage, mutants, size, structure, equivalence, RTL match, placement, grid and the gate-level simulation (22 of 22). The kit's DRC deck finds 2 V0 width markers, as on runs 19 and 20 but in other windows, open on their pending row. Electrical finds no pin over the slew limit in either mode (13 of its 13 own items pass; it failed only on the two pending rows of run 20's slew miss, which have nothing left under them and have now left `signoff/pending`). The per-port constraint audit that the clocks, sdc, constrained and exceptions checks need, and the routing, lvs, crossings, macros, power, ir, parasitics, corners and slack checks, had not ended when this commit was made, so the static drop on VSS is still not known on a current layout. Every bench run passes on the RTL with seeds 1 to 17, with 98.3% of lines and 96.0% of branches covered.
 
 ## Targets and results
 
@@ -20,8 +20,8 @@ The layout figures come from run 21, built from commit `2e0276c`, whose RTL, con
 | global route overflow | none | 16 gcell edges (open; 23 in run 20) | run 21 |
 | router DRC | none | 0 | run 21 |
 | sign-off routing check | pass | had not ended on run 21 (run 19: pass, 6 of 6 items) | run 21 sign-off |
-| kit DRC deck | no rule beyond a stock block's | had not ended on run 21 (run 20: the 2 V0 width markers of run 19, open) | run 21 sign-off |
-| LVS, grid, parasitics, corners, macros | pass | had not ended on run 21 (run 20: pass, 7, 7, 3, 11 and 19 items) | run 21 sign-off |
+| kit DRC deck | no rule beyond a stock block's | 2 V0 width markers in the sampled windows, at (11.74, 33.34) and (223.10, 140.54) (open; 2 elsewhere in runs 19 and 20, 1 in run 17) | run 21 sign-off |
+| LVS, grid, parasitics, corners, macros | pass | grid passes (7 of 7 items); LVS, parasitics, corners and macros had not ended on run 21 (run 20: pass, 7, 3, 11 and 19 items) | run 21 sign-off |
 | equivalence, RTL match, structure, crossings, size, gate-level simulation | pass | equivalence, RTL match, structure and size pass (6, 6, 6 and 2 items), and the gate-level simulation on the synthesized and routed netlists passes (22 of 22 items); crossings had not ended (run 20: pass); the project's own equivalence of the routed netlist with the RTL passes | run 21 sign-off |
 | placement | pass | pass (4 of 4 items) | run 21 sign-off |
 | slew and port buffers | Liberty's and the SDC's limits; a buffer at each switching port | 13 of 13 items: no pin over the 320 ps slew limit in either mode (run 20: one pin 4.9 ps over); the part failed only on run 20's two pending slew rows, which have left `signoff/pending` | run 21 sign-off |
@@ -75,11 +75,11 @@ Required tools: the installed `signoff` command (the project's sign-off; only SI
 
 Every open item stands in `signoff/pending` with its figure. In short:
 
-- Sign-off: no whole sign-off run has been made on run 21's layout. A whole run on this design takes more than four hours and twenty minutes here (run 20's had not ended then), more than a session leaves once the layout is built, so the checks ran in parts (see the rows marked run 21 sign-off). Of the checks that ended on run 21, all passed their own items (electrical failed only on run 20's two pending slew rows, which have left `signoff/pending`); crossings, routing, drc, lvs, grid, macros, power, ir, parasitics, corners, slack, clocks, sdc, constrained and exceptions had not ended, and the static drop on VSS has not been read on a layout since run 19. A whole run needs a session that starts with the layout built. `runs/signoff.csv` still holds run 17's figures, from its whole run. Together with the project's own misses below, the design is not signed off.
+- Sign-off: no whole sign-off run has been made on run 21's layout. A whole run on this design takes more than four hours and twenty minutes here (run 20's had not ended then), more than a session leaves once the layout is built, so the checks ran in parts (see the rows marked run 21 sign-off). Of the checks that ended on run 21, all passed their own items (electrical failed only on run 20's two pending slew rows, which have left `signoff/pending`) but drc, whose 2 V0 markers stand on their pending row; crossings, routing, lvs, macros, power, ir, parasitics, corners, slack, clocks, sdc, constrained and exceptions had not ended, and the static drop on VSS has not been read on a layout since run 19. A whole run needs a session that starts with the layout built. `runs/signoff.csv` still holds run 17's figures, from its whole run. Together with the project's own misses below, the design is not signed off.
 - Scan: 46,286 scan flops do not fit 32 chains of 1,000 flops (longest 1,521). Every credit-backed buffer is at its measured loop; the R5 and R7 changes added about 4,400 registers and the host credits for a registered host 1,500 more. Meeting the limit needs about 14,300 fewer flops, for example buffers moved into SRAM, which the plan's 36 macros do not allow.
 - Clocks: at the slow corner `clk_core` reaches its last clock pin 442.2 ps after the port (cap 380) and spreads over 63.1 ps (limit 60); at the fast corner it spreads over 53.2 ps, which meets the limit. `clk_host` and `clk_mgmt` reach theirs at 438.7 and 440.4 ps (cap 450, met). The tree builder balances the three clocks as one tree from the port. The root cluster stands 230 um up the centre channel, the `clk_core` root mux is fed up the chain of buffers that the builder matched to the divided clocks' divider and root mux (run 19's record), and the root buffer stands at the clock pin. On the routed wires the ECO resizes the tree's buffers and clock gates one trial at a time: it took `clk_core` from 373.8 to 454.7 ps down to 377.8 to 435.2 ps on its own timer, and the divided clocks from 447.2 and 456.9 ps to 438.7 and 440.3 ps once routed. Once the resized cells were routed, the SRAM clock pins came out 4.1 ps above the `clk_core` window, within the later rounds' 4 ps tolerance, and they set the 63.1 ps (51.7 ps over the registers alone). Resizing cannot reach the 380 ps cap, which needs a shallower tree: trees built apart, with the divided trees shallower than the `clk_core` tree, are the route that design review finding R12 plans. The ECO moves port registers whose clock arrives near the sign-off's bar to nearby leaves; run 21 needed no move, and the latest `clk_core` port register lies 22.3 ps after the mean on the flow's extraction, against 35.7 ps.
 - Global routing leaves 16 overflowing gcell edges in run 21 (23 in runs 19 and 20, 5 in run 17, 50 in run 13), which the detailed router routes clean. Most lie on M6 in the centre channel around the root cluster, near (117, 221); the crossing demand over the pairs of log columns, where M6 is the only horizontal layer, is the older cause (runs 13, 14 and 16).
-- The kit's DRC deck found 2 V0 width markers in its sampled windows of run 20, at (193.44, 241.51) and (211.87, 155.66), the same as in run 19 (run 17 had 1, run 13 had 1 and 3 more in a second draw of windows); on run 21 the drc check had not ended. In the markers examined on run 13 the router reached an input pin with two vias on either side of the cell's short M1 stub at its V0 and joined them with M1 across it; the router's rules have no V0 layer. Removing the router's two M1 patches by hand cleared one marker on run 13. No repair is in the flow.
+- The kit's DRC deck finds 2 V0 width markers in its sampled windows of run 21, at (11.74, 33.34) and (223.10, 140.54); runs 19 and 20 had 2 at (193.44, 241.51) and (211.87, 155.66), run 17 had 1, and run 13 had 1 and 3 more in a second draw of windows. In the markers examined on run 13 the router reached an input pin with two vias on either side of the cell's short M1 stub at its V0 and joined them with M1 across it; the router's rules have no V0 layer. Removing the router's two M1 patches by hand cleared one marker on run 13. No repair is in the flow.
 - Slew: the electrical check finds no pin over the limit on run 21 in either mode. The ECO holds its slew buffers at their size, and after it takes OpenROAD's slew list again and strengthens the driver of any pin still over the limit, in up to two passes; the stage fails on a pin left over. OpenROAD's list reads higher than the sign-off timer (352.1 against 324.9 ps at run 20's miss), so its gate is the stricter of the two. Run 20's two pending slew rows have left `signoff/pending`.
 - Gate-level seeds: the sign-off command runs every test with seed 1 alone. The project's seed sweep on run 21's routed netlist (`make seeds-netlist`, in `make signoff`, not in CI) was stopped at the end of the session after 48 runs of seeds 2 to 6: 47 passed, none failed in the bench, and one (`failover`, seed 4) hit the sweep's 1,200 s time-out while the machine ran three sign-off parts beside it, which counts as a failure and was not run again, with `held_tags` and `slow_host` in the bench. On run 13's netlists the sweep had failed 2 of 176 runs that passed on the RTL, and that cause was not found (test plan, Seed sweep).
 - Mutants: the draw on this commit caught 28 of 30 and 19 of 20, and its three survivors are argued equivalent at the ports (test plan, Mutants); one of them, the sent flag of the management link held valid, shows only under a core reset shorter than the interface allows. The review draw with `--seed 2` on this RTL left five survivors: the `scan_clocks`, `window_registers` and `replay_banks` tests now catch three of them on hand-made copies of the mutation, and two are argued equivalent at the ports. The argument for the flush completion term rests on the interface's one-beat Cpl for a zero-length read; a crossbar that answered with a one-DW CplD would reach logic that no test drives. `scan_clocks` runs test mode only with `scan_en` low, with the engine's assertions and the scoreboard off, and judges the ports itself.
