@@ -44,6 +44,7 @@ module ntb_egress_xlate
   output logic tag_stale_release,          // final completion of a read already answered with UR
   output logic [5:0] tag_stale_release_index,
   output logic tag_pending,                // a completion taken here may not have left yet
+  output logic cpl_inside,                 // a completion of the host is in the pipeline or the stream queue
 
   // posted writes and completions to the merge
   output logic stream_valid,
@@ -96,6 +97,7 @@ module ntb_egress_xlate
   logic s3_read;
   logic [2:0] inflight;
   logic [2:0] inflight_reads;
+  logic [2:1] stage_completion;            // completion headers in S2 and S3
   logic [3:0] stream_count;
   logic [3:0] read_count;
   logic [3:0] starved;
@@ -203,6 +205,7 @@ module ntb_egress_xlate
   logic rid_image_last;
   logic s1_request;
   logic [2:0] s1_type;
+  logic s1_completion;
   logic [63:12] keep_next;
 
   assign s1_type = s1_data[H_TYPE_LSB +: 3];
@@ -211,15 +214,18 @@ module ntb_egress_xlate
   assign lut_macro = {image, s1_window[2]};
   assign lut_addr = {s1_window[1:0], window_segment(s1_data[H_ADDR_LSB +: 64], s1_size)};
   assign rid_req = s1_request;
+  assign s1_completion = stage_valid[0] && s1_sop && (s1_type == TYPE_CPL || s1_type == TYPE_CPLD);
   assign keep_next = window_keep(s1_size);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid[1] <= 1'b0;
       stage_read[1] <= 1'b0;
+      stage_completion <= '0;
     end else begin
       stage_valid[1] <= stage_valid[0];
       stage_read[1] <= stage_read[0];
+      stage_completion <= {stage_completion[1], s1_completion};
     end
   end
 
@@ -493,6 +499,27 @@ module ntb_egress_xlate
   end
 
   assign tag_pending = stream_valid || (forwarding && completion_open);
+
+  // COMPLETIONS INSIDE
+  // Completion headers and final completion ends in the stream queue are counted as they are pushed and
+  // popped, and a completion whose beats still come in is open, so the host's answer is seen from its header
+  // to the cycle its tag is released.
+  logic [2:0] stream_completions;
+  logic [2:0] stream_releases;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stream_completions <= '0;
+      stream_releases <= '0;
+    end else begin
+      stream_completions <= stream_completions + 3'(push_stream && out_sop && !out_posted)
+                            - 3'(stream_pop && stream_sop && !stream_posted);
+      stream_releases <= stream_releases + 3'(push_stream && release_now) - 3'(stream_pop && head_release);
+    end
+  end
+
+  assign cpl_inside = s1_completion || stage_completion != '0 || stream_completions != '0 || stream_releases != '0
+                      || (open_tlp && completion_open) || tag_release;
 
   // STREAM QUEUE
   // The fields that the merge grant looks at come from registers, for the head and for the entry behind it,

@@ -205,6 +205,7 @@ module ntb_engine
   logic [1:0][7:0] host_cred_np_hdr;
   logic [1:0][7:0] host_cred_cpl_hdr;
   logic [1:0][7:0] host_cred_cpl_data;
+  logic [1:0] cpl_credit_out;
 
   ntb_host_side u_host_a (
     .clk_host(clk_host),
@@ -256,7 +257,8 @@ module ntb_engine
     .host_cred_p_data(host_cred_p_data[0]),
     .host_cred_np_hdr(host_cred_np_hdr[0]),
     .host_cred_cpl_hdr(host_cred_cpl_hdr[0]),
-    .host_cred_cpl_data(host_cred_cpl_data[0])
+    .host_cred_cpl_data(host_cred_cpl_data[0]),
+    .cpl_credit_out(cpl_credit_out[0])
   );
 
   ntb_host_side u_host_b (
@@ -309,7 +311,8 @@ module ntb_engine
     .host_cred_p_data(host_cred_p_data[1]),
     .host_cred_np_hdr(host_cred_np_hdr[1]),
     .host_cred_cpl_hdr(host_cred_cpl_hdr[1]),
-    .host_cred_cpl_data(host_cred_cpl_data[1])
+    .host_cred_cpl_data(host_cred_cpl_data[1]),
+    .cpl_credit_out(cpl_credit_out[1])
   );
 
   // EGRESS TRANSLATION
@@ -357,6 +360,7 @@ module ntb_engine
   logic [1:0] tag_stale_release;
   logic [1:0][5:0] tag_stale_release_index;
   logic [1:0] tag_pending;
+  logic [1:0] cpl_inside;
 
   for (genvar x = 0; x < 2; x++) begin : g_egress
     ntb_egress_xlate u_egress (
@@ -394,6 +398,7 @@ module ntb_engine
       .tag_stale_release(tag_stale_release[x]),
       .tag_stale_release_index(tag_stale_release_index[x]),
       .tag_pending(tag_pending[x]),
+      .cpl_inside(cpl_inside[x]),
       .stream_valid(stream_valid[x]),
       .stream_sop(stream_sop[x]),
       .stream_eop(stream_eop[x]),
@@ -870,6 +875,12 @@ module ntb_engine
   logic [3:0] engine_request_ready;
   logic [6:0] out_drop;
 
+  // A host's answers are held while one of its completions is in egress translation, or while a completion
+  // credit is out and its host-to-core store cannot move on.
+  logic [1:0] answers_held;
+
+  assign answers_held = cpl_inside | (cpl_credit_out & egr_valid & ~egr_ready);
+
   ntb_ingress_out u_ingress_out (
     .clk(clk),
     .rst_n(rst_core_cn),
@@ -883,6 +894,7 @@ module ntb_engine
     .host_cred_np_hdr(host_cred_np_hdr),
     .host_cred_cpl_hdr(host_cred_cpl_hdr),
     .host_cred_cpl_data(host_cred_cpl_data),
+    .answers_held(answers_held),
     .p_valid(p_valid),
     .p_head(p_head),
     .p_pop(p_pop),

@@ -16,6 +16,7 @@ module ntb_ingress_out
   input  logic [1:0][7:0] host_cred_np_hdr,
   input  logic [1:0][7:0] host_cred_cpl_hdr,
   input  logic [1:0][7:0] host_cred_cpl_data,
+  input  logic [1:0] answers_held,         // the engine holds a completion of the host, or its credit
 
   // receive queue heads
   input  logic p_valid,
@@ -271,9 +272,11 @@ module ntb_ingress_out
   // HELD TAGS
   // A host that holds all 64 of its ingress tags would hold a read for it at the head of the non-posted
   // queue, which both sides share, for as long as it answers none. When a read for a side that is up has
-  // waited 2,048 cycles there for a tag, the side's reads are answered with UR until it frees a tag. A host
-  // that answers each read within the 1,792 cycles that the interface allows frees its oldest tag before
-  // that, so only a host that breaks that bound is marked.
+  // waited 2,048 cycles there for a tag, the side's reads are answered with UR until it frees a tag. Cycles
+  // in which the engine holds one of the host's completions, or the credit for one, are not counted, because
+  // the host cannot free a tag sooner than the engine passes its answer on. A host that answers each read
+  // within the 1,792 cycles that the interface allows frees its oldest tag before the count ends, so only a
+  // host that breaks that bound is marked.
   localparam int HELD_BITS = 11;
 
   logic [1:0] tag_starved;
@@ -293,13 +296,13 @@ module ntb_ingress_out
       end else begin
         if (tag_free_valid[x]) begin
           tags_held[x] <= 1'b0;
-        end else if (tag_starved[x] && tag_waited[x] == '1) begin
+        end else if (tag_starved[x] && !answers_held[x] && tag_waited[x] == '1) begin
           tags_held[x] <= 1'b1;
         end
-        if (tag_starved[x] && !down[x] && !tags_held[x]) begin
-          tag_waited[x] <= tag_waited[x] + 1'b1;
-        end else begin
+        if (!tag_starved[x] || down[x] || tags_held[x]) begin
           tag_waited[x] <= '0;
+        end else if (!answers_held[x]) begin
+          tag_waited[x] <= tag_waited[x] + 1'b1;
         end
       end
     end
