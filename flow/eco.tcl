@@ -204,10 +204,11 @@ global_route -start_incremental
 # CLOCK SKEW AND INSERTION
 # Clock, window and cap in ps. The divided clocks meet their skew with room, and
 # their trees are worked on insertion alone; clk_core gets the skew limit of the
-# requirements as its window. The caps leave 10 ps under the divided clocks'
-# 450 ps limit for the routing of the resized cells, and keep clk_core within the
-# 459.9 ps of run 20 (its 380 ps limit is not met).
-set clock_targets {clk_host 0 440 clk_mgmt 0 440 clk_core 60 455}
+# requirements, less 4 ps, as its window. The caps leave 10 ps under the divided
+# clocks' 450 ps limit for the routing of the resized cells, and keep clk_core
+# within the 459.9 ps of run 20 (its 380 ps limit is not met). Once routed, the
+# resized cells moved sinks by up to 4 ps (runs 21 and 22).
+set clock_targets {clk_host 0 440 clk_mgmt 0 440 clk_core 56 455}
 set clock_guards {}
 foreach {clock width cap} $clock_targets {
     set sinks [clock_sinks $clock]
@@ -216,6 +217,12 @@ foreach {clock width cap} $clock_targets {
 foreach {clock width cap} $clock_targets {
     puts "ECO: [balance_clock_tree $clock $width $cap 0 100 $clock_guards] $clock tree cells resized"
 }
+# The pairs between clk_core and clk_host get 56 ps on the timer's late arrivals,
+# which read about 5% more skew than the clock report's and leave room for routing
+# under the 60 ps limit. In run 22's first build clk_host ended at 448.9 ps and the
+# host-to-core gearbox registers of clk_core at 347.5 ps, 65.8 ps apart.
+set crossing_target 56
+puts "ECO: [balance_crossings clk_host clk_core $crossing_target 0 100] clock cells slowed for crossings"
 set port_leaf_taken {}
 puts "ECO: [port_register_clocks $block 0.05 $::env(PORT_CLOCK_MARGIN) $::env(PORT_CLOCK_MARGIN) \
     $::env(PORT_CLOCK_REACH)] port registers moved to other leaves"
@@ -266,6 +273,7 @@ for {set round 2} {$round <= $eco_rounds + 1} {incr round} {
     foreach {clock width cap} $clock_targets {
         incr resized [balance_clock_tree $clock $width $cap 4 100 $clock_guards]
     }
+    incr resized [balance_crossings clk_host clk_core $crossing_target 2 100]
     set moved [port_register_clocks $block 0.05 $::env(PORT_CLOCK_RECHECK) $::env(PORT_CLOCK_MARGIN) \
         $::env(PORT_CLOCK_REACH)]
     set setup_misses [llength [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \

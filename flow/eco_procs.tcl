@@ -413,3 +413,98 @@ proc balance_clock_tree {clock width cap tolerance iterations guards} {
     puts "ECO: $clock sinks from [format %.1f [lindex $start 0]] to [format %.1f [lindex $start 1]] ps ([format %.0f [lindex $start 2]] ps outside [format %.1f $low] to [format %.1f $high]), now [format %.1f [lindex $arrivals 0]] to [format %.1f [lindex $arrivals end]] ps ([format %.0f $excess] ps outside)"
     return $changed
 }
+
+# CROSSING SKEW
+# Each register of the early clock on a path to or from the late clock, with the
+# clock pins of its partners there.
+proc crossing_partners {late_clock early_clock} {
+    set partners {}
+    foreach {launch capture} [list $late_clock $early_clock $early_clock $late_clock] {
+        foreach path [find_timing_paths -from [all_registers -clock $launch] -to [all_registers -clock $capture] \
+                -path_delay max -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+            set ends {}
+            foreach point [list [get_property $path startpoint] [get_property $path endpoint]] {
+                lappend ends [get_pins -of_objects [$point instance] -filter "is_clock==1"]
+            }
+            lassign $ends start end
+            if {$launch eq $early_clock} {
+                lassign [list $end $start] start end
+            }
+            dict lappend partners [get_full_name $end] $start
+        }
+    }
+    return $partners
+}
+
+# Summed skew beyond the target over the pairs, and the early clock's register
+# whose partners are furthest ahead of it.
+proc crossing_excess {partners target skip} {
+    set excess 0.0
+    set worst 0.0
+    set worst_pin ""
+    dict for {name starts} $partners {
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        set ahead 0.0
+        foreach start $starts {
+            set skew [expr {abs([get_property $start arrival_max_rise] - $arrival)}]
+            if {$skew > $target} {
+                set excess [expr {$excess + $skew - $target}]
+            }
+            set ahead [expr {max($ahead, [get_property $start arrival_max_rise] - $arrival - $target)}]
+        }
+        if {$ahead > $worst && ![dict exists $skip [get_full_name [get_nets -of_objects [get_pins $name]]]]} {
+            set worst $ahead
+            set worst_pin [get_pins $name]
+        }
+    }
+    return [list $excess $worst_pin]
+}
+
+# Registers of the early clock whose clock comes more than the target ahead of a
+# partner's get a slower leaf or leaf parent, one trial at a time. No trial may
+# take the early clock's latest sink later, so its skew cannot grow.
+proc balance_crossings {late_clock early_clock target tolerance iterations} {
+    set partners [crossing_partners $late_clock $early_clock]
+    set sinks [clock_sinks $early_clock]
+    set skip {}
+    lassign [crossing_excess $partners [expr {$target + $tolerance}] $skip] excess
+    if {$excess == 0.0} {
+        puts "ECO: $early_clock and $late_clock pairs within [format %.0f [expr {$target + $tolerance}]] ps"
+        return 0
+    }
+    lassign [crossing_excess $partners $target $skip] excess pin
+    set start $excess
+    set changed 0
+    for {set i 0} {$i < $iterations && $pin ne ""} {incr i} {
+        set latest [clock_latest $sinks]
+        set best ""
+        set best_excess [expr {$excess - 0.5}]
+        foreach inst [lrange [clock_chain $pin] 0 1] {
+            set old [get_property $inst ref_name]
+            foreach cell [clock_cell_trials $old slower] {
+                replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+                if {[clock_latest $sinks] <= $latest + 0.01} {
+                    lassign [crossing_excess $partners $target $skip] trial_excess
+                    if {$trial_excess < $best_excess} {
+                        set best [list $inst $cell]
+                        set best_excess $trial_excess
+                    }
+                }
+                replace_cell $inst [lindex [get_lib_cells */$old] 0]
+            }
+        }
+        if {$best eq ""} {
+            dict set skip [get_full_name [get_nets -of_objects $pin]] 1
+        } else {
+            lassign $best inst cell
+            puts "ECO: clock buffer [get_full_name $inst] [get_property $inst ref_name] to $cell for crossings,\
+ [format %.0f $best_excess] ps beyond [format %.0f $target] ps"
+            replace_cell $inst [lindex [get_lib_cells */$cell] 0]
+            incr changed
+        }
+        lassign [crossing_excess $partners $target $skip] excess pin
+    }
+    puts "ECO: $early_clock and $late_clock pairs [format %.0f $start] ps beyond [format %.0f $target] ps, now\
+ [format %.0f $excess] ps"
+    return $changed
+}
