@@ -63,8 +63,10 @@ module ntb_fabric_model (
       c = make_tlp(mk_cpl(0, rid, tag, status, 0, addr[6:0], CROSSBAR_CID));
       if (r.host_read == null && f.flush_hold)
         f.held_flush.push_back(c);
+      else if (r.host_read == null)
+        f.push_later(c, cycle + f.flush_latency + ((f.flush_spread > 0) ? $urandom_range(f.flush_spread, 0) : 0));
       else
-        f.push_later(c, cycle + ((r.host_read == null) ? f.flush_latency : f.read_latency));
+        f.push_later(c, cycle + f.read_latency);
       return;
     end
     if (f.read_ur_pct > 0 && $urandom_range(99, 0) < f.read_ur_pct) begin

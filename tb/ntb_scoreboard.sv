@@ -361,6 +361,7 @@ package ntb_scoreboard_pkg;
     bit link_up;
     int read_latency;                    // core cycles
     int flush_latency;
+    int flush_spread;                    // engine flush reads answered up to this much later than flush_latency
     int read_ur_pct;
     bit flush_ur[16];                    // engine flush reads to this destination fail
     bit flush_hold;                      // engine flush reads get no completion until released
@@ -395,6 +396,7 @@ package ntb_scoreboard_pkg;
       hold_return = '{0, 0, 0, 0};
       read_latency = 40;
       flush_latency = 40;
+      flush_spread = 0;
       read_ur_pct = 0;
       flush_ur = '{default: 0};
       flush_hold = 0;
