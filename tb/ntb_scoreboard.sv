@@ -1809,6 +1809,17 @@ package ntb_scoreboard_pkg;
           requests[k].ur_ok = 1;
     endfunction
 
+    // A completion of host s that is ready but has not left on the fabric: queued at the host, being sent, or
+    // in the engine.
+    function bit answer_waiting(int s);
+      if (answered_open[s] > 0 || host[s].answering != null)
+        return 1;
+      foreach (host[s].txq[i])
+        if (credit_class(host[s].txq[i].hdr, 0) == CL_CPL)
+          return 1;
+      return 0;
+    endfunction
+
     // A read for a side whose tags are all taken gets a tag or its UR within the held-tag time and the margin,
     // counted from its arrival or from the table filling up, whichever is later. A reset, a failover, a hung
     // host, a side out of service or a full table at the other side restarts the count, because each can
@@ -1818,6 +1829,9 @@ package ntb_scoreboard_pkg;
         tags_judged_from[s] = tags_full_since[s];
       if (disturbed[0] || disturbed[1] || core_disturbed || fo_active || hung[0] || hung[1] || !host[s].link_up
           || host[s].out_of_service || !cfg.control[1 + s] || tags_full_since[1 - s] >= 0)
+        tags_judged_from[s] = cycle;
+      // A ready answer frees a tag once the engine lets it out, so the engine and not the host holds the tags.
+      if (answer_waiting(s))
         tags_judged_from[s] = cycle;
       if (cycle - tags_judged_from[s] <= HELD_CYCLES + HANG_MARGIN || cycle % 8 != 0)
         return;
@@ -1842,6 +1856,9 @@ package ntb_scoreboard_pkg;
     // where a side holds every ingress tag while they are blocked.
     function void crossbar_held();
       bit excused = core_disturbed;
+      bit answer_held = 0;
+      for (int s = 0; s < 2; s++)
+        answer_held |= tags_full_since[s] >= 0 && answer_waiting(s);
       foreach (fab.hold_return[c])
         excused |= fab.hold_return[c];
       if (!fo_active || fab.blocked_since[CL_CPL] < 0)
@@ -1859,7 +1876,8 @@ package ntb_scoreboard_pkg;
       foreach (fab.blocked_since[c])
         if (fab.blocked_since[c] >= 0) begin
           int limit = (c == CL_NP && np_tag_wait) ? HELD_CYCLES : HANG_CYCLES;
-          if (excused || fo_active && c != CL_CPL)
+          // Reads also wait while the engine holds the answer that would free a tag, as in tag_overdue.
+          if (excused || fo_active && c != CL_CPL || c == CL_NP && np_tag_wait && answer_held)
             fab.blocked_since[c] = cycle;
           else if (cycle - fab.blocked_since[c] > limit + HANG_MARGIN) begin
             fail($sformatf("crossbar: TLP of class %0d held for %0d cycles without credits", c,
