@@ -2160,6 +2160,237 @@ module ntb_tb;
     finish_test();
   endtask
 
+  // LOG-FULL READS
+  // Host A streams 256 B writes while the crossbar answers the engine's flush reads 3,600 to 3,900 cycles late,
+  // so the log fills after about 1,150 cycles and A's writes wait for room until the first flush answers come
+  // back. The crossbar's reads for A arrive as the log fills. A readies each answer within 200 cycles, but the
+  // answer cannot pass A's own writes, which the engine holds, so the reads past A's 64th wait at the head of
+  // the non-posted queue for longer than the held-tag time. None of them may get UR. A host that answers
+  // nothing on the same full log must still be marked within the held-tag time.
+  localparam int LOG_BEATS = 1024;         // 256 per bank, four banks as built
+  localparam int LOG_WRITES = 200;
+  localparam int LOG_READS_AT = 1006;      // the log is 160 beats short of full
+
+  longint stream_origin;
+  int stream_sent;
+  longint log_full_from;
+  longint log_full_to;
+
+  // Beats the engine must still hold: the scoreboard's upper retire bound leaves the fewest.
+  function automatic int log_beats();
+    int beats = 0;
+    for (int i = sb.retire_hi; i < sb.log.size(); i++)
+      beats += payload_beats(sb.log[i].hdr);
+    return beats;
+  endfunction
+
+  function automatic void stream_start();
+    stream_origin = cycle;
+    stream_sent = 0;
+    log_full_from = 0;
+    log_full_to = 0;
+  endfunction
+
+  // One 256 B write of host A every 9 cycles, to destinations 0 to 3 in turn, and the first span in which the
+  // log has no room for another while A has writes queued.
+  function automatic void stream_step();
+    HostAgent a = sb.host[0];
+    bit full;
+    bit queued = 0;
+    if (stream_sent < LOG_WRITES && cycle >= stream_origin + 9 * stream_sent) begin
+      sb.send(0, a.make_write(a.window_address(0, stream_sent % 4, 256 * (stream_sent / 4)), 64));
+      stream_sent++;
+    end
+    foreach (a.txq[i])
+      queued |= h_type(a.txq[i].hdr) == TYPE_MWR;
+    full = log_beats() > LOG_BEATS - 16 && queued;
+    if (full && log_full_from == 0)
+      log_full_from = cycle;
+    if (!full && log_full_from > 0 && log_full_to == 0)
+      log_full_to = cycle;
+  endfunction
+
+  function automatic longint log_opened();
+    return (log_full_to > 0) ? log_full_to : cycle;
+  endfunction
+
+  function automatic string log_span();
+    if (log_full_from == 0)
+      return "never full";
+    if (log_full_to == 0)
+      return $sformatf("full from cycle %0d and still at %0d", log_full_from - stream_origin, cycle - stream_origin);
+    return $sformatf("full from cycle %0d to %0d", log_full_from - stream_origin, log_full_to - stream_origin);
+  endfunction
+
+  function automatic int open_reads(int keys[$], int first, int last);
+    return count_reads(keys, first, last, 2, 0) + count_reads(keys, first, last, 2, 1);
+  endfunction
+
+  task automatic wait_log_empty(int limit);
+    logic [63:0] value;
+    longint deadline = cycle + limit;
+    do begin
+      wait_cycles(200);
+      reg_read(R_LOG_STATUS, value);
+    end while (value[10:0] != value[26:16] && cycle < deadline);
+    if (value[10:0] != value[26:16])
+      fail($sformatf("log not empty %0d cycles after the writes: LOG_STATUS %h", limit, value));
+  endtask
+
+  task automatic test_log_full_reads();
+    HostAgent a = sb.host[0];
+    int keys[$];
+    int keys_a[$];
+    int keys_b[$];
+    int open;
+    int urs;
+    int held;
+    int behind = 0;
+    longint start = -1;
+    longint first_ur = 0;
+    longint last = 0;
+    longint marked = 0;
+    longint a_done = 0;
+    longint b_done = 0;
+    power_up();
+    default_traffic();
+    // The engine sends no flush read in the quiet time after its reset, which would keep the log full far longer.
+    wait_quiet_end();
+    a.empty_pct = 0;
+    sb.fab.flush_latency = 3600;
+    sb.fab.flush_spread = 300;
+
+    // 96 reads of 16 DW for A as the log fills, answered 20 to 100 host cycles after they reach A
+    stream_start();
+    for (int i = 0; i < 14000 && last == 0; i++) begin
+      a.answer_latency = $urandom_range(100, 20);
+      stream_step();
+      if (cycle - stream_origin == LOG_READS_AT) begin
+        $display("log_full_reads: crossbar queues 96 reads for host A at cycle %0d, log at %0d beats or more",
+                 LOG_READS_AT, log_beats());
+        for (int k = 0; k < 96; k++) begin
+          Tlp r = sb.fab.make_request(TYPE_MRD, sb.fab.ingress_address(0, 0, k % 4, 64 * k), 16);
+          keys.push_back({h_rid(r.hdr), h_tag(r.hdr)});
+          sb.fab.push(r);
+        end
+      end
+      @(posedge clk_core);
+      if (start < 0 && a.ingress_reads.num() == 64) begin
+        start = cycle;
+        behind = count_reads(keys, 0, keys.size() - 1, 2, 0);
+      end
+      if (keys.size() == 0)
+        continue;
+      open = 0;
+      urs = 0;
+      foreach (keys[k]) begin
+        open += answer_of(keys[k]) == 2;
+        urs += request_of(keys[k]) != null && request_of(keys[k]).ur_seen;
+      end
+      if (first_ur == 0 && urs > 0)
+        first_ur = cycle;
+      if (open == 0)
+        last = cycle;
+    end
+    a.answer_latency = 8;
+
+    $display("log_full_reads: host A holds 64 reads from cycle %0d with %0d behind them, the log is %s",
+             (start < 0) ? -1 : start - stream_origin, behind, log_span());
+    $display("  %0d of 96 reads answered by host A and %0d with UR, the last answer at cycle %0d",
+             count_reads(keys, 0, 95, 0, 1), urs, (last == 0) ? -1 : last - stream_origin);
+    if (first_ur > 0)
+      $display("  first UR at cycle %0d, %0d cycles after host A held every tag", first_ur - stream_origin,
+               first_ur - start);
+    if (start < 0)
+      fail("bench: host A never held 64 reads");
+    else if (behind == 0)
+      fail("bench: no read for host A waited for a tag");
+    else if (log_full_from == 0)
+      fail("bench: the log never filled with host A's writes waiting");
+    else if (log_opened() - start < HELD_CYCLES)
+      fail($sformatf("bench: host A's writes waited for log room only %0d cycles after A held every tag",
+                     log_opened() - start));
+    if (last == 0)
+      fail($sformatf("%0d of the 96 reads for host A still open after 14000 cycles", open));
+    if (urs != 0)
+      fail($sformatf("%0d of the 96 reads for host A answered with UR while its answers waited behind its writes",
+                     urs));
+    if (count_reads(keys, 0, 95, 0, 1) != 96)
+      fail($sformatf("host A's data reached the crossbar for %0d of the 96 reads", count_reads(keys, 0, 95, 0, 1)));
+
+    // flush answers at 40 cycles again until the log is empty
+    sb.fab.flush_latency = 40;
+    sb.fab.flush_spread = 0;
+    drain();
+    wait_log_empty(6000);
+
+    // A answers none of its reads: 70 for A and 10 for B behind them, on the same full log
+    sb.fab.flush_latency = 3600;
+    sb.fab.flush_spread = 300;
+    a.answer_reads = 0;
+    start = -1;
+    stream_start();
+    for (int i = 0; i < 8000 && (a_done == 0 || b_done == 0); i++) begin
+      stream_step();
+      if (cycle - stream_origin == LOG_READS_AT) begin
+        queue_reads(0, 70, 8192, 1, keys_a);
+        queue_reads(1, 10, 8192, 1, keys_b);
+      end
+      @(posedge clk_core);
+      if (start < 0 && a.ingress_reads.num() == 64)
+        start = cycle;
+      if (keys_b.size() == 0)
+        continue;
+      if (marked == 0 && count_reads(keys_a, 64, 69, 1, 0) > 0)
+        marked = cycle;
+      if (a_done == 0 && open_reads(keys_a, 64, 69) == 0)
+        a_done = cycle;
+      if (b_done == 0 && open_reads(keys_b, 0, 9) == 0)
+        b_done = cycle;
+    end
+    $display("log_full_reads: silent host A holds 64 reads from cycle %0d, the log is %s",
+             (start < 0) ? -1 : start - stream_origin, log_span());
+    if (start >= 0 && a_done > 0)
+      $display("  A's waiting reads answered with UR %0d to %0d cycles after A held every tag", marked - start,
+               a_done - start);
+    if (start >= 0 && b_done > 0)
+      $display("  B's reads answered by %0d cycles after A held every tag", b_done - start);
+    if (start < 0)
+      fail("bench: silent host A never held 64 reads");
+    else if (marked == 0 || a_done == 0)
+      fail($sformatf("%0d of the six reads waiting for a tag of host A answered with UR in 8000 cycles",
+                     count_reads(keys_a, 64, 69, 1, 0)));
+    else begin
+      if (log_full_from == 0 || log_full_from > marked || log_opened() < marked)
+        fail("bench: host A's writes were not waiting for log room when its reads were marked");
+      if (marked - start < HELD_CYCLES - HANG_SLACK || a_done - start > HELD_CYCLES + HANG_MARGIN)
+        fail($sformatf("host A's waiting reads answered with UR %0d to %0d cycles after it held every tag",
+                       marked - start, a_done - start));
+    end
+    if (count_reads(keys_a, 64, 69, 1, 0) != 6)
+      fail($sformatf("%0d of the six reads waiting for a tag of host A answered with UR",
+                     count_reads(keys_a, 64, 69, 1, 0)));
+    if (count_reads(keys_a, 0, 63, 2, 1) != 64)
+      fail($sformatf("%0d of the 64 reads that host A holds are still open at A", count_reads(keys_a, 0, 63, 2, 1)));
+    if (count_reads(keys_b, 0, 9, 0, 1) != 10)
+      fail($sformatf("host B answered %0d of its 10 reads", count_reads(keys_b, 0, 9, 0, 1)));
+    else if (start >= 0 && b_done - start > HELD_CYCLES + HANG_MARGIN)
+      fail($sformatf("host B's reads answered up to %0d cycles after host A held every tag", b_done - start));
+
+    // A answers the reads it holds once its writes get through
+    a.answer_reads = 1;
+    held = a.ingress_reads.num();
+    foreach (a.ingress_reads[t])
+      schedule_held_answer(a, t);
+    wait_answered(keys_a, 8000);
+    if (count_reads(keys_a, 0, 63, 0, 1) != 64)
+      fail($sformatf("host A answered %0d of the %0d reads it held", count_reads(keys_a, 0, 63, 0, 1), held));
+    sb.fab.flush_latency = 40;
+    sb.fab.flush_spread = 0;
+    a.empty_pct = 20;
+    finish_test();
+  endtask
+
   // COMPLETION RACES: a host answers a fabric read next to a freeze or a reset of its side
   // A fabric read that reaches host h with automatic answers off; returns its key and host tag.
   task automatic held_read(int h, int len, output int key, output int tag);
@@ -3652,6 +3883,7 @@ module ntb_tb;
         test_hung_host();
         test_held_tags();
         test_slow_host();
+        test_log_full_reads();
         test_capture_hold();
         test_capture_tags();
       end
@@ -3677,6 +3909,7 @@ module ntb_tb;
       "hung_host": test_hung_host();
       "held_tags": test_held_tags();
       "slow_host": test_slow_host();
+      "log_full_reads": test_log_full_reads();
       "cpl_race": test_cpl_race();
       "stale_tag": test_stale_tag();
       "frozen_cpl": test_frozen_cpl();
