@@ -158,11 +158,11 @@ run after 400,000 core cycles. The sign-off command takes at most 12 runs, so so
 first test of their theme in one run: ``reset_core`` also runs ``scan_clocks``, ``reset_host`` also runs
 ``cpl_race``, ``stale_tag``, ``frozen_cpl``, ``reset_queued_cpl`` and ``stale_mark``, ``failover`` also
 runs ``replay_banks``, ``swap_race``, ``mgmt_race`` and ``core_msg_reset``, ``heartbeat`` also runs
-``hung_host``, ``held_tags``, ``slow_host``, ``capture_hold`` and ``capture_tags``, ``flush`` also runs
-``flush_issue`` and ``flush_tags``, and ``config`` also runs ``window_registers``. Each test starts from
-a power-up and still runs alone under its own name (``+test=failover_alone`` and the like for the first
-ones). ``+seed=N`` changes the random traffic (see Seed sweep), ``+trace`` prints every TLP and ring message,
-and ``+max_errors=N`` sets how many errors are printed in full.
+``hung_host``, ``held_tags``, ``slow_host``, ``log_full_reads``, ``capture_hold`` and ``capture_tags``,
+``flush`` also runs ``flush_issue`` and ``flush_tags``, and ``config`` also runs ``window_registers``.
+Each test starts from a power-up and still runs alone under its own name (``+test=failover_alone`` and
+the like for the first ones). ``+seed=N`` changes the random traffic (see Seed sweep), ``+trace`` prints
+every TLP and ring message, and ``+max_errors=N`` sets how many errors are printed in full.
 
 ==================== ==================================================================================
 run                  checks
@@ -276,6 +276,16 @@ run                  checks
                      interface's 1,792, while the crossbar sends 96 MRd of 16 DW for A back to back. From
                      the 65th on, each read waits for the tag of A's oldest read. All 96 get A's data,
                      none gets UR, and the run prints the cycle of the last answer.
+``log_full_reads``   Host A sends 256 B writes to four destinations every 9 cycles, and the crossbar
+                     answers each engine flush read 3,600 to 3,900 cycles after it leaves, so the log
+                     fills and A's writes wait for room. From cycle 1,006 the crossbar sends 96 MRd of
+                     16 DW for A, which A answers 20 to 100 host cycles after each arrives. The answers
+                     wait behind A's writes, and the reads past A's 64th wait longer than 2,048 cycles
+                     for a tag. All 96 get A's data and none gets UR. The bench checks that the log
+                     filled and held A's writes for 2,048 cycles after A held 64 reads. Then A answers
+                     none of 70 reads on the same full log, with ten reads for B behind them: A's six
+                     waiting reads get UR from 2,016 cycles and within 2,648 cycles of A holding 64, B's
+                     reads are answered within 2,648 too, and A answers the 64 it holds.
 ``ordering``         Host A withholds posted credits for 200 cycles while the crossbar sends writes,
                      completions, reads and zero-length reads for A: none passes an earlier write (R6).
                      A read completing to destination 1 while flushes to destination 0 fail: the write to
