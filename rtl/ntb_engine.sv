@@ -205,7 +205,6 @@ module ntb_engine
   logic [1:0][7:0] host_cred_np_hdr;
   logic [1:0][7:0] host_cred_cpl_hdr;
   logic [1:0][7:0] host_cred_cpl_data;
-  logic [1:0] cpl_credit_out;
 
   ntb_host_side u_host_a (
     .clk_host(clk_host),
@@ -257,8 +256,7 @@ module ntb_engine
     .host_cred_p_data(host_cred_p_data[0]),
     .host_cred_np_hdr(host_cred_np_hdr[0]),
     .host_cred_cpl_hdr(host_cred_cpl_hdr[0]),
-    .host_cred_cpl_data(host_cred_cpl_data[0]),
-    .cpl_credit_out(cpl_credit_out[0])
+    .host_cred_cpl_data(host_cred_cpl_data[0])
   );
 
   ntb_host_side u_host_b (
@@ -311,8 +309,7 @@ module ntb_engine
     .host_cred_p_data(host_cred_p_data[1]),
     .host_cred_np_hdr(host_cred_np_hdr[1]),
     .host_cred_cpl_hdr(host_cred_cpl_hdr[1]),
-    .host_cred_cpl_data(host_cred_cpl_data[1]),
-    .cpl_credit_out(cpl_credit_out[1])
+    .host_cred_cpl_data(host_cred_cpl_data[1])
   );
 
   // EGRESS TRANSLATION
@@ -875,11 +872,13 @@ module ntb_engine
   logic [3:0] engine_request_ready;
   logic [6:0] out_drop;
 
-  // A host's answers are held while one of its completions is in egress translation, or while a completion
-  // credit is out and its host-to-core store cannot move on.
+  // A host's answers are held while one of its completions is in egress translation, or while its
+  // host-to-core store cannot move on, since its answers may wait there or in the host behind its writes.
   logic [1:0] answers_held;
 
-  assign answers_held = cpl_inside | (cpl_credit_out & egr_valid & ~egr_ready);
+  always_ff @(posedge clk) begin
+    answers_held <= cpl_inside | (egr_valid & ~egr_ready);
+  end
 
   ntb_ingress_out u_ingress_out (
     .clk(clk),

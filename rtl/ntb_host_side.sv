@@ -1,7 +1,5 @@
 // One host side of the engine: receive, both gearboxes and transmit.
-module ntb_host_side
-  import ntb_pkg::*;
-(
+module ntb_host_side (
   input  logic         clk_host,
   input  logic         clk_core,
   input  logic         rst_host_hn,   // host side reset, clk_host
@@ -55,8 +53,7 @@ module ntb_host_side
   output logic [7:0]   host_cred_p_data,
   output logic [7:0]   host_cred_np_hdr,
   output logic [7:0]   host_cred_cpl_hdr,
-  output logic [7:0]   host_cred_cpl_data,
-  output logic         cpl_credit_out   // clk_core: the host has used a completion header credit not yet returned
+  output logic [7:0]   host_cred_cpl_data
 );
 
   // Receive credits that the engine grants to the host. The host-to-core
@@ -99,36 +96,6 @@ module ntb_host_side
     .link_up_next     (link_up_next),
     .freed            (freed)
   );
-
-  // COMPLETION CREDITS OUT
-  // Header credits that the host has spent on completions and the engine has not yet returned. The count
-  // starts at the grant while the link is down, as the credits owed do, and falls as credits are paid.
-  // Completion headers are the types 2 and 3 (Cpl, CplD), and are taken from a register one host cycle
-  // after they arrive.
-  logic [1:0] cpl_header_seen;
-  logic [1:0] cpl_headers_in;
-  logic [2:0] cpl_out;
-
-  always_ff @(posedge clk_host) begin
-    for (int s = 0; s < 2; s++) begin
-      cpl_header_seen[s] <= link_up && rx_valid[s] && rx_sop[s]
-                            && rx_data[256*s + H_TYPE_LSB + 1] && !rx_data[256*s + H_TYPE_LSB + 2];
-    end
-  end
-
-  assign cpl_headers_in = 2'(cpl_header_seen[0]) + 2'(cpl_header_seen[1]);
-
-  always_ff @(posedge clk_host) begin
-    if (!link_up_next) begin
-      cpl_out <= 3'(CPL_HDR_CREDITS);
-    end else begin
-      cpl_out <= cpl_out + 3'(cpl_headers_in) - 3'(rx_cred_cpl_hdr);
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    cpl_credit_out <= cpl_out != '0;
-  end
 
   // HOST TO CORE
   ntb_gearbox_h2c #(

@@ -16,7 +16,7 @@ module ntb_ingress_out
   input  logic [1:0][7:0] host_cred_np_hdr,
   input  logic [1:0][7:0] host_cred_cpl_hdr,
   input  logic [1:0][7:0] host_cred_cpl_data,
-  input  logic [1:0] answers_held,         // the engine holds a completion of the host, or its credit
+  input  logic [1:0] answers_held,         // the engine holds the host's answers or the TLPs ahead of them
 
   // receive queue heads
   input  logic p_valid,
@@ -272,19 +272,23 @@ module ntb_ingress_out
   // HELD TAGS
   // A host that holds all 64 of its ingress tags would hold a read for it at the head of the non-posted
   // queue, which both sides share, for as long as it answers none. When a read for a side that is up has
-  // waited 2,048 cycles there for a tag, the side's reads are answered with UR until it frees a tag. Cycles
-  // in which the engine holds one of the host's completions, or the credit for one, are not counted, because
-  // the host cannot free a tag sooner than the engine passes its answer on. A host that answers each read
-  // within the 1,792 cycles that the interface allows frees its oldest tag before the count ends, so only a
-  // host that breaks that bound is marked.
+  // waited 2,048 cycles there for a tag, the side's reads are answered with UR until it frees a tag. Up to
+  // 4,095 cycles in which the engine holds the host's answers are not counted, because the host cannot free
+  // a tag sooner than the engine passes its answer on. A host that answers each read within the 1,792
+  // cycles that the interface allows frees its oldest tag before the count ends, so only a host that breaks
+  // that bound is marked, and the cap still marks a host that answers nothing while its writes wait.
   localparam int HELD_BITS = 11;
+  localparam int PAUSE_BITS = 12;
 
   logic [1:0] tag_starved;
+  logic [1:0] paused;
   logic [1:0][HELD_BITS-1:0] tag_waited;
+  logic [1:0][PAUSE_BITS-1:0] pause_waited;
 
   always_comb begin
     for (int x = 0; x < 2; x++) begin
       tag_starved[x] = np_valid && np_head.result[1] && np_side == 1'(x) && !tag_free_valid[x];
+      paused[x] = answers_held[x] && pause_waited[x] != '1;
     end
   end
 
@@ -293,15 +297,19 @@ module ntb_ingress_out
       if (!rst_n || !link_up[x]) begin
         tags_held[x] <= 1'b0;
         tag_waited[x] <= '0;
+        pause_waited[x] <= '0;
       end else begin
         if (tag_free_valid[x]) begin
           tags_held[x] <= 1'b0;
-        end else if (tag_starved[x] && !answers_held[x] && tag_waited[x] == '1) begin
+        end else if (tag_starved[x] && !paused[x] && tag_waited[x] == '1) begin
           tags_held[x] <= 1'b1;
         end
         if (!tag_starved[x] || down[x] || tags_held[x]) begin
           tag_waited[x] <= '0;
-        end else if (!answers_held[x]) begin
+          pause_waited[x] <= '0;
+        end else if (paused[x]) begin
+          pause_waited[x] <= pause_waited[x] + 1'b1;
+        end else begin
           tag_waited[x] <= tag_waited[x] + 1'b1;
         end
       end
