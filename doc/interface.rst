@@ -163,7 +163,7 @@ The table gives the header and data credits that the engine grants when a link c
 
 Posted TLPs and configuration messages share one fabric receive queue, and the non-posted and completion queues serve both hosts. A host that stops returning credits is therefore treated as hung. When in each of 1,024 consecutive core cycles a TLP for host ``X`` waits at the head of a fabric receive queue without the credits of ``X`` that it needs, the engine treats ingress traffic for ``X`` as during the reset of ``X`` until ``X`` returns a credit of any type. Posted TLPs and completions for ``X`` are discarded and counted in ``DROP_COUNT``, and non-posted requests for ``X`` are answered with UR. Reads that ``X`` has already received stay open, and its egress traffic is not affected. A host that takes nothing thus holds the other host's traffic and the configuration messages for at most 1,024 core cycles and the few cycles needed to discard its queued TLPs.
 
-A host must send its final completion for each read within 1,792 core cycles (1.28 us) of the read leaving the engine on its host port. A host that returns credits but answers none of the reads it holds can still fill its side's ingress tag table (Translation, Ingress), and the next read for it would then hold the head of the non-posted queue. A read for host ``X`` therefore waits at most 2,048 core cycles at the head of that queue for a tag of ``X``. After that the engine answers every read for ``X`` that reaches the head with UR until ``X`` frees a tag. The reads that ``X`` holds stay open, and its posted TLPs and completions are not affected. A host that keeps to the 1,792-cycle bound frees a tag before any read for it has waited 2,048 cycles, so none of its reads is answered with UR for lack of a tag. A host that holds all its tags holds the other host's reads for at most 2,048 core cycles and the few cycles needed to answer its queued reads. A read for the other host that waits that long and is then answered by its own host within 1,792 cycles is still complete within the switch's completion latency of 4,096 core cycles.
+A host must send its final completion for each read within 1,792 core cycles (1.28 us) of the read leaving the engine on its host port. Cycles in which the engine holds the host's answers do not count towards this bound: those in which a completion of the host is in the engine's egress path, and those in which the engine takes none of the TLPs that the host has sent, for example while the host's posted writes wait for log room or for the crossbar's credits. A host that orders its answers behind its own posted writes, as PCIe requires, then waits for the engine too. A host that returns credits but answers none of the reads it holds can still fill its side's ingress tag table (Translation, Ingress), and the next read for it would then hold the head of the non-posted queue. A read for host ``X`` therefore waits at the head of that queue for a tag of ``X`` for at most 2,048 core cycles that count towards the bound, and at most 4,095 that do not. After that the engine answers every read for ``X`` that reaches the head with UR until ``X`` frees a tag. The reads that ``X`` holds stay open, and its posted TLPs and completions are not affected. A host that keeps to the 1,792-cycle bound frees a tag before any read for it has waited 2,048 cycles that count, so none of its reads is answered with UR for lack of a tag, as long as the engine holds its answers for at most 4,095 cycles of one wait. The switch's completion latency of 4,096 core cycles bounds the wait of the host's writes for log room, which the flush completions return. The engine cannot tell a host that answers nothing from one whose answers wait behind its own writes, so a host that answers nothing is marked after 2,048 cycles of waiting, or after at most 6,143 while its writes wait in the engine. It holds the other host's reads for that time and the few cycles needed to answer its queued reads. A read for the other host that waited 2,048 cycles and is then answered by its own host within 1,792 cycles is still complete within the switch's completion latency, and one that waited behind writes held in the engine can take up to 4,095 cycles longer. The same holds for reads for the other host queued behind a host whose answers the engine holds.
 
 ``X_link_up`` is high only while the host side reset, the core reset and the host side's own initialization are all complete. ``fab_link_up`` is high only while the core reset and its table sweep are complete. While a link-up output is low, both sides send nothing on that port, discard any TLP that is open on it in either direction and clear their credit counts. The engine returns no credits and sends nothing while its link-up output is low. When it rises, both sides return their initial credits through the credit ports, at most the port's per-cycle maximum in each cycle. The engine ends a TLP that it is sending when its own link-up falls: it sends nothing more, and the partner discards the open TLP. A host also drops every request that it received before ``X_link_up`` fell and sends no completion for it after the link rises again, as a PCIe port does on a link-down, because the engine starts its ingress tags afresh.
 

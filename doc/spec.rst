@@ -145,10 +145,18 @@ The posted receive queue holds the writes for both hosts and the configuration m
 - It is a quarter of the 4,096-cycle completion latency that the switch allows between engines, so a read for the other host that waited behind a hung host can still be answered in time.
 - The ingress tag table, the tracker and the failover sequencer do not see the mark. A read that the host has received stays open, and a hung active host is failed over only by a FAILOVER request, its heartbeat timer or its reset.
 
-A host that still returns credits can hold all 64 of its ingress tags by answering none of its reads. The next read for it then waits for a tag at the head of the non-posted queue, with every read for the other host behind it. The release logic therefore also counts, for each side that is up, the consecutive core cycles in which a read for that side waits at that head without a free tag. At 2,048 it marks the side, and reads for the side that reach the head are then answered with UR by the engine, as for a side that is down. The mark clears as soon as the tag table offers a free tag again, which is once the host's final completion for one of its reads has left on the fabric. The side's posted TLPs and completions still go through, and the reads that the host holds stay open. An 11-bit counter and the mark per side add 24 flops. The mark only stops the side's reads at the head and joins the engine's UR term, so the tag table, the tracker and the failover sequencer do not see it either.
+A host that still returns credits can hold all 64 of its ingress tags by answering none of its reads. The next read for it then waits for a tag at the head of the non-posted queue, with every read for the other host behind it. The release logic therefore also counts, for each side that is up, the core cycles in which a read for that side waits at that head without a free tag. At 2,048 it marks the side, and reads for the side that reach the head are then answered with UR by the engine, as for a side that is down. Cycles in which the engine holds the host's answers are counted apart, up to 4,095, and do not count towards the mark. Both counts restart whenever the head holds no read for that side or a tag is free. The mark clears as soon as the tag table offers a free tag again, which is once the host's final completion for one of its reads has left on the fabric. The side's posted TLPs and completions still go through, and the reads that the host holds stay open. The 11-bit and 12-bit counters and the mark per side add 48 flops. The mark only stops the side's reads at the head and joins the engine's UR term, so the tag table, the tracker and the failover sequencer do not see it either.
 
-- The interface gives a host 1,792 cycles from a read leaving on its port to its final completion. When a read starts to wait, all 64 tags are in use, and the oldest of them was given out no later than that. A host within its bound therefore frees that tag before the wait reaches 2,048 cycles, and the 256 cycles left cover the engine's path for the completion to the fabric. A host within the bound is thus never marked, however long its bursts of reads.
+The engine holds a host's answers in a cycle when either of these holds, taken from a register one cycle later:
+
+- A completion of the host is in the egress translation (``ntb_egress_xlate``): a completion header in the three pipeline stages or the stream queue, a completion whose later beats are still arriving, or a final completion's last beat that has not left the stream queue, up to the cycle of its tag release. Headers and final ends are counted as they are pushed into the stream queue and popped from it, 3 bits each, with 2 flops for the later pipeline stages.
+- The host-to-core store offers a beat that the egress translation does not take. The host's completions may then wait in the store, or in the host behind its own posted writes, for which the engine returns no credits. Writes wait so for log room and for the crossbar's posted credits.
+
+With the held flag, these add 9 flops per side. The cap is needed because a host that answers nothing looks the same to the engine as one whose answers wait behind its writes: such a host is still marked after at most 6,143 cycles of waiting. A completion moving through the store or the egress translation while the store moves on is counted.
+
+- The interface gives a host 1,792 cycles from a read leaving on its port to its final completion, not counting cycles in which the engine holds its answers. When a read starts to wait, all 64 tags are in use, and the oldest of them was given out earlier. The read leaves on the host port a fixed few cycles after its tag is given out, because the core-to-host gearbox is always ready. A host within its bound therefore frees that tag before the count reaches 2,048, and the 256 cycles left cover the tag-to-port cycles, the completion's path through a store that moves on and the cycle that the held flag lags. This holds while the engine holds the host's answers for at most 4,095 cycles of one wait, which the switch's completion latency gives for the log room that the host's writes wait for. A host within the bound is thus never marked, however long its bursts of reads.
 - A host that answers nothing holds the other host's reads for 2,048 cycles and the few cycles needed to answer its queued reads. With the 1,792 cycles that the other host may then take to answer, this stays within the switch's 4,096-cycle completion latency (Resets), so a read for the other host that waited behind it is still answered in time.
+- While the engine holds the answers of a host that holds every tag, or its writes, the reads for the other host behind it wait up to 4,095 cycles longer, and can then take up to that much more than the completion latency (Interface, Credits and link-up).
 
 Memories
 --------
