@@ -2222,6 +2222,12 @@ module ntb_tb;
     return $sformatf("full from cycle %0d to %0d", log_full_from - stream_origin, log_full_to - stream_origin);
   endfunction
 
+  // A tag stays taken until the host's final completion has left on the fabric, so an answer that waits in the
+  // engine still holds its tag.
+  function automatic int tags_taken(int h);
+    return sb.host[h].ingress_reads.num() + sb.answered_open[h];
+  endfunction
+
   function automatic int open_reads(int keys[$], int first, int last);
     return count_reads(keys, first, last, 2, 0) + count_reads(keys, first, last, 2, 1);
   endfunction
@@ -2275,7 +2281,7 @@ module ntb_tb;
         end
       end
       @(posedge clk_core);
-      if (start < 0 && a.ingress_reads.num() == 64) begin
+      if (start < 0 && tags_taken(0) >= 64) begin
         start = cycle;
         behind = count_reads(keys, 0, keys.size() - 1, 2, 0);
       end
@@ -2294,7 +2300,7 @@ module ntb_tb;
     end
     a.answer_latency = 8;
 
-    $display("log_full_reads: host A holds 64 reads from cycle %0d with %0d behind them, the log is %s",
+    $display("log_full_reads: host A holds every tag from cycle %0d with %0d reads behind, the log is %s",
              (start < 0) ? -1 : start - stream_origin, behind, log_span());
     $display("  %0d of 96 reads answered by host A and %0d with UR, the last answer at cycle %0d",
              count_reads(keys, 0, 95, 0, 1), urs, (last == 0) ? -1 : last - stream_origin);
@@ -2302,7 +2308,7 @@ module ntb_tb;
       $display("  first UR at cycle %0d, %0d cycles after host A held every tag", first_ur - stream_origin,
                first_ur - start);
     if (start < 0)
-      fail("bench: host A never held 64 reads");
+      fail("bench: host A never held every tag");
     else if (behind == 0)
       fail("bench: no read for host A waited for a tag");
     else if (log_full_from == 0)
@@ -2337,7 +2343,7 @@ module ntb_tb;
         queue_reads(1, 10, 8192, 1, keys_b);
       end
       @(posedge clk_core);
-      if (start < 0 && a.ingress_reads.num() == 64)
+      if (start < 0 && tags_taken(0) >= 64)
         start = cycle;
       if (keys_b.size() == 0)
         continue;
@@ -2348,7 +2354,7 @@ module ntb_tb;
       if (b_done == 0 && open_reads(keys_b, 0, 9) == 0)
         b_done = cycle;
     end
-    $display("log_full_reads: silent host A holds 64 reads from cycle %0d, the log is %s",
+    $display("log_full_reads: silent host A holds every tag from cycle %0d, the log is %s",
              (start < 0) ? -1 : start - stream_origin, log_span());
     if (start >= 0 && a_done > 0)
       $display("  A's waiting reads answered with UR %0d to %0d cycles after A held every tag", marked - start,
@@ -2356,7 +2362,7 @@ module ntb_tb;
     if (start >= 0 && b_done > 0)
       $display("  B's reads answered by %0d cycles after A held every tag", b_done - start);
     if (start < 0)
-      fail("bench: silent host A never held 64 reads");
+      fail("bench: silent host A never held every tag");
     else if (marked == 0 || a_done == 0)
       fail($sformatf("%0d of the six reads waiting for a tag of host A answered with UR in 8000 cycles",
                      count_reads(keys_a, 64, 69, 1, 0)));
