@@ -2162,7 +2162,7 @@ module ntb_tb;
 
   // LOG-FULL READS
   // Host A streams 256 B writes while the crossbar answers the engine's flush reads 3,600 to 3,900 cycles late,
-  // so the log fills after about 1,150 cycles and A's writes wait for room until the first flush answers come
+  // so the log fills after about 1,180 cycles and A's writes wait for room until the first flush answers come
   // back. The crossbar's reads for A arrive as the log fills. A readies each answer within 200 cycles, but the
   // answer cannot pass A's own writes, which the engine holds, so the reads past A's 64th wait at the head of
   // the non-posted queue for longer than the held-tag time. None of them may get UR. A host that answers
@@ -2192,7 +2192,8 @@ module ntb_tb;
   endfunction
 
   // One 256 B write of host A every 9 cycles, to destinations 0 to 3 in turn, and the first span in which the
-  // log has no room for another while A has writes queued.
+  // log has no room for another while A has writes queued. The log keeps 8 beats back, so a write of 8 beats
+  // waits once more than 1,008 are in use.
   function automatic void stream_step();
     HostAgent a = sb.host[0];
     bit full;
