@@ -2162,7 +2162,7 @@ module ntb_tb;
 
   // LOG-FULL READS
   // Host A streams 256 B writes while the crossbar answers the engine's flush reads 3,600 to 3,900 cycles late,
-  // so the log fills after about 1,150 cycles and A's writes wait for room until the first flush answers come
+  // so the log fills after about 1,180 cycles and A's writes wait for room until the first flush answers come
   // back. The crossbar's reads for A arrive as the log fills. A readies each answer within 200 cycles, but the
   // answer cannot pass A's own writes, which the engine holds, so the reads past A's 64th wait at the head of
   // the non-posted queue for longer than the held-tag time. None of them may get UR. A host that answers
@@ -2192,7 +2192,8 @@ module ntb_tb;
   endfunction
 
   // One 256 B write of host A every 9 cycles, to destinations 0 to 3 in turn, and the first span in which the
-  // log has no room for another while A has writes queued.
+  // log has no room for another while A has writes queued. The log keeps 8 beats back, so a write of 8 beats
+  // waits once more than 1,008 are in use.
   function automatic void stream_step();
     HostAgent a = sb.host[0];
     bit full;
@@ -2220,6 +2221,12 @@ module ntb_tb;
     if (log_full_to == 0)
       return $sformatf("full from cycle %0d and still at %0d", log_full_from - stream_origin, cycle - stream_origin);
     return $sformatf("full from cycle %0d to %0d", log_full_from - stream_origin, log_full_to - stream_origin);
+  endfunction
+
+  // A tag stays taken until the host's final completion has left on the fabric, so an answer that waits in the
+  // engine still holds its tag.
+  function automatic int tags_taken(int h);
+    return sb.host[h].ingress_reads.num() + sb.answered_open[h];
   endfunction
 
   function automatic int open_reads(int keys[$], int first, int last);
@@ -2275,7 +2282,7 @@ module ntb_tb;
         end
       end
       @(posedge clk_core);
-      if (start < 0 && a.ingress_reads.num() == 64) begin
+      if (start < 0 && tags_taken(0) >= 64) begin
         start = cycle;
         behind = count_reads(keys, 0, keys.size() - 1, 2, 0);
       end
@@ -2294,7 +2301,7 @@ module ntb_tb;
     end
     a.answer_latency = 8;
 
-    $display("log_full_reads: host A holds 64 reads from cycle %0d with %0d behind them, the log is %s",
+    $display("log_full_reads: host A holds every tag from cycle %0d with %0d reads behind, the log is %s",
              (start < 0) ? -1 : start - stream_origin, behind, log_span());
     $display("  %0d of 96 reads answered by host A and %0d with UR, the last answer at cycle %0d",
              count_reads(keys, 0, 95, 0, 1), urs, (last == 0) ? -1 : last - stream_origin);
@@ -2302,7 +2309,7 @@ module ntb_tb;
       $display("  first UR at cycle %0d, %0d cycles after host A held every tag", first_ur - stream_origin,
                first_ur - start);
     if (start < 0)
-      fail("bench: host A never held 64 reads");
+      fail("bench: host A never held every tag");
     else if (behind == 0)
       fail("bench: no read for host A waited for a tag");
     else if (log_full_from == 0)
@@ -2337,7 +2344,7 @@ module ntb_tb;
         queue_reads(1, 10, 8192, 1, keys_b);
       end
       @(posedge clk_core);
-      if (start < 0 && a.ingress_reads.num() == 64)
+      if (start < 0 && tags_taken(0) >= 64)
         start = cycle;
       if (keys_b.size() == 0)
         continue;
@@ -2348,7 +2355,7 @@ module ntb_tb;
       if (b_done == 0 && open_reads(keys_b, 0, 9) == 0)
         b_done = cycle;
     end
-    $display("log_full_reads: silent host A holds 64 reads from cycle %0d, the log is %s",
+    $display("log_full_reads: silent host A holds every tag from cycle %0d, the log is %s",
              (start < 0) ? -1 : start - stream_origin, log_span());
     if (start >= 0 && a_done > 0)
       $display("  A's waiting reads answered with UR %0d to %0d cycles after A held every tag", marked - start,
@@ -2356,7 +2363,7 @@ module ntb_tb;
     if (start >= 0 && b_done > 0)
       $display("  B's reads answered by %0d cycles after A held every tag", b_done - start);
     if (start < 0)
-      fail("bench: silent host A never held 64 reads");
+      fail("bench: silent host A never held every tag");
     else if (marked == 0 || a_done == 0)
       fail($sformatf("%0d of the six reads waiting for a tag of host A answered with UR in 8000 cycles",
                      count_reads(keys_a, 64, 69, 1, 0)));
