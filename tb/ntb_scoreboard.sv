@@ -589,6 +589,7 @@ package ntb_scoreboard_pkg;
     bit tags_held[2];                    // every ingress tag taken for the held-tag time with a read waiting
     longint tags_full_since[2];          // every ingress tag of the side taken since, -1 if not
     longint tags_judged_from[2];         // a read for the side waits for a tag from no earlier than this
+    int tags_answers_held[2];            // cycles since then in which the engine held the host's answers
     longint tags_held_until[2];          // reads sent before this may still meet the held state
     int answered_open[2];                // reads the host has answered whose answer has not left on the fabric
     bit core_disturbed;
@@ -661,6 +662,8 @@ package ntb_scoreboard_pkg;
     longint fo_cpl_held;                 // longest wait of the crossbar's completions for credits in a failover
     longint fo_cpl_since;
     bit np_tag_wait;                     // the crossbar's blocked reads met a side that held every ingress tag
+    longint np_blocked_from;             // start of the read wait that np_answers_held covers
+    int np_answers_held;                 // cycles of that wait in which the engine held a full side's answers
     bit capture;                         // keep every output TLP for the vector comparison
     Tlp captured[16][$];
     logic [63:0] captured_events[$];
@@ -697,6 +700,8 @@ package ntb_scoreboard_pkg;
       tags_held_until = '{0, 0};
       fo_cpl_since = -1;
       np_tag_wait = 0;
+      np_blocked_from = -1;
+      np_answers_held = 0;
       core_reset();
     endfunction
 
@@ -751,6 +756,7 @@ package ntb_scoreboard_pkg;
       tags_held = '{0, 0};
       tags_full_since = '{-1, -1};
       tags_judged_from = '{0, 0};
+      tags_answers_held = '{0, 0};
       answered_open = '{0, 0};
       new_log();
       read_tag_open.delete();
@@ -1809,40 +1815,54 @@ package ntb_scoreboard_pkg;
           requests[k].ur_ok = 1;
     endfunction
 
-    // A completion of host s that is ready but has not left on the fabric: queued at the host, being sent, or
-    // in the engine.
-    function bit answer_waiting(int s);
-      if (answered_open[s] > 0 || host[s].answering != null)
+    // The engine holds the answers of host s while a completion of the host is in the engine, or while the host
+    // has a TLP ready that it cannot start for lack of the engine's credits. A completion may pass reads that
+    // wait for non-posted credits, as in the host model, so those alone do not count.
+    function bit answers_held(int s);
+      HostAgent h = host[s];
+      if (answered_open[s] > 0 || h.answering != null)
         return 1;
-      foreach (host[s].txq[i])
-        if (credit_class(host[s].txq[i].hdr, 0) == CL_CPL)
+      if (h.sending || h.failed || !h.link_up)
+        return 0;
+      foreach (h.txq[i]) begin
+        int c = credit_class(h.txq[i].hdr, 0);
+        if (h.cred_hdr[c] >= 1 && h.cred_data[c] >= payload_beats(h.txq[i].hdr) + h.txq[i].overrun)
+          return 0;
+        if (c != CL_NP)
           return 1;
+      end
       return 0;
     endfunction
 
     // A read for a side whose tags are all taken gets a tag or its UR within the held-tag time and the margin,
     // counted from its arrival or from the table filling up, whichever is later. A reset, a failover, a hung
     // host, a side out of service or a full table at the other side restarts the count, because each can
-    // hold the head of the non-posted queue on its own.
+    // hold the head of the non-posted queue on its own. The engine does not count the cycles in which it
+    // holds the host's answers, up to HELD_ANSWER_CYCLES of one wait, so these lengthen the bound.
     function void tag_overdue(int s);
+      longint judged = tags_judged_from[s];
+      longint bound;
       if (tags_judged_from[s] < tags_full_since[s])
         tags_judged_from[s] = tags_full_since[s];
       if (disturbed[0] || disturbed[1] || core_disturbed || fo_active || hung[0] || hung[1] || !host[s].link_up
           || host[s].out_of_service || !cfg.control[1 + s] || tags_full_since[1 - s] >= 0)
         tags_judged_from[s] = cycle;
-      // A ready answer frees a tag once the engine lets it out, so the engine and not the host holds the tags.
-      if (answer_waiting(s))
-        tags_judged_from[s] = cycle;
-      if (cycle - tags_judged_from[s] <= HELD_CYCLES + HANG_MARGIN || cycle % 8 != 0)
+      if (tags_judged_from[s] != judged)
+        tags_answers_held[s] = 0;
+      if (answers_held(s) && tags_answers_held[s] < HELD_ANSWER_CYCLES)
+        tags_answers_held[s]++;
+      bound = HELD_CYCLES + HANG_MARGIN + tags_answers_held[s];
+      if (cycle - tags_judged_from[s] <= bound || cycle % 8 != 0)
         return;
       foreach (requests[k]) begin
         FabricRequest q = requests[k];
         longint from = (q.sent > tags_judged_from[s]) ? q.sent : tags_judged_from[s];
-        if (q.side == s && q.host_ok && !q.host_got && !q.closed && !q.may
-            && cycle - from > HELD_CYCLES + HANG_MARGIN) begin
-          fail($sformatf("fabric read %h for host %s waited %0d cycles for a tag, held-tag time %0d cycles", k,
-                         s == 0 ? "A" : "B", cycle - from, HELD_CYCLES));
+        if (q.side == s && q.host_ok && !q.host_got && !q.closed && !q.may && cycle - from > bound) begin
+          fail($sformatf("fabric read %h for host %s waited %0d cycles for a tag, held-tag time %0d cycles, %0d %s", k,
+                         s == 0 ? "A" : "B", cycle - from, HELD_CYCLES, tags_answers_held[s],
+                         "cycles with its answers held"));
           tags_judged_from[s] = cycle;
+          tags_answers_held[s] = 0;
           return;
         end
       end
@@ -1853,12 +1873,13 @@ package ntb_scoreboard_pkg;
     // engine's register answers, may hold the crossbar longer, so the wait is counted from their end. A
     // failover does not excuse held completions, because those of the failed host are discarded from the
     // freeze on and the standby's must not wait for the capture. Reads may wait the held-tag time instead
-    // where a side holds every ingress tag while they are blocked.
+    // where a side holds every ingress tag while they are blocked, and longer by the cycles in which the
+    // engine holds that side's answers, as in tag_overdue.
     function void crossbar_held();
       bit excused = core_disturbed;
       bit answer_held = 0;
       for (int s = 0; s < 2; s++)
-        answer_held |= tags_full_since[s] >= 0 && answer_waiting(s);
+        answer_held |= tags_full_since[s] >= 0 && answers_held(s);
       foreach (fab.hold_return[c])
         excused |= fab.hold_return[c];
       if (!fo_active || fab.blocked_since[CL_CPL] < 0)
@@ -1873,11 +1894,16 @@ package ntb_scoreboard_pkg;
         np_tag_wait = 0;
       else if (tags_full_since[0] >= 0 || tags_full_since[1] >= 0)
         np_tag_wait = 1;
+      if (fab.blocked_since[CL_NP] != np_blocked_from) begin
+        np_blocked_from = fab.blocked_since[CL_NP];
+        np_answers_held = 0;
+      end
+      if (np_tag_wait && answer_held && np_answers_held < HELD_ANSWER_CYCLES)
+        np_answers_held++;
       foreach (fab.blocked_since[c])
         if (fab.blocked_since[c] >= 0) begin
-          int limit = (c == CL_NP && np_tag_wait) ? HELD_CYCLES : HANG_CYCLES;
-          // Reads also wait while the engine holds the answer that would free a tag, as in tag_overdue.
-          if (excused || fo_active && c != CL_CPL || c == CL_NP && np_tag_wait && answer_held)
+          int limit = (c == CL_NP && np_tag_wait) ? HELD_CYCLES + np_answers_held : HANG_CYCLES;
+          if (excused || fo_active && c != CL_CPL)
             fab.blocked_since[c] = cycle;
           else if (cycle - fab.blocked_since[c] > limit + HANG_MARGIN) begin
             fail($sformatf("crossbar: TLP of class %0d held for %0d cycles without credits", c,

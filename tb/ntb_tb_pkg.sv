@@ -63,6 +63,7 @@ package ntb_tb_pkg;
   localparam int HANG_SLACK = 32;          // credit return and pick lag between the host port and the engine
   localparam int HANG_MARGIN = 600;        // discarding the hung host's TLPs and sending what waited behind
   localparam int HELD_CYCLES = 2048;       // a head read waiting this long for an ingress tag marks its side
+  localparam int HELD_ANSWER_CYCLES = 4095; // cycles of one such wait that the engine may hold the host's answers
 
   typedef logic [127:0] hdr_t;
   typedef logic [255:0] beat_t;
