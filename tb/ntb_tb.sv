@@ -2166,7 +2166,8 @@ module ntb_tb;
   // back. The crossbar's reads for A arrive as the log fills. A readies each answer within 200 cycles, but the
   // answer cannot pass A's own writes, which the engine holds, so the reads past A's 64th wait at the head of
   // the non-posted queue for longer than the held-tag time. None of them may get UR. A host that answers
-  // nothing on the same full log must still be marked within the held-tag time.
+  // nothing on the same full log must still be marked, at the latest once the engine has held its writes for
+  // HELD_ANSWER_CYCLES beyond the held-tag time.
   localparam int LOG_BEATS = 1024;         // 256 per bank, four banks as built
   localparam int LOG_WRITES = 200;
   localparam int LOG_READS_AT = 1006;      // the log is 160 beats short of full
@@ -2175,6 +2176,7 @@ module ntb_tb;
   int stream_sent;
   longint log_full_from;
   longint log_full_to;
+  bit log_full_now;
 
   // Beats the engine must still hold: the scoreboard's upper retire bound leaves the fewest.
   function automatic int log_beats();
@@ -2189,6 +2191,7 @@ module ntb_tb;
     stream_sent = 0;
     log_full_from = 0;
     log_full_to = 0;
+    log_full_now = 0;
   endfunction
 
   // One 256 B write of host A every 9 cycles, to destinations 0 to 3 in turn, and the first span in which the
@@ -2205,6 +2208,7 @@ module ntb_tb;
     foreach (a.txq[i])
       queued |= h_type(a.txq[i].hdr) == TYPE_MWR;
     full = log_beats() > LOG_BEATS - 16 && queued;
+    log_full_now = full;
     if (full && log_full_from == 0)
       log_full_from = cycle;
     if (!full && log_full_from > 0 && log_full_to == 0)
@@ -2251,14 +2255,11 @@ module ntb_tb;
     int keys_b[$];
     int open;
     int urs;
-    int held;
     int behind = 0;
     longint start = -1;
     longint first_ur = 0;
     longint last = 0;
-    longint marked = 0;
-    longint a_done = 0;
-    longint b_done = 0;
+    longint full_after = 0;
     power_up();
     default_traffic();
     // The engine sends no flush read in the quiet time after its reset, which would keep the log full far longer.
@@ -2286,6 +2287,8 @@ module ntb_tb;
         start = cycle;
         behind = count_reads(keys, 0, keys.size() - 1, 2, 0);
       end
+      if (start >= 0 && log_full_now)
+        full_after++;
       if (keys.size() == 0)
         continue;
       open = 0;
@@ -2303,6 +2306,7 @@ module ntb_tb;
 
     $display("log_full_reads: host A holds every tag from cycle %0d with %0d reads behind, the log is %s",
              (start < 0) ? -1 : start - stream_origin, behind, log_span());
+    $display("  A's writes wait for log room in %0d cycles from then on", full_after);
     $display("  %0d of 96 reads answered by host A and %0d with UR, the last answer at cycle %0d",
              count_reads(keys, 0, 95, 0, 1), urs, (last == 0) ? -1 : last - stream_origin);
     if (first_ur > 0)
@@ -2314,9 +2318,9 @@ module ntb_tb;
       fail("bench: no read for host A waited for a tag");
     else if (log_full_from == 0)
       fail("bench: the log never filled with host A's writes waiting");
-    else if (log_opened() - start < HELD_CYCLES)
-      fail($sformatf("bench: host A's writes waited for log room only %0d cycles after A held every tag",
-                     log_opened() - start));
+    else if (full_after < HELD_CYCLES)
+      fail($sformatf("bench: host A's writes waited for log room in only %0d cycles after A held every tag",
+                     full_after));
     if (last == 0)
       fail($sformatf("%0d of the 96 reads for host A still open after 14000 cycles", open));
     if (urs != 0)
@@ -2325,19 +2329,45 @@ module ntb_tb;
     if (count_reads(keys, 0, 95, 0, 1) != 96)
       fail($sformatf("host A's data reached the crossbar for %0d of the 96 reads", count_reads(keys, 0, 95, 0, 1)));
 
-    // flush answers at 40 cycles again until the log is empty
+    // A answers none of its reads, first with the log full for about as long as in the first part
+    silent_host_reads(3600, 300, 8000, 0);
+
+    // The crossbar answers the flush reads well past its completion latency, so A's writes wait for log room
+    // beyond the longest hold that the engine leaves out of the held-tag count.
+    silent_host_reads(9000, 0, 12000, 1);
+
+    sb.fab.flush_latency = 40;
+    sb.fab.flush_spread = 0;
+    a.empty_pct = 20;
+    finish_test();
+  endtask
+
+  // 70 reads for a silent host A and 10 for B behind them, with the log filling from A's writes. A's waiting
+  // reads and B's reads must be answered within the held-tag time and the engine's longest hold of A's writes.
+  // With writes_outlast, A's writes must still wait for log room when its reads are marked.
+  task automatic silent_host_reads(int flush_latency, int flush_spread, int limit, bit writes_outlast);
+    HostAgent a = sb.host[0];
+    int keys_a[$];
+    int keys_b[$];
+    int held;
+    longint start = -1;
+    longint marked = 0;
+    longint a_done = 0;
+    longint b_done = 0;
+    longint full_after = 0;
+    longint latest = HELD_CYCLES + HELD_ANSWER_CYCLES + HANG_MARGIN;
+
+    // clear the log first
     sb.fab.flush_latency = 40;
     sb.fab.flush_spread = 0;
     drain();
     wait_log_empty(6000);
 
-    // A answers none of its reads: 70 for A and 10 for B behind them, on the same full log
-    sb.fab.flush_latency = 3600;
-    sb.fab.flush_spread = 300;
+    sb.fab.flush_latency = flush_latency;
+    sb.fab.flush_spread = flush_spread;
     a.answer_reads = 0;
-    start = -1;
     stream_start();
-    for (int i = 0; i < 8000 && (a_done == 0 || b_done == 0); i++) begin
+    for (int i = 0; i < limit && (a_done == 0 || b_done == 0); i++) begin
       stream_step();
       if (cycle - stream_origin == LOG_READS_AT) begin
         queue_reads(0, 70, 8192, 1, keys_a);
@@ -2346,6 +2376,8 @@ module ntb_tb;
       @(posedge clk_core);
       if (start < 0 && tags_taken(0) >= 64)
         start = cycle;
+      if (start >= 0 && log_full_now)
+        full_after++;
       if (keys_b.size() == 0)
         continue;
       if (marked == 0 && count_reads(keys_a, 64, 69, 1, 0) > 0)
@@ -2355,24 +2387,31 @@ module ntb_tb;
       if (b_done == 0 && open_reads(keys_b, 0, 9) == 0)
         b_done = cycle;
     end
-    $display("log_full_reads: silent host A holds every tag from cycle %0d, the log is %s",
-             (start < 0) ? -1 : start - stream_origin, log_span());
+
+    $display("log_full_reads: silent host A, flush answers after %0d cycles, holds every tag from cycle %0d",
+             flush_latency, (start < 0) ? -1 : start - stream_origin);
+    $display("  the log is %s, A's writes wait for room in %0d cycles after A held every tag", log_span(), full_after);
     if (start >= 0 && a_done > 0)
       $display("  A's waiting reads answered with UR %0d to %0d cycles after A held every tag", marked - start,
                a_done - start);
     if (start >= 0 && b_done > 0)
       $display("  B's reads answered by %0d cycles after A held every tag", b_done - start);
+
     if (start < 0)
       fail("bench: silent host A never held every tag");
-    else if (marked == 0 || a_done == 0)
-      fail($sformatf("%0d of the six reads waiting for a tag of host A answered with UR in 8000 cycles",
-                     count_reads(keys_a, 64, 69, 1, 0)));
-    else begin
-      if (log_full_from == 0 || log_full_from > marked || log_opened() < marked)
-        fail("bench: host A's writes were not waiting for log room when its reads were marked");
-      if (marked - start < HELD_CYCLES - HANG_SLACK || a_done - start > HELD_CYCLES + HANG_MARGIN)
+    else if (full_after <= HELD_CYCLES)
+      fail($sformatf("bench: host A's writes waited for log room in only %0d cycles after A held every tag",
+                     full_after));
+    if (start >= 0 && (marked == 0 || a_done == 0))
+      fail($sformatf("%0d of the six reads waiting for a tag of host A answered with UR in %0d cycles",
+                     count_reads(keys_a, 64, 69, 1, 0), limit));
+    else if (start >= 0) begin
+      if (marked - start < HELD_CYCLES - HANG_SLACK || a_done - start > latest)
         fail($sformatf("host A's waiting reads answered with UR %0d to %0d cycles after it held every tag",
                        marked - start, a_done - start));
+      if (writes_outlast && log_opened() <= a_done)
+        fail($sformatf("host A's reads marked at cycle %0d, after its writes stopped waiting for log room at %0d",
+                       a_done - stream_origin, log_opened() - stream_origin));
     end
     if (count_reads(keys_a, 64, 69, 1, 0) != 6)
       fail($sformatf("%0d of the six reads waiting for a tag of host A answered with UR",
@@ -2381,7 +2420,7 @@ module ntb_tb;
       fail($sformatf("%0d of the 64 reads that host A holds are still open at A", count_reads(keys_a, 0, 63, 2, 1)));
     if (count_reads(keys_b, 0, 9, 0, 1) != 10)
       fail($sformatf("host B answered %0d of its 10 reads", count_reads(keys_b, 0, 9, 0, 1)));
-    else if (start >= 0 && b_done - start > HELD_CYCLES + HANG_MARGIN)
+    else if (start >= 0 && b_done - start > latest)
       fail($sformatf("host B's reads answered up to %0d cycles after host A held every tag", b_done - start));
 
     // A answers the reads it holds once its writes get through
@@ -2389,13 +2428,9 @@ module ntb_tb;
     held = a.ingress_reads.num();
     foreach (a.ingress_reads[t])
       schedule_held_answer(a, t);
-    wait_answered(keys_a, 8000);
+    wait_answered(keys_a, limit);
     if (count_reads(keys_a, 0, 63, 0, 1) != 64)
       fail($sformatf("host A answered %0d of the %0d reads it held", count_reads(keys_a, 0, 63, 0, 1), held));
-    sb.fab.flush_latency = 40;
-    sb.fab.flush_spread = 0;
-    a.empty_pct = 20;
-    finish_test();
   endtask
 
   // COMPLETION RACES: a host answers a fabric read next to a freeze or a reset of its side
