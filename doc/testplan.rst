@@ -88,16 +88,20 @@ data bit shows up as a TLP from no known source.
   it waited, and until the host returns a credit. The engine lacks credits when the host model holds too few for a 256 B TLP,
   or for its whole grant, in some class. Outside a core reset and the crossbar's own held credits, the
   crossbar may wait for the engine's credits no longer than the hang time and 600 cycles. Its reads may
-  wait the held-tag time below and 600 cycles instead where a side held every ingress tag while they
-  waited. A failover lifts this limit for every class but completions.
+  wait as long as a read for a side that holds every ingress tag (below) instead, where such a side
+  held every tag while they waited. A failover lifts this limit for every class but completions.
 - Held ingress tags: a read that has not reached its host may also be answered with UR once all 64
   ingress tags of that side have been taken for the interface's 2,048-cycle held-tag time less 32
   cycles, while a read for it sent at least as long ago waited, and until 32 cycles after a tag comes
   free. A tag counts as taken from the host's receipt of the read until the host's final completion for
   it has left on the fabric. While every tag of a side is taken, a read for it may wait for a tag or its
   UR no longer than the held-tag time and 600 cycles, counted from its arrival or from the taking of the
-  last tag, whichever is later. Resets, failovers, a hung host, the side out of service and a full
-  table at the other side restart that count. The side's writes and completions are judged as usual.
+  last tag, whichever is later. The cycles of that wait in which the engine held the host's answers are
+  added, up to 4,095. The engine holds them while a completion of the host has left the host model but
+  not yet the fabric port, or while the host model has a TLP ready that it cannot start for lack of the
+  engine's credits (reads that only lack non-posted credits do not count). Resets, failovers, a hung
+  host, the side out of service and a full table at the other side restart that count. The side's
+  writes and completions are judged as usual.
 - Table changes in flight: while a test changes a table or swaps an image, a TLP may use the old or the
   new value, but once the new value is seen the old one is an error.
 - Malformed writes: a host write whose payload runs past its ``len`` breaks the TLP format and was sent
@@ -282,10 +286,15 @@ run                  checks
                      16 DW for A, which A answers 20 to 100 host cycles after each arrives. The answers
                      wait behind A's writes, and the reads past A's 64th wait longer than 2,048 cycles
                      for a tag. All 96 get A's data and none gets UR. The bench checks that the log
-                     filled and held A's writes for 2,048 cycles after A held 64 reads. Then A answers
-                     none of 70 reads on the same full log, with ten reads for B behind them: A's six
-                     waiting reads get UR from 2,016 cycles and within 2,648 cycles of A holding 64, B's
-                     reads are answered within 2,648 too, and A answers the 64 it holds.
+                     was full with A's writes waiting in at least 2,048 cycles after A held 64 reads.
+                     Then A answers none of 70 reads on the same full log, with ten reads for B behind
+                     them. A's six waiting reads get UR from 2,016 cycles and within 6,743 cycles
+                     (2,048, 4,095 and 600) of A holding 64, B's reads are answered within 6,743 too,
+                     and A answers the 64 it holds. The bench checks that A's writes waited for log room
+                     in more than 2,048 cycles after A held 64 reads. The same runs again with the flush
+                     reads answered 9,000 cycles after they leave, beyond the crossbar's completion
+                     latency, so A's writes outlast the engine's 4,095-cycle hold: A's six reads must
+                     then get UR within 6,743 cycles while its writes still wait.
 ``ordering``         Host A withholds posted credits for 200 cycles while the crossbar sends writes,
                      completions, reads and zero-length reads for A: none passes an earlier write (R6).
                      A read completing to destination 1 while flushes to destination 0 fail: the write to
