@@ -2251,8 +2251,6 @@ module ntb_tb;
   task automatic test_log_full_reads();
     HostAgent a = sb.host[0];
     int keys[$];
-    int keys_a[$];
-    int keys_b[$];
     int open;
     int urs;
     int behind = 0;
