@@ -2431,6 +2431,100 @@ module ntb_tb;
       fail($sformatf("host A answered %0d of the %0d reads it held", count_reads(keys_a, 0, 63, 0, 1), held));
   endtask
 
+  // QUEUED ANSWERS
+  // The burst for host B is three reads longer than the completion credits the engine has left, so three
+  // two-beat answers fill B's stream queue and leave together once the credits return, with none behind them.
+  task automatic test_queued_answers();
+    HostAgent b = sb.host[1];
+    int keys_a[$];
+    int keys_b[$];
+    int burst;
+    int waited = 0;
+    longint start = -1;
+    longint marked = 0;
+    longint b_done = 0;
+    longint a_done = 0;
+    longint latest = HELD_CYCLES + HANG_MARGIN;
+    power_up();
+    default_traffic();
+    barrier();
+
+    // B's answers wait for completion credits
+    sb.fab.hold_return[CL_CPL] = 1;
+    wait_cycles(8);
+    burst = sb.fab.avail_hdr[CL_CPL] + 3;
+    queue_reads(1, burst, 0, 0, keys_b);
+    for (int i = 0; i < 500; i++) begin
+      @(posedge clk_core);
+      if (sb.answered_open[1] > waited)
+        waited = sb.answered_open[1];
+    end
+    $display("queued_answers: %0d one-DW reads for host B, up to %0d of B's answers waited in the engine", burst,
+             waited);
+    if (sb.fab.avail_hdr[CL_CPL] > 0)
+      fail("bench: the crossbar still grants completion credits");
+    if (waited < 2)
+      fail($sformatf("bench: %0d of host B's answers waited together for completion credits", waited));
+
+    // credits back, everything drains
+    sb.fab.hold_return[CL_CPL] = 0;
+    wait_answered(keys_b, 2000);
+    if (count_reads(keys_b, 0, burst - 1, 0, 1) != burst)
+      fail($sformatf("host B answered %0d of the %0d reads", count_reads(keys_b, 0, burst - 1, 0, 1), burst));
+    drain();
+
+    // silent host B with ten reads for A behind its 70
+    keys_b.delete();
+    b.answer_reads = 0;
+    queue_reads(1, 70, 8192, 0, keys_b);
+    queue_reads(0, 10, 4096, 1, keys_a);
+    for (int i = 0; i < 8000 && (b_done == 0 || a_done == 0); i++) begin
+      @(posedge clk_core);
+      if (start < 0 && tags_taken(1) >= 64)
+        start = cycle;
+      if (marked == 0 && count_reads(keys_b, 64, 69, 1, 0) > 0)
+        marked = cycle;
+      if (b_done == 0 && open_reads(keys_b, 64, 69) == 0)
+        b_done = cycle;
+      if (a_done == 0 && open_reads(keys_a, 0, 9) == 0)
+        a_done = cycle;
+    end
+    if (start >= 0 && b_done > 0)
+      $display("queued_answers: B's waiting reads answered with UR %0d to %0d cycles after B held every tag",
+               marked - start, b_done - start);
+    if (start >= 0 && a_done > 0)
+      $display("  A's reads answered by %0d cycles after B held every tag", a_done - start);
+    if (start < 0)
+      fail("bench: host B never held every tag");
+    else if (marked == 0 || b_done == 0)
+      fail($sformatf("%0d of the six reads waiting for a tag of host B answered in 8000 cycles",
+                     6 - open_reads(keys_b, 64, 69)));
+    else if (marked - start < HELD_CYCLES - HANG_SLACK || b_done - start > latest)
+      fail($sformatf("host B's waiting reads answered with UR %0d to %0d cycles after it held every tag, bound %0d",
+                     marked - start, b_done - start, latest));
+    if (start >= 0 && a_done == 0)
+      fail($sformatf("%0d of host A's 10 reads answered in 8000 cycles", 10 - open_reads(keys_a, 0, 9)));
+    else if (start >= 0 && a_done - start > latest)
+      fail($sformatf("host A's reads answered up to %0d cycles after host B held every tag, bound %0d",
+                     a_done - start, latest));
+    if (count_reads(keys_b, 64, 69, 1, 0) != 6)
+      fail($sformatf("%0d of the six reads waiting for a tag of host B answered with UR",
+                     count_reads(keys_b, 64, 69, 1, 0)));
+    if (count_reads(keys_b, 0, 63, 2, 1) != 64)
+      fail($sformatf("%0d of the 64 reads that host B holds are still open at B", count_reads(keys_b, 0, 63, 2, 1)));
+    if (count_reads(keys_a, 0, 9, 0, 1) != 10)
+      fail($sformatf("host A answered %0d of its 10 reads", count_reads(keys_a, 0, 9, 0, 1)));
+
+    // B answers what it holds
+    b.answer_reads = 1;
+    foreach (b.ingress_reads[t])
+      schedule_held_answer(b, t);
+    wait_answered(keys_b, 3000);
+    if (count_reads(keys_b, 0, 63, 0, 1) != 64)
+      fail($sformatf("host B answered %0d of the 64 reads it held", count_reads(keys_b, 0, 63, 0, 1)));
+    finish_test();
+  endtask
+
   // COMPLETION RACES: a host answers a fabric read next to a freeze or a reset of its side
   // A fabric read that reaches host h with automatic answers off; returns its key and host tag.
   task automatic held_read(int h, int len, output int key, output int tag);
@@ -3926,6 +4020,7 @@ module ntb_tb;
         test_log_full_reads();
         test_capture_hold();
         test_capture_tags();
+        test_queued_answers();
       end
       "ordering": test_ordering();
       "flush": begin
@@ -3959,6 +4054,7 @@ module ntb_tb;
       "reset_queued_cpl": test_reset_queued_cpl();
       "capture_tags": test_capture_tags();
       "stale_mark": test_stale_mark();
+      "queued_answers": test_queued_answers();
       "replay_banks": test_replay_banks();
       "window_registers": test_window_registers();
       "scan_clocks": test_scan_clocks();
