@@ -162,10 +162,10 @@ run after 400,000 core cycles. The sign-off command takes at most 12 runs, so so
 first test of their theme in one run: ``reset_core`` also runs ``scan_clocks``, ``reset_host`` also runs
 ``cpl_race``, ``stale_tag``, ``frozen_cpl``, ``reset_queued_cpl`` and ``stale_mark``, ``failover`` also
 runs ``replay_banks``, ``swap_race``, ``mgmt_race`` and ``core_msg_reset``, ``heartbeat`` also runs
-``hung_host``, ``held_tags``, ``slow_host``, ``log_full_reads``, ``capture_hold`` and ``capture_tags``,
-``flush`` also runs ``flush_issue`` and ``flush_tags``, and ``config`` also runs ``window_registers``.
-Each test starts from a power-up and still runs alone under its own name (``+test=failover_alone`` and
-the like for the first ones). ``+seed=N`` changes the random traffic (see Seed sweep), ``+trace`` prints
+``hung_host``, ``held_tags``, ``slow_host``, ``log_full_reads``, ``capture_hold``, ``capture_tags`` and
+``queued_answers``, ``flush`` also runs ``flush_issue`` and ``flush_tags``, and ``config`` also runs
+``window_registers``. Each test starts from a power-up and still runs alone under its own name
+(``+test=failover_alone`` and the like for the first ones). ``+seed=N`` changes the random traffic (see Seed sweep), ``+trace`` prints
 every TLP and ring message, and ``+max_errors=N`` sets how many errors are printed in full.
 
 ==================== ==================================================================================
@@ -358,6 +358,13 @@ run                  checks
                      message in three management cycles. FAILOVER_DONE within 12,000 cycles, every read
                      on the fabric named in ``READ_LOST``, no read of A on the fabric later than 12 cycles
                      after the event was taken, and all 508 tags free again afterwards.
+``queued_answers``   The crossbar holds its completion credits and sends host B three one-DW reads more
+                     than the engine has credits left for. B answers at once, so three of its answers
+                     wait together in B's stream queue, and the bench checks that at least two of them
+                     were in the engine at once. The credits then return and everything drains. B then
+                     answers none of 70 reads, with ten reads for A behind them. B's six waiting reads
+                     get UR from 2,016 cycles and within 2,648 cycles of B holding 64, A's reads are
+                     answered within 2,648 too, and B answers the 64 it holds.
 ==================== ==================================================================================
 
 Findings of the design review of the architecture plan and where they are covered:
@@ -571,6 +578,18 @@ so the mutant is still alive. We hold it equivalent at the ports for resets of t
 Only a core reset shorter than the interface allows could let the core half see the cleared toggle
 with its flag set. A monitor on the core half, in a copy of the bench run over all eleven runs with seed 1,
 found 8 cycles in which ``sent_valid`` masked a toggle change, each with the core half in reset.
+
+A later draw left bit 1 of ``stream_releases`` held at 0 in side B's egress translation
+(``ntb_egress_xlate.sv``, line 517). The count of final completion ends in the stream queue then stays
+non-zero once two or three such ends have been queued together and have left, so ``cpl_inside`` holds
+and the engine pauses the held-tag count of every later wait of a read for B, for up to 4,095 cycles.
+No run queued two of B's final completions together before B held every tag. The ``queued_answers``
+test does. We ran it with seeds 1 to 3 on a copy of the RTL with that bit held at 0 in side B only.
+Each run fails with 6 errors, because B's waiting reads get UR 6,149 to 6,163 cycles after B held
+every tag and A's reads are answered up to 6,234 cycles after it, against 2,648. The scoreboard's own
+held-tag check fails there too. The ``heartbeat`` run fails the same way on that copy, with no error
+before this test starts. On the RTL, B's waiting reads get UR 2,054 to 2,068 cycles after B held every
+tag, and the test passes alone and within ``heartbeat``.
 
 Not covered
 -----------
