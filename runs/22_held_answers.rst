@@ -110,4 +110,6 @@ From the DRC report::
 
 The V0 markers went from 2 to 7 in the sampled windows, on a layout routed anew; no repair is in the flow (pending row). The mutant draw left bit 1 of side B's count of final completion ends in the stream queue alive; the ``queued_answers`` test, added after the run, queues three of host B's answers there while the crossbar holds its completion credits and then lets B hold every tag: on a copy of the RTL with the bit held at 0, B's waiting reads got UR 6,149 cycles after B held every tag instead of 2,054, and the run failed with seeds 1 to 3.
 
+The early checks on the placed design (``make early``) pass sdc, constrained and exceptions (21, 19 and 3 items).
+
 Not run or not ended here: the project's seed sweep on the routed netlist was stopped after 18 runs had ended, all passed, to leave the cores to the sign-off's own gate-level runs.

@@ -30,7 +30,7 @@ The layout figures come from run 22, built from commit `51f149f`, whose RTL, con
 | skew within each clock, every clock pin | 60 ps | `clk_core` 55.3 ps slow and 52.0 ps fast (met; run 21 63.1 and 53.2 ps); divided 14.8 ps at most | run 22 clock report |
 | skew over every crossing pair | 60 ps | 39.0 ps at most (slow), 36.7 ps at fast | run 22 clock report |
 | sign-off clock checks | clock-pin slew 60 ps at typical; port registers within 5% of the period of the mean arrival | had not ended in the whole run (run 17: pass, 16 of 16 items); the ECO needed no port register move | run 22 sign-off |
-| constraints: sdc, constrained, exceptions | pass in both modes | had not ended in the whole run; CI runs them in the early checks on its own placed design, which passed at the last landing (commit `f719b2b`) | run 22 sign-off |
+| constraints: sdc, constrained, exceptions | pass in both modes | had not ended in the whole run; pass (21, 19 and 3 items) in the early checks on run 22's placed design (`make early`, ideal clocks, no parasitics) | run 22 sign-off |
 | paths between clocks | listed, multicycles marked | 56,416 paths, none failing, none under a multicycle | run 22 clock report |
 | SLVT share | at most 32% of cells | 11.0% of the routed netlist | run 22 |
 | scan chains | 32, at most 1,000 flops each | 32 chains of 337 to 1,521 flops (open); all shift on the routed netlist | run 22 |
